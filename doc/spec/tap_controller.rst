@@ -418,3 +418,442 @@ Constants
      - 8 (one convergence run)
    * - convergence
      - eight updates lowering ``B`` by less than 1 dB
+
+RTL structure
+-------------
+
+The controller RTL is not built yet. Only its tap-gradient history exists
+(``tap_history``, described below). This part gives the structure that the
+rest of the RTL will follow, the work that every call of the model does, and
+the schedule change that the model needs before the RTL can match it sample
+for sample.
+
+Blocks
+~~~~~~
+
+Every branch has its own controller in ``dp_clk``, so A has two and B has
+one. A controller contains these blocks:
+
+- a sequencer in fixed logic, which holds the phase, the window counts of
+  snapshots, halves and pairs, the dither code and half, the clean-window
+  check against a table of ``guard(f)`` for 1 to 8 frames, the code
+  registers (codes, issued, last good, base, target and anchor), the step
+  clamps, the ramp's straight line, the spectrum and baseline rules and the
+  supervisor rules
+- a window-sum accumulator, which reads the 51 raw sum words of every window
+  from the estimator and adds them into its snapshot, half and pair banks, and
+  keeps the widest pair for the change limit
+- one solve engine with one 36x36 product lane (four ``MULT18X18D``) and a
+  radix-2 divider, which runs the LDL^H factorizations and solves, the
+  products with ``R'`` and ``G``, the energies and the ratios
+- the response memory, which holds the eight columns of ``G``
+- the tap-gradient history
+
+The engine is meant to be a second instance of the estimator's solve engine.
+The cycle counts below assume one 36x36 product per cycle and one quotient
+bit per cycle, and they scale with the engine that is finally built.
+
+The supervisor rules compare ``rho`` with thresholds that the sequencer
+recomputes whenever ``B`` or a margin changes. They need one product per
+window, ``Pd`` times ``DIGITAL_MARGIN``, and decide within 8 cycles of the
+estimator's ``det_valid``. These cycles count as detection time in the
+restore budget, and ``kDetectSlots`` stays as it is.
+
+Operand formats
+~~~~~~~~~~~~~~~
+
+The engine keeps the LDL^H values at the model's own saturation widths: 48
+bits for ``L``, ``D`` and the solve vectors, 64 bits for ``E`` and 62 bits for
+the reciprocals. A product of two such values takes four passes through the
+lane. The normalized sums ``R'`` and ``p'``, the columns of ``G`` and the
+vectors ``R' G_j`` are carried in 36 bits and take one pass. ``G`` has 25 bits
+and ``R' G_j`` then fits in 34, but the model does not saturate ``R'`` and
+``p'``. It must saturate them to 36 bits where the controller uses them, or the
+RTL cannot stay exact. In the model runs below they never exceed 32 bits.
+
+The RTL leaves out the work whose result the model discards. In tracking,
+the model solves the channel of each half and of each pair, but the
+correlation gradient uses only the pair's ``rho``, ``total`` and
+``spectrum``. The 8x8 systems of the tap solve are real, so the products with
+their imaginary parts are zero. This removes 2,429 of the model's products
+from every pair close without changing a result.
+
+Work per call
+~~~~~~~~~~~~~
+
+The operations were counted in an instrumented copy of the model on the
+closed-loop runs ``cold`` and ``fault-b`` in A and B. ``make
+tap-controller-budget`` builds the copy (``tools/tapctl_opcount.py``), checks
+that it reproduces the model's logs, and converts the counts into engine
+cycles (``tools/tapctl_budget.py``). The conversion also checks the worst calls
+against a count of the same work by reading the model.
+
+.. list-table:: Calls in 40 ms
+   :header-rows: 1
+
+   * - Call
+     - ``cold`` A, two branches
+     - ``cold`` B
+     - ``fault-b`` A
+     - ``fault-b`` B
+   * - ``on_detect``, every phase
+     - 19,198
+     - 9,599
+     - 9,599
+     - 9,599
+   * - ``on_window`` in fixed logic only (load, restore wait, ramp,
+       accumulating windows, dither flip)
+     - 18,488
+     - 9,104
+     - 9,239
+     - 9,112
+   * - snapshot close (measurement step, canceller snapshot, re-measure)
+     - 53
+     - 19
+     - 73
+     - 39
+   * - end of the measurement (last snapshot, least-squares codes, first
+       ramp step)
+     - 2
+     - 1
+     - 2
+     - 2
+   * - pair close in tracking
+     - 653
+     - 474
+     - 284
+     - 445
+
+Every pair close after convergence evaluates the change limit ``n`` times, at
+most 17. In the runs ``n`` was at most 2 in A and 3 in B (``cold`` B: 262
+closes with one evaluation, 159 with two and 5 with three).
+
+.. list-table:: Engine work of the worst call in the runs
+   :header-rows: 1
+
+   * - Call
+     - Products in 1 / 2 / 4 passes
+     - Divisions
+     - LDL^H
+     - Cycles
+   * - snapshot close
+     - 33 / 0 / 632
+     - 11
+     - complex factor and solve
+     - 3,167
+   * - end of the measurement
+     - 3,042 / 24 / 836
+     - 19
+     - complex and real factor, complex and real solve
+     - 7,544
+   * - pair close, A (``n`` = 2)
+     - 3,042 / 664 / 492
+     - 11
+     - real factor, five real solves
+     - 6,944
+   * - pair close, B (``n`` = 3)
+     - 3,170 / 936 / 508
+     - 11
+     - real factor, five real solves
+     - 7,680
+   * - pair close, ``n`` = 17
+     - 4,962 / 4,744 / 732
+     - 11
+     - real factor, five real solves
+     - 17,984
+
+``on_detect`` and a ramp step need no engine. A ramp step divides eight
+17-bit values by the largest step, which the sequencer's own small divider
+does in about 200 cycles.
+
+.. list-table:: Cycles of each piece of work, one lane
+   :header-rows: 1
+
+   * - Work
+     - Cycles
+   * - snapshot solve (complex factor and solve, ``rho``, ``total``, ``spectrum``)
+     - 3,167
+   * - pair measure (``rho``, ``total``, ``spectrum``)
+     - 135
+   * - pair projection ``b``
+     - 128
+   * - tap solve setup (``R' G``, ``M``, real factor with 8 reciprocals)
+     - 3,689
+   * - projection at the end of the measurement
+     - 384
+   * - step, or one anchor follow pass
+     - 304
+   * - change-limit evaluation
+     - 736
+   * - held cross-correlation under a narrowed spectrum
+     - 32
+   * - capture of ``h`` (16 divisions)
+     - 1,056
+
+Schedule
+~~~~~~~~
+
+The model acts on a window exactly ``kSolveSlots`` = 512 slots (1024 cycles)
+after its last slot. The raw sums of a window are in the controller 190 cycles
+after that slot (``det_valid`` at 128 cycles, then 51 words at one per cycle),
+which leaves 834 cycles. In the model runs a pair takes 6,912 slots in A and
+4,864 slots in B with 256-slot windows. After an update that moves eight codes,
+1,792 of these slots pass between the pair's last window and the next clean
+window.
+
+No practical number of lanes fits a pair close into 834 cycles, because the
+eight reciprocals alone take 504 cycles and the products more than 5,000
+passes. The design therefore moves work out of the pair close, and the model
+changes in two ways.
+
+#. The normal matrix ``M`` and its factor come from the sums of the pair's
+   first half instead of the whole pair. The engine then builds and factors
+   ``M`` during the second half, and the load ``L`` follows this ``M``. The
+   projection ``b`` and ``rho`` still use the whole pair.
+#. A call whose engine work does not fit acts at
+   ``max(kSolveSlots, ceil((190 + C) / 2))`` slots after its window's last
+   slot, where ``C`` is the sum of the call's pieces from the table above.
+   The calls of windows that end in the meantime are made at that slot, in
+   order. ``on_detect`` is not delayed.
+
+The anchor follow needs no model change. Its four passes only prepare the
+anchor for the next pair close, so the engine runs them after the update has
+been issued.
+
+.. list-table:: Engine cycles per call under the changed schedule, one lane
+   :header-rows: 1
+
+   * - Call
+     - Work before the result
+     - ``C`` (cycles)
+     - Acts, in slots after the window
+   * - ``on_detect``, load, restore wait, ramp, accumulating windows
+     - none
+     - 0
+     - ``kSolveSlots``
+   * - first half of a pair (dither flip)
+     - none, the setup (3,689) runs during the second half
+     - 0
+     - ``kSolveSlots``
+   * - pair close before convergence
+     - measure, projection, step
+     - 567
+     - ``kSolveSlots``
+   * - pair close after convergence
+     - as above, plus ``n`` change-limit evaluations
+     - 567 + 736 ``n``
+     - ``kSolveSlots`` + 235 for ``n`` = 1, + 368 per further evaluation
+   * - pair close that captures ``h``
+     - as above, plus the capture and the held correlation
+     - as above + 1,088
+     - as above + 544
+   * - snapshot close
+     - snapshot solve
+     - 3,167
+     - ``kSolveSlots`` + 1,167
+   * - end of the measurement
+     - snapshot solve, projection, setup, step
+     - 7,544
+     - ``kSolveSlots`` + 3,355
+
+The setup must be done before the pair close's step needs it. The tightest
+case is B with 64-slot windows, where the second half ends 1,856 slots after
+the first, so the setup has 3,975 cycles for its 3,689.
+
+Effect on the closed-loop figures
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Both changes were run in a modified copy of the model on twelve runs, which
+are ``cold``, ``coldseq``, ``power``, ``taperr``, ``limits-burst`` and
+``fault-b``, each in A and B. ``make tap-controller-schedule`` builds the copy
+(``tools/tapctl_opcount.py --lanes 1 --first-half-matrix``) and lists every
+check next to the model's (``tools/tapctl_compare.py``). It fails when a check
+that passes in the model misses in the copy. No such check misses under the
+changed schedule. The reported convergence moved by -0.6 to +0.6 ms, the total
+minimum by -0.6 to +1.1 dB and the digital stage minimum by -0.3 to +1.0 dB.
+The analog minimum moved by at most -0.8 dB except in ``limits-burst`` A, where
+it fell from 32.39 to 29.28 dB. The model itself misses the digital stage
+share in four places (``power`` A both branches, ``power`` B and ``taperr`` A
+branch 1). Under the changed schedule ``power`` A branch 1 (19.78 dB) and
+``power`` B (17.94 dB) still miss it.
+
+Delaying the calls alone, with ``M`` from the whole pair and the follow
+passes before the result, is not enough. Every update then comes 2,300 to
+3,100 slots later, convergence is reported up to 2.5 ms later, and the return to
+full load in ``power`` A drops the total to 37.15 and 32.07 dB.
+
+.. list-table:: Selected figures
+   :header-rows: 1
+
+   * - Run and figure
+     - Model
+     - Calls delayed only
+     - Both changes
+   * - ``cold`` A branch 0, convergence reported (ms)
+     - 10.01
+     - 12.21
+     - 10.12
+   * - ``cold`` B, convergence reported (ms)
+     - 6.22
+     - 8.38
+     - 6.57
+   * - ``limits-burst`` A, convergence reported (ms)
+     - 15.67
+     - 16.41
+     - 15.07
+   * - ``limits-burst`` B, convergence reported (ms)
+     - 11.29
+     - 13.21
+     - 11.87
+   * - ``limits-burst`` A, analog minimum (dB)
+     - 32.39
+     - 29.41
+     - 29.28
+   * - ``power`` A branch 0, total minimum (dB)
+     - 51.45
+     - 37.15
+     - 51.30
+   * - ``power`` A branch 1, total minimum (dB)
+     - 50.76
+     - 32.07
+     - 51.83
+   * - ``coldseq`` A branch 0, digital stage minimum (dB)
+     - 20.68
+     - 19.90
+     - 20.90
+
+With two lanes (eight ``MULT18X18D``) a pair close with one evaluation fits
+into ``kSolveSlots`` and a snapshot close waits 527 slots instead of 1,167.
+In the same twelve runs that version changed the analog minimum by at most
+-1.1 dB, but ``coldseq`` A branch 0 then missed the digital stage share at
+19.77 dB. One lane keeps the four multipliers per controller that the
+requirements estimate, so it is the design.
+
+In the copy, the loop holds a window's call until the engine would be done,
+using a trial call on a copy of the controller to find ``C``. The model's own
+change will compute ``C`` from the pieces that the call performs.
+
+Resources
+~~~~~~~~~
+
+A controller uses four ``MULT18X18D``, so A needs eight and B four. Its block
+RAMs are the eight of the history, about three for the sum banks and about four
+for the engine's values and the response memory. The logic is not estimated
+beyond the history's.
+
+History
+~~~~~~~
+
+``tap_history`` keeps the ring of 256 entries in eight 512x36 EBRs, with an
+entry at every 16 words. An entry's bank is ``entry[7:5]``. The ring state
+(next entry, last good entry, entries since the last good one and full)
+follows the rules of the model's ``History`` and changes at the clock edge
+that accepts a request. A reset clears the state and leaves the ring
+contents, as the model's ``reset`` does.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Description
+   * - ``dp_clk``, ``dp_rst``
+     - in
+     - 1
+     - datapath clock and reset
+   * - ``wr_valid``, ``wr_ready``
+     - in, out
+     - 1
+     - write an entry at the next position
+   * - ``wr_codes``
+     - in
+     - 8 x 16
+     - the eight codes
+   * - ``wr_steps``
+     - in
+     - 8 x 32
+     - the steps, signed, saturated to 16 bits in the entry
+   * - ``wr_rho``, ``wr_good``, ``wr_kind``
+     - in
+     - 32, 1, 2
+     - word 8 of the entry
+   * - ``mark_valid``, ``mark_ready``, ``mark_index``
+     - in, out, in
+     - 1, 1, 8
+     - set the good bit of an entry and make it the last good one
+   * - ``rd_valid``, ``rd_ready``, ``rd_index``, ``rd_word``
+     - in, out, in, in
+     - 1, 1, 8, 4
+     - read one word of an entry
+   * - ``rd_data_valid``, ``rd_data``
+     - out
+     - 1, 36
+     - the word, three cycles after the read is accepted
+   * - ``next_index``
+     - out
+     - 8
+     - ring position of the next write
+   * - ``last_good_valid``, ``last_good_index``
+     - out
+     - 1, 8
+     - the last good entry
+   * - ``since_good``
+     - out
+     - 8
+     - entries written since the last good one, held at 255
+   * - ``full``
+     - out
+     - 1
+     - 255 entries in a row not good since a good one
+
+One request is accepted at a time, a write before a mark and a mark before a
+read, and none while ``dp_rst`` is asserted. The ready outputs stay low for
+10 cycles after a write is accepted and for 4 after a mark, which rewrites word
+8 with the good bit set. Words 9 to 15
+of an entry are never written.
+
+``make tap-history-test`` runs the RTL in Verilator against the model's
+``History`` class through a C++ testbench: 600 mixed writes, marks and reads,
+a run of 300 entries that are not good, resets during a write and during a
+mark with a request in the first cycle after each, and 3,000 writes over
+eleven wraps of the ring. Every write and mark is followed by a comparison of
+the ring state, and the packed words of the entries read back are compared
+with ``History::pack`` and through ``History::unpack``. The run passes 56,205
+checks. The target then plants three faults in copies of the RTL (full at 254
+entries, a wrong positive saturation, the mark setting bit 33) and fails
+unless each is caught, which they are.
+
+.. list-table:: Out of context at 163.84 MHz (``make tap-history-ooc``)
+   :header-rows: 1
+
+   * - Seed
+     - Fmax
+     - LUT sites
+     - Flip-flops
+     - EBR
+   * - nextpnr default
+     - 185.15 MHz
+     - 803
+     - 748
+     - 8
+   * - 2
+     - 180.77 MHz
+     - 803
+     - 748
+     - 8
+
+Build status
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Status
+   * - history (``tap_history``)
+     - built, unit test passes, meets 163.84 MHz out of context on two seeds
+   * - sequencer, sum accumulator, engine, response memory
+     - not built
+   * - the two schedule changes and the 36-bit saturations in the model
+     - not in the model, tried only in a modified copy
