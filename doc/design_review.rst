@@ -368,16 +368,16 @@ met.
        the counter is reloaded 4 multiframes away. Every elastic buffer sees
        the jump, drops its groups and learns the epoch again, so both
        branches lose their reference and restore.
-     - One assumed SYSREF period, stated once in the Clock and reset plan,
-       sets both the shell's parameter and the testbench. The shell could
-       also check only the position within the multiframe, which makes the
-       period irrelevant as long as it is a whole number of multiframes.
-     - top-level test sysref_period_4 (sysref_glitch with SYSREF every 4
-       multiframes, full run only). A host arm in traffic is not covered.
-     - fixed: the Clock and reset plan now assumes 8 multiframes, as the
-       shell and testbench do. sysref_period_4 stays in the full run and
-       fails, because a board with SYSREF every 4 multiframes is outside
-       that assumption. A host arm in traffic is not covered.
+     - The shell compares a pulse only with the position within the
+       multiframe, which makes the period irrelevant as long as it is a
+       whole number of multiframes. The shell has no period parameter.
+     - ``make link-test`` (tb_link steps SYSREF every 1, 3, 5 and 4
+       multiframes, stray pulse with SYSREF every 3 multiframes, host arm on
+       the grid, host arm with SYSREF moved by 100 cycles), top-level tests
+       sysref_glitch, sysref_period_3 (also in the short run, B) and
+       sysref_period_4 (full run), each with a host arm in traffic
+     - fixed, and the Clock and reset plan no longer assumes a period. All
+       the tests named pass.
    * - R3-10
      - minor
      - The Host registers section says that reads have no side effects, but

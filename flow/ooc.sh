@@ -9,7 +9,8 @@ frequency=164
 scale=1.33333
 out=${BUILD:-build}/flow/ooc/$unit
 mkdir -p "$out"
-sources=$(flow/sources.sh | tr '\n' ' ')
+# Take a unit's own file list from OOC_SOURCES while it is outside the top level
+sources=${OOC_SOURCES:-$(flow/sources.sh | tr '\n' ' ')}
 datdir=$(yosys-config --datdir)
 grep -qE "^[[:space:]]*module[[:space:]]+$unit\b" $sources || { echo "ooc: no module $unit in the sources" >&2; exit 2; }
 

@@ -247,7 +247,7 @@ confirmed against the board's parts.
      - ±15 % about 310 MHz / 11, so 23.95 to 32.41 MHz
      - ``osc_clk`` timed at 32.5 MHz, restore timeline at 23.95 MHz
    * - SYSREF period
-     - 8 multiframes (66.67 µs)
+     - any whole number of multiframes (8.33 µs each)
      - comparison of later pulses with the local multiframe counter
    * - SYSREF pulse
      - one ``ref_clk`` period high, launched by a ``ref_clk`` rising edge,

@@ -56,15 +56,21 @@ Common rules
 ``dp_rst`` is released and then without a gap. The first sample after the
 reset is sample 0. In B both halves must see ``in_valid`` in the same cycle.
 
-``cfg_apply`` is high for one cycle, together with ``in_valid`` of the first
-sample that must use the new values. Each unit gets its own strobe at its own
-input, so the aligner's strobe comes with the reference word 0 and the
-canceller's strobe 12 cycles later with the received word 0. The unit takes
-the ``cfg_*`` inputs in that cycle, and ``cfg_load_*`` also in the cycle after
-it, so they need to be stable only in those two cycles. Two applies must be
-at least 4 slots apart. Inside the canceller ``cfg_apply`` and ``cfg_active``
-select the load of up to 384 accumulator bits in the same cycle, so drive them
-straight from registers.
+The apply strobe is high for one cycle, together with ``in_valid`` of the
+first sample that must use the new values. Each unit gets its own strobe at
+its own input, so the aligner's strobe comes with the reference word 0 and the
+canceller's strobe 12 cycles later with the received word 0. The aligner takes
+it as ``cfg_apply`` in that cycle. The canceller takes it one cycle early, as
+``cfg_apply_next`` together with ``in_valid_next``, and registers the apply and
+the coefficient load itself. The load selects up to 384 accumulator bits, and
+in B the valid register sits at the far edge of the die, so the select must
+start at a flip-flop inside the unit.
+
+The units take the ``cfg_*`` inputs in the cycle of the apply, and
+``cfg_load_*`` also in the cycle after it. The canceller also reads
+``cfg_active`` in the cycle before the apply, to decide the load, so its
+``cfg_*`` inputs must be stable from the cycle of ``cfg_apply_next`` to the
+cycle after the apply. Two applies must be at least 4 slots apart.
 
 ``dp_rst`` is active high, asserted asynchronously and released synchronously
 to ``dp_clk``. It returns every delay line and tap to zero and not stale, and
@@ -214,6 +220,10 @@ Ports
      - in
      - 1
      - samples ``x[n]`` and ``d[n]`` present
+   * - ``in_valid_next``
+     - in
+     - 1
+     - ``in_valid`` of the next cycle
    * - ``in_odd``
      - in
      - 1
@@ -232,10 +242,10 @@ Ports
      - 16, 16, 1
      - aligned reference of the other half in the same cycle, straight from
        that aligner's output register
-   * - ``cfg_apply``
+   * - ``cfg_apply_next``
      - in
      - 1
-     - take the ``cfg_*`` values from this sample on
+     - take the ``cfg_*`` values from the sample of the next cycle on
    * - ``cfg_active``, ``cfg_adapt``
      - in
      - 1
@@ -449,8 +459,9 @@ Verification
 ``make dsp-test`` replays the bit-exact model's vectors in
 ``tests/cases/datapath`` (aligner and canceller, A and B) through Icarus and
 compares every output sample, its stale flag and its latency. For the
-canceller it also compares the accumulators with every ``coef`` record. A
-mismatch is printed with the slot index, the expected and the received value.
+canceller it also compares the accumulators with every ``coef`` record, and
+drives ``in_valid_next`` and ``cfg_apply_next`` in the cycle before each slot
+as the top level does. A mismatch is printed with the slot index, the expected and the received value.
 
 The committed aligner vectors start with ``DINT = 0``, so they never read a
 delay-memory entry that has not been written since the reset. The target

@@ -30,13 +30,16 @@ would have had counting from zero at the first edge that saw SYSREF high, so
 cycle 0 of the multiframe starts at that edge.
 
 A rising edge that arrives while the counter is not armed is only compared.
-It must land on cycle 0 of a multiframe whose count is a multiple of the
-SYSREF period (8 multiframes, assumed). Any other edge sets the sticky
-``sysref_alarm`` and leaves the counter alone, so a glitch cannot move the
-latency in mid-traffic. A load that lands exactly on the running grid
-changes nothing, so a host arm with a steady SYSREF leaves the buffers and
+It must land on cycle 0 of a multiframe of the loaded counter. The multiframe
+count is not compared, so SYSREF can come at any whole number of multiframes
+(every 1, 3, 4, 5 or 8 multiframes, for example), and the period can change
+without an alarm. Any other edge sets the sticky ``sysref_alarm`` and leaves
+the counter alone, so a glitch cannot move the latency in mid-traffic. A load
+that lands exactly on the running grid changes nothing, not even the
+multiframe count, so a host arm with a steady SYSREF leaves the buffers and
 links undisturbed. A load that moves the counter invalidates every elastic
-buffer until it has refilled.
+buffer until it has refilled, and the latency then counts from the new
+epoch.
 
 The SYSREF pin must meet its setup and hold budget against ``dp_clk``. If it
 does not, the counter can load one cycle early or late after a reset, and
@@ -184,5 +187,5 @@ Assumptions
   models. The silicon figures are assumed to be equal until measured. A
   difference shifts the pin-to-pin figure by a constant and the arrival by
   less than the margin.
-* SYSREF has a period of 8 multiframes (66.7 µs) and meets its pin budget,
-  both assumed.
+* SYSREF comes at a whole number of multiframes (8.33 µs each) and meets its
+  pin budget, both assumed.

@@ -30,9 +30,6 @@ own ``DELAYF`` between the pad and the ``IDDRX2F``.
      - 12
      - pipeline latency of the reference aligner in cycles (assumed); the
        reference groups (R0a, R1a) are read this many cycles earlier
-   * - ``SYSREF_PERIOD_MF``
-     - 8
-     - SYSREF period in multiframes (assumed), a power of two
 
 .. list-table:: Ports
    :header-rows: 1
@@ -110,7 +107,8 @@ own ``DELAYF`` between the pad and the ``IDDRX2F``.
    * - ``local_mf[15:0]``
      - out
      - ``dp_clk``
-     - local multiframe count, cleared by a SYSREF load
+     - local multiframe count, cleared by a SYSREF load that moves the
+       counter
    * - ``sync_force``
      - in
      - async
@@ -531,10 +529,11 @@ Verification
 ``make link-test`` builds ``tb/unit/link/tb_link.sv`` with Verilator
 (``--timing``) and runs it. The testbench drives both links from a lane model
 with the skews below, ±60 ps of random jitter on every edge, a 1 ns launch
-offset, SYSREF every 8 multiframes, and a 16-cycle delay in place of the
-canceller from the received groups to the transmit link. Every fresh sample
-must carry the word whose slot lies a fixed number of cycles back, the same
-after every drop, reset and relock. The transmit lanes are deserialized on
+offset, SYSREF every 8 multiframes (later every 1, 3, 5, 4 and 3), and a
+16-cycle delay in place of the canceller from the received groups to the
+transmit link. Every fresh sample must carry the word whose slot lies a fixed
+number of cycles back on the grid of the loaded counter, the same after every
+drop, reset, relock and SYSREF load. The transmit lanes are deserialized on
 ``tx_clk`` and every word is checked for its CRC, its marker position and its
 pin-to-pin latency.
 
@@ -548,7 +547,7 @@ pin-to-pin latency.
    * - 1
      - 5200, 0, 3000, 700, 6100, 2500, 1200, 4000
 
-.. list-table:: Unit test steps (run of ``make link-test``, 32 passed, 0 failed)
+.. list-table:: Unit test steps (run of ``make link-test``, 48 passed, 0 failed)
    :header-rows: 1
 
    * - Step
@@ -571,21 +570,33 @@ pin-to-pin latency.
      - clock loss seen from the heartbeat, no old word replayed
    * - stray SYSREF pulse
      - ``sysref_alarm`` set, no sample moved
+   * - SYSREF every 1, 3, 5 and 4 multiframes, three pulses each
+     - no alarm, counter not moved, no stale sample on the received groups
+   * - stray pulse in word 200 with SYSREF every 3 multiframes
+     - ``sysref_alarm`` set, counter not moved, no sample moved
+   * - host arm in traffic, next pulse on the grid
+     - counter loaded without a move, no alarm, no stale sample, same
+       latency
    * - ``rx0_rst`` alone in mid-traffic
      - link 0 groups invalid during reset, back afterwards
    * - ``dp_rst`` alone in mid-traffic
      - ports idle in reset, no fresh sample in the first cycle after it,
        links stay in data mode, same latency afterwards
+   * - host arm with SYSREF moved by 100 cycles (last step)
+     - counter moved once, groups released again, every word read at its
+       offset on the new grid, pin-to-pin latency from the new epoch
+       unchanged (100 cycles longer from the ASIC's pins), no alarm from
+       later pulses
    * - transmit link
-     - 102096 words checked, CRC and marker grid correct, pin-to-pin latency
-       57.13 cycles throughout
+     - 196272 words checked, CRC and marker grid correct, pin-to-pin latency
+       57.13 cycles throughout, counted from the loaded epoch
 
 A copy of the buffer without the invalid latch, with staleness from the tag
 alone, was run through the same testbench. It replayed words 16 multiframes
 old (read 16408 cycles after their slot instead of 24) after the first link
 drop, and the testbench failed.
 
-The run takes about 30 s of simulation and 25 s of Verilator build.
+The run takes about 60 s of simulation and 25 s of Verilator build.
 ``make link-lint`` runs Verilator ``-Wall`` on the shell with the models and
 on each common block, compiles the shell with Icarus ``-g2012`` and
 elaborates it with Yosys ``read_slang``. The waivers are in the models only

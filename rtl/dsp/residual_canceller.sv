@@ -8,6 +8,7 @@ module residual_canceller #(
   input  logic                dp_rst,
 
   input  logic                in_valid,
+  input  logic                in_valid_next,
   input  logic                in_odd,
   input  logic signed [15:0]  x_i,
   input  logic signed [15:0]  x_q,
@@ -19,7 +20,7 @@ module residual_canceller #(
   input  logic signed [15:0]  x_peer_q,
   input  logic                x_peer_stale,
 
-  input  logic                cfg_apply,
+  input  logic                cfg_apply_next,
   input  logic                cfg_active,
   input  logic                cfg_adapt,
   input  logic [4:0]          cfg_mu_shift,
@@ -58,12 +59,30 @@ module residual_canceller #(
   logic signed [13:0] d_q_pipe [1:8];
 
   logic       active_now;
+  logic       active_next;
   logic       adapt_now;
   logic [3:0] mu_select;
+  logic       cfg_apply;
+  logic       apply_taken;
   logic       load_start;
   logic       load_pending;
 
-  assign load_start = in_valid && cfg_apply && cfg_active && !active_now;
+  // Decide the apply and the load a cycle early from the next valid, so the
+  // strobe that selects the load into every accumulator starts at a flip-flop
+  // of this unit. The valid register sits at the far edge of the die.
+  assign active_next = apply_taken ? cfg_active : active_now;
+
+  always_ff @(posedge dp_clk or posedge dp_rst) begin
+    if (dp_rst) begin
+      cfg_apply   <= 1'b0;
+      apply_taken <= 1'b0;
+      load_start  <= 1'b0;
+    end else begin
+      cfg_apply   <= cfg_apply_next;
+      apply_taken <= cfg_apply_next && in_valid_next;
+      load_start  <= cfg_apply_next && in_valid_next && cfg_active && !active_next;
+    end
+  end
 
   // Track each sample down the pipeline
   always_ff @(posedge dp_clk or posedge dp_rst) begin
@@ -98,7 +117,7 @@ module residual_canceller #(
       load_pending <= 1'b0;
     end else begin
       load_pending <= load_start;
-      if (in_valid && cfg_apply) begin
+      if (apply_taken) begin
         active_now <= cfg_active;
         adapt_now  <= cfg_adapt;
         mu_select  <= 4'(cfg_mu_shift - 5'd8);

@@ -1,9 +1,8 @@
 // Sample-link shell
 
 module link_shell #(
-  parameter int RELEASE_OFFSET   = 30,
-  parameter int ALIGN_LATENCY    = 12,
-  parameter int SYSREF_PERIOD_MF = 8
+  parameter int RELEASE_OFFSET = 30,
+  parameter int ALIGN_LATENCY  = 12
 ) (
   input  logic             rx0_eclk,
   input  logic             rx0_sclk,
@@ -170,9 +169,7 @@ module link_shell #(
   assign rx_valid_next = &group_valid_next;
 
   // local multiframe counter
-  link_sysref #(
-    .PERIOD_MF (SYSREF_PERIOD_MF)
-  ) u_sysref (
+  link_sysref u_sysref (
     .dp_clk       (dp_clk),
     .dp_rst       (dp_rst),
     .sysref_pad   (sysref),

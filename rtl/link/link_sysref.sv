@@ -1,8 +1,6 @@
 // SYSREF and local multiframe counter
 
-module link_sysref #(
-  parameter int PERIOD_MF = 8
-) (
+module link_sysref (
   input  logic        dp_clk,
   input  logic        dp_rst,
   input  logic        sysref_pad,
@@ -21,8 +19,7 @@ module link_sysref #(
   // The counter is loaded three edges after the first edge that sees SYSREF
   // high at the pin, so it is given the value it would have had counting from
   // zero at that edge.
-  localparam logic [9:0] LOAD_CYCLE  = 10'd2;
-  localparam int         PERIOD_BITS = $clog2(PERIOD_MF);
+  localparam logic [9:0] LOAD_CYCLE = 10'd2;
 
   (* syn_useioff = 1 *) logic sysref_io;
   logic sysref_sync;
@@ -43,9 +40,10 @@ module link_sysref #(
     end
   end
 
+  // Accept a pulse on any multiframe boundary, so the SYSREF period can be
+  // any whole number of multiframes. The multiframe count is not compared.
   assign sysref_rise = sysref_sync && !sysref_last;
-  assign on_grid     = (local_cycle == LOAD_CYCLE - 10'd1) &&
-                       (local_mf[PERIOD_BITS-1:0] == '0);
+  assign on_grid     = local_cycle == LOAD_CYCLE - 10'd1;
 
   // count, load while armed, compare otherwise
   always_ff @(posedge dp_clk or posedge dp_rst) begin

@@ -45,7 +45,6 @@ module txlc_top #(
 
     localparam int RELEASE_OFFSET = 30;
     localparam int ALIGN_LATENCY = 12;
-    localparam int SYSREF_PERIOD_MF = 8;
 
     // A sample leaves the shell five cycles after its buffer read, so it trails the local cycle by its read offset plus five
     localparam int READ_PIPELINE = 5;
@@ -118,8 +117,7 @@ module txlc_top #(
 
     link_shell #(
         .RELEASE_OFFSET(RELEASE_OFFSET),
-        .ALIGN_LATENCY(ALIGN_LATENCY),
-        .SYSREF_PERIOD_MF(SYSREF_PERIOD_MF)
+        .ALIGN_LATENCY(ALIGN_LATENCY)
     ) shell (
         .rx0_eclk,
         .rx1_eclk,
@@ -303,8 +301,8 @@ module txlc_top #(
     logic       received_odd;
     logic       apply_pending;
     logic       aligner_apply;
-    logic [ALIGN_LATENCY-1:0] apply_delay;
-    logic       canceller_apply;
+    logic [ALIGN_LATENCY-2:0] apply_delay;
+    logic       canceller_apply_next;
 
     assign next_cycle = local_cycle + 10'd1;
 
@@ -323,7 +321,8 @@ module txlc_top #(
         end
     end
 
-    assign canceller_apply = apply_delay[ALIGN_LATENCY-1];
+    // The cancellers register their own apply, so they take it a cycle ahead
+    assign canceller_apply_next = apply_delay[ALIGN_LATENCY-2];
 
     always_ff @(posedge dp_clk or posedge dp_rst) begin
         if (dp_rst) begin
@@ -334,7 +333,7 @@ module txlc_top #(
             aligner_apply <= apply_pending && aligner_slot_early && rx_valid_next;
             if (set_taken) apply_pending <= 1'b1;
             else if (aligner_apply) apply_pending <= 1'b0;
-            apply_delay <= {apply_delay[ALIGN_LATENCY-2:0], aligner_apply};
+            apply_delay <= {apply_delay[ALIGN_LATENCY-3:0], aligner_apply};
         end
     end
 
@@ -392,6 +391,7 @@ module txlc_top #(
             .dp_clk,
             .dp_rst,
             .in_valid(rx_valid[2 * unit + 1]),
+            .in_valid_next(rx_valid_next),
             .in_odd(received_odd),
             .x_i(x_i[unit]),
             .x_q(x_q[unit]),
@@ -402,7 +402,7 @@ module txlc_top #(
             .x_peer_i(VARIANT == 0 ? 16'd0 : x_i[OTHER]),
             .x_peer_q(VARIANT == 0 ? 16'd0 : x_q[OTHER]),
             .x_peer_stale(VARIANT == 0 ? 1'b0 : x_stale[OTHER]),
-            .cfg_apply(canceller_apply),
+            .cfg_apply_next(canceller_apply_next),
             .cfg_active(cfg_active[SET]),
             .cfg_adapt(cfg_adapt[SET]),
             .cfg_mu_shift(cfg_mu_shift[SET]),

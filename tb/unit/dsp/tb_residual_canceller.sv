@@ -21,6 +21,7 @@ module tb_residual_canceller;
 
   // Stimulus per half
   logic               in_valid;
+  logic               in_valid_next;
   logic               in_odd;
   logic signed [15:0] x_i [2];
   logic signed [15:0] x_q [2];
@@ -28,7 +29,7 @@ module tb_residual_canceller;
   logic signed [13:0] d_i [2];
   logic signed [13:0] d_q [2];
   logic               d_stale [2];
-  logic               cfg_apply;
+  logic               cfg_apply_next;
   logic               cfg_active;
   logic               cfg_adapt;
   logic [4:0]         cfg_mu_shift;
@@ -52,6 +53,7 @@ module tb_residual_canceller;
       .dp_clk         (dp_clk),
       .dp_rst         (dp_rst),
       .in_valid       (in_valid),
+      .in_valid_next  (in_valid_next),
       .in_odd         (in_odd),
       .x_i            (x_i[h]),
       .x_q            (x_q[h]),
@@ -62,7 +64,7 @@ module tb_residual_canceller;
       .x_peer_i       (VARIANT != 0 ? x_i[1-h] : 16'sd0),
       .x_peer_q       (VARIANT != 0 ? x_q[1-h] : 16'sd0),
       .x_peer_stale   (VARIANT != 0 ? x_stale[1-h] : 1'b0),
-      .cfg_apply      (cfg_apply),
+      .cfg_apply_next (cfg_apply_next),
       .cfg_active     (cfg_active),
       .cfg_adapt      (cfg_adapt),
       .cfg_mu_shift   (cfg_mu_shift),
@@ -158,39 +160,20 @@ module tb_residual_canceller;
   logic [13:0] row_d_i [2];
   logic [13:0] row_d_q [2];
 
-  // Drive one slot: in_valid in the first cycle, noise in the second. A row
-  // that loads the taps overwrites them in the cycle after its in_valid, so the
-  // accumulators of the row before it are checked one slot early. The rows
-  // before a load are in bypass, where the taps hold.
+  // Drive one slot: noise with the next valid and apply in the first cycle,
+  // then in_valid in the second. A row that loads the taps overwrites them in
+  // the cycle after its in_valid, so the accumulators of the row before it are
+  // checked one slot early. The rows before a load are in bypass, where the
+  // taps hold.
   logic loads_now;
   logic loaded_last;
   logic active_last;
 
-  task automatic drive_slot(input logic apply, input int row);
-    in_valid  = 1'b1;
-    in_odd    = row_odd;
-    cfg_apply = apply;
-    for (int h = 0; h < 2; h++) begin
-      x_stale[h] = row_x_stale[h];
-      x_i[h]     = row_x_i[h];
-      x_q[h]     = row_x_q[h];
-      d_stale[h] = row_d_stale[h];
-      d_i[h]     = row_d_i[h];
-      d_q[h]     = row_d_q[h];
-    end
-    loads_now = apply && cfg_active && !active_last;
-    if (!loaded_last)
-      check_taps(row - 2);
-    if (loads_now)
-      check_taps(row - 1);
-    loaded_last = loads_now;
-    if (apply)
-      active_last = cfg_active;
-    @(posedge dp_clk);
-    #1;
-    in_valid  = 1'b0;
-    in_odd    = 1'($urandom);
-    cfg_apply = 1'b0;
+  task automatic drive_noise(input logic valid_next, input logic apply_next);
+    in_valid       = 1'b0;
+    in_valid_next  = valid_next;
+    cfg_apply_next = apply_next;
+    in_odd         = 1'($urandom);
     for (int h = 0; h < 2; h++) begin
       x_stale[h] = 1'($urandom);
       x_i[h]     = 16'($urandom);
@@ -199,6 +182,34 @@ module tb_residual_canceller;
       d_i[h]     = 14'($urandom);
       d_q[h]     = 14'($urandom);
     end
+  endtask
+
+  task automatic drive_slot(input logic apply, input int row);
+    drive_noise(1'b1, apply);
+    @(posedge dp_clk);
+    #1;
+    in_valid       = 1'b1;
+    in_valid_next  = 1'b0;
+    cfg_apply_next = 1'b0;
+    in_odd         = row_odd;
+    for (int h = 0; h < 2; h++) begin
+      x_stale[h] = row_x_stale[h];
+      x_i[h]     = row_x_i[h];
+      x_q[h]     = row_x_q[h];
+      d_stale[h] = row_d_stale[h];
+      d_i[h]     = row_d_i[h];
+      d_q[h]     = row_d_q[h];
+    end
+    if (row < MAX_SLOTS)
+      sent_cycle[row] = cycle;
+    loads_now = apply && cfg_active && !active_last;
+    if (!loaded_last)
+      check_taps(row - 2);
+    if (loads_now)
+      check_taps(row - 1);
+    loaded_last = loads_now;
+    if (apply)
+      active_last = cfg_active;
     @(posedge dp_clk);
     #1;
   endtask
@@ -227,9 +238,10 @@ module tb_residual_canceller;
     active_last  = 1'b0;
     for (int h = 0; h < 2; h++) checked[h] = 0;
     for (int r = 0; r < MAX_SLOTS; r++) coef_given[r] = '0;
-    in_valid     = 1'b0;
-    in_odd       = 1'b0;
-    cfg_apply    = 1'b0;
+    in_valid       = 1'b0;
+    in_valid_next  = 1'b0;
+    in_odd         = 1'b0;
+    cfg_apply_next = 1'b0;
     cfg_active   = 1'b0;
     cfg_adapt    = 1'b0;
     cfg_mu_shift = 5'd16;
@@ -352,7 +364,6 @@ module tb_residual_canceller;
             expect_stale[h][rows] = field[6 + 6*h][0];
           end
           slot_index[rows] = 24'(field[0]);
-          sent_cycle[rows] = cycle;
           last_row = rows;
           rows++;
           drive_slot(apply_next, rows - 1);
@@ -366,8 +377,9 @@ module tb_residual_canceller;
         $display("  reset after %0d rows, then the file again from its start, %0d passed, %0d failed",
                  rows, passed, failed);
         #2 dp_rst = 1'b1;
-        in_valid  = 1'b0;
-        cfg_apply = 1'b0;
+        in_valid       = 1'b0;
+        in_valid_next  = 1'b0;
+        cfg_apply_next = 1'b0;
         repeat (3) @(posedge dp_clk);
         for (int h = 0; h < HALVES; h++)
           if (out_valid[h] !== 1'b0) begin

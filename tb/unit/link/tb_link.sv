@@ -10,7 +10,6 @@ module tb_link;
   localparam longint CYCLE           = 4 * UI;
   localparam longint WORD            = 8 * UI;
   localparam longint MULTIFRAME      = 1024 * CYCLE;
-  localparam longint SYSREF_PERIOD   = 8 * MULTIFRAME;
   localparam longint LAUNCH          = 1000;
   localparam int     JITTER          = 60;
   localparam int     READ_PIPE       = 6;
@@ -257,15 +256,28 @@ module tb_link;
 
   // ------------------------------------------------------------------
   // SYSREF, one dp_clk cycle wide, half a cycle ahead of the edge that
-  // samples it
+  // samples it, every sysref_period_mf multiframes of the grid that starts at
+  // ORIGIN plus sysref_shift
+
+  int     sysref_period_mf = 8;
+  longint sysref_shift = 0;
+  longint sysref_pulses = 0;
+
+  // The checkers follow the grid of the loaded counter, which moves only when
+  // the test has seen the counter jump.
+  longint grid_shift = 0;
 
   initial begin
+    longint frame;
+    frame = 0;
     #(ORIGIN - CYCLE / 2);
     forever begin
       sysref = 1'b1;
+      sysref_pulses++;
       #(CYCLE);
       sysref = 1'b0;
-      #(SYSREF_PERIOD - CYCLE);
+      frame += sysref_period_mf;
+      #(ORIGIN + sysref_shift - CYCLE / 2 + frame * MULTIFRAME - $time);
     end
   end
 
@@ -303,7 +315,7 @@ module tb_link;
   longint local_time;
 
   always @(posedge dp_clk) begin
-    local_time = (longint'($time) - ORIGIN) / CYCLE;
+    local_time = (longint'($time) - ORIGIN - grid_shift) / CYCLE;
     for (int group = 0; group < 4; group++) begin
       if (rx_valid[group] && !dp_rst) begin
         if (rx_stale[group]) begin
@@ -337,6 +349,13 @@ module tb_link;
     end
   end
 
+  longint counter_jumps = 0;
+
+  // Count counter moves in mid-cycle, where the one-cycle jump strobe is settled
+  always @(negedge dp_clk) begin
+    if (!dp_rst && dut.local_jump) counter_jumps++;
+  end
+
   // ------------------------------------------------------------------
   // transmit checker: deserialize the lanes on the forwarded clock
 
@@ -361,9 +380,9 @@ module tb_link;
     if (word[3] && group == 0) begin
       if (!marker_known) begin
         marker_known = 1'b1;
-        marker_phase = modulo(first_bit - ORIGIN, MULTIFRAME);
+        marker_phase = modulo(first_bit - ORIGIN - grid_shift, MULTIFRAME);
         $display("%0t transmit marker leaves %0d ps after local word 0", $time, marker_phase);
-      end else if (modulo(first_bit - ORIGIN, MULTIFRAME) != marker_phase) begin
+      end else if (modulo(first_bit - ORIGIN - grid_shift, MULTIFRAME) != marker_phase) begin
         tx_bad++;
         $display("%0t ERROR transmit marker off the local multiframe grid", $time);
       end
@@ -378,7 +397,7 @@ module tb_link;
       $display("%0t ERROR transmit group %0d carries group %0d", $time, group, word[17:16]);
       return;
     end
-    p2p = first_bit - ORIGIN - LAUNCH - number * WORD;
+    p2p = first_bit - ORIGIN - LAUNCH - number * WORD - grid_shift;
     if (!p2p_known) begin
       p2p_known = 1'b1;
       p2p_seen  = p2p;
@@ -481,6 +500,30 @@ module tb_link;
     return floor_div(longint'($time) - ORIGIN - LAUNCH, WORD) + lead_words;
   endfunction
 
+  task automatic wait_pulses(input int count);
+    repeat (count) @(negedge sysref);
+  endtask
+
+  // Drive the one-cycle commands from the falling edge, away from the edge
+  // that samples them
+  task automatic clear_status();
+    @(negedge dp_clk);
+    status_clear = 1'b1;
+    @(negedge dp_clk);
+    status_clear = 1'b0;
+  endtask
+
+  task automatic arm_sysref();
+    @(negedge dp_clk);
+    sysref_arm = 1'b1;
+    @(negedge dp_clk);
+    sysref_arm = 1'b0;
+    wait_cycles(1);
+  endtask
+
+  int     period_list [4] = '{1, 3, 5, 4};
+  longint mark_jumps;
+  longint mark_pulses;
   longint mark_good [4];
   longint mark_stale [4];
   longint mark_errors;
@@ -603,6 +646,57 @@ module tb_link;
     wait_cycles(2048);
     check(sysref_alarm && &group_valid && total_wrong() == mark_errors, "alarm raised, counter kept");
 
+    // SYSREF at periods of 1, 3, 5 and 4 multiframes, each on the grid
+    foreach (period_list[index]) begin
+      $display("%0t step: SYSREF every %0d multiframes", $time, period_list[index]);
+      sysref_period_mf = period_list[index];
+      wait_pulses(2);
+      clear_status();
+      mark_jumps  = counter_jumps;
+      mark_errors = total_wrong();
+      mark_pulses = sysref_pulses;
+      for (int group = 0; group < 4; group++) mark_stale[group] = stale_samples[group];
+      wait_pulses(3);
+      check(sysref_pulses - mark_pulses >= 3 && !sysref_alarm && counter_jumps == mark_jumps,
+            $sformatf("period %0d: %0d pulses, alarm %0d, %0d counter moves", period_list[index],
+                      sysref_pulses - mark_pulses, sysref_alarm, counter_jumps - mark_jumps));
+      check(&group_valid && total_wrong() == mark_errors && stale_samples[1] == mark_stale[1] &&
+            stale_samples[3] == mark_stale[3], $sformatf("period %0d: groups released, no stale sample",
+                                                       period_list[index]));
+    end
+
+    // a pulse off the multiframe boundary with a period of 3
+    $display("%0t step: stray SYSREF pulse with a period of 3 multiframes", $time);
+    sysref_period_mf = 3;
+    wait_pulses(1);
+    clear_status();
+    mark_jumps  = counter_jumps;
+    mark_errors = total_wrong();
+    @(posedge dp_clk iff local_word == 9'd200);
+    sysref = 1'b1;
+    wait_cycles(1);
+    sysref = 1'b0;
+    wait_pulses(2);
+    check(sysref_alarm && counter_jumps == mark_jumps && &group_valid && total_wrong() == mark_errors,
+          "period 3: off-grid pulse raises the alarm, counter kept");
+
+    // host arm in traffic with the pulse on the running grid
+    $display("%0t step: host arm with SYSREF on the grid", $time);
+    clear_status();
+    mark_jumps  = counter_jumps;
+    mark_errors = total_wrong();
+    for (int group = 0; group < 4; group++) mark_stale[group] = stale_samples[group];
+    arm_sysref();
+    check(sysref_armed, "counter armed");
+    wait_pulses(1);
+    wait_cycles(8);
+    check(!sysref_armed && sysref_loaded && !sysref_alarm && counter_jumps == mark_jumps,
+          $sformatf("armed pulse on the grid loads, armed %0d, loaded %0d, alarm %0d, %0d counter moves",
+                    sysref_armed, sysref_loaded, sysref_alarm, counter_jumps - mark_jumps));
+    wait_cycles(2048);
+    check(&group_valid && total_wrong() == mark_errors && stale_samples[1] == mark_stale[1] &&
+          stale_samples[3] == mark_stale[3] && tx_bad == 0, "no stale sample, latency unchanged");
+
     // receive reset alone
     $display("%0t step: rx0_sclk reset alone", $time);
     rx_reset_request[0] = 1'b1;
@@ -625,6 +719,33 @@ module tb_link;
     check(released && total_wrong() == 0, "groups back after dp_clk reset, same latency");
     check(rx0_failures + rx1_failures == mark_time && dut.g_link[0].u_rx.up && dut.g_link[1].u_rx.up,
           "links stay in data mode through a dp_clk reset");
+
+    // host arm with SYSREF moved by 100 cycles: the counter follows it, the
+    // groups refill, and every word keeps its read offset on the new grid
+    $display("%0t step: host arm with SYSREF moved by 100 cycles", $time);
+    mark_jumps  = counter_jumps;
+    mark_errors = total_wrong();
+    @(posedge sysref);
+    sysref_shift = 100 * CYCLE;
+    @(negedge sysref);
+
+    // Arm only after the last pulse of the old grid has passed the
+    // synchronizer, or that pulse takes the arm
+    wait_cycles(8);
+    arm_sysref();
+    for (int cycle = 0; cycle < 4 * 1024 && counter_jumps == mark_jumps; cycle++) @(posedge dp_clk);
+    wait_cycles(4);
+    grid_shift = sysref_shift;
+    check(counter_jumps == mark_jumps + 1 && sysref_loaded && !sysref_armed,
+          $sformatf("armed pulse moved the counter, armed %0d, loaded %0d, %0d counter moves", sysref_armed,
+                    sysref_loaded, counter_jumps - mark_jumps));
+    wait_released(40, released);
+    check(released && total_wrong() == mark_errors, "groups back, each word read at its offset on the new grid");
+    wait_cycles(2048);
+    check(tx_bad == 0, "pin-to-pin latency on the new grid as before");
+    clear_status();
+    wait_pulses(2);
+    check(!sysref_alarm && counter_jumps == mark_jumps + 1, "later pulses on the new grid raise no alarm");
 
     wait_cycles(2048);
     check(tx_bad == 0 && tx_words > 10000, $sformatf("%0d transmit words checked, %0d zero", tx_words, tx_zero));
