@@ -85,7 +85,7 @@ tap-history-ooc:
 	    | tee $(TAP_HISTORY_OUT)/ooc_seed$(TAP_HISTORY_SEED2).txt; \
 	test $${PIPESTATUS[0]} -eq 0 && test $$status -eq 0
 
-# Operation count, cycle budget and schedule of the tap controller from the closed-loop model runs
+# Operation count and cycle budget of the tap controller, and its schedule from counted cycles against the model's
 TAP_CONTROLLER_OUT      ?= $(BUILD)/tap_controller
 TAP_CONTROLLER_COUNTED  := cold:A cold:B fault-b:A fault-b:B
 TAP_CONTROLLER_SCHEDULE := cold:A cold:B coldseq:A coldseq:B power:A power:B taperr:A taperr:B \
@@ -100,7 +100,7 @@ tap-controller-budget: $(call tap_controller_logs,$(TAP_CONTROLLER_COUNTED))
 	python3 tools/tapctl_budget.py --counts $(TAP_CONTROLLER_OUT)/opcount
 
 tap-controller-schedule: $(call tap_controller_logs,$(TAP_CONTROLLER_SCHEDULE))
-	python3 tools/tapctl_opcount.py --lanes 1 --first-half-matrix --out $(TAP_CONTROLLER_OUT)/schedule \
+	python3 tools/tapctl_opcount.py --lanes 1 --out $(TAP_CONTROLLER_OUT)/schedule --reference $(ADAPT_RUNS) \
 	    --runs $(TAP_CONTROLLER_SCHEDULE)
 	python3 tools/tapctl_compare.py --reference $(ADAPT_RUNS) --schedules $(TAP_CONTROLLER_OUT)/schedule \
 	    --runs $(subst :,_,$(TAP_CONTROLLER_SCHEDULE))

@@ -5,6 +5,7 @@ import argparse
 import json
 import math
 import os
+import re
 import sys
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
@@ -76,6 +77,44 @@ COMPONENTS = {
                                  "change power": 16}, {}),
     "capture": ({}, {"held cross": 16}),
 }
+
+
+# Piece constants of the model's engine schedule and the work each one stands for
+MODEL_CONSTANTS = {
+    "kPairMeasureCycles": "pair measure",
+    "kSnapshotSolveCycles": "snapshot solve",
+    "kTapSetupCycles": "tap solve setup",
+    "kPairProjectionCycles": "pair projection",
+    "kMeasureProjectionCycles": "cold-start projection",
+    "kStepCycles": "step or follow pass",
+    "kChangeLimitCycles": "change-limit evaluation",
+    "kHeldCrossCycles": "held cross-correlation",
+    "kCaptureCycles": "capture",
+}
+
+
+def check_model_constants(header):
+    """The model's piece constants must equal the pieces counted here at one lane"""
+    try:
+        with open(header) as handle:
+            text = handle.read()
+    except OSError as error:
+        print("tapctl_budget: cannot read %s (%s)" % (header, error))
+        return 1
+    problems = 0
+    for constant, piece in MODEL_CONSTANTS.items():
+        match = re.search(r"constexpr int %s = (\d+);" % constant, text)
+        expected = component_cost(piece, 1)[0]
+        if not match:
+            print("tapctl_budget: %s not found in %s" % (constant, header))
+            problems += 1
+        elif int(match.group(1)) != expected:
+            print("tapctl_budget: %s is %s in the model, the %s counts %d cycles"
+                  % (constant, match.group(1), piece, expected))
+            problems += 1
+        else:
+            print("tapctl_budget: %s = %d matches the %s" % (constant, expected, piece))
+    return problems
 
 
 def component_cost(name, lanes):
@@ -170,6 +209,8 @@ def main():
     parser.add_argument("--counts", default=os.path.join(ROOT, "build", "tap_controller", "opcount"))
     parser.add_argument("--lanes", type=int, nargs="+", default=[1, 2])
     parser.add_argument("--ready", type=int, default=190, help="cycle after a window at which its sums are in")
+    parser.add_argument("--header", default=os.path.join(ROOT, "model", "adapt", "include", "txlc", "adapt.h"),
+                        help="model header with the engine's piece constants")
     args = parser.parse_args()
 
     runs = {"A": ["cold_A", "fault-b_A"], "B": ["cold_B", "fault-b_B"]}
@@ -228,8 +269,9 @@ def main():
                   (variant, call, lanes, entry["cycles"], expected))
             failures += 1
     for lanes in args.lanes:
-        print("track pair close, %d lane(s): %d cycles before convergence, %d with 17 change-limit evaluations"
-              % (lanes, call_cost(lanes, pair=True, follows=4), call_cost(lanes, pair=True, evaluations=17, follows=4)))
+        print("track pair close, %d lane(s): %d cycles before convergence, %d with 16 change-limit evaluations"
+              % (lanes, call_cost(lanes, pair=True, follows=4), call_cost(lanes, pair=True, evaluations=16, follows=4)))
+    failures += check_model_constants(args.header)
     print("sums of a window are in at cycle %d, kSolveSlots ends at cycle 1024" % args.ready)
     if failures:
         print("tapctl_budget: FAIL, %d problems" % failures)

@@ -19,6 +19,7 @@ void mul(const char* site, __int128 a, __int128 b);
 void div(const char* site, __int128 a, __int128 b);
 void event(const char* name);
 long last_cycles();
+void compare_cycles(long model, long counted);
 void begin(const char* kind, const void* owner, int phase, uint64_t slot);
 void end();
 struct Scope {
@@ -30,6 +31,11 @@ struct Prefix {
     const char* saved;
     explicit Prefix(const char* value) : saved(prefix) { prefix = value; }
     ~Prefix() { prefix = saved; }
+};
+extern int muted;
+struct Mute {
+    Mute() { ++muted; }
+    ~Mute() { --muted; }
 };
 extern int deferred_depth;
 struct Deferred {
@@ -116,6 +122,9 @@ struct Group {
 };
 
 bool active = false;
+long compared = 0;
+long mismatches = 0;
+std::string first_mismatch;
 std::string key;
 const void* owner_now = nullptr;
 uint64_t slot_now = 0;
@@ -180,6 +189,8 @@ void dump()
         std::fprintf(file, "%s\"%s\": %ld", first ? "" : ", ", name.c_str(), count);
         first = false;
     }
+    std::fprintf(file, "},\n\"cycles\": {\"compared\": %ld, \"mismatches\": %ld, \"first\": \"%s\"", compared, mismatches,
+                 first_mismatch.c_str());
     std::fprintf(file, "},\n\"outside\": {\"mul\": ");
     sites(outside.mul);
     std::fprintf(file, ", \"div\": ");
@@ -263,6 +274,7 @@ struct Dumper {
 }  // namespace
 
 const char* prefix = "";
+int muted = 0;
 int deferred_depth = 0;
 int real_depth = 0;
 int unused_depth = 0;
@@ -305,10 +317,22 @@ void begin(const char* kind, const void* owner, int phase, uint64_t slot)
 
 long last_cycles() { return cycles_last; }
 
+void compare_cycles(long model, long counted)
+{
+    ++compared;
+    if (model == counted)
+        return;
+    if (!mismatches)
+        first_mismatch = key + ": model " + std::to_string(model) + ", counted " + std::to_string(counted);
+    ++mismatches;
+}
+
 void end()
 {
     active = false;
     cycles_last = cycles_of(call);
+    if (muted)
+        return;
 
     // Name the call by what it did, so accumulating, flipping and updating calls stay apart
     std::string label = key;
@@ -480,11 +504,11 @@ EDITS = [
      "relative[k] = {int64_t(TC_DIV(\"held cross\", Int128(p.i) << 30, Int128(scaled_r0))), "
      "int64_t(TC_DIV(\"held cross\", Int128(p.q) << 30, Int128(scaled_r0)))};", 1),
     ("estimator.cpp",
-     "cross[k].i -= rnd128(Int128((*held)[k].i) * lower[0][0].i, 30);",
-     "cross[k].i -= rnd128(TC_MUL(\"held times r0\", Int128((*held)[k].i), lower[0][0].i), 30);", 1),
+     "rnd128(Int128((*held)[k].i) * lower[0][0].i, 30)",
+     "rnd128(TC_MUL(\"held times r0\", Int128((*held)[k].i), lower[0][0].i), 30)", 1),
     ("estimator.cpp",
-     "cross[k].q -= rnd128(Int128((*held)[k].q) * lower[0][0].i, 30);",
-     "cross[k].q -= rnd128(TC_MUL(\"held times r0\", Int128((*held)[k].q), lower[0][0].i), 30);", 1),
+     "rnd128(Int128((*held)[k].q) * lower[0][0].i, 30)",
+     "rnd128(TC_MUL(\"held times r0\", Int128((*held)[k].q), lower[0][0].i), 30)", 1),
     ("estimator.cpp",
      "sum += Int128(g.i) * cross[k].i + Int128(g.q) * cross[k].q;",
      "sum += TC_MUL(\"projection\", Int128(g.i), cross[k].i) + TC_MUL(\"projection\", Int128(g.q), cross[k].q);", 1),
@@ -557,117 +581,40 @@ EDITS = [
      "        held_cross_ = relative_cross(pair);\n",
      "        txlc::opcount::event(\"capture\");\n        held_cross_ = relative_cross(pair);\n", 1),
     ("controller.cpp",
-     "        solve.emplace(response_, pair, narrowed_ ? &held_cross_ : nullptr);\n",
-     "        txlc::opcount::event(\"tap solve\");\n        solve.emplace(response_, pair, narrowed_ ? &held_cross_ : nullptr);\n", 1),
+     "        solve.emplace(response_, first_sums_, pair, narrowed_ ? &held_cross_ : nullptr);\n",
+     "        txlc::opcount::event(\"tap solve\");\n"
+     "        solve.emplace(response_, first_sums_, pair, narrowed_ ? &held_cross_ : nullptr);\n", 1),
     ("controller.cpp",
      "    const Steps solved = TapSolve(response_, last_snapshot_, residual).step(Steps{});\n",
      "    txlc::opcount::event(\"tap solve\");\n    const Steps solved = TapSolve(response_, last_snapshot_, residual).step(Steps{});\n", 1),
     ("controller.cpp",
-     "    const Solution half = solve_window(half_sums_, half_windows * window_samples());\n",
+     "    const Solution half = solve_window(half_sums_, half_windows * window_samples(), kEngineBits);\n",
      "    txlc::opcount::event(\"half\");\n    Solution half;\n"
      "    {\n        txlc::opcount::Unused unused(gradient_ == Gradient::Correlation);\n"
-     "        half = solve_window(half_sums_, half_windows * window_samples());\n    }\n", 1),
+     "        half = solve_window(half_sums_, half_windows * window_samples(), kEngineBits);\n    }\n", 1),
     ("controller.cpp",
-     "    const Solution mean = solve_window(pair, 2 * half_windows * window_samples());\n",
+     "    const Solution mean = solve_window(pair, 2 * half_windows * window_samples(), kEngineBits);\n",
      "    txlc::opcount::weights_unused = true;\n"
-     "    const Solution mean = solve_window(pair, 2 * half_windows * window_samples());\n"
+     "    const Solution mean = solve_window(pair, 2 * half_windows * window_samples(), kEngineBits);\n"
      "    txlc::opcount::weights_unused = false;\n", 1),
+    ("controller.cpp",
+     "    TapController trial(*this);\n",
+     "    txlc::opcount::Mute mute;\n    TapController trial(*this);\n", 1),
 ]
 
 
-# Schedule change: an on_window call that runs the engine acts once the engine is done, and the
-# windows that end meanwhile wait for it. Only applied with --lanes.
+# Schedule from the counted cycles: the model's own piece constants give way to the cycles that the
+# copy counts, with the pair's matrix setup and the anchor follow kept out of the step. Only with --lanes.
 SCHEDULE_EDITS = [
-    ("../include/txlc/adapt.h",
-     "    const TapResponse& response() const { return response_; }\n",
-     "    const TapResponse& response() const { return response_; }\n"
-     "    uint64_t engine_wait(const WindowSums& sums, const Solution& solution, uint64_t window_start_slot,\n"
-     "                         uint64_t result_slot) const;\n", 1),
     ("controller.cpp",
-     "Actions TapController::on_window(const WindowSums& sums, const Solution& solution,\n"
-     "                                 uint64_t window_start_slot, uint64_t result_slot)\n{\n",
-     "// Slots past kSolveSlots until the engine has done this call's work: sums in at SUMS_READY cycles\n"
-     "uint64_t TapController::engine_wait(const WindowSums& sums, const Solution& solution,\n"
-     "                                    uint64_t window_start_slot, uint64_t result_slot) const\n{\n"
-     "    TapController probe(*this);\n"
-     "    probe.on_window(sums, solution, window_start_slot, result_slot);\n"
-     "    const long cycles = txlc::opcount::last_cycles();\n"
-     "    const uint64_t done = uint64_t(SUMS_READY + cycles + 1) / 2;\n"
-     "    return cycles > 0 && done > uint64_t(kSolveSlots) ? done - kSolveSlots : 0;\n"
-     "}\n\n"
-     "Actions TapController::on_window(const WindowSums& sums, const Solution& solution,\n"
-     "                                 uint64_t window_start_slot, uint64_t result_slot)\n{\n", 1),
-    ("loop.h",
-     "        uint64_t window_start_slot;\n    };\n",
-     "        uint64_t window_start_slot;\n        bool waited = false;\n    };\n", 1),
-    ("loop.h",
-     "    std::vector<Pending> pending;\n",
-     "    std::vector<Pending> pending;\n"
-     "    uint64_t engine_busy_until = 0;\n", 1),
-    ("loop.cpp",
-     "    branch.pending.clear();\n    branch.inbox.clear();\n",
-     "    branch.pending.clear();\n    branch.engine_busy_until = 0;\n"
-     "    branch.inbox.clear();\n", 1),
-    ("loop.cpp",
-     "    while (!branch.pending.empty() && branch.pending.front().ready <= n) {\n"
-     "        const Branch::Pending pending = branch.pending.front();\n",
-     "    while (!branch.pending.empty() && branch.pending.front().ready <= n && n >= branch.engine_busy_until) {\n"
-     "        Branch::Pending& front = branch.pending.front();\n"
-     "        if (!front.waited) {\n"
-     "            front.waited = true;\n"
-     "            const uint64_t wait = branch.controller.engine_wait(front.sums, front.solution,\n"
-     "                                                                front.window_start_slot, slot);\n"
-     "            if (wait > 0) {\n"
-     "                branch.engine_busy_until = n + wait * uint64_t(per_slot);\n"
-     "                break;\n"
-     "            }\n"
-     "        }\n"
-     "        const Branch::Pending pending = branch.pending.front();\n", 1),
-]
-
-
-# Model change: the normal matrix of a pair comes from its first half, so the engine factors it
-# during the second half, and the anchor follow runs after the update has been issued
-FIRST_HALF_EDITS = [
-    ("../include/txlc/adapt.h",
-     "    TapSolve(const TapResponse& response, const WindowSums& sums, const WideVector* held = nullptr);\n",
-     "    TapSolve(const TapResponse& response, const WindowSums& sums, const WideVector* held = nullptr);\n"
-     "    TapSolve(const TapResponse& response, const WindowSums& matrix_sums, const WindowSums& sums,\n"
-     "             const WideVector* held);\n", 1),
+     "    const Actions actions = window_step(sums, solution, window_start_slot, result_slot);\n",
+     "    const Actions actions = window_step(sums, solution, window_start_slot, result_slot);\n"
+     "    txlc::opcount::compare_cycles(work_cycles_, txlc::opcount::last_cycles());\n"
+     "    work_cycles_ = int(txlc::opcount::last_cycles());\n", 1),
     ("estimator.cpp",
-     "TapSolve::TapSolve(const TapResponse& response, const WindowSums& sums, const CoefficientSet& residual)\n",
-     "TapSolve::TapSolve(const TapResponse& response, const WindowSums& matrix_sums, const WindowSums& sums,\n"
-     "                   const WideVector* held)\n"
-     "    : response_(response)\n"
-     "{\n"
-     "    std::array<std::array<Wide, kLags>, kLags> lower{};\n"
-     "    const int shift = normalized_lower(sums, &lower);\n"
-     "    WideVector cross{};\n"
-     "    for (int k = 0; k < kLags; ++k) {\n"
-     "        cross[k] = shift_wide(sums.cross[k], shift);\n"
-     "        if (held) {\n"
-     "            cross[k].i -= rnd128(TC_MUL(\"held times r0\", Int128((*held)[k].i), lower[0][0].i), 30);\n"
-     "            cross[k].q -= rnd128(TC_MUL(\"held times r0\", Int128((*held)[k].q), lower[0][0].i), 30);\n"
-     "        }\n"
-     "    }\n"
-     "    WideVector projection{};\n"
-     "    for (int j = 0; j < kCodes; ++j) {\n"
-     "        Int128 sum = 0;\n"
-     "        for (int k = 0; k < kLags; ++k) {\n"
-     "            const Wide& g = response.columns()[j][k];\n"
-     "            sum += TC_MUL(\"projection\", Int128(g.i), cross[k].i) + TC_MUL(\"projection\", Int128(g.q), cross[k].q);\n"
-     "        }\n"
-     "        projection[j] = {sat128(sum, kSolveBits), 0};\n"
-     "    }\n"
+     "    std::array<std::array<Wide, kLags>, kLags> matrix_lower{};\n",
      "    txlc::opcount::Deferred deferred;\n"
-     "    std::array<std::array<Wide, kLags>, kLags> matrix{};\n"
-     "    normalized_lower(matrix_sums, &matrix);\n"
-     "    factor(matrix, projection);\n"
-     "}\n\n"
-     "TapSolve::TapSolve(const TapResponse& response, const WindowSums& sums, const CoefficientSet& residual)\n", 1),
-    ("controller.cpp",
-     "        solve.emplace(response_, pair, narrowed_ ? &held_cross_ : nullptr);\n",
-     "        solve.emplace(response_, first_sums_, pair, narrowed_ ? &held_cross_ : nullptr);\n", 1),
+     "    std::array<std::array<Wide, kLags>, kLags> matrix_lower{};\n", 1),
     ("controller.cpp",
      "        for (int pass = 0; pass < kFollowPasses; ++pass) {\n",
      "        txlc::opcount::Deferred deferred;\n"
@@ -695,7 +642,7 @@ def format_table():
             "const Quotient kQuotients[] = {\n" + "\n".join(quotients) + "\n};\n")
 
 
-def instrument(copy, lanes=0, ready=190, first_half=False):
+def instrument(copy, lanes=0):
     """Copy the model and apply every edit; an edit that does not match exactly once fails."""
     if os.path.exists(copy):
         shutil.rmtree(copy)
@@ -708,9 +655,8 @@ def instrument(copy, lanes=0, ready=190, first_half=False):
         handle.write(COUNTER_SOURCE.replace("// FORMAT_TABLE", format_table()).replace("ENGINE_LANES", str(lanes)))
     texts = {}
     misses = 0
-    edits = EDITS + (SCHEDULE_EDITS if lanes else []) + (FIRST_HALF_EDITS if first_half else [])
+    edits = EDITS + (SCHEDULE_EDITS if lanes else [])
     for name, old, new, occurrences in edits:
-        new = new.replace("SUMS_READY", str(ready))
         path = os.path.join(source, name)
         text = texts.setdefault(name, open(path).read())
         found = text.count(old)
@@ -760,20 +706,15 @@ def main():
     parser.add_argument("--runs", nargs="+", default=["cold:A", "cold:B", "fault-b:A", "fault-b:B"])
     parser.add_argument("--jobs", type=int, default=4)
     parser.add_argument("--lanes", type=int, default=0,
-                        help="apply the schedule change with this many engine lanes (0: count only)")
-    parser.add_argument("--first-half-matrix", action="store_true",
-                        help="with --lanes: factor the pair's normal matrix from its first half")
+                        help="schedule by the counted cycles with this many engine lanes (0: count only)")
     parser.add_argument("--reference", default=os.path.join(ROOT, "build", "model", "adapt", "runs"),
-                        help="logs of the unchanged model, which a count-only run must reproduce")
+                        help="logs of the model, which every run of the copy must reproduce")
     args = parser.parse_args()
 
-    if args.first_half_matrix and not args.lanes:
-        log("FAIL: --first-half-matrix needs --lanes")
-        return 2
     os.makedirs(args.out, exist_ok=True)
     copy = os.path.join(args.out, "model")
     log("copying and instrumenting the model into " + copy)
-    if not instrument(copy, args.lanes, first_half=args.first_half_matrix):
+    if not instrument(copy, args.lanes):
         log("FAIL: the model no longer matches the instrumentation")
         return 1
     log("building the instrumented copy")
@@ -799,30 +740,43 @@ def main():
         counts = os.path.join(args.out, name + ".json")
         try:
             with open(counts) as file:
-                json.load(file)
+                data = json.load(file)
         except (OSError, ValueError) as error:
             log("%s: no readable count file (%s)" % (name, error))
             failed += 1
             continue
         log("%s: run exit %d, counts in %s" % (name, status, counts))
 
-        # Counting must leave the model's behaviour alone
-        if not args.lanes:
-            reference = os.path.join(args.reference, name + ".log")
-            try:
-                with open(reference) as file:
-                    expected = [line for line in file if not line.startswith("exit ")]
-                with open(os.path.join(args.out, name + ".log")) as file:
-                    got = file.readlines()
-            except OSError as error:
-                log("%s: no reference log to compare (%s), run make model-runs first" % (name, error))
+        # Under the counted schedule every step's counted cycles must equal the model's own
+        if args.lanes:
+            cycles = data.get("cycles", {})
+            if not cycles.get("compared"):
+                log("%s: no step's cycles were compared" % name)
                 failed += 1
-                continue
-            if expected != got:
-                log("%s: the instrumented run differs from %s" % (name, reference))
+            elif cycles.get("mismatches"):
+                log("%s: %d of %d steps counted other cycles than the model's, first %s"
+                    % (name, cycles["mismatches"], cycles["compared"], cycles.get("first")))
                 failed += 1
             else:
-                log("%s: log identical to the unchanged model's" % name)
+                log("%s: counted cycles equal the model's in all %d steps" % (name, cycles["compared"]))
+
+        # Counting must leave the model alone, and the counted schedule must be the model's own
+        reference = os.path.join(args.reference, name + ".log")
+        try:
+            with open(reference) as file:
+                expected = [line for line in file if not line.startswith("exit ")]
+            with open(os.path.join(args.out, name + ".log")) as file:
+                got = file.readlines()
+        except OSError as error:
+            log("%s: no reference log to compare (%s), run make model-runs first" % (name, error))
+            failed += 1
+            continue
+        if expected != got:
+            first = next((k for k, (a, b) in enumerate(zip(expected, got)) if a != b), min(len(expected), len(got)))
+            log("%s: the instrumented run differs from %s at line %d" % (name, reference, first + 1))
+            failed += 1
+        else:
+            log("%s: log identical to the model's" % name)
     if failed:
         log("FAIL: %d runs without counts or not matching the model" % failed)
         return 1

@@ -390,9 +390,15 @@ Unit tests
    * - ``h`` under a 7 dB power step
      - unchanged
    * - cold start and tracking on a linear plant with two code directions of no response
-     - 61.1 dB removed, codes move by 1 code after convergence
+     - 70.5 dB removed, codes move by 6 codes after convergence
+   * - the same run, slots after ``kSolveSlots`` at which each step acts
+     - snapshot closes 1,167, end of the measurement 3,355, pair closes after
+       convergence 235, every other step 0
+   * - pair closes before convergence at 64-slot windows, B with ``DITHER`` 16,
+       A and B with ``DITHER`` 0
+     - 0, 0 and 687 slots late
 
-The last test fails on the tracking without the anchor (codes moved by 1272 codes).
+The plant test fails on the tracking without the anchor (codes moved by 1877 codes).
 
 Constants
 ---------
@@ -425,8 +431,8 @@ RTL structure
 The controller RTL is not built yet. Only its tap-gradient history exists
 (``tap_history``, described below). This part gives the structure that the
 rest of the RTL will follow, the work that every call of the model does, and
-the schedule change that the model needs before the RTL can match it sample
-for sample.
+the schedule that the model follows so that the RTL can match it sample for
+sample.
 
 Blocks
 ~~~~~~
@@ -467,9 +473,12 @@ bits for ``L``, ``D`` and the solve vectors, 64 bits for ``E`` and 62 bits for
 the reciprocals. A product of two such values takes four passes through the
 lane. The normalized sums ``R'`` and ``p'``, the columns of ``G`` and the
 vectors ``R' G_j`` are carried in 36 bits and take one pass. ``G`` has 25 bits
-and ``R' G_j`` then fits in 34, but the model does not saturate ``R'`` and
-``p'``. It must saturate them to 36 bits where the controller uses them, or the
-RTL cannot stay exact. In the model runs below they never exceed 32 bits.
+and ``R' G_j`` then fits in 34. The model saturates ``R'`` and ``p'`` to 36
+bits wherever the controller uses them (snapshot solve, pair measure, tap
+solve, change limit and the capture of ``h``), and ``p' - h'`` as well. The
+estimator's own window solve keeps them unsaturated. In the counted runs
+(``cold`` and ``fault-b``) they never exceed 32 bits, so the saturation has not
+acted there.
 
 The RTL leaves out the work whose result the model discards. In tracking,
 the model solves the channel of each half and of each pair, but the
@@ -503,14 +512,14 @@ against a count of the same work by reading the model.
      - 9,599
    * - ``on_window`` in fixed logic only (load, restore wait, ramp,
        accumulating windows, dither flip)
-     - 18,488
-     - 9,104
-     - 9,239
-     - 9,112
+     - 18,524
+     - 9,144
+     - 9,258
+     - 9,154
    * - snapshot close (measurement step, canceller snapshot, re-measure)
-     - 53
+     - 49
      - 19
-     - 73
+     - 65
      - 39
    * - end of the measurement (last snapshot, least-squares codes, first
        ramp step)
@@ -519,14 +528,14 @@ against a count of the same work by reading the model.
      - 2
      - 2
    * - pair close in tracking
-     - 653
-     - 474
-     - 284
-     - 445
+     - 621
+     - 434
+     - 273
+     - 403
 
 Every pair close after convergence evaluates the change limit ``n`` times, at
-most 17. In the runs ``n`` was at most 2 in A and 3 in B (``cold`` B: 262
-closes with one evaluation, 159 with two and 5 with three).
+most 16. In the runs ``n`` was at most 3 (``cold`` B: 204 closes with one
+evaluation, 179 with two and 3 with three).
 
 .. list-table:: Engine work of the worst call in the runs
    :header-rows: 1
@@ -546,21 +555,16 @@ closes with one evaluation, 159 with two and 5 with three).
      - 19
      - complex and real factor, complex and real solve
      - 7,544
-   * - pair close, A (``n`` = 2)
-     - 3,042 / 664 / 492
-     - 11
-     - real factor, five real solves
-     - 6,944
-   * - pair close, B (``n`` = 3)
+   * - pair close (``n`` = 3)
      - 3,170 / 936 / 508
      - 11
      - real factor, five real solves
      - 7,680
-   * - pair close, ``n`` = 17
-     - 4,962 / 4,744 / 732
+   * - pair close, ``n`` = 16
+     - 4,834 / 4,472 / 716
      - 11
      - real factor, five real solves
-     - 17,984
+     - 17,248
 
 ``on_detect`` and a ramp step need no engine. A ramp step divides eight
 17-bit values by the largest step, which the sequencer's own small divider
@@ -593,37 +597,43 @@ does in about 200 cycles.
 Schedule
 ~~~~~~~~
 
-The model acts on a window exactly ``kSolveSlots`` = 512 slots (1024 cycles)
-after its last slot. The raw sums of a window are in the controller 190 cycles
-after that slot (``det_valid`` at 128 cycles, then 51 words at one per cycle),
-which leaves 834 cycles. In the model runs a pair takes 6,912 slots in A and
-4,864 slots in B with 256-slot windows. After an update that moves eight codes,
-1,792 of these slots pass between the pair's last window and the next clean
-window.
+Without engine work a step on a window acts exactly ``kSolveSlots`` = 512
+slots (1024 cycles) after the window's last slot. The raw sums of a window are
+in the controller 190 cycles after that slot (``det_valid`` at 128 cycles, then
+51 words at one per cycle), which leaves 834 cycles. In the model runs a pair
+takes 6,912 slots in A and 4,864 slots in B with 256-slot windows. After an
+update that moves eight codes, 1,792 of these slots pass between the pair's
+last window and the next clean window.
 
 No practical number of lanes fits a pair close into 834 cycles, because the
 eight reciprocals alone take 504 cycles and the products more than 5,000
 passes. The design therefore moves work out of the pair close, and the model
-changes in two ways.
+follows this schedule.
 
 #. The normal matrix ``M`` and its factor come from the sums of the pair's
-   first half instead of the whole pair. The engine then builds and factors
-   ``M`` during the second half, and the load ``L`` follows this ``M``. The
+   first half instead of the whole pair. The engine builds and factors ``M``
+   during the second half, and the load ``L`` follows this ``M``. The
    projection ``b`` and ``rho`` still use the whole pair.
-#. A call whose engine work does not fit acts at
+#. A step whose engine work does not fit acts at
    ``max(kSolveSlots, ceil((190 + C) / 2))`` slots after its window's last
-   slot, where ``C`` is the sum of the call's pieces from the table above.
-   The calls of windows that end in the meantime are made at that slot, in
-   order. ``on_detect`` is not delayed.
+   slot, where ``C`` is the sum of the step's pieces from the table above. The
+   steps of windows that end in the meantime are made at that slot, in order.
+   ``on_detect`` is not delayed.
+#. The four anchor follow passes run after the update has been issued. They
+   only prepare the anchor for the next pair close, so their results do not
+   change.
 
-The anchor follow needs no model change. Its four passes only prepare the
-anchor for the next pair close, so the engine runs them after the update has
-been issued.
+The engine does one piece of work at a time. A step's work starts when its
+window's sums are in and the engine is free, the setup of a pair starts when
+the first half's sums are in, and the follow passes start when the update is
+issued. In every legal setting with the dither on, the setup and the follow
+passes are done before the next step needs the engine, so rule 2 gives the
+slot exactly.
 
-.. list-table:: Engine cycles per call under the changed schedule, one lane
+.. list-table:: Engine cycles per step, one lane
    :header-rows: 1
 
-   * - Call
+   * - Step
      - Work before the result
      - ``C`` (cycles)
      - Acts, in slots after the window
@@ -642,11 +652,16 @@ been issued.
    * - pair close after convergence
      - as above, plus ``n`` change-limit evaluations
      - 567 + 736 ``n``
-     - ``kSolveSlots`` + 235 for ``n`` = 1, + 368 per further evaluation
+     - ``kSolveSlots`` + 235 for ``n`` = 1, + 368 per further evaluation,
+       + 5,755 for ``n`` = 16
+   * - pair close under a narrowed spectrum
+     - as above, plus the held correlation
+     - as above + 32
+     - as above, + 16 once the step is late
    * - pair close that captures ``h``
-     - as above, plus the capture and the held correlation
-     - as above + 1,088
-     - as above + 544
+     - as above, plus the capture
+     - as above + 1,056
+     - as above + 528
    * - snapshot close
      - snapshot solve
      - 3,167
@@ -657,38 +672,48 @@ been issued.
      - ``kSolveSlots`` + 3,355
 
 The setup must be done before the pair close's step needs it. The tightest
-case is B with 64-slot windows, where the second half ends 1,856 slots after
-the first, so the setup has 3,975 cycles for its 3,689.
+case with the dither on is B with 64-slot windows. There the dither flip's
+guard puts the end of the second half 1,856 slots (3,712 cycles) after the end
+of the first, so the setup, started when the first half's sums are in, is done
+23 cycles before the pair close's own work starts. With ``DITHER`` at 0 no
+guard separates the halves, and in B a half lasts 1,024 slots at any window.
+The setup then ends 1,641 cycles after the second half's sums are in, and every
+pair close acts 687 slots late (unit test). In A a half lasts 2,048 slots and
+the setup fits.
+
+The model computes ``C`` from the pieces that a step performs, with the
+constants of the table. The power-difference gradient, kept for the
+comparison runs, is charged a pair measure for each half and for the pair, so its steps never
+act late. The closed loop finds the slot at which a step acts by
+making the step first on a copy of the controller, because the step may change
+the controller only at that slot.
 
 Effect on the closed-loop figures
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Both changes were run in a modified copy of the model on twelve runs, which
-are ``cold``, ``coldseq``, ``power``, ``taperr``, ``limits-burst`` and
-``fault-b``, each in A and B. ``make tap-controller-schedule`` builds the copy
-(``tools/tapctl_opcount.py --lanes 1 --first-half-matrix``) and lists every
-check next to the model's (``tools/tapctl_compare.py``). It fails when a check
-that passes in the model misses in the copy. No such check misses under the
-changed schedule. The reported convergence moved by -0.6 to +0.6 ms, the total
-minimum by -0.6 to +1.1 dB and the digital stage minimum by -0.3 to +1.0 dB.
-The analog minimum moved by at most -0.8 dB except in ``limits-burst`` A, where
-it fell from 32.39 to 29.28 dB. The model itself misses the digital stage
-share in four places (``power`` A both branches, ``power`` B and ``taperr`` A
-branch 1). Under the changed schedule ``power`` A branch 1 (19.78 dB) and
-``power`` B (17.94 dB) still miss it.
+The schedule was first tried in an instrumented copy of the model (sources
+``d284f6037ae7608e``), which held each step until the engine would be done,
+with ``C`` taken from the operations that the copy counted. On the twelve runs
+``cold``, ``coldseq``, ``power``, ``taperr``, ``limits-burst`` and
+``fault-b``, each in A and B, the model now gives logs identical to the
+copy's. ``make tap-controller-schedule`` repeats that comparison. It builds
+the copy of the current model, schedules by the counted cycles in place of the
+model's constants, and fails unless every step's counted cycles equal the
+model's and every log equals the model's own. ``make tap-controller-budget``
+also fails unless the model's constants equal the pieces of the table above.
 
-Delaying the calls alone, with ``M`` from the whole pair and the follow
-passes before the result, is not enough. Every update then comes 2,300 to
-3,100 slots later, convergence is reported up to 2.5 ms later, and the return to
-full load in ``power`` A drops the total to 37.15 and 32.07 dB.
+Delaying the steps alone, with ``M`` from the whole pair and the follow passes
+before the result, is not enough. In the copy every update then came 2,300 to
+3,100 slots later, convergence was reported up to 2.5 ms later, and the return
+to full load in ``power`` A dropped the total to 37.15 and 32.07 dB.
 
-.. list-table:: Selected figures
+.. list-table:: Selected figures, sources ``d284f6037ae7608e`` and the copy
    :header-rows: 1
 
    * - Run and figure
-     - Model
-     - Calls delayed only
-     - Both changes
+     - Model before
+     - Steps delayed only
+     - The schedule above
    * - ``cold`` A branch 0, convergence reported (ms)
      - 10.01
      - 12.21
@@ -724,14 +749,15 @@ full load in ``power`` A drops the total to 37.15 and 32.07 dB.
 
 With two lanes (eight ``MULT18X18D``) a pair close with one evaluation fits
 into ``kSolveSlots`` and a snapshot close waits 527 slots instead of 1,167.
-In the same twelve runs that version changed the analog minimum by at most
--1.1 dB, but ``coldseq`` A branch 0 then missed the digital stage share at
-19.77 dB. One lane keeps the four multipliers per controller that the
+In the same twelve runs that version of the copy changed the analog minimum by
+at most -1.1 dB, but ``coldseq`` A branch 0 then missed the digital stage share
+at 19.77 dB. One lane keeps the four multipliers per controller that the
 requirements estimate, so it is the design.
 
-In the copy, the loop holds a window's call until the engine would be done,
-using a trial call on a copy of the controller to find ``C``. The model's own
-change will compute ``C`` from the pieces that the call performs.
+The run records give every closed-loop figure under the schedule, with a
+before-and-after table for each run. Under it the restore run no longer reaches
+its worst case (restore record), and the figures quoted in the earlier parts
+of this section come from sources ``d284f6037ae7608e``.
 
 Resources
 ~~~~~~~~~
@@ -855,5 +881,5 @@ Build status
      - built, unit test passes, meets 163.84 MHz out of context on two seeds
    * - sequencer, sum accumulator, engine, response memory
      - not built
-   * - the two schedule changes and the 36-bit saturations in the model
-     - not in the model, tried only in a modified copy
+   * - the schedule and the 36-bit saturations
+     - in the model, logs identical to the instrumented copy's on twelve runs

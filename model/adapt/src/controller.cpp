@@ -13,7 +13,6 @@ constexpr int kMeasureDeltaMax = 256;
 constexpr int kFirstRefine = -3;
 constexpr int kConvergedUpdates = 8;
 constexpr int kOneDecibel = 5157;
-constexpr int kFollowPasses = 4;
 constexpr int kStepClarity = 4;
 constexpr int kRetakeLimit = 64;
 constexpr int kChangeLimitLog2 = 20;
@@ -71,6 +70,11 @@ void TapController::reset()
     baseline_valid_ = false;
     last_good_residual_ = 0;
     held_updates_ = 0;
+    work_cycles_ = 0;
+    setup_cycles_ = 0;
+    follow_cycles_ = 0;
+    engine_free_cycle_ = 0;
+    act_slot_ = 0;
     history_.reset();
 }
 
@@ -165,7 +169,8 @@ bool TapController::accumulate(const WindowSums& sums, Solution* result)
     snapshot_.add(sums);
     if (++snapshot_count_ < snapshot_windows())
         return false;
-    *result = solve_window(snapshot_, window_samples() * snapshot_windows());
+    *result = solve_window(snapshot_, window_samples() * snapshot_windows(), kEngineBits);
+    work_cycles_ += kSnapshotSolveCycles;
     last_snapshot_ = snapshot_;
     snapshot_ = WindowSums();
     snapshot_count_ = 0;
@@ -331,8 +336,43 @@ Actions TapController::on_detect(const WindowSums& sums, const Solution& solutio
     return actions;
 }
 
+uint64_t TapController::act_slot(const WindowSums& sums, const Solution& solution, uint64_t window_start_slot,
+                                 uint64_t slot) const
+{
+    // Find the step's engine work on a copy, because the step changes the controller only where it acts
+    TapController trial(*this);
+    trial.update_hook_ = nullptr;
+    trial.on_window(sums, solution, window_start_slot, slot);
+    return trial.act_slot_;
+}
+
 Actions TapController::on_window(const WindowSums& sums, const Solution& solution,
                                  uint64_t window_start_slot, uint64_t result_slot)
+{
+    work_cycles_ = 0;
+    setup_cycles_ = 0;
+    follow_cycles_ = 0;
+    const Actions actions = window_step(sums, solution, window_start_slot, result_slot);
+
+    // Start the step's work once the sums are in and the engine is free, and act once it is done
+    const uint64_t window_end_slot = window_start_slot + (uint64_t(1) << settings_.window_log2) - 1;
+    const uint64_t sums_in = 2 * window_end_slot + kSumsReadyCycles;
+    act_slot_ = std::max(result_slot, window_end_slot + kSolveSlots);
+    if (work_cycles_ > 0) {
+        engine_free_cycle_ = std::max(engine_free_cycle_, sums_in) + uint64_t(work_cycles_);
+        act_slot_ = std::max(act_slot_, (engine_free_cycle_ + 1) / 2);
+    }
+
+    // Queue the next pair's matrix setup from the first half's sums, and the anchor follow after the update
+    if (setup_cycles_ > 0)
+        engine_free_cycle_ = std::max(engine_free_cycle_, sums_in) + uint64_t(setup_cycles_);
+    if (follow_cycles_ > 0)
+        engine_free_cycle_ = std::max(engine_free_cycle_, 2 * act_slot_) + uint64_t(follow_cycles_);
+    return actions;
+}
+
+Actions TapController::window_step(const WindowSums& sums, const Solution& solution,
+                                   uint64_t window_start_slot, uint64_t result_slot)
 {
     Actions actions;
     status_.phase = phase_;
@@ -508,6 +548,7 @@ void TapController::measure_window(const WindowSums& sums, uint64_t slot, Action
         residual[k].q = int32_t(sat(precancel_[k].q + rnd(residual_sum_[k].q, 4), 24));
     }
     const Steps solved = TapSolve(response_, last_snapshot_, residual).step(Steps{});
+    work_cycles_ += kMeasureProjectionCycles + kTapSetupCycles + kStepCycles;
     reference_sums_ = last_snapshot_;
     for (int j = 0; j < kCodes; ++j)
         target_[j] = clamp_code(int64_t(base_codes_[j]) + solved[j], settings_.dither,
@@ -577,10 +618,14 @@ void TapController::track_window(const WindowSums& sums, uint64_t slot, Actions*
     if (++half_count_ < half_windows)
         return;
     half_count_ = 0;
-    const Solution half = solve_window(half_sums_, half_windows * window_samples());
+    const Solution half = solve_window(half_sums_, half_windows * window_samples(), kEngineBits);
+    if (gradient_ == Gradient::PowerDifference)
+        work_cycles_ += kPairMeasureCycles;
 
     // First half of a pair: +d done, now -d
     if (dither_half_ == 0) {
+        if (gradient_ == Gradient::Correlation)
+            setup_cycles_ = kTapSetupCycles;
         first_half_ = half;
         first_sums_ = half_sums_;
         dither_half_ = 1;
@@ -593,7 +638,8 @@ void TapController::track_window(const WindowSums& sums, uint64_t slot, Actions*
     // Second half: solve the pair's sums together, record and update
     WindowSums pair = first_sums_;
     pair.add(half_sums_);
-    const Solution mean = solve_window(pair, 2 * half_windows * window_samples());
+    const Solution mean = solve_window(pair, 2 * half_windows * window_samples(), kEngineBits);
+    work_cycles_ += kPairMeasureCycles;
     const bool correlated = fixes_.correlated_residual;
     const uint32_t plus_value = correlated ? first_half_.residual : first_half_.total;
     const uint32_t minus_value = correlated ? half.residual : half.total;
@@ -626,6 +672,7 @@ void TapController::track_window(const WindowSums& sums, uint64_t slot, Actions*
         capture_pending_ = true;
     } else if (capture_pending_) {
         held_cross_ = relative_cross(pair);
+        work_cycles_ += kCaptureCycles;
         anchor_ = codes_;
         capture_pending_ = false;
         ++status_.captures;
@@ -638,11 +685,12 @@ void TapController::track_window(const WindowSums& sums, uint64_t slot, Actions*
     std::optional<TapSolve> solve;
     if (settled && gradient_ == Gradient::Correlation) {
         // Solve the step with the load pulling toward the anchor
-        solve.emplace(response_, pair, narrowed_ ? &held_cross_ : nullptr);
+        solve.emplace(response_, first_sums_, pair, narrowed_ ? &held_cross_ : nullptr);
         Steps offset{};
         for (int j = 0; j < kCodes; ++j)
             offset[j] = int(codes_[j]) - int(anchor_[j]);
         raw = solve->step(offset);
+        work_cycles_ += kPairProjectionCycles + kStepCycles + (narrowed_ ? kHeldCrossCycles : 0);
 
         // Halve the gain for every 6 dB that uncorrelated power adds to the pair
         int shift = 1;
@@ -652,11 +700,13 @@ void TapController::track_window(const WindowSums& sums, uint64_t slot, Actions*
             raw[j] = int32_t(rnd(raw[j], shift));
 
         // Halve the step until the digital stage can follow its change, once the canceller is active
-        for (int halving = 0; status_.converged && halving < kCodeBits &&
-                              !response_.change_within(reference_sums_, raw, kChangeLimitLog2);
-             ++halving)
+        for (int halving = 0; status_.converged && halving < kCodeBits; ++halving) {
+            work_cycles_ += kChangeLimitCycles;
+            if (response_.change_within(reference_sums_, raw, kChangeLimitLog2))
+                break;
             for (int j = 0; j < kCodes; ++j)
                 raw[j] = int32_t(rnd(raw[j], 1));
+        }
     } else if (settled && dither > 0) {
         // Newton step on one code from the power difference and the code's measured response
         int64_t norm = 0;
@@ -689,6 +739,7 @@ void TapController::track_window(const WindowSums& sums, uint64_t slot, Actions*
 
     // Let the anchor follow the codes only where the pair's spectrum sees them, and not at all under a narrowed one
     if (solve && !narrowed_) {
+        follow_cycles_ = kFollowPasses * kStepCycles;
         Steps follow{};
         for (int j = 0; j < kCodes; ++j)
             follow[j] = int(codes_[j]) - int(anchor_[j]);

@@ -42,6 +42,11 @@ Wide shift_wide(const Wide& value, int shift)
     return {txlc::shift_round(value.i, shift), txlc::shift_round(value.q, shift)};
 }
 
+Wide sat_wide(const Wide& value, int bits)
+{
+    return {sat128(value.i, bits), sat128(value.q, bits)};
+}
+
 }  // namespace
 
 void WindowSums::add(const WindowSums& other)
@@ -231,6 +236,11 @@ uint32_t power_ratio(int64_t numerator, int64_t denominator)
 
 Solution solve_window(const WindowSums& sums, int window_samples)
 {
+    return solve_window(sums, window_samples, 64);
+}
+
+Solution solve_window(const WindowSums& sums, int window_samples, int operand_bits)
+{
     Solution solution;
     solution.reference_mean = uint64_t(sums.reference_power / (window_samples / 2));
     solution.total = power_ratio(16 * sums.received_power, sums.reference_power);
@@ -243,10 +253,11 @@ Solution solve_window(const WindowSums& sums, int window_samples)
     std::array<std::array<Wide, kLags>, kLags> lower{};
     for (int i = 0; i < kLags; ++i)
         for (int j = 0; j <= i; ++j)
-            lower[i][j] = shift_wide(j % 2 == 0 ? sums.autocorr[i - j] : sums.autocorr_odd[i - j], shift);
+            lower[i][j] = sat_wide(shift_wide(j % 2 == 0 ? sums.autocorr[i - j] : sums.autocorr_odd[i - j], shift),
+                                   operand_bits);
     WideVector cross{};
     for (int k = 0; k < kLags; ++k)
-        cross[k] = shift_wide(sums.cross[k], shift);
+        cross[k] = sat_wide(shift_wide(sums.cross[k], shift), operand_bits);
 
     HermitianSolver solver;
     solver.factor(lower, kLoadShift);
@@ -260,7 +271,7 @@ Solution solve_window(const WindowSums& sums, int window_samples)
     Int128 auto_energy = 0;
     for (int k = 0; k < kLags; ++k) {
         cross_energy += Int128(cross[k].i) * cross[k].i + Int128(cross[k].q) * cross[k].q;
-        const Wide even = shift_wide(sums.autocorr[k], shift);
+        const Wide even = sat_wide(shift_wide(sums.autocorr[k], shift), operand_bits);
         auto_energy += (k == 0 ? 1 : 2) * (Int128(even.i) * even.i + Int128(even.q) * even.q);
     }
     const Int128 residual = (cross_energy << 28) / auto_energy;
@@ -287,13 +298,14 @@ void TapResponse::set_column(int code, const CoefficientSet& plus, const Coeffic
 
 namespace {
 
-// Normalized Toeplitz blocks of a window's sums, r0 scaled to 30 bits
+// Normalized Toeplitz blocks of a window's sums, r0 scaled to 30 bits, in the engine's operand width
 int normalized_lower(const WindowSums& sums, std::array<std::array<Wide, kLags>, kLags>* lower)
 {
     const int shift = normalize_shift(std::max<int64_t>(sums.autocorr[0].i, 1), 30);
     for (int i = 0; i < kLags; ++i)
         for (int j = 0; j <= i; ++j)
-            (*lower)[i][j] = shift_wide(j % 2 == 0 ? sums.autocorr[i - j] : sums.autocorr_odd[i - j], shift);
+            (*lower)[i][j] = sat_wide(shift_wide(j % 2 == 0 ? sums.autocorr[i - j] : sums.autocorr_odd[i - j], shift),
+                                      kEngineBits);
     return shift;
 }
 
@@ -351,13 +363,19 @@ WideVector relative_cross(const WindowSums& sums)
     const int64_t scaled_r0 = shift_round(r0, shift);
     WideVector relative{};
     for (int k = 0; k < kLags; ++k) {
-        const Wide p = shift_wide(sums.cross[k], shift);
+        const Wide p = sat_wide(shift_wide(sums.cross[k], shift), kEngineBits);
         relative[k] = {int64_t((Int128(p.i) << 30) / scaled_r0), int64_t((Int128(p.q) << 30) / scaled_r0)};
     }
     return relative;
 }
 
 TapSolve::TapSolve(const TapResponse& response, const WindowSums& sums, const WideVector* held)
+    : TapSolve(response, sums, sums, held)
+{
+}
+
+TapSolve::TapSolve(const TapResponse& response, const WindowSums& matrix_sums, const WindowSums& sums,
+                   const WideVector* held)
     : response_(response)
 {
     std::array<std::array<Wide, kLags>, kLags> lower{};
@@ -366,10 +384,10 @@ TapSolve::TapSolve(const TapResponse& response, const WindowSums& sums, const Wi
     // Leave out the held cross-correlation, so only its change is corrected
     WideVector cross{};
     for (int k = 0; k < kLags; ++k) {
-        cross[k] = shift_wide(sums.cross[k], shift);
+        cross[k] = sat_wide(shift_wide(sums.cross[k], shift), kEngineBits);
         if (held) {
-            cross[k].i -= rnd128(Int128((*held)[k].i) * lower[0][0].i, 30);
-            cross[k].q -= rnd128(Int128((*held)[k].q) * lower[0][0].i, 30);
+            cross[k].i = sat128(Int128(cross[k].i) - rnd128(Int128((*held)[k].i) * lower[0][0].i, 30), kEngineBits);
+            cross[k].q = sat128(Int128(cross[k].q) - rnd128(Int128((*held)[k].q) * lower[0][0].i, 30), kEngineBits);
         }
     }
 
@@ -383,7 +401,11 @@ TapSolve::TapSolve(const TapResponse& response, const WindowSums& sums, const Wi
         }
         projection[j] = {sat128(sum, kSolveBits), 0};
     }
-    factor(lower, projection);
+
+    // Normal matrix and load from the matrix sums
+    std::array<std::array<Wide, kLags>, kLags> matrix_lower{};
+    normalized_lower(matrix_sums, &matrix_lower);
+    factor(matrix_lower, projection);
 }
 
 TapSolve::TapSolve(const TapResponse& response, const WindowSums& sums, const CoefficientSet& residual)

@@ -295,7 +295,16 @@ void Loop::step_branch(Branch& branch, uint64_t n, double time_s)
         apply(branch, branch.controller.on_detect(pending.sums, pending.solution, active), time_s);
     }
     while (!branch.pending.empty() && branch.pending.front().ready <= n) {
-        const Branch::Pending pending = branch.pending.front();
+        // Hold each step until the controller's engine has done its work, and the later windows behind it
+        Branch::Pending& front = branch.pending.front();
+        if (!front.scheduled) {
+            front.scheduled = true;
+            const uint64_t act = branch.controller.act_slot(front.sums, front.solution, front.window_start_slot, slot);
+            front.due = n + (act - slot) * uint64_t(per_slot);
+        }
+        if (n < front.due)
+            break;
+        const Branch::Pending pending = front;
         branch.pending.erase(branch.pending.begin());
         apply(branch, branch.controller.on_window(pending.sums, pending.solution, pending.window_start_slot, slot),
               time_s);

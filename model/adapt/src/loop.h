@@ -65,6 +65,8 @@ struct Branch {
         WindowSums sums;
         Solution solution;
         uint64_t window_start_slot;
+        bool scheduled = false;
+        uint64_t due = 0;
     };
     std::vector<Pending> pending;
     std::vector<DomainMessage> inbox;

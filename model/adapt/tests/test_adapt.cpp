@@ -3,6 +3,7 @@
 #include <complex>
 #include <cstdio>
 #include <cstdlib>
+#include <map>
 #include <random>
 #include <string>
 #include <vector>
@@ -446,9 +447,20 @@ struct Plant {
     }
 };
 
-void test_closed_loop()
+// Make the controller's step on a window at the slot where it acts, after the step before it, and
+// return how many slots it waited for its own work
+uint64_t step_window(TapController& controller, const WindowSums& sums, const Solution& solution, uint64_t start,
+                     uint64_t window_slots, uint64_t* last_act, Actions* actions)
 {
-    std::printf("-- controller on a linear plant\n");
+    const uint64_t ready = std::max(start + window_slots - 1 + kSolveSlots, *last_act);
+    const uint64_t act = controller.act_slot(sums, solution, start, ready);
+    *actions = controller.on_window(sums, solution, start, act);
+    *last_act = act;
+    return act - ready;
+}
+
+Plant linear_plant()
+{
     Plant plant;
     std::mt19937_64 random(21);
     std::normal_distribution<double> normal(0.0, 1.0);
@@ -457,6 +469,13 @@ void test_closed_loop()
     for (int j = 0; j < kCodes; ++j)
         for (int k = 0; k < kLags; ++k)
             plant.column[j][k] = (k >= 1 && k <= 3 ? Complex(normal(random), normal(random)) : Complex(0, 0)) * 3e-5;
+    return plant;
+}
+
+void test_closed_loop()
+{
+    std::printf("-- controller on a linear plant\n");
+    Plant plant = linear_plant();
 
     // Run with the dither on, so its alternation is checked as well
     Settings settings;
@@ -478,6 +497,8 @@ void test_closed_loop()
     int triggers = 0;
     Codes at_convergence{};
     std::vector<Codes> issued;
+    std::map<uint64_t, int> late;
+    uint64_t last_act = 0;
     for (uint64_t w = 0; w < 6000; ++w) {
         const uint64_t start = w * window;
         const WindowSums sums = plant.window(dac, window, use_output && plant.precancelling);
@@ -485,7 +506,8 @@ void test_closed_loop()
         const Actions detect = controller.on_detect(sums, solution, active);
         if (detect.trigger != Trigger::None)
             ++triggers;
-        Actions actions = controller.on_window(sums, solution, start, start + window + kSolveSlots);
+        Actions actions;
+        ++late[step_window(controller, sums, solution, start, window, &last_act, &actions)];
         if (actions.request_readback)
             controller.on_readback(dac, settings);
         if (actions.precancel) {
@@ -552,6 +574,18 @@ void test_closed_loop()
     }
     check(symmetric && pairs >= 15, "dither flips +d to -d on one code per pair: " + std::to_string(pairs) + " pairs");
 
+    // Snapshot closes act 1,167 slots late, the end of the measurement 3,355, and pair closes after
+    // convergence 235 slots late with one change-limit evaluation and 368 more for each further one
+    std::string seen;
+    bool known = true;
+    for (const auto& [slots, count] : late) {
+        seen += " " + std::to_string(slots) + " x" + std::to_string(count);
+        known = known && (slots == 0 || slots == 1167 || slots == 3355 || (slots >= 235 && (slots - 235) % 368 == 0));
+    }
+    std::printf("   steps acting late by slots:%s\n", seen.c_str());
+    check(known && late.count(1167) && late[1167] == 19 && late.count(3355) && late[3355] == 1 && late.count(235),
+          "steps act at the engine's schedule:" + seen);
+
     // Walk code 0 away at the step limit until the branch is held at its reach
     controller.set_update_hook([&settings](Steps& raw, const Codes&) {
         raw.fill(0);
@@ -569,7 +603,8 @@ void test_closed_loop()
             walk_trigger = detect.trigger;
             break;
         }
-        const Actions actions = controller.on_window(sums, solution, start, start + window + kSolveSlots);
+        Actions actions;
+        step_window(controller, sums, solution, start, window, &last_act, &actions);
         walk_trigger = actions.trigger;
         if (actions.issue)
             dac = actions.codes;
@@ -581,6 +616,78 @@ void test_closed_loop()
           "a branch held at its reach for one convergence run raises a divergence");
     const int walk_held = controller.status().held - held_before;
     check(walk_held == 8, "held divergence after exactly 8 updates at the reach: " + std::to_string(walk_held));
+}
+
+struct PairCloses {
+    int count = 0;
+    uint64_t least = ~uint64_t(0);
+    uint64_t most = 0;
+};
+
+// Pair closes before convergence on the linear plant, and how many slots late they act
+PairCloses pair_closes(Variant variant, int window_log2, int dither)
+{
+    Plant plant = linear_plant();
+    Settings settings;
+    settings.window_log2 = window_log2;
+    settings.dither = dither;
+    TapController controller(variant, Timeline(), Fixes(), Gradient::Correlation);
+    controller.write_settings(settings);
+    const uint64_t window = uint64_t(1) << window_log2;
+    const int samples = (variant == Variant::A ? 1 : 2) << window_log2;
+    Codes dac{};
+    dac.fill(kIdle);
+    bool use_output = false;
+    uint64_t last_act = 0;
+    PairCloses closes;
+    for (uint64_t w = 0; w < 4000 && !controller.status().converged; ++w) {
+        const WindowSums sums = plant.window(dac, samples, use_output && plant.precancelling);
+        const Solution solution = solve_window(sums, samples);
+        controller.on_detect(sums, solution, false);
+        const bool tracking = controller.status().phase == Phase::Track;
+        const int updates = controller.status().updates;
+        Actions actions;
+        const uint64_t late = step_window(controller, sums, solution, w * window, window, &last_act, &actions);
+        if (actions.request_readback)
+            controller.on_readback(dac, settings);
+        if (actions.precancel) {
+            plant.precancel = actions.coefficients;
+            plant.precancelling = true;
+            use_output = true;
+        }
+        if (actions.bypass)
+            use_output = false;
+        if (actions.issue)
+            dac = actions.codes;
+        if (tracking && controller.status().updates > updates) {
+            ++closes.count;
+            closes.least = std::min(closes.least, late);
+            closes.most = std::max(closes.most, late);
+        }
+    }
+    return closes;
+}
+
+void test_pair_setup()
+{
+    std::printf("-- matrix setup during the second half\n");
+
+    // The dither flip's guard gives the setup its time in B at the shortest window
+    struct Case {
+        Variant variant;
+        int dither;
+        uint64_t least;
+        uint64_t most;
+    };
+    const Case cases[] = {{Variant::B, 16, 0, 0}, {Variant::A, 0, 0, 0}, {Variant::B, 0, 687, 687}};
+    for (const Case& c : cases) {
+        const PairCloses closes = pair_closes(c.variant, window_log2_range().low, c.dither);
+        char name[128];
+        std::snprintf(name, sizeof name, "%s, dither %d, 64-slot windows: %d pair closes before convergence, %llu to %llu slots late",
+                      c.variant == Variant::A ? "A" : "B", c.dither, closes.count, (unsigned long long)closes.least,
+                      (unsigned long long)closes.most);
+        check(closes.count >= 4 && closes.least == c.least && closes.most == c.most, name);
+    }
 }
 
 }  // namespace
@@ -596,6 +703,7 @@ int main()
     test_master_clamp();
     test_limit_lowering();
     test_closed_loop();
+    test_pair_setup();
     std::printf("%d passed, %d failed\n", passed, failed);
     return failed == 0 ? 0 : 1;
 }

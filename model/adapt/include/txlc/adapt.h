@@ -20,6 +20,25 @@ constexpr int kSolveSlots = 512;
 constexpr int kSnapshotSamples = 4096;
 constexpr int kHoldLimit = 64;
 
+// Tap controller solve engine, in dp_clk cycles (two a slot)
+// The engine has one 36x36 product lane and a radix-2 divider. A product takes one pass per pair
+// of 35-bit limbs (one for 36-bit operands, two for 37 to 71 bits), and a division of b quotient
+// bits takes b + 2 cycles. The LDL^H values keep their 48, 62 and 64-bit widths, and R', p', G
+// and R' G_j are carried in 36 bits.
+constexpr int kEngineBits = 36;
+constexpr int kSumsReadyCycles = 190;          // det_valid at 128, then 51 sum words at one a cycle
+constexpr int kPairMeasureCycles = 135;        // 33 passes, 3 divisions of 32 bits
+constexpr int kSnapshotSolveCycles = 3167;     // complex factor 1,568 and solve 960 passes, 8 reciprocals of
+                                               // 61 bits, and the measure
+constexpr int kTapSetupCycles = 3689;          // R' G 2,048, M 576, floor 1, real factor 560 passes, 8 reciprocals
+constexpr int kPairProjectionCycles = 128;     // 128 passes
+constexpr int kMeasureProjectionCycles = 384;  // R' W 256 and projection 128 passes
+constexpr int kStepCycles = 304;               // anchor term 32, real solve 256, code scale 16 passes
+constexpr int kChangeLimitCycles = 736;        // G s 128, scale 32, R' change 512, power 64 passes
+constexpr int kHeldCrossCycles = 32;           // 16 products of a 64-bit h with r0'
+constexpr int kCaptureCycles = 1056;           // 16 divisions of 64 bits
+constexpr int kFollowPasses = 4;
+
 using Codes = std::array<uint16_t, kCodes>;
 using Steps = std::array<int32_t, kCodes>;
 
@@ -156,6 +175,9 @@ int normalize_shift(int64_t value, int bits);
 WideVector relative_cross(const WindowSums& sums);
 int64_t shift_round(int64_t value, int shift);
 Solution solve_window(const WindowSums& sums, int window_samples);
+
+// Window solve with R' and p' saturated to operand_bits, as the tap controller's engine takes them
+Solution solve_window(const WindowSums& sums, int window_samples, int operand_bits);
 uint32_t power_ratio(int64_t numerator, int64_t denominator);
 
 // Tap-response matrix and its least-squares solve
@@ -184,6 +206,10 @@ class TapSolve {
 public:
     // Projection from the window's cross-correlation, less a held one (over r0, Q30) if given
     TapSolve(const TapResponse& response, const WindowSums& sums, const WideVector* held = nullptr);
+
+    // As above, with the normal matrix and its load from other sums (the first half of a pair)
+    TapSolve(const TapResponse& response, const WindowSums& matrix_sums, const WindowSums& sums,
+             const WideVector* held);
 
     // Projection from a residual channel through the window's autocorrelation
     TapSolve(const TapResponse& response, const WindowSums& sums, const CoefficientSet& residual);
@@ -285,9 +311,14 @@ public:
     // Supervisor rules on one window, kDetectSlots after its last slot
     Actions on_detect(const WindowSums& sums, const Solution& solution, bool canceller_active);
 
-    // Controller step on one window, kSolveSlots after its last slot
+    // Controller step on one window, made at the slot that act_slot gives
     Actions on_window(const WindowSums& sums, const Solution& solution, uint64_t window_start_slot,
                       uint64_t result_slot);
+
+    // Slot at which the step on a window acts when the controller could make it at slot: kSolveSlots
+    // after the window's last slot, or later once the engine has done the step's work
+    uint64_t act_slot(const WindowSums& sums, const Solution& solution, uint64_t window_start_slot,
+                      uint64_t slot) const;
 
     // Handshakes from the restore domain
     void on_readback(const Codes& codes, const Settings& settings);
@@ -306,6 +337,8 @@ public:
     const TapResponse& response() const { return response_; }
 
 private:
+    Actions window_step(const WindowSums& sums, const Solution& solution, uint64_t window_start_slot,
+                        uint64_t result_slot);
     void issue(Actions* actions, const Codes& codes, uint64_t slot);
     void start_measure(uint64_t slot, Actions* actions);
     void measure_window(const WindowSums& sums, uint64_t slot, Actions* actions);
@@ -383,6 +416,13 @@ private:
     int held_updates_ = 0;
 
     UpdateHook update_hook_;
+
+    // Solve engine
+    int work_cycles_ = 0;
+    int setup_cycles_ = 0;
+    int follow_cycles_ = 0;
+    uint64_t engine_free_cycle_ = 0;
+    uint64_t act_slot_ = 0;
 
     History history_;
 };

@@ -6,50 +6,64 @@ minutes on four cores, `-j4`), prints the model source hash and the summary belo
 with its fix, or with no fix to test, must pass every check. A run without its fix must
 miss at least one check, which shows the fault.
 
-Model sources of the records, unless a record names others: sha256 prefix `e908f421e3e5f141` over `model/analog`,
+Model sources of every record: sha256 prefix `0c16ded9f2265614` over `model/analog`,
 `model/adapt`, `model/bitexact` and `mk/model_adapt.mk` (files in name order, concatenated),
-on a working tree without a commit. The "before" figures in the records come from the model
-of the previous commit (sources `0839d468e8d71e21`), built with the same run harness.
+on a working tree without a commit. Each record also has a table of the tap controller
+schedule change, against sources `d284f6037ae7608e`, and names the sources of any older
+"before" figure it quotes.
 
 | Run | Record | Checks passed | Missed | Verdict |
 | --- | --- | --- | --- | --- |
 | cold_A, cold_B | [cold](cold.md) | 14, 7 | 0, 0 | met |
 | long_A (100 ms) | [long](long.md) | 16 | 2 | rail drift bounded, digital stage share missed |
-| power_A, power_B | [power](power.md) | 12, 6 | 2, 1 | total met, digital stage share missed at the 50 % to 100 % load step |
+| power_A, power_B | [power](power.md) | 13, 6 | 1, 1 | total met, digital stage share missed at the 50 % to 100 % load step |
 | spectrum_A, spectrum_B | [spectrum](spectrum.md) | 4, 4 | 0, 0 | met |
-| taperr_A, taperr_B | [taperr](taperr.md) | 13, 7 | 1, 0 | A branch 1 digital stage share 19.98 dB, missed |
+| taperr_A, taperr_B | [taperr](taperr.md) | 14, 7 | 0, 0 | met |
 | coldseq_A, coldseq_B | [coldseq](coldseq.md) | 16, 8 | 0, 0 | met |
 | limits_A, limits_B, limits-burst_A, limits-burst_B | [limits](limits.md) | 5, 5, 5, 5 | 0, 0, 0, 0 | met |
-| restore_A, restore_B | [restore](restore.md) | 6, 6 | 0, 0 | met, worst 64.2 and 74.9 µs |
+| restore_A, restore_B | [restore](restore.md) | 4, 5 | 2, 1 | missed, the sweep no longer reaches the full reach with a frame in flight, worst 62.5 and 71.7 µs |
 | compare-corr_A | [gradient comparison](gradient-comparison.md) | 5 | 0 | met |
-| compare-power_A, compare-power-total_A | [gradient comparison](gradient-comparison.md) | 2, 1 | 3, 4 | missed, not chosen |
+| compare-power_A, compare-power-total_A | [gradient comparison](gradient-comparison.md) | 1, 1 | 4, 4 | missed, not chosen |
 | fault-a_A, fault-a_B, without fix | [fault a](fault-a.md) | 3, 3 / 1, 2 | 0, 0 / 2, 1 | met, fault shown |
 | fault-b_A, fault-b_B, without fix | [fault b](fault-b.md) | 4, 4 / 0, 0 | 0, 0 / 4, 4 | met, fault shown |
 | fault-c_A, fault-c_B, without fix | [fault c](fault-c.md) | 4, 4 / 3, 3 | 0, 0 / 1, 1 | met, fault shown |
-| fault-d_A, fault-d_B, without fix | [fault d](fault-d.md) | 3, 4 / 2, 2 | 1, 0 / 2, 2 | divergence raised in both, A restored residual missed, fault shown |
+| fault-d_A, fault-d_B, without fix | [fault d](fault-d.md) | 3, 4 / 3, 2 | 1, 0 / 1, 2 | divergence raised in both, A restored residual missed, A without the fix apart only by 0.05 dB |
 | fault-e_A, fault-e_B, without fix | [fault e](fault-e.md) | 5, 5 / 3, 3 | 0, 0 / 2, 2 | met, fault shown |
 | crcerr_A, crcerr_B, without fix | [crcerr](crcerr.md) | 9, 9 / 3, 3 | 0, 0 / 6, 6 | met, fault shown |
 
 The figures 25 dB analog within 20 ms and 45 dB total are met in every run with the
 design's gradient, in both variants. The check that the digital stage adds 20 dB in every
-0.25 ms interval is missed in five branches (power A and B, taperr A branch 1, long A).
-Two causes limit it, and the records give the arithmetic. In an uplink burst the digital
-canceller's own floor is about 54 dB total at `MU_SHIFT` 17, so its share falls under
-20 dB whenever the analog stage is above 34 dB in that interval. At the return from half
-to full load the leakage has drifted for 15 ms outside the occupied band, where neither
-stage can see it. In fault d with its fix, A misses the check on the residual at the
-restored codes (28.49 dB against 29.09 dB), because each held divergence lets the
+0.25 ms interval is missed in four branches (power A branch 1, power B, long A both
+branches). Two causes limit it, and the records give the arithmetic. In an uplink burst the
+digital canceller's own floor is about 54 dB total at `MU_SHIFT` 17, so its share falls
+under 20 dB whenever the analog stage is above 34 dB in that interval. At the return from
+half to full load the leakage has drifted for 15 ms outside the occupied band, where
+neither stage can see it. In fault d with its fix, A misses the check on the residual at
+the restored codes (27.92 dB against 28.46 dB), because each held divergence lets the
 re-measure raise the baseline by about one good margin while the walk goes on (fault d
-record).
+record). The restore run misses three checks that make sure its sweep reaches the worst
+case, and the restores it does observe all settle within 72 µs (restore record).
+
+## Tap controller schedule change
+
+The model follows the schedule of the tap controller's RTL (tap controller section, RTL
+structure). A pair's normal matrix and its factor come from the sums of the pair's first
+half. A step whose solve engine work does not fit in `kSolveSlots` acts
+`max(kSolveSlots, ceil((190 + C) / 2))` slots after its window's last slot, with `C` its
+engine cycles, and the steps of windows that end in the meantime are made at that slot,
+in order. A snapshot close therefore acts 1,167 slots late, the end of the measurement
+3,355 slots, and a pair close after convergence 235 slots, plus 368 for each further
+change-limit evaluation. The normalized sums `R'` and `p'` saturate to 36 bits where the
+controller uses them, which no run reached.
+
+Against sources `d284f6037ae7608e` the reported convergence moved by -0.6 to +0.6 ms.
+With the design's gradient and every fix the total minimum moved by -0.6 to +1.1 dB and
+the digital stage minimum by -0.3 to +1.0 dB. The analog minimum fell by at most 1.0 dB,
+except in `limits-burst` A, where it fell from 32.39 to 29.28 dB. The runs of the
+power-difference gradient moved by up to 6 dB either way. Three checks
+newly pass (the digital stage share in power A branch 0 and taperr A branch 1, and the
+divergence during the walk in fault d A without the fix). Four newly miss: three in the
+restore run and the restore count of `compare-power_A`, whose gradient is not chosen.
 
 `make model-adapt-test` (under a second) runs the unit tests and the planted wrong
 expectation. It is not listed here.
-
-Every run above was repeated on sources `d284f6037ae7608e`, after a branch held at its
-reach for eight updates was made a divergence, the fault d walk step was lowered to
-0.5 dB and the fault c loss of lock was moved to the first held update. The table lists
-the check counts of those sources. Against the earlier sources only fault d and the
-restore times changed, and fault c in B missed its distance check until its loss of lock
-was moved. The cold, coldseq, power, long, limits and crcerr runs raised no restore, as
-before. The fault c, fault d and restore records quote the new sources, the others the
-sources they name.

@@ -1,7 +1,8 @@
 # Cold-start sequence under uplink bursts (A and B)
 
-Model sources: sha256 prefix `e908f421e3e5f141` (see the README). Before: the previous
-commit's model, sources `0839d468e8d71e21`. This run's command:
+Model sources: sha256 prefix `0c16ded9f2265614` (see the README). The schedule table
+compares them with sources `d284f6037ae7608e`. The "before" figures of the cause come from
+sources `0839d468e8d71e21`. This run's command:
 
 ```
 build/model/adapt/adapt_run coldseq A --csv build/model/adapt/runs/coldseq_A.csv
@@ -16,17 +17,19 @@ random bursts.
 
 | Figure (20 ms to end) | A branch 0 | A branch 1 | B | Target |
 | --- | --- | --- | --- | --- |
-| analog stays at or above 25 dB from | 2.75 → 6.00 ms | 3.25 → 5.50 ms | 2.75 → 5.00 ms | 20 ms |
-| convergence reported | 8.80 → 11.88 ms | 8.83 → 11.43 ms | 6.26 → 8.22 ms | 20 ms |
-| analog, minimum | 25.75 → 32.70 dB | 25.12 → 32.79 dB | 28.18 → 28.63 dB | 25 dB |
-| digital stage, minimum | 0.00 → 20.68 dB | 0.00 → 20.44 dB | 15.13 → 24.36 dB | 20 dB |
-| total, minimum | 31.62 → 55.23 dB | 29.33 → 54.35 dB | 44.50 → 53.71 dB | 45 dB |
-| restores after the cold start | 1 → 0 | 0 → 0 | 0 → 0 | 0 |
-| cold starts after the first | 1 → 0 | 1 → 0 | 0 → 0 | 0 |
-| step snapshots taken again | 42 | 36 | 64 | at most 64 |
+| analog stays at or above 25 dB from | 5.75 ms | 5.75 ms | 5.50 ms | 20 ms |
+| convergence reported | 11.88 ms | 11.85 ms | 8.55 ms | 20 ms |
+| canceller leaves bypass | 12.00 ms | 11.97 ms | 8.64 ms | after convergence |
+| analog, minimum | 32.72 dB | 32.35 dB | 28.61 dB | 25 dB |
+| digital stage, minimum | 20.90 dB | 20.84 dB | 24.55 dB | 20 dB |
+| total, minimum | 55.48 dB | 54.69 dB | 53.62 dB | 45 dB |
+| restores after the cold start | 0 | 0 | 0 | 0 |
+| cold starts after the first | 0 | 0 | 0 | 0 |
+| step snapshots taken again | 36 | 36 | 64 | at most 64 |
 
-Met in both variants. The cold start now takes longer, because step snapshots buried in a
-burst are taken again, and it still reports convergence well inside 20 ms.
+Met in both variants. Against sources `0839d468e8d71e21` the cold start takes longer,
+because step snapshots buried in a burst are taken again, and it still reports convergence
+well inside 20 ms.
 
 ## Cause
 
@@ -43,8 +46,8 @@ the canceller. In B code 4 reached the rail at 20.25 ms, which is the 44.5 dB in
 before  1,3.500,26.60,...,-6855,967,-5406,-4614,-5046,2967,-1936,-440
 before  1,17.000,29.24,...,5062,8736,-11031,-23548,-24877,-1834,4183,20189
 before  0,20.250,29.89,45.02,...,-10385,-764,-15647,13698,-32752,-6610,853,18796    (B)
-after   1,17.000,32.75,57.88,...,-10170,1118,-3289,-4866,-2247,2846,-1120,-1667
-after   0,20.250,28.67,56.14,...,-11547,622,-3405,-5073,-3203,3198,785,329          (B)
+after   1,17.000,32.15,57.66,...,-9902,938,-3146,-2784,-4253,3453,-1008,-1185
+after   0,20.250,28.66,55.97,...,-11889,903,-3394,-5155,-3039,1635,-602,550         (B)
 ```
 
 ## Fix
@@ -61,11 +64,27 @@ Three attempts, all on the tracking solve and the measurement:
    at most 64 times per cold start. With clean columns the moderate directions are
    trusted again and the noise-floor directions stay held. This is the design now.
 
-Attempts 1 and 2 ran on intermediate models whose sources were not kept. The colleague's
-proposal to keep the canceller active at a hold-limit reconvergence was not built, because
+Attempts 1 and 2 ran on intermediate models whose sources were not kept. A proposal to keep the canceller active at a hold-limit reconvergence was not built, because
 the hold limit is no longer reached in any run. A hold-limit cold start still bypasses the
 canceller until convergence, which would miss 45 dB for about 1.5 ms if it occurs.
 
 Unchecked: uplink strong for longer than the 64 retaken snapshots last (4.3 ms in A,
 2.1 ms in B), after which the measurement goes on with noisy columns and only the raised
 load protects the tracking.
+
+## Tap controller schedule change
+
+Under the engine schedule (README) every snapshot close acts 1,167 slots late, so the step
+snapshots fall on other parts of the bursts. Branch 0 of A took 36 step snapshots again
+instead of 42, and branch 1 reported convergence 0.4 ms later.
+
+| Figure | A branch 0 | A branch 1 | B |
+| --- | --- | --- | --- |
+| analog stays at or above 25 dB from | 6.00 → 5.75 ms | 5.50 → 5.75 ms | 5.00 → 5.50 ms |
+| convergence reported | 11.88 → 11.88 ms | 11.43 → 11.85 ms | 8.22 → 8.55 ms |
+| analog, minimum | 32.70 → 32.72 dB | 32.79 → 32.35 dB | 28.63 → 28.61 dB |
+| digital stage, minimum | 20.68 → 20.90 dB | 20.44 → 20.84 dB | 24.36 → 24.55 dB |
+| total, minimum | 55.23 → 55.48 dB | 54.35 → 54.69 dB | 53.71 → 53.62 dB |
+| step snapshots taken again | 42 → 36 | 36 → 36 | 64 → 64 |
+
+Every check still passes.

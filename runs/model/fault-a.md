@@ -1,8 +1,7 @@
 # Fault (a): uplink counted as leakage residual (A and B)
 
-Model sources: sha256 prefix `e908f421e3e5f141` (see the README). Before: the previous
-commit's model, sources `0839d468e8d71e21`, built with this harness for the B runs, which
-are new. This run's command:
+Model sources: sha256 prefix `0c16ded9f2265614` (see the README). The schedule table
+compares them with sources `d284f6037ae7608e`. This run's command:
 
 ```
 build/model/adapt/adapt_run fault-a A     # and B
@@ -17,9 +16,9 @@ power over the reference power.
 
 | Figure | A without the fix | A with the fix | B without the fix | B with the fix |
 | --- | --- | --- | --- | --- |
-| false divergences in 40 ms | 6 → 4 | 0 → 0 | 6 → 1 | 0 → 0 |
-| analog, minimum 20 ms to end | 30.95 → 31.07 dB | 31.99 → 32.41 dB | 24.83 → 28.73 dB | 30.64 → 28.65 dB |
-| total, minimum 20 ms to end | 32.28 → 32.60 dB | 54.48 → 55.05 dB | 34.02 → 53.39 dB | 53.30 → 53.24 dB |
+| false divergences in 40 ms | 5 | 0 | 1 | 0 |
+| analog, minimum 20 ms to end | 31.15 dB | 31.82 dB | 28.74 dB | 28.66 dB |
+| total, minimum 20 ms to end | 32.95 dB | 54.46 dB | 53.56 dB | 53.41 dB |
 
 Each -38 dBFS burst raised the total-power measure by about 8 dB with the taps unchanged,
 so the rule fired, the canceller went to bypass and a restore followed. With the
@@ -30,3 +29,14 @@ The false-divergence check used to pass in the run without the fix when the faul
 It now asks for none in both runs, so the run without the fix misses it. In B the one
 false divergence came at 12.5 ms, before the 20 ms from which the suppression is judged,
 so only that check shows the fault there.
+
+## Tap controller schedule change
+
+Under the engine schedule (README) A without the fix raised one more false divergence, and
+the fault shows in both variants as before.
+
+| Figure | A without the fix | A with the fix | B without the fix | B with the fix |
+| --- | --- | --- | --- | --- |
+| false divergences in 40 ms | 4 → 5 | 0 → 0 | 1 → 1 | 0 → 0 |
+| analog, minimum 20 ms to end | 31.07 → 31.15 dB | 32.41 → 31.82 dB | 28.73 → 28.74 dB | 28.65 → 28.66 dB |
+| total, minimum 20 ms to end | 32.60 → 32.95 dB | 55.05 → 54.46 dB | 53.39 → 53.56 dB | 53.24 → 53.41 dB |

@@ -1,7 +1,8 @@
 # Fault (c): step limit through loss of PLL lock (A and B)
 
-Model sources: sha256 prefix `d284f6037ae7608e` (see the README). Before: sources
-`e908f421e3e5f141`. This run's command:
+Model sources: sha256 prefix `0c16ded9f2265614` (see the README). The schedule table
+compares them with sources `d284f6037ae7608e`, and the loss of lock at 12 ms comes from
+sources `e908f421e3e5f141`. This run's command:
 
 ```
 build/model/adapt/adapt_run fault-c A     # and B
@@ -17,17 +18,29 @@ clock stop after 64 oscillator cycles and restores.
 
 | Figure | A without the fix | A with the fix | B without the fix | B with the fix |
 | --- | --- | --- | --- | --- |
-| loss of lock | 12.000 → 10.633 ms | 12.000 → 10.633 ms | 12.000 → 10.517 ms | 12.000 → 10.517 ms |
-| distance at restore start | 368 → 336 codes | 368 → 336 codes | 368 → 336 codes | 368 → 336 codes |
+| loss of lock | 10.767 ms | 10.767 ms | 10.759 ms | 10.759 ms |
+| distance at restore start | 336 codes | 336 codes | 336 codes | 336 codes |
 | loss of lock to settled | 10.09 µs | 12.08 µs | 10.09 µs | 12.08 µs |
 | largest DAC step after the loss | 256 | 128 | 256 | 128 |
 | step limit the controller reads back after relock | 128 | 128 | 128 | 128 |
 
-The loss of lock moved because the held-divergence rule (fault d record) restores a
-branch after eight updates at the reach. With the loss still at 12 ms, B restored first
+The loss of lock moved from 12 ms to the first held update because the held-divergence
+rule (fault d record) restores a branch after eight updates at the reach, and the distance
+fell from 368 to 336 codes. With the loss still at 12 ms, B restored first
 and stood 16 codes from the last good codes at the loss, so the distance check missed in
 the run with the fix. The other figures are unchanged. Without its own copy the restore domain
 took the step limit from the register bus, which had reset to 256, so it stepped twice
 the host's limit. The controller's read back shows 128 in both runs because the model's
 host writes its settings again after relock. Unchecked: a read from the register bus in
 the first cycle after its reset.
+
+## Tap controller schedule change
+
+Under the engine schedule (README) the first held update, and with it the loss of lock,
+came 0.13 ms (A) and 0.24 ms (B) later. Every other figure is unchanged.
+
+| Figure | A without the fix | A with the fix | B without the fix | B with the fix |
+| --- | --- | --- | --- | --- |
+| loss of lock | 10.633 → 10.767 ms | 10.633 → 10.767 ms | 10.517 → 10.759 ms | 10.517 → 10.759 ms |
+| distance at restore start | 336 → 336 codes | 336 → 336 codes | 336 → 336 codes | 336 → 336 codes |
+| loss of lock to settled | 10.09 → 10.09 µs | 12.08 → 12.08 µs | 10.09 → 10.09 µs | 12.08 → 12.08 µs |

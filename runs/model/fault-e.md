@@ -1,8 +1,7 @@
 # Fault (e): controller codes after a dp_clk reset (A and B)
 
-Model sources: sha256 prefix `e908f421e3e5f141` (see the README). Before: the previous
-commit's model, sources `0839d468e8d71e21`, built with this harness for the B runs, which
-are new. This run's command:
+Model sources: sha256 prefix `0c16ded9f2265614` (see the README). The schedule table
+compares them with sources `d284f6037ae7608e`. This run's command:
 
 ```
 build/model/adapt/adapt_run fault-e A     # and B
@@ -16,13 +15,25 @@ The DAC keeps its codes and the restore domain keeps its last good codes.
 
 | Figure | A without the fix | A with the fix | B without the fix | B with the fix |
 | --- | --- | --- | --- | --- |
-| restores after the reset | 1 → 1 | 0 → 0 | 1 → 1 | 0 → 0 |
-| longest restore | 233.6 → 197.2 µs | none | 295.2 → 170.5 µs | none |
-| analog back at 25 dB after the reset | 3.75 → 5.00 ms | 0.50 → 0.50 ms | 3.25 → 3.25 ms | 0.50 → 0.50 ms |
-| analog, minimum in the last 10 ms | 32.56 → 32.81 dB | 32.94 → 33.19 dB | 30.75 → 29.01 dB | 31.13 → 29.07 dB |
+| restores after the reset | 1 | 0 | 1 | 0 |
+| longest restore | 195.5 µs | none | 170.5 µs | none |
+| analog back at 25 dB after the reset | 6.75 ms | 0.50 ms | 4.50 ms | 0.50 ms |
+| analog, minimum in the last 10 ms | 31.70 dB | 33.23 dB | 29.03 dB | 29.06 dB |
 
 Without the fix the controller took the idle codes as its own, made them its baseline
 and last good codes, and issued steps around them. The master clamped those against
 the real codes, so steps went the other way, and the divergence that followed ramped
-the taps toward the idle codes over 36 (A) and 43 (B) updates, far beyond the 100 µs
+the taps toward the idle codes over 37 (A) and 43 (B) updates, far beyond the 100 µs
 budget. With the readback the controller reconverged from the real codes in 0.5 ms.
+
+## Tap controller schedule change
+
+Under the engine schedule (README) the runs with the fix are unchanged within 0.05 dB.
+Without the fix the new cold start after the divergence takes longer, because its snapshot
+closes act late, so the analog stage came back at 25 dB 1.75 ms (A) and 1.25 ms (B) later.
+
+| Figure | A without the fix | A with the fix | B without the fix | B with the fix |
+| --- | --- | --- | --- | --- |
+| longest restore | 197.2 → 195.5 µs | none | 170.5 → 170.5 µs | none |
+| analog back at 25 dB after the reset | 5.00 → 6.75 ms | 0.50 → 0.50 ms | 3.25 → 4.50 ms | 0.50 → 0.50 ms |
+| analog, minimum in the last 10 ms | 32.81 → 31.70 dB | 33.19 → 33.23 dB | 29.01 → 29.03 dB | 29.07 → 29.06 dB |

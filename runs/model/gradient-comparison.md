@@ -1,7 +1,8 @@
 # Gradient choice under uplink and load changes (A)
 
-Model sources: sha256 prefix `e908f421e3e5f141` (see the README). Before: the previous
-commit's model, sources `0839d468e8d71e21`. This run's command:
+Model sources: sha256 prefix `0c16ded9f2265614` (see the README). The schedule table
+compares them with sources `d284f6037ae7608e`. The earlier "before" figures in the text
+come from sources `0839d468e8d71e21`. This run's command:
 
 ```
 build/model/adapt/adapt_run compare-corr A
@@ -18,17 +19,32 @@ the divergence rule use.
 
 | Gradient | Measure | Analog from 25 dB | Analog min | Analog mean | Total min | Restores |
 | --- | --- | --- | --- | --- | --- | --- |
-| correlation through the responses | correlated | 3.00 → 4.00 ms | 28.40 → 31.99 dB | 34.29 → 33.15 dB | 30.37 → 53.24 dB | 1 → 0 |
-| normalized power difference | correlated | 40.25 → 33.75 ms | 20.76 → 22.30 dB | 27.50 → 28.27 dB | 28.44 → 32.97 dB | 1 → 0 |
-| normalized power difference | total power | 40.25 → 40.25 ms | 20.31 → 18.56 dB | 23.41 → 20.92 dB | 27.40 → 24.83 dB | 2 → 2 |
+| correlation through the responses | correlated | 4.00 ms | 30.96 dB | 32.56 dB | 53.77 dB | 0 |
+| normalized power difference | correlated | 36.25 ms | 19.55 dB | 27.89 dB | 28.76 dB | 1 |
+| normalized power difference | total power | 34.25 ms | 24.52 dB | 29.40 dB | 30.81 dB | 4 |
 
-The correlation gradient is chosen, and its run now meets every check. Its total had
-missed 45 dB at the return to full load for the cause given in the power record, and the
-fix there (correcting only the change while the band is narrow, and limiting the change
-per update) brought it to 53.2 dB. Its analog mean is 1.1 dB lower because the tracking
-no longer uses code directions that the measured response hardly sees.
+The correlation gradient is chosen, and its run meets every check. On sources
+`0839d468e8d71e21` its total had missed 45 dB (30.37 dB) at the return to full load for the
+cause given in the power record, and the fix there (correcting only the change while the
+band is narrow, and limiting the change per update) brought it above 53 dB.
 
 The power-difference gradient moves one code per pair of windows, and its difference at
 a 16-code dither drowns in burst noise, so the analog stage falls to about 20 dB. It uses
-neither the anchor nor the change limit. With the total-power measure both restores come
-from uplink bursts (12.13 and 12.43 ms). These two runs stay as missed comparisons.
+neither the anchor nor the change limit. With the correlated measure its residual rose
+10 dB above the baseline in a -38 dBFS burst at 32.5 ms, which raised a divergence. With
+the total-power measure the four restores come from uplink bursts and the load step
+(12.13, 21.56, 24.01 and 36.47 ms). These two runs stay as missed comparisons.
+
+## Tap controller schedule change
+
+Under the engine schedule (README) the correlation gradient's analog minimum fell by
+1.0 dB and its total minimum rose by 0.5 dB. The power-difference pair close fits in
+`kSolveSlots`, so only its snapshot closes moved, and the runs of this gradient, which was not
+chosen, changed by several decibels either way. With the correlated measure it now raises
+one restore, a new miss.
+
+| Gradient, measure | Analog from 25 dB | Analog min | Analog mean | Total min | Restores |
+| --- | --- | --- | --- | --- | --- |
+| correlation, correlated | 4.00 → 4.00 ms | 31.99 → 30.96 dB | 33.15 → 32.56 dB | 53.24 → 53.77 dB | 0 → 0 |
+| power difference, correlated | 33.75 → 36.25 ms | 22.30 → 19.55 dB | 28.27 → 27.89 dB | 32.97 → 28.76 dB | 0 → 1 |
+| power difference, total power | 40.25 → 34.25 ms | 18.56 → 24.52 dB | 20.92 → 29.40 dB | 24.83 → 30.81 dB | 2 → 4 |

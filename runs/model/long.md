@@ -1,7 +1,8 @@
 # Long run with drifting leakage, rail drift (A)
 
-Model sources: sha256 prefix `e908f421e3e5f141` (see the README). Before: the previous
-commit's model, sources `0839d468e8d71e21`, built with this harness. This run's command:
+Model sources: sha256 prefix `0c16ded9f2265614` (see the README). The schedule table
+compares them with sources `d284f6037ae7608e`. The "before" figures of the rail drift come
+from sources `0839d468e8d71e21`, built with this harness. This run's command:
 
 ```
 build/model/adapt/adapt_run long A --csv build/model/adapt/runs/long_A.csv
@@ -18,15 +19,16 @@ main tap with the tap full scale of 1.5).
 
 | Figure (20 ms to end) | A branch 0 | A branch 1 | Target |
 | --- | --- | --- | --- |
-| smallest distance of a code from a rail | 6085 → 21165 codes | 16 → 21118 codes | 8192 |
-| code spread, 20 to 60 ms | 10595 → 1508 codes | 19506 → 1633 codes | |
-| code spread, 60 to 100 ms | 6632 → 459 codes | 3763 → 493 codes | 4096 |
-| analog, minimum | 31.99 → 32.41 dB | 32.09 → 32.22 dB | 25 dB |
-| total, minimum | 54.48 → 54.51 dB | 54.52 → 53.94 dB | 45 dB |
-| digital stage, minimum | 20.50 → 17.00 dB | 20.51 → 16.56 dB | 20 dB |
-| restores | 0 → 0 | 0 → 0 | 0 |
+| smallest distance of a code from a rail | 21094 codes | 21031 codes | 8192 |
+| code spread, 20 to 60 ms | 1648 codes | 1371 codes | |
+| code spread, 60 to 100 ms | 399 codes | 429 codes | 4096 |
+| analog, minimum | 31.82 dB | 32.65 dB | 25 dB |
+| total, minimum | 54.36 dB | 54.14 dB | 45 dB |
+| digital stage, minimum | 17.35 dB | 16.62 dB | 20 dB |
+| restores | 0 | 0 | 0 |
 
-The rail drift is bounded now. Before, code 3 of branch 1 walked from -11014 at 20 ms to
+The rail drift is bounded. On sources `0839d468e8d71e21` the smallest distance from a rail
+was 6085 and 16 codes and the spread from 60 to 100 ms 6632 and 3763 codes. Then code 3 of branch 1 walked from -11014 at 20 ms to
 the rail (-32752, 16 codes from it) by 80 ms, while the residual barely changed, because
 the direction it walked along is almost invisible to the taps. The anchor of the tracking
 solve now holds such directions (tap controller section, and the coldseq record for the
@@ -35,17 +37,32 @@ cause).
 ```
 before  1,20.000,32.18,...,-7534,3722,-2667,-11014,-4702,1629,-913,1979
 before  1,80.000,34.11,...,457,8093,-2225,-32752,-7211,2171,2901,9605
-after   1,20.000,32.20,...,-9567,1320,-3283,-4234,-3900,3128,-1003,-1300
-after   1,100.000,34.47,...,-11650,-55,-3153,-5070,-4321,2771,-92,-969
+after   1,20.000,32.65,...,-10006,1344,-3278,-4691,-3176,2937,-852,-1426
+after   1,100.000,34.50,...,-11716,14,-3088,-5600,-3633,2634,-224,-1297
 ```
 
 The digital stage's 20 dB share is missed. Between 60 and 80 ms the drift makes the
-leakage easier to cancel, the analog stage reaches 37.8 dB, and in an uplink burst the
-digital canceller's floor holds the total at about 54 dB, so its share is 16.6 to 17 dB
-(for example `1,71.250,37.86,54.42,...,-38.0`). The total never falls below 53.9 dB. The
+leakage easier to cancel, the analog stage reaches 38.1 dB, and in an uplink burst the
+digital canceller's floor holds the total at about 54 dB, so its share is 16.6 to 17.4 dB
+(for example `1,71.250,38.08,54.70,...,-38.0`). The total never falls below 54.1 dB. The
 floor comes from the canceller's coefficient noise under a -38 dBFS burst at `MU_SHIFT` 17
 and does not depend on the analog stage. Before the fix the analog stage stayed near
 34 dB only because its codes were drifting, so the share then passed. The check stays in
 as a miss.
 
 Unchecked: runs longer than 100 ms, and B for 100 ms.
+
+## Tap controller schedule change
+
+Under the engine schedule (README) both branches converge 0.1 and 0.4 ms later and the
+codes move a little less in the last 40 ms. The digital stage's share stays missed by the
+same cause.
+
+| Figure | A branch 0 | A branch 1 |
+| --- | --- | --- |
+| smallest distance of a code from a rail | 21165 → 21094 codes | 21118 → 21031 codes |
+| code spread, 60 to 100 ms | 459 → 399 codes | 493 → 429 codes |
+| analog, minimum | 32.41 → 31.82 dB | 32.22 → 32.65 dB |
+| total, minimum | 54.51 → 54.36 dB | 53.94 → 54.14 dB |
+| digital stage, minimum | 17.00 → 17.35 dB | 16.56 → 16.62 dB |
+| convergence reported | 10.01 → 10.12 ms | 8.98 → 9.38 ms |

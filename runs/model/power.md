@@ -1,7 +1,8 @@
 # Reference power and load steps (A and B)
 
-Model sources: sha256 prefix `e908f421e3e5f141` (see the README). Before: the previous
-commit's model, sources `0839d468e8d71e21`. This run's command:
+Model sources: sha256 prefix `0c16ded9f2265614` (see the README). The schedule table
+compares them with sources `d284f6037ae7608e`. The "before" figures of the cause come from
+sources `0839d468e8d71e21`. This run's command:
 
 ```
 build/model/adapt/adapt_run power A --csv build/model/adapt/runs/power_A.csv
@@ -16,14 +17,15 @@ Setup as the cold-start run, plus transmit power steps to -6, +3, -7, 0 and -4 d
 
 | Figure (20 ms to end) | A branch 0 | A branch 1 | B | Target |
 | --- | --- | --- | --- | --- |
-| analog, minimum | 28.34 → 31.94 dB | 29.09 → 31.39 dB | 28.10 → 28.53 dB | 25 dB |
-| total, minimum | 30.90 → 51.45 dB | 37.42 → 50.76 dB | 36.64 → 45.99 dB | 45 dB |
-| digital stage, minimum | 0.00 → 19.51 dB | 4.63 → 19.38 dB | 8.54 → 17.46 dB | 20 dB |
-| total at the 100 % to 60 % step (34.5 ms) | 42.64 → 59.30 dB | 42.12 → 60.30 dB | 49.02 → 57.78 dB | 45 dB |
-| restores | 1 → 0 | 0 → 0 | 0 → 0 | 0 |
+| analog, minimum | 31.18 dB | 31.37 dB | 28.56 dB | 25 dB |
+| total, minimum | 51.30 dB | 51.83 dB | 46.50 dB | 45 dB |
+| digital stage, minimum | 20.12 dB | 19.78 dB | 17.94 dB | 20 dB |
+| total at the 100 % to 60 % step (34.5 ms) | 61.43 dB | 59.67 dB | 58.17 dB | 45 dB |
+| restores | 0 | 0 | 0 | 0 |
 
-Total and restores met, the digital stage's 20 dB share missed in the interval after the
-return to full load.
+Total and restores met. The digital stage's 20 dB share is missed in A branch 1 and in B,
+in the interval after the return to full load. Against sources `0839d468e8d71e21` the
+total minimum rose from 30.90, 37.42 and 36.64 dB, and A branch 0 no longer restores.
 
 ## Cause
 
@@ -40,8 +42,8 @@ cold start with the canceller in bypass followed.
 ```
 before  0,26.000,41.35,55.78,1,track,...     in band, half load
 before  0,26.250,28.69,30.90,1,measure,...   full band again, divergence, cold start
-after   0,26.000,33.07,62.08,1,track,...
-after   0,26.250,31.94,51.45,1,track,...
+after   0,26.000,32.84,62.79,1,track,...
+after   0,26.250,31.18,51.30,1,track,...
 ```
 
 ## Fix
@@ -71,8 +73,8 @@ A reload of the canceller from a fresh snapshot at the change was not built. It 
 
 ## What remains
 
-The digital stage adds only 19.4 to 19.5 dB in A and 17.5 dB in B in the interval after
-the return to full load. The leakage keeps drifting outside the occupied band for the
+The digital stage adds only 19.78 dB in A branch 1 and 17.94 dB in B in the interval
+after the return to full load (A branch 0 meets it at 20.12 dB). The leakage keeps drifting outside the occupied band for the
 15 ms at half load (the reflection path at 25 ns and 720°/s turns by 11°, about -47 dB in
 B), and neither stage can observe it. The size of this dip grows with the drift rate and
 the time spent narrowed. The check stays in as a miss.
@@ -82,3 +84,19 @@ The limit on the change per update is derived for `MU_SHIFT` 17 and the referenc
 capped steps grows by 2 dB per dB (tap controller section). Not run: a return to full
 load at reduced transmit power, a narrowing longer than 15 ms, and a cold start made
 under a narrow load followed by a wider one.
+
+## Tap controller schedule change
+
+Under the engine schedule (README) a pair close after convergence acts 235 slots late,
+and 368 more for each further change-limit evaluation, and the pair's matrix comes from
+its first half. The digital stage's share at the return to full load rose in every
+branch, and A branch 0 now meets it. A branch 1 and B still miss it, for the cause above.
+
+| Figure | A branch 0 | A branch 1 | B |
+| --- | --- | --- | --- |
+| analog, minimum | 31.94 → 31.18 dB | 31.39 → 31.37 dB | 28.53 → 28.56 dB |
+| total, minimum | 51.45 → 51.30 dB | 50.76 → 51.83 dB | 45.99 → 46.50 dB |
+| digital stage, minimum | 19.51 → 20.12 dB | 19.38 → 19.78 dB | 17.46 → 17.94 dB |
+| total at the 100 % to 60 % step (34.5 ms) | 59.30 → 61.43 dB | 60.30 → 59.67 dB | 57.78 → 58.17 dB |
+| convergence reported | 10.01 → 10.12 ms | 8.98 → 9.38 ms | 6.23 → 6.58 ms |
+| narrowed spectra held | 3 → 2 | 2 → 2 | 2 → 2 |
