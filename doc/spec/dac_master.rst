@@ -135,11 +135,13 @@ cannot write tap codes, and ``TAP_CODE`` reads the codes last written.
        restore starts (to Restore)
    * - Run
      - the tap controller
-     - a restore starts (to Restore), or the tap controller requests the
-       codes (to Wait for load)
+     - a restore starts (to Restore), the tap controller requests the
+       codes, or the dp domain is reset (both to Wait for load)
    * - Restore
-     - the restore sequencer only
-     - the ramp has reached the last good codes (to Wait for load)
+     - the restore sequencer only, a tap code update is acknowledged and
+       dropped
+     - the ramp has reached the last good codes and the settling wait has
+       ended (to Wait for load)
 
 The master leaves power-on in Wait for load. In B the master of DAC 1 stays
 in Wait for load, because tap controller 1 never runs, so DAC 1 keeps its
@@ -148,12 +150,14 @@ idle codes.
 Returned codes
 --------------
 
-On entering Wait for load, after its update in progress, the master returns
-the codes last written to the tap controller through a handshake to
-``dp_clk``. If the dp domain is in reset, the codes are sent once it has left
-reset and the controller has asked for them. The controller asks after every
-reset of the dp domain and loads the codes after every restore, before it
-issues its next code. It then acknowledges, and the master goes to Run.
+The master returns the codes last written, together with the copy of the
+safety settings, when the tap controller asks for them through the handshake
+from ``dp_clk``. It answers after its update in progress and never during a
+restore, and it enters Wait for load as it answers. The controller asks after
+every reset of the dp domain and after every restore done, and loads the
+codes before it issues its next code. It then acknowledges, and the master
+goes to Run. Because the controller always asks, one handshake serves both
+cases, and no return has to wait in ``osc_clk`` for a dp domain in reset.
 
 This return is what keeps the controller's codes equal to the DAC's. Without
 it, a reset of the dp domain alone would let the controller start cold from
@@ -183,8 +187,29 @@ the DAC register moves by more than the step limit in force in one LDAC. It
 also checks that every code issued by a tap controller matches the
 bit-exact model at the controller's issue port.
 
+RTL structure
+-------------
+
+Each master is a ``restore_dac_master`` with its frame engine
+``restore_dac_frame``. When an update starts, the engine compares all 8
+target codes with the codes last written to find the channels that change.
+It then clamps one channel at a time, in the second cycle of that channel's
+frame, because the code is first shifted out in cycle 17. An update starts in
+the cycle after the master decides on it, and back-to-back updates leave no
+idle cycle, so every update takes exactly ``52k + 4`` cycles.
+
+The clamp count and the clamp event cover tap code updates only, because
+every ramp update of a restore is clamped by design. The limit that a tap
+code update carries is taken into force when the update starts, and the
+update's done pulse with the dropped flag low is the acknowledge of a raised
+limit. A dropped update leaves the limit in force unchanged.
+
 Build status
 ------------
 
-The DAC masters, their frame generator, the clamp, the state machine and the
-returned-code handshake are not built in RTL yet.
+The masters, the frame engine, the clamp, the state machine and the
+returned-code handshake are built in RTL as part of ``restore_domain``. A
+smoke test checks frame content, channel order, update length, the step limit
+and the state changes in A and B. The unit testbench is not run yet, and the
+top level does not instantiate ``restore_domain`` yet, so the DAC pins are
+still held idle there.

@@ -121,8 +121,8 @@ Pins during a reset
      - osc
      - never reset after power-on
 
-The restore domain does not drive ``host_irq_n`` yet. Until the supervisor
-is built, the pin comes from the register file and is high while the ctrl
+The restore domain is built but not yet instantiated in the top level. Until
+it is, ``host_irq_n`` comes from the register file and is high while the ctrl
 domain is in reset, as the Register bus section states.
 
 Effect of one domain's reset

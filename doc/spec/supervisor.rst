@@ -68,6 +68,11 @@ cycles apart. Sixty-four ``osc_clk`` cycles last at least 1.97 µs, more than
 fifteen monitor half-periods, so a running clock never trips the rule. At the
 slowest oscillator a stopped clock is seen within 67 cycles (2.80 µs).
 
+The rule fires once, when a monitor that has shown edges stops. The time
+before ``dp_clk`` first runs after power-on therefore starts no restore and
+sets no event, because the DACs still hold their idle codes and no reference
+was lost.
+
 ``dp_clk`` stops whenever PLL URC loses lock or ``rst_n`` is low, because the
 edge clock sequencer then stops ``tx_eclk`` and holds its divider in reset, as
 the Clocking and top-level RTL section describes. A reset of the dp domain
@@ -253,10 +258,256 @@ acknowledge, so only the request and acknowledge bits are synchronized. The
 maximum delay of every crossing is bounded from the routed timing report by
 the project's crossing check.
 
+RTL ports
+---------
+
+``restore_domain`` takes the parameter ``VARIANT`` (0 for A, 1 for B). Indices
+``[1:0]`` select the DAC, or the branch for the restore requests, and DAC ``b``
+belongs to branch ``b``. In B the tap code update, good entry and restore
+request ports of index 1 never assert ready, and the master of DAC 1 stays in
+Wait for load. You can still request the returned codes of DAC 1, which are
+its idle codes.
+
+The valid and ready ports of a handshake work as follows. A transfer takes
+place in a ``dp_clk`` or ``ctrl_clk`` cycle in which valid and ready are both
+high, and the data is sampled in that cycle. Ready is low while a transfer of
+the same port is in flight and while either domain of the handshake is in
+reset. A pulse output is high for exactly one cycle, and the data that it
+qualifies stays stable until the next request of the same port.
+
+Transfers on different ports cross to ``osc_clk`` independently, so their
+order there is kept only if they are transferred at least 3 ``osc_clk``
+cycles apart (125 ns at the slowest oscillator). Closer together the order is
+free. For example, a setting write shows in the returned codes or the status
+snapshot of a request transferred 3 or more ``osc_clk`` cycles after it, and
+an event and a clear of the same bit that reach ``osc_clk`` in the same cycle
+leave the bit set. The loaded acknowledge and the next tap code update of a
+DAC keep their order at any distance, because ``dp_update_ready`` stays low
+while the acknowledge is in flight.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 8 10 58
+
+   * - Port
+     - Dir.
+     - Clock
+     - Meaning
+   * - ``osc_clk``, ``osc_rst``
+     - in
+     - 
+     - restore domain clock and its power-on reset
+   * - ``dp_clk``, ``dp_rst``, ``ctrl_clk``, ``ctrl_rst``
+     - in
+     - 
+     - clocks and resets of the two other domains
+   * - ``rx0_sclk``, ``rx1_sclk``, ``sdram_clk``
+     - in
+     - 
+     - monitored clocks, for status only
+   * - ``dp_update_valid``, ``dp_update_ready``
+     - in, out
+     - ``dp_clk``
+     - handshake of one tap code update. Ready also stays low from a
+       transfer to its ``dp_update_done``, while a ``dp_loaded_valid``
+       transfer is in flight, and after a reset of either domain until the
+       master has finished an update that it took before the reset.
+   * - ``dp_update_codes[1:0][7:0][15:0]``
+     - in
+     - ``dp_clk``
+     - the 8 codes of the update, channel order
+   * - ``dp_update_limit[1:0][12:0]``
+     - in
+     - ``dp_clk``
+     - step limit in force for this update and the following ones
+   * - ``dp_update_done``
+     - out
+     - ``dp_clk``
+     - pulse after the LDAC pulse of the update, or as soon as it is taken
+       when no code changes or the update is dropped
+   * - ``dp_update_dropped``
+     - out
+     - ``dp_clk``
+     - high together with ``dp_update_done`` when the master was not in Run
+       and dropped the update and its limit
+   * - ``dp_good_valid``, ``dp_good_ready``
+     - in, out
+     - ``dp_clk``
+     - handshake of a good entry
+   * - ``dp_good_codes[1:0][7:0][15:0]``
+     - in
+     - ``dp_clk``
+     - codes of the good entry, which become the last good codes unless a
+       restore runs
+   * - ``dp_return_request``, ``dp_return_ready``
+     - in, out
+     - ``dp_clk``
+     - handshake of the request for the returned codes. The master answers
+       once no update is in progress and no restore runs, and goes to Wait
+       for load.
+   * - ``dp_return_valid``
+     - out
+     - ``dp_clk``
+     - pulse when the returned codes and settings below are valid
+   * - ``dp_return_codes[1:0][7:0][15:0]``
+     - out
+     - ``dp_clk``
+     - codes last written to the DAC
+   * - ``dp_return_step_limit``, ``dp_return_det_window``,
+       ``dp_return_good_margin``, ``dp_return_div_margin``,
+       ``dp_return_dig_margin``, ``dp_return_ref_floor``,
+       ``dp_return_dither``
+     - out
+     - ``dp_clk``
+     - copy of the safety settings of the branch (13, 4, 16, 16, 16, 16 and
+       5 bits)
+   * - ``dp_loaded_valid``, ``dp_loaded_ready``
+     - in, out
+     - ``dp_clk``
+     - acknowledge that the controller loaded the returned codes
+   * - ``dp_restore_valid``, ``dp_restore_ready``
+     - in, out
+     - ``dp_clk``
+     - handshake of a restore request of the branch
+   * - ``dp_restore_cause[1:0]``
+     - in
+     - ``dp_clk``
+     - 0 for a lost reference, 1 for a divergence, a digital divergence, a
+       branch held at its reach or a stalled history
+   * - ``dp_restore_done``
+     - out
+     - ``dp_clk``
+     - pulse after the settling wait at the end of a restore. A restore that
+       ends while the handshake is in reset sends no pulse.
+   * - ``dp_restore_running``
+     - out
+     - ``dp_clk``
+     - high from the start of a restore to its end, through a two-stage
+       synchronizer
+   * - ``ctrl_write_valid``, ``ctrl_write_ready``
+     - in, out
+     - ``ctrl_clk``
+     - handshake of a host setting write or event clear
+   * - ``ctrl_write_select[2:0]``
+     - in
+     - ``ctrl_clk``
+     - 0 ``DET_WINDOW``, 1 ``GOOD_MARGIN``, 2 ``DIV_MARGIN``, 3
+       ``DIG_MARGIN``, 4 ``REF_FLOOR``, 5 ``DITHER``, 6 ``IRQ_ENABLE``, 7
+       event clear
+   * - ``ctrl_write_branch``
+     - in
+     - ``ctrl_clk``
+     - branch of a setting write, ignored for selects 6 and 7
+   * - ``ctrl_write_data[15:0]``
+     - in
+     - ``ctrl_clk``
+     - the value as written to the register, for select 6 the
+       ``IRQ_ENABLE`` word (bits 11:8 are kept), for select 7 a mask in which
+       bits 11:8 clear ``LOST_REF0``, ``LOST_REF1``, ``DIVERGE0`` and
+       ``DIVERGE1``, bits 13:12 the restore events and bits 15:14 the clamp
+       events of DAC 0 and 1
+   * - ``ctrl_status_request``, ``ctrl_status_ready``
+     - in, out
+     - ``ctrl_clk``
+     - handshake of a status snapshot request
+   * - ``ctrl_status_valid``
+     - out
+     - ``ctrl_clk``
+     - pulse when the snapshot below is valid
+   * - ``ctrl_step_limit``, ``ctrl_det_window``, ``ctrl_good_margin``,
+       ``ctrl_div_margin``, ``ctrl_dig_margin``, ``ctrl_ref_floor``,
+       ``ctrl_dither``
+     - out
+     - ``ctrl_clk``
+     - safety settings in force per branch, widths as for ``dp_return_*``
+   * - ``ctrl_irq_enable[3:0]``, ``ctrl_irq_events[3:0]``
+     - out
+     - ``ctrl_clk``
+     - ``IRQ_ENABLE`` and ``IRQ_STATUS`` bits 11:8 held in the restore
+       domain
+   * - ``ctrl_restore_event[1:0]``, ``ctrl_clamp_event[1:0]``
+     - out
+     - ``ctrl_clk``
+     - sticky restore and clamp events per DAC
+   * - ``ctrl_tap_code[1:0][7:0][15:0]``
+     - out
+     - ``ctrl_clk``
+     - codes last written per DAC (``TAP_CODE``)
+   * - ``ctrl_master_state[1:0][1:0]``
+     - out
+     - ``ctrl_clk``
+     - master state per DAC: 0 Wait for load, 1 Run, 2 Restore
+   * - ``ctrl_restore_count``, ``ctrl_clamp_count``, ``ctrl_drop_count``
+     - out
+     - ``ctrl_clk``
+     - per DAC, 16 bits each, saturating: restores, clamped code changes of
+       tap code updates, and updates dropped outside Run
+   * - ``ctrl_clock_running[4:0]``
+     - out
+     - ``ctrl_clk``
+     - a monitor edge seen in the last 64 ``osc_clk`` cycles, for
+       ``dp_clk``, ``ctrl_clk``, ``rx0_sclk``, ``rx1_sclk`` and
+       ``sdram_clk`` in bits 0 to 4
+   * - ``ctrl_irq_pending``
+     - in
+     - ``ctrl_clk``
+     - a pending enabled event of the register file, a level
+   * - ``dac0_sclk``, ``dac0_sync_n``, ``dac0_mosi``, ``dac0_ldac_n``,
+       ``dac1_*``
+     - out
+     - ``osc_clk``
+     - DAC pins, each driven by a register
+   * - ``host_irq_n``
+     - out
+     - ``osc_clk``
+     - interrupt pin, driven by a register
+
+RTL structure
+-------------
+
+``restore_domain`` contains one ``restore_dac_master`` per DAC, five
+``restore_clock_monitor`` instances, the copy of the safety settings, the
+sticky events, the drive of ``host_irq_n`` and the crossings. In B the master
+of DAC 1 never leaves Wait for load, the events of branch 1 stay 0, and the
+clock rule restores branch 0 only.
+
+Every handshake is the toggle handshake ``ctrl_xfer`` of the register bus. One
+``ctrl_pair_reset`` serves all handshakes between ``osc_clk`` and ``dp_clk``,
+and another those between ``osc_clk`` and ``ctrl_clk``, so a reset of either
+domain resets every handshake between the two. The sending domain holds the
+data of a transfer in its own register, and ``osc_clk`` reads it while the
+request is outstanding, or until the update is done for a tap code update.
+Returned codes and the status snapshot are captured in ``osc_clk`` when the
+request is taken, and the requesting domain reads them at the valid pulse.
+
+A restore request taken in cycle ``t`` starts the first ramp frame in cycle
+``t + 1`` when no update is in progress, so the sequencer adds no cycle to the
+3 of the synchronizer. The settling wait is 65 cycles, which is 2.0 µs at
+32.5 MHz and 2.71 µs at the slowest oscillator. The DAC has settled 2 µs
+after the last LDAC, so the restore timeline of the Supervisor and restore
+section is unchanged, and ``dp_restore_done`` follows up to 0.71 µs later.
+
+The master state machines are reset by power-on only. They see a reset of
+the dp domain through a two-stage synchronizer on the pair reset, and a master
+in Run then goes to Wait for load. An update that a master took before such a
+reset runs to its LDAC pulse, but its done pulse is not sent, and
+``dp_update_ready`` stays low until the update has finished. A restore that
+ends while the handshake is in reset sends no ``dp_restore_done``. The
+controller then sees ``dp_restore_running`` fall and asks for the codes as
+after any reset.
+
+Each monitor counter is clocked by its monitored clock inside the unit. No
+reset clears it, and its initial value of 0 comes from the bitstream. A
+monitor counts as running from its first synchronized edge. The pending event
+of the register file is masked with ``ctrl_rst`` before its synchronizer, so
+it reads 0 two ``osc_clk`` cycles after a reset of the ctrl domain begins.
+
 Build status
 ------------
 
-The oscillator and the power-on reset of the restore domain are built, in the
-clocking RTL. The supervisor, the restore sequencer, the last good codes, the
-copy of the safety settings, the crossings listed above and the drive of
-``host_irq_n`` from the restore domain are not built in RTL yet.
+The restore domain is built in RTL as ``restore_domain``. It is lint clean in
+both variants, passes its smoke test in A and B, and meets every clock at 4/3
+of its frequency out of context. The unit testbench is not run yet. The top
+level does not instantiate the unit yet, so ``host_irq_n`` still comes from
+the register file and the DAC pins are held idle. The rules in ``dp_clk`` that
+request a restore belong to the tap controller and are not built.
