@@ -64,8 +64,8 @@ met.
        distance, with an update in flight, at the slowest oscillator and the
        window with the least slack), ``make model-adapt-test`` (DAC master
        clamp and restore), and an RTL test of the restore domain
-     - exists (model runs met, worst 63.2 µs in A and 75.4 µs in B), not
-       built yet (RTL test)
+     - exists (model runs met, worst 72.24 µs in A and 72.25 µs in B from
+       384 codes with a frame in flight), not built yet (RTL test)
    * - DR-3
      - serious
      - You lower the step limit from 64 to 8 while the taps are 320 LSB from
@@ -226,10 +226,12 @@ met.
        and restore the last good codes.
      - ``make model-runs`` (fault-d_A, fault-d_B and their runs without the
        fix)
-     - exists: the alarm is raised in A and B and the fault is shown without
-       the fix. Still open in A: the re-measure after the restore accepts a
-       baseline 1.8 dB higher, so the restored residual misses its bound by
-       0.6 dB
+     - exists: the alarm is raised in A and B, and B shows the fault
+       without the fix. Not met in A after three attempts: the restored
+       residual is 27.92 dB against its bound of 28.46 dB, best 28.42 dB.
+       The leakage drift while the walk holds the taps and the walk's first
+       step, which the good margin accepts, already cost 3.04 dB, and A
+       without the fix restores the first step's codes as well
    * - R2-5
      - serious
      - After a reset of the dp domain alone the tap controller starts from
@@ -425,7 +427,7 @@ met.
        and the analog model. With 5 µs, ``N`` at window 8 becomes 2.
      - ``make model-runs`` (restore_A and restore_B)
      - fixed otherwise: both sections now assume 2 µs (full-scale step to
-       1 LSB), and restore_A and restore_B meet 100 µs at 63.3 and 62.6 µs.
+       1 LSB), and restore_A and restore_B meet 100 µs at 72.24 and 72.25 µs.
        A 5 µs part would need ``N`` derived again.
    * - R3-13
      - moderate

@@ -71,11 +71,21 @@ runs raise no false divergence without it.
 The held rule catches a slow divergence that the reach keeps under
 ``DIV_MARGIN``. Each step of such a walk can lie within ``GOOD_MARGIN`` of the
 previous one, so only a fixed ``B`` shows the sum. With a walk of 0.5 dB per
-update and a 1 dB good margin, the rule fired 1.3 ms after the walk began in A
-and 1.1 ms in B, and the restores took 9.8 µs (fault run d). The rule is
-evaluated by the controller on its update, not on a detection window, and it
-needs no new margin. It fired in none of the cold, coldseq, power, long, limits
-and crcerr runs.
+update and a 1 dB good margin, the rule fired 1.34 ms after the walk began in B.
+In A the divergence rule fired first, 1.93 ms after the walk began, on a single
+window taken while the reach held the walk 7.9 to 8.2 dB above ``B``. Both
+restores took 9.8 µs (fault run d). The rule is evaluated by the controller on
+its update, not on a detection window, and it needs no new margin. It fired in
+none of the cold, coldseq, power, long, limits and crcerr runs.
+
+Note that the re-measure after such an alarm can raise ``B``. The last good
+codes drift with the leakage while a walk holds the taps, and the first steps of
+a walk can be good, so the new ``B`` can lie above the old one, and entries up
+to one good margin worse than the restored codes are then good again. In fault
+run d this let A keep one more step of the walk, and its restored residual
+misses the run's bound. Raising ``B`` only to ``rho / GOOD_MARGIN`` still
+missed it, because the drift and the first step alone exceed the bound, so the
+rule above stands (run record).
 
 The divergence rule judges only the part of the received stream that
 correlates with the reference. Judged by the received power over the
@@ -109,8 +119,9 @@ On a request the restore sequencer lets the DAC update in flight finish, then
 moves every code toward the last good codes by at most the step limit in force
 per update, writing only the codes that change and loading all of them with one
 LDAC, until all codes equal the last good codes. After the last LDAC it waits
-for the DAC to settle and sends the codes it wrote back to ``dp_clk``. The
-controller then re-measures at the restored codes.
+for the DAC to settle and signals restore done to ``dp_clk``, and the
+controller asks for the codes it wrote, as the DAC masters section describes.
+The controller then re-measures at the restored codes.
 
 If the re-measured ``rho`` is within ``B * DIV_MARGIN`` plus the allowance, it
 becomes the new baseline and the canceller starts from the same snapshot. If it
@@ -201,9 +212,10 @@ The controller reads ``N`` from this table by ``DET_WINDOW``. The
 ``osc_clk`` domain is timed at its fastest frequency, 32.41 MHz.
 
 In the model, restores from the largest distance (3 x 128 codes with a dither of
-24) at the slowest oscillator, swept over every window of a dither pair and
-including a request that met a frame in flight, settled within 64.2 µs of the
-event in A and 74.9 µs in B (run ``restore``).
+24) at the slowest oscillator, swept over every window of a dither pair from the
+first update held at the reach, settled within 72.3 µs of the event in A and B
+(run ``restore``). The worst was a request that met the eight-frame update that
+brought the codes to the reach.
 
 Settings in force
 -----------------

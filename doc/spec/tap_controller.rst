@@ -271,11 +271,13 @@ at its reach cannot move further from the last good codes, and an entry that
 is not good has ``rho`` above ``B * GOOD_MARGIN``. After one convergence run in
 that state the branch has settled above the good margin, which is a divergence
 from the baseline, even though ``rho`` stays under ``B * DIV_MARGIN``. The reach
-can hold a slow walk about 7.5 dB above ``B`` (fault run d), under the 9 dB
-reset margin, so the supervisor's divergence rule alone never fires there. With
-one update per snapshot of 4096 samples, the bound takes 0.53 ms in A and
-0.27 ms in B. The power-difference gradient, which is used only for the
-comparison runs, updates one code per pair and uses its own run of 16 updates.
+held the walk of fault run d 7.9 to 8.2 dB above ``B`` in A, under the 9 dB
+reset margin, so the supervisor's divergence rule fires there only on a noisy
+window, as it did in that run. One update comes per dither pair, and in the
+restore run the held divergence came 0.71 ms (A) and 0.77 ms (B) after the
+first update held at the reach. The power-difference gradient, which is used
+only for the comparison runs, updates one code per pair and uses its own run of
+16 updates.
 
 The restore from a held branch starts at most ``N * STEP_LIMIT`` from the last
 good codes, so it has the same timeline and step limit as any other restore.
@@ -755,8 +757,7 @@ at 19.77 dB. One lane keeps the four multipliers per controller that the
 requirements estimate, so it is the design.
 
 The run records give every closed-loop figure under the schedule, with a
-before-and-after table for each run. Under it the restore run no longer reaches
-its worst case (restore record), and the figures quoted in the earlier parts
+before-and-after table for each run. The figures quoted in the earlier parts
 of this section come from sources ``d284f6037ae7608e``.
 
 Resources

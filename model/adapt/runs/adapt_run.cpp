@@ -368,6 +368,48 @@ Loop::Hook push_hook(double start_s, double* push_done, bool every_code = true)
 // One event per window of a dither pair, each a sixteenth of a window later in its window
 constexpr int kRestoreEvents = 16;
 
+Options restore_options(Variant variant, int window_log2, double duration_s, double event_s)
+{
+    Options options = base_options(variant, duration_s);
+    options.quiet = true;
+    options.osc_scale = 1.0 - Timeline().osc_tolerance;
+    options.settings.window_log2 = window_log2;
+    options.settings.step_limit = 128;
+    options.settings.dither = dither_range().high;
+    options.settings.divergence_margin = divergence_margin_range().high;
+    options.configure = [duration_s, event_s](analog::Config& config, int branch) {
+        config.uplink_dbfs = -58;
+        config.uplink_bursts = traffic(101 + branch, duration_s);
+        if (event_s > 0)
+            config.leakage_steps = {{event_s, 0, 0.0, 60.0}};
+    };
+    return options;
+}
+
+// Push from 9 ms, and note the first update held at the reach and the push's own held divergence
+struct PushWatch {
+    double push_done = -1;
+    int held_at_push = 0;
+    double held_s = -1;
+    double held_divergence_s = -1;
+
+    void run(Loop& loop)
+    {
+        const Loop::Hook push = push_hook(9e-3, &push_done);
+        loop.run([this, &push](Loop& l, uint64_t n, double time_s) {
+            const bool before = push_done < 0;
+            push(l, n, time_s);
+            const ControllerStatus& status = l.branch(0).controller.status();
+            if (before && push_done >= 0)
+                held_at_push = status.held;
+            if (push_done >= 0 && held_s < 0 && status.held > held_at_push)
+                held_s = time_s;
+            if (held_s >= 0 && held_divergence_s < 0 && status.held_divergences > 0)
+                held_divergence_s = time_s;
+        });
+    }
+};
+
 void run_restore(Run& run)
 {
     // Pick the legal window with the least slack in the restore timeline
@@ -385,43 +427,62 @@ void run_restore(Run& run)
             worst_window = w;
         }
     }
-    const double event_base = 12e-3;
+
+    // Find the first update held at the reach in a run without the event
+    // The push's own held divergence follows eight updates later, so a sweep from a fixed time can meet it.
+    PushWatch probe;
+    {
+        Loop loop(restore_options(run.variant, worst_window, 14e-3, -1));
+        probe.run(loop);
+    }
+    const double event_base = probe.held_s;
+    std::printf("push held at the reach from %.3f ms, its own held divergence at %.3f ms\n", event_base * 1e3,
+                probe.held_divergence_s * 1e3);
+    run.check("first update held at the reach (ms)", event_base * 1e3, "found", event_base > 0);
+    if (event_base <= 0)
+        return;
+
     double worst = 0;
     bool any_in_flight = false;
     int worst_distance = 0;
     int steps_over = 0;
     int runs = 0;
+    int held_divergences = 0;
+    int moved = 0;
     const double window_s = double(1 << worst_window) / 61.44e6;
     for (int offset = 0; offset < kRestoreEvents; ++offset) {
-        Options options = base_options(run.variant, 14e-3);
-        options.quiet = true;
-        options.osc_scale = 1.0 - Timeline().osc_tolerance;
-        options.settings.window_log2 = worst_window;
-        options.settings.step_limit = 128;
-        options.settings.dither = dither_range().high;
-        options.settings.divergence_margin = divergence_margin_range().high;
         const double event_s = event_base + offset * window_s * 17.0 / 16.0;
-        options.configure = [event_s](analog::Config& config, int branch) {
-            config.uplink_dbfs = -58;
-            config.uplink_bursts = traffic(101 + branch, 14e-3);
-            config.leakage_steps = {{event_s, 0, 0.0, 60.0}};
-        };
-        double push_done = -1;
+        const Options options = restore_options(run.variant, worst_window, event_base + 0.5e-3, event_s);
         Loop loop(options);
-        loop.run(push_hook(9e-3, &push_done));
+        PushWatch watch;
+        watch.run(loop);
         Branch& branch = loop.branch(0);
-        for (const RestoreRecord& record : branch.domain.restores()) {
-            if (record.request_s < event_s)
-                continue;
-            const double took = record.done_s - event_s;
-            std::printf("event +%5.1f us: request %.2f us after, %d updates from %d codes, done %.2f us after the event%s\n",
-                        (event_s - event_base) * 1e6, (record.request_s - event_s) * 1e6, record.updates, record.distance, took * 1e6,
-                        record.frame_in_flight ? ", frame in flight" : "");
-            worst = std::max(worst, took);
-            any_in_flight = any_in_flight || record.frame_in_flight;
-            worst_distance = std::max(worst_distance, record.distance);
+        moved += watch.held_s != event_base;
+
+        // Count only a restore that the event raised, not one after a held divergence of the push
+        const RestoreRecord* restore = nullptr;
+        for (const RestoreRecord& record : branch.domain.restores())
+            if (record.request_s >= event_s) {
+                restore = &record;
+                break;
+            }
+        const bool held_divergence_first =
+            watch.held_divergence_s >= 0 && (!restore || watch.held_divergence_s <= restore->request_s);
+        held_divergences += held_divergence_first;
+        if (restore) {
+            const double took = restore->done_s - event_s;
+            std::printf("event +%5.1f us: request %.2f us after, %d updates from %d codes, done %.2f us after the event%s%s\n",
+                        (event_s - event_base) * 1e6, (restore->request_s - event_s) * 1e6, restore->updates, restore->distance,
+                        took * 1e6, restore->frame_in_flight ? ", frame in flight" : "",
+                        held_divergence_first ? ", after a held divergence of the push" : "");
+        } else {
+            std::printf("event +%5.1f us: no restore\n", (event_s - event_base) * 1e6);
+        }
+        if (restore && !held_divergence_first) {
+            worst = std::max(worst, restore->done_s - event_s);
+            any_in_flight = any_in_flight || restore->frame_in_flight;
+            worst_distance = std::max(worst_distance, restore->distance);
             ++runs;
-            break;
         }
         for (const DacWrite& write : branch.domain.writes())
             if (std::abs(int(write.to) - int(write.from)) > options.settings.step_limit)
@@ -431,6 +492,8 @@ void run_restore(Run& run)
     }
     const int reach = timeline.reach_updates(worst_window);
     run.check("window with least slack (slots)", 1 << worst_window, "", true);
+    run.check("runs whose hold at the reach began elsewhere", moved, "== 0", moved == 0);
+    run.check("runs with a held divergence of the push first", held_divergences, "== 0", held_divergences == 0);
     run.check("restores observed", runs, "== " + std::to_string(kRestoreEvents), runs == kRestoreEvents);
     run.check("largest distance at restore start (codes)", worst_distance, "== reach x limit", worst_distance >= reach * 128 - 32);
     run.check("a frame was in flight in the sweep", any_in_flight, "== 1", any_in_flight);

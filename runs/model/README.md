@@ -2,15 +2,17 @@
 
 These runs close the bit-exact datapath, the leakage estimator and the tap controller
 around the analog path model. `make model-runs` builds and runs all of them (about three
-minutes on four cores, `-j4`), prints the model source hash and the summary below. A run
+minutes with `-j12`), prints the model source hash and the summary below. A run
 with its fix, or with no fix to test, must pass every check. A run without its fix must
 miss at least one check, which shows the fault.
 
-Model sources of every record: sha256 prefix `0c16ded9f2265614` over `model/analog`,
+Model sources of every record: sha256 prefix `5708deed3515b213` over `model/analog`,
 `model/adapt`, `model/bitexact` and `mk/model_adapt.mk` (files in name order, concatenated),
-on a working tree without a commit. Each record also has a table of the tap controller
-schedule change, against sources `d284f6037ae7608e`, and names the sources of any older
-"before" figure it quotes.
+on a working tree without a commit. They differ from sources `0c16ded9f2265614` only in the
+restore run's driver. Every other run gave logs and interval tables identical to those of
+`0c16ded9f2265614` (compared with `cmp`), so those records keep their figures. Each record
+also has a table of the tap controller schedule change, against sources
+`d284f6037ae7608e`, and names the sources of any older "before" figure it quotes.
 
 | Run | Record | Checks passed | Missed | Verdict |
 | --- | --- | --- | --- | --- |
@@ -21,13 +23,13 @@ schedule change, against sources `d284f6037ae7608e`, and names the sources of an
 | taperr_A, taperr_B | [taperr](taperr.md) | 14, 7 | 0, 0 | met |
 | coldseq_A, coldseq_B | [coldseq](coldseq.md) | 16, 8 | 0, 0 | met |
 | limits_A, limits_B, limits-burst_A, limits-burst_B | [limits](limits.md) | 5, 5, 5, 5 | 0, 0, 0, 0 | met |
-| restore_A, restore_B | [restore](restore.md) | 4, 5 | 2, 1 | missed, the sweep no longer reaches the full reach with a frame in flight, worst 62.5 and 71.7 µs |
+| restore_A, restore_B | [restore](restore.md) | 9, 9 | 0, 0 | met, worst 72.24 and 72.25 µs from 384 codes with a frame in flight |
 | compare-corr_A | [gradient comparison](gradient-comparison.md) | 5 | 0 | met |
 | compare-power_A, compare-power-total_A | [gradient comparison](gradient-comparison.md) | 1, 1 | 4, 4 | missed, not chosen |
 | fault-a_A, fault-a_B, without fix | [fault a](fault-a.md) | 3, 3 / 1, 2 | 0, 0 / 2, 1 | met, fault shown |
 | fault-b_A, fault-b_B, without fix | [fault b](fault-b.md) | 4, 4 / 0, 0 | 0, 0 / 4, 4 | met, fault shown |
 | fault-c_A, fault-c_B, without fix | [fault c](fault-c.md) | 4, 4 / 3, 3 | 0, 0 / 1, 1 | met, fault shown |
-| fault-d_A, fault-d_B, without fix | [fault d](fault-d.md) | 3, 4 / 3, 2 | 1, 0 / 1, 2 | divergence raised in both, A restored residual missed, A without the fix apart only by 0.05 dB |
+| fault-d_A, fault-d_B, without fix | [fault d](fault-d.md) | 3, 4 / 3, 2 | 1, 0 / 1, 2 | met and fault shown in B. Not met in A after three attempts (restored residual 27.92 dB, best 28.42 dB, against 28.46 dB), and A without the fix misses the same check |
 | fault-e_A, fault-e_B, without fix | [fault e](fault-e.md) | 5, 5 / 3, 3 | 0, 0 / 2, 2 | met, fault shown |
 | crcerr_A, crcerr_B, without fix | [crcerr](crcerr.md) | 9, 9 / 3, 3 | 0, 0 / 6, 6 | met, fault shown |
 
@@ -38,11 +40,16 @@ branches). Two causes limit it, and the records give the arithmetic. In an uplin
 digital canceller's own floor is about 54 dB total at `MU_SHIFT` 17, so its share falls
 under 20 dB whenever the analog stage is above 34 dB in that interval. At the return from
 half to full load the leakage has drifted for 15 ms outside the occupied band, where
-neither stage can see it. In fault d with its fix, A misses the check on the residual at
-the restored codes (27.92 dB against 28.46 dB), because each held divergence lets the
-re-measure raise the baseline by about one good margin while the walk goes on (fault d
-record). The restore run misses three checks that make sure its sweep reaches the worst
-case, and the restores it does observe all settle within 72 µs (restore record).
+neither stage can see it.
+
+The restored residual of fault d in A is not met after three attempts, and it stays
+listed. With its fix the restore lands at 27.92 dB against 28.46 dB. The leakage drifts
+for the 4.3 ms in which the walk replaces every tracking update, which costs the codes
+from before the walk 2.20 dB, and the first walk step lies inside the good margin and
+costs 0.84 dB more. A restore to the first step's codes therefore lands at 28.42 dB, the
+best that a margin rule gives (fault d record). In A the run without the fix restores
+the first step's codes too (28.41 dB), so A does not show the fault. B meets every check
+and shows it.
 
 ## Tap controller schedule change
 
@@ -62,8 +69,10 @@ the digital stage minimum by -0.3 to +1.0 dB. The analog minimum fell by at most
 except in `limits-burst` A, where it fell from 32.39 to 29.28 dB. The runs of the
 power-difference gradient moved by up to 6 dB either way. Three checks
 newly pass (the digital stage share in power A branch 0 and taperr A branch 1, and the
-divergence during the walk in fault d A without the fix). Four newly miss: three in the
-restore run and the restore count of `compare-power_A`, whose gradient is not chosen.
+divergence during the walk in fault d A without the fix). Four newly missed: three in the
+restore run and the restore count of `compare-power_A`, whose gradient is not chosen. The
+restore run meets its checks again on sources `5708deed3515b213`, whose sweep starts from
+the first update held at the reach (restore record).
 
 `make model-adapt-test` (under a second) runs the unit tests and the planted wrong
 expectation. It is not listed here.

@@ -1,8 +1,9 @@
 # Cold-start sequence under uplink bursts (A and B)
 
-Model sources: sha256 prefix `0c16ded9f2265614` (see the README). The schedule table
-compares them with sources `d284f6037ae7608e`. The "before" figures of the cause come from
-sources `0839d468e8d71e21`. This run's command:
+Model sources: sha256 prefix `5708deed3515b213` (see the README), which gave the same logs
+as sources `0c16ded9f2265614`. The schedule table compares them with sources
+`d284f6037ae7608e`. The "before" figures of the cause come from sources
+`0839d468e8d71e21`. This run's command:
 
 ```
 build/model/adapt/adapt_run coldseq A --csv build/model/adapt/runs/coldseq_A.csv

@@ -1,7 +1,8 @@
 # Fault (b): a real change in leakage leaves the branch stuck (A and B)
 
-Model sources: sha256 prefix `0c16ded9f2265614` (see the README). The schedule table
-compares them with sources `d284f6037ae7608e`. This run's command:
+Model sources: sha256 prefix `5708deed3515b213` (see the README), which gave the same logs
+as sources `0c16ded9f2265614`. The schedule table compares them with sources
+`d284f6037ae7608e`. This run's command:
 
 ```
 build/model/adapt/adapt_run fault-b A     # and B

@@ -1,8 +1,9 @@
 # Fault (c): step limit through loss of PLL lock (A and B)
 
-Model sources: sha256 prefix `0c16ded9f2265614` (see the README). The schedule table
-compares them with sources `d284f6037ae7608e`, and the loss of lock at 12 ms comes from
-sources `e908f421e3e5f141`. This run's command:
+Model sources: sha256 prefix `5708deed3515b213` (see the README), which gave the same logs
+as sources `0c16ded9f2265614`. The schedule table compares them with sources
+`d284f6037ae7608e`, and the loss of lock at 12 ms comes from sources `e908f421e3e5f141`.
+This run's command:
 
 ```
 build/model/adapt/adapt_run fault-c A     # and B

@@ -1,8 +1,8 @@
 # Reference spectrum measure at several loads (A and B)
 
-Model sources: sha256 prefix `0c16ded9f2265614` (see the README). The run does not involve
-the tap controller, and its log is identical on sources `d284f6037ae7608e`. This run's
-command:
+Model sources: sha256 prefix `5708deed3515b213` (see the README), which gave the same logs
+as sources `0c16ded9f2265614`. The run does not involve the tap controller, and its log is
+identical on sources `d284f6037ae7608e`. This run's command:
 
 ```
 build/model/adapt/adapt_run spectrum A
