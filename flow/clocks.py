@@ -14,6 +14,7 @@ clocks = {
     "rx1_eclk": 245.76,
     "ctrl_clk": 30.72,
     "sdram_clock": 153.6,
+    "sdram_clock_shift": 153.6,
     # Time osc_clk at its fastest, 310 MHz / 11 with +15 % (tolerance assumed), rounded up
     "osc_clk": 32.5,
 }

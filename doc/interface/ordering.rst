@@ -101,7 +101,8 @@ Capture and SDRAM
 
 The SDRAM controller runs one job at a time (a page write, a readback burst or
 a refresh) and picks the next one in the order given in the Capture path and
-SDRAM controller section, where this order is model-checked.
+SDRAM controller section, where this order is model-checked. The registers
+named below are those of the Host registers section (Capture registers).
 
 .. list-table::
    :header-rows: 1
@@ -110,23 +111,68 @@ SDRAM controller section, where this order is model-checked.
    * - Requests that meet
      - Outcome
    * - You trigger a capture while one runs
-     - ignored, the running capture continues and the retrigger flag is set
+     - rejected with ``BUSY``, ``TRIGGER_REFUSED`` is set and the running
+       capture continues
+   * - You trigger a capture while a readback runs
+     - rejected with ``BUSY`` and ``TRIGGER_REFUSED`` is set, because the
+       readback FIFO can already hold words that the new capture would
+       overwrite. The readback continues.
+   * - You trigger a capture while the previous command waits or is in its
+       handshake
+     - rejected with ``BUSY``, ``TRIGGER_REFUSED`` is set
+   * - Your trigger reaches the controller while a capture aborted by a reset
+       of the ctrl domain still finishes its page
+     - ignored, ``STATE`` stays none
+   * - You trigger a capture while the sdram or dp domain is in reset or the
+       memory is initialized, also in the first ``ctrl_clk`` cycle after a
+       release
+     - The trigger waits (``PENDING`` reads 1) and the capture starts when the
+       reset and the initialization have ended.
    * - You abort a capture while one runs
-     - The page being written is completed, then the capture ends with the
-       status aborted by host. The committed pages can be read back.
-   * - You read back while a capture runs
+     - The page being written is completed, then the capture ends with
+       ``STATE`` aborted by the host. The committed pages can be read back.
+   * - You abort while no capture runs
+     - accepted, nothing happens
+   * - You start a readback while a capture runs
      - Allowed. A readback burst is fetched only when all its words lie
-       below the committed page count, and it waits otherwise. A read of the
-       capture data register while the readback FIFO is empty returns 0,
-       leaves the FIFO unchanged and sets the underrun flag.
+       below the committed page count, and it waits otherwise.
+   * - You start a readback while one runs, or write ``CAP_ADDR_LO``,
+       ``CAP_ADDR_HI`` or ``CAP_BURSTS`` while one runs
+     - rejected with ``BUSY``
+   * - You read ``CAP_DATA`` while the readback FIFO is empty, also after the
+       last word
+     - returns 0, leaves the FIFO and the half-word order unchanged and sets
+       ``UNDERRUN``
+   * - You read the second half of the last word of a readback
+     - The readback ends with that read. ``READBACK`` reads 0 from the next
+       ``ctrl_clk`` cycle on, and a trigger is accepted from then on.
    * - A refresh falls due during a page write or a readback burst
      - The refresh waits for the end of that job and then goes ahead of
        every other job. No refresh is skipped.
    * - A full page is waiting and a readback burst is wanted
      - The page write goes first. A readback burst that has already started
        is finished before it.
-   * - A reset of the dp, sdram or ctrl domain during a capture or readback
-     - as the Resets section gives, and never a resumed capture
+   * - The capture FIFO is full when the writer has a word
+     - The word is lost, the writer pushes nothing more, and the capture ends
+       with ``STATE`` overflow after the page being written. Pages that are
+       complete in the FIFO but not yet written are not committed.
+   * - A reset of the dp domain during a capture
+     - Capture FIFO reset. A page burst in progress is ended with BURST
+       TERMINATE and not committed, and the capture ends with ``STATE``
+       aborted by a reset. A readback continues.
+   * - A reset of the sdram domain during a capture or readback
+     - The capture ends with ``STATE`` aborted by a reset, a readback ends
+       with ``READBACK_ABORTED``, ``MEMORY_RESET`` is set, and ``CAP_PAGES``
+       keeps its value. The controller initializes the memory again.
+   * - A reset of the sdram domain after a capture has finished
+     - ``STATE`` stays done, ``MEMORY_RESET`` is set
+   * - A reset of the ctrl domain during a capture or readback
+     - The controller completes the page being written and ends the capture,
+       and stops the readback. The capture registers read their reset values
+       afterwards (``STATE`` none).
+   * - Any of these resets
+     - A capture never resumes. The first trigger accepted after the release
+       starts a new capture once the memory is initialized.
 
 SYSREF and the multiframe counter
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -4,7 +4,9 @@ Host registers
 You reach every register through the host SPI port with the frame given in
 the Formats and arithmetic section (Host SPI frame). Registers are 16 bits wide
 at 16-bit addresses. The register file runs on ``ctrl_clk`` and is reset with
-the ``ctrl_clk`` domain. Reads have no side effects.
+the ``ctrl_clk`` domain. Reads have no side effects, except a read of
+``CAP_DATA`` (0x0408), which takes a half word from the readback FIFO, so a
+register dump must stop before that address.
 
 A write is either accepted or rejected. A rejected write leaves the register
 at its old value and sets one sticky bit in ``ERROR`` (0x0003), and
@@ -175,8 +177,8 @@ while the ``dp_clk`` domain is in reset or their previous command is pending.
 ``STATUS`` and ``IRQ_STATUS`` share their bit positions. A ``STATUS`` bit shows
 the present state. The ``IRQ_STATUS`` bit of the same position is set by the
 event named in the last column. ``host_irq_n`` is driven low while any bit is
-set in both ``IRQ_STATUS`` and ``IRQ_ENABLE``, and it is high while the
-``ctrl_clk`` domain is in reset.
+set in both ``IRQ_STATUS`` and ``IRQ_ENABLE``. While the ``ctrl_clk`` domain is
+in reset only bits 8 to 11, which the restore domain keeps, can hold it low.
 
 .. list-table::
    :header-rows: 1
@@ -237,11 +239,11 @@ set in both ``IRQ_STATUS`` and ``IRQ_ENABLE``, and it is high while the
 PLL URC drives ``ctrl_clk`` itself, so its loss of lock shows as bit 5 after
 the ``ctrl_clk`` domain comes out of reset. A reset of the ``dp_clk`` domain
 also clears the link state that the status snapshot carries, so it sets bits 0
-and 1 for every link that was up. The capture bits read 0 until the capture
-path is built. Until the supervisor is built, ``LOST_REF0`` and ``LOST_REF1``
-show the reference link of the branch down or its last reference word stale,
-``DIVERGE0`` and ``DIVERGE1`` read 0, and ``host_irq_n`` is driven from the
-register file in ``ctrl_clk``.
+and 1 for every link that was up. Until the tap controller and its rules in
+``dp_clk`` are built, the live ``LOST_REF0`` and ``LOST_REF1`` bits show the
+reference link of the branch down or its last reference word stale, the live
+``DIVERGE0`` and ``DIVERGE1`` bits read 0, and the events of bits 8 to 11 are
+raised only by the restore domain's clock rule.
 
 .. list-table::
    :header-rows: 1
@@ -391,58 +393,220 @@ owns them (even taps from the even half, odd taps from the odd half). Read
 written while the command is pending. A reset of the ``dp_clk`` domain clears
 the snapshot to zero.
 
-Not built yet
-~~~~~~~~~~~~~
+Capture registers
+~~~~~~~~~~~~~~~~~
 
-The ranges below are reserved for units that are not built yet. Their
-addresses read 0x0000 and reject writes with ``ADDRESS`` until the units
-exist.
+The capture path answers 0x0400 to 0x040F. A capture records ``CAP_LENGTH``
+pages of 512 words of the stream in ``CAP_SELECT``, in the Capture format of
+the Formats and arithmetic section, from word address 0. A readback returns
+``CAP_BURSTS`` bursts of 8 words from the word address in ``CAP_ADDR_HI`` and
+``CAP_ADDR_LO``. Offsets 0x0A to 0x0F and every read-only register reject writes
+with ``ADDRESS``.
 
 .. list-table::
    :header-rows: 1
 
    * - Address
      - Name
-     - Planned contents
-   * - branch +0x80
-     - ``STEP_LIMIT``
-     - largest DAC code step per update
-   * - branch +0x81
-     - ``DIVERGE_MARGIN``
-     - margin of cancelled over received power for divergence
-   * - branch +0x82
-     - ``RESIDUAL_MARGIN``
-     - margin of analog residual over the last good entry
-   * - branch +0x83
-     - ``DETECT_WINDOW``
-     - detection window length
-   * - branch +0x84
-     - ``REF_FLOOR``
-     - reference power floor for a lost reference
-   * - branch +0x88
-     - ``TAP_STATUS``
-     - analog stage state and convergence
-   * - branch +0x90 to +0x97
-     - ``TAP_CODE``
-     - DAC code of tap 0 to 7
+     - Access
+     - Reset
+     - Legal range and contents
    * - 0x0400
      - ``CAP_CTRL``
-     - bit 0 trigger, bit 1 abort
+     - W
+     - reads 0x0000
+     - 0x0001 trigger, 0x0002 abort, 0x0004 start the readback, other values
+       are rejected with ``RANGE``. Rejected with ``BUSY`` while the previous
+       command waits or is in its handshake, a trigger also while a capture or
+       a readback runs, a readback start also while a readback runs. An abort
+       while no capture runs is accepted and does nothing.
    * - 0x0401
      - ``CAP_SELECT``
-     - stream (reference, received, cleaned) and branch
-   * - 0x0402, 0x0403
-     - ``CAP_LENGTH_LO``, ``CAP_LENGTH_HI``
-     - capture length in groups of four samples
-   * - 0x0404
+     - RW
+     - 0x0000
+     - bits 1:0 stream (0 reference, 1 received, 2 cleaned), bit 4 branch
+       (A only, 0 in B), other bits 0. Taken when the trigger is accepted.
+   * - 0x0402
+     - ``CAP_LENGTH``
+     - RW
+     - 0x0001
+     - capture length in pages, 1 to 32768 (0x0001 to 0x8000). Taken when the
+       trigger is accepted.
+   * - 0x0403
      - ``CAP_STATUS``
-     - busy, done, abort cause
-   * - 0x0406, 0x0407
-     - ``CAP_ADDR_LO``, ``CAP_ADDR_HI``
-     - readback word address
+     - R
+     - 0x0000
+     - capture status, see below
+   * - 0x0404
+     - ``CAP_FLAGS``
+     - RW1C
+     - 0x0000
+     - sticky flags, see below, a 1 written clears the bit, bits 15:3 are
+       ignored
+   * - 0x0405
+     - ``CAP_PAGES``
+     - R
+     - 0x0000
+     - committed page count of the capture, 0 to 32768
+   * - 0x0406
+     - ``CAP_ADDR_LO``
+     - RW
+     - 0x0000
+     - bits 15:0 of the readback word address, bits 2:0 must be 0.
+       ``BUSY`` while a readback runs.
+   * - 0x0407
+     - ``CAP_ADDR_HI``
+     - RW
+     - 0x0000
+     - bits 23:16 of the readback word address, 0 to 255. ``BUSY`` while a
+       readback runs.
    * - 0x0408
      - ``CAP_DATA``
-     - readback port register
+     - R, port
+     - 0x0000
+     - readback port, bits 31:16 of the oldest word, then bits 15:0, after
+       which the word is removed. 0x0000 while the readback FIFO is empty,
+       which sets ``UNDERRUN``.
+   * - 0x0409
+     - ``CAP_BURSTS``
+     - RW
+     - 0x0001
+     - readback length in 8-word bursts, 1 to 65535. ``BUSY`` while a readback
+       runs.
 
-``CAP_DATA`` is already treated as a port register, so a burst read (0x0B)
-that reaches it keeps reading 0x0408.
+``CAP_DATA`` is a port register, so a burst read (0x0B) that reaches it keeps
+reading 0x0408.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``CAP_STATUS`` bits
+     - Meaning
+   * - 2:0 ``STATE``
+     - 0 none, 1 running, 2 done, 3 aborted by the host, 4 overflow, 5 aborted
+       by a reset
+   * - 4 ``READBACK``
+     - a readback runs, until you have read its last word
+   * - 5 ``MEMORY_RESET``
+     - the sdram domain was reset since the last trigger, so the stored words
+       may be lost
+   * - 6 ``PENDING``
+     - a command waits to be sent or is in its handshake
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``CAP_FLAGS`` bits
+     - Set when
+   * - 0 ``TRIGGER_REFUSED``
+     - a trigger was rejected with ``BUSY``
+   * - 1 ``UNDERRUN``
+     - ``CAP_DATA`` was read while the readback FIFO was empty
+   * - 2 ``READBACK_ABORTED``
+     - a reset of the sdram domain ended a readback
+
+A trigger clears ``STATE``, ``CAP_PAGES`` and ``MEMORY_RESET`` when it is
+accepted, because the old capture can be overwritten from then on.
+``STATE`` becomes running when the controller takes the trigger. If the
+controller still finishes a capture that a reset of the ctrl domain aborted,
+it ignores the trigger and ``STATE`` stays none. ``CAP_PAGES`` follows the
+controller while the capture runs and keeps its value through resets of the
+dp and sdram domains. ``IRQ_STATUS`` bit 13 is set when ``STATE`` becomes done,
+and bit 14 when it becomes 3, 4 or 5.
+
+Safety settings and tap status
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The safety settings of a branch live in the restore domain, which keeps them
+through a loss of the radio reference (see the Link and clock supervisor
+section). They sit at 0x0180 to 0x0197 for branch 0 and 0x0280 to 0x0297 for
+branch 1 (A only). A write crosses to ``osc_clk`` through a handshake, and
+every read returns the value in force from the restore domain's status
+snapshot, so a read right after a write can still show the old value for a few
+microseconds. A write while the previous setting write is still crossing, or
+before the first snapshot after a reset of the ctrl domain, is rejected with
+``BUSY``. Writes to ``IRQ_ENABLE`` and ``IRQ_STATUS`` are queued for the
+restore domain and never rejected, but a setting write that follows one of
+them within a few microseconds can see ``BUSY``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Offset
+     - Name
+     - Access
+     - Reset
+     - Legal range and contents
+   * - +0x80
+     - ``STEP_LIMIT``
+     - R
+     - 256
+     - the step limit in force, in codes. Writes are rejected with
+       ``ADDRESS`` until the tap controller is built, because the limit
+       travels with its updates.
+   * - +0x81
+     - ``DIV_MARGIN``
+     - RW
+     - 32535
+     - 8173 to 65535, Q4.12 power ratio
+   * - +0x82
+     - ``GOOD_MARGIN``
+     - RW
+     - 6492
+     - 4096 to 8192, Q4.12 power ratio
+   * - +0x83
+     - ``DET_WINDOW``
+     - RW
+     - 8
+     - 6 to 10, log2 of the detection window in slots
+   * - +0x84
+     - ``REF_FLOOR``
+     - RW
+     - 64
+     - 1 to 65535
+   * - +0x85
+     - ``DIG_MARGIN``
+     - RW
+     - 8173
+     - 4096 to 65535, Q4.12 power ratio
+   * - +0x86
+     - ``DITHER``
+     - RW
+     - 16
+     - 0 to 24 codes
+   * - +0x88
+     - ``TAP_STATUS``
+     - RW1C
+     - 0x0000
+     - bits 1:0 DAC master state (0 wait for load, 1 run, 2 restore), bit 2
+       restore event, bit 3 clamp event (both sticky, a 1 written clears
+       them in the restore domain)
+   * - +0x89
+     - ``RESTORE_COUNT``
+     - R
+     - 0
+     - restores of the branch's DAC since power-on, saturating
+   * - +0x8A
+     - ``CLAMP_COUNT``
+     - R
+     - 0
+     - clamped code changes since power-on, saturating
+   * - +0x8B
+     - ``DROP_COUNT``
+     - R
+     - 0
+     - tap code updates dropped outside the run state, saturating
+   * - +0x90 + c
+     - ``TAP_CODE`` (channel ``c``)
+     - R
+     - 0x8000
+     - the code last written to DAC channel ``c`` (0 to 7)
+
+The reset values are those of the restore domain at power-on. A reset of the
+ctrl domain alone leaves every setting in force, and the registers read 0
+until the first snapshot arrives.
+
+``IRQ_STATUS`` bits 8 to 11 and their enables are kept in the restore domain.
+A 1 written to one of these bits clears it there, and ``host_irq_n`` is driven
+from the restore domain, low while one of them is set with its enable or while
+the register file has a pending enabled event of its own.

@@ -28,6 +28,52 @@ fills the readback FIFO, which the register bus empties on ``ctrl_clk``.
      - ``sdram_clk`` to ``ctrl_clk``
      - 32 words of 32 bits, Gray-coded pointers, distributed RAM
 
+RTL structure
+-------------
+
+The unit is the module ``capture_path`` in ``rtl/capture``. Its sub-modules are
+listed below, each in its own file.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Module
+     - Clock
+     - Contents
+   * - ``capture_writer``
+     - ``dp_clk``
+     - stream selection, reduction, packing, generation tag, overflow stop
+   * - ``capture_fifo``
+     - both sides
+     - dual-clock FIFO with Gray-coded pointers, used twice: 1024 × 33 bits in
+       block RAM for capture, 32 × 32 bits in distributed RAM for readback
+   * - ``capture_sdram``
+     - ``sdram_clk``
+     - initialization, refresh timer, capture sequencer, SELECT and bank table,
+       readback engine, both handshakes to ``ctrl_clk``
+   * - ``capture_pins``
+     - ``sdram_clk``
+     - issue registers, I/O registers, forwarded pin clock, read capture
+   * - ``capture_regs``
+     - ``ctrl_clk``
+     - register slave, the host's view of the capture, readback port
+
+Four reset synchronizers in ``capture_path`` form the FIFO resets. The capture
+FIFO, the writer's synchronizers and the sequencer's view of the writer are
+reset by ``dp_rst`` or ``sdram_rst``. The readback FIFO and both handshakes
+between ``sdram_clk`` and ``ctrl_clk`` are reset by ``sdram_rst`` or
+``ctrl_rst``. Each union is asserted at once in both domains and released by
+three flip-flops in each domain's own clock.
+
+The sequencer sends the writer its enable, its generation bit and the stream
+selection. The generation bit changes one ``sdram_clk`` cycle before the enable
+rises, so the writer, which synchronizes each bit with two flip-flops, never
+sees the new enable with the old generation. The writer takes the selection
+when it sees the enable rise. It starts a capture only on a rising enable or a
+new generation, never on an enable that is already high when it leaves reset.
+The writer returns one overflow flag per generation, so a stale flag of the
+previous capture cannot end the next one.
+
 Rates and depth
 ---------------
 
@@ -181,6 +227,41 @@ only in these cases:
 * a WRITE is wanted while read data is still due on the bus
 * an AUTO REFRESH is wanted while a bank is open
 
+Command pipeline in the RTL
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The RTL makes the same choices as the model except in the points below.
+
+SELECT reads only flip-flops. Every readiness condition that it needs (for
+example "a WRITE to the page's bank can go on the pins next cycle") is a
+register formed from the bank table one cycle earlier. After a command that
+changes the table (ACTIVATE, PRECHARGE, AUTO REFRESH, MODE or READ), those
+registers are one cycle old, so SELECT picks NOP for that one cycle (the guard).
+Every timing figure of the part is at least two cycles, so the model's SELECT
+also picks NOP in that cycle, and the guard delays no command. A WRITE does
+not set the guard, because during its burst only the look-ahead ACTIVATE can
+follow, which no write changes.
+
+A refresh closes every open bank with one PRECHARGE ALL once tRAS and tWR allow
+it for all of them, where the model precharges one bank per cycle. The AUTO
+REFRESH therefore comes no later than in the model.
+
+Read data is taken to be due on the bus for one cycle more than its eight
+words, so a WRITE follows the last read word after one idle bus cycle (tHZ of
+the part against the FPGA's output enable), one cycle later than in the model.
+A page counts as ready when the FIFO holds 516 words, four more than a page,
+because the FIFO level and the pop of the words are both registered.
+
+Refresh
+~~~~~~~
+
+The refresh timer requests an AUTO REFRESH every 600 cycles. A request waits
+for at most one job. The longest is a page write that starts with a PRECHARGE
+(up to 7 cycles for tRAS, then tRP), an ACTIVATE with tRCD, 512 words and the
+BURST TERMINATE, about 530 cycles, followed by the PRECHARGE ALL with tWR and
+tRP. Two refreshes are therefore never more than about 1140 cycles apart,
+within the part's 1198-cycle interval, and none is skipped.
+
 FIFO depth
 ----------
 
@@ -194,22 +275,97 @@ then a refresh that became due, then the page change.
    * - Step
      - Cycles
    * - readback burst: tWR, PRECHARGE with tRP, ACTIVATE with tRCD, READ,
-       CAS latency, 8 data words
-     - 2 + 3 + 3 + 1 + 3 + 8 = 20
-   * - refresh: PRECHARGE with tRP, AUTO REFRESH with tRFC
+       CAS latency, 8 data words, one idle bus cycle
+     - 2 + 3 + 3 + 1 + 3 + 8 + 1 = 21
+   * - refresh: PRECHARGE ALL with tRP, AUTO REFRESH with tRFC
      - 3 + 11 + 1 = 15
    * - page change: PRECHARGE with tRP, ACTIVATE with tRCD
      - 3 + 3 + 1 = 7
    * - total wait
-     - 42
+     - 43
 
-In B, 0.6 × 42 = 26 words arrive during the wait, and the Gray pointer takes
-about three cycles to reach the controller. The FIFO therefore needs
-512 + 26 + 3 = 541 words, and 1024 are provided. The spare 483 words cover a
-further 805 cycles (5.2 µs) of stall. During a page burst the FIFO drains at one
-word per cycle and fills at 0.6, so it never holds more than 541 words in
+In B, 0.6 × 43 = 26 words arrive during the wait. The write pointer takes two
+synchronizer cycles and one decode register to reach the controller, and the
+page test itself wants four words more than a page. The FIFO therefore needs
+512 + 4 + 26 + 3 = 545 words, and 1024 are provided. The spare 479 words cover
+a further 798 cycles (5.2 µs) of stall. During a page burst the FIFO drains at
+one word per cycle and fills at 0.6, so it never holds more than 545 words in
 steady operation. If it fills anyway, the capture aborts with an overflow
 status and no word is lost silently.
+
+SDRAM pins
+----------
+
+Every SDRAM output leaves from a register in its I/O cell. Synthesis offers the
+DDR output cell (``ODDRX1F``) as the only I/O output register, so each pin uses
+one with both halves equal. A command is picked by SELECT, held for one cycle
+in an issue register in the fabric beside the controller, and then taken by
+the I/O register, so the route to the pads has a whole cycle. The pin clock is
+a fourth output, an ``ODDRX1F`` clocked by ``sdram_clk_shift`` that sends 1 in
+the first half of the cycle and 0 in the second.
+
+``sdram_clk_shift`` is CLKOS of PLL ULC, with the divider of CLKOP and three
+VCO periods more phase, so it lags ``sdram_clk`` by 270° (4.88 ns). The memory
+therefore samples each command 4.88 ns after it leaves its I/O register.
+
+Read data is taken by the DDR input cell (``IDDRX1F``) on the falling edge of
+``sdram_clk`` and presented at the next rising edge. The I/O cell allows a
+single clock for its input and output registers, so the data pins cannot use
+the shifted clock. The data of a READ reaches the controller's register six
+cycles after the READ leaves the issue register. The output enables of the data
+pins are four fabric flip-flops, one per byte, because the I/O cell offers no
+tristate register for single-rate outputs.
+
+The I/O registers reset only to 0. CKE, CS_N, BA and A are held at 0 by the
+reset itself. RAS_N, CAS_N, WE_N and DQM are set high by the issue registers at
+the first ``sdram_clk`` edge of a reset, and the pin clock is held low through
+the reset, so the memory registers nothing while ``sdram_clk`` may be
+unsteady.
+
+Interface timing budget
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Every figure in this table is assumed and must be replaced by the chosen
+part's data sheet, the FPGA's I/O timing and the board's flight times.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Assumed value
+   * - FPGA clock to pad of an I/O register, pin clock included
+     - 3.0 to 4.5 ns
+   * - skew between the pin clock and any other output
+     - ±0.5 ns
+   * - board flight time, each way
+     - 0.5 ns
+   * - SDRAM input setup tIS and hold tIH
+     - 1.5 ns and 0.8 ns
+   * - SDRAM access time tAC (CAS latency 3) and output hold tOH
+     - 5.4 ns and 2.5 ns
+   * - FPGA input register setup and hold at the pad
+     - 0.3 ns and 1.0 ns
+
+Commands and write data change 4.88 ns before the pin clock edge that takes
+them and 1.63 ns after it. With the skew, the setup slack is
+4.88 − 0.5 − 1.5 = 2.88 ns and the hold slack is 1.63 − 0.5 − 0.8 = 0.33 ns.
+
+Read word ``k`` of a burst is valid at the FPGA pad from the edge before its
+own plus tAC, to its own edge plus tOH, each delayed by the pin clock's path
+out and the flight back. Counted from the ``sdram_clk`` rising edge that
+launched its pin clock edge, the word starts at the latest at
+4.88 + 4.5 + 0.5 − 6.51 + 5.4 + 0.5 = 9.27 ns and ends at the earliest at
+4.88 + 3.0 + 0.5 + 2.5 + 0.5 = 11.38 ns. The falling edge one and a half cycles
+later, at 9.77 ns, takes it with 0.20 ns of setup slack and 0.62 ns of hold
+slack. You can move the pin clock, and with it both windows, in steps of
+11.25° (0.20 ns) with CLKOS_FPHASE.
+
+In simulation the I/O cells have no delay. An SDRAM model that drives each
+word from tAC and holds it only to tOH after the pin clock edges must add the
+round trip of the pin clock and the data (the FPGA's clock to pad and both
+flights) to its output times. The right word is taken for a total added delay
+from 2.4 ns to 6.0 ns, and the budget above assumes 4.0 to 5.5 ns. Without the
+delay the word is sampled 2.4 ns after tOH.
 
 Capture and readback
 --------------------
@@ -228,10 +384,12 @@ drop that incomplete group.
 
 The committed page count rises when the last word of a page has been written.
 You read back through the readback engine. You write a start address (a
-multiple of 8 words) and start the engine, which reads 8-word bursts in address
-order into the readback FIFO. Every read of the capture data register returns
-one 16-bit half of the oldest word, bits 31:16 first. A read while the readback
-FIFO is empty returns 0, leaves the FIFO unchanged and sets the underrun flag.
+multiple of 8 words) and a number of bursts, and start the engine, which reads
+8-word bursts in address order into the readback FIFO. Every read of the capture
+data register returns one 16-bit half of the oldest word, bits 31:16 first. The
+readback ends when you have read both halves of its last word. A read while the
+readback FIFO is empty returns 0, leaves the FIFO unchanged and sets the
+underrun flag.
 
 .. list-table::
    :header-rows: 1
@@ -263,9 +421,49 @@ FIFO is empty returns 0, leaves the FIFO unchanged and sets the underrun flag.
        the capture ends with the status overflow after the pages already
        complete
 
-A refresh can wait for at most one page write with its precharge, about 520
-cycles, so it is served well within the 1198-cycle interval and no refresh is
-ever skipped.
+
+Register slave
+--------------
+
+The capture block answers the register bus for 0x0400 to 0x040F and keeps its
+own ``ctrl_clk`` state: the host's view of the capture (state, generation,
+committed page count), the sticky flags and the readback port. Its registers
+are listed in the Host registers section. The ports behave as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Behaviour
+   * - ``reg_waddr``, ``reg_wdata``
+     - offset from 0x0400 and data of the write being checked
+   * - ``reg_write_error``
+     - combinational for the present ``reg_waddr``, ``reg_wdata`` and state:
+       0 accepted, 1 ``RANGE``, 2 ``ADDRESS``, 3 ``BUSY``
+   * - ``reg_write``
+     - one ``ctrl_clk`` cycle, the write takes effect only if
+       ``reg_write_error`` is 0 in that cycle
+   * - ``reg_raddr``, ``reg_rdata``
+     - ``reg_rdata`` is combinational from ``reg_raddr``
+   * - ``reg_read``
+     - one cycle, in the cycle in which ``reg_rdata`` is taken. Only a read of
+       ``CAP_DATA`` acts on it
+   * - ``cap_busy``
+     - level, a trigger waits or the capture runs
+   * - ``cap_done_event``, ``cap_abort_event``
+     - one cycle each, when the host's view of the capture becomes done or
+       aborted
+
+Commands cross to ``sdram_clk`` through a toggle handshake that carries the
+command and its settings. A command accepted while that handshake is in reset
+waits in the register slave and is sent after the release. The controller takes
+a command once the memory is initialized, and a trigger also waits while the
+capture FIFO is in reset. The
+controller sends its status (generation, state, cause, committed pages) back
+through a second toggle handshake as often as the handshake allows, and the
+register slave takes it only while its capture runs, no trigger is pending and
+the generation matches. A reset of ``sdram_clk`` is seen on this side as a
+reset of the handshakes.
 
 Resets
 ------
@@ -402,6 +600,52 @@ Test cases
 Every counterexample, the four findings, the FIFO depth case and the six
 planted faults, is kept as a short trace in ``tests/cases/murphi`` with the
 outcome that the design must show instead. The traces are written for the SDRAM
-controller's testbench, which replays them at full size. The controller RTL and
-that testbench are not built yet, so none of the traces has been run against
-RTL.
+controller's testbench, which replays them at full size. None of them has been
+run against the RTL in the checks of the Build status below.
+
+Build status
+------------
+
+The RTL is written and lints clean in Verilator ``-Wall``, Icarus and
+``read_slang`` in both variants (``make capture-lint``). The smoke test
+``make capture-smoke`` runs each variant in Icarus against a small SDRAM model
+of its own. It captures three pages and reads them back, reads back during a
+capture, aborts a capture from the host, resets ``dp_clk`` alone in
+mid-capture and captures again. It checks every sample against the Capture
+format, the status and page count after each step, and the model checks bank
+state, tRCD, tRP, tRAS, tRFC, the mode register and the refresh gap.
+``make capture-smoke-break`` shows the test failing on a corrupted read word
+and on a stricter tRCD.
+
+``make capture-pins`` places the pin cells with the project's pinout in a small
+top level and checks that every one packs into the I/O logic of its pad.
+``make capture-ooc`` times the unit alone at 4/3 of every clock on three seeds.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - ``make capture-lint``
+     - clean, 7 of 7 checks, and ``make capture-lint-break`` catches a planted
+       width mismatch
+   * - ``make capture-smoke``, A and B
+     - pass, worst refresh gap 1075 cycles in A and 1000 in B
+   * - ``make capture-smoke-break``
+     - 2 of 2 planted faults caught
+   * - ``make capture-pins``
+     - 57 of 57 pin registers in I/O logic, a pad left out of the
+       constraints is reported
+   * - ``make capture-ooc``, seeds 1 to 3
+     - ``sdram_clk`` 167.1, 162.1 and 157.9 MHz against 204.8 MHz, a miss.
+       ``dp_clk`` and ``ctrl_clk`` pass.
+   * - resources after packing
+     - 2451 LUT sites, 1565 flip-flops, 2 EBRs, no multiplier
+   * - ``make capture-test``, the unit testbench
+     - 51 of 51 runs pass in A and B, the Murphi traces included
+
+Not run: the full-depth capture, the full-chip timing of the interface and any
+test on a board. The out-of-context timing of ``sdram_clk`` misses its target on
+two paths: from the controller's registers through SELECT into the bank table,
+and from the capture FIFO's block RAM, read without its output register, into
+the next flip-flop.

@@ -16,6 +16,8 @@ module ctrl_host_spi #(
     output logic [15:0] write_data,
     output logic [15:0] read_address,
     input  logic [15:0] read_data,
+    output logic        read_taken,
+    output logic [15:0] read_taken_address,
     output logic        command_error
 );
 
@@ -52,6 +54,9 @@ module ctrl_host_spi #(
     logic [15:0] shift_out;
     logic [15:0] fetched;
     logic        fetch;
+    logic        refetch;
+    logic        presented;
+    logic [15:0] presented_address;
     logic [15:0] received;
 
     assign received = {shift_in, mosi};
@@ -68,6 +73,11 @@ module ctrl_host_spi #(
             shift_out <= '0;
             fetched <= '0;
             fetch <= 1'b0;
+            read_taken <= 1'b0;
+            read_taken_address <= '0;
+            refetch <= 1'b0;
+            presented <= 1'b0;
+            presented_address <= '0;
             read_address <= '0;
             write_enable <= 1'b0;
             write_address <= '0;
@@ -76,7 +86,9 @@ module ctrl_host_spi #(
         end else begin
             write_enable <= 1'b0;
             command_error <= 1'b0;
-            fetch <= 1'b0;
+            fetch <= refetch;
+            refetch <= 1'b0;
+            read_taken <= 1'b0;
 
             // Fetch one cycle after the address settles
             if (fetch) fetched <= read_data;
@@ -85,6 +97,7 @@ module ctrl_host_spi #(
             if (cs_high) begin
                 armed <= 1'b1;
                 active <= 1'b0;
+                presented <= 1'b0;
                 shift_out <= '0;
             end else if (armed && !active) begin
                 armed <= 1'b0;
@@ -95,6 +108,14 @@ module ctrl_host_spi #(
             end else if (active && !dropped && sclk_rise) begin
                 shift_in <= received[14:0];
                 shift_out <= {shift_out[14:0], 1'b0};
+
+                // Take a presented word once the host clocks its first bit, and only then prefetch the next
+                if (presented) begin
+                    presented <= 1'b0;
+                    read_taken <= 1'b1;
+                    read_taken_address <= presented_address;
+                    if (command == COMMAND_BURST) refetch <= 1'b1;
+                end
                 if (bit_count != 6'd40) bit_count <= bit_count + 6'd1;
                 if (bit_count >= 6'd32) data_bit <= data_bit + 4'd1;
 
@@ -123,11 +144,14 @@ module ctrl_host_spi #(
 
                 // Present read words and prefetch the next one in a burst
                 if (command != COMMAND_WRITE && (bit_count == 6'd31 || (bit_count >= 6'd32 && data_bit == 4'hF))) begin
-                    if (command == COMMAND_BURST || bit_count == 6'd31) shift_out <= fetched;
-                    if (command == COMMAND_BURST) begin
-                        if (read_address != PORT_ADDRESS) read_address <= read_address + 16'd1;
-                        fetch <= 1'b1;
+                    // A port register advances only when the host takes its word, never on a prefetch
+                    if (command == COMMAND_BURST || bit_count == 6'd31) begin
+                        shift_out <= fetched;
+                        presented <= 1'b1;
+                        presented_address <= read_address;
                     end
+                    if (command == COMMAND_BURST && read_address != PORT_ADDRESS)
+                        read_address <= read_address + 16'd1;
                 end
             end
         end

@@ -11,7 +11,28 @@ module ctrl_regs #(
     input  logic [15:0]            write_data,
     input  logic [15:0]            read_address,
     output logic [15:0]            read_data,
+    input  logic                   read_taken,
+    input  logic [15:0]            read_taken_address,
     input  logic                   command_error,
+
+    output logic [3:0]             cap_waddr,
+    output logic [15:0]            cap_wdata,
+    output logic                   cap_write,
+    input  logic [1:0]             cap_write_error,
+    output logic [3:0]             cap_raddr,
+    input  logic [15:0]            cap_rdata,
+    output logic                   cap_read,
+    input  logic                   cap_busy,
+    input  logic                   cap_done_event,
+    input  logic                   cap_abort_event,
+
+    input  logic                   safety_write_hit,
+    input  logic [1:0]             safety_write_error,
+    input  logic                   safety_read_hit,
+    input  logic [15:0]            safety_read_data,
+    input  logic [3:0]             safety_events,
+    output logic                   irq_enable_write,
+    output logic                   irq_clear_write,
 
     input  logic                   dp_ready,
     input  logic                   cfg_ready,
@@ -105,7 +126,7 @@ module ctrl_regs #(
     logic             lock_ulc_sync;
     logic [15:0]      status;
     logic [5:0]       falling_previous;
-    logic [11:7]      rising_previous;
+    logic             rising_previous;
     logic [15:0]      clock_status;
 
     clk_bit_sync #(.WIDTH(3)) lock_sync (
@@ -130,6 +151,7 @@ module ctrl_regs #(
         status[9] = lost_ref[1];
         status[10] = diverge[0];
         status[11] = diverge[1];
+        status[12] = cap_busy;
         status[15] = error != '0;
     end
 
@@ -155,6 +177,13 @@ module ctrl_regs #(
     logic       reject_busy;
 
     assign offset = write_address[7:0];
+
+    // Capture block space
+    logic capture_space;
+
+    assign capture_space = write_address[15:4] == 12'h040;
+    assign cap_waddr = write_address[3:0];
+    assign cap_wdata = write_data;
 
     // Form 24 times the word index from shifts, so no multiplier is inferred
     logic [8:0] write_base;
@@ -188,6 +217,10 @@ module ctrl_regs #(
             end else if (offset >= 8'h20 && offset <= 8'h3F) begin
                 is_set_register = 1'b1;
                 reject_range = offset[0] && !hi_in_range(write_data[15:7]);
+            end else if (safety_write_hit) begin
+                reject_range = safety_write_error == 2'd1;
+                reject_address = safety_write_error == 2'd2;
+                reject_busy = safety_write_error == 2'd3;
             end else begin
                 reject_address = 1'b1;
             end
@@ -195,6 +228,10 @@ module ctrl_regs #(
                 reject_busy = 1'b1;
                 reject_range = 1'b0;
             end
+        end else if (capture_space) begin
+            reject_range = cap_write_error == 2'd1;
+            reject_address = cap_write_error == 2'd2;
+            reject_busy = cap_write_error == 2'd3;
         end else begin
             case (write_address)
                 ADDR_SCRATCH, ADDR_ERROR, ADDR_IRQ_STATUS, ADDR_IRQ_ENABLE: ;
@@ -229,6 +266,13 @@ module ctrl_regs #(
     assign clear_start = write_accepted && write_address == ADDR_LINK_CLEAR;
     assign cfg_start = write_accepted && write_address == ADDR_CFG_COMMIT;
     assign snap_start = write_accepted && write_address == ADDR_COEF_SNAP;
+    assign cap_write = write_accepted && capture_space;
+    assign irq_enable_write = write_accepted && write_address == ADDR_IRQ_ENABLE;
+    assign irq_clear_write = write_accepted && write_address == ADDR_IRQ_STATUS;
+
+    // Capture reads, with the port register advanced on a taken word
+    assign cap_raddr = read_taken ? read_taken_address[3:0] : read_address[3:0];
+    assign cap_read = read_taken && read_taken_address[15:4] == 12'h040;
 
     // Global registers and interrupts
     logic [15:0] irq_events;
@@ -239,7 +283,9 @@ module ctrl_regs #(
     always_comb begin
         irq_events = '0;
         irq_events[5:0] = falling_previous & ~status[5:0];
-        irq_events[11:7] = status[11:7] & ~rising_previous;
+        irq_events[7] = status[7] && !rising_previous;
+        irq_events[13] = cap_done_event;
+        irq_events[14] = cap_abort_event;
         irq_events[15] = error_event;
     end
 
@@ -257,7 +303,7 @@ module ctrl_regs #(
             host_irq_n <= 1'b1;
         end else begin
             falling_previous <= status[5:0];
-            rising_previous <= status[11:7];
+            rising_previous <= status[7];
 
             if (write_accepted && write_address == ADDR_SCRATCH) scratch <= write_data;
             if (write_accepted && write_address == ADDR_IRQ_ENABLE) irq_enable <= write_data;
@@ -294,7 +340,7 @@ module ctrl_regs #(
             set_gain_qi <= '0;
             coef_load[0] <= '0;
             coef_load[1] <= '0;
-        end else if (write_accepted && branch_space) begin
+        end else if (write_accepted && branch_space && is_set_register) begin
             case (offset)
                 8'h00: mode[branch] <= write_data[1:0];
                 8'h01: set_mu_shift[branch] <= write_data[4:0];
@@ -354,12 +400,16 @@ module ctrl_regs #(
                 8'h08: read_data = {12'd0, diverge[read_branch[0]], lost_ref[read_branch[0]],
                                     branch_adapting[read_branch[0]], branch_active[read_branch[0]]};
                 default: begin
-                    if (read_offset >= 8'h20 && read_offset <= 8'h3F)
+                    if (safety_read_hit)
+                        read_data = safety_read_data;
+                    else if (read_offset >= 8'h20 && read_offset <= 8'h3F)
                         read_data = read_offset[0] ? {{8{read_load[23]}}, read_load[23:16]} : read_load[15:0];
                     else if (read_offset >= 8'h40 && read_offset <= 8'h5F)
                         read_data = read_offset[0] ? {{8{read_live[23]}}, read_live[23:16]} : read_live[15:0];
                 end
             endcase
+        end else if (read_address[15:4] == 12'h040) begin
+            read_data = cap_rdata;
         end else if (read_address >= 16'h0020 && read_address <= 16'h002F) begin
             case (read_address[1:0])
                 2'd0: read_data = {14'd0, group_stale[read_group], group_locked[read_group]};
@@ -375,7 +425,7 @@ module ctrl_regs #(
                 ADDR_ERROR: read_data = {12'd0, error};
                 ADDR_ERROR_ADDR: read_data = error_address;
                 ADDR_STATUS: read_data = status;
-                ADDR_IRQ_STATUS: read_data = irq_status;
+                ADDR_IRQ_STATUS: read_data = {irq_status[15:12], safety_events, irq_status[7:0]};
                 ADDR_IRQ_ENABLE: read_data = irq_enable;
                 ADDR_SYSREF_STATUS: read_data = {sysref_alarm_count, 5'd0, sysref_alarm, sysref_loaded, sysref_armed};
                 ADDR_MF_COUNT: read_data = mf_count;

@@ -48,7 +48,42 @@ module txlc_register_bus #(
     input  logic [1:0]             diverge,
     input  logic                   divider_aligned,
     input  logic                   divider_fault,
-    input  logic [3:0]             divider_slips
+    input  logic [3:0]             divider_slips,
+
+    output logic [3:0]             cap_waddr,
+    output logic [15:0]            cap_wdata,
+    output logic                   cap_write,
+    input  logic [1:0]             cap_write_error,
+    output logic [3:0]             cap_raddr,
+    input  logic [15:0]            cap_rdata,
+    output logic                   cap_read,
+    input  logic                   cap_busy,
+    input  logic                   cap_done_event,
+    input  logic                   cap_abort_event,
+
+    output logic                   safety_write_valid,
+    input  logic                   safety_write_ready,
+    output logic [2:0]             safety_write_select,
+    output logic                   safety_write_branch,
+    output logic [15:0]            safety_write_data,
+    output logic                   safety_status_request,
+    input  logic                   safety_status_ready,
+    input  logic                   safety_status_valid,
+    input  logic [1:0][12:0]       safety_step_limit,
+    input  logic [1:0][3:0]        safety_det_window,
+    input  logic [1:0][15:0]       safety_good_margin,
+    input  logic [1:0][15:0]       safety_div_margin,
+    input  logic [1:0][15:0]       safety_dig_margin,
+    input  logic [1:0][15:0]       safety_ref_floor,
+    input  logic [1:0][4:0]        safety_dither,
+    input  logic [3:0]             safety_irq_events,
+    input  logic [1:0]             safety_restore_event,
+    input  logic [1:0]             safety_clamp_event,
+    input  logic [1:0][7:0][15:0]  safety_tap_code,
+    input  logic [1:0][1:0]        safety_master_state,
+    input  logic [1:0][15:0]       safety_restore_count,
+    input  logic [1:0][15:0]       safety_clamp_count,
+    input  logic [1:0][15:0]       safety_drop_count
 );
 
     localparam int STATUS_WIDTH = 16 + 4 + 4 + 32 + 64 + 3 + 8 + 16 + 2 + 2 + 2 + 2 + 2 + 4;
@@ -73,6 +108,8 @@ module txlc_register_bus #(
     logic [15:0] write_data;
     logic [15:0] read_address;
     logic [15:0] read_data;
+    logic        read_taken;
+    logic [15:0] read_taken_address;
     logic        command_error;
 
     ctrl_host_spi host_spi (
@@ -87,6 +124,8 @@ module txlc_register_bus #(
         .write_data,
         .read_address,
         .read_data,
+        .read_taken,
+        .read_taken_address,
         .command_error
     );
 
@@ -244,6 +283,54 @@ module txlc_register_bus #(
             copy_divider_aligned, copy_divider_fault, copy_divider_slips} = status_copy;
 
     // Register file
+    // Safety settings and restore status
+    logic        safety_write_hit;
+    logic [1:0]  safety_write_error;
+    logic        safety_read_hit;
+    logic [15:0] safety_read_data;
+    logic [3:0]  safety_events;
+    logic        irq_enable_write;
+    logic        irq_clear_write;
+
+    ctrl_safety #(.VARIANT(VARIANT)) safety (
+        .ctrl_clk,
+        .ctrl_rst,
+        .write_enable,
+        .write_address,
+        .write_data,
+        .write_hit(safety_write_hit),
+        .write_error(safety_write_error),
+        .read_address,
+        .read_hit(safety_read_hit),
+        .read_data(safety_read_data),
+        .irq_enable_write,
+        .irq_clear_write,
+        .events(safety_events),
+        .safety_write_valid,
+        .safety_write_ready,
+        .safety_write_select,
+        .safety_write_branch,
+        .safety_write_data,
+        .safety_status_request,
+        .safety_status_ready,
+        .safety_status_valid,
+        .safety_step_limit,
+        .safety_det_window,
+        .safety_good_margin,
+        .safety_div_margin,
+        .safety_dig_margin,
+        .safety_ref_floor,
+        .safety_dither,
+        .safety_irq_events,
+        .safety_restore_event,
+        .safety_clamp_event,
+        .safety_tap_code,
+        .safety_master_state,
+        .safety_restore_count,
+        .safety_clamp_count,
+        .safety_drop_count
+    );
+
     ctrl_regs #(.VARIANT(VARIANT)) regs (
         .ctrl_clk,
         .ctrl_rst,
@@ -252,7 +339,26 @@ module txlc_register_bus #(
         .write_data,
         .read_address,
         .read_data,
+        .read_taken,
+        .read_taken_address,
         .command_error,
+        .cap_waddr,
+        .cap_wdata,
+        .cap_write,
+        .cap_write_error,
+        .cap_raddr,
+        .cap_rdata,
+        .cap_read,
+        .cap_busy,
+        .cap_done_event,
+        .cap_abort_event,
+        .safety_write_hit,
+        .safety_write_error,
+        .safety_read_hit,
+        .safety_read_data,
+        .safety_events,
+        .irq_enable_write,
+        .irq_clear_write,
         .dp_ready,
         .cfg_ready,
         .cfg_busy,

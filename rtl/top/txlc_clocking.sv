@@ -15,6 +15,7 @@ module txlc_clocking (
     output logic       dp_clk,
     output logic       ctrl_clk,
     output logic       sdram_clk,
+    output logic       sdram_clk_shift,
     output logic       osc_clk,
 
     output logic       rx0_rst,
@@ -135,8 +136,10 @@ module txlc_clocking (
     CLKDIVF #(.DIV("2.0")) tx_divider (.CLKI(tx_eclk), .RST(tx_divider_rst), .ALIGNWD(align_word), .CDIVX(dp_clk));
 
     // SDRAM, PLL ULC
+    // CLKOS lags CLKOP by three VCO periods (270 degrees) and clocks the SDRAM pin clock only
     (* FREQUENCY_PIN_CLKI = "30.72" *)
     (* FREQUENCY_PIN_CLKOP = "153.6" *)
+    (* FREQUENCY_PIN_CLKOS = "153.6" *)
     (* ICP_CURRENT = "12" *) (* LPF_RESISTOR = "8" *) (* MFG_ENABLE_FILTEROPAMP = "1" *) (* MFG_GMCREF_SEL = "2" *)
     EHXPLLL #(
         .CLKI_DIV(5),
@@ -145,13 +148,17 @@ module txlc_clocking (
         .CLKOP_CPHASE(1),
         .CLKOP_FPHASE(0),
         .CLKOP_ENABLE("ENABLED"),
+        .CLKOS_DIV(4),
+        .CLKOS_CPHASE(4),
+        .CLKOS_FPHASE(0),
+        .CLKOS_ENABLE("ENABLED"),
         .FEEDBK_PATH("CLKOP")
     ) pll_ulc (
         .CLKI(ref_clk_sdram), .CLKFB(sdram_clk),
         .PHASESEL1(1'b0), .PHASESEL0(1'b0), .PHASEDIR(1'b0), .PHASESTEP(1'b0), .PHASELOADREG(1'b0),
         .STDBY(1'b0), .PLLWAKESYNC(1'b0), .RST(1'b0),
         .ENCLKOP(1'b0), .ENCLKOS(1'b0), .ENCLKOS2(1'b0), .ENCLKOS3(1'b0),
-        .CLKOP(sdram_clk), .CLKOS(), .CLKOS2(), .CLKOS3(),
+        .CLKOP(sdram_clk), .CLKOS(sdram_clk_shift), .CLKOS2(), .CLKOS3(),
         .LOCK(lock_ulc), .INTLOCK(), .REFCLK(), .CLKINTFB()
     );
 

@@ -56,10 +56,7 @@ module txlc_top #(
     logic rx0_rst, rx1_rst, dp_rst, ctrl_rst;
     logic lock_llc, lock_lrc, lock_ulc;
 
-    // Waive the clocks and resets of the SDRAM controller and restore domain, which are not built yet
-    /* verilator lint_off UNUSEDSIGNAL */
-    logic sdram_clock, osc_clk, sdram_rst, osc_rst;
-    /* verilator lint_on UNUSEDSIGNAL */
+    logic sdram_clock, sdram_clock_shift, osc_clk, sdram_rst, osc_rst;
     logic divider_aligned, divider_fault;
     logic [3:0] divider_slips;
 
@@ -77,6 +74,7 @@ module txlc_top #(
         .dp_clk,
         .ctrl_clk,
         .sdram_clk(sdram_clock),
+        .sdram_clk_shift(sdram_clock_shift),
         .osc_clk,
         .rx0_rst,
         .rx1_rst,
@@ -192,6 +190,44 @@ module txlc_top #(
     logic              snap_launch;
     logic              miso;
     logic [7:0]        sysref_alarms;
+    logic              register_irq_n;
+
+    // Capture block registers
+    logic [3:0]        cap_waddr;
+    logic [15:0]       cap_wdata;
+    logic              cap_write;
+    logic [1:0]        cap_write_error;
+    logic [3:0]        cap_raddr;
+    logic [15:0]       cap_rdata;
+    logic              cap_read;
+    logic              cap_busy;
+    logic              cap_done_event;
+    logic              cap_abort_event;
+
+    // Restore domain settings and status
+    logic                  safety_write_valid;
+    logic                  safety_write_ready;
+    logic [2:0]            safety_write_select;
+    logic                  safety_write_branch;
+    logic [15:0]           safety_write_data;
+    logic                  safety_status_request;
+    logic                  safety_status_ready;
+    logic                  safety_status_valid;
+    logic [1:0][12:0]      safety_step_limit;
+    logic [1:0][3:0]       safety_det_window;
+    logic [1:0][15:0]      safety_good_margin;
+    logic [1:0][15:0]      safety_div_margin;
+    logic [1:0][15:0]      safety_dig_margin;
+    logic [1:0][15:0]      safety_ref_floor;
+    logic [1:0][4:0]       safety_dither;
+    logic [3:0]            safety_irq_events;
+    logic [1:0]            safety_restore_event;
+    logic [1:0]            safety_clamp_event;
+    logic [1:0][7:0][15:0] safety_tap_code;
+    logic [1:0][1:0]       safety_master_state;
+    logic [1:0][15:0]      safety_restore_count;
+    logic [1:0][15:0]      safety_clamp_count;
+    logic [1:0][15:0]      safety_drop_count;
 
     txlc_register_bus #(.VARIANT(VARIANT)) register_bus (
         .ctrl_clk,
@@ -202,7 +238,7 @@ module txlc_top #(
         .host_cs_n,
         .host_mosi,
         .host_miso(miso),
-        .host_irq_n,
+        .host_irq_n(register_irq_n),
         .lock_llc,
         .lock_lrc,
         .lock_ulc,
@@ -235,7 +271,40 @@ module txlc_top #(
         .diverge(2'b00),
         .divider_aligned,
         .divider_fault,
-        .divider_slips
+        .divider_slips,
+        .cap_waddr,
+        .cap_wdata,
+        .cap_write,
+        .cap_write_error,
+        .cap_raddr,
+        .cap_rdata,
+        .cap_read,
+        .cap_busy,
+        .cap_done_event,
+        .cap_abort_event,
+        .safety_write_valid,
+        .safety_write_ready,
+        .safety_write_select,
+        .safety_write_branch,
+        .safety_write_data,
+        .safety_status_request,
+        .safety_status_ready,
+        .safety_status_valid,
+        .safety_step_limit,
+        .safety_det_window,
+        .safety_good_margin,
+        .safety_div_margin,
+        .safety_dig_margin,
+        .safety_ref_floor,
+        .safety_dither,
+        .safety_irq_events,
+        .safety_restore_event,
+        .safety_clamp_event,
+        .safety_tap_code,
+        .safety_master_state,
+        .safety_restore_count,
+        .safety_clamp_count,
+        .safety_drop_count
     );
 
     // Drive MISO only inside a frame and outside the control reset
@@ -441,31 +510,119 @@ module txlc_top #(
                                       : !(&link_up) || stale_long[0] || stale_long[1];
     assign lost_ref[1] = VARIANT == 0 ? !link_up[1] || stale_long[1] : 1'b0;
 
-    // DAC masters not built, idle levels
-    assign dac0_sclk = 1'b0;
-    assign dac0_sync_n = 1'b1;
-    assign dac0_mosi = 1'b0;
-    assign dac0_ldac_n = 1'b1;
-    assign dac1_sclk = 1'b0;
-    assign dac1_sync_n = 1'b1;
-    assign dac1_mosi = 1'b0;
-    assign dac1_ldac_n = 1'b1;
+    // Restore domain
+    // The tap controller is not built, so every dp_clk port of the restore domain is idle.
+    restore_domain #(.VARIANT(VARIANT)) restore (
+        .osc_clk,
+        .osc_rst,
+        .dp_clk,
+        .dp_rst,
+        .ctrl_clk,
+        .ctrl_rst,
+        .rx0_sclk,
+        .rx1_sclk,
+        .sdram_clk(sdram_clock),
+        .dp_update_valid(2'b00),
+        .dp_update_ready(),
+        .dp_update_codes('0),
+        .dp_update_limit('0),
+        .dp_update_done(),
+        .dp_update_dropped(),
+        .dp_good_valid(2'b00),
+        .dp_good_ready(),
+        .dp_good_codes('0),
+        .dp_return_request(2'b00),
+        .dp_return_ready(),
+        .dp_return_valid(),
+        .dp_return_codes(),
+        .dp_return_step_limit(),
+        .dp_return_det_window(),
+        .dp_return_good_margin(),
+        .dp_return_div_margin(),
+        .dp_return_dig_margin(),
+        .dp_return_ref_floor(),
+        .dp_return_dither(),
+        .dp_loaded_valid(2'b00),
+        .dp_loaded_ready(),
+        .dp_restore_valid(2'b00),
+        .dp_restore_ready(),
+        .dp_restore_cause(2'b00),
+        .dp_restore_done(),
+        .dp_restore_running(),
+        .ctrl_write_valid(safety_write_valid),
+        .ctrl_write_ready(safety_write_ready),
+        .ctrl_write_select(safety_write_select),
+        .ctrl_write_branch(safety_write_branch),
+        .ctrl_write_data(safety_write_data),
+        .ctrl_status_request(safety_status_request),
+        .ctrl_status_ready(safety_status_ready),
+        .ctrl_status_valid(safety_status_valid),
+        .ctrl_step_limit(safety_step_limit),
+        .ctrl_det_window(safety_det_window),
+        .ctrl_good_margin(safety_good_margin),
+        .ctrl_div_margin(safety_div_margin),
+        .ctrl_dig_margin(safety_dig_margin),
+        .ctrl_ref_floor(safety_ref_floor),
+        .ctrl_dither(safety_dither),
+        .ctrl_irq_enable(),
+        .ctrl_irq_events(safety_irq_events),
+        .ctrl_restore_event(safety_restore_event),
+        .ctrl_clamp_event(safety_clamp_event),
+        .ctrl_tap_code(safety_tap_code),
+        .ctrl_master_state(safety_master_state),
+        .ctrl_restore_count(safety_restore_count),
+        .ctrl_clamp_count(safety_clamp_count),
+        .ctrl_drop_count(safety_drop_count),
+        .ctrl_clock_running(),
+        .ctrl_irq_pending(!register_irq_n),
+        .dac0_sclk,
+        .dac0_sync_n,
+        .dac0_mosi,
+        .dac0_ldac_n,
+        .dac1_sclk,
+        .dac1_sync_n,
+        .dac1_mosi,
+        .dac1_ldac_n,
+        .host_irq_n
+    );
 
-    // SDRAM controller not built, clock held low with CKE low and a NOP command
-    assign sdram_clk = 1'b0;
-    assign sdram_cke = 1'b0;
-    assign sdram_cs_n = 1'b0;
-    assign sdram_ras_n = 1'b1;
-    assign sdram_cas_n = 1'b1;
-    assign sdram_we_n = 1'b1;
-    assign sdram_ba = '0;
-    assign sdram_a = '0;
-    assign sdram_dqm = '1;
-
-    // Keep the enable a net, because a constant high-impedance literal reaches synthesis as X
-    logic sdram_dq_enable;
-
-    assign sdram_dq_enable = 1'b0;
-    assign sdram_dq = sdram_dq_enable ? '0 : 'z;
+    // Capture path and SDRAM controller
+    capture_path #(.VARIANT(VARIANT)) capture (
+        .dp_clk,
+        .dp_rst,
+        .rx_valid,
+        .rx_stale,
+        .rx_i,
+        .rx_q,
+        .tx_valid,
+        .tx_stale,
+        .tx_i,
+        .tx_q,
+        .sdram_clk(sdram_clock),
+        .sdram_clk_shift(sdram_clock_shift),
+        .sdram_rst,
+        .sdram_clk_pin(sdram_clk),
+        .sdram_cke,
+        .sdram_cs_n,
+        .sdram_ras_n,
+        .sdram_cas_n,
+        .sdram_we_n,
+        .sdram_ba,
+        .sdram_a,
+        .sdram_dqm,
+        .sdram_dq,
+        .ctrl_clk,
+        .ctrl_rst,
+        .reg_waddr(cap_waddr),
+        .reg_wdata(cap_wdata),
+        .reg_write(cap_write),
+        .reg_write_error(cap_write_error),
+        .reg_raddr(cap_raddr),
+        .reg_rdata(cap_rdata),
+        .reg_read(cap_read),
+        .cap_busy,
+        .cap_done_event,
+        .cap_abort_event
+    );
 
 endmodule

@@ -15,6 +15,7 @@ fi
 
 # Pick the sources
 tb_files=(tb/top/tb_pkg.sv tb/top/tb_asic_link.sv tb/top/tb_fe_receiver.sv tb/top/tb_host_spi.sv)
+pin_models=(tb/unit/capture/sdram_model.sv tb/unit/restore/restore_dac_model.sv)
 flags=(--binary --timing --timescale 1ps/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD
        -Itb/top -Irtl/dsp -CFLAGS -O1 -CFLAGS -std=c++17
        --x-assign fast --x-initial fast)
@@ -25,9 +26,9 @@ case "$variant" in
         mapfile -t rtl_files < "$out/rtl_files.txt"
         clocking=$(sed -n 's/^[[:space:]]*txlc_clocking[[:space:]]\+\([A-Za-z_0-9]\+\)[[:space:]]*(.*/\1/p' rtl/top/txlc_top.sv | head -1)
         [ -n "$clocking" ] && flags+=(+define+TB_CLOCKING=tb_top.dut.$clocking)
-        sources=("${tb_files[@]}" tb/top/tb_top.sv "${rtl_files[@]}")
+        sources=("${tb_files[@]}" "${pin_models[@]}" tb/top/tb_top.sv "${rtl_files[@]}")
         flags+=(--top-module tb_top -GVARIANT=$value)
-        includes=(tb/top/tb_tests.svh tb/top/tb_probes.svh tb/top/tb_regs.svh rtl/dsp/*.svh)
+        includes=(tb/top/tb_tests.svh tb/top/tb_probes.svh tb/top/tb_pins.svh tb/top/tb_regs.svh rtl/dsp/*.svh)
         ;;
     selftest)
         sources=("${tb_files[@]}" tb/top/tb_selftest.sv)

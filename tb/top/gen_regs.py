@@ -9,6 +9,8 @@ SECTIONS = {
     "Global registers": "global",
     "Receive link groups": "group",
     "Branch registers": "branch",
+    "Safety settings and tap status": "safety",
+    "Capture registers": "capture",
     "Not built yet": "unbuilt",
 }
 
@@ -44,7 +46,7 @@ def read_tables(path):
             tables[section] = rows
             continue
         i += 1
-    for name in ("global", "group", "branch"):
+    for name in ("global", "group", "branch", "safety", "capture"):
         if name not in tables:
             fail(f"no table found for {name} registers")
     return tables
@@ -131,6 +133,30 @@ def build(tables):
                                       f"B{branch}_{name}_T{tap}", access, reset))
             else:
                 registers.append((base + int(offset_text, 16), f"B{branch}_{name}", access, reset))
+
+    header, *rows = tables.get("safety", [["Offset", "Name", "Access", "Reset"]])
+    if header[:4] != ["Offset", "Name", "Access", "Reset"]:
+        fail(f"safety table header changed: {header}")
+    for branch in range(2):
+        base = 0x100 + 0x100 * branch
+        for row in rows:
+            name = name_of(row[1])
+            offset_text = row[0].lstrip("+")
+            reset = reset_values(row[3], name)
+            match = re.fullmatch(r"(0x[0-9A-Fa-f]+) \+ c", offset_text)
+            if match:
+                for channel in range(8):
+                    registers.append((base + int(match.group(1), 16) + channel,
+                                      f"B{branch}_{name}_C{channel}", row[2], reset))
+            else:
+                registers.append((base + int(offset_text, 16), f"B{branch}_{name}", row[2], reset))
+
+    header, *rows = tables.get("capture", [["Address", "Name", "Access", "Reset"]])
+    if header[:4] != ["Address", "Name", "Access", "Reset"]:
+        fail(f"capture table header changed: {header}")
+    for row in rows:
+        name = name_of(row[1])
+        registers.append((number(row[0]), name, row[2], reset_values(row[3], name)))
 
     seen = {}
     for address, name, _, _ in registers:

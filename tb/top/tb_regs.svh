@@ -175,22 +175,57 @@ localparam logic [15:0] REG_B1_COEF_LIVE_I_LO_T7 = 16'h025C;
 localparam logic [15:0] REG_B1_COEF_LIVE_I_HI_T7 = 16'h025D;
 localparam logic [15:0] REG_B1_COEF_LIVE_Q_LO_T7 = 16'h025E;
 localparam logic [15:0] REG_B1_COEF_LIVE_Q_HI_T7 = 16'h025F;
+localparam logic [15:0] REG_B0_STEP_LIMIT = 16'h0180;
+localparam logic [15:0] REG_B0_DIV_MARGIN = 16'h0181;
+localparam logic [15:0] REG_B0_GOOD_MARGIN = 16'h0182;
+localparam logic [15:0] REG_B0_DET_WINDOW = 16'h0183;
+localparam logic [15:0] REG_B0_REF_FLOOR = 16'h0184;
+localparam logic [15:0] REG_B0_DIG_MARGIN = 16'h0185;
+localparam logic [15:0] REG_B0_DITHER = 16'h0186;
+localparam logic [15:0] REG_B0_TAP_STATUS = 16'h0188;
+localparam logic [15:0] REG_B0_RESTORE_COUNT = 16'h0189;
+localparam logic [15:0] REG_B0_CLAMP_COUNT = 16'h018A;
+localparam logic [15:0] REG_B0_DROP_COUNT = 16'h018B;
+localparam logic [15:0] REG_B0_TAP_CODE_C0 = 16'h0190;
+localparam logic [15:0] REG_B0_TAP_CODE_C1 = 16'h0191;
+localparam logic [15:0] REG_B0_TAP_CODE_C2 = 16'h0192;
+localparam logic [15:0] REG_B0_TAP_CODE_C3 = 16'h0193;
+localparam logic [15:0] REG_B0_TAP_CODE_C4 = 16'h0194;
+localparam logic [15:0] REG_B0_TAP_CODE_C5 = 16'h0195;
+localparam logic [15:0] REG_B0_TAP_CODE_C6 = 16'h0196;
+localparam logic [15:0] REG_B0_TAP_CODE_C7 = 16'h0197;
+localparam logic [15:0] REG_B1_STEP_LIMIT = 16'h0280;
+localparam logic [15:0] REG_B1_DIV_MARGIN = 16'h0281;
+localparam logic [15:0] REG_B1_GOOD_MARGIN = 16'h0282;
+localparam logic [15:0] REG_B1_DET_WINDOW = 16'h0283;
+localparam logic [15:0] REG_B1_REF_FLOOR = 16'h0284;
+localparam logic [15:0] REG_B1_DIG_MARGIN = 16'h0285;
+localparam logic [15:0] REG_B1_DITHER = 16'h0286;
+localparam logic [15:0] REG_B1_TAP_STATUS = 16'h0288;
+localparam logic [15:0] REG_B1_RESTORE_COUNT = 16'h0289;
+localparam logic [15:0] REG_B1_CLAMP_COUNT = 16'h028A;
+localparam logic [15:0] REG_B1_DROP_COUNT = 16'h028B;
+localparam logic [15:0] REG_B1_TAP_CODE_C0 = 16'h0290;
+localparam logic [15:0] REG_B1_TAP_CODE_C1 = 16'h0291;
+localparam logic [15:0] REG_B1_TAP_CODE_C2 = 16'h0292;
+localparam logic [15:0] REG_B1_TAP_CODE_C3 = 16'h0293;
+localparam logic [15:0] REG_B1_TAP_CODE_C4 = 16'h0294;
+localparam logic [15:0] REG_B1_TAP_CODE_C5 = 16'h0295;
+localparam logic [15:0] REG_B1_TAP_CODE_C6 = 16'h0296;
+localparam logic [15:0] REG_B1_TAP_CODE_C7 = 16'h0297;
+localparam logic [15:0] REG_CAP_CTRL = 16'h0400;
+localparam logic [15:0] REG_CAP_SELECT = 16'h0401;
+localparam logic [15:0] REG_CAP_LENGTH = 16'h0402;
+localparam logic [15:0] REG_CAP_STATUS = 16'h0403;
+localparam logic [15:0] REG_CAP_FLAGS = 16'h0404;
+localparam logic [15:0] REG_CAP_PAGES = 16'h0405;
+localparam logic [15:0] REG_CAP_ADDR_LO = 16'h0406;
+localparam logic [15:0] REG_CAP_ADDR_HI = 16'h0407;
+localparam logic [15:0] REG_CAP_DATA = 16'h0408;
+localparam logic [15:0] REG_CAP_BURSTS = 16'h0409;
 
-localparam logic [15:0] UNBUILT_B0_STEP_LIMIT = 16'h0180;
-localparam logic [15:0] UNBUILT_B0_DIVERGE_MARGIN = 16'h0181;
-localparam logic [15:0] UNBUILT_B0_RESIDUAL_MARGIN = 16'h0182;
-localparam logic [15:0] UNBUILT_B0_DETECT_WINDOW = 16'h0183;
-localparam logic [15:0] UNBUILT_B0_REF_FLOOR = 16'h0184;
-localparam logic [15:0] UNBUILT_B0_TAP_STATUS = 16'h0188;
-localparam logic [15:0] UNBUILT_B0_TAP_CODE = 16'h0190;
-localparam logic [15:0] UNBUILT_CAP_CTRL = 16'h0400;
-localparam logic [15:0] UNBUILT_CAP_SELECT = 16'h0401;
-localparam logic [15:0] UNBUILT_CAP_LENGTH_LO = 16'h0402;
-localparam logic [15:0] UNBUILT_CAP_STATUS = 16'h0404;
-localparam logic [15:0] UNBUILT_CAP_ADDR_LO = 16'h0406;
-localparam logic [15:0] UNBUILT_CAP_DATA = 16'h0408;
 
-localparam int REG_COUNT = 174;
+localparam int REG_COUNT = 222;
 
 // Address, reset in A, reset in B, reset known, name
 function automatic void reg_entry(int index, output logic [15:0] address,
@@ -371,6 +406,54 @@ function automatic void reg_entry(int index, output logic [15:0] address,
     171: begin address = 16'h025D; reset_a = 16'h0000; reset_b = 16'h0000; known = 1'b1; name = "B1_COEF_LIVE_I_HI_T7"; end
     172: begin address = 16'h025E; reset_a = 16'h0000; reset_b = 16'h0000; known = 1'b1; name = "B1_COEF_LIVE_Q_LO_T7"; end
     173: begin address = 16'h025F; reset_a = 16'h0000; reset_b = 16'h0000; known = 1'b1; name = "B1_COEF_LIVE_Q_HI_T7"; end
+    174: begin address = 16'h0180; reset_a = 16'h0100; reset_b = 16'h0100; known = 1'b1; name = "B0_STEP_LIMIT"; end
+    175: begin address = 16'h0181; reset_a = 16'h7F17; reset_b = 16'h7F17; known = 1'b1; name = "B0_DIV_MARGIN"; end
+    176: begin address = 16'h0182; reset_a = 16'h195C; reset_b = 16'h195C; known = 1'b1; name = "B0_GOOD_MARGIN"; end
+    177: begin address = 16'h0183; reset_a = 16'h0008; reset_b = 16'h0008; known = 1'b1; name = "B0_DET_WINDOW"; end
+    178: begin address = 16'h0184; reset_a = 16'h0040; reset_b = 16'h0040; known = 1'b1; name = "B0_REF_FLOOR"; end
+    179: begin address = 16'h0185; reset_a = 16'h1FED; reset_b = 16'h1FED; known = 1'b1; name = "B0_DIG_MARGIN"; end
+    180: begin address = 16'h0186; reset_a = 16'h0010; reset_b = 16'h0010; known = 1'b1; name = "B0_DITHER"; end
+    181: begin address = 16'h0188; reset_a = 16'h0000; reset_b = 16'h0000; known = 1'b1; name = "B0_TAP_STATUS"; end
+    182: begin address = 16'h0189; reset_a = 16'h0000; reset_b = 16'h0000; known = 1'b1; name = "B0_RESTORE_COUNT"; end
+    183: begin address = 16'h018A; reset_a = 16'h0000; reset_b = 16'h0000; known = 1'b1; name = "B0_CLAMP_COUNT"; end
+    184: begin address = 16'h018B; reset_a = 16'h0000; reset_b = 16'h0000; known = 1'b1; name = "B0_DROP_COUNT"; end
+    185: begin address = 16'h0190; reset_a = 16'h8000; reset_b = 16'h8000; known = 1'b1; name = "B0_TAP_CODE_C0"; end
+    186: begin address = 16'h0191; reset_a = 16'h8000; reset_b = 16'h8000; known = 1'b1; name = "B0_TAP_CODE_C1"; end
+    187: begin address = 16'h0192; reset_a = 16'h8000; reset_b = 16'h8000; known = 1'b1; name = "B0_TAP_CODE_C2"; end
+    188: begin address = 16'h0193; reset_a = 16'h8000; reset_b = 16'h8000; known = 1'b1; name = "B0_TAP_CODE_C3"; end
+    189: begin address = 16'h0194; reset_a = 16'h8000; reset_b = 16'h8000; known = 1'b1; name = "B0_TAP_CODE_C4"; end
+    190: begin address = 16'h0195; reset_a = 16'h8000; reset_b = 16'h8000; known = 1'b1; name = "B0_TAP_CODE_C5"; end
+    191: begin address = 16'h0196; reset_a = 16'h8000; reset_b = 16'h8000; known = 1'b1; name = "B0_TAP_CODE_C6"; end
+    192: begin address = 16'h0197; reset_a = 16'h8000; reset_b = 16'h8000; known = 1'b1; name = "B0_TAP_CODE_C7"; end
+    193: begin address = 16'h0280; reset_a = 16'h0100; reset_b = 16'h0000; known = 1'b1; name = "B1_STEP_LIMIT"; end
+    194: begin address = 16'h0281; reset_a = 16'h7F17; reset_b = 16'h0000; known = 1'b1; name = "B1_DIV_MARGIN"; end
+    195: begin address = 16'h0282; reset_a = 16'h195C; reset_b = 16'h0000; known = 1'b1; name = "B1_GOOD_MARGIN"; end
+    196: begin address = 16'h0283; reset_a = 16'h0008; reset_b = 16'h0000; known = 1'b1; name = "B1_DET_WINDOW"; end
+    197: begin address = 16'h0284; reset_a = 16'h0040; reset_b = 16'h0000; known = 1'b1; name = "B1_REF_FLOOR"; end
+    198: begin address = 16'h0285; reset_a = 16'h1FED; reset_b = 16'h0000; known = 1'b1; name = "B1_DIG_MARGIN"; end
+    199: begin address = 16'h0286; reset_a = 16'h0010; reset_b = 16'h0000; known = 1'b1; name = "B1_DITHER"; end
+    200: begin address = 16'h0288; reset_a = 16'h0000; reset_b = 16'h0000; known = 1'b1; name = "B1_TAP_STATUS"; end
+    201: begin address = 16'h0289; reset_a = 16'h0000; reset_b = 16'h0000; known = 1'b1; name = "B1_RESTORE_COUNT"; end
+    202: begin address = 16'h028A; reset_a = 16'h0000; reset_b = 16'h0000; known = 1'b1; name = "B1_CLAMP_COUNT"; end
+    203: begin address = 16'h028B; reset_a = 16'h0000; reset_b = 16'h0000; known = 1'b1; name = "B1_DROP_COUNT"; end
+    204: begin address = 16'h0290; reset_a = 16'h8000; reset_b = 16'h0000; known = 1'b1; name = "B1_TAP_CODE_C0"; end
+    205: begin address = 16'h0291; reset_a = 16'h8000; reset_b = 16'h0000; known = 1'b1; name = "B1_TAP_CODE_C1"; end
+    206: begin address = 16'h0292; reset_a = 16'h8000; reset_b = 16'h0000; known = 1'b1; name = "B1_TAP_CODE_C2"; end
+    207: begin address = 16'h0293; reset_a = 16'h8000; reset_b = 16'h0000; known = 1'b1; name = "B1_TAP_CODE_C3"; end
+    208: begin address = 16'h0294; reset_a = 16'h8000; reset_b = 16'h0000; known = 1'b1; name = "B1_TAP_CODE_C4"; end
+    209: begin address = 16'h0295; reset_a = 16'h8000; reset_b = 16'h0000; known = 1'b1; name = "B1_TAP_CODE_C5"; end
+    210: begin address = 16'h0296; reset_a = 16'h8000; reset_b = 16'h0000; known = 1'b1; name = "B1_TAP_CODE_C6"; end
+    211: begin address = 16'h0297; reset_a = 16'h8000; reset_b = 16'h0000; known = 1'b1; name = "B1_TAP_CODE_C7"; end
+    212: begin address = 16'h0400; reset_a = 16'h0000; reset_b = 16'h0000; known = 1'b1; name = "CAP_CTRL"; end
+    213: begin address = 16'h0401; reset_a = 16'h0000; reset_b = 16'h0000; known = 1'b1; name = "CAP_SELECT"; end
+    214: begin address = 16'h0402; reset_a = 16'h0001; reset_b = 16'h0001; known = 1'b1; name = "CAP_LENGTH"; end
+    215: begin address = 16'h0403; reset_a = 16'h0000; reset_b = 16'h0000; known = 1'b1; name = "CAP_STATUS"; end
+    216: begin address = 16'h0404; reset_a = 16'h0000; reset_b = 16'h0000; known = 1'b1; name = "CAP_FLAGS"; end
+    217: begin address = 16'h0405; reset_a = 16'h0000; reset_b = 16'h0000; known = 1'b1; name = "CAP_PAGES"; end
+    218: begin address = 16'h0406; reset_a = 16'h0000; reset_b = 16'h0000; known = 1'b1; name = "CAP_ADDR_LO"; end
+    219: begin address = 16'h0407; reset_a = 16'h0000; reset_b = 16'h0000; known = 1'b1; name = "CAP_ADDR_HI"; end
+    220: begin address = 16'h0408; reset_a = 16'h0000; reset_b = 16'h0000; known = 1'b1; name = "CAP_DATA"; end
+    221: begin address = 16'h0409; reset_a = 16'h0001; reset_b = 16'h0001; known = 1'b1; name = "CAP_BURSTS"; end
     default: begin address = '0; reset_a = '0; reset_b = '0; known = 1'b0; name = ""; end
   endcase
 endfunction

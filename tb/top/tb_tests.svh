@@ -435,7 +435,8 @@
       reg_entry(i, first_address, reset_a, reset_b, known, name);
       while (i + count < REG_COUNT) begin
         reg_entry(i + count, address, reset_a, reset_b, known, name);
-        if (address != first_address + count || count == 64) break;
+        // Stop a burst at the capture port register, because a burst stays on its address
+        if (address != first_address + count || count == 64 || first_address + count - 1 == REG_CAP_DATA) break;
         count++;
       end
       host.burst_read(first_address, count, burst);
@@ -484,8 +485,24 @@
     expect_reject(REG_COEF_SNAP, 16'h0003, 0, "COEF_SNAP 3");
     expect_reject(REG_ID, 16'h1111, 1, "write to ID");
     expect_reject(16'h0005, 16'h1111, 1, "unmapped address");
-    expect_reject(UNBUILT_B0_STEP_LIMIT, 16'h0010, 1, "STEP_LIMIT not built");
-    expect_reject(UNBUILT_CAP_CTRL, 16'h0001, 1, "CAP_CTRL not built");
+    expect_reject(REG_B0_STEP_LIMIT, 16'h0100, 1, "STEP_LIMIT without the tap controller");
+    expect_reject(REG_B0_DIV_MARGIN, 16'd8172, 0, "DIV_MARGIN 8172");
+    expect_reject(REG_B0_DET_WINDOW, 16'd5, 0, "DET_WINDOW 5");
+    expect_reject(REG_B0_DITHER, 16'd25, 0, "DITHER 25");
+    expect_reject(REG_B0_TAP_CODE_C3, 16'h1234, 1, "write to TAP_CODE");
+    expect_reject(REG_CAP_CTRL, 16'h0003, 0, "CAP_CTRL 3");
+    expect_reject(REG_CAP_LENGTH, 16'h8001, 0, "CAP_LENGTH 32769");
+    expect_reject(REG_CAP_ADDR_LO, 16'h0004, 0, "CAP_ADDR_LO not a multiple of 8");
+    expect_reject(16'h040A, 16'h0001, 1, "unmapped capture address");
+
+    // A safety setting crosses to the restore domain and reads back from its snapshot
+    reg_write(REG_B0_DIV_MARGIN, 16'd20000);
+    wait_us(10.0);
+    reg_expect(REG_B0_DIV_MARGIN, 16'd20000, 16'hFFFF, "DIV_MARGIN in force after a write");
+    reg_write(REG_B0_DIV_MARGIN, 16'd32535);
+    wait_us(10.0);
+    reg_expect(REG_B0_DIV_MARGIN, 16'd32535, 16'hFFFF, "DIV_MARGIN back at its reset value");
+    reg_expect(REG_ERROR, 16'h0000, 16'hFFFF, "safety writes raise no error");
     if (VARIANT == 0) expect_reject(REG_B1_MU_SHIFT, 16'd30, 0, "branch 1 MU_SHIFT 30");
     else begin
       reg_write(REG_B1_MU_SHIFT, 16'd12);
@@ -574,10 +591,126 @@
       wait_us(1.0);
       reg_read(REG_ID, data);
     end while (data != 16'h7C1C && $realtime < 100.0e6);
-    reg_write(UNBUILT_B0_STEP_LIMIT, 16'h0010);
+    reg_write(REG_B0_STEP_LIMIT, 16'h0010);
     reg_read(REG_ERROR, data);
     if (data[1]) fail($sformatf("%s cannot run: STEP_LIMIT is rejected as not built, so the tap controller and DAC masters are missing", finding));
     else fail($sformatf("%s: the tap units answer, but this test is not written yet", finding));
+  endtask
+
+  // ------------------------------------------------------------------
+  // Capture and readback
+
+  function automatic logic [11:0] capture_reduce(int value);
+    int rounded = (value + 2) >>> 2;
+    if (rounded > 2047) rounded = 2047;
+    if (rounded < -2048) rounded = -2048;
+    return 12'(rounded);
+  endfunction
+
+  // Sample n of the captured stream as stored, {I, Q} of 12 bits each
+  function automatic logic [23:0] capture_expected(int stream, int branch, longint n);
+    int i, q;
+    if (VARIANT == 0) begin
+      if (stream == 0) reference_sample(seed, branch, n, i, q);
+      else received_sample(seed, branch, n, i, q);
+    end else begin
+      if (stream == 0) reference_sample(seed, 0, n, i, q);
+      else received_sample(seed, 0, n, i, q);
+    end
+    return {capture_reduce(i), capture_reduce(q)};
+  endfunction
+
+  // Read words of the capture from a word address, in bursts of eight
+  task automatic capture_read(int address, int bursts, ref logic [31:0] words [$]);
+    logic [15:0] halves [$];
+    logic [15:0] flags;
+    reg_write(REG_CAP_ADDR_LO, 16'(address));
+    reg_write(REG_CAP_ADDR_HI, 16'(address >> 16));
+    reg_write(REG_CAP_BURSTS, 16'(bursts));
+    reg_write(REG_CAP_CTRL, 16'h0004);
+    check_no_error("readback start");
+    wait_us(2.0);
+    host.burst_read(REG_CAP_DATA, 16 * bursts, halves);
+    for (int k = 0; k + 1 < halves.size(); k += 2) words.push_back({halves[k], halves[k + 1]});
+    reg_read(REG_CAP_FLAGS, flags);
+    if (flags[1]) fail($sformatf("readback from word %0d ran into an empty FIFO (CAP_FLAGS %04h)", address, flags));
+  endtask
+
+  // Capture one page of one stream and compare what reads back with what the links sent
+  task automatic test_capture();
+    logic [15:0] status, pages;
+    logic [31:0] words [$];
+    logic [31:0] tail [$];
+    logic [23:0] samples [$];
+    int stream = VARIANT == 0 ? 1 : 0;
+    int branch = VARIANT == 0 ? 1 : 0;
+    longint start = -1;
+    longint search_end;
+    int matched = 0;
+    realtime t_trigger;
+
+    bring_up();
+    if (errors != 0) return;
+    wait_mf(1);
+
+    reg_write(REG_CAP_SELECT, 16'(branch << 4 | stream));
+    reg_write(REG_CAP_LENGTH, 16'd1);
+    reg_write(REG_CAP_CTRL, 16'h0001);
+    check_no_error("capture trigger");
+    t_trigger = $realtime;
+    do begin
+      wait_us(2.0);
+      reg_read(REG_CAP_STATUS, status);
+    end while ((status[2:0] == 3'd1 || status[6]) && $realtime - t_trigger < 200.0e6);
+    note($sformatf("capture ended %0.1f us after the trigger, CAP_STATUS %04h", ($realtime - t_trigger) / 1.0e6, status));
+    if (status[2:0] != 3'd2) begin
+      fail($sformatf("capture of one page did not end done (CAP_STATUS %04h)", status));
+      return;
+    end
+    search_end = (VARIANT == 0 ? 1 : 2) * (link0.slot_now + 64);
+    reg_read(REG_CAP_PAGES, pages);
+    if (pages != 16'd1) fail($sformatf("CAP_PAGES %0d after a one-page capture", pages));
+    reg_read(REG_IRQ_STATUS, status);
+    if (!status[13]) fail($sformatf("IRQ_STATUS %04h without CAP_DONE", status));
+
+    // Read the first 63 words and the last full group of the page
+    capture_read(0, 8, words);
+    capture_read(504, 1, tail);
+    for (int k = 0; k + 2 < 63; k += 3) begin
+      logic [95:0] group = {words[k], words[k + 1], words[k + 2]};
+      for (int j = 0; j < 4; j++) samples.push_back(group[95 - 24 * j -: 24]);
+    end
+
+    // Find the first captured sample in the sent stream, searching back from the end of the capture
+    for (longint n = search_end; n > search_end - 16384 && start < 0; n--)
+      if (capture_expected(stream, branch, n) == samples[0] && capture_expected(stream, branch, n + 1) == samples[1]
+          && capture_expected(stream, branch, n + 2) == samples[2])
+        start = n;
+    if (start < 0) begin
+      fail($sformatf("first captured samples %06h %06h not found in the sent stream", samples[0], samples[1]));
+      return;
+    end
+    if (VARIANT == 1 && start % 2 != 0) fail($sformatf("B capture starts on odd sample %0d", start));
+    foreach (samples[k]) begin
+      logic [23:0] expected = capture_expected(stream, branch, start + k);
+      if (samples[k] !== expected) fail($sformatf("captured sample %0d: %06h, sent %06h", k, samples[k], expected));
+      else matched++;
+    end
+
+    // Words 504 to 509 hold samples 672 to 679, and the group that words 510 and 511 open ends outside the page
+    for (int g = 0; g < 2; g++) begin
+      logic [95:0] group = {tail[3 * g], tail[3 * g + 1], tail[3 * g + 2]};
+      for (int j = 0; j < 4; j++) begin
+        longint index = 672 + 4 * g + j;
+        logic [23:0] expected = capture_expected(stream, branch, start + index);
+        if (group[95 - 24 * j -: 24] !== expected)
+          fail($sformatf("captured sample %0d: %06h, sent %06h", index, group[95 - 24 * j -: 24], expected));
+        else matched++;
+      end
+    end
+    note($sformatf("capture: %0d samples read back and matched from sample %0d of the sent stream", matched, start));
+    if (matched < 92) fail($sformatf("only %0d captured samples matched", matched));
+    check_no_error("capture");
   endtask
 
   task automatic run_test(string name);
@@ -592,6 +725,7 @@
       "register_bus":    test_register_bus();
       "arrival_margin":  test_arrival_margin();
       "reference_crc":   test_reference_crc();
+      "capture":         test_capture();
       "restore_lost_reference": require_tap_units("DR-1 restore on a stopped radio reference");
       "step_limit_lowered":     require_tap_units("DR-3 lowered step limit");
       default: fail($sformatf("no test named %s", name));

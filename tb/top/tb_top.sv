@@ -43,6 +43,7 @@ module tb_top #(
   tb_host_spi host (.sclk(host_sclk), .cs_n(host_cs_n), .mosi(host_mosi), .miso(host_miso));
 
   `include "tb_probes.svh"
+  `include "tb_pins.svh"
 
   // Bit-exact model
   import "DPI-C" function int txlc_dp_new(input int variant);
@@ -622,8 +623,6 @@ module tb_top #(
       fail($sformatf("%s: DAC 0 pins not idle (SYNC_N %b LDAC_N %b SCLK %b)", when, dac0_sync_n, dac0_ldac_n, dac0_sclk));
     if (dac1_sync_n !== 1'b1 || dac1_ldac_n !== 1'b1 || dac1_sclk !== 1'b0)
       fail($sformatf("%s: DAC 1 pins not idle (SYNC_N %b LDAC_N %b SCLK %b)", when, dac1_sync_n, dac1_ldac_n, dac1_sclk));
-    if (sdram_cke !== 1'b0 || sdram_dqm !== 4'hF)
-      fail($sformatf("%s: SDRAM pins not idle (CKE %b DQM %h)", when, sdram_cke, sdram_dqm));
   endtask
 
   task automatic hold_links(bit hold);
@@ -688,6 +687,7 @@ module tb_top #(
     note($sformatf("latency %0.1f ps (%0.3f cycles), worst deviation %0.1f ps, receiver CRC errors %0d, marker errors %0d, locks %0d",
                    latency_ref, latency_ref / T_DP, latency_worst, receiver.crc_errors, receiver.marker_errors, receiver.locks));
     if (corrupt_at >= 0 && !corrupted) fail("the planted wrong sample was never reached");
+    check_pin_models();
     if (errors == 0) $display("TEST %s %s PASS", test_name, VARIANT == 0 ? "A" : "B");
     else $display("TEST %s %s FAIL (%0d errors)", test_name, VARIANT == 0 ? "A" : "B", errors);
     $finish;

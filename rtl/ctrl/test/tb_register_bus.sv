@@ -59,6 +59,69 @@ module tb_register_bus;
         coef_live[0][23:0] = cfg_coef_load[0][23:0] + 24'(local_mf);
     end
 
+    // Capture block stand-in: 0x0408 counts the words taken, 0x0409 rejects with BUSY
+    logic [3:0]  cap_waddr;
+    logic [15:0] cap_wdata;
+    logic        cap_write;
+    logic [3:0]  cap_raddr;
+    logic        cap_read;
+    logic [15:0] cap_port;
+    logic [15:0] cap_last_write;
+
+    always_ff @(posedge ctrl_clk) begin
+        if (ctrl_rst) begin
+            cap_port <= 16'h0100;
+            cap_last_write <= '0;
+        end else begin
+            if (cap_read && cap_raddr == 4'h8) cap_port <= cap_port + 16'd1;
+            if (cap_write) cap_last_write <= cap_wdata;
+        end
+    end
+
+    // Restore domain stand-in: a write handshake with a few cycles of flight and a status snapshot
+    logic                  safety_write_valid;
+    logic                  safety_write_ready;
+    logic [2:0]            safety_write_select;
+    logic                  safety_write_branch;
+    logic [15:0]           safety_write_data;
+    logic                  safety_status_request;
+    logic                  safety_status_valid;
+    logic [1:0][15:0]      safety_setting [6];
+    logic [3:0]            safety_enable;
+    logic [3:0]            safety_events;
+    logic [2:0]            safety_flight;
+    logic [1:0][7:0][15:0] safety_codes;
+
+    logic                  events_raise = 1'b0;
+
+    always_ff @(posedge ctrl_clk) begin
+        if (ctrl_rst) begin
+            safety_flight <= '0;
+            safety_status_valid <= 1'b0;
+            safety_enable <= '0;
+            safety_events <= '0;
+            for (int index = 0; index < 6; index++) safety_setting[index] <= '0;
+        end else begin
+            safety_status_valid <= safety_status_request;
+            if (events_raise) safety_events <= 4'b0101;
+            if (safety_flight != '0) safety_flight <= safety_flight - 3'd1;
+            if (safety_write_valid && safety_write_ready) begin
+                safety_flight <= 3'd5;
+                if (safety_write_select == 3'd6) safety_enable <= safety_write_data[11:8];
+                else if (safety_write_select == 3'd7) safety_events <= safety_events & ~safety_write_data[11:8];
+                else safety_setting[safety_write_select][safety_write_branch] <= safety_write_data;
+            end
+        end
+    end
+
+    assign safety_write_ready = safety_flight == '0;
+
+    for (genvar dac = 0; dac < 2; dac++) begin : stand_in_dac
+        for (genvar channel = 0; channel < 8; channel++) begin : stand_in_channel
+            assign safety_codes[dac][channel] = 16'h8000 + 16'(dac * 16 + channel);
+        end
+    end
+
     txlc_register_bus #(.VARIANT(VARIANT)) dut (
         .ctrl_clk, .ctrl_rst, .dp_clk, .dp_rst,
         .host_sclk, .host_cs_n, .host_mosi, .host_miso, .host_irq_n,
@@ -72,7 +135,23 @@ module tb_register_bus;
         .group_margin({8'd0, 8'd0, 8'hFE, 8'd5}), .group_crc({16'd0, 16'd0, 16'd0, 16'd7}),
         .sysref_armed(1'b0), .sysref_loaded(1'b1), .sysref_alarm(1'b0), .sysref_alarm_count(8'd0),
         .lost_ref(2'b00), .diverge(2'b00),
-        .divider_aligned(1'b1), .divider_fault(1'b0), .divider_slips(4'd1)
+        .divider_aligned(1'b1), .divider_fault(1'b0), .divider_slips(4'd1),
+        .cap_waddr, .cap_wdata, .cap_write,
+        .cap_write_error(cap_waddr == 4'h9 ? 2'd3 : cap_waddr == 4'h8 ? 2'd2 : 2'd0),
+        .cap_raddr, .cap_rdata(cap_raddr == 4'h8 ? cap_port : cap_raddr == 4'h7 ? 16'h0777 : cap_last_write),
+        .cap_read, .cap_busy(1'b1), .cap_done_event(1'b0), .cap_abort_event(1'b0),
+        .safety_write_valid, .safety_write_ready, .safety_write_select, .safety_write_branch, .safety_write_data,
+        .safety_status_request, .safety_status_ready(1'b1), .safety_status_valid,
+        .safety_step_limit({13'd300, 13'd256}),
+        .safety_det_window({safety_setting[0][1][3:0], safety_setting[0][0][3:0]}),
+        .safety_good_margin({safety_setting[1][1], safety_setting[1][0]}),
+        .safety_div_margin({safety_setting[2][1], safety_setting[2][0]}),
+        .safety_dig_margin({safety_setting[3][1], safety_setting[3][0]}),
+        .safety_ref_floor({safety_setting[4][1], safety_setting[4][0]}),
+        .safety_dither({safety_setting[5][1][4:0], safety_setting[5][0][4:0]}),
+        .safety_irq_events(safety_events), .safety_restore_event(2'b01), .safety_clamp_event(2'b00),
+        .safety_tap_code(safety_codes), .safety_master_state({2'd2, 2'd1}),
+        .safety_restore_count({16'd0, 16'd3}), .safety_clamp_count('0), .safety_drop_count('0)
     );
 
     // Record one check
@@ -184,6 +263,73 @@ module tb_register_bus;
         check("burst word 1 (VERSION)", word1, 16'h0100 | 16'(VARIANT));
         check("burst word 2 (SCRATCH)", word2, 16'hA5C3);
 
+        $display("-- capture port register");
+        expect_register("CAP_DATA single read", 16'h0408, 16'h0100);
+        expect_register("CAP_DATA advanced once", 16'h0408, 16'h0101);
+        frame_start();
+        shift(8, 16'h0B, ignored);
+        shift(16, 16'h0408, ignored);
+        shift(8, 16'h00, ignored);
+        shift(16, 16'h0000, word0);
+        shift(16, 16'h0000, word1);
+        shift(16, 16'h0000, word2);
+        frame_end();
+        check("CAP_DATA burst word 0", word0, 16'h0102);
+        check("CAP_DATA burst word 1", word1, 16'h0103);
+        check("CAP_DATA burst word 2", word2, 16'h0104);
+        expect_register("CAP_DATA after a burst of three", 16'h0408, 16'h0105);
+        frame_start();
+        shift(8, 16'h0B, ignored);
+        shift(16, 16'h0407, ignored);
+        shift(8, 16'h00, ignored);
+        shift(16, 16'h0000, word0);
+        frame_end();
+        check("burst from 0x0407 word 0", word0, 16'h0777);
+        expect_register("CAP_DATA not taken by a prefetch", 16'h0408, 16'h0106);
+        write_register(16'h0408, 16'h1234);
+        expect_register("CAP_DATA write rejected with ADDRESS", 16'h0003, 16'h0002);
+        expect_register("CAP_DATA not taken by a write", 16'h0408, 16'h0107);
+        clear_errors();
+        write_register(16'h0409, 16'h0001);
+        expect_register("capture write rejected with BUSY", 16'h0003, 16'h0004);
+        clear_errors();
+        write_register(16'h0401, 16'h0002);
+        expect_register("capture write accepted", 16'h0401, 16'h0002);
+        read_register(16'h0008, data);
+        check("STATUS CAP_BUSY", data & 16'h1000, 16'h1000);
+
+        $display("-- safety settings");
+        write_register(16'h0181, 16'd100);
+        expect_register("DIV_MARGIN 100 rejected with RANGE", 16'h0003, 16'h0001);
+        clear_errors();
+        write_register(16'h0181, 16'd20000);
+        expect_register("DIV_MARGIN 20000 in force", 16'h0181, 16'd20000);
+        write_register(16'h0183, 16'd11);
+        expect_register("DET_WINDOW 11 rejected with RANGE", 16'h0003, 16'h0001);
+        clear_errors();
+        write_register(16'h0183, 16'd10);
+        expect_register("DET_WINDOW 10 in force", 16'h0183, 16'd10);
+        write_register(16'h0186, 16'd24);
+        expect_register("DITHER 24 in force", 16'h0186, 16'd24);
+        write_register(16'h0187, 16'd1);
+        expect_register("0x0187 rejected with ADDRESS", 16'h0003, 16'h0002);
+        clear_errors();
+        expect_register("STEP_LIMIT reads the limit in force", 16'h0180, 16'd256);
+        expect_register("TAP_STATUS", 16'h0188, 16'h0005);
+        expect_register("RESTORE_COUNT", 16'h0189, 16'd3);
+        expect_register("TAP_CODE 5", 16'h0195, 16'h8005);
+        events_raise = 1'b1;
+        #(1000000);
+        events_raise = 1'b0;
+        read_register(16'h0009, data);
+        check("IRQ_STATUS supervisor events", data & 16'h0F00, 16'h0500);
+        write_register(16'h0009, 16'h0100);
+        read_register(16'h0009, data);
+        check("IRQ_STATUS LOST_REF0 cleared", data & 16'h0F00, 16'h0400);
+        write_register(16'h000A, 16'h0A00);
+        read_register(16'h000A, data);
+        check("supervisor enables sent", {12'd0, safety_enable}, 16'h000A);
+
         $display("-- illegal writes");
         write_register(16'h0101, 16'd7);
         expect_register("MU_SHIFT keeps 16 after 7", 16'h0101, 16'd16);
@@ -250,7 +396,7 @@ module tb_register_bus;
         expect_register("COEF_LIVE tap 0 I_HI", 16'h0141, 16'hFF80);
 
         $display("-- status");
-        expect_register("STATUS", 16'h0008, 16'h006D);
+        expect_register("STATUS", 16'h0008, 16'h106D);
         expect_register("GROUP_MARGIN R0b", 16'h0025, 16'hFFFE);
         expect_register("GROUP_CRC R0a", 16'h0022, 16'h0007);
         expect_register("CLOCK_STATUS", 16'h0018, 16'h0117);

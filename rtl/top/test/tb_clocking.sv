@@ -106,7 +106,8 @@ module tb_clocking;
         #(1000000);
         check("no unknown output after reset",
               {15'd0, ^{tx_clk, tx_lane, sync_req, host_irq_n, dac_pins, sdram_pins} === 1'bx}, 16'h0000);
-        check("idle DAC and SDRAM levels", {dac_pins, sdram_pins[7:0]}, 16'b10101010_00111000);
+        // The SDRAM pin clock runs, so only CKE and the command are compared, still in the power-up wait
+        check("idle DAC and SDRAM levels", {dac_pins, sdram_pins[7:1], 1'b0}, 16'b10101010_00111000);
         read_register(16'h0000, data);
         check("ID through the pins", data, 16'h7C1C);
         read_register(16'h0018, data);
