@@ -115,8 +115,10 @@ products are exact until rounded.
    W[i] = sat(y[i] - sum_{k>i} rnd(conj(L[k][i]) W[k], 30), 24)
 
 The solve must deliver ``W`` within ``kSolveSlots`` = 512 slots (1024
-``dp_clk`` cycles) of the window's last slot. The controller acts at exactly
-that slot, whether the solve finished earlier or not.
+``dp_clk`` cycles) of the window's last slot. The controller acts on the
+window at exactly that slot, whether the solve finished earlier or not, unless
+its own solve engine needs longer for that window (tap controller section,
+RTL structure).
 
 Snapshots
 ---------
@@ -146,3 +148,368 @@ channel and a planted uplink.
      - -0.07, -0.10, -0.14 dB
    * - uplink 14 dB above a -40 dB path
      - ``rho`` -40.7 dB, ``total`` -25.9 dB
+
+RTL structure
+-------------
+
+The estimator is built as ``leakage_estimator`` in ``dp_clk``. You build A with
+``VARIANT = 0``, one instance per branch. In B you build two instances with
+``VARIANT = 1`` and ``HALF`` 0 and 1, one per half of the branch, joined
+through their peer ports. Half 0 holds the complete sums of every window and
+gives every result. Half 1 computes its share of the products and sends its
+partial sums to half 0 after each window, and its own result outputs stay at
+zero.
+
+Blocks
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Module
+     - Contents
+   * - ``estimator_sums``
+     - delay of ``x`` and ``d`` to meet ``o``, window count, reference
+       history, six complex correlator units with four multipliers each, the
+       exact accumulators and the word stream of each finished window
+   * - ``estimator_accumulator``
+     - ring of four 48-bit sums, added in two 24-bit halves with the carry
+       registered between them
+   * - ``estimator_results``
+     - window and snapshot memories, snapshot count and replay, the detect
+       and solve slots and the read port
+   * - ``estimator_energy``
+     - normalization of ``p`` and ``r_even`` by ``r_even[0]``, a squarer of
+       six multipliers and the energy sums
+   * - ``estimator_measure``
+     - the three divisions of ``rho``, ``total`` and ``spectrum``
+   * - ``estimator_divider``
+     - restoring radix-4 division to a saturated 32-bit quotient
+
+Products
+~~~~~~~~
+
+The correlator works on frames of two slots, so four cycles. Each of its six
+units forms one complex product ``a conj(b)`` or two norms ``|a|^2`` and
+``|b|^2`` per cycle, which makes 24 jobs per frame on 24 multipliers. Every
+job adds into its own accumulator, so the 48 outputs of a frame need no
+multiplexer. The jobs are split as follows, where ``e`` and ``o`` are the even
+and odd samples of a frame and ``x[n-k]`` comes from the full-rate history.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Jobs per frame
+   * - A
+     - ``p[0..7]`` of ``e``, ``r_even[1..7]`` of ``e``, ``r_odd[1..7]`` of
+       ``o``, the norms of ``x[e]`` and ``x[o]``, the norms of ``d[e]`` and
+       ``o[e]``
+   * - B half 0
+     - for both even samples of the frame: ``p[0..3]``, ``r_even[1..7]``,
+       the norms of ``x`` and ``d``
+   * - B half 1
+     - for both odd samples: ``r_odd[1..7]`` and the norm of ``x``, and for
+       the even sample of the same slot (from half 0): ``p[4..7]`` and the
+       norm of ``o``
+
+In B the sums are exact integers, so any split that adds the same products
+gives the same sums. This one gives each half 48 products per slot, 24
+multipliers, and half 1 the odd-anchored autocorrelation, which the model keeps
+apart anyway. Half 1 needs ``d``, ``o`` and the stale flag of the even sample
+from half 0, and both halves need the other's ``x``. Half 1 sends its 24
+combined words to half 0 after every window, in the order that half 0 reads
+them.
+
+Schedule
+~~~~~~~~
+
+All times are ``dp_clk`` cycles after ``in_valid`` of the window's last slot
+and are the same for every window, variant and setting. The tightest case is
+a 64-slot window, when windows end every 128 cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Step
+   * - 11
+     - the last sample enters the correlator, with its ``o``
+   * - 20
+     - last sums leave the accumulators
+   * - 22
+     - ``r_even[0]`` goes to the energy unit
+   * - 25 to 72
+     - the 48 words stream out, one per cycle, into the window memory, the
+       energy unit and, for a snapshot member, the snapshot sums
+   * - 71
+     - the energies are complete, the three divisions start
+   * - 125
+     - the divisions are done
+   * - 128
+     - ``det_valid``
+   * - 1024
+     - ``sol_valid``
+
+The last window of a snapshot has three more steps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Step
+   * - 78 to 112
+     - the snapshot's sums are replayed through the energy unit
+   * - 126
+     - the snapshot's energies are complete, its divisions start
+   * - 1024
+     - ``snap_done`` with the snapshot's results
+
+A division takes 54 cycles. The first three form ``3D`` and test for
+saturation, sixteen passes of three cycles then give two quotient bits each,
+and the quotient is registered twice. Note that the snapshot's divisions start
+one cycle after the window's are done, so the unit has no spare cycle at the
+smallest window.
+
+The measures follow the model exactly. ``r_even[0]`` sets the normalization
+shift, each word is rounded or shifted, and its square is formed from 17-bit
+pieces and summed column by column. The columns are then resolved 17 bits at
+a time into ``C = sum |p'|^2``, the one-sided sum ``S = sum_{l>=1} |r'[l]|^2``,
+``r'[0]^2`` and ``A = r'[0]^2 + 2S``, so that
+
+.. code-block:: text
+
+   rho      = min(floor(2^28 C / A), 2^32 - 1)
+   spectrum = min(floor(2^16 S / r'[0]^2), 2^32 - 1)
+   total    = min(floor(2^28 Pd / Px), 2^32 - 1),  2^32 - 1 when Px = 0
+
+This is exact while every normalized word is below ``2^47`` in magnitude.
+Above that the model's own 128-bit arithmetic overflows.
+
+Snapshots
+~~~~~~~~~
+
+A snapshot holds the ``max(1, 4096 / samples per window)`` windows that start
+after ``snap_start``. Each member window's words are added into the snapshot
+sums as they stream out. The last member also writes the totals into the
+snapshot bank of the read port and replays them through the energy unit, and
+its results come with ``snap_done`` at that window's solve slot.
+
+The model's controller adds a window to its snapshot at that window's solve
+slot and decides there whether the next one counts, so a snapshot can include
+windows that ended before the decision. The RTL needs the start before the
+first window, so the tap controller must issue ``snap_start`` when it begins a
+snapshot and the snapshot then starts with the next window. The model needs
+the same change, and it delays a snapshot by up to ``kSolveSlots`` (512 slots,
+8.3 µs) when the window is shorter than that. A window that the model's
+controller skips inside a snapshot (not pre-cancelled during the response
+measurement) must restart the snapshot in the RTL.
+
+Solve
+~~~~~
+
+The LDL^H solve is not built yet, so ``sol_solved`` stays low and the weights
+read zero. The planned engine, one per estimator, is sized for one solve
+within ``kSolveSlots``, but a window ends every 64 slots at the smallest
+setting, so it cannot solve every window. The controller uses the weights of snapshots
+only, and its window rules use ``rho``, ``total``, ``spectrum`` and
+``det_solvable``, which the detect stage gives for every window. The engine
+will therefore solve each snapshot first and a window only when it is idle
+at the window's end, and ``sol_solved`` will tell which.
+
+The solve needs about 630 wide products (factor 392, forward and back
+substitution 224, scaling 16) and eight reciprocals. Each reciprocal waits for
+its ``D[j]`` and each later column waits for the reciprocal, so the
+reciprocals are on the critical path. With one product per cycle and a
+reciprocal of two quotient bits per two cycles (about 62 cycles), the columns
+take about 80 cycles each, so the solve fits in the 950 cycles between the
+last word of the window and the solve slot only with little to spare.
+
+Resources
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Multipliers
+     - EBRs
+   * - A, one per branch
+     - 30 (24 correlator, 6 squarer)
+     - 4
+   * - B half 0
+     - 30
+     - 4
+   * - B half 1
+     - 24
+     - 0
+
+The correlator alone needs 24 multipliers against the requirements' estimate
+of 16, and the squarer adds six. The LUT and flip-flop counts are in the
+estimator's out-of-context run record.
+
+Ports
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Description
+   * - ``dp_clk``, ``dp_rst``
+     - in
+     - 1
+     - datapath clock and reset
+   * - ``cfg_det_window``
+     - in
+     - 4
+     - ``DET_WINDOW`` (6 to 10), taken in every cycle while ``dp_rst`` is
+       asserted and in the first cycle after its release
+   * - ``in_valid``
+     - in
+     - 1
+     - sample present, in the cycle of the canceller's ``in_valid``
+   * - ``in_slot``
+     - in
+     - 10
+     - low ten bits of the local slot count (multiframe count times 512 plus
+       the word) of the sample
+   * - ``x_i``, ``x_q``, ``x_stale``
+     - in
+     - 16, 16, 1
+     - aligned reference ``x[n]`` as the canceller gets it, stale when the
+       aligner's sample is stale or not valid
+   * - ``x_lost``
+     - in
+     - 1
+     - the reference counts as lost for this sample (stale run), in B for
+       either sample of the slot
+   * - ``d_i``, ``d_q``, ``d_stale``
+     - in
+     - 14, 14, 1
+     - received sample ``d[n]`` and its stale flag
+   * - ``precancel``
+     - in
+     - 1
+     - correlate the canceller output ``o[n]`` in place of ``d[n]``, taken
+       with ``in_valid``
+   * - ``o_i``, ``o_q``
+     - in
+     - 14
+     - canceller output ``o[n]``, ``OUTPUT_LATENCY`` (10) cycles after
+       ``in_valid`` of the same sample
+   * - ``peer_x_*``, ``peer_d_*``, ``peer_o_*``
+     - in
+     - as above
+     - the other half's ``x``, ``d`` and ``o`` in the same cycles as this
+       half's own, tied to zero in A
+   * - ``sum_peer_out_valid``, ``sum_peer_out``
+     - out
+     - 1, 48
+     - partial sums of half 1, one word per cycle in a burst after every
+       window, from a register
+   * - ``sum_peer_in_valid``, ``sum_peer_in``
+     - in
+     - 1, 48
+     - ``sum_peer_out_*`` of half 1 at half 0, taken into a register, tied to
+       zero in A and in half 1
+   * - ``det_valid``
+     - out
+     - 1
+     - one cycle, exactly 128 cycles (``kDetectSlots``) after ``in_valid`` of
+       the window's last slot, with the ``det_*`` values below
+   * - ``det_solvable``
+     - out
+     - 1
+     - ``r_even[0] > 0``, so ``rho``, ``spectrum`` and the solve are defined
+   * - ``det_rho``, ``det_total``, ``det_spectrum``
+     - out
+     - 32
+     - ``rho`` and ``total`` in Q8.24, ``spectrum`` in Q15, zero for ``rho``
+       and ``spectrum`` when not solvable
+   * - ``det_rx_power``, ``det_ref_power``, ``det_out_power``
+     - out
+     - 48
+     - ``Pd``, ``Px`` and ``Po`` of the window
+   * - ``det_ref_stale``, ``det_ref_lost``, ``det_rx_stale``, ``det_precancelled``
+     - out
+     - 1
+     - a stale reference sample, a lost-reference sample and a stale
+       received sample in the window, and ``precancel`` high on every sample
+   * - ``sol_valid``
+     - out
+     - 1
+     - one cycle, exactly 1024 cycles (``kSolveSlots``) after ``in_valid`` of
+       the window's last slot
+   * - ``sol_solved``
+     - out
+     - 1
+     - ``sol_w_*`` hold this window's solve
+   * - ``sol_w_i``, ``sol_w_q``
+     - out
+     - 8 x 24
+     - ``W[k]`` of the window in the canceller's coefficient format
+   * - ``snap_start``
+     - in
+     - 1
+     - one cycle, start a snapshot with the first window whose first
+       ``in_valid`` comes at least one cycle later, and cancel any snapshot
+       whose ``snap_done`` has not come
+   * - ``snap_busy``
+     - out
+     - 1
+     - high from ``snap_start`` until ``snap_done``
+   * - ``snap_done``
+     - out
+     - 1
+     - one cycle, in the ``sol_valid`` cycle of the snapshot's last window,
+       with the ``snap_*`` values below
+   * - ``snap_solvable``, ``snap_rho``, ``snap_total``, ``snap_spectrum``
+     - out
+     - 1, 32, 32, 32
+     - the window results of the snapshot's sums
+   * - ``snap_w_i``, ``snap_w_q``
+     - out
+     - 8 x 24
+     - ``W[k]`` of the snapshot
+   * - ``rd_addr``
+     - in
+     - 7
+     - raw sum word, bit 6 selects the last snapshot (1) or the last window
+       (0)
+   * - ``rd_data``
+     - out
+     - 48
+     - the addressed word, two cycles after ``rd_addr``
+
+The raw sums are read by word address. The last window's words change in the
+cycle of ``det_valid`` and the last snapshot's words in the cycle of
+``snap_done``. Before the first of each they are undefined. Words 17, 33 and
+51 to 63 read as zero, and word 49 reads ``r_even[0]``, which equals ``Px``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``rd_addr[5:0]``
+     - Word
+   * - ``2k``, ``2k + 1`` (0 to 15)
+     - ``p[k]``, I then Q
+   * - ``16 + 2l``, ``17 + 2l``
+     - ``r_even[l]``, I then Q
+   * - ``32 + 2l``, ``33 + 2l``
+     - ``r_odd[l]``, I then Q
+   * - 48, 49, 50
+     - ``Pd``, ``Px``, ``Po``
+
+Build status
+~~~~~~~~~~~~
+
+The window sums, the detect measures, the snapshot sums and their measures,
+the read port and both variants are built and match the model in the smoke
+test (``make estimator-smoke``, four cases in A and B at ``DET_WINDOW`` 6, 8
+and 9). The solve engine is not built. Out of context (``make
+estimator-ooc``) half 1 of B meets 164 MHz on three seeds, while A reaches
+152 to 161 MHz and half 0 of B 158 to 170 MHz, so the unit does not meet its
+timing target yet. It is not yet wired into the top level.

@@ -1,0 +1,228 @@
+// Saturating 32-bit quotient, two bits per three cycles
+
+module estimator_divider #(
+  parameter int WIDTH = 48
+) (
+  input  logic             clk,
+  input  logic             rst,
+  input  logic             start,
+  input  logic [WIDTH-1:0] high,
+  input  logic [31:0]      low,
+  input  logic [WIDTH-1:0] divisor,
+  output logic             done,
+  output logic [31:0]      quotient
+);
+
+  // The remainder R stays below D, so the trial 4R + b and 3D fit in FULL bits, cut in three segments
+  localparam int FULL = WIDTH + 2;
+  // The top segment also decodes the choice, so it gets the fewest bits and the middle one the most
+  localparam int SA   = FULL / 3;
+  localparam int SB   = SA + 3 * (FULL - SA) / 5;
+  localparam int W0   = SA;
+  localparam int W1   = SB - SA;
+  localparam int W2   = FULL - SB;
+  localparam int WM   = W1;
+
+  // Each pass takes three phases, one segment each. A phase takes its segment of the last pass's
+  // chosen candidate, shifts it into the new trial and subtracts D, 2D and 3D from it, so the choice
+  // never has to be assembled across the full width in one cycle.
+  logic            busy;
+  logic [1:0]      phase;
+  logic [4:0]      pass;
+  logic            check;
+  logic [31:0]     bits;
+  logic [29:0]     digits;
+  logic            saturate;
+  logic [3:0]      choice0, choice1, choice2;
+  logic            finishing;
+  logic [FULL-1:0] single, double, triple;
+  logic            triple_carry;
+  logic [W0-1:0]   trial0;
+  logic [W1-1:0]   trial1;
+  logic [W2-1:0]   trial2;
+  logic [1:0]      carry_bits0, carry_bits1;
+  logic [2:0]      borrow0, borrow1;
+  logic [2:0][W0-1:0] diff0;
+  logic [2:0][W1-1:0] diff1;
+  logic [2:0][W2-1:0] diff2;
+
+  // Pick a segment of the chosen candidate: the trial kept, or D, 2D or 3D subtracted
+  function automatic logic [WM-1:0] pick(logic [3:0] one_hot, logic [WM-1:0] keep, logic [WM-1:0] one,
+                                         logic [WM-1:0] two, logic [WM-1:0] three);
+    return ({WM{one_hot[0]}} & keep) | ({WM{one_hot[1]}} & one) | ({WM{one_hot[2]}} & two) |
+           ({WM{one_hot[3]}} & three);
+  endfunction
+
+  logic [W0-1:0] chosen0, next0;
+  logic [W1-1:0] chosen1, next1, kept1;
+  logic [W2-1:0] chosen2, next2, kept2;
+
+  assign chosen0 = W0'(pick(choice0, WM'(trial0), WM'(diff0[0]), WM'(diff0[1]), WM'(diff0[2])));
+  assign chosen1 = pick(choice1, trial1, diff1[0], diff1[1], diff1[2]);
+  assign chosen2 = W2'(pick(choice2, WM'(trial2), WM'(diff2[0]), WM'(diff2[1]), WM'(diff2[2])));
+
+  assign next0 = {chosen0[W0-3:0], bits[31:30]};
+  assign next1 = {kept1[W1-3:0], carry_bits0};
+  assign next2 = {kept2[W2-3:0], carry_bits1};
+
+  // Saturate when the quotient reaches 2^32, that is when the high part is at least D
+  logic [W0:0] check_low;
+  logic [W1:0] check_mid;
+  logic [W2:0] check_top;
+  logic        check_borrow;
+
+  assign check_low = {1'b0, trial0} - {1'b0, single[SA-1:0]};
+  assign check_mid = {1'b0, trial1} - {1'b0, single[SB-1:SA]} - (W1+1)'(check_borrow);
+  assign check_top = {1'b0, trial2} - {1'b0, single[FULL-1:SB]} - (W2+1)'(check_borrow);
+
+  logic unused_top;
+
+  assign unused_top = ^kept2[W2-1:W2-2];
+
+  logic [2:0][W0:0] low_diff;
+  logic [2:0][W1:0] mid_diff;
+  logic [2:0][W2:0] top_diff;
+  logic [2:0]       negative;
+  logic [3:0]       next_choice;
+  logic [1:0]       digit;
+
+  for (genvar k = 0; k < 3; k++) begin : subtract
+    logic [FULL-1:0] multiple;
+
+    assign multiple    = k == 0 ? single : (k == 1 ? double : triple);
+    assign low_diff[k] = {1'b0, next0} - {1'b0, multiple[SA-1:0]};
+    assign mid_diff[k] = {1'b0, next1} - {1'b0, multiple[SB-1:SA]} - (W1+1)'(borrow0[k]);
+    assign top_diff[k] = {1'b0, next2} - {1'b0, multiple[FULL-1:SB]} - (W2+1)'(borrow1[k]);
+    assign negative[k] = top_diff[k][W2];
+  end
+
+  assign next_choice = {!negative[2], negative[2] && !negative[1], negative[1] && !negative[0], negative[0]};
+  assign digit       = {choice0[3] | choice0[2], choice0[3] | choice0[1]};
+
+  logic [W0:0] triple_low;
+  logic [W1:0] triple_mid;
+
+  // Keep the choice out of the reset and mux logic, so only the sign decode sits behind the carry chain
+  always_ff @(posedge clk) begin
+    if (!busy && start) begin
+      choice0 <= 4'b0001;
+      choice1 <= 4'b0001;
+      choice2 <= 4'b0001;
+    end else if (busy && phase == 2'd2 && !check) begin
+      choice0 <= next_choice;
+      choice1 <= next_choice;
+      choice2 <= next_choice;
+    end
+  end
+
+  assign triple_low = {1'b0, single[SA-1:0]} + {1'b0, double[SA-1:0]};
+  assign triple_mid = {1'b0, single[SB-1:SA]} + {1'b0, double[SB-1:SA]} + (W1+1)'(triple_carry);
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      busy         <= 1'b0;
+      phase        <= '0;
+      pass         <= '0;
+      check        <= 1'b0;
+      bits         <= '0;
+      digits       <= '0;
+      saturate     <= 1'b0;
+      finishing    <= 1'b0;
+      check_borrow <= 1'b0;
+      single       <= '0;
+      double       <= '0;
+      triple       <= '0;
+      triple_carry <= 1'b0;
+      trial0       <= '0;
+      trial1       <= '0;
+      trial2       <= '0;
+      carry_bits0  <= '0;
+      carry_bits1  <= '0;
+      kept1        <= '0;
+      kept2        <= '0;
+      borrow0      <= '0;
+      borrow1      <= '0;
+      diff0        <= '0;
+      diff1        <= '0;
+      diff2        <= '0;
+      done         <= 1'b0;
+      quotient     <= '0;
+    end else begin
+      done <= 1'b0;
+      if (finishing) begin
+        finishing <= 1'b0;
+        done      <= 1'b1;
+        quotient  <= saturate ? 32'hFFFF_FFFF : {digits, digit};
+      end
+      if (!busy) begin
+        if (start) begin
+          busy     <= 1'b1;
+          phase    <= '0;
+          pass     <= '0;
+          check    <= 1'b1;
+          bits     <= low;
+          trial0   <= W0'({2'b00, high});
+          trial1   <= W1'({2'b00, high} >> SA);
+          trial2   <= W2'({2'b00, high} >> SB);
+          single   <= {2'b00, divisor};
+          double   <= {1'b0, divisor, 1'b0};
+          saturate <= divisor == '0;
+        end
+      end else begin
+        case (phase)
+          2'd0: begin
+            if (check) begin
+              triple[SA-1:0] <= triple_low[W0-1:0];
+              triple_carry   <= triple_low[W0];
+              check_borrow   <= check_low[W0];
+            end else begin
+              if (pass != '0) digits <= {digits[27:0], digit};
+
+              // Pick the upper segments now, a phase before they are needed
+              kept1       <= chosen1;
+              kept2       <= chosen2;
+              trial0      <= next0;
+              carry_bits0 <= chosen0[W0-1:W0-2];
+              diff0       <= {low_diff[2][W0-1:0], low_diff[1][W0-1:0], low_diff[0][W0-1:0]};
+              borrow0     <= {low_diff[2][W0], low_diff[1][W0], low_diff[0][W0]};
+              bits        <= {bits[29:0], 2'b00};
+            end
+            phase <= 2'd1;
+          end
+
+          2'd1: begin
+            if (check) begin
+              triple[SB-1:SA] <= triple_mid[W1-1:0];
+              triple_carry    <= triple_mid[W1];
+              check_borrow    <= check_mid[W1];
+            end else begin
+              trial1      <= next1;
+              carry_bits1 <= kept1[W1-1:W1-2];
+              diff1       <= {mid_diff[2][W1-1:0], mid_diff[1][W1-1:0], mid_diff[0][W1-1:0]};
+              borrow1     <= {mid_diff[2][W1], mid_diff[1][W1], mid_diff[0][W1]};
+            end
+            phase <= 2'd2;
+          end
+
+          default: begin
+            if (check) begin
+              triple[FULL-1:SB] <= single[FULL-1:SB] + double[FULL-1:SB] + W2'(triple_carry);
+              if (!check_top[W2]) saturate <= 1'b1;
+              check <= 1'b0;
+            end else begin
+              trial2  <= next2;
+              diff2   <= {top_diff[2][W2-1:0], top_diff[1][W2-1:0], top_diff[0][W2-1:0]};
+              pass    <= pass + 5'd1;
+            end
+            phase <= 2'd0;
+            if (!check && pass == 5'd15) begin
+              busy      <= 1'b0;
+              finishing <= 1'b1;
+            end
+          end
+        endcase
+      end
+    end
+  end
+
+endmodule

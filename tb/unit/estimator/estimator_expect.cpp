@@ -1,0 +1,218 @@
+// Estimator expected results
+#include "estimator_expect.h"
+
+#include <algorithm>
+#include <cstdio>
+#include <cstdlib>
+#include <limits>
+#include <stdexcept>
+#include <string>
+
+namespace estimator_tb {
+
+namespace {
+
+// First reset assertion after a slot, as a cycle
+int64_t reset_after(const Case& test_case, int slot)
+{
+    int64_t cut = std::numeric_limits<int64_t>::max();
+    for (int start : test_case.reset_at)
+        if (start > slot)
+            cut = std::min(cut, valid_cycle(start));
+    return cut;
+}
+
+// Keep every result clear of a reset edge, where its fate would depend on the cycle convention
+void check_edge(int64_t cycle, int64_t edge, const char* what)
+{
+    if (cycle != std::numeric_limits<int64_t>::max() && edge != std::numeric_limits<int64_t>::max() &&
+        std::abs(cycle - edge) <= 2)
+        throw std::runtime_error(std::string(what) + " at cycle " + std::to_string(cycle) +
+                                 " falls on the edge at cycle " + std::to_string(edge) + ", move it in the case list");
+}
+
+// Whether the LDL^H of a window clamps a diagonal entry, factored as the solve does
+bool clamps(const txlc::WindowSums& sums)
+{
+    const int shift = txlc::normalize_shift(sums.autocorr[0].i, 30);
+    std::array<std::array<txlc::Wide, txlc::kLags>, txlc::kLags> lower{};
+    for (int i = 0; i < txlc::kLags; ++i)
+        for (int j = 0; j <= i; ++j) {
+            const txlc::Wide& entry = j % 2 == 0 ? sums.autocorr[i - j] : sums.autocorr_odd[i - j];
+            lower[i][j] = {txlc::shift_round(entry.i, shift), txlc::shift_round(entry.q, shift)};
+        }
+    txlc::HermitianSolver solver;
+    return !solver.factor(lower, 12);
+}
+
+int bit_length(int64_t value)
+{
+    uint64_t magnitude = uint64_t(value < 0 ? -value : value);
+    int bits = 0;
+    for (; magnitude; magnitude >>= 1)
+        ++bits;
+    return bits;
+}
+
+}  // namespace
+
+std::string describe(const Expected& expected)
+{
+    int stale = 0, lost = 0, received = 0, precancelled = 0, unsolvable = 0, clamped = 0;
+    int rho_max = 0, total_max = 0, weight_max = 0, widest = 0;
+    for (const WindowResult& window : expected.windows) {
+        const txlc::WindowSums& sums = window.sums;
+        stale += sums.reference_stale;
+        lost += sums.reference_lost;
+        received += sums.received_stale;
+        precancelled += sums.precancelled;
+        unsolvable += !window.solution.valid;
+        clamped += clamps(sums);
+        rho_max += window.solution.residual == 0xFFFFFFFFu;
+        total_max += window.solution.total == 0xFFFFFFFFu;
+        bool saturated = false;
+        for (const txlc::CSample& weight : window.solution.weights)
+            saturated = saturated || std::abs(weight.i) >= (1 << 23) - 1 || std::abs(weight.q) >= (1 << 23) - 1;
+        weight_max += saturated;
+        for (const txlc::WideVector* group : {&sums.cross, &sums.autocorr, &sums.autocorr_odd})
+            for (const txlc::Wide& entry : *group)
+                widest = std::max({widest, bit_length(entry.i), bit_length(entry.q)});
+        widest = std::max({widest, bit_length(sums.received_power), bit_length(sums.reference_power)});
+    }
+    for (const SnapshotResult& snapshot : expected.snapshots) {
+        clamped += clamps(snapshot.sums);
+        for (const txlc::WideVector* group : {&snapshot.sums.cross, &snapshot.sums.autocorr})
+            for (const txlc::Wide& entry : *group)
+                widest = std::max({widest, bit_length(entry.i), bit_length(entry.q)});
+    }
+    char text[400];
+    std::snprintf(text, sizeof text,
+                  "windows with a stale reference %d, lost reference %d, stale received %d, precancelled %d, "
+                  "unsolvable %d, clamped D %d, rho at its limit %d, total at its limit %d, saturated W %d, "
+                  "widest sum %d bits",
+                  stale, lost, received, precancelled, unsolvable, clamped, rho_max, total_max, weight_max, widest);
+    return text;
+}
+
+int64_t valid_cycle(int slot)
+{
+    return kLeadCycles + 2 * int64_t(slot);
+}
+
+std::vector<bool> lost_flags(const Case& test_case, const std::vector<Sample>& samples)
+{
+    // Each sample parity keeps its own run in B, as each reference group does in the link shell
+    const int per_slot = samples_per_slot(test_case.variant);
+    std::vector<bool> lost(samples.size(), false);
+    int run[2] = {0, 0};
+    for (size_t n = 0; n < samples.size(); ++n) {
+        if (in_reset(test_case, int(n) / per_slot))
+            continue;
+        const int group = per_slot == 1 ? 0 : int(n % 2);
+        run[group] = samples[n].x_stale ? run[group] + 1 : 0;
+        lost[n] = run[0] >= txlc::kStaleRunLost || run[1] >= txlc::kStaleRunLost;
+    }
+    return lost;
+}
+
+Expected run_model(const Case& test_case, const std::vector<Sample>& samples)
+{
+    const int per_slot = samples_per_slot(test_case.variant);
+    const int total_slots = int(samples.size()) / per_slot;
+    const std::vector<bool> lost = lost_flags(test_case, samples);
+
+    Expected expected;
+    txlc::Estimator estimator(test_case.variant);
+    estimator.set_window_log2(test_case.window_log2);
+    bool armed = false;
+    bool resetting = false;
+    for (int slot = 0; slot < total_slots; ++slot) {
+        // Hold the estimator in reset, then restart it on release
+        if (in_reset(test_case, slot)) {
+            resetting = true;
+            continue;
+        }
+        if (resetting) {
+            resetting = false;
+            estimator.reset();
+            armed = false;
+        }
+
+        // Start windows on slot counts that are multiples of the window
+        const int window_slots = 1 << window_at(test_case, slot);
+        if (!armed && (test_case.slot_base + slot) % window_slots == 0) {
+            armed = true;
+            estimator.set_window_log2(window_at(test_case, slot));
+        }
+        if (!armed)
+            continue;
+        for (int h = 0; h < per_slot; ++h) {
+            const size_t n = size_t(slot) * per_slot + h;
+            const Sample& sample = samples[n];
+            if (!estimator.step(sample.x, sample.x_stale, sample.d, sample.d_stale, sample.o, sample.use_output,
+                                lost[n]))
+                continue;
+            WindowResult result;
+            result.index = expected.windows.size();
+            result.last_slot = slot;
+            result.first_slot = slot + 1 - window_slots;
+            result.sums = estimator.sums();
+            result.solution = txlc::solve_window(result.sums, estimator.window_samples());
+            result.samples = estimator.window_samples();
+            expected.windows.push_back(result);
+        }
+    }
+
+    // Results due at or after a reset assertion never come out
+    for (WindowResult& window : expected.windows) {
+        const int64_t cut = reset_after(test_case, window.last_slot);
+        window.det_cycle = valid_cycle(window.last_slot) + kDetectCycles;
+        window.sol_cycle = valid_cycle(window.last_slot) + kSolveCycles;
+        check_edge(window.det_cycle, cut, "detect result");
+        check_edge(window.sol_cycle, cut, "solve result");
+        window.det_due = window.det_cycle < cut;
+        window.sol_due = window.sol_cycle < cut;
+    }
+
+    // Snapshots add the windows that start after their request
+    for (size_t r = 0; r < test_case.snapshot_at.size(); ++r) {
+        const int request = test_case.snapshot_at[r];
+        if (in_reset(test_case, request))
+            throw std::runtime_error("snapshot request in a reset");
+        size_t first = 0;
+        while (first < expected.windows.size() && expected.windows[first].first_slot <= request)
+            ++first;
+        if (first == expected.windows.size())
+            continue;
+        const int count = std::max(1, txlc::kSnapshotSamples / expected.windows[first].samples);
+        if (first + count > expected.windows.size())
+            continue;
+        SnapshotResult snapshot;
+        snapshot.request_slot = request;
+        snapshot.request_cycle = valid_cycle(request) + 1;
+        snapshot.first_window = first;
+        snapshot.windows = count;
+        for (int w = 0; w < count; ++w)
+            snapshot.sums.add(expected.windows[first + w].sums);
+        snapshot.last_slot = expected.windows[first + count - 1].last_slot;
+        snapshot.done_cycle = expected.windows[first + count - 1].sol_cycle;
+        snapshot.solution = txlc::solve_window(snapshot.sums, expected.windows[first].samples * count);
+
+        // A later request restarts it, a reset drops it
+        const int64_t cut = reset_after(test_case, request);
+        check_edge(snapshot.done_cycle, cut, "snapshot result");
+        bool due = snapshot.done_cycle < cut;
+        if (r + 1 < test_case.snapshot_at.size()) {
+            const int64_t next = valid_cycle(test_case.snapshot_at[r + 1]) + 1;
+            check_edge(snapshot.done_cycle, next, "snapshot restart");
+            due = due && snapshot.done_cycle < next;
+        }
+        for (int w = 1; w < count; ++w)
+            due = due && expected.windows[first + w].first_slot == expected.windows[first + w - 1].last_slot + 1;
+        if (due)
+            expected.snapshots.push_back(snapshot);
+    }
+    return expected;
+}
+
+}  // namespace estimator_tb

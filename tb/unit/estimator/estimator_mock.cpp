@@ -1,0 +1,185 @@
+// Estimator stand-in for the testbench self-test
+#include "estimator_mock.h"
+
+#include <algorithm>
+
+namespace estimator_tb {
+
+namespace {
+
+int32_t field(uint32_t bus, int lane, int bits)
+{
+    return txlc::sign_extend(bus >> (bits * lane), bits);
+}
+
+void pack(EstimatorMock::Bus192& bus, const txlc::CoefficientSet& weights, bool imaginary)
+{
+    bus.fill(0);
+    for (int k = 0; k < txlc::kLags; ++k) {
+        const uint64_t value = uint64_t(uint32_t(imaginary ? weights[k].q : weights[k].i) & 0xFFFFFFu);
+        const int low = 24 * k;
+        bus[low / 32] |= uint32_t(value << (low % 32));
+        if (low % 32 > 8)
+            bus[low / 32 + 1] |= uint32_t(value >> (32 - low % 32));
+    }
+}
+
+void store(std::array<uint64_t, 128>& words, int base, const txlc::WindowSums& sums)
+{
+    const txlc::WideVector* groups[] = {&sums.cross, &sums.autocorr, &sums.autocorr_odd};
+    for (int g = 0; g < 3; ++g)
+        for (int k = 0; k < txlc::kLags; ++k) {
+            words[base + 16 * g + 2 * k] = uint64_t((*groups[g])[k].i) & 0xFFFFFFFFFFFFull;
+            words[base + 16 * g + 2 * k + 1] = uint64_t((*groups[g])[k].q) & 0xFFFFFFFFFFFFull;
+        }
+    words[base + 48] = uint64_t(sums.received_power) & 0xFFFFFFFFFFFFull;
+    words[base + 49] = uint64_t(sums.reference_power) & 0xFFFFFFFFFFFFull;
+    words[base + 50] = uint64_t(sums.output_power) & 0xFFFFFFFFFFFFull;
+}
+
+}  // namespace
+
+void EstimatorMock::eval()
+{
+    if (dp_clk && !last_clk_)
+        edge();
+    last_clk_ = dp_clk;
+}
+
+void EstimatorMock::clear()
+{
+    estimator_.reset();
+    armed_ = false;
+    held_.clear();
+    detects_.clear();
+    solves_.clear();
+    snapshots_.clear();
+    snap_pending_ = false;
+    snap_busy = 0;
+}
+
+void EstimatorMock::finish_window(int64_t valid_cycle, int64_t window_start)
+{
+    Result result;
+    result.sums = estimator_.sums();
+    result.solution = txlc::solve_window(result.sums, estimator_.window_samples());
+    detects_[valid_cycle + 2 * txlc::kDetectSlots] = result;
+    solves_[valid_cycle + 2 * txlc::kSolveSlots] = result;
+
+    // Snapshots take whole windows that start after the request
+    if (!snap_pending_ || window_start <= snap_request_)
+        return;
+    snap_sums_.add(result.sums);
+    snap_samples_ += estimator_.window_samples();
+    if (++snap_count_ < std::max(1, txlc::kSnapshotSamples / estimator_.window_samples()))
+        return;
+    Result snapshot;
+    snapshot.sums = snap_sums_;
+    snapshot.solution = txlc::solve_window(snap_sums_, snap_samples_);
+    snapshots_[valid_cycle + 2 * txlc::kSolveSlots] = snapshot;
+    snap_pending_ = false;
+}
+
+void EstimatorMock::edge()
+{
+    const int64_t cycle = cycle_++;
+    const int halves = variant_ == txlc::Variant::A ? 1 : 2;
+
+    // Read port, two stages
+    rd_data = read_stage_;
+    read_stage_ = words_[rd_addr & 0x7F];
+
+    det_valid = sol_valid = snap_done = 0;
+    if (dp_rst) {
+        clear();
+        window_log2_ = cfg_det_window;
+        estimator_.set_window_log2(window_log2_);
+        return;
+    }
+
+    // Hold each sample until its canceller output arrives
+    if (in_valid) {
+        const int window_slots = 1 << window_log2_;
+        if (in_slot % window_slots == 0) {
+            armed_ = true;
+            window_start_ = cycle;
+        }
+        Held held;
+        held.feed = armed_;
+        held.window_start = window_start_;
+        for (int h = 0; h < halves; ++h) {
+            held.x[h] = {field(x_i, h, 16), field(x_q, h, 16)};
+            held.x_stale[h] = (x_stale >> h) & 1;
+            held.x_lost[h] = (x_lost >> h) & 1;
+            held.d[h] = {field(d_i, h, 14), field(d_q, h, 14)};
+            held.d_stale[h] = (d_stale >> h) & 1;
+            held.precancel[h] = (precancel >> h) & 1;
+        }
+        held_[cycle + 10] = held;
+    }
+    const auto arrived = held_.find(cycle);
+    if (arrived != held_.end()) {
+        const Held& held = arrived->second;
+        for (int h = 0; h < halves && held.feed; ++h) {
+            const txlc::CSample o{field(o_i, h, 14), field(o_q, h, 14)};
+            if (estimator_.step(held.x[h], held.x_stale[h], held.d[h], held.d_stale[h], o, held.precancel[h],
+                                held.x_lost[h]))
+                finish_window(cycle - 10, held.window_start);
+        }
+        held_.erase(arrived);
+    }
+
+    // Snapshot request, which also restarts one in progress
+    if (snap_start) {
+        snap_pending_ = true;
+        snap_request_ = cycle;
+        snap_count_ = 0;
+        snap_samples_ = 0;
+        snap_sums_ = txlc::WindowSums();
+        snap_busy = 1;
+    }
+
+    // Results of the next cycle
+    const auto detect = detects_.find(cycle + 1);
+    if (detect != detects_.end()) {
+        const Result& result = detect->second;
+        det_valid = 1;
+        det_solvable = result.solution.valid;
+        det_rho = result.solution.residual;
+        det_total = result.solution.total;
+        det_spectrum = result.solution.spectrum;
+        det_rx_power = uint64_t(result.sums.received_power);
+        det_ref_power = uint64_t(result.sums.reference_power);
+        det_out_power = uint64_t(result.sums.output_power);
+        det_ref_stale = result.sums.reference_stale;
+        det_ref_lost = result.sums.reference_lost;
+        det_rx_stale = result.sums.received_stale;
+        det_precancelled = result.sums.precancelled;
+        store(words_, 0, result.sums);
+        detects_.erase(detect);
+    }
+    const auto solve = solves_.find(cycle + 1);
+    if (solve != solves_.end()) {
+        sol_valid = 1;
+        sol_solved = solve->second.solution.valid;
+        pack(sol_w_i, solve->second.solution.weights, false);
+        pack(sol_w_q, solve->second.solution.weights, true);
+        solves_.erase(solve);
+    }
+    const auto snapshot = snapshots_.find(cycle + 1);
+    if (snapshot != snapshots_.end()) {
+        const Result& result = snapshot->second;
+        snap_done = 1;
+        snap_busy = snap_pending_;
+        snap_solvable = result.solution.valid;
+        snap_rho = result.solution.residual;
+        snap_total = result.solution.total;
+        snap_spectrum = result.solution.spectrum;
+        pack(snap_w_i, result.solution.weights, false);
+        pack(snap_w_q, result.solution.weights, true);
+        store(words_, 64, result.sums);
+        snapshots_.erase(snapshot);
+    }
+}
+
+}  // namespace estimator_tb
