@@ -63,9 +63,14 @@ met.
      - ``make model-runs`` (restore_A, restore_B at the largest legal
        distance, with an update in flight, at the slowest oscillator and the
        window with the least slack), ``make model-adapt-test`` (DAC master
-       clamp and restore), and an RTL test of the restore domain
+       clamp and restore), ``make restore-test`` (restore_reach: the restore
+       domain alone at the largest legal distance with a frame in flight at
+       the slowest oscillator, A and B), and a top-level restore measured at
+       the pins
      - exists (model runs met, worst 72.24 µs in A and 72.25 µs in B from
-       384 codes with a frame in flight), not built yet (RTL test)
+       384 codes with a frame in flight; restore-test met, 72.93 µs from the
+       request at the port to the DAC settled against the unit's 90.625 µs),
+       not built yet (top-level restore, which needs the tap controller)
    * - DR-3
      - serious
      - You lower the step limit from 64 to 8 while the taps are 320 LSB from
@@ -92,11 +97,13 @@ met.
      - ``make link-test`` (tb_link steps rx0_sclk reset alone and dp_clk
        reset alone), ``make test-regbus`` (dp reset alone with a commit
        pending, ctrl reset alone in mid-frame), ``make model-murphi``
-       (domain resets of the capture path), top-level test domain_resets.
-       Nothing covers the DAC master across resets yet.
-     - exists (link-test, test-regbus, model-murphi, and domain_resets,
-       which fails only its latency check, see R3-11), not built yet (DAC
-       master)
+       (domain resets of the capture path), ``make restore-test``
+       (dp_reset, ctrl_reset and osc_power_on: each domain's reset alone in
+       mid-traffic with an access in the first cycle after it, no phantom
+       transfer or code step), top-level test domain_resets
+     - exists (link-test, test-regbus, model-murphi, restore-test and
+       domain_resets met), not built yet (capture FIFO resets at RTL, in the
+       capture unit testbench)
    * - DR-5
      - serious
      - Receive link 0 stops in A. The elastic buffer's read side follows
@@ -267,9 +274,12 @@ met.
      - The supervisor events are sticky in the restore domain, their
        enables are part of the copy of the safety settings, and
        ``host_irq_n`` is driven from the restore domain.
-     - top-level test: radio reference stopped with the interrupt enabled,
-       ``host_irq_n`` low during the outage and the cause readable after it
-     - not built yet
+     - top-level test irq_reference_lost (radio reference stopped for
+       30 µs with the lost reference interrupts enabled: ``host_irq_n`` low
+       while the ctrl domain is in reset, ``IRQ_STATUS`` bits 8 and 9 and the
+       enables readable after the relock, a restore counted, the pin high
+       again after the clear), A and B
+     - exists
    * - R3-2
      - serious
      - You raise the step limit from 128 to 1024 during the G measurement.
@@ -390,9 +400,11 @@ met.
      - The Host registers section marks the capture data register as the
        one register whose read has an effect, and a dump must stop before
        it.
-     - register test that reads the capture data register twice and checks
-       that two different half words come back
-     - not built yet
+     - ``make test-regbus`` (capture port register: advanced once per word
+       taken, never by a prefetch, a write or a burst that only reaches it),
+       top-level test capture (successive reads of ``CAP_DATA`` return the
+       halves of successive captured words), ``make capture-test``
+     - exists
    * - R3-11
      - moderate
      - The Deterministic latency section derives a release offset of at

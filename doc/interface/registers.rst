@@ -606,7 +606,10 @@ The reset values are those of the restore domain at power-on. A reset of the
 ctrl domain alone leaves every setting in force, and the registers read 0
 until the first snapshot arrives.
 
-``IRQ_STATUS`` bits 8 to 11 and their enables are kept in the restore domain.
-A 1 written to one of these bits clears it there, and ``host_irq_n`` is driven
-from the restore domain, low while one of them is set with its enable or while
-the register file has a pending enabled event of its own.
+``IRQ_STATUS`` bits 8 to 11 and the matching ``IRQ_ENABLE`` bits are kept in
+the restore domain, and reads of them return its snapshot. A 1 written to one
+of these ``IRQ_STATUS`` bits clears it there, and ``host_irq_n`` is driven from
+the restore domain, low while one of them is set with its enable or while the
+register file has a pending enabled event of its own. Both survive a reset of
+the ctrl domain, so after a loss of the radio reference you still read the
+cause and the enables that you wrote.

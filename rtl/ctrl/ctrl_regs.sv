@@ -31,6 +31,7 @@ module ctrl_regs #(
     input  logic                   safety_read_hit,
     input  logic [15:0]            safety_read_data,
     input  logic [3:0]             safety_events,
+    input  logic [3:0]             safety_enables,
     output logic                   irq_enable_write,
     output logic                   irq_clear_write,
 
@@ -426,7 +427,7 @@ module ctrl_regs #(
                 ADDR_ERROR_ADDR: read_data = error_address;
                 ADDR_STATUS: read_data = status;
                 ADDR_IRQ_STATUS: read_data = {irq_status[15:12], safety_events, irq_status[7:0]};
-                ADDR_IRQ_ENABLE: read_data = irq_enable;
+                ADDR_IRQ_ENABLE: read_data = {irq_enable[15:12], safety_enables, irq_enable[7:0]};
                 ADDR_SYSREF_STATUS: read_data = {sysref_alarm_count, 5'd0, sysref_alarm, sysref_loaded, sysref_armed};
                 ADDR_MF_COUNT: read_data = mf_count;
                 ADDR_LINK_STATUS: read_data = {link_flags[1], link_flags[0]};

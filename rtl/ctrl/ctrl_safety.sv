@@ -18,6 +18,7 @@ module ctrl_safety #(
     input  logic                  irq_enable_write,
     input  logic                  irq_clear_write,
     output logic [3:0]            events,
+    output logic [3:0]            enables,
 
     // Restore domain, ctrl_clk side
     output logic                  safety_write_valid,
@@ -35,6 +36,7 @@ module ctrl_safety #(
     input  logic [1:0][15:0]      safety_dig_margin,
     input  logic [1:0][15:0]      safety_ref_floor,
     input  logic [1:0][4:0]       safety_dither,
+    input  logic [3:0]            safety_irq_enable,
     input  logic [3:0]            safety_irq_events,
     input  logic [1:0]            safety_restore_event,
     input  logic [1:0]            safety_clamp_event,
@@ -59,6 +61,7 @@ module ctrl_safety #(
     logic [1:0][15:0]      dig_margin;
     logic [1:0][15:0]      ref_floor;
     logic [1:0][4:0]       dither;
+    logic [3:0]            irq_enable;
     logic [3:0]            irq_events;
     logic [1:0]            restore_event;
     logic [1:0]            clamp_event;
@@ -80,6 +83,7 @@ module ctrl_safety #(
             dig_margin <= '0;
             ref_floor <= '0;
             dither <= '0;
+            irq_enable <= '0;
             irq_events <= '0;
             restore_event <= '0;
             clamp_event <= '0;
@@ -97,6 +101,7 @@ module ctrl_safety #(
             dig_margin <= safety_dig_margin;
             ref_floor <= safety_ref_floor;
             dither <= safety_dither;
+            irq_enable <= safety_irq_enable;
             irq_events <= safety_irq_events;
             restore_event <= safety_restore_event;
             clamp_event <= safety_clamp_event;
@@ -109,6 +114,7 @@ module ctrl_safety #(
     end
 
     assign events = irq_events;
+    assign enables = irq_enable;
 
     // Decode a write
     logic       branch_space;

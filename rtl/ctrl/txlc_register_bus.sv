@@ -76,6 +76,7 @@ module txlc_register_bus #(
     input  logic [1:0][15:0]       safety_dig_margin,
     input  logic [1:0][15:0]       safety_ref_floor,
     input  logic [1:0][4:0]        safety_dither,
+    input  logic [3:0]             safety_irq_enable,
     input  logic [3:0]             safety_irq_events,
     input  logic [1:0]             safety_restore_event,
     input  logic [1:0]             safety_clamp_event,
@@ -289,6 +290,7 @@ module txlc_register_bus #(
     logic        safety_read_hit;
     logic [15:0] safety_read_data;
     logic [3:0]  safety_events;
+    logic [3:0]  safety_enables;
     logic        irq_enable_write;
     logic        irq_clear_write;
 
@@ -306,6 +308,7 @@ module txlc_register_bus #(
         .irq_enable_write,
         .irq_clear_write,
         .events(safety_events),
+        .enables(safety_enables),
         .safety_write_valid,
         .safety_write_ready,
         .safety_write_select,
@@ -321,6 +324,7 @@ module txlc_register_bus #(
         .safety_dig_margin,
         .safety_ref_floor,
         .safety_dither,
+        .safety_irq_enable,
         .safety_irq_events,
         .safety_restore_event,
         .safety_clamp_event,
@@ -357,6 +361,7 @@ module txlc_register_bus #(
         .safety_read_hit,
         .safety_read_data,
         .safety_events,
+        .safety_enables,
         .irq_enable_write,
         .irq_clear_write,
         .dp_ready,

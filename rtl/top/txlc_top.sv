@@ -220,6 +220,7 @@ module txlc_top #(
     logic [1:0][15:0]      safety_dig_margin;
     logic [1:0][15:0]      safety_ref_floor;
     logic [1:0][4:0]       safety_dither;
+    logic [3:0]            safety_irq_enable;
     logic [3:0]            safety_irq_events;
     logic [1:0]            safety_restore_event;
     logic [1:0]            safety_clamp_event;
@@ -297,6 +298,7 @@ module txlc_top #(
         .safety_dig_margin,
         .safety_ref_floor,
         .safety_dither,
+        .safety_irq_enable,
         .safety_irq_events,
         .safety_restore_event,
         .safety_clamp_event,
@@ -564,7 +566,7 @@ module txlc_top #(
         .ctrl_dig_margin(safety_dig_margin),
         .ctrl_ref_floor(safety_ref_floor),
         .ctrl_dither(safety_dither),
-        .ctrl_irq_enable(),
+        .ctrl_irq_enable(safety_irq_enable),
         .ctrl_irq_events(safety_irq_events),
         .ctrl_restore_event(safety_restore_event),
         .ctrl_clamp_event(safety_clamp_event),

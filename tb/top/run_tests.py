@@ -28,6 +28,7 @@ TESTS = [
      ["+run_mf=8", "+asic_offset_ps=9100", "+skew_max_centi_ui=300"]),
     ("reference_crc", "", [], []),
     ("capture", "AB", [], []),
+    ("irq_reference_lost", "AB", [], []),
     ("sysref_period_4", "", [], ["+test=sysref_glitch", "+sysref_mf=4"]),
     ("sysref_period_3", "B", ["+test=sysref_glitch", "+sysref_mf=3"], ["+test=sysref_glitch", "+sysref_mf=3"]),
     ("restore_lost_reference", "", [], []),

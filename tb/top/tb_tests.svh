@@ -713,6 +713,57 @@
     check_no_error("capture");
   endtask
 
+  // The lost reference interrupt holds host_irq_n low through a loss of the radio reference
+  task automatic test_irq_reference_lost();
+    logic [15:0] data, count;
+    logic [15:0] lost = VARIANT == 0 ? 16'h0300 : 16'h0100;
+    realtime t_stop;
+    bit low_in_reset = 1'b0;
+    bring_up();
+    if (errors != 0) return;
+    configure_traffic(0, 1'b0);
+    wait_mf(1);
+    reg_write(REG_IRQ_STATUS, 16'hFFFF);
+    reg_write(REG_IRQ_ENABLE, lost);
+    wait_us(10.0);
+    reg_expect(REG_IRQ_ENABLE, lost, 16'hFFFF, "supervisor enables in the restore domain");
+    if (host_irq_n !== 1'b1) fail("host_irq_n low before the outage");
+
+    note("radio reference stopped for 30 us");
+    outage_begin("radio reference lost");
+    ref_enable = 1'b0;
+    t_stop = $realtime;
+    while ($realtime - t_stop < 30.0e6) begin
+      wait_us(0.5);
+      if (host_irq_n === 1'b0 && dut.ctrl_rst === 1'b1) low_in_reset = 1'b1;
+    end
+    if (!low_in_reset) fail("host_irq_n not low while the ctrl domain was in reset");
+    ref_enable = 1'b1;
+    wait_dp_back(60, "reference back");
+    wait_us(10.0);
+
+    // Read the cause after the relock, from the restore domain
+    reg_read(REG_IRQ_STATUS, data);
+    note($sformatf("IRQ_STATUS %04h after the relock", data));
+    if ((data & lost) != lost) fail($sformatf("IRQ_STATUS %04h without the lost reference events %04h", data, lost));
+    reg_expect(REG_IRQ_ENABLE, lost, 16'hFFFF, "supervisor enables kept through the ctrl reset");
+    if (host_irq_n !== 1'b0) fail("host_irq_n high with a lost reference event enabled");
+    reg_read(REG_B0_RESTORE_COUNT, count);
+    if (count == 0) fail("no restore counted for branch 0 after the clock rule");
+    reg_write(REG_IRQ_STATUS, lost);
+    wait_us(10.0);
+    reg_read(REG_IRQ_STATUS, data);
+    if ((data & lost) != 0) fail($sformatf("IRQ_STATUS %04h, lost reference events not cleared", data));
+    reg_write(REG_IRQ_STATUS, 16'hFFFF);
+    wait_us(10.0);
+    if (host_irq_n !== 1'b1) fail("host_irq_n still low after the events were cleared");
+    wait_links_up(40, "reference back");
+    configure_traffic(0, 1'b0);
+    mark_checks();
+    wait_mf(2);
+    require_recovery(MF_WORDS, "after the reference came back");
+  endtask
+
   task automatic run_test(string name);
     case (name)
       "bringup_traffic": test_bringup_traffic();
@@ -726,6 +777,7 @@
       "arrival_margin":  test_arrival_margin();
       "reference_crc":   test_reference_crc();
       "capture":         test_capture();
+      "irq_reference_lost": test_irq_reference_lost();
       "restore_lost_reference": require_tap_units("DR-1 restore on a stopped radio reference");
       "step_limit_lowered":     require_tap_units("DR-3 lowered step limit");
       default: fail($sformatf("no test named %s", name));

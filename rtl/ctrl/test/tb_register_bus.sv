@@ -149,7 +149,7 @@ module tb_register_bus;
         .safety_dig_margin({safety_setting[3][1], safety_setting[3][0]}),
         .safety_ref_floor({safety_setting[4][1], safety_setting[4][0]}),
         .safety_dither({safety_setting[5][1][4:0], safety_setting[5][0][4:0]}),
-        .safety_irq_events(safety_events), .safety_restore_event(2'b01), .safety_clamp_event(2'b00),
+        .safety_irq_enable(safety_enable), .safety_irq_events(safety_events), .safety_restore_event(2'b01), .safety_clamp_event(2'b00),
         .safety_tap_code(safety_codes), .safety_master_state({2'd2, 2'd1}),
         .safety_restore_count({16'd0, 16'd3}), .safety_clamp_count('0), .safety_drop_count('0)
     );
@@ -329,6 +329,7 @@ module tb_register_bus;
         write_register(16'h000A, 16'h0A00);
         read_register(16'h000A, data);
         check("supervisor enables sent", {12'd0, safety_enable}, 16'h000A);
+        check("IRQ_ENABLE bits 11:8 read from the restore domain", data, 16'h0A00);
 
         $display("-- illegal writes");
         write_register(16'h0101, 16'd7);
