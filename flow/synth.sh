@@ -40,10 +40,10 @@ if grep -q 'ABC: execution of command.*failed' "$out/synth.log"; then
     exit 1
 fi
 
-# Report the four resources that the device budget counts
+# Report the resources that the device budget counts, block RAM in both of its cell types
 {
     echo "variant $variant, synthesis ${seconds} s"
-    for cell in LUT4 TRELLIS_FF DP16KD MULT18X18D; do
+    for cell in LUT4 TRELLIS_FF DP16KD PDPW16KD MULT18X18D; do
         count=$(awk -v cell="$cell" '$2 == cell { n = $1 } END { print n + 0 }' "$out/stat.txt")
         printf '%-11s %6d\n' "$cell" "$count"
     done

@@ -46,7 +46,8 @@ listed below, each in its own file.
    * - ``capture_fifo``
      - both sides
      - dual-clock FIFO with Gray-coded pointers, used twice: 1024 × 33 bits in
-       block RAM for capture, 32 × 32 bits in distributed RAM for readback
+       two block RAMs with their output registers for capture, 32 × 32 bits in
+       distributed RAM for readback
    * - ``capture_sdram``
      - ``sdram_clk``
      - initialization, refresh timer, capture sequencer, SELECT and bank table,
@@ -73,6 +74,33 @@ when it sees the enable rise. It starts a capture only on a rising enable or a
 new generation, never on an enable that is already high when it leaves reset.
 The writer returns one overflow flag per generation, so a stale flag of the
 previous capture cannot end the next one.
+
+The capture FIFO stores its words in two ``PDPW16KD`` blocks of 512 × 36 bits,
+instantiated with ``REGMODE = "OUTREG"``, and write address bit 9 selects the
+block. The EBR output register is used because the clock-to-output of the EBR
+without it leaves almost nothing of a 204.8 MHz period for the route to the
+next flip-flop, and Yosys does not move a fabric register into the block. The
+pseudo-dual-port primitive is instantiated rather than ``DP16KD`` because
+Yosys' ECP5 black-box library, which every synthesis run reads, declares only
+the former. A fetched word leaves the output register on the second
+``sdram_clk`` edge after the fetch, and the five staged words ahead of the
+reader are sized for that latency. The primitive's behavioural model is in
+``rtl/sim/ecp5``.
+
+In ``capture_sdram`` the choice of a command does not feed the bank table's
+counters in the same cycle. The counters and open flags are written one cycle
+after ISSUE, from registered copies of the command (the banks activated,
+precharged or written, and whether an ACTIVATE, AUTO REFRESH, MODE or READ went
+out), and every count is loaded one lower than its figure. The readiness terms
+add the registered copy back, so they see the table exactly as ISSUE leaves it.
+The open rows are still written in the ISSUE cycle, because the row compares
+run a cycle late. Whether a count is two or less is held in a flip-flop of its
+own. The job choice (refresh, page write or readback) and SELECT's free
+condition are registers as well. SELECT can be free only after a NOP or a BURST
+TERMINATE, so the job choice is formed from the requests as they stand after a
+NOP, and it is exact in every cycle in which it is used. The pins therefore
+show the same command in every cycle as with a table written in the ISSUE
+cycle.
 
 Rates and depth
 ---------------

@@ -178,6 +178,8 @@ module capture_sdram #(
   logic [1:0]  end_state;
   logic [1:0]  end_cause;
   logic        page_ready;
+  logic        page_ready_next;
+  logic        abort_next;
   logic        final_page;
   logic        ahead_next_exists;
   logic        second_exists;
@@ -262,11 +264,6 @@ module capture_sdram #(
   logic guard;
 
   assign cancel_burst = burst_write && burst_active && (!running || page_bad);
-  assign free         = ready && !burst_active && !burst_end && !guard;
-  assign pick_refresh = job == JOB_REFRESH || (job == JOB_IDLE && refresh_due);
-  assign pick_page    = job == JOB_PAGE || (job == JOB_IDLE && !refresh_due && page_ready && !abort_pending);
-  assign pick_read    = job == JOB_READ ||
-                        (job == JOB_IDLE && !refresh_due && !(page_ready && !abort_pending) && read_request);
 
   assign do_init_precharge = !ready && init_zero && init_step == INIT_PRECHARGE;
   assign do_init_refresh   = !ready && init_zero && (init_step == INIT_REFRESH_FIRST || init_step == INIT_REFRESH_SECOND);
@@ -345,6 +342,46 @@ module capture_sdram #(
     end
   end
 
+  // Register the job choice for the next cycle. The choice is used only when free is
+  // set, and free follows only a NOP or a BURST TERMINATE, so the next job, refresh
+  // request and page request are formed here as they stand after a NOP. A readback
+  // request is left to SELECT, which ANDs it in anyway.
+  job_t job_after;
+  logic refresh_after;
+  logic page_after;
+
+  always_comb begin
+    job_after = job;
+    if (free) begin
+      if (pick_refresh) begin
+        job_after = JOB_REFRESH;
+      end else if (pick_page) begin
+        if (running) job_after = JOB_PAGE;
+        else         job_after = JOB_IDLE;
+      end else if (pick_read) begin
+        if (read_request) job_after = JOB_READ;
+        else              job_after = JOB_IDLE;
+      end
+    end else if (!ready || do_terminate) begin
+      job_after = JOB_IDLE;
+    end
+  end
+
+  assign refresh_after = refresh_due || (ready && refresh_timer == '0);
+  assign page_after    = page_ready_next && !abort_next;
+
+  always_ff @(posedge sdram_clk or posedge sdram_rst) begin
+    if (sdram_rst) begin
+      pick_refresh <= 1'b0;
+      pick_page    <= 1'b0;
+      pick_read    <= 1'b0;
+    end else begin
+      pick_refresh <= job_after == JOB_REFRESH || (job_after == JOB_IDLE && refresh_after);
+      pick_page    <= job_after == JOB_PAGE || (job_after == JOB_IDLE && !refresh_after && page_after);
+      pick_read    <= job_after == JOB_READ || (job_after == JOB_IDLE && !refresh_after && !page_after);
+    end
+  end
+
   // Words taken from the capture FIFO and read from the memory
   logic       write_word;
   logic       read_word;
@@ -402,10 +439,40 @@ module capture_sdram #(
     two_or_less = value[3:2] == 2'b00 && !(value[1] && value[0]);
   endfunction
 
+  // Register the command's effect on the table and apply it a cycle later, with every
+  // count loaded one lower. The table registers then trail ISSUE by one cycle, which
+  // the readiness terms below make up from these registers.
+  logic [3:0] issued_activate;
+  logic [3:0] issued_precharge;
+  logic [3:0] issued_write;
+  logic       issued_any_activate;
+  logic       issued_refresh;
+  logic       issued_mode;
+  logic       issued_read;
+
+  always_ff @(posedge sdram_clk or posedge sdram_rst) begin
+    if (sdram_rst) begin
+      issued_activate     <= '0;
+      issued_precharge    <= '0;
+      issued_write        <= '0;
+      issued_any_activate <= 1'b0;
+      issued_refresh      <= 1'b0;
+      issued_mode         <= 1'b0;
+      issued_read         <= 1'b0;
+    end else begin
+      issued_activate     <= activate_to;
+      issued_precharge    <= precharge_to;
+      issued_write        <= write_to;
+      issued_any_activate <= is_activate;
+      issued_refresh      <= is_refresh;
+      issued_mode         <= do_init_mode;
+      issued_read         <= do_read;
+    end
+  end
+
   always_ff @(posedge sdram_clk or posedge sdram_rst) begin
     if (sdram_rst) begin
       bank_open <= '0;
-      bank_row  <= '0;
       rcd       <= '0;
       ras       <= '0;
       rc        <= '0;
@@ -416,40 +483,95 @@ module capture_sdram #(
       read_bus  <= '0;
     end else begin
       for (int b = 0; b < 4; b++) begin
-        rcd[b] <= activate_to[b] ? 4'(T_RCD) : count_down(rcd[b]);
-        ras[b] <= activate_to[b] ? 4'(T_RAS) : count_down(ras[b]);
-        rc[b]  <= activate_to[b] ? 4'(T_RC) : count_down(rc[b]);
-        rp[b]  <= precharge_to[b] ? 4'(T_RP) : count_down(rp[b]);
-        wr[b]  <= write_to[b] ? 4'(T_WR) : count_down(wr[b]);
-        if (activate_to[b]) begin
-          bank_open[b] <= 1'b1;
-          bank_row[b]  <= command_address_bits;
-        end
-        if (precharge_to[b]) bank_open[b] <= 1'b0;
+        rcd[b] <= issued_activate[b] ? 4'(T_RCD - 1) : count_down(rcd[b]);
+        ras[b] <= issued_activate[b] ? 4'(T_RAS - 1) : count_down(ras[b]);
+        rc[b]  <= issued_activate[b] ? 4'(T_RC - 1) : count_down(rc[b]);
+        rp[b]  <= issued_precharge[b] ? 4'(T_RP - 1) : count_down(rp[b]);
+        wr[b]  <= issued_write[b] ? 4'(T_WR - 1) : count_down(wr[b]);
+        if (issued_activate[b])  bank_open[b] <= 1'b1;
+        if (issued_precharge[b]) bank_open[b] <= 1'b0;
       end
-      rrd      <= is_activate ? 4'(T_RRD) : count_down(rrd);
-      rfc      <= is_refresh ? 4'(T_RFC) : do_init_mode ? 4'(T_MRD) : count_down(rfc);
-      read_bus <= do_read ? 4'(READ_BUS) : count_down(read_bus);
+      rrd      <= issued_any_activate ? 4'(T_RRD - 1) : count_down(rrd);
+      rfc      <= issued_refresh ? 4'(T_RFC - 1) : issued_mode ? 4'(T_MRD - 1) : count_down(rfc);
+      read_bus <= issued_read ? 4'(READ_BUS - 1) : count_down(read_bus);
     end
   end
+
+  // Keep "two or less" of every count in a register of its own, formed from the
+  // count's next value, so a readiness term reads one flip-flop per count
+  logic [3:0] rcd_low;
+  logic [3:0] ras_low;
+  logic [3:0] rc_low;
+  logic [3:0] rp_low;
+  logic [3:0] wr_low;
+  logic       rrd_low;
+  logic       rfc_low;
+  logic       bus_low;
+
+  function automatic logic low_after(input logic loaded, input logic [3:0] value, input int figure);
+    low_after = loaded ? figure - 1 <= 2 : two_or_less(count_down(value));
+  endfunction
+
+  always_ff @(posedge sdram_clk or posedge sdram_rst) begin
+    if (sdram_rst) begin
+      rcd_low <= '1;
+      ras_low <= '1;
+      rc_low  <= '1;
+      rp_low  <= '1;
+      wr_low  <= '1;
+      rrd_low <= 1'b1;
+      rfc_low <= 1'b1;
+      bus_low <= 1'b1;
+    end else begin
+      for (int b = 0; b < 4; b++) begin
+        rcd_low[b] <= low_after(issued_activate[b], rcd[b], T_RCD);
+        ras_low[b] <= low_after(issued_activate[b], ras[b], T_RAS);
+        rc_low[b]  <= low_after(issued_activate[b], rc[b], T_RC);
+        rp_low[b]  <= low_after(issued_precharge[b], rp[b], T_RP);
+        wr_low[b]  <= low_after(issued_write[b], wr[b], T_WR);
+      end
+      rrd_low <= low_after(issued_any_activate, rrd, T_RRD);
+      rfc_low <= issued_refresh ? T_RFC - 1 <= 2 : issued_mode ? T_MRD - 1 <= 2 : two_or_less(count_down(rfc));
+      bus_low <= low_after(issued_read, read_bus, READ_BUS);
+    end
+  end
+
+  // Write the rows at once, because the row compares below run a cycle late anyway
+  always_ff @(posedge sdram_clk or posedge sdram_rst) begin
+    if (sdram_rst) begin
+      bank_row <= '0;
+    end else begin
+      for (int b = 0; b < 4; b++) begin
+        if (activate_to[b]) bank_row[b] <= command_address_bits;
+      end
+    end
+  end
+
+  // Take a count loaded in the last cycle at its full figure, as ISSUE left it
+  function automatic logic ready_after(input logic loaded, input logic low, input int figure);
+    ready_after = loaded ? figure <= 2 : low;
+  endfunction
 
   // Per-bank conditions for the readiness flags
   logic [3:0] static_access;
   logic [3:0] static_activate;
   logic [3:0] static_precharge;
   logic [3:0] static_rp;
+  logic [3:0] open_now;
 
   for (genvar b = 0; b < 4; b++) begin : bank_state
-    assign static_access[b]    = bank_open[b] && two_or_less(rcd[b]);
-    assign static_activate[b]  = !bank_open[b] && two_or_less(rp[b]) && two_or_less(rc[b]);
-    assign static_precharge[b] = two_or_less(ras[b]) && two_or_less(wr[b]);
-    assign static_rp[b]        = two_or_less(rp[b]);
+    assign open_now[b]         = issued_activate[b] || (bank_open[b] && !issued_precharge[b]);
+    assign static_access[b]    = open_now[b] && ready_after(issued_activate[b], rcd_low[b], T_RCD);
+    assign static_activate[b]  = !open_now[b] && ready_after(issued_precharge[b], rp_low[b], T_RP) &&
+                                 ready_after(issued_activate[b], rc_low[b], T_RC);
+    assign static_precharge[b] = ready_after(issued_activate[b], ras_low[b], T_RAS) &&
+                                 ready_after(issued_write[b], wr_low[b], T_WR);
+    assign static_rp[b]        = ready_after(issued_precharge[b], rp_low[b], T_RP);
   end
 
   // Target banks of the next cycle, from registers and the early last word. The
   // readback target moves only with a READ or a new readback, and its flags wait
   // until the row compare has caught up.
-  logic [1:0]  page_bank_next;
   logic [1:0]  ahead_bank_next;
   logic [1:0]  read_bank_next;
   logic [12:0] read_row_next;
@@ -457,8 +579,7 @@ module capture_sdram #(
   logic        ahead_row_match;
   logic        read_row_match;
 
-  assign page_bank_next    = last_word ? ahead_bank : page_bank;
-  assign ahead_bank_next   = page_bank_next + 2'd1;
+  assign ahead_bank_next   = ahead_bank + 2'd1;
   assign read_bank_next    = read_bank;
   assign read_row_next     = read_row;
 
@@ -484,17 +605,13 @@ module capture_sdram #(
   logic static_rfc;
   logic static_rrd;
   logic static_bus;
-  logic page_static_hit;
-  logic page_static_open;
   logic read_static_hit;
   logic read_static_open;
 
-  assign static_rfc       = two_or_less(rfc);
-  assign static_rrd       = two_or_less(rrd);
-  assign static_bus       = two_or_less(read_bus);
-  assign page_static_open = bank_open[page_bank_next];
-  assign page_static_hit  = page_static_open && (last_word ? ahead_row_match : page_row_match);
-  assign read_static_open = bank_open[read_bank_next];
+  assign static_rfc       = issued_refresh ? T_RFC <= 2 : issued_mode ? T_MRD <= 2 : rfc_low;
+  assign static_rrd       = ready_after(issued_any_activate, rrd_low, T_RRD);
+  assign static_bus       = ready_after(issued_read, bus_low, READ_BUS);
+  assign read_static_open = open_now[read_bank_next];
   assign read_static_hit  = read_static_open && read_row_match;
 
   // A command that changes the table holds the next choice for one cycle
@@ -503,6 +620,72 @@ module capture_sdram #(
     if (sdram_rst) guard <= 1'b0;
     else           guard <= is_activate || is_precharge || is_refresh || do_init_mode || do_read;
   end
+
+  // Register free from the next cycle's burst state and guard. While free is set, any
+  // command that SELECT picks clears it. Otherwise only the look-ahead ACTIVATE, a
+  // chained WRITE or a burst that runs on keeps it clear, because a burst that runs
+  // into the next cycle always ends through its last word.
+  logic ready_rise;
+  logic selected;
+
+  assign ready_rise = !ready && init_zero && (init_step == INIT_SETTLE || init_step == INIT_DONE);
+  assign selected   = (pick_refresh && (refresh_precharge_ok || refresh_ok)) ||
+                      (pick_page && running && (write_ok || page_precharge_ok || page_activate_ok)) ||
+                      (pick_read && read_request && (read_ok || read_precharge_ok || read_activate_ok));
+
+  always_ff @(posedge sdram_clk or posedge sdram_rst) begin
+    if (sdram_rst)  free <= 1'b0;
+    else if (free)  free <= !selected;
+    else            free <= (ready || ready_rise) && (do_terminate || !burst_active) && !do_ahead && !do_chain;
+  end
+
+  // Readiness flags
+  logic chain_next;
+  logic write_next;
+  logic page_precharge_next;
+  logic page_activate_next;
+  logic ahead_next;
+  logic read_next;
+  logic read_precharge_next;
+  logic read_activate_next;
+  logic refresh_precharge_next;
+  logic refresh_next;
+
+  // Form the page flags for both targets, the current page and the next one, and let
+  // the early last word choose between them at the end
+  logic page_access;
+  logic page_precharge;
+  logic page_activate;
+  logic page_ahead;
+  logic next_access;
+  logic next_precharge;
+  logic next_activate;
+  logic next_ahead;
+
+  assign page_access    = page_row_match && static_access[page_bank];
+  assign page_precharge = open_now[page_bank] && !page_row_match && static_precharge[page_bank];
+  assign page_activate  = static_activate[page_bank];
+  assign page_ahead     = ahead_next_exists && static_activate[ahead_bank];
+  assign next_access    = ahead_row_match && static_access[ahead_bank];
+  assign next_precharge = open_now[ahead_bank] && !ahead_row_match && static_precharge[ahead_bank];
+  assign next_activate  = static_activate[ahead_bank];
+  assign next_ahead     = second_exists && static_activate[ahead_bank_next];
+
+  assign chain_next          = (last_word ? next_access : page_access) && static_rfc;
+  assign write_next          = chain_next && static_bus;
+  assign page_precharge_next = (last_word ? next_precharge : page_precharge) && static_rfc;
+  assign page_activate_next  = (last_word ? next_activate : page_activate) && static_rrd && static_rfc;
+  assign ahead_next          = (last_word ? next_ahead : page_ahead) && static_rrd && static_rfc;
+
+  assign read_next           = !command_take && !take_previous && read_static_hit && static_access[read_bank_next] &&
+                               static_rfc;
+  assign read_precharge_next = !command_take && !take_previous && !read_static_hit && read_static_open &&
+                               static_precharge[read_bank_next] && static_rfc;
+  assign read_activate_next  = !command_take && !take_previous && static_activate[read_bank_next] && static_rrd &&
+                               static_rfc;
+
+  assign refresh_precharge_next = open_now != '0 && (~open_now | static_precharge) == '1 && static_rfc;
+  assign refresh_next           = open_now == '0 && static_rp == '1 && static_rfc;
 
   always_ff @(posedge sdram_clk or posedge sdram_rst) begin
     if (sdram_rst) begin
@@ -517,21 +700,16 @@ module capture_sdram #(
       refresh_precharge_ok <= 1'b0;
       refresh_ok           <= 1'b0;
     end else begin
-      chain_ok          <= page_static_hit && static_access[page_bank_next] && static_rfc;
-      write_ok          <= page_static_hit && static_access[page_bank_next] && static_rfc && static_bus;
-      page_precharge_ok <= !page_static_hit && page_static_open && static_precharge[page_bank_next] && static_rfc;
-      page_activate_ok  <= static_activate[page_bank_next] && static_rrd && static_rfc;
-
-      ahead_ok <= (last_word ? second_exists : ahead_next_exists) &&
-                  static_activate[ahead_bank_next] && static_rrd && static_rfc;
-
-      read_ok           <= !command_take && !take_previous && read_static_hit && static_access[read_bank_next] && static_rfc;
-      read_precharge_ok <= !command_take && !take_previous && !read_static_hit && read_static_open &&
-                           static_precharge[read_bank_next] && static_rfc;
-      read_activate_ok  <= !command_take && !take_previous && static_activate[read_bank_next] && static_rrd && static_rfc;
-
-      refresh_precharge_ok <= bank_open != '0 && (~bank_open | static_precharge) == '1 && static_rfc;
-      refresh_ok           <= bank_open == '0 && static_rp == '1 && static_rfc;
+      write_ok             <= write_next;
+      chain_ok             <= chain_next;
+      page_precharge_ok    <= page_precharge_next;
+      page_activate_ok     <= page_activate_next;
+      ahead_ok             <= ahead_next;
+      read_ok              <= read_next;
+      read_precharge_ok    <= read_precharge_next;
+      read_activate_ok     <= read_activate_next;
+      refresh_precharge_ok <= refresh_precharge_next;
+      refresh_ok           <= refresh_next;
     end
   end
 
@@ -645,6 +823,14 @@ module capture_sdram #(
   // Capture sequencer
   logic overflow_seen;
 
+  // Four spare words cover the words taken while page_ready and the pop are registered
+  assign page_ready_next = running && !abort_pending && fifo_level >= 11'(PAGE_WORDS + 4) &&
+                           fifo_valid && fifo_next_valid && fifo_data[32] == generation;
+
+  // Form the next abort_pending as the assignments below leave it
+  assign abort_next = running && (abort_pending || overflow_sync[generation] || xfer_reset_seen ||
+                                  (command_take && command_kind == COMMAND_ABORT));
+
   assign overflow_seen = running && !abort_pending && overflow_sync[generation];
 
   always_ff @(posedge sdram_clk or posedge sdram_rst) begin
@@ -680,9 +866,7 @@ module capture_sdram #(
       ahead_next_exists <= {1'b0, next_page} + 16'd1 < length;
       second_exists     <= {1'b0, next_page} + 16'd2 < length;
 
-      // Four spare words cover the words taken while this flag and the pop are registered
-      page_ready <= running && !abort_pending && fifo_level >= 11'(PAGE_WORDS + 4) &&
-                    fifo_valid && fifo_next_valid && fifo_data[32] == generation;
+      page_ready <= page_ready_next;
 
       if (do_write || do_chain) page_bad <= 1'b0;
       if (write_word && !word_valid) page_bad <= 1'b1;
@@ -743,6 +927,7 @@ module capture_sdram #(
               cause         <= CAUSE_NONE;
               generation    <= !generation;
               abort_pending <= 1'b0;
+              page_bad      <= 1'b0;
               length        <= command_length;
               next_page     <= '0;
               ahead_page    <= 15'd1;
@@ -770,6 +955,12 @@ module capture_sdram #(
   logic [6:0]  read_room_used;
   logic [5:0]  readback_used_q;
   logic        read_room;
+  logic [5:0]  pending_after_push;
+  logic [5:0]  pending_after_read;
+
+  // Form both pending counts ahead of the late READ choice
+  assign pending_after_push = read_pending - 6'(readback_push);
+  assign pending_after_read = read_pending + 6'(READ_WORDS) - 6'(readback_push);
 
   assign read_page      = {1'b0, read_address[20:6]};
   assign readable       = !running || read_page < committed;
@@ -798,12 +989,7 @@ module capture_sdram #(
         read_left    <= read_left - 16'd1;
       end
 
-      case ({do_read, readback_push})
-        2'b10:   read_pending <= read_pending + 6'(READ_WORDS);
-        2'b11:   read_pending <= read_pending + 6'(READ_WORDS - 1);
-        2'b01:   read_pending <= read_pending - 6'd1;
-        default: ;
-      endcase
+      read_pending <= do_read ? pending_after_read : pending_after_push;
 
       if (command_take && command_kind == COMMAND_READ) begin
         read_active  <= 1'b1;
