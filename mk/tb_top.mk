@@ -27,7 +27,7 @@ tb-top-both: model-bitexact tb-top-regs-check
 	 wait $$a; status_a=$$?; wait $$b; status_b=$$?; test $$status_a -eq 0 -a $$status_b -eq 0
 
 tb-top-short: tb-top-both
-	python3 tb/top/run_tests.py --mode short --jobs 2 --build $(TB_TOP_BUILD)
+	python3 tb/top/run_tests.py --mode short --jobs 4 --build $(TB_TOP_BUILD)
 
 tb-top-full: tb-top-both
 	python3 tb/top/run_tests.py --mode full --jobs 3 --build $(TB_TOP_BUILD)

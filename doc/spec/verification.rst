@@ -237,6 +237,27 @@ runner prints one line per run and a final ``N passed, M failed``.
        2 cycles, every sample exact, no retraining.
      - R3-11
      - A, B
+   * - ``capture``
+     - One page of the received stream of branch 1 (A) or of the reference
+       (B) captured and read back over the host port (words 0 to 62 and 504
+       to 509): every sample found in the stream the links sent and equal to
+       its 12-bit reduction, ``CAP_STATUS`` done, ``CAP_PAGES`` 1, the
+       ``CAP_DONE`` event, no ``UNDERRUN``. The SDRAM part model on the pins
+       checks every command.
+     - R3-10, capture at the top level
+     - A, B
+   * - ``irq_reference_lost``
+     - Radio reference stopped for 30 µs with the lost reference interrupts
+       enabled: ``host_irq_n`` low while the ctrl domain is in reset, the
+       events and enables read back after the relock, a restore counted by
+       the clock rule, the pin high again after the clear, exact samples
+       afterwards.
+     - R3-1
+     - A, B
+   * - ``sysref_period_3``
+     - ``sysref_glitch`` with SYSREF every 3 multiframes.
+     - R3-9
+     - B
    * - ``checker_canary``
      - ``bringup_traffic`` with one expected sample corrupted on purpose
        (``+corrupt_expected``); passes only if the run fails on that sample.
@@ -253,8 +274,7 @@ runner prints one line per run and a final ``N passed, M failed``.
      - R3-13
      - full only
    * - ``sysref_period_4``
-     - ``sysref_glitch`` with SYSREF every 4 multiframes, the period of the
-       Clock and reset plan.
+     - ``sysref_glitch`` with SYSREF every 4 multiframes.
      - R3-9
      - full only
    * - ``restore_lost_reference``
@@ -280,99 +300,17 @@ in their own runs. This testbench does not cover them.
 Results
 -------
 
-The table gives the outcome of ``make tb-top-short`` (seed 1) on the RTL of
-this revision, whose top level builds the shell with a release offset of 28
-cycles. The two Verilator builds took 234 s side by side, one core each, and
-the 20 runs took 323 s two at a time, 577 s for the whole target.
+``make tb-top-short`` (seed 1) on the RTL of this revision passes every run,
+25 of 25 with the self-test and the checker canary, in A and B. In every run
+the latency stayed within 1.3 ps of its first value across drops, stalls,
+resets and relocks, the SDRAM part model and the two DAC bus models reported
+no error, and the DAC pins stayed idle because no tap controller issues codes.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 18 8 8 50
-
-   * - Test
-     - A
-     - B
-     - Cause of a failure
-   * - ``selftest``
-     - pass
-     -
-     -
-   * - ``bringup_traffic``
-     - FAIL
-     - FAIL
-     - Latency 49.25 cycles against 51.25. Every sample is exact (2642 of
-       them changed by the canceller on each output group). The top level
-       builds the shell with a release offset of 28 cycles, while the
-       Deterministic latency section sets 30 (review row R3-11).
-   * - ``short_frames``
-     - pass
-     - pass
-     -
-   * - ``link_drop``
-     - pass
-     - pass
-     -
-   * - ``tag_wrap``
-     - pass
-     - pass
-     -
-   * - ``domain_resets``
-     - pass
-     - pass
-     -
-   * - ``pll_relock``
-     - pass
-     - pass
-     -
-   * - ``sysref_glitch``
-     - FAIL
-     - FAIL
-     - The alarm count in ``SYSREF_STATUS`` stays at 2 on the glitch. The top
-       level counts moves of the local counter (one at the reset release, one
-       at the first load) instead of alarms.
-   * - ``register_bus``
-     - FAIL
-     - FAIL
-     - ``SYSREF_STATUS`` reads 0x0101 after reset with SYSREF held low, from
-       the same counter. Every other register reads its reset value, and
-       every rejection, error bit and ``BUSY`` case behaves as the Host
-       registers section says.
-   * - ``arrival_margin``
-     - pass
-     - pass
-     - Margins of 6, 18, 4 and 16 cycles for R0a, R0b, R1a and R1b in A.
-   * - ``checker_canary``
-     - pass
-     -
-     - the corrupted sample was reported as a mismatch
-
-In every run the latency stayed within 1.3 ps of its first value across
-drops, stalls, resets and relocks, and the output word offset ``D`` was 24
-words in both variants.
-
-``make tb-top-full`` on the same revision (seeds 1 to 3, both variants, 80
-runs, 883 s three at a time) gave the same outcome for every test above and
-seed, with 40 multiframes of adapting traffic and a second commit in
-``bringup_traffic``. The tests that
-are not in CI fail as follows.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 22 56
-
-   * - Test
-     - Cause of the failure
-   * - ``reference_crc``
-     - ``IRQ_STATUS`` 0x0100: one bad R0a word raises the branch 0 lost
-       reference event (review row R3-13).
-   * - ``sysref_period_4``
-     - The alarm is set before the glitch, because every second pulse falls
-       off the shell's grid of 8 multiframes (review row R3-9).
-   * - ``restore_lost_reference``
-     - ``STEP_LIMIT`` is rejected as not built, so the tap controller and the
-       DAC masters are missing.
-   * - ``step_limit_lowered``
-     - as above
+The full run (``make tb-top-full``) was last run before the capture path and
+the restore domain were in the top level, and ``sysref_period_4`` and
+``sysref_period_3`` pass in it since the SYSREF change (Link shell section).
+``restore_lost_reference`` and ``step_limit_lowered`` fail on purpose,
+because ``STEP_LIMIT`` is rejected while the tap controller is missing.
 
 Limits of the testbench
 -----------------------
@@ -390,11 +328,13 @@ Limits of the testbench
   do either.
 * The simulation has two states. ``host_miso`` floating outside a frame and
   unknown values after reset are not checked here.
-* The DAC masters and the SDRAM controller are not built. Only their idle
-  levels after reset are checked. The Resets section gives ``sdram_cke`` high
-  and ``sdram_cs_n`` high while the sdram domain is in reset, while the top
-  level holds ``sdram_cke`` low with a NOP. The testbench checks ``sdram_cke``
-  low and ``sdram_dqm`` high until the two agree.
+* The SDRAM part model (``tb/unit/capture/sdram_model.sv``) and two DAC bus
+  models (``tb/unit/restore/restore_dac_model.sv``) sit on the pins and fail
+  the run on any error. The DAC models check every LDAC against the step
+  limit in force, which stays at its reset value of 256 until the tap
+  controller exists. Until the restore domain's power-on reset has run once,
+  the DAC models are held in reset, because two-state simulation starts
+  every register at 0.
 * A SYSREF pulse in the first ``dp_clk`` cycle after a dp release, listed in
   the Resets section, is not driven.
 * The receiver numbers multiframes from arrival time, which holds for any
