@@ -532,10 +532,10 @@ Protocol models
 
 The order of capture writes, readback and refresh, and the command pipeline,
 are checked with two Murphi models in ``formal/murphi``, run by ``make model``
-(rumur, verifier compiled with ``-O2 -mcx16``, one thread). Each model must end
+(rumur, verifier compiled with ``-O2 -mcx16``, one thread). Each run must end
 with no error within five minutes. ``make model-murphi-selftest`` builds each
-model with a planted fault (the constant ``FAULT`` set to 1, 2 or 3) and
-fails unless every variant reports an error.
+model with a planted fault (the constant ``FAULT``) and fails unless every
+variant reports an error.
 
 .. list-table::
    :header-rows: 1
@@ -554,25 +554,109 @@ fails unless every variant reports an error.
      - 2 pages of 2 words, capture FIFO 3 words, readback FIFO 2 words, 2
        triggers, 2 readbacks of 2 words, 1 reset
    * - ``pipeline.m``
-     - SELECT and ISSUE cycle by cycle with the bank table, the look-ahead
-       ACTIVATE, the bypass and the stalls above, against an SDRAM model that
-       checks every command at the pins (bank state, tRCD, tRP, tRAS, tRC,
-       tRRD, tWR, tRFC, burst ends, bus turnaround). It checks that committed
-       pages hold their words, that read data arrives in order with the
-       captured values, that no refresh is overdue, that the capture FIFO
-       never overflows, and that from every state the capture and every
-       readback can complete.
+     - SELECT and ISSUE cycle by cycle with the bank table, the registered
+       readiness flags, the guard, the look-ahead ACTIVATE, PRECHARGE ALL and
+       the bus counter, against an SDRAM model that checks every command at
+       the pins (bank state, tRCD, tRP, tRAS, tRC, tRRD, tWR, tRFC, burst
+       ends, read and write data on the bus, write data in the cycle after
+       read data). It checks that committed pages hold their words, that read
+       data arrives in order with the captured values, that no refresh is
+       overdue, that the capture FIFO never overflows, and that from every
+       state the capture and every readback can complete.
      - 2 banks of 2 rows, pages of 4 words, 3 pages, 2 readbacks of 2 words,
-       FIFO 8 words, CAS latency 2, tRCD 2, tRP 2, tRAS 3, tRC 4, tRRD 1,
-       tWR 2, tRFC 3, refresh every 24 cycles, at most 3 words per 5 cycles
+       FIFO 9 words, page ready at 5 words, CAS latency 2, tRCD 2, tRP 2,
+       tRAS 3, tRC 4, tRRD 2, tWR 2, tRFC 3, refresh interval 24 cycles, timer
+       every 12 cycles, at most 3 words per 5 cycles
+
+The pipeline model follows the RTL as described in Command pipeline in the
+RTL. SELECT reads flags that were formed a cycle earlier from the table as
+ISSUE left it, each asking whether its count is two or less, and it picks NOP
+in the cycle after an ACTIVATE, PRECHARGE, PRECHARGE ALL, AUTO REFRESH or READ.
+In the cycle before the last word of a page the flags are formed for the next
+page, as the RTL does with its early last word. A refresh closes every open
+bank with one PRECHARGE ALL. A READ loads a bus counter with the burst length
+plus the CAS latency plus one, and a WRITE that starts a page job waits for
+it, so one idle bus cycle follows the last read word. The page flag is a
+register too. tRRD is 2 cycles in the model, as in the part, because the
+RTL's guard relies on every timing figure being at least two cycles.
+
+Two RTL figures are scaled to the model as follows.
+
+* Page ready. The RTL counts a page as ready at 516 words, four more than a
+  page, because its FIFO level and its pop trail the choice by three cycles.
+  At the model's page of 4 words (1/128 of 512) the spare is less than a word
+  and is rounded up to one. The model registers its page flag once, and in
+  the cycle that the flag is used the running burst takes exactly one word
+  that the flag still counts, so one word is also what the model needs. A
+  page is ready at 5 words. The writer pushes one word past the capture's
+  end, as the running stream does in the RTL.
+* Refresh timer. The RTL's timer fires every 600 cycles, against the part's
+  interval of 1198. The model keeps its interval of 24 cycles and fires its
+  timer at the same fraction, every 24 × 600 / 1198 = 12 cycles (rounded
+  down). A request then waits at most 11 cycles, for a page write that
+  starts with a PRECHARGE followed by the PRECHARGE ALL, just as the longest
+  wait at full size is a page write of about 532 cycles. No request is lost,
+  and two AUTO REFRESH commands are therefore never more than
+  12 + 11 - 1 = 22 cycles apart.
+
+With the timer at 12 cycles the model refreshes, and closes both banks, so
+often that a page WRITE never comes close enough after a readback to meet its
+read data or to find a bank that the readback left open. Planted faults 3, 6
+and 7 then go unseen. ``make model`` therefore runs the pipeline model a
+second time with the timer at the full interval of 24 cycles
+(``pipeline_long``, generated from ``pipeline.m`` by the make rule), where all
+seven are found.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``FAULT`` in ``pipeline.m``
+     - Planted fault
+     - Found by
+   * - 1
+     - flags formed without the command in ISSUE
+     - ACTIVATE to an open bank
+   * - 2
+     - page burst one word too long
+     - committed pages hold their words
+   * - 3
+     - WRITE without the wait for read data
+     - read data and write data on the bus together (long timer only)
+   * - 4
+     - no guard cycle
+     - ACTIVATE to an open bank
+   * - 5
+     - page ready without the spare word
+     - page burst ran out of data
+   * - 6
+     - chained WRITE checked against the ending page
+     - committed pages hold their words (long timer only)
+   * - 7
+     - READ's bus count one short, no idle cycle
+     - write data in the cycle after read data (long timer only)
 
 The message model leaves out the SDRAM timing, the synchronizer delays of the
 resets (a reset acts on both sides of a FIFO at once) and a second reset in one
 run. The pipeline model leaves out resets, abort and overflow handling, the
 initialization and mode register sequence, byte masks, the third and fourth
-bank, the maximum tRAS and back-pressure from the readback FIFO. Neither model
-covers the Gray-coded pointers themselves, which the FIFO's own testbench must
-cover.
+bank, the maximum tRAS and back-pressure from the readback FIFO. Of the RTL's
+pipeline it also leaves out the following, each of which only delays a
+command or is exact by construction:
+
+* the row compare a cycle late. The model compares the current row, because
+  its tRCD of 2 would not keep a stale compare out of the decision as the
+  part's 3 cycles do.
+* the registered job choice and free flag, which the model replaces by the
+  job choice they equal
+* the two cycles that the readback flags wait after a new readback, and the
+  registered readback request
+* the FIFO's pointer synchronizers and its registered level and pop, which
+  the registered page flag and the spare word stand for
+* the commit one cycle after the last word, and the pin register and read
+  capture stages, which shift every command and data word alike
+
+Neither model covers the Gray-coded pointers themselves, which the FIFO's own
+testbench must cover.
 
 .. list-table::
    :header-rows: 1
@@ -580,13 +664,25 @@ cover.
    * - Run
      - Result
    * - ``make model``, ``messages.m``
-     - no error, 1,550,452 states, 24 s
+     - no error, 1,550,452 states, 26 s
    * - ``make model``, ``pipeline.m``
-     - no error, 788,863 states, 70 s
+     - no error, 127,670 states, 27 s
+   * - ``make model``, ``pipeline_long``
+     - no error, 706,073 states, 110 s
    * - ``make model-murphi-selftest``
-     - 6 of 6 planted faults found
-   * - ``pipeline.m`` with a 7-word FIFO
-     - capture FIFO overflow, so the model needs 8 words (two pages)
+     - 14 of 14 planted faults found (1 to 3 in ``messages.m``, 1, 2, 4
+       and 5 in ``pipeline.m``, 1 to 7 in ``pipeline_long``)
+   * - ``pipeline.m`` with faults 3, 6 and 7
+     - not found, see above
+   * - ``pipeline.m`` with an 8-word FIFO
+     - capture FIFO overflow, so the model needs 9 words
+   * - ``pipeline.m`` with a refresh wait bound added, 9 and 10 cycles
+     - fails at 9 and holds at 10, so a request is served within 11 cycles
+   * - ``pipeline_long`` with the tRAS or the tWR term left out of the
+       PRECHARGE ALL flag
+     - not found, because no reachable PRECHARGE ALL depends on either term,
+       so the SDRAM model's tRAS and tWR checks of PRECHARGE ALL are never
+       exercised
 
 Findings
 ~~~~~~~~
@@ -618,18 +714,43 @@ Each is fixed in the rules above.
      - The register bus clears the committed page count and the status when
        it sends the trigger.
 
-The pipeline model found no fault in the stated stalls and bypass. It shows
-that the capture FIFO must hold two pages at the model's sizes, which agrees
-with the derivation above (541 of 1024 words at full size).
+The pipeline model, brought in line with the RTL, found no fault in the RTL's
+rules. It shows two things that the design relies on.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Counterexample
+     - Decision
+   * - With a writer that stopped at the capture's last word, the last page
+       never counted as ready, because it needs the spare words, and the
+       capture never ended.
+     - The writer stays enabled until the sequencer ends the capture, so the
+       stream supplies the spare words (4 at full size) within a few cycles,
+       and the controller drops them. A capture depends on the stream running
+       until its last page is written.
+   * - With an 8-word FIFO the capture overflowed. A ready page waited for a
+       readback, two refreshes and the page change, and the spare word made
+       the readback win the job choice by one cycle.
+     - The model needs 9 words, one more than before. At full size the
+       derivation in FIFO depth already holds the spare words and the idle bus
+       cycle (545 of 1024 words).
 
 Test cases
 ~~~~~~~~~~
 
-Every counterexample, the four findings, the FIFO depth case and the six
-planted faults, is kept as a short trace in ``tests/cases/murphi`` with the
-outcome that the design must show instead. The traces are written for the SDRAM
-controller's testbench, which replays them at full size. None of them has been
-run against the RTL in the checks of the Build status below.
+Every counterexample, the four message findings, the two pipeline findings,
+the FIFO depth cases and the planted faults, is kept as a short trace in
+``tests/cases/murphi`` with the outcome that the design must show instead. The
+traces are written for the SDRAM controller's testbench, which replays them at
+full size. The traces ``no_bypass`` and ``write_over_read_data`` were written
+for the pipeline before it followed the RTL. With the guard, the repeated
+ACTIVATE of the first comes at t+2, and with the idle bus cycle the WRITE of
+the second can go out at t+10 at the earliest, not t+9. The unit testbench
+(``make capture-test``) replays the older traces. The traces added with the
+RTL's rules (``no_guard``, ``page_without_spare``, ``chain_to_wrong_row``,
+``write_after_read_data``, ``last_page_spare`` and ``fifo_depth_registered``)
+are not in it yet and have not been run against the RTL.
 
 Build status
 ------------

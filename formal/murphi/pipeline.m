@@ -9,23 +9,30 @@ const
   PAGES: 3;
   READ_LEN: 2;
   READS: 2;
-  FIFO_DEPTH: 8;
+  FIFO_DEPTH: 9;
+  PAGE_SPARE: 1;
 
   CL: 2;
   T_RCD: 2;
   T_RP: 2;
   T_RAS: 3;
   T_RC: 4;
-  T_RRD: 1;
+  T_RRD: 2;
   T_WR: 2;
   T_RFC: 3;
   T_REFI: 24;
+
+  -- Fire the refresh timer at the RTL's 600 of 1198 cycles
+  REFRESH_CYCLES: T_REFI * 600 / 1198;
 
   RATE_ADD: 3;
   RATE_COST: 5;
 
   WORDS: PAGE * PAGES;
+  STREAM: WORDS + PAGE_SPARE;
   EXPECT_LEN: CL + 1;
+  READ_BUS: READ_LEN + CL + 1;
+  SHORT_BUS: READ_LEN + CL;
 
 type
   bank_t: 0..BANKS-1;
@@ -33,14 +40,14 @@ type
   col_t: 0..PAGE-1;
   page_t: 0..PAGES-1;
   word_t: 0..WORDS-1;
-  count_t: 0..WORDS;
+  count_t: 0..STREAM;
   fifo_t: 0..FIFO_DEPTH;
   timer_t: 0..15;
-  refi_t: 0..T_REFI-1;
+  refi_t: 0..REFRESH_CYCLES-1;
   burst_t: 0..PAGE+1;
   reads_t: 0..READS;
 
-  cmd_kind: enum { NOP, ACT, WRITE, READ, PRE, BST, REF };
+  cmd_kind: enum { NOP, ACT, WRITE, READ, PRE, PREA, BST, REF };
   job_kind: enum { IDLE, PAGE_JOB, READ_JOB, REFRESH_JOB };
 
   command: record
@@ -64,6 +71,20 @@ type
     bank: array [bank_t] of bank_entry;
     rrd: timer_t;
     rfc: timer_t;
+    bus: timer_t;
+  end;
+
+  flags: record
+    write: boolean;
+    chain: boolean;
+    page_precharge: boolean;
+    page_activate: boolean;
+    ahead: boolean;
+    read: boolean;
+    read_precharge: boolean;
+    read_activate: boolean;
+    refresh_precharge: boolean;
+    refresh: boolean;
   end;
 
   slot: record
@@ -74,6 +95,7 @@ type
 var
   -- controller
   ctrl: table;
+  ok: flags;
   issue: command;
   job: job_kind;
   burst_left: burst_t;
@@ -90,6 +112,7 @@ var
   credit: 0..RATE_COST;
   next_page: 0..PAGES;
   committed: 0..PAGES;
+  page_ready: boolean;
 
   -- readback requests
   request_valid: boolean;
@@ -111,6 +134,7 @@ var
   dev_bank: bank_t;
   dev_col: col_t;
   dev_pipe: array [0..CL-1] of slot;
+  dev_bus_read: boolean;
 
 -- Address of a page
 function page_bank(p: page_t): bank_t;
@@ -134,6 +158,7 @@ begin
   end;
   if t.rrd > 0 then t.rrd := t.rrd - 1; end;
   if t.rfc > 0 then t.rfc := t.rfc - 1; end;
+  if t.bus > 0 then t.bus := t.bus - 1; end;
 end;
 
 -- Apply a command to a bank table
@@ -151,6 +176,17 @@ begin
     t.bank[c.bank].open := false;
     undefine t.bank[c.bank].row;
     t.bank[c.bank].rp := T_RP;
+  case PREA:
+    for b: bank_t do
+      t.bank[b].open := false;
+      undefine t.bank[b].row;
+      t.bank[b].rp := T_RP;
+    end;
+  case READ:
+    t.bus := READ_BUS;
+
+    -- let a WRITE follow the last read word at once
+    if FAULT = 7 then t.bus := SHORT_BUS; end;
   case REF:
     t.rfc := T_RFC;
   else
@@ -185,6 +221,17 @@ begin
       undefine dev_bank;
       undefine dev_col;
     end;
+  case PREA:
+    for b: bank_t do
+      if dev.bank[b].open then
+        assert dev.bank[b].ras = 0 "PRECHARGE ALL before tRAS";
+        assert dev.bank[b].wr = 0 "PRECHARGE ALL before tWR";
+      end;
+    end;
+    dev_write := false;
+    dev_read := false;
+    undefine dev_bank;
+    undefine dev_col;
   case BST:
     assert dev_write | dev_read "BURST TERMINATE without a burst";
     dev_write := false;
@@ -201,25 +248,86 @@ begin
   apply(dev, c);
 end;
 
--- Controller view: can this command go on the pins next cycle
-function ready(t: table; c: command): boolean;
+-- Readiness two cycles ahead, for a flag that SELECT reads in the next cycle
+function access_ok(t: table; b: bank_t; r: row_t): boolean;
 begin
-  if t.rfc > 1 then return false; end;
-  switch c.kind
-  case ACT:
-    return !t.bank[c.bank].open & t.bank[c.bank].rp <= 1 & t.bank[c.bank].rc <= 1 & t.rrd <= 1;
-  case WRITE, READ:
-    return t.bank[c.bank].open & t.bank[c.bank].row = c.row & t.bank[c.bank].rcd <= 1;
-  case PRE:
-    return t.bank[c.bank].ras <= 1 & t.bank[c.bank].wr <= 1;
-  case REF:
-    for b: bank_t do
-      if t.bank[b].open | t.bank[b].rp > 1 then return false; end;
-    end;
-    return true;
-  else
-    return true;
+  return t.bank[b].open & t.bank[b].row = r & t.bank[b].rcd <= 2 & t.rfc <= 2;
+end;
+
+function precharge_ok(t: table; b: bank_t; r: row_t): boolean;
+begin
+  return t.bank[b].open & t.bank[b].row != r & t.bank[b].ras <= 2 & t.bank[b].wr <= 2 & t.rfc <= 2;
+end;
+
+function activate_ok(t: table; b: bank_t): boolean;
+begin
+  return !t.bank[b].open & t.bank[b].rp <= 2 & t.bank[b].rc <= 2 & t.rrd <= 2 & t.rfc <= 2;
+end;
+
+-- Form the readiness flags from the table as ISSUE leaves it
+procedure form_flags(t: table);
+var
+  any_open: boolean;
+  all_precharge: boolean;
+  all_rp: boolean;
+  target: 0..PAGES;
+  b: bank_t;
+  r: row_t;
+begin
+  -- Aim at the next page already when the last word of a page is next, so a
+  -- chained WRITE sees the bank of the page that it starts
+  target := next_page;
+  if burst_left = 1 then
+    if burst_write then target := next_page + 1; end;
   end;
+
+  -- keep the current page up to its last word
+  if FAULT = 6 then target := next_page; end;
+
+  if target < PAGES then
+    b := page_bank(target);
+    r := page_row(target);
+    ok.chain := access_ok(t, b, r);
+    ok.write := ok.chain & t.bus <= 2;
+
+    -- drop the bus turnaround wait
+    if FAULT = 3 then ok.write := ok.chain; end;
+
+    ok.page_precharge := precharge_ok(t, b, r);
+    ok.page_activate := activate_ok(t, b);
+    ok.ahead := target + 1 < PAGES & activate_ok(t, page_bank(target + 1));
+  else
+    ok.chain := false;
+    ok.write := false;
+    ok.page_precharge := false;
+    ok.page_activate := false;
+    ok.ahead := false;
+  end;
+
+  if request_valid then
+    b := page_bank(request_page);
+    r := page_row(request_page);
+    ok.read := access_ok(t, b, r);
+    ok.read_precharge := precharge_ok(t, b, r);
+    ok.read_activate := activate_ok(t, b);
+  else
+    ok.read := false;
+    ok.read_precharge := false;
+    ok.read_activate := false;
+  end;
+
+  any_open := false;
+  all_precharge := true;
+  all_rp := true;
+  for i: bank_t do
+    if t.bank[i].open then
+      any_open := true;
+      if t.bank[i].ras > 2 | t.bank[i].wr > 2 then all_precharge := false; end;
+    end;
+    if t.bank[i].rp > 2 then all_rp := false; end;
+  end;
+  ok.refresh_precharge := any_open & all_precharge & t.rfc <= 2;
+  ok.refresh := !any_open & all_rp & t.rfc <= 2;
 end;
 
 function read_due(): boolean;
@@ -230,52 +338,36 @@ begin
   return false;
 end;
 
-function page_ready(): boolean;
-begin
-  return next_page < PAGES & fifo_count >= PAGE;
-end;
-
 function read_ready(): boolean;
 begin
   return request_valid & request_page < committed;
 end;
 
--- Step toward a row: PRECHARGE a wrong row, ACTIVATE an idle bank
-procedure open_row(t: table; b: bank_t; r: row_t; var c: command);
+-- A command that changes the table holds SELECT for one cycle
+function guard(): boolean;
 begin
-  if t.bank[b].open then
-    c.kind := PRE;
-    c.bank := b;
-  else
-    c.kind := ACT;
-    c.bank := b;
-    c.row := r;
-  end;
+  if FAULT = 4 then return false; end;
+  return issue.kind = ACT | issue.kind = PRE | issue.kind = PREA | issue.kind = REF | issue.kind = READ;
 end;
 
 -- SELECT stage
-procedure select(t: table; var c: command);
-var
-  want: command;
-  b: bank_t;
+procedure select(var c: command);
 begin
   c.kind := NOP;
 
   -- end the running burst
   if burst_end then
-    if burst_write & !refresh_due & page_ready()
-       & t.bank[page_bank(next_page)].open
-       & t.bank[page_bank(next_page)].row = page_row(next_page) then
-      want.kind := WRITE;
-      want.bank := page_bank(next_page);
-      want.row := page_row(next_page);
-      want.col := 0;
-      if ready(t, want) then
-        c := want;
-        return;
-      end;
+    if burst_write & !refresh_due & page_ready & ok.chain & !guard() then
+      c.kind := WRITE;
+      c.bank := page_bank(next_page);
+      c.row := page_row(next_page);
+      c.col := 0;
+      return;
     end;
     c.kind := BST;
+    undefine c.bank;
+    undefine c.row;
+    undefine c.col;
     job := IDLE;
     return;
   end;
@@ -284,77 +376,68 @@ begin
   if job = IDLE then
     if refresh_due then
       job := REFRESH_JOB;
-    elsif page_ready() then
+    elsif page_ready then
       job := PAGE_JOB;
     elsif read_ready() then
       job := READ_JOB;
     end;
   end;
 
-  switch job
-  case REFRESH_JOB:
-    want.kind := REF;
-    for i: bank_t do
-      if t.bank[i].open then
-        want.kind := PRE;
-        want.bank := i;
+  if !guard() then
+    switch job
+    case REFRESH_JOB:
+      if ok.refresh then
+        c.kind := REF;
+      elsif ok.refresh_precharge then
+        c.kind := PREA;
       end;
-    end;
-  case PAGE_JOB:
-    b := page_bank(next_page);
-    if burst_left > 0 then
-      want.kind := NOP;
-    elsif t.bank[b].open & t.bank[b].row = page_row(next_page) then
-      want.kind := WRITE;
-      want.bank := b;
-      want.row := page_row(next_page);
-      want.col := 0;
-    else
-      open_row(t, b, page_row(next_page), want);
-    end;
-  case READ_JOB:
-    if burst_left > 0 | !request_valid then
-      want.kind := NOP;
-    elsif t.bank[page_bank(request_page)].open
-          & t.bank[page_bank(request_page)].row = page_row(request_page) then
-      b := page_bank(request_page);
-      want.kind := READ;
-      want.bank := b;
-      want.row := page_row(request_page);
-      want.col := request_col;
-    else
-      open_row(t, page_bank(request_page), page_row(request_page), want);
-    end;
-  else
-    want.kind := NOP;
-  end;
-
-  -- stalls
-  if want.kind = WRITE & (read_due() & FAULT != 3) then
-    want.kind := NOP;
-  end;
-  if want.kind != NOP & !ready(t, want) then
-    want.kind := NOP;
-  end;
-
-  -- open the next page's bank during a page burst
-  if want.kind = NOP & job = PAGE_JOB & burst_left > 0 & next_page + 1 < PAGES then
-    b := page_bank(next_page + 1);
-    if b != page_bank(next_page) & !t.bank[b].open then
-      want.kind := ACT;
-      want.bank := b;
-      want.row := page_row(next_page + 1);
-      if !ready(t, want) then
-        want.kind := NOP;
+    case PAGE_JOB:
+      if burst_left > 0 then
+        if ok.ahead then
+          c.kind := ACT;
+          c.bank := page_bank(next_page + 1);
+          c.row := page_row(next_page + 1);
+        end;
+      elsif ok.write then
+        c.kind := WRITE;
+        c.bank := page_bank(next_page);
+        c.row := page_row(next_page);
+        c.col := 0;
+      elsif ok.page_precharge then
+        c.kind := PRE;
+        c.bank := page_bank(next_page);
+      elsif ok.page_activate then
+        c.kind := ACT;
+        c.bank := page_bank(next_page);
+        c.row := page_row(next_page);
       end;
+    case READ_JOB:
+      if burst_left = 0 & request_valid then
+        if ok.read then
+          c.kind := READ;
+          c.bank := page_bank(request_page);
+          c.row := page_row(request_page);
+          c.col := request_col;
+        elsif ok.read_precharge then
+          c.kind := PRE;
+          c.bank := page_bank(request_page);
+        elsif ok.read_activate then
+          c.kind := ACT;
+          c.bank := page_bank(request_page);
+          c.row := page_row(request_page);
+        end;
+      end;
+    else
     end;
   end;
 
-  c := want;
-  if c.kind = NOP then
+  if c.kind = NOP | c.kind = PREA | c.kind = REF then
     undefine c.bank;
     undefine c.row;
     undefine c.col;
+  elsif c.kind != WRITE & c.kind != READ then
+    undefine c.col;
+    if c.kind = PRE then undefine c.row; end;
   end;
   if c.kind = REF then
     refresh_due := false;
@@ -410,6 +493,8 @@ begin
         committed := committed + 1;
       else
         reads_done := reads_done + 1;
+        undefine read_base;
+        read_taken := 0;
       end;
     end;
   end;
@@ -463,12 +548,14 @@ begin
   if dev_write then
     assert dq_valid "write burst past the page end";
     assert !bus_read.valid "read data and write data on the bus together";
+    assert !dev_bus_read "write data in the cycle after read data";
     mem[dev_bank][dev.bank[dev_bank].row][dev_col] := dq;
     dev.bank[dev_bank].wr := T_WR;
     dev_col := (dev_col + 1) % PAGE;
   else
     assert !dq_valid "write data without a burst";
   end;
+  dev_bus_read := bus_read.valid;
 
   assert expect[0].valid = bus_read.valid "read data missing or unexpected";
   if bus_read.valid then
@@ -476,13 +563,8 @@ begin
   end;
   shift_expect();
 
-  -- SELECT
-  if FAULT = 1 then
-    count_down(early);
-    select(early, next);
-  else
-    select(ctrl, next);
-  end;
+  -- SELECT from last cycle's flags
+  select(next);
   issue := next;
 
   -- writer
@@ -506,16 +588,29 @@ begin
   if refresh_timer = 0 then
     assert !refresh_due "refresh overdue";
     refresh_due := true;
-    refresh_timer := T_REFI - 1;
+    refresh_timer := REFRESH_CYCLES - 1;
     if refreshes < 3 then refreshes := refreshes + 1; end;
   else
     refresh_timer := refresh_timer - 1;
+  end;
+
+  -- register the page flag and the readiness flags
+  page_ready := next_page < PAGES & fifo_count >= PAGE + PAGE_SPARE;
+
+  -- take a page without the spare word
+  if FAULT = 5 then page_ready := next_page < PAGES & fifo_count >= PAGE; end;
+
+  if FAULT = 1 then
+    count_down(early);
+    form_flags(early);
+  else
+    form_flags(ctrl);
   end;
 end;
 
 ruleset arrive: boolean; ask: boolean; page: page_t; col: 0..1 do
   rule "cycle"
-    (!arrive | (pushed < WORDS & credit + RATE_ADD >= RATE_COST))
+    (!arrive | (pushed < STREAM & credit + RATE_ADD >= RATE_COST))
     & (!ask | (!request_valid & requests < READS))
     & (ask | (page = 0 & col = 0))
   ==>
@@ -537,6 +632,7 @@ begin
   end;
   ctrl.rrd := 0;
   ctrl.rfc := 0;
+  ctrl.bus := 0;
   dev := ctrl;
   undefine mem;
 
@@ -561,6 +657,7 @@ begin
   credit := RATE_COST;
   next_page := 0;
   committed := 0;
+  page_ready := false;
 
   request_valid := false;
   undefine request_page;
@@ -568,7 +665,7 @@ begin
   requests := 0;
   reads_done := 0;
 
-  refresh_timer := T_REFI - 1;
+  refresh_timer := REFRESH_CYCLES - 1;
   refresh_due := false;
   refreshes := 0;
 
@@ -580,6 +677,9 @@ begin
     dev_pipe[i].valid := false;
     undefine dev_pipe[i].value;
   end;
+  dev_bus_read := false;
+
+  form_flags(ctrl);
 end;
 
 -- Captured pages hold the captured words
@@ -600,7 +700,8 @@ liveness "capture and readback complete"
 cover "next page written without a gap" issue.kind = WRITE & burst_end;
 cover "next bank opened during a burst" issue.kind = ACT & job = PAGE_JOB & burst_left > 0;
 cover "readback READ issued" issue.kind = READ;
-cover "refresh while a page waits" issue.kind = REF & page_ready();
+cover "refresh while a page waits" issue.kind = REF & page_ready;
+cover "refresh closes both banks at once" issue.kind = PREA & ctrl.bank[0].open & ctrl.bank[1].open;
 cover "readback waits for a committed page" request_valid & request_page >= committed;
 cover "capture FIFO at 6 words" fifo_count = 6;
 cover "capture FIFO at 7 words" fifo_count = 7;
