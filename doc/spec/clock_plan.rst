@@ -228,6 +228,116 @@ check.
      - resets
      - asynchronous assertion, synchronized release
 
+Crossing check
+--------------
+
+nextpnr times no path between unrelated clocks, so ``make crossing-check``
+reads the routed design of each variant and finds every register-to-register
+path whose launch and capture clocks differ, through any logic between them.
+Each path must land on one of the following:
+
+* the first stage of a two-stage synchronizer (``sync_2ff`` or
+  ``clk_bit_sync``) whose output drives only the second stage,
+* a Gray-coded pointer bit of the capture or readback FIFO, which also lands
+  on such a first stage,
+* the asynchronous reset of a reset synchronizer (``reset_sync`` or
+  ``clk_reset_sync``),
+* a register that takes data held stable by a handshake or a FIFO, in the
+  unit that the table above names for that pair of clocks.
+
+The request and acknowledge bits of a handshake (``a_request``,
+``b_acknowledge`` and the ``_toggle`` bits of the capture path) must reach a
+synchronizer, never a data register. A first stage without a second stage
+is accepted only if its output has no load at all, because synthesis removes the
+second stage of a synchronizer whose output is unused and keeps the first.
+Any other landing, and any crossing that no crossing table of the
+specification covers, fails the check.
+
+The delay of a path is the sum of its routed wire delays, as nextpnr computes
+them from the wires and pips bound in the routed netlist, and fixed cell
+figures. Each register adds 0.40 ns clock to output, each slice on the path
+0.40 ns and each RAM or multiplier output 2.50 ns. The setup time is taken as
+0.30 ns. The register, slice and setup figures are at or above the largest
+that nextpnr reports for grade 8 in the routed logs of this design. The RAM
+figure is assumed. Clock skew is not added, because the phase between
+unrelated clocks is arbitrary anyway. A path whose sink is not reached by its
+routing fails.
+
+Bounds
+~~~~~~
+
+A synchronizer input must settle within one destination period minus setup,
+so the path can never take time from the second stage. The first stage
+samples a changed value at the next destination edge and the second stage
+has a whole period to resolve it. The handshake latencies of the other
+sections count on this. The same bound holds for the release of a reset
+synchronizer, whose first stage is the only one that can go metastable.
+
+A Gray pointer bit must settle within the shorter of the source and
+destination periods minus setup. The pointer can step once per source period,
+so bits whose delays differ by more than that could show the synchronizer two
+steps mixed.
+
+Handshake data is loaded no later than the edge that toggles the request. The
+first stage samples that request at the earliest at the same instant, the
+second stage one destination period later, and the take loads the data at the
+following edge. The data therefore has at least two destination periods
+minus setup. A word of the readback FIFO is written at the edge that steps
+the write pointer and is fetched only after that pointer has passed the
+synchronizer and the decode register, so the same bound is safe for it.
+
+``sdram_clk_shift`` comes from the same PLL as ``sdram_clk`` and lags it by
+270°, so a path from ``sdram_clk`` to it has that lag (4.88 ns) minus setup.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Bound
+     - ``dp_clk``, ``rxN_sclk``
+     - ``sdram_clk``
+     - ``ctrl_clk``
+     - ``osc_clk``
+   * - synchronizer, reset release
+     - T\ :sub:`dst` − 0.30 ns
+     - 7.84 ns
+     - 6.21 ns
+     - 32.25 ns
+     - 30.47 ns
+   * - Gray pointer (capture FIFO ``dp_clk`` and ``sdram_clk``, readback FIFO
+       ``sdram_clk`` and ``ctrl_clk``)
+     - min(T\ :sub:`src`, T\ :sub:`dst`) − 0.30 ns
+     - 6.21 ns
+     - 6.21 ns
+     - 6.21 ns
+     - 
+   * - handshake data, FIFO word
+     - 2 T\ :sub:`dst` − 0.30 ns
+     - 15.98 ns
+     - 12.72 ns
+     - 64.80 ns
+     - 61.24 ns
+
+``osc_clk`` is taken at 32.5 MHz, its fastest. The periods come from the clock
+frequencies in the nextpnr log, so a run at raised frequencies gets tighter
+bounds. Input pins are outside this check. The ``sysref`` pin and the host
+SPI have their own budgets, and ``rst_n`` only asserts resets. The elastic
+buffers join the receive clocks to ``dp_clk`` inside their block RAM, so they
+have no register path between the clocks, and their margin is the
+``group_margin`` of the link shell.
+
+You can plant faults in a copy of a routed design with
+``make crossing-check-faults``. It turns the first stage of the
+configuration request synchronizer into a plain register, feeds its second
+stage from the request directly, raises ``dp_clk`` to 1 GHz, strips the clock
+frequencies and deletes the design. It passes only if the check fails on
+each.
+
+The check also compares the worst path that it finds for each pair of clocks
+with the cross-domain path that nextpnr prints for that pair. nextpnr's figure
+includes the setup time, so it must not exceed the check's worst path plus
+0.30 ns. A pair that nextpnr reports and the check does not find fails.
+
 Assumed external figures
 ------------------------
 
