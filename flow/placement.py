@@ -12,6 +12,8 @@ UNITS = [
     ("lane_pair[1]", "branch 1 or odd half", "#d62728"),
     ("register_bus", "register bus", "#9467bd"),
     ("clocks", "clocking", "#ff7f0e"),
+    ("capture", "capture and SDRAM", "#8c564b"),
+    ("restore", "restore domain", "#e377c2"),
 ]
 OTHER = ("other", "#7f7f7f")
 BEL = re.compile(r"X(\d+)/Y(\d+)/")
@@ -61,22 +63,27 @@ def main():
     scale = 6
     colours = [colour for _, _, colour in UNITS] + [OTHER[1]]
     lines = ['<svg xmlns="http://www.w3.org/2000/svg" width="%d" height="%d">'
-             % (width * scale, height * scale + 40)]
+             % (width * scale, height * scale + 56)]
     lines.append('<rect width="100%" height="100%" fill="#ffffff"/>')
     lines.append('<rect width="%d" height="%d" fill="#f0f0f0"/>' % (width * scale, height * scale))
     for (x, y), counts in sorted(tiles.items()):
         unit = max(range(len(counts)), key=lambda index: counts[index])
         lines.append('<rect x="%d" y="%d" width="%d" height="%d" fill="%s"/>'
                      % (x * scale, y * scale, scale, scale, colours[unit]))
+    # Wrap the legend onto a second row when it reaches the right edge
     legend_x = 4
+    legend_y = height * scale + 8
     for (_, label, colour) in UNITS:
-        lines.append('<rect x="%d" y="%d" width="10" height="10" fill="%s"/>'
-                     % (legend_x, height * scale + 8, colour))
+        step = 14 + 7 * len(label) + 12
+        if legend_x + step > width * scale:
+            legend_x = 4
+            legend_y += 16
+        lines.append('<rect x="%d" y="%d" width="10" height="10" fill="%s"/>' % (legend_x, legend_y, colour))
         lines.append('<text x="%d" y="%d" font-family="sans-serif" font-size="11">%s</text>'
-                     % (legend_x + 14, height * scale + 17, label))
-        legend_x += 14 + 7 * len(label) + 12
+                     % (legend_x + 14, legend_y + 9, label))
+        legend_x += step
     lines.append('<text x="4" y="%d" font-family="sans-serif" font-size="11">%s</text>'
-                 % (height * scale + 34, args.title))
+                 % (legend_y + 26, args.title))
     lines.append("</svg>")
 
     with open(args.svg, "w") as handle:

@@ -15,7 +15,7 @@ mkdir -p "$out"
 [ -f "$netlist" ] || { echo "pnr $variant: $netlist missing, run synth first" >&2; exit 1; }
 command -v rsvg-convert > /dev/null || { echo "pnr $variant: rsvg-convert missing (Debian package librsvg2-bin)" >&2; exit 1; }
 
-hash=$(inputs_hash "$netlist" "$lpf" flow/clocks.py flow/pnr.sh flow/report.py flow/placement.py "$seed" "$placer" \
+hash=$(inputs_hash "$netlist" "$lpf" flow/clocks.py flow/floorplan.py flow/pnr.sh flow/report.py flow/placement.py "$seed" "$placer" \
     "$(nextpnr-ecp5 --version 2>&1)")
 if stamp_current "$out/pnr.stamp" "$hash" "$out/summary.txt"; then
     echo "pnr $variant seed $seed: inputs unchanged, result kept"
@@ -30,7 +30,7 @@ echo "pnr $variant seed $seed: nextpnr-ecp5 --placer $placer"
 start=$(date +%s)
 status=0
 nextpnr-ecp5 --85k --package CABGA381 --speed 8 --json "$netlist" --lpf "$lpf" \
-    --pre-pack flow/clocks.py --placer "$placer" --seed "$seed" \
+    --pre-pack flow/clocks.py --pre-place flow/floorplan.py --placer "$placer" --seed "$seed" \
     --report "$out/report.json" --write "$out/routed.json" \
     --textcfg "$out/txlc_top.config" --log "$out/pnr.log" --quiet || status=$?
 seconds=$(( $(date +%s) - start ))

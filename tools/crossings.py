@@ -54,7 +54,7 @@ CROSSINGS = [
     ("capture commands", "data", "ctrl_clk", SDRAM, r"^src:rtl/capture/capture_sdram\.sv"),
     ("capture status", "data", SDRAM, "ctrl_clk", r"^src:rtl/capture/capture_regs\.sv"),
     ("capture writer settings", "data", SDRAM, "dp_clk", r"^src:rtl/capture/capture_writer\.sv"),
-    ("readback FIFO words", "data", SDRAM, "ctrl_clk", r"^capture\.readback_buffer\.ram_data"),
+    ("readback FIFO words", "data", SDRAM, "ctrl_clk", r"^capture\.readback_buffer\.(lut_ram\.)?ram_data"),
     # first stages without a load
     ("unloaded first stages", "unloaded", "*", "*", r"."),
     # one PLL
