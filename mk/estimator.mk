@@ -4,7 +4,9 @@ ESTIMATOR_BUILD   := $(BUILD)/estimator
 ESTIMATOR_RTL     := rtl/adapt/leakage_estimator.sv rtl/adapt/estimator_sums.sv \
                      rtl/adapt/estimator_accumulator.sv rtl/adapt/estimator_results.sv \
                      rtl/adapt/estimator_energy.sv rtl/adapt/estimator_measure.sv \
-                     rtl/adapt/estimator_divider.sv rtl/dsp/dsp_mult18.sv
+                     rtl/adapt/estimator_divider.sv rtl/adapt/estimator_solve.sv \
+                     rtl/adapt/estimator_solve_engine.sv rtl/adapt/estimator_solve_divider.sv \
+                     rtl/adapt/estimator_solve_program.sv rtl/dsp/dsp_mult18.sv
 ESTIMATOR_CELLS   := $(shell yosys-config --datdir)/ecp5/cells_bb.v
 ESTIMATOR_TB      := tb/unit/estimator
 ESTIMATOR_MODEL   := model/adapt/src/estimator.cpp model/adapt/include/txlc/adapt.h
@@ -159,3 +161,17 @@ estimator-ooc-report:
 	    if [ "$$fmax" != missing ] && awk "BEGIN { exit !($$fmax < 164) }"; then fail=$$((fail + 1)); fi; \
 	done; done; \
 	echo "estimator-ooc: $$fail misses of 164 MHz, hold failures or missing figures"; test $$fail -eq 0
+
+# Regenerate the solve program and compare it with the committed ROM
+ESTIMATOR_PROGRAM ?= rtl/adapt/estimator_solve_program.sv
+
+.PHONY: estimator-program
+estimator-program:
+	@mkdir -p $(ESTIMATOR_BUILD)
+	@python3 tools/estimator_solve_program.py $(ESTIMATOR_BUILD)/estimator_solve_program.sv
+	@if cmp -s $(ESTIMATOR_BUILD)/estimator_solve_program.sv $(ESTIMATOR_PROGRAM); then \
+	    echo "estimator-program: PASS, $(ESTIMATOR_PROGRAM) matches its generator"; \
+	else \
+	    diff $(ESTIMATOR_BUILD)/estimator_solve_program.sv $(ESTIMATOR_PROGRAM) | head -n 6; \
+	    echo "estimator-program: FAIL, $(ESTIMATOR_PROGRAM) differs from its generator"; exit 1; \
+	fi

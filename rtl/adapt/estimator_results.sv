@@ -34,9 +34,6 @@ module estimator_results #(
   output logic                det_precancelled,
 
   output logic                sol_valid,
-  output logic                sol_solved,
-  output logic [7:0][23:0]    sol_w_i,
-  output logic [7:0][23:0]    sol_w_q,
 
   input  logic                snap_start,
   output logic                snap_busy,
@@ -45,8 +42,13 @@ module estimator_results #(
   output logic [31:0]         snap_rho,
   output logic [31:0]         snap_total,
   output logic [31:0]         snap_spectrum,
-  output logic [7:0][23:0]    snap_w_i,
-  output logic [7:0][23:0]    snap_w_q,
+
+  // Snapshot totals and the solve slots, for the solve engine
+  output logic                total_valid,
+  output logic [5:0]          total_id,
+  output logic [47:0]         total_word,
+  output logic                solve_due,
+  output logic                snapshot_due,
 
   input  logic [6:0]          rd_addr,
   output logic [47:0]         rd_data
@@ -503,12 +505,11 @@ module estimator_results #(
     end
   end
 
-  // Window and snapshot solves are not built, so no weights are given
-  assign sol_solved = 1'b0;
-  assign sol_w_i    = '0;
-  assign sol_w_q    = '0;
-  assign snap_w_i   = '0;
-  assign snap_w_q   = '0;
+  assign total_valid  = low_valid && low_last;
+  assign total_id     = low_id;
+  assign total_word   = snap_sum;
+  assign solve_due    = due_now;
+  assign snapshot_due = due_snapshot;
 
   // Raw words, 49 reads r_even[0] and the words that are always zero read as zero
   logic [5:0]  read_word;

@@ -164,6 +164,11 @@ module leakage_estimator #(
     assign snap_w_q         = '0;
     assign rd_data          = '0;
   end else begin : results
+    logic        total_valid;
+    logic [5:0]  total_id;
+    logic [47:0] total_word;
+    logic        solve_due, snapshot_due;
+
     assign sum_peer_out_valid = 1'b0;
     assign sum_peer_out       = '0;
 
@@ -173,9 +178,16 @@ module leakage_estimator #(
       .r0_valid, .r0, .word_valid, .word_id, .word,
       .det_valid, .det_solvable, .det_rho, .det_total, .det_spectrum, .det_rx_power, .det_ref_power,
       .det_out_power, .det_ref_stale, .det_ref_lost, .det_rx_stale, .det_precancelled,
-      .sol_valid, .sol_solved, .sol_w_i, .sol_w_q,
+      .sol_valid,
       .snap_start, .snap_busy, .snap_done, .snap_solvable, .snap_rho, .snap_total, .snap_spectrum,
-      .snap_w_i, .snap_w_q, .rd_addr, .rd_data
+      .total_valid, .total_id, .total_word, .solve_due, .snapshot_due, .rd_addr, .rd_data
+    );
+
+    // Channel solve of the windows and snapshots
+    estimator_solve channel (
+      .dp_clk, .dp_rst, .window_end, .word_valid, .word_id, .word,
+      .total_valid, .total_id, .total_word, .solve_due, .snapshot_due,
+      .sol_solved, .sol_w_i, .sol_w_q, .snap_w_i, .snap_w_q
     );
   end
 

@@ -11,7 +11,8 @@ timed at 163.84 MHz, on seeds 1, 2 and 3 side by side. The nine runs take about 
 
 ## Result
 
-The unit does not meet 164 MHz yet in A or in half 0 of B. Half 1 of B meets it on every seed.
+The unit does not meet 164 MHz yet in A or in half 0 of B. The table below is run 7, before the
+solve engine was added. The runs with the engine are under Solve engine. Half 1 of B meets it on every seed.
 COMB counts the LUT sites after packing, carry cells included.
 
 | Build | Seed 1 (MHz) | Seed 2 (MHz) | Seed 3 (MHz) | COMB | FF | MULT18X18D | EBR | Hold |
@@ -80,13 +81,49 @@ multiplexer, and the divider keeps its digit choice out of the reset and start l
 | 6 | divider choice without reset multiplexer, drain count without adder | 148.65 to 162.63 | 151.72 to 167.36 | 182.42 to 189.68 |
 | 7 | divider segments of 34, 40 and 28 bits, snapshot count kept as a count-down | 152.09 to 160.85 | 157.51 to 169.95 | 182.42 to 189.68 |
 
+| 8 | solve engine added | 37.37 to 39.10 | 36.76 to 37.38 | 182.42 to 189.68 |
+| 9 | engine's initial value and weight saturation a stage earlier and later | 46.00 to 47.02 | 44.17 to 46.56 | 182.42 to 189.68 |
+
 A run of B half 1 before run 2 was stopped early and is not in the table. It showed the
 `DET_WINDOW` decode in front of `take` at 114.39 to 124.49 MHz.
+
+## Solve engine
+
+Runs 8 and 9 include the LDL^H solve engine, with its two 48x64-bit products inferred from `*`
+and one register behind each. The engine takes the unit from 11,421 to 22,232 LUT sites in A (run 9),
+from 30 to 54 multipliers and from 4 to 18 EBRs. In run 8 every worst path went from the
+engine's pipeline control through the accumulator, its saturation and the 24-bit saturation of
+a weight, with about 10 ns of logic and 16 ns of routing.
+
+```
+a_s2 ERROR: Max frequency for clock 'dp_clk': 39.10 MHz (FAIL at 163.85 MHz)
+     clk-to-q results.channel.engine.product_op… -> setup results.channel.engine.out_data…
+     logic 10.28 ns, routing 16.29 ns (b0_s1)
+```
+
+Run 9 adds the diagonal load to the initial value a stage ahead and saturates each weight a
+cycle after it is written. The worst path then runs from the register file's EBR output
+through the operand select into the first product, with about 8 ns of logic and 9 to 10 ns of
+routing. The nine runs took 32 minutes on a loaded machine.
+
+```
+a_s3 ERROR: Max frequency for clock 'dp_clk': 47.02 MHz (FAIL at 163.85 MHz)
+     clk-to-q results.channel.engine.file_b_q.0.0.DOA13 -> setup results.channel.engine.product0…
+```
+
+The products and the wide rounding still sit in single stages. Splitting each product into
+registered 18x18 pieces would add pipeline stages, and every stage adds about 25 cycles to a
+solve, which the schedule of a window and a snapshot in one solve slot does not leave.
+
+| Build | Seed 1 (MHz) | Seed 2 (MHz) | Seed 3 (MHz) | COMB | FF | MULT18X18D | EBR | Hold |
+| --- | --- | --- | --- | --- | --- | --- | --- | --- |
+| A | 46.93 | 46.00 | 47.02 | 22232 | 17799 | 54 | 18 | no violation |
+| B, half 0 | 44.17 | 46.56 | 44.69 | 22525 | 18268 | 54 | 18 | no violation |
+| B, half 1 | 189.68 | 184.50 | 182.42 | 3658 | 7921 | 24 | 0 | no violation |
 
 ## Not checked
 
 Hold is read from each log by `flow/report.py`, which found no violation in any run. The unit
 is timed alone, with its ports unconstrained, so the paths from the shell and to the tap
 controller are not timed. Run 7 was not better than run 6 in A (best seed 160.85 against
-162.63 MHz), so the segment split is not shown to help. The solve engine is not built, so its multipliers, memory and paths
-are missing from every figure.
+162.63 MHz), so the segment split is not shown to help. Runs 1 to 7 have no solve engine.
