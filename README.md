@@ -33,61 +33,89 @@ independent, and ends with a line `N passed, M failed`.
 | `make model-test` | bit-exact model unit tests |
 | `make model-adapt-test` | estimator, tap controller and restore unit tests |
 | `make vectors-check` | regenerates the replay vectors and compares them with `tests/cases/datapath` |
-| `make lint` | Verilator `-Wall`, Icarus and Yosys `read_slang` on all RTL |
-| `make link-test`, `make dsp-test`, `make test-regbus`, `make test-clocking` | unit testbenches |
-| `make tb-top-short VARIANT=A` | the top-level testbench, short run |
+| `make lint` | Verilator `-Wall`, Icarus and Yosys `read_slang` on all RTL of the top level |
+| `make link-test`, `make dsp-test`, `make test-regbus`, `make test-clocking` | unit testbenches of the shell, aligner and canceller, register bus and clocking |
+| `make restore-test` | restore domain unit testbench |
+| `make capture-test` | capture path unit testbench against the SDRAM part model |
+| `make estimator-test` | leakage estimator unit testbench (fails until the solve engine exists, see Open) |
+| `make tap-history-test` | tap-gradient history against the model |
+| `make tb-top-short` | the top-level testbench, short run, A and B |
 | `make synth pack VARIANT=A` | synthesis and packing for the device |
 | `make pins-check` | constraints against the Trellis package database |
 | `python3 tools/mutants.py run` | planted-bug check |
 | `make model` | Murphi models of the capture protocol (outside CI) |
 | `make model-runs` | closed-loop model runs (outside CI) |
-| `make pnr-both` | full-device place and route of A and B (outside CI) |
-| `make dsp-ooc`, `make ooc UNIT=...` | out-of-context timing of one unit |
+| `make capture-full` | full-depth capture at the B rate (outside CI, about 18 minutes on 12 cores) |
+| `make tb-top-full` | the top-level testbench, three seeds and longer traffic (outside CI) |
+| `make pnr-both`, `flow/pnr.sh V SEED heap` | full-device place and route (outside CI) |
+| `make ooc UNIT=...`, `make dsp-ooc`, `make capture-ooc`, `make estimator-ooc`, `make restore-ooc` | out-of-context timing of one unit |
 
 Build outputs go to `build/`, which you can make a link to a cache folder.
 
 ## Status
 
 Figures below come from the runs recorded in `runs/`, each of which names its
-command and the sources it ran on. The RTL figures (tests, synthesis, place and
-route) come from commit `d0113ca`, and the closed-loop model figures from model
-sources `d284f6037ae7608e` (the hash that `make model-runs` prints), which are
-unchanged since that commit.
+command and the sources it ran on. The test figures come from the CI run of
+commit `32e4309` and the unit testbench runs that the records name, the
+out-of-context figures from the trees each `runs/ooc` record names, the
+place-and-route figures from the netlists of commit `2ff27d4` (RTL unchanged
+through `7c8e00a`, whose region they used), and the closed-loop model figures
+from model sources `5708deed3515b213` (the hash that `make model-runs`
+prints), committed in `1582d74` and unchanged since.
+
+The image now holds the link shell, both aligners and cancellers, the register
+bus, the restore domain (DAC masters, restore sequencer, last good codes, the
+copy of the safety settings and the clock rule) and the capture path with its
+SDRAM controller. The leakage estimator is built as a unit (sums, detect
+measures, snapshots and its solve engine) and the tap controller only as its
+history ring, so neither is in the top level yet, and the analog loop does not
+run in the RTL.
 
 ### Met
 
 | Target | Result | Record |
 | --- | --- | --- |
-| Analog stage 25 dB within 20 ms from cold, A and B | 25 dB held from 2.75 to 4.0 ms, convergence reported at 6.2 to 10.0 ms | `runs/model/cold.md` |
-| Digital stage 20 dB more, 45 dB in total, drifting leakage | total minimum 53.2 to 55.1 dB from cold | `runs/model/cold.md` |
-| Restore within 100 µs, no step above the limit | worst 64.2 µs (A), 74.9 µs (B) from the largest legal distance with a frame in flight at the slowest oscillator | `runs/model/restore.md` |
-| Tap phase errors up to 180° and gain errors | met, except one interval below (digital share) | `runs/model/taperr.md` |
-| Smallest legal step limit with the largest window | convergence at 13.5 ms (A), 9.8 ms (B) | `runs/model/limits.md` |
-| Cold start with no false divergence, under uplink bursts | no rule fired, 53.7 dB or more in total | `runs/model/coldseq.md` |
+| Analog stage 25 dB within 20 ms from cold, A and B | 25 dB held from 3.0 to 4.0 ms, convergence reported at 6.6 to 10.1 ms | `runs/model/cold.md` |
+| Digital stage 20 dB more, 45 dB in total, drifting leakage | total minimum 53.4 to 54.5 dB from cold | `runs/model/cold.md` |
+| Restore within 100 µs, no step above the limit (model) | worst 72.24 µs (A), 72.25 µs (B) from 384 codes with a frame in flight at the slowest oscillator | `runs/model/restore.md` |
+| Restore within 100 µs, no step above the limit (restore domain RTL alone) | 72.93 µs from the request at the port to the DAC settled, against the unit's share of 90.625 µs, at the slowest oscillator; every LDAC checked against the limit | `make restore-test`, `tb/unit/restore/README.md` |
+| Tap phase errors up to 180° and gain errors | met | `runs/model/taperr.md` |
+| Smallest legal step limit with the largest window | convergence at 15.1 ms (A), 11.9 ms (B) with bursts over the measurement | `runs/model/limits.md` |
+| Cold start with no false divergence, under uplink bursts | no rule fired, 53.6 dB or more in total | `runs/model/coldseq.md` |
 | Each finding of the second review on the algorithm | fault shown without its fix and met with it in A and B, except the slow-divergence run in A (Open) | `runs/model/fault-*.md` |
-| RTL matches the bit-exact model sample for sample | aligner and canceller vectors, A and B; every output sample of the top-level short runs | `make dsp-test`, `make tb-top-short` |
+| Model follows the tap controller RTL's schedule | late action of steps whose engine work does not fit, normal matrix from the first half of a pair, 36-bit saturation; every run rerun | `runs/model/README.md` |
+| RTL matches the bit-exact model sample for sample | aligner and canceller vectors, A and B; every output sample of the top-level short runs; estimator sums and detect measures in every window of its unit tests | `make dsp-test`, `make tb-top-short`, `make estimator-smoke` |
 | Pin-to-pin latency under 1 µs, the same after every reset and relock | 51.25 cycles less the ASIC launch time (417 ns), unchanged through drops, resets and relocks | `doc/spec/latency.rst`, `tb-top-short` |
 | A stopped link never replays old samples | invalid latch through a 16-multiframe epoch wrap | `make link-test`, `tag_wrap` |
-| Each unit alone at 164 MHz or better | link units 173 to 352 MHz, aligner 172.98 MHz, canceller 173.73 MHz worst of three seeds, register bus at 4/3 of its clocks | `runs/ooc/` |
-| Both variants placed and routed on the full device | every clock met on all four seeds of A and on seeds 1, 3 and 4 of B (the committed seed 1 included), `dp_clk` slack 0.175 to 0.851 ns; A uses 20213 LUT sites, 6 EBR and 60 multipliers, B 17776, 6 and 60 | `runs/pnr/05_crc_tree_apply.md` |
-| Every port has its pin, bank and I/O standard | 130 pins, checked against the Trellis database | `make pins-check`, `doc/spec/pins.rst` |
+| SYSREF at any whole number of multiframes | periods 1, 3, 4 and 5 and host arms in traffic | `make link-test`, `sysref_period_3`, `sysref_period_4` |
+| Capture and readback at the top level, A and B | one page captured and read back over the host SPI, every sample read compared with what the links sent | `tb-top-short` (capture) |
+| Full-depth capture at the B rate without overrun | 32768 pages (182.1 ms), all 16,777,216 words checked, no SDRAM model error, worst refresh gap 854 cycles | `make capture-full`, `runs/capture/full_depth.md` |
+| SDRAM commands checked against the part | every command at the pins checked against the bank state and the assumed timing in 51 unit runs and in every top-level run; every Murphi counterexample trace is a unit test | `make capture-test` |
+| Each domain's reset alone, access in the first cycle after it | shell, register bus, restore domain (dp, ctrl, osc power-on) and capture path (dp, sdram, ctrl) | unit testbenches, `domain_resets` |
+| Lost reference interrupt through a loss of the radio reference | `host_irq_n` low while the ctrl domain is in reset, cause and enables readable after the relock | `irq_reference_lost` |
+| Every port has its pin, bank and I/O standard | 130 pins, checked against the Trellis database; 57 SDRAM pin registers packed into I/O cells | `make pins-check`, `make capture-pins` |
 | Capture protocol model-checked before its RTL | message model 1.55 M states, pipeline model 0.79 M states, no error; four protocol faults found and settled | `make model`, `doc/spec/capture_sdram.rst` |
+| Hold reported on every place-and-route run | one hold line per clock from nextpnr's routed analysis, no violation on any run | `flow/report.py`, `runs/pnr/` |
 | Planted bugs caught | 6 live rows (one in the constraints) all caught, one row shown equivalent | `tests/mutants/table.tsv` |
-
+| Both variants placed and routed on the full device with the capture path and the restore domain | committed seed 1 meets every clock in A (`dp_clk` 143.88, `sdram_clk` 169.46 MHz) and B (129.63 and 166.20 MHz) with the SDRAM core region; no hold violation on any run; A uses 24,489 LUT sites, 8 EBRs and 60 multipliers, B 22,101, 8 and 60 | `runs/pnr/08_capture_restore_region.md` |
+| Clock crossings bounded in the routed delays | every register-to-register crossing listed and within its bound in A seed 2 and B seed 1 (4401 and 2684 register pairs); five planted faults fail the check | `make crossing-check`, `runs/pnr/07_crossings.md`, `runs/pnr/08_capture_restore_region.md` |
+| Earlier full-die misses fixed at their cause | the canceller's load strobe registered a cycle ahead (B seed 2 from 108.52 to 139.94 MHz), the SDRAM controller core kept in one region | `runs/pnr/06_load_strobe_hold.md`, `runs/pnr/08_capture_restore_region.md` |
 ### Open
 
 | Item | State |
 | --- | --- |
-| Digital stage share of 20 dB in every 0.25 ms interval | missed in some intervals of five branches (17.0 to 19.98 dB) while the total stays at 45.99 dB or more; the canceller's own floor in strong uplink limits it. Three attempts are recorded in `runs/model/power.md`. |
-| Slow divergence (second review, good pointer follows the walk) | the fixed baseline and the held-at-reach rule raise the alarm in A and B, but each alarm's re-measure can raise the baseline by up to one good margin, so in A the restored residual ends 0.6 dB under its bound (`runs/model/fault-d.md`) |
-| Leakage estimator, analog tap controller, supervisor, DAC masters, restore domain RTL | specified and modelled bit-exact, RTL not built; their pins sit at idle levels |
-| Capture path and SDRAM controller RTL | specified and model-checked, RTL not built; the SDRAM pins sit at idle levels |
-| Fixed shell regions and boundary registers | not floorplanned yet; `dp_clk` keeps only 0.175 ns of slack on B seed 3, limited by the cross-die coefficient route, and the floorplan is the next fix |
-| B seed 2 misses `dp_clk` (108.52 MHz) | the canceller's coefficient load strobe is formed from `in_valid` in the same cycle and crosses the die twice in B; the next fix registers it a cycle ahead, as was done for the aligner (`runs/pnr/05_crc_tree_apply.md`) |
-| Crossing check on routed delays | crossings are listed in the clock plan, the project check is not built |
-| Release checks | line coverage, the smoke test on the synthesized netlist, the full-length rate runs and the release seeds on a floorplanned netlist are not done. `make test-clocking` runs the whole top level in Icarus and checks for no unknown control output after reset, only on the pins it lists |
-| Top-level tests that need unbuilt units | `restore_lost_reference` and `step_limit_lowered` fail in the full run until the tap controller and DAC masters exist |
-| SYSREF every 4 multiframes | outside the assumed 8-multiframe period; `sysref_period_4` fails in the full run |
+| Analog tap controller and the dp_clk supervisor rules in RTL | only the history ring is built (56,205 checks against the model, 180.77 MHz out of context); the architecture and cycle budget are in the tap controller section. Until it exists the restore domain's dp_clk ports are idle, the analog loop does not close at the top level, `restore_lost_reference` and `step_limit_lowered` fail on purpose in the full run, and `STEP_LIMIT` writes are rejected |
+| Leakage estimator at 64-slot windows | `make estimator-test` passes 17 of 25 cases. The 8 cases with 64-slot windows fail on `sol_solved` and zero weights, because one solve engine solves about one window in six at that size while the testbench expects every window solved; every window and snapshot the engine does solve matches the model bit for bit. Solving them all needs about five engines, which the device's multipliers cannot give, so the schedule (the model's or the testbench's expectation) needs a decision |
+| Leakage estimator out of context | 44 to 47 MHz with the solve engine against 164 MHz (152.09 to 160.88 MHz without it); the engine's register file EBR feeds an unpipelined 48x64 product. Without the engine, the rho divider's choice, the accumulator carry segments and the detect enable limit it (`runs/ooc/estimator/README.md`) |
+| Capture path `sdram_clk` out of context | 175.90 / 184.37 / 180.67 MHz on seeds 1 to 3 against 204.8 MHz after three attempts (SELECT rebuilt, EBR output register, registered job choice); the readiness flag inputs, five to six LUTs with about 4 ns of routing, limit it (`runs/ooc/capture/README.md`) |
+| Release seeds | with the SDRAM core region B seed 2 misses `sdram_clk` by 25 ps (part of the command choice in the pin module sits outside the region, the next fix is in the record), and A seeds 2 to 4 and B seeds 3 and 4 had not finished routing, so no variant yet shows a second met seed on this netlist |
+| Closed loop at the top level and the full-length closed-loop run | not possible until the estimator's solve and the tap controller exist; the DAC bus models at the pins already fail any step above the limit in force |
+| Digital stage share of 20 dB in every 0.25 ms interval | missed in four branches (16.62 to 19.78 dB) while the total stays at 46.50 dB or more; the canceller's own floor in strong uplink and the drift outside a narrowed band limit it. Three attempts are recorded in `runs/model/power.md` |
+| Slow divergence (second review, good pointer follows the walk) | not met in A after three attempts: restored residual 27.92 dB, best 28.42 dB, against 28.46 dB, because the leakage drifts during the walk and the first walk step lies inside the good margin; A without the fix restores the same codes, so the fault is not shown in A (met and shown in B, `runs/model/fault-d.md`) |
+| Unit resources | the estimator (22,232 LUT sites, 18 EBRs and 54 multipliers with its solve engine) and the register bus with the restore domain (about 5,190 LUT sites) exceed the requirements' estimates, which are estimates only; two estimators with 54 multipliers each would leave A short of multipliers for the tap controllers (`runs/units.md`) |
+| Fixed shell regions and boundary registers | only the SDRAM core region exists; the link shells and the boundary registers are not placed in fixed regions yet |
+| Release checks | line coverage, the smoke test on the synthesized netlist and the release seeds on a floorplanned netlist are not done. `make test-clocking` runs the whole top level in Icarus and checks for no unknown control output after reset, only on the pins it lists |
+| Capture lockout fix | a new trigger now clears the flag of a page that lost a word (found by an equivalence bench of the SDRAM controller, outside the tree); no unit test reaches that case yet |
 
 Every assumed external figure (radio reference 30.72 MHz, SYSREF period,
 oscillator tolerance, DAC SPI timing and settling, SDRAM part timing) is
@@ -99,7 +127,7 @@ top edge, because CABGA381 bonds only configuration bank 8 on the bottom edge
 
 | Folder | Contents |
 | --- | --- |
-| `rtl/` | SystemVerilog: `link/`, `dsp/`, `ctrl/`, `top/`, `common/`, and `sim/ecp5/` behavioural models of the ECP5 primitives for simulation only |
+| `rtl/` | SystemVerilog: `link/`, `dsp/`, `ctrl/`, `capture/`, `restore/`, `adapt/` (estimator and tap history), `top/`, `common/`, and `sim/ecp5/` behavioural models of the ECP5 primitives for simulation only |
 | `model/` | C++ models: `bitexact/` datapath, `analog/` analog path, `adapt/` estimator, tap controller and restore domain |
 | `tb/` | top-level testbench (`top/`) and unit testbenches (`unit/`) |
 | `formal/murphi/` | Murphi models of the capture protocol |
