@@ -100,10 +100,12 @@ met.
        (domain resets of the capture path), ``make restore-test``
        (dp_reset, ctrl_reset and osc_power_on: each domain's reset alone in
        mid-traffic with an access in the first cycle after it, no phantom
-       transfer or code step), top-level test domain_resets
-     - exists (link-test, test-regbus, model-murphi, restore-test and
-       domain_resets met), not built yet (capture FIFO resets at RTL, in the
-       capture unit testbench)
+       transfer or code step), ``make capture-test`` (reset_dp,
+       reset_sdram and reset_ctrl: each alone in mid-capture with a trigger
+       or register read in the first cycle after it), top-level test
+       domain_resets
+     - exists (link-test, test-regbus, model-murphi, restore-test,
+       capture-test and domain_resets met)
    * - DR-5
      - serious
      - Receive link 0 stops in A. The elastic buffer's read side follows

@@ -90,16 +90,17 @@ run in the RTL.
 | SYSREF at any whole number of multiframes | periods 1, 3, 4 and 5 and host arms in traffic | `make link-test`, `sysref_period_3`, `sysref_period_4` |
 | Capture and readback at the top level, A and B | one page captured and read back over the host SPI, every sample read compared with what the links sent | `tb-top-short` (capture) |
 | Full-depth capture at the B rate without overrun | 32768 pages (182.1 ms), all 16,777,216 words checked, no SDRAM model error, worst refresh gap 854 cycles | `make capture-full`, `runs/capture/full_depth.md` |
-| SDRAM commands checked against the part | every command at the pins checked against the bank state and the assumed timing in 51 unit runs and in every top-level run; every Murphi counterexample trace is a unit test | `make capture-test` |
+| SDRAM commands checked against the part | every command at the pins checked against the bank state and the assumed timing in 51 unit runs and in every top-level run; every counterexample trace of the model checked before the RTL is a unit test | `make capture-test` |
 | Each domain's reset alone, access in the first cycle after it | shell, register bus, restore domain (dp, ctrl, osc power-on) and capture path (dp, sdram, ctrl) | unit testbenches, `domain_resets` |
 | Lost reference interrupt through a loss of the radio reference | `host_irq_n` low while the ctrl domain is in reset, cause and enables readable after the relock | `irq_reference_lost` |
 | Every port has its pin, bank and I/O standard | 130 pins, checked against the Trellis database; 57 SDRAM pin registers packed into I/O cells | `make pins-check`, `make capture-pins` |
-| Capture protocol model-checked before its RTL | message model 1.55 M states, pipeline model 0.79 M states, no error; four protocol faults found and settled | `make model`, `doc/spec/capture_sdram.rst` |
+| Capture protocol model-checked before its RTL, and its pipeline again as built | message model 1.55 M states, pipeline model 0.13 M states and 0.71 M at the full refresh interval, no error; four protocol faults found and settled before the RTL; 14 of 14 planted model faults found | `make model`, `make model-murphi-selftest`, `doc/spec/capture_sdram.rst` |
 | Hold reported on every place-and-route run | one hold line per clock from nextpnr's routed analysis, no violation on any run | `flow/report.py`, `runs/pnr/` |
 | Planted bugs caught | 6 live rows (one in the constraints) all caught, one row shown equivalent | `tests/mutants/table.tsv` |
 | Both variants placed and routed on the full device with the capture path and the restore domain | committed seed 1 meets every clock in A (`dp_clk` 143.88, `sdram_clk` 169.46 MHz) and B (129.63 and 166.20 MHz) with the SDRAM core region; no hold violation on any run; A uses 24,489 LUT sites, 8 EBRs and 60 multipliers, B 22,101, 8 and 60 | `runs/pnr/08_capture_restore_region.md` |
 | Clock crossings bounded in the routed delays | every register-to-register crossing listed and within its bound in A seed 2 and B seed 1 (4401 and 2684 register pairs); five planted faults fail the check | `make crossing-check`, `runs/pnr/07_crossings.md`, `runs/pnr/08_capture_restore_region.md` |
 | Earlier full-die misses fixed at their cause | the canceller's load strobe registered a cycle ahead (B seed 2 from 108.52 to 139.94 MHz), the SDRAM controller core kept in one region | `runs/pnr/06_load_strobe_hold.md`, `runs/pnr/08_capture_restore_region.md` |
+
 ### Open
 
 | Item | State |
@@ -114,8 +115,9 @@ run in the RTL.
 | Slow divergence (second review, good pointer follows the walk) | not met in A after three attempts: restored residual 27.92 dB, best 28.42 dB, against 28.46 dB, because the leakage drifts during the walk and the first walk step lies inside the good margin; A without the fix restores the same codes, so the fault is not shown in A (met and shown in B, `runs/model/fault-d.md`) |
 | Unit resources | the estimator (22,232 LUT sites, 18 EBRs and 54 multipliers with its solve engine) and the register bus with the restore domain (about 5,190 LUT sites) exceed the requirements' estimates, which are estimates only; two estimators with 54 multipliers each would leave A short of multipliers for the tap controllers (`runs/units.md`) |
 | Fixed shell regions and boundary registers | only the SDRAM core region exists; the link shells and the boundary registers are not placed in fixed regions yet |
-| Release checks | line coverage, the smoke test on the synthesized netlist and the release seeds on a floorplanned netlist are not done. `make test-clocking` runs the whole top level in Icarus and checks for no unknown control output after reset, only on the pins it lists |
+| Release checks | line coverage and the smoke test on the synthesized netlist are not done. `make test-clocking` runs the whole top level in Icarus and checks for no unknown control output after reset, only on the pins it lists |
 | Capture lockout fix | a new trigger now clears the flag of a page that lost a word (found by an equivalence bench of the SDRAM controller, outside the tree); no unit test reaches that case yet |
+| Traces of the as-built pipeline model | the six new counterexample traces in `tests/cases/murphi` (guard cycle, spare word, chain flags, idle bus cycle, last page, FIFO depth) are not replayed by the capture unit testbench yet, and two replayed traces still assume the timing before the guard cycle |
 
 Every assumed external figure (radio reference 30.72 MHz, SYSREF period,
 oscillator tolerance, DAC SPI timing and settling, SDRAM part timing) is
