@@ -97,7 +97,7 @@ run in the RTL.
 | Capture protocol model-checked before its RTL, and its pipeline again as built | message model 1.55 M states, pipeline model 0.13 M states and 0.71 M at the full refresh interval, no error; four protocol faults found and settled before the RTL; 14 of 14 planted model faults found | `make model`, `make model-murphi-selftest`, `doc/spec/capture_sdram.rst` |
 | Hold reported on every place-and-route run | one hold line per clock from nextpnr's routed analysis, no violation on any run | `flow/report.py`, `runs/pnr/` |
 | Planted bugs caught | 6 live rows (one in the constraints) all caught, one row shown equivalent | `tests/mutants/table.tsv` |
-| Both variants placed and routed on the full device with the capture path and the restore domain | committed seed 1 meets every clock in A (`dp_clk` 143.88, `sdram_clk` 169.46 MHz) and B (129.63 and 166.20 MHz) with the SDRAM core region; no hold violation on any run; A uses 24,489 LUT sites, 8 EBRs and 60 multipliers, B 22,101, 8 and 60 | `runs/pnr/08_capture_restore_region.md` |
+| Both variants placed and routed on the full device with the capture path and the restore domain | the committed seed 1 and seed 3 meet every clock in A (`dp_clk` 143.88 and 141.02, `sdram_clk` 169.46 and 183.35 MHz) and B (129.63 and 140.51, 166.20 and 164.18 MHz) with the SDRAM core region; no hold violation on any run; A uses 24,489 LUT sites, 8 EBRs and 60 multipliers, B 22,101, 8 and 60 | `runs/pnr/08_capture_restore_region.md` |
 | Clock crossings bounded in the routed delays | every register-to-register crossing listed and within its bound in A seed 2 and B seed 1 (4401 and 2684 register pairs); five planted faults fail the check | `make crossing-check`, `runs/pnr/07_crossings.md`, `runs/pnr/08_capture_restore_region.md` |
 | Earlier full-die misses fixed at their cause | the canceller's load strobe registered a cycle ahead (B seed 2 from 108.52 to 139.94 MHz), the SDRAM controller core kept in one region | `runs/pnr/06_load_strobe_hold.md`, `runs/pnr/08_capture_restore_region.md` |
 
@@ -109,7 +109,7 @@ run in the RTL.
 | Leakage estimator at 64-slot windows | `make estimator-test` passes 17 of 25 cases. The 8 cases with 64-slot windows fail on `sol_solved` and zero weights, because one solve engine solves about one window in six at that size while the testbench expects every window solved; every window and snapshot the engine does solve matches the model bit for bit. Solving them all needs about five engines, which the device's multipliers cannot give, so the schedule (the model's or the testbench's expectation) needs a decision |
 | Leakage estimator out of context | 44 to 47 MHz with the solve engine against 164 MHz (152.09 to 160.88 MHz without it); the engine's register file EBR feeds an unpipelined 48x64 product. Without the engine, the rho divider's choice, the accumulator carry segments and the detect enable limit it (`runs/ooc/estimator/README.md`) |
 | Capture path `sdram_clk` out of context | 175.90 / 184.37 / 180.67 MHz on seeds 1 to 3 against 204.8 MHz after three attempts (SELECT rebuilt, EBR output register, registered job choice); the readiness flag inputs, five to six LUTs with about 4 ns of routing, limit it (`runs/ooc/capture/README.md`) |
-| Release seeds | with the SDRAM core region B seed 2 misses `sdram_clk` by 25 ps (part of the command choice in the pin module sits outside the region, the next fix is in the record), and A seeds 2 to 4 and B seeds 3 and 4 had not finished routing, so no variant yet shows a second met seed on this netlist |
+| Release seeds | with the SDRAM core region B seed 2 misses `sdram_clk` by 25 ps (part of the command choice in the pin module sits outside the region, the next fix is in the record), and A seeds 2 and 4 and B seed 4 had not finished routing, so not all four seeds are reported yet |
 | Closed loop at the top level and the full-length closed-loop run | not possible until the estimator's solve and the tap controller exist; the DAC bus models at the pins already fail any step above the limit in force |
 | Digital stage share of 20 dB in every 0.25 ms interval | missed in four branches (16.62 to 19.78 dB) while the total stays at 46.50 dB or more; the canceller's own floor in strong uplink and the drift outside a narrowed band limit it. Three attempts are recorded in `runs/model/power.md` |
 | Slow divergence (second review, good pointer follows the walk) | not met in A after three attempts: restored residual 27.92 dB, best 28.42 dB, against 28.46 dB, because the leakage drifts during the walk and the first walk step lies inside the good margin; A without the fix restores the same codes, so the fault is not shown in A (met and shown in B, `runs/model/fault-d.md`) |

@@ -58,15 +58,17 @@ netlists.
 | --- | --- | --- | --- | --- | --- |
 | A seed 1 | 143.88 | 169.46 | `rx0_sclk` 157.65, `rx1_sclk` 156.57, `ctrl_clk` 73.68, `osc_clk` 85.01 | 1297 s | met |
 | B seed 1 | 129.63 | 166.20 | `rx0_sclk` 155.18, `rx1_sclk` 145.35, `ctrl_clk` 84.17, `osc_clk` 87.02 | 2037 s | met |
+| A seed 3 | 141.02 | 183.35 | `rx0_sclk` 158.45, `rx1_sclk` 144.51, `ctrl_clk` 82.47, `osc_clk` 81.86 | 2557 s | met |
 | B seed 2 | 135.61 | 153.02 | `rx0_sclk` 146.61, `rx1_sclk` 162.07, `ctrl_clk` 84.82, `osc_clk` 83.89 | 1533 s | `sdram_clk` misses by 0.025 ns |
-| A seeds 2 to 4, B seeds 3 and 4 | | | | over 2400 s | still routing when this record was written |
+| B seed 3 | 140.51 | 164.18 | `rx0_sclk` 160.46, `rx1_sclk` 157.04, `ctrl_clk` 82.81, `osc_clk` 87.23 | 2468 s | met |
+| A seeds 2 and 4, B seed 4 | | | | over 2900 s | still routing when this record was written |
 
 No run reports a hold violation (`flow/report.py` quotes each clock's routed
 path header from the same analysis as the hold check).
 
-The committed seed 1 meets every clock in both variants, and A routes in a
-third of the time it took without the region. B seed 2 misses `sdram_clk` by
-25 ps. Its worst path leaves the region: part of the command choice sits in
+The committed seed 1 and seed 3 meet every clock in both variants, and A
+seed 1 routes in a third of the time it took without the region. B seed 2
+misses `sdram_clk` by 25 ps. Its worst path leaves the region: part of the command choice sits in
 the pin module (`capture.pins.next_command`), whose cells are not in the
 region, and was placed at x = 28, with 0.98 ns routes out and back:
 
@@ -79,8 +81,9 @@ Info:    routing  0.98  5.47 Net capture.pins.next_command_LUT4_Z_1_B_LUT4_D_Z[2
 
 The next fix puts the pin module's logic cells, but not its I/O cells, into
 the region as well. The release needs the committed seed and at least one
-other to meet every clock in each variant, which A and B do not show yet,
-because the other seeds had not finished.
+other to meet every clock in each variant, which A (seeds 1 and 3) and B
+(seeds 1 and 3) now show on this netlist, with all four seeds reported once
+the remaining runs end.
 
 ## Crossings
 
