@@ -36,7 +36,9 @@ clock on this netlist (seeds 1 and 3 ran with the region before this change).
 
 ## Not finished
 
-A seeds 2 and 4 with this region are in the table of the next record if they
-finish; they had not finished after 6,600 s on the loaded machine when this
-record was written. The complete image (estimators and tap controllers in
-the top level) replaces these netlists, and its eight runs use this region.
+A seeds 2 and 4 with this region were stopped after about 6,600 s of
+routing to free the machine. The router was still converging slowly (seed 2
+had 6,173 arcs left after 330,000 iterations, down from 104,133), as on the
+previous region, where they also did not finish. The complete image
+(estimators and tap controllers in the top level) replaces these netlists, and
+its runs use this region.
