@@ -66,3 +66,32 @@ $(ADAPT_RUNS)/%.log: $(ADAPT_RUN)
 model-runs: $(ADAPT_RUN_LOGS)
 	@echo "model-runs: model sources sha256 $$(cat $$(find model/analog model/adapt model/bitexact mk/model_adapt.mk -type f | LC_ALL=C sort) | sha256sum | cut -c1-16)"
 	@bash model/adapt/runs/summary.sh $(ADAPT_RUN_LOGS)
+
+# Record the controller calls of a few runs and show that the trace leaves their logs unchanged
+ADAPT_TRACE_OUT  := $(ADAPT_OUT)/trace
+ADAPT_TRACE_RUNS := cold_B limits_A fault-b_A fault-e_B
+ADAPT_TRACE_KINDS := reset write_settings on_detect act_slot on_window on_readback on_restore_done \
+                     on_step_limit_ack snapshot_start snapshot_result
+
+.PHONY: model-adapt-trace
+
+model-adapt-trace: $(ADAPT_RUN) $(patsubst %,$(ADAPT_RUNS)/%.log,$(ADAPT_TRACE_RUNS))
+	@mkdir -p $(ADAPT_TRACE_OUT)
+	@status=0; for name in $(ADAPT_TRACE_RUNS); do \
+	    scenario=$${name%%_*}; variant=$${name#*_}; \
+	    echo "model-adapt-trace: $(ADAPT_RUN) $$scenario $$variant --trace $(ADAPT_TRACE_OUT)/$$name.trace"; \
+	    rm -f $(ADAPT_TRACE_OUT)/$$name.trace; \
+	    $(ADAPT_RUN) $$scenario $$variant --csv /dev/null --trace $(ADAPT_TRACE_OUT)/$$name.trace \
+	        > $(ADAPT_TRACE_OUT)/$$name.log 2>&1; echo "exit $$?" >> $(ADAPT_TRACE_OUT)/$$name.log; \
+	    if cmp -s $(ADAPT_TRACE_OUT)/$$name.log $(ADAPT_RUNS)/$$name.log; then \
+	        echo "model-adapt-trace: $$name log identical, $$(wc -l < $(ADAPT_TRACE_OUT)/$$name.trace) calls"; \
+	    else \
+	        echo "model-adapt-trace: $$name log differs from the untraced run"; status=1; \
+	    fi; \
+	done; \
+	for kind in $(ADAPT_TRACE_KINDS); do \
+	    count=$$(cat $(patsubst %,$(ADAPT_TRACE_OUT)/%.trace,$(ADAPT_TRACE_RUNS)) | grep -c "^$$kind "); \
+	    echo "model-adapt-trace: $$kind $$count calls"; \
+	    if [ "$$count" -eq 0 ]; then echo "model-adapt-trace: no $$kind call recorded"; status=1; fi; \
+	done; \
+	if [ $$status -eq 0 ]; then echo "model-adapt-trace: PASS"; else echo "model-adapt-trace: FAIL"; exit 1; fi

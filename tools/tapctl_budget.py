@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Cycle budget of the tap controller's engine calls from the operation counts of tapctl_opcount.py."""
+"""Cycle budget of the tap controller's engine calls from the operation counts of tapctl_opcount.py,
+and the model's kernel bounds against the engine's kernel cycles."""
 
 import argparse
 import json
@@ -62,9 +63,6 @@ PAIR_MEASURE = ({"rho cross energy": 16, "rho auto energy": 16, "spectrum r0 ene
                 {"rho ratio": 1, "spectrum ratio": 1, "total ratio": 1})
 COMPONENTS = {
     "pair measure": PAIR_MEASURE,
-    "snapshot solve": ({"factor E": 56, "factor D": 56, "factor L": 224, "factor L scale": 56,
-                        "solve forward": 112, "solve scale": 16, "solve back": 112, **PAIR_MEASURE[0]},
-                       {"factor reciprocal": 8, **PAIR_MEASURE[1]}),
     "pair projection": ({"projection": 128}, {}),
     "tap solve setup": ({"R times vector": 2048, "normal matrix": 576, "noise floor": 1,
                          "factor E": 28, "factor D": 28, "factor L": 56, "factor L scale": 28},
@@ -79,41 +77,56 @@ COMPONENTS = {
 }
 
 
-# Piece constants of the model's engine schedule and the work each one stands for
+# Kernel bound of the model, the engine kernel it stands for, and the counted work of the same kernel
 MODEL_CONSTANTS = {
-    "kPairMeasureCycles": "pair measure",
-    "kSnapshotSolveCycles": "snapshot solve",
-    "kTapSetupCycles": "tap solve setup",
-    "kPairProjectionCycles": "pair projection",
-    "kMeasureProjectionCycles": "cold-start projection",
-    "kStepCycles": "step or follow pass",
-    "kChangeLimitCycles": "change-limit evaluation",
-    "kHeldCrossCycles": "held cross-correlation",
-    "kCaptureCycles": "capture",
+    "kResponseClearCycles": ("RESPONSE_CLEAR", []),
+    "kSetColumnCycles": ("SET_COLUMN", []),
+    "kMeasureSolveCycles": ("MEASURE_SOLVE", ["cold-start projection", "tap solve setup", "step or follow pass"]),
+    "kPairMeasureCycles": ("PAIR_MEASURE", ["pair measure"]),
+    "kTapSetupCycles": ("TAP_SETUP", ["tap solve setup"]),
+    "kPairProjectionCycles": ("PROJECT", ["pair projection", "held cross-correlation"]),
+    "kStepCycles": ("STEP", ["step or follow pass"]),
+    "kFollowCycles": ("FOLLOW", ["step or follow pass"] * 4),
+    "kChangeLimitCycles": ("CHANGE_LIMIT", ["change-limit evaluation"]),
+    "kCaptureCycles": ("HELD_CROSS", ["capture"]),
 }
 
+# Cycles of the sequencer around every kernel: mailbox writes, start, done and result reads
+SEQUENCER_CYCLES = 64
 
-def check_model_constants(header):
-    """The model's piece constants must equal the pieces counted here at one lane"""
-    try:
-        with open(header) as handle:
-            text = handle.read()
-    except OSError as error:
-        print("tapctl_budget: cannot read %s (%s)" % (header, error))
-        return 1
+
+def check_model_constants(header, package):
+    """Every kernel bound of the model must cover the engine's kernel and the sequencer's cycles"""
+    texts = {}
+    for path in (header, package):
+        try:
+            with open(path) as handle:
+                texts[path] = handle.read()
+        except OSError as error:
+            print("tapctl_budget: cannot read %s (%s)" % (path, error))
+            return 1
     problems = 0
-    for constant, piece in MODEL_CONSTANTS.items():
-        match = re.search(r"constexpr int %s = (\d+);" % constant, text)
-        expected = component_cost(piece, 1)[0]
-        if not match:
-            print("tapctl_budget: %s not found in %s" % (constant, header))
+    print("%-24s %-16s %8s %8s %8s %10s" % ("model bound", "kernel", "model", "engine", "margin", "counted@1"))
+    for constant, (kernel, pieces) in MODEL_CONSTANTS.items():
+        bound = re.search(r"constexpr int %s = (\d+);" % constant, texts[header])
+        engine = re.search(r"localparam int KERNEL_CYCLES_%s\s*=\s*(\d+);" % kernel, texts[package])
+        if not bound or not engine:
+            print("tapctl_budget: %s not found in %s" % (constant if not bound else "KERNEL_CYCLES_" + kernel,
+                                                        header if not bound else package))
             problems += 1
-        elif int(match.group(1)) != expected:
-            print("tapctl_budget: %s is %s in the model, the %s counts %d cycles"
-                  % (constant, match.group(1), piece, expected))
+            continue
+        counted = sum(component_cost(piece, 1)[0] for piece in pieces)
+        margin = int(bound.group(1)) - int(engine.group(1)) - SEQUENCER_CYCLES
+        print("%-24s %-16s %8s %8s %8d %10s" % (constant, kernel, bound.group(1), engine.group(1), margin,
+                                                counted if pieces else "-"))
+        if margin < 0:
+            print("tapctl_budget: %s = %s does not cover %s, %s cycles and %d for the sequencer"
+                  % (constant, bound.group(1), kernel, engine.group(1), SEQUENCER_CYCLES))
             problems += 1
-        else:
-            print("tapctl_budget: %s = %d matches the %s" % (constant, expected, piece))
+    for constant in ("kSnapshotSolveCycles", "kMeasureProjectionCycles", "kHeldCrossCycles"):
+        if re.search(r"constexpr int %s\b" % constant, texts[header]):
+            print("tapctl_budget: %s is left in the model, but no kernel does its work" % constant)
+            problems += 1
     return problems
 
 
@@ -124,12 +137,9 @@ def component_cost(name, lanes):
     return math.ceil(passes / lanes) + divide, passes, divide
 
 
-def call_cost(lanes, snapshot=False, measure_end=False, pair=False, evaluations=0, follows=0, narrowed=False,
-              capture=False):
+def call_cost(lanes, measure_end=False, pair=False, evaluations=0, follows=0, narrowed=False, capture=False):
     """Engine cycles of one call from the work it does"""
     parts = []
-    if snapshot or measure_end:
-        parts.append("snapshot solve")
     if measure_end:
         parts += ["cold-start projection", "tap solve setup", "step or follow pass"]
     if pair:
@@ -199,8 +209,6 @@ def kind(label):
         return "track pair close"
     if "tap solve" in events and phase == "measure":
         return "measure end"
-    if "window solve" in events:
-        return "snapshot close (%s)" % phase
     return "other on_window (%s)" % phase
 
 
@@ -210,7 +218,9 @@ def main():
     parser.add_argument("--lanes", type=int, nargs="+", default=[1, 2])
     parser.add_argument("--ready", type=int, default=190, help="cycle after a window at which its sums are in")
     parser.add_argument("--header", default=os.path.join(ROOT, "model", "adapt", "include", "txlc", "adapt.h"),
-                        help="model header with the engine's piece constants")
+                        help="model header with the engine's kernel bounds")
+    parser.add_argument("--package", default=os.path.join(ROOT, "rtl", "adapt", "tap_pkg.sv"),
+                        help="RTL package with the engine's kernel cycles")
     args = parser.parse_args()
 
     runs = {"A": ["cold_A", "fault-b_A"], "B": ["cold_B", "fault-b_B"]}
@@ -258,9 +268,7 @@ def main():
     # The runs' worst calls must equal the sum of their pieces
     for (variant, call, lanes), entry in sorted(table.items()):
         expected = None
-        if call.startswith("snapshot close"):
-            expected = call_cost(lanes, snapshot=True)
-        elif call == "measure end":
+        if call == "measure end":
             expected = call_cost(lanes, measure_end=True)
         elif call == "track pair close":
             expected = call_cost(lanes, pair=True, evaluations=entry["evaluations"], follows=4)
@@ -271,7 +279,7 @@ def main():
     for lanes in args.lanes:
         print("track pair close, %d lane(s): %d cycles before convergence, %d with 16 change-limit evaluations"
               % (lanes, call_cost(lanes, pair=True, follows=4), call_cost(lanes, pair=True, evaluations=16, follows=4)))
-    failures += check_model_constants(args.header)
+    failures += check_model_constants(args.header, args.package)
     print("sums of a window are in at cycle %d, kSolveSlots ends at cycle 1024" % args.ready)
     if failures:
         print("tapctl_budget: FAIL, %d problems" % failures)

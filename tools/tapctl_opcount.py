@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Operation count of the analog tap controller per call, from closed-loop model runs."""
+"""Operation count of the analog tap controller per call, from closed-loop model runs, and with
+--lanes a check that every step charges the engine kernels that it performs."""
 
 import argparse
 import json
@@ -7,6 +8,7 @@ import os
 import shutil
 import subprocess
 import sys
+import time
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 
@@ -22,6 +24,13 @@ long last_cycles();
 void compare_cycles(long model, long counted);
 void begin(const char* kind, const void* owner, int phase, uint64_t slot);
 void end();
+void kernel(const char* name);
+void compare_kernels(long charged, long setup_charged);
+extern int kernel_mute;
+struct Kernel {
+    explicit Kernel(const char* name) { kernel(name); ++kernel_mute; }
+    ~Kernel() { --kernel_mute; }
+};
 struct Scope {
     Scope(const char* kind, const void* owner, int phase, uint64_t slot) { begin(kind, owner, phase, slot); }
     ~Scope() { end(); }
@@ -74,6 +83,7 @@ inline auto TC_DIV(const char* site, A a, B b) -> decltype(a / b)
 
 COUNTER_SOURCE = r"""// Operation counter of the controller copy
 #include "opcount.h"
+#include "txlc/adapt.h"
 
 #include <cstdio>
 #include <cstdlib>
@@ -109,6 +119,7 @@ struct Call {
     std::map<std::string, Site> mul;
     std::map<std::string, Site> div;
     std::map<std::string, long> events;
+    std::map<std::string, long> kernels;
 };
 
 struct Group {
@@ -266,6 +277,35 @@ long cycles_of(const Call& work)
 }
 
 long cycles_last = 0;
+Call kernels_last;
+std::map<const void*, bool> setup_pending;
+
+// Cycles of the kernels that a call performed, at the model's own bounds; FOLLOW is four passes
+long kernel_cycles(const Call& work)
+{
+    const std::map<std::string, long> bounds = {
+        {"RESPONSE_CLEAR", txlc::kResponseClearCycles}, {"SET_COLUMN", txlc::kSetColumnCycles},
+        {"MEASURE_SOLVE", txlc::kMeasureSolveCycles}, {"PAIR_MEASURE", txlc::kPairMeasureCycles},
+        {"PROJECT", txlc::kPairProjectionCycles}, {"STEP", txlc::kStepCycles},
+        {"CHANGE_LIMIT", txlc::kChangeLimitCycles}, {"HELD_CROSS", txlc::kCaptureCycles},
+        {"RAMP_DIVIDE", txlc::kRampDivideCycles}};
+    long cycles = 0;
+    for (const auto& [name, count] : work.kernels) {
+        if (name == "TAP_SETUP")
+            continue;
+        if (name == "FOLLOW_PASS") {
+            cycles += count % txlc::kFollowPasses ? 1L << 40 : count / txlc::kFollowPasses * txlc::kFollowCycles;
+            continue;
+        }
+        const auto bound = bounds.find(name);
+        if (bound == bounds.end()) {
+            std::fprintf(stderr, "opcount: no bound for kernel %s\n", name.c_str());
+            std::exit(4);
+        }
+        cycles += count * bound->second;
+    }
+    return cycles;
+}
 
 struct Dumper {
     ~Dumper() { dump(); }
@@ -275,6 +315,7 @@ struct Dumper {
 
 const char* prefix = "";
 int muted = 0;
+int kernel_mute = 0;
 int deferred_depth = 0;
 int real_depth = 0;
 int unused_depth = 0;
@@ -317,6 +358,35 @@ void begin(const char* kind, const void* owner, int phase, uint64_t slot)
 
 long last_cycles() { return cycles_last; }
 
+void kernel(const char* name)
+{
+    if (active && unused_depth == 0 && kernel_mute == 0)
+        ++call.kernels[name];
+}
+
+// The step's charged cycles, matrix setup apart, must equal its kernels at the model's bounds. The
+// setup is charged at the first half of a pair and performed with the pair close's tap solve.
+void compare_kernels(long charged, long setup_charged)
+{
+    if (muted)
+        return;
+    const long counted = kernel_cycles(kernels_last);
+    const auto setups = kernels_last.kernels.find("TAP_SETUP");
+    const bool solved = setups != kernels_last.kernels.end() && setups->second > 0;
+    if (setup_charged != 0 && setup_charged != txlc::kTapSetupCycles)
+        compare_cycles(setup_charged, txlc::kTapSetupCycles);
+    bool& pending = setup_pending[owner_now];
+    if (solved && !pending) {
+        compare_cycles(0, txlc::kTapSetupCycles);
+        return;
+    }
+    if (setup_charged)
+        pending = true;
+    if (kernels_last.events.count("pair"))
+        pending = false;
+    compare_cycles(charged, counted);
+}
+
 void compare_cycles(long model, long counted)
 {
     ++compared;
@@ -331,6 +401,7 @@ void end()
 {
     active = false;
     cycles_last = cycles_of(call);
+    kernels_last = call;
     if (muted)
         return;
 
@@ -603,22 +674,45 @@ EDITS = [
 ]
 
 
-# Schedule from the counted cycles: the model's own piece constants give way to the cycles that the
-# copy counts, with the pair's matrix setup and the anchor follow kept out of the step. Only with --lanes.
+# Engine kernels where the model's arithmetic performs them, and the check that each step charges
+# exactly those at the model's bounds. Only with --lanes; applied after the edits above.
 SCHEDULE_EDITS = [
     ("controller.cpp",
      "    const Actions actions = window_step(sums, solution, window_start_slot, result_slot);\n",
      "    const Actions actions = window_step(sums, solution, window_start_slot, result_slot);\n"
-     "    txlc::opcount::compare_cycles(work_cycles_, txlc::opcount::last_cycles());\n"
-     "    work_cycles_ = int(txlc::opcount::last_cycles());\n", 1),
+     "    txlc::opcount::compare_kernels(work_cycles_ + snapshot_cycles_ + after_cycles_, setup_cycles_);\n", 1),
+    ("estimator.cpp",
+     "void TapResponse::clear()\n{\n",
+     "void TapResponse::clear()\n{\n    txlc::opcount::kernel(\"RESPONSE_CLEAR\");\n", 1),
+    ("estimator.cpp",
+     "void TapResponse::set_column(int code, const CoefficientSet& plus, const CoefficientSet& minus, int delta)\n{\n",
+     "void TapResponse::set_column(int code, const CoefficientSet& plus, const CoefficientSet& minus, int delta)\n{\n"
+     "    txlc::opcount::kernel(\"SET_COLUMN\");\n", 1),
+    ("estimator.cpp",
+     "    txlc::opcount::event(\"window solve\");\n",
+     "    txlc::opcount::event(\"window solve\");\n    txlc::opcount::kernel(\"PAIR_MEASURE\");\n", 1),
     ("estimator.cpp",
      "    std::array<std::array<Wide, kLags>, kLags> matrix_lower{};\n",
-     "    txlc::opcount::Deferred deferred;\n"
+     "    txlc::opcount::kernel(\"PROJECT\");\n    txlc::opcount::kernel(\"TAP_SETUP\");\n"
      "    std::array<std::array<Wide, kLags>, kLags> matrix_lower{};\n", 1),
+    ("estimator.cpp",
+     "    txlc::opcount::event(\"gradient\");\n",
+     "    txlc::opcount::event(\"gradient\");\n    txlc::opcount::kernel(\"STEP\");\n", 1),
+    ("estimator.cpp",
+     "    txlc::opcount::event(\"follow\");\n",
+     "    txlc::opcount::event(\"follow\");\n    txlc::opcount::kernel(\"FOLLOW_PASS\");\n", 1),
+    ("estimator.cpp",
+     "    txlc::opcount::event(\".halving\");\n",
+     "    txlc::opcount::event(\".halving\");\n    txlc::opcount::kernel(\"CHANGE_LIMIT\");\n", 1),
+    ("estimator.cpp",
+     "WideVector relative_cross(const WindowSums& sums)\n{\n",
+     "WideVector relative_cross(const WindowSums& sums)\n{\n    txlc::opcount::kernel(\"HELD_CROSS\");\n", 1),
     ("controller.cpp",
-     "        for (int pass = 0; pass < kFollowPasses; ++pass) {\n",
-     "        txlc::opcount::Deferred deferred;\n"
-     "        for (int pass = 0; pass < kFollowPasses; ++pass) {\n", 1),
+     "    txlc::opcount::event(\"tap solve\");\n    const Steps solved = TapSolve(response_, last_snapshot_, residual).step(Steps{});\n",
+     "    txlc::opcount::event(\"tap solve\");\n    Steps solved{};\n"
+     "    txlc::opcount::kernel(\"RAMP_DIVIDE\");\n"
+     "    {\n        txlc::opcount::Kernel measure(\"MEASURE_SOLVE\");\n"
+     "        solved = TapSolve(response_, last_snapshot_, residual).step(Steps{});\n    }\n", 1),
 ]
 
 
@@ -704,12 +798,15 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--out", default=os.path.join(ROOT, "build", "tap_controller", "opcount"))
     parser.add_argument("--runs", nargs="+", default=["cold:A", "cold:B", "fault-b:A", "fault-b:B"])
-    parser.add_argument("--jobs", type=int, default=4)
+    parser.add_argument("--jobs", type=int, default=3, help="compiles and runs at a time")
     parser.add_argument("--lanes", type=int, default=0,
-                        help="schedule by the counted cycles with this many engine lanes (0: count only)")
+                        help="1: also check every step's charged kernels (the engine has one lane), 0: count only")
     parser.add_argument("--reference", default=os.path.join(ROOT, "build", "model", "adapt", "runs"),
                         help="logs of the model, which every run of the copy must reproduce")
     args = parser.parse_args()
+    if args.lanes not in (0, 1):
+        log("FAIL: the engine has one lane, --lanes %d is not a schedule of the design" % args.lanes)
+        return 1
 
     os.makedirs(args.out, exist_ok=True)
     copy = os.path.join(args.out, "model")
@@ -723,12 +820,14 @@ def main():
         log("FAIL: the instrumented copy does not build")
         return 1
 
-    # Run side by side, each with its own count file
+    # Run side by side, at most --jobs at a time, each with its own count file
     running = []
     for item in args.runs:
         scenario, variant = item.split(":")
         name = "%s_%s" % (scenario, variant)
         environment = dict(os.environ, TAPCTL_OPCOUNT_OUT=os.path.join(args.out, name + ".json"))
+        while sum(process.poll() is None for _, _, process in running) >= args.jobs:
+            time.sleep(0.5)
         log("running %s %s" % (scenario, variant))
         handle = open(os.path.join(args.out, name + ".log"), "w")
         running.append((name, handle, subprocess.Popen([binary, scenario, variant], stdout=handle,
@@ -747,18 +846,18 @@ def main():
             continue
         log("%s: run exit %d, counts in %s" % (name, status, counts))
 
-        # Under the counted schedule every step's counted cycles must equal the model's own
+        # Every step must charge the kernels that it performs
         if args.lanes:
             cycles = data.get("cycles", {})
             if not cycles.get("compared"):
                 log("%s: no step's cycles were compared" % name)
                 failed += 1
             elif cycles.get("mismatches"):
-                log("%s: %d of %d steps counted other cycles than the model's, first %s"
+                log("%s: %d of %d steps charge other cycles than their kernels, first %s"
                     % (name, cycles["mismatches"], cycles["compared"], cycles.get("first")))
                 failed += 1
             else:
-                log("%s: counted cycles equal the model's in all %d steps" % (name, cycles["compared"]))
+                log("%s: charged cycles equal the kernels performed in all %d steps" % (name, cycles["compared"]))
 
         # Counting must leave the model alone, and the counted schedule must be the model's own
         reference = os.path.join(args.reference, name + ".log")

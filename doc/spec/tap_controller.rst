@@ -442,15 +442,12 @@ Blocks
 Every branch has its own controller in ``dp_clk``, so A has two and B has
 one. A controller contains these blocks:
 
-- a sequencer in fixed logic, which holds the phase, the window counts of
-  snapshots, halves and pairs, the dither code and half, the clean-window
-  check against a table of ``guard(f)`` for 1 to 8 frames, the code
-  registers (codes, issued, last good, base, target and anchor), the step
-  clamps, the ramp's straight line, the spectrum and baseline rules and the
-  supervisor rules
-- a window-sum accumulator, which reads the 51 raw sum words of every window
-  from the estimator and adds them into its snapshot, half and pair banks, and
-  keeps the widest pair for the change limit
+- the sequencer (``tap_sequencer``), which makes the model's step on every
+  window at the slot that the schedule gives and drives the engine, the
+  restore domain, the canceller and the estimator's snapshots
+- the sum banks (``tap_sums``), which take the raw sums of every tracking
+  window from the estimator and hold the operands that the engine reads
+- the supervisor rules (``tap_supervisor``)
 - one solve engine with one 36x36 product lane (four ``MULT18X18D``) and a
   radix-2 divider, which runs the LDL^H factorizations and solves, the
   products with ``R'`` and ``G``, the energies and the ratios
@@ -466,6 +463,244 @@ recomputes whenever ``B`` or a margin changes. They need one product per
 window, ``Pd`` times ``DIGITAL_MARGIN``, and decide within 8 cycles of the
 estimator's ``det_valid``. These cycles count as detection time in the
 restore budget, and ``kDetectSlots`` stays as it is.
+
+Sequencer
+~~~~~~~~~
+
+``tap_sequencer`` holds the state of the model's ``TapController`` with every
+fix on: the phase, the codes, issued, last good, base, target and anchor codes,
+the clean-window bound, the measurement's code, side, ``delta``, retakes,
+noise sum, residual sums and plus and pre-canceller weights, the dither code
+and half, the half count, the quiet and held updates, the baseline and both
+spectrum references, and the settings in force. It works on every window in
+three parts.
+
+#. Intake. At ``det_valid`` the window's first slot, its length, ``rho`` and
+   flags enter a queue of 128 pending windows. In tracking a look-ahead copy
+   of the half count decides at once whether the window's sums go into the
+   banks and whether it closes the first half or the pair, and ``tap_sums``
+   then reads the window from the estimator.
+#. Engine work. The first-half close queues ``TAP_SETUP`` and the pair close
+   its pair job once their bank is written. The pair job runs
+   ``PAIR_MEASURE``, applies the spectrum rules, and then runs ``HELD_CROSS``
+   for a capture, ``PROJECT`` and ``STEP``, the gain shift and up to 16
+   ``CHANGE_LIMIT`` evaluations with their halvings. The end of the
+   measurement queues ``SET_COLUMN`` of code 7 and ``MEASURE_SOLVE``, and the
+   steps queue ``RESPONSE_CLEAR``, ``SET_COLUMN`` of codes 0 to 6 and
+   ``FOLLOW``. The jobs run in the order in which they are queued.
+#. Step. The step on the oldest pending window starts at
+   ``max(window end + kSolveSlots, last act slot)``, after every detect
+   decision of that slot or earlier. The sequencer keeps the model's virtual
+   engine-free count with the model's constants and finds the act slot as
+   ``TapController::on_window`` does. A step with engine work waits for the
+   work and then for the act slot, and applies its state and actions there.
+
+The window end that times a step is the one that ``det_valid`` marks, 64 slots
+before it. It differs from the setting's only for a window that ended before
+a reset of ``dp_clk`` with the window in force then, and the act slot and the
+engine schedule still use the setting's end, as the model does.
+
+``schedule_miss`` is set, and stays set until reset, when the engine is not
+done at the act slot, when a step finds a window classified otherwise than the
+look-ahead did, or when more than 128 windows wait.
+
+While ``DITHER`` is on, every half close and every entry into tracking issues
+codes, so the windows that arrive before such a step are not clean, and the
+look-ahead takes none of them. With ``DITHER`` at 0 a step may leave the codes
+as they are. The look-ahead then predicts the entry into tracking (the first
+clean window once the ramp has reached its target, and every window after the
+last member of a canceller snapshot or re-measure), and it counts the windows
+after a pair close as the next pair's. If the pair close moves the codes, its
+step sets the count back and drops a first-half setup queued among them.
+
+Two rules keep the engine's order the model's. A setup waits until every pair
+close taken in before its first half has made its step, so that the engine
+runs their follow passes with their own factor, and a pair job waits for the
+setup of its own first half. ``FIRST`` has two banks, because a first half
+can close before the engine has finished the setup of the last one.
+
+A snapshot that a step asks for starts at the first slot at or after the
+clean-window bound, and holds the windows that start after that slot. A step
+that asks for one on codes that are already clean must send ``snap_start``
+within its own slot, before the next window begins, which its sequential logic
+cannot do in the two cycles of a slot. At the start of each step's slot the
+sequencer therefore decides from the state, the window's flags and the
+snapshot's result whether the step will ask at once (the cold start after the
+load, a retaken step snapshot, a skipped member of an open snapshot, a failed
+re-measure, or no snapshot wanted or open), sends ``snap_start`` then, and
+lets the step take that snapshot. The re-measure's threshold ``B *
+DIV_MARGIN`` is kept up to date in the background for this. A detect decision
+of the same slot can still stop the step, and the snapshot it leaves unused is
+cancelled by the next ``snap_start``. A restart asked by the supervisor's
+``restart_snapshot``, or a request made while an earlier step is still being
+made, starts when the sequencer gets to it, so that snapshot can begin one
+window later than the model's.
+
+A load of the canceller applies at the next multiframe boundary, which can be
+the slot after the step's, so the sequencer decides the loads in the same way
+at the start of the step's slot (the baseline and the refinements of the
+measurement, and the close of a canceller snapshot or of a re-measure that
+keeps the baseline) and sends ``cfg_valid`` there.
+
+The actions of a step go out in the model's order, and its state is the
+model's once the last of them is out. In the unit testbench they came at most
+27 slots after their call. The limit check takes 8 cycles, a history record
+and the convergence test one 16-cycle product each, and a clamp 9 cycles. The
+products of ``B`` with ``GOOD_MARGIN``, ``DIV_MARGIN`` and 1 dB use
+shift-and-add multipliers. The ramp's straight line uses a shift-and-subtract
+divider of at most 224 cycles, which runs whenever the codes, the target or
+the limit change, so it is done before a ramp step needs it. Only the first
+ramp step, which follows the end of the measurement at once, waits for it, and
+the model charges that step ``kRampDivideCycles``. The sequencer uses no
+``MULT18X18D``.
+
+The issued codes go to the restore domain as one update with the limit in
+force, once the step is complete, and newer codes replace an update that
+waits. The first update after a new limit carries it, and the limit counts as
+acknowledged at its ``update_done`` without ``update_dropped``. A dropped one
+is sent again with the next update. After a reset the first step asks for the
+returned codes, and after ``restore_done`` the sequencer asks again. It
+acknowledges both with ``loaded_valid`` in the cycle after ``return_valid``.
+The status outputs have no reset, as the model's status outlives a reset of
+the controller.
+
+The rule that starts a new cold start after 64 tracking updates held at the
+reach is not built, because with the fixed baseline the held divergence after
+8 updates always comes first.
+
+Sum banks
+~~~~~~~~~
+
+``tap_sums`` reads the 51 words of a tracking window from the estimator's read
+port after ``det_valid``, one a cycle, and adds them into the running sum of
+the pair. The first window of a pair loads it. The first-half close writes the
+sum into ``FIRST`` and the pair close into a new ``PAIR``. After every
+``snap_done`` it copies the estimator's snapshot bank into a new
+``SNAPSHOT``. ``REFERENCE`` is a pointer to the bank that the model's
+``reference_sums_`` equals, the pair of a widest-spectrum pair or the snapshot
+at the end of the measurement, so neither takes a copy. ``PAIR``,
+``REFERENCE`` and ``SNAPSHOT`` share four physical banks, and a new ``PAIR``
+or ``SNAPSHOT`` goes into one that the others do not use.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bank
+     - Contents
+     - Written
+   * - 0 ``HALF``
+     - reads as zero, because no kernel reads it
+     - never
+   * - 1 ``FIRST``
+     - ``first_sums_``, of the oldest setup not yet done
+     - at the first-half close, into the other of its two banks
+   * - 2 ``PAIR``
+     - the pair's sums
+     - at the pair close
+   * - 3 ``REFERENCE``
+     - ``reference_sums_``
+     - pointer only
+   * - 4 ``SNAPSHOT``
+     - the last snapshot's sums
+     - after every ``snap_done``
+
+Words are kept with 50 bits, because a pair of 4096 samples needs 49. The
+running sum takes two EBRs and the six banks of 64 words (two for ``FIRST``,
+four shared by the others) another two. The
+engine's reads return two cycles after ``sums_rd_en``, sign-extended to 64
+bits. A window's stream ends 59 cycles after its ``det_valid`` (187 cycles
+after its last slot, within ``kSumsReadyCycles``), and the snapshot copy 59
+cycles after ``snap_done``.
+
+Controller ports
+~~~~~~~~~~~~~~~~
+
+``tap_controller`` takes the parameters ``VARIANT`` (0 for A, 1 for B) and
+``BRANCH``. All ports are in ``dp_clk``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Description
+   * - ``dp_clk``, ``dp_rst``
+     - in
+     - 1
+     - datapath clock and reset
+   * - ``slot``, ``slot_strobe``
+     - in
+     - 32, 1
+     - the branch's slot count, with one strobe per slot
+   * - ``det_valid`` and ``det_*``
+     - in
+     - as the estimator's
+     - window results at the detect slot
+   * - ``det_window_start``
+     - in
+     - 32
+     - first slot of the window of ``det_valid``
+   * - ``sol_valid``
+     - in
+     - 1
+     - solve slot of a window, not used
+   * - ``est_rd_addr``, ``est_rd_data``
+     - out, in
+     - 7, 48
+     - the estimator's raw sum words, two cycles after the address
+   * - ``snap_start``
+     - out
+     - 1
+     - start an estimator snapshot with the next window
+   * - ``snap_done`` and ``snap_*``
+     - in
+     - as the estimator's
+     - results of the snapshot
+   * - ``est_window_log2``
+     - out
+     - 4
+     - ``DET_WINDOW`` in force
+   * - ``canceller_active``
+     - in
+     - 1
+     - the canceller is out of bypass
+   * - ``cfg_valid``, ``cfg_active``, ``cfg_adapt``
+     - out
+     - 1
+     - one cycle: bypass (``cfg_active`` 0), or load with adaptation on or off
+   * - ``cfg_load_i``, ``cfg_load_q``
+     - out
+     - 8 x 24
+     - coefficients of a load
+   * - ``update_*``, ``good_*``, ``return_*``, ``loaded_*``, ``restore_*``
+     - as ``restore_domain``
+     - as ``restore_domain``
+     - the ``dp_*`` ports of this branch's restore domain
+   * - ``host_valid`` and ``host_*``
+     - in
+     - as the registers
+     - the host's settings request, as the model's ``write_settings``
+   * - ``phase``
+     - out
+     - 3
+     - the model's ``Phase`` in its enum order
+   * - ``converged``
+     - out
+     - 1
+     - the analog stage has converged
+   * - ``residual``, ``baseline``
+     - out
+     - 32
+     - ``rho`` of the last judged window and ``B``
+   * - ``restore_count``, ``update_count``
+     - out
+     - 16
+     - restores and tap updates, modulo 2^16
+   * - ``schedule_miss``
+     - out
+     - 1
+     - sticky, a step could not act as the model's schedule gives
 
 Operand formats
 ~~~~~~~~~~~~~~~
@@ -602,37 +837,86 @@ Schedule
 Without engine work a step on a window acts exactly ``kSolveSlots`` = 512
 slots (1024 cycles) after the window's last slot. The raw sums of a window are
 in the controller 190 cycles after that slot (``det_valid`` at 128 cycles, then
-51 words at one per cycle), which leaves 834 cycles. In the model runs a pair
-takes 6,912 slots in A and 4,864 slots in B with 256-slot windows. After an
-update that moves eight codes, 1,792 of these slots pass between the pair's
-last window and the next clean window.
+51 words at one per cycle). A snapshot's sums come from the estimator with
+``snap_done`` at cycle 1024 of its last window and are in 1,086 cycles after
+that window's last slot. In the model runs a pair takes 6,912 slots in A and
+4,864 slots in B with 256-slot windows. After an update that moves eight codes,
+1,792 of these slots pass between the pair's last window and the next clean
+window.
 
-No practical number of lanes fits a pair close into 834 cycles, because the
-eight reciprocals alone take 504 cycles and the products more than 5,000
-passes. The design therefore moves work out of the pair close, and the model
-follows this schedule.
+The engine runs one kernel at a time, and every kernel takes a fixed number of
+cycles (``KERNEL_CYCLES_*`` in ``tap_pkg``). The model charges each kernel at
+a bound that covers the engine's count with 64 cycles for the sequencer's
+mailbox writes, start, done and result reads, and about 3 % to spare. A faster
+engine therefore changes no result. ``make tap-controller-budget`` fails if a
+bound no longer covers its kernel and the 64 cycles. The first ramp step after
+the measurement also needs the sequencer's own divider, which the model charges
+as ``kRampDivideCycles`` = 256 cycles (a clamp and eight divisions).
+
+.. list-table:: Kernel bounds
+   :header-rows: 1
+
+   * - Kernel
+     - Bound (cycles)
+     - Model constant
+   * - ``RESPONSE_CLEAR``
+     - 224
+     - ``kResponseClearCycles``
+   * - ``SET_COLUMN``
+     - 144
+     - ``kSetColumnCycles``
+   * - ``MEASURE_SOLVE``
+     - 4,736
+     - ``kMeasureSolveCycles``
+   * - ``PAIR_MEASURE``
+     - 256
+     - ``kPairMeasureCycles``
+   * - ``TAP_SETUP``
+     - 3,952
+     - ``kTapSetupCycles``
+   * - ``PROJECT``, with or without the held cross-correlation
+     - 336
+     - ``kPairProjectionCycles``
+   * - ``STEP``
+     - 544
+     - ``kStepCycles``
+   * - ``FOLLOW``, four passes
+     - 1,976
+     - ``kFollowCycles``
+   * - ``CHANGE_LIMIT``
+     - 895
+     - ``kChangeLimitCycles``
+   * - ``HELD_CROSS``, the capture of ``h``
+     - 784
+     - ``kCaptureCycles``
+
+No practical number of lanes fits a pair close into the 834 cycles between
+the sums and ``kSolveSlots``, so the design moves work out of the pair close,
+and the model follows this schedule.
 
 #. The normal matrix ``M`` and its factor come from the sums of the pair's
-   first half instead of the whole pair. The engine builds and factors ``M``
-   during the second half, and the load ``L`` follows this ``M``. The
-   projection ``b`` and ``rho`` still use the whole pair.
-#. A step whose engine work does not fit acts at
-   ``max(kSolveSlots, ceil((190 + C) / 2))`` slots after its window's last
-   slot, where ``C`` is the sum of the step's pieces from the table above. The
-   steps of windows that end in the meantime are made at that slot, in order.
-   ``on_detect`` is not delayed.
-#. The four anchor follow passes run after the update has been issued. They
-   only prepare the anchor for the next pair close, so their results do not
-   change.
+   first half instead of the whole pair. ``TAP_SETUP`` runs during the second
+   half, and the load ``L`` follows this ``M``. The projection ``b`` and
+   ``rho`` still use the whole pair.
+#. A pair close runs ``PAIR_MEASURE``, ``HELD_CROSS`` when it captures ``h``,
+   ``PROJECT``, ``STEP`` and, once the canceller is active, ``n`` times
+   ``CHANGE_LIMIT``. This work starts when the pair's sums are in and the
+   engine is free.
+#. The end of the measurement runs ``SET_COLUMN`` for the last code,
+   ``MEASURE_SOLVE`` and the first ramp step's divisions. This work starts when
+   the last snapshot's sums are in and the engine is free.
+#. Work whose result only a later step needs starts when the step acts:
+   ``FOLLOW`` after an update, ``SET_COLUMN`` for codes 0 to 6 and
+   ``RESPONSE_CLEAR`` at a cold start.
 
-The engine does one piece of work at a time. A step's work starts when its
-window's sums are in and the engine is free, the setup of a pair starts when
-the first half's sums are in, and the follow passes start when the update is
-issued. In every legal setting with the dither on, the setup and the follow
-passes are done before the next step needs the engine, so rule 2 gives the
-slot exactly.
+A step acts at the latest of its result slot, ``kSolveSlots`` after its
+window's last slot, and ``ceil(F / 2)``, where ``F`` is the cycle at which the
+engine finishes the work of rule 2 or 3. The steps of windows that end in the
+meantime are made at that slot, in order. ``on_detect`` is not delayed. The
+RTL keeps the same count of the engine's free cycle and acts at exactly that
+slot, and it sets ``schedule_miss`` if its engine is not done by then.
 
-.. list-table:: Engine cycles per step, one lane
+.. list-table:: Engine cycles per step
    :header-rows: 1
 
    * - Step
@@ -643,122 +927,146 @@ slot exactly.
      - none
      - 0
      - ``kSolveSlots``
+   * - snapshot close (baseline, response step, canceller snapshot,
+       re-measure)
+     - none, a column write runs after the act
+     - 0
+     - ``kSolveSlots``
    * - first half of a pair (dither flip)
-     - none, the setup (3,689) runs during the second half
+     - none, ``TAP_SETUP`` runs during the second half
      - 0
      - ``kSolveSlots``
    * - pair close before convergence
      - measure, projection, step
-     - 567
-     - ``kSolveSlots``
+     - 1,136
+     - ``kSolveSlots`` + 151
    * - pair close after convergence
      - as above, plus ``n`` change-limit evaluations
-     - 567 + 736 ``n``
-     - ``kSolveSlots`` + 235 for ``n`` = 1, + 368 per further evaluation,
-       + 5,755 for ``n`` = 16
-   * - pair close under a narrowed spectrum
-     - as above, plus the held correlation
-     - as above + 32
-     - as above, + 16 once the step is late
+     - 1,136 + 895 ``n``
+     - ``kSolveSlots`` + 599 for ``n`` = 1, + 447 or 448 per further
+       evaluation, + 7,311 for ``n`` = 16
    * - pair close that captures ``h``
-     - as above, plus the capture
-     - as above + 1,056
-     - as above + 528
-   * - snapshot close
-     - snapshot solve
-     - 3,167
-     - ``kSolveSlots`` + 1,167
+     - as above, plus ``HELD_CROSS``
+     - as above + 784
+     - as above + 392
    * - end of the measurement
-     - snapshot solve, projection, setup, step
-     - 7,544
-     - ``kSolveSlots`` + 3,355
+     - last column, ``MEASURE_SOLVE``, first ramp step
+     - 5,136 after the snapshot's sums
+     - ``kSolveSlots`` + 2,599
 
-The setup must be done before the pair close's step needs it. The tightest
-case with the dither on is B with 64-slot windows. There the dither flip's
-guard puts the end of the second half 1,856 slots (3,712 cycles) after the end
-of the first, so the setup, started when the first half's sums are in, is done
-23 cycles before the pair close's own work starts. With ``DITHER`` at 0 no
-guard separates the halves, and in B a half lasts 1,024 slots at any window.
-The setup then ends 1,641 cycles after the second half's sums are in, and every
-pair close acts 687 slots late (unit test). In A a half lasts 2,048 slots and
-the setup fits.
+The setup must be done before the pair close's own work can start. In B with
+64-slot windows and the dither on, the dither flip's guard puts the end of the
+second half 3,712 cycles after the end of the first, and the setup ends 240
+cycles after the second half's sums are in, so the pair close acts 271 slots
+late instead of 151. With ``DITHER`` at 0 no guard separates the halves, and in
+B a half lasts 1,024 slots at any window. Every pair close then acts 1,103
+slots late. In A a half lasts 2,048 slots and the setup fits (unit test, 151
+slots at 64-slot windows with ``DITHER`` 0).
 
-The model computes ``C`` from the pieces that a step performs, with the
-constants of the table. The power-difference gradient, kept for the
-comparison runs, is charged a pair measure for each half and for the pair, so its steps never
-act late. The closed loop finds the slot at which a step acts by
-making the step first on a copy of the controller, because the step may change
-the controller only at that slot.
+The closed loop finds the slot at which a step acts by making the step first
+on a copy of the controller, because the step may change the controller only
+at that slot. The power-difference gradient, kept for the comparison runs, is
+charged a ``PAIR_MEASURE`` for each half and for the pair. ``make
+tap-controller-schedule`` runs twelve closed-loop runs on an instrumented copy
+of the model, which notes every kernel where the model's arithmetic performs
+it. It fails unless every step charges exactly the kernels that it performs,
+with ``TAP_SETUP`` charged at the pair's first half, and unless every log
+equals the model's own.
+
+Snapshots
+^^^^^^^^^
+
+The controller's snapshots are the estimator's (estimator section,
+Snapshots). The controller asks for one at the baseline and each step of the
+response measurement, at a step snapshot taken again, at convergence and after
+a restore. It issues ``snap_start`` at the first slot at which the codes of
+its last issue are clean, which is the slot of the asking step when they
+already are. The snapshot then holds the windows that start after that slot,
+so it contains the windows that the model took before the estimator's
+snapshots, except a window that starts exactly at the clean slot. A cold
+start's baseline and a re-measure after a restore start with the first window
+after the asking step. The estimator solves the snapshot with its own 64-bit
+operands and gives the result at its last window's solve slot, and the
+controller acts on it in the step on that window.
+
+A window of the snapshot that the controller skips (stale reference, not
+clean, or not pre-cancelled during the response measurement) restarts it with
+a new ``snap_start`` at that step's slot. A lost reference during the
+re-measure restarts it at the detect slot. A trigger drops the snapshot, and
+the windows that started before ``snap_start`` are ignored.
 
 Effect on the closed-loop figures
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The schedule was first tried in an instrumented copy of the model (sources
-``d284f6037ae7608e``), which held each step until the engine would be done,
-with ``C`` taken from the operations that the copy counted. On the twelve runs
-``cold``, ``coldseq``, ``power``, ``taperr``, ``limits-burst`` and
-``fault-b``, each in A and B, the model now gives logs identical to the
-copy's. ``make tap-controller-schedule`` repeats that comparison. It builds
-the copy of the current model, schedules by the counted cycles in place of the
-model's constants, and fails unless every step's counted cycles equal the
-model's and every log equals the model's own. ``make tap-controller-budget``
-also fails unless the model's constants equal the pieces of the table above.
+Two changes brought the model to the RTL's architecture. First, the snapshots
+became the estimator's, and a snapshot close no longer waits for the
+controller's engine (it acted 1,167 slots late before). Second, every engine
+constant became the bound of its kernel in the table above, and the end of the
+measurement waits for the snapshot's sums. A pair close before convergence now
+acts 151 slots late. The run records give every figure before and after each
+change, against sources ``57161804bbec7c3f``.
 
-Delaying the steps alone, with ``M`` from the whole pair and the follow passes
-before the result, is not enough. In the copy every update then came 2,300 to
-3,100 slots later, convergence was reported up to 2.5 ms later, and the return
-to full load in ``power`` A dropped the total to 37.15 and 32.07 dB.
+With the design's gradient and every fix the reported convergence moved by
+-0.4 to +1.4 ms, and by at most 0.4 ms outside ``limits-burst`` A. The analog
+minimum moved by -0.6 to +2.8 dB, the digital stage minimum by -0.8 to
++1.0 dB and the total minimum by -0.8 to +0.6 dB. Every run without its fix
+still shows its fault. The digital stage's 20 dB share changed its verdict in
+the intervals of the two causes that the run records give (an uplink burst
+over a strong analog stage, and the return to full load).
 
-.. list-table:: Selected figures, sources ``d284f6037ae7608e`` and the copy
+.. list-table:: Selected figures, sources ``57161804bbec7c3f`` and after each change
    :header-rows: 1
 
    * - Run and figure
-     - Model before
-     - Steps delayed only
-     - The schedule above
+     - Before
+     - Estimator snapshots
+     - And kernel bounds
    * - ``cold`` A branch 0, convergence reported (ms)
-     - 10.01
-     - 12.21
      - 10.12
+     - 10.12
+     - 10.34
    * - ``cold`` B, convergence reported (ms)
-     - 6.22
-     - 8.38
      - 6.57
+     - 6.27
+     - 6.43
    * - ``limits-burst`` A, convergence reported (ms)
-     - 15.67
-     - 16.41
      - 15.07
-   * - ``limits-burst`` B, convergence reported (ms)
-     - 11.29
-     - 13.21
-     - 11.87
+     - 16.47
+     - 16.49
    * - ``limits-burst`` A, analog minimum (dB)
-     - 32.39
-     - 29.41
      - 29.28
-   * - ``power`` A branch 0, total minimum (dB)
-     - 51.45
-     - 37.15
-     - 51.30
-   * - ``power`` A branch 1, total minimum (dB)
-     - 50.76
-     - 32.07
-     - 51.83
-   * - ``coldseq`` A branch 0, digital stage minimum (dB)
-     - 20.68
-     - 19.90
-     - 20.90
+     - 31.97
+     - 32.05
+   * - ``power`` A branch 0, digital stage minimum (dB)
+     - 20.12
+     - 19.62, missed
+     - 19.44, missed
+   * - ``power`` A branch 1, digital stage minimum (dB)
+     - 19.78, missed
+     - 20.87
+     - 20.75
+   * - ``taperr`` A branch 1, digital stage minimum (dB)
+     - 20.96
+     - 19.88, missed
+     - 20.94
+   * - ``fault-d`` A, restored residual and its limit (dB)
+     - 27.92, 28.46
+     - 28.99, 29.16
+     - 28.12, 29.00
 
-With two lanes (eight ``MULT18X18D``) a pair close with one evaluation fits
-into ``kSolveSlots`` and a snapshot close waits 527 slots instead of 1,167.
-In the same twelve runs that version of the copy changed the analog minimum by
-at most -1.1 dB, but ``coldseq`` A branch 0 then missed the digital stage share
-at 19.77 dB. One lane keeps the four multipliers per controller that the
-requirements estimate, so it is the design.
+The schedule was first tried in an instrumented copy of the model (sources
+``d284f6037ae7608e``) with the cycles of a one-lane engine counted from the
+model's operations. Delaying the steps alone, with ``M`` from the whole pair
+and the follow passes before the result, was not enough. Every update then
+came 2,300 to 3,100 slots later, convergence was reported up to 2.5 ms later,
+and the return to full load in ``power`` A dropped the total to 37.15 and
+32.07 dB. With two lanes (eight ``MULT18X18D``) the ``coldseq`` A branch 0
+missed the digital stage share at 19.77 dB. One lane keeps the four
+multipliers per controller that the requirements estimate, so it is the
+design.
 
-The run records give every closed-loop figure under the schedule, with a
-before-and-after table for each run. The figures quoted in the earlier parts
-of this section come from sources ``d284f6037ae7608e``.
+The figures quoted in the earlier parts of this section come from sources
+``d284f6037ae7608e``.
 
 Resources
 ~~~~~~~~~
@@ -880,7 +1188,16 @@ Build status
      - Status
    * - history (``tap_history``)
      - built, unit test passes, meets 163.84 MHz out of context on two seeds
-   * - sequencer, sum accumulator, engine, response memory
+   * - sequencer (``tap_sequencer``), sum banks (``tap_sums``) and wrapper
+       (``tap_controller``)
+     - built. The sequencer and the sum banks are lint clean in Verilator,
+       Icarus and Yosys in A and B, and the smoke test passes with a stand-in
+       engine (``make tap-sequencer-smoke``). With the engine, the unit
+       testbench passes all 20 short and 21 full-length cases and catches its
+       12 planted faults. Out of context the wrapper reaches 59 MHz of the
+       163.84 MHz target and takes 28,781 LUT sites, far over the unit's
+       share (run record)
+   * - engine, response memory
      - not built
    * - the schedule and the 36-bit saturations
      - in the model, logs identical to the instrumented copy's on twelve runs

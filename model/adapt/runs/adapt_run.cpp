@@ -6,10 +6,12 @@
 #include <cstring>
 #include <functional>
 #include <map>
+#include <memory>
 #include <string>
 #include <vector>
 
 #include "loop.h"
+#include "trace.h"
 
 using namespace txlc;
 using namespace txlc::loop;
@@ -103,9 +105,12 @@ std::vector<std::pair<double, double>> cold_start_bursts(uint64_t seed, double d
     return bursts;
 }
 
+Observer* trace_observer = nullptr;
+
 Options base_options(Variant variant, double duration_s)
 {
     Options options;
+    options.observer = trace_observer;
     options.variant = variant;
     options.branches = 1;
     options.duration_s = duration_s;
@@ -761,7 +766,8 @@ void run_fault_e(Run& run)
 int main(int argc, char** argv)
 {
     if (argc < 3) {
-        std::fprintf(stderr, "usage: %s SCENARIO A|B [--without-fix] [--csv FILE] [--step-limit N]\n", argv[0]);
+        std::fprintf(stderr, "usage: %s SCENARIO A|B [--without-fix] [--csv FILE] [--step-limit N] [--trace FILE]\n",
+                     argv[0]);
         std::fprintf(stderr, "scenarios: cold power taperr coldseq long spectrum limits limits-burst restore compare-corr\n"
                              "           compare-power compare-power-total fault-a fault-b fault-c fault-d fault-e\n");
         return 2;
@@ -770,6 +776,7 @@ int main(int argc, char** argv)
     run.name = argv[1];
     run.variant = argv[2][0] == 'B' ? Variant::B : Variant::A;
     run.csv = "/dev/null";
+    std::unique_ptr<TraceWriter> trace;
     for (int i = 3; i < argc; ++i) {
         if (std::strcmp(argv[i], "--without-fix") == 0)
             run.with_fix = false;
@@ -777,6 +784,14 @@ int main(int argc, char** argv)
             run.csv = argv[++i];
         else if (std::strcmp(argv[i], "--step-limit") == 0 && i + 1 < argc)
             run.step_limit = std::atoi(argv[++i]);
+        else if (std::strcmp(argv[i], "--trace") == 0 && i + 1 < argc) {
+            trace = std::make_unique<TraceWriter>(argv[++i]);
+            if (!trace->good()) {
+                std::fprintf(stderr, "cannot write the trace %s\n", argv[i]);
+                return 2;
+            }
+            trace_observer = trace.get();
+        }
     }
     std::printf("run %s variant %s%s\n", run.name.c_str(), argv[2], run.with_fix ? "" : " without the fix");
 

@@ -60,8 +60,7 @@ void TapController::reset()
     readback_done_ = false;
     last_step_ = Steps{};
     response_.clear();
-    snapshot_ = WindowSums();
-    snapshot_count_ = 0;
+    drop_snapshot();
     dither_code_ = 0;
     dither_half_ = 0;
     half_count_ = 0;
@@ -71,8 +70,9 @@ void TapController::reset()
     last_good_residual_ = 0;
     held_updates_ = 0;
     work_cycles_ = 0;
+    snapshot_cycles_ = 0;
     setup_cycles_ = 0;
-    follow_cycles_ = 0;
+    after_cycles_ = 0;
     engine_free_cycle_ = 0;
     act_slot_ = 0;
     history_.reset();
@@ -160,26 +160,69 @@ void TapController::begin_snapshot(Phase next)
 {
     phase_ = next;
     status_.phase = next;
-    snapshot_ = WindowSums();
-    snapshot_count_ = 0;
+    request_snapshot();
 }
 
-bool TapController::accumulate(const WindowSums& sums, Solution* result)
+void TapController::request_snapshot()
 {
-    snapshot_.add(sums);
-    if (++snapshot_count_ < snapshot_windows())
+    snapshot_wanted_ = true;
+    snapshot_open_ = false;
+    snapshot_ready_ = false;
+}
+
+void TapController::drop_snapshot()
+{
+    snapshot_wanted_ = false;
+    snapshot_open_ = false;
+    snapshot_ready_ = false;
+}
+
+// snap_start waits for the codes to settle, so that every window of the snapshot is clean
+bool TapController::snapshot_due(uint64_t slot) const
+{
+    return snapshot_wanted_ && slot >= clean_after_slot_;
+}
+
+void TapController::on_snapshot_start(uint64_t slot)
+{
+    snapshot_wanted_ = false;
+    snapshot_open_ = true;
+    snapshot_slot_ = slot;
+    snapshot_ready_ = false;
+}
+
+void TapController::on_snapshot(const WindowSums& sums, const Solution& solution, uint64_t last_window_start_slot)
+{
+    if (!snapshot_member(last_window_start_slot))
+        return;
+    snapshot_ready_ = true;
+    snapshot_window_ = last_window_start_slot;
+    snapshot_sums_ = sums;
+    snapshot_result_ = solution;
+}
+
+bool TapController::snapshot_member(uint64_t window_start_slot) const
+{
+    return snapshot_open_ && window_start_slot > snapshot_slot_;
+}
+
+bool TapController::take_snapshot(uint64_t window_start_slot, Solution* result)
+{
+    if (!snapshot_ready_ || window_start_slot != snapshot_window_) {
+        if (!snapshot_wanted_ && !snapshot_open_)
+            request_snapshot();
         return false;
-    *result = solve_window(snapshot_, window_samples() * snapshot_windows(), kEngineBits);
-    work_cycles_ += kSnapshotSolveCycles;
-    last_snapshot_ = snapshot_;
-    snapshot_ = WindowSums();
-    snapshot_count_ = 0;
+    }
+    *result = snapshot_result_;
+    last_snapshot_ = snapshot_sums_;
+    drop_snapshot();
     return true;
 }
 
 void TapController::raise_trigger(Trigger trigger, Actions* actions)
 {
     actions->trigger = trigger;
+    drop_snapshot();
     phase_ = Phase::RestoreWait;
     status_.phase = phase_;
     status_.converged = false;
@@ -271,11 +314,11 @@ void TapController::start_measure(uint64_t slot, Actions* actions)
     quiet_updates_ = 0;
     held_updates_ = 0;
     dither_half_ = 0;
+    after_cycles_ += kResponseClearCycles;
     delta_ = std::min(reach_updates() * step_limit_, kMeasureDeltaMax);
     for (int j = 0; j < kCodes; ++j)
         delta_ = std::min({delta_, int(base_codes_[j]), 65535 - int(base_codes_[j])});
-    snapshot_ = WindowSums();
-    snapshot_count_ = 0;
+    request_snapshot();
     issue(actions, codes_, slot);
 }
 
@@ -299,8 +342,7 @@ Actions TapController::on_detect(const WindowSums& sums, const Solution& solutio
     const int64_t floor = int64_t(settings_.reference_floor) * (window_samples() / 2) * 4096;
     if (sums.reference_lost || !solution.valid || sums.reference_power < floor) {
         if (phase_ == Phase::Remeasure) {
-            snapshot_ = WindowSums();
-            snapshot_count_ = 0;
+            request_snapshot();
             return actions;
         }
         raise_trigger(Trigger::LostReference, &actions);
@@ -350,24 +392,31 @@ Actions TapController::on_window(const WindowSums& sums, const Solution& solutio
                                  uint64_t window_start_slot, uint64_t result_slot)
 {
     work_cycles_ = 0;
+    snapshot_cycles_ = 0;
     setup_cycles_ = 0;
-    follow_cycles_ = 0;
+    after_cycles_ = 0;
     const Actions actions = window_step(sums, solution, window_start_slot, result_slot);
 
-    // Start the step's work once the sums are in and the engine is free, and act once it is done
+    // Start the step's work once its sums are in and the engine is free, and act once it is done
+    // The snapshot's sums come from the estimator with snap_done, at the last window's solve slot.
     const uint64_t window_end_slot = window_start_slot + (uint64_t(1) << settings_.window_log2) - 1;
     const uint64_t sums_in = 2 * window_end_slot + kSumsReadyCycles;
+    const uint64_t snapshot_in = 2 * window_end_slot + kSnapshotReadyCycles;
     act_slot_ = std::max(result_slot, window_end_slot + kSolveSlots);
     if (work_cycles_ > 0) {
         engine_free_cycle_ = std::max(engine_free_cycle_, sums_in) + uint64_t(work_cycles_);
         act_slot_ = std::max(act_slot_, (engine_free_cycle_ + 1) / 2);
     }
+    if (snapshot_cycles_ > 0) {
+        engine_free_cycle_ = std::max(engine_free_cycle_, snapshot_in) + uint64_t(snapshot_cycles_);
+        act_slot_ = std::max(act_slot_, (engine_free_cycle_ + 1) / 2);
+    }
 
-    // Queue the next pair's matrix setup from the first half's sums, and the anchor follow after the update
+    // Queue the next pair's matrix setup from the first half's sums, and the work that waits for the act
     if (setup_cycles_ > 0)
         engine_free_cycle_ = std::max(engine_free_cycle_, sums_in) + uint64_t(setup_cycles_);
-    if (follow_cycles_ > 0)
-        engine_free_cycle_ = std::max(engine_free_cycle_, 2 * act_slot_) + uint64_t(follow_cycles_);
+    if (after_cycles_ > 0)
+        engine_free_cycle_ = std::max(engine_free_cycle_, 2 * act_slot_) + uint64_t(after_cycles_);
     return actions;
 }
 
@@ -393,17 +442,18 @@ Actions TapController::window_step(const WindowSums& sums, const Solution& solut
     }
     if (phase_ == Phase::RestoreWait)
         return actions;
-    if (sums.reference_stale)
-        return actions;
 
-    // Act only on windows that start after the last update settled
-    if (window_start_slot < clean_after_slot_ || result_slot < clean_after_slot_)
+    // Act only on windows that start after the last update settled, and restart a snapshot that holds another
+    if (sums.reference_stale || window_start_slot < clean_after_slot_ || result_slot < clean_after_slot_) {
+        if (snapshot_member(window_start_slot))
+            request_snapshot();
         return actions;
+    }
     apply_pending_limit(&actions);
 
     switch (phase_) {
     case Phase::Measure:
-        measure_window(sums, result_slot, &actions);
+        measure_window(sums, window_start_slot, result_slot, &actions);
         break;
     case Phase::Ramp:
         ramp_window(solution, result_slot, &actions);
@@ -414,7 +464,7 @@ Actions TapController::window_step(const WindowSums& sums, const Solution& solut
     case Phase::CancellerSnapshot:
     case Phase::Remeasure: {
         Solution snapshot;
-        if (!accumulate(sums, &snapshot))
+        if (!take_snapshot(window_start_slot, &snapshot))
             break;
         if (phase_ == Phase::Remeasure) {
             const uint32_t value = fixes_.correlated_residual ? snapshot.residual : snapshot.total;
@@ -453,7 +503,8 @@ Actions TapController::window_step(const WindowSums& sums, const Solution& solut
     return actions;
 }
 
-void TapController::measure_window(const WindowSums& sums, uint64_t slot, Actions* actions)
+void TapController::measure_window(const WindowSums& sums, uint64_t window_start_slot, uint64_t slot,
+                                   Actions* actions)
 {
     // Move toward the measurement point first
     if (codes_ != target_) {
@@ -464,14 +515,19 @@ void TapController::measure_window(const WindowSums& sums, uint64_t slot, Action
         }
         codes_ = next;
         issue(actions, codes_, slot);
+        if (codes_ == target_)
+            request_snapshot();
         return;
     }
 
     // Steps are measured only through the pre-canceller
-    if (measure_code_ > kFirstRefine && !sums.precancelled)
+    if (measure_code_ > kFirstRefine && !sums.precancelled) {
+        if (snapshot_member(window_start_slot))
+            request_snapshot();
         return;
+    }
     Solution snapshot;
-    if (!accumulate(sums, &snapshot))
+    if (!take_snapshot(window_start_slot, &snapshot))
         return;
 
     // Baseline at the starting codes, then pre-cancel it, refined twice, for the steps
@@ -497,6 +553,7 @@ void TapController::measure_window(const WindowSums& sums, uint64_t slot, Action
             actions->precancel = true;
             actions->coefficients = precancel_;
             clean_after_slot_ = std::max(clean_after_slot_, (slot / kMultiframeWords + 1) * kMultiframeWords);
+            request_snapshot();
             return;
         }
         actions->precancel = true;
@@ -505,7 +562,7 @@ void TapController::measure_window(const WindowSums& sums, uint64_t slot, Action
         measure_sign_ = 1;
         target_ = base_codes_;
         target_[0] = uint16_t(base_codes_[0] + delta_);
-        measure_window(sums, slot, actions);
+        measure_window(sums, window_start_slot, slot, actions);
         return;
     }
 
@@ -513,6 +570,7 @@ void TapController::measure_window(const WindowSums& sums, uint64_t slot, Action
     if (uint64_t(snapshot.total) > uint64_t(kStepClarity) * snapshot.residual && retakes_ < kRetakeLimit) {
         ++retakes_;
         ++status_.retakes;
+        request_snapshot();
         return;
     }
 
@@ -523,7 +581,7 @@ void TapController::measure_window(const WindowSums& sums, uint64_t slot, Action
         measure_sign_ = -1;
         target_ = base_codes_;
         target_[measure_code_] = uint16_t(base_codes_[measure_code_] - delta_);
-        measure_window(sums, slot, actions);
+        measure_window(sums, window_start_slot, slot, actions);
         return;
     }
     response_.set_column(measure_code_, plus_, snapshot.weights, delta_);
@@ -532,10 +590,11 @@ void TapController::measure_window(const WindowSums& sums, uint64_t slot, Action
         residual_sum_[k].q += int64_t(plus_[k].q) + snapshot.weights[k].q;
     }
     if (++measure_code_ < kCodes) {
+        after_cycles_ += kSetColumnCycles;
         measure_sign_ = 1;
         target_ = base_codes_;
         target_[measure_code_] = uint16_t(base_codes_[measure_code_] + delta_);
-        measure_window(sums, slot, actions);
+        measure_window(sums, window_start_slot, slot, actions);
         return;
     }
 
@@ -548,7 +607,7 @@ void TapController::measure_window(const WindowSums& sums, uint64_t slot, Action
         residual[k].q = int32_t(sat(precancel_[k].q + rnd(residual_sum_[k].q, 4), 24));
     }
     const Steps solved = TapSolve(response_, last_snapshot_, residual).step(Steps{});
-    work_cycles_ += kMeasureProjectionCycles + kTapSetupCycles + kStepCycles;
+    snapshot_cycles_ += kSetColumnCycles + kMeasureSolveCycles + kRampDivideCycles;
     reference_sums_ = last_snapshot_;
     for (int j = 0; j < kCodes; ++j)
         target_[j] = clamp_code(int64_t(base_codes_[j]) + solved[j], settings_.dither,
@@ -690,7 +749,7 @@ void TapController::track_window(const WindowSums& sums, uint64_t slot, Actions*
         for (int j = 0; j < kCodes; ++j)
             offset[j] = int(codes_[j]) - int(anchor_[j]);
         raw = solve->step(offset);
-        work_cycles_ += kPairProjectionCycles + kStepCycles + (narrowed_ ? kHeldCrossCycles : 0);
+        work_cycles_ += kPairProjectionCycles + kStepCycles;
 
         // Halve the gain for every 6 dB that uncorrelated power adds to the pair
         int shift = 1;
@@ -739,7 +798,7 @@ void TapController::track_window(const WindowSums& sums, uint64_t slot, Actions*
 
     // Let the anchor follow the codes only where the pair's spectrum sees them, and not at all under a narrowed one
     if (solve && !narrowed_) {
-        follow_cycles_ = kFollowPasses * kStepCycles;
+        after_cycles_ += kFollowCycles;
         Steps follow{};
         for (int j = 0; j < kCodes; ++j)
             follow[j] = int(codes_[j]) - int(anchor_[j]);

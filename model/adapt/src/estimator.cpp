@@ -81,6 +81,20 @@ void Estimator::reset()
     x_stale_.fill(false);
     running_ = WindowSums();
     last_ = WindowSums();
+    snapshot_pending_ = false;
+    snapshot_open_ = false;
+    snapshot_done_ = false;
+    snapshot_remaining_ = 0;
+    snapshot_samples_ = 0;
+    snapshot_running_ = WindowSums();
+    snapshot_last_ = WindowSums();
+}
+
+void Estimator::start_snapshot()
+{
+    snapshot_pending_ = true;
+    snapshot_open_ = false;
+    ++snapshot_serial_;
 }
 
 void Estimator::set_window_log2(int window_log2)
@@ -91,6 +105,16 @@ void Estimator::set_window_log2(int window_log2)
 bool Estimator::step(CSample x16, bool x_stale, CSample d14, bool d_stale, CSample o14, bool use_output,
                      bool x_lost)
 {
+    // Open a requested snapshot with the window that starts here
+    snapshot_done_ = false;
+    if (position_ == 0 && snapshot_pending_) {
+        snapshot_pending_ = false;
+        snapshot_open_ = true;
+        snapshot_remaining_ = std::max(1, kSnapshotSamples / window_samples_);
+        snapshot_samples_ = snapshot_remaining_ * window_samples_;
+        snapshot_running_ = WindowSums();
+    }
+
     // Shift the reference history, zero when stale
     for (int k = kLags - 1; k > 0; --k) {
         x_history_[k] = x_history_[k - 1];
@@ -130,6 +154,19 @@ bool Estimator::step(CSample x16, bool x_stale, CSample d14, bool d_stale, CSamp
     running_ = WindowSums();
     position_ = 0;
     ++windows_;
+
+    // Add the window to an open snapshot
+    if (snapshot_open_) {
+        if (snapshot_remaining_ * window_samples_ == snapshot_samples_)
+            snapshot_running_ = last_;
+        else
+            snapshot_running_.add(last_);
+        if (--snapshot_remaining_ == 0) {
+            snapshot_open_ = false;
+            snapshot_done_ = true;
+            snapshot_last_ = snapshot_running_;
+        }
+    }
     return true;
 }
 

@@ -39,6 +39,23 @@ const char* trigger_name(Trigger trigger)
     return "?";
 }
 
+const char* call_name(CallKind kind)
+{
+    switch (kind) {
+    case CallKind::Reset: return "reset";
+    case CallKind::WriteSettings: return "write_settings";
+    case CallKind::Detect: return "on_detect";
+    case CallKind::ActSlot: return "act_slot";
+    case CallKind::Window: return "on_window";
+    case CallKind::Readback: return "on_readback";
+    case CallKind::RestoreDone: return "on_restore_done";
+    case CallKind::StepLimitAck: return "on_step_limit_ack";
+    case CallKind::SnapshotStart: return "snapshot_start";
+    case CallKind::SnapshotResult: return "snapshot_result";
+    }
+    return "?";
+}
+
 Branch::Branch(const Options& options, int index_in)
     : index(index_in),
       config([&] {
@@ -67,7 +84,7 @@ Loop::Loop(const Options& options) : options_(options), host_(options.settings)
         fresh_datapath(branch, 0);
 
         // Host settings reach the controller and the restore domain before the first window
-        branch.controller.write_settings(host_);
+        settings_call(branch, 0, host_);
         branch.estimator.set_window_log2(host_.window_log2);
         branch.domain.host_write(0, host_);
     }
@@ -86,6 +103,72 @@ void Loop::fresh_datapath(Branch& branch, uint64_t n)
     branch.load_pending = false;
 }
 
+void Loop::observe(Call call, const Branch& branch, uint64_t n) const
+{
+    if (!options_.observer)
+        return;
+    call.branch = branch.index;
+    call.n = n;
+    call.slot = n / uint64_t(samples_per_slot());
+    options_.observer->call(call);
+}
+
+void Loop::settings_call(Branch& branch, uint64_t n, const Settings& settings)
+{
+    branch.controller.write_settings(settings);
+    Call call;
+    call.kind = CallKind::WriteSettings;
+    call.settings = &settings;
+    observe(call, branch, n);
+}
+
+Actions Loop::detect(Branch& branch, uint64_t n, const WindowSums& sums, const Solution& solution, bool active)
+{
+    const Actions actions = branch.controller.on_detect(sums, solution, active);
+    Call call;
+    call.kind = CallKind::Detect;
+    call.sums = &sums;
+    call.solution = &solution;
+    call.canceller_active = active;
+    call.actions = &actions;
+    observe(call, branch, n);
+    return actions;
+}
+
+Actions Loop::window(Branch& branch, uint64_t n, const WindowSums& sums, const Solution& solution,
+                     uint64_t window_start_slot, uint64_t result_slot)
+{
+    const Actions actions = branch.controller.on_window(sums, solution, window_start_slot, result_slot);
+    Call call;
+    call.kind = CallKind::Window;
+    call.sums = &sums;
+    call.solution = &solution;
+    call.window_start_slot = window_start_slot;
+    call.result_slot = result_slot;
+    call.actions = &actions;
+    observe(call, branch, n);
+    return actions;
+}
+
+void Loop::snapshot_calls(Branch& branch, uint64_t n)
+{
+    // Hand over each snapshot at its last window's solve slot, unless a later snap_start cancelled it
+    for (Branch::Pending& pending : branch.pending) {
+        if (!pending.snapshot || pending.snapshot_delivered || pending.ready > n)
+            continue;
+        pending.snapshot_delivered = true;
+        if (pending.snapshot_serial != branch.estimator.snapshot_serial())
+            continue;
+        branch.controller.on_snapshot(pending.snapshot_sums, pending.snapshot_solution, pending.window_start_slot);
+        Call call;
+        call.kind = CallKind::SnapshotResult;
+        call.sums = &pending.snapshot_sums;
+        call.solution = &pending.snapshot_solution;
+        call.window_start_slot = pending.window_start_slot;
+        observe(call, branch, n);
+    }
+}
+
 void Loop::note(int branch, double time_s, const std::string& text)
 {
     events_.push_back({time_s, branch, text});
@@ -99,7 +182,7 @@ void Loop::host_write(double time_s, const Settings& settings)
     for (auto& branch : branches_) {
         branch->domain.host_write(time_s, settings);
         if (!branch->in_reset)
-            branch->controller.write_settings(settings);
+            settings_call(*branch, now_, settings);
     }
 }
 
@@ -198,7 +281,10 @@ void Loop::step_branch(Branch& branch, uint64_t n, double time_s)
         n % per_slot == 0) {
         branch.in_reset = false;
         branch.controller.reset();
-        branch.controller.write_settings(host_);
+        Call call;
+        call.kind = CallKind::Reset;
+        observe(call, branch, n);
+        settings_call(branch, n, host_);
         branch.estimator.reset();
         branch.estimator_armed = false;
         fresh_datapath(branch, n);
@@ -223,12 +309,19 @@ void Loop::step_branch(Branch& branch, uint64_t n, double time_s)
             ++i;
             continue;
         }
+        Call call;
+        call.codes = &message.codes;
         switch (message.event) {
         case DomainEvent::Readback:
             branch.controller.on_readback(message.codes, message.settings);
+            call.kind = CallKind::Readback;
+            call.settings = &message.settings;
+            observe(call, branch, n);
             break;
         case DomainEvent::RestoreDone: {
             branch.controller.on_restore_done(message.codes);
+            call.kind = CallKind::RestoreDone;
+            observe(call, branch, n);
             const RestoreRecord& record = branch.domain.restores().back();
             char text[160];
             std::snprintf(text, sizeof text, "restore done: %d updates, largest step %d, %.1f us after request%s",
@@ -239,6 +332,10 @@ void Loop::step_branch(Branch& branch, uint64_t n, double time_s)
         }
         case DomainEvent::StepLimitAck:
             branch.controller.on_step_limit_ack(message.value);
+            call.kind = CallKind::StepLimitAck;
+            call.codes = nullptr;
+            call.value = message.value;
+            observe(call, branch, n);
             break;
         case DomainEvent::UpdateDone:
             break;
@@ -286,14 +383,21 @@ void Loop::step_branch(Branch& branch, uint64_t n, double time_s)
         pending.sums = branch.estimator.sums();
         pending.solution = solve_window(pending.sums, branch.estimator.window_samples());
         pending.window_start_slot = (n + 1 - branch.estimator.window_samples()) / per_slot;
+        if (branch.estimator.snapshot_done()) {
+            pending.snapshot = true;
+            pending.snapshot_serial = branch.estimator.snapshot_serial();
+            pending.snapshot_sums = branch.estimator.snapshot();
+            pending.snapshot_solution = solve_window(pending.snapshot_sums, branch.estimator.snapshot_samples());
+        }
         branch.pending.push_back(pending);
     }
     for (Branch::Pending& pending : branch.pending) {
         if (pending.detected || pending.detect > n)
             continue;
         pending.detected = true;
-        apply(branch, branch.controller.on_detect(pending.sums, pending.solution, active), time_s);
+        apply(branch, detect(branch, n, pending.sums, pending.solution, active), time_s);
     }
+    snapshot_calls(branch, n);
     while (!branch.pending.empty() && branch.pending.front().ready <= n) {
         // Hold each step until the controller's engine has done its work, and the later windows behind it
         Branch::Pending& front = branch.pending.front();
@@ -301,13 +405,20 @@ void Loop::step_branch(Branch& branch, uint64_t n, double time_s)
             front.scheduled = true;
             const uint64_t act = branch.controller.act_slot(front.sums, front.solution, front.window_start_slot, slot);
             front.due = n + (act - slot) * uint64_t(per_slot);
+            Call call;
+            call.kind = CallKind::ActSlot;
+            call.sums = &front.sums;
+            call.solution = &front.solution;
+            call.window_start_slot = front.window_start_slot;
+            call.result_slot = slot;
+            call.act_slot = act;
+            observe(call, branch, n);
         }
         if (n < front.due)
             break;
         const Branch::Pending pending = front;
         branch.pending.erase(branch.pending.begin());
-        apply(branch, branch.controller.on_window(pending.sums, pending.solution, pending.window_start_slot, slot),
-              time_s);
+        apply(branch, window(branch, n, pending.sums, pending.solution, pending.window_start_slot, slot), time_s);
     }
 
     // Canceller leaves bypass at a multiframe boundary
@@ -329,6 +440,15 @@ void Loop::step_branch(Branch& branch, uint64_t n, double time_s)
             note(branch.index, time_s, "canceller active from a fresh snapshot");
         }
     }
+
+    // Start a snapshot that the controller asked for once its codes have settled
+    if (branch.controller.snapshot_due(slot)) {
+        branch.controller.on_snapshot_start(slot);
+        branch.estimator.start_snapshot();
+        Call call;
+        call.kind = CallKind::SnapshotStart;
+        observe(call, branch, n);
+    }
 }
 
 void Loop::run(const Hook& hook)
@@ -338,6 +458,7 @@ void Loop::run(const Hook& hook)
     const uint64_t report = uint64_t(1e-3 * sample_rate_);
     for (uint64_t n = 0; n < total; ++n) {
         const double time_s = double(n) / sample_rate_;
+        now_ = n;
         if (hook)
             hook(*this, n, time_s);
         for (auto& branch : branches_)

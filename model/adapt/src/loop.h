@@ -30,6 +30,46 @@ struct Event {
     std::string text;
 };
 
+// One call into a branch's tap controller, or a snapshot between it and the estimator
+enum class CallKind {
+    Reset,
+    WriteSettings,
+    Detect,
+    ActSlot,
+    Window,
+    Readback,
+    RestoreDone,
+    StepLimitAck,
+    SnapshotStart,
+    SnapshotResult
+};
+
+struct Call {
+    CallKind kind = CallKind::Reset;
+    int branch = 0;
+    uint64_t n = 0;
+    uint64_t slot = 0;
+    const WindowSums* sums = nullptr;
+    const Solution* solution = nullptr;
+    bool canceller_active = false;
+    uint64_t window_start_slot = 0;
+    uint64_t result_slot = 0;
+    uint64_t act_slot = 0;
+    const Actions* actions = nullptr;
+    const Codes* codes = nullptr;
+    const Settings* settings = nullptr;
+    int value = 0;
+};
+
+// Sees every call as it is made; the pointers are valid only during the call
+class Observer {
+public:
+    virtual ~Observer() = default;
+    virtual void call(const Call& call) = 0;
+};
+
+const char* call_name(CallKind kind);
+
 struct Options {
     Variant variant = Variant::A;
     int branches = 1;
@@ -43,6 +83,7 @@ struct Options {
     double interval_s = 250e-6;
     bool quiet = false;
     std::function<void(analog::Config&, int)> configure;
+    Observer* observer = nullptr;
 };
 
 struct Branch {
@@ -67,6 +108,11 @@ struct Branch {
         uint64_t window_start_slot;
         bool scheduled = false;
         uint64_t due = 0;
+        bool snapshot = false;
+        bool snapshot_delivered = false;
+        uint64_t snapshot_serial = 0;
+        WindowSums snapshot_sums;
+        Solution snapshot_solution;
     };
     std::vector<Pending> pending;
     std::vector<DomainMessage> inbox;
@@ -123,6 +169,12 @@ private:
     void apply(Branch& branch, const Actions& actions, double time_s);
     void close_interval(Branch& branch, double time_s);
     void fresh_datapath(Branch& branch, uint64_t n);
+    void observe(Call call, const Branch& branch, uint64_t n) const;
+    Actions detect(Branch& branch, uint64_t n, const WindowSums& sums, const Solution& solution, bool active);
+    Actions window(Branch& branch, uint64_t n, const WindowSums& sums, const Solution& solution,
+                   uint64_t window_start_slot, uint64_t result_slot);
+    void settings_call(Branch& branch, uint64_t n, const Settings& settings);
+    void snapshot_calls(Branch& branch, uint64_t n);
 
     Options options_;
     Timeline timeline_;
@@ -132,6 +184,7 @@ private:
     std::vector<Event> events_;
     bool urc_down_ = false;
     double urc_release_s_ = 0;
+    uint64_t now_ = 0;
 };
 
 const char* phase_name(Phase phase);

@@ -74,6 +74,52 @@ CSample round_sample(Complex value)
     return {int32_t(std::lround(value.real())), int32_t(std::lround(value.imag()))};
 }
 
+// Snapshot of the windows that start after start_snapshot, restarted by a second call
+void test_estimator_snapshot()
+{
+    std::printf("-- estimator snapshot\n");
+    for (Variant variant : {Variant::A, Variant::B}) {
+        const char* name = variant == Variant::A ? "A" : "B";
+        const std::vector<Complex> x = reference(40000, 0.4, 11);
+        Estimator estimator(variant);
+        estimator.set_window_log2(8);
+        const int samples = estimator.window_samples();
+        const int members = kSnapshotSamples / samples;
+        WindowSums expected;
+        int window = 0;
+        int done_at = -1;
+        int done_count = 0;
+        uint64_t serial = 0;
+        for (int n = 0; n < 40000; ++n) {
+            if (n == 100 || n == 100 + 3 * samples) {
+                estimator.start_snapshot();
+                expected = WindowSums();
+            }
+            const bool end = estimator.step(round_sample(x[n]), false, round_sample(x[n] / 2.0), false, {0, 0});
+            if (!end)
+                continue;
+            ++window;
+
+            // Members start with the window after the second call
+            if (window >= 5 && window < 5 + members)
+                expected.add(estimator.sums());
+            if (estimator.snapshot_done()) {
+                ++done_count;
+                done_at = window;
+                serial = estimator.snapshot_serial();
+            }
+        }
+        const WindowSums& got = estimator.snapshot();
+        const bool same = got.cross[3].i == expected.cross[3].i && got.autocorr[1].q == expected.autocorr[1].q &&
+                          got.autocorr_odd[7].i == expected.autocorr_odd[7].i &&
+                          got.reference_power == expected.reference_power && got.received_power == expected.received_power;
+        check(done_count == 1 && done_at == 4 + members && serial == 2 && same &&
+                  estimator.snapshot_samples() == kSnapshotSamples,
+              std::string(name) + ": snapshot of the " + std::to_string(members) +
+                  " windows after the restart, done at window " + std::to_string(done_at));
+    }
+}
+
 void test_estimator()
 {
     std::printf("-- estimator solve\n");
@@ -447,15 +493,63 @@ struct Plant {
     }
 };
 
+// The estimator's snapshot unit, seen from the controller: windows that start after snap_start are
+// added until the snapshot holds kSnapshotSamples, and the result goes to the controller before the
+// step on its last window
+struct SnapshotUnit {
+    bool pending = false;
+    bool open = false;
+    bool done = false;
+    uint64_t after = 0;
+    uint64_t polled = 0;
+    int remaining = 0;
+    int samples = 0;
+    WindowSums sums;
+
+    // Issue snap_start at the slot if the controller wants it; slots given are kept in order
+    void poll(TapController& controller, uint64_t slot)
+    {
+        polled = std::max(polled, slot);
+        if (!controller.snapshot_due(polled))
+            return;
+        controller.on_snapshot_start(polled);
+        pending = true;
+        open = false;
+        after = polled;
+    }
+
+    void add(const WindowSums& window, uint64_t start, int window_samples)
+    {
+        done = false;
+        if (pending && start > after) {
+            pending = false;
+            open = true;
+            remaining = std::max(1, kSnapshotSamples / window_samples);
+            samples = remaining * window_samples;
+            sums = WindowSums();
+        }
+        if (!open)
+            return;
+        sums.add(window);
+        if (--remaining == 0) {
+            open = false;
+            done = true;
+        }
+    }
+};
+
 // Make the controller's step on a window at the slot where it acts, after the step before it, and
 // return how many slots it waited for its own work
-uint64_t step_window(TapController& controller, const WindowSums& sums, const Solution& solution, uint64_t start,
-                     uint64_t window_slots, uint64_t* last_act, Actions* actions)
+uint64_t step_window(TapController& controller, SnapshotUnit& unit, const WindowSums& sums, const Solution& solution,
+                     uint64_t start, uint64_t window_slots, uint64_t* last_act, Actions* actions)
 {
     const uint64_t ready = std::max(start + window_slots - 1 + kSolveSlots, *last_act);
+    if (unit.done)
+        controller.on_snapshot(unit.sums, solve_window(unit.sums, unit.samples), start);
     const uint64_t act = controller.act_slot(sums, solution, start, ready);
     *actions = controller.on_window(sums, solution, start, act);
     *last_act = act;
+    unit.poll(controller, act);
     return act - ready;
 }
 
@@ -499,15 +593,21 @@ void test_closed_loop()
     std::vector<Codes> issued;
     std::map<uint64_t, int> late;
     uint64_t last_act = 0;
+    SnapshotUnit unit;
+    int snapshots = 0;
     for (uint64_t w = 0; w < 6000; ++w) {
         const uint64_t start = w * window;
+        if (w > 0)
+            unit.poll(controller, start - 1);
         const WindowSums sums = plant.window(dac, window, use_output && plant.precancelling);
+        unit.add(sums, start, window);
         const Solution solution = solve_window(sums, window);
         const Actions detect = controller.on_detect(sums, solution, active);
         if (detect.trigger != Trigger::None)
             ++triggers;
         Actions actions;
-        ++late[step_window(controller, sums, solution, start, window, &last_act, &actions)];
+        snapshots += unit.done;
+        ++late[step_window(controller, unit, sums, solution, start, window, &last_act, &actions)];
         if (actions.request_readback)
             controller.on_readback(dac, settings);
         if (actions.precancel) {
@@ -574,17 +674,31 @@ void test_closed_loop()
     }
     check(symmetric && pairs >= 15, "dither flips +d to -d on one code per pair: " + std::to_string(pairs) + " pairs");
 
-    // Snapshot closes act 1,167 slots late, the end of the measurement 3,355, and pair closes after
-    // convergence 235 slots late with one change-limit evaluation and 368 more for each further one
+    // Snapshot closes act on time, the end of the measurement once the snapshot's sums are in and
+    // its kernels done, and pair closes once their kernels are done, with n change-limit evaluations
+    // after convergence
+    auto lateness = [](uint64_t from, uint64_t cycles) {
+        const uint64_t act = (from + cycles + 1) / 2;
+        return act > uint64_t(kSolveSlots) ? act - kSolveSlots : 0;
+    };
+    const uint64_t measure_end =
+        lateness(kSnapshotReadyCycles, kSetColumnCycles + kMeasureSolveCycles + kRampDivideCycles);
+    const uint64_t pair_close = kPairMeasureCycles + kPairProjectionCycles + kStepCycles;
     std::string seen;
     bool known = true;
     for (const auto& [slots, count] : late) {
         seen += " " + std::to_string(slots) + " x" + std::to_string(count);
-        known = known && (slots == 0 || slots == 1167 || slots == 3355 || (slots >= 235 && (slots - 235) % 368 == 0));
+        bool listed = slots == 0 || slots == measure_end;
+        for (uint64_t n = 0; n <= 16; ++n)
+            listed = listed || slots == lateness(kSumsReadyCycles, pair_close + n * kChangeLimitCycles);
+        known = known && listed;
     }
-    std::printf("   steps acting late by slots:%s\n", seen.c_str());
-    check(known && late.count(1167) && late[1167] == 19 && late.count(3355) && late[3355] == 1 && late.count(235),
-          "steps act at the engine's schedule:" + seen);
+    const uint64_t unconverged = lateness(kSumsReadyCycles, pair_close);
+    const uint64_t converged_one = lateness(kSumsReadyCycles, pair_close + kChangeLimitCycles);
+    std::printf("   steps acting late by slots:%s, %d snapshots\n", seen.c_str(), snapshots);
+    check(known && late.count(measure_end) && late[measure_end] == 1 && late.count(unconverged) && late.count(converged_one) &&
+              snapshots == 20,
+          "steps act at the engine's schedule, 20 snapshots:" + seen);
 
     // Walk code 0 away at the step limit until the branch is held at its reach
     controller.set_update_hook([&settings](Steps& raw, const Codes&) {
@@ -596,7 +710,9 @@ void test_closed_loop()
     Trigger walk_trigger = Trigger::None;
     for (uint64_t w = 6000; w < 8000 && walk_trigger == Trigger::None; ++w) {
         const uint64_t start = w * window;
+        unit.poll(controller, start - 1);
         const WindowSums sums = plant.window(dac, window, false);
+        unit.add(sums, start, window);
         const Solution solution = solve_window(sums, window);
         const Actions detect = controller.on_detect(sums, solution, true);
         if (detect.trigger != Trigger::None) {
@@ -604,7 +720,7 @@ void test_closed_loop()
             break;
         }
         Actions actions;
-        step_window(controller, sums, solution, start, window, &last_act, &actions);
+        step_window(controller, unit, sums, solution, start, window, &last_act, &actions);
         walk_trigger = actions.trigger;
         if (actions.issue)
             dac = actions.codes;
@@ -640,14 +756,18 @@ PairCloses pair_closes(Variant variant, int window_log2, int dither)
     bool use_output = false;
     uint64_t last_act = 0;
     PairCloses closes;
+    SnapshotUnit unit;
     for (uint64_t w = 0; w < 4000 && !controller.status().converged; ++w) {
+        if (w > 0)
+            unit.poll(controller, w * window - 1);
         const WindowSums sums = plant.window(dac, samples, use_output && plant.precancelling);
+        unit.add(sums, w * window, samples);
         const Solution solution = solve_window(sums, samples);
         controller.on_detect(sums, solution, false);
         const bool tracking = controller.status().phase == Phase::Track;
         const int updates = controller.status().updates;
         Actions actions;
-        const uint64_t late = step_window(controller, sums, solution, w * window, window, &last_act, &actions);
+        const uint64_t late = step_window(controller, unit, sums, solution, w * window, window, &last_act, &actions);
         if (actions.request_readback)
             controller.on_readback(dac, settings);
         if (actions.precancel) {
@@ -672,14 +792,16 @@ void test_pair_setup()
 {
     std::printf("-- matrix setup during the second half\n");
 
-    // The dither flip's guard gives the setup its time in B at the shortest window
+    // Pair closes before convergence act 151 slots late on their own work. At the shortest window in
+    // B the setup ends after the second half's sums are in, by 240 cycles with the dither's guard and
+    // by 1,904 cycles without it
     struct Case {
         Variant variant;
         int dither;
         uint64_t least;
         uint64_t most;
     };
-    const Case cases[] = {{Variant::B, 16, 0, 0}, {Variant::A, 0, 0, 0}, {Variant::B, 0, 687, 687}};
+    const Case cases[] = {{Variant::B, 16, 271, 271}, {Variant::A, 0, 151, 151}, {Variant::B, 0, 1103, 1103}};
     for (const Case& c : cases) {
         const PairCloses closes = pair_closes(c.variant, window_log2_range().low, c.dither);
         char name[128];
@@ -695,6 +817,7 @@ void test_pair_setup()
 int main()
 {
     test_estimator();
+    test_estimator_snapshot();
     test_solver();
     test_response();
     test_anchor();

@@ -21,22 +21,23 @@ constexpr int kSnapshotSamples = 4096;
 constexpr int kHoldLimit = 64;
 
 // Tap controller solve engine, in dp_clk cycles (two a slot)
-// The engine has one 36x36 product lane and a radix-2 divider. A product takes one pass per pair
-// of 35-bit limbs (one for 36-bit operands, two for 37 to 71 bits), and a division of b quotient
-// bits takes b + 2 cycles. The LDL^H values keep their 48, 62 and 64-bit widths, and R', p', G
-// and R' G_j are carried in 36 bits.
+// Each kernel's constant bounds the RTL engine's kernel, start to done, with 64 cycles for the
+// sequencer's mailbox writes, start, done and result reads and about 3 % to spare. The RTL acts
+// at the slots that these bounds give, so a faster engine changes no result.
 constexpr int kEngineBits = 36;
 constexpr int kSumsReadyCycles = 190;          // det_valid at 128, then 51 sum words at one a cycle
-constexpr int kPairMeasureCycles = 135;        // 33 passes, 3 divisions of 32 bits
-constexpr int kSnapshotSolveCycles = 3167;     // complex factor 1,568 and solve 960 passes, 8 reciprocals of
-                                               // 61 bits, and the measure
-constexpr int kTapSetupCycles = 3689;          // R' G 2,048, M 576, floor 1, real factor 560 passes, 8 reciprocals
-constexpr int kPairProjectionCycles = 128;     // 128 passes
-constexpr int kMeasureProjectionCycles = 384;  // R' W 256 and projection 128 passes
-constexpr int kStepCycles = 304;               // anchor term 32, real solve 256, code scale 16 passes
-constexpr int kChangeLimitCycles = 736;        // G s 128, scale 32, R' change 512, power 64 passes
-constexpr int kHeldCrossCycles = 32;           // 16 products of a 64-bit h with r0'
-constexpr int kCaptureCycles = 1056;           // 16 divisions of 64 bits
+constexpr int kSnapshotReadyCycles = 1086;     // snap_done at 1,024, then the snapshot's 51 words
+constexpr int kResponseClearCycles = 224;      // RESPONSE_CLEAR
+constexpr int kSetColumnCycles = 144;          // SET_COLUMN
+constexpr int kMeasureSolveCycles = 4736;      // MEASURE_SOLVE
+constexpr int kPairMeasureCycles = 256;        // PAIR_MEASURE
+constexpr int kTapSetupCycles = 3952;          // TAP_SETUP
+constexpr int kPairProjectionCycles = 336;     // PROJECT, held cross-correlation included
+constexpr int kStepCycles = 544;               // STEP
+constexpr int kFollowCycles = 1976;            // FOLLOW, all four passes
+constexpr int kChangeLimitCycles = 895;        // CHANGE_LIMIT
+constexpr int kCaptureCycles = 784;            // HELD_CROSS, the capture of h
+constexpr int kRampDivideCycles = 256;         // the sequencer's clamp and eight divisions of the first ramp step
 constexpr int kFollowPasses = 4;
 
 using Codes = std::array<uint16_t, kCodes>;
@@ -135,11 +136,29 @@ public:
     const WindowSums& sums() const { return last_; }
     uint64_t windows() const { return windows_; }
 
+    // Snapshot of the max(1, kSnapshotSamples / window samples) windows that start after the call,
+    // which also cancels any snapshot not yet done
+    void start_snapshot();
+
+    // True after the step that ended a snapshot's last window, with that snapshot's sums
+    bool snapshot_done() const { return snapshot_done_; }
+    const WindowSums& snapshot() const { return snapshot_last_; }
+    int snapshot_samples() const { return snapshot_samples_; }
+    uint64_t snapshot_serial() const { return snapshot_serial_; }
+
 private:
     Variant variant_;
     int window_samples_ = 256;
     int position_ = 0;
     uint64_t windows_ = 0;
+    bool snapshot_pending_ = false;
+    bool snapshot_open_ = false;
+    bool snapshot_done_ = false;
+    int snapshot_remaining_ = 0;
+    int snapshot_samples_ = 0;
+    uint64_t snapshot_serial_ = 0;
+    WindowSums snapshot_running_;
+    WindowSums snapshot_last_;
     std::array<CSample, kLags> x_history_{};
     std::array<bool, kLags> x_stale_{};
     WindowSums running_;
@@ -320,6 +339,12 @@ public:
     uint64_t act_slot(const WindowSums& sums, const Solution& solution, uint64_t window_start_slot,
                       uint64_t slot) const;
 
+    // Snapshots of the estimator: the controller asks for one, the loop issues snap_start at the first
+    // slot at which snapshot_due holds, and hands over the result at its last window's solve slot
+    bool snapshot_due(uint64_t slot) const;
+    void on_snapshot_start(uint64_t slot);
+    void on_snapshot(const WindowSums& sums, const Solution& solution, uint64_t last_window_start_slot);
+
     // Handshakes from the restore domain
     void on_readback(const Codes& codes, const Settings& settings);
     void on_step_limit_ack(int value);
@@ -341,7 +366,7 @@ private:
                         uint64_t result_slot);
     void issue(Actions* actions, const Codes& codes, uint64_t slot);
     void start_measure(uint64_t slot, Actions* actions);
-    void measure_window(const WindowSums& sums, uint64_t slot, Actions* actions);
+    void measure_window(const WindowSums& sums, uint64_t window_start_slot, uint64_t slot, Actions* actions);
     void ramp_window(const Solution& solution, uint64_t slot, Actions* actions, bool measured = true);
     void track_window(const WindowSums& sums, uint64_t slot, Actions* actions);
     bool record(const Codes& codes, const Steps& gradient, uint32_t residual, EntryKind kind,
@@ -352,7 +377,10 @@ private:
     uint32_t noise_allowance(const Solution& solution, int samples) const;
     void apply_pending_limit(Actions* actions);
     void begin_snapshot(Phase next);
-    bool accumulate(const WindowSums& sums, Solution* result);
+    void request_snapshot();
+    void drop_snapshot();
+    bool snapshot_member(uint64_t window_start_slot) const;
+    bool take_snapshot(uint64_t window_start_slot, Solution* result);
     int snapshot_windows() const;
     int window_samples() const;
 
@@ -390,10 +418,14 @@ private:
     int retakes_ = 0;
 
     // Snapshots
-    WindowSums snapshot_;
+    bool snapshot_wanted_ = false;
+    bool snapshot_open_ = false;
+    uint64_t snapshot_slot_ = 0;
+    bool snapshot_ready_ = false;
+    uint64_t snapshot_window_ = 0;
+    WindowSums snapshot_sums_;
+    Solution snapshot_result_;
     WindowSums last_snapshot_;
-    int snapshot_count_ = 0;
-    Phase after_snapshot_ = Phase::Track;
 
     // Tracking
     int dither_code_ = 0;
@@ -419,8 +451,9 @@ private:
 
     // Solve engine
     int work_cycles_ = 0;
+    int snapshot_cycles_ = 0;
     int setup_cycles_ = 0;
-    int follow_cycles_ = 0;
+    int after_cycles_ = 0;
     uint64_t engine_free_cycle_ = 0;
     uint64_t act_slot_ = 0;
 

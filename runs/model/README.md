@@ -6,13 +6,14 @@ minutes with `-j12`), prints the model source hash and the summary below. A run
 with its fix, or with no fix to test, must pass every check. A run without its fix must
 miss at least one check, which shows the fault.
 
-Model sources of every record: sha256 prefix `5708deed3515b213` over `model/analog`,
+Model sources of every record: sha256 prefix `ce238636c26e7bed` over `model/analog`,
 `model/adapt`, `model/bitexact` and `mk/model_adapt.mk` (files in name order, concatenated),
-on a working tree without a commit. They differ from sources `0c16ded9f2265614` only in the
-restore run's driver. Every other run gave logs and interval tables identical to those of
-`0c16ded9f2265614` (compared with `cmp`), so those records keep their figures. Each record
-also has a table of the tap controller schedule change, against sources
-`d284f6037ae7608e`, and names the sources of any older "before" figure it quotes.
+on a working tree without a commit. Each record ends with a table of the change to the
+estimator's snapshots and the engine's kernel bounds (below), against sources
+`57161804bbec7c3f`. Those are the checkout before the change, and their logs give every
+figure that the records quoted for sources `5708deed3515b213`. Each record also keeps its
+table of the tap controller schedule change, against sources `d284f6037ae7608e`, and names
+the sources of any older "before" figure it quotes.
 
 | Run | Record | Checks passed | Missed | Verdict |
 | --- | --- | --- | --- | --- |
@@ -25,17 +26,17 @@ also has a table of the tap controller schedule change, against sources
 | limits_A, limits_B, limits-burst_A, limits-burst_B | [limits](limits.md) | 5, 5, 5, 5 | 0, 0, 0, 0 | met |
 | restore_A, restore_B | [restore](restore.md) | 9, 9 | 0, 0 | met, worst 72.24 and 72.25 µs from 384 codes with a frame in flight |
 | compare-corr_A | [gradient comparison](gradient-comparison.md) | 5 | 0 | met |
-| compare-power_A, compare-power-total_A | [gradient comparison](gradient-comparison.md) | 1, 1 | 4, 4 | missed, not chosen |
+| compare-power_A, compare-power-total_A | [gradient comparison](gradient-comparison.md) | 2, 1 | 3, 4 | missed, not chosen |
 | fault-a_A, fault-a_B, without fix | [fault a](fault-a.md) | 3, 3 / 1, 2 | 0, 0 / 2, 1 | met, fault shown |
 | fault-b_A, fault-b_B, without fix | [fault b](fault-b.md) | 4, 4 / 0, 0 | 0, 0 / 4, 4 | met, fault shown |
 | fault-c_A, fault-c_B, without fix | [fault c](fault-c.md) | 4, 4 / 3, 3 | 0, 0 / 1, 1 | met, fault shown |
-| fault-d_A, fault-d_B, without fix | [fault d](fault-d.md) | 3, 4 / 3, 2 | 1, 0 / 1, 2 | met and fault shown in B. Not met in A after three attempts (restored residual 27.92 dB, best 28.42 dB, against 28.46 dB), and A without the fix misses the same check |
+| fault-d_A, fault-d_B, without fix | [fault d](fault-d.md) | 3, 4 / 3, 2 | 1, 0 / 1, 2 | met and fault shown in B. Not met in A after three attempts (restored residual 28.12 dB against 29.00 dB, best 28.42 dB against 28.46 dB on earlier sources), and A without the fix misses the same check |
 | fault-e_A, fault-e_B, without fix | [fault e](fault-e.md) | 5, 5 / 3, 3 | 0, 0 / 2, 2 | met, fault shown |
 | crcerr_A, crcerr_B, without fix | [crcerr](crcerr.md) | 9, 9 / 3, 3 | 0, 0 / 6, 6 | met, fault shown |
 
 The figures 25 dB analog within 20 ms and 45 dB total are met in every run with the
 design's gradient, in both variants. The check that the digital stage adds 20 dB in every
-0.25 ms interval is missed in four branches (power A branch 1, power B, long A both
+0.25 ms interval is missed in four branches (power A branch 0, power B, long A both
 branches). Two causes limit it, and the records give the arithmetic. In an uplink burst the
 digital canceller's own floor is about 54 dB total at `MU_SHIFT` 17, so its share falls
 under 20 dB whenever the analog stage is above 34 dB in that interval. At the return from
@@ -43,7 +44,8 @@ half to full load the leakage has drifted for 15 ms outside the occupied band, w
 neither stage can see it.
 
 The restored residual of fault d in A is not met after three attempts, and it stays
-listed. With its fix the restore lands at 27.92 dB against 28.46 dB. The leakage drifts
+listed. With its fix the restore lands at 28.12 dB against 29.00 dB (27.92 dB against
+28.46 dB on sources `57161804bbec7c3f`). The leakage drifts
 for the 4.3 ms in which the walk replaces every tracking update, which costs the codes
 from before the walk 2.20 dB, and the first walk step lies inside the good margin and
 costs 0.84 dB more. A restore to the first step's codes therefore lands at 28.42 dB, the
@@ -74,5 +76,42 @@ restore run and the restore count of `compare-power_A`, whose gradient is not ch
 restore run meets its checks again on sources `5708deed3515b213`, whose sweep starts from
 the first update held at the reach (restore record).
 
+## Estimator snapshots and kernel bounds
+
+The model now follows the RTL's architecture in two more ways (tap controller section,
+Schedule). The controller's snapshots are the estimator's: the controller issues
+`snap_start` once its codes are clean, the snapshot holds the windows that start after it,
+a skipped window restarts it, and the estimator solves it with 64-bit operands and gives
+it at its last window's solve slot. A snapshot close needs no engine work and acts at
+`kSolveSlots`. Every engine constant is now the bound of one kernel of the engine as
+built, with 64 cycles for the sequencer and some to spare (tap controller section). Pair
+closes and the end of the measurement then act late by their kernels.
+
+The runs were made after each change. The first change alone (sources `1bd425a8056edc7c`,
+working tree, not kept) and both together (`ce238636c26e7bed`) are compared with
+`57161804bbec7c3f` in each record. With the design's gradient and every fix, convergence
+moved by -0.4 to +1.4 ms (`limits-burst` A the most), the analog minimum by -0.6 to
++2.8 dB, the digital stage minimum by -0.8 to +1.0 dB and the total minimum by -0.8 to
++0.6 dB. Every run without its fix still shows its fault.
+
+| Check that changed its verdict | Before | Snapshots | And bounds |
+| --- | --- | --- | --- |
+| power A branch 0, digital stage share | 20.12 dB | 19.62 dB, missed | 19.44 dB, missed |
+| power A branch 1, digital stage share | 19.78 dB, missed | 20.87 dB | 20.75 dB |
+| taperr A branch 1, digital stage share | 20.96 dB | 19.88 dB, missed | 20.94 dB |
+| compare-power A, analog from 25 dB | 36.25 ms, missed | 14.50 ms | 35.25 ms, missed |
+| compare-power A, analog minimum | 19.55 dB, missed | 26.64 dB | 22.36 dB, missed |
+| compare-power A, restores | 1, missed | 0 | 0 |
+| compare-power-total A, analog from 25 dB | 34.25 ms, missed | 7.50 ms | 40.25 ms, missed |
+| compare-power-total A, analog minimum | 24.52 dB, missed | 25.79 dB | 18.97 dB, missed |
+| fault-d A without the fix, divergence during the walk | yes | no, missed | yes |
+| fault-d B without the fix, restored residual | 13.44 dB, missed | 25.86 dB | 24.71 dB, missed |
+
+The digital-stage verdicts moved with the burst and load intervals that they fall in, for
+the two causes above. Power A branch 0 now misses in the interval after the return to full
+load (26.25 ms), and taperr A branch 1 missed with the snapshots alone in a -38 dBFS burst
+with the analog stage at 33.93 dB (35.75 ms). Neither is a change of the design's margin.
+
 `make model-adapt-test` (under a second) runs the unit tests and the planted wrong
-expectation. It is not listed here.
+expectation. `make model-adapt-trace` (about a minute) records the controller's calls in
+four runs and fails unless their logs equal the untraced runs'. Neither is listed here.

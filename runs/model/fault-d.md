@@ -1,16 +1,18 @@
 # Fault (d): good pointer following a slow divergence (A and B)
 
-Model sources: sha256 prefix `5708deed3515b213` (see the README). They differ from sources
-`0c16ded9f2265614` only in the restore run's driver, and this run's logs are identical on
-both. The schedule table compares them with sources `d284f6037ae7608e`. The figures before
-the held-divergence rule come from sources `e908f421e3e5f141`. This run's command:
+Model sources: sha256 prefix `ce238636c26e7bed` (see the README). The last table compares
+them with sources `57161804bbec7c3f`, whose logs give the figures of the earlier sources
+`5708deed3515b213`. The schedule table compares those with sources `d284f6037ae7608e`. The
+figures before the held-divergence rule come from sources `e908f421e3e5f141`. This run's
+command:
 
 ```
 build/model/adapt/adapt_run fault-d A     # and B
 build/model/adapt/adapt_run fault-d A --without-fix
 ```
 
-Full log and 0.25 ms interval table with the codes: `build/model/adapt/runs/` (not committed).
+Full log and 0.25 ms interval table with the codes: `build/model/adapt/runs/` (not
+committed).
 
 Setup as the cold-start run with a 1 dB good margin. From 14 ms thirty tracking updates
 are replaced by a step of code 0 that makes the true residual 0.5 dB worse (0.8 dB
@@ -37,11 +39,13 @@ then decides between a new baseline and a cold start. The walk step is now 0.5 d
 the good margin, so that without the fix the pointer follows in B.
 
 ```
-A with fix     15.926 ms  branch 0  trigger: divergence
-A with fix     15.936 ms  branch 0  restore done: 3 updates, largest step 256, 9.8 us after request
-B with fix     15.338 ms  branch 0  trigger: divergence
-B with fix     15.348 ms  branch 0  restore done: 3 updates, largest step 256, 9.8 us after request
+A with fix     15.843 ms  branch 0  trigger: divergence
+A with fix     15.853 ms  branch 0  restore done: 3 updates, largest step 256, 9.8 us after request
+B with fix     15.467 ms  branch 0  trigger: divergence
+B with fix     15.477 ms  branch 0  restore done: 3 updates, largest step 256, 9.8 us after request
 ```
+
+The timing in the next paragraph comes from sources `5708deed3515b213`.
 
 In B the held rule raised the alarm, 1.34 ms after the walk began. In A the divergence rule
 raised it first, on a single window, 1.93 ms after the walk began and after two held
@@ -50,19 +54,22 @@ single windows are noisier than the pairs.
 
 | Figure | A without the fix | A with the fix | B without the fix | B with the fix |
 | --- | --- | --- | --- | --- |
-| analog residual before the walk | 31.46 dB | 31.46 dB | 28.87 dB | 28.87 dB |
+| analog residual before the walk | 32.00 dB | 32.00 dB | 28.85 dB | 28.85 dB |
 | divergence raised during the walk | yes | yes | no | yes |
-| analog residual at the restored codes | 28.41 dB | 27.92 dB | 13.44 dB | 26.27 dB |
+| analog residual at the restored codes | 22.84 dB | 28.12 dB | 24.71 dB | 26.63 dB |
 | checks passed, missed | 3, 1 | 3, 1 | 2, 2 | 4, 0 |
 
 B separates the fix from its absence. Without the fix the pointer followed the walk and
-the restore landed 15.4 dB under the residual before the walk. In A the restored residual
-misses its bound of 28.46 dB with the fix and without it (next section).
+the restore landed 4.1 dB under the residual before the walk (15.4 dB on sources
+`5708deed3515b213`). In A the restored residual misses its bound of 29.00 dB with the fix
+and without it (next section).
 
 ## Restored residual in A, three attempts
 
 The target stays missed in A after three attempts. Its best figure with the alarm raised is
-28.42 dB against 28.46 dB (third attempt), and the design keeps the rule of the second.
+28.42 dB against 28.46 dB (third attempt), and the design keeps the rule of the second,
+which now gives 28.12 dB against 29.00 dB. The analysis below was made on sources
+`5708deed3515b213`.
 
 | Attempt | Rule | Sources | Restored residual in A | Alarm in A |
 | --- | --- | --- | --- | --- |
@@ -95,14 +102,15 @@ Three things add up to the 3.54 dB loss.
    good margin of it and good. It costs 0.50 dB.
 
 The third attempt removed the third part. After a re-measure within the divergence margin,
-`B` becomes the larger of `B` and `rho / GOOD_MARGIN`, so the restored codes lie exactly at
-the good threshold and no entry worse than them is good. The follow per alarm is then
+`B` becomes the larger of `B` and `rho / GOOD_MARGIN`, so the restored codes lie exactly
+at the good threshold and no entry worse than them is good. The follow per alarm is then
 bounded by the pair noise instead of one good margin. In A the pointer stayed at the first
 step's codes and the restore landed at 28.42 dB, still 0.04 dB under the bound, because
-the first two parts alone come to 3.04 dB. In B it gave 28.02 dB with two held divergences.
-`make model-runs` on a copy of the model with the rule kept the checks of every other run
-with its fix. Only fault a without its fix and compare-power-total changed, and both miss
-by design. The rule was not adopted, because it does not meet the target. Under this run's construction the bound in A can only be met by restoring the
+the first two parts alone come to 3.04 dB. In B it gave 28.02 dB with two held
+divergences. `make model-runs` on a copy of the model with the rule kept the checks of
+every other run with its fix. Only fault a without its fix and compare-power-total
+changed, and both miss by design. The rule was not adopted, because it does not meet the
+target. Under this run's construction the bound in A can only be met by restoring the
 codes from before the walk, which no margin rule does.
 
 A without the fix cannot show the fault here. In A the pair measure sees the 0.5 dB steps
@@ -120,8 +128,9 @@ after a restore they go into the re-measure snapshot. In A without the fix 10 of
 windows started before restore done, and the snapshot read 26.13 dB where the windows
 after restore done read about 29.9 dB. With the fix one window was early (29.73 against
 29.94 dB). Taking only windows that start after restore done left A with the fix at
-27.92 dB on its own and did not change the third attempt's 28.42 dB. It is a design change
-that the safety and tap controller sections do not make, and it is left open.
+27.92 dB on its own and did not change the third attempt's 28.42 dB. The design now makes
+that change, because the controller's snapshots are the estimator's and start with the
+windows after `snap_start` (next section).
 
 The held rule also broke the setup of the fault c run in B, where the push to the reach
 was restored before the loss of lock at 12 ms and left 16 codes of distance. That run now
@@ -143,3 +152,27 @@ lower than before.
 | divergence raised during the walk | no → yes | yes → yes | no → no | yes → yes |
 | analog residual at the restored codes | 29.02 → 28.41 dB | 28.49 → 27.92 dB | 25.35 → 13.44 dB | 26.39 → 26.27 dB |
 | checks passed, missed | 2, 2 → 3, 1 | 3, 1 → 3, 1 | 2, 2 → 2, 2 | 4, 0 → 4, 0 |
+
+## Estimator snapshots and kernel bounds
+
+With the estimator's snapshots (README) the re-measure after a restore holds only windows
+that start after the restore is done, and the kernel bounds moved the tracking updates by
+a few hundred slots. The walk then met other leakage: the residual before it rose by 0.54
+dB in A, so the bound rose to 29.00 dB, and the restore with the fix landed at 28.12 dB,
+0.88 dB short. A without the fix raised no divergence with the snapshots alone and raises
+one again with both changes. B without the fix restored to 24.71 dB, which misses its
+bound of 25.85 dB and again shows the fault in two checks (with the snapshots alone it met
+that check at 25.86 dB and showed the fault only by the missing divergence).
+
+No fourth attempt was made. None of the three causes above is changed by the snapshot
+timing, and no rule beyond the three recorded ones was found that restores codes from
+before the walk, which the bound in A needs. The check stays listed as missed.
+
+| Figure | A without the fix | A with the fix | B without the fix | B with the fix |
+| --- | --- | --- | --- | --- |
+| analog residual before the walk | 31.46 → 32.16 → 32.00 dB | 31.46 → 32.16 → 32.00 dB | 28.87 → 28.85 → 28.85 dB | 28.87 → 28.85 → 28.85 dB |
+| divergence raised during the walk | yes → no → yes | yes → yes → yes | no → no → no | yes → yes → yes |
+| analog residual at the restored codes | 28.41 → 27.49 → 22.84 dB | 27.92 → 28.99 → 28.12 dB | 13.44 → 25.86 → 24.71 dB | 26.27 → 27.35 → 26.63 dB |
+
+Each cell gives sources `57161804bbec7c3f`, the snapshot change alone (`1bd425a8056edc7c`)
+and both changes (`ce238636c26e7bed`).

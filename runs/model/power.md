@@ -1,16 +1,17 @@
 # Reference power and load steps (A and B)
 
-Model sources: sha256 prefix `5708deed3515b213` (see the README), which gave the same logs
-as sources `0c16ded9f2265614`. The schedule table compares them with sources
-`d284f6037ae7608e`. The "before" figures of the cause come from sources
-`0839d468e8d71e21`. This run's command:
+Model sources: sha256 prefix `ce238636c26e7bed` (see the README). The last table compares
+them with sources `57161804bbec7c3f`, whose logs give the figures of the earlier sources
+`5708deed3515b213`. The schedule table compares those with sources `d284f6037ae7608e`. The
+"before" figures of the cause come from sources `0839d468e8d71e21`. This run's command:
 
 ```
 build/model/adapt/adapt_run power A --csv build/model/adapt/runs/power_A.csv
 build/model/adapt/adapt_run power B --csv build/model/adapt/runs/power_B.csv
 ```
 
-Full log and 0.25 ms interval table with the codes: `build/model/adapt/runs/` (not committed).
+Full log and 0.25 ms interval table with the codes: `build/model/adapt/runs/` (not
+committed).
 
 Setup as the cold-start run, plus transmit power steps to -6, +3, -7, 0 and -4 dB at
 3, 8, 14, 22 and 30 ms, and load steps to 50 %, 100 % and 60 % of the band at 11, 26 and
@@ -18,13 +19,13 @@ Setup as the cold-start run, plus transmit power steps to -6, +3, -7, 0 and -4 d
 
 | Figure (20 ms to end) | A branch 0 | A branch 1 | B | Target |
 | --- | --- | --- | --- | --- |
-| analog, minimum | 31.18 dB | 31.37 dB | 28.56 dB | 25 dB |
-| total, minimum | 51.30 dB | 51.83 dB | 46.50 dB | 45 dB |
-| digital stage, minimum | 20.12 dB | 19.78 dB | 17.94 dB | 20 dB |
-| total at the 100 % to 60 % step (34.5 ms) | 61.43 dB | 59.67 dB | 58.17 dB | 45 dB |
+| analog, minimum | 31.82 dB | 31.09 dB | 28.45 dB | 25 dB |
+| total, minimum | 51.26 dB | 51.84 dB | 45.75 dB | 45 dB |
+| digital stage, minimum | 19.44 dB | 20.75 dB | 17.29 dB | 20 dB |
+| total at the 100 % to 60 % step (34.5 ms) | 59.65 dB | 57.78 dB | 56.48 dB | 45 dB |
 | restores | 0 | 0 | 0 | 0 |
 
-Total and restores met. The digital stage's 20 dB share is missed in A branch 1 and in B,
+Total and restores met. The digital stage's 20 dB share is missed in A branch 0 and in B,
 in the interval after the return to full load. Against sources `0839d468e8d71e21` the
 total minimum rose from 30.90, 37.42 and 36.64 dB, and A branch 0 no longer restores.
 
@@ -74,11 +75,12 @@ A reload of the canceller from a fresh snapshot at the change was not built. It 
 
 ## What remains
 
-The digital stage adds only 19.78 dB in A branch 1 and 17.94 dB in B in the interval
-after the return to full load (A branch 0 meets it at 20.12 dB). The leakage keeps drifting outside the occupied band for the
-15 ms at half load (the reflection path at 25 ns and 720°/s turns by 11°, about -47 dB in
-B), and neither stage can observe it. The size of this dip grows with the drift rate and
-the time spent narrowed. The check stays in as a miss.
+The digital stage adds only 19.44 dB in A branch 0 and 17.29 dB in B in the interval after
+the return to full load (A branch 1 meets it at 20.75 dB). The leakage keeps drifting
+outside the occupied band for the 15 ms at half load (the reflection path at 25 ns and
+720°/s turns by 11°, about -47 dB in B), and neither stage can observe it. The size of
+this dip grows with the drift rate and the time spent narrowed. The check stays in as a
+miss.
 
 The limit on the change per update is derived for `MU_SHIFT` 17 and the reference at
 -12 dBFS. At lower transmit power the digital canceller is slower, and the lag of a run of
@@ -101,3 +103,29 @@ branch, and A branch 0 now meets it. A branch 1 and B still miss it, for the cau
 | total at the 100 % to 60 % step (34.5 ms) | 59.30 → 61.43 dB | 60.30 → 59.67 dB | 57.78 → 58.17 dB |
 | convergence reported | 10.01 → 10.12 ms | 8.98 → 9.38 ms | 6.23 → 6.58 ms |
 | narrowed spectra held | 3 → 2 | 2 → 2 | 2 → 2 |
+
+## Estimator snapshots and kernel bounds
+
+With the estimator's snapshots and the kernel bounds (README) the cold start ends up to
+0.2 ms earlier or later, and every pair close acts late by its kernels (README). The share
+of the digital stage at the return to full load (26.25 ms) moved by up to 1 dB either way:
+A branch 0 now misses it at 19.44 dB (20.12 dB before) and A branch 1 meets it at 20.75 dB
+(19.78 dB before). The interval and its cause are the same, so the miss stays listed, now
+in A branch 0.
+
+```
+before  0,26.250,31.18,51.30,1,track,...
+after   0,26.250,31.82,51.26,1,track,...
+```
+
+| Figure | A branch 0 | A branch 1 | B |
+| --- | --- | --- | --- |
+| analog, minimum | 31.18 → 32.03 → 31.82 dB | 31.37 → 31.23 → 31.09 dB | 28.56 → 28.53 → 28.45 dB |
+| total, minimum | 51.30 → 51.65 → 51.26 dB | 51.83 → 52.10 → 51.84 dB | 46.50 → 46.61 → 45.75 dB |
+| digital stage, minimum | 20.12 → 19.62 → 19.44 dB | 19.78 → 20.87 → 20.75 dB | 17.94 → 18.08 → 17.29 dB |
+| total at the 100 % to 60 % step (34.5 ms) | 61.43 → 59.98 → 59.65 dB | 59.67 → 58.39 → 57.78 dB | 58.17 → 57.27 → 56.48 dB |
+| convergence reported | 10.12 → 10.12 → 10.30 ms | 9.38 → 8.99 → 9.19 ms | 6.58 → 6.27 → 6.43 ms |
+| narrowed spectra held | 2 → 2 → 2 | 2 → 2 → 2 | 2 → 2 → 2 |
+
+Each cell gives sources `57161804bbec7c3f`, the snapshot change alone (`1bd425a8056edc7c`)
+and both changes (`ce238636c26e7bed`).

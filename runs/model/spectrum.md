@@ -1,8 +1,8 @@
 # Reference spectrum measure at several loads (A and B)
 
-Model sources: sha256 prefix `5708deed3515b213` (see the README), which gave the same logs
-as sources `0c16ded9f2265614`. The run does not involve the tap controller, and its log is
-identical on sources `d284f6037ae7608e`. This run's command:
+Model sources: sha256 prefix `ce238636c26e7bed` (see the README). The run does not involve
+the tap controller, and its log is identical on sources `57161804bbec7c3f` (compared with
+`cmp`), `5708deed3515b213` and `d284f6037ae7608e`. This run's command:
 
 ```
 build/model/adapt/adapt_run spectrum A
@@ -32,3 +32,5 @@ A single window does not. The earlier per-window rule gave a window more than ha
 baseline's spectrum the widest divergence margin, 12 dB, so at 64-slot windows about
 three windows in four were judged at 12 dB whatever `DIV_MARGIN` the host had set. That
 rule is removed, and the host's margin now applies to every window (safety section).
+
+

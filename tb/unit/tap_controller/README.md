@@ -1,0 +1,165 @@
+# Tap controller unit testbench
+
+The testbench replays the closed-loop model into `tap_controller` at its ports.
+The model's loop runs a case, and every call that it makes into the branch's
+`TapController` is written to a trace with its slot, together with what the
+call returned and the controller's status after it. The Verilator testbench
+then plays the estimator, the canceller, the register bus and the restore
+domain from that trace, cycle by cycle, and compares every output of the RTL
+with the model's action at the same slot. It stops at the first difference and
+names the port, the slot, the field and the model call that asked for it.
+
+## Running it
+
+| Target | What runs | Time, 2 jobs from clean / with the builds done |
+|--------|-----------|------|
+| `make tap-controller-test` | short cases in A and B against the RTL | 2.8 min / 55 s |
+| `make tap-controller-test-full` | full-length cases, with branch 1 of A as well | 5 min / 2 min |
+| `make tap-controller-test-break` | the planted port faults below against a copy of the RTL | 3.3 min / 15 s |
+| `make tap-controller-selfcheck` | the replay into the model itself and into the stand-in, with their planted faults | 3.5 min / 1.5 min |
+| `make tap-controller-selfcheck-full` | the same with the full-length cases | 7 min / 5.5 min |
+| `make tap-controller-traces` | only the full-length traces and their replay into the model | 1.5 min with 3 jobs |
+
+From clean, `tap-controller-test` spends about two minutes on the model
+library and the two Verilator builds, so it misses the two-minute aim for a CI
+step. The builds are kept between runs.
+
+Builds, traces and logs are placed in `build/tap_tb`. A trace is kept and
+reused while the generator binary is unchanged. `TAP_TB_JOBS` (3) sets the
+parallel jobs and `TAP_TB_MODEL` the model sources (`model`).
+
+Each target ends with a `PASS` or `FAIL` line and exits non-zero on a failure.
+You run one trace by hand with
+`build/tap_tb/rtl/B0/Vtap_controller +trace=build/tap_tb/traces/ci/cold_B_b0.trace +verbose`,
+which prints every transfer with its slot. A failure prints the next expected
+action of every port and the status outputs, and a pass prints the largest
+delay of each port behind its call.
+A missing RTL file, a build error, a trace that cannot be written or parsed,
+and a run that times out all fail.
+
+## Traces
+
+`trace_gen` runs the closed loop (`model/adapt/src/loop.cpp`) with its
+observer hook and writes one line per call: reset, settings, detect, act slot,
+window step, readback, restore done, step-limit acknowledge, snapshot start and
+snapshot result, plus the canceller's active level and the assertion of
+`dp_rst`. `model_replay` feeds the calls of a trace into a fresh
+`TapController` in the same order and fails unless every returned action,
+every act slot and every status equals the recorded one. It also checks that a
+window's sums at its step are those of its detect, that every detect comes
+64 slots after its window, and that no wanted snapshot was left unstarted.
+
+| Case | What happens | Short (ms, A / B) | Full (ms, A / B) | Design review rows |
+|------|--------------|-------------------|------------------|--------------------|
+| `cold` | cold start: load, measurement with the pre-canceller, ramp, tracking, convergence and the canceller's start from a fresh snapshot (the short case ends in the ramp or tracking); the full case runs both branches of A | 3 | 20 | DR-7, DR-8, R2-5 (codes loaded before any issue) |
+| `lostref` | lost reference in tracking (0.3 ms of stale reference), restore wait, re-measure that keeps a new baseline, canceller from a fresh snapshot | 13 / 9 | 20 / 16 | DR-7, R2-2 (kept outcome) |
+| `lostref-change` | the same with a leakage step during the loss, so the re-measure starts a new cold start | 13 / 9 | 20 / 16 | R2-2 |
+| `divergence` | a leakage step in tracking raises a divergence, restore and a re-measure that starts a new cold start | 13 / 9 | 20 / 16 | R2-2 |
+| `digital` | the canceller's coefficients are turned over and scaled by eight while active, which raises a digital divergence, restore and a re-measure that keeps a new baseline | 13 / 9 | 20 / 16 | none |
+| `limit` | `STEP_LIMIT` raised to 1024 during the measurement, then lowered to 128 during the ramp while the taps are beyond its reach | 7 / 4 | 12 | DR-3, R3-2 |
+| `dpreset` | `DET_WINDOW` 7 written at 1.5 ms, a `dp_rst` of 2 µs at 2.5 ms, a `det_valid` and the host settings in the first cycle after it, and the new window at the cold start that follows | 4 | 8 | DR-4, R2-5 |
+| `dither0` | `DITHER` 0, so that in B every pair close acts late | 8 / 5 | 12 | none |
+| `window64` | `DET_WINDOW` 6 from the cold start | 2.5 | 8 | none |
+| `window1024` | `DET_WINDOW` 10 from the cold start | 4 | 20 | DR-10 (largest window) |
+
+The `det_valid` in the first cycle after the reset belongs to a window that
+ended before the reset. The generator makes that call and its window step
+itself, right after the loop's own reset and settings calls, so the model
+decides what the controller in its load phase must do with it. The `digital`
+case changes the model canceller's coefficients from the loop's hook, as an
+upset would. No case uses the model's update hook, which the RTL does not have.
+
+## What the testbench drives
+
+| Ports | Driven as |
+|-------|-----------|
+| `dp_rst`, `slot`, `slot_strobe` | reset for 8 cycles, then slot `s` in cycles `8 + 2s` and `9 + 2s`, strobe in the first; `dp_rst` again from the recorded reset to the release |
+| `det_*` | in the strobe cycle of the detect slot, from the recorded sums and solution |
+| `sol_valid` | in the strobe cycle of window end + 512 for every window that the model stepped |
+| `est_rd_data` | two cycles after `est_rd_addr`, the words of the last `det_valid` (bit 6 = 0) or of the last snapshot (bit 6 = 1) |
+| `snap_done`, `snap_*` | at the recorded snapshot result |
+| `canceller_active` | the model canceller's level |
+| `host_*`, `host_valid` | the last host values as levels, and a pulse at every recorded settings call |
+| `update_ready`, `update_done` | ready unless an update is in flight or a load acknowledge is due; done after the update's frames at the slowest oscillator, or one cycle before the model's acknowledge slot for an update that changes the limit |
+| `good_ready`, `return_ready`, `loaded_ready`, `restore_ready` | high outside `dp_rst`, `return_ready` low while a return is pending, `restore_ready` low while a restore runs |
+| `return_valid`, `return_*` | at the model's readback slot, or with the restored codes and the settings copy (the host's values with the limit last acknowledged) at the model's restore-done slot |
+| `restore_running`, `restore_done` | high from the restore transfer to `restore_done`, which comes 16 slots before the model's restore-done slot |
+
+## Timing of the actions
+
+The controller acts on a call some cycles after the slot of the call, and
+the steps of one slot come out in the model's order. Every expected transfer
+must therefore come in order, not before the slot of its call and at most
+48 slots (96 cycles) after it (`+tolerance=`, `TAP_TB_TOLERANCE`). The status
+outputs are compared after the same delay (`+status_tolerance=`,
+`TAP_TB_STATUS_TOLERANCE`), and only where no later call falls inside it. The
+handshakes that the testbench answers (returned codes, restore done, limit
+acknowledge) come at the model's slots whatever the delay of the request, so a
+request later than the model's answer fails.
+
+## What it checks
+
+| Check | Rule |
+|-------|------|
+| update | `update_codes` and `update_limit` of each transfer equal the model's issued codes and the limit last sent; a step-limit action without new codes is one transfer with unchanged codes |
+| good | `good_codes` of each transfer |
+| restore | one transfer per trigger, `restore_cause` 0 for a lost reference and 1 otherwise |
+| canceller | `cfg_valid` with `cfg_active` 0 for each bypass and trigger, and with `cfg_active` 1, `cfg_adapt` and `cfg_load_*` for each pre-cancel and canceller load |
+| returned codes | `return_request` for each readback request and after each `restore_done`, `loaded_valid` within 64 cycles of each `return_valid` |
+| snapshots | `snap_start` at each snapshot start of the model |
+| status | `phase`, `converged`, `residual`, `baseline`, `restore_count` and `update_count` after each call, as above |
+| window | `est_window_log2` in the first cycle after every release and at every `det_valid` of a window that started after it equals the estimator's window |
+| schedule | `schedule_miss` never rises |
+| order | no transfer without an expected action, none early, none missing after the tolerance, no update transfer during `dp_rst` |
+
+## Planted faults
+
+`tap-controller-test-break` builds a copy of the RTL whose top is renamed to
+`tap_controller_core` and wraps it in `fault_wrapper.sv`, which changes one
+output port at run time (`+fault=NAME`). A fault counts as caught only if its
+case passes without it and fails with the expected error.
+
+| Fault | Phase | Case | Expected error |
+|-------|-------|------|----------------|
+| `readback_dropped` | load | `cold` A | no `return_request` transfer, or the returned codes due with no request |
+| `measure_code` | measure | `cold` B | update code 0 differs |
+| `precancel_adapt` | measure | `cold` A | `cfg_adapt` 1 for the pre-canceller |
+| `ramp_limit` | ramp | `cold` B | `update_limit` differs |
+| `track_good` | track | `cold` B | good code 2 differs |
+| `cause_swapped` | restore | `lostref` B | `restore_cause` 1 for a lost reference |
+| `load_coefficient` | canceller load | `lostref` B | `cfg_load_i` tap 3 differs |
+| `remeasure_phase` | remeasure | `lostref` B | `phase` 5 in place of 6 |
+| `snap_start_dropped` | measure | `cold` A | no `snap_start` |
+| `schedule_miss` | track | `lostref` B | `schedule_miss` set |
+| `update_count` | ramp | `cold` B | `update_count` differs |
+| `window_after_reset` | load after a reset | `dpreset` A | `est_window_log2` differs |
+
+The same wrapper runs around the stand-in in `tap-controller-selfcheck`, where
+all twelve are caught. `model_replay --plant` changes a recorded code, a
+status, an act slot or drops a readback, and each of the four is caught in A
+and B.
+
+## Stand-in
+
+`standin/tap_controller.sv` has the ports of `tap_controller` and runs the
+model's `TapController` through DPI, with the loop's schedule of the window
+steps. It reads the raw words through `est_rd_addr` as the RTL would, takes
+the snapshot sums from its member windows, and answers every handshake. It
+exists to run the testbench and show its checks failing before the RTL passes,
+and it passes every short and full case.
+
+## What it does not check
+
+- The engine's internal schedule beyond `schedule_miss`, and the raw-word read
+  order of `est_rd_addr`.
+- The real restore domain, estimator and canceller. Their handshakes are
+  played at the model's slots, so a controller that depends on a different
+  latency of the restore domain fails here.
+- Windows that the estimator leaves unsolved (`sol_solved`), and `update_dropped`,
+  which is never driven high.
+- Faults inside the RTL. The planted faults act on the output ports only, so
+  they show the checks work but say nothing of the RTL's internal coverage.
+- The model's `TapController::reset` keeps its status counters, residual and
+  baseline, and the status check follows the model there.
+- With windows of 64 slots a call comes every 32 slots or so, so few status
+  checks fall outside the 48-slot tolerance in those cases.
