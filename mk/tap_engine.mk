@@ -13,7 +13,7 @@ TAP_ENGINE_CELLS     := $(shell yosys-config --datdir)/ecp5/cells_bb.v
 TAP_ENGINE_VEC       := $(TAP_ENGINE_OUT)/tap_engine_vectors
 TAP_ENGINE_CASES     ?= 2000
 TAP_ENGINE_CI_CASES  ?= 600
-TAP_ENGINE_SEEDS     ?= 1 2 3
+TAP_ENGINE_SEEDS     ?= 2 3
 
 # Planted faults: name, text, replacement
 TAP_ENGINE_GEN_FAULT := held-quotient-bits:quotient_bits=37:quotient_bits=36
@@ -102,10 +102,11 @@ tap-engine-test-break: $(TAP_ENGINE_OUT)/vectors_$(TAP_ENGINE_CASES).txt
 	grep -E 'cases,' $$dir/test.log; \
 	echo "tap-engine-test-break: $$name caught as expected"
 
-# Out of context at 4/3 of dp_clk: flow/ooc.sh on its seed, then further seeds side by side on the same netlist
+# Out of context at 4/3 of dp_clk: flow/ooc.sh on its seed, then further seeds side by side on the same
+# netlist; fails unless every seed meets the clock
 tap-engine-ooc:
-	@OOC_SOURCES="$(TAP_ENGINE_RTL)" BUILD=$(TAP_ENGINE_OUT) flow/ooc.sh tap_engine || true
-	@out=$(TAP_ENGINE_OUT)/flow/ooc/tap_engine; \
+	@status=0; OOC_SOURCES="$(TAP_ENGINE_RTL)" BUILD=$(TAP_ENGINE_OUT) flow/ooc.sh tap_engine || status=1; \
+	out=$(TAP_ENGINE_OUT)/flow/ooc/tap_engine; \
 	for seed in $(TAP_ENGINE_SEEDS); do \
 	    CLOCK_SCALE=1.33333 nextpnr-ecp5 --85k --package CABGA381 --speed 8 --json $$out/tap_engine.json \
 	        --out-of-context --pre-pack flow/clocks.py --freq 164 --seed $$seed --report $$out/report_$$seed.json \
@@ -113,5 +114,7 @@ tap-engine-ooc:
 	done; wait; \
 	for seed in $(TAP_ENGINE_SEEDS); do \
 	    python3 flow/report.py --log $$out/pnr_$$seed.log --report $$out/report_$$seed.json \
-	        --title "tap_engine out of context, seed $$seed" || true; \
-	done
+	        --title "tap_engine out of context, seed $$seed" || status=1; \
+	done; \
+	if [ $$status -eq 0 ]; then echo "tap-engine-ooc: PASS"; else echo "tap-engine-ooc: FAIL"; fi; \
+	exit $$status

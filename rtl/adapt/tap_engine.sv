@@ -418,13 +418,23 @@ module tap_engine (
     logic       left;
   } shift_t;
 
-  shift_t              shift_register, setup_shift, shift9;
+  shift_t              shift_register, setup_shift;
+
+  // Rounding constants 2^(s-1) of both shift registers, formed when they are written, and of the
+  // immediate a stage ahead, so that no decode lies in front of the sum of terms
+  logic [63:0]         shift_round, setup_round, immediate_round;
+  fin_t                fin8;
+
+  assign fin8 = stage_fin[7];
+
+  always_ff @(posedge dp_clk)
+    for (int k = 0; k < 64; k++)
+      immediate_round[k] <= fin8.shift_right && fin8.shift_amount == 7'(k + 1);
 
   assign op9       = stage_op[8];
   assign fin9      = stage_fin[8];
   assign sum_p     = {sum_p_high, sum_p_low_held};
   assign shifted_p = sum_p >>> 30;
-  assign shift9    = shift_source(fin9.var_shift, {fin9.shift_amount, fin9.shift_right, fin9.shift_left});
 
   // Saturate by the bits above the sign, which avoids a wide compare
   function automatic shift_t shift_of(logic signed [6:0] value);
@@ -456,8 +466,11 @@ module tap_engine (
     rounded        = op9.round30 ? saturate(shifted_p, 64) : sum_p;
     term          <= op9.s_sub ? ~rounded : rounded;
     term_carry    <= op9.s_sub;
-    for (int k = 0; k < 64; k++)
-      round_constant[k] <= fin9.round && shift9.right && shift9.amount == 7'(k + 1);
+    case (fin9.var_shift)
+      2'd1:    round_constant <= fin9.round ? shift_round : '0;
+      2'd2:    round_constant <= fin9.round ? setup_round : '0;
+      default: round_constant <= fin9.round ? immediate_round : '0;
+    endcase
   end
 
   // Stages 11 and 12: the sum of terms, low half then high half
@@ -734,9 +747,15 @@ module tap_engine (
     if (dp_rst) begin
       shift_register <= '0;
       setup_shift    <= '0;
+      shift_round    <= '0;
+      setup_round    <= '0;
     end else begin
       if (result_set_sh[0]) shift_register <= normalized;
       if (result_set_sh[1]) setup_shift <= normalized;
+      for (int k = 0; k < 64; k++) begin
+        if (result_set_sh[0]) shift_round[k] <= normalized.right && normalized.amount == 7'(k + 1);
+        if (result_set_sh[1]) setup_round[k] <= normalized.right && normalized.amount == 7'(k + 1);
+      end
     end
   end
 
@@ -821,6 +840,6 @@ module tap_engine (
   logic unused_engine;
 
   assign unused_engine = ^{op2, op6, op7, op8, op9, fin9, op10, op11, fin11, fin14, op14, op16, fin15, fin16,
-                           wrapped[127:80], result_wide[79:64], shift9.left};
+                           wrapped[127:80], result_wide[79:64], fin8};
 
 endmodule
