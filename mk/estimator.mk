@@ -134,8 +134,11 @@ $(foreach n,$(ESTIMATOR_NAMES_O),$(foreach s,$(ESTIMATOR_SEEDS),$(eval $(call es
 
 .PRECIOUS: $(ESTIMATOR_OOC)/%.json
 
+# Place and route three runs side by side on the shared machine
+ESTIMATOR_OOC_JOBS ?= 3
+
 estimator-ooc:
-	@$(MAKE) --no-print-directory -j9 estimator-ooc-runs
+	@$(MAKE) --no-print-directory -j$(ESTIMATOR_OOC_JOBS) estimator-ooc-runs
 	@$(MAKE) --no-print-directory estimator-ooc-report
 
 estimator-ooc-runs: $(ESTIMATOR_RUNS)

@@ -66,15 +66,21 @@ $(eval $(call estimator_tb_mock,B,1))
 
 estimator-tb-build: $(ESTIMATOR_TB_BINS)
 
+# Predict the solved windows with the step count of the solve program ROM
+ESTIMATOR_TB_SOLVE_STEPS = $(shell grep -o "assign steps = 10'd[0-9]*" rtl/adapt/estimator_solve_program.sv | sed "s/.*'d//")
+ESTIMATOR_TB_RULE        = --solve-steps $(ESTIMATOR_TB_SOLVE_STEPS)
+
 # Run every case in its variant's build under $(1), a few side by side
 define estimator_tb_cases
+	@test -n "$(ESTIMATOR_TB_SOLVE_STEPS)" || { echo "$(2): no step count in the solve program ROM"; exit 1; }
+	@echo "$(2): solve program of $(ESTIMATOR_TB_SOLVE_STEPS) steps"
 	@mkdir -p $(ESTIMATOR_TB_OUT)/logs$(1)
 	@$(ESTIMATOR_TB_OUT)/$(1)A/Vtb_leakage_estimator --cases $(ESTIMATOR_TB_CASES) --list \
 	    > $(ESTIMATOR_TB_OUT)/logs$(1)/cases.txt
 	@test -s $(ESTIMATOR_TB_OUT)/logs$(1)/cases.txt || { echo "$(2): no cases in $(ESTIMATOR_TB_CASES)"; exit 1; }
 	@echo "$(2): $$(wc -l < $(ESTIMATOR_TB_OUT)/logs$(1)/cases.txt) cases from $(ESTIMATOR_TB_CASES)"
 	@xargs -P $(ESTIMATOR_TB_JOBS) -L 1 sh -c '$(ESTIMATOR_TB_OUT)/$(1)$$1/Vtb_leakage_estimator \
-	    --cases $(ESTIMATOR_TB_CASES) --case $$0 > $(ESTIMATOR_TB_OUT)/logs$(1)/$$0.log 2>&1; \
+	    --cases $(ESTIMATOR_TB_CASES) --case $$0 $(ESTIMATOR_TB_RULE) > $(ESTIMATOR_TB_OUT)/logs$(1)/$$0.log 2>&1; \
 	    echo "$(2): $$0 ($$1) $$(tail -n 1 $(ESTIMATOR_TB_OUT)/logs$(1)/$$0.log)"' \
 	    < $(ESTIMATOR_TB_OUT)/logs$(1)/cases.txt
 	@fail=0; total=0; \
@@ -96,18 +102,20 @@ ESTIMATOR_TB_PLANTS := sum-off-by-one:a_shaped_w8:window:2:p0_i \
                        rho-off-by-one:b_shaped_w8:window:3:det_rho \
                        flag-inverted:a_shaped_w8:window:1:det_ref_stale \
                        solve-early:b_shaped_w8:window:2:sol_valid \
-                       weight-bit:b_shaped_w8:window:3:sol_w_q5 \
+                       weight-bit:b_shaped_w8:window:2:sol_w_q5 \
+                       window-skipped:a_narrow_w6:window:0:sol_solved \
                        snapshot-sum:a_snapshot_w6:snapshot:0:r_odd3_q \
                        snapshot-weight:b_snapshot_w8:snapshot:0:snap_w_i0
 
 define estimator_tb_plants
+	@test -n "$(ESTIMATOR_TB_SOLVE_STEPS)" || { echo "$(2): no step count in the solve program ROM"; exit 1; }
 	@mkdir -p $(ESTIMATOR_TB_OUT)/break$(1)
 	@missed=0; \
 	for plant in $(ESTIMATOR_TB_PLANTS); do \
 	    IFS=: read -r fault name result index field <<< "$$plant"; \
 	    variant=$$(echo $$name | cut -c1 | tr ab AB); log=$(ESTIMATOR_TB_OUT)/break$(1)/$$fault.log; \
 	    $(ESTIMATOR_TB_OUT)/$(1)$$variant/Vtb_leakage_estimator --cases $(ESTIMATOR_TB_CASES) --case $$name \
-	        --plant $$fault --baseline > $(ESTIMATOR_TB_OUT)/break$(1)/$$fault.baseline.log 2>&1; \
+	        $(ESTIMATOR_TB_RULE) --plant $$fault --baseline > $(ESTIMATOR_TB_OUT)/break$(1)/$$fault.baseline.log 2>&1; \
 	    if ! grep -q "^baseline of fault $$fault" $(ESTIMATOR_TB_OUT)/break$(1)/$$fault.baseline.log || \
 	            grep -qE '^ERROR|%Error' $(ESTIMATOR_TB_OUT)/break$(1)/$$fault.baseline.log || \
 	            grep -q "^MISMATCH $$result $$index field $$field " $(ESTIMATOR_TB_OUT)/break$(1)/$$fault.baseline.log; then \
@@ -119,7 +127,7 @@ define estimator_tb_plants
 	    fi; \
 	    echo "$(2): $$fault in case $$name, whose $$field of $$result $$index matches without it, a failure is expected"; \
 	    if $(ESTIMATOR_TB_OUT)/$(1)$$variant/Vtb_leakage_estimator --cases $(ESTIMATOR_TB_CASES) \
-	            --case $$name --plant $$fault > $$log 2>&1; then \
+	            --case $$name $(ESTIMATOR_TB_RULE) --plant $$fault > $$log 2>&1; then \
 	        echo "$(2): $$fault was not caught, the run passed"; missed=$$((missed + 1)); \
 	    elif grep -q "^MISMATCH $$result $$index field $$field " $$log; then \
 	        grep -m 1 "^MISMATCH $$result $$index field $$field " $$log | sed 's/^/    /'; \

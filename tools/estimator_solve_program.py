@@ -20,17 +20,19 @@ P_INPUT = 0
 EVEN_INPUT = 8
 ODD_INPUT = 16
 
-# Issue gaps from the op that writes a value to the first op that reads it, with the engine's
-# write-through reads: three pipeline stages, then 31 divider steps after the write for a reciprocal
-RESULT_GAP = 3
-RECIPROCAL_GAP = 4 + 31
+# Issue gaps from the op that writes a value to the first op that reads it. The engine writes a value
+# 15 cycles after the op leaves its register, and forwards the three newest writes into the operand
+# stage two cycles after the read, so a value can be read 13 steps later. The divider starts with the
+# write and needs 32 cycles more.
+RESULT_GAP = 13
+RECIPROCAL_GAP = 15 + 32
 
 # Op fields, least significant first
 FIELDS = [
     ("issue", 1), ("init", 1), ("init_zero", 1), ("init_y", 1), ("add_load", 1), ("product", 1),
-    ("single", 1), ("a_sel0", 1), ("b_sel0", 1), ("a_sel1", 1), ("b_sel1", 1), ("negate1", 1),
-    ("shift36", 1), ("add_term", 1), ("write", 1), ("mode", 2), ("out", 1), ("last", 1), ("b_inv", 1),
-    ("a_addr", 7), ("b_addr", 7), ("init_addr", 6), ("dest", 7), ("dest_q", 1),
+    ("hold", 1), ("negate", 1), ("shift36", 1), ("add_term", 1), ("write", 1), ("mode", 2), ("out", 1),
+    ("last", 1), ("b_inv", 1), ("a_part", 1), ("b_part", 1), ("a_addr", 7), ("b_addr", 7), ("init_addr", 6),
+    ("dest", 7), ("dest_q", 1),
 ]
 MODE_SAT64, MODE_SAT48, MODE_DIAG = 0, 1, 2
 I, Q = 0, 1
@@ -60,23 +62,26 @@ class Job:
         self.divide = mode == MODE_DIAG
 
     def single(self, a, a_part, b, b_part=I, b_inv=False, shift36=False):
-        self.terms.append(dict(product=1, single=1, add_term=1, shift36=int(shift36), a_addr=a, a_sel0=a_part,
-                               b_addr=b, b_sel0=b_part, b_inv=int(b_inv)))
+        self.terms.append([dict(product=1, add_term=1, shift36=int(shift36), a_addr=a, a_part=a_part,
+                                b_addr=b, b_part=b_part, b_inv=int(b_inv))])
         return self
 
     def pair(self, a, b, first, second, negate=False):
-        # Subtract rnd(a[first0] b[first1] +/- a[second0] b[second1], 30)
-        self.terms.append(dict(product=1, a_addr=a, b_addr=b, a_sel0=first[0], b_sel0=first[1],
-                               a_sel1=second[0], b_sel1=second[1], negate1=int(negate)))
+        # Subtract rnd(a[first0] b[first1] +/- a[second0] b[second1], 30), one product a step: the first
+        # product is held, and the second is added to it or subtracted in the step that follows
+        self.terms.append([dict(product=1, hold=1, a_addr=a, b_addr=b, a_part=first[0], b_part=first[1]),
+                           dict(product=1, a_addr=a, b_addr=b, a_part=second[0], b_part=second[1],
+                                negate=int(negate))])
         return self
 
     def reads(self):
         # Values read by each op, for the scheduler
         reads = []
         for term in self.terms:
-            values = [("rf", term["a_addr"])]
-            values.append(("inv", term["b_addr"]) if term.get("b_inv") else ("rf", term["b_addr"]))
-            reads.append(values)
+            for step in term:
+                values = [("rf", step["a_addr"])]
+                values.append(("inv", step["b_addr"]) if step.get("b_inv") else ("rf", step["b_addr"]))
+                reads.append(values)
         if not reads:
             reads.append([])
         if self.init is not None and self.init[0] == "y":
@@ -84,7 +89,7 @@ class Job:
         return reads
 
     def ops(self):
-        ops = [dict(issue=1, **term) for term in self.terms] or [dict(issue=1)]
+        ops = [dict(issue=1, **step) for term in self.terms for step in term] or [dict(issue=1)]
         ops[0]["init"] = 1
         if self.init is None:
             ops[0]["init_zero"] = 1
@@ -142,11 +147,12 @@ def build_jobs():
             jobs.append(Job(f"Y{i}{part}", Y_BASE + i, part, MODE_SAT48)
                         .single(F_BASE + i, part, i, b_inv=True, shift36=True))
 
-    # Back substitution W[i] = y[i] - sum rnd(conj(L[k][i]) W[k], 30)
+    # Back substitution W[i] = y[i] - sum rnd(conj(L[k][i]) W[k], 30), the newest W[k] last, which the
+    # exact accumulator allows
     for i in reversed(range(LAGS)):
         real = Job(f"B{i}0", B_BASE + i, I, MODE_SAT48, init=("y", 2 * i), out=True)
         imag = Job(f"B{i}1", B_BASE + i, Q, MODE_SAT48, init=("y", 2 * i + 1), out=True)
-        for k in range(i + 1, LAGS):
+        for k in reversed(range(i + 1, LAGS)):
             real.pair(L_BASE + pair_index(k, i), B_BASE + k, (I, I), (Q, Q))
             imag.pair(L_BASE + pair_index(k, i), B_BASE + k, (I, Q), (Q, I), negate=True)
         jobs += [real, imag]
@@ -224,14 +230,17 @@ def encode(op):
 
 def emit(program, out):
     width = encode({})[1]
-    address_bits = max(1, (len(program) - 1).bit_length())
+    # The engine fetches two steps past the last one, which must still read as idle
+    address_bits = max(1, (len(program) + 1).bit_length())
     out.write("// Generated by tools/estimator_solve_program.py, do not edit\n")
     out.write("// LDL^H solve program of the estimator's solve engine\n\n")
     out.write("module estimator_solve_program (\n")
     out.write("  input  logic        clk,\n")
     out.write(f"  input  logic [{address_bits - 1}:0]  pc,\n")
-    out.write(f"  output logic [{width - 1}:0] op\n")
+    out.write(f"  output logic [{width - 1}:0] op,\n")
+    out.write(f"  output logic [{address_bits - 1}:0]  steps\n")
     out.write(");\n\n")
+    out.write(f"  assign steps = {address_bits}'d{len(program)};\n\n")
     out.write("  always_ff @(posedge clk) begin\n")
     out.write("    case (pc)\n")
     for index, op in enumerate(program):

@@ -187,11 +187,13 @@ Blocks
      - restoring radix-4 division to a saturated 32-bit quotient
    * - ``estimator_solve``
      - raw words of the last two windows and of the last snapshot, the
-       normalization into two input banks, the queue of solves and the
-       result slots that are shown at ``sol_valid`` and ``snap_done``
+       normalization shift of each stream found as its ``r_even[0]`` goes
+       past, the normalization into two input banks in four stages, the
+       queue of solves and the result slots that are shown at ``sol_valid``
+       and ``snap_done``
    * - ``estimator_solve_engine``
-     - register file, two 48x64-bit products a cycle, rounding, accumulator
-       and write-back, stepped by a program
+     - register file, one 48x64-bit product a cycle from twelve 18x18
+       pieces, rounding, accumulator and write-back, stepped by a program
    * - ``estimator_solve_divider``
      - reciprocal ``floor(2^60 / D)``, two quotient bits a cycle
    * - ``estimator_solve_program``
@@ -258,10 +260,11 @@ a 64-slot window, when windows end every 128 cycles.
      - the energies are complete, the three divisions start
    * - 125
      - the divisions are done
-   * - 73 to 100
-     - the words are normalized into an input bank of the solve engine
-   * - 101 to 540
-     - the window is solved, when the engine is free
+   * - 75 to 102
+     - the words are normalized into an input bank of the solve engine, for
+       a window that can be solved (see Solve)
+   * - 103 to 897
+     - the window is solved, if the engine is free in cycle 102
    * - 128
      - ``det_valid``
    * - 1024
@@ -276,12 +279,12 @@ The last window of a snapshot has five more steps.
      - Step
    * - 78 to 112
      - the snapshot's sums are replayed through the energy unit
-   * - 101 to 128
+   * - 78 to 105
      - the snapshot's totals are normalized into the other input bank
    * - 126
      - the snapshot's energies are complete, its divisions start
-   * - 541 to 980
-     - the snapshot is solved, after its last window
+   * - 106 to 900
+     - the snapshot is solved
    * - 1024
      - ``snap_done`` with the snapshot's results
 
@@ -315,87 +318,176 @@ sums as they stream out. The last member also writes the totals into the
 snapshot bank of the read port and replays them through the energy unit, and
 its results come with ``snap_done`` at that window's solve slot.
 
-The model's controller adds a window to its snapshot at that window's solve
-slot and decides there whether the next one counts, so a snapshot can include
-windows that ended before the decision. The RTL needs the start before the
-first window, so the tap controller must issue ``snap_start`` when it begins a
-snapshot and the snapshot then starts with the next window. The model needs
-the same change, and it delays a snapshot by up to ``kSolveSlots`` (512 slots,
-8.3 µs) when the window is shorter than that. A window that the model's
-controller skips inside a snapshot (not pre-cancelled during the response
-measurement) must restart the snapshot in the RTL.
+The model takes snapshots the same way (``Estimator::start_snapshot``). A
+window whose first slot is after the slot of ``snap_start`` is a member, and a
+second ``snap_start`` cancels a snapshot whose result has not been given. The
+snapshot is solved by ``solve_window`` over its 4096 samples with 64-bit
+operands, as a window is. The tap controller issues ``snap_start`` once the
+codes of its last issue are clean, and it restarts a snapshot that holds a
+window it skips (tap controller section, Schedule).
 
 Solve
 ~~~~~
 
-The solve engine runs a fixed program of about 400 steps on one solve at a
-time. Each step reads two complex operands and one initial value, forms up to
-two 48x64-bit products, rounds their sum by 30 or 36 bits and adds the term to
-an accumulator. The last step of a value saturates the accumulator to 64 or 48
-bits, or to ``[1, 2^47 - 1]`` for a diagonal entry, and writes it back. A
-diagonal write also starts the reciprocal divider. A pair of products covers
-one rounded term of the model, for example ``Re(L[i][k] conj(E[k]))``, so every
-term of the model is rounded exactly as there, and the solve matches the model
-bit for bit. The engine knows nothing of the LDL^H beyond its program, so the
-tap controller can run its own program on a second instance.
+The solve engine runs a fixed program of 775 steps on one solve at a time.
+Each step reads two operands, the I or the Q half of a 48-bit and of a 64-bit
+register, and forms one 48x64-bit product. The first step of a pair holds its
+product, and the second adds its own product to it or subtracts it, so a pair
+of steps covers one rounded term of the model, for example
+``Re(L[i][k] conj(E[k]))``. The sum is rounded by 30 or 36 bits, saturated to
+64 bits and added to an accumulator or subtracted from it. The first step of a
+value also takes an initial value, and the last one saturates the accumulator
+to 64 or 48 bits, or to ``[1, 2^47 - 1]`` for a diagonal entry, and writes it
+back. A diagonal write also starts the reciprocal divider. Every term is
+rounded exactly as in the model, so the solve matches the model bit for bit.
+The engine knows nothing of the LDL^H beyond its program, so the tap
+controller can run its own program on a second instance.
 
-The register file holds complex words in an I half and a Q half. It keeps
-``L``, ``E``, the partial columns, ``D``, ``z``, ``y`` and ``W`` at their own
-addresses, one copy per read port. The normalized inputs ``R'`` and ``p'``
-are placed in one of two input banks, so that the next solve can be loaded
-while the engine runs. The reciprocals have their own eight registers.
+The register file holds each complex word as an I and a Q half at their own
+addresses. It keeps ``L``, ``E``, the partial columns, ``D``, ``z``, ``y`` and
+``W``, one copy per operand. The normalized inputs ``R'`` and ``p'`` are
+placed in one of two input banks, so that the next solve can be loaded while
+the engine runs. The reciprocals have their own eight registers.
+
+The engine is fully pipelined and takes a new step in every cycle. Cycles are
+counted from the cycle in which the step leaves its register after the
+program ROM.
 
 .. list-table::
    :header-rows: 1
 
-   * - Step
-     - Cycles
-   * - normalization of the 46 words into a bank, after ``r_even[0]`` sets the
-       shift
-     - 27
-   * - program (``tools/estimator_solve_program.py``, 399 steps issued)
-     - 433
-   * - start, pipeline and result
-     - about 6
+   * - Cycle
+     - Step
+   * - 0
+     - register file and reciprocal read
+   * - 1 to 2
+     - memory outputs into registers, operand selection with the three
+       newest writes forwarded
+   * - 3
+     - twelve 18x18 products in the ``MULT18X18D`` output registers
+   * - 4 to 6
+     - three adder levels to two partial sums
+   * - 7 to 8
+     - carry-save sum with the held product and the negation, in a low
+       segment of 60 bits and a high one of 53 bits a cycle later
+   * - 9 to 10
+     - rounding bit, saturation of the term, addend of the accumulator
+   * - 7 to 11
+     - initial value from an input bank or ``y``, with the diagonal load
+   * - 11 to 12
+     - accumulator in two 36-bit halves, the carry registered between them
+   * - 13 to 14
+     - range tests and saturation of the value
+   * - 15
+     - write-back, divider start
+   * - 16 to 17
+     - a weight saturated to 24 bits and reported
 
-The program is list-scheduled by its generator. A value can be read three
-steps after the step that writes it, because the register file passes a value
-through in the cycle in which it is written. A reciprocal can be read 35 steps
-after its diagonal entry. The eight reciprocals are on the critical path, and
-the generator gives the steps on that path priority, so the program ends
-only 34 steps after its 399 issued ones. If you change the engine's pipeline,
-change the two gaps in the generator and regenerate the ROM (``make
-estimator-program`` compares the committed ROM with the generator's output).
+The program is list-scheduled by its generator
+(``tools/estimator_solve_program.py``) under these rules:
 
-A solve ends about 470 cycles after its words are complete. The words of a
-window are complete 72 cycles after its last ``in_valid``, so a window solve
-is done by about cycle 540, and a second solve queued behind it by about 980.
-This is why both a snapshot and its last window can be solved for their
-common slot at cycle 1024.
+- A value can be read 13 steps after the step that writes it. The register
+  file returns it from 16 steps on, and the three newest writes are forwarded
+  in between.
+- A reciprocal can be read 47 steps after the last step of its diagonal
+  entry. The divider starts with the write and delivers ``floor(2^60 / D)``
+  32 cycles later, two quotient bits a cycle.
+- The steps of a value follow each other directly, so the two steps of a pair
+  are always adjacent.
+- The accumulator holds 72 bits and is exact, so the terms of a value can be
+  added in any order. The back substitution adds the newest ``W[k]`` last.
 
-The work is queued as follows:
+The eight reciprocals are on the critical path, and the generator gives the
+steps on that path priority. Of the 775 steps, 651 are issued and 124 wait
+for a value. If you change the engine's pipeline, change the two gaps in the
+generator and regenerate the ROM (``make estimator-program`` compares the
+committed ROM with the generator's output).
 
-- A finished window whose ``r_even[0]`` is positive waits for a free input
-  bank. A newer window replaces one that still waits.
-- A finished snapshot goes ahead of any window. If both banks are in use, it
-  takes the bank of a window that waits.
-- Of two full banks, the engine starts the snapshot's first, or else the
-  older window's.
-- A window result is kept in the slot of its window's parity until its
-  ``sol_valid``. A window waits while its slot is in use, and a window whose
-  slot has passed is dropped.
+A solve that starts in cycle ``T`` holds the engine in cycles ``T + 1`` to
+``T + 794``. Its first step leaves the ROM register in cycle ``T + 3`` and its
+last in ``T + 777``, the last value is written 15 cycles later, and the engine
+reports it two cycles after that. Another solve can start from ``T + 795`` on.
 
-``sol_solved`` is high when ``sol_w_*`` hold the solve of the window whose
-``sol_valid`` it is. With windows of 256 slots and more, every window with a
-positive ``r_even[0]`` is solved, and so is every snapshot. Windows of 64 and
-128 slots end every 128 and 256 cycles, faster than one engine can solve, so
-only some of those windows are solved (one in six or seven at 64 slots in
-the unit testbench). Every snapshot is solved in time, because at worst it
-waits for one window solve that started just before its totals were complete,
-and then ends by about cycle 960. The controller takes its weights from
-snapshots only, so this is enough for it. A solve of every window at 64 slots would need about
-five such engines (four for the windows in flight and one for a snapshot),
-about 120 ``MULT18X18D`` per estimator, which the device cannot give.
+The work is queued as follows. All cycles are counted from ``in_valid`` of
+the window's last slot.
+
+- A window whose ``r_even[0]`` is positive and that is not a tail window of a
+  snapshot (below) is normalized into the input bank that the engine does not
+  use, in cycles 75 to 102. If no solve holds the engine in cycle 102, the
+  window's solve starts in cycle 103. Otherwise the window is not solved. A
+  window never waits for the engine.
+- A snapshot whose ``r_even[0]`` is positive is normalized in cycles 78 to
+  105 after its last window and starts in cycle 106.
+- A tail window is a member of a snapshot that fewer than ``K`` windows of the
+  same snapshot follow. ``K`` is the smallest count of windows that lasts at
+  least 792 cycles, so a window solve that starts in cycle 103 of a window
+  before the tail is over by cycle 105 of the snapshot's last window. The
+  position counts the windows of the snapshot as ``snap_start`` planned them,
+  and it stands if a later ``snap_start`` cancels the snapshot. The last
+  window of a snapshot is always a tail window.
+- A window's result is shown at its ``sol_valid`` with ``sol_solved`` high,
+  and a snapshot's at its ``snap_done``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``DET_WINDOW``
+     - Window (slots)
+     - Cycles per window
+     - ``K``
+     - Windows solved outside a tail
+   * - 6
+     - 64
+     - 128
+     - 7
+     - one in seven
+   * - 7
+     - 128
+     - 256
+     - 4
+     - one in four
+   * - 8
+     - 256
+     - 512
+     - 2
+     - one in two
+   * - 9
+     - 512
+     - 1024
+     - 1
+     - every one
+   * - 10
+     - 1024
+     - 2048
+     - 1
+     - every one
+
+The last column is for windows that are all solvable. A window solve that
+starts in cycle 103 holds the engine until cycle 897, so the next window that
+can be solved ends at least 796 cycles later. With 64-slot windows that end
+at ``E``, ``E + 128`` and so on, the window of ``E`` is solved, the windows of
+``E + 128`` to ``E + 768`` find the engine held in their cycle 102 (at most
+``E + 870``), and the window of ``E + 896`` is solved, since its cycle 102 is
+``E + 998``. A snapshot solve holds the engine until cycle 900 after its last
+window, so the first window after a snapshot that can be solved ends at least
+799 cycles after the snapshot's last window. A reset ends any solve and
+empties the queue.
+
+Every snapshot is solved in time, in A and B at every window size, by this
+arithmetic. A window solve that starts before the tail of the snapshot begins
+belongs to a window whose snapshot windows after it last at least 792 cycles,
+so it ends by cycle ``103 + 794 - 792 = 105`` after the snapshot's last window.
+Any other window solve belongs to a window that ended before the snapshot's
+first window, at least one snapshot length (4096 cycles in B, 8192 in A)
+before its last. A former snapshot's solve has also ended by then, because a
+new snapshot starts only after ``snap_start``. The engine is therefore free
+in cycle 106, and the snapshot's solve ends in cycle ``106 + 794 = 900``. Its
+weights are copied into the result slot in cycle 901 and shown at
+``snap_done`` in cycle 1024, 122 cycles later. A window solve ends in cycle
+897 and is shown at ``sol_valid`` in cycle 1024. The controller takes its
+weights from snapshots only, so this is enough for it. A solve of every
+window at 64 slots would need eight such engines (seven for the windows in
+flight and one for a snapshot), 96 ``MULT18X18D`` per estimator.
 
 Resources
 ~~~~~~~~~
@@ -407,20 +499,25 @@ Resources
      - Multipliers
      - EBRs
    * - A, one per branch
-     - 54 (24 correlator, 6 squarer, 24 solve engine)
-     - 18
+     - 42 (24 correlator, 6 squarer, 12 solve engine)
+     - 15
    * - B half 0
-     - 54
-     - 18
+     - 42
+     - 15
    * - B half 1
      - 24
      - 0
 
 The correlator alone needs 24 multipliers against the requirements' estimate
-of 16, and the squarer adds six. The solve engine adds 24 (Yosys maps each of
-its two 48x64-bit products onto twelve) and 14 EBRs for its register file,
-input banks and raw words. The LUT and flip-flop counts are in the
-estimator's out-of-context run record.
+of 16, and the squarer adds six. The solve engine adds 12 for its one
+48x64-bit product and 11 EBRs, eight for its register file and input banks
+and three for its program. The raw words of the solve sit in distributed
+memory, and the window and snapshot words of the read port take the other
+four EBRs. In A the two estimators need 84 ``MULT18X18D``. With the
+requirements' estimates for the other units (16 for the aligners, 48 for the
+digital cancellers and 8 for the tap controllers) A needs all 156 of the
+device's multipliers. The LUT and flip-flop counts are in the estimator's
+out-of-context run record.
 
 Ports
 ~~~~~
@@ -581,27 +678,17 @@ Build status
 ~~~~~~~~~~~~
 
 The window sums, the detect measures, the snapshot sums and their measures,
-the solve engine, the read port and both variants are built. They match the
-model in the smoke test (``make estimator-smoke``, four cases in A and B at
-``DET_WINDOW`` 6, 8 and 9), which does not check the weights. The unit
-testbench (``make estimator-test``) passes 17 of its 25 cases, and every solved
-window and every snapshot matches the model bit for bit. The eight failing
-cases run windows of 64 slots, during a whole case or after a reset, and fail
-only because ``sol_solved`` is low for the windows that the engine skips (see
-Solve), since the testbench expects every window to be solved. All eight
-planted faults of ``make estimator-test-break`` are caught.
-
-Note that the engine takes the estimator to 54 multipliers. In A the two
-estimators then need 108 of the device's 156 ``MULT18X18D``, and with the
-requirements' estimates for the other units A needs 180, so A does not fit.
-An engine with one product a cycle (12 multipliers) solves every snapshot in
-time, which is all that the controller uses, but then solves at most every
-other window of 256 slots.
+the solve engine with its queue, the read port and both variants are built.
+They match the model in the smoke test (``make estimator-smoke``, four cases
+in A and B at ``DET_WINDOW`` 6, 8 and 9), which does not check the weights.
+The unit testbench (``make estimator-test``) predicts the solved windows by
+the rules of Solve and passes all 25 cases, so every solved window and every
+snapshot matches the model bit for bit and the others show ``sol_solved``
+low. All nine planted faults of ``make estimator-test-break`` are caught.
 
 Out of context (``make estimator-ooc``) the unit does not meet its timing
-target. The engine's products are inferred from ``*`` with one register
-after them, so the path from the register file through the multiplier and
-its adder tree limits A to 46 to 47 MHz and half 0 of B to 44 to 47 MHz (see
-the estimator's out-of-context run record). Half 1 of B, which has no engine,
-meets 164 MHz on three seeds. The unit is not yet
-wired into the top level.
+target. A reaches 139.68 to 145.50 MHz and half 0 of B 140.90 to 153.37 MHz
+on three seeds, against 163.84 MHz. Each worst path is a single net with 2 to
+4.6 ns of routing in front of a few levels of logic, and each seed ends on a
+different one (see the estimator's out-of-context run record). Half 1 of B,
+which has no solve logic, meets the target on three seeds.

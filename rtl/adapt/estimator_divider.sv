@@ -53,19 +53,64 @@ module estimator_divider #(
            ({WM{one_hot[3]}} & three);
   endfunction
 
-  logic [W0-1:0] chosen0, next0;
   logic [W1-1:0] chosen1, next1, kept1;
   logic [W2-1:0] chosen2, next2, kept2;
 
-  assign chosen0 = W0'(pick(choice0, WM'(trial0), WM'(diff0[0]), WM'(diff0[1]), WM'(diff0[2])));
   assign chosen1 = pick(choice1, trial1, diff1[0], diff1[1], diff1[2]);
   assign chosen2 = W2'(pick(choice2, WM'(trial2), WM'(diff2[0]), WM'(diff2[1]), WM'(diff2[2])));
 
-  assign next0 = {chosen0[W0-3:0], bits[31:30]};
+  // Form the low segment's next trial and its three differences for all four candidates in phase 1,
+  // while the candidates and the dividend bits stand still, so that phase 0 only picks one of them
+  logic [3:0][W0-1:0]      candidate, ahead_next;
+  logic [3:0][2:0][W0-1:0] ahead_diff;
+  logic [3:0][2:0]         ahead_borrow;
+  logic [3:0][1:0]         ahead_top;
+
+  assign candidate = {diff0[2], diff0[1], diff0[0], trial0};
+
+  function automatic logic [W0-1:0] pick_low(logic [3:0] one_hot, logic [3:0][W0-1:0] value);
+    return ({W0{one_hot[0]}} & value[0]) | ({W0{one_hot[1]}} & value[1]) | ({W0{one_hot[2]}} & value[2]) |
+           ({W0{one_hot[3]}} & value[3]);
+  endfunction
+
+  function automatic logic [2:0] pick_borrow(logic [3:0] one_hot, logic [3:0][2:0] value);
+    return ({3{one_hot[0]}} & value[0]) | ({3{one_hot[1]}} & value[1]) | ({3{one_hot[2]}} & value[2]) |
+           ({3{one_hot[3]}} & value[3]);
+  endfunction
+
+  function automatic logic [1:0] pick_top(logic [3:0] one_hot, logic [3:0][1:0] value);
+    return ({2{one_hot[0]}} & value[0]) | ({2{one_hot[1]}} & value[1]) | ({2{one_hot[2]}} & value[2]) |
+           ({2{one_hot[3]}} & value[3]);
+  endfunction
+
+  for (genvar c = 0; c < 4; c++) begin : ahead
+    logic [W0-1:0]    trial, trial_held;
+    logic [2:0][W0:0] difference, difference_held;
+    logic [1:0]       top_held;
+
+    assign trial         = {candidate[c][W0-3:0], bits[31:30]};
+    assign difference[0] = {1'b0, trial} - {1'b0, single[SA-1:0]};
+    assign difference[1] = {1'b0, trial} - {1'b0, double[SA-1:0]};
+    assign difference[2] = {1'b0, trial} - {1'b0, triple[SA-1:0]};
+
+    always_ff @(posedge clk) begin
+      if (busy && phase == 2'd1) begin
+        trial_held      <= trial;
+        top_held        <= candidate[c][W0-1:W0-2];
+        difference_held <= difference;
+      end
+    end
+
+    assign ahead_next[c]   = trial_held;
+    assign ahead_top[c]    = top_held;
+    assign ahead_diff[c]   = {difference_held[2][W0-1:0], difference_held[1][W0-1:0], difference_held[0][W0-1:0]};
+    assign ahead_borrow[c] = {difference_held[2][W0], difference_held[1][W0], difference_held[0][W0]};
+  end
+
   assign next1 = {kept1[W1-3:0], carry_bits0};
   assign next2 = {kept2[W2-3:0], carry_bits1};
 
-  // Saturate when the quotient reaches 2^32, that is when the high part is at least D
+  // Saturate when the quotient reaches 2^32, that is when the high part is at least D, which includes D = 0
   logic [W0:0] check_low;
   logic [W1:0] check_mid;
   logic [W2:0] check_top;
@@ -79,7 +124,6 @@ module estimator_divider #(
 
   assign unused_top = ^kept2[W2-1:W2-2];
 
-  logic [2:0][W0:0] low_diff;
   logic [2:0][W1:0] mid_diff;
   logic [2:0][W2:0] top_diff;
   logic [2:0]       negative;
@@ -87,10 +131,9 @@ module estimator_divider #(
   logic [1:0]       digit;
 
   for (genvar k = 0; k < 3; k++) begin : subtract
-    logic [FULL-1:0] multiple;
+    logic [FULL-1:SA] multiple;
 
-    assign multiple    = k == 0 ? single : (k == 1 ? double : triple);
-    assign low_diff[k] = {1'b0, next0} - {1'b0, multiple[SA-1:0]};
+    assign multiple    = k == 0 ? single[FULL-1:SA] : (k == 1 ? double[FULL-1:SA] : triple[FULL-1:SA]);
     assign mid_diff[k] = {1'b0, next1} - {1'b0, multiple[SB-1:SA]} - (W1+1)'(borrow0[k]);
     assign top_diff[k] = {1'b0, next2} - {1'b0, multiple[FULL-1:SB]} - (W2+1)'(borrow1[k]);
     assign negative[k] = top_diff[k][W2];
@@ -166,7 +209,7 @@ module estimator_divider #(
           trial2   <= W2'({2'b00, high} >> SB);
           single   <= {2'b00, divisor};
           double   <= {1'b0, divisor, 1'b0};
-          saturate <= divisor == '0;
+          saturate <= 1'b0;
         end
       end else begin
         case (phase)
@@ -181,10 +224,12 @@ module estimator_divider #(
               // Pick the upper segments now, a phase before they are needed
               kept1       <= chosen1;
               kept2       <= chosen2;
-              trial0      <= next0;
-              carry_bits0 <= chosen0[W0-1:W0-2];
-              diff0       <= {low_diff[2][W0-1:0], low_diff[1][W0-1:0], low_diff[0][W0-1:0]};
-              borrow0     <= {low_diff[2][W0], low_diff[1][W0], low_diff[0][W0]};
+              trial0      <= pick_low(choice0, ahead_next);
+              carry_bits0 <= pick_top(choice0, ahead_top);
+              diff0       <= {pick_low(choice0, {ahead_diff[3][2], ahead_diff[2][2], ahead_diff[1][2], ahead_diff[0][2]}),
+                              pick_low(choice0, {ahead_diff[3][1], ahead_diff[2][1], ahead_diff[1][1], ahead_diff[0][1]}),
+                              pick_low(choice0, {ahead_diff[3][0], ahead_diff[2][0], ahead_diff[1][0], ahead_diff[0][0]})};
+              borrow0     <= pick_borrow(choice0, ahead_borrow);
               bits        <= {bits[29:0], 2'b00};
             end
             phase <= 2'd1;

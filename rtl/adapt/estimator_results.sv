@@ -49,6 +49,8 @@ module estimator_results #(
   output logic [47:0]         total_word,
   output logic                solve_due,
   output logic                snapshot_due,
+  output logic                window_member,
+  output logic [6:0]          window_remaining,
 
   input  logic [6:0]          rd_addr,
   output logic [47:0]         rd_data
@@ -129,6 +131,7 @@ module estimator_results #(
 
   // Keep the ended window's role while its words stream out
   logic       member, member_first, member_last;
+  logic [6:0] member_remaining;
   logic [3:0] member_generation;
   logic       ref_stale, ref_lost, rx_stale, precancelled;
 
@@ -137,6 +140,7 @@ module estimator_results #(
       member            <= 1'b0;
       member_first      <= 1'b0;
       member_last       <= 1'b0;
+      member_remaining  <= '0;
       member_generation <= '0;
       ref_stale         <= 1'b0;
       ref_lost          <= 1'b0;
@@ -146,6 +150,7 @@ module estimator_results #(
       member            <= open_member;
       member_first      <= open_first;
       member_last       <= open_last;
+      member_remaining  <= snap_remaining;
       member_generation <= open_generation;
       ref_stale         <= flag_ref_stale;
       ref_lost          <= flag_ref_lost;
@@ -397,12 +402,15 @@ module estimator_results #(
     end
   end
 
-  // Detect slot, 128 cycles after the window's last in_valid
+  // Detect slot, 128 cycles after the window's last in_valid, its enable decided a cycle ahead because
+  // it loads some 200 output registers
   logic [6:0] det_timer;
+  logic       det_load;
 
   always_ff @(posedge dp_clk or posedge dp_rst) begin
     if (dp_rst) begin
       det_timer        <= '0;
+      det_load         <= 1'b0;
       det_valid        <= 1'b0;
       det_solvable     <= 1'b0;
       det_rho          <= '0;
@@ -419,8 +427,9 @@ module estimator_results #(
     end else begin
       if (window_end) det_timer <= 7'(DET_DELAY - 1);
       else if (det_timer != '0) det_timer <= det_timer - 7'd1;
-      det_valid <= det_timer == 7'd1;
-      if (det_timer == 7'd1) begin
+      det_load  <= det_timer == 7'd2;
+      det_valid <= det_load;
+      if (det_load) begin
         det_solvable     <= window_solvable;
         det_rho          <= window_rho;
         det_total        <= window_total;
@@ -447,15 +456,34 @@ module estimator_results #(
   logic        due_now;
   logic        due_snapshot;
 
-  // Compare one cycle ahead and register the hit, since it enables the wide snapshot outputs
+  // Compare one cycle ahead and register the hit, since it enables the wide snapshot outputs. The head
+  // of the queue is read into registers first. It lags a change of due_read by a cycle, which does not
+  // matter because solve slots are at least 128 cycles apart, and it counts only once the queue held
+  // an entry in the cycle before, because an entry written into an empty queue reaches it a cycle late.
+  logic [10:0] head_time;
+  logic        head_last;
+  logic [3:0]  head_generation;
+  logic        head_valid;
+
+  always_ff @(posedge dp_clk) begin
+    head_time       <= due_time[due_read];
+    head_last       <= due_last[due_read];
+    head_generation <= due_generation[due_read];
+  end
+
+  always_ff @(posedge dp_clk or posedge dp_rst) begin
+    if (dp_rst) head_valid <= 1'b0;
+    else        head_valid <= due_count != '0;
+  end
+
   always_ff @(posedge dp_clk or posedge dp_rst) begin
     if (dp_rst) begin
       due_now      <= 1'b0;
       due_snapshot <= 1'b0;
     end else begin
-      due_now      <= due_count != '0 && due_time[due_read] == cycle_count && !due_now;
-      due_snapshot <= due_count != '0 && due_time[due_read] == cycle_count && !due_now &&
-                      due_last[due_read] && due_generation[due_read] == generation;
+      due_now      <= head_valid && due_count != '0 && head_time == cycle_count && !due_now;
+      due_snapshot <= head_valid && due_count != '0 && head_time == cycle_count && !due_now && head_last &&
+                      head_generation == generation;
     end
   end
 
@@ -511,6 +539,10 @@ module estimator_results #(
   assign solve_due    = due_now;
   assign snapshot_due = due_snapshot;
 
+  // Position of the ended window in its snapshot, for the solve queue
+  assign window_member    = member;
+  assign window_remaining = member_remaining;
+
   // Raw words, 49 reads r_even[0] and the words that are always zero read as zero
   logic [5:0]  read_word;
   logic        read_zero, read_zero_late;
@@ -540,7 +572,7 @@ module estimator_results #(
 `ifndef SYNTHESIS
   // Flag a result that misses its slot, which the schedule does not allow
   always @(posedge dp_clk) begin
-    if (det_timer == 7'd1 && !window_ready)
+    if (det_load && !window_ready)
       $error("leakage_estimator: window measures not ready at the detect slot");
     if (due_snapshot && !snap_ready)
       $error("leakage_estimator: snapshot measures not ready at the solve slot");

@@ -168,6 +168,8 @@ module leakage_estimator #(
     logic [5:0]  total_id;
     logic [47:0] total_word;
     logic        solve_due, snapshot_due;
+    logic        window_member;
+    logic [6:0]  window_remaining;
 
     assign sum_peer_out_valid = 1'b0;
     assign sum_peer_out       = '0;
@@ -180,13 +182,14 @@ module leakage_estimator #(
       .det_out_power, .det_ref_stale, .det_ref_lost, .det_rx_stale, .det_precancelled,
       .sol_valid,
       .snap_start, .snap_busy, .snap_done, .snap_solvable, .snap_rho, .snap_total, .snap_spectrum,
-      .total_valid, .total_id, .total_word, .solve_due, .snapshot_due, .rd_addr, .rd_data
+      .total_valid, .total_id, .total_word, .solve_due, .snapshot_due, .window_member, .window_remaining,
+      .rd_addr, .rd_data
     );
 
     // Channel solve of the windows and snapshots
     estimator_solve channel (
-      .dp_clk, .dp_rst, .window_end, .word_valid, .word_id, .word,
-      .total_valid, .total_id, .total_word, .solve_due, .snapshot_due,
+      .dp_clk, .dp_rst, .window_end, .window_log2, .window_member, .window_remaining,
+      .word_valid, .word_id, .word, .total_valid, .total_id, .total_word, .solve_due, .snapshot_due,
       .sol_solved, .sol_w_i, .sol_w_q, .snap_w_i, .snap_w_q
     );
   end

@@ -79,18 +79,25 @@ std::string describe(const Expected& expected)
                 widest = std::max({widest, bit_length(entry.i), bit_length(entry.q)});
         widest = std::max({widest, bit_length(sums.received_power), bit_length(sums.reference_power)});
     }
+    int solved = 0, tails = 0, skipped = 0;
+    for (const WindowResult& window : expected.windows) {
+        solved += window.solved;
+        tails += window.tail;
+        skipped += window.solution.valid && !window.solved;
+    }
     for (const SnapshotResult& snapshot : expected.snapshots) {
         clamped += clamps(snapshot.sums);
         for (const txlc::WideVector* group : {&snapshot.sums.cross, &snapshot.sums.autocorr})
             for (const txlc::Wide& entry : *group)
                 widest = std::max({widest, bit_length(entry.i), bit_length(entry.q)});
     }
-    char text[400];
+    char text[600];
     std::snprintf(text, sizeof text,
                   "windows with a stale reference %d, lost reference %d, stale received %d, precancelled %d, "
                   "unsolvable %d, clamped D %d, rho at its limit %d, total at its limit %d, saturated W %d, "
-                  "widest sum %d bits",
-                  stale, lost, received, precancelled, unsolvable, clamped, rho_max, total_max, weight_max, widest);
+                  "widest sum %d bits, solved %d, in a snapshot tail %d, solvable but not solved %d",
+                  stale, lost, received, precancelled, unsolvable, clamped, rho_max, total_max, weight_max, widest,
+                  solved, tails, skipped);
     return text;
 }
 
@@ -212,7 +219,113 @@ Expected run_model(const Case& test_case, const std::vector<Sample>& samples)
         if (due)
             expected.snapshots.push_back(snapshot);
     }
+    predict_solves(test_case, expected);
     return expected;
+}
+
+namespace {
+int solve_steps = kSolveStepsText;
+}  // namespace
+
+void set_solve_steps(int steps)
+{
+    solve_steps = steps;
+}
+
+int64_t solve_hold()
+{
+    return solve_steps + kSolveOverhead;
+}
+
+int tail_windows(int window_log2)
+{
+    // A window solve must be over before the snapshot of a window this many windows on starts
+    const int64_t cycles = 2 * (int64_t(1) << window_log2);
+    const int64_t span = kWindowSolveStart + solve_hold() + 1 - kSnapshotSolveStart;
+    return int((span + cycles - 1) / cycles);
+}
+
+void predict_solves(const Case& test_case, Expected& expected)
+{
+    std::vector<WindowResult>& windows = expected.windows;
+
+    // Mark the tail of the snapshot that the latest request before a window's end planned. A window
+    // keeps its mark when a later request cancels the snapshot, and the new plan counts from its own
+    // first window.
+    for (size_t r = 0; r < test_case.snapshot_at.size(); ++r) {
+        const int request = test_case.snapshot_at[r];
+        const int64_t cut = std::min(reset_after(test_case, request),
+                                     r + 1 < test_case.snapshot_at.size()
+                                         ? valid_cycle(test_case.snapshot_at[r + 1]) + 1
+                                         : std::numeric_limits<int64_t>::max());
+        size_t first = 0;
+        while (first < windows.size() && windows[first].first_slot <= request)
+            ++first;
+        if (first == windows.size())
+            continue;
+        const int count = std::max(1, txlc::kSnapshotSamples / windows[first].samples);
+        const int tail = tail_windows(window_at(test_case, windows[first].first_slot));
+        for (int w = std::max(0, count - tail); w < count && first + w < windows.size(); ++w)
+            if (valid_cycle(windows[first + w].last_slot) < cut)
+                windows[first + w].tail = true;
+    }
+
+    // Walk the solve starts in time order, a reset ending any solve
+    struct Start {
+        int64_t cycle;
+        int64_t epoch_end;
+        bool snapshot;
+        size_t index;
+    };
+    std::vector<Start> starts;
+    for (size_t w = 0; w < windows.size(); ++w) {
+        const int64_t end = valid_cycle(windows[w].last_slot);
+        starts.push_back({end + kWindowSolveStart, reset_after(test_case, windows[w].last_slot), false, w});
+    }
+    for (size_t s = 0; s < expected.snapshots.size(); ++s) {
+        const SnapshotResult& snapshot = expected.snapshots[s];
+        starts.push_back({valid_cycle(snapshot.last_slot) + kSnapshotSolveStart,
+                          reset_after(test_case, snapshot.last_slot), true, s});
+    }
+    std::stable_sort(starts.begin(), starts.end(),
+                     [](const Start& a, const Start& b) { return a.cycle < b.cycle; });
+
+    int64_t last_start = std::numeric_limits<int64_t>::min() / 2;
+    int64_t last_epoch = -1;
+    for (const Start& start : starts) {
+        if (start.epoch_end != last_epoch) {
+            last_epoch = start.epoch_end;
+            last_start = std::numeric_limits<int64_t>::min() / 2;
+        }
+        const bool held = start.cycle - 1 >= last_start + 1 && start.cycle - 1 <= last_start + solve_hold();
+        if (start.snapshot) {
+            SnapshotResult& snapshot = expected.snapshots[start.index];
+            if (start.cycle <= last_start + solve_hold())
+                throw std::runtime_error("testbench: the solve rule gives snapshot " + std::to_string(start.index) +
+                                         " a busy engine at cycle " + std::to_string(start.cycle));
+            if (snapshot.solution.valid) {
+                snapshot.solve_start = start.cycle;
+                last_start = start.cycle;
+            }
+            continue;
+        }
+        WindowResult& window = windows[start.index];
+        if (!window.solution.valid || window.tail || held)
+            continue;
+        window.solved = true;
+        window.solve_start = start.cycle;
+        last_start = start.cycle;
+    }
+
+    // Keep every later request clear of a snapshot solve start, whose fate it would decide
+    for (size_t r = 0; r + 1 < test_case.snapshot_at.size(); ++r) {
+        const int64_t next = valid_cycle(test_case.snapshot_at[r + 1]) + 1;
+        for (const WindowResult& window : windows)
+            if (window.first_slot > test_case.snapshot_at[r] && window.last_slot < test_case.snapshot_at[r + 1]) {
+                const int64_t end = valid_cycle(window.last_slot);
+                check_edge(end + kSnapshotSolveStart, next, "snapshot solve start");
+            }
+    }
 }
 
 }  // namespace estimator_tb

@@ -15,6 +15,18 @@ constexpr int64_t kLeadCycles = 6;
 constexpr int64_t kDetectCycles = 2 * txlc::kDetectSlots;
 constexpr int64_t kSolveCycles = 2 * txlc::kSolveSlots;
 
+// Solve rule of the specification: cycles after in_valid of a window's last slot in which a window
+// or a snapshot solve starts. A solve holds the engine from the cycle after its start for the
+// program's steps and the cycles that fetch the first step and write and report the last.
+constexpr int64_t kWindowSolveStart = 103;
+constexpr int64_t kSnapshotSolveStart = 106;
+constexpr int64_t kSolveOverhead = 19;
+constexpr int kSolveStepsText = 748;
+
+// Program steps of the solve engine, the specification's count unless the run names the ROM's
+void set_solve_steps(int steps);
+int64_t solve_hold();
+
 // Cycle of a slot's in_valid
 int64_t valid_cycle(int slot);
 
@@ -29,6 +41,9 @@ struct WindowResult {
     int64_t sol_cycle = 0;
     bool det_due = true;
     bool sol_due = true;
+    bool tail = false;
+    bool solved = false;
+    int64_t solve_start = -1;
 };
 
 struct SnapshotResult {
@@ -40,6 +55,7 @@ struct SnapshotResult {
     int64_t done_cycle = 0;
     txlc::WindowSums sums;
     txlc::Solution solution;
+    int64_t solve_start = -1;
 };
 
 struct Expected {
@@ -55,5 +71,11 @@ std::string describe(const Expected& expected);
 
 // Feed the model as the closed-loop harness does: windows aligned to the slot count, restarted by a reset
 Expected run_model(const Case& test_case, const std::vector<Sample>& samples);
+
+// Windows of a snapshot's tail, whose solve the engine leaves to the snapshot
+int tail_windows(int window_log2);
+
+// Mark the windows that the solve rule solves, and check that it leaves every snapshot its start
+void predict_solves(const Case& test_case, Expected& expected);
 
 }  // namespace estimator_tb

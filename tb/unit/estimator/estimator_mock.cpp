@@ -1,5 +1,6 @@
 // Estimator stand-in for the testbench self-test
 #include "estimator_mock.h"
+#include "estimator_expect.h"
 
 #include <algorithm>
 
@@ -56,6 +57,8 @@ void EstimatorMock::clear()
     snapshots_.clear();
     snap_pending_ = false;
     snap_busy = 0;
+    plans_.clear();
+    engine_start_ = -1000000;
 }
 
 void EstimatorMock::finish_window(int64_t valid_cycle, int64_t window_start)
@@ -63,6 +66,24 @@ void EstimatorMock::finish_window(int64_t valid_cycle, int64_t window_start)
     Result result;
     result.sums = estimator_.sums();
     result.solution = txlc::solve_window(result.sums, estimator_.window_samples());
+
+    // Leave the tail of every planned snapshot to the snapshot, and solve a window only on a free engine
+    bool tail = false;
+    for (Plan& plan : plans_) {
+        if (window_start <= plan.request)
+            continue;
+        if (plan.windows == 0)
+            plan.windows = std::max(1, txlc::kSnapshotSamples / estimator_.window_samples());
+        if (plan.seen >= plan.windows)
+            continue;
+        ++plan.seen;
+        tail = tail || plan.windows - plan.seen < tail_windows(window_log2_);
+    }
+    const int64_t check = valid_cycle + kWindowSolveStart - 1;
+    const bool held = check >= engine_start_ + 1 && check <= engine_start_ + solve_hold();
+    result.solved = result.solution.valid && !tail && !held;
+    if (result.solved)
+        engine_start_ = valid_cycle + kWindowSolveStart;
     detects_[valid_cycle + 2 * txlc::kDetectSlots] = result;
     solves_[valid_cycle + 2 * txlc::kSolveSlots] = result;
 
@@ -76,6 +97,8 @@ void EstimatorMock::finish_window(int64_t valid_cycle, int64_t window_start)
     Result snapshot;
     snapshot.sums = snap_sums_;
     snapshot.solution = txlc::solve_window(snap_sums_, snap_samples_);
+    if (snapshot.solution.valid)
+        engine_start_ = valid_cycle + kSnapshotSolveStart;
     snapshots_[valid_cycle + 2 * txlc::kSolveSlots] = snapshot;
     snap_pending_ = false;
 }
@@ -134,6 +157,7 @@ void EstimatorMock::edge()
         snap_pending_ = true;
         snap_request_ = cycle;
         snap_count_ = 0;
+        plans_.assign(1, {cycle, 0, 0});
         snap_samples_ = 0;
         snap_sums_ = txlc::WindowSums();
         snap_busy = 1;
@@ -161,9 +185,9 @@ void EstimatorMock::edge()
     const auto solve = solves_.find(cycle + 1);
     if (solve != solves_.end()) {
         sol_valid = 1;
-        sol_solved = solve->second.solution.valid;
-        pack(sol_w_i, solve->second.solution.weights, false);
-        pack(sol_w_q, solve->second.solution.weights, true);
+        sol_solved = solve->second.solved;
+        pack(sol_w_i, solve->second.solved ? solve->second.solution.weights : txlc::CoefficientSet{}, false);
+        pack(sol_w_q, solve->second.solved ? solve->second.solution.weights : txlc::CoefficientSet{}, true);
         solves_.erase(solve);
     }
     const auto snapshot = snapshots_.find(cycle + 1);

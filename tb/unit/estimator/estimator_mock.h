@@ -5,6 +5,7 @@
 #include <cstdint>
 #include <deque>
 #include <map>
+#include <vector>
 
 #include "txlc/adapt.h"
 
@@ -82,6 +83,14 @@ private:
     struct Result {
         txlc::WindowSums sums;
         txlc::Solution solution;
+        bool solved = false;
+    };
+
+    // Windows of a snapshot as its request planned them
+    struct Plan {
+        int64_t request = 0;
+        int windows = 0;
+        int seen = 0;
     };
 
     void edge();
@@ -105,6 +114,8 @@ private:
     int snap_count_ = 0;
     txlc::WindowSums snap_sums_;
     int snap_samples_ = 0;
+    std::vector<Plan> plans_;
+    int64_t engine_start_ = -1000000;
 
     std::array<uint64_t, 128> words_{};
     uint64_t read_stage_ = 0;

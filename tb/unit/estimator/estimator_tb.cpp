@@ -1,6 +1,7 @@
 // Leakage estimator unit testbench
 #include <cinttypes>
 #include <cstdio>
+#include <cstdlib>
 #include <cstring>
 #include <deque>
 #include <limits>
@@ -60,7 +61,8 @@ const Plant kPlants[] = {
     {"rho-off-by-one", "det_rho", 3},
     {"flag-inverted", "det_ref_stale", 1},
     {"solve-early", "sol_valid", 2},
-    {"weight-bit", "sol_w_q5", 3},
+    {"weight-bit", "sol_w_q5", 2},
+    {"window-skipped", "sol_solved", 0},
     {"snapshot-sum", "r_odd3_q", 0},
     {"snapshot-weight", "snap_w_i0", 0},
 };
@@ -193,6 +195,7 @@ private:
     int mismatches_ = 0;
     int detects_ = 0;
     int solves_ = 0;
+    int solved_ = 0;
     int snapshots_ = 0;
     std::string first_mismatch_;
     std::map<std::string, int> field_mismatches_;
@@ -244,6 +247,11 @@ void Bench::plant_fault()
             window.sums.reference_stale = !window.sums.reference_stale;
         else
             window.solution.weights[5].q ^= 1;
+    } else if (name == "window-skipped") {
+        // The engine skips a window that the rule solves, which the monitor shows as the DUT's output
+        if (index >= expected_.windows.size() || !expected_.windows[index].sol_due ||
+            !expected_.windows[index].solved)
+            throw std::runtime_error("planted fault needs solved window " + std::to_string(index));
     } else if (name == "detect-early" || name == "solve-early") {
         std::map<int64_t, size_t>& events = name == "detect-early" ? det_at_ : sol_at_;
         std::map<size_t, int64_t>& cycles = name == "detect-early" ? det_expected_cycle_ : sol_expected_cycle_;
@@ -458,14 +466,21 @@ void Bench::check_solve(const WindowResult& window, int64_t cycle)
 {
     const Dut& dut = *dut_;
     const std::string result = "window " + std::to_string(window.index);
-    compare(result, "sol_solved", window.solution.valid, dut.sol_solved, cycle);
+
+    // A skipped window shows no solve, and the weights of an unsolved window are not defined
+    const bool skip = plant_ && !baseline_ && std::string(plant_->name) == "window-skipped" &&
+                      window.index == uint64_t(plant_->result);
+    compare(result, "sol_solved", window.solved, skip ? 0 : dut.sol_solved, cycle);
+    ++solves_;
+    if (!window.solved)
+        return;
+    ++solved_;
     for (int k = 0; k < txlc::kLags; ++k) {
         compare(result, "sol_w_i" + std::to_string(k), weight_field(window.solution.weights[k].i),
-                lane(dut.sol_w_i, k), cycle);
+                skip ? 0 : lane(dut.sol_w_i, k), cycle);
         compare(result, "sol_w_q" + std::to_string(k), weight_field(window.solution.weights[k].q),
-                lane(dut.sol_w_q, k), cycle);
+                skip ? 0 : lane(dut.sol_w_q, k), cycle);
     }
-    ++solves_;
 }
 
 int Bench::busy_expected(int64_t cycle) const
@@ -587,6 +602,9 @@ int Bench::run()
                 case_.name.c_str(), case_.variant == txlc::Variant::A ? "A" : "B", case_.window_log2, case_.slots,
                 det_at_.size(), snap_at_.size(), case_.reset_at.size());
     std::printf("case %s: %s\n", case_.name.c_str(), describe(expected_).c_str());
+    std::printf("case %s: window solves start at cycle %" PRId64 ", snapshot solves at %" PRId64
+                ", a solve holds the engine %" PRId64 " cycles\n",
+                case_.name.c_str(), kWindowSolveStart, kSnapshotSolveStart, solve_hold());
     int reported = 0;
 
     // Inputs of cycle c are taken at the edge that ends it, outputs after that edge belong to cycle c + 1
@@ -614,9 +632,9 @@ int Bench::run()
     for (const auto* queue : {&window_reads_, &snapshot_reads_})
         for (const ReadJob& job : *queue)
             unread += kSumWords - job.next;
-    std::printf("case %s: %d detect, %d solve, %d snapshot results, %d sum words (%d dropped by resets), "
-                "%d comparisons, %d mismatches\n",
-                case_.name.c_str(), detects_, solves_, snapshots_, reads_checked_, reads_dropped_, checks_,
+    std::printf("case %s: %d detect, %d solve (%d of them solved), %d snapshot results, %d sum words "
+                "(%d dropped by resets), %d comparisons, %d mismatches\n",
+                case_.name.c_str(), detects_, solves_, solved_, snapshots_, reads_checked_, reads_dropped_, checks_,
                 mismatches_);
     std::printf("case %s: %d sum words of the last results fall after the end and are not read\n",
                 case_.name.c_str(), unread);
@@ -633,6 +651,7 @@ int Bench::run()
 void usage()
 {
     std::printf("usage: Vtb_leakage_estimator --cases FILE --case NAME [--plant FAULT [--baseline]] [--list]\n"
+                "                             [--solve-steps N]\n"
                 "  faults:");
     for (const Plant& plant : kPlants)
         std::printf(" %s", plant.name);
@@ -661,6 +680,8 @@ int main(int argc, char** argv)
             plant_name = argv[++a];
         else if (arg == "--baseline")
             baseline = true;
+        else if (arg == "--solve-steps" && a + 1 < argc)
+            set_solve_steps(std::atoi(argv[++a]));
         else if (arg == "--list")
             list = true;
         else if (arg[0] != '+') {

@@ -4,16 +4,56 @@
 two B halves (`VARIANT=1`, `HALF=0` and `HALF=1`), with `read_slang` and `synth_ecp5 -nowidelut`.
 It then places and routes each netlist with `nextpnr-ecp5 --85k --package CABGA381 --speed 8
 --out-of-context --pre-pack flow/clocks.py --freq 164` and `CLOCK_SCALE=1.33333`, so `dp_clk` is
-timed at 163.84 MHz, on seeds 1, 2 and 3 side by side. The nine runs take about twelve minutes.
-`flow/ooc.sh` has no seed setting, so it was used for the first run only. Tools were Yosys
-0.69+post and nextpnr-0.11.1, on an uncommitted tree based on 1582d74. Logs stay in
-`build/estimator/ooc/`.
+timed at 163.84 MHz, on seeds 1, 2 and 3, three runs side by side (`ESTIMATOR_OOC_JOBS`, 3 by
+default). `flow/ooc.sh` has no seed setting, so it was used for the first run and for single blocks
+only. Tools were Yosys 0.69+post and nextpnr-0.11.1. Runs 1 to 9 were made on an uncommitted tree
+based on 1582d74, runs 10 to 16 on uncommitted trees based on ebd4e59 to 2b200bc. Logs stay in
+`estimator/ooc/` of the build directory that ran them.
 
 ## Result
 
-The unit does not meet 164 MHz yet in A or in half 0 of B. The table below is run 7, before the
-solve engine was added. The runs with the engine are under Solve engine. Half 1 of B meets it on every seed.
-COMB counts the LUT sites after packing, carry cells included.
+The unit does not meet 164 MHz in A or in half 0 of B. Half 1 of B meets it on every seed. The
+table below is run 16, the last one, with the one-product solve engine. COMB counts the LUT sites
+after packing, carry cells included.
+
+| Build | Seed 1 (MHz) | Seed 2 (MHz) | Seed 3 (MHz) | COMB | FF | MULT18X18D | EBR | Hold |
+| --- | --- | --- | --- | --- | --- | --- | --- | --- |
+| A | 139.68 | 140.59 | 145.50 | 20479 | 22149 | 42 | 15 | no violation |
+| B, half 0 | 153.37 | 144.78 | 140.90 | 20871 | 22618 | 42 | 15 | no violation |
+| B, half 1 | 189.68 | 184.50 | 182.42 | 3658 | 7921 | 24 | 0 | no violation |
+
+The requirements estimate 6,500 LUTs, 14 RAMs and 16 multipliers for the unit. The correlator
+alone takes 24 multipliers and about 3,700 LUT sites. The solve engine with its queue takes about
+9,000 LUT sites, 12 multipliers and 11 EBRs, and the results part (memories, energy unit, three
+dividers, snapshot control) takes the rest.
+
+The best figures of runs 10 to 16 are 154.56 MHz in A (run 13) and 156.05 MHz in half 0 of B
+(run 15). Every run of runs 11 to 16 ends on a different path, and the last ones carry 2 to 4.6 ns
+of routing on a single net in front of two or three levels of logic. This points to the spread of
+a design of 20,000 sites rather than to one deep block. The worst paths of
+run 16 are these, and none of them is fixed yet:
+
+```
+a_s1  139.68 MHz  window_log2 -> results.snap_needed… -> channel.follow_cycles… (static setting)
+a_s2  140.59 MHz  channel.engine.fetched… (routing 4.57 ns) -> reciprocal select -> inverse_read…
+a_s3  145.50 MHz  sums.pick_id… -> sums.next_step… (drain decode)
+b0_s1 153.37 MHz  results.snap_start_late (routing 4.22 ns) -> open_member… -> snap_remaining….CE
+b0_s2 144.78 MHz  results.due_now (routing 2.16 ns) -> due_snapshot…
+b0_s3 140.90 MHz  rho_divider.busy… (routing 3.09 and 2.33 ns) -> rho_divider.digits….CE
+```
+
+The next fixes are local to each path. The reciprocals can sit in distributed memory read a cycle
+later, which removes the 8-way select and the bypass from the operand stage. The tail test can
+take the window position and setting from registers of its own. The snapshot-start, solve-slot and
+divider-phase decodes can be made a cycle ahead, like the detect-slot enable. A path from a
+correlator multiplier to its pair adder (run 13) needs a register behind each multiplier and one
+more cycle in the schedule. After run 16 the solve-slot head got a valid flag, because its first
+compare after an empty queue could read a stale entry, which the four-state smoke test showed. That adds one register and
+one input to the compare, and it was not placed and routed again.
+
+## How the figures were reached
+
+Run 7 was the last run before the solve engine was added.
 
 | Build | Seed 1 (MHz) | Seed 2 (MHz) | Seed 3 (MHz) | COMB | FF | MULT18X18D | EBR | Hold |
 | --- | --- | --- | --- | --- | --- | --- | --- | --- |
@@ -21,15 +61,10 @@ COMB counts the LUT sites after packing, carry cells included.
 | B, half 0 | 157.51 | 160.88 | 169.95 | 11804 | 13612 | 30 | 4 | no violation |
 | B, half 1 | 189.68 | 184.50 | 182.42 | 3658 | 7921 | 24 | 0 | no violation |
 
-The requirements estimate 6,500 LUTs, 14 RAMs and 16 multipliers for the unit. The correlator
-alone takes 24 multipliers and about 3,700 LUT sites, and the results part (memories, energy
-unit, three dividers, snapshot control) takes the rest. The solve engine would add to every
-column.
-
-The worst paths of the last run are in the `rho` divider, from the choice registers through the
-pick of a 40-bit segment into its carry chain, and from the top segment's carry chain through
-the sign decode into the choice registers. One seed of A is limited by the detect slot, whose
-enable reaches some 200 output registers.
+Its worst paths were in the `rho` divider, from the choice registers through the pick of a
+segment into its carry chain and from the top segment's carry chain through the sign decode into
+the choice registers, and in one seed of A at the detect slot, whose enable reaches some 200
+output registers.
 
 ```
 a_s1 Info: Max frequency for clock 'dp_clk': 152.09 MHz (FAIL at 163.85 MHz)
@@ -40,11 +75,9 @@ b0_s1 Info: Max frequency for clock 'dp_clk': 157.51 MHz (FAIL at 163.85 MHz)
      clk-to-q rho_divider.top_diff… -> setup rho_divider.choice0….DI
 ```
 
-A fourth divider segment would add 16 cycles to each division, and the detect slot leaves two
-spare cycles, so the energy unit would have to finish 14 cycles earlier first. The detect-slot
-enable can be decided a cycle ahead and copied per output group.
+The detect-slot enable is now decided a cycle ahead (run 11), and the `rho` divider forms its low
+segment a phase ahead (run 13).
 
-## How the figures were reached
 
 The first build reached 90.24 MHz (A, `flow/ooc.sh`). The `rho` divider took a 51-bit
 subtraction per quotient digit behind a multiplexer on its state, and chose the new remainder
@@ -121,9 +154,71 @@ solve, which the schedule of a window and a snapshot in one solve slot does not 
 | B, half 0 | 44.17 | 46.56 | 44.69 | 22525 | 18268 | 54 | 18 | no violation |
 | B, half 1 | 189.68 | 184.50 | 182.42 | 3658 | 7921 | 24 | 0 | no violation |
 
+## One product a cycle
+
+Runs 10 to 16 have the engine that forms one 48x64-bit product a cycle from twelve registered
+18x18 pieces, 12 `MULT18X18D` in place of 24, in a pipeline of 15 stages, with a new reciprocal
+divider and the solve queue that leaves windows out (estimator section of the specification,
+Solve). Alone (`flow/ooc.sh estimator_solve_engine`) the engine reached 160.54 MHz, limited by the
+24-bit weight saturation built from two comparators, and 169.81 MHz with bit tests in their place.
+The old reciprocal divider alone reached 147.78 MHz.
+
+| Run | Change before it | A (MHz) | B half 0 (MHz) | B half 1 (MHz) |
+| --- | --- | --- | --- | --- |
+| 10 | one-product engine, queue without waiting | 58.42 to 59.21 | not run | not run |
+| 11 | solve inputs normalized in four stages with the shift found as `r_even[0]` streams past, no read-during-write bypass behind the engine's memories, detect-slot enable decided a cycle ahead | 136.20 to 142.96 | not run | not run |
+| 12 | shift and rounding constant ready before the load, window result looked up a cycle early | 136.87, 149.12 | 144.74 | not run |
+| 13 | head of the solve-slot queue registered, reciprocal divider's prepare step out of its loop, `rho` divider's low segment formed a phase ahead | 150.11, 154.56 | 152.91 | not run |
+| 14 | weight saturation a cycle later, term saturation split over two stages | 143.04 | 134.68, 146.91 | not run |
+| 15 | value range tests a stage ahead of the saturation (program of 775 steps), `rho` divider without its zero test | 146.50 | 131.04, 156.05 | not run |
+| 16 | negation folded into the last adder level, reciprocal subtractions doubled | 139.68 to 145.50 | 140.90 to 153.37 | 182.42 to 189.68 |
+
+Run 10 was limited by the normalization of the solve inputs, a variable shift with rounding behind
+a distributed-memory read, which had not been timed before because the engine hid it (run 9).
+
+```
+a_s1 ERROR: Max frequency for clock 'dp_clk': 58.42 MHz (FAIL at 163.85 MHz)
+     clk-to-q results.channel.read_index… -> setup results.channel.snapshot_raw…DO…TRELLIS_FF_Q.DI
+```
+
+The shift is now found from `r_even[0]` as each stream goes past, and the words pass a register,
+the rounding addition and a shift in steps of eight and of one. Yosys had also put a bypass
+multiplexer behind every register-file memory for reads that meet a write, which the engine never
+uses, so the memories carry `no_rw_check`. The remaining paths of runs 11 to 15 were each a few
+levels of logic too many behind a wide fanout or a carry chain, and were cut one by one:
+
+```
+run11 a_s1 142.96 MHz  results.channel.due_hit… -> sol_w_q…DI
+run12 a_s2 136.87 MHz  results.results.due_read… -> due_time (distributed memory) -> due_snapshot…DI
+run12 b0_s1 144.74 MHz results.results.measure.rho_divider.choice2… -> mid_diff…
+run13 a_s1 154.56 MHz  results.channel.engine.write_data… -> out_data…DI (five LUT levels)
+run14 a_s1 143.04 MHz  results.results.energy.auto_energy… -> rho_divider (zero test of D)
+run14 b0_s1 134.68 MHz results.channel.engine.accumulator_high… -> write_data…DI (five LUT levels)
+run15 a_s1 146.50 MHz  results.channel.engine.negate_low… (routing 2.04 ns) -> held_low…M
+run15 b0_s2 131.04 MHz results.channel.engine.divider.triple… -> sign (routing 3.01 ns) -> bits…M
+```
+
+The `rho` divider's zero test was redundant, because its saturation test already catches `D = 0`.
+The low segment of each pass is now formed in phase 1 for all four candidates of the choice, so
+phase 0 only picks one, and the change was checked against the former divider on 4,000 random
+divisions at each width. Run 13 of half 0 of B met a path from a correlator multiplier to its pair
+adder with 3.61 ns of routing, which a register behind each multiplier would cut at the cost of a
+cycle in the schedule. It did not come back in runs 14 and 15 and was left.
+
+The value saturation got its own stage in run 15, which added one cycle to the engine's write and
+27 steps to the program. The term sum's negation now flips the two partial sums as they leave the
+last adder level, so the negate flag no longer fans out in front of the 60-bit chain. The
+reciprocal divider's three subtractions are formed twice, the second copy from complemented
+registers that Yosys cannot merge with the first, so each sign drives half of the remainder.
+
 ## Not checked
 
 Hold is read from each log by `flow/report.py`, which found no violation in any run. The unit
 is timed alone, with its ports unconstrained, so the paths from the shell and to the tap
-controller are not timed. Run 7 was not better than run 6 in A (best seed 160.85 against
-162.63 MHz), so the segment split is not shown to help. Runs 1 to 7 have no solve engine.
+controller are not timed. Runs 1 to 7 have no solve engine. Runs 10 to 15 were made on one to
+three of the nine builds each, to find the next path sooner, so only run 16 covers all nine. Half
+1 of B holds no solve logic, so its netlist did not change from run 7 to run 16, and its three
+runs in run 16 were placed and routed from the netlist synthesized at the start of run 16, before
+the last change to the reciprocal divider, which it does not contain. A seed 3 of run 16 was started
+twice by mistake, so both were stopped and the run was made again on its own. Run 7 was not better than run 6 in A (best seed 160.85 against 162.63 MHz), so the `rho`
+divider's segment split is not shown to help.
