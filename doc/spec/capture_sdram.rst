@@ -94,11 +94,18 @@ precharged or written, and whether an ACTIVATE, AUTO REFRESH, MODE or READ went
 out), and every count is loaded one lower than its figure. The readiness terms
 add the registered copy back, so they see the table exactly as ISSUE leaves it.
 The open rows are still written in the ISSUE cycle, because the row compares
-run a cycle late. Whether a count is two or less is held in a flip-flop of its
-own. The job choice (refresh, page write or readback) and SELECT's free
-condition are registers as well. SELECT can be free only after a NOP or a BURST
-TERMINATE, so the job choice is formed from the requests as they stand after a
-NOP, and it is exact in every cycle in which it is used. The pins therefore
+run a cycle late. The page's row compare reads its own copy of the page
+target, which moves to the next page one cycle before the target does, and the
+look-ahead's check that a further page exists moves with the last word. The
+flags formed in the cycle after a page's last word therefore compare the row of
+the page that follows, as the model's flags do, and a WRITE after a BURST
+TERMINATE never goes to a bank that holds another row. The test
+``murphi_chain_to_wrong_row`` covers this. Whether a count is two or less is
+held in a flip-flop of its own. The job choice (refresh, page write or
+readback) and SELECT's free condition are registers as well. SELECT can be
+free only after a NOP or a BURST TERMINATE, so the job choice is formed from
+the requests as they stand after a NOP, and it is exact in every cycle in which
+it is used. The pins therefore
 show the same command in every cycle as with a table written in the ISSUE
 cycle.
 
@@ -645,7 +652,8 @@ command or is exact by construction:
 
 * the row compare a cycle late. The model compares the current row, because
   its tRCD of 2 would not keep a stale compare out of the decision as the
-  part's 3 cycles do.
+  part's 3 cycles do. The RTL's page compare moves to the next page a cycle
+  before the page target, so it never compares a page that has ended.
 * the registered job choice and free flag, which the model replaces by the
   job choice they equal
 * the two cycles that the readback flags wait after a new readback, and the
@@ -747,10 +755,12 @@ full size. The traces ``no_bypass`` and ``write_over_read_data`` were written
 for the pipeline before it followed the RTL. With the guard, the repeated
 ACTIVATE of the first comes at t+2, and with the idle bus cycle the WRITE of
 the second can go out at t+10 at the earliest, not t+9. The unit testbench
-(``make capture-test``) replays the older traces. The traces added with the
+(``make capture-test``) replays every trace, including those added with the
 RTL's rules (``no_guard``, ``page_without_spare``, ``chain_to_wrong_row``,
-``write_after_read_data``, ``last_page_spare`` and ``fifo_depth_registered``)
-are not in it yet and have not been run against the RTL.
+``write_after_read_data``, ``last_page_spare`` and ``fifo_depth_registered``).
+Of these, ``chain_to_wrong_row`` failed on the first RTL, whose page row
+compare lagged the page change by a cycle. The RTL was corrected as described
+in RTL structure.
 
 Build status
 ------------
@@ -786,15 +796,20 @@ top level and checks that every one packs into the I/O logic of its pad.
      - 57 of 57 pin registers in I/O logic, a pad left out of the
        constraints is reported
    * - ``make capture-ooc``, seeds 1 to 3
-     - ``sdram_clk`` 167.1, 162.1 and 157.9 MHz against 204.8 MHz, a miss.
+     - ``sdram_clk`` 181.5, 167.6 and 174.1 MHz against 204.8 MHz, a miss.
        ``dp_clk`` and ``ctrl_clk`` pass.
    * - resources after packing
-     - 2451 LUT sites, 1565 flip-flops, 2 EBRs, no multiplier
+     - 2517 LUT sites, 1590 flip-flops, 2 EBRs, no multiplier
    * - ``make capture-test``, the unit testbench
-     - 51 of 51 runs pass in A and B, the Murphi traces included
+     - 63 of 63 runs pass in A and B, every Murphi trace included
+   * - ``make capture-test-break``
+     - 41 of 41 planted faults caught
 
-Not run: the full-depth capture, the full-chip timing of the interface and any
-test on a board. The out-of-context timing of ``sdram_clk`` misses its target on
-two paths: from the controller's registers through SELECT into the bank table,
-and from the capture FIFO's block RAM, read without its output register, into
-the next flip-flop.
+The full-depth capture (``make capture-full``) passed in all 12 of its slices
+before the page row compare was corrected, and in 3 of the 12 after it, each
+of which makes the whole capture and reads back a twelfth of the memory.
+
+Not run: the full-chip timing of the interface and any test on a board. The
+out-of-context timing of ``sdram_clk`` misses its target on paths from the
+controller's registers into its readiness flags and into the capture FIFO's
+read pointer.

@@ -584,17 +584,28 @@ module capture_sdram #(
   assign read_row_next     = read_row;
 
   // Compare rows a cycle late. A row changes only with an ACTIVATE, and tRCD
-  // keeps the compare out of every decision until it has caught up.
-  logic take_previous;
+  // keeps the compare out of every decision until it has caught up. The page
+  // target moves on with the last word, so the page compare reads its own copy of
+  // the target, which moves on a cycle earlier. The flags formed in the cycle
+  // after the last word then see the next page's row, not the ending page's. A
+  // burst cancelled in its last word leaves the copy a page ahead for one cycle,
+  // when the capture has already stopped and no page command can use it.
+  logic        take_previous;
+  logic        page_moves;
+  logic [14:0] match_page;
+
+  assign page_moves = burst_write && burst_active && !cancel_burst && (burst_one || burst_left == 10'd2);
 
   always_ff @(posedge sdram_clk or posedge sdram_rst) begin
     if (sdram_rst) begin
+      match_page      <= '0;
       page_row_match  <= 1'b0;
       ahead_row_match <= 1'b0;
       read_row_match  <= 1'b0;
       take_previous   <= 1'b0;
     end else begin
-      page_row_match  <= bank_row[page_bank] == page_row;
+      match_page      <= page_moves ? ahead_page : next_page;
+      page_row_match  <= bank_row[match_page[1:0]] == match_page[14:2];
       ahead_row_match <= bank_row[ahead_bank] == ahead_row;
       read_row_match  <= bank_row[read_bank_next] == read_row_next;
       take_previous   <= command_take;
@@ -861,9 +872,11 @@ module capture_sdram #(
       writer_enable     <= running;
       writer_generation <= generation;
 
-      // Compare the page count a cycle late, the next page ends 512 cycles on
+      // Compare the page count a cycle late, the next page ends 512 cycles on. The
+      // look-ahead flag is read in the cycle after the last word too, so it moves
+      // on with the page.
       final_page        <= {1'b0, next_page} + 16'd1 == length;
-      ahead_next_exists <= {1'b0, next_page} + 16'd1 < length;
+      ahead_next_exists <= last_word ? second_exists : {1'b0, next_page} + 16'd1 < length;
       second_exists     <= {1'b0, next_page} + 16'd2 < length;
 
       page_ready <= page_ready_next;

@@ -23,6 +23,19 @@ def first_error(log_text):
     return "no ERROR line in the log"
 
 
+def is_fault_argument(argument):
+    return argument.startswith("+rtl_fault=") or argument.startswith("+fault_")
+
+
+def baseline_of(case):
+    # A fault planted in the RTL is shown only against the same run without it, which must pass
+    name, simulator, variant, bench, plusargs, expect = case
+    if expect is None or not any(argument.startswith("+rtl_fault=") for argument in plusargs):
+        return None
+    kept = [argument for argument in plusargs if not is_fault_argument(argument)]
+    return (name + "_baseline", simulator, variant, bench, kept, None)
+
+
 def run_case(case, build, log_dir, time_limit):
     name, simulator, variant, bench, plusargs, expect = case
     log_path = os.path.join(log_dir, f"{name}_{simulator}_{variant}.log")
@@ -94,24 +107,49 @@ def main():
 
     log_dir = os.path.join(args.build, "logs", args.label)
     os.makedirs(log_dir, exist_ok=True)
-    print(f"{args.label}: {len(cases)} runs, {args.jobs} at a time, logs in {log_dir} as they run")
+
+    # Run each distinct baseline once, beside the cases
+    baselines = {}
+    for case in cases:
+        baseline = baseline_of(case)
+        if baseline is not None:
+            key = (baseline[1], baseline[2], baseline[3], tuple(baseline[4]))
+            baselines.setdefault(key, baseline)
+    runs = cases + list(baselines.values())
+
+    print(f"{args.label}: {len(runs)} runs ({len(baselines)} of them baselines of planted faults), "
+          f"{args.jobs} at a time, logs in {log_dir} as they run")
     sys.stdout.flush()
 
     failures = []
+    results = {}
     done = 0
     with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
-        futures = [pool.submit(run_case, case, args.build, log_dir, args.time_limit) for case in cases]
+        futures = {pool.submit(run_case, run, args.build, log_dir, args.time_limit): run for run in runs}
         for future in concurrent.futures.as_completed(futures):
             name, simulator, variant, ok, elapsed, detail, log_path = future.result()
+            results[name, simulator, variant] = (ok, log_path)
             done += 1
             state = "PASS" if ok else "FAIL"
             note = f" {detail}" if detail else ""
-            print(f"{args.label}: [{done}/{len(cases)}] {name} {variant} {simulator} {state} ({elapsed:.0f} s){note}")
+            print(f"{args.label}: [{done}/{len(runs)}] {name} {variant} {simulator} {state} ({elapsed:.0f} s){note}")
             sys.stdout.flush()
             if not ok:
                 failures.append(f"{name} {variant} {simulator}: {detail} ({log_path})")
 
-    print(f"{args.label}: {len(cases) - len(failures)} of {len(cases)} runs passed")
+    # A fault whose run fails without it is not shown
+    for case in cases:
+        baseline = baseline_of(case)
+        if baseline is None:
+            continue
+        key = (baseline[1], baseline[2], baseline[3], tuple(baseline[4]))
+        ok, log_path = results[baselines[key][0], baseline[1], baseline[2]]
+        if not ok:
+            failures.append(f"{case[0]} {case[2]} {case[1]}: not shown, the run without the fault fails ({log_path})")
+            print(f"{args.label}: {case[0]} {case[2]} not shown, the run without the fault fails")
+
+    passed = sum(1 for ok, _ in results.values() if ok)
+    print(f"{args.label}: {passed} of {len(runs)} runs passed")
     for failure in failures:
         print(f"{args.label}: failed {failure}")
     print(f"{'PASS' if not failures else 'FAIL'} {args.label}")

@@ -88,32 +88,36 @@ module tb_capture;
     logic [1:0][13:0] tx_q = '0;
     longint           slot = 0;
     logic             slot_phase = 1'b0;
+    logic             stream_run = 1'b1;
 
-    // Drive one sample per group in every two-cycle slot, the receive groups first
+    // Drive one sample per group in every two-cycle slot, the receive groups first. A pause
+    // starts only at a slot boundary and holds the slot count, so the samples stay consecutive.
     always @(posedge dp_clk) begin
         logic [28:0] sample;
 
         rx_valid <= '0;
         tx_valid <= '0;
-        if (!slot_phase) begin
-            for (int group = 0; group < 4; group++) begin
-                sample = source_sample(group, slot);
-                rx_stale[group] <= sample[28];
-                rx_i[group] <= sample[27:14];
-                rx_q[group] <= sample[13:0];
+        if (stream_run || slot_phase) begin
+            if (!slot_phase) begin
+                for (int group = 0; group < 4; group++) begin
+                    sample = source_sample(group, slot);
+                    rx_stale[group] <= sample[28];
+                    rx_i[group] <= sample[27:14];
+                    rx_q[group] <= sample[13:0];
+                end
+                if (!dp_rst) rx_valid <= '1;
+            end else begin
+                for (int group = 0; group < 2; group++) begin
+                    sample = source_sample(4 + group, slot);
+                    tx_stale[group] <= sample[28];
+                    tx_i[group] <= sample[27:14];
+                    tx_q[group] <= sample[13:0];
+                end
+                if (!dp_rst) tx_valid <= '1;
+                slot <= slot + 1;
             end
-            if (!dp_rst) rx_valid <= '1;
-        end else begin
-            for (int group = 0; group < 2; group++) begin
-                sample = source_sample(4 + group, slot);
-                tx_stale[group] <= sample[28];
-                tx_i[group] <= sample[27:14];
-                tx_q[group] <= sample[13:0];
-            end
-            if (!dp_rst) tx_valid <= '1;
-            slot <= slot + 1;
+            slot_phase <= !slot_phase;
         end
-        slot_phase <= !slot_phase;
     end
 
     // Register slave

@@ -47,6 +47,33 @@ int     first_state = 0;
 longint first_activate = -1;
 longint first_write_gap = -1;
 logic [1:0] first_bank;
+longint first_commands [4];
+
+// Guard cycle, page order and bus gap checks of the pipeline traces
+logic   watch_guard = 1'b0;
+logic [3:0] previous_command = 4'b1111;
+longint guard_commands = 0;
+logic   watch_pages = 1'b0;
+longint expected_page = 0;
+longint writes_after_idle_cycle = 0;
+
+function automatic string command_name(input logic [3:0] command);
+    case (command)
+        4'b0011: return "ACTIVATE";
+        4'b0100: return "WRITE";
+        4'b0101: return "READ";
+        4'b0110: return "BURST TERMINATE";
+        4'b0010: return "PRECHARGE";
+        4'b0001: return "AUTO REFRESH";
+        4'b0000: return "MODE";
+        default: return "NOP";
+    endcase
+endfunction
+
+function automatic logic changes_table(input logic [3:0] command);
+    return command == 4'b0011 || command == 4'b0010 || command == 4'b0001 || command == 4'b0000 ||
+           command == 4'b0101;
+endfunction
 
 function automatic void clear_page_ends();
     for (int page = 0; page < (1 << 15); page++) page_end[page] = -1;
@@ -83,6 +110,15 @@ always @(posedge sdram_clk_pin) begin : command_monitor
     end
     page = {open_row[part_ba], part_ba};
 
+    // Expect a NOP in the cycle after every command that changes the bank table
+    if (watch_guard && changes_table(previous_command)) begin
+        guard_commands++;
+        if (command != 4'b0111 && command != 4'b1111)
+            fail($sformatf("%s in the guard cycle after %s", command_name(command), command_name(previous_command)));
+    end
+    previous_command = command;
+    if (first_state == 2 && pin_edge - first_activate < 4) first_commands[pin_edge - first_activate] = command;
+
     case (command)
         4'b0011: begin
             open_row[part_ba] = part_a;
@@ -92,7 +128,8 @@ always @(posedge sdram_clk_pin) begin : command_monitor
                 first_bank = part_ba;
                 expect_true("first ACTIVATE of the capture opens bank 0 row 0", part_ba == 2'd0 && part_a == 13'd0);
             end else if (first_state == 2 && part_ba == first_bank) begin
-                fail($sformatf("second ACTIVATE of bank %0d before the first page WRITE", part_ba));
+                fail($sformatf("second ACTIVATE of bank %0d at t+%0d before the first page WRITE", part_ba,
+                               pin_edge - first_activate));
                 first_state = 3;
             end
         end
@@ -104,6 +141,13 @@ always @(posedge sdram_clk_pin) begin : command_monitor
             if (pin_edge - last_read_data < write_after_read_gap_min)
                 write_after_read_gap_min = pin_edge - last_read_data;
             if (pin_edge - last_read_data == 1) writes_right_after_read++;
+            if (pin_edge - last_read_data == 2) writes_after_idle_cycle++;
+            if (watch_pages) begin
+                if (page != expected_page)
+                    fail($sformatf("page WRITE %0d goes to bank %0d row %0d (page %0d)", expected_page, part_ba,
+                                   open_row[part_ba], page));
+                expected_page++;
+            end
             if (first_state == 2 && part_ba == first_bank) begin
                 first_write_gap = pin_edge - first_activate;
                 first_state = 3;
@@ -138,6 +182,38 @@ always @(posedge sdram_clk_pin) begin : command_monitor
         end
         default: ;
     endcase
+end
+
+// Situations of the pipeline traces, seen inside the controller
+longint chain_conflicts = 0;
+longint bus_waits = 0;
+longint spare_waits = 0;
+longint level_peak = 0;
+logic   watch_level = 1'b0;
+longint capture_pushes = 0;
+
+always @(posedge sdram_clk) begin : trace_coverage
+    // A page burst ends with the next page ready while its bank holds another row
+    if (dut.controller.burst_end && dut.controller.chain_wanted &&
+            dut.controller.bank_open[dut.controller.page_bank] &&
+            dut.controller.bank_row[dut.controller.page_bank] != dut.controller.page_row)
+        chain_conflicts++;
+
+    // A page WRITE that only the read data on the bus holds back
+    if (dut.controller.pick_page && dut.controller.running && dut.controller.chain_next &&
+            !dut.controller.static_bus)
+        bus_waits++;
+
+    // The level shows a page while the spare words are not yet in
+    if (!stream_run && dut.controller.running && dut.fifo_level >= 11'(PAGE_WORDS) &&
+            dut.fifo_level < 11'(PAGE_WORDS + 4))
+        spare_waits++;
+end
+
+always @(posedge dp_clk) begin : push_count
+    if (dut.writer.start) capture_pushes = 0;
+    else if (dut.push) capture_pushes++;
+    if (watch_level && longint'(dut.capture_buffer.wr_used) > level_peak) level_peak = dut.capture_buffer.wr_used;
 end
 
 // Stop a run that hangs

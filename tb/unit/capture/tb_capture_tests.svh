@@ -6,6 +6,10 @@ localparam longint ALIGN_WINDOW = 100000;
 
 longint run_first_sample = -1;
 
+// Faults planted in the RTL through forces, so that each trace test can be seen to fail
+string rtl_fault = "none";
+int    fault_fifo_depth = 530;
+
 // Expected word w of the running capture
 function automatic logic [31:0] expected_word(input longint w);
     logic [31:0] value;
@@ -439,6 +443,28 @@ task automatic run_overflow();
     check_readback(0, status.pages * PAGE_WORDS, 1'b0);
 endtask
 
+// Hold the stream at the next slot boundary, changing the request between dp_clk edges
+task automatic hold_stream();
+    @(negedge dp_clk);
+    while (slot_phase) @(negedge dp_clk);
+    stream_run = 1'b0;
+endtask
+
+// Let one slot of a held stream through, and wait until its words are pushed
+task automatic step_slot();
+    @(negedge dp_clk);
+    stream_run = 1'b1;
+    @(negedge dp_clk);
+    stream_run = 1'b0;
+    repeat (16) @(negedge dp_clk);
+endtask
+
+// Wait until the writer has pushed this many words of the capture, or has stopped
+task automatic wait_pushes(input longint target);
+    while (capture_pushes < target && !dut.writer.stopped) @(posedge dp_clk);
+    if (capture_pushes < target) fail($sformatf("writer stopped at word %0d, before word %0d", capture_pushes, target));
+endtask
+
 // Counterexample traces of the message and pipeline models
 task automatic run_murphi_dp_reset_write_pointer();
     start_capture(KIND_REFERENCE, 0, 4);
@@ -464,13 +490,216 @@ task automatic run_murphi_long_burst();
     check_readback(0, 2 * PAGE_WORDS, 1'b0);
 endtask
 
+// With the guard the first WRITE still follows its ACTIVATE after exactly tRCD, and
+// the two cycles between carry NOP
 task automatic run_murphi_no_bypass();
     first_state = 1;
     start_capture(KIND_REFERENCE, 1, 2);
     expect_end(OUTCOME_DONE, 2, 300);
     expect_equal("cycles from the first ACTIVATE to the first WRITE",
                  first_write_gap, (break_name == "sequence") ? T_RCD + 1 : T_RCD);
+    for (int offset = 1; offset < T_RCD; offset++)
+        expect_equal($sformatf("command at t+%0d after the first ACTIVATE", offset), first_commands[offset],
+                     4'b0111);
     check_readback(0, 2 * PAGE_WORDS, 1'b0);
+endtask
+
+// Every command that changes the bank table is followed by a NOP, through page writes,
+// look-ahead, readback and refresh
+task automatic run_murphi_no_guard();
+    first_state = 1;
+    watch_guard = 1'b1;
+    start_capture(KIND_RECEIVED, 0, 4);
+    wait_running(300);
+    check_readback(0, 4 * PAGE_WORDS, 1'b1);
+    expect_end(OUTCOME_DONE, 4, 300);
+    watch_guard = 1'b0;
+    $display("tb_capture: %0d guard cycles checked", guard_commands);
+    expect_equal("cycles from the first ACTIVATE to the first WRITE", first_write_gap, T_RCD);
+    expect_true("guard cycles after ACTIVATE, PRECHARGE, AUTO REFRESH and READ", guard_commands > 100);
+endtask
+
+// Fill the capture FIFO with the SDRAM clock stopped, so that page 1 is short of its
+// last word when page 0 has been written, then hold the stream there
+task automatic run_murphi_page_without_spare();
+    status_t status;
+    longint  pushed;
+    longint  writes_before;
+
+    start_capture(KIND_REFERENCE, 0, 3);
+    wait_running(300);
+    $display("tb_capture: sdram_clk stopped until the FIFO holds a page and %0d words", PAGE_WORDS - 1);
+    sdram_clock_run = 1'b0;
+    wait_pushes(2 * PAGE_WORDS - 1 - 12);
+    hold_stream();
+    repeat (16) @(negedge dp_clk);
+    while (capture_pushes < 2 * PAGE_WORDS - 1 && !dut.writer.stopped) step_slot();
+    pushed = capture_pushes;
+    $display("tb_capture: stream held after %0d words", pushed);
+    expect_equal("words in the FIFO while the stream is held", pushed, 2 * PAGE_WORDS - 1);
+    writes_before = write_commands;
+    sdram_clock_run = 1'b1;
+
+    // Page 0 goes out, page 1 must wait for its last word
+    #(20 * US);
+    read_status(status);
+    show_status(status);
+    expect_equal("page WRITEs while page 1 lacks its last word", write_commands - writes_before, 1);
+    expect_equal("pages committed while the stream is held", status.pages, 1);
+    expect_equal("outcome while the stream is held", status.outcome, OUTCOME_RUNNING);
+    $display("tb_capture: %0d cycles with a page but not its spare words in the FIFO level", spare_waits);
+    expect_true("cycles with a page but not its spare words in the FIFO level", spare_waits > 0);
+    stream_run = 1'b1;
+    expect_end(OUTCOME_DONE, 3, 300);
+    expect_equal("page writes cut short", cut_page_writes, 0);
+    check_readback(0, 3 * PAGE_WORDS, 1'b0);
+endtask
+
+// Hold the stream while page 3 is short, read page 0 right after a refresh, which opens
+// bank 0 at row 0, then stop the SDRAM clock until page 4 is ready at the end of page 3.
+// Page 3 then ends with page 4 ready while bank 0 holds row 0 instead of row 1.
+task automatic run_murphi_chain_to_wrong_row();
+    logic [1:0] answer;
+    longint     refreshes_before;
+    longint     reads_before;
+
+    watch_pages = 1'b1;
+    expected_page = 0;
+    start_capture(KIND_CLEANED, 1, 6);
+    wait_pages(3, 300);
+    hold_stream();
+    $display("tb_capture: stream held at word %0d", capture_pushes);
+    reg_write_word(CAP_ADDR_LO, 16'd0, answer);
+    reg_write_word(CAP_ADDR_HI, 16'd0, answer);
+    reg_write_word(CAP_BURSTS, 16'd1, answer);
+    refreshes_before = refresh_commands;
+    wait (refresh_commands > refreshes_before);
+    reads_before = read_commands;
+    write_expect(CAP_CTRL, CTRL_READBACK, ACCEPT, "readback start");
+    wait (read_commands > reads_before);
+    $display("tb_capture: READ of page 0 at cycle %0d, sdram_clk stopped", pin_edge);
+    sdram_clock_run = 1'b0;
+    stream_run = 1'b1;
+    wait_pushes(4 * PAGE_WORDS + 480);
+    sdram_clock_run = 1'b1;
+    $display("tb_capture: sdram_clk running again at word %0d", capture_pushes);
+    read_back(0, 8, 1'b1, 1'b1);
+    expect_end(OUTCOME_DONE, 6, 300);
+    watch_pages = 1'b0;
+    $display("tb_capture: %0d page bursts ended with the next page ready and its bank on another row",
+             chain_conflicts);
+    expect_true("a page burst ending with the next page ready and its bank on another row", chain_conflicts > 0);
+    expect_equal("page writes cut short", cut_page_writes, 0);
+    check_readback(0, 6 * PAGE_WORDS, 1'b0);
+endtask
+
+// Start a one-burst readback shortly before every other page counts as ready, a few
+// words earlier each time, so that some page WRITE waits for the read data. The burst
+// is read from page 1, whose bank is never the bank of the page that waits, so that
+// the look-ahead can keep that bank open.
+task automatic aligned_readbacks(input int pages, input int lead_first, input int lead_step);
+    logic [1:0] answer;
+    int         lead;
+
+    reg_write_word(CAP_ADDR_LO, 16'(PAGE_WORDS), answer);
+    reg_write_word(CAP_ADDR_HI, 16'd0, answer);
+    reg_write_word(CAP_BURSTS, 16'd1, answer);
+    for (int page = 2; page < pages; page += 2) begin
+        lead = lead_first + (page / 2 - 1) * lead_step;
+        wait_pushes(page * PAGE_WORDS + PAGE_WORDS + 4 - lead);
+        if (dut.writer.stopped) break;
+        @(negedge ctrl_clk);
+        write_expect(CAP_CTRL, CTRL_READBACK, ACCEPT, "readback start");
+        read_back(PAGE_WORDS, 8, 1'b1, 1'b1);
+    end
+endtask
+
+// Stop the SDRAM clock right after a refresh until the FIFO holds a page and a part of
+// the next one, so that the next page counts as ready a few cycles after the first one
+// has been written, and the look-ahead has opened its bank. A readback burst of page 1
+// taken in that gap then holds the next page's WRITE until the bus is free. The fill
+// grows a little in every attempt.
+task automatic backlog_readbacks(input int attempts, input int fill_first, input int fill_step);
+    logic [1:0] answer;
+    longint     refreshes_before;
+    int         fill;
+
+    reg_write_word(CAP_ADDR_LO, 16'(PAGE_WORDS), answer);
+    reg_write_word(CAP_ADDR_HI, 16'd0, answer);
+    reg_write_word(CAP_BURSTS, 16'd1, answer);
+    for (int attempt = 0; attempt < attempts; attempt++) begin
+        fill = fill_first + attempt * fill_step;
+        refreshes_before = refresh_commands;
+        wait (refresh_commands > refreshes_before);
+        sdram_clock_run = 1'b0;
+        while (dut.capture_buffer.wr_used < 11'(fill) && !dut.writer.stopped) @(posedge dp_clk);
+        if (dut.writer.stopped) begin
+            fail($sformatf("writer stopped before the FIFO held %0d words", fill));
+            sdram_clock_run = 1'b1;
+            break;
+        end
+        write_expect(CAP_CTRL, CTRL_READBACK, ACCEPT, "readback start");
+        sdram_clock_run = 1'b1;
+        read_back(PAGE_WORDS, 8, 1'b1, 1'b1);
+    end
+endtask
+
+task automatic run_bus_gap_capture(input int kind, input int branch, input int pages);
+    start_capture(kind, branch, pages);
+    wait_pages(2, 300);
+    check_readback(0, 8, 1'b0);
+    backlog_readbacks(5, (VARIANT == 0) ? 858 : 698, (VARIANT == 0) ? 1 : 4);
+    $display("tb_capture: %0d cycles in which only the read data held a page WRITE back", bus_waits);
+    expect_true("a page WRITE held back by read data", bus_waits > 0);
+    expect_end(OUTCOME_DONE, pages, 300);
+    check_readback(0, 4 * PAGE_WORDS, 1'b0);
+    check_readback((pages - 1) * PAGE_WORDS, PAGE_WORDS, 1'b0);
+endtask
+
+// A page WRITE that follows a readback burst leaves one idle bus cycle after the last read word
+task automatic run_murphi_write_after_read_data();
+    run_bus_gap_capture(KIND_REFERENCE, 1, 16);
+    $display("tb_capture: smallest gap from read data to WRITE %0d cycles, %0d WRITEs after one idle cycle",
+             write_after_read_gap_min, writes_after_idle_cycle);
+    expect_equal("smallest gap from the last read word to a WRITE", write_after_read_gap_min, 2);
+    expect_true("WRITEs right after the idle bus cycle", writes_after_idle_cycle > 0);
+endtask
+
+// The stream runs on past the capture's last word, which supplies the last page's spare
+// words, and the controller drops what comes after the end
+task automatic run_murphi_last_page_spare();
+    status_t status;
+
+    start_capture(KIND_RECEIVED, 1, 3);
+    expect_end(OUTCOME_DONE, 3, 300);
+    expect_equal("page WRITEs of a 3-page capture", write_commands, 3);
+    expect_equal("full page writes", full_page_writes, 3);
+    $display("tb_capture: writer pushed %0d words for %0d", capture_pushes, 3 * PAGE_WORDS);
+    expect_true("words pushed past the capture's end", capture_pushes >= 3 * PAGE_WORDS + 4);
+    wait_ctrl(100);
+    expect_equal("capture FIFO level after the end", dut.fifo_level, 0);
+    check_readback(0, 3 * PAGE_WORDS, 1'b0);
+endtask
+
+// A ready page waits for a readback burst, a refresh and the page change, and the FIFO
+// stays within the depth derived in the specification
+localparam int FIFO_NEEDED = 545;
+
+task automatic run_murphi_fifo_depth_registered();
+    watch_level = 1'b1;
+    refresh_window = 1'b1;
+    start_capture(KIND_RECEIVED, 0, 16);
+    wait_pages(2, 300);
+    check_readback(0, 8, 1'b0);
+    aligned_readbacks(16, (VARIANT == 0) ? 4 : 9, 1);
+    expect_end(OUTCOME_DONE, 16, 300);
+    watch_level = 1'b0;
+    refresh_window = 1'b0;
+    $display("tb_capture: capture FIFO peak %0d words against %0d needed, %0d refreshes", level_peak,
+             FIFO_NEEDED, refreshes_in_window);
+    expect_true("capture FIFO peak within the derived depth", level_peak <= FIFO_NEEDED);
+    expect_true("capture FIFO peak above a page and its spare words", level_peak > PAGE_WORDS + 4);
+    check_readback(15 * PAGE_WORDS, PAGE_WORDS, 1'b0);
 endtask
 
 task automatic run_murphi_overflow_hole();
@@ -560,15 +789,146 @@ task automatic run_murphi_stale_generation();
     check_readback(0, 2 * PAGE_WORDS, 1'b0);
 endtask
 
+// The idle bus cycle puts the earliest WRITE two cycles after the last read word
 task automatic run_murphi_write_over_read_data();
-    start_capture(KIND_CLEANED, 0, 8);
-    wait_running(300);
-    check_readback(0, 8 * PAGE_WORDS, 1'b1);
-    expect_end(OUTCOME_DONE, 8, 300);
+    run_bus_gap_capture(KIND_CLEANED, 0, 16);
     $display("tb_capture: smallest gap from read data to WRITE %0d cycles, %0d WRITEs right after read data",
              write_after_read_gap_min, writes_right_after_read);
     expect_true("WRITE after the last read data word", write_after_read_gap_min >= 1);
+    expect_true("WRITE after the idle bus cycle", write_after_read_gap_min >= 2);
+    expect_true("WRITE within 8 cycles of the last read data word", write_after_read_gap_min <= 8);
 endtask
+
+// A trigger after an overflow clears the host's view of the lost capture and the writer's
+// stop, and a trigger after a memory reset clears MEMORY_RESET
+task automatic run_capture_lockout();
+    status_t     status;
+    logic [1:0]  answer;
+    logic [15:0] state;
+    logic [15:0] pages;
+
+    start_capture(KIND_REFERENCE, 0, 16);
+    wait_pages(1, 300);
+    stall_sdram(3 * page_time_ps());
+    wait_capture_end(300, status);
+    show_status(status);
+    expect_equal("outcome after a stalled SDRAM", status.outcome, OUTCOME_OVERFLOW);
+    expect_true("pages after an overflow between 1 and 15", status.pages >= 1 && status.pages < 16);
+    expect_true("writer stopped after the lost word", dut.writer.stopped === 1'b1);
+    check_readback(0, status.pages * PAGE_WORDS, 1'b0);
+
+    // Plant the faults once the lost capture has ended
+    if (rtl_fault == "writer_stop_kept") force dut.writer.stopped = 1'b1;
+    if (rtl_fault == "overflow_flag_kept") force dut.writer.overflow = 2'b11;
+
+    // Trigger, and read the status in the first cycle after the write
+    setup_capture(KIND_RECEIVED, 1, 2);
+    if (rtl_fault == "state_kept") force dut.registers.state = 3'(OUTCOME_OVERFLOW);
+    fire_trigger(answer);
+    if (rtl_fault == "state_kept") release dut.registers.state;
+    expect_equal("trigger answer after an overflow", answer, ACCEPT);
+    reg_read_word(CAP_STATUS, state);
+    reg_read_word(CAP_PAGES, pages);
+    $display("tb_capture: CAP_STATUS 0x%04h, CAP_PAGES %0d after the trigger", state, pages);
+    expect_true("STATE after the trigger none or running",
+                state[2:0] == 3'(OUTCOME_NONE) || state[2:0] == 3'(OUTCOME_RUNNING));
+    expect_equal("CAP_PAGES after the trigger", pages, 0);
+    expect_end(OUTCOME_DONE, 2, 300);
+    check_readback(0, 2 * PAGE_WORDS, 1'b0);
+    expect_true("writer stop cleared by the new capture", dut.writer.stopped === 1'b0);
+
+    // Reset the memory after the capture, then trigger in the first cycle after the release
+    pulse_reset("sdram", 2 * US);
+    wait_ctrl(100);
+    read_status(status);
+    show_status(status);
+    expect_true("MEMORY_RESET after a memory reset", status.memory_reset);
+    expect_equal("outcome kept through a memory reset", status.outcome, OUTCOME_DONE);
+    setup_capture(KIND_CLEANED, 0, 1);
+    fire_trigger(answer);
+    expect_equal("trigger answer after a memory reset", answer, ACCEPT);
+    reg_read_word(CAP_STATUS, state);
+    $display("tb_capture: CAP_STATUS 0x%04h after the trigger", state);
+    expect_equal("MEMORY_RESET after the trigger", state[5], 0);
+    expect_equal("STATE after the trigger", state[2:0], OUTCOME_NONE);
+    expect_end(OUTCOME_DONE, 1, 400);
+    check_readback(0, PAGE_WORDS, 1'b0);
+endtask
+
+// Replace the next value of one flag register of the controller at every edge, from the
+// values before the edge. A constant force is exact in Verilator, where a forced expression
+// follows its operands a cycle late.
+logic fault_next;
+
+task automatic force_flag(input logic value);
+    if (rtl_fault == "no_spare") begin
+        if (value) force dut.controller.page_ready = 1'b1;
+        else force dut.controller.page_ready = 1'b0;
+    end else if (rtl_fault == "chain_ending_page") begin
+        if (value) force dut.controller.chain_ok = 1'b1;
+        else force dut.controller.chain_ok = 1'b0;
+    end else begin
+        if (value) force dut.controller.bus_low = 1'b1;
+        else force dut.controller.bus_low = 1'b0;
+    end
+endtask
+
+always @(posedge sdram_clk or posedge sdram_rst) begin : flag_faults
+    if (rtl_fault == "no_spare" || rtl_fault == "chain_ending_page" || rtl_fault == "bus_one_short") begin
+        if (sdram_rst) begin
+            fault_next = rtl_fault == "bus_one_short";
+        end else if (rtl_fault == "no_spare") begin
+            // Page ready without the spare words
+            fault_next = dut.controller.running && !dut.controller.abort_pending &&
+                         dut.fifo_level >= 11'(PAGE_WORDS) && dut.fifo_valid && dut.fifo_next_valid &&
+                         dut.fifo_data[32] == dut.controller.generation;
+        end else if (rtl_fault == "chain_ending_page") begin
+            // Chained WRITE checked against the page that is ending
+            fault_next = dut.controller.page_access && dut.controller.static_rfc;
+        end else begin
+            // Bus count of a READ one short
+            fault_next = !dut.controller.issued_read && dut.controller.read_bus <= 4'd4;
+        end
+        force_flag(fault_next);
+    end
+end
+
+// Show the writer a smaller FIFO, set between dp_clk edges so that the writer takes it at the next edge
+always @(negedge dp_clk) begin : small_fifo
+    if (rtl_fault == "fifo_small") begin
+        if (dut.capture_buffer.wr_full || dut.capture_buffer.wr_used >= 11'(fault_fifo_depth))
+            force dut.writer.fifo_full = 1'b1;
+        else
+            force dut.writer.fifo_full = 1'b0;
+    end
+end
+
+// Plant the chosen RTL fault. Icarus evaluates a forced expression only once, so the
+// faults are planted in the Verilator builds alone.
+`ifdef VERILATOR
+initial begin
+    void'($value$plusargs("rtl_fault=%s", rtl_fault));
+    void'($value$plusargs("fault_fifo_depth=%d", fault_fifo_depth));
+    #1;
+    if (rtl_fault != "none") $display("tb_capture: RTL fault %s planted", rtl_fault);
+    if (rtl_fault == "no_guard") force dut.controller.guard = 1'b0;
+    if (rtl_fault == "no_bypass") force dut.controller.open_now = dut.controller.bank_open;
+    if (rtl_fault == "no_bus_wait") force dut.controller.static_bus = 1'b1;
+    if (rtl_fault == "writer_stops_at_end") begin
+        wait (dut.controller.running);
+        wait (capture_pushes >= run_pages * PAGE_WORDS);
+        force dut.push = 1'b0;
+        $display("tb_capture: writer stopped after word %0d", capture_pushes);
+    end
+end
+`else
+initial begin
+    void'($value$plusargs("rtl_fault=%s", rtl_fault));
+    if (rtl_fault != "none" && rtl_fault != "writer_stop_kept" && rtl_fault != "overflow_flag_kept" &&
+            rtl_fault != "state_kept")
+        fail($sformatf("RTL fault %s needs the Verilator build", rtl_fault));
+end
+`endif
 
 // Full memory at the stream rate, read back whole or in one slice of a deterministic run
 task automatic run_full_depth();
@@ -637,6 +997,13 @@ initial begin
     else if (test_name == "murphi_sdram_reset_generation") run_murphi_sdram_reset_generation();
     else if (test_name == "murphi_stale_generation") run_murphi_stale_generation();
     else if (test_name == "murphi_write_over_read_data") run_murphi_write_over_read_data();
+    else if (test_name == "murphi_no_guard") run_murphi_no_guard();
+    else if (test_name == "murphi_page_without_spare") run_murphi_page_without_spare();
+    else if (test_name == "murphi_chain_to_wrong_row") run_murphi_chain_to_wrong_row();
+    else if (test_name == "murphi_write_after_read_data") run_murphi_write_after_read_data();
+    else if (test_name == "murphi_last_page_spare") run_murphi_last_page_spare();
+    else if (test_name == "murphi_fifo_depth_registered") run_murphi_fifo_depth_registered();
+    else if (test_name == "capture_lockout") run_capture_lockout();
     else if (test_name == "full_depth") run_full_depth();
     else fail($sformatf("unknown test %s", test_name));
     wait_ctrl(20);

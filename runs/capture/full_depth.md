@@ -87,6 +87,23 @@ split run replaced them and is shorter than one run of the whole readback.
 | single run, shift 270°, 4.5 ns round trip | all words in one run | stopped after 31 min | no result |
 | twelve runs, shift 270°, 4.5 ns round trip | one twelfth per run | 18 min | PASS |
 
+## After the page row compare fix
+
+The controller's page row compare was corrected after this run, so three of the
+twelve slices (`full_depth_00`, `_05` and `_11`, three at a time) were run again
+with the corrected RTL. Each run makes the whole capture, so every page write
+and refresh of the capture was checked again, and a quarter of the memory was
+read back. All three passed in 1229 to 1246 s each, with the same capture time,
+refresh count and worst refresh gap as before. The other nine slices were not
+run again.
+
+```
+sdram_model: 55946416 cycles, 1 initializations, 16777216 words written, 1398112 read, 32768 write bursts (0 short), 174764 read bursts
+sdram_model: 93218 refreshes, worst gap 854 cycles, average gap 600.0 cycles, 0 errors
+tb_capture: 1398112 words checked, 11 checks, 0 errors, 0 model errors
+PASS tb_capture full_depth variant B
+```
+
 ## Not checked
 
 - The capture FIFO's high-water mark is not visible at the ports of

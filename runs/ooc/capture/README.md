@@ -107,3 +107,52 @@ that the part's two-cycle figures (tRRD, tWR, tMRD) allow, which the model does 
 Not checked here: the I/O timing of the pins, including the pin clock's phase against them (the
 interface budget in the specification is computed from assumed figures), and the full-chip
 timing.
+
+## Page row compare fix
+
+The unit testbench's trace `chain_to_wrong_row` found that the page row compare lagged a
+page change by one cycle. The compare was registered from the current page target, so in
+the cycle after a page's last word it still held the ending page's row. When that page ended
+with BURST TERMINATE and the next page was ready, the WRITE in the following cycle went to
+the next page's bank while the bank held another row. The page compare now reads its own copy
+of the page target, which moves to the next page one cycle before the target, and the
+look-ahead's check that a further page exists moves with the last word. This adds 15
+flip-flops and no logic level to the compare.
+
+A first version selected between the page and look-ahead compares with the last word. That
+added a LUT to the compare, and the compare became the worst `sdram_clk` path on seeds 2 and
+3, so it was replaced by the copy of the target.
+
+The figures recorded above do not come back from the committed source with the same tools and
+seeds: it now gives 2512 LUT sites and 158.15 / 165.51 / 181.19 MHz. The fix is therefore
+compared with that rerun on seeds 1 to 6 (`make capture-ooc CAPTURE_SEEDS="4 5 6"` for the
+further seeds, with `CAPTURE_BUILD` set to a folder of its own for each source).
+
+| Seed | `sdram_clk` before (MHz) | last-word select (MHz) | target copy, final (MHz) |
+| --- | --- | --- | --- |
+| 1 | 158.15 | 162.15 | 181.52 |
+| 2 | 165.51 | 177.97 | 167.56 |
+| 3 | 181.19 | 170.71 | 174.09 |
+| 4 | 172.71 | 177.30 | 171.73 |
+| 5 | 175.96 | 157.36 | 169.38 |
+| 6 | 177.43 | 179.47 | 182.58 |
+| mean | 171.83 | 170.83 | 174.48 |
+| LUT sites / FFs | 2512 / 1575 | 2483 / 1575 | 2517 / 1590 |
+
+With the final version `dp_clk` and `ctrl_clk` pass on all six seeds (`dp_clk` 185.46 MHz or
+more), and no hold violation is reported. The last-word select missed `dp_clk` on seed 4
+(161.13 MHz), although it changes no `dp_clk` logic. Judged by the net names in the logs, no
+worst `sdram_clk` path of the final version ends at the row compare. They end at the readiness
+flags, the pop register and the capture FIFO's read pointer.
+
+```
+capture_path out of context, seed 1, nextpnr exit 1
+clock                          Fmax MHz     target   slack ns  result
+ctrl_clk                         171.14      40.96     18.571  PASS
+dp_clk                           220.75     163.85      1.573  PASS
+sdram_clk                        181.52     204.83     -0.627  FAIL
+hold: 0 violations reported after routing
+```
+
+The differences between the columns are within the spread of about 10 MHz between seeds, so
+the fix neither gains nor loses measurably. `sdram_clk` still misses 204.8 MHz on every seed.
