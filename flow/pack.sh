@@ -31,4 +31,14 @@ seconds=$(( $(date +%s) - start ))
     sed -n '/Device utilisation:/,/^Info: *$/p' "$out/pack.log" | grep -E 'TRELLIS_COMB|TRELLIS_FF|DP16KD|MULT18X18D|EHXPLLL|CLKDIVF|ECLKSYNCB|OSCG|TRELLIS_IO'
 } | tee "$out/pack_utilization.txt"
 
+# Fail on any resource above the device's count, because nextpnr packs an oversized design without an error
+over=$(sed -n '/Device utilisation:/,/^Info: *$/p' "$out/pack.log" \
+    | awk '$3 ~ /^[0-9]+\/$/ { used = $3; sub("/", "", used); if (used + 0 > $4 + 0) print $2, used, "of", $4 }')
+if [ -n "$over" ]; then
+    echo "pack $variant: FAIL, the design does not fit the device:"
+    echo "$over" | sed "s/^/pack $variant:   /"
+    exit 1
+fi
+grep -q 'TRELLIS_COMB' "$out/pack_utilization.txt" || { echo "pack $variant: FAIL, no utilisation table in $out/pack.log" >&2; exit 1; }
+
 echo "$hash" > "$out/pack.stamp"
