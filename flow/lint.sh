@@ -40,5 +40,17 @@ for variant in 0 1; do
     fi
 done
 
+# Check the build without the estimators and tap controllers as well
+for variant in 0 1; do
+    echo "lint: verilator -Wall VARIANT=$variant ADAPT=0"
+    if verilator --lint-only -Wall --timing --timescale 1ps/1ps -Irtl/dsp -GVARIANT=$variant -GADAPT=0 \
+            flow/lint.vlt $sim_sources --top-module txlc_top > "$out/verilator_${variant}_noadapt.log" 2>&1; then
+        passed=$((passed + 1))
+    else
+        grep -E '^%(Warning|Error)' "$out/verilator_${variant}_noadapt.log" | head -40
+        failed=$((failed + 1))
+    fi
+done
+
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

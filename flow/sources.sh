@@ -3,7 +3,7 @@
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
-files=$(ls rtl/common/*.sv rtl/link/*.sv rtl/dsp/*.sv rtl/ctrl/*.sv rtl/restore/*.sv rtl/capture/*.sv rtl/top/*.sv 2>/dev/null || true)
+files=$(ls rtl/common/*.sv rtl/link/*.sv rtl/dsp/*.sv rtl/ctrl/*.sv rtl/restore/*.sv rtl/adapt/*.sv rtl/capture/*.sv rtl/top/*.sv 2>/dev/null || true)
 
 # Packages first, then every other file
 printf '%s\n' $files | grep '_pkg\.sv$' || true

@@ -4,7 +4,8 @@ VARIANT ?= A
 SEED    ?= 1
 PLACER  ?= heap
 UNIT    ?= txlc_register_bus
-FLOW_ENV := BUILD=$(BUILD)
+ADAPT   ?= 1
+FLOW_ENV := BUILD=$(BUILD) ADAPT=$(ADAPT)
 
 .PHONY: lint-top synth pack ooc pnr pnr-both pnr-seeds
 

@@ -40,9 +40,20 @@ updates.
        again.
    * - A reset of the dp domain while a lowered ``STEP_LIMIT`` is still
        requested
-     - The request is lost. The controller loads the limit in force from the
-       restore domain, ``STEP_LIMIT`` reads that value, and you must write
-       the new value again.
+     - The request is kept. The register file sends the requested settings
+       again when the dp domain leaves reset, and the controller, which
+       loads the limit in force from the restore domain, lowers it as above.
+   * - A reset of the ctrl domain while a lowered ``STEP_LIMIT`` is still
+       requested
+     - The request is lost. The register file loads the requested values
+       from the settings in force, sends them to the controller when the
+       handshake comes back, and ``STEP_LIMIT`` keeps reading the limit in
+       force. You must write the new value again.
+   * - You write ``STEP_LIMIT`` while the previous requested settings of
+       either branch still cross to ``dp_clk``
+     - accepted. The register file sends the branch's requested settings once
+       the handshake is free, so only the last value written reaches the
+       controller.
    * - You change a margin, the reference floor or the dither while the
        branch adapts
      - The rules and the controller use the new value from the next window
@@ -50,8 +61,8 @@ updates.
    * - You change ``DET_WINDOW`` while the branch adapts
      - The new window takes effect at the next cold start, together with
        its reach ``N``.
-   * - You write a safety setting while your previous write of a safety
-       setting is still crossing
+   * - You write a safety setting other than ``STEP_LIMIT`` while your
+       previous write of such a setting is still crossing to ``osc_clk``
      - rejected with ``BUSY``
    * - You write a safety setting outside the range of the Analog tap
        controller or Supervisor and restore section
@@ -224,6 +235,51 @@ Configuration sets
      - The commit is dropped. ``CFG_COMMIT`` reads 0, ``IRQ_STATUS`` bit 5 is
        set, and the datapath runs with the reset values until you commit
        again.
+
+Automatic mode
+~~~~~~~~~~~~~~
+
+``BR_MODE.AUTO`` is a set register, so it takes effect with its set as above.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Requests that meet
+     - Outcome
+   * - A set with ``AUTO`` at 1 is taken while the canceller runs on the
+       host's ``ACTIVE`` and ``ADAPT``
+     - The canceller goes to bypass at word ``512j`` of that multiframe, and
+       the tap controller starts in its load phase.
+   * - A set with ``AUTO`` at 1 is taken while the dp domain has not yet
+       received the requested settings since its reset
+     - The controller stays in reset until they arrive, then starts. Its
+       first cycle out of reset carries them.
+   * - Under ``AUTO``, a set that changes ``MU_SHIFT`` or the alignment and a
+       load of the tap controller fall on the same multiframe start
+     - The set applies at word ``512j`` and the load at word ``512j + 1``.
+       The canceller takes ``ACTIVE``, ``ADAPT`` and the coefficients of the
+       controller and the rest from the set.
+   * - Under ``AUTO``, the controller requests a bypass while its load waits
+       for the multiframe boundary
+     - The load is dropped and the bypass applies from the next sample.
+   * - A set with ``AUTO`` at 0 is taken while a tap code update of the
+       controller crosses to the DAC master
+     - Order free. An update that the restore domain has taken is written
+       whole with its LDAC, and one that it has not taken is never sent.
+   * - A set with ``AUTO`` at 0 is taken during a restore
+     - The restore completes in the restore domain, and the DAC master then
+       holds the restored codes until a controller loads them again after a
+       later ``AUTO`` at 1.
+   * - A set with ``AUTO`` at 0 is taken while a bypass or a load of the
+       controller has not been applied yet
+     - The controller's request is dropped, and the canceller takes the set's
+       ``ACTIVE``, ``ADAPT`` and ``COEF_LOAD`` at word ``512j`` of that
+       multiframe.
+   * - You write a safety setting in the cycle in which the controller
+       leaves reset
+     - The controller gets the settings of its first cycle and then the new
+       ones, so the last value written is always the one it holds.
 
 Status and interrupts
 ~~~~~~~~~~~~~~~~~~~~~

@@ -239,11 +239,15 @@ in reset only bits 8 to 11, which the restore domain keeps, can hold it low.
 PLL URC drives ``ctrl_clk`` itself, so its loss of lock shows as bit 5 after
 the ``ctrl_clk`` domain comes out of reset. A reset of the ``dp_clk`` domain
 also clears the link state that the status snapshot carries, so it sets bits 0
-and 1 for every link that was up. Until the tap controller and its rules in
-``dp_clk`` are built, the live ``LOST_REF0`` and ``LOST_REF1`` bits show the
-reference link of the branch down or its last reference word stale, the live
-``DIVERGE0`` and ``DIVERGE1`` bits read 0, and the events of bits 8 to 11 are
-raised only by the restore domain's clock rule.
+and 1 for every link that was up. A live ``LOST_REF`` bit is set while the
+reference link of the branch is down or its reference words are stale in a
+run of four, and while the branch's tap controller restores or re-measures
+after a lost reference. A live ``DIVERGE`` bit is set while the controller
+restores or re-measures after a divergence, a digital divergence, a branch
+held at its reach or a stalled history. The events of bits 8 to 11 are raised
+by the restore domain when it takes the controller's restore request, and by
+its clock rule. With ``AUTO`` at 0 no controller rule runs, so only the link
+part of ``LOST_REF`` and the clock rule remain.
 
 .. list-table::
    :header-rows: 1
@@ -319,7 +323,8 @@ ignore writes without an error.
      - RW, set
      - 0x0000
      - bit 0 ``ACTIVE`` (1 active, 0 bypass), bit 1 ``ADAPT`` (adaptation
-       enabled), other bits must be 0
+       enabled), bit 2 ``AUTO`` (the tap controller runs and configures the
+       canceller), other bits must be 0
    * - +0x01
      - ``MU_SHIFT``
      - RW, set
@@ -354,8 +359,48 @@ ignore writes without an error.
      - ``BR_STATUS``
      - R
      - 0x0000
-     - bit 0 active, bit 1 adapting (as applied), bit 2 lost reference,
-       bit 3 divergence, from the status snapshot
+     - bit 0 active, bit 1 adapting (both as applied to the canceller),
+       bit 2 lost reference, bit 3 divergence, bit 4 ``AUTO`` as applied,
+       from the status snapshot
+   * - +0x09
+     - ``TAP_STATE``
+     - R
+     - 0x0000
+     - bits 2:0 phase of the tap controller (0 load, 1 measure, 2 ramp, 3
+       track, 4 canceller snapshot, 5 restore, 6 re-measure), bit 3
+       converged, bit 4 schedule miss (sticky until the controller is reset),
+       from the status snapshot
+   * - +0x0A
+     - ``TAP_RESIDUAL_LO``
+     - R
+     - 0x0000
+     - bits 15:0 of the residual measure ``rho`` of the last judged window,
+       Q8.24
+   * - +0x0B
+     - ``TAP_RESIDUAL_HI``
+     - R
+     - 0x0000
+     - bits 31:16 of the same value, latched when ``TAP_RESIDUAL_LO`` is read
+   * - +0x0C
+     - ``TAP_BASELINE_LO``
+     - R
+     - 0x0000
+     - bits 15:0 of the baseline ``B``, Q8.24
+   * - +0x0D
+     - ``TAP_BASELINE_HI``
+     - R
+     - 0x0000
+     - bits 31:16 of the baseline, latched when ``TAP_BASELINE_LO`` is read
+   * - +0x0E
+     - ``TAP_UPDATES``
+     - R
+     - 0x0000
+     - tap code updates issued since the controller left reset, saturating
+   * - +0x0F
+     - ``TAP_RESTORES``
+     - R
+     - 0x0000
+     - restores requested since the controller left reset, saturating
    * - +0x20 + 4k
      - ``COEF_LOAD_I_LO`` (tap ``k``)
      - RW, set
@@ -382,6 +427,12 @@ ignore writes without an error.
      - R
      - 0x0000
      - the same layout, ``W_k`` at the last ``COEF_SNAP``
+
+The tap controller registers +0x09 to +0x0F come from the same status
+snapshot as ``BR_STATUS``. Read a ``_LO`` register before its ``_HI``
+register, because the upper half is taken when the lower half is read, so
+the two halves always belong to one snapshot. While ``AUTO`` is 0 the
+controller is held in reset and they read 0.
 
 Taps ``k`` run from 0 to 7, so the load registers fill +0x20 to +0x3F and the
 live registers +0x40 to +0x5F. A snapshot is taken at the canceller input of
@@ -539,11 +590,10 @@ them within a few microseconds can see ``BUSY``.
      - Legal range and contents
    * - +0x80
      - ``STEP_LIMIT``
-     - R
+     - RW
      - 256
-     - the step limit in force, in codes. Writes are rejected with
-       ``ADDRESS`` until the tap controller is built, because the limit
-       travels with its updates.
+     - 128 to 4096 codes. A write sets the limit that you request, and reads
+       return the limit in force (see below).
    * - +0x81
      - ``DIV_MARGIN``
      - RW
@@ -605,6 +655,51 @@ them within a few microseconds can see ``BUSY``.
 The reset values are those of the restore domain at power-on. A reset of the
 ctrl domain alone leaves every setting in force, and the registers read 0
 until the first snapshot arrives.
+
+Every setting that you write is also sent to the branch's tap controller as
+its requested settings (the controller's host settings), together with the
+other requested values of the branch. ``STEP_LIMIT`` goes to the controller
+only. The controller forwards a raised limit to the restore domain at once
+and a lowered one once every code lies within the restore reach of the new
+limit, and ``STEP_LIMIT`` reads the new value only after the restore domain
+has taken it. A ``STEP_LIMIT`` write is rejected with ``BUSY`` only before
+the first snapshot after a reset of the ctrl domain, and never waits for the
+controller. The register file keeps the requested values of both branches,
+loads them from the first snapshot after a reset of the ctrl domain, and sends
+them again each time the ``dp_clk`` domain comes out of reset. A lowered limit
+that is still waiting is therefore kept through a reset of the dp domain,
+and lost with a reset of the ctrl domain, after which the limit in force is
+the one requested.
+
+Automatic mode
+~~~~~~~~~~~~~~
+
+With ``BR_MODE.AUTO`` at 0 the branch's tap controller and its leakage
+estimator are held in reset. The controller stays in its load phase, issues
+no code and requests no restore, and the canceller follows ``ACTIVE``,
+``ADAPT`` and ``COEF_LOAD`` of the configuration set as described above.
+
+``AUTO`` is part of the configuration set. When a set with ``AUTO`` at 1 is
+taken, the controller leaves reset once its requested settings have arrived
+in ``dp_clk``, and from then on it alone sets the canceller's ``ACTIVE``,
+``ADAPT`` and loaded coefficients. ``ACTIVE``, ``ADAPT`` and ``COEF_LOAD`` of
+the set are then carried but not used, while ``MU_SHIFT``, the alignment and
+the gains of the set still apply. The canceller enters the controller's
+state, which is bypass, at word ``512j`` of the multiframe in which the set is
+taken. The controller then requests the DAC master's codes and starts its
+cold start as the Analog tap controller section describes. A bypass requested
+by the controller applies from the next sample. A load or a fixed
+pre-canceller applies from word ``512j + 1``, where ``512j`` is the first
+multiframe start at or after the slot of the request, which is where the
+bit-exact model's loop loads its canceller.
+
+A set with ``AUTO`` at 0 puts the controller and its estimator back into
+reset in the cycle in which the set is taken, and the canceller takes the
+set's ``ACTIVE``, ``ADAPT`` and ``COEF_LOAD`` at word ``512j`` of that
+multiframe, exactly as for any set. A tap code update that the restore domain
+has already taken still completes with its LDAC, and a restore in progress
+still completes, because both run in the restore domain. The DAC keeps its
+codes, so a later ``AUTO`` at 1 starts again from them.
 
 ``IRQ_STATUS`` bits 8 to 11 and the matching ``IRQ_ENABLE`` bits are kept in
 the restore domain, and reads of them return its snapshot. A 1 written to one

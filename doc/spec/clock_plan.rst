@@ -203,6 +203,12 @@ check.
      - ``dp_clk``
      - configuration writes
      - request and acknowledge handshake, applied at word 0 of a multiframe
+   * - ``ctrl_clk``
+     - ``dp_clk``
+     - requested safety settings of one branch (``STEP_LIMIT`` and the other
+       six) for its tap controller
+     - request and acknowledge handshake in the register bus, data held in
+       ``ctrl_clk`` until the acknowledge
    * - ``dp_clk``
      - ``ctrl_clk``
      - status and register reads

@@ -68,9 +68,10 @@ start at a flip-flop inside the unit.
 
 The units take the ``cfg_*`` inputs in the cycle of the apply, and
 ``cfg_load_*`` also in the cycle after it. The canceller also reads
-``cfg_active`` in the cycle before the apply, to decide the load, so its
-``cfg_*`` inputs must be stable from the cycle of ``cfg_apply_next`` to the
-cycle after the apply. Two applies must be at least 4 slots apart.
+``cfg_active`` and ``cfg_reload`` in the cycle before the apply, to decide the
+load, so its ``cfg_*`` inputs must be stable from the cycle of
+``cfg_apply_next`` to the cycle after the apply. Two applies must be at least
+4 slots apart.
 
 ``dp_rst`` is active high, asserted asynchronously and released synchronously
 to ``dp_clk``. It returns every delay line and tap to zero and not stale, and
@@ -246,6 +247,11 @@ Ports
      - in
      - 1
      - take the ``cfg_*`` values from the sample of the next cycle on
+   * - ``cfg_reload``
+     - in
+     - 1
+     - load ``cfg_load_*`` at this apply also if the canceller is already
+       active (tap controller loads, 0 on the host path)
    * - ``cfg_active``, ``cfg_adapt``
      - in
      - 1
@@ -257,8 +263,7 @@ Ports
    * - ``cfg_load_i``, ``cfg_load_q``
      - in
      - 8 x 24
-     - ``COEF_LOAD`` of taps 7 to 0, taken when ``cfg_active`` goes from 0
-       to 1
+     - coefficients of taps 7 to 0, taken at a load
    * - ``coef_peer_out_i``, ``coef_peer_out_q``
      - out
      - 4 x 18
@@ -380,6 +385,16 @@ A coefficient load is sent through the update register as ``u = 2 (L - W)``,
 which the accumulator turns into exactly ``L`` at the same edge as an
 update, so the accumulator loop has no load select.
 
+An apply loads the coefficients when ``cfg_active`` is 1 and either the
+canceller is in bypass or ``cfg_reload`` is 1. The host path ties
+``cfg_reload`` to 0, so a host set loads only when it leaves bypass, as the
+bit-exact datapath model does. The top level drives it for the loads of the
+tap controller under ``AUTO``, which the closed-loop model applies in full
+also while the canceller is active. A load at sample ``n`` sets ``W = L`` for
+the filter of sample ``n``. The update made at sample ``n - 1`` would land at
+the same edge, and it is dropped, because the model's load overwrites it as
+well. The update made at sample ``n`` is added to ``L``.
+
 Exchange in B
 ~~~~~~~~~~~~~
 
@@ -396,8 +411,9 @@ made at slot ``m - 1`` lands at the C1 edge of slot ``m``.
 receiving half copies them at the same C1 edge. The copy therefore holds the
 values that the owner had in C0 of slot ``m``, which include the updates up
 to slot ``m - 2``. This is the visibility rule of the Formats and arithmetic
-section. When the canceller leaves bypass, both halves also load the copies
-from ``cfg_load_*``.
+section. At every load both halves also load the copies from
+``cfg_load_*`` at the edge where the owner's accumulator takes ``L``, so the
+other half filters with ``L`` from the first sample of the load on.
 
 Resources and timing
 --------------------
@@ -463,6 +479,18 @@ canceller it also compares the accumulators with every ``coef`` record, and
 drives ``in_valid_next`` and ``cfg_apply_next`` in the cycle before each slot
 as the top level does. A mismatch is printed with the slot index, the expected and the received value.
 
+The last frames of the canceller files reload the coefficients while the
+canceller is active, as the tap controller does. They go from adapting to a
+fixed pre-canceller, refine it, start adaptation from a fresh load, reload
+while adapting onto the rails and onto zero taps with stale ``x``, and set
+``cfg_reload`` in bypass, where it must not load. The ``coef`` record of a
+frame that adapts and is followed by a reload cannot be compared, because the
+reload drops the last update of that frame in the model and in the RTL alike.
+The testbench counts these records (three per file) and prints the count.
+``make canceller-reload-break`` replays both canceller files on a copy of the
+unit that ignores ``cfg_reload`` and passes only if each variant fails in a
+frame with ``cfg_reload`` set. It takes about 15 s.
+
 The committed aligner vectors start with ``DINT = 0``, so they never read a
 delay-memory entry that has not been written since the reset. The target
 therefore also builds ``tb/unit/dsp/dsp_reset_vectors.cpp`` against the model
@@ -474,7 +502,7 @@ reset, and replays the file from its start, so every output after the reset
 must match a unit fresh from reset while the delay memory still holds the old
 samples. Finally the target replays a copy of ``canceller_b.vec`` with one
 expected output sample changed and passes only if that run fails. The whole
-target takes about 45 s.
+target takes about 60 s.
 
 ``make dsp-test-verilator`` runs the same files in Verilator and takes about
 2 minutes. ``make dsp-lint`` runs Verilator ``-Wall``, Icarus and

@@ -54,8 +54,8 @@ and the rest of the frame is ignored.
 Crossings to the datapath
 -------------------------
 
-Four toggle handshakes carry commands from ``ctrl_clk`` to ``dp_clk``, and a
-fifth brings the status back. The values of a handshake are held stable from
+Five toggle handshakes carry commands and settings from ``ctrl_clk`` to
+``dp_clk``, and a sixth brings the status back. The values of a handshake are held stable from
 the request to the acknowledge, so only the request and acknowledge bits pass
 through two-stage synchronizers.
 
@@ -77,10 +77,14 @@ through two-stage synchronizers.
    * - link clear
      - at once
      - a one-cycle ``status_clear`` to the link shell
+   * - requested settings
+     - at once
+     - the seven requested safety settings of one branch, then a one-cycle
+       ``host_valid`` of that branch
    * - status snapshot
      - at once, and requested again as soon as it returns
-     - link, SYSREF, branch and divider status into a holding register, then
-       copied in ``ctrl_clk``
+     - link, SYSREF, branch, tap controller and divider status into a
+       holding register, then copied in ``ctrl_clk``
 
 The set is applied to the samples of word ``512j`` of multiframe ``j``. The
 top level keeps it pending after the take and raises ``cfg_apply`` of both
@@ -88,6 +92,16 @@ aligners with the reference sample of that word (local cycle 21). It raises
 ``cfg_apply`` of both cancellers 12 cycles later with the received sample of
 the same word (local cycle 33). These cycles follow from the shell's release
 offsets of 16 and 28 cycles and its read pipeline of 5 cycles.
+
+The register file keeps the requested settings of each branch, loaded from
+the first restore domain snapshot after a ``ctrl_clk`` reset and changed by
+every accepted setting write. A branch is sent whole after each such write and
+after the ``dp_clk`` half of the handshake leaves reset, so the tap controller
+always holds the last values requested. Pending sends are served branch 0
+first, and a write never waits for this handshake. In ``dp_clk`` the register
+bus keeps the last values taken and a flag per branch that a set has arrived
+since the ``dp_clk`` reset, which the top level uses to release the
+controller.
 
 A status value is at most one loop old when you read it. The loop takes about
 six ``ctrl_clk`` and three ``dp_clk`` cycles, which is about 0.22 µs.
@@ -114,9 +128,12 @@ like a new request.
        rejected with ``BUSY`` until the datapath is out of reset.
        ``DP_READY`` clears and sets ``IRQ_STATUS`` bit 5. The status copy
        returns to zero, so links that were up set bits 0 and 1 of
-       ``IRQ_STATUS``. Set registers keep the values that you wrote.
+       ``IRQ_STATUS``. Set registers keep the values that you wrote. The
+       requested settings are sent again once the datapath is out of reset.
      - The applied set returns to its reset values, the coefficient
        snapshot reads zero, and nothing is applied until you commit again.
+       The tap controllers stay in reset until their requested settings
+       arrive.
    * - ``ctrl_clk`` alone
      - The register file returns to its reset values and the slave ignores
        the frame in progress up to its end. ``IRQ_STATUS`` resets to 0x0020.
@@ -137,9 +154,8 @@ Interrupt
 ---------
 
 ``host_irq_n`` is low while any bit is set in both ``IRQ_STATUS`` and
-``IRQ_ENABLE``. It is a register in ``ctrl_clk`` and is high while that domain
-is in reset. The supervisor will drive the pin from the restore domain once it
-is built.
+``IRQ_ENABLE``. The register file reports that condition to the restore
+domain, which drives the pin (Link and clock supervisor section).
 
 Testbench
 ---------

@@ -164,9 +164,12 @@ The rules below complete the one of the Supervisor and restore section.
   updates. The master therefore changes its clamp between the same two
   updates as the controller, and never cuts a step that the controller has
   measured or recorded.
-* A lowered limit that is still waiting for the taps to come within its
-  reach is lost with a reset of the dp domain, because the controller then
-  loads the limit in force from the copy. You must write it again.
+* The register file keeps the requested settings of each branch and sends
+  them to its tap controller after every setting write and whenever the dp
+  domain leaves reset. A lowered limit that is still waiting for the taps to
+  come within its reach is therefore kept through a reset of the dp domain,
+  and lost with a reset of the ctrl domain, after which the requested values
+  are those in force. You must then write it again.
 * A restore uses the limit in force when it starts, and the limit does not
   change until the restore has ended.
 
@@ -240,6 +243,11 @@ Crossings
      - safety setting writes other than ``STEP_LIMIT``, ``IRQ_ENABLE`` bits 8
        to 11, event clears
      - handshake
+   * - ``ctrl_clk``
+     - ``dp_clk``
+     - requested safety settings of one branch, ``STEP_LIMIT`` included, for
+       its tap controller
+     - handshake of the register bus
    * - ``osc_clk``
      - ``ctrl_clk``
      - safety settings in force, codes last written, sticky events, counters
@@ -507,7 +515,26 @@ Build status
 
 The restore domain is built in RTL as ``restore_domain``. It is lint clean in
 both variants, passes its smoke test in A and B, and meets every clock at 4/3
-of its frequency out of context. The unit testbench is not run yet. The top
-level does not instantiate the unit yet, so ``host_irq_n`` still comes from
-the register file and the DAC pins are held idle. The rules in ``dp_clk`` that
-request a restore belong to the tap controller and are not built.
+of its frequency out of context. The top level connects its ``dp_clk`` ports
+to the tap controller of each branch.
+
+The rules in ``dp_clk`` are built as ``tap_supervisor``, which the tap
+controller instantiates. It takes every input in the cycle of ``det_valid``
+and gives its decision exactly 8 cycles later. Both of its products
+(``B`` times the margin and ``Pd`` times ``DIG_MARGIN``) are formed in two
+radix-4 accumulators each, two bits a cycle over four cycles, in LUTs, so the
+unit uses no ``MULT18X18D``. ``make tap-supervisor-test`` compares it in A and
+B with the model's ``on_detect`` on 30,200 windows each: random windows,
+windows at each threshold and one either side, saturated and zero measures,
+every phase, ``det_valid`` every 8 cycles and resets in mid-decision followed
+by a window in the first cycle after the reset. Every input is changed at
+random between ``det_valid`` pulses. Both variants pass with 0 mismatches,
+and each of the six planted faults in ``tb/unit/tap_supervisor/faults.txt``
+is caught in both. Out of context (``flow/ooc.sh``) the unit takes 1,294 LUT
+sites and 821 flip-flops and reaches 173.8 MHz with the default seed and
+187.3 MHz with seed 2, against the 163.84 MHz target, with no hold violation.
+
+The divergence threshold is ``scaled(B, margin) + allowance`` in 32-bit
+unsigned arithmetic, as in the model, so a saturated ``scaled`` term plus a
+nonzero allowance wraps to a small threshold and fires the rule. The RTL
+keeps this wrap to stay bit-exact, and the unit test checks it.

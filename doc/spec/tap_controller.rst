@@ -454,9 +454,7 @@ one. A controller contains these blocks:
 - the response memory, which holds the eight columns of ``G``
 - the tap-gradient history
 
-The engine is meant to be a second instance of the estimator's solve engine.
-The cycle counts below assume one 36x36 product per cycle and one quotient
-bit per cycle, and they scale with the engine that is finally built.
+The solve engine (``tap_engine``) is described below under Solve engine.
 
 The supervisor rules compare ``rho`` with thresholds that the sequencer
 recomputes whenever ``B`` or a margin changes. They need one product per
@@ -470,10 +468,9 @@ Sequencer
 ``tap_sequencer`` holds the state of the model's ``TapController`` with every
 fix on: the phase, the codes, issued, last good, base, target and anchor codes,
 the clean-window bound, the measurement's code, side, ``delta``, retakes,
-noise sum, residual sums and plus and pre-canceller weights, the dither code
-and half, the half count, the quiet and held updates, the baseline and both
-spectrum references, and the settings in force. It works on every window in
-three parts.
+noise sum, residual sums and plus weights, the dither code and half, the half
+count, the quiet and held updates, the baseline and both spectrum references,
+and the settings in force. It works on every window in three parts.
 
 #. Intake. At ``det_valid`` the window's first slot, its length, ``rho`` and
    flags enter a queue of 128 pending windows. In tracking a look-ahead copy
@@ -494,6 +491,40 @@ three parts.
    engine-free count with the model's constants and finds the act slot as
    ``TapController::on_window`` does. A step with engine work waits for the
    work and then for the act slot, and applies its state and actions there.
+
+Vectors that the steps and the engine driver touch one value at a time are
+kept in distributed RAM, each written through one port: the plus side and the
+residual sums of the measurement, a copy of the snapshot's weights, the
+engine's steps, the raw steps of the pair closes, the follow offsets and the
+anchor codes. The raw steps have two banks, so that a step can clamp one pair
+while the engine fills the other with the next. The anchor is set from the
+codes one code a cycle, and the follow passes write it only when no step has
+set it since. The codes, the issued, last good, base and target codes and the
+canceller loads stay in flip-flops, because the steps copy, compare or send
+them whole. The eight codes of a move or a clamp go through one write port.
+
+The measurement's pre-canceller is the canceller load in force. While the
+pre-canceller is in use, only the measurement's own steps load the canceller,
+so the sequencer keeps no second copy and forms each refinement from the load
+registers. The snapshot's results and weights are read from the estimator's
+ports, which hold them from ``snap_done`` until the next ``snap_done``. The
+weights are copied into distributed RAM from the cycle after ``snap_done``,
+and the copy is done in 16 cycles, before a step that closes the snapshot
+reads it.
+
+The long sums are cut into register stages. The spectrum rules of a pair
+close take three stages. A pair that becomes the widest can never be narrower
+than itself plus the margin, so the narrow rule needs only the old reference
+and does not wait for the widest rule. The clamp of a code takes three
+stages, and the comparison of the codes with the target and the comparisons
+with the margin products are registered. The engine's work start, the snapshot's start and the two
+engine-given act slots are registered, and a step reads them at least two
+cycles after their inputs last changed. One comparator then picks every act
+slot as the later of the result slot and the engine's. The residual channel
+of the end of the measurement takes three stages, so a mailbox word goes out
+four cycles after its index, within the 64 cycles that the model allows each
+kernel. The window at the front of the queue takes three cycles to load, and
+its due slot is registered with it.
 
 The window end that times a step is the one that ``det_valid`` marks, 64 slots
 before it. It differs from the setting's only for a window that ended before
@@ -529,7 +560,10 @@ snapshot's result whether the step will ask at once (the cold start after the
 load, a retaken step snapshot, a skipped member of an open snapshot, a failed
 re-measure, or no snapshot wanted or open), sends ``snap_start`` then, and
 lets the step take that snapshot. The re-measure's threshold ``B *
-DIV_MARGIN`` is kept up to date in the background for this. A detect decision
+DIV_MARGIN`` is kept up to date in the background for this, and the failure
+test ``rho > B * DIV_MARGIN + floor((total - rho) / 16)`` is evaluated in its
+integer equivalent ``17 rho > total + 16 B * DIV_MARGIN`` (for ``total`` above
+``rho``), which keeps the subtraction off the path from the estimator's ports. A detect decision
 of the same slot can still stop the step, and the snapshot it leaves unused is
 cancelled by the next ``snap_start``. A restart asked by the supervisor's
 ``restart_snapshot``, or a request made while an earlier step is still being
@@ -545,7 +579,7 @@ keeps the baseline) and sends ``cfg_valid`` there.
 The actions of a step go out in the model's order, and its state is the
 model's once the last of them is out. In the unit testbench they came at most
 27 slots after their call. The limit check takes 8 cycles, a history record
-and the convergence test one 16-cycle product each, and a clamp 9 cycles. The
+and the convergence test one 16-cycle product each, and a clamp 10 cycles. The
 products of ``B`` with ``GOOD_MARGIN``, ``DIV_MARGIN`` and 1 dB use
 shift-and-add multipliers. The ramp's straight line uses a shift-and-subtract
 divider of at most 224 cycles, which runs whenever the codes, the target or
@@ -701,6 +735,270 @@ Controller ports
      - out
      - 1
      - sticky, a step could not act as the model's schedule gives
+
+Solve engine
+~~~~~~~~~~~~
+
+``tap_engine`` runs one kernel at a time for the sequencer. You write a
+kernel's arguments into the mailbox, pulse ``start`` with the kernel number,
+and read the results from the mailbox once ``done`` is high. Between kernels
+the engine keeps the response columns, the factor of the current tap solve,
+its load and shift, and the held cross-correlation in its own memory. Every
+kernel takes a fixed number of cycles whatever the data and computes the
+model's results bit for bit (see Verification for what was checked).
+
+Datapath
+^^^^^^^^
+
+The data memory holds 512 words of 64 bits in four block RAMs, with two read
+ports for the lane's operands and one write port. Words 0 to 63 are the
+mailbox, which the sequencer reads and writes through the engine's ports while
+``busy`` is low.
+
+The product lane multiplies two 36-bit operands in four ``MULT18X18D`` (signed
+high halves, unsigned low halves) with the blocks' input and output registers
+in use, and adds the partial products in two further stages. An operand is
+one limb of a 64-bit word: its low 36 bits as a signed value, its low 35 bits
+unsigned, or its bits 63 to 35 as a signed value. A product of two 64-bit
+words therefore takes four passes, placed at 0, 35 and 70 bits. Instead of a
+product, a pass can add a whole word of the data memory, a sum bank or the
+quotient memory, which is how the engine copies, adds and normalizes words.
+
+The passes of one term add into the 128-bit product sum ``P``. A finished term
+is either ``P`` itself or ``sat64(rnd(P, 30))``, the model's ``rnd128`` with a
+shift of 30, and it is added to or subtracted from the 128-bit term sum ``S``.
+Both sums are added in two 64-bit halves a cycle apart. ``S`` starts at the
+rounding constant of the shift that will finalize it, so the shifter needs no
+adder of its own.
+
+The finalize stages shift ``S`` right (rounded or floored) or left, by an
+immediate or by one of the two shift registers, wrap it to 64 bits where the
+model's arithmetic wraps, saturate it to 36, 48, 62 or 64 bits and apply one
+post-op. The result goes to the data memory, to the index register that
+selects a response column, or to the divider. The normalize shift
+``bit_length(max(x, 1)) - 30`` goes to the shift registers only: the
+normalization shift of a bank and the setup shift of the current tap solve.
+
+The divider is radix 2 with one quotient bit a cycle. It divides an 80-bit head
+``NH`` followed by the top ``Q`` bits of a 64-bit word ``NL`` by an 80-bit
+divisor, and gives ``2^Q - 1`` when ``NH`` is not below the divisor, which is
+the model's saturation of every ratio to 32 bits. A reciprocal ``2^(Q-1) / D``
+takes one start. Quotients go to a 32-word quotient memory that the lane reads
+as an operand. The sign of the held cross-correlation is taken off before its
+division and put back after it, so the quotient rounds toward zero as the
+model's does.
+
+.. list-table:: Pipeline timing, cycles after an op issues
+   :header-rows: 1
+
+   * - Event
+     - Cycle
+   * - data memory, quotient memory and sum bank read
+     - 0 (the sum bank answers at 2)
+   * - product into ``P``, low and high half
+     - 7, 8
+   * - term into ``S``, low and high half
+     - 10, 11
+   * - result readable by an op that issues
+     - 19 or later
+   * - shift register read by a rounding constant, after a normalize shift
+     - 10 or later
+   * - shift register read by the shifter, after a normalize shift
+     - 8 or later
+   * - quotient of a division that the op starts readable
+     - ``20 + Q`` or later
+   * - next division may start
+     - ``Q + 1`` or later
+
+Instruction words
+^^^^^^^^^^^^^^^^^
+
+The program ROM holds 51-bit words. An issue word carries one pass and, on
+the last pass of a job, the finalize step. A wait word holds the issue for up
+to 8,191 cycles. A control word calls or returns from a shared segment, sets
+the sum bank or ends the kernel. A call or a return costs two cycles, because
+the word fetched behind it is dropped.
+
+.. list-table:: Issue word
+   :header-rows: 1
+
+   * - Field
+     - Bits
+     - Meaning
+   * - ``kind``
+     - 2
+     - wait, issue or control
+   * - ``a_addr``, ``a_limb``
+     - 9, 2
+     - operand A: data word and limb (low 36 signed, low 35 unsigned, high, or 1)
+   * - ``b_src``, ``b_addr``, ``b_limb``
+     - 2, 9, 2
+     - operand B from the data memory, the sum bank, the quotient memory or a
+       9-bit immediate, its limb, or the whole word in place of a product
+   * - ``product``, ``pshift``, ``psub``
+     - 1, 2, 1
+     - a pass, its placement (0, 1, 35 or 70 bits) and its sign
+   * - ``p_first``, ``p_last``, ``round30``
+     - 1, 1, 1
+     - first and last pass of a term, and the term's rounding
+   * - ``s_init``, ``s_sub``
+     - 1, 1
+     - the term starts ``S``, or is subtracted from it
+   * - ``fin``, ``fkind``, ``dest``
+     - 1, 6, 9
+     - finalize with one of 64 kinds into a data word or a quotient
+
+The finalize kinds (31 bits each) are a table in the program. A kind gives the
+shift (7 bits, signed) and its source, the rounding, the wrap, the saturation
+width, the post-op, the shift registers to write, the divider action (latch
+the divisor, latch ``NH``, start, or start a reciprocal), the quotient bits,
+the memory write and the column indexing. The post-ops are ``max(v, 1)``, a
+running maximum (set, update, read), the normalize shift of ``v`` or of the
+maximum, ``clamp(-v, +/-65535)``, ``v > 0``, ``v < 0``, ``v >= 0``, the sign,
+bit 0, and loading the index register.
+
+The program is generated by ``tools/tap_engine_program.py``. It describes each
+kernel as jobs that follow the model's loops, one job for each value that the
+model rounds or saturates, list-schedules each segment's jobs onto the
+pipeline with the timing above, and joins the segments into kernels with the
+waits that their data needs. ``TAP_SETUP`` and ``MEASURE_SOLVE`` share the
+normal matrix and the factor, and ``STEP``, ``FOLLOW`` and ``MEASURE_SOLVE``
+share the substitution. The script also contains an instruction-level
+simulator in Python integers. ``make tap-engine-program`` fails when the
+committed ROM or the cycle counts in ``tap_pkg`` differ from the script, and
+``make tap-engine-program-update`` writes both.
+
+Some of the model's steps are arranged differently in the program without a
+change of result.
+
+- ``change_within`` multiplies the saturated channel change by the reciprocal
+  in 64 bits, so the product wraps. The engine wraps it in the same place, and
+  the change then fits one limb, which halves the lane's passes.
+- A row of the forward or back substitution with four or more terms sums all
+  but its last term ahead, in two words, so that only the last term waits for
+  the previous row.
+- ``TAP_SETUP`` and ``MEASURE_SOLVE`` form the load times the reciprocal once,
+  so a stiffness term takes three passes.
+- The first forward and the last back value of a substitution are the
+  saturated inputs themselves and are not copied.
+- The held cross-correlation divides with 37 quotient bits, because
+  ``-2^35 / 2^29`` needs them.
+
+Kernels
+^^^^^^^
+
+.. list-table:: Kernel cycles, from ``start`` to ``done``
+   :header-rows: 1
+
+   * - Kernel
+     - Cycles
+     - The model's count for the same work
+   * - ``RESPONSE_CLEAR``
+     - 156
+     - clears the 128 column words, ``delta`` and the noise
+   * - ``SET_COLUMN``
+     - 77
+     - one column, ``delta``, ``2 delta`` and the reciprocal ``2^29 / delta``
+   * - ``MEASURE_SOLVE``
+     - 4,327
+     - ``R' W`` and the projection (384), the tap-solve setup (3,689) and a step (304) in the one-lane count, 4,377
+   * - ``PAIR_MEASURE``
+     - 189
+     - 135
+   * - ``TAP_SETUP``
+     - 3,548
+     - 3,689
+   * - ``PROJECT``
+     - 270
+     - 128, and 32 for the held cross-correlation
+   * - ``STEP``
+     - 476
+     - 304
+   * - ``FOLLOW``
+     - 1,900
+     - four steps, 1,216
+   * - ``CHANGE_LIMIT``
+     - 544
+     - 736
+   * - ``HELD_CROSS``
+     - 703
+     - 1,056 (the capture of ``h``)
+
+The engine equals the model for mailbox words that hold their values
+sign-extended to 64 bits, sum words below ``2^62`` in magnitude, a
+``received_power`` below ``2^59`` (the model forms ``16 rx`` in 64 bits), a
+``reference_power`` that is not negative, and offsets, follow values, steps
+and ``delta`` that fit in 36 bits. ``FOLLOW`` uses mailbox words 16 to 23 as
+its working vector, so they do not keep their inputs.
+
+Resources and timing
+^^^^^^^^^^^^^^^^^^^^
+
+The engine alone was placed and routed out of context with ``dp_clk`` at
+163.84 MHz (``make tap-engine-ooc``). The run record gives the figures of every
+seed and the changes that led to them.
+
+.. list-table:: Engine alone, after placement
+   :header-rows: 1
+
+   * - Resource
+     - Count
+   * - LUT sites (``TRELLIS_COMB``, logic, carry and distributed RAM)
+     - 6,458
+   * - flip-flops
+     - 4,561
+   * - block RAMs (``DP16KD``): the program 18, the data memory 4
+     - 22
+   * - ``MULT18X18D``
+     - 4
+
+None of the three seeds meets 163.84 MHz on the netlist as it stands. The default seed reaches 150.15 MHz, seed 2 152.63 MHz and seed 3 153.26 MHz, and no hold violation is reported. The worst paths are the fetch control behind the op register (the hold and end decode), the pick of the top group in the normalize shift, and the divider's add-or-subtract step over 78 bits. Each is six or seven LUT levels or a long carry, so closing the engine needs another stage in the fetch control and a divider that splits its carry. Until then the engine does not meet the specification's clock margin.
+
+The program takes most of the block RAMs: 5,353 words of 51 bits in six banks
+of 1,024. It holds every kernel straight through, apart from the shared
+segments, because the lane's passes follow the model's loops one for one.
+
+Verification
+^^^^^^^^^^^^
+
+``make tap-engine-model-check`` builds a vector writer against the model
+(``tb/unit/tap_engine``). It draws 2,000 cases of the kernel sequences that the
+sequencer issues, with sums from the estimator model on random leaky channels
+(over 1 to 32 windows, some moved up to the top of the word or far down), sums
+of independent random words of every length, and response columns of 1 to 24
+bits. The instruction-level simulator must reproduce every result. ``make
+tap-engine-test`` runs the first 600 cases on the Verilated RTL with random idle
+cycles between kernels, checks every mailbox result and the cycle count of every
+kernel against ``tap_pkg``, and fails on any difference. ``make
+tap-engine-test-full`` runs all 2,000. The held cross-correlation is state, so
+the RTL test checks it only through ``PROJECT`` and ``STEP`` under a narrowed
+spectrum, and the simulator checks it directly.
+
+.. list-table:: Results
+   :header-rows: 1
+
+   * - Target
+     - Result
+     - Time
+   * - ``make tap-engine-model-check``
+     - 35,997 kernel runs, 91,997 results, none different
+     - 129 s
+   * - ``make tap-engine-test``
+     - 600 cases, 28,822 checks, none failed
+     - 46 s with the build
+   * - ``make tap-engine-test-full``
+     - 2,000 cases, 95,994 checks, none failed
+     - 48 s
+   * - ``make tap-engine-lint``
+     - Verilator ``-Wall``, Icarus ``-g2012`` and ``read_slang`` clean
+     - 3 s
+
+Each check is shown to fail on a planted fault. ``make
+tap-engine-model-check-break`` gives the held cross-correlation 36 quotient
+bits in a copy of the generator (380 of 1,061 results differ), and ``make
+tap-engine-test-break`` rounds the product terms at ``2^28`` instead of ``2^29``
+in a copy of the RTL (1 of 9,618 checks fails in 200 cases). No inputs from a
+closed-loop run of the model are used yet.
 
 Operand formats
 ~~~~~~~~~~~~~~~
@@ -1194,9 +1492,11 @@ Build status
        Icarus and Yosys in A and B, and the smoke test passes with a stand-in
        engine (``make tap-sequencer-smoke``). With the engine, the unit
        testbench passes all 20 short and 21 full-length cases and catches its
-       12 planted faults. Out of context the wrapper reaches 59 MHz of the
-       163.84 MHz target and takes 28,781 LUT sites, far over the unit's
-       share (run record)
+       12 planted faults. Out of context the sequencer alone takes 13,636 LUT
+       sites and reaches 78.1 MHz, and the wrapper takes 21,831 LUT sites and
+       reaches 75.3 MHz, against 6,000 LUT sites for the sequencer and
+       163.84 MHz. Both are over the unit's share, so two controllers do not
+       fit A (run record)
    * - engine, response memory
      - not built
    * - the schedule and the 36-bit saturations

@@ -154,6 +154,134 @@ The register addresses and reset values come from ``tb/top/tb_regs.svh``,
 which ``tb/top/gen_regs.py`` generates from the Host registers section.
 ``make tb-top-regs-check`` fails when the two disagree.
 
+Closed loop
+-----------
+
+In the closed-loop tests the links carry the samples of the analog path model
+(Analog path model section) in place of the stream generator, and every LDAC
+pulse at the DAC pins steers the model's RF taps. The C++ side
+(``tb/top/tb_closed_loop.cpp``) links ``model/analog`` and ``model/adapt``
+through DPI. Each branch has its own path, with the default channel of the
+variant drawn from seed ``7919 s + b``, the uplink at −58 dBFS with 20 dB
+bursts as in the model runs, and a load change to half the band when you give
+``+load_step_us``. In A branch ``b`` rides on link ``b``. In B link 0 carries
+the even samples of the one branch and link 1 the odd ones.
+
+Every path runs twice. The pin copy applies the codes that the DAC bus models
+decode at each LDAC and feeds the links. The model copy applies, at the same
+LDAC instant, the codes that the model expects, and feeds the lockstep model.
+The two copies stay identical as long as the DAC pins carry what the model
+expects, so a wrong code at the pins shows in the cleaned output as well as in
+the frame check.
+
+The lockstep model replaces the datapath model in these tests. It holds the
+bit-exact datapath, and per branch the estimator and the tap controller of
+``model/adapt``, joined as ``Loop`` joins them, but it takes its samples from
+the model copy and its restore-domain handshakes from the RTL. With ``AUTO``
+at 0 it is the datapath model alone, configured by the host. A set that
+writes ``AUTO`` starts the branch's controller from reset at the set's first
+slot, and from then on the controller drives the canceller.
+
+Slots, samples and cycles
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Word 0 of multiframe 0 starts at the SYSREF epoch, so the slot index ``s`` of a
+received word is the datapath's local slot count (multiframe count times 512
+plus the word). The model counts its samples from the same epoch, so its
+estimator windows and multiframe boundaries fall on the slots of the RTL's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Value
+   * - launch of slot ``s`` at the pins
+     - ``t_launch + s T_word`` after the epoch, ``T_word`` = 16.276 ns
+   * - analog sample of slot ``s``
+     - A: ``s − s0`` on link ``b`` for branch ``b``; B: ``2(s − s0)`` on link
+       0 and ``2(s − s0) + 1`` on link 1. ``s0`` is the first slot that the
+       link models plan.
+   * - ADC instant of a sample
+     - its launch less 130.2 ns (8 words), and one ``dp_clk`` period later for
+       the odd sample in B
+   * - LDAC at time ``t``
+     - reaches every sample with a later ADC instant, through the DAC's
+       settling
+   * - model sample index
+     - ``s`` in A, ``2s`` and ``2s + 1`` in B
+   * - canceller input of slot ``s``
+     - ``dp_clk`` cycle ``2s + 35`` after the epoch (``RELEASE_OFFSET`` 30 and
+       5 cycles of buffer read)
+   * - output word
+     - word ``u`` carries slot ``u − 25`` (51.25 cycles pin to pin)
+   * - restore-domain handshake in cycle ``k``
+     - reaches the model's controller at the first sample of the first slot
+       ``s`` with ``2s + 35 ≥ k + 1``
+   * - code set issued at slot ``s``
+     - at the ``dp_update`` port in cycle ``2s + 35 + d``, with ``d`` taken
+       from the first issue and held for the run
+
+The link models plan a word 4 words ahead of the pins, so the ADC instant lies
+far enough back that every LDAC that can reach a sample has happened when the
+sample is made. The C++ side fails the run if an LDAC ever reaches a sample
+that was already made. Cycles are counted as ``round((t − epoch) / T_dp)`` at
+the rising edge of ``dp_clk``.
+
+Checks
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Fails on
+   * - output samples
+     - any difference from the lockstep model, in the classes of the
+       checker above
+   * - issue port (``dp_update_valid`` and ``dp_update_ready`` of the
+       restore domain)
+     - a code set or limit that differs from the model's, in order, or a
+       cycle off the held offset ``d``; a set that only one side issued by
+       the end of the run, with 256 slots of grace for the model's last sets
+   * - returned codes (``dp_return_valid``)
+     - codes other than those the model holds for the DAC
+   * - DAC frames and LDAC
+     - the bus model's own checks (frame shape, channel order, unchanged
+       channel, step limit), and codes after LDAC other than the model's next
+       expected update: the issued set clamped by its step limit against the
+       codes last written, or one ramp step of a restore towards the last good
+       codes. An expected update that never reaches the pins fails at the end.
+   * - suppression (``closed_loop_full`` only)
+     - analog stage under 25 dB in any interval later than 20 ms after the
+       cold start, digital stage under 20 dB in any interval from 20 ms on, or
+       fewer than 25 ms of intervals
+
+The suppression figures are those of the Analog path model section, per
+0.25 ms of analog time. The analog figure comes from the pin copy's leakage
+and residual, and the total from the RTL's cleaned output, as the residual
+plus ``o − d`` of every exact sample.
+
+``closed-loop-check`` runs the lockstep model against ``Loop`` itself. It puts
+the restore domain model in place of the RTL, stamps each of its messages
+with the cycle that makes the lockstep model take it in the sample in which
+``Loop`` takes it, and compares every DAC write (channel, code and time) and
+every interval. It then drops one message and must fail.
+
+Stand-in
+~~~~~~~~
+
+``closed_loop_standin`` runs the model's controllers with ``AUTO`` at 0. The
+model's own requests (good entry, code update, returned codes with their
+acknowledge, restore) are forced onto the restore domain's ``dp_clk`` ports
+400 cycles after the slot that made them, which is longer than the checker's
+lag behind the pins. The stand-in makes one transfer at a time, so a second
+request of the same slot reaches its port a few cycles late, and the run fails
+on it. The RTL canceller stays in bypass while the model's follows its
+controller, so the cleaned output is not compared, but the two analog copies
+are. The test thus drives the DAC masters, the pins, the frame check and both
+analog copies with real code updates before a tap controller answers on its
+own.
+
 Test plan
 ---------
 
@@ -263,6 +391,50 @@ runner prints one line per run and a final ``N passed, M failed``.
        (``+corrupt_expected``); passes only if the run fails on that sample.
      - checker self-check
      - A
+   * - ``closed_loop_harness``
+     - Closed loop with ``AUTO`` at 0: the canceller adapts from zero on the
+       analog model's samples as the host configured it, every sample exact,
+       the two analog copies equal, the DAC pins idle.
+     - closed-loop harness
+     - A, B
+   * - ``closed_canary_code``
+     - ``closed_loop_harness`` with code 0x8400 on DAC 0 channel 0 applied
+       to the pin copy only (``+closed_fault=code``); passes only if the
+       output comparison fails.
+     - closed-loop self-check
+     - A
+   * - ``closed_canary_sample``
+     - ``closed_loop_harness`` with one received sample of link 0 sent wrong
+       (``+closed_fault=sample``); passes only if the output comparison fails.
+     - closed-loop self-check
+     - B
+   * - ``closed_canary_issue``
+     - ``closed_loop_standin`` for 0.35 ms with channel 0 of the first code
+       update one code off at the issue port (``+closed_fault=issue``);
+       passes only if the issue port check and the DAC update check both
+       fail.
+     - closed-loop self-check
+     - A
+   * - ``closed_loop_cold``
+     - From ``AUTO`` = 1 for 0.45 ms of analog time (3 ms in the full run),
+       every sample, issued code set, returned code set and DAC update
+       compared with the lockstep model. Fails while ``BR_MODE`` rejects
+       ``AUTO``.
+     - requirement (closed loop matches the model)
+     - A, B
+   * - ``closed_loop_standin``
+     - The model's controllers through the stand-in for 1.5 ms, canceller
+       output not compared: at least two code sets and two LDAC pulses per
+       branch, the two analog copies equal, every DAC update as the model
+       expects.
+     - closed-loop harness
+     - full only
+   * - ``closed_loop_full``
+     - ``closed_loop_cold`` for 26 ms with a load change to half the band at
+       12 ms, one run per variant (``make closed-loop-full``): the
+       suppression targets above and every comparison throughout.
+     - requirement (25 dB analog within 20 ms, 20 dB more digital)
+     - outside CI
    * - ``selftest``
      - The link model looped into the receiver: CRC against the model's,
        training and data decoded, one planted CRC error caught, the bypassed
@@ -278,16 +450,20 @@ runner prints one line per run and a final ``N passed, M failed``.
      - R3-9
      - full only
    * - ``restore_lost_reference``
-     - Radio reference stopped in traffic, restore within 100 µs, no cold
-       start. Fails until the tap controller and DAC masters are built.
+     - Radio reference stopped in traffic under ``AUTO``, restore within
+       100 µs, no cold start. Fails on purpose, because the lockstep model
+       does not follow a reset of the dp domain yet.
      - DR-1
      - full only
    * - ``step_limit_lowered``
-     - Step limit lowered during adaptation, then divergence. Fails until
-       the tap controller and DAC masters are built.
+     - Step limit lowered during adaptation under ``AUTO``, then divergence.
+       Fails on purpose, because the lockstep model does not take host
+       setting writes yet.
      - DR-3
      - full only
 
+``make closed-loop-short`` runs only the closed-loop CI tests and
+``make closed-loop-check`` the lockstep model against ``Loop``.
 ``tb-top-short`` runs every CI test above once (seed 1, 2 to 3 multiframes of
 traffic after bring-up), two runs at a time. ``tb-top-full`` runs every test
 in both variants with seeds 1, 2 and 3 and 6 to 40 multiframes of traffic,
@@ -305,12 +481,85 @@ Results
 the latency stayed within 1.3 ps of its first value across drops, stalls,
 resets and relocks, the SDRAM part model and the two DAC bus models reported
 no error, and the DAC pins stayed idle because no tap controller issues codes.
+That run predates the closed-loop tests, and ``tb-top-short`` has not been
+run in full with them.
 
 The full run (``make tb-top-full``) was last run before the capture path and
 the restore domain were in the top level, and ``sysref_period_4`` and
 ``sysref_period_3`` pass in it since the SYSREF change (Link shell section).
-``restore_lost_reference`` and ``step_limit_lowered`` fail on purpose,
-because ``STEP_LIMIT`` is rejected while the tap controller is missing.
+``restore_lost_reference`` and ``step_limit_lowered`` fail on purpose, as
+the test plan says.
+
+The closed-loop runs below were made with seed 1 on the RTL of the tap
+controller's integration into the top level, with ``AUTO`` in ``BR_MODE``,
+one run at a time beside other work on the machine. ``closed-loop-check``
+passes on the model of the same tree and on the model of the last commit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Variant
+     - Wall time
+     - Result
+   * - ``closed_loop_harness``
+     - A, B
+     - 55 s, 43 s
+     - pass, every sample exact, the analog copies equal, DAC pins idle
+   * - ``closed_canary_code``
+     - A
+     - 40 s
+     - planted code caught, first wrong sample 1 µs after the LDAC
+   * - ``closed_canary_sample``
+     - B
+     - 41 s
+     - planted sample caught, one wrong output word
+   * - ``closed_canary_issue``
+     - A
+     - 64 s
+     - planted code caught by the issue port check and the DAC update check.
+       A code raised by one was caught at the issue port only, because the
+       DAC master clamped it back to the model's at the step limit.
+   * - ``closed_loop_standin`` (1.5 ms)
+     - A
+     - 284 s
+     - pass, 19 and 21 LDAC pulses, every update as the model expects,
+       issue offset 401 cycles throughout
+   * - ``closed_loop_standin`` (1.5 ms)
+     - B
+     - 254 s
+     - fail on the stand-in's own lateness check: in the ramp the good
+       entry and the code update of one slot start 2 cycles apart, 9 times.
+       Otherwise 34 LDAC pulses, every update as the model expects, the
+       analog copies equal.
+   * - ``closed_loop_cold`` (0.45 ms)
+     - A
+     - 137 s
+     - fail, first difference at word 19457
+   * - ``closed_loop_cold`` (0.45 ms)
+     - B
+     - 118 s
+     - fail, first difference at word 15360 (second sample)
+   * - ``closed-loop-check`` (4 ms and 2 ms)
+     - A, B
+     - 26 s
+     - pass, every DAC write and interval equal to ``Loop``, dropped
+       message caught
+   * - ``closed_loop_full``
+     - A, B
+     - not run
+     - about 70 min per variant expected at 6 µs of simulated time per
+       second
+
+In ``closed_loop_cold`` the RTL and the model agree through the returned codes
+(RTL return in cycle 29235 in A, taken at slot 14601). The model then loads the
+pre-canceller at the multiframe boundary of slot 19456 (A) and 15360 (B), and
+the RTL one multiframe later. Every code set that the RTL issues equals the
+model's, and every DAC update at the pins equals the model's expectation, but
+each set reaches the issue port 1,067 cycles after the model's slot, where the
+offset of a controller that keeps the model's schedule would be a few cycles.
+Both the canceller load and the first issue thus trail the model by about one
+multiframe. The cause was not looked for here.
 
 Limits of the testbench
 -----------------------
@@ -349,3 +598,25 @@ Limits of the testbench
   The latency figure is compared with the specification only in
   ``bringup_traffic``, so the other tests report their own faults first.
 * Line coverage is not measured yet.
+* The lockstep model repeats the way ``Loop::step_branch`` joins the
+  estimator, the tap controller and the canceller, because ``Loop`` owns its
+  own analog path and cannot take the samples of the pins. A change of that
+  joining code in the model must be made in ``tb/top/tb_closed_loop.cpp`` as
+  well, and ``make closed-loop-check`` fails until it is.
+* The slot at which a restore-domain handshake reaches the model's
+  controller and the offset ``d`` of the issue port are the testbench's
+  choice, not yet fixed by the Analog tap controller section. The first issue
+  sets ``d`` for the run. The step limit is taken as acknowledged at the
+  ``dp_update_done`` of the update that carried it, where the model's restore
+  domain acknowledges at once.
+* In B a handshake reaches the model only at an even sample, where ``Loop``
+  may deliver it at an odd one.
+* The DAC update check pairs each LDAC with the model's next update. A DAC
+  master that took only the newest of several issued sets would fail it, and
+  the controller's guard windows are meant to prevent that case.
+* Under ``AUTO`` the lockstep model does not yet follow a reset of the dp
+  domain or a host setting write, so ``restore_lost_reference`` and
+  ``step_limit_lowered`` have no closed-loop form yet.
+* The stand-in makes its transfers 400 cycles after their slots, so its loop
+  is the model's loop with a slower restore domain, not the loop of
+  ``Loop``.

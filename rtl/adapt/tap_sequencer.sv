@@ -227,10 +227,15 @@ module tap_sequencer #(
   endfunction
 
   function automatic logic [23:0] sat24(input logic signed [31:0] value);
-    if (value > 32'sd8388607)
-      return 24'h7fffff;
-    if (value < -32'sd8388608)
-      return 24'h800000;
+    if (value[31:23] != {9{value[31]}})
+      return {value[31], {23{!value[31]}}};
+    return value[23:0];
+  endfunction
+
+  // Saturation of a 25-bit sum by its two top bits
+  function automatic logic [23:0] sat25(input logic [24:0] value);
+    if (value[24] != value[23])
+      return {value[24], {23{!value[24]}}};
     return value[23:0];
   endfunction
 
@@ -279,16 +284,25 @@ module tap_sequencer #(
   // Committed controller state
 
   logic [2:0]        phase_q;
-  logic [7:0][15:0]  codes, issued, last_good, base_codes, target, anchor;
+  logic [7:0][15:0]  codes, issued, last_good, base_codes, target;
+
+  // Anchor codes in distributed RAM, set from the codes one code a cycle or by the follow passes
+  logic [15:0]       anchor [8];
+  logic [3:0]        anchor_copy;
   logic [31:0]       clean_after;
   logic              readback_requested, readback_done;
   logic [7:0][16:0]  last_step;
   logic signed [4:0] measure_code;
   logic              measure_minus;
   logic [8:0]        delta;
-  logic [7:0][23:0]  plus_i, plus_q, precancel_i, precancel_q;
-  logic [7:0][27:0]  residual_sum_i, residual_sum_q;
   logic [39:0]       noise_sum;
+
+  // Plus side and residual sums of the measurement in distributed RAM, I at 0 to 7 and Q at 8 to 15.
+  // A residual entry reads as zero until its first write after a clear.
+  logic [23:0]       plus_ram [16];
+  logic [27:0]       residual_ram [16];
+  logic [15:0]       residual_live;
+  logic [4:0]        plus_copy;
   logic [6:0]        retakes;
   logic              snap_wanted, snap_open;
   logic [31:0]       snap_slot, snap_last_start;
@@ -315,6 +329,12 @@ module tap_sequencer #(
   logic [32:0]       engine_free;
   logic [31:0]       last_act;
   logic              anchor_changed;
+
+  // Codes at the target, registered. Only the issue right after a move reads the comparison itself,
+  // and every other reader comes at least two cycles after the codes or the target last changed.
+  logic              at_target;
+  always_ff @(posedge dp_clk)
+    at_target <= codes == target;
   logic              idle_point;
 
   assign phase           = phase_q;
@@ -337,20 +357,24 @@ module tap_sequencer #(
   endfunction
 
   // ---------------------------------------------------------------------------
-  // Snapshot results, held from snap_done until the step that closes the snapshot
+  // Snapshot results. The estimator holds them from snap_done until its next snap_done, so the
+  // sequencer reads them from its ports.
 
   logic              snap_held;
-  logic [31:0]       snap_rho_q, snap_total_q, snap_spectrum_q;
-  logic [7:0][23:0]  snap_i, snap_q;
 
+  // Copy the weights into distributed RAM, one value a cycle from the cycle after snap_done. Every
+  // reader comes at least two cycles after the step that closes the snapshot has seen snap_done.
+  logic [23:0] snap_ram [16];
+  logic [4:0]  snap_copy;
   always_ff @(posedge dp_clk) begin
-    if (snap_done) begin
-      snap_rho_q      <= snap_rho;
-      snap_total_q    <= snap_total;
-      snap_spectrum_q <= snap_spectrum;
-      snap_i          <= snap_w_i;
-      snap_q          <= snap_w_q;
-    end
+    if (dp_rst)
+      snap_copy <= 5'd16;
+    else if (snap_done)
+      snap_copy <= '0;
+    else if (!snap_copy[4])
+      snap_copy <= snap_copy + 5'd1;
+    if (!snap_copy[4])
+      snap_ram[snap_copy[3:0]] <= snap_copy[3] ? snap_w_q[snap_copy[2:0]] : snap_w_i[snap_copy[2:0]];
   end
 
   // Copy only the controller's own snapshot into the snapshot bank, never one sent early and not taken
@@ -390,7 +414,7 @@ module tap_sequencer #(
   logic        intake_load;
 
   logic        fifo_push;
-  logic [79:0] fifo_push_data;
+  logic [80:0] fifo_push_data;
   logic        job_setup_push, job_pair_push;
   logic        win_first_q, win_pair_q;
   logic        setup_wait, pair_wait, pair_retired;
@@ -402,7 +426,7 @@ module tap_sequencer #(
   // ramp makes the entry, and every window after a canceller snapshot or re-measure is a track window
   wire intake_hold       = dither == '0 && !la_track && !idle_point;
   wire intake_clean_now  = !intake_stale && !precedes(intake_start, clean_after);
-  wire intake_ramp_entry = dither == '0 && !la_track && phase_q == PHASE_RAMP && codes == target && intake_clean_now;
+  wire intake_ramp_entry = dither == '0 && !la_track && phase_q == PHASE_RAMP && at_target && intake_clean_now;
   wire intake_snap_entry = dither == '0 && !la_track && (phase_q == PHASE_SNAPSHOT || phase_q == PHASE_REMEASURE) &&
                            snap_open && precedes(snap_last_start, intake_start);
 
@@ -492,7 +516,8 @@ module tap_sequencer #(
       if (intake_valid && !la_busy && !det_valid && !intake_hold) begin
         intake_valid   <= 1'b0;
         fifo_push      <= 1'b1;
-        fifo_push_data <= {la_spec_pair, intake_span, intake_class, intake_stale, intake_pre, intake_rho, intake_start};
+        fifo_push_data <= {la_spec_pair, 12'(intake_span) + 12'(SOLVE_SLOTS), intake_class, intake_stale, intake_pre,
+                           intake_rho, intake_start};
 
         // Predicted entry into track
         if (intake_ramp_entry || intake_snap_entry) begin
@@ -551,16 +576,18 @@ module tap_sequencer #(
   localparam int FIFO_DEPTH = 128;
 
   (* no_rw_check *)
-  logic [79:0] fifo_ram [FIFO_DEPTH];
+  logic [80:0] fifo_ram [FIFO_DEPTH];
   logic [6:0]  fifo_wr_ptr, fifo_rd_ptr;
   logic [7:0]  fifo_count;
   logic        front_valid, front_loading;
-  logic [79:0] front, fifo_rd_data;
+  logic [1:0]  front_staged;
+  logic [80:0] front, fifo_rd_data;
+  logic [31:0] front_solved, front_due;
   logic        front_pop;
   logic        fifo_overflow;
   logic        fifo_take;
 
-  assign fifo_take = !front_valid && !front_loading && fifo_count != '0;
+  assign fifo_take = !front_valid && !front_loading && front_staged == '0 && fifo_count != '0;
 
   always_ff @(posedge dp_clk) begin
     if (fifo_push)
@@ -575,6 +602,7 @@ module tap_sequencer #(
       fifo_count    <= '0;
       front_valid   <= 1'b0;
       front_loading <= 1'b0;
+      front_staged  <= '0;
       fifo_overflow <= 1'b0;
     end else begin
       if (fifo_push) begin
@@ -585,10 +613,14 @@ module tap_sequencer #(
       if (fifo_take)
         fifo_rd_ptr <= fifo_rd_ptr + 7'd1;
       fifo_count    <= fifo_count + 8'(fifo_push) - 8'(fifo_take);
+      // Take the front in stages: the word, its solve slot, its due slot
       front_loading <= fifo_take;
-      if (front_loading) begin
+      front_staged  <= {front_staged[0], front_loading};
+      if (front_loading)
+        front <= fifo_rd_data;
+      if (front_staged[1]) begin
         front_valid <= 1'b1;
-        front       <= fifo_rd_data;
+        front_due   <= later(front_solved, last_act);
       end
       if (front_pop)
         front_valid <= 1'b0;
@@ -600,14 +632,15 @@ module tap_sequencer #(
   wire        front_pre   = front[64];
   wire [31:0] front_rho   = front[63:32];
   wire [31:0] front_start = front[31:0];
-  wire [10:0] front_span  = front[78:68];
-  wire        front_spec  = front[79];
+  wire [11:0] front_solve = front[79:68];
+  wire        front_spec  = front[80];
 
   // A window that ended before a reset can be longer than the setting in force. Its step comes
   // kSolveSlots after its real end, which det_valid marks, while the act slot and the engine
   // schedule use the end that the setting gives, as the model's on_window does.
   wire [31:0] front_end   = front_start + window_span - 32'd1;
-  wire [31:0] front_due   = later(front_start + 32'(front_span) + SOLVE_SLOTS, last_act);
+  always_ff @(posedge dp_clk)
+    front_solved <= front_start + 32'(front_solve);
 
   // ---------------------------------------------------------------------------
   // Detect decisions, each tagged with its detect slot so that it meets the steps in the model's order
@@ -685,7 +718,7 @@ module tap_sequencer #(
   // Engine driver
 
   typedef enum logic [3:0] {
-    D_IDLE, D_WRITE, D_START, D_WAIT, D_READ, D_DECIDE, D_SHIFT, D_HALVE, D_FINISH
+    D_IDLE, D_WRITE, D_START, D_WAIT, D_READ, D_RULES, D_DECIDE, D_SHIFT, D_HALVE, D_FINISH
   } drive_t;
 
   drive_t      drive;
@@ -699,19 +732,23 @@ module tap_sequencer #(
   // Job arguments and results
   logic [2:0]        column_code;
   logic [31:0]       measure_noise;
-  logic [7:0][16:0]  follow_in;
-  logic [7:0][31:0]  engine_steps;
+  logic [16:0]       follow_ram [8];
+  logic [31:0]       steps_ram [8];
   logic              follow_done, measure_ready, measure_take;
 
   logic              pair_ready, pair_take, pair_drop, pair_drop_pending;
   logic [31:0]       pair_rho, pair_total, pair_spectrum;
   logic              pair_jump, pair_widest, pair_narrowed, pair_capture_pending, pair_captured, pair_settled;
   logic              pair_within;
-  logic [7:0][31:0]  pair_raw;
+  // Raw steps of the pair closes, two banks so that a step can clamp one while the next pair fills the other
+  logic [31:0]       raw_ram [16];
+  logic              raw_bank;
+  logic [1:0]        raw_live;
   logic [4:0]        pair_evaluations;
   logic [32:0]       pair_cycles;
   logic [2:0]        shift_amount;
   logic [2:0]        raw_index;
+  logic [1:0]        rule_wait;
 
   // Gain shift: one more halving for each factor of four of total over residual, at most four
   function automatic logic [2:0] gain_shift(input logic [31:0] total, input logic [31:0] measure);
@@ -725,75 +762,81 @@ module tap_sequencer #(
     return shift;
   endfunction
 
-  // Residual channel of the end of the measurement, formed in three register stages: operands, sum,
-  // saturation
+  // Residual channel of the end of the measurement, formed in three register stages: the sum with
+  // its rounding half and the two sides, the whole sum, the rounded sum plus the pre-canceller
   wire [2:0]  channel_lag  = 3'((write_index - 6'd1) >> 1);
   wire        channel_imag = !write_index[0];
-  logic signed [27:0] channel_sums;
-  logic signed [23:0] channel_plus, channel_minus, channel_base;
+  wire [27:0] channel_read = residual_live[{channel_imag, channel_lag}] ? residual_ram[{channel_imag, channel_lag}] : '0;
+  logic signed [28:0] channel_sums;
+  logic signed [24:0] channel_sides;
+  logic signed [23:0] channel_base, channel_base_late;
+  logic signed [29:0] channel_whole;
   logic signed [31:0] channel_total;
   wire  [23:0]        channel_word = sat24(channel_total);
 
   always_ff @(posedge dp_clk) begin
-    channel_sums  <= $signed(channel_imag ? residual_sum_q[channel_lag] : residual_sum_i[channel_lag]);
-    channel_plus  <= $signed(channel_imag ? plus_q[channel_lag] : plus_i[channel_lag]);
-    channel_minus <= $signed(channel_imag ? snap_q[channel_lag] : snap_i[channel_lag]);
-    channel_base  <= $signed(channel_imag ? precancel_q[channel_lag] : precancel_i[channel_lag]);
-    channel_total <= rnd32(32'(channel_sums) + 32'(channel_plus) + 32'(channel_minus), 3'd4) + 32'(channel_base);
+    channel_sums      <= 29'($signed(channel_read)) + 29'sd8;
+    channel_sides     <= 25'($signed(plus_ram[{channel_imag, channel_lag}])) +
+                         25'($signed(snap_ram[{channel_imag, channel_lag}]));
+    channel_base      <= $signed(channel_imag ? cfg_load_q[channel_lag] : cfg_load_i[channel_lag]);
+    channel_whole     <= 30'(channel_sums) + 30'(channel_sides);
+    channel_base_late <= channel_base;
+    channel_total     <= 32'(channel_whole >>> 4) + 32'(channel_base_late);
   end
 
   // Mailbox word of the current write
   wire [2:0]  write_lag    = 3'((write_index - 6'd2) >> 1);
   wire        write_imag   = write_index[0];
   wire [2:0]  write_code   = write_index[2:0];
-  wire [23:0] column_value = write_index < 6'd18 ? (write_imag ? plus_q[write_lag] : plus_i[write_lag])
-                                                 : (write_imag ? snap_q[write_lag] : snap_i[write_lag]);
+  wire [23:0] column_value = write_index < 6'd18 ? plus_ram[{write_imag, write_lag}]
+                                                 : snap_ram[{write_imag, write_lag}];
   wire [16:0] step_offset  = 17'({1'b0, codes[write_code]}) - 17'({1'b0, anchor[write_code]});
 
   logic [5:0]  write_addr;
-  logic [63:0] write_word;
+  // Every argument fits a signed 33-bit word, widened on the way out
+  logic [32:0] write_word;
   always_comb begin
     write_addr = MBOX_CODES_IN + write_index;
     write_word = '0;
     case (kernel)
       KERNEL_SET_COLUMN: begin
         write_addr = write_index == 6'd0 ? MBOX_CODE : write_index == 6'd1 ? MBOX_DELTA : 6'd14 + write_index;
-        write_word = write_index == 6'd0 ? (job == JOB_REPAIR ? 64'd7 : 64'(column_code)) :
-                     write_index == 6'd1 ? 64'(delta) :
-                     job == JOB_REPAIR   ? 64'd0 : 64'($signed(column_value));
+        write_word = write_index == 6'd0 ? (job == JOB_REPAIR ? 33'd7 : 33'(column_code)) :
+                     write_index == 6'd1 ? 33'(delta) :
+                     job == JOB_REPAIR   ? 33'd0 : 33'($signed(column_value));
       end
       KERNEL_MEASURE_SOLVE: begin
         write_addr = write_index == 6'd0 ? MBOX_NOISE : 6'd15 + write_index;
-        write_word = job == JOB_REPAIR   ? 64'd0 :
-                     write_index == 6'd0 ? 64'(measure_noise) : 64'd0;
+        write_word = job == JOB_REPAIR   ? 33'd0 :
+                     write_index == 6'd0 ? 33'(measure_noise) : 33'd0;
       end
       KERNEL_PROJECT: begin
         write_addr = MBOX_NARROWED;
-        write_word = 64'(pair_narrowed);
+        write_word = 33'(pair_narrowed);
       end
-      KERNEL_STEP:         write_word = 64'($signed(step_offset));
-      KERNEL_CHANGE_LIMIT: write_word = 64'($signed(pair_raw[write_code]));
-      KERNEL_FOLLOW:       write_word = 64'($signed(follow_in[write_code]));
+      KERNEL_STEP:         write_word = 33'($signed(step_offset));
+      KERNEL_CHANGE_LIMIT: write_word = 33'($signed(raw_ram[{raw_bank, write_code}]));
+      KERNEL_FOLLOW:       write_word = 33'($signed(follow_ram[write_code]));
       default: ;
     endcase
   end
 
   // Mailbox write pipeline
-  logic [1:0]       write_pipe;
-  logic [1:0][5:0]  write_addr_pipe;
-  logic [1:0][63:0] write_word_pipe;
-  logic [1:0]       write_channel_pipe;
+  logic [2:0]       write_pipe;
+  logic [2:0][5:0]  write_addr_pipe;
+  logic [2:0][32:0] write_word_pipe;
+  logic [2:0]       write_channel_pipe;
   wire              write_channel = kernel == KERNEL_MEASURE_SOLVE && job != JOB_REPAIR && write_index != 6'd0;
 
   always_ff @(posedge dp_clk) begin
     if (dp_rst) begin
       write_pipe <= '0;
     end else begin
-      write_pipe <= {write_pipe[0], drive == D_WRITE && write_index != writes_of(kernel)};
+      write_pipe <= {write_pipe[1:0], drive == D_WRITE && write_index != writes_of(kernel)};
     end
-    write_addr_pipe    <= {write_addr_pipe[0], write_addr};
-    write_word_pipe    <= {write_word_pipe[0], write_word};
-    write_channel_pipe <= {write_channel_pipe[0], write_channel};
+    write_addr_pipe    <= {write_addr_pipe[1:0], write_addr};
+    write_word_pipe    <= {write_word_pipe[1:0], write_word};
+    write_channel_pipe <= {write_channel_pipe[1:0], write_channel};
   end
 
   function automatic logic [5:0] writes_of(input logic [3:0] value);
@@ -827,14 +870,30 @@ module tap_sequencer #(
     endcase
   endfunction
 
-  // Spectrum rules of a pair close, on the state that its step will find
-  wire [31:0] drift           = pair_spectrum > baseline_spectrum ? pair_spectrum - baseline_spectrum
-                                                                  : baseline_spectrum - pair_spectrum;
-  wire        rule_jump       = {1'b0, drift} > {3'b0, baseline_spectrum[31:2]} + 33'd256;
-  wire [31:0] spectrum_margin = {2'b0, reference_spectrum[31:2]} + 32'd256;
-  wire        rule_widest     = {1'b0, pair_spectrum} + {1'b0, spectrum_margin} < {1'b0, reference_spectrum};
-  wire [31:0] reference_next  = rule_widest ? pair_spectrum : reference_spectrum;
-  wire        rule_narrow     = {1'b0, pair_spectrum} > {1'b0, reference_next} + {1'b0, spectrum_margin};
+  // Spectrum rules of a pair close, on the state that its step will find, in three register stages.
+  // A pair that becomes the widest is never narrower than itself plus the margin, so the narrow rule
+  // only needs the old reference.
+  logic [31:0] rule_rise, rule_fall, rule_margin, rule_drift;
+  logic [32:0] rule_jump_limit, rule_pair_margin, rule_reference_margin;
+  logic        rule_above, rule_jump, rule_widest, rule_beyond;
+
+  always_ff @(posedge dp_clk) begin
+    rule_rise       <= pair_spectrum - baseline_spectrum;
+    rule_fall       <= baseline_spectrum - pair_spectrum;
+    rule_above      <= pair_spectrum > baseline_spectrum;
+    rule_jump_limit <= {3'b0, baseline_spectrum[31:2]} + 33'd256;
+    rule_margin     <= {2'b0, reference_spectrum[31:2]} + 32'd256;
+
+    rule_drift            <= rule_above ? rule_rise : rule_fall;
+    rule_pair_margin      <= {1'b0, pair_spectrum} + {1'b0, rule_margin};
+    rule_reference_margin <= {1'b0, reference_spectrum} + {1'b0, rule_margin};
+
+    rule_jump   <= {1'b0, rule_drift} > rule_jump_limit;
+    rule_widest <= rule_pair_margin < {1'b0, reference_spectrum};
+    rule_beyond <= {1'b0, pair_spectrum} > rule_reference_margin;
+  end
+
+  wire        rule_narrow     = !rule_widest && rule_beyond;
   wire        rule_new_narrow = rule_narrow && (rule_jump || !narrowed);
   wire        rule_capture    = rule_narrow && !rule_new_narrow && capture_pending;
   wire        rule_settled    = !rule_jump && !rule_new_narrow;
@@ -854,12 +913,14 @@ module tap_sequencer #(
       first_done        <= 1'b0;
       read_wait         <= 1'b0;
       raw_index         <= '0;
+      raw_bank          <= 1'b0;
+      raw_live          <= '0;
       shift_amount      <= '0;
     end else begin
       eng_start     <= 1'b0;
-      mbox_wr_en    <= write_pipe[1];
-      mbox_wr_addr  <= write_addr_pipe[1];
-      mbox_wr_data  <= write_channel_pipe[1] ? 64'($signed(channel_word)) : write_word_pipe[1];
+      mbox_wr_en    <= write_pipe[2];
+      mbox_wr_addr  <= write_addr_pipe[2];
+      mbox_wr_data  <= write_channel_pipe[2] ? 64'($signed(channel_word)) : 64'($signed(write_word_pipe[2]));
       job_pop       <= 1'b0;
       follow_done   <= 1'b0;
       ref_from_pair <= 1'b0;
@@ -905,7 +966,7 @@ module tap_sequencer #(
         end
 
         // Arguments into the mailbox while the engine is idle
-        // Words go out two cycles after their index, when the channel stages have them
+        // Words go out four cycles after their index, when the channel stages have them
         D_WRITE: begin
           if (write_index == writes_of(kernel)) begin
             if (write_pipe == '0)
@@ -951,13 +1012,13 @@ module tap_sequencer #(
                 endcase
               KERNEL_CHANGE_LIMIT:
                 pair_within <= mbox_rd_data[0];
-              default:
-                engine_steps[read_index[2:0]] <= mbox_rd_data[31:0];
+              default: ;
             endcase
             if (read_index == reads_of(kernel) - 4'd1) begin
               raw_index <= '0;
               if (kernel == KERNEL_PAIR_MEASURE) begin
-                drive <= D_DECIDE;
+                rule_wait <= '0;
+                drive     <= D_RULES;
               end else if (kernel == KERNEL_CHANGE_LIMIT) begin
                 pair_evaluations <= pair_evaluations + 5'd1;
                 pair_cycles      <= pair_cycles + WORK_CHANGE_LIMIT;
@@ -973,6 +1034,12 @@ module tap_sequencer #(
         end
 
         // Spectrum rules, then the kernels that they call for
+        D_RULES: begin
+          rule_wait <= rule_wait + 2'd1;
+          if (rule_wait == 2'd3)
+            drive <= D_DECIDE;
+        end
+
         D_DECIDE: begin
           pair_jump            <= rule_jump;
           pair_widest          <= rule_widest;
@@ -983,7 +1050,8 @@ module tap_sequencer #(
           pair_settled         <= rule_settled;
           pair_cycles          <= pair_cycles + (rule_capture ? WORK_CAPTURE : 33'd0) +
                                   (rule_settled ? WORK_PROJECTION + WORK_STEP : 33'd0);
-          pair_raw             <= '0;
+          raw_bank             <= !raw_bank;
+          raw_live[!raw_bank]  <= 1'b0;
           write_index          <= '0;
           if (rule_capture) begin
             kernel <= KERNEL_HELD_CROSS;
@@ -998,7 +1066,7 @@ module tap_sequencer #(
 
         // Gain shift on the raw steps, one code a cycle
         D_SHIFT: begin
-          pair_raw[raw_index] <= rnd32(engine_steps[raw_index], shift_amount);
+          raw_live[raw_bank] <= 1'b1;
           raw_index <= raw_index + 3'd1;
           if (raw_index == 3'd7) begin
             write_index <= '0;
@@ -1016,7 +1084,6 @@ module tap_sequencer #(
           if (pair_within) begin
             drive <= D_FINISH;
           end else begin
-            pair_raw[raw_index] <= rnd32(pair_raw[raw_index], 3'd1);
             raw_index <= raw_index + 3'd1;
             if (raw_index == 3'd7) begin
               write_index <= '0;
@@ -1063,6 +1130,18 @@ module tap_sequencer #(
     end
   end
 
+  // Write the engine's results into their RAMs
+  wire read_steps = drive == D_READ && read_wait && kernel != KERNEL_PAIR_MEASURE && kernel != KERNEL_CHANGE_LIMIT;
+  wire [31:0] raw_halve = 32'(rnd32(raw_ram[{raw_bank, raw_index}], 3'd1));
+  always_ff @(posedge dp_clk) begin
+    if (!dp_rst && read_steps)
+      steps_ram[read_index[2:0]] <= mbox_rd_data[31:0];
+    if (!dp_rst && drive == D_SHIFT)
+      raw_ram[{raw_bank, raw_index}] <= rnd32(steps_ram[raw_index], shift_amount);
+    else if (!dp_rst && drive == D_HALVE && !pair_within)
+      raw_ram[{raw_bank, raw_index}] <= raw_halve;
+  end
+
   // ---------------------------------------------------------------------------
   // Ramp straight line: trunc((target - code) * STEP_LIMIT / largest), a code at a time
 
@@ -1073,14 +1152,14 @@ module tap_sequencer #(
   logic [1:0]       ramp_stage;
   logic [16:0]      ramp_largest;
   logic [28:0]      ramp_numerator;
-  logic [12:0]      ramp_quotient;
+  logic [11:0]      ramp_quotient;
   logic [16:0]      ramp_distance;
   logic             ramp_negative;
 
   wire [16:0] ramp_difference = 17'({1'b0, target[ramp_code[2:0]]}) - 17'({1'b0, codes[ramp_code[2:0]]});
   wire [16:0] ramp_magnitude  = ramp_difference[16] ? -ramp_difference : ramp_difference;
-  wire [40:0] ramp_divisor    = 41'(ramp_largest) << ramp_bit;
-  wire        ramp_fits       = 41'(ramp_numerator) >= ramp_divisor;
+  logic [29:0] ramp_divisor;
+  wire         ramp_fits      = 30'(ramp_numerator) >= ramp_divisor;
 
   always_ff @(posedge dp_clk) begin
     if (dp_rst || ramp_dirty) begin
@@ -1120,10 +1199,10 @@ module tap_sequencer #(
 
         // Distance times the limit by shift and add
         2'd2: begin
-          if (step_limit[ramp_bit])
-            ramp_numerator <= ramp_numerator + (29'(ramp_distance) << ramp_bit);
+          ramp_numerator <= {ramp_numerator[27:0], 1'b0} + (step_limit[ramp_bit] ? 29'(ramp_distance) : 29'd0);
           ramp_bit <= ramp_bit - 4'd1;
           if (ramp_bit == 4'd0) begin
+            ramp_divisor <= {1'b0, ramp_largest, 12'd0};
             ramp_bit   <= 4'd12;
             ramp_stage <= 2'd3;
           end
@@ -1133,12 +1212,13 @@ module tap_sequencer #(
         2'd3: begin
           if (ramp_fits) begin
             ramp_numerator <= ramp_numerator - 29'(ramp_divisor);
-            ramp_quotient  <= ramp_quotient | (13'd1 << ramp_bit);
           end
+          ramp_quotient <= {ramp_quotient[10:0], ramp_fits};
+          ramp_divisor  <= ramp_divisor >> 1;
           ramp_bit <= ramp_bit - 4'd1;
           if (ramp_bit == 4'd0) begin
-            ramp_step[ramp_code[2:0]] <= ramp_negative ? -17'({ramp_quotient[12:1], ramp_fits})
-                                                       : 17'({ramp_quotient[12:1], ramp_fits});
+            ramp_step[ramp_code[2:0]] <= ramp_negative ? -17'({ramp_quotient[11:0], ramp_fits})
+                                                       : 17'({ramp_quotient[11:0], ramp_fits});
             ramp_stage <= 2'd1;
             ramp_code  <= ramp_code + 4'd1;
             if (ramp_code == 4'd7)
@@ -1167,8 +1247,7 @@ module tap_sequencer #(
       mul_product <= '0;
       mul_bit     <= 4'd15;
     end else if (mul_busy) begin
-      if (mul_margin[mul_bit])
-        mul_product <= mul_product + (48'(mul_value) << mul_bit);
+      mul_product <= {mul_product[46:0], 1'b0} + (mul_margin[mul_bit] ? 48'(mul_value) : 48'd0);
       mul_bit <= mul_bit - 4'd1;
       if (mul_bit == 4'd0)
         mul_busy <= 1'b0;
@@ -1195,21 +1274,24 @@ module tap_sequencer #(
         div_bit      <= 5'd15;
       end
     end else begin
-      if (div_setting[div_bit[3:0]])
-        div_product <= div_product + (48'(div_baseline) << div_bit[3:0]);
+      div_product <= {div_product[46:0], 1'b0} + (div_setting[div_bit[3:0]] ? 48'(div_baseline) : 48'd0);
       div_bit <= div_bit == 5'd0 ? 5'd16 : div_bit - 5'd1;
     end
     if (div_bit == 5'd16)
       div_threshold <= div_product[47:44] != '0 ? 32'hffff_ffff : div_product[43:12];
   end
-  wire   mul_ready  = !mul_busy && !mul_start;
+  // The steps read the product's comparisons, which are registered, two cycles after it is done
+  logic [1:0]  mul_settle;
+  logic [31:0] mul_saturated;
+  logic        mul_record_good, mul_quiet, mul_remeasure_fail;
+  wire   mul_ready  = !mul_busy && !mul_start && mul_settle == 2'b11;
 
   // ---------------------------------------------------------------------------
   // Steps at the act slot
 
   typedef enum logic [5:0] {
     C_IDLE, C_START, C_LIMIT, C_LIMIT_DONE, C_DISPATCH, C_MOVE, C_ISSUE,
-    C_MEASURE, C_REFINE, C_PRECANCEL, C_MEASURE_STEP, C_RESIDUAL_SUM, C_END_PREPARE, C_END_TARGET, C_END_WAIT,
+    C_MEASURE, C_PRECANCEL, C_MEASURE_STEP, C_RESIDUAL_SUM, C_END_PREPARE, C_END_TARGET, C_END_WAIT,
     C_RAMP_BODY, C_RAMP_CLAMP, C_RAMP_DONE,
     C_TRACK, C_PAIR_WAIT, C_PAIR_ACT, C_PAIR_RULES, C_PAIR_RECORDED, C_PAIR_CLAMP, C_PAIR_DONE,
     C_PAIR_CONVERGED, C_SNAP_CLOSE, C_REMEASURE_CHECK, C_TRACK_SYNC,
@@ -1225,10 +1307,10 @@ module tap_sequencer #(
   logic [31:0]      record_value;
   logic [1:0]       record_kind;
   logic             record_force, record_good;
-  logic [7:0][16:0] record_step;
+  logic             record_zero;
   logic             update_issue;
   logic [7:0][15:0] issue_codes;
-  logic [7:0][31:0] step_raw;
+  logic             step_from_ramp, step_bank, step_live;
   logic [4:0]       step_dither;
   logic [32:0]      after_work;
   logic             pair_late;
@@ -1261,13 +1343,29 @@ module tap_sequencer #(
 
   wire events_apply = idle_point && !update_issue && !decide_pending;
 
-  // Clamp of one code of an update, by the step limit and the reach of the last good codes, in two
-  // stages: the limits of code_index, then the clamp of the code before it
+  // Clamp of one code of an update, by the step limit and the reach of the last good codes, in three
+  // stages: the limits of code_index, the moved code, then the clamp of the code two before it
   wire [2:0]          clamp_code  = code_index[2:0];
-  wire signed [18:0]  clamp_limit = 19'(step_limit) - 19'(step_dither);
-  wire signed [18:0]  clamp_reach = 19'(reach_codes) - 19'(step_dither);
+  // Limits of the ramp (no dither) and of a pair (with the dither), registered from the settings
+  logic signed [18:0] limit_ramp, limit_pair, limit_ramp_neg, limit_pair_neg, reach_ramp, reach_pair;
+  always_ff @(posedge dp_clk) begin
+    limit_ramp     <= 19'(step_limit);
+    limit_pair     <= 19'(step_limit) - 19'(dither);
+    limit_ramp_neg <= -19'(step_limit);
+    limit_pair_neg <= 19'(dither) - 19'(step_limit);
+    reach_ramp     <= 19'(reach_codes);
+    reach_pair     <= 19'(reach_codes) - 19'(dither);
+  end
+
+  wire signed [18:0]  clamp_limit = step_from_ramp ? limit_ramp : limit_pair;
+  wire signed [18:0]  clamp_floor = step_from_ramp ? limit_ramp_neg : limit_pair_neg;
+  wire signed [18:0]  clamp_reach = step_from_ramp ? reach_ramp : reach_pair;
   wire signed [18:0]  clamp_good  = 19'({3'b0, last_good[clamp_code]});
-  wire signed [31:0]  clamp_raw   = $signed(step_raw[clamp_code]);
+  wire signed [31:0]  clamp_raw   = step_from_ramp ? 32'($signed(ramp_step[clamp_code])) :
+                                    step_live ? $signed(raw_ram[{step_bank, clamp_code}]) : '0;
+  wire               raw_above   = !clamp_raw[31] && clamp_raw[30:19] != '0;
+  wire               raw_below   = clamp_raw[31] && clamp_raw[30:19] != '1;
+  wire signed [19:0]  clamp_raw20 = raw_above ? 20'sh7ffff : raw_below ? 20'sh80000 : clamp_raw[19:0];
   wire signed [18:0]  clamp_low_d = clamp_good - clamp_reach > 19'(step_dither) ? clamp_good - clamp_reach
                                                                                 : 19'(step_dither);
   wire signed [18:0]  clamp_high_d = clamp_good + clamp_reach < 19'sd65535 - 19'(step_dither)
@@ -1276,17 +1374,32 @@ module tap_sequencer #(
   logic signed [18:0] clamp_value, clamp_low, clamp_high, clamp_code_value;
   logic [2:0]         clamp_index;
   always_ff @(posedge dp_clk) begin
-    clamp_value      <= clamp_raw > 32'(clamp_limit)  ? clamp_limit :
-                        clamp_raw < -32'(clamp_limit) ? -clamp_limit : 19'(clamp_raw);
+    clamp_value      <= clamp_raw20 > 20'(clamp_limit) ? clamp_limit :
+                        clamp_raw20 < 20'(clamp_floor) ? clamp_floor : clamp_raw20[18:0];
     clamp_low        <= clamp_low_d;
     clamp_high       <= clamp_high_d;
     clamp_code_value <= 19'({3'b0, codes[clamp_code]});
     clamp_index      <= clamp_code;
   end
 
-  wire signed [18:0]  clamp_sum   = clamp_code_value + clamp_value;
-  wire signed [18:0]  clamp_next  = clamp_sum < clamp_low ? clamp_low : clamp_sum > clamp_high ? clamp_high : clamp_sum;
-  wire signed [18:0]  clamp_step  = clamp_next - clamp_code_value;
+  // Second stage: the moved code and both distances to its bounds, so that the third stage only
+  // compares and selects
+  logic signed [18:0] clamp_sum, clamp_low_step, clamp_high_step, clamp_bound_low, clamp_bound_high, clamp_wanted;
+  logic [2:0]         clamp_target;
+  always_ff @(posedge dp_clk) begin
+    clamp_sum        <= clamp_code_value + clamp_value;
+    clamp_low_step   <= clamp_low - clamp_code_value;
+    clamp_high_step  <= clamp_high - clamp_code_value;
+    clamp_bound_low  <= clamp_low;
+    clamp_bound_high <= clamp_high;
+    clamp_wanted     <= clamp_value;
+    clamp_target     <= clamp_index;
+  end
+
+  wire                clamp_below = clamp_sum < clamp_bound_low;
+  wire                clamp_above = clamp_sum > clamp_bound_high;
+  wire signed [18:0]  clamp_next  = clamp_below ? clamp_bound_low : clamp_above ? clamp_bound_high : clamp_sum;
+  wire signed [18:0]  clamp_step  = clamp_below ? clamp_low_step : clamp_above ? clamp_high_step : clamp_wanted;
 
   // Distance of a code from the last good codes
   wire [16:0] code_distance = codes[code_index[2:0]] > last_good[code_index[2:0]]
@@ -1301,22 +1414,27 @@ module tap_sequencer #(
                         : target[code_index[2:0]] > codes[code_index[2:0]] ? codes[code_index[2:0]] + 16'(step_limit)
                         : codes[code_index[2:0]] - 16'(step_limit);
 
-  // Least-squares target of the end of the measurement
-  wire signed [33:0] target_sum  = 34'({1'b0, base_codes[code_index[2:0]]}) + 34'($signed(engine_steps[code_index[2:0]]));
-  wire [15:0]        target_code = target_sum < 34'(dither) ? 16'(dither)
-                                 : target_sum > 34'sd65535 - 34'(dither) ? 16'hffff - 16'(dither)
-                                 : target_sum[15:0];
+  // One code of a move or a clamp
+  wire        code_write       = commit == C_MOVE ||
+                                 ((commit == C_RAMP_CLAMP || commit == C_PAIR_CLAMP) && code_index >= 4'd2);
+  wire [2:0]  code_write_index = commit == C_MOVE ? code_index[2:0] : clamp_target;
+  wire [15:0] code_write_value = commit == C_MOVE ? move_code : 16'(clamp_next);
 
-  // Refined pre-canceller, one value a cycle
-  wire signed [24:0] refine_sum = code_index[3]
-      ? 25'($signed(precancel_q[code_index[2:0]])) + 25'($signed(snap_q[code_index[2:0]]))
-      : 25'($signed(precancel_i[code_index[2:0]])) + 25'($signed(snap_i[code_index[2:0]]));
-  wire [23:0] refine_value = sat24(32'(refine_sum));
+  // Measurement point of a code's step: the base codes with one code moved by delta
+  wire [2:0]  offset_code  = commit == C_PRECANCEL ? 3'd0 :
+                             commit == C_MEASURE_STEP ? measure_code[2:0] : measure_code[2:0] + 3'd1;
+  wire [15:0] offset_value = commit == C_MEASURE_STEP ? base_codes[offset_code] - 16'(delta)
+                                                      : base_codes[offset_code] + 16'(delta);
+
+  // Least-squares target of the end of the measurement
+  wire signed [33:0] target_sum  = 34'({1'b0, base_codes[code_index[2:0]]}) + 34'($signed(steps_ram[code_index[2:0]]));
+  wire               target_low  = target_sum[33] || (target_sum[32:16] == '0 && target_sum[15:0] < 16'(dither));
+  wire               target_high = !target_sum[33] && (target_sum[32:16] != '0 || target_sum[15:0] > 16'hffff - 16'(dither));
+  wire [15:0]        target_code = target_low ? 16'(dither) : target_high ? 16'hffff - 16'(dither) : target_sum[15:0];
 
   // Plus and minus sides of one value of a code's step
-  wire [27:0] residual_term = code_index[3]
-      ? 28'($signed(plus_q[code_index[2:0]])) + 28'($signed(snap_q[code_index[2:0]]))
-      : 28'($signed(plus_i[code_index[2:0]])) + 28'($signed(snap_i[code_index[2:0]]));
+  wire [27:0] residual_term = 28'($signed(plus_ram[code_index])) +
+                              28'($signed(snap_ram[code_index]));
 
   // Snapshot membership of the front window
   wire front_member = snap_open && precedes(snap_slot, front_start);
@@ -1327,17 +1445,20 @@ module tap_sequencer #(
   wire        early_clean   = !precedes(front_start, clean_after) && !precedes(front_due, clean_after) && !front_stale;
   wire        early_member  = snap_open && precedes(snap_slot, front_start);
   wire        early_closing = snap_open && front_start == snap_last_start && (snap_held || snap_done);
-  wire [31:0] early_rho     = snap_done ? snap_rho : snap_rho_q;
-  wire [31:0] early_total   = snap_done ? snap_total : snap_total_q;
+  wire [31:0] early_rho     = snap_rho;
+  wire [31:0] early_total   = snap_total;
   wire        early_retake  = {2'b0, early_total} > {early_rho, 2'b00} && retakes < RETAKE_LIMIT;
-  wire [27:0] early_excess  = 28'((early_total > early_rho ? early_total - early_rho : 32'd0) >> 4);
-  wire        early_remeasure_fail =
-      {1'b0, early_rho} > {1'b0, div_threshold} + {5'b0, early_excess};
+  // The re-measure fails when rho > B * DIV_MARGIN + (total - rho) / 16 (floored, for total above rho),
+  // which for integers is 17 rho > total + 16 B * DIV_MARGIN. This form keeps the subtraction and its
+  // shift off the path from the estimator's ports.
+  wire [37:0] early_rho17   = {2'b0, early_rho, 4'b0} + 38'(early_rho);
+  wire [37:0] early_bound   = 38'(early_total) + {2'b0, div_threshold, 4'b0};
+  wire        early_remeasure_fail = early_total > early_rho ? early_rho17 > early_bound : early_rho > div_threshold;
   wire        early_snapshot_phase = phase_q == PHASE_SNAPSHOT || phase_q == PHASE_REMEASURE;
   wire        early_skipped = !precedes(front_due, clean_after) && front_stale && early_member;
   wire        early_request = !snap_wanted && front_valid && (
       (phase_q == PHASE_LOAD && readback_done && !precedes(front_due, clean_after)) ||
-      (phase_q == PHASE_MEASURE && codes == target && (
+      (phase_q == PHASE_MEASURE && at_target && (
           early_skipped ||
           (early_clean && measure_code > -5'sd3 && !front_pre && early_member) ||
           (early_clean && (measure_code > -5'sd3 ? front_pre : 1'b1) && early_closing && measure_code >= 0 &&
@@ -1351,29 +1472,128 @@ module tap_sequencer #(
   // Steps that load the canceller, decided at the start of their slot: the baseline and the
   // refinements of the measurement, and the close of the canceller snapshot or of a re-measure
   // that keeps the baseline
+  // The pre-canceller of the measurement is the load in force, which only its own steps change
   logic [7:0][23:0] early_w_i, early_w_q, early_refined_i, early_refined_q;
-  assign early_w_i = snap_done ? snap_w_i : snap_i;
-  assign early_w_q = snap_done ? snap_w_q : snap_q;
+  assign early_w_i = snap_w_i;
+  assign early_w_q = snap_w_q;
   for (genvar k = 0; k < 8; k++) begin : g_refine
-    assign early_refined_i[k] = sat24(32'($signed(precancel_i[k])) + 32'($signed(early_w_i[k])));
-    assign early_refined_q[k] = sat24(32'($signed(precancel_q[k])) + 32'($signed(early_w_q[k])));
+    assign early_refined_i[k] = sat25(25'($signed(cfg_load_i[k])) + 25'($signed(early_w_i[k])));
+    assign early_refined_q[k] = sat25(25'($signed(cfg_load_q[k])) + 25'($signed(early_w_q[k])));
   end
-  wire early_precancel = phase_q == PHASE_MEASURE && codes == target && early_clean && early_closing &&
+  wire early_precancel = phase_q == PHASE_MEASURE && at_target && early_clean && early_closing &&
                          measure_code < 0 && (measure_code == -5'sd3 || front_pre);
   wire early_load      = early_snapshot_phase && early_clean && early_closing &&
                          (phase_q == PHASE_SNAPSHOT || !early_remeasure_fail);
 
+  // Canceller load registers, one writer
+  wire early_cfg_fire = commit == C_IDLE && front_valid && !front_pop && slot == front_due && !early_cfg_sent &&
+                        (early_precancel || early_load);
+  wire cfg_load_en    = early_cfg_fire ||
+                        (commit == C_PRECANCEL && !early_cfg_sent) ||
+                        (commit == C_SNAP_CLOSE && !(phase_q == PHASE_REMEASURE && !close_checked) && !early_cfg_sent);
+  wire cfg_refined    = commit == C_SNAP_CLOSE ? 1'b0 :
+                        early_cfg_fire ? !(measure_code == -5'sd3 || early_load) : measure_code != -5'sd3;
+
+  always_ff @(posedge dp_clk) begin
+    if (dp_rst) begin
+      cfg_load_i <= '0;
+      cfg_load_q <= '0;
+    end else if (cfg_load_en) begin
+      cfg_load_i <= cfg_refined ? early_refined_i : early_w_i;
+      cfg_load_q <= cfg_refined ? early_refined_q : early_w_q;
+    end
+  end
+
   // Last window of a snapshot that starts at this slot
-  wire [31:0] snap_last_at = (slot & ~(window_span - 32'd1)) + window_span + (32'(snap_last) << window_log2);
-  wire [32:0] work_start     = later_cycle(engine_free, sums_in);
-  wire [32:0] snapshot_start = later_cycle(engine_free, sums_in - SUMS_READY_CYCLES + SNAPSHOT_READY);
+  logic [31:0] snap_mask, snap_offset;
+  always_ff @(posedge dp_clk) begin
+    snap_mask   <= ~(window_span - 32'd1);
+    snap_offset <= window_span + (32'(snap_last) << window_log2);
+  end
+  wire [31:0] snap_last_at = (slot & snap_mask) + snap_offset;
+  // Engine schedule, registered. The steps read these at least two cycles after engine_free, sums_in
+  // or pair_cycles last changed.
+  logic [32:0] work_start, snapshot_start;
+  logic [31:0] measure_half, pair_half;
+  always_ff @(posedge dp_clk) begin
+    work_start     <= later_cycle(engine_free, sums_in);
+    snapshot_start <= later_cycle(engine_free, sums_in + (SNAPSHOT_READY - SUMS_READY_CYCLES));
+    measure_half   <= 32'((snapshot_start + WORK_MEASURE_END + 33'd1) >> 1);
+    pair_half      <= 32'((work_start + pair_cycles + 33'd1) >> 1);
+  end
+
+  // Sums that the steps read many cycles after their inputs settle: the reach of a requested limit
+  // (set only between steps), the baseline lowered toward a record (read after the record's product),
+  // and the engine-free count at the act slot (read only by a step that queued work, long after
+  // act_slot and engine_free were set)
+  logic [15:0] requested_reach;
+  logic [31:0] baseline_gap, baseline_lowered;
+  logic        record_below;
+  logic [32:0] engine_free_base;
+  always_ff @(posedge dp_clk) begin
+    requested_reach  <= reach_of(reach_updates(window_log2), requested_limit);
+    record_below     <= record_value < baseline_q;
+    baseline_gap     <= (baseline_q - record_value) >> 3;
+    baseline_lowered <= baseline_q - baseline_gap;
+    engine_free_base <= later_cycle(engine_free, {act_slot, 1'b0});
+  end
+
+  // Act slot of a step: the later of its result slot and the slot that the engine gives
+  wire [31:0] act_candidate = commit == C_START ? act_slot : commit == C_END_TARGET ? measure_half : pair_half;
+  wire [31:0] act_later     = later(result_slot, act_candidate);
+  wire        act_passed    = precedes(result_slot, slot) && precedes(act_candidate, slot);
   wire [3:0]  issue_frames = count_frames(issue_codes, issued);
-  wire [31:0] noise_step   = snap_total_q > snap_rho_q ? snap_total_q - snap_rho_q : 32'd0;
-  wire [39:0] noise_total  = noise_sum + 40'(noise_step);
+  // Noise of the snapshot, registered. A step reads it at least two cycles after snap_done.
+  logic [31:0] noise_step;
+  logic [39:0] noise_total;
+  always_ff @(posedge dp_clk) begin
+    noise_step  <= snap_total > snap_rho ? snap_total - snap_rho : 32'd0;
+    noise_total <= noise_sum + 40'(noise_step);
+  end
 
   wire [2:0]         follow_code   = 3'(follow_index - 4'd1);
-  wire signed [33:0] follow_sum    = 34'({1'b0, anchor[follow_code]}) + 34'($signed(engine_steps[follow_code]));
-  wire [15:0]        follow_anchor = follow_sum < 0 ? 16'd0 : follow_sum > 34'sd65535 ? 16'hffff : follow_sum[15:0];
+  wire signed [33:0] follow_sum    = 34'({1'b0, anchor[follow_code]}) + 34'($signed(steps_ram[follow_code]));
+  wire [15:0]        follow_anchor = follow_sum[33] ? 16'd0 : follow_sum[32:16] != '0 ? 16'hffff : follow_sum[15:0];
+
+  // Compare the product with the values of the three steps that use it
+  always_ff @(posedge dp_clk) begin
+    mul_settle         <= {mul_settle[0], !mul_busy && !mul_start};
+    mul_saturated      <= mul_result;
+    mul_record_good    <= record_value <= mul_saturated;
+    mul_quiet          <= mul_saturated >= run_start_baseline;
+    mul_remeasure_fail <= {1'b0, snap_rho} > {1'b0, mul_saturated} + {5'b0, noise_step[31:4]};
+  end
+
+  // Follow offset of a clamped code, a cycle after the clamp
+  logic              follow_write;
+  logic [2:0]        follow_target;
+  logic signed [18:0] follow_next;
+  always_ff @(posedge dp_clk) begin
+    follow_write  <= !dp_rst && commit == C_PAIR_CLAMP && code_index >= 4'd2;
+    follow_target <= clamp_target;
+    follow_next   <= clamp_next;
+  end
+
+  // Write the anchor. A copy sets anchor_changed, which holds off the follow passes.
+  always_ff @(posedge dp_clk)
+    if (!anchor_copy[3])
+      anchor[anchor_copy[2:0]] <= codes[anchor_copy[2:0]];
+    else if (!dp_rst && follow_index != '0 && !anchor_changed)
+      anchor[follow_code] <= follow_anchor;
+
+  // Write the follow offsets of a pair's clamp
+  always_ff @(posedge dp_clk)
+    if (follow_write)
+      follow_ram[follow_target] <= 17'(follow_next - 19'({3'b0, anchor[follow_target]}));
+
+  // Write the measurement's RAMs
+  wire [27:0] residual_old = residual_live[code_index] ? residual_ram[code_index] : '0;
+  always_ff @(posedge dp_clk) begin
+    if (!dp_rst && commit == C_RESIDUAL_SUM)
+      residual_ram[code_index] <= residual_old + residual_term;
+    if (!plus_copy[4])
+      plus_ram[plus_copy[3:0]] <= snap_ram[plus_copy[3:0]];
+  end
 
   always_ff @(posedge dp_clk) begin
     if (dp_rst) begin
@@ -1385,7 +1605,7 @@ module tap_sequencer #(
       last_good          <= {8{16'h8000}};
       base_codes         <= {8{16'h8000}};
       target             <= {8{16'h8000}};
-      anchor             <= {8{16'h8000}};
+      anchor_copy        <= '0;
       clean_after        <= '0;
       readback_requested <= 1'b0;
       readback_done      <= 1'b0;
@@ -1417,8 +1637,8 @@ module tap_sequencer #(
       retakes            <= '0;
       delta              <= '0;
       noise_sum          <= '0;
-      residual_sum_i     <= '0;
-      residual_sum_q     <= '0;
+      residual_live      <= '0;
+      plus_copy          <= 5'd16;
 
       step_limit         <= 13'd256;
       limit_sent         <= 13'd256;
@@ -1451,8 +1671,6 @@ module tap_sequencer #(
       cfg_valid          <= 1'b0;
       cfg_active         <= 1'b0;
       cfg_adapt          <= 1'b0;
-      cfg_load_i         <= '0;
-      cfg_load_q         <= '0;
       snap_start         <= 1'b0;
       ref_from_snap      <= 1'b0;
       front_pop          <= 1'b0;
@@ -1545,13 +1763,17 @@ module tap_sequencer #(
         return_wait_restore <= 1'b1;
       end
 
+      // Copy the plus side from the snapshot, one value a cycle
+      if (!plus_copy[4])
+        plus_copy <= plus_copy + 5'd1;
+
       // Anchor after the follow passes, one code a cycle, unless a step has set it since
       if (follow_done)
         follow_index <= 4'd8;
       else if (follow_index != '0)
         follow_index <= follow_index - 4'd1;
-      if (follow_index != '0 && !anchor_changed)
-        anchor[follow_code] <= follow_anchor;
+      if (!anchor_copy[3])
+        anchor_copy <= anchor_copy + 4'd1;
 
       // Codes issued by a step, with the guard of their frames
       if (update_issue) begin
@@ -1658,25 +1880,24 @@ module tap_sequencer #(
 
       // Load the canceller at the start of the slot of a step that will load it, because the load
       // applies at the next multiframe boundary, which can be the next slot
-      if (commit == C_IDLE && front_valid && !front_pop && slot == front_due && !early_cfg_sent &&
-          (early_precancel || early_load)) begin
+      if (early_cfg_fire) begin
         cfg_valid      <= 1'b1;
         cfg_active     <= 1'b1;
         cfg_adapt      <= early_load;
         early_cfg_sent <= 1'b1;
         early_cfg_slot <= slot;
-        for (int k = 0; k < 8; k++) begin
-          cfg_load_i[k] <= measure_code == -5'sd3 || early_load ? early_w_i[k] : early_refined_i[k];
-          cfg_load_q[k] <= measure_code == -5'sd3 || early_load ? early_w_q[k] : early_refined_q[k];
-        end
       end
+
+      // Write one code of a move or a clamp
+      if (code_write)
+        codes[code_write_index] <= code_write_value;
 
       case (commit)
         C_IDLE: begin
           if (front_due_now && !front_pop && !detects_before(front_due) && !decide_apply && !return_pending &&
               !host_pending && !ack_pending && !update_issue) begin
             result_slot <= front_due;
-            act_slot    <= later(front_due, front_end + SOLVE_SLOTS);
+            act_slot    <= front_end + SOLVE_SLOTS;
             sums_in     <= {front_end, 1'b0} + SUMS_READY_CYCLES;
             pair_used   <= 1'b0;
             commit      <= C_START;
@@ -1684,6 +1905,7 @@ module tap_sequencer #(
         end
 
         C_START: begin
+          act_slot   <= act_later;
           code_index <= '0;
           distance   <= '0;
           if (early_slot != result_slot)
@@ -1732,7 +1954,7 @@ module tap_sequencer #(
         C_LIMIT_DONE: begin
           if (requested_limit != limit_sent &&
               (requested_limit > limit_sent ||
-               {1'b0, distance} + 18'(dither) <= 18'(reach_of(reach_updates(window_log2), requested_limit)))) begin
+               {1'b0, distance} + 18'(dither) <= 18'(requested_reach))) begin
             limit_sent     <= requested_limit;
             update_pending <= 1'b1;
             if (requested_limit < step_limit) begin
@@ -1747,7 +1969,7 @@ module tap_sequencer #(
         C_DISPATCH: begin
           case (phase_q)
             PHASE_MEASURE:
-              if (codes != target)
+              if (!at_target)
                 commit <= C_MOVE;
               else
                 commit <= C_MEASURE;
@@ -1755,7 +1977,7 @@ module tap_sequencer #(
               record_value  <= front_rho;
               record_kind   <= KIND_RAMP;
               record_force  <= 1'b0;
-              record_step   <= last_step;
+              record_zero   <= 1'b0;
               record_return <= C_RAMP_BODY;
               commit        <= C_RECORD;
             end
@@ -1779,7 +2001,6 @@ module tap_sequencer #(
         end
 
         C_MOVE: begin
-          codes[code_index[2:0]] <= move_code;
           code_index <= code_index + 4'd1;
           if (code_index == 4'd7)
             commit <= C_ISSUE;
@@ -1818,36 +2039,24 @@ module tap_sequencer #(
             snap_open <= 1'b0;
             snap_held <= 1'b0;
             if (measure_code == -5'sd3) begin
-              baseline_q         <= snap_rho_q;
+              baseline_q         <= snap_rho;
               baseline_valid_q   <= 1'b1;
-              baseline_spectrum  <= snap_spectrum_q;
-              reference_spectrum <= snap_spectrum_q;
+              baseline_spectrum  <= snap_spectrum;
+              reference_spectrum <= snap_spectrum;
               narrowed           <= 1'b0;
               capture_pending    <= 1'b0;
-              precancel_i        <= snap_i;
-              precancel_q        <= snap_q;
-              record_value       <= snap_rho_q;
+              record_value       <= snap_rho;
               record_kind        <= KIND_MEASURE;
               record_force       <= 1'b1;
-              record_step        <= '0;
+              record_zero        <= 1'b1;
               record_return      <= C_PRECANCEL;
               commit             <= C_RECORD;
             end else if (measure_code < 0) begin
-              commit <= C_REFINE;
+              commit <= C_PRECANCEL;
             end else begin
               commit <= C_MEASURE_STEP;
             end
           end
-        end
-
-        C_REFINE: begin
-          if (code_index[3])
-            precancel_q[code_index[2:0]] <= refine_value;
-          else
-            precancel_i[code_index[2:0]] <= refine_value;
-          code_index <= code_index + 4'd1;
-          if (code_index == 4'd15)
-            commit <= C_PRECANCEL;
         end
 
         // Load the pre-canceller, and after the last refinement move to the first step
@@ -1856,8 +2065,6 @@ module tap_sequencer #(
             cfg_valid  <= 1'b1;
             cfg_active <= 1'b1;
             cfg_adapt  <= 1'b0;
-            cfg_load_i <= precancel_i;
-            cfg_load_q <= precancel_q;
           end
           clean_after  <= later(clean_after, (result_slot & ~32'd511) + 32'd512);
           measure_code <= measure_code + 5'sd1;
@@ -1865,7 +2072,7 @@ module tap_sequencer #(
           if (measure_code == -5'sd1) begin
             measure_minus <= 1'b0;
             target        <= base_codes;
-            target[0]     <= base_codes[0] + 16'(delta);
+            target[offset_code] <= offset_value;
             commit        <= C_MOVE;
           end else begin
             snap_wanted <= 1'b1;
@@ -1875,7 +2082,7 @@ module tap_sequencer #(
 
         C_MEASURE_STEP: begin
           code_index <= '0;
-          if ({2'b0, snap_total_q} > {snap_rho_q, 2'b00} && retakes < RETAKE_LIMIT) begin
+          if ({2'b0, snap_total} > {snap_rho, 2'b00} && retakes < RETAKE_LIMIT) begin
             // Take the step snapshot again while uncorrelated power buries the step
             retakes     <= retakes + 7'd1;
             snap_wanted <= 1'b1;
@@ -1883,11 +2090,10 @@ module tap_sequencer #(
           end else begin
             noise_sum <= noise_total;
             if (!measure_minus) begin
-              plus_i        <= snap_i;
-              plus_q        <= snap_q;
+              plus_copy     <= '0;
               measure_minus <= 1'b1;
               target        <= base_codes;
-              target[measure_code[2:0]] <= base_codes[measure_code[2:0]] - 16'(delta);
+              target[offset_code] <= offset_value;
               commit        <= C_MOVE;
             end else begin
               column_code     <= measure_code[2:0];
@@ -1907,17 +2113,14 @@ module tap_sequencer #(
 
         // Residual sums of the two sides, one value a cycle, then the next code's plus side
         C_RESIDUAL_SUM: begin
-          if (code_index[3])
-            residual_sum_q[code_index[2:0]] <= residual_sum_q[code_index[2:0]] + residual_term;
-          else
-            residual_sum_i[code_index[2:0]] <= residual_sum_i[code_index[2:0]] + residual_term;
+          residual_live[code_index] <= 1'b1;
           code_index <= code_index + 4'd1;
           if (code_index == 4'd15) begin
             code_index    <= '0;
             measure_code  <= measure_code + 5'sd1;
             measure_minus <= 1'b0;
             target        <= base_codes;
-            target[measure_code[2:0] + 3'd1] <= base_codes[measure_code[2:0] + 3'd1] + 16'(delta);
+            target[offset_code] <= offset_value;
             commit        <= C_MOVE;
           end
         end
@@ -1937,8 +2140,8 @@ module tap_sequencer #(
             if (code_index == 4'd7) begin
               measure_take <= 1'b1;
               ramp_dirty   <= 1'b1;
-              act_slot     <= later(result_slot, 32'((snapshot_start + WORK_MEASURE_END + 33'd1) >> 1));
-              if (precedes(later(result_slot, 32'((snapshot_start + WORK_MEASURE_END + 33'd1) >> 1)), slot))
+              act_slot     <= act_later;
+              if (act_passed)
                 schedule_miss <= 1'b1;
               commit       <= C_END_WAIT;
             end
@@ -1968,9 +2171,9 @@ module tap_sequencer #(
         // Ramp on a straight line to the target
         C_RAMP_BODY: begin
           code_index <= '0;
-          if (codes == target) begin
+          if (at_target) begin
             phase_q        <= PHASE_TRACK;
-            anchor         <= codes;
+            anchor_copy    <= '0;
             anchor_changed <= 1'b1;
             dither_half    <= 1'b0;
             half_count     <= '0;
@@ -1979,8 +2182,7 @@ module tap_sequencer #(
             entering_track <= 1'b1;
             commit         <= C_TRACK_SYNC;
           end else if (ramp_valid && !ramp_dirty) begin
-            for (int j = 0; j < 8; j++)
-              step_raw[j] <= 32'($signed(ramp_step[j]));
+            step_from_ramp <= 1'b1;
             step_dither <= '0;
             moved       <= 1'b0;
             commit      <= C_RAMP_CLAMP;
@@ -1988,14 +2190,13 @@ module tap_sequencer #(
         end
 
         C_RAMP_CLAMP: begin
-          if (code_index != 4'd0) begin
-            codes[clamp_index]     <= 16'(clamp_next);
-            last_step[clamp_index] <= 17'(clamp_step);
+          if (code_index >= 4'd2) begin
+            last_step[clamp_target] <= 17'(clamp_step);
             if (clamp_step != '0)
               moved <= 1'b1;
           end
           code_index <= code_index + 4'd1;
-          if (code_index == 4'd8)
+          if (code_index == 4'd9)
             commit <= C_RAMP_DONE;
         end
 
@@ -2047,7 +2248,7 @@ module tap_sequencer #(
         C_PAIR_WAIT: begin
           if (pair_ready && !decide_apply) begin
             pair_work <= pair_cycles;
-            act_slot  <= later(result_slot, 32'((work_start + pair_cycles + 33'd1) >> 1));
+            act_slot  <= act_later;
             pair_late <= 1'b1;
             commit    <= C_PAIR_ACT;
           end
@@ -2082,13 +2283,13 @@ module tap_sequencer #(
           narrowed        <= pair_narrowed;
           capture_pending <= pair_capture_pending;
           if (pair_captured) begin
-            anchor         <= codes;
+            anchor_copy    <= '0;
             anchor_changed <= 1'b1;
           end
           record_value  <= pair_rho;
           record_kind   <= KIND_TRACK;
           record_force  <= 1'b0;
-          record_step   <= last_step;
+          record_zero   <= 1'b0;
           record_return <= C_PAIR_RECORDED;
           commit        <= C_RECORD;
         end
@@ -2097,7 +2298,9 @@ module tap_sequencer #(
           if (quiet_updates == '0)
             run_start_baseline <= baseline_q;
           quiet_updates <= quiet_updates + 4'd1;
-          step_raw      <= pair_raw;
+          step_from_ramp <= 1'b0;
+          step_bank     <= raw_bank;
+          step_live     <= raw_live[raw_bank];
           step_dither   <= dither;
           bound         <= 1'b0;
           code_index    <= '0;
@@ -2105,15 +2308,13 @@ module tap_sequencer #(
         end
 
         C_PAIR_CLAMP: begin
-          if (code_index != 4'd0) begin
-            codes[clamp_index]     <= 16'(clamp_next);
-            last_step[clamp_index] <= 17'(clamp_step);
-            follow_in[clamp_index] <= 17'(clamp_next - 19'({3'b0, anchor[clamp_index]}));
-            if (clamp_step != clamp_value)
+          if (code_index >= 4'd2) begin
+            last_step[clamp_target] <= 17'(clamp_step);
+            if (clamp_step != clamp_wanted)
               bound <= 1'b1;
           end
           code_index <= code_index + 4'd1;
-          if (code_index == 4'd8)
+          if (code_index == 4'd9)
             commit <= C_PAIR_DONE;
         end
 
@@ -2160,7 +2361,7 @@ module tap_sequencer #(
           if (mul_ready) begin
             if (quiet_updates >= CONVERGED_UPDATES)
               quiet_updates <= '0;
-            if (quiet_updates >= CONVERGED_UPDATES && !converged_q && mul_result >= run_start_baseline) begin
+            if (quiet_updates >= CONVERGED_UPDATES && !converged_q && mul_quiet) begin
               phase_q        <= PHASE_SNAPSHOT;
               snap_wanted    <= 1'b1;
               snap_open      <= 1'b0;
@@ -2188,8 +2389,6 @@ module tap_sequencer #(
               cfg_valid  <= 1'b1;
               cfg_active <= 1'b1;
               cfg_adapt  <= 1'b1;
-              cfg_load_i <= snap_i;
-              cfg_load_q <= snap_q;
             end
             converged_q    <= 1'b1;
             phase_q        <= PHASE_TRACK;
@@ -2205,21 +2404,21 @@ module tap_sequencer #(
         C_REMEASURE_CHECK: begin
           code_index <= '0;
           if (mul_ready) begin
-            if ({1'b0, snap_rho_q} > {1'b0, mul_result} + {5'b0, noise_step[31:4]}) begin
+            if (mul_remeasure_fail) begin
               measure_return <= C_DONE;
               commit         <= C_START_MEASURE;
             end else begin
               // The restored residual becomes the baseline
-              baseline_q        <= snap_rho_q;
+              baseline_q        <= snap_rho;
               baseline_valid_q  <= 1'b1;
-              baseline_spectrum <= snap_spectrum_q;
-              anchor            <= codes;
+              baseline_spectrum <= snap_spectrum;
+              anchor_copy       <= '0;
               anchor_changed    <= 1'b1;
               capture_pending   <= narrowed;
-              record_value      <= snap_rho_q;
+              record_value      <= snap_rho;
               record_kind       <= KIND_RESTORE;
               record_force      <= 1'b1;
-              record_step       <= '0;
+              record_zero       <= 1'b1;
               record_return     <= C_SNAP_CLOSE;
               commit            <= C_RECORD;
             end
@@ -2252,12 +2451,12 @@ module tap_sequencer #(
         C_RECORD_WRITE: begin
           if (mul_ready && !hist_wr_valid) begin
             logic good;
-            good = record_force || record_value <= mul_result;
+            good = record_force || mul_record_good;
             record_good   <= good;
             hist_wr_valid <= 1'b1;
             hist_wr_codes <= codes;
             for (int j = 0; j < 8; j++)
-              hist_wr_steps[j] <= 32'($signed(record_step[j]));
+              hist_wr_steps[j] <= record_zero ? '0 : 32'($signed(last_step[j]));
             hist_wr_rho   <= record_value;
             hist_wr_good  <= good;
             hist_wr_kind  <= record_kind;
@@ -2268,8 +2467,8 @@ module tap_sequencer #(
               held_updates <= '0;
 
               // Lower the baseline an eighth of the way toward a better entry under the reference spectrum
-              if (record_value < baseline_q && !narrowed)
-                baseline_q <= baseline_q - ((baseline_q - record_value) >> 3);
+              if (record_below && !narrowed)
+                baseline_q <= baseline_lowered;
             end
             commit <= record_return;
           end
@@ -2286,8 +2485,7 @@ module tap_sequencer #(
             good_codes       <= codes;
             good_pending     <= 1'b1;
             baseline_valid_q <= 1'b0;
-            residual_sum_i   <= '0;
-            residual_sum_q   <= '0;
+            residual_live    <= '0;
             noise_sum        <= '0;
             retakes          <= '0;
             measure_code     <= -5'sd3;
@@ -2333,7 +2531,7 @@ module tap_sequencer #(
             if (status_step)
               baseline_status <= baseline_q;
             if (after_work != '0)
-              engine_free <= later_cycle(engine_free, {act_slot, 1'b0}) + after_work;
+              engine_free <= engine_free_base + after_work;
             commit          <= C_IDLE;
           end
         end

@@ -18,6 +18,7 @@ module ctrl_host_spi #(
     input  logic [15:0] read_data,
     output logic        read_taken,
     output logic [15:0] read_taken_address,
+    output logic        read_fetch,
     output logic        command_error
 );
 
@@ -55,6 +56,8 @@ module ctrl_host_spi #(
     logic [15:0] fetched;
     logic        fetch;
     logic        refetch;
+
+    assign read_fetch = fetch;
     logic        presented;
     logic [15:0] presented_address;
     logic [15:0] received;

@@ -13,6 +13,7 @@ module ctrl_regs #(
     output logic [15:0]            read_data,
     input  logic                   read_taken,
     input  logic [15:0]            read_taken_address,
+    input  logic                   read_fetch,
     input  logic                   command_error,
 
     output logic [3:0]             cap_waddr,
@@ -70,6 +71,14 @@ module ctrl_regs #(
     input  logic                   divider_aligned,
     input  logic                   divider_fault,
     input  logic [3:0]             divider_slips,
+    input  logic [1:0]             branch_auto,
+    input  logic [1:0][2:0]        tap_phase,
+    input  logic [1:0]             tap_converged,
+    input  logic [1:0]             tap_schedule_miss,
+    input  logic [1:0][31:0]       tap_residual,
+    input  logic [1:0][31:0]       tap_baseline,
+    input  logic [1:0][15:0]       tap_update_count,
+    input  logic [1:0][15:0]       tap_restore_count,
     input  logic                   lock_llc,
     input  logic                   lock_lrc,
     input  logic                   lock_ulc,
@@ -83,6 +92,7 @@ module ctrl_regs #(
     output logic [1:0][15:0]       set_gain_qq,
     output logic [1:0][15:0]       set_gain_qi,
     output logic [1:0][383:0]      set_coef_load,
+    output logic [1:0]             set_auto,
 
     output logic                   host_irq_n
 );
@@ -120,7 +130,7 @@ module ctrl_regs #(
     logic [15:0]      irq_enable;
     logic [15:0]      cfg_applied;
     logic [15:0]      coef_snap_mf;
-    logic [1:0][1:0]  mode;
+    logic [1:0][2:0]  mode;
     logic [383:0]     coef_load [2];
     logic             lock_llc_sync;
     logic             lock_lrc_sync;
@@ -209,7 +219,7 @@ module ctrl_regs #(
             end else if (offset <= 8'h06) begin
                 is_set_register = 1'b1;
                 case (offset)
-                    8'h00: reject_range = write_data[15:2] != '0;
+                    8'h00: reject_range = write_data[15:3] != '0;
                     8'h01: reject_range = write_data < 16'd8 || write_data > 16'd23;
                     8'h02: reject_range = write_data > 16'd255;
                     8'h03: reject_range = write_data > 16'd63;
@@ -343,7 +353,7 @@ module ctrl_regs #(
             coef_load[1] <= '0;
         end else if (write_accepted && branch_space && is_set_register) begin
             case (offset)
-                8'h00: mode[branch] <= write_data[1:0];
+                8'h00: mode[branch] <= write_data[2:0];
                 8'h01: set_mu_shift[branch] <= write_data[4:0];
                 8'h02: set_align_dint[branch] <= write_data[7:0];
                 8'h03: set_align_frac[branch] <= write_data[5:0];
@@ -360,8 +370,31 @@ module ctrl_regs #(
 
     assign set_active = {mode[1][0], mode[0][0]};
     assign set_adapt = {mode[1][1], mode[0][1]};
+    assign set_auto = {mode[1][2], mode[0][2]};
     assign set_coef_load[0] = coef_load[0];
     assign set_coef_load[1] = coef_load[1];
+
+    // Latch the upper halves of the residual and the baseline when their lower half is fetched
+    logic [1:0][15:0] residual_high;
+    logic [1:0][15:0] baseline_high;
+    logic             fetch_branch;
+
+    logic [31:0]      fetch_residual;
+    logic [31:0]      fetch_baseline;
+
+    assign fetch_branch = read_address[15:8] == 8'h02;
+    assign fetch_residual = fetch_branch ? tap_residual[1] : tap_residual[0];
+    assign fetch_baseline = fetch_branch ? tap_baseline[1] : tap_baseline[0];
+
+    always_ff @(posedge ctrl_clk or posedge ctrl_rst) begin
+        if (ctrl_rst) begin
+            residual_high <= '0;
+            baseline_high <= '0;
+        end else if (read_fetch && (read_address[15:8] == 8'h01 || read_address[15:8] == 8'h02)) begin
+            if (read_address[7:0] == 8'h0A) residual_high[fetch_branch] <= fetch_residual[31:16];
+            if (read_address[7:0] == 8'h0C) baseline_high[fetch_branch] <= fetch_baseline[31:16];
+        end
+    end
 
     // Read back
     logic [7:0] read_offset;
@@ -391,15 +424,24 @@ module ctrl_regs #(
         read_data = '0;
         if (read_branch < 2'(BRANCHES)) begin
             case (read_offset)
-                8'h00: read_data = {14'd0, mode[read_branch[0]]};
+                8'h00: read_data = {13'd0, mode[read_branch[0]]};
                 8'h01: read_data = {11'd0, set_mu_shift[read_branch[0]]};
                 8'h02: read_data = {8'd0, set_align_dint[read_branch[0]]};
                 8'h03: read_data = {10'd0, set_align_frac[read_branch[0]]};
                 8'h04: read_data = set_gain_ii[read_branch[0]];
                 8'h05: read_data = set_gain_qq[read_branch[0]];
                 8'h06: read_data = set_gain_qi[read_branch[0]];
-                8'h08: read_data = {12'd0, diverge[read_branch[0]], lost_ref[read_branch[0]],
-                                    branch_adapting[read_branch[0]], branch_active[read_branch[0]]};
+                8'h08: read_data = {11'd0, branch_auto[read_branch[0]], diverge[read_branch[0]],
+                                    lost_ref[read_branch[0]], branch_adapting[read_branch[0]],
+                                    branch_active[read_branch[0]]};
+                8'h09: read_data = {11'd0, tap_schedule_miss[read_branch[0]], tap_converged[read_branch[0]],
+                                    tap_phase[read_branch[0]]};
+                8'h0A: read_data = fetch_residual[15:0];
+                8'h0B: read_data = residual_high[read_branch[0]];
+                8'h0C: read_data = fetch_baseline[15:0];
+                8'h0D: read_data = baseline_high[read_branch[0]];
+                8'h0E: read_data = tap_update_count[read_branch[0]];
+                8'h0F: read_data = tap_restore_count[read_branch[0]];
                 default: begin
                     if (safety_read_hit)
                         read_data = safety_read_data;

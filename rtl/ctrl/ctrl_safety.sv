@@ -44,7 +44,20 @@ module ctrl_safety #(
     input  logic [1:0][1:0]       safety_master_state,
     input  logic [1:0][15:0]      safety_restore_count,
     input  logic [1:0][15:0]      safety_clamp_count,
-    input  logic [1:0][15:0]      safety_drop_count
+    input  logic [1:0][15:0]      safety_drop_count,
+
+    // Requested settings to the tap controllers, ctrl_clk side
+    input  logic                  dp_ready,
+    output logic                  host_start,
+    input  logic                  host_ready,
+    output logic                  host_branch,
+    output logic [12:0]           host_step_limit,
+    output logic [3:0]            host_det_window,
+    output logic [15:0]           host_good_margin,
+    output logic [15:0]           host_div_margin,
+    output logic [15:0]           host_dig_margin,
+    output logic [15:0]           host_ref_floor,
+    output logic [4:0]            host_dither
 );
 
     localparam int BRANCHES = VARIANT == 0 ? 2 : 1;
@@ -121,6 +134,7 @@ module ctrl_safety #(
     logic       write_branch;
     logic [7:0] offset;
     logic       setting;
+    logic       limit_write;
     logic [2:0] select;
     logic       out_of_range;
 
@@ -131,9 +145,11 @@ module ctrl_safety #(
 
     always_comb begin
         setting = 1'b1;
+        limit_write = 1'b0;
         select = 3'd0;
         out_of_range = 1'b0;
         case (offset)
+            8'h80: begin limit_write = 1'b1; out_of_range = write_data < 16'd128 || write_data > 16'd4096; end
             8'h81: begin select = 3'd2; out_of_range = write_data < 16'd8173; end
             8'h82: begin select = 3'd1; out_of_range = write_data < 16'd4096 || write_data > 16'd8192; end
             8'h83: begin select = 3'd0; out_of_range = write_data < 16'd6 || write_data > 16'd10; end
@@ -154,7 +170,8 @@ module ctrl_safety #(
         if (write_hit) begin
             if (!setting && !status_clear) write_error = 2'd2;
             else if (setting && out_of_range) write_error = 2'd1;
-            else if (safety_write_valid || !safety_write_ready || !snapshot_valid) write_error = 2'd3;
+            else if (!snapshot_valid || (!limit_write && (safety_write_valid || !safety_write_ready)))
+                write_error = 2'd3;
         end
     end
 
@@ -166,6 +183,11 @@ module ctrl_safety #(
     logic        host_write;
 
     assign host_write = write_enable && write_hit && write_error == 2'd0;
+
+    // The step limit goes to the tap controller only, which forwards it once it takes effect
+    logic osc_write;
+
+    assign osc_write = host_write && !limit_write;
 
     always_ff @(posedge ctrl_clk or posedge ctrl_rst) begin
         if (ctrl_rst) begin
@@ -191,7 +213,7 @@ module ctrl_safety #(
             if (safety_write_valid && safety_write_ready) begin
                 safety_write_valid <= 1'b0;
             end else if (!safety_write_valid && safety_write_ready) begin
-                if (host_write) begin
+                if (osc_write) begin
                     safety_write_valid <= 1'b1;
                     safety_write_branch <= write_branch;
                     if (status_clear) begin
@@ -215,6 +237,86 @@ module ctrl_safety #(
                     clear_mask <= '0;
                 end
             end
+        end
+    end
+
+    // Requested settings per branch, loaded from the first snapshot after a reset
+    logic             requested_valid;
+    logic [1:0][12:0] requested_step_limit;
+    logic [1:0][3:0]  requested_det_window;
+    logic [1:0][15:0] requested_good_margin;
+    logic [1:0][15:0] requested_div_margin;
+    logic [1:0][15:0] requested_dig_margin;
+    logic [1:0][15:0] requested_ref_floor;
+    logic [1:0][4:0]  requested_dither;
+    logic [1:0]       send_pending;
+    logic             dp_ready_previous;
+    logic             send_branch;
+
+    always_ff @(posedge ctrl_clk or posedge ctrl_rst) begin
+        if (ctrl_rst) begin
+            requested_valid <= 1'b0;
+            requested_step_limit <= '0;
+            requested_det_window <= '0;
+            requested_good_margin <= '0;
+            requested_div_margin <= '0;
+            requested_dig_margin <= '0;
+            requested_ref_floor <= '0;
+            requested_dither <= '0;
+        end else if (safety_status_valid && !requested_valid) begin
+            requested_valid <= 1'b1;
+            requested_step_limit <= safety_step_limit;
+            requested_det_window <= safety_det_window;
+            requested_good_margin <= safety_good_margin;
+            requested_div_margin <= safety_div_margin;
+            requested_dig_margin <= safety_dig_margin;
+            requested_ref_floor <= safety_ref_floor;
+            requested_dither <= safety_dither;
+        end else if (host_write && setting) begin
+            case (offset)
+                8'h80: requested_step_limit[write_branch] <= write_data[12:0];
+                8'h81: requested_div_margin[write_branch] <= write_data;
+                8'h82: requested_good_margin[write_branch] <= write_data;
+                8'h83: requested_det_window[write_branch] <= write_data[3:0];
+                8'h84: requested_ref_floor[write_branch] <= write_data;
+                8'h85: requested_dig_margin[write_branch] <= write_data;
+                default: requested_dither[write_branch] <= write_data[4:0];
+            endcase
+        end
+    end
+
+    // Send a branch's whole request after each setting write and whenever dp_clk comes out of reset
+    // Only the last request counts, so a write never waits for the handshake and is never rejected by it.
+    assign send_branch = !send_pending[0] && BRANCHES == 2;
+    assign host_start = requested_valid && host_ready && send_pending != '0;
+
+    always_ff @(posedge ctrl_clk or posedge ctrl_rst) begin
+        if (ctrl_rst) begin
+            send_pending <= '0;
+            dp_ready_previous <= 1'b0;
+            host_branch <= 1'b0;
+            host_step_limit <= '0;
+            host_det_window <= '0;
+            host_good_margin <= '0;
+            host_div_margin <= '0;
+            host_dig_margin <= '0;
+            host_ref_floor <= '0;
+            host_dither <= '0;
+        end else begin
+            dp_ready_previous <= dp_ready;
+            if (host_start) begin
+                send_pending[send_branch] <= 1'b0;
+                host_branch <= send_branch;
+                host_step_limit <= requested_step_limit[send_branch];
+                host_det_window <= requested_det_window[send_branch];
+                host_good_margin <= requested_good_margin[send_branch];
+                host_div_margin <= requested_div_margin[send_branch];
+                host_dig_margin <= requested_dig_margin[send_branch];
+                host_ref_floor <= requested_ref_floor[send_branch];
+                host_dither <= requested_dither[send_branch];
+            end
+            if (dp_ready && !dp_ready_previous) send_pending <= BRANCHES == 2 ? 2'b11 : 2'b01;
+            if (host_write && setting) send_pending[write_branch] <= 1'b1;
         end
     end
 

@@ -31,6 +31,7 @@ module txlc_register_bus #(
     output logic [1:0][15:0]       cfg_gain_qq,
     output logic [1:0][15:0]       cfg_gain_qi,
     output logic [1:0][383:0]      cfg_coef_load,
+    output logic [1:0]             cfg_auto,
     output logic                   sysref_arm,
     output logic                   link_clear,
 
@@ -44,6 +45,8 @@ module txlc_register_bus #(
     input  logic                   sysref_loaded,
     input  logic                   sysref_alarm,
     input  logic [7:0]             sysref_alarm_count,
+    input  logic [1:0]             branch_active,
+    input  logic [1:0]             branch_adapt,
     input  logic [1:0]             lost_ref,
     input  logic [1:0]             diverge,
     input  logic                   divider_aligned,
@@ -84,10 +87,30 @@ module txlc_register_bus #(
     input  logic [1:0][1:0]        safety_master_state,
     input  logic [1:0][15:0]       safety_restore_count,
     input  logic [1:0][15:0]       safety_clamp_count,
-    input  logic [1:0][15:0]       safety_drop_count
+    input  logic [1:0][15:0]       safety_drop_count,
+
+    // Requested settings per branch, dp_clk
+    output logic [1:0]             host_valid,
+    output logic [1:0]             host_loaded,
+    output logic [12:0]            host_step_limit,
+    output logic [3:0]             host_det_window,
+    output logic [15:0]            host_good_margin,
+    output logic [15:0]            host_div_margin,
+    output logic [15:0]            host_dig_margin,
+    output logic [15:0]            host_ref_floor,
+    output logic [4:0]             host_dither,
+
+    // Tap controller status per branch, dp_clk
+    input  logic [1:0][2:0]        tap_phase,
+    input  logic [1:0]             tap_converged,
+    input  logic [1:0]             tap_schedule_miss,
+    input  logic [1:0][31:0]       tap_residual,
+    input  logic [1:0][31:0]       tap_baseline,
+    input  logic [1:0][15:0]       tap_update_count,
+    input  logic [1:0][15:0]       tap_restore_count
 );
 
-    localparam int STATUS_WIDTH = 16 + 4 + 4 + 32 + 64 + 3 + 8 + 16 + 2 + 2 + 2 + 2 + 2 + 4;
+    localparam int STATUS_WIDTH = 16 + 4 + 4 + 32 + 64 + 3 + 8 + 16 + 2 + 2 + 2 + 2 + 2 + 4 + 2 + 2 * (3 + 2 + 64 + 32);
 
     logic ctrl_pair_rst;
     logic dp_pair_rst;
@@ -111,6 +134,7 @@ module txlc_register_bus #(
     logic [15:0] read_data;
     logic        read_taken;
     logic [15:0] read_taken_address;
+    logic        read_fetch;
     logic        command_error;
 
     ctrl_host_spi host_spi (
@@ -127,6 +151,7 @@ module txlc_register_bus #(
         .read_data,
         .read_taken,
         .read_taken_address,
+        .read_fetch,
         .command_error
     );
 
@@ -161,6 +186,15 @@ module txlc_register_bus #(
         .b_clk(dp_clk), .b_rst(dp_pair_rst), .b_launch(1'b1), .b_take(clear_take)
     );
 
+    // Requested settings, one branch a transfer
+    logic host_start, host_ready, host_take;
+
+    ctrl_xfer host_xfer (
+        .a_clk(ctrl_clk), .a_rst(ctrl_pair_rst), .a_peer_ready(dp_ready),
+        .a_start(host_start), .a_ready(host_ready), .a_busy(), .a_done(),
+        .b_clk(dp_clk), .b_rst(dp_pair_rst), .b_launch(1'b1), .b_take(host_take)
+    );
+
     // Status runs a snapshot whenever its handshake is free
     ctrl_xfer status_xfer (
         .a_clk(ctrl_clk), .a_rst(ctrl_pair_rst), .a_peer_ready(dp_ready),
@@ -178,6 +212,7 @@ module txlc_register_bus #(
     logic [1:0][15:0]  set_gain_qq;
     logic [1:0][15:0]  set_gain_qi;
     logic [1:0][383:0] set_coef_load;
+    logic [1:0]        set_auto;
     logic [15:0]       applied_count;
 
     always_ff @(posedge dp_clk or posedge dp_rst) begin
@@ -192,10 +227,12 @@ module txlc_register_bus #(
             cfg_gain_qq <= {16'h4000, 16'h4000};
             cfg_gain_qi <= '0;
             cfg_coef_load <= '0;
+            cfg_auto <= '0;
             applied_count <= '0;
         end else begin
             cfg_apply <= cfg_take;
             if (cfg_take) begin
+                cfg_auto <= set_auto;
                 cfg_active <= set_active;
                 cfg_adapt <= set_adapt;
                 cfg_mu_shift <= set_mu_shift;
@@ -217,6 +254,43 @@ module txlc_register_bus #(
         end else begin
             sysref_arm <= arm_take;
             link_clear <= clear_take;
+        end
+    end
+
+    // Take a branch's requested settings, held in ctrl_clk until the acknowledge
+    logic              host_take_branch;
+    logic [12:0]       send_step_limit;
+    logic [3:0]        send_det_window;
+    logic [15:0]       send_good_margin;
+    logic [15:0]       send_div_margin;
+    logic [15:0]       send_dig_margin;
+    logic [15:0]       send_ref_floor;
+    logic [4:0]        send_dither;
+
+    always_ff @(posedge dp_clk or posedge dp_rst) begin
+        if (dp_rst) begin
+            host_valid <= '0;
+            host_loaded <= '0;
+            host_step_limit <= '0;
+            host_det_window <= '0;
+            host_good_margin <= '0;
+            host_div_margin <= '0;
+            host_dig_margin <= '0;
+            host_ref_floor <= '0;
+            host_dither <= '0;
+        end else begin
+            host_valid <= '0;
+            if (host_take) begin
+                host_valid[host_take_branch] <= 1'b1;
+                host_loaded[host_take_branch] <= 1'b1;
+                host_step_limit <= send_step_limit;
+                host_det_window <= send_det_window;
+                host_good_margin <= send_good_margin;
+                host_div_margin <= send_div_margin;
+                host_dig_margin <= send_dig_margin;
+                host_ref_floor <= send_ref_floor;
+                host_dither <= send_dither;
+            end
         end
     end
 
@@ -242,8 +316,10 @@ module txlc_register_bus #(
 
     assign status_live = {link_flags, group_locked, group_stale, group_margin, group_crc,
                           sysref_armed, sysref_loaded, sysref_alarm, sysref_alarm_count, mf_count,
-                          cfg_active, cfg_adapt, lost_ref, diverge,
-                          divider_aligned, divider_fault, divider_slips};
+                          branch_active, branch_adapt, lost_ref, diverge,
+                          divider_aligned, divider_fault, divider_slips, cfg_auto,
+                          tap_phase, tap_converged, tap_schedule_miss, tap_residual, tap_baseline,
+                          tap_update_count, tap_restore_count};
 
     always_ff @(posedge dp_clk or posedge dp_rst) begin
         if (dp_rst) status_hold <= '0;
@@ -277,11 +353,21 @@ module txlc_register_bus #(
     logic             copy_divider_aligned;
     logic             copy_divider_fault;
     logic [3:0]       copy_divider_slips;
+    logic [1:0]       copy_auto;
+    logic [1:0][2:0]  copy_tap_phase;
+    logic [1:0]       copy_tap_converged;
+    logic [1:0]       copy_tap_schedule_miss;
+    logic [1:0][31:0] copy_tap_residual;
+    logic [1:0][31:0] copy_tap_baseline;
+    logic [1:0][15:0] copy_tap_update_count;
+    logic [1:0][15:0] copy_tap_restore_count;
 
     assign {copy_link_flags, copy_group_locked, copy_group_stale, copy_group_margin, copy_group_crc,
             copy_sysref_armed, copy_sysref_loaded, copy_sysref_alarm, copy_sysref_alarm_count, copy_mf_count,
             copy_active, copy_adapt, copy_lost_ref, copy_diverge,
-            copy_divider_aligned, copy_divider_fault, copy_divider_slips} = status_copy;
+            copy_divider_aligned, copy_divider_fault, copy_divider_slips, copy_auto,
+            copy_tap_phase, copy_tap_converged, copy_tap_schedule_miss, copy_tap_residual, copy_tap_baseline,
+            copy_tap_update_count, copy_tap_restore_count} = status_copy;
 
     // Register file
     // Safety settings and restore status
@@ -332,7 +418,18 @@ module txlc_register_bus #(
         .safety_master_state,
         .safety_restore_count,
         .safety_clamp_count,
-        .safety_drop_count
+        .safety_drop_count,
+        .dp_ready,
+        .host_start,
+        .host_ready,
+        .host_branch(host_take_branch),
+        .host_step_limit(send_step_limit),
+        .host_det_window(send_det_window),
+        .host_good_margin(send_good_margin),
+        .host_div_margin(send_div_margin),
+        .host_dig_margin(send_dig_margin),
+        .host_ref_floor(send_ref_floor),
+        .host_dither(send_dither)
     );
 
     ctrl_regs #(.VARIANT(VARIANT)) regs (
@@ -345,6 +442,7 @@ module txlc_register_bus #(
         .read_data,
         .read_taken,
         .read_taken_address,
+        .read_fetch,
         .command_error,
         .cap_waddr,
         .cap_wdata,
@@ -398,6 +496,14 @@ module txlc_register_bus #(
         .divider_aligned(copy_divider_aligned),
         .divider_fault(copy_divider_fault),
         .divider_slips(copy_divider_slips),
+        .branch_auto(copy_auto),
+        .tap_phase(copy_tap_phase),
+        .tap_converged(copy_tap_converged),
+        .tap_schedule_miss(copy_tap_schedule_miss),
+        .tap_residual(copy_tap_residual),
+        .tap_baseline(copy_tap_baseline),
+        .tap_update_count(copy_tap_update_count),
+        .tap_restore_count(copy_tap_restore_count),
         .lock_llc,
         .lock_lrc,
         .lock_ulc,
@@ -410,6 +516,7 @@ module txlc_register_bus #(
         .set_gain_qq,
         .set_gain_qi,
         .set_coef_load,
+        .set_auto,
         .host_irq_n
     );
 

@@ -21,6 +21,7 @@ module residual_canceller #(
   input  logic                x_peer_stale,
 
   input  logic                cfg_apply_next,
+  input  logic                cfg_reload,
   input  logic                cfg_active,
   input  logic                cfg_adapt,
   input  logic [4:0]          cfg_mu_shift,
@@ -80,7 +81,7 @@ module residual_canceller #(
     end else begin
       cfg_apply   <= cfg_apply_next;
       apply_taken <= cfg_apply_next && in_valid_next;
-      load_start  <= cfg_apply_next && in_valid_next && cfg_active && !active_next;
+      load_start  <= cfg_apply_next && in_valid_next && cfg_active && (cfg_reload || !active_next);
     end
   end
 
@@ -404,7 +405,8 @@ module residual_canceller #(
 
   // A load passes 2 (L - W) through the update register, which the
   // accumulator turns into exactly L. This keeps the load select off the
-  // accumulator loop.
+  // accumulator loop. A reload while adapting replaces the update that would
+  // land at the same edge, which the model's load overwrites as well.
   function automatic logic signed [26:0] load_step(input logic [23:0] load,
                                                    input logic signed [23:0] w);
     load_step = 27'($signed(load)) - 27'(w);

@@ -5,6 +5,7 @@ set -euo pipefail
 variant=${1:?variant A, B or selftest}
 out=${2:-build/tb_top}/$variant
 model_lib=${MODEL_LIB:-build/model/libtxlc_bitexact.a}
+adapt_lib=${ADAPT_LIB:-build/model/adapt/libtxlc_adapt.a}
 jobs=${TB_TOP_JOBS:-2}
 mkdir -p "$out"
 
@@ -12,12 +13,18 @@ if [ ! -f "$model_lib" ]; then
     echo "tb-top-build: $model_lib is missing, run make model-bitexact" >&2
     exit 1
 fi
+if [ ! -f "$adapt_lib" ]; then
+    echo "tb-top-build: $adapt_lib is missing, run make model-adapt" >&2
+    exit 1
+fi
 
 # Pick the sources
-tb_files=(tb/top/tb_pkg.sv tb/top/tb_asic_link.sv tb/top/tb_fe_receiver.sv tb/top/tb_host_spi.sv)
+tb_files=(tb/top/tb_pkg.sv tb/top/tb_closed_pkg.sv tb/top/tb_asic_link.sv tb/top/tb_fe_receiver.sv tb/top/tb_host_spi.sv)
+dpi_files=(tb/top/tb_closed_loop.cpp)
 pin_models=(tb/unit/capture/sdram_model.sv tb/unit/restore/restore_dac_model.sv)
 flags=(--binary --timing --timescale 1ps/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD
        -Itb/top -Irtl/dsp -CFLAGS -O1 -CFLAGS -std=c++17
+       -CFLAGS "-I$(realpath model/analog/include) -I$(realpath model/bitexact/include) -I$(realpath model/adapt/include)"
        --x-assign fast --x-initial fast)
 case "$variant" in
     A|B)
@@ -28,7 +35,7 @@ case "$variant" in
         [ -n "$clocking" ] && flags+=(+define+TB_CLOCKING=tb_top.dut.$clocking)
         sources=("${tb_files[@]}" "${pin_models[@]}" tb/top/tb_top.sv "${rtl_files[@]}")
         flags+=(--top-module tb_top -GVARIANT=$value)
-        includes=(tb/top/tb_tests.svh tb/top/tb_probes.svh tb/top/tb_pins.svh tb/top/tb_regs.svh rtl/dsp/*.svh)
+        includes=(tb/top/tb_tests.svh tb/top/tb_closed_loop.svh tb/top/tb_probes.svh tb/top/tb_pins.svh tb/top/tb_regs.svh rtl/dsp/*.svh)
         ;;
     selftest)
         sources=("${tb_files[@]}" tb/top/tb_selftest.sv)
@@ -43,7 +50,7 @@ esac
 
 # Hash every input, the tool and the flags
 sum=$( { verilator --version; printf '%s\n' "${flags[@]}" "${sources[@]}";
-         cat "${sources[@]}" "${includes[@]}" "$model_lib" tb/top/build.sh; } | sha256sum | cut -d' ' -f1)
+         cat "${sources[@]}" "${includes[@]}" "${dpi_files[@]}" "$model_lib" "$adapt_lib" tb/top/build.sh; } | sha256sum | cut -d' ' -f1)
 if [ -x "$out/Vtb" ] && [ -f "$out/inputs.sha256" ] && [ "$(cat "$out/inputs.sha256")" = "$sum" ]; then
     echo "tb-top-build $variant: inputs unchanged, $out/Vtb kept"
     exit 0
@@ -53,7 +60,7 @@ rm -rf "$out/inputs.sha256" "$out/obj" "$out/Vtb"
 echo "tb-top-build $variant: verilating ${#sources[@]} files"
 start=$(date +%s)
 verilator "${flags[@]}" -j "$jobs" --Mdir "$out/obj" -o ../Vtb \
-    "${sources[@]}" "$(realpath "$model_lib")" > "$out/verilator.log" 2>&1 || {
+    "${sources[@]}" "${dpi_files[@]}" "$(realpath "$adapt_lib")" "$(realpath "$model_lib")" > "$out/verilator.log" 2>&1 || {
     grep -E "%Error|error:" "$out/verilator.log" | head -30
     echo "tb-top-build $variant: failed, see $out/verilator.log" >&2
     exit 1

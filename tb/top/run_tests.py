@@ -33,17 +33,35 @@ TESTS = [
     ("sysref_period_3", "B", ["+test=sysref_glitch", "+sysref_mf=3"], ["+test=sysref_glitch", "+sysref_mf=3"]),
     ("restore_lost_reference", "", [], []),
     ("step_limit_lowered", "", [], []),
+    ("closed_loop_harness", "AB", ["+run_mf=6"], ["+run_mf=40"]),
+    # Listed miss: issue timing in A and the canceller load point in B differ from the model
+    ("closed_loop_cold", "", ["+closed_run_us=450"], ["+closed_run_us=3000"]),
+    ("closed_loop_standin", "", [], ["+closed_run_us=1500"]),
 ]
 
-# The checker must reject a planted wrong expected sample
-CANARY = ("checker_canary", "A", ["+test=bringup_traffic", "+run_mf=3", "+corrupt_expected=1500"])
+# From cold for 26 ms with a load change, one run per variant, outside CI
+CLOSED_FULL = ("closed_loop_full", "AB", ["+closed_run_us=26000", "+load_step_us=12000", "+timeout_us=40000"])
+
+# Each check must reject its planted fault: name, variant, plusargs, what the log must show
+CANARIES = [
+    ("checker_canary", "A", ["+test=bringup_traffic", "+run_mf=3", "+corrupt_expected=1500"],
+     [r"corrupted on purpose", r"ERROR: word \d+ T0: got"]),
+    ("closed_canary_code", "A", ["+test=closed_loop_harness", "+run_mf=3", "+closed_fault=code",
+                                 "+closed_fault_us=200"],
+     [r"applied to the analog path on purpose", r"ERROR: word \d+ T0: got"]),
+    ("closed_canary_sample", "B", ["+test=closed_loop_harness", "+run_mf=3", "+closed_fault=sample",
+                                   "+closed_fault_us=200"],
+     [r"corrupted on purpose", r"ERROR: word \d+ T0: got"]),
+    ("closed_canary_issue", "A", ["+test=closed_loop_standin", "+closed_run_us=350", "+closed_fault=issue"],
+     [r"one code off on purpose", r"ERROR: closed loop: branch 0: issued codes", r"ERROR: closed loop: DAC 0: LDAC"]),
+]
 
 FULL_SEEDS = [1, 2, 3]
 
 
 
 def run_one(job):
-    name, variant, args, build, timeout, expect_fail = job
+    name, variant, args, build, timeout, expect = job
     binary = pathlib.Path(build) / variant / "Vtb"
     log = pathlib.Path(build) / variant / f"{name}.log"
     start = time.time()
@@ -62,11 +80,9 @@ def run_one(job):
     seconds = time.time() - start
     verdicts = re.findall(r"^TEST \S+ [AB] (PASS|FAIL)", output, re.M)
     first_error = next((line for line in output.splitlines() if "ERROR:" in line), "")
-    if expect_fail:
-        caught = "corrupted on purpose" in output and verdicts == ["FAIL"] and re.search(
-            r"ERROR: word \d+ T0: got", output)
-        ok = bool(caught)
-        detail = "planted sample caught" if ok else "planted sample NOT caught"
+    if expect:
+        ok = verdicts == ["FAIL"] and all(re.search(pattern, output) for pattern in expect)
+        detail = "planted fault caught" if ok else "planted fault NOT caught"
     else:
         ok = verdicts == ["PASS"] and code == 0
         if ok:
@@ -86,6 +102,7 @@ def main():
     parser.add_argument("--variants", default="AB")
     parser.add_argument("--tests", default="", help="comma-separated names, default all")
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--closed-full", action="store_true", help="run only the full closed-loop runs")
     args = parser.parse_args()
 
     common = ["+skew_max_centi_ui=250", "+drift_ppm=40"]
@@ -94,7 +111,13 @@ def main():
     wanted = set(filter(None, args.tests.split(",")))
     seeds = [args.seed] if args.mode == "short" else FULL_SEEDS
     jobs = []
-    for name, variants, short_args, full_args in TESTS:
+    if args.closed_full:
+        name, variants, extra = CLOSED_FULL
+        for variant in variants:
+            if variant in args.variants:
+                jobs.append((name, variant, [f"+test={name}", f"+seed={args.seed}"] + extra + common,
+                             args.build, 14400, None))
+    for name, variants, short_args, full_args in [] if args.closed_full else TESTS:
         if wanted and name not in wanted:
             continue
         extra = short_args if args.mode == "short" else full_args
@@ -106,11 +129,12 @@ def main():
                 timeout = 900 if args.mode == "short" else 7200
                 test = [] if any(a.startswith("+test=") for a in extra) else [f"+test={name}"]
                 plusargs = test + [f"+seed={seed}"] + extra + common
-                jobs.append((label, variant, plusargs, args.build, timeout, False))
-    if not wanted or "selftest" in wanted:
-        jobs.insert(0, ("selftest", "selftest", ["+skew_max_centi_ui=0", f"+seed={args.seed}"], args.build, 300, False))
-    if (not wanted or CANARY[0] in wanted) and CANARY[1] in args.variants:
-        jobs.append((CANARY[0], CANARY[1], CANARY[2] + [f"+seed={args.seed}"] + common, args.build, 900, True))
+                jobs.append((label, variant, plusargs, args.build, timeout, None))
+    if not args.closed_full and (not wanted or "selftest" in wanted):
+        jobs.insert(0, ("selftest", "selftest", ["+skew_max_centi_ui=0", f"+seed={args.seed}"], args.build, 300, None))
+    for name, variant, extra, expect in [] if args.closed_full else CANARIES:
+        if (not wanted or name in wanted) and variant in args.variants:
+            jobs.append((name, variant, extra + [f"+seed={args.seed}"] + common, args.build, 900, expect))
 
     print(f"run_tests: {len(jobs)} runs, {args.jobs} at a time")
     passed = failed = 0

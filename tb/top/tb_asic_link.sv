@@ -10,6 +10,7 @@ module tb_asic_link #(
   input  logic       sync_req
 );
   import tb_pkg::*;
+  import tb_closed_pkg::*;
 
   localparam int RING = 64;
   localparam int LEAD = 4;
@@ -67,6 +68,7 @@ module tb_asic_link #(
   longint     first_data_slot;
   int         crc_injected;
   int         short_injected;
+  longint     corrupt_slot = -1;
 
   // Add a fault at slot start
   function automatic void add_fault(fault_kind_t kind, longint start, longint length, int param);
@@ -200,6 +202,7 @@ module tb_asic_link #(
     int         crc_mask = 0;
     int         wmf = int'(mod_floor(w, MF_WORDS));
     logic [31:0] word [2];
+    int          closed_word [2];
 
     // Follow the sync request
     if (sync_req) begin
@@ -238,8 +241,15 @@ module tb_asic_link #(
     if (mode == MODE_TRAIN) begin
       for (int l = 0; l < 8; l++) ring_byte[idx][l] = (wmf == 0) ? 8'hCC : 8'hF0;
     end else begin
+      if (closed_source) void'(txlc_cl_send(LINK, c, slot_time(c), closed_word[0], closed_word[1]));
       for (int g = 0; g < 2; g++) begin
-        word[g] = group_word(seed, variant, LINK, g, c);
+        word[g] = closed_source ? closed_word[g] : group_word(seed, variant, LINK, g, c);
+
+        // Send one wrong received sample when asked to
+        if (g == 1 && c == corrupt_slot) begin
+          word[g] = link_word(word_i(word[g]) ^ 8, word_q(word[g]), mod_floor(c, MF_WORDS) == 0);
+          $display("[%0t] link%0d: received sample of slot %0d corrupted on purpose", $time, LINK, c);
+        end
         if (crc_mask[g]) begin
           word[g] ^= 32'h0000_0400;
           if (mode == MODE_DATA && !quiet && !drop) crc_injected++;

@@ -39,6 +39,13 @@ localparam logic [15:0] REG_B0_GAIN_II = 16'h0104;
 localparam logic [15:0] REG_B0_GAIN_QQ = 16'h0105;
 localparam logic [15:0] REG_B0_GAIN_QI = 16'h0106;
 localparam logic [15:0] REG_B0_BR_STATUS = 16'h0108;
+localparam logic [15:0] REG_B0_TAP_STATE = 16'h0109;
+localparam logic [15:0] REG_B0_TAP_RESIDUAL_LO = 16'h010A;
+localparam logic [15:0] REG_B0_TAP_RESIDUAL_HI = 16'h010B;
+localparam logic [15:0] REG_B0_TAP_BASELINE_LO = 16'h010C;
+localparam logic [15:0] REG_B0_TAP_BASELINE_HI = 16'h010D;
+localparam logic [15:0] REG_B0_TAP_UPDATES = 16'h010E;
+localparam logic [15:0] REG_B0_TAP_RESTORES = 16'h010F;
 localparam logic [15:0] REG_B0_COEF_LOAD_I_LO_T0 = 16'h0120;
 localparam logic [15:0] REG_B0_COEF_LOAD_I_LO_T1 = 16'h0124;
 localparam logic [15:0] REG_B0_COEF_LOAD_I_LO_T2 = 16'h0128;
@@ -111,6 +118,13 @@ localparam logic [15:0] REG_B1_GAIN_II = 16'h0204;
 localparam logic [15:0] REG_B1_GAIN_QQ = 16'h0205;
 localparam logic [15:0] REG_B1_GAIN_QI = 16'h0206;
 localparam logic [15:0] REG_B1_BR_STATUS = 16'h0208;
+localparam logic [15:0] REG_B1_TAP_STATE = 16'h0209;
+localparam logic [15:0] REG_B1_TAP_RESIDUAL_LO = 16'h020A;
+localparam logic [15:0] REG_B1_TAP_RESIDUAL_HI = 16'h020B;
+localparam logic [15:0] REG_B1_TAP_BASELINE_LO = 16'h020C;
+localparam logic [15:0] REG_B1_TAP_BASELINE_HI = 16'h020D;
+localparam logic [15:0] REG_B1_TAP_UPDATES = 16'h020E;
+localparam logic [15:0] REG_B1_TAP_RESTORES = 16'h020F;
 localparam logic [15:0] REG_B1_COEF_LOAD_I_LO_T0 = 16'h0220;
 localparam logic [15:0] REG_B1_COEF_LOAD_I_LO_T1 = 16'h0224;
 localparam logic [15:0] REG_B1_COEF_LOAD_I_LO_T2 = 16'h0228;
@@ -225,7 +239,7 @@ localparam logic [15:0] REG_CAP_DATA = 16'h0408;
 localparam logic [15:0] REG_CAP_BURSTS = 16'h0409;
 
 
-localparam int REG_COUNT = 222;
+localparam int REG_COUNT = 236;
 
 // Address, reset in A, reset in B, reset known, name
 function automatic void reg_entry(int index, output logic [15:0] address,
@@ -270,190 +284,204 @@ function automatic void reg_entry(int index, output logic [15:0] address,
     35: begin address = 16'h0105; reset_a = 16'h4000; reset_b = 16'h4000; known = 1'b1; name = "B0_GAIN_QQ"; end
     36: begin address = 16'h0106; reset_a = 16'h0000; reset_b = 16'h0000; known = 1'b1; name = "B0_GAIN_QI"; end
     37: begin address = 16'h0108; reset_a = 16'h0000; reset_b = 16'h0000; known = 1'b1; name = "B0_BR_STATUS"; end
-    38: begin address = 16'h0120; reset_a = 16'h0000; reset_b = 16'h0000; known = 1'b1; name = "B0_COEF_LOAD_I_LO_T0"; end
-    39: begin address = 16'h0124; reset_a = 16'h0000; reset_b = 16'h0000; known = 1'b1; name = "B0_COEF_LOAD_I_LO_T1"; end
-    40: begin address = 16'h0128; reset_a = 16'h0000; reset_b = 16'h0000; known = 1'b1; name = "B0_COEF_LOAD_I_LO_T2"; end
-    41: begin address = 16'h012C; reset_a = 16'h0000; reset_b = 16'h0000; known = 1'b1; name = "B0_COEF_LOAD_I_LO_T3"; end
-    42: begin address = 16'h0130; reset_a = 16'h0000; reset_b = 16'h0000; known = 1'b1; name = "B0_COEF_LOAD_I_LO_T4"; end
-    43: begin address = 16'h0134; reset_a = 16'h0000; reset_b = 16'h0000; known = 1'b1; name = "B0_COEF_LOAD_I_LO_T5"; end
-    44: begin address = 16'h0138; reset_a = 16'h0000; reset_b = 16'h0000; known = 1'b1; name = "B0_COEF_LOAD_I_LO_T6"; end
-    45: begin address = 16'h013C; reset_a = 16'h0000; reset_b = 16'h0000; known = 1'b1; name = "B0_COEF_LOAD_I_LO_T7"; end
-    46: begin address = 16'h0121; reset_a = 16'h0000; reset_b = 16'h0000; known = 1'b1; name = "B0_COEF_LOAD_I_HI_T0"; end
-    47: begin address = 16'h0125; reset_a = 16'h0000; reset_b = 16'h0000; known = 1'b1; name = "B0_COEF_LOAD_I_HI_T1"; end
-    48: begin address = 16'h0129; reset_a = 16'h0000; reset_b = 16'h0000; known = 1'b1; name = "B0_COEF_LOAD_I_HI_T2"; end
-    49: begin address = 16'h012D; reset_a = 16'h0000; reset_b = 16'h0000; known = 1'b1; name = "B0_COEF_LOAD_I_HI_T3"; end
-    50: begin address = 16'h0131; reset_a = 16'h0000; reset_b = 16'h0000; known = 1'b1; name = "B0_COEF_LOAD_I_HI_T4"; end
-    51: begin address = 16'h0135; reset_a = 16'h0000; reset_b = 16'h0000; known = 1'b1; name = "B0_COEF_LOAD_I_HI_T5"; end
-    52: begin address = 16'h0139; reset_a = 16'h0000; reset_b = 16'h0000; known = 1'b1; name = "B0_COEF_LOAD_I_HI_T6"; end
-    53: begin address = 16'h013D; reset_a = 16'h0000; reset_b = 16'h0000; known = 1'b1; name = "B0_COEF_LOAD_I_HI_T7"; end
-    54: begin address = 16'h0122; reset_a = 16'h0000; reset_b = 16'h0000; known = 1'b1; name = "B0_COEF_LOAD_Q_LO_T0"; end
-    55: begin address = 16'h0126; reset_a = 16'h0000; reset_b = 16'h0000; known = 1'b1; name = "B0_COEF_LOAD_Q_LO_T1"; end
-    56: begin address = 16'h012A; reset_a = 16'h0000; reset_b = 16'h0000; known = 1'b1; name = "B0_COEF_LOAD_Q_LO_T2"; end
-    57: begin address = 16'h012E; reset_a = 16'h0000; reset_b = 16'h0000; known = 1'b1; name = "B0_COEF_LOAD_Q_LO_T3"; end
-    58: begin address = 16'h0132; reset_a = 16'h0000; reset_b = 16'h0000; known = 1'b1; name = "B0_COEF_LOAD_Q_LO_T4"; end
-    59: begin address = 16'h0136; reset_a = 16'h0000; reset_b = 16'h0000; known = 1'b1; name = "B0_COEF_LOAD_Q_LO_T5"; end
-    60: begin address = 16'h013A; reset_a = 16'h0000; reset_b = 16'h0000; known = 1'b1; name = "B0_COEF_LOAD_Q_LO_T6"; end
-    61: begin address = 16'h013E; reset_a = 16'h0000; reset_b = 16'h0000; known = 1'b1; name = "B0_COEF_LOAD_Q_LO_T7"; end
-    62: begin address = 16'h0123; reset_a = 16'h0000; reset_b = 16'h0000; known = 1'b1; name = "B0_COEF_LOAD_Q_HI_T0"; end
-    63: begin address = 16'h0127; reset_a = 16'h0000; reset_b = 16'h0000; known = 1'b1; name = "B0_COEF_LOAD_Q_HI_T1"; end
-    64: begin address = 16'h012B; reset_a = 16'h0000; reset_b = 16'h0000; known = 1'b1; name = "B0_COEF_LOAD_Q_HI_T2"; end
-    65: begin address = 16'h012F; reset_a = 16'h0000; reset_b = 16'h0000; known = 1'b1; name = "B0_COEF_LOAD_Q_HI_T3"; end
-    66: begin address = 16'h0133; reset_a = 16'h0000; reset_b = 16'h0000; known = 1'b1; name = "B0_COEF_LOAD_Q_HI_T4"; end
-    67: begin address = 16'h0137; reset_a = 16'h0000; reset_b = 16'h0000; known = 1'b1; name = "B0_COEF_LOAD_Q_HI_T5"; end
-    68: begin address = 16'h013B; reset_a = 16'h0000; reset_b = 16'h0000; known = 1'b1; name = "B0_COEF_LOAD_Q_HI_T6"; end
-    69: begin address = 16'h013F; reset_a = 16'h0000; reset_b = 16'h0000; known = 1'b1; name = "B0_COEF_LOAD_Q_HI_T7"; end
-    70: begin address = 16'h0140; reset_a = 16'h0000; reset_b = 16'h0000; known = 1'b1; name = "B0_COEF_LIVE_I_LO_T0"; end
-    71: begin address = 16'h0141; reset_a = 16'h0000; reset_b = 16'h0000; known = 1'b1; name = "B0_COEF_LIVE_I_HI_T0"; end
-    72: begin address = 16'h0142; reset_a = 16'h0000; reset_b = 16'h0000; known = 1'b1; name = "B0_COEF_LIVE_Q_LO_T0"; end
-    73: begin address = 16'h0143; reset_a = 16'h0000; reset_b = 16'h0000; known = 1'b1; name = "B0_COEF_LIVE_Q_HI_T0"; end
-    74: begin address = 16'h0144; reset_a = 16'h0000; reset_b = 16'h0000; known = 1'b1; name = "B0_COEF_LIVE_I_LO_T1"; end
-    75: begin address = 16'h0145; reset_a = 16'h0000; reset_b = 16'h0000; known = 1'b1; name = "B0_COEF_LIVE_I_HI_T1"; end
-    76: begin address = 16'h0146; reset_a = 16'h0000; reset_b = 16'h0000; known = 1'b1; name = "B0_COEF_LIVE_Q_LO_T1"; end
-    77: begin address = 16'h0147; reset_a = 16'h0000; reset_b = 16'h0000; known = 1'b1; name = "B0_COEF_LIVE_Q_HI_T1"; end
-    78: begin address = 16'h0148; reset_a = 16'h0000; reset_b = 16'h0000; known = 1'b1; name = "B0_COEF_LIVE_I_LO_T2"; end
-    79: begin address = 16'h0149; reset_a = 16'h0000; reset_b = 16'h0000; known = 1'b1; name = "B0_COEF_LIVE_I_HI_T2"; end
-    80: begin address = 16'h014A; reset_a = 16'h0000; reset_b = 16'h0000; known = 1'b1; name = "B0_COEF_LIVE_Q_LO_T2"; end
-    81: begin address = 16'h014B; reset_a = 16'h0000; reset_b = 16'h0000; known = 1'b1; name = "B0_COEF_LIVE_Q_HI_T2"; end
-    82: begin address = 16'h014C; reset_a = 16'h0000; reset_b = 16'h0000; known = 1'b1; name = "B0_COEF_LIVE_I_LO_T3"; end
-    83: begin address = 16'h014D; reset_a = 16'h0000; reset_b = 16'h0000; known = 1'b1; name = "B0_COEF_LIVE_I_HI_T3"; end
-    84: begin address = 16'h014E; reset_a = 16'h0000; reset_b = 16'h0000; known = 1'b1; name = "B0_COEF_LIVE_Q_LO_T3"; end
-    85: begin address = 16'h014F; reset_a = 16'h0000; reset_b = 16'h0000; known = 1'b1; name = "B0_COEF_LIVE_Q_HI_T3"; end
-    86: begin address = 16'h0150; reset_a = 16'h0000; reset_b = 16'h0000; known = 1'b1; name = "B0_COEF_LIVE_I_LO_T4"; end
-    87: begin address = 16'h0151; reset_a = 16'h0000; reset_b = 16'h0000; known = 1'b1; name = "B0_COEF_LIVE_I_HI_T4"; end
-    88: begin address = 16'h0152; reset_a = 16'h0000; reset_b = 16'h0000; known = 1'b1; name = "B0_COEF_LIVE_Q_LO_T4"; end
-    89: begin address = 16'h0153; reset_a = 16'h0000; reset_b = 16'h0000; known = 1'b1; name = "B0_COEF_LIVE_Q_HI_T4"; end
-    90: begin address = 16'h0154; reset_a = 16'h0000; reset_b = 16'h0000; known = 1'b1; name = "B0_COEF_LIVE_I_LO_T5"; end
-    91: begin address = 16'h0155; reset_a = 16'h0000; reset_b = 16'h0000; known = 1'b1; name = "B0_COEF_LIVE_I_HI_T5"; end
-    92: begin address = 16'h0156; reset_a = 16'h0000; reset_b = 16'h0000; known = 1'b1; name = "B0_COEF_LIVE_Q_LO_T5"; end
-    93: begin address = 16'h0157; reset_a = 16'h0000; reset_b = 16'h0000; known = 1'b1; name = "B0_COEF_LIVE_Q_HI_T5"; end
-    94: begin address = 16'h0158; reset_a = 16'h0000; reset_b = 16'h0000; known = 1'b1; name = "B0_COEF_LIVE_I_LO_T6"; end
-    95: begin address = 16'h0159; reset_a = 16'h0000; reset_b = 16'h0000; known = 1'b1; name = "B0_COEF_LIVE_I_HI_T6"; end
-    96: begin address = 16'h015A; reset_a = 16'h0000; reset_b = 16'h0000; known = 1'b1; name = "B0_COEF_LIVE_Q_LO_T6"; end
-    97: begin address = 16'h015B; reset_a = 16'h0000; reset_b = 16'h0000; known = 1'b1; name = "B0_COEF_LIVE_Q_HI_T6"; end
-    98: begin address = 16'h015C; reset_a = 16'h0000; reset_b = 16'h0000; known = 1'b1; name = "B0_COEF_LIVE_I_LO_T7"; end
-    99: begin address = 16'h015D; reset_a = 16'h0000; reset_b = 16'h0000; known = 1'b1; name = "B0_COEF_LIVE_I_HI_T7"; end
-    100: begin address = 16'h015E; reset_a = 16'h0000; reset_b = 16'h0000; known = 1'b1; name = "B0_COEF_LIVE_Q_LO_T7"; end
-    101: begin address = 16'h015F; reset_a = 16'h0000; reset_b = 16'h0000; known = 1'b1; name = "B0_COEF_LIVE_Q_HI_T7"; end
-    102: begin address = 16'h0200; reset_a = 16'h0000; reset_b = 16'h0000; known = 1'b1; name = "B1_BR_MODE"; end
-    103: begin address = 16'h0201; reset_a = 16'h0010; reset_b = 16'h0000; known = 1'b1; name = "B1_MU_SHIFT"; end
-    104: begin address = 16'h0202; reset_a = 16'h0000; reset_b = 16'h0000; known = 1'b1; name = "B1_ALIGN_DINT"; end
-    105: begin address = 16'h0203; reset_a = 16'h0000; reset_b = 16'h0000; known = 1'b1; name = "B1_ALIGN_FRAC"; end
-    106: begin address = 16'h0204; reset_a = 16'h4000; reset_b = 16'h0000; known = 1'b1; name = "B1_GAIN_II"; end
-    107: begin address = 16'h0205; reset_a = 16'h4000; reset_b = 16'h0000; known = 1'b1; name = "B1_GAIN_QQ"; end
-    108: begin address = 16'h0206; reset_a = 16'h0000; reset_b = 16'h0000; known = 1'b1; name = "B1_GAIN_QI"; end
-    109: begin address = 16'h0208; reset_a = 16'h0000; reset_b = 16'h0000; known = 1'b1; name = "B1_BR_STATUS"; end
-    110: begin address = 16'h0220; reset_a = 16'h0000; reset_b = 16'h0000; known = 1'b1; name = "B1_COEF_LOAD_I_LO_T0"; end
-    111: begin address = 16'h0224; reset_a = 16'h0000; reset_b = 16'h0000; known = 1'b1; name = "B1_COEF_LOAD_I_LO_T1"; end
-    112: begin address = 16'h0228; reset_a = 16'h0000; reset_b = 16'h0000; known = 1'b1; name = "B1_COEF_LOAD_I_LO_T2"; end
-    113: begin address = 16'h022C; reset_a = 16'h0000; reset_b = 16'h0000; known = 1'b1; name = "B1_COEF_LOAD_I_LO_T3"; end
-    114: begin address = 16'h0230; reset_a = 16'h0000; reset_b = 16'h0000; known = 1'b1; name = "B1_COEF_LOAD_I_LO_T4"; end
-    115: begin address = 16'h0234; reset_a = 16'h0000; reset_b = 16'h0000; known = 1'b1; name = "B1_COEF_LOAD_I_LO_T5"; end
-    116: begin address = 16'h0238; reset_a = 16'h0000; reset_b = 16'h0000; known = 1'b1; name = "B1_COEF_LOAD_I_LO_T6"; end
-    117: begin address = 16'h023C; reset_a = 16'h0000; reset_b = 16'h0000; known = 1'b1; name = "B1_COEF_LOAD_I_LO_T7"; end
-    118: begin address = 16'h0221; reset_a = 16'h0000; reset_b = 16'h0000; known = 1'b1; name = "B1_COEF_LOAD_I_HI_T0"; end
-    119: begin address = 16'h0225; reset_a = 16'h0000; reset_b = 16'h0000; known = 1'b1; name = "B1_COEF_LOAD_I_HI_T1"; end
-    120: begin address = 16'h0229; reset_a = 16'h0000; reset_b = 16'h0000; known = 1'b1; name = "B1_COEF_LOAD_I_HI_T2"; end
-    121: begin address = 16'h022D; reset_a = 16'h0000; reset_b = 16'h0000; known = 1'b1; name = "B1_COEF_LOAD_I_HI_T3"; end
-    122: begin address = 16'h0231; reset_a = 16'h0000; reset_b = 16'h0000; known = 1'b1; name = "B1_COEF_LOAD_I_HI_T4"; end
-    123: begin address = 16'h0235; reset_a = 16'h0000; reset_b = 16'h0000; known = 1'b1; name = "B1_COEF_LOAD_I_HI_T5"; end
-    124: begin address = 16'h0239; reset_a = 16'h0000; reset_b = 16'h0000; known = 1'b1; name = "B1_COEF_LOAD_I_HI_T6"; end
-    125: begin address = 16'h023D; reset_a = 16'h0000; reset_b = 16'h0000; known = 1'b1; name = "B1_COEF_LOAD_I_HI_T7"; end
-    126: begin address = 16'h0222; reset_a = 16'h0000; reset_b = 16'h0000; known = 1'b1; name = "B1_COEF_LOAD_Q_LO_T0"; end
-    127: begin address = 16'h0226; reset_a = 16'h0000; reset_b = 16'h0000; known = 1'b1; name = "B1_COEF_LOAD_Q_LO_T1"; end
-    128: begin address = 16'h022A; reset_a = 16'h0000; reset_b = 16'h0000; known = 1'b1; name = "B1_COEF_LOAD_Q_LO_T2"; end
-    129: begin address = 16'h022E; reset_a = 16'h0000; reset_b = 16'h0000; known = 1'b1; name = "B1_COEF_LOAD_Q_LO_T3"; end
-    130: begin address = 16'h0232; reset_a = 16'h0000; reset_b = 16'h0000; known = 1'b1; name = "B1_COEF_LOAD_Q_LO_T4"; end
-    131: begin address = 16'h0236; reset_a = 16'h0000; reset_b = 16'h0000; known = 1'b1; name = "B1_COEF_LOAD_Q_LO_T5"; end
-    132: begin address = 16'h023A; reset_a = 16'h0000; reset_b = 16'h0000; known = 1'b1; name = "B1_COEF_LOAD_Q_LO_T6"; end
-    133: begin address = 16'h023E; reset_a = 16'h0000; reset_b = 16'h0000; known = 1'b1; name = "B1_COEF_LOAD_Q_LO_T7"; end
-    134: begin address = 16'h0223; reset_a = 16'h0000; reset_b = 16'h0000; known = 1'b1; name = "B1_COEF_LOAD_Q_HI_T0"; end
-    135: begin address = 16'h0227; reset_a = 16'h0000; reset_b = 16'h0000; known = 1'b1; name = "B1_COEF_LOAD_Q_HI_T1"; end
-    136: begin address = 16'h022B; reset_a = 16'h0000; reset_b = 16'h0000; known = 1'b1; name = "B1_COEF_LOAD_Q_HI_T2"; end
-    137: begin address = 16'h022F; reset_a = 16'h0000; reset_b = 16'h0000; known = 1'b1; name = "B1_COEF_LOAD_Q_HI_T3"; end
-    138: begin address = 16'h0233; reset_a = 16'h0000; reset_b = 16'h0000; known = 1'b1; name = "B1_COEF_LOAD_Q_HI_T4"; end
-    139: begin address = 16'h0237; reset_a = 16'h0000; reset_b = 16'h0000; known = 1'b1; name = "B1_COEF_LOAD_Q_HI_T5"; end
-    140: begin address = 16'h023B; reset_a = 16'h0000; reset_b = 16'h0000; known = 1'b1; name = "B1_COEF_LOAD_Q_HI_T6"; end
-    141: begin address = 16'h023F; reset_a = 16'h0000; reset_b = 16'h0000; known = 1'b1; name = "B1_COEF_LOAD_Q_HI_T7"; end
-    142: begin address = 16'h0240; reset_a = 16'h0000; reset_b = 16'h0000; known = 1'b1; name = "B1_COEF_LIVE_I_LO_T0"; end
-    143: begin address = 16'h0241; reset_a = 16'h0000; reset_b = 16'h0000; known = 1'b1; name = "B1_COEF_LIVE_I_HI_T0"; end
-    144: begin address = 16'h0242; reset_a = 16'h0000; reset_b = 16'h0000; known = 1'b1; name = "B1_COEF_LIVE_Q_LO_T0"; end
-    145: begin address = 16'h0243; reset_a = 16'h0000; reset_b = 16'h0000; known = 1'b1; name = "B1_COEF_LIVE_Q_HI_T0"; end
-    146: begin address = 16'h0244; reset_a = 16'h0000; reset_b = 16'h0000; known = 1'b1; name = "B1_COEF_LIVE_I_LO_T1"; end
-    147: begin address = 16'h0245; reset_a = 16'h0000; reset_b = 16'h0000; known = 1'b1; name = "B1_COEF_LIVE_I_HI_T1"; end
-    148: begin address = 16'h0246; reset_a = 16'h0000; reset_b = 16'h0000; known = 1'b1; name = "B1_COEF_LIVE_Q_LO_T1"; end
-    149: begin address = 16'h0247; reset_a = 16'h0000; reset_b = 16'h0000; known = 1'b1; name = "B1_COEF_LIVE_Q_HI_T1"; end
-    150: begin address = 16'h0248; reset_a = 16'h0000; reset_b = 16'h0000; known = 1'b1; name = "B1_COEF_LIVE_I_LO_T2"; end
-    151: begin address = 16'h0249; reset_a = 16'h0000; reset_b = 16'h0000; known = 1'b1; name = "B1_COEF_LIVE_I_HI_T2"; end
-    152: begin address = 16'h024A; reset_a = 16'h0000; reset_b = 16'h0000; known = 1'b1; name = "B1_COEF_LIVE_Q_LO_T2"; end
-    153: begin address = 16'h024B; reset_a = 16'h0000; reset_b = 16'h0000; known = 1'b1; name = "B1_COEF_LIVE_Q_HI_T2"; end
-    154: begin address = 16'h024C; reset_a = 16'h0000; reset_b = 16'h0000; known = 1'b1; name = "B1_COEF_LIVE_I_LO_T3"; end
-    155: begin address = 16'h024D; reset_a = 16'h0000; reset_b = 16'h0000; known = 1'b1; name = "B1_COEF_LIVE_I_HI_T3"; end
-    156: begin address = 16'h024E; reset_a = 16'h0000; reset_b = 16'h0000; known = 1'b1; name = "B1_COEF_LIVE_Q_LO_T3"; end
-    157: begin address = 16'h024F; reset_a = 16'h0000; reset_b = 16'h0000; known = 1'b1; name = "B1_COEF_LIVE_Q_HI_T3"; end
-    158: begin address = 16'h0250; reset_a = 16'h0000; reset_b = 16'h0000; known = 1'b1; name = "B1_COEF_LIVE_I_LO_T4"; end
-    159: begin address = 16'h0251; reset_a = 16'h0000; reset_b = 16'h0000; known = 1'b1; name = "B1_COEF_LIVE_I_HI_T4"; end
-    160: begin address = 16'h0252; reset_a = 16'h0000; reset_b = 16'h0000; known = 1'b1; name = "B1_COEF_LIVE_Q_LO_T4"; end
-    161: begin address = 16'h0253; reset_a = 16'h0000; reset_b = 16'h0000; known = 1'b1; name = "B1_COEF_LIVE_Q_HI_T4"; end
-    162: begin address = 16'h0254; reset_a = 16'h0000; reset_b = 16'h0000; known = 1'b1; name = "B1_COEF_LIVE_I_LO_T5"; end
-    163: begin address = 16'h0255; reset_a = 16'h0000; reset_b = 16'h0000; known = 1'b1; name = "B1_COEF_LIVE_I_HI_T5"; end
-    164: begin address = 16'h0256; reset_a = 16'h0000; reset_b = 16'h0000; known = 1'b1; name = "B1_COEF_LIVE_Q_LO_T5"; end
-    165: begin address = 16'h0257; reset_a = 16'h0000; reset_b = 16'h0000; known = 1'b1; name = "B1_COEF_LIVE_Q_HI_T5"; end
-    166: begin address = 16'h0258; reset_a = 16'h0000; reset_b = 16'h0000; known = 1'b1; name = "B1_COEF_LIVE_I_LO_T6"; end
-    167: begin address = 16'h0259; reset_a = 16'h0000; reset_b = 16'h0000; known = 1'b1; name = "B1_COEF_LIVE_I_HI_T6"; end
-    168: begin address = 16'h025A; reset_a = 16'h0000; reset_b = 16'h0000; known = 1'b1; name = "B1_COEF_LIVE_Q_LO_T6"; end
-    169: begin address = 16'h025B; reset_a = 16'h0000; reset_b = 16'h0000; known = 1'b1; name = "B1_COEF_LIVE_Q_HI_T6"; end
-    170: begin address = 16'h025C; reset_a = 16'h0000; reset_b = 16'h0000; known = 1'b1; name = "B1_COEF_LIVE_I_LO_T7"; end
-    171: begin address = 16'h025D; reset_a = 16'h0000; reset_b = 16'h0000; known = 1'b1; name = "B1_COEF_LIVE_I_HI_T7"; end
-    172: begin address = 16'h025E; reset_a = 16'h0000; reset_b = 16'h0000; known = 1'b1; name = "B1_COEF_LIVE_Q_LO_T7"; end
-    173: begin address = 16'h025F; reset_a = 16'h0000; reset_b = 16'h0000; known = 1'b1; name = "B1_COEF_LIVE_Q_HI_T7"; end
-    174: begin address = 16'h0180; reset_a = 16'h0100; reset_b = 16'h0100; known = 1'b1; name = "B0_STEP_LIMIT"; end
-    175: begin address = 16'h0181; reset_a = 16'h7F17; reset_b = 16'h7F17; known = 1'b1; name = "B0_DIV_MARGIN"; end
-    176: begin address = 16'h0182; reset_a = 16'h195C; reset_b = 16'h195C; known = 1'b1; name = "B0_GOOD_MARGIN"; end
-    177: begin address = 16'h0183; reset_a = 16'h0008; reset_b = 16'h0008; known = 1'b1; name = "B0_DET_WINDOW"; end
-    178: begin address = 16'h0184; reset_a = 16'h0040; reset_b = 16'h0040; known = 1'b1; name = "B0_REF_FLOOR"; end
-    179: begin address = 16'h0185; reset_a = 16'h1FED; reset_b = 16'h1FED; known = 1'b1; name = "B0_DIG_MARGIN"; end
-    180: begin address = 16'h0186; reset_a = 16'h0010; reset_b = 16'h0010; known = 1'b1; name = "B0_DITHER"; end
-    181: begin address = 16'h0188; reset_a = 16'h0000; reset_b = 16'h0000; known = 1'b1; name = "B0_TAP_STATUS"; end
-    182: begin address = 16'h0189; reset_a = 16'h0000; reset_b = 16'h0000; known = 1'b1; name = "B0_RESTORE_COUNT"; end
-    183: begin address = 16'h018A; reset_a = 16'h0000; reset_b = 16'h0000; known = 1'b1; name = "B0_CLAMP_COUNT"; end
-    184: begin address = 16'h018B; reset_a = 16'h0000; reset_b = 16'h0000; known = 1'b1; name = "B0_DROP_COUNT"; end
-    185: begin address = 16'h0190; reset_a = 16'h8000; reset_b = 16'h8000; known = 1'b1; name = "B0_TAP_CODE_C0"; end
-    186: begin address = 16'h0191; reset_a = 16'h8000; reset_b = 16'h8000; known = 1'b1; name = "B0_TAP_CODE_C1"; end
-    187: begin address = 16'h0192; reset_a = 16'h8000; reset_b = 16'h8000; known = 1'b1; name = "B0_TAP_CODE_C2"; end
-    188: begin address = 16'h0193; reset_a = 16'h8000; reset_b = 16'h8000; known = 1'b1; name = "B0_TAP_CODE_C3"; end
-    189: begin address = 16'h0194; reset_a = 16'h8000; reset_b = 16'h8000; known = 1'b1; name = "B0_TAP_CODE_C4"; end
-    190: begin address = 16'h0195; reset_a = 16'h8000; reset_b = 16'h8000; known = 1'b1; name = "B0_TAP_CODE_C5"; end
-    191: begin address = 16'h0196; reset_a = 16'h8000; reset_b = 16'h8000; known = 1'b1; name = "B0_TAP_CODE_C6"; end
-    192: begin address = 16'h0197; reset_a = 16'h8000; reset_b = 16'h8000; known = 1'b1; name = "B0_TAP_CODE_C7"; end
-    193: begin address = 16'h0280; reset_a = 16'h0100; reset_b = 16'h0000; known = 1'b1; name = "B1_STEP_LIMIT"; end
-    194: begin address = 16'h0281; reset_a = 16'h7F17; reset_b = 16'h0000; known = 1'b1; name = "B1_DIV_MARGIN"; end
-    195: begin address = 16'h0282; reset_a = 16'h195C; reset_b = 16'h0000; known = 1'b1; name = "B1_GOOD_MARGIN"; end
-    196: begin address = 16'h0283; reset_a = 16'h0008; reset_b = 16'h0000; known = 1'b1; name = "B1_DET_WINDOW"; end
-    197: begin address = 16'h0284; reset_a = 16'h0040; reset_b = 16'h0000; known = 1'b1; name = "B1_REF_FLOOR"; end
-    198: begin address = 16'h0285; reset_a = 16'h1FED; reset_b = 16'h0000; known = 1'b1; name = "B1_DIG_MARGIN"; end
-    199: begin address = 16'h0286; reset_a = 16'h0010; reset_b = 16'h0000; known = 1'b1; name = "B1_DITHER"; end
-    200: begin address = 16'h0288; reset_a = 16'h0000; reset_b = 16'h0000; known = 1'b1; name = "B1_TAP_STATUS"; end
-    201: begin address = 16'h0289; reset_a = 16'h0000; reset_b = 16'h0000; known = 1'b1; name = "B1_RESTORE_COUNT"; end
-    202: begin address = 16'h028A; reset_a = 16'h0000; reset_b = 16'h0000; known = 1'b1; name = "B1_CLAMP_COUNT"; end
-    203: begin address = 16'h028B; reset_a = 16'h0000; reset_b = 16'h0000; known = 1'b1; name = "B1_DROP_COUNT"; end
-    204: begin address = 16'h0290; reset_a = 16'h8000; reset_b = 16'h0000; known = 1'b1; name = "B1_TAP_CODE_C0"; end
-    205: begin address = 16'h0291; reset_a = 16'h8000; reset_b = 16'h0000; known = 1'b1; name = "B1_TAP_CODE_C1"; end
-    206: begin address = 16'h0292; reset_a = 16'h8000; reset_b = 16'h0000; known = 1'b1; name = "B1_TAP_CODE_C2"; end
-    207: begin address = 16'h0293; reset_a = 16'h8000; reset_b = 16'h0000; known = 1'b1; name = "B1_TAP_CODE_C3"; end
-    208: begin address = 16'h0294; reset_a = 16'h8000; reset_b = 16'h0000; known = 1'b1; name = "B1_TAP_CODE_C4"; end
-    209: begin address = 16'h0295; reset_a = 16'h8000; reset_b = 16'h0000; known = 1'b1; name = "B1_TAP_CODE_C5"; end
-    210: begin address = 16'h0296; reset_a = 16'h8000; reset_b = 16'h0000; known = 1'b1; name = "B1_TAP_CODE_C6"; end
-    211: begin address = 16'h0297; reset_a = 16'h8000; reset_b = 16'h0000; known = 1'b1; name = "B1_TAP_CODE_C7"; end
-    212: begin address = 16'h0400; reset_a = 16'h0000; reset_b = 16'h0000; known = 1'b1; name = "CAP_CTRL"; end
-    213: begin address = 16'h0401; reset_a = 16'h0000; reset_b = 16'h0000; known = 1'b1; name = "CAP_SELECT"; end
-    214: begin address = 16'h0402; reset_a = 16'h0001; reset_b = 16'h0001; known = 1'b1; name = "CAP_LENGTH"; end
-    215: begin address = 16'h0403; reset_a = 16'h0000; reset_b = 16'h0000; known = 1'b1; name = "CAP_STATUS"; end
-    216: begin address = 16'h0404; reset_a = 16'h0000; reset_b = 16'h0000; known = 1'b1; name = "CAP_FLAGS"; end
-    217: begin address = 16'h0405; reset_a = 16'h0000; reset_b = 16'h0000; known = 1'b1; name = "CAP_PAGES"; end
-    218: begin address = 16'h0406; reset_a = 16'h0000; reset_b = 16'h0000; known = 1'b1; name = "CAP_ADDR_LO"; end
-    219: begin address = 16'h0407; reset_a = 16'h0000; reset_b = 16'h0000; known = 1'b1; name = "CAP_ADDR_HI"; end
-    220: begin address = 16'h0408; reset_a = 16'h0000; reset_b = 16'h0000; known = 1'b1; name = "CAP_DATA"; end
-    221: begin address = 16'h0409; reset_a = 16'h0001; reset_b = 16'h0001; known = 1'b1; name = "CAP_BURSTS"; end
+    38: begin address = 16'h0109; reset_a = 16'h0000; reset_b = 16'h0000; known = 1'b1; name = "B0_TAP_STATE"; end
+    39: begin address = 16'h010A; reset_a = 16'h0000; reset_b = 16'h0000; known = 1'b1; name = "B0_TAP_RESIDUAL_LO"; end
+    40: begin address = 16'h010B; reset_a = 16'h0000; reset_b = 16'h0000; known = 1'b1; name = "B0_TAP_RESIDUAL_HI"; end
+    41: begin address = 16'h010C; reset_a = 16'h0000; reset_b = 16'h0000; known = 1'b1; name = "B0_TAP_BASELINE_LO"; end
+    42: begin address = 16'h010D; reset_a = 16'h0000; reset_b = 16'h0000; known = 1'b1; name = "B0_TAP_BASELINE_HI"; end
+    43: begin address = 16'h010E; reset_a = 16'h0000; reset_b = 16'h0000; known = 1'b1; name = "B0_TAP_UPDATES"; end
+    44: begin address = 16'h010F; reset_a = 16'h0000; reset_b = 16'h0000; known = 1'b1; name = "B0_TAP_RESTORES"; end
+    45: begin address = 16'h0120; reset_a = 16'h0000; reset_b = 16'h0000; known = 1'b1; name = "B0_COEF_LOAD_I_LO_T0"; end
+    46: begin address = 16'h0124; reset_a = 16'h0000; reset_b = 16'h0000; known = 1'b1; name = "B0_COEF_LOAD_I_LO_T1"; end
+    47: begin address = 16'h0128; reset_a = 16'h0000; reset_b = 16'h0000; known = 1'b1; name = "B0_COEF_LOAD_I_LO_T2"; end
+    48: begin address = 16'h012C; reset_a = 16'h0000; reset_b = 16'h0000; known = 1'b1; name = "B0_COEF_LOAD_I_LO_T3"; end
+    49: begin address = 16'h0130; reset_a = 16'h0000; reset_b = 16'h0000; known = 1'b1; name = "B0_COEF_LOAD_I_LO_T4"; end
+    50: begin address = 16'h0134; reset_a = 16'h0000; reset_b = 16'h0000; known = 1'b1; name = "B0_COEF_LOAD_I_LO_T5"; end
+    51: begin address = 16'h0138; reset_a = 16'h0000; reset_b = 16'h0000; known = 1'b1; name = "B0_COEF_LOAD_I_LO_T6"; end
+    52: begin address = 16'h013C; reset_a = 16'h0000; reset_b = 16'h0000; known = 1'b1; name = "B0_COEF_LOAD_I_LO_T7"; end
+    53: begin address = 16'h0121; reset_a = 16'h0000; reset_b = 16'h0000; known = 1'b1; name = "B0_COEF_LOAD_I_HI_T0"; end
+    54: begin address = 16'h0125; reset_a = 16'h0000; reset_b = 16'h0000; known = 1'b1; name = "B0_COEF_LOAD_I_HI_T1"; end
+    55: begin address = 16'h0129; reset_a = 16'h0000; reset_b = 16'h0000; known = 1'b1; name = "B0_COEF_LOAD_I_HI_T2"; end
+    56: begin address = 16'h012D; reset_a = 16'h0000; reset_b = 16'h0000; known = 1'b1; name = "B0_COEF_LOAD_I_HI_T3"; end
+    57: begin address = 16'h0131; reset_a = 16'h0000; reset_b = 16'h0000; known = 1'b1; name = "B0_COEF_LOAD_I_HI_T4"; end
+    58: begin address = 16'h0135; reset_a = 16'h0000; reset_b = 16'h0000; known = 1'b1; name = "B0_COEF_LOAD_I_HI_T5"; end
+    59: begin address = 16'h0139; reset_a = 16'h0000; reset_b = 16'h0000; known = 1'b1; name = "B0_COEF_LOAD_I_HI_T6"; end
+    60: begin address = 16'h013D; reset_a = 16'h0000; reset_b = 16'h0000; known = 1'b1; name = "B0_COEF_LOAD_I_HI_T7"; end
+    61: begin address = 16'h0122; reset_a = 16'h0000; reset_b = 16'h0000; known = 1'b1; name = "B0_COEF_LOAD_Q_LO_T0"; end
+    62: begin address = 16'h0126; reset_a = 16'h0000; reset_b = 16'h0000; known = 1'b1; name = "B0_COEF_LOAD_Q_LO_T1"; end
+    63: begin address = 16'h012A; reset_a = 16'h0000; reset_b = 16'h0000; known = 1'b1; name = "B0_COEF_LOAD_Q_LO_T2"; end
+    64: begin address = 16'h012E; reset_a = 16'h0000; reset_b = 16'h0000; known = 1'b1; name = "B0_COEF_LOAD_Q_LO_T3"; end
+    65: begin address = 16'h0132; reset_a = 16'h0000; reset_b = 16'h0000; known = 1'b1; name = "B0_COEF_LOAD_Q_LO_T4"; end
+    66: begin address = 16'h0136; reset_a = 16'h0000; reset_b = 16'h0000; known = 1'b1; name = "B0_COEF_LOAD_Q_LO_T5"; end
+    67: begin address = 16'h013A; reset_a = 16'h0000; reset_b = 16'h0000; known = 1'b1; name = "B0_COEF_LOAD_Q_LO_T6"; end
+    68: begin address = 16'h013E; reset_a = 16'h0000; reset_b = 16'h0000; known = 1'b1; name = "B0_COEF_LOAD_Q_LO_T7"; end
+    69: begin address = 16'h0123; reset_a = 16'h0000; reset_b = 16'h0000; known = 1'b1; name = "B0_COEF_LOAD_Q_HI_T0"; end
+    70: begin address = 16'h0127; reset_a = 16'h0000; reset_b = 16'h0000; known = 1'b1; name = "B0_COEF_LOAD_Q_HI_T1"; end
+    71: begin address = 16'h012B; reset_a = 16'h0000; reset_b = 16'h0000; known = 1'b1; name = "B0_COEF_LOAD_Q_HI_T2"; end
+    72: begin address = 16'h012F; reset_a = 16'h0000; reset_b = 16'h0000; known = 1'b1; name = "B0_COEF_LOAD_Q_HI_T3"; end
+    73: begin address = 16'h0133; reset_a = 16'h0000; reset_b = 16'h0000; known = 1'b1; name = "B0_COEF_LOAD_Q_HI_T4"; end
+    74: begin address = 16'h0137; reset_a = 16'h0000; reset_b = 16'h0000; known = 1'b1; name = "B0_COEF_LOAD_Q_HI_T5"; end
+    75: begin address = 16'h013B; reset_a = 16'h0000; reset_b = 16'h0000; known = 1'b1; name = "B0_COEF_LOAD_Q_HI_T6"; end
+    76: begin address = 16'h013F; reset_a = 16'h0000; reset_b = 16'h0000; known = 1'b1; name = "B0_COEF_LOAD_Q_HI_T7"; end
+    77: begin address = 16'h0140; reset_a = 16'h0000; reset_b = 16'h0000; known = 1'b1; name = "B0_COEF_LIVE_I_LO_T0"; end
+    78: begin address = 16'h0141; reset_a = 16'h0000; reset_b = 16'h0000; known = 1'b1; name = "B0_COEF_LIVE_I_HI_T0"; end
+    79: begin address = 16'h0142; reset_a = 16'h0000; reset_b = 16'h0000; known = 1'b1; name = "B0_COEF_LIVE_Q_LO_T0"; end
+    80: begin address = 16'h0143; reset_a = 16'h0000; reset_b = 16'h0000; known = 1'b1; name = "B0_COEF_LIVE_Q_HI_T0"; end
+    81: begin address = 16'h0144; reset_a = 16'h0000; reset_b = 16'h0000; known = 1'b1; name = "B0_COEF_LIVE_I_LO_T1"; end
+    82: begin address = 16'h0145; reset_a = 16'h0000; reset_b = 16'h0000; known = 1'b1; name = "B0_COEF_LIVE_I_HI_T1"; end
+    83: begin address = 16'h0146; reset_a = 16'h0000; reset_b = 16'h0000; known = 1'b1; name = "B0_COEF_LIVE_Q_LO_T1"; end
+    84: begin address = 16'h0147; reset_a = 16'h0000; reset_b = 16'h0000; known = 1'b1; name = "B0_COEF_LIVE_Q_HI_T1"; end
+    85: begin address = 16'h0148; reset_a = 16'h0000; reset_b = 16'h0000; known = 1'b1; name = "B0_COEF_LIVE_I_LO_T2"; end
+    86: begin address = 16'h0149; reset_a = 16'h0000; reset_b = 16'h0000; known = 1'b1; name = "B0_COEF_LIVE_I_HI_T2"; end
+    87: begin address = 16'h014A; reset_a = 16'h0000; reset_b = 16'h0000; known = 1'b1; name = "B0_COEF_LIVE_Q_LO_T2"; end
+    88: begin address = 16'h014B; reset_a = 16'h0000; reset_b = 16'h0000; known = 1'b1; name = "B0_COEF_LIVE_Q_HI_T2"; end
+    89: begin address = 16'h014C; reset_a = 16'h0000; reset_b = 16'h0000; known = 1'b1; name = "B0_COEF_LIVE_I_LO_T3"; end
+    90: begin address = 16'h014D; reset_a = 16'h0000; reset_b = 16'h0000; known = 1'b1; name = "B0_COEF_LIVE_I_HI_T3"; end
+    91: begin address = 16'h014E; reset_a = 16'h0000; reset_b = 16'h0000; known = 1'b1; name = "B0_COEF_LIVE_Q_LO_T3"; end
+    92: begin address = 16'h014F; reset_a = 16'h0000; reset_b = 16'h0000; known = 1'b1; name = "B0_COEF_LIVE_Q_HI_T3"; end
+    93: begin address = 16'h0150; reset_a = 16'h0000; reset_b = 16'h0000; known = 1'b1; name = "B0_COEF_LIVE_I_LO_T4"; end
+    94: begin address = 16'h0151; reset_a = 16'h0000; reset_b = 16'h0000; known = 1'b1; name = "B0_COEF_LIVE_I_HI_T4"; end
+    95: begin address = 16'h0152; reset_a = 16'h0000; reset_b = 16'h0000; known = 1'b1; name = "B0_COEF_LIVE_Q_LO_T4"; end
+    96: begin address = 16'h0153; reset_a = 16'h0000; reset_b = 16'h0000; known = 1'b1; name = "B0_COEF_LIVE_Q_HI_T4"; end
+    97: begin address = 16'h0154; reset_a = 16'h0000; reset_b = 16'h0000; known = 1'b1; name = "B0_COEF_LIVE_I_LO_T5"; end
+    98: begin address = 16'h0155; reset_a = 16'h0000; reset_b = 16'h0000; known = 1'b1; name = "B0_COEF_LIVE_I_HI_T5"; end
+    99: begin address = 16'h0156; reset_a = 16'h0000; reset_b = 16'h0000; known = 1'b1; name = "B0_COEF_LIVE_Q_LO_T5"; end
+    100: begin address = 16'h0157; reset_a = 16'h0000; reset_b = 16'h0000; known = 1'b1; name = "B0_COEF_LIVE_Q_HI_T5"; end
+    101: begin address = 16'h0158; reset_a = 16'h0000; reset_b = 16'h0000; known = 1'b1; name = "B0_COEF_LIVE_I_LO_T6"; end
+    102: begin address = 16'h0159; reset_a = 16'h0000; reset_b = 16'h0000; known = 1'b1; name = "B0_COEF_LIVE_I_HI_T6"; end
+    103: begin address = 16'h015A; reset_a = 16'h0000; reset_b = 16'h0000; known = 1'b1; name = "B0_COEF_LIVE_Q_LO_T6"; end
+    104: begin address = 16'h015B; reset_a = 16'h0000; reset_b = 16'h0000; known = 1'b1; name = "B0_COEF_LIVE_Q_HI_T6"; end
+    105: begin address = 16'h015C; reset_a = 16'h0000; reset_b = 16'h0000; known = 1'b1; name = "B0_COEF_LIVE_I_LO_T7"; end
+    106: begin address = 16'h015D; reset_a = 16'h0000; reset_b = 16'h0000; known = 1'b1; name = "B0_COEF_LIVE_I_HI_T7"; end
+    107: begin address = 16'h015E; reset_a = 16'h0000; reset_b = 16'h0000; known = 1'b1; name = "B0_COEF_LIVE_Q_LO_T7"; end
+    108: begin address = 16'h015F; reset_a = 16'h0000; reset_b = 16'h0000; known = 1'b1; name = "B0_COEF_LIVE_Q_HI_T7"; end
+    109: begin address = 16'h0200; reset_a = 16'h0000; reset_b = 16'h0000; known = 1'b1; name = "B1_BR_MODE"; end
+    110: begin address = 16'h0201; reset_a = 16'h0010; reset_b = 16'h0000; known = 1'b1; name = "B1_MU_SHIFT"; end
+    111: begin address = 16'h0202; reset_a = 16'h0000; reset_b = 16'h0000; known = 1'b1; name = "B1_ALIGN_DINT"; end
+    112: begin address = 16'h0203; reset_a = 16'h0000; reset_b = 16'h0000; known = 1'b1; name = "B1_ALIGN_FRAC"; end
+    113: begin address = 16'h0204; reset_a = 16'h4000; reset_b = 16'h0000; known = 1'b1; name = "B1_GAIN_II"; end
+    114: begin address = 16'h0205; reset_a = 16'h4000; reset_b = 16'h0000; known = 1'b1; name = "B1_GAIN_QQ"; end
+    115: begin address = 16'h0206; reset_a = 16'h0000; reset_b = 16'h0000; known = 1'b1; name = "B1_GAIN_QI"; end
+    116: begin address = 16'h0208; reset_a = 16'h0000; reset_b = 16'h0000; known = 1'b1; name = "B1_BR_STATUS"; end
+    117: begin address = 16'h0209; reset_a = 16'h0000; reset_b = 16'h0000; known = 1'b1; name = "B1_TAP_STATE"; end
+    118: begin address = 16'h020A; reset_a = 16'h0000; reset_b = 16'h0000; known = 1'b1; name = "B1_TAP_RESIDUAL_LO"; end
+    119: begin address = 16'h020B; reset_a = 16'h0000; reset_b = 16'h0000; known = 1'b1; name = "B1_TAP_RESIDUAL_HI"; end
+    120: begin address = 16'h020C; reset_a = 16'h0000; reset_b = 16'h0000; known = 1'b1; name = "B1_TAP_BASELINE_LO"; end
+    121: begin address = 16'h020D; reset_a = 16'h0000; reset_b = 16'h0000; known = 1'b1; name = "B1_TAP_BASELINE_HI"; end
+    122: begin address = 16'h020E; reset_a = 16'h0000; reset_b = 16'h0000; known = 1'b1; name = "B1_TAP_UPDATES"; end
+    123: begin address = 16'h020F; reset_a = 16'h0000; reset_b = 16'h0000; known = 1'b1; name = "B1_TAP_RESTORES"; end
+    124: begin address = 16'h0220; reset_a = 16'h0000; reset_b = 16'h0000; known = 1'b1; name = "B1_COEF_LOAD_I_LO_T0"; end
+    125: begin address = 16'h0224; reset_a = 16'h0000; reset_b = 16'h0000; known = 1'b1; name = "B1_COEF_LOAD_I_LO_T1"; end
+    126: begin address = 16'h0228; reset_a = 16'h0000; reset_b = 16'h0000; known = 1'b1; name = "B1_COEF_LOAD_I_LO_T2"; end
+    127: begin address = 16'h022C; reset_a = 16'h0000; reset_b = 16'h0000; known = 1'b1; name = "B1_COEF_LOAD_I_LO_T3"; end
+    128: begin address = 16'h0230; reset_a = 16'h0000; reset_b = 16'h0000; known = 1'b1; name = "B1_COEF_LOAD_I_LO_T4"; end
+    129: begin address = 16'h0234; reset_a = 16'h0000; reset_b = 16'h0000; known = 1'b1; name = "B1_COEF_LOAD_I_LO_T5"; end
+    130: begin address = 16'h0238; reset_a = 16'h0000; reset_b = 16'h0000; known = 1'b1; name = "B1_COEF_LOAD_I_LO_T6"; end
+    131: begin address = 16'h023C; reset_a = 16'h0000; reset_b = 16'h0000; known = 1'b1; name = "B1_COEF_LOAD_I_LO_T7"; end
+    132: begin address = 16'h0221; reset_a = 16'h0000; reset_b = 16'h0000; known = 1'b1; name = "B1_COEF_LOAD_I_HI_T0"; end
+    133: begin address = 16'h0225; reset_a = 16'h0000; reset_b = 16'h0000; known = 1'b1; name = "B1_COEF_LOAD_I_HI_T1"; end
+    134: begin address = 16'h0229; reset_a = 16'h0000; reset_b = 16'h0000; known = 1'b1; name = "B1_COEF_LOAD_I_HI_T2"; end
+    135: begin address = 16'h022D; reset_a = 16'h0000; reset_b = 16'h0000; known = 1'b1; name = "B1_COEF_LOAD_I_HI_T3"; end
+    136: begin address = 16'h0231; reset_a = 16'h0000; reset_b = 16'h0000; known = 1'b1; name = "B1_COEF_LOAD_I_HI_T4"; end
+    137: begin address = 16'h0235; reset_a = 16'h0000; reset_b = 16'h0000; known = 1'b1; name = "B1_COEF_LOAD_I_HI_T5"; end
+    138: begin address = 16'h0239; reset_a = 16'h0000; reset_b = 16'h0000; known = 1'b1; name = "B1_COEF_LOAD_I_HI_T6"; end
+    139: begin address = 16'h023D; reset_a = 16'h0000; reset_b = 16'h0000; known = 1'b1; name = "B1_COEF_LOAD_I_HI_T7"; end
+    140: begin address = 16'h0222; reset_a = 16'h0000; reset_b = 16'h0000; known = 1'b1; name = "B1_COEF_LOAD_Q_LO_T0"; end
+    141: begin address = 16'h0226; reset_a = 16'h0000; reset_b = 16'h0000; known = 1'b1; name = "B1_COEF_LOAD_Q_LO_T1"; end
+    142: begin address = 16'h022A; reset_a = 16'h0000; reset_b = 16'h0000; known = 1'b1; name = "B1_COEF_LOAD_Q_LO_T2"; end
+    143: begin address = 16'h022E; reset_a = 16'h0000; reset_b = 16'h0000; known = 1'b1; name = "B1_COEF_LOAD_Q_LO_T3"; end
+    144: begin address = 16'h0232; reset_a = 16'h0000; reset_b = 16'h0000; known = 1'b1; name = "B1_COEF_LOAD_Q_LO_T4"; end
+    145: begin address = 16'h0236; reset_a = 16'h0000; reset_b = 16'h0000; known = 1'b1; name = "B1_COEF_LOAD_Q_LO_T5"; end
+    146: begin address = 16'h023A; reset_a = 16'h0000; reset_b = 16'h0000; known = 1'b1; name = "B1_COEF_LOAD_Q_LO_T6"; end
+    147: begin address = 16'h023E; reset_a = 16'h0000; reset_b = 16'h0000; known = 1'b1; name = "B1_COEF_LOAD_Q_LO_T7"; end
+    148: begin address = 16'h0223; reset_a = 16'h0000; reset_b = 16'h0000; known = 1'b1; name = "B1_COEF_LOAD_Q_HI_T0"; end
+    149: begin address = 16'h0227; reset_a = 16'h0000; reset_b = 16'h0000; known = 1'b1; name = "B1_COEF_LOAD_Q_HI_T1"; end
+    150: begin address = 16'h022B; reset_a = 16'h0000; reset_b = 16'h0000; known = 1'b1; name = "B1_COEF_LOAD_Q_HI_T2"; end
+    151: begin address = 16'h022F; reset_a = 16'h0000; reset_b = 16'h0000; known = 1'b1; name = "B1_COEF_LOAD_Q_HI_T3"; end
+    152: begin address = 16'h0233; reset_a = 16'h0000; reset_b = 16'h0000; known = 1'b1; name = "B1_COEF_LOAD_Q_HI_T4"; end
+    153: begin address = 16'h0237; reset_a = 16'h0000; reset_b = 16'h0000; known = 1'b1; name = "B1_COEF_LOAD_Q_HI_T5"; end
+    154: begin address = 16'h023B; reset_a = 16'h0000; reset_b = 16'h0000; known = 1'b1; name = "B1_COEF_LOAD_Q_HI_T6"; end
+    155: begin address = 16'h023F; reset_a = 16'h0000; reset_b = 16'h0000; known = 1'b1; name = "B1_COEF_LOAD_Q_HI_T7"; end
+    156: begin address = 16'h0240; reset_a = 16'h0000; reset_b = 16'h0000; known = 1'b1; name = "B1_COEF_LIVE_I_LO_T0"; end
+    157: begin address = 16'h0241; reset_a = 16'h0000; reset_b = 16'h0000; known = 1'b1; name = "B1_COEF_LIVE_I_HI_T0"; end
+    158: begin address = 16'h0242; reset_a = 16'h0000; reset_b = 16'h0000; known = 1'b1; name = "B1_COEF_LIVE_Q_LO_T0"; end
+    159: begin address = 16'h0243; reset_a = 16'h0000; reset_b = 16'h0000; known = 1'b1; name = "B1_COEF_LIVE_Q_HI_T0"; end
+    160: begin address = 16'h0244; reset_a = 16'h0000; reset_b = 16'h0000; known = 1'b1; name = "B1_COEF_LIVE_I_LO_T1"; end
+    161: begin address = 16'h0245; reset_a = 16'h0000; reset_b = 16'h0000; known = 1'b1; name = "B1_COEF_LIVE_I_HI_T1"; end
+    162: begin address = 16'h0246; reset_a = 16'h0000; reset_b = 16'h0000; known = 1'b1; name = "B1_COEF_LIVE_Q_LO_T1"; end
+    163: begin address = 16'h0247; reset_a = 16'h0000; reset_b = 16'h0000; known = 1'b1; name = "B1_COEF_LIVE_Q_HI_T1"; end
+    164: begin address = 16'h0248; reset_a = 16'h0000; reset_b = 16'h0000; known = 1'b1; name = "B1_COEF_LIVE_I_LO_T2"; end
+    165: begin address = 16'h0249; reset_a = 16'h0000; reset_b = 16'h0000; known = 1'b1; name = "B1_COEF_LIVE_I_HI_T2"; end
+    166: begin address = 16'h024A; reset_a = 16'h0000; reset_b = 16'h0000; known = 1'b1; name = "B1_COEF_LIVE_Q_LO_T2"; end
+    167: begin address = 16'h024B; reset_a = 16'h0000; reset_b = 16'h0000; known = 1'b1; name = "B1_COEF_LIVE_Q_HI_T2"; end
+    168: begin address = 16'h024C; reset_a = 16'h0000; reset_b = 16'h0000; known = 1'b1; name = "B1_COEF_LIVE_I_LO_T3"; end
+    169: begin address = 16'h024D; reset_a = 16'h0000; reset_b = 16'h0000; known = 1'b1; name = "B1_COEF_LIVE_I_HI_T3"; end
+    170: begin address = 16'h024E; reset_a = 16'h0000; reset_b = 16'h0000; known = 1'b1; name = "B1_COEF_LIVE_Q_LO_T3"; end
+    171: begin address = 16'h024F; reset_a = 16'h0000; reset_b = 16'h0000; known = 1'b1; name = "B1_COEF_LIVE_Q_HI_T3"; end
+    172: begin address = 16'h0250; reset_a = 16'h0000; reset_b = 16'h0000; known = 1'b1; name = "B1_COEF_LIVE_I_LO_T4"; end
+    173: begin address = 16'h0251; reset_a = 16'h0000; reset_b = 16'h0000; known = 1'b1; name = "B1_COEF_LIVE_I_HI_T4"; end
+    174: begin address = 16'h0252; reset_a = 16'h0000; reset_b = 16'h0000; known = 1'b1; name = "B1_COEF_LIVE_Q_LO_T4"; end
+    175: begin address = 16'h0253; reset_a = 16'h0000; reset_b = 16'h0000; known = 1'b1; name = "B1_COEF_LIVE_Q_HI_T4"; end
+    176: begin address = 16'h0254; reset_a = 16'h0000; reset_b = 16'h0000; known = 1'b1; name = "B1_COEF_LIVE_I_LO_T5"; end
+    177: begin address = 16'h0255; reset_a = 16'h0000; reset_b = 16'h0000; known = 1'b1; name = "B1_COEF_LIVE_I_HI_T5"; end
+    178: begin address = 16'h0256; reset_a = 16'h0000; reset_b = 16'h0000; known = 1'b1; name = "B1_COEF_LIVE_Q_LO_T5"; end
+    179: begin address = 16'h0257; reset_a = 16'h0000; reset_b = 16'h0000; known = 1'b1; name = "B1_COEF_LIVE_Q_HI_T5"; end
+    180: begin address = 16'h0258; reset_a = 16'h0000; reset_b = 16'h0000; known = 1'b1; name = "B1_COEF_LIVE_I_LO_T6"; end
+    181: begin address = 16'h0259; reset_a = 16'h0000; reset_b = 16'h0000; known = 1'b1; name = "B1_COEF_LIVE_I_HI_T6"; end
+    182: begin address = 16'h025A; reset_a = 16'h0000; reset_b = 16'h0000; known = 1'b1; name = "B1_COEF_LIVE_Q_LO_T6"; end
+    183: begin address = 16'h025B; reset_a = 16'h0000; reset_b = 16'h0000; known = 1'b1; name = "B1_COEF_LIVE_Q_HI_T6"; end
+    184: begin address = 16'h025C; reset_a = 16'h0000; reset_b = 16'h0000; known = 1'b1; name = "B1_COEF_LIVE_I_LO_T7"; end
+    185: begin address = 16'h025D; reset_a = 16'h0000; reset_b = 16'h0000; known = 1'b1; name = "B1_COEF_LIVE_I_HI_T7"; end
+    186: begin address = 16'h025E; reset_a = 16'h0000; reset_b = 16'h0000; known = 1'b1; name = "B1_COEF_LIVE_Q_LO_T7"; end
+    187: begin address = 16'h025F; reset_a = 16'h0000; reset_b = 16'h0000; known = 1'b1; name = "B1_COEF_LIVE_Q_HI_T7"; end
+    188: begin address = 16'h0180; reset_a = 16'h0100; reset_b = 16'h0100; known = 1'b1; name = "B0_STEP_LIMIT"; end
+    189: begin address = 16'h0181; reset_a = 16'h7F17; reset_b = 16'h7F17; known = 1'b1; name = "B0_DIV_MARGIN"; end
+    190: begin address = 16'h0182; reset_a = 16'h195C; reset_b = 16'h195C; known = 1'b1; name = "B0_GOOD_MARGIN"; end
+    191: begin address = 16'h0183; reset_a = 16'h0008; reset_b = 16'h0008; known = 1'b1; name = "B0_DET_WINDOW"; end
+    192: begin address = 16'h0184; reset_a = 16'h0040; reset_b = 16'h0040; known = 1'b1; name = "B0_REF_FLOOR"; end
+    193: begin address = 16'h0185; reset_a = 16'h1FED; reset_b = 16'h1FED; known = 1'b1; name = "B0_DIG_MARGIN"; end
+    194: begin address = 16'h0186; reset_a = 16'h0010; reset_b = 16'h0010; known = 1'b1; name = "B0_DITHER"; end
+    195: begin address = 16'h0188; reset_a = 16'h0000; reset_b = 16'h0000; known = 1'b1; name = "B0_TAP_STATUS"; end
+    196: begin address = 16'h0189; reset_a = 16'h0000; reset_b = 16'h0000; known = 1'b1; name = "B0_RESTORE_COUNT"; end
+    197: begin address = 16'h018A; reset_a = 16'h0000; reset_b = 16'h0000; known = 1'b1; name = "B0_CLAMP_COUNT"; end
+    198: begin address = 16'h018B; reset_a = 16'h0000; reset_b = 16'h0000; known = 1'b1; name = "B0_DROP_COUNT"; end
+    199: begin address = 16'h0190; reset_a = 16'h8000; reset_b = 16'h8000; known = 1'b1; name = "B0_TAP_CODE_C0"; end
+    200: begin address = 16'h0191; reset_a = 16'h8000; reset_b = 16'h8000; known = 1'b1; name = "B0_TAP_CODE_C1"; end
+    201: begin address = 16'h0192; reset_a = 16'h8000; reset_b = 16'h8000; known = 1'b1; name = "B0_TAP_CODE_C2"; end
+    202: begin address = 16'h0193; reset_a = 16'h8000; reset_b = 16'h8000; known = 1'b1; name = "B0_TAP_CODE_C3"; end
+    203: begin address = 16'h0194; reset_a = 16'h8000; reset_b = 16'h8000; known = 1'b1; name = "B0_TAP_CODE_C4"; end
+    204: begin address = 16'h0195; reset_a = 16'h8000; reset_b = 16'h8000; known = 1'b1; name = "B0_TAP_CODE_C5"; end
+    205: begin address = 16'h0196; reset_a = 16'h8000; reset_b = 16'h8000; known = 1'b1; name = "B0_TAP_CODE_C6"; end
+    206: begin address = 16'h0197; reset_a = 16'h8000; reset_b = 16'h8000; known = 1'b1; name = "B0_TAP_CODE_C7"; end
+    207: begin address = 16'h0280; reset_a = 16'h0100; reset_b = 16'h0000; known = 1'b1; name = "B1_STEP_LIMIT"; end
+    208: begin address = 16'h0281; reset_a = 16'h7F17; reset_b = 16'h0000; known = 1'b1; name = "B1_DIV_MARGIN"; end
+    209: begin address = 16'h0282; reset_a = 16'h195C; reset_b = 16'h0000; known = 1'b1; name = "B1_GOOD_MARGIN"; end
+    210: begin address = 16'h0283; reset_a = 16'h0008; reset_b = 16'h0000; known = 1'b1; name = "B1_DET_WINDOW"; end
+    211: begin address = 16'h0284; reset_a = 16'h0040; reset_b = 16'h0000; known = 1'b1; name = "B1_REF_FLOOR"; end
+    212: begin address = 16'h0285; reset_a = 16'h1FED; reset_b = 16'h0000; known = 1'b1; name = "B1_DIG_MARGIN"; end
+    213: begin address = 16'h0286; reset_a = 16'h0010; reset_b = 16'h0000; known = 1'b1; name = "B1_DITHER"; end
+    214: begin address = 16'h0288; reset_a = 16'h0000; reset_b = 16'h0000; known = 1'b1; name = "B1_TAP_STATUS"; end
+    215: begin address = 16'h0289; reset_a = 16'h0000; reset_b = 16'h0000; known = 1'b1; name = "B1_RESTORE_COUNT"; end
+    216: begin address = 16'h028A; reset_a = 16'h0000; reset_b = 16'h0000; known = 1'b1; name = "B1_CLAMP_COUNT"; end
+    217: begin address = 16'h028B; reset_a = 16'h0000; reset_b = 16'h0000; known = 1'b1; name = "B1_DROP_COUNT"; end
+    218: begin address = 16'h0290; reset_a = 16'h8000; reset_b = 16'h0000; known = 1'b1; name = "B1_TAP_CODE_C0"; end
+    219: begin address = 16'h0291; reset_a = 16'h8000; reset_b = 16'h0000; known = 1'b1; name = "B1_TAP_CODE_C1"; end
+    220: begin address = 16'h0292; reset_a = 16'h8000; reset_b = 16'h0000; known = 1'b1; name = "B1_TAP_CODE_C2"; end
+    221: begin address = 16'h0293; reset_a = 16'h8000; reset_b = 16'h0000; known = 1'b1; name = "B1_TAP_CODE_C3"; end
+    222: begin address = 16'h0294; reset_a = 16'h8000; reset_b = 16'h0000; known = 1'b1; name = "B1_TAP_CODE_C4"; end
+    223: begin address = 16'h0295; reset_a = 16'h8000; reset_b = 16'h0000; known = 1'b1; name = "B1_TAP_CODE_C5"; end
+    224: begin address = 16'h0296; reset_a = 16'h8000; reset_b = 16'h0000; known = 1'b1; name = "B1_TAP_CODE_C6"; end
+    225: begin address = 16'h0297; reset_a = 16'h8000; reset_b = 16'h0000; known = 1'b1; name = "B1_TAP_CODE_C7"; end
+    226: begin address = 16'h0400; reset_a = 16'h0000; reset_b = 16'h0000; known = 1'b1; name = "CAP_CTRL"; end
+    227: begin address = 16'h0401; reset_a = 16'h0000; reset_b = 16'h0000; known = 1'b1; name = "CAP_SELECT"; end
+    228: begin address = 16'h0402; reset_a = 16'h0001; reset_b = 16'h0001; known = 1'b1; name = "CAP_LENGTH"; end
+    229: begin address = 16'h0403; reset_a = 16'h0000; reset_b = 16'h0000; known = 1'b1; name = "CAP_STATUS"; end
+    230: begin address = 16'h0404; reset_a = 16'h0000; reset_b = 16'h0000; known = 1'b1; name = "CAP_FLAGS"; end
+    231: begin address = 16'h0405; reset_a = 16'h0000; reset_b = 16'h0000; known = 1'b1; name = "CAP_PAGES"; end
+    232: begin address = 16'h0406; reset_a = 16'h0000; reset_b = 16'h0000; known = 1'b1; name = "CAP_ADDR_LO"; end
+    233: begin address = 16'h0407; reset_a = 16'h0000; reset_b = 16'h0000; known = 1'b1; name = "CAP_ADDR_HI"; end
+    234: begin address = 16'h0408; reset_a = 16'h0000; reset_b = 16'h0000; known = 1'b1; name = "CAP_DATA"; end
+    235: begin address = 16'h0409; reset_a = 16'h0001; reset_b = 16'h0001; known = 1'b1; name = "CAP_BURSTS"; end
     default: begin address = '0; reset_a = '0; reset_b = '0; known = 1'b0; name = ""; end
   endcase
 endfunction

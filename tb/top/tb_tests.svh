@@ -471,13 +471,15 @@
     expect_accept(REG_B0_COEF_LOAD_I_HI_T3, 16'hFF80, "COEF_LOAD_I_HI -128");
     expect_accept(REG_B0_COEF_LOAD_Q_HI_T5, 16'h007F, "COEF_LOAD_Q_HI 127");
     expect_accept(REG_B0_BR_MODE, 16'h0003, "BR_MODE 3");
+    expect_accept(REG_B0_BR_MODE, 16'h0004, "BR_MODE AUTO");
+    reg_write(REG_B0_BR_MODE, 16'h0000);
 
     // Illegal values are rejected as the register map says
     expect_reject(REG_B0_MU_SHIFT, 16'd7, 0, "MU_SHIFT 7");
     expect_reject(REG_B0_MU_SHIFT, 16'd24, 0, "MU_SHIFT 24");
     expect_reject(REG_B0_ALIGN_DINT, 16'd256, 0, "ALIGN_DINT 256");
     expect_reject(REG_B0_ALIGN_FRAC, 16'd64, 0, "ALIGN_FRAC 64");
-    expect_reject(REG_B0_BR_MODE, 16'h0004, 0, "BR_MODE 4");
+    expect_reject(REG_B0_BR_MODE, 16'h0008, 0, "BR_MODE 8");
     expect_reject(REG_B0_COEF_LOAD_I_HI_T0, 16'h0080, 0, "COEF_LOAD_I_HI 128");
     expect_reject(REG_B0_COEF_LOAD_Q_HI_T7, 16'hFF7F, 0, "COEF_LOAD_Q_HI -129");
     expect_reject(REG_SYSREF_CTRL, 16'h0002, 0, "SYSREF_CTRL 2");
@@ -485,7 +487,8 @@
     expect_reject(REG_COEF_SNAP, 16'h0003, 0, "COEF_SNAP 3");
     expect_reject(REG_ID, 16'h1111, 1, "write to ID");
     expect_reject(16'h0005, 16'h1111, 1, "unmapped address");
-    expect_reject(REG_B0_STEP_LIMIT, 16'h0100, 1, "STEP_LIMIT without the tap controller");
+    expect_reject(REG_B0_STEP_LIMIT, 16'd127, 0, "STEP_LIMIT 127");
+    expect_reject(REG_B0_STEP_LIMIT, 16'd4097, 0, "STEP_LIMIT 4097");
     expect_reject(REG_B0_DIV_MARGIN, 16'd8172, 0, "DIV_MARGIN 8172");
     expect_reject(REG_B0_DET_WINDOW, 16'd5, 0, "DET_WINDOW 5");
     expect_reject(REG_B0_DITHER, 16'd25, 0, "DITHER 25");
@@ -579,22 +582,6 @@
     if (data[8]) fail($sformatf("an isolated bad reference word raised a lost reference (IRQ_STATUS %04h)", data));
     no_retrain("bad reference word");
     require_recovery(2 * MF_WORDS, "bad reference word");
-  endtask
-
-  // Tests that wait for the analog tap controller and the DAC masters
-  task automatic require_tap_units(string finding);
-    logic [15:0] data;
-    rst_n = 1'b0;
-    wait_us(2.0);
-    rst_n = 1'b1;
-    do begin
-      wait_us(1.0);
-      reg_read(REG_ID, data);
-    end while (data != 16'h7C1C && $realtime < 100.0e6);
-    reg_write(REG_B0_STEP_LIMIT, 16'h0010);
-    reg_read(REG_ERROR, data);
-    if (data[1]) fail($sformatf("%s cannot run: STEP_LIMIT is rejected as not built, so the tap controller and DAC masters are missing", finding));
-    else fail($sformatf("%s: the tap units answer, but this test is not written yet", finding));
   endtask
 
   // ------------------------------------------------------------------
@@ -778,8 +765,12 @@
       "reference_crc":   test_reference_crc();
       "capture":         test_capture();
       "irq_reference_lost": test_irq_reference_lost();
-      "restore_lost_reference": require_tap_units("DR-1 restore on a stopped radio reference");
-      "step_limit_lowered":     require_tap_units("DR-3 lowered step limit");
+      "restore_lost_reference": test_closed_restore_lost_reference();
+      "step_limit_lowered":     test_closed_step_limit_lowered();
+      "closed_loop_harness":    test_closed_loop_harness();
+      "closed_loop_standin":    test_closed_loop_standin();
+      "closed_loop_cold":       test_closed_loop_cold(1'b0);
+      "closed_loop_full":       test_closed_loop_cold(1'b1);
       default: fail($sformatf("no test named %s", name));
     endcase
   endtask

@@ -5,6 +5,7 @@ module tb_top #(
   parameter int VARIANT = 0
 );
   import tb_pkg::*;
+  import tb_closed_pkg::*;
 
   `include "tb_regs.svh"
 
@@ -200,7 +201,7 @@ module tb_top #(
   typedef struct {
     longint from_word;
     int     branch;
-    int     dint, frac, gain_ii, gain_qq, gain_qi, mu_shift, active, adapt;
+    int     dint, frac, gain_ii, gain_qq, gain_qi, mu_shift, active, adapt, auto_mode;
     int     coef_i [8];
     int     coef_q [8];
   } cfg_t;
@@ -221,6 +222,7 @@ module tb_top #(
   int     corrupt_at;
   bit     corrupted;
   int     expected_latency_centi;
+  bit     compare_outputs = 1'b1;
 
   // Counts per output group
   int exact_checks [2];
@@ -267,9 +269,8 @@ module tb_top #(
       cfg_t c = cfg_queue.pop_front();
       if (c.from_word < w) fail($sformatf("configuration for word %0d reached the checker at word %0d", c.from_word, w));
       for (int k = 0; k < 8; k++)
-        void'(txlc_dp_load_coefficient(model, c.branch, k, c.coef_i[k], c.coef_q[k]));
-      if (txlc_dp_configure_branch(model, c.branch, c.dint, c.frac, c.gain_ii, c.gain_qq, c.gain_qi,
-                                   c.mu_shift, c.active, c.adapt) != 0)
+        void'(model_load(c.branch, k, c.coef_i[k], c.coef_q[k]));
+      if (model_configure(c) != 0)
         fail("model refused a configuration");
     end
   endfunction
@@ -300,8 +301,8 @@ module tb_top #(
     int     count = 0;
     logic [31:0] d0, d1;
     for (int d = 0; d < 256; d++) begin
-      d0 = group_word(seed, VARIANT, 0, 1, item.w - d);
-      d1 = group_word(seed, VARIANT, 1, 1, item.w - d);
+      d0 = stream_sent(0, 1, item.w - d);
+      d1 = stream_sent(1, 1, item.w - d);
       if (sample_of(item.t0) == sample_of(d0) && sample_of(item.t1) == sample_of(d1)) begin
         found = d;
         count++;
@@ -338,9 +339,7 @@ module tb_top #(
 
     // Restart the model after reset or outage
     if (model_fresh) begin
-      if (model >= 0) void'(txlc_dp_free(model));
-      model = txlc_dp_new(VARIANT);
-      void'(txlc_dp_set_slot(model, int'(c)));
+      model_new(c);
       model_fresh = 1'b0;
       last_w = c - 1;
     end
@@ -381,11 +380,11 @@ module tb_top #(
       end
     end
     apply_configs(c);
-    void'(txlc_dp_slot(model,
-        int'(group_word(seed, VARIANT, 0, 0, c)), stale_a[0],
-        int'(group_word(seed, VARIANT, 0, 1, c)), stale_b[0],
-        int'(group_word(seed, VARIANT, 1, 0, c)), stale_a[1],
-        int'(group_word(seed, VARIANT, 1, 1, c)), stale_b[1],
+    void'(model_slot(
+        int'(stream_model(0, 0, c)), stale_a[0],
+        int'(stream_model(0, 1, c)), stale_b[0],
+        int'(stream_model(1, 0, c)), stale_a[1],
+        int'(stream_model(1, 1, c)), stale_b[1],
         expected[0], expected[1]));
 
     // Plant one wrong expected sample when asked to
@@ -401,9 +400,10 @@ module tb_top #(
           if (cls[j] == EXPECT_ZERO) zero_checks[j]++;
           else begin
             exact_checks[j]++;
-            if (sample_of(expected[j]) != sample_of(group_word(seed, VARIANT, j, 1, c))) changed_checks[j]++;
+            if (sample_of(expected[j]) != sample_of(stream_sent(j, 1, c))) changed_checks[j]++;
           end
-          if (sample_of(got[j]) != sample_of(expected[j])) begin
+          if (cls[j] == EXPECT_EXACT) closed_output(j, c, got[j]);
+          if (compare_outputs && sample_of(got[j]) != sample_of(expected[j])) begin
             mismatches++;
             fail($sformatf("word %0d T%0d: got I %0d Q %0d, expected I %0d Q %0d%s",
                            c, j, word_i(got[j]), word_q(got[j]), word_i(expected[j]), word_q(expected[j]),
@@ -413,7 +413,7 @@ module tb_top #(
         default: begin
           loose_checks[j]++;
           if (is_zero(got[j])) loose_zero[j]++;
-          else if (sample_of(got[j]) != sample_of(expected[j])) begin
+          else if (compare_outputs && sample_of(got[j]) != sample_of(expected[j])) begin
             mismatches++;
             fail($sformatf("word %0d T%0d: got I %0d Q %0d, expected I %0d Q %0d or zero",
                            c, j, word_i(got[j]), word_q(got[j]), word_i(expected[j]), word_q(expected[j])));
@@ -427,9 +427,9 @@ module tb_top #(
   task automatic feed_model(longint c);
     int unused0, unused1;
     apply_configs(c);
-    void'(txlc_dp_slot(model,
-        int'(group_word(seed, VARIANT, 0, 0, c)), 1, int'(group_word(seed, VARIANT, 0, 1, c)), 1,
-        int'(group_word(seed, VARIANT, 1, 0, c)), 1, int'(group_word(seed, VARIANT, 1, 1, c)), 1,
+    void'(model_slot(
+        int'(stream_model(0, 0, c)), 1, int'(stream_model(0, 1, c)), 1,
+        int'(stream_model(1, 0, c)), 1, int'(stream_model(1, 1, c)), 1,
         unused0, unused1));
   endtask
 
@@ -521,6 +521,7 @@ module tb_top #(
     c.mu_shift = 16;
     c.active = 0;
     c.adapt = 0;
+    c.auto_mode = 0;
     for (int k = 0; k < 8; k++) begin
       c.coef_i[k] = 0;
       c.coef_q[k] = 0;
@@ -548,7 +549,7 @@ module tb_top #(
 
   task automatic write_branch(cfg_t c, bit full);
     logic [15:0] shift = (c.branch == 0) ? 16'h0000 : REG_B1_BR_MODE - REG_B0_BR_MODE;
-    reg_write(REG_B0_BR_MODE + shift, {14'b0, c.adapt[0], c.active[0]});
+    reg_write(REG_B0_BR_MODE + shift, {13'b0, c.auto_mode[0], c.adapt[0], c.active[0]});
     reg_write(REG_B0_MU_SHIFT + shift, c.mu_shift[15:0]);
     reg_write(REG_B0_ALIGN_DINT + shift, c.dint[15:0]);
     reg_write(REG_B0_ALIGN_FRAC + shift, c.frac[15:0]);
@@ -687,6 +688,7 @@ module tb_top #(
     note($sformatf("latency %0.1f ps (%0.3f cycles), worst deviation %0.1f ps, receiver CRC errors %0d, marker errors %0d, locks %0d",
                    latency_ref, latency_ref / T_DP, latency_worst, receiver.crc_errors, receiver.marker_errors, receiver.locks));
     if (corrupt_at >= 0 && !corrupted) fail("the planted wrong sample was never reached");
+    closed_finish();
     check_pin_models();
     if (errors == 0) $display("TEST %s %s PASS", test_name, VARIANT == 0 ? "A" : "B");
     else $display("TEST %s %s FAIL (%0d errors)", test_name, VARIANT == 0 ? "A" : "B", errors);
@@ -706,6 +708,7 @@ module tb_top #(
     end
   end
 
+  `include "tb_closed_loop.svh"
   `include "tb_tests.svh"
 
   // ------------------------------------------------------------------

@@ -222,6 +222,7 @@ struct CancellerFrame {
     bool active, adapt;
     int load;   // coefficient set written before the frame, -1 for none
     enum Signal { Leakage, LeakageStaleD, LeakageStaleX, Overdrive, OddProbe, Loud } signal;
+    bool reload = false;   // load also while active, as the tap controller does
 };
 
 // Coefficient load sets
@@ -251,6 +252,11 @@ std::array<CSample, kTaps> load_set(int which)
         // Tap 0 at exactly 0.5, for rounding ties on odd x
         w[0] = {1 << 21, 0};
         break;
+    case 4:
+        // Three quarters of the channel
+        for (int k = 0; k < kTaps; ++k)
+            w[k] = {kChannel[k].i * 48, kChannel[k].q * 48};
+        break;
     }
     return w;
 }
@@ -277,6 +283,13 @@ std::vector<CancellerFrame> canceller_plan()
         {16, false, true, 0, F::Leakage},
         {12, true, true, -1, F::Leakage},         // restart from zero
         {12, true, true, -1, F::LeakageStaleD},
+        {12, true, false, 1, F::Leakage, true},   // reload while adapting, adaptation off
+        {12, true, false, 4, F::Leakage, true},   // refine the fixed pre-canceller
+        {10, true, true, 4, F::Leakage, true},    // same set again, adaptation on
+        {10, true, true, 2, F::Loud, true},       // reload while adapting onto the rails
+        {10, true, true, 0, F::LeakageStaleX, true},
+        {16, false, true, -1, F::Leakage, true},  // reload is ignored in bypass
+        {12, true, true, 1, F::LeakageStaleD, true},
     };
 }
 
@@ -356,13 +369,13 @@ void write_canceller(const std::string& directory, Variant variant)
             for (int k = 0; k < kTaps; ++k)
                 out.line("load " + hex(k, 4) + " " + sample(load[k], 24));
         }
-        if (step.active && !canceller.active())
+        if (step.active && (step.reload || !canceller.active()))
             canceller.load_coefficients(load.data());
         canceller.set_mu_shift(step.mu_shift);
         canceller.set_active(step.active);
         canceller.set_adapt(step.adapt);
         out.line("cfg " + hex(step.mu_shift, 8) + " " + (step.active ? "1" : "0") + " "
-                 + (step.adapt ? "1" : "0"));
+                 + (step.adapt ? "1" : "0") + " " + (step.reload ? "1" : "0"));
 
         for (int slot = 0; slot < frame; ++slot, ++m) {
             std::string inputs;

@@ -122,6 +122,13 @@ module tb_register_bus;
         end
     end
 
+    // Requested settings as the tap controller of branch 0 would see them
+    logic [1:0]  host_valid;
+    logic [12:0] host_step_limit;
+    logic [12:0] requested_limit = '0;
+
+    always_ff @(posedge dp_clk) if (host_valid[0]) requested_limit <= host_step_limit;
+
     txlc_register_bus #(.VARIANT(VARIANT)) dut (
         .ctrl_clk, .ctrl_rst, .dp_clk, .dp_rst,
         .host_sclk, .host_cs_n, .host_mosi, .host_miso, .host_irq_n,
@@ -134,7 +141,7 @@ module tb_register_bus;
         .link_flags({8'h00, 8'h03}), .group_locked(4'b0011), .group_stale(4'b0000),
         .group_margin({8'd0, 8'd0, 8'hFE, 8'd5}), .group_crc({16'd0, 16'd0, 16'd0, 16'd7}),
         .sysref_armed(1'b0), .sysref_loaded(1'b1), .sysref_alarm(1'b0), .sysref_alarm_count(8'd0),
-        .lost_ref(2'b00), .diverge(2'b00),
+        .branch_active(cfg_active), .branch_adapt(cfg_adapt), .lost_ref(2'b00), .diverge(2'b00),
         .divider_aligned(1'b1), .divider_fault(1'b0), .divider_slips(4'd1),
         .cap_waddr, .cap_wdata, .cap_write,
         .cap_write_error(cap_waddr == 4'h9 ? 2'd3 : cap_waddr == 4'h8 ? 2'd2 : 2'd0),
@@ -151,7 +158,12 @@ module tb_register_bus;
         .safety_dither({safety_setting[5][1][4:0], safety_setting[5][0][4:0]}),
         .safety_irq_enable(safety_enable), .safety_irq_events(safety_events), .safety_restore_event(2'b01), .safety_clamp_event(2'b00),
         .safety_tap_code(safety_codes), .safety_master_state({2'd2, 2'd1}),
-        .safety_restore_count({16'd0, 16'd3}), .safety_clamp_count('0), .safety_drop_count('0)
+        .safety_restore_count({16'd0, 16'd3}), .safety_clamp_count('0), .safety_drop_count('0),
+        .host_valid, .host_loaded(), .host_step_limit, .host_det_window(), .host_good_margin(),
+        .host_div_margin(), .host_dig_margin(), .host_ref_floor(), .host_dither(),
+        .tap_phase({3'd0, 3'd3}), .tap_converged(2'b01), .tap_schedule_miss(2'b00),
+        .tap_residual({32'd0, 32'h1234_5678}), .tap_baseline({32'd0, 32'h0009_ABCD}),
+        .tap_update_count({16'd0, 16'd42}), .tap_restore_count({16'd0, 16'd2})
     );
 
     // Record one check
@@ -346,8 +358,21 @@ module tb_register_bus;
         write_register(16'h0000, 16'h1234);
         expect_register("ERROR ADDRESS on ID write", 16'h0003, 16'h0002);
         write_register(16'h0180, 16'h0010);
-        expect_register("ERROR ADDRESS on STEP_LIMIT (not built)", 16'h0004, 16'h0180);
+        expect_register("ERROR RANGE on STEP_LIMIT 16", 16'h0003, 16'h0003);
+        expect_register("ERROR_ADDR of STEP_LIMIT", 16'h0004, 16'h0180);
         clear_errors();
+        write_register(16'h0180, 16'd300);
+        expect_register("STEP_LIMIT 300 accepted", 16'h0003, 16'h0000);
+        #(1000000);
+        check("requested STEP_LIMIT reaches dp_clk", {3'd0, requested_limit}, 16'd300);
+        expect_register("STEP_LIMIT still reads the limit in force", 16'h0180, 16'd256);
+        expect_register("TAP_STATE", 16'h0109, 16'h000B);
+        expect_register("TAP_RESIDUAL_LO", 16'h010A, 16'h5678);
+        expect_register("TAP_RESIDUAL_HI", 16'h010B, 16'h1234);
+        expect_register("TAP_BASELINE_LO", 16'h010C, 16'hABCD);
+        expect_register("TAP_BASELINE_HI", 16'h010D, 16'h0009);
+        expect_register("TAP_UPDATES", 16'h010E, 16'd42);
+        expect_register("TAP_RESTORES", 16'h010F, 16'd2);
         frame_start();
         shift(8, 16'h55, ignored);
         frame_end();

@@ -30,6 +30,7 @@ module tb_residual_canceller;
   logic signed [13:0] d_q [2];
   logic               d_stale [2];
   logic               cfg_apply_next;
+  logic               cfg_reload;
   logic               cfg_active;
   logic               cfg_adapt;
   logic [4:0]         cfg_mu_shift;
@@ -65,6 +66,7 @@ module tb_residual_canceller;
       .x_peer_q       (VARIANT != 0 ? x_q[1-h] : 16'sd0),
       .x_peer_stale   (VARIANT != 0 ? x_stale[1-h] : 1'b0),
       .cfg_apply_next (cfg_apply_next),
+      .cfg_reload     (cfg_reload),
       .cfg_active     (cfg_active),
       .cfg_adapt      (cfg_adapt),
       .cfg_mu_shift   (cfg_mu_shift),
@@ -100,6 +102,7 @@ module tb_residual_canceller;
   int          passed;
   int          failed;
   int          taps_checked;
+  int          taps_hidden;
   longint      cycle;
 
   always @(posedge dp_clk) cycle <= cycle + 1;
@@ -163,11 +166,14 @@ module tb_residual_canceller;
   // Drive one slot: noise with the next valid and apply in the first cycle,
   // then in_valid in the second. A row that loads the taps overwrites them in
   // the cycle after its in_valid, so the accumulators of the row before it are
-  // checked one slot early. The rows before a load are in bypass, where the
-  // taps hold.
+  // checked one slot early. That is exact when the taps held in that row. A
+  // reload while adapting drops the update of the row before it, in the model
+  // as well, so the model's accumulators after that row never appear in the
+  // RTL and are counted as hidden instead.
   logic loads_now;
   logic loaded_last;
   logic active_last;
+  logic adapt_last;
 
   task automatic drive_noise(input logic valid_next, input logic apply_next);
     in_valid       = 1'b0;
@@ -202,14 +208,20 @@ module tb_residual_canceller;
     end
     if (row < MAX_SLOTS)
       sent_cycle[row] = cycle;
-    loads_now = apply && cfg_active && !active_last;
+    loads_now = apply && cfg_active && (cfg_reload || !active_last);
     if (!loaded_last)
       check_taps(row - 2);
-    if (loads_now)
+    if (loads_now && active_last && adapt_last) begin
+      if (row >= 1 && coef_given[row - 1] != '0)
+        taps_hidden++;
+    end else if (loads_now) begin
       check_taps(row - 1);
+    end
     loaded_last = loads_now;
-    if (apply)
+    if (apply) begin
       active_last = cfg_active;
+      adapt_last  = cfg_adapt;
+    end
     @(posedge dp_clk);
     #1;
   endtask
@@ -232,16 +244,19 @@ module tb_residual_canceller;
     passed       = 0;
     failed       = 0;
     taps_checked = 0;
+    taps_hidden  = 0;
     last_row     = -1;
     apply_next   = 1'b0;
     loaded_last  = 1'b0;
     active_last  = 1'b0;
+    adapt_last   = 1'b0;
     for (int h = 0; h < 2; h++) checked[h] = 0;
     for (int r = 0; r < MAX_SLOTS; r++) coef_given[r] = '0;
     in_valid       = 1'b0;
     in_valid_next  = 1'b0;
     in_odd         = 1'b0;
     cfg_apply_next = 1'b0;
+    cfg_reload   = 1'b0;
     cfg_active   = 1'b0;
     cfg_adapt    = 1'b0;
     cfg_mu_shift = 5'd16;
@@ -300,17 +315,18 @@ module tb_residual_canceller;
         end else if (word == "frame") begin
           count = $sscanf(line, "frame %d", frame);
         end else if (word == "cfg") begin
-          count = $sscanf(line, "cfg %h %h %h", field[0], field[1], field[2]);
-          if (count != 3) begin
+          count = $sscanf(line, "cfg %h %h %h %h", field[0], field[1], field[2], field[3]);
+          if (count != 4) begin
             $display("FAIL unparsed line: %s", line);
             $fatal(1);
           end
           cfg_mu_shift = field[0][4:0];
           cfg_active   = field[1][0];
           cfg_adapt    = field[2][0];
+          cfg_reload   = field[3][0];
           apply_next   = 1'b1;
-          $display("  slot %06h: MU_SHIFT %0d ACTIVE %0d ADAPT %0d, %0d passed, %0d failed",
-                   24'(rows), cfg_mu_shift, cfg_active, cfg_adapt, passed, failed);
+          $display("  slot %06h: MU_SHIFT %0d ACTIVE %0d ADAPT %0d RELOAD %0d, %0d passed, %0d failed",
+                   24'(rows), cfg_mu_shift, cfg_active, cfg_adapt, cfg_reload, passed, failed);
         end else if (word == "load") begin
           count = $sscanf(line, "load %h %h %h", field[0], field[1], field[2]);
           if (count != 3 || field[0] > 7) begin
@@ -392,6 +408,7 @@ module tb_residual_canceller;
         last_row    = -1;
         loaded_last = 1'b0;
         active_last = 1'b0;
+        adapt_last  = 1'b0;
         #1 dp_rst = 1'b0;
         @(posedge dp_clk);
         #1;
@@ -421,7 +438,8 @@ module tb_residual_canceller;
       $display("FAIL no slot rows in %s", path);
       failed++;
     end
-    $display("%0d accumulator values compared", taps_checked);
+    $display("%0d accumulator values compared, %0d records before a reload while adapting not observable",
+             taps_checked, taps_hidden);
     $display("%0d passed, %0d failed", passed, failed);
     if (failed != 0)
       $fatal(1);

@@ -1,0 +1,545 @@
+// Closed loop at the pins
+
+  // Tests whose links carry the analog model's samples
+  localparam int CLOSED_TESTS = 6;
+  localparam string CLOSED_NAMES [CLOSED_TESTS] = '{"closed_loop_harness", "closed_loop_standin", "closed_loop_cold",
+                                                    "closed_loop_full", "restore_lost_reference", "step_limit_lowered"};
+
+  int     closed_reported;
+  int     closed_copy_errors;
+  int     closed_run_us;
+  real    closed_cold_ms;
+  string  closed_fault;
+  int     closed_fault_us;
+
+  // Words as the links sent them, and as the model's own analog path makes them
+  function automatic logic [31:0] stream_sent(int link, int group, longint c);
+    if (!closed_source) return group_word(seed, VARIANT, link, group, c);
+    return 32'(txlc_cl_sent(link, group, c));
+  endfunction
+
+  function automatic logic [31:0] stream_model(int link, int group, longint c);
+    if (!closed_source) return group_word(seed, VARIANT, link, group, c);
+    return 32'(txlc_cl_model_word(link, group, c));
+  endfunction
+
+  // The datapath model alone, or in closed loop the lockstep model of datapath and tap controllers
+  function automatic void model_new(longint c);
+    if (closed_source) begin
+      void'(txlc_cl_dp_new(VARIANT));
+      void'(txlc_cl_dp_set_slot(int'(c)));
+    end else begin
+      if (model >= 0) void'(txlc_dp_free(model));
+      model = txlc_dp_new(VARIANT);
+      void'(txlc_dp_set_slot(model, int'(c)));
+    end
+  endfunction
+
+  function automatic int model_load(int branch, int tap, int wi, int wq);
+    if (closed_source) return txlc_cl_dp_load(branch, tap, wi, wq);
+    return txlc_dp_load_coefficient(model, branch, tap, wi, wq);
+  endfunction
+
+  function automatic int model_configure(cfg_t c);
+    if (closed_source)
+      return txlc_cl_dp_configure(c.branch, c.dint, c.frac, c.gain_ii, c.gain_qq, c.gain_qi, c.mu_shift,
+                                  c.active, c.adapt, c.auto_mode);
+    if (c.auto_mode != 0) return -1;
+    return txlc_dp_configure_branch(model, c.branch, c.dint, c.frac, c.gain_ii, c.gain_qq, c.gain_qi,
+                                    c.mu_shift, c.active, c.adapt);
+  endfunction
+
+  function automatic int model_slot(int w_r0a, int stale_r0a, int w_r0b, int stale_r0b,
+                                    int w_r1a, int stale_r1a, int w_r1b, int stale_r1b,
+                                    output int out_t0, output int out_t1);
+    if (closed_source) begin
+      int status = txlc_cl_dp_slot(w_r0a, stale_r0a, w_r0b, stale_r0b, w_r1a, stale_r1a, w_r1b, stale_r1b, out_t0, out_t1);
+      closed_poll();
+      return status;
+    end
+    return txlc_dp_slot(model, w_r0a, stale_r0a, w_r0b, stale_r0b, w_r1a, stale_r1a, w_r1b, stale_r1b,
+                        out_t0, out_t1);
+  endfunction
+
+  // Count and print the C++ side's new errors apart from the sample errors, which would hide them
+  function automatic void closed_poll();
+    int total = txlc_cl_errors();
+    while (closed_reported < total) begin
+      string text = txlc_cl_message();
+      errors++;
+      closed_reported++;
+      if (closed_reported <= 20) $display("[%0t] ERROR: closed loop: %s", $time, text);
+    end
+  endfunction
+
+  // Suppression sums of every exact output sample, and the two analog copies compared
+  function automatic void closed_output(int link, longint c, logic [31:0] word);
+    logic [31:0] sent, made;
+    if (!closed_source) return;
+    void'(txlc_cl_output(link, c, int'(word)));
+    sent = stream_sent(link, 1, c);
+    made = stream_model(link, 1, c);
+    if (sent != made) begin
+      closed_copy_errors++;
+      if (closed_copy_errors <= 10)
+        $display("[%0t] ERROR: closed loop: slot %0d link %0d: the pins carried received I %0d Q %0d, the model's copy made I %0d Q %0d",
+                 $time, c, link, word_i(sent), word_q(sent), word_i(made), word_q(made));
+      errors++;
+    end
+  endfunction
+
+  // Pick the source before the links plan their first slot
+  initial begin
+    string name = "bringup_traffic";
+    int    closed_seed = 1;
+    int    load_step_us = 0;
+    closed_reported = 0;
+    closed_copy_errors = 0;
+    closed_cold_ms = 0.0;
+    closed_run_us = 2000;
+    closed_fault = "";
+    closed_fault_us = 400;
+    void'($value$plusargs("test=%s", name));
+    void'($value$plusargs("seed=%d", closed_seed));
+    void'($value$plusargs("closed_run_us=%d", closed_run_us));
+    void'($value$plusargs("load_step_us=%d", load_step_us));
+    void'($value$plusargs("closed_fault=%s", closed_fault));
+    void'($value$plusargs("closed_fault_us=%d", closed_fault_us));
+    foreach (CLOSED_NAMES[i])
+      if (name == CLOSED_NAMES[i]) closed_source = 1'b1;
+    if (closed_source) begin
+      if (txlc_cl_open(VARIANT, closed_seed, closed_run_us + 1000, load_step_us) != 0)
+        fail("closed loop: the analog model refused its configuration");
+      $display("[%0t] closed loop: links carry the analog path model, %0d branch%s%s", $time, txlc_cl_branches(),
+               txlc_cl_branches() == 1 ? "" : "es",
+               load_step_us > 0 ? $sformatf(", load change at %0d us", load_step_us) : "");
+    end
+  end
+
+  // Apply every LDAC at the DAC pins to the analog path
+  for (genvar d = 0; d < 2; d++) begin : closed_dac
+    initial begin
+      int seen = 0;
+      int codes [8];
+      forever begin
+        wait (dac_ldacs[d] != seen);
+        seen = dac_ldacs[d];
+        if (!closed_source) continue;
+        for (int j = 0; j < 8; j++) codes[j] = int'(dac_outputs[d][j]);
+        void'(txlc_cl_ldac(d, $realtime, codes));
+        closed_poll();
+      end
+    end
+  end
+
+  // Probe the restore domain's dp_clk ports, which the tap controllers drive
+  // Every handshake is stamped with its dp_clk cycle counted from the SYSREF epoch, the cycle
+  // grid on which the lockstep model places its slots.
+  function automatic longint dp_cycle_now();
+    return longint'($floor(($realtime - epoch0) / T_DP + 0.5));
+  endfunction
+
+  initial begin
+    int codes [8];
+    int settings [7];
+    longint k;
+    #1;
+    if (closed_source) forever begin
+      @(posedge dut.dp_clk);
+      if (dut.dp_rst) continue;
+      k = dp_cycle_now();
+      for (int b = 0; b < 2; b++) begin
+        if (dut.restore.dp_update_valid[b] && dut.restore.dp_update_ready[b]) begin
+          for (int j = 0; j < 8; j++) codes[j] = int'(dut.restore.dp_update_codes[b][j]);
+          if (b < txlc_cl_branches()) void'(txlc_cl_rtl_issue(b, k, codes, int'(dut.restore.dp_update_limit[b])));
+          else fail($sformatf("closed loop: DAC %0d takes an issued update, but has no tap controller in B", b));
+        end
+        if (b >= txlc_cl_branches()) continue;
+        if (dut.restore.dp_return_valid[b]) begin
+          for (int j = 0; j < 8; j++) codes[j] = int'(dut.restore.dp_return_codes[b][j]);
+          settings[0] = int'(dut.restore.dp_return_step_limit[b]);
+          settings[1] = int'(dut.restore.dp_return_det_window[b]);
+          settings[2] = int'(dut.restore.dp_return_good_margin[b]);
+          settings[3] = int'(dut.restore.dp_return_div_margin[b]);
+          settings[4] = int'(dut.restore.dp_return_dig_margin[b]);
+          settings[5] = int'(dut.restore.dp_return_ref_floor[b]);
+          settings[6] = int'(dut.restore.dp_return_dither[b]);
+          void'(txlc_cl_rtl_return(b, k, codes, settings));
+        end
+        if (dut.restore.dp_restore_done[b]) void'(txlc_cl_rtl_event(b, 1, k, 0));
+        if (dut.restore.dp_update_done[b]) void'(txlc_cl_rtl_event(b, 2, k, int'(dut.restore.dp_update_dropped[b])));
+      end
+      closed_poll();
+    end
+  end
+
+  // Print the lockstep model's notes as they come
+  initial begin
+    string text;
+    #1;
+    if (closed_source) forever begin
+      wait_us(5.0);
+      for (text = txlc_cl_note(); text != ""; text = txlc_cl_note()) note($sformatf("model: %s", text));
+    end
+  end
+
+  // Plant one fault when asked to: a wrong code in the analog path, or a wrong sample on link 0
+  initial begin
+    int codes [8];
+    #1;
+    if (closed_source && closed_fault != "") begin
+      #(real'(closed_fault_us) * 1.0e6);
+      case (closed_fault)
+        "code": begin
+          foreach (codes[j]) codes[j] = 32'h8000;
+          codes[0] = 32'h8400;
+          void'(txlc_cl_plant_ldac(0, $realtime, codes));
+          note("code 0x8400 on DAC 0 channel 0 applied to the analog path on purpose, not at the pins");
+        end
+        "issue": ;
+        "sample": begin
+          link0.corrupt_slot = link0.slot_now + 16;
+          note($sformatf("received sample of link 0 slot %0d to be corrupted on purpose", link0.slot_now + 16));
+        end
+        default: fail($sformatf("closed loop: no planted fault named %s", closed_fault));
+      endcase
+    end
+  end
+
+  // ------------------------------------------------------------------
+  // Suppression
+
+  // Print the intervals since the cold start and, when asked, hold them to the targets
+  task automatic closed_report(bit targets);
+    real end_ms, analog_db, total_db;
+    int  samples;
+    real settled_ms, analog_min, digital_min, last_ms;
+    int  counted;
+    for (int b = 0; b < txlc_cl_branches(); b++) begin
+      settled_ms = 0.0;
+      analog_min = 1.0e9;
+      digital_min = 1.0e9;
+      last_ms = 0.0;
+      counted = 0;
+      for (int k = 0; txlc_cl_interval(b, k, end_ms, analog_db, total_db, samples) == 0; k++) begin
+        real since = end_ms - closed_cold_ms;
+        if (samples < 1000 || since <= 0.0) continue;
+        counted++;
+        last_ms = since;
+        if (k % 4 == 3 || since < 1.0)
+          note($sformatf("branch %0d at %6.2f ms after cold: analog %5.1f dB, total %5.1f dB, digital %5.1f dB",
+                         b, since, analog_db, total_db, total_db - analog_db));
+        if (analog_db < 25.0) settled_ms = since;
+        if (since >= 20.0) begin
+          if (analog_db < analog_min) analog_min = analog_db;
+          if (total_db - analog_db < digital_min) digital_min = total_db - analog_db;
+        end
+      end
+      if (last_ms >= 20.0)
+        note($sformatf("branch %0d: %0d intervals to %0.2f ms, analog at 25 dB or more from %0.2f ms, from 20 ms analog min %0.1f dB, digital min %0.1f dB",
+                       b, counted, last_ms, settled_ms, analog_min, digital_min));
+      else
+        note($sformatf("branch %0d: %0d intervals to %0.2f ms, last under 25 dB analog at %0.2f ms", b, counted, last_ms, settled_ms));
+      if (targets) begin
+        if (last_ms < 25.0) fail($sformatf("branch %0d: intervals reach only %0.2f ms after cold, 25 ms needed", b, last_ms));
+        if (settled_ms > 20.0) fail($sformatf("branch %0d: analog stage under 25 dB until %0.2f ms", b, settled_ms));
+        if (analog_min < 25.0) fail($sformatf("branch %0d: analog stage %0.1f dB after 20 ms, 25 dB needed", b, analog_min));
+        if (digital_min < 20.0) fail($sformatf("branch %0d: digital stage %0.1f dB after 20 ms, 20 dB needed", b, digital_min));
+      end
+    end
+  endtask
+
+  // Every update that the model expects must have reached the pins, and no model error may go unseen
+  task automatic closed_finish();
+    int rtl_left, model_left;
+    int running, issues, loads, triggers, phase;
+    if (!closed_source) return;
+    for (int b = 0; b < txlc_cl_branches(); b++) begin
+      void'(txlc_cl_controller(b, running, issues, loads, triggers, phase));
+      note($sformatf("branch %0d: model controller running %0d, %0d code sets issued, %0d canceller loads, %0d restores, phase %0d",
+                     b, running, issues, loads, triggers, phase));
+
+      // Allow the model's newest issues the time that the RTL needs to make them at the port
+      void'(txlc_cl_unmatched(b, last_w - 256, rtl_left, model_left));
+      if (rtl_left != 0) fail($sformatf("closed loop: branch %0d issued %0d code sets that the model did not", b, rtl_left));
+      if (model_left != 0) fail($sformatf("closed loop: the model issued %0d code sets on branch %0d that the RTL did not", model_left, b));
+    end
+    for (int d = 0; d < 2; d++)
+      if (txlc_cl_outstanding(d) != 0)
+        fail($sformatf("closed loop: %0d updates of DAC %0d expected by the model never reached the pins",
+                       txlc_cl_outstanding(d), d));
+    note($sformatf("closed loop: %0d received samples differ between the pin copy and the model's copy", closed_copy_errors));
+    closed_poll();
+    note($sformatf("closed loop: %0d errors of the C++ side in all", closed_reported));
+  endtask
+
+  // ------------------------------------------------------------------
+  // Stand-in for the tap controllers
+
+  // The model's own requests drive the restore domain's dp_clk ports in place of the missing
+  // controllers, each a fixed number of cycles after its slot. The model runs behind the pins by
+  // the checker's lag, well under this delay, so every request is known before it is due.
+  localparam int STANDIN_DELAY = 400;
+
+  logic [1:0]            standin_update_valid = '0;
+  logic [1:0][7:0][15:0] standin_update_codes = '0;
+  logic [1:0][12:0]      standin_update_limit = '0;
+  logic [1:0]            standin_good_valid = '0;
+  logic [1:0][7:0][15:0] standin_good_codes = '0;
+  logic [1:0]            standin_return_request = '0;
+  logic [1:0]            standin_loaded_valid = '0;
+  logic [1:0]            standin_restore_valid = '0;
+  logic [1:0]            standin_restore_cause = '0;
+  int                    standin_transfers [2];
+  bit                    standin_planted = 1'b0;
+
+  task automatic standin_drive();
+    force dut.restore.dp_update_valid = standin_update_valid;
+    force dut.restore.dp_update_codes = standin_update_codes;
+    force dut.restore.dp_update_limit = standin_update_limit;
+    force dut.restore.dp_good_valid = standin_good_valid;
+    force dut.restore.dp_good_codes = standin_good_codes;
+    force dut.restore.dp_return_request = standin_return_request;
+    force dut.restore.dp_loaded_valid = standin_loaded_valid;
+    force dut.restore.dp_restore_valid = standin_restore_valid;
+    force dut.restore.dp_restore_cause = standin_restore_cause;
+  endtask
+
+  function automatic bit standin_ready(int b, int kind);
+    case (kind)
+      1: return dut.restore.dp_good_ready[b];
+      2: return dut.restore.dp_update_ready[b];
+      3: return dut.restore.dp_return_ready[b];
+      4: return dut.restore.dp_restore_ready[b];
+      default: return 1'b0;
+    endcase
+  endfunction
+
+  function automatic void standin_set(int b, int kind, bit level);
+    case (kind)
+      1: standin_good_valid[b] = level;
+      2: standin_update_valid[b] = level;
+      3: standin_return_request[b] = level;
+      4: standin_restore_valid[b] = level;
+      default: ;
+    endcase
+  endfunction
+
+  // Make one transfer when its cycle has come, and acknowledge the returned codes after a return
+  task automatic standin_transfer(int b, int kind, longint slot, int codes [8], int value);
+    longint due = 2 * slot + 35 + STANDIN_DELAY;
+    if (dp_cycle_now() > due)
+      fail($sformatf("closed loop: stand-in request of kind %0d for slot %0d reached the port %0d cycles late",
+                     kind, slot, dp_cycle_now() - due));
+    while (dp_cycle_now() < due) @(posedge dut.dp_clk);
+    #1;
+    for (int j = 0; j < 8; j++) begin
+      if (kind == 1) standin_good_codes[b][j] = 16'(codes[j]);
+      if (kind == 2) standin_update_codes[b][j] = 16'(codes[j]);
+    end
+    if (kind == 2) standin_update_limit[b] = 13'(value);
+
+    // Plant a wrong code in the first update when asked to
+    // Lower the code, because the first measurement step is already at the step limit and the
+    // master would clamp a raised code back to what the model expects.
+    if (kind == 2 && closed_fault == "issue" && b == 0 && !standin_planted) begin
+      standin_update_codes[b][0] = standin_update_codes[b][0] - 16'd1;
+      standin_planted = 1'b1;
+      note($sformatf("stand-in update of slot %0d sent with channel 0 one code off on purpose", slot));
+    end
+    if (kind == 4) standin_restore_cause[b] = value[0];
+    standin_set(b, kind, 1'b1);
+    standin_drive();
+    do @(posedge dut.dp_clk); while (!standin_ready(b, kind));
+    #1;
+    standin_set(b, kind, 1'b0);
+    standin_drive();
+    standin_transfers[b]++;
+    if (kind == 3) begin
+      do @(posedge dut.dp_clk); while (!dut.restore.dp_return_valid[b]);
+      #1;
+      standin_loaded_valid[b] = 1'b1;
+      standin_drive();
+      do @(posedge dut.dp_clk); while (!dut.restore.dp_loaded_ready[b]);
+      #1;
+      standin_loaded_valid[b] = 1'b0;
+      standin_drive();
+    end
+  endtask
+
+  // Make the requests one after the other; two of one slot on different ports therefore start
+  // a few cycles apart, which the lateness check reports
+  task automatic standin_run(int b);
+    longint slot;
+    int     codes [8];
+    int     value;
+    int     kind;
+    forever begin
+      @(posedge dut.dp_clk);
+      kind = txlc_cl_request(b, slot, codes, value);
+      if (kind != 0) standin_transfer(b, kind, slot, codes, value);
+    end
+  endtask
+
+  // Start the stand-in and the model's controllers together at a multiframe boundary
+  task automatic standin_start();
+    longint start = (mf_now() + 2) * MF_WORDS;
+    standin_drive();
+    for (int b = 0; b < txlc_cl_branches(); b++) begin
+      void'(txlc_cl_standin(b, start));
+      standin_transfers[b] = 0;
+    end
+    fork
+      standin_run(0);
+      if (txlc_cl_branches() > 1) standin_run(1);
+    join_none
+    note($sformatf("stand-in drives the restore domain for the model's controllers from slot %0d", start));
+  endtask
+
+  // ------------------------------------------------------------------
+  // Tests
+
+  function automatic cfg_t closed_cfg(int branch, bit active);
+    cfg_t c = default_cfg(branch);
+    c.dint = VARIANT == 0 ? 26 : 56;
+    c.frac = VARIANT == 0 ? 0 : 16;
+    c.mu_shift = 17;
+    c.active = active;
+    c.adapt = active;
+    return c;
+  endfunction
+
+  // Host-configured canceller on the analog model's samples, DAC pins idle
+  task automatic test_closed_loop_harness();
+    cfg_t sets [$];
+    bring_up();
+    if (errors != 0) return;
+    for (int b = 0; b < (VARIANT == 0 ? 2 : 1); b++) begin
+      cfg_t c = closed_cfg(b, 1'b1);
+      write_branch(c, 1'b0);
+      sets.push_back(c);
+    end
+    check_no_error("configuration writes");
+    commit(sets);
+    closed_cold_ms = txlc_cl_now_ns(0) / 1.0e6;
+    mark_checks();
+    note($sformatf("canceller adapting on the analog path from zero, running %0d multiframes", run_mf));
+    for (int m = 0; m < run_mf; m++) begin
+      wait_mf(1);
+      if (m % 8 == 7 || m == run_mf - 1)
+        note($sformatf("multiframe %0d, exact checks T0 %0d T1 %0d, mismatches %0d", mf_now(),
+                       exact_checks[0], exact_checks[1], mismatches));
+    end
+    require_recovery((run_mf - 1) * MF_WORDS, "closed loop");
+    for (int j = 0; j < 2; j++)
+      if (changed_checks[j] < (run_mf - 1) * MF_WORDS / 2)
+        fail($sformatf("only %0d samples on T%0d differ from the received stream, the canceller looks idle", changed_checks[j], j));
+    check_idle_pins("closed loop without AUTO");
+    closed_report(1'b0);
+    no_retrain("closed loop");
+    check_no_error("closed loop");
+  endtask
+
+  // The model's controllers through the stand-in, the DAC masters, the pins and the analog path
+  // The RTL's canceller stays in bypass while the model's follows its controller, so the cleaned
+  // output is not compared here; the two analog copies and every frame are.
+  task automatic test_closed_loop_standin();
+    cfg_t sets [$];
+    real  end_ns;
+    int   running, issues, loads, triggers, phase;
+    bring_up();
+    if (errors != 0) return;
+    for (int b = 0; b < (VARIANT == 0 ? 2 : 1); b++) begin
+      cfg_t c = closed_cfg(b, 1'b0);
+      write_branch(c, 1'b0);
+      sets.push_back(c);
+    end
+    commit(sets);
+    if (txlc_cl_host_settings(256, 8, 6492, 32535, 8173, 64, 16) != 0) fail("closed loop: host settings out of range");
+    compare_outputs = 1'b0;
+    standin_start();
+    closed_cold_ms = txlc_cl_now_ns(0) / 1.0e6;
+    end_ns = txlc_cl_now_ns(0) + real'(closed_run_us) * 1.0e3;
+    mark_checks();
+    while (txlc_cl_now_ns(0) < end_ns) begin
+      wait_us(100.0);
+      void'(txlc_cl_controller(0, running, issues, loads, triggers, phase));
+      note($sformatf("%0.2f ms, exact checks T0 %0d T1 %0d, mismatches %0d, branch 0 phase %0d, %0d code sets, DAC 0 LDAC %0d",
+                     txlc_cl_now_ns(0) / 1.0e6 - closed_cold_ms, exact_checks[0], exact_checks[1], mismatches,
+                     phase, issues, dac_ldacs[0]));
+    end
+    for (int b = 0; b < txlc_cl_branches(); b++) begin
+      void'(txlc_cl_controller(b, running, issues, loads, triggers, phase));
+      if (issues < 2) fail($sformatf("stand-in: branch %0d issued %0d code sets, the loop did not run", b, issues));
+      if (dac_ldacs[b] < 2) fail($sformatf("stand-in: DAC %0d saw %0d LDAC pulses", b, dac_ldacs[b]));
+      note($sformatf("stand-in: branch %0d made %0d transfers", b, standin_transfers[b]));
+    end
+    require_recovery(MF_WORDS, "stand-in");
+    closed_report(1'b0);
+    check_no_error("stand-in");
+  endtask
+
+  // Hand the branches to their tap controllers with one commit
+  task automatic closed_auto(output bit ok);
+    logic [15:0] data;
+    cfg_t sets [$];
+    ok = 1'b0;
+    reg_write(REG_ERROR, 16'h000F);
+    reg_write(REG_B0_BR_MODE, 16'h0004);
+    reg_read(REG_ERROR, data);
+    if (data[0] || data[1]) begin
+      fail($sformatf("closed loop cannot run: BR_MODE rejects AUTO (ERROR %04h), so the tap controller is not in the top level", data));
+      return;
+    end
+    if (txlc_cl_host_settings(256, 8, 6492, 32535, 8173, 64, 16) != 0) fail("closed loop: host settings out of range");
+    for (int b = 0; b < (VARIANT == 0 ? 2 : 1); b++) begin
+      cfg_t c = closed_cfg(b, 1'b0);
+      c.auto_mode = 1;
+      write_branch(c, 1'b0);
+      sets.push_back(c);
+    end
+    check_no_error("AUTO writes");
+    commit(sets);
+    ok = errors == 0;
+  endtask
+
+  // From cold under AUTO, every sample, code and frame compared with the model
+  task automatic test_closed_loop_cold(bit targets);
+    bit   ok;
+    real  end_ns;
+    bring_up();
+    if (errors != 0) return;
+    closed_auto(ok);
+    if (!ok) return;
+    closed_cold_ms = txlc_cl_now_ns(0) / 1.0e6;
+    end_ns = txlc_cl_now_ns(0) + real'(closed_run_us) * 1.0e3;
+    mark_checks();
+    while (txlc_cl_now_ns(0) < end_ns) begin
+      wait_us(100.0);
+      note($sformatf("%0.2f ms after cold, exact checks T0 %0d T1 %0d, mismatches %0d",
+                     txlc_cl_now_ns(0) / 1.0e6 - closed_cold_ms, exact_checks[0], exact_checks[1], mismatches));
+    end
+    closed_report(targets);
+    no_retrain("closed loop");
+    check_no_error("closed loop");
+  endtask
+
+  // Radio reference stopped in traffic under AUTO: restore of the last good codes within 100 us
+  task automatic test_closed_restore_lost_reference();
+    bit ok;
+    bring_up();
+    if (errors != 0) return;
+    closed_auto(ok);
+    if (!ok) return;
+    fail("restore_lost_reference: not written yet, because the lockstep model does not follow a dp reset under AUTO");
+  endtask
+
+  // Step limit lowered under AUTO, then divergence
+  task automatic test_closed_step_limit_lowered();
+    bit ok;
+    bring_up();
+    if (errors != 0) return;
+    closed_auto(ok);
+    if (!ok) return;
+    fail("step_limit_lowered: not written yet, because the lockstep model does not yet take host setting writes under AUTO");
+  endtask
