@@ -78,10 +78,13 @@ met.
        567 µs) or breaks the new limit.
      - A lowered limit takes effect only once the taps are within reach of
        it, and reads return the limit in force.
-     - ``make model-adapt-test`` (step limit in force), top-level test
+     - ``make model-adapt-test`` (step limit in force), ``make
+       tap-controller-test`` (case limit: lowered to 128 in the ramp while
+       the taps are beyond its reach, A and B), top-level test
        step_limit_lowered
-     - exists (model unit test), not built yet (step_limit_lowered fails on
-       purpose until the tap units exist)
+     - exists (model unit test, tap controller unit test), not built yet
+       (step_limit_lowered fails until the closed-loop testbench's model
+       follows a host write under ``AUTO``)
    * - DR-4
      - serious
      - The step limit was applied only before the crossing. A reset of the
@@ -292,10 +295,13 @@ met.
      - A raised limit is in force in the restore domain first, and the
        controller uses it only after the acknowledge. The limit travels on
        the tap code handshake in order with the updates.
-     - ``make model-adapt-test`` (step limit in force), RTL test that raises
-       the limit during the G measurement and checks that the master never
-       clamps
-     - exists (model unit test), not built yet (RTL test)
+     - ``make model-adapt-test`` (step limit in force), ``make
+       tap-controller-test`` (case limit: raised to 1024 during the G
+       measurement, every update's codes and limit and the acknowledge
+       against the model, A and B), RTL test at the top level that checks
+       that the master never clamps
+     - exists (model unit test, tap controller unit test), not built yet
+       (the master's clamp count at the top level)
    * - R3-3
      - serious
      - The image is configured again while the radio runs, and the DACs keep

@@ -430,11 +430,9 @@ Constants
 RTL structure
 -------------
 
-The controller RTL is not built yet. Only its tap-gradient history exists
-(``tap_history``, described below). This part gives the structure that the
-rest of the RTL will follow, the work that every call of the model does, and
-the schedule that the model follows so that the RTL can match it sample for
-sample.
+The controller is built as ``tap_controller`` in ``dp_clk``. This part gives
+its structure, the work that every call of the model does, and the schedule
+that the model follows so that the RTL matches it sample for sample.
 
 Blocks
 ~~~~~~
@@ -1025,6 +1023,10 @@ from every pair close without changing a result.
 Work per call
 ~~~~~~~~~~~~~
 
+The counts in this part sized the engine before it was built, with the
+snapshot solve still in the controller. The model now charges the kernels'
+real cycle counts of the solve engine part (see Schedule).
+
 The operations were counted in an instrumented copy of the model on the
 closed-loop runs ``cold`` and ``fault-b`` in A and B. ``make
 tap-controller-budget`` builds the copy (``tools/tapctl_opcount.py``), checks
@@ -1497,7 +1499,16 @@ Build status
        reaches 75.3 MHz, against 6,000 LUT sites for the sequencer and
        163.84 MHz. Both are over the unit's share, so two controllers do not
        fit A (run record)
-   * - engine, response memory
-     - not built
-   * - the schedule and the 36-bit saturations
-     - in the model, logs identical to the instrumented copy's on twelve runs
+   * - solve engine (``tap_engine``) with the response memory in its data
+       memory
+     - built, bit-exact to the model's kernels on 2,000 random kernel
+       sequences with every kernel's cycle count checked
+       (``make tap-engine-test-full``). Out of context it reaches 150.15 to
+       153.26 MHz against 163.84 MHz and takes 6,458 LUT sites, 22 EBRs and
+       four ``MULT18X18D`` (run record)
+   * - supervisor rules (``tap_supervisor``)
+     - built, equal to the model's ``on_detect`` on 30,200 windows per
+       variant, 173.8 and 187.3 MHz out of context
+   * - the schedule, the snapshots from the estimator and the kernel bounds
+     - in the model and in the RTL, checked by the unit testbench and by
+       ``make tap-controller-budget``

@@ -93,7 +93,8 @@ long replay(const std::string& path, long* rows)
                     const int mu = int(field(in, 8));
                     const bool active = field(in, 1) != 0;
                     const bool adapt = field(in, 1) != 0;
-                    if (active && !canceller->active())
+                    const bool reload = field(in, 1) != 0;
+                    if (active && (reload || !canceller->active()))
                         canceller->load_coefficients(load.data());
                     canceller->set_mu_shift(mu);
                     canceller->set_active(active);
