@@ -37,16 +37,18 @@ independent, and ends with a line `N passed, M failed`.
 | `make link-test`, `make dsp-test`, `make test-regbus`, `make test-clocking` | unit testbenches of the shell, aligner and canceller, register bus and clocking |
 | `make restore-test` | restore domain unit testbench |
 | `make capture-test` | capture path unit testbench against the SDRAM part model |
-| `make estimator-test` | leakage estimator unit testbench (fails until the solve engine exists, see Open) |
+| `make estimator-test` | leakage estimator unit testbench |
+| `make tap-engine-test`, `make tap-supervisor-test`, `make tap-controller-test` | tap controller solve engine, supervisor rules and the whole controller against the model |
 | `make tap-history-test` | tap-gradient history against the model |
 | `make tb-top-short` | the top-level testbench, short run, A and B |
-| `make synth pack VARIANT=A` | synthesis and packing for the device |
+| `make synth pack VARIANT=A` | synthesis and packing for the device; `ADAPT=0` leaves out the estimators and tap controllers |
 | `make pins-check` | constraints against the Trellis package database |
 | `python3 tools/mutants.py run` | planted-bug check |
 | `make model` | Murphi models of the capture protocol (outside CI) |
 | `make model-runs` | closed-loop model runs (outside CI) |
 | `make capture-full` | full-depth capture at the B rate (outside CI, about 18 minutes on 12 cores) |
 | `make tb-top-full` | the top-level testbench, three seeds and longer traffic (outside CI) |
+| `make closed-loop-full` | the closed loop at the pins from cold for 26 ms, A and B (outside CI) |
 | `make pnr-both`, `flow/pnr.sh V SEED heap` | full-device place and route (outside CI) |
 | `make ooc UNIT=...`, `make dsp-ooc`, `make capture-ooc`, `make estimator-ooc`, `make restore-ooc` | out-of-context timing of one unit |
 
@@ -56,68 +58,78 @@ Build outputs go to `build/`, which you can make a link to a cache folder.
 
 Figures below come from the runs recorded in `runs/`, each of which names its
 command and the sources it ran on. The test figures come from the CI run of
-commit `32e4309` and the unit testbench runs that the records name, the
+commit `8e1644d` and the unit testbench runs that the records name, the
 out-of-context figures from the trees each `runs/ooc` record names, the
 place-and-route figures from the netlists of commit `2ff27d4` (RTL unchanged
-through `7c8e00a`, whose region they used), and the closed-loop model figures
-from model sources `5708deed3515b213` (the hash that `make model-runs`
-prints), committed in `1582d74` and unchanged since.
+through `ebd4e59`; seeds 1 and 3 with the region of `7c8e00a`, B seeds 2 and
+4 with the region of `39a7702`), and the closed-loop model figures from model
+sources `ce238636c26e7bed` (the hash that `make model-runs` prints).
 
-The image now holds the link shell, both aligners and cancellers, the register
-bus, the restore domain (DAC masters, restore sequencer, last good codes, the
-copy of the safety settings and the clock rule) and the capture path with its
-SDRAM controller. The leakage estimator is built as a unit (sums, detect
-measures, snapshots and its solve engine) and the tap controller only as its
-history ring, so neither is in the top level yet, and the analog loop does not
-run in the RTL.
+The RTL now holds every unit of the image: the link shell, both aligners and
+cancellers, the leakage estimators, the analog tap controllers (sequencer, sum
+banks, solve engine, supervisor rules and history), the register bus, the
+restore domain and the capture path with its SDRAM controller. The estimators
+and tap controllers sit in the top level of both variants, and with the branch
+mode bit `AUTO` the analog loop runs at the pins. With every unit in it, A does
+not fit the device (Open), so the image that CI synthesizes and packs for A is
+built with `ADAPT=0`, which leaves the estimators and tap controllers out; B is
+built complete. `make synth VARIANT=A` builds the complete A.
 
 ### Met
 
 | Target | Result | Record |
 | --- | --- | --- |
-| Analog stage 25 dB within 20 ms from cold, A and B | 25 dB held from 3.0 to 4.0 ms, convergence reported at 6.6 to 10.1 ms | `runs/model/cold.md` |
-| Digital stage 20 dB more, 45 dB in total, drifting leakage | total minimum 53.4 to 54.5 dB from cold | `runs/model/cold.md` |
+| Analog stage 25 dB within 20 ms from cold, A and B | 25 dB held from 2.75 to 4.00 ms, convergence reported at 6.43 to 10.34 ms | `runs/model/cold.md` |
+| Digital stage 20 dB more, 45 dB in total, drifting leakage | total minimum 53.15 to 55.11 dB from cold | `runs/model/cold.md` |
 | Restore within 100 µs, no step above the limit (model) | worst 72.24 µs (A), 72.25 µs (B) from 384 codes with a frame in flight at the slowest oscillator | `runs/model/restore.md` |
 | Restore within 100 µs, no step above the limit (restore domain RTL alone) | 72.93 µs from the request at the port to the DAC settled, against the unit's share of 90.625 µs, at the slowest oscillator; every LDAC checked against the limit | `make restore-test`, `tb/unit/restore/README.md` |
 | Tap phase errors up to 180° and gain errors | met | `runs/model/taperr.md` |
-| Smallest legal step limit with the largest window | convergence at 15.1 ms (A), 11.9 ms (B) with bursts over the measurement | `runs/model/limits.md` |
-| Cold start with no false divergence, under uplink bursts | no rule fired, 53.6 dB or more in total | `runs/model/coldseq.md` |
+| Smallest legal step limit with the largest window | convergence at 16.49 ms (A), 11.56 ms (B) with bursts over the measurement | `runs/model/limits.md` |
+| Cold start with no false divergence, under uplink bursts | no rule fired, 53.56 dB or more in total | `runs/model/coldseq.md` |
 | Each finding of the second review on the algorithm | fault shown without its fix and met with it in A and B, except the slow-divergence run in A (Open) | `runs/model/fault-*.md` |
-| Model follows the tap controller RTL's schedule | late action of steps whose engine work does not fit, normal matrix from the first half of a pair, 36-bit saturation; every run rerun | `runs/model/README.md` |
-| RTL matches the bit-exact model sample for sample | aligner and canceller vectors, A and B; every output sample of the top-level short runs; estimator sums and detect measures in every window of its unit tests | `make dsp-test`, `make tb-top-short`, `make estimator-smoke` |
+| Model follows the RTL's architecture and schedule | snapshots from the estimator's own snapshot unit, the engine's kernel cycles as bounds of every step's work, late action of steps whose work does not fit; every run rerun | `runs/model/README.md` |
+| Analog tap controller RTL matches the model | every action (codes, limit, good codes, restores, canceller loads, readback, snapshot starts) and the status in 20 short and 21 full unit cases in A and B (cold start, lost reference both ways, divergence, digital divergence, limit lowered and raised, datapath reset with an access in the first cycle after it, dither 0, 64 and 1024-slot windows); `schedule_miss` never rises; 12 planted faults caught | `make tap-controller-test`, `tb/unit/tap_controller/README.md` |
+| Solve engine kernels match the model | 2,000 random kernel sequences, 95,994 results, with every kernel's cycle count checked | `make tap-engine-test-full`, `runs/ooc/tap_engine/README.md` |
+| Supervisor rules match the model | 30,200 windows per variant at and around every threshold, decision 8 cycles after `det_valid`, 6 planted faults caught | `make tap-supervisor-test` |
+| Leakage estimator matches the model | every solved window and every snapshot bit for bit in 25 of 25 cases; which windows are solved follows the specification's queue rule; every snapshot solved in time at every window size; 9 planted faults caught | `make estimator-test` |
+| RTL matches the bit-exact model sample for sample | aligner and canceller vectors, including coefficient reloads while active, A and B; every output sample of the top-level short runs | `make dsp-test`, `make tb-top-short` |
 | Pin-to-pin latency under 1 µs, the same after every reset and relock | 51.25 cycles less the ASIC launch time (417 ns), unchanged through drops, resets and relocks | `doc/spec/latency.rst`, `tb-top-short` |
 | A stopped link never replays old samples | invalid latch through a 16-multiframe epoch wrap | `make link-test`, `tag_wrap` |
 | SYSREF at any whole number of multiframes | periods 1, 3, 4 and 5 and host arms in traffic | `make link-test`, `sysref_period_3`, `sysref_period_4` |
 | Capture and readback at the top level, A and B | one page captured and read back over the host SPI, every sample read compared with what the links sent | `tb-top-short` (capture) |
-| Full-depth capture at the B rate without overrun | 32768 pages (182.1 ms), all 16,777,216 words checked, no SDRAM model error, worst refresh gap 854 cycles | `make capture-full`, `runs/capture/full_depth.md` |
-| SDRAM commands checked against the part | every command at the pins checked against the bank state and the assumed timing in 51 unit runs and in every top-level run; every counterexample trace of the model checked before the RTL is a unit test | `make capture-test` |
-| Each domain's reset alone, access in the first cycle after it | shell, register bus, restore domain (dp, ctrl, osc power-on) and capture path (dp, sdram, ctrl) | unit testbenches, `domain_resets` |
+| Full-depth capture at the B rate without overrun | 32768 pages (182.1 ms), all 16,777,216 words checked, no SDRAM model error, worst refresh gap 854 cycles; after the page-row fix 3 of the 12 slices were run again and passed | `make capture-full`, `runs/capture/full_depth.md` |
+| SDRAM commands checked against the part | every command at the pins checked against the bank state and the assumed timing in 63 unit runs and in every top-level run | `make capture-test` |
+| Every counterexample trace of the capture models is a test of the RTL | 17 traces replayed, including the six of the pipeline model as built; one of them found a stale page-row compare in the RTL, now fixed; 12 RTL faults caught, each against a passing baseline | `make capture-test-break`, `tb/unit/capture/README.rst` |
+| Each domain's reset alone, access in the first cycle after it | shell, register bus, restore domain (dp, ctrl, osc power-on), capture path (dp, sdram, ctrl), tap controller (dp) | unit testbenches, `domain_resets` |
 | Lost reference interrupt through a loss of the radio reference | `host_irq_n` low while the ctrl domain is in reset, cause and enables readable after the relock | `irq_reference_lost` |
 | Every port has its pin, bank and I/O standard | 130 pins, checked against the Trellis database; 57 SDRAM pin registers packed into I/O cells | `make pins-check`, `make capture-pins` |
-| Capture protocol model-checked before its RTL, and its pipeline again as built | message model 1.55 M states, pipeline model 0.13 M states and 0.71 M at the full refresh interval, no error; four protocol faults found and settled before the RTL; 14 of 14 planted model faults found | `make model`, `make model-murphi-selftest`, `doc/spec/capture_sdram.rst` |
+| Capture protocol model-checked before its RTL, and its pipeline again as built | message model 1.55 M states, pipeline model 0.13 M states and 0.71 M at the full refresh interval, no error; 14 of 14 planted model faults found | `make model`, `make model-murphi-selftest`, `doc/spec/capture_sdram.rst` |
+| Packing fails on a design that does not fit | the packing step names every resource above the device's count and fails | `flow/pack.sh` |
 | Hold reported on every place-and-route run | one hold line per clock from nextpnr's routed analysis, no violation on any run | `flow/report.py`, `runs/pnr/` |
 | Planted bugs caught | 6 live rows (one in the constraints) all caught, one row shown equivalent | `tests/mutants/table.tsv` |
-| Both variants placed and routed on the full device with the capture path and the restore domain | the committed seed 1 and seed 3 meet every clock in A (`dp_clk` 143.88 and 141.02, `sdram_clk` 169.46 and 183.35 MHz) and B (129.63 and 140.51, 166.20 and 164.18 MHz) with the SDRAM core region; no hold violation on any run; A uses 24,489 LUT sites, 8 EBRs and 60 multipliers, B 22,101, 8 and 60 | `runs/pnr/08_capture_restore_region.md` |
-| Clock crossings bounded in the routed delays | every register-to-register crossing listed and within its bound in A seed 2 and B seed 1 (4401 and 2684 register pairs); five planted faults fail the check | `make crossing-check`, `runs/pnr/07_crossings.md`, `runs/pnr/08_capture_restore_region.md` |
-| Earlier full-die misses fixed at their cause | the canceller's load strobe registered a cycle ahead (B seed 2 from 108.52 to 139.94 MHz), the SDRAM controller core kept in one region | `runs/pnr/06_load_strobe_hold.md`, `runs/pnr/08_capture_restore_region.md` |
+| Both variants placed and routed on the full device with the capture path and the restore domain | A seeds 1 and 3 and all four seeds of B meet every clock (B `sdram_clk` 166.20, 163.00, 164.18 and 184.50 MHz), no hold violation | `runs/pnr/08_capture_restore_region.md`, `runs/pnr/09_pin_logic_region.md` |
+| Clock crossings bounded in the routed delays | every register-to-register crossing listed and within its bound in A seed 2 and B seed 1 (4401 and 2684 register pairs); five planted faults fail the check | `make crossing-check`, `runs/pnr/07_crossings.md` |
+| Earlier full-die misses fixed at their cause | the canceller's load strobe registered a cycle ahead (B seed 2 from 108.52 to 139.94 MHz), the SDRAM controller core and the pin module's logic kept in one region (B seed 2 from 153.02 to 163.00 MHz) | `runs/pnr/06_load_strobe_hold.md`, `runs/pnr/09_pin_logic_region.md` |
 
 ### Open
 
 | Item | State |
 | --- | --- |
-| Analog tap controller and the dp_clk supervisor rules in RTL | only the history ring is built (56,205 checks against the model, 180.77 MHz out of context); the architecture and cycle budget are in the tap controller section. Until it exists the restore domain's dp_clk ports are idle, the analog loop does not close at the top level, `restore_lost_reference` and `step_limit_lowered` fail on purpose in the full run, and `STEP_LIMIT` writes are rejected |
-| Leakage estimator at 64-slot windows | `make estimator-test` passes 17 of 25 cases. The 8 cases with 64-slot windows fail on `sol_solved` and zero weights, because one solve engine solves about one window in six at that size while the testbench expects every window solved; every window and snapshot the engine does solve matches the model bit for bit. Solving them all needs about five engines, which the device's multipliers cannot give, so the schedule (the model's or the testbench's expectation) needs a decision |
-| Leakage estimator out of context | 44 to 47 MHz with the solve engine against 164 MHz (152.09 to 160.88 MHz without it); the engine's register file EBR feeds an unpipelined 48x64 product. Without the engine, the rho divider's choice, the accumulator carry segments and the detect enable limit it (`runs/ooc/estimator/README.md`) |
-| Capture path `sdram_clk` out of context | 175.90 / 184.37 / 180.67 MHz on seeds 1 to 3 against 204.8 MHz after three attempts (SELECT rebuilt, EBR output register, registered job choice); the readiness flag inputs, five to six LUTs with about 4 ns of routing, limit it (`runs/ooc/capture/README.md`) |
-| Release seeds | with the SDRAM core region B seed 2 misses `sdram_clk` by 25 ps (part of the command choice in the pin module sits outside the region, the next fix is in the record), and A seeds 2 and 4 and B seed 4 had not finished routing, so not all four seeds are reported yet |
-| Closed loop at the top level and the full-length closed-loop run | not possible until the estimator's solve and the tap controller exist; the DAC bus models at the pins already fail any step above the limit in force |
-| Digital stage share of 20 dB in every 0.25 ms interval | missed in four branches (16.62 to 19.78 dB) while the total stays at 46.50 dB or more; the canceller's own floor in strong uplink and the drift outside a narrowed band limit it. Three attempts are recorded in `runs/model/power.md` |
-| Slow divergence (second review, good pointer follows the walk) | not met in A after three attempts: restored residual 27.92 dB, best 28.42 dB, against 28.46 dB, because the leakage drifts during the walk and the first walk step lies inside the good margin; A without the fix restores the same codes, so the fault is not shown in A (met and shown in B, `runs/model/fault-d.md`) |
-| Unit resources | the estimator (22,232 LUT sites, 18 EBRs and 54 multipliers with its solve engine) and the register bus with the restore domain (about 5,190 LUT sites) exceed the requirements' estimates, which are estimates only; two estimators with 54 multipliers each would leave A short of multipliers for the tap controllers (`runs/units.md`) |
+| A with every unit does not fit the device | A with every unit packs to 109,257 of the device's 83,640 LUTs (131 %) and 83,797 of 83,640 flip-flops, while B packs to 68,426 LUTs (81 %) (`runs/units.md`). Two tap controllers take about 21,800 LUT sites each and two estimators about 18,000 each, against estimates of 4,200 and 6,500. CI therefore packs A with `ADAPT=0`. The next step is a sequencer built as one register file behind one arithmetic unit, run as a microprogram (`runs/ooc/tap_controller/README.md`) |
+| Tap controller out of context | the wrapper reaches 75.27 / 79.80 MHz at 21,831 LUT sites against 163.84 MHz after two attempts (the first at 54 to 59 MHz and 28,781 LUT sites); the sequencer's step decisions limit it. The solve engine alone reaches 150.15 to 153.26 MHz after 29 recorded runs (fetch decode, normalize-shift choice, the divider's 78-bit step) |
+| Leakage estimator out of context | A 139.68 / 140.59 / 145.50 MHz and B half 0 140.90 to 153.37 MHz against 163.84 MHz in the final runs, best 154.56 and 156.05 MHz in earlier rounds, after seven rounds; single long routes in a large spread unit limit it (`runs/ooc/estimator/README.md`). A fix of the solve-slot queue head came after the last timing run |
+| Canceller A out of context | 143.70 / 160.90 / 149.19 MHz with the current tools (the unchanged RTL also misses), from the registered load strobe through the load select; the specification's table quotes an older run |
+| Closed loop at the top level | the analog loop runs at the pins under `AUTO`, and in A the RTL matches the lockstep model on every output sample of the short run (38,106 words per stream), but `closed_loop_cold` fails and runs outside CI as a listed miss. In A two code sets reach the issue port 2 and 16 cycles off the first set's timing, which the test holds fixed. In B the model's loop loads the canceller from the odd sample of word 512j while the RTL loads both halves from word 512j+1, so one sample differs at each load. The harness, its three canaries and the check of the lockstep model against the loop run in CI |
+| Full-length closed-loop run (25 ms, A and B) | not run yet (about 70 minutes per variant); `restore_lost_reference` and `step_limit_lowered` still fail because the lockstep model does not yet follow a datapath reset or a host write under `AUTO` |
+| Capture path `sdram_clk` out of context | misses 204.8 MHz on every seed after three attempts; after the page-row fix seeds 1 to 6 give 167.56 to 182.58 MHz (`runs/ooc/capture/README.md`) |
+| Complete image placed and routed, release seeds | the complete image of B (81 % of the LUTs) fails placement: the legalizer finds no place for readback FIFO flip-flops held in the SDRAM core region, also with the region enlarged (`runs/pnr/10_complete_B_placement.md`); A does not fit. On the earlier netlists A seeds 2 and 4 were stopped while routing (6,173 arcs left after 6,600 s on a loaded machine) |
+| Digital stage share of 20 dB in every 0.25 ms interval | missed in four branches (power A branch 0 19.44 dB, power B 17.29 dB, long A 17.14 and 16.85 dB) while the total stays above 45 dB; the canceller's own floor in strong uplink and the drift outside a narrowed band limit it (`runs/model/power.md`) |
+| Slow divergence (second review, good pointer follows the walk) | not met in A after three attempts: restored residual 28.12 dB against 29.00 dB (best 28.42 dB against 28.46 dB on earlier sources), because the leakage drifts during the walk and the first walk step lies inside the good margin (`runs/model/fault-d.md`) |
+| Divergence threshold wraps | the model adds the scaled baseline and the noise allowance in 32-bit unsigned arithmetic, so a saturated threshold plus a non-zero allowance wraps to a small value and fires a divergence; the supervisor RTL reproduces it bit for bit. It should saturate in both |
+| Tap controller unit testbench | actions are matched in order within 48 slots of their call (the RTL issues updates up to 27 slots after it), so a load that lands one multiframe late is found only at the top level; the model keeps the status counts through a datapath reset and the RTL follows it |
+| CI time | 2,042 s for the CI run of `8e1644d`, against an aim of about 20 minutes; the top-level testbench alone took 1,313 s, most of it the Verilator builds of the top level with the estimators and tap controllers |
 | Fixed shell regions and boundary registers | only the SDRAM core region exists; the link shells and the boundary registers are not placed in fixed regions yet |
-| Release checks | line coverage and the smoke test on the synthesized netlist are not done. `make test-clocking` runs the whole top level in Icarus and checks for no unknown control output after reset, only on the pins it lists |
-| Capture lockout fix | a new trigger now clears the flag of a page that lost a word (found by an equivalence bench of the SDRAM controller, outside the tree); no unit test reaches that case yet |
-| Traces of the as-built pipeline model | the six new counterexample traces in `tests/cases/murphi` (guard cycle, spare word, chain flags, idle bus cycle, last page, FIFO depth) are not replayed by the capture unit testbench yet, and two replayed traces still assume the timing before the guard cycle |
+| Release checks | line coverage and the smoke test on the synthesized netlist are not done. `make test-clocking` runs the whole top level in Icarus and checks for no unknown control output after reset, only on the pins it lists. `make tap-controller-lint` fails on Icarus "sorry: constant selects" notes in the solve engine, which `make lint` filters |
 
 Every assumed external figure (radio reference 30.72 MHz, SYSREF period,
 oscillator tolerance, DAC SPI timing and settling, SDRAM part timing) is
@@ -129,7 +141,7 @@ top edge, because CABGA381 bonds only configuration bank 8 on the bottom edge
 
 | Folder | Contents |
 | --- | --- |
-| `rtl/` | SystemVerilog: `link/`, `dsp/`, `ctrl/`, `capture/`, `restore/`, `adapt/` (estimator and tap history), `top/`, `common/`, and `sim/ecp5/` behavioural models of the ECP5 primitives for simulation only |
+| `rtl/` | SystemVerilog: `link/`, `dsp/`, `ctrl/`, `capture/`, `restore/`, `adapt/` (leakage estimator and tap controller), `top/`, `common/`, and `sim/ecp5/` behavioural models of the ECP5 primitives for simulation only |
 | `model/` | C++ models: `bitexact/` datapath, `analog/` analog path, `adapt/` estimator, tap controller and restore domain |
 | `tb/` | top-level testbench (`top/`) and unit testbenches (`unit/`) |
 | `formal/murphi/` | Murphi models of the capture protocol |

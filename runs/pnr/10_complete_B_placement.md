@@ -1,0 +1,34 @@
+# Complete image of B: placement fails in the SDRAM core region
+
+B is the variant that fits the device with every unit in it: the netlist of
+commit `fea302b` (`make synth VARIANT=B`, netlist `91dc48a47d4c`) packs to
+68,426 of 83,640 LUTs (81 %), 56,152 flip-flops (67 %), 52 EBRs and 130
+multipliers. It was placed with `flow/pnr.sh B 1 heap`, every clock
+constrained, no allow-fail option.
+
+| Run | Region | Result |
+| --- | --- | --- |
+| B seed 1, heap | SDRAM core region x = 40 to 90, y = 0 to 26 (3,118 cells) | placement fails after 758 s |
+| B seed 1, heap | the region enlarged to x = 34 to 96, y = 0 to 32 (trial, not committed) | placement fails after 194 s |
+
+Both runs stop in the legalizer on a flip-flop of the readback FIFO's output,
+which the region holds:
+
+```
+Info: Running main analytical placer, max placement attempts per cell = 10000.
+ERROR: Unable to find legal placement for cell 'capture.readback_buffer.ram_out_TRELLIS_FF_Q_26' of type 'TRELLIS_FF' after 10001 attempts, check constraints and utilisation.
+```
+
+The region only fences its own cells in, so the analytic placer can also
+fill its slices with the unconstrained logic of the estimators and the tap
+controller. The likely cause is that at 81 % of the device no slice in the
+region is left whose clock, clock-enable and set/reset signals suit those
+flip-flops; enlarging the region did not help, which points at the control
+sets rather than the area. This was not confirmed from the placer's state. The next runs, started when this record was written, take the
+static placer with the committed region and the heap placer without any
+region; their results belong in the next record.
+
+## Not checked
+
+No routed figure exists for the complete image of either variant. A does not
+fit the device (131 % of the LUTs, `runs/units.md`), so it was not placed.
