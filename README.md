@@ -122,7 +122,7 @@ built complete. `make synth VARIANT=A` builds the complete A.
 | Closed loop at the top level | the analog loop runs at the pins under `AUTO`, and in A the RTL matches the lockstep model on every output sample of the short run (38,106 words per stream), but `closed_loop_cold` fails and runs outside CI as a listed miss. In A two code sets reach the issue port 2 and 16 cycles off the first set's timing, which the test holds fixed. In B the model's loop loads the canceller from the odd sample of word 512j while the RTL loads both halves from word 512j+1, so one sample differs at each load. The harness, its three canaries and the check of the lockstep model against the loop run in CI |
 | Full-length closed-loop run (25 ms, A and B) | not run yet (about 70 minutes per variant); `restore_lost_reference` and `step_limit_lowered` still fail because the lockstep model does not yet follow a datapath reset or a host write under `AUTO` |
 | Capture path `sdram_clk` out of context | misses 204.8 MHz on every seed after three attempts; after the page-row fix seeds 1 to 6 give 167.56 to 182.58 MHz (`runs/ooc/capture/README.md`) |
-| Complete image placed and routed, release seeds | the complete image of B (81 % of the LUTs) fails placement: the legalizer finds no place for readback FIFO flip-flops held in the SDRAM core region, also with the region enlarged (`runs/pnr/10_complete_B_placement.md`); A does not fit. On the earlier netlists A seeds 2 and 4 were stopped while routing (6,173 arcs left after 6,600 s on a loaded machine) |
+| Complete image placed and routed, release seeds | the complete image of B (81 % of the LUTs) fails placement with the heap placer in the SDRAM core region, also with the region enlarged, and places with the static placer, whose estimate misses `dp_clk` (47.88 MHz), both receive link clocks and `sdram_clk`; no routed figure yet (`runs/pnr/10_complete_B_placement.md`). A does not fit. On the earlier netlists A seeds 2 and 4 were stopped while routing (6,173 arcs left after 6,600 s on a loaded machine) |
 | Digital stage share of 20 dB in every 0.25 ms interval | missed in four branches (power A branch 0 19.44 dB, power B 17.29 dB, long A 17.14 and 16.85 dB) while the total stays above 45 dB; the canceller's own floor in strong uplink and the drift outside a narrowed band limit it (`runs/model/power.md`) |
 | Slow divergence (second review, good pointer follows the walk) | not met in A after three attempts: restored residual 28.12 dB against 29.00 dB (best 28.42 dB against 28.46 dB on earlier sources), because the leakage drifts during the walk and the first walk step lies inside the good margin (`runs/model/fault-d.md`) |
 | Divergence threshold wraps | the model adds the scaled baseline and the noise allowance in 32-bit unsigned arithmetic, so a saturated threshold plus a non-zero allowance wraps to a small value and fires a divergence; the supervisor RTL reproduces it bit for bit. It should saturate in both |

@@ -24,9 +24,23 @@ fill its slices with the unconstrained logic of the estimators and the tap
 controller. The likely cause is that at 81 % of the device no slice in the
 region is left whose clock, clock-enable and set/reset signals suit those
 flip-flops; enlarging the region did not help, which points at the control
-sets rather than the area. This was not confirmed from the placer's state. The next runs, started when this record was written, take the
-static placer with the committed region and the heap placer without any
-region; their results belong in the next record.
+sets rather than the area. This was not confirmed from the placer's state. Two further runs take the static placer with the committed region
+(`flow/pnr.sh B 1 static`) and the heap placer without any region (seed 2, a
+trial floorplan that was not committed). Both placed the design (the static
+placer's SA placement took 780 s, the heap placer 1,042 s) and were still
+routing 303,661 arcs when this record was written. The static placer's
+estimate after placement already misses four clocks, so the complete B will
+not meet timing without pipelining the new units:
+
+```
+Info: Max frequency for clock    '$glbnet$rx1_sclk': 73.99 MHz (FAIL at 122.88 MHz)
+Info: Max frequency for clock    '$glbnet$rx0_sclk': 112.25 MHz (FAIL at 122.88 MHz)
+Info: Max frequency for clock '$glbnet$sdram_clock': 152.18 MHz (FAIL at 153.61 MHz)
+Info: Max frequency for clock      '$glbnet$dp_clk': 47.88 MHz (FAIL at 122.88 MHz)
+```
+
+The `dp_clk` figure is of the order of the tap controller's own 75 to 80 MHz
+out of context, and the link clocks lose their margin as the die fills.
 
 ## Not checked
 
