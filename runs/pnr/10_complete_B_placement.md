@@ -39,6 +39,10 @@ Info: Max frequency for clock '$glbnet$sdram_clock': 152.18 MHz (FAIL at 153.61 
 Info: Max frequency for clock      '$glbnet$dp_clk': 47.88 MHz (FAIL at 122.88 MHz)
 ```
 
+Both were stopped at the end of the working period with about 283,000 arcs
+still to route after 70,000 router iterations (1,656 s and 907 s of routing),
+so the router was far from converging.
+
 The `dp_clk` figure is of the order of the tap controller's own 75 to 80 MHz
 out of context, and the link clocks lose their margin as the die fills.
 
