@@ -56,11 +56,14 @@ updates.
        controller.
    * - You change a margin, the reference floor or the dither while the
        branch adapts
-     - The rules and the controller use the new value from the next window
-       on, and the copy in the restore domain takes it at once.
+     - The controller takes the new value at once. The rules use it from
+       the next window judged after it reaches the controller, which can be
+       a window that began before the write. The copy in the restore domain
+       takes it at once.
    * - You change ``DET_WINDOW`` while the branch adapts
-     - The new window takes effect at the next cold start, together with
-       its reach ``N``.
+     - The new window takes effect at the next reset of the controller (a
+       reset of ``dp_clk``, or ``AUTO`` set to 0 and then to 1), together
+       with its reach ``N``.
    * - You write a safety setting other than ``STEP_LIMIT`` while your
        previous write of such a setting is still crossing to ``osc_clk``
      - rejected with ``BUSY``
@@ -174,7 +177,8 @@ named below are those of the Host registers section (Capture registers).
    * - A reset of the sdram domain during a capture or readback
      - The capture ends with ``STATE`` aborted by a reset, a readback ends
        with ``READBACK_ABORTED``, ``MEMORY_RESET`` is set, and ``CAP_PAGES``
-       keeps its value. The controller initializes the memory again.
+       keeps its value. The controller repeats the whole initialization,
+       the 100 µs power-up wait included.
    * - A reset of the sdram domain after a capture has finished
      - ``STATE`` stays done, ``MEMORY_RESET`` is set
    * - A reset of the ctrl domain during a capture or readback

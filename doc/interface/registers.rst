@@ -34,7 +34,8 @@ at its old value and sets one sticky bit in ``ERROR`` (0x0003), and
      - ``COMMAND``
      - a frame starts with a command byte other than 0x02, 0x03 or 0x0B
 
-A read of an unmapped or not built address returns 0x0000.
+A write that breaks more than one rule sets one of their bits, and which one
+is free. A read of an unmapped or not built address returns 0x0000.
 
 Configuration sets
 ~~~~~~~~~~~~~~~~~~
@@ -46,6 +47,8 @@ written value. The datapath takes the whole set when you write 0x0001 to
 and every unit uses the new values from the samples of word ``512j`` on (the
 word whose marker opens multiframe ``j``). ``CFG_COMMIT`` reads 1 until the
 set has been taken, and ``CFG_APPLIED`` then reads the low 16 bits of ``j``.
+A set whose ``CFG_COMMIT`` write ends (last rising ``host_sclk``) at least
+0.25 µs before local cycle 0 of multiframe ``j`` is applied at ``j``.
 While ``CFG_COMMIT`` reads 1, writes to set registers are rejected with
 ``BUSY``. Note that the aligner and the canceller see word ``512j`` at
 different times, so the change is exact in samples, not in cycles.
@@ -95,7 +98,8 @@ Global registers
      - ``ERROR_ADDR``
      - R
      - 0x0000
-     - address of the last rejected write
+     - address of the last rejected write. A ``COMMAND`` error leaves it
+       unchanged
    * - 0x0008
      - ``STATUS``
      - R
@@ -307,8 +311,8 @@ Branch registers
 ~~~~~~~~~~~~~~~~
 
 Branch ``b`` has its registers at 0x0100 + 0x100 × ``b``. In B the single
-branch uses branch 0's registers, and branch 1's addresses read 0x0000 and
-ignore writes without an error.
+branch uses branch 0's registers, and every address from 0x0200 to 0x02FF,
+holes included, reads 0x0000 and ignores writes without an error.
 
 .. list-table::
    :header-rows: 1
@@ -359,8 +363,8 @@ ignore writes without an error.
      - ``BR_STATUS``
      - R
      - 0x0000
-     - bit 0 active, bit 1 adapting (both as applied to the canceller),
-       bit 2 lost reference, bit 3 divergence, bit 4 ``AUTO`` as applied,
+     - bit 0 active, bit 1 ``ADAPT`` (both as applied to the canceller,
+       bit 1 also in bypass), bit 2 lost reference, bit 3 divergence, bit 4 ``AUTO`` as applied,
        from the status snapshot
    * - +0x09
      - ``TAP_STATE``
@@ -395,7 +399,9 @@ ignore writes without an error.
      - ``TAP_UPDATES``
      - R
      - 0x0000
-     - tap code updates issued since the controller left reset, saturating
+     - tap code updates issued since the controller left reset, saturating:
+       one per ramp update and one per tracking pair. Measurement steps,
+       dither writes and restores are not counted
    * - +0x0F
      - ``TAP_RESTORES``
      - R
@@ -630,12 +636,14 @@ them within a few microseconds can see ``BUSY``.
      - 0x0000
      - bits 1:0 DAC master state (0 wait for load, 1 run, 2 restore), bit 2
        restore event, bit 3 clamp event (both sticky, a 1 written clears
-       them in the restore domain)
+       them in the restore domain). Every restore sets bit 2, also one that
+       moves no code
    * - +0x89
      - ``RESTORE_COUNT``
      - R
      - 0
-     - restores of the branch's DAC since power-on, saturating
+     - restores of the branch's DAC since power-on, saturating. Every
+       restore counts, also one that moves no code
    * - +0x8A
      - ``CLAMP_COUNT``
      - R
@@ -678,6 +686,10 @@ With ``BR_MODE.AUTO`` at 0 the branch's tap controller and its leakage
 estimator are held in reset. The controller stays in its load phase, issues
 no code and requests no restore, and the canceller follows ``ACTIVE``,
 ``ADAPT`` and ``COEF_LOAD`` of the configuration set as described above.
+
+In a build without the tap controllers (``ADAPT=0``), a set with ``AUTO`` at 1
+is accepted, ``BR_STATUS`` bit 4 shows it, and the canceller follows
+``ACTIVE``, ``ADAPT`` and ``COEF_LOAD`` of the set.
 
 ``AUTO`` is part of the configuration set. When a set with ``AUTO`` at 1 is
 taken, the controller leaves reset once its requested settings have arrived

@@ -415,7 +415,8 @@ with the enable, and the controller drops every word of another generation,
 and every word that arrives after the capture has ended. The controller then
 writes pages until the length is reached, and the capture ends with the status
 done. The last page can end inside a group of three words, and you must then
-drop that incomplete group.
+drop that incomplete group. Which sample a capture starts with is free. It is
+one taken after the controller takes the trigger.
 
 The committed page count rises when the last word of a page has been written.
 You read back through the readback engine. You write a start address (a
@@ -522,7 +523,7 @@ capture FIFO and are reset with it. A capture is never resumed after a reset.
    * - ``sdram_clk``
      - capture FIFO, sequencer and controller reset, generation back to 0,
        status aborted by reset (held on ``ctrl_clk``), the controller
-       initializes the memory again
+       repeats the whole initialization, the 100 µs power-up wait included
      - readback FIFO reset, the readback ends with the readback-aborted flag
    * - ``ctrl_clk``
      - the page being written is completed, then the capture ends, and the

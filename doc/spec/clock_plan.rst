@@ -51,6 +51,10 @@ Clocks
      - 153.6 MHz
      - PLL ULC CLKOP
      - SDRAM controller
+   * - ``sdram_clk_shift``
+     - 153.6 MHz
+     - PLL ULC CLKOS, 270° after CLKOP
+     - SDRAM pin clock through an ``ODDRX1F``
    * - ``osc_clk``
      - 28.18 MHz nominal
      - OSCG, divider 11
@@ -101,12 +105,10 @@ frequencies above. Every PLL feeds back from CLKOP.
      - ``ref_clk_sdram``, 30.72 MHz
      - 5
      - 25
-     - CLKOP 153.6 MHz (4)
+     - CLKOP 153.6 MHz (4), CLKOS 153.6 MHz (4) three VCO periods
+       (270°) after CLKOP
      - 6.144 MHz
      - 614.4 MHz
-
-CLKOS of PLL ULC is free. It can provide a phase-shifted 153.6 MHz read
-capture clock if the SDRAM interface budget needs one.
 
 Edge clocks and dividers
 ------------------------

@@ -88,10 +88,10 @@ through two-stage synchronizers.
 
 The set is applied to the samples of word ``512j`` of multiframe ``j``. The
 top level keeps it pending after the take and raises ``cfg_apply`` of both
-aligners with the reference sample of that word (local cycle 21). It raises
+aligners with the reference sample of that word (local cycle 23). It raises
 ``cfg_apply`` of both cancellers 12 cycles later with the received sample of
-the same word (local cycle 33). These cycles follow from the shell's release
-offsets of 16 and 28 cycles and its read pipeline of 5 cycles.
+the same word (local cycle 35). These cycles follow from the shell's release
+offsets of 18 and 30 cycles and its read pipeline of 5 cycles.
 
 The register file keeps the requested settings of each branch, loaded from
 the first restore domain snapshot after a ``ctrl_clk`` reset and changed by

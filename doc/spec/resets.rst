@@ -59,7 +59,8 @@ These rules hold for every reset, and the tables below only apply them.
   transfer that began during the reset is ignored up to its end, and the
   first transfer that begins after the release is accepted.
 * While a domain is in reset, every pin that it drives sits at the idle value
-  given in the pin table below.
+  given in the pin table below, from the moment the reset asserts unless the
+  table gives a later point.
 * Every handshake and FIFO across a domain boundary is reset as a whole when
   either side's domain is reset. Both halves are cleared by the union of the
   two domain resets, asserted asynchronously in both, and each half leaves
@@ -99,18 +100,25 @@ Pins during a reset
      - dp
      - low, so a reset of the dp domain alone does not make the ASIC
        retrain
-   * - ``sdram_cke``, ``sdram_cs_n``
+   * - ``sdram_cke``, ``sdram_cs_n``, ``sdram_ras_n``, ``sdram_cas_n``,
+       ``sdram_we_n``
      - sdram
      - ``sdram_cke`` low with a NOP command (``sdram_cs_n`` low,
        ``sdram_ras_n``, ``sdram_cas_n`` and ``sdram_we_n`` high), so the
        SDRAM registers no command while ``sdram_clk`` may be unsteady, and
-       the initialization sequence starts from the state it expects
+       the initialization sequence starts from the state it expects.
+       ``sdram_cke`` and ``sdram_cs_n`` take these levels as the reset
+       asserts. ``sdram_ras_n``, ``sdram_cas_n`` and ``sdram_we_n`` are I/O
+       registers that can reset only to 0, so they take their high level
+       from the stage before them at the first ``sdram_clk`` edge of the
+       reset. With ``sdram_cke`` low the SDRAM registers nothing meanwhile
    * - ``sdram_dq[31:0]``
      - sdram
      - not driven
    * - ``sdram_dqm[3:0]``
      - sdram
-     - high
+     - high from the first ``sdram_clk`` edge of the reset, for the same
+       reason as ``sdram_ras_n``
    * - ``host_miso``
      - ctrl
      - not driven
@@ -120,10 +128,6 @@ Pins during a reset
    * - ``dac0_*``, ``dac1_*``
      - osc
      - never reset after power-on
-
-The restore domain is built but not yet instantiated in the top level. Until
-it is, ``host_irq_n`` comes from the register file and is high while the ctrl
-domain is in reset, as the Register bus section states.
 
 Effect of one domain's reset
 ----------------------------
@@ -187,9 +191,9 @@ combined resets that occur in operation.
      - Capture FIFO reset and the capture writer idle. The datapath is not
        affected.
      - Controller, capture sequencer and readback engine reset. The
-       controller initializes the SDRAM again. Refresh stops during the
-       reset, so the stored words survive only a reset shorter than the
-       part's retention time.
+       controller repeats the whole initialization of the SDRAM, the 100 µs
+       power-up wait included. Refresh stops during the reset, so the stored
+       words survive only a reset shorter than the part's retention time.
      - Readback FIFO reset, a readback ends with the readback aborted flag.
        A running capture aborts with the cause reset. The committed page
        count is kept, and the capture status records the memory reset even

@@ -345,8 +345,9 @@ Settings and limits
      - 16
 
 A write outside its range is rejected by the register bus. ``DET_WINDOW`` takes
-effect at the next reset of ``dp_clk``, when the controller also rebuilds its
-response matrix. A raised step limit takes effect once the restore
+effect at the next reset of the controller (a reset of ``dp_clk``, or ``AUTO``
+set to 0 and then to 1), when the controller also rebuilds its response
+matrix. A raised step limit takes effect once the restore
 domain has acknowledged it. A lowered one takes effect only once every code,
 dither included, lies within ``N`` times the new limit of the last good codes,
 and until then reads return the limit in force. The divergence, digital and
