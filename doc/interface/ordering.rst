@@ -212,6 +212,10 @@ SYSREF and the multiframe counter
      - Order free. The first pulse sampled on ``dp_clk`` after the arm has
        arrived loads the counter, and ``SYSREF_STATUS`` bit 1 tells you that
        it happened.
+   * - You write ``LINK_CLEAR`` and a pulse raises the alarm or moves the
+       counter while the command crosses to ``dp_clk``
+     - Order free. The alarm and the move either count before the clear and
+       are cleared with it, or count after it and are kept.
    * - A SYSREF pulse while the dp domain is in reset
      - ignored. The reset arms the counter, so the first pulse after the
        release loads it.

@@ -125,9 +125,11 @@ Global registers
      - ``SYSREF_STATUS``
      - R
      - 0x0000
-     - bit 0 armed, bit 1 loaded since the last arm, bit 2 alarm (a pulse
-       disagreed with the counter, sticky), bits 15:8 number of loads that
-       moved the local counter (saturates at 255)
+     - bit 0 armed, bit 1 loaded since the last arm (an arm clears it),
+       bit 2 alarm (a pulse disagreed with the counter, sticky), bits 15:8
+       number of loads that moved the local counter (saturates at 255). The
+       first load after a reset of the ``dp_clk`` domain starts the counter
+       and is not counted, and that reset clears the count.
    * - 0x0012
      - ``MF_COUNT``
      - R
@@ -210,7 +212,8 @@ in reset only bits 8 to 11, which the restore domain keeps, can hold it low.
        of reset
      - the ``dp_clk`` or ``ctrl_clk`` domain was reset (set at reset)
    * - 6
-     - ``SYSREF_LOADED``
+     - ``SYSREF_LOADED``, loaded since the last arm (``SYSREF_STATUS``
+       bit 1)
      - none, reads 0
    * - 7
      - ``SYSREF_ALARM``
@@ -231,10 +234,10 @@ in reset only bits 8 to 11, which the restore domain keeps, can hold it low.
      - ``CAP_BUSY``, capture running
      - none, reads 0
    * - 13
-     - ``CAP_DONE``
+     - ``CAP_DONE``, ``CAP_STATUS.STATE`` is 2 (done)
      - capture finished
    * - 14
-     - ``CAP_ABORT``
+     - ``CAP_ABORT``, ``CAP_STATUS.STATE`` is 3, 4 or 5
      - capture aborted
    * - 15
      - ``ERROR`` is not zero
@@ -532,7 +535,13 @@ with ``ADDRESS``.
        runs.
 
 ``CAP_DATA`` is a port register, so a burst read (0x0B) that reaches it keeps
-reading 0x0408.
+reading 0x0408. A half word is taken from the readback FIFO only when you have
+clocked its sixteenth bit. A frame that ends earlier takes nothing, and the
+next read returns the same half word. The port fetches a half word during the
+turnaround bits or, in a burst, at the start of the word before it. A half
+word fetched while the FIFO is empty reads 0x0000 and sets ``UNDERRUN`` once
+you have clocked it whole, and the half-word order stays as it was, also if
+words arrive in the meantime.
 
 .. list-table::
    :header-rows: 1

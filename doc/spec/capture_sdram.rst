@@ -481,11 +481,25 @@ are listed in the Host registers section. The ports behave as follows.
        ``reg_write_error`` is 0 in that cycle
    * - ``reg_raddr``, ``reg_rdata``
      - ``reg_rdata`` is combinational from ``reg_raddr``
+   * - ``reg_rdata_valid``
+     - combinational, 0 only while ``reg_raddr`` is ``CAP_DATA`` and the
+       readback FIFO is empty, so that ``reg_rdata`` shows 0x0000
+   * - ``reg_rdata_next``, ``reg_rdata_next_valid``
+     - combinational, the value and mark that ``reg_raddr`` shows after one
+       ``reg_read``. For ``CAP_DATA`` this is the half word after the present
+       one (the lower half of the oldest word, or the upper half of the word
+       after it), and for every other register it equals ``reg_rdata``
    * - ``reg_read``
-     - one cycle, in the cycle in which ``reg_rdata`` is taken. Only a read of
-       ``CAP_DATA`` acts on it
+     - one cycle, when the host has taken the word that it was shown. Only a
+       read of ``CAP_DATA`` acts on it, and it removes the present half word
+   * - ``reg_read_empty``
+     - with ``reg_read``, the word taken was shown while the FIFO was empty.
+       The read then sets ``UNDERRUN`` and leaves the FIFO and the half-word
+       order unchanged, also if words have arrived since
    * - ``cap_busy``
      - level, a trigger waits or the capture runs
+   * - ``cap_done``, ``cap_aborted``
+     - level, ``STATE`` is done, or ``STATE`` is 3, 4 or 5
    * - ``cap_done_event``, ``cap_abort_event``
      - one cycle each, when the host's view of the capture becomes done or
        aborted

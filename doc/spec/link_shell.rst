@@ -156,7 +156,12 @@ own ``DELAYF`` between the pad and the ``IDDRX2F``.
    * - ``sysref_armed``, ``sysref_loaded``, ``sysref_alarm``
      - out
      - ``dp_clk``
-     - SYSREF state, ``sysref_alarm`` sticky
+     - counter armed, loaded since the last arm, and the sticky alarm
+   * - ``sysref_move_count[7:0]``
+     - out
+     - ``dp_clk``
+     - loads that moved the running counter, saturating, cleared by
+       ``status_clear``
    * - ``rx0_tap[7:0][6:0]``, ``rx1_tap[7:0][6:0]``
      - out
      - ``rxN_sclk``
@@ -529,7 +534,7 @@ Verification
 ``make link-test`` builds ``tb/unit/link/tb_link.sv`` with Verilator
 (``--timing``) and runs it. The testbench drives both links from a lane model
 with the skews below, ±60 ps of random jitter on every edge, a 1 ns launch
-offset, SYSREF every 8 multiframes (later every 1, 3, 5, 4 and 3), and a
+offset, SYSREF every 8 multiframes (later every 1, 3, 5, 4, 3, 16 and 3), and a
 16-cycle delay in place of the canceller from the received groups to the
 transmit link. Every fresh sample must carry the word whose slot lies a fixed
 number of cycles back on the grid of the loaded counter, the same after every
@@ -547,7 +552,7 @@ pin-to-pin latency.
    * - 1
      - 5200, 0, 3000, 700, 6100, 2500, 1200, 4000
 
-.. list-table:: Unit test steps (run of ``make link-test``, 48 passed, 0 failed)
+.. list-table:: Unit test steps (run of ``make link-test``, 62 passed, 0 failed)
    :header-rows: 1
 
    * - Step
@@ -569,26 +574,33 @@ pin-to-pin latency.
    * - link 0 clock stopped for exactly 16 multiframes, lock held
      - clock loss seen from the heartbeat, no old word replayed
    * - stray SYSREF pulse
-     - ``sysref_alarm`` set, no sample moved
+     - ``sysref_alarm`` set, no sample moved, move count 0
    * - SYSREF every 1, 3, 5 and 4 multiframes, three pulses each
      - no alarm, counter not moved, no stale sample on the received groups
    * - stray pulse in word 200 with SYSREF every 3 multiframes
-     - ``sysref_alarm`` set, counter not moved, no sample moved
+     - ``sysref_alarm`` set, counter not moved, no sample moved, move count 0
    * - host arm in traffic, next pulse on the grid
-     - counter loaded without a move, no alarm, no stale sample, same
-       latency
+     - ``sysref_loaded`` cleared by the arm, counter loaded without a move,
+       move count 0, no alarm, no stale sample, same latency
    * - ``rx0_rst`` alone in mid-traffic
      - link 0 groups invalid during reset, back afterwards
+   * - SYSREF every 16 multiframes, and in between an arm followed by an
+       extra pulse every 15 cycles, up to 100 cycles before the next pulse
+       of the grid, which is armed
+     - 1086 moves, move count stays at 255, counter back on the grid at the
+       next pulse, every word read at its offset
    * - ``dp_rst`` alone in mid-traffic
-     - ports idle in reset, no fresh sample in the first cycle after it,
-       links stay in data mode, same latency afterwards
+     - ports idle in reset with the SYSREF state and move count at their
+       reset values, no fresh sample in the first cycle after it, links stay
+       in data mode, same latency afterwards, first load counted as no move
    * - host arm with SYSREF moved by 100 cycles (last step)
-     - counter moved once, groups released again, every word read at its
-       offset on the new grid, pin-to-pin latency from the new epoch
-       unchanged (100 cycles longer from the ASIC's pins), no alarm from
-       later pulses
+     - ``sysref_loaded`` cleared by the arm, counter moved once and move
+       count 1, groups released again, every word read at its offset on the
+       new grid, pin-to-pin latency from the new epoch unchanged (100 cycles
+       longer from the ASIC's pins), no alarm or move from later pulses,
+       move count cleared by ``status_clear``
    * - transmit link
-     - 196272 words checked, CRC and marker grid correct, pin-to-pin latency
+     - 198842 words checked, CRC and marker grid correct, pin-to-pin latency
        57.13 cycles throughout, counted from the loaded epoch
 
 A copy of the buffer without the invalid latch, with staleness from the tag
@@ -650,10 +662,10 @@ the full-chip run.
      - 228.83
    * - ``link_sysref``
      - 1
-     - 72
-     - 33
+     - 54
+     - 42
      - 0
-     - 280.11
+     - 310.66
    * - ``link_sync``
      - 1
      - 130
@@ -686,7 +698,7 @@ all-lanes-at-target term into the state logic.
    * - lane at-target flag registered
      - 173.25
 
-Synthesis of the whole shell gives 3462 LUT4, 609 CCU2C, 3731 flip-flops,
+Synthesis of the whole shell gives 3504 LUT4, 613 CCU2C, 3740 flip-flops,
 4 EBR, 16 ``DELAYF``, 16 ``IDDRX2F`` and 9 ``ODDRX2F``. That is within the
 specification's estimate of 5500 LUTs and 8 RAMs for the shell.
 

@@ -46,10 +46,23 @@ the sampling flip-flop, so that it is sampled at least once.
      - ``host_miso`` changes no sooner than two ``ctrl_clk`` periods after it
 
 A read fetches its register during the eight turnaround bits, so the value is
-the one of that moment. A burst read fetches the next word while the current
-one is shifted out. A write takes effect on the last data bit, so a frame that
-ends earlier changes nothing. An unknown command byte sets ``ERROR.COMMAND``
-and the rest of the frame is ignored.
+the one of that moment. A burst read fetches the next word two ``ctrl_clk``
+cycles after the current one is loaded into the shift register. A write takes
+effect on the last data bit, so a frame that ends earlier changes nothing. An
+unknown command byte sets ``ERROR.COMMAND`` and the rest of the frame is
+ignored.
+
+A word counts as read once the host has clocked its sixteenth bit, and only
+then does the slave report it to the register file as taken. A read of
+``CAP_DATA`` removes its half word at that point, so a frame that ``host_cs_n``
+cuts short takes nothing from the readback FIFO, and a fetch never does. A
+burst that stays on ``CAP_DATA`` must load the next half word in the same cycle
+as the take. It therefore fetches the port's look-ahead value, which is the
+half word that follows once the present one has been taken. The capture block
+also marks a half word that it shows while the FIFO is empty (0x0000). The
+slave passes that mark back with the take, so such a take only sets
+``UNDERRUN`` and leaves the FIFO alone, even if words have arrived since. The
+next word of the burst is then the present value of the port.
 
 Crossings to the datapath
 -------------------------
@@ -167,6 +180,14 @@ rejected write, a frame cut short, a configuration set with ``BUSY`` while it
 is pending, the coefficient snapshot, the status registers, branch 1 in B, a
 ``dp_clk`` reset in the middle of a pending commit, a ``ctrl_clk`` reset in
 the middle of a frame, and a frame in the first cycle after a ``ctrl_clk``
-reset. The run of this revision gave 46 passed and 0 failed in each of the
-four builds. The testbench does not drive the bus through the top level, so
+reset. For ``CAP_DATA`` it checks single and burst reads cut at every bit of
+the frame and of four half words, with the host clock moved against
+``ctrl_clk`` in steps of 4.07 ns, uncut bursts, a burst that enters
+``CAP_DATA`` from 0x0407 and reads of an empty readback FIFO, also with words
+that arrive during the frame. It also checks that a trigger rejected with
+``BUSY`` reaches the capture block and that ``STATUS`` bits 13 and 14 follow
+the capture's ``STATE``. The testbench samples ``host_miso`` 32 ns before each
+rising ``host_sclk``, the output and board delay that the timing table leaves.
+The run of this revision gave 124 passed and 0 failed in each of the four
+builds. The testbench does not drive the bus through the top level, so
 the apply cycles 21 and 33 are checked only by the top-level testbench.

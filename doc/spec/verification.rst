@@ -344,9 +344,10 @@ runner prints one line per run and a final ``N passed, M failed``.
    * - ``sysref_glitch``
      - A SYSREF pulse off the grid while not armed: alarm in
        ``SYSREF_STATUS``, ``STATUS`` and ``IRQ_STATUS``, ``host_irq_n`` low,
-       the alarm count up by one and not again on later pulses, a commit still
+       the move count unchanged by it and by later pulses, a commit still
        lands on the same multiframe, no latency change; then a host arm in
-       traffic reloads the counter onto the same grid.
+       traffic clears ``SYSREF_STATUS`` bit 1, and the next pulse reloads the
+       counter onto the same grid without a move.
      - DR-6
      - A, B
    * - ``register_bus``

@@ -40,8 +40,14 @@ module capture_path #(
     output logic [1:0]       reg_write_error,
     input  logic [3:0]       reg_raddr,
     output logic [15:0]      reg_rdata,
+    output logic             reg_rdata_valid,
+    output logic [15:0]      reg_rdata_next,
+    output logic             reg_rdata_next_valid,
     input  logic             reg_read,
+    input  logic             reg_read_empty,
     output logic             cap_busy,
+    output logic             cap_done,
+    output logic             cap_aborted,
     output logic             cap_done_event,
     output logic             cap_abort_event
 );
@@ -211,6 +217,8 @@ module capture_path #(
     logic        readback_pop;
     logic        readback_valid;
     logic [31:0] readback_word;
+    logic        readback_next_valid;
+    logic [31:0] readback_next_word;
 
     capture_fifo #(.ADDR_BITS(5), .WIDTH(32), .DISTRIBUTED(1'b1)) readback_buffer (
         .wr_clk(sdram_clk),
@@ -223,9 +231,9 @@ module capture_path #(
         .rd_rst(xfer_ctrl_rst),
         .rd_pop(readback_pop),
         .rd_valid(readback_valid),
-        .rd_next_valid(),
+        .rd_next_valid(readback_next_valid),
         .rd_data(readback_word),
-        .rd_next_data(),
+        .rd_next_data(readback_next_word),
         .rd_level()
     );
 
@@ -239,8 +247,14 @@ module capture_path #(
         .reg_write_error,
         .reg_raddr,
         .reg_rdata,
+        .reg_rdata_valid,
+        .reg_rdata_next,
+        .reg_rdata_next_valid,
         .reg_read,
+        .reg_read_empty,
         .cap_busy,
+        .cap_done,
+        .cap_aborted,
         .cap_done_event,
         .cap_abort_event,
         .command_toggle,
@@ -260,6 +274,8 @@ module capture_path #(
         .status_ack_toggle,
         .readback_valid,
         .readback_data(readback_word),
+        .readback_next_valid,
+        .readback_next_data(readback_next_word),
         .readback_pop
     );
 

@@ -13,8 +13,14 @@ module capture_regs #(
   output logic [1:0]  reg_write_error,
   input  logic [3:0]  reg_raddr,
   output logic [15:0] reg_rdata,
+  output logic        reg_rdata_valid,
+  output logic [15:0] reg_rdata_next,
+  output logic        reg_rdata_next_valid,
   input  logic        reg_read,
+  input  logic        reg_read_empty,
   output logic        cap_busy,
+  output logic        cap_done,
+  output logic        cap_aborted,
   output logic        cap_done_event,
   output logic        cap_abort_event,
 
@@ -37,6 +43,10 @@ module capture_regs #(
 
   input  logic        readback_valid,
   input  logic [31:0] readback_data,
+  input  logic        readback_next_valid,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [31:0] readback_next_data,
+  /* verilator lint_on UNUSEDSIGNAL */
   output logic        readback_pop
 );
 
@@ -317,7 +327,9 @@ module capture_regs #(
     end
   end
 
-  assign cap_busy = capture_running || trigger_waiting;
+  assign cap_busy    = capture_running || trigger_waiting;
+  assign cap_done    = state == STATE_DONE;
+  assign cap_aborted = state == STATE_BY_HOST || state == STATE_OVERFLOW || state == STATE_BY_RESET;
 
   // Readback port
   always_ff @(posedge ctrl_clk or posedge ctrl_rst) begin
@@ -344,8 +356,9 @@ module capture_regs #(
         read_half <= 1'b0;
       end
 
+      // Take a half word, or flag an underrun for one that was shown empty
       if (data_read) begin
-        if (!readback_valid) begin
+        if (reg_read_empty || !readback_valid) begin
           underrun <= 1'b1;
         end else begin
           read_half <= !read_half;
@@ -363,12 +376,20 @@ module capture_regs #(
     end
   end
 
-  assign readback_pop = data_read && readback_valid && read_half;
+  assign readback_pop = data_read && !reg_read_empty && readback_valid && read_half;
 
-  // Read back
+  // Read back, with the half that follows once the present one is taken
   logic [15:0] data_half;
+  logic        next_half_valid;
+  logic [15:0] next_half;
 
-  assign data_half = !readback_valid ? 16'd0 : read_half ? readback_data[15:0] : readback_data[31:16];
+  assign data_half       = !readback_valid ? 16'd0 : read_half ? readback_data[15:0] : readback_data[31:16];
+  assign next_half_valid = readback_valid && (!read_half || readback_next_valid);
+  assign next_half       = !next_half_valid ? 16'd0 : read_half ? readback_next_data[31:16] : readback_data[15:0];
+
+  assign reg_rdata_valid      = reg_raddr != CAP_DATA || readback_valid;
+  assign reg_rdata_next       = reg_raddr == CAP_DATA ? next_half : reg_rdata;
+  assign reg_rdata_next_valid = reg_raddr != CAP_DATA || next_half_valid;
 
   always_comb begin
     case (reg_raddr)

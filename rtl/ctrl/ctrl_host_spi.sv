@@ -16,8 +16,12 @@ module ctrl_host_spi #(
     output logic [15:0] write_data,
     output logic [15:0] read_address,
     input  logic [15:0] read_data,
+    input  logic        read_data_valid,
+    input  logic [15:0] read_next_data,
+    input  logic        read_next_valid,
     output logic        read_taken,
     output logic [15:0] read_taken_address,
+    output logic        read_taken_empty,
     output logic        read_fetch,
     output logic        command_error
 );
@@ -54,15 +58,23 @@ module ctrl_host_spi #(
     logic [7:0]  command;
     logic [15:0] shift_out;
     logic [15:0] fetched;
+    logic        fetched_valid;
     logic        fetch;
     logic        refetch;
-
-    assign read_fetch = fetch;
     logic        presented;
+    logic        presented_valid;
     logic [15:0] presented_address;
+    logic        look_ahead;
+    logic        word_end;
     logic [15:0] received;
 
+    assign read_fetch = fetch;
     assign received = {shift_in, mosi};
+    assign word_end = bit_count >= 6'd32 && data_bit == 4'hF;
+
+    // A port register moves only when its word is taken, so the word after a presented one comes
+    // from its look-ahead value, unless the presented word was shown empty and the port stays put.
+    assign look_ahead = presented && presented_valid && presented_address == PORT_ADDRESS;
 
     always_ff @(posedge ctrl_clk or posedge ctrl_rst) begin
         if (ctrl_rst) begin
@@ -75,11 +87,14 @@ module ctrl_host_spi #(
             command <= '0;
             shift_out <= '0;
             fetched <= '0;
+            fetched_valid <= 1'b0;
             fetch <= 1'b0;
             read_taken <= 1'b0;
             read_taken_address <= '0;
+            read_taken_empty <= 1'b0;
             refetch <= 1'b0;
             presented <= 1'b0;
+            presented_valid <= 1'b0;
             presented_address <= '0;
             read_address <= '0;
             write_enable <= 1'b0;
@@ -93,8 +108,11 @@ module ctrl_host_spi #(
             refetch <= 1'b0;
             read_taken <= 1'b0;
 
-            // Fetch one cycle after the address settles
-            if (fetch) fetched <= read_data;
+            // Fetch one cycle after the address settles, and after the take has acted
+            if (fetch) begin
+                fetched <= look_ahead ? read_next_data : read_data;
+                fetched_valid <= look_ahead ? read_next_valid : read_data_valid;
+            end
 
             // Frame boundaries
             if (cs_high) begin
@@ -111,14 +129,6 @@ module ctrl_host_spi #(
             end else if (active && !dropped && sclk_rise) begin
                 shift_in <= received[14:0];
                 shift_out <= {shift_out[14:0], 1'b0};
-
-                // Take a presented word once the host clocks its first bit, and only then prefetch the next
-                if (presented) begin
-                    presented <= 1'b0;
-                    read_taken <= 1'b1;
-                    read_taken_address <= presented_address;
-                    if (command == COMMAND_BURST) refetch <= 1'b1;
-                end
                 if (bit_count != 6'd40) bit_count <= bit_count + 6'd1;
                 if (bit_count >= 6'd32) data_bit <= data_bit + 4'd1;
 
@@ -145,16 +155,24 @@ module ctrl_host_spi #(
                     write_enable <= 1'b1;
                 end
 
-                // Present read words and prefetch the next one in a burst
-                if (command != COMMAND_WRITE && (bit_count == 6'd31 || (bit_count >= 6'd32 && data_bit == 4'hF))) begin
-                    // A port register advances only when the host takes its word, never on a prefetch
-                    if (command == COMMAND_BURST || bit_count == 6'd31) begin
-                        shift_out <= fetched;
-                        presented <= 1'b1;
-                        presented_address <= read_address;
+                // Take a presented word once the host has clocked its last bit
+                if (word_end && presented) begin
+                    presented <= 1'b0;
+                    read_taken <= 1'b1;
+                    read_taken_address <= presented_address;
+                    read_taken_empty <= !presented_valid;
+                end
+
+                // Present the first word, then every further word of a burst and fetch the one after it
+                if (command != COMMAND_WRITE && (bit_count == 6'd31 || (word_end && command == COMMAND_BURST))) begin
+                    shift_out <= fetched;
+                    presented <= 1'b1;
+                    presented_valid <= fetched_valid;
+                    presented_address <= read_address;
+                    if (command == COMMAND_BURST) begin
+                        refetch <= 1'b1;
+                        if (read_address != PORT_ADDRESS) read_address <= read_address + 16'd1;
                     end
-                    if (command == COMMAND_BURST && read_address != PORT_ADDRESS)
-                        read_address <= read_address + 16'd1;
                 end
             end
         end

@@ -11,8 +11,12 @@ module ctrl_regs #(
     input  logic [15:0]            write_data,
     input  logic [15:0]            read_address,
     output logic [15:0]            read_data,
+    output logic                   read_data_valid,
+    output logic [15:0]            read_next_data,
+    output logic                   read_next_valid,
     input  logic                   read_taken,
     input  logic [15:0]            read_taken_address,
+    input  logic                   read_taken_empty,
     input  logic                   read_fetch,
     input  logic                   command_error,
 
@@ -22,8 +26,14 @@ module ctrl_regs #(
     input  logic [1:0]             cap_write_error,
     output logic [3:0]             cap_raddr,
     input  logic [15:0]            cap_rdata,
+    input  logic                   cap_rdata_valid,
+    input  logic [15:0]            cap_rdata_next,
+    input  logic                   cap_rdata_next_valid,
     output logic                   cap_read,
+    output logic                   cap_read_empty,
     input  logic                   cap_busy,
+    input  logic                   cap_done,
+    input  logic                   cap_aborted,
     input  logic                   cap_done_event,
     input  logic                   cap_abort_event,
 
@@ -62,7 +72,7 @@ module ctrl_regs #(
     input  logic                   sysref_armed,
     input  logic                   sysref_loaded,
     input  logic                   sysref_alarm,
-    input  logic [7:0]             sysref_alarm_count,
+    input  logic [7:0]             sysref_move_count,
     input  logic [15:0]            mf_count,
     input  logic [1:0]             branch_active,
     input  logic [1:0]             branch_adapting,
@@ -163,6 +173,8 @@ module ctrl_regs #(
         status[10] = diverge[0];
         status[11] = diverge[1];
         status[12] = cap_busy;
+        status[13] = cap_done;
+        status[14] = cap_aborted;
         status[15] = error != '0;
     end
 
@@ -277,13 +289,23 @@ module ctrl_regs #(
     assign clear_start = write_accepted && write_address == ADDR_LINK_CLEAR;
     assign cfg_start = write_accepted && write_address == ADDR_CFG_COMMIT;
     assign snap_start = write_accepted && write_address == ADDR_COEF_SNAP;
-    assign cap_write = write_accepted && capture_space;
     assign irq_enable_write = write_accepted && write_address == ADDR_IRQ_ENABLE;
     assign irq_clear_write = write_accepted && write_address == ADDR_IRQ_STATUS;
 
+    // Pass rejected capture writes as well, because a trigger rejected with BUSY sets TRIGGER_REFUSED
+    assign cap_write = write_enable && capture_space;
+
     // Capture reads, with the port register advanced on a taken word
+    logic capture_read;
+
+    assign capture_read = read_address[15:4] == 12'h040;
     assign cap_raddr = read_taken ? read_taken_address[3:0] : read_address[3:0];
     assign cap_read = read_taken && read_taken_address[15:4] == 12'h040;
+    assign cap_read_empty = read_taken_empty;
+
+    assign read_data_valid = !capture_read || cap_rdata_valid;
+    assign read_next_data = capture_read ? cap_rdata_next : read_data;
+    assign read_next_valid = !capture_read || cap_rdata_next_valid;
 
     // Global registers and interrupts
     logic [15:0] irq_events;
@@ -451,7 +473,7 @@ module ctrl_regs #(
                         read_data = read_offset[0] ? {{8{read_live[23]}}, read_live[23:16]} : read_live[15:0];
                 end
             endcase
-        end else if (read_address[15:4] == 12'h040) begin
+        end else if (capture_read) begin
             read_data = cap_rdata;
         end else if (read_address >= 16'h0020 && read_address <= 16'h002F) begin
             case (read_address[1:0])
@@ -470,7 +492,7 @@ module ctrl_regs #(
                 ADDR_STATUS: read_data = status;
                 ADDR_IRQ_STATUS: read_data = {irq_status[15:12], safety_events, irq_status[7:0]};
                 ADDR_IRQ_ENABLE: read_data = {irq_enable[15:12], safety_enables, irq_enable[7:0]};
-                ADDR_SYSREF_STATUS: read_data = {sysref_alarm_count, 5'd0, sysref_alarm, sysref_loaded, sysref_armed};
+                ADDR_SYSREF_STATUS: read_data = {sysref_move_count, 5'd0, sysref_alarm, sysref_loaded, sysref_armed};
                 ADDR_MF_COUNT: read_data = mf_count;
                 ADDR_LINK_STATUS: read_data = {link_flags[1], link_flags[0]};
                 ADDR_CFG_COMMIT: read_data = {15'd0, cfg_busy};

@@ -44,7 +44,7 @@ module txlc_register_bus #(
     input  logic                   sysref_armed,
     input  logic                   sysref_loaded,
     input  logic                   sysref_alarm,
-    input  logic [7:0]             sysref_alarm_count,
+    input  logic [7:0]             sysref_move_count,
     input  logic [1:0]             branch_active,
     input  logic [1:0]             branch_adapt,
     input  logic [1:0]             lost_ref,
@@ -59,8 +59,14 @@ module txlc_register_bus #(
     input  logic [1:0]             cap_write_error,
     output logic [3:0]             cap_raddr,
     input  logic [15:0]            cap_rdata,
+    input  logic                   cap_rdata_valid,
+    input  logic [15:0]            cap_rdata_next,
+    input  logic                   cap_rdata_next_valid,
     output logic                   cap_read,
+    output logic                   cap_read_empty,
     input  logic                   cap_busy,
+    input  logic                   cap_done,
+    input  logic                   cap_aborted,
     input  logic                   cap_done_event,
     input  logic                   cap_abort_event,
 
@@ -132,8 +138,12 @@ module txlc_register_bus #(
     logic [15:0] write_data;
     logic [15:0] read_address;
     logic [15:0] read_data;
+    logic        read_data_valid;
+    logic [15:0] read_next_data;
+    logic        read_next_valid;
     logic        read_taken;
     logic [15:0] read_taken_address;
+    logic        read_taken_empty;
     logic        read_fetch;
     logic        command_error;
 
@@ -149,8 +159,12 @@ module txlc_register_bus #(
         .write_data,
         .read_address,
         .read_data,
+        .read_data_valid,
+        .read_next_data,
+        .read_next_valid,
         .read_taken,
         .read_taken_address,
+        .read_taken_empty,
         .read_fetch,
         .command_error
     );
@@ -315,7 +329,7 @@ module txlc_register_bus #(
     logic                    status_valid;
 
     assign status_live = {link_flags, group_locked, group_stale, group_margin, group_crc,
-                          sysref_armed, sysref_loaded, sysref_alarm, sysref_alarm_count, mf_count,
+                          sysref_armed, sysref_loaded, sysref_alarm, sysref_move_count, mf_count,
                           branch_active, branch_adapt, lost_ref, diverge,
                           divider_aligned, divider_fault, divider_slips, cfg_auto,
                           tap_phase, tap_converged, tap_schedule_miss, tap_residual, tap_baseline,
@@ -344,7 +358,7 @@ module txlc_register_bus #(
     logic             copy_sysref_armed;
     logic             copy_sysref_loaded;
     logic             copy_sysref_alarm;
-    logic [7:0]       copy_sysref_alarm_count;
+    logic [7:0]       copy_sysref_move_count;
     logic [15:0]      copy_mf_count;
     logic [1:0]       copy_active;
     logic [1:0]       copy_adapt;
@@ -363,7 +377,7 @@ module txlc_register_bus #(
     logic [1:0][15:0] copy_tap_restore_count;
 
     assign {copy_link_flags, copy_group_locked, copy_group_stale, copy_group_margin, copy_group_crc,
-            copy_sysref_armed, copy_sysref_loaded, copy_sysref_alarm, copy_sysref_alarm_count, copy_mf_count,
+            copy_sysref_armed, copy_sysref_loaded, copy_sysref_alarm, copy_sysref_move_count, copy_mf_count,
             copy_active, copy_adapt, copy_lost_ref, copy_diverge,
             copy_divider_aligned, copy_divider_fault, copy_divider_slips, copy_auto,
             copy_tap_phase, copy_tap_converged, copy_tap_schedule_miss, copy_tap_residual, copy_tap_baseline,
@@ -440,8 +454,12 @@ module txlc_register_bus #(
         .write_data,
         .read_address,
         .read_data,
+        .read_data_valid,
+        .read_next_data,
+        .read_next_valid,
         .read_taken,
         .read_taken_address,
+        .read_taken_empty,
         .read_fetch,
         .command_error,
         .cap_waddr,
@@ -450,8 +468,14 @@ module txlc_register_bus #(
         .cap_write_error,
         .cap_raddr,
         .cap_rdata,
+        .cap_rdata_valid,
+        .cap_rdata_next,
+        .cap_rdata_next_valid,
         .cap_read,
+        .cap_read_empty,
         .cap_busy,
+        .cap_done,
+        .cap_aborted,
         .cap_done_event,
         .cap_abort_event,
         .safety_write_hit,
@@ -487,7 +511,7 @@ module txlc_register_bus #(
         .sysref_armed(copy_sysref_armed),
         .sysref_loaded(copy_sysref_loaded),
         .sysref_alarm(copy_sysref_alarm),
-        .sysref_alarm_count(copy_sysref_alarm_count),
+        .sysref_move_count(copy_sysref_move_count),
         .mf_count(copy_mf_count),
         .branch_active(copy_active),
         .branch_adapting(copy_adapt),

@@ -54,7 +54,7 @@ module link_shell #(
   output logic             sysref_armed,
   output logic             sysref_loaded,
   output logic             sysref_alarm,
-  output logic             sysref_alarm_event,
+  output logic [7:0]       sysref_move_count,
   output logic [7:0][6:0]  rx0_tap,
   output logic [7:0][6:0]  rx1_tap,
   output logic [7:0]       rx0_failures,
@@ -80,6 +80,7 @@ module link_shell #(
   logic [1:0]        link_ok;
 
   logic [9:0]        local_cycle;
+  logic              local_loaded;
   logic              local_jump;
   logic              sync_request;
 
@@ -151,7 +152,7 @@ module link_shell #(
       .status_clear (status_clear),
       .local_cycle  (local_cycle),
       .local_epoch  (local_mf[3:0]),
-      .local_loaded (sysref_loaded),
+      .local_loaded (local_loaded),
       .local_jump   (local_jump),
       .link_ok      (link_ok[group / 2]),
       .valid        (rx_valid[group]),
@@ -170,18 +171,19 @@ module link_shell #(
 
   // local multiframe counter
   link_sysref u_sysref (
-    .dp_clk       (dp_clk),
-    .dp_rst       (dp_rst),
-    .sysref_pad   (sysref),
-    .arm          (sysref_arm),
-    .status_clear (status_clear),
-    .local_cycle  (local_cycle),
-    .local_mf     (local_mf),
-    .armed        (sysref_armed),
-    .loaded       (sysref_loaded),
-    .alarm        (sysref_alarm),
-    .alarm_event  (sysref_alarm_event),
-    .jump         (local_jump)
+    .dp_clk         (dp_clk),
+    .dp_rst         (dp_rst),
+    .sysref_pad     (sysref),
+    .arm            (sysref_arm),
+    .status_clear   (status_clear),
+    .local_cycle    (local_cycle),
+    .local_mf       (local_mf),
+    .armed          (sysref_armed),
+    .loaded         (sysref_loaded),
+    .counter_loaded (local_loaded),
+    .alarm          (sysref_alarm),
+    .move_count     (sysref_move_count),
+    .jump           (local_jump)
   );
 
   assign local_word  = local_cycle[9:1];

@@ -11,8 +11,9 @@ module link_sysref (
   output logic [15:0] local_mf,
   output logic        armed,
   output logic        loaded,
+  output logic        counter_loaded,
   output logic        alarm,
-  output logic        alarm_event,
+  output logic [7:0]  move_count,
   output logic        jump
 );
 
@@ -26,6 +27,8 @@ module link_sysref (
   logic sysref_last;
   logic sysref_rise;
   logic on_grid;
+  logic load;
+  logic move;
 
   // sample the pin in the I/O cell
   always_ff @(posedge dp_clk) sysref_io <= sysref_pad;
@@ -45,23 +48,27 @@ module link_sysref (
   assign sysref_rise = sysref_sync && !sysref_last;
   assign on_grid     = local_cycle == LOAD_CYCLE - 10'd1;
 
+  // The first load after a reset starts the counter and is not a move.
+  assign load = sysref_rise && armed;
+  assign move = load && counter_loaded && !on_grid;
+
   // count, load while armed, compare otherwise
   always_ff @(posedge dp_clk or posedge dp_rst) begin
     if (dp_rst) begin
-      local_cycle <= '0;
-      local_mf    <= '0;
-      armed       <= 1'b1;
-      loaded      <= 1'b0;
-      alarm       <= 1'b0;
-      alarm_event <= 1'b0;
-      jump        <= 1'b0;
+      local_cycle    <= '0;
+      local_mf       <= '0;
+      armed          <= 1'b1;
+      loaded         <= 1'b0;
+      counter_loaded <= 1'b0;
+      alarm          <= 1'b0;
+      move_count     <= '0;
+      jump           <= 1'b0;
     end else begin
-      jump        <= 1'b0;
-      alarm_event <= sysref_rise && !armed && !on_grid;
+      jump <= 1'b0;
 
       // A load that lands on the running grid changes nothing, so a host arm
       // with a steady SYSREF leaves the links and buffers alone.
-      if (sysref_rise && armed && !(on_grid && loaded)) begin
+      if (load && !(on_grid && counter_loaded)) begin
         local_cycle <= LOAD_CYCLE;
         local_mf    <= '0;
         jump        <= 1'b1;
@@ -70,15 +77,23 @@ module link_sysref (
         if (local_cycle == 10'd1023) local_mf <= local_mf + 16'd1;
       end
 
-      if (sysref_rise && armed) begin
-        armed  <= 1'b0;
-        loaded <= 1'b1;
+      if (load) begin
+        armed          <= 1'b0;
+        loaded         <= 1'b1;
+        counter_loaded <= 1'b1;
       end
 
-      if (arm) armed <= 1'b1;
+      // An arm in the same cycle as a pulse waits for the next pulse.
+      if (arm) begin
+        armed  <= 1'b1;
+        loaded <= 1'b0;
+      end
 
       if (status_clear) alarm <= 1'b0;
       else if (sysref_rise && !armed && !on_grid) alarm <= 1'b1;
+
+      if (status_clear) move_count <= '0;
+      else if (move && move_count != 8'hFF) move_count <= move_count + 8'd1;
     end
   end
 

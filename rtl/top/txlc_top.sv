@@ -113,7 +113,8 @@ module txlc_top #(
     logic [3:0]       group_valid;
     logic [3:0][7:0]  group_margin;
     logic [3:0][15:0] group_crc_errors;
-    logic             sysref_armed, sysref_loaded, sysref_alarm, sysref_alarm_event;
+    logic             sysref_armed, sysref_loaded, sysref_alarm;
+    logic [7:0]       sysref_moves;
 
     link_shell #(
         .RELEASE_OFFSET(RELEASE_OFFSET),
@@ -166,7 +167,7 @@ module txlc_top #(
         .sysref_armed,
         .sysref_loaded,
         .sysref_alarm,
-        .sysref_alarm_event,
+        .sysref_move_count(sysref_moves),
         .rx0_tap(),
         .rx1_tap(),
         .rx0_failures(),
@@ -194,7 +195,6 @@ module txlc_top #(
     logic              cfg_launch;
     logic              snap_launch;
     logic              miso;
-    logic [7:0]        sysref_alarms;
     logic              register_irq_n;
 
     // Capture block registers
@@ -204,8 +204,14 @@ module txlc_top #(
     logic [1:0]        cap_write_error;
     logic [3:0]        cap_raddr;
     logic [15:0]       cap_rdata;
+    logic              cap_rdata_valid;
+    logic [15:0]       cap_rdata_next;
+    logic              cap_rdata_next_valid;
     logic              cap_read;
+    logic              cap_read_empty;
     logic              cap_busy;
+    logic              cap_done;
+    logic              cap_aborted;
     logic              cap_done_event;
     logic              cap_abort_event;
 
@@ -293,7 +299,7 @@ module txlc_top #(
         .sysref_armed,
         .sysref_loaded,
         .sysref_alarm,
-        .sysref_alarm_count(sysref_alarms),
+        .sysref_move_count(sysref_moves),
         .branch_active,
         .branch_adapt,
         .lost_ref,
@@ -307,8 +313,14 @@ module txlc_top #(
         .cap_write_error,
         .cap_raddr,
         .cap_rdata,
+        .cap_rdata_valid,
+        .cap_rdata_next,
+        .cap_rdata_next_valid,
         .cap_read,
+        .cap_read_empty,
         .cap_busy,
+        .cap_done,
+        .cap_aborted,
         .cap_done_event,
         .cap_abort_event,
         .safety_write_valid,
@@ -392,19 +404,9 @@ module txlc_top #(
         end
     end
 
-    // Count SYSREF pulses that disagreed with the counter while not armed
     logic [9:0]  local_cycle;
 
     assign local_cycle = {local_word, local_phase};
-
-    always_ff @(posedge dp_clk or posedge dp_rst) begin
-        if (dp_rst) begin
-            sysref_alarms <= '0;
-        end else begin
-            if (link_clear) sysref_alarms <= '0;
-            else if (sysref_alarm_event && sysref_alarms != '1) sysref_alarms <= sysref_alarms + 8'd1;
-        end
-    end
 
     // Apply a configuration set from word 0 of the multiframe in which it was taken
     // The slot strobes are decoded one cycle ahead from the next local cycle and registered,
@@ -1205,8 +1207,14 @@ module txlc_top #(
         .reg_write_error(cap_write_error),
         .reg_raddr(cap_raddr),
         .reg_rdata(cap_rdata),
+        .reg_rdata_valid(cap_rdata_valid),
+        .reg_rdata_next(cap_rdata_next),
+        .reg_rdata_next_valid(cap_rdata_next_valid),
         .reg_read(cap_read),
+        .reg_read_empty(cap_read_empty),
         .cap_busy,
+        .cap_done,
+        .cap_aborted,
         .cap_done_event,
         .cap_abort_event
     );

@@ -9,6 +9,10 @@ module tb_register_bus;
     localparam real DP_HALF = 4069.0;
     localparam real SCLK_HALF = 65104.0;
 
+    // Sample MISO this long before the rising edge, the output and board delay that the slave's
+    // timing leaves at the fastest host clock
+    localparam real MISO_SETUP = 32000.0;
+
     logic ctrl_clk = 1'b0;
     logic dp_clk = 1'b0;
     logic ctrl_rst = 1'b1;
@@ -59,23 +63,65 @@ module tb_register_bus;
         coef_live[0][23:0] = cfg_coef_load[0][23:0] + 24'(local_mf);
     end
 
-    // Capture block stand-in: 0x0408 counts the words taken, 0x0409 rejects with BUSY
+    // Capture block stand-in. CAP_DATA (0x0408) counts the half words taken from those supplied,
+    // CAP_FLAGS (0x0404) holds TRIGGER_REFUSED, and a trigger and 0x0409 are rejected with BUSY.
     logic [3:0]  cap_waddr;
     logic [15:0] cap_wdata;
     logic        cap_write;
+    logic [1:0]  cap_write_error;
     logic [3:0]  cap_raddr;
+    logic [15:0] cap_rdata;
+    logic        cap_rdata_valid;
+    logic [15:0] cap_rdata_next;
+    logic        cap_rdata_next_valid;
     logic        cap_read;
+    logic        cap_read_empty;
     logic [15:0] cap_port;
     logic [15:0] cap_last_write;
+    logic        cap_refused;
+    logic [2:0]  cap_state = 3'd0;
+    int          cap_supplied = 1 << 20;
+    int          cap_taken;
+    int          cap_available;
+    int          cap_underruns;
 
     always_ff @(posedge ctrl_clk) begin
         if (ctrl_rst) begin
-            cap_port <= 16'h0100;
+            cap_taken <= 0;
+            cap_underruns <= 0;
+            cap_refused <= 1'b0;
             cap_last_write <= '0;
         end else begin
-            if (cap_read && cap_raddr == 4'h8) cap_port <= cap_port + 16'd1;
-            if (cap_write) cap_last_write <= cap_wdata;
+            if (cap_read && cap_raddr == 4'h8) begin
+                if (cap_read_empty || cap_available == 0) cap_underruns <= cap_underruns + 1;
+                else cap_taken <= cap_taken + 1;
+            end
+            if (cap_write && cap_write_error == 2'd0) cap_last_write <= cap_wdata;
+            if (cap_write && cap_write_error == 2'd3 && cap_waddr == 4'h0) cap_refused <= 1'b1;
         end
+    end
+
+    assign cap_available = cap_supplied - cap_taken;
+    assign cap_port = 16'h0100 + 16'(cap_taken);
+
+    always_comb begin
+        cap_write_error = 2'd0;
+        if (cap_waddr == 4'h9 || (cap_waddr == 4'h0 && cap_wdata == 16'h0001)) cap_write_error = 2'd3;
+        else if (cap_waddr == 4'h8) cap_write_error = 2'd2;
+
+        cap_rdata_valid = 1'b1;
+        cap_rdata_next_valid = 1'b1;
+        case (cap_raddr)
+            4'h4: cap_rdata = {15'd0, cap_refused};
+            4'h7: cap_rdata = 16'h0777;
+            4'h8: begin
+                cap_rdata_valid = cap_available > 0;
+                cap_rdata_next_valid = cap_available > 1;
+                cap_rdata = cap_rdata_valid ? cap_port : 16'h0000;
+            end
+            default: cap_rdata = cap_last_write;
+        endcase
+        cap_rdata_next = cap_raddr != 4'h8 ? cap_rdata : cap_rdata_next_valid ? cap_port + 16'd1 : 16'h0000;
     end
 
     // Restore domain stand-in: a write handshake with a few cycles of flight and a status snapshot
@@ -140,13 +186,15 @@ module tb_register_bus;
         .coef_live,
         .link_flags({8'h00, 8'h03}), .group_locked(4'b0011), .group_stale(4'b0000),
         .group_margin({8'd0, 8'd0, 8'hFE, 8'd5}), .group_crc({16'd0, 16'd0, 16'd0, 16'd7}),
-        .sysref_armed(1'b0), .sysref_loaded(1'b1), .sysref_alarm(1'b0), .sysref_alarm_count(8'd0),
+        .sysref_armed(1'b0), .sysref_loaded(1'b1), .sysref_alarm(1'b0), .sysref_move_count(8'd0),
         .branch_active(cfg_active), .branch_adapt(cfg_adapt), .lost_ref(2'b00), .diverge(2'b00),
         .divider_aligned(1'b1), .divider_fault(1'b0), .divider_slips(4'd1),
-        .cap_waddr, .cap_wdata, .cap_write,
-        .cap_write_error(cap_waddr == 4'h9 ? 2'd3 : cap_waddr == 4'h8 ? 2'd2 : 2'd0),
-        .cap_raddr, .cap_rdata(cap_raddr == 4'h8 ? cap_port : cap_raddr == 4'h7 ? 16'h0777 : cap_last_write),
-        .cap_read, .cap_busy(1'b1), .cap_done_event(1'b0), .cap_abort_event(1'b0),
+        .cap_waddr, .cap_wdata, .cap_write, .cap_write_error, .cap_raddr, .cap_rdata,
+        .cap_rdata_valid, .cap_rdata_next, .cap_rdata_next_valid,
+        .cap_read, .cap_read_empty,
+        .cap_busy(1'b1),
+        .cap_done(cap_state == 3'd2), .cap_aborted(cap_state >= 3'd3 && cap_state <= 3'd5),
+        .cap_done_event(1'b0), .cap_abort_event(1'b0),
         .safety_write_valid, .safety_write_ready, .safety_write_select, .safety_write_branch, .safety_write_data,
         .safety_status_request, .safety_status_ready(1'b1), .safety_status_valid,
         .safety_step_limit({13'd300, 13'd256}),
@@ -182,15 +230,20 @@ module tb_register_bus;
         received = '0;
         for (int index = bits - 1; index >= 0; index--) begin
             host_mosi = value[index];
-            #(SCLK_HALF);
-            host_sclk = 1'b1;
+            #(SCLK_HALF - MISO_SETUP);
             received = {received[14:0], host_miso};
+            #(MISO_SETUP);
+            host_sclk = 1'b1;
             #(SCLK_HALF);
             host_sclk = 1'b0;
         end
     endtask
 
+    // Delay before a frame, which moves the host clock against ctrl_clk
+    int frame_skew = 0;
+
     task automatic frame_start;
+        #(frame_skew);
         host_cs_n = 1'b0;
         #(SCLK_HALF);
     endtask
@@ -226,6 +279,46 @@ module tb_register_bus;
         check(name, data, expected);
     endtask
 
+    // Clock a read frame bit by bit and cut it after total_bits, keeping what MISO carried.
+    // Half words arrive at the capture stand-in when the given bit is clocked.
+    logic frame_miso [256];
+    int   supply_bit = -1;
+    int   supply_halves = 0;
+
+    task automatic frame_bits(input logic [7:0] command, input logic [15:0] address, input int total_bits);
+        logic [31:0] header;
+        header = {command, address, 8'h00};
+        frame_start();
+        for (int index = 0; index < total_bits; index++) begin
+            if (index == supply_bit) cap_supplied = cap_taken + supply_halves;
+            host_mosi = index < 32 ? header[31 - index] : 1'b0;
+            #(SCLK_HALF - MISO_SETUP);
+            frame_miso[index] = host_miso;
+            #(MISO_SETUP);
+            host_sclk = 1'b1;
+            #(SCLK_HALF);
+            host_sclk = 1'b0;
+        end
+        frame_end();
+        supply_bit = -1;
+    endtask
+
+    // Data word of the last frame, with the bits that were not clocked as 0
+    function automatic logic [15:0] frame_word(input int word, input int total_bits);
+        frame_word = '0;
+        for (int index = 0; index < 16; index++)
+            if (32 + 16 * word + index < total_bits) frame_word[15 - index] = frame_miso[32 + 16 * word + index];
+    endfunction
+
+    // Keep the given bits of a word, counted from bit 15
+    function automatic logic [15:0] leading_bits(input logic [15:0] value, input int bits);
+        leading_bits = bits >= 16 ? value : bits <= 0 ? 16'h0000 : value & ~(16'hFFFF >> bits);
+    endfunction
+
+    task automatic supply(input int halves);
+        cap_supplied = cap_taken + halves;
+    endtask
+
     task automatic clear_errors;
         write_register(16'h0003, 16'h000F);
     endtask
@@ -245,6 +338,11 @@ module tb_register_bus;
     logic [15:0] word2;
     logic [15:0] ignored;
     logic [15:0] applied;
+    logic [15:0] head;
+    logic [15:0] status_base;
+    int          mismatches;
+    int          bits;
+    int          underruns;
 
     initial begin
         $display("tb_register_bus: VARIANT=%0d", VARIANT);
@@ -309,6 +407,112 @@ module tb_register_bus;
         expect_register("capture write accepted", 16'h0401, 16'h0002);
         read_register(16'h0008, data);
         check("STATUS CAP_BUSY", data & 16'h1000, 16'h1000);
+
+        $display("-- CAP_DATA reads cut short");
+        head = cap_port;
+        mismatches = 0;
+        for (int bits = 1; bits < 48; bits++) begin
+            frame_skew = (bits * 4069) % 32552;
+            frame_bits(8'h03, 16'h0408, bits);
+            if (frame_word(0, bits) !== leading_bits(head, bits - 32) || cap_port !== head) begin
+                mismatches++;
+                $display("      read cut after %0d bits: 0x%04h shown, port at 0x%04h", bits, frame_word(0, bits), cap_port);
+            end
+        end
+        check("single reads cut at every bit take nothing", 16'(mismatches), 16'd0);
+        frame_skew = 0;
+        expect_register("CAP_DATA after the cut single reads", 16'h0408, head);
+        check("CAP_DATA taken once by the whole read", cap_port, head + 16'd1);
+
+        head = cap_port;
+        mismatches = 0;
+        for (int word = 0; word < 4; word++) begin
+            for (int bit_index = 0; bit_index < 16; bit_index++) begin
+                bits = 32 + 16 * word + bit_index;
+                frame_skew = (bits * 4069) % 32552;
+                frame_bits(8'h0B, 16'h0408, bits);
+                for (int index = 0; index <= word; index++) begin
+                    if (frame_word(index, bits) !== leading_bits(head + 16'(index), bits - 32 - 16 * index)) begin
+                        mismatches++;
+                        $display("      burst cut after %0d bits: word %0d shows 0x%04h", bits, index,
+                                 frame_word(index, bits));
+                    end
+                end
+                if (cap_port !== head + 16'(word)) begin
+                    mismatches++;
+                    $display("      burst cut after %0d bits: port at 0x%04h, expected 0x%04h", bits, cap_port,
+                             head + 16'(word));
+                end
+                head = cap_port;
+            end
+        end
+        check("burst reads cut at every bit take their whole words only", 16'(mismatches), 16'd0);
+        frame_skew = 0;
+
+        $display("-- CAP_DATA bursts");
+        head = cap_port;
+        frame_bits(8'h0B, 16'h0408, 32 + 16 * 6);
+        mismatches = 0;
+        for (int index = 0; index < 6; index++)
+            if (frame_word(index, 32 + 16 * 6) !== head + 16'(index)) mismatches++;
+        check("burst of six shows six half words in order", 16'(mismatches), 16'd0);
+        check("burst of six takes six half words", cap_port, head + 16'd6);
+        head = cap_port;
+        frame_bits(8'h0B, 16'h0407, 32 + 16 * 3);
+        check("three-word burst from 0x0407 word 0", frame_word(0, 80), 16'h0777);
+        check("three-word burst from 0x0407 word 1", frame_word(1, 80), head);
+        check("three-word burst from 0x0407 word 2", frame_word(2, 80), head + 16'd1);
+        check("three-word burst from 0x0407 takes two half words", cap_port, head + 16'd2);
+
+        $display("-- CAP_DATA with the readback FIFO empty");
+        supply(0);
+        head = cap_port;
+        underruns = cap_underruns;
+        expect_register("CAP_DATA empty", 16'h0408, 16'h0000);
+        check("empty read takes nothing", cap_port, head);
+        check("empty read counts an underrun", 16'(cap_underruns - underruns), 16'd1);
+        supply_bit = 40;
+        supply_halves = 4;
+        frame_bits(8'h03, 16'h0408, 48);
+        check("read shown empty before a word arrives", frame_word(0, 48), 16'h0000);
+        check("word arriving during an empty read is kept", cap_port, head);
+        expect_register("CAP_DATA after the word arrived", 16'h0408, head);
+        head = cap_port;
+        supply(2);
+        underruns = cap_underruns;
+        frame_bits(8'h0B, 16'h0408, 32 + 16 * 4);
+        check("burst past the FIFO word 0", frame_word(0, 96), head);
+        check("burst past the FIFO word 1", frame_word(1, 96), head + 16'd1);
+        check("burst past the FIFO word 2", frame_word(2, 96), 16'h0000);
+        check("burst past the FIFO word 3", frame_word(3, 96), 16'h0000);
+        check("burst past the FIFO takes what it showed", cap_port, head + 16'd2);
+        check("burst past the FIFO counts two underruns", 16'(cap_underruns - underruns), 16'd2);
+        head = cap_port;
+        supply(1);
+        supply_bit = 40;
+        supply_halves = 3;
+        frame_bits(8'h0B, 16'h0408, 32 + 16 * 3);
+        check("burst with a late word, word 0", frame_word(0, 80), head);
+        check("burst with a late word, word 1 shown empty", frame_word(1, 80), 16'h0000);
+        check("burst with a late word, word 2", frame_word(2, 80), head + 16'd1);
+        check("burst with a late word takes two half words", cap_port, head + 16'd2);
+        supply(1 << 20);
+
+        $display("-- capture status and flags");
+        write_register(16'h0400, 16'h0001);
+        expect_register("trigger rejected with BUSY", 16'h0003, 16'h0004);
+        expect_register("TRIGGER_REFUSED after the rejected trigger", 16'h0404, 16'h0001);
+        clear_errors();
+        read_register(16'h0008, status_base);
+        for (int state = 0; state < 6; state++) begin
+            cap_state = 3'(state);
+            #(200000);
+            read_register(16'h0008, data);
+            check($sformatf("STATUS CAP_DONE and CAP_ABORT in STATE %0d", state), data & 16'h6000,
+                  state == 2 ? 16'h2000 : state >= 3 ? 16'h4000 : 16'h0000);
+            check($sformatf("STATUS other bits in STATE %0d", state), data & ~16'h6000, status_base & ~16'h6000);
+        end
+        cap_state = 3'd0;
 
         $display("-- safety settings");
         write_register(16'h0181, 16'd100);

@@ -70,8 +70,14 @@ module smoke_capture;
   logic [1:0]  reg_write_error;
   logic [3:0]  reg_raddr = '0;
   logic [15:0] reg_rdata;
+  logic        reg_rdata_valid;
+  logic [15:0] reg_rdata_next;
+  logic        reg_rdata_next_valid;
   logic        reg_read = 1'b0;
+  logic        reg_read_empty = 1'b0;
   logic        cap_busy;
+  logic        cap_done;
+  logic        cap_aborted;
   logic        cap_done_event;
   logic        cap_abort_event;
 

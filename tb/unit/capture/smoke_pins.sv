@@ -30,5 +30,7 @@ module smoke_pins (
         .tx_i('0), .tx_q('0), .sdram_clk(clk), .sdram_clk_shift(clk_shift), .sdram_rst(rst), .sdram_clk_pin(sdram_clk),
         .sdram_cke, .sdram_cs_n, .sdram_ras_n, .sdram_cas_n, .sdram_we_n, .sdram_ba, .sdram_a, .sdram_dqm, .sdram_dq,
         .ctrl_clk(clk), .ctrl_rst(rst), .reg_waddr(4'h0), .reg_wdata(16'h0000), .reg_write(1'b0), .reg_write_error(),
-        .reg_raddr(4'h8), .reg_rdata(), .reg_read(1'b0), .cap_busy(), .cap_done_event(), .cap_abort_event());
+        .reg_raddr(4'h8), .reg_rdata(), .reg_rdata_valid(), .reg_rdata_next(), .reg_rdata_next_valid(),
+        .reg_read(1'b0), .reg_read_empty(1'b0), .cap_busy(), .cap_done(), .cap_aborted(), .cap_done_event(),
+        .cap_abort_event());
 endmodule

@@ -127,8 +127,14 @@ module tb_capture;
     logic [1:0]  reg_write_error;
     logic [3:0]  reg_raddr = '0;
     logic [15:0] reg_rdata;
+    logic        reg_rdata_valid;
+    logic [15:0] reg_rdata_next;
+    logic        reg_rdata_next_valid;
     logic        reg_read = 1'b0;
+    logic        reg_read_empty = 1'b0;
     logic        cap_busy;
+    logic        cap_done;
+    logic        cap_aborted;
     logic        cap_done_event;
     logic        cap_abort_event;
 
@@ -157,41 +163,47 @@ module tb_capture;
     capture_path #(
         .VARIANT (VARIANT)
     ) dut (
-        .dp_clk          (dp_clk),
-        .dp_rst          (dp_rst),
-        .rx_valid        (rx_valid),
-        .rx_stale        (rx_stale),
-        .rx_i            (rx_i),
-        .rx_q            (rx_q),
-        .tx_valid        (tx_valid),
-        .tx_stale        (tx_stale),
-        .tx_i            (tx_i),
-        .tx_q            (tx_q),
-        .sdram_clk       (sdram_clk),
-        .sdram_clk_shift (sdram_clk_shift),
-        .sdram_rst       (sdram_rst),
-        .sdram_clk_pin   (sdram_clk_pin),
-        .sdram_cke       (sdram_cke),
-        .sdram_cs_n      (sdram_cs_n),
-        .sdram_ras_n     (sdram_ras_n),
-        .sdram_cas_n     (sdram_cas_n),
-        .sdram_we_n      (sdram_we_n),
-        .sdram_ba        (sdram_ba),
-        .sdram_a         (sdram_a),
-        .sdram_dqm       (sdram_dqm),
-        .sdram_dq        (sdram_dq),
-        .ctrl_clk        (ctrl_clk),
-        .ctrl_rst        (ctrl_rst),
-        .reg_waddr       (reg_waddr),
-        .reg_wdata       (reg_wdata),
-        .reg_write       (reg_write),
-        .reg_write_error (reg_write_error),
-        .reg_raddr       (reg_raddr),
-        .reg_rdata       (reg_rdata),
-        .reg_read        (reg_read),
-        .cap_busy        (cap_busy),
-        .cap_done_event  (cap_done_event),
-        .cap_abort_event (cap_abort_event)
+        .dp_clk               (dp_clk),
+        .dp_rst               (dp_rst),
+        .rx_valid             (rx_valid),
+        .rx_stale             (rx_stale),
+        .rx_i                 (rx_i),
+        .rx_q                 (rx_q),
+        .tx_valid             (tx_valid),
+        .tx_stale             (tx_stale),
+        .tx_i                 (tx_i),
+        .tx_q                 (tx_q),
+        .sdram_clk            (sdram_clk),
+        .sdram_clk_shift      (sdram_clk_shift),
+        .sdram_rst            (sdram_rst),
+        .sdram_clk_pin        (sdram_clk_pin),
+        .sdram_cke            (sdram_cke),
+        .sdram_cs_n           (sdram_cs_n),
+        .sdram_ras_n          (sdram_ras_n),
+        .sdram_cas_n          (sdram_cas_n),
+        .sdram_we_n           (sdram_we_n),
+        .sdram_ba             (sdram_ba),
+        .sdram_a              (sdram_a),
+        .sdram_dqm            (sdram_dqm),
+        .sdram_dq             (sdram_dq),
+        .ctrl_clk             (ctrl_clk),
+        .ctrl_rst             (ctrl_rst),
+        .reg_waddr            (reg_waddr),
+        .reg_wdata            (reg_wdata),
+        .reg_write            (reg_write),
+        .reg_write_error      (reg_write_error),
+        .reg_raddr            (reg_raddr),
+        .reg_rdata            (reg_rdata),
+        .reg_rdata_valid      (reg_rdata_valid),
+        .reg_rdata_next       (reg_rdata_next),
+        .reg_rdata_next_valid (reg_rdata_next_valid),
+        .reg_read             (reg_read),
+        .reg_read_empty       (reg_read_empty),
+        .cap_busy             (cap_busy),
+        .cap_done             (cap_done),
+        .cap_aborted          (cap_aborted),
+        .cap_done_event       (cap_done_event),
+        .cap_abort_event      (cap_abort_event)
     );
 
     // Delay the FPGA outputs to the part, so that the part samples the command of the previous edge

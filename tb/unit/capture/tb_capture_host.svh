@@ -67,13 +67,17 @@ task automatic reg_write_word(input logic [3:0] address, input logic [15:0] data
     reg_write = 1'b0;
 endtask
 
-// Fetch one register with reg_read high in the same cycle, then leave one idle cycle
+// Fetch one register with reg_read high in the same cycle, then leave one idle cycle. The done and
+// aborted levels are kept from the same edge.
+logic [1:0] levels_read;
+
 task automatic reg_read_word(input logic [3:0] address, output logic [15:0] data);
     @(negedge ctrl_clk);
     reg_raddr = address;
     reg_read = 1'b1;
     @(posedge ctrl_clk);
     data = reg_rdata;
+    levels_read = {cap_done, cap_aborted};
     @(negedge ctrl_clk);
     reg_read = 1'b0;
     @(posedge ctrl_clk);
@@ -93,6 +97,8 @@ task automatic read_status(output status_t status);
     logic [15:0] pages;
 
     reg_read_word(CAP_STATUS, state);
+    expect_equal("cap_done and cap_aborted against STATE", levels_read,
+                 {state[2:0] == 3'(OUTCOME_DONE), state[2:0] >= 3'(OUTCOME_HOST) && state[2:0] <= 3'(OUTCOME_RESET)});
     reg_read_word(CAP_FLAGS, flags);
     reg_read_word(CAP_PAGES, pages);
     status.outcome = state[2:0];
@@ -207,6 +213,29 @@ task automatic read_word_waiting(output logic [31:0] word);
     end
     reg_read_word(CAP_DATA, lower);
     word = {upper, lower};
+endtask
+
+// Look at CAP_DATA as the host port does before it shows a half word, which takes nothing
+task automatic peek_data(output logic [15:0] shown, output logic shown_valid, output logic [15:0] following,
+                         output logic following_valid);
+    @(negedge ctrl_clk);
+    reg_raddr = CAP_DATA;
+    #(CTRL_PERIOD / 4);
+    shown = reg_rdata;
+    shown_valid = reg_rdata_valid;
+    following = reg_rdata_next;
+    following_valid = reg_rdata_next_valid;
+endtask
+
+// Take the half word shown last, marked as shown empty if it was
+task automatic take_data(input logic empty);
+    @(negedge ctrl_clk);
+    reg_raddr = CAP_DATA;
+    reg_read = 1'b1;
+    reg_read_empty = empty;
+    @(negedge ctrl_clk);
+    reg_read = 1'b0;
+    reg_read_empty = 1'b0;
 endtask
 
 task automatic wait_ctrl(input int cycles);

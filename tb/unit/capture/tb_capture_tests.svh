@@ -320,6 +320,56 @@ task automatic run_underrun();
     expect_true("underrun flag after a read past the last word", status.underrun);
 endtask
 
+task automatic run_cap_data_take();
+    logic [15:0] shown;
+    logic        shown_valid;
+    logic [15:0] following;
+    logic        following_valid;
+    logic [15:0] again;
+    logic        again_valid;
+    logic [15:0] unused_half;
+    logic        unused_valid;
+    logic [31:0] word;
+    logic [31:0] wanted;
+    status_t     status;
+
+    start_capture(KIND_RECEIVED, 0, 1);
+    expect_end(OUTCOME_DONE, 1, 300);
+    check_readback(0, 8, 1'b0);
+    clear_flags();
+
+    // Show every half word twice, as a cut frame and its repeat would, then take it
+    start_readback(0, 16);
+    wait_ctrl(200);
+    for (int half = 0; half < 32; half++) begin
+        wanted = expected_word(half / 2);
+        peek_data(shown, shown_valid, following, following_valid);
+        peek_data(again, again_valid, unused_half, unused_valid);
+        expect_true($sformatf("half %0d shown again unchanged", half), again === shown && again_valid === shown_valid);
+        expect_true($sformatf("half %0d shown valid", half), shown_valid);
+        expect_equal($sformatf("half %0d", half), shown, half % 2 == 0 ? wanted[31:16] : wanted[15:0]);
+        take_data(1'b0);
+        peek_data(again, again_valid, unused_half, unused_valid);
+        expect_equal($sformatf("look-ahead valid after half %0d", half), following_valid, again_valid);
+        expect_equal($sformatf("look-ahead after half %0d", half), following, again);
+    end
+    expect_true("FIFO shown empty after the readback", !again_valid);
+    read_status(status);
+    expect_true("no underrun after the readback", !status.underrun);
+    expect_true("readback ended", !status.readback_busy);
+
+    // A half shown empty stays untaken when words arrive before its take
+    peek_data(shown, shown_valid, following, following_valid);
+    expect_true("empty FIFO shown as not valid", !shown_valid && !following_valid && shown == 0);
+    start_readback(0, 8);
+    wait_ctrl(200);
+    take_data(1'b1);
+    read_status(status);
+    expect_true("underrun after a take of a half shown empty", status.underrun);
+    read_word(word);
+    expect_equal("word 0 after the take of a half shown empty", word, expected_word(0));
+endtask
+
 task automatic run_refresh_during_burst();
     refresh_window = 1'b1;
     start_capture(KIND_RECEIVED, 0, 6);
@@ -981,6 +1031,7 @@ initial begin
     else if (test_name == "trigger_during_readback") run_trigger_during_readback();
     else if (test_name == "host_abort") run_host_abort();
     else if (test_name == "underrun") run_underrun();
+    else if (test_name == "cap_data_take") run_cap_data_take();
     else if (test_name == "refresh_during_burst") run_refresh_during_burst();
     else if (test_name == "reset_dp") run_reset_dp();
     else if (test_name == "reset_sdram") run_reset_sdram();

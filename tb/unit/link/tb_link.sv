@@ -69,6 +69,7 @@ module tb_link;
   logic             sysref_armed;
   logic             sysref_loaded;
   logic             sysref_alarm;
+  logic [7:0]       sysref_move_count;
   logic [7:0][6:0]  rx0_tap;
   logic [7:0][6:0]  rx1_tap;
   logic [7:0]       rx0_failures;
@@ -173,6 +174,7 @@ module tb_link;
     .sysref_armed     (sysref_armed),
     .sysref_loaded    (sysref_loaded),
     .sysref_alarm     (sysref_alarm),
+    .sysref_move_count(sysref_move_count),
     .rx0_tap          (rx0_tap),
     .rx1_tap          (rx1_tap),
     .rx0_failures     (rx0_failures),
@@ -477,6 +479,13 @@ module tb_link;
     end
   endtask
 
+  // compare the SYSREF state as the host reads it in SYSREF_STATUS
+  task automatic check_status(input logic [15:0] expected, input string what);
+    logic [15:0] status;
+    status = {sysref_move_count, 5'd0, sysref_alarm, sysref_loaded, sysref_armed};
+    check(status == expected, $sformatf("%s, status %h, expected %h", what, status, expected));
+  endtask
+
   task automatic wait_cycles(input int cycles);
     repeat (cycles) @(posedge dp_clk);
   endtask
@@ -528,6 +537,7 @@ module tb_link;
   longint mark_stale [4];
   longint mark_errors;
   longint mark_time;
+  longint next_pulse;
   bit     released;
   int     expected_lag;
 
@@ -645,6 +655,7 @@ module tb_link;
     sysref = 1'b0;
     wait_cycles(2048);
     check(sysref_alarm && &group_valid && total_wrong() == mark_errors, "alarm raised, counter kept");
+    check_status(16'h0006, "stray pulse counted as no move");
 
     // SYSREF at periods of 1, 3, 5 and 4 multiframes, each on the grid
     foreach (period_list[index]) begin
@@ -679,6 +690,7 @@ module tb_link;
     wait_pulses(2);
     check(sysref_alarm && counter_jumps == mark_jumps && &group_valid && total_wrong() == mark_errors,
           "period 3: off-grid pulse raises the alarm, counter kept");
+    check_status(16'h0006, "period 3: off-grid pulse counted as no move");
 
     // host arm in traffic with the pulse on the running grid
     $display("%0t step: host arm with SYSREF on the grid", $time);
@@ -688,11 +700,13 @@ module tb_link;
     for (int group = 0; group < 4; group++) mark_stale[group] = stale_samples[group];
     arm_sysref();
     check(sysref_armed, "counter armed");
+    check_status(16'h0001, "arm clears loaded");
     wait_pulses(1);
     wait_cycles(8);
     check(!sysref_armed && sysref_loaded && !sysref_alarm && counter_jumps == mark_jumps,
           $sformatf("armed pulse on the grid loads, armed %0d, loaded %0d, alarm %0d, %0d counter moves",
                     sysref_armed, sysref_loaded, sysref_alarm, counter_jumps - mark_jumps));
+    check_status(16'h0002, "load on the grid counted as no move");
     wait_cycles(2048);
     check(&group_valid && total_wrong() == mark_errors && stale_samples[1] == mark_stale[1] &&
           stale_samples[3] == mark_stale[3] && tx_bad == 0, "no stale sample, latency unchanged");
@@ -706,17 +720,49 @@ module tb_link;
     wait_released(40, released);
     check(released && total_wrong() == 0, "link 0 back after its reset");
 
+    // Arm and pulse off the grid between two pulses 16 multiframes apart, so
+    // every load moves the counter, and stop 100 cycles before the next pulse
+    // of the grid, which brings the counter back
+    $display("%0t step: armed loads off the grid until the move count saturates", $time);
+    sysref_period_mf = 16;
+    wait_pulses(1);
+    next_pulse = longint'($time) - CYCLE + 16 * MULTIFRAME;
+    mark_jumps  = counter_jumps;
+    mark_errors = total_wrong();
+    while (longint'($time) < next_pulse - 100 * CYCLE) begin
+      wait_cycles(8);
+      arm_sysref();
+      @(negedge dp_clk);
+      sysref = 1'b1;
+      @(negedge dp_clk);
+      sysref = 1'b0;
+      wait_cycles(4);
+      if ((counter_jumps - mark_jumps) % 100 == 0 && counter_jumps != mark_jumps)
+        $display("%0t %0d counter moves, move count %0d", $time, counter_jumps - mark_jumps, sysref_move_count);
+    end
+    check(counter_jumps - mark_jumps > 300, $sformatf("%0d armed loads off the grid", counter_jumps - mark_jumps));
+    check_status(16'hFF02, "move count saturates at 255");
+    sysref_period_mf = 3;
+    arm_sysref();
+    wait_pulses(1);
+    wait_cycles(8);
+    check_status(16'hFF02, "load back onto the grid keeps the count at 255");
+    wait_released(40, released);
+    check(released && total_wrong() == mark_errors, "groups back on the grid, each word read at its offset");
+
     // datapath reset alone
     $display("%0t step: dp_clk reset alone", $time);
     mark_time = rx0_failures + rx1_failures;
     dp_reset_request = 1'b1;
     wait_cycles(50);
     check(rx_valid == 0 && group_valid == 0 && !sync_req, "datapath ports idle in reset");
+    check_status(16'h0001, "SYSREF state at its reset value, move count cleared");
     dp_reset_request = 1'b0;
     @(posedge dp_clk iff !dp_rst);
     check(rx_valid == 0 || &rx_stale, "no fresh sample in the first cycle after reset");
     wait_released(40, released);
     check(released && total_wrong() == 0, "groups back after dp_clk reset, same latency");
+    check_status(16'h0002, "first load after the reset counted as no move");
     check(rx0_failures + rx1_failures == mark_time && dut.g_link[0].u_rx.up && dut.g_link[1].u_rx.up,
           "links stay in data mode through a dp_clk reset");
 
@@ -733,19 +779,23 @@ module tb_link;
     // synchronizer, or that pulse takes the arm
     wait_cycles(8);
     arm_sysref();
+    check_status(16'h0001, "arm clears loaded before the moved pulse");
     for (int cycle = 0; cycle < 4 * 1024 && counter_jumps == mark_jumps; cycle++) @(posedge dp_clk);
     wait_cycles(4);
     grid_shift = sysref_shift;
     check(counter_jumps == mark_jumps + 1 && sysref_loaded && !sysref_armed,
           $sformatf("armed pulse moved the counter, armed %0d, loaded %0d, %0d counter moves", sysref_armed,
                     sysref_loaded, counter_jumps - mark_jumps));
+    check_status(16'h0102, "armed pulse off the grid counted as one move");
     wait_released(40, released);
     check(released && total_wrong() == mark_errors, "groups back, each word read at its offset on the new grid");
     wait_cycles(2048);
     check(tx_bad == 0, "pin-to-pin latency on the new grid as before");
-    clear_status();
     wait_pulses(2);
     check(!sysref_alarm && counter_jumps == mark_jumps + 1, "later pulses on the new grid raise no alarm");
+    check_status(16'h0102, "later pulses on the new grid counted as no move");
+    clear_status();
+    check_status(16'h0002, "status clear empties the move count");
 
     wait_cycles(2048);
     check(tx_bad == 0 && tx_words > 10000, $sformatf("%0d transmit words checked, %0d zero", tx_words, tx_zero));
