@@ -53,8 +53,10 @@ tap-supervisor-test: $(TAP_SUPERVISOR_OUT)/sim_0/Vtap_supervisor $(TAP_SUPERVISO
 
 tap-supervisor-test-break:
 	@caught=0; total=0; \
-	while IFS='|' read -r name old new; do \
-	    [ -n "$$name" ] || continue; total=$$((total + 1)); \
+	while IFS='|' read -r name old new status; do \
+	    [ -n "$$name" ] || continue; \
+	    case "$$status" in equivalent*) echo "tap-supervisor-test-break: $$name stays listed, $$status"; continue;; esac; \
+	    total=$$((total + 1)); \
 	    dir=$(TAP_SUPERVISOR_OUT)/break/$$name; mkdir -p $$dir; \
 	    if ! python3 -c 'import sys; text = open(sys.argv[1]).read(); \
 	        sys.exit(1) if text.count(sys.argv[3]) != 1 else open(sys.argv[2], "w").write(text.replace(sys.argv[3], sys.argv[4]))' \

@@ -130,6 +130,15 @@ start from the restored codes without the host. Without this step a real change
 of leakage left the branch restoring again and again at codes whose residual
 could never come back under the old baseline (fault run b).
 
+The re-measure decides only once the cold start has reached tracking. After a
+restore during the response measurement or the ramp, the controller runs a new
+cold start from the restored codes whatever the re-measure shows, because the
+response is not fully measured or its least-squares codes were never reached.
+After a restore in tracking before convergence, a re-measure that keeps the
+baseline resumes tracking with the canceller in bypass, and the convergence
+rule of the tap controller section then starts the canceller as after the
+ramp. Convergence is reported only by that rule, so a restore never skips it.
+
 Every DAC master clamps each write against the code it last wrote to that
 channel, by the step limit in force. That register and the last written codes
 reset at power-on only, so no crossing, reset or restore can make a larger

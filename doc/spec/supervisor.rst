@@ -528,13 +528,17 @@ B with the model's ``on_detect`` on 30,200 windows each: random windows,
 windows at each threshold and one either side, saturated and zero measures,
 every phase, ``det_valid`` every 8 cycles and resets in mid-decision followed
 by a window in the first cycle after the reset. Every input is changed at
-random between ``det_valid`` pulses. Both variants pass with 0 mismatches,
-and each of the six planted faults in ``tb/unit/tap_supervisor/faults.txt``
-is caught in both. Out of context (``flow/ooc.sh``) the unit takes 1,294 LUT
-sites and 821 flip-flops and reaches 173.8 MHz with the default seed and
-187.3 MHz with seed 2, against the 163.84 MHz target, with no hold violation.
+random between ``det_valid`` pulses. The testbench also checks the divergence
+decision of every judged window against the rule evaluated in 64-bit
+arithmetic, and about 9,000 of the windows have a threshold beyond 32 bits.
+Both variants pass with 0 mismatches, and each of the seven planted faults in
+``tb/unit/tap_supervisor/faults.txt`` is caught in both. An eighth, the
+allowance saturated one code low, is listed there as equivalent. Out of
+context (``flow/ooc.sh``) the unit takes 1,296 LUT sites and 822 flip-flops
+and reaches 191.9 MHz with the default seed and 188.4 MHz with seed 2,
+against the 163.84 MHz target, with no hold violation.
 
-The divergence threshold is ``scaled(B, margin) + allowance`` in 32-bit
-unsigned arithmetic, as in the model, so a saturated ``scaled`` term plus a
-nonzero allowance wraps to a small threshold and fires the rule. The RTL
-keeps this wrap to stay bit-exact, and the unit test checks it.
+The divergence threshold ``scaled(B, margin) + allowance`` saturates at
+2^32 - 1, as in the model, so a large baseline or allowance can only keep the
+rule from firing. The RTL keeps the carry of the 32-bit sum and compares
+``rho`` with all 33 bits, which gives the same decision.

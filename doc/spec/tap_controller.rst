@@ -43,7 +43,8 @@ After a reset you see the controller go through these phases.
      - Waits for the restore domain after a divergence or a lost reference.
    * - remeasure
      - Takes a snapshot at the restored codes and decides between a new
-       baseline and a new cold start.
+       baseline and a new cold start. A restore before the ramp has reached
+       its target always leads to a new cold start (see the safety section).
 
 The pre-canceller matters. With the full leakage in the received stream, a
 difference of two snapshots carries the estimation error of the whole channel,
@@ -216,7 +217,9 @@ Convergence
 
 The controller reports convergence, and takes the digital canceller's starting
 snapshot, once eight tracking updates in a row have lowered the baseline by
-less than 1 dB. In the cold-start runs that was at 10.0 and 9.0 ms in A and
+less than 1 dB. Nothing else reports it. A restore clears it, and a re-measure
+that keeps the baseline reports it again only if this rule has been met since
+the cold start. In the cold-start runs that was at 10.0 and 9.0 ms in A and
 6.2 ms in B, and with bursts over the measurement at 11.9, 11.4 and 8.2 ms. The
 analog stage was at 25 dB after 3 to 6 ms.
 
@@ -400,6 +403,19 @@ Unit tests
    * - pair closes before convergence at 64-slot windows, B with ``DITHER`` 16,
        A and B with ``DITHER`` 0
      - 0, 0 and 687 slots late
+   * - lost reference after the first measurement step, and after two ramp
+       updates
+     - a new cold start, with no canceller load and no convergence
+   * - lost reference after four tracking updates before convergence
+     - tracking resumes in bypass, the rule reports convergence 40 updates
+       later and the canceller starts once
+   * - lost reference after convergence
+     - tracking resumes converged, with the canceller
+   * - reset of the controller after two restores and 100 updates
+     - every status value 0
+   * - ``rho`` 0xFFFFFFF0 against a saturated ``B * DIV_MARGIN`` plus an
+       allowance of 15, in bypass and pre-cancelled
+     - no divergence
 
 The plant test fails on the tracking without the anchor (codes moved by 1877 codes).
 
@@ -573,11 +589,12 @@ A load of the canceller applies at the next multiframe boundary, which can be
 the slot after the step's, so the sequencer decides the loads in the same way
 at the start of the step's slot (the baseline and the refinements of the
 measurement, and the close of a canceller snapshot or of a re-measure that
-keeps the baseline) and sends ``cfg_valid`` there.
+keeps the baseline after convergence) and sends ``cfg_valid`` there.
 
 The actions of a step go out in the model's order, and its state is the
 model's once the last of them is out. In the unit testbench they came at most
-27 slots after their call. The limit check takes 8 cycles, a history record
+37 slots after their call, for a pair close without a projection, which acts at
+its result slot. The limit check takes 8 cycles, a history record
 and the convergence test one 16-cycle product each, and a clamp 10 cycles. The
 products of ``B`` with ``GOOD_MARGIN``, ``DIV_MARGIN`` and 1 dB use
 shift-and-add multipliers. The ramp's straight line uses a shift-and-subtract
@@ -594,8 +611,9 @@ acknowledged at its ``update_done`` without ``update_dropped``. A dropped one
 is sent again with the next update. After a reset the first step asks for the
 returned codes, and after ``restore_done`` the sequencer asks again. It
 acknowledges both with ``loaded_valid`` in the cycle after ``return_valid``.
-The status outputs have no reset, as the model's status outlives a reset of
-the controller.
+The status outputs reset with the controller and read 0 while it is held in
+reset. The residual register takes the reset ahead of ``residual_valid``,
+which is unknown at power-on until the supervisor's own reset has acted.
 
 The rule that starts a new cold start after 64 tracking updates held at the
 reach is not built, because with the fixed baseline the held divergence after
@@ -1494,7 +1512,7 @@ Build status
      - built. The sequencer and the sum banks are lint clean in Verilator,
        Icarus and Yosys in A and B, and the smoke test passes with a stand-in
        engine (``make tap-sequencer-smoke``). With the engine, the unit
-       testbench passes all 20 short and 21 full-length cases and catches its
+       testbench passes all 28 short and 29 full-length cases and catches its
        12 planted faults. Out of context the sequencer alone takes 13,636 LUT
        sites and reaches 78.1 MHz, and the wrapper takes 21,831 LUT sites and
        reaches 75.3 MHz, against 6,000 LUT sites for the sequencer and
@@ -1509,7 +1527,7 @@ Build status
        four ``MULT18X18D`` (run record)
    * - supervisor rules (``tap_supervisor``)
      - built, equal to the model's ``on_detect`` on 30,200 windows per
-       variant, 173.8 and 187.3 MHz out of context
+       variant, 191.9 and 188.4 MHz out of context
    * - the schedule, the snapshots from the estimator and the kernel bounds
      - in the model and in the RTL, checked by the unit testbench and by
        ``make tap-controller-budget``

@@ -189,10 +189,12 @@ module tap_controller #(
     .next_index(), .last_good_valid(), .last_good_index(), .since_good(), .full(history_full)
   );
 
-  // Residual measure of the last judged window, kept through a reset as the model's status is
-  initial residual = '0;
+  // Keep the residual measure of the last judged window. The reset comes first, because
+  // residual_valid is unknown at power-on until the supervisor's own reset has acted.
   always_ff @(posedge dp_clk) begin
-    if (residual_valid)
+    if (dp_rst)
+      residual <= '0;
+    else if (residual_valid)
       residual <= supervisor_residual;
   end
 

@@ -312,20 +312,15 @@ module tap_sequencer #(
   logic [3:0]        quiet_updates;
   logic [31:0]       run_start_baseline;
   logic [31:0]       baseline_q;
-
-  // The model's status survives a reset of the controller, so these registers have no reset and
-  // start from the bitstream's zero
   logic [31:0]       baseline_status;
-  initial begin
-    baseline_status = '0;
-    restore_count   = '0;
-    update_count    = '0;
-  end
   logic              baseline_valid_q;
   logic [31:0]       baseline_spectrum, reference_spectrum;
   logic              narrowed, capture_pending;
   logic [6:0]        held_updates;
   logic              converged_q;
+
+  // Progress of the cold start, which decides what follows a restore
+  logic              ramp_done, convergence_met;
   logic [32:0]       engine_free;
   logic [31:0]       last_act;
   logic              anchor_changed;
@@ -737,6 +732,7 @@ module tap_sequencer #(
   logic              follow_done, measure_ready, measure_take;
 
   logic              pair_ready, pair_take, pair_drop, pair_drop_pending;
+  logic [31:0]       pair_ready_slot;
   logic [31:0]       pair_rho, pair_total, pair_spectrum;
   logic              pair_jump, pair_widest, pair_narrowed, pair_capture_pending, pair_captured, pair_settled;
   logic              pair_within;
@@ -1108,7 +1104,8 @@ module tap_sequencer #(
                 kernel <= KERNEL_STEP;
                 drive  <= D_WRITE;
               end else begin
-                pair_ready <= 1'b1;
+                pair_ready      <= 1'b1;
+                pair_ready_slot <= slot;
               end
             JOB_MEASURE:
               measure_ready <= 1'b1;
@@ -1466,7 +1463,7 @@ module tap_sequencer #(
           (early_clean && (measure_code == -5'sd3 || front_pre) && !snap_open))) ||
       (early_snapshot_phase && (
           early_skipped ||
-          (early_clean && early_closing && phase_q == PHASE_REMEASURE && early_remeasure_fail) ||
+          (early_clean && early_closing && phase_q == PHASE_REMEASURE && (early_remeasure_fail || !ramp_done)) ||
           (early_clean && !snap_open))));
 
   // Steps that load the canceller, decided at the start of their slot: the baseline and the
@@ -1483,14 +1480,15 @@ module tap_sequencer #(
   wire early_precancel = phase_q == PHASE_MEASURE && at_target && early_clean && early_closing &&
                          measure_code < 0 && (measure_code == -5'sd3 || front_pre);
   wire early_load      = early_snapshot_phase && early_clean && early_closing &&
-                         (phase_q == PHASE_SNAPSHOT || !early_remeasure_fail);
+                         (phase_q == PHASE_SNAPSHOT || (convergence_met && !early_remeasure_fail));
 
   // Canceller load registers, one writer
   wire early_cfg_fire = commit == C_IDLE && front_valid && !front_pop && slot == front_due && !early_cfg_sent &&
                         (early_precancel || early_load);
   wire cfg_load_en    = early_cfg_fire ||
                         (commit == C_PRECANCEL && !early_cfg_sent) ||
-                        (commit == C_SNAP_CLOSE && !(phase_q == PHASE_REMEASURE && !close_checked) && !early_cfg_sent);
+                        (commit == C_SNAP_CLOSE && !(phase_q == PHASE_REMEASURE && !close_checked) && !early_cfg_sent &&
+                         convergence_met);
   wire cfg_refined    = commit == C_SNAP_CLOSE ? 1'b0 :
                         early_cfg_fire ? !(measure_code == -5'sd3 || early_load) : measure_code != -5'sd3;
 
@@ -1600,6 +1598,11 @@ module tap_sequencer #(
       commit             <= C_IDLE;
       phase_q            <= PHASE_LOAD;
       converged_q        <= 1'b0;
+      ramp_done          <= 1'b0;
+      convergence_met    <= 1'b0;
+      baseline_status    <= '0;
+      restore_count      <= '0;
+      update_count       <= '0;
       codes              <= {8{16'h8000}};
       issued             <= {8{16'h8000}};
       last_good          <= {8{16'h8000}};
@@ -2172,6 +2175,7 @@ module tap_sequencer #(
         C_RAMP_BODY: begin
           code_index <= '0;
           if (at_target) begin
+            ramp_done      <= 1'b1;
             phase_q        <= PHASE_TRACK;
             anchor_copy    <= '0;
             anchor_changed <= 1'b1;
@@ -2254,9 +2258,11 @@ module tap_sequencer #(
           end
         end
 
+        // The schedule is missed only if the pair's results came after its act slot. A pair close with no
+        // projection acts at its result slot, which has passed by the time the step gets here.
         C_PAIR_ACT: begin
           pair_late <= 1'b0;
-          if (pair_late && precedes(act_slot, slot))
+          if (pair_late && precedes(act_slot, pair_ready_slot))
             schedule_miss <= 1'b1;
           if (!pair_late && !precedes(slot, act_slot) && !detects_before(act_slot) && !decide_apply) begin
             result_slot <= act_slot;
@@ -2362,6 +2368,7 @@ module tap_sequencer #(
             if (quiet_updates >= CONVERGED_UPDATES)
               quiet_updates <= '0;
             if (quiet_updates >= CONVERGED_UPDATES && !converged_q && mul_quiet) begin
+              convergence_met <= 1'b1;
               phase_q        <= PHASE_SNAPSHOT;
               snap_wanted    <= 1'b1;
               snap_open      <= 1'b0;
@@ -2385,12 +2392,15 @@ module tap_sequencer #(
             mul_margin    <= div_margin;
             commit        <= C_REMEASURE_CHECK;
           end else begin
-            if (!early_cfg_sent) begin
+            // Start the canceller, and report convergence, only once the convergence rule has been met
+            // since the cold start. A re-measure after a restore in the ramp or in tracking before that
+            // resumes tracking in bypass.
+            if (!early_cfg_sent && convergence_met) begin
               cfg_valid  <= 1'b1;
               cfg_active <= 1'b1;
               cfg_adapt  <= 1'b1;
             end
-            converged_q    <= 1'b1;
+            converged_q    <= convergence_met;
             phase_q        <= PHASE_TRACK;
             dither_half    <= 1'b0;
             half_count     <= '0;
@@ -2404,7 +2414,9 @@ module tap_sequencer #(
         C_REMEASURE_CHECK: begin
           code_index <= '0;
           if (mul_ready) begin
-            if (mul_remeasure_fail) begin
+            // Start over after a restore that came before the ramp reached the codes that the measurement
+            // solved for
+            if (mul_remeasure_fail || !ramp_done) begin
               measure_return <= C_DONE;
               commit         <= C_START_MEASURE;
             end else begin
@@ -2479,6 +2491,8 @@ module tap_sequencer #(
           if (code_index == 4'd0) begin
             phase_q          <= PHASE_MEASURE;
             converged_q      <= 1'b0;
+            ramp_done        <= 1'b0;
+            convergence_met  <= 1'b0;
             base_codes       <= codes;
             last_good        <= codes;
             target           <= codes;

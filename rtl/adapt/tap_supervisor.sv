@@ -74,7 +74,8 @@ module tap_supervisor #(
   logic [63:0] rx_product;
   logic [35:0] base_scaled;
 
-  logic [31:0] uncorrelated, allowance, threshold;
+  logic [31:0] uncorrelated, allowance;
+  logic [32:0] threshold;
   logic        lost, digital_over;
 
   // Multiple of a multiplicand for one radix-4 digit
@@ -192,8 +193,8 @@ module tap_supervisor #(
       base_scaled  <= 36'(({base_high, 8'h00} + 48'(base_low)) >> 12);
     end
     if (stage[5]) begin
-      // The sum wraps at 32 bits, as the model's unsigned arithmetic does
-      threshold    <= ((base_scaled[35:32] != '0) ? 32'hffff_ffff : base_scaled[31:0]) + allowance;
+      // Keep the carry of the sum, so that a threshold beyond 32 bits acts as one saturated at 2^32 - 1
+      threshold    <= {1'b0, (base_scaled[35:32] != '0) ? 32'hffff_ffff : base_scaled[31:0]} + {1'b0, allowance};
       digital_over <= {4'h0, out_power, 12'h000} > rx_product;
     end
   end
@@ -220,7 +221,7 @@ module tap_supervisor #(
           residual_valid <= 1'b1;
           residual       <= rho;
 
-          if (base_valid && rho > threshold)
+          if (base_valid && {1'b0, rho} > threshold)
             trigger <= TRIGGER_DIVERGENCE;
           else if (active && !precancelled && digital_over)
             trigger <= TRIGGER_DIGITAL;

@@ -47,8 +47,9 @@ void TapController::reset()
     step_limit_ = settings_.step_limit;
     step_limit_sent_ = step_limit_;
     phase_ = Phase::Load;
-    status_.phase = phase_;
-    status_.converged = false;
+    status_ = ControllerStatus();
+    ramp_done_ = false;
+    convergence_met_ = false;
     codes_.fill(kIdle);
     issued_ = codes_;
     good_codes_ = codes_;
@@ -142,6 +143,11 @@ uint32_t TapController::scaled(uint32_t value, int margin_q12) const
 {
     const uint64_t product = (uint64_t(value) * uint64_t(margin_q12)) >> 12;
     return uint32_t(std::min<uint64_t>(product, 0xFFFFFFFFu));
+}
+
+uint32_t TapController::divergence_threshold(uint32_t reference, int margin_q12, uint32_t allowance) const
+{
+    return uint32_t(std::min<uint64_t>(uint64_t(scaled(reference, margin_q12)) + allowance, 0xFFFFFFFFu));
 }
 
 void TapController::issue(Actions* actions, const Codes& codes, uint64_t slot)
@@ -299,6 +305,8 @@ void TapController::start_measure(uint64_t slot, Actions* actions)
     phase_ = Phase::Measure;
     status_.phase = phase_;
     status_.converged = false;
+    ramp_done_ = false;
+    convergence_met_ = false;
     base_codes_ = codes_;
     good_codes_ = codes_;
     target_ = codes_;
@@ -362,7 +370,8 @@ Actions TapController::on_detect(const WindowSums& sums, const Solution& solutio
     int margin = settings_.divergence_margin;
     if (sums.precancelled)
         margin -= 4096;
-    if (baseline_valid_ && measure > scaled(reference, margin) + noise_allowance(solution, window_samples())) {
+    const uint32_t allowance = noise_allowance(solution, window_samples());
+    if (baseline_valid_ && measure > divergence_threshold(reference, margin, allowance)) {
         raise_trigger(Trigger::Divergence, &actions);
         return actions;
     }
@@ -470,7 +479,8 @@ Actions TapController::window_step(const WindowSums& sums, const Solution& solut
             const uint32_t value = fixes_.correlated_residual ? snapshot.residual : snapshot.total;
             const uint32_t reference = fixes_.fixed_baseline ? baseline_ : last_good_residual_;
             const uint32_t allowance = noise_allowance(snapshot, window_samples() * snapshot_windows());
-            if (value > scaled(reference, settings_.divergence_margin) + allowance) {
+            // Start over after a restore that came before the ramp reached the codes that the measurement solved for
+            if (!ramp_done_ || value > divergence_threshold(reference, settings_.divergence_margin, allowance)) {
                 ++status_.reconvergences;
                 start_measure(result_slot, &actions);
                 break;
@@ -484,9 +494,13 @@ Actions TapController::window_step(const WindowSums& sums, const Solution& solut
             anchor_ = codes_;
             capture_pending_ = narrowed_;
         }
-        actions.load_canceller = true;
-        actions.coefficients = snapshot.weights;
-        status_.converged = true;
+
+        // Start the canceller only once the convergence rule has been met since the cold start
+        if (phase_ == Phase::CancellerSnapshot || convergence_met_) {
+            actions.load_canceller = true;
+            actions.coefficients = snapshot.weights;
+            status_.converged = true;
+        }
         phase_ = Phase::Track;
         status_.phase = phase_;
         dither_half_ = 0;
@@ -627,6 +641,7 @@ void TapController::ramp_window(const Solution& solution, uint64_t slot, Actions
     }
 
     if (codes_ == target_) {
+        ramp_done_ = true;
         phase_ = Phase::Track;
         status_.phase = phase_;
         anchor_ = codes_;
@@ -837,6 +852,7 @@ void TapController::track_window(const WindowSums& sums, uint64_t slot, Actions*
         converged_now = !status_.converged && scaled(baseline_, kOneDecibel) >= run_start_baseline_;
     }
     if (converged_now) {
+        convergence_met_ = true;
         actions->converged = true;
         begin_snapshot(Phase::CancellerSnapshot);
         issue(actions, codes_, slot);

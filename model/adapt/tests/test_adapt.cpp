@@ -3,6 +3,7 @@
 #include <complex>
 #include <cstdio>
 #include <cstdlib>
+#include <functional>
 #include <map>
 #include <random>
 #include <string>
@@ -734,6 +735,225 @@ void test_closed_loop()
     check(walk_held == 8, "held divergence after exactly 8 updates at the reach: " + std::to_string(walk_held));
 }
 
+// The controller on the linear plant, one window a call, with a restore domain that restores at once
+struct PlantLoop {
+    Plant plant = linear_plant();
+    Settings settings;
+    TapController controller{Variant::A, Timeline(), Fixes(), Gradient::Correlation};
+    SnapshotUnit unit;
+    Codes dac{};
+    bool use_output = false;
+    bool active = false;
+    uint64_t window = 0;
+    uint64_t last_act = 0;
+    bool restore_due = false;
+    int loads = 0;
+    int convergences = 0;
+    int track_updates = 0;
+
+    PlantLoop()
+    {
+        controller.write_settings(settings);
+        dac.fill(kIdle);
+    }
+
+    // One window, lost or not; returns the step's actions with the detect's trigger
+    Actions step(bool lost = false)
+    {
+        const uint64_t slots = uint64_t(1) << settings.window_log2;
+        const uint64_t start = window * slots;
+        if (window > 0)
+            unit.poll(controller, start - 1);
+        ++window;
+        WindowSums sums = plant.window(dac, int(slots), use_output && plant.precancelling);
+        sums.reference_lost = lost;
+        unit.add(sums, start, int(slots));
+        const Solution solution = solve_window(sums, int(slots));
+        const Actions detect = controller.on_detect(sums, solution, active);
+        if (detect.trigger != Trigger::None) {
+            use_output = false;
+            active = false;
+            restore_due = true;
+            return detect;
+        }
+
+        // The restore has ended by the next window
+        if (restore_due && controller.status().phase == Phase::RestoreWait) {
+            restore_due = false;
+            dac = controller.good_codes();
+            controller.on_restore_done(dac);
+        }
+        const bool tracking = controller.status().phase == Phase::Track;
+        const int updates = controller.status().updates;
+        Actions actions;
+        step_window(controller, unit, sums, solution, start, slots, &last_act, &actions);
+        track_updates += tracking && controller.status().updates > updates;
+        if (actions.request_readback)
+            controller.on_readback(dac, settings);
+        if (actions.precancel) {
+            plant.precancel = actions.coefficients;
+            plant.precancelling = true;
+            use_output = true;
+        }
+        if (actions.bypass)
+            use_output = false;
+        if (actions.load_canceller) {
+            active = true;
+            ++loads;
+        }
+        convergences += actions.converged;
+        if (actions.issue)
+            dac = actions.codes;
+        return actions;
+    }
+
+    // Windows until the condition holds, at most a limit
+    bool run_until(const std::function<bool()>& condition, int limit = 6000)
+    {
+        for (int n = 0; n < limit; ++n) {
+            if (condition())
+                return true;
+            step();
+        }
+        return condition();
+    }
+
+    // A lost reference, the restore and the re-measure; returns the phase that follows
+    Phase lose_reference(bool* loaded, bool* converged)
+    {
+        step(true);
+        *loaded = false;
+        *converged = false;
+        for (int n = 0; n < 200 && (restore_due || controller.status().phase == Phase::RestoreWait ||
+                                    controller.status().phase == Phase::Remeasure); ++n) {
+            const Actions actions = step();
+            *loaded = *loaded || actions.load_canceller;
+            *converged = *converged || actions.converged || controller.status().converged;
+        }
+        return controller.status().phase;
+    }
+};
+
+const char* phase_text(Phase phase)
+{
+    const char* names[] = {"load", "measure", "ramp", "track", "snapshot", "restore", "remeasure"};
+    return names[int(phase)];
+}
+
+// A restore before the ramp has reached its target starts a new cold start, and after it tracking goes on in
+// bypass; convergence comes only from the convergence rule
+void test_restore_in_cold_start()
+{
+    std::printf("-- restores during the cold start\n");
+    bool loaded = false;
+    bool converged = false;
+
+    PlantLoop measuring;
+    measuring.run_until([&] {
+        const TapController& controller = measuring.controller;
+        return controller.status().phase == Phase::Measure && measuring.dac != controller.good_codes();
+    });
+    Phase next = measuring.lose_reference(&loaded, &converged);
+    check(next == Phase::Measure && !loaded && !converged,
+          std::string("a restore after the first measurement step starts a new cold start: ") + phase_text(next) +
+              (loaded ? ", canceller loaded" : "") + (converged ? ", converged" : ""));
+
+    PlantLoop ramping;
+    ramping.run_until([&] {
+        return ramping.controller.status().phase == Phase::Ramp && ramping.controller.status().updates >= 2;
+    });
+    next = ramping.lose_reference(&loaded, &converged);
+    check(next == Phase::Measure && !loaded && !converged,
+          std::string("a restore after two ramp updates starts a new cold start: ") + phase_text(next) +
+              (loaded ? ", canceller loaded" : "") + (converged ? ", converged" : ""));
+
+    // In tracking before convergence the re-measure keeps the baseline and tracking goes on in bypass
+    PlantLoop tracking;
+    tracking.run_until([&] { return tracking.track_updates >= 4; });
+    next = tracking.lose_reference(&loaded, &converged);
+    check(next == Phase::Track && !loaded && !converged,
+          std::string("a restore in tracking before convergence resumes tracking in bypass: ") + phase_text(next) +
+              (loaded ? ", canceller loaded" : "") + (converged ? ", converged" : ""));
+    const int updates_before = tracking.track_updates;
+    tracking.run_until([&] { return tracking.convergences > 0; });
+    const int run = tracking.track_updates - updates_before;
+    tracking.run_until([&] { return tracking.loads > 0; }, 400);
+    check(tracking.convergences == 1 && run >= 8 && tracking.loads == 1 && tracking.controller.status().converged,
+          "then the convergence rule reports convergence after " + std::to_string(run) +
+              " updates and the canceller starts");
+
+    // After convergence the re-measure restores the converged state and the canceller
+    next = tracking.lose_reference(&loaded, &converged);
+    check(next == Phase::Track && loaded && tracking.controller.status().converged,
+          std::string("a restore after convergence resumes converged with the canceller: ") + phase_text(next));
+
+    // Every status value resets with the controller
+    const ControllerStatus before = tracking.controller.status();
+    tracking.controller.reset();
+    const ControllerStatus& after = tracking.controller.status();
+    char text[256];
+    std::snprintf(text, sizeof text,
+                  "status resets: residual %u to %u, baseline %u to %u, restores %d to %d, updates %d to %d",
+                  before.residual, after.residual, before.baseline, after.baseline, before.restores, after.restores,
+                  before.updates, after.updates);
+    check(before.residual != 0 && before.baseline != 0 && before.restores == 2 && before.updates > 0 &&
+              after.phase == Phase::Load && !after.converged && after.residual == 0 && after.baseline == 0 &&
+              after.restores == 0 && after.reconvergences == 0 && after.rebased == 0 && after.held == 0 &&
+              after.held_divergences == 0 && after.updates == 0 && after.retakes == 0 && after.captures == 0,
+          text);
+}
+
+// The divergence threshold saturates: a saturated B * DIV_MARGIN plus an allowance never fires the rule
+void test_threshold_saturation()
+{
+    std::printf("-- divergence threshold\n");
+    for (const bool precancelled : {false, true}) {
+        TapController controller(Variant::A, Timeline(), Fixes(), Gradient::Correlation);
+        Settings settings;
+        controller.write_settings(settings);
+        const uint64_t slots = uint64_t(1) << settings.window_log2;
+        WindowSums sums;
+        sums.reference_power = int64_t(1) << 40;
+        sums.precancelled = precancelled;
+        Solution baseline;
+        baseline.valid = true;
+        baseline.residual = 0xF0000000u;
+        baseline.total = 0xF0000000u;
+
+        // Load, then the baseline snapshot at the first window after the measurement starts
+        Codes idle{};
+        idle.fill(kIdle);
+        controller.on_window(sums, baseline, 0, slots - 1 + kSolveSlots);
+        controller.on_readback(idle, settings);
+        controller.on_window(sums, baseline, slots, 2 * slots - 1 + kSolveSlots);
+        const uint64_t at = 2 * slots - 1 + kSolveSlots;
+        controller.on_snapshot_start(at);
+        controller.on_snapshot(sums, baseline, at + 1);
+        controller.on_window(sums, baseline, at + 1, at + slots + kSolveSlots);
+
+        Solution window = baseline;
+        window.residual = 0xFFFFFFF0u;
+        window.total = 0xFFFFFFFFu;
+        const Actions high = controller.on_detect(sums, window, false);
+        char name[160];
+        std::snprintf(name, sizeof name,
+                      "%s: rho 0xFFFFFFF0 against a saturated B * DIV_MARGIN plus 15 fires no divergence (B %u)",
+                      precancelled ? "pre-cancelled" : "bypass", controller.status().baseline);
+        check(controller.status().baseline == 0xF0000000u && high.trigger == Trigger::None, name);
+    }
+
+    // The rule still fires above an unsaturated threshold
+    PlantLoop loop;
+    loop.run_until([&] { return loop.track_updates >= 2; });
+    Solution window;
+    window.valid = true;
+    window.residual = 0xFFFFFFF0u;
+    window.total = 0xFFFFFFF0u;
+    WindowSums sums = loop.plant.window(loop.dac, 256, false);
+    const Actions fired = loop.controller.on_detect(sums, window, false);
+    check(fired.trigger == Trigger::Divergence, "rho 0xFFFFFFF0 above the tracking baseline fires the divergence rule");
+}
+
 struct PairCloses {
     int count = 0;
     uint64_t least = ~uint64_t(0);
@@ -827,6 +1047,8 @@ int main()
     test_limit_lowering();
     test_closed_loop();
     test_pair_setup();
+    test_restore_in_cold_start();
+    test_threshold_saturation();
     std::printf("%d passed, %d failed\n", passed, failed);
     return failed == 0 ? 0 : 1;
 }

@@ -105,10 +105,11 @@ int main(int argc, char** argv)
     };
 
     uint64_t last_slot = 0;
+    bool in_reset = false;
     for (const Event& e : trace.events) {
-        // The loop starts a wanted snapshot at the end of the first slot in which it is due
-        if (e.slot > last_slot && e.kind != Kind::SnapStart && e.kind != Kind::DpReset && e.kind != Kind::End &&
-            controller.snapshot_due(e.slot - 1))
+        // The loop starts a wanted snapshot at the end of the first slot in which it is due, unless it is in reset
+        if (e.slot > last_slot && !in_reset && e.kind != Kind::SnapStart && e.kind != Kind::DpReset &&
+            e.kind != Kind::End && controller.snapshot_due(e.slot - 1))
             fail(e, "the controller wanted a snapshot at slot " + std::to_string(e.slot - 1) + " that never started");
         switch (e.kind) {
         case Kind::Header:
@@ -117,8 +118,10 @@ int main(int argc, char** argv)
             break;
         case Kind::DpReset:
             detected.clear();
+            in_reset = true;
             break;
         case Kind::Reset:
+            in_reset = false;
             controller.reset();
             ++calls;
             check(e, nullptr);

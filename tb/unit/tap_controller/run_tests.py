@@ -21,6 +21,10 @@ CASES = [
     ("dither0", "AB", {"A": 8.0, "B": 5.0}, 12.0),
     ("window64", "AB", 2.5, 8.0),
     ("window1024", "AB", 4.0, 20.0),
+    ("lostref-measure", "AB", 1.5, {"A": 16.0, "B": 12.0}),
+    ("lostref-ramp", "AB", {"A": 3.5, "B": 2.0}, {"A": 16.0, "B": 12.0}),
+    ("lostref-track", "AB", {"A": 5.5, "B": 3.6}, 12.0),
+    ("hold", "AB", 1.5, {"A": 12.0, "B": 8.0}),
 ]
 
 # planted port fault, case, variant, error that must appear

@@ -140,6 +140,11 @@ struct Bench {
     size_t acks_taken = 0;
     uint64_t release_slot = 0;
     bool release_check = false;
+    uint64_t reset_cycles = 0;
+
+    // Phases seen since the last cold start
+    bool ramp_seen = false;
+    bool snapshot_seen = false;
 
     [[noreturn]] void fail(const char* format, ...)
     {
@@ -397,6 +402,7 @@ struct Bench {
                 break;
             case Stimulus::DpReset:
                 in_reset = true;
+                reset_cycles = 0;
                 top.dp_rst = 1;
                 break;
             default:
@@ -583,11 +589,36 @@ struct Bench {
                 fail("est_window_log2 is %d in the first cycle after the reset, the estimator then runs windows "
                      "of %d slots", int(top.est_window_log2), window);
         }
+
+        // Every status output reads 0 from the first edge of a reset on
         if (in_reset) {
             if (top.update_valid && top.update_ready)
                 fail("update transfer during dp_rst");
+            ramp_seen = false;
+            snapshot_seen = false;
+            if (++reset_cycles < 2)
+                return;
+            ++checks;
+            if (top.phase || top.converged || top.residual || top.baseline || top.restore_count || top.update_count ||
+                top.schedule_miss)
+                fail("status during dp_rst: phase %d, converged %d, residual %u, baseline %u, restores %d, "
+                     "updates %d, schedule_miss %d, expected all 0", int(top.phase), int(top.converged),
+                     unsigned(top.residual), unsigned(top.baseline), int(top.restore_count), int(top.update_count),
+                     int(top.schedule_miss));
             return;
         }
+
+        // Convergence comes only from the convergence rule of this cold start, which follows the ramp and
+        // leads to the canceller snapshot
+        if (top.phase == int(Phase::Load) || top.phase == int(Phase::Measure)) {
+            ramp_seen = false;
+            snapshot_seen = false;
+        }
+        ramp_seen = ramp_seen || top.phase == int(Phase::Ramp);
+        snapshot_seen = snapshot_seen || (ramp_seen && top.phase == int(Phase::CancellerSnapshot));
+        if (top.converged && !snapshot_seen)
+            fail("converged with no convergence rule met since the last cold start (phase %d, %d updates)",
+                 int(top.phase), int(top.update_count));
 
         // Transfers of this cycle
         if (top.update_valid && top.update_ready) {

@@ -285,6 +285,10 @@ const Case kCases[] = {
     {"dither0", "DITHER 0, so that in B every pair close acts late"},
     {"window64", "windows of 64 slots from the cold start"},
     {"window1024", "windows of 1024 slots from the cold start"},
+    {"lostref-measure", "a lost reference of 30 us once the first measurement step is in the DAC, and a new cold start"},
+    {"lostref-ramp", "a lost reference of 30 us after two ramp updates, and a new cold start"},
+    {"lostref-track", "a lost reference of 30 us in tracking before convergence, and tracking on in bypass"},
+    {"hold", "the controller held in reset for 30 us once the first measurement step is in the DAC"},
 };
 
 // Event times that depend on the variant: after convergence in tracking
@@ -334,6 +338,13 @@ int main(int argc, char** argv)
         options.settings.window_log2 = 6;
     if (name == "window1024")
         options.settings.window_log2 = 10;
+    if (name == "hold")
+        options.settings.window_log2 = 6;
+
+    // A lost reference during the re-measure at 64-slot windows restarts its snapshot one window later than the
+    // model's, so the cases with a loss run 128-slot windows
+    if (name == "lostref-measure" || name == "lostref-ramp" || name == "lostref-track")
+        options.settings.window_log2 = 7;
 
     recorder.per_slot = variant == Variant::A ? 1 : 2;
     options.observer = &recorder;
@@ -377,7 +388,10 @@ int main(int argc, char** argv)
     bool limit_written = false;
     bool window_written = false;
     bool reset_done = false;
+    bool cut = false;
+    int track_updates = -1;
     double lost_at = 0;
+    const double loss_s = name == "lostref" || name == "lostref-change" ? 0.3e-3 : 30e-6;
     const uint64_t report = uint64_t(loop.sample_rate() * 1e-3);
     loop.run([&](Loop& l, uint64_t n, double time_s) {
         recorder.poll(n);
@@ -392,9 +406,33 @@ int main(int argc, char** argv)
             lost_at = time_s;
             branch.reference_stale = true;
         }
-        if (lost && !restored && time_s >= lost_at + 0.3e-3) {
+        if (lost && !restored && time_s >= lost_at + loss_s) {
             restored = true;
             branch.reference_stale = false;
+        }
+
+        // Cut the cold start short once the DAC holds the first measurement step, after two ramp updates, or
+        // after four tracking updates
+        const ControllerStatus& status = branch.controller.status();
+        const bool first_step = status.phase == Phase::Measure && branch.domain.written()[0] != kIdle;
+        const bool ramping = status.phase == Phase::Ramp && status.updates >= 2;
+        if (track_updates < 0 && status.phase == Phase::Track)
+            track_updates = status.updates;
+        const bool tracking = track_updates >= 0 && !status.converged && status.updates >= track_updates + 4;
+        if (!cut && ((name == "lostref-measure" && first_step) || (name == "lostref-ramp" && ramping) ||
+                     (name == "lostref-track" && tracking))) {
+            cut = true;
+            lost = true;
+            lost_at = time_s;
+            branch.reference_stale = true;
+        }
+        if (!cut && name == "hold" && first_step) {
+            cut = true;
+            for (int b = 0; b < l.branches(); ++b) {
+                TraceEvent e = recorder.event(Kind::DpReset, n);
+                recorder.write(b, e, false);
+            }
+            l.dp_reset(0, time_s, 30e-6);
         }
 
         // Turn the canceller's coefficients over and scale them, as an upset would, so that its output exceeds its input

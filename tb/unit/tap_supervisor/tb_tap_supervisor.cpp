@@ -68,6 +68,8 @@ struct Expect {
     bool restart = false;
     bool residual_valid = false;
     uint32_t residual = 0;
+    bool judged = false;            // a window that reaches the divergence rule
+    bool diverged = false;          // the rule in wide arithmetic
     std::string what;
 };
 
@@ -96,6 +98,7 @@ struct Bench {
     std::array<long, 5> trigger_count{};
     long restart_count = 0;
     long quiet_count = 0;
+    long beyond_count = 0;
 
     void fail(const std::string& what)
     {
@@ -126,6 +129,15 @@ struct Bench {
     uint32_t scaled_of(uint32_t value, int margin) const
     {
         return uint32_t(std::min<uint64_t>((uint64_t(value) * uint64_t(margin)) >> 12, 0xFFFFFFFFu));
+    }
+
+    uint64_t threshold_sum(const Vector& v) const
+    {
+        const int margin = v.divergence_margin - (v.precancelled ? 4096 : 0);
+        const uint64_t scaled = (uint64_t(v.baseline) * uint64_t(margin)) >> 12;
+        if (v.total <= v.rho)
+            return scaled;
+        return scaled + (uint64_t(v.total - v.rho) * 128) / uint64_t(window_samples(v.window_log2) / 2);
     }
 
     uint32_t allowance_of(const Vector& v) const
@@ -206,6 +218,10 @@ struct Bench {
                 expect(top.residual == e.residual,
                        "residual " + std::to_string(top.residual) + " expected " + std::to_string(e.residual) + " " +
                            e.what);
+            if (e.judged)
+                expect((top.trigger == int(Trigger::Divergence)) == e.diverged,
+                       "divergence " + std::to_string(top.trigger == int(Trigger::Divergence)) + ", the rule gives " +
+                           std::to_string(e.diverged) + " " + e.what);
             return;
         }
         expect(!top.decide_valid && top.trigger == 0 && !top.restart_snapshot && !top.residual_valid,
@@ -261,6 +277,17 @@ struct Bench {
         const txlc::Actions actions = model.on_detect(sums, solution, v.canceller_active);
         Expect e;
         e.decide = v.phase != Phase::Load && v.phase != Phase::RestoreWait;
+
+        // The divergence rule in 64-bit arithmetic, where neither term nor their sum can wrap
+        const bool lost = v.ref_lost || !v.solvable || v.ref_power < floor_of(v);
+        e.judged = e.decide && !lost && v.phase != Phase::Remeasure && !v.ref_stale;
+        const uint64_t sum = threshold_sum(v);
+        e.diverged = v.baseline_valid && uint64_t(v.rho) > sum;
+        beyond_count += e.judged && v.baseline_valid && sum > 0xFFFFFFFFu;
+        if (e.judged)
+            expect((actions.trigger == Trigger::Divergence) == e.diverged,
+                   "model divergence " + std::to_string(actions.trigger == Trigger::Divergence) + ", the rule gives " +
+                       std::to_string(e.diverged) + " " + describe(v));
         e.trigger = int(actions.trigger);
         e.restart = v.phase == Phase::Remeasure && model.snapshot_wanted_;
         e.residual_valid = model.status_.residual == v.rho;
@@ -455,7 +482,7 @@ struct Bench {
         return v;
     }
 
-    // Noise allowance at its 32-bit saturation, where the threshold sum wraps
+    // Noise allowance at its 32-bit saturation, with rho at the baseline's threshold or above it
     Vector allowance_edge()
     {
         Vector v = judged_vector();
@@ -470,7 +497,26 @@ struct Bench {
         const int margin = v.divergence_margin - (v.precancelled ? 4096 : 0);
         const int64_t scaled = scaled_of(v.baseline, margin);
         v.rho = uint32_t(std::max<int64_t>(0, scaled - 1 + range(-2, 2)));
+        if (chance(0.5))
+            v.rho += uint32_t(bits(range(1, 24)));
         v.total = uint32_t(std::min<uint64_t>(0xFFFFFFFFu, uint64_t(v.rho) + uncorrelated));
+        return v;
+    }
+
+    // Threshold sum just above 2^32: a saturated or nearly saturated B * DIV_MARGIN plus a nonzero allowance
+    Vector threshold_sum_edge()
+    {
+        Vector v = judged_vector();
+        v.kind = "threshold sum";
+        v.baseline_valid = true;
+        const int margin = v.divergence_margin - (v.precancelled ? 4096 : 0);
+        v.rho = 0xFFFFFFFFu - uint32_t(bits(range(0, 20)));
+        v.total = chance(0.5) ? 0xFFFFFFFFu : v.rho + uint32_t(bits(32) % (uint64_t(~v.rho) + 1));
+        const uint64_t allowance = allowance_of(v);
+        const uint64_t gap = chance(0.5) ? 0 : std::min<uint64_t>(allowance, uint64_t(range(0, 64)));
+        const uint64_t target = (uint64_t(1) << 32) - gap;
+        const uint64_t baseline = ((target << 12) + uint64_t(margin) - 1) / uint64_t(margin);
+        v.baseline = uint32_t(std::min<uint64_t>(0xFFFFFFFFu, baseline + uint64_t(range(0, 2))));
         return v;
     }
 
@@ -485,11 +531,13 @@ struct Bench {
             return divergence_edge();
         if (choice < 80)
             return digital_edge();
-        if (choice < 88)
+        if (choice < 87)
             return extreme_vector();
-        if (choice < 94)
+        if (choice < 92)
             return saturation_edge();
-        return allowance_edge();
+        if (choice < 96)
+            return allowance_edge();
+        return threshold_sum_edge();
     }
 
     // A reset in mid-decision, then a window in the first cycle after it
@@ -549,9 +597,10 @@ int main(int argc, char** argv)
         std::printf("tap_supervisor %s: trigger %-18s %ld\n", name, triggers[t], bench.trigger_count[size_t(t)]);
         bench.expect(bench.trigger_count[size_t(t)] >= 100, std::string("too few windows with ") + triggers[t]);
     }
-    std::printf("tap_supervisor %s: snapshot restarts %ld, windows not judged %ld\n", name, bench.restart_count,
-                bench.quiet_count);
-    bench.expect(bench.restart_count >= 100 && bench.quiet_count >= 100, "too few restarts or unjudged windows");
+    std::printf("tap_supervisor %s: snapshot restarts %ld, windows not judged %ld, thresholds beyond 32 bits %ld\n", name,
+                bench.restart_count, bench.quiet_count, bench.beyond_count);
+    bench.expect(bench.restart_count >= 100 && bench.quiet_count >= 100 && bench.beyond_count >= 100,
+                 "too few restarts, unjudged windows or thresholds beyond 32 bits");
 
     std::printf("tap_supervisor %s: %ld windows, %ld checks, %ld mismatches\n", name, bench.vectors, bench.checks,
                 bench.failures);

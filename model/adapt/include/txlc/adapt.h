@@ -374,6 +374,7 @@ private:
     void raise_trigger(Trigger trigger, Actions* actions);
     Steps clamp_update(const Steps& raw, int dither_code) const;
     uint32_t scaled(uint32_t value, int margin_q12) const;
+    uint32_t divergence_threshold(uint32_t reference, int margin_q12, uint32_t allowance) const;
     uint32_t noise_allowance(const Solution& solution, int samples) const;
     void apply_pending_limit(Actions* actions);
     void begin_snapshot(Phase next);
@@ -406,7 +407,9 @@ private:
     bool readback_done_ = false;
     Steps last_step_{};
 
-    // Cold start
+    // Cold start, and how far it got: the ramp at its target, the convergence rule met
+    bool ramp_done_ = false;
+    bool convergence_met_ = false;
     TapResponse response_;
     int measure_code_ = 0;
     int measure_sign_ = 0;

@@ -121,6 +121,7 @@ struct StandIn {
         const bool rst = in[0];
         if (rst) {
             was_reset = true;
+            controller->reset();
             clear_outputs();
             host_window = int((in[32] >> 5) & 0xF);
             return;

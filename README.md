@@ -88,9 +88,9 @@ built complete. `make synth VARIANT=A` builds the complete A.
 | Cold start with no false divergence, under uplink bursts | no rule fired, 53.56 dB or more in total | `runs/model/coldseq.md` |
 | Each finding of the second review on the algorithm | fault shown without its fix and met with it in A and B, except the slow-divergence run in A (Open) | `runs/model/fault-*.md` |
 | Model follows the RTL's architecture and schedule | snapshots from the estimator's own snapshot unit, the engine's kernel cycles as bounds of every step's work, late action of steps whose work does not fit; every run rerun | `runs/model/README.md` |
-| Analog tap controller RTL matches the model | every action (codes, limit, good codes, restores, canceller loads, readback, snapshot starts) and the status in 20 short and 21 full unit cases in A and B (cold start, lost reference both ways, divergence, digital divergence, limit lowered and raised, datapath reset with an access in the first cycle after it, dither 0, 64 and 1024-slot windows); `schedule_miss` never rises; 12 planted faults caught | `make tap-controller-test`, `tb/unit/tap_controller/README.md` |
+| Analog tap controller RTL matches the model | every action (codes, limit, good codes, restores, canceller loads, readback, snapshot starts) and the status in 28 short and 29 full unit cases in A and B (cold start, lost reference both ways, divergence, digital divergence, limit lowered and raised, datapath reset with an access in the first cycle after it, dither 0, 64 and 1024-slot windows, a lost reference in the measurement, the ramp and tracking before convergence, the controller held in reset during the measurement); the status reads 0 in reset; convergence only after the convergence rule; `schedule_miss` never rises; 12 planted faults caught | `make tap-controller-test`, `tb/unit/tap_controller/README.md` |
 | Solve engine kernels match the model | 2,000 random kernel sequences, 95,994 results, with every kernel's cycle count checked | `make tap-engine-test-full`, `runs/ooc/tap_engine/README.md` |
-| Supervisor rules match the model | 30,200 windows per variant at and around every threshold, decision 8 cycles after `det_valid`, 6 planted faults caught | `make tap-supervisor-test` |
+| Supervisor rules match the model | 30,200 windows per variant at and around every threshold, the divergence decision also against the rule in 64-bit arithmetic, decision 8 cycles after `det_valid`, 7 planted faults caught and one listed as equivalent | `make tap-supervisor-test` |
 | Leakage estimator matches the model | every solved window and every snapshot bit for bit in 25 of 25 cases; which windows are solved follows the specification's queue rule; every snapshot solved in time at every window size; 9 planted faults caught | `make estimator-test` |
 | RTL matches the bit-exact model sample for sample | aligner and canceller vectors, including coefficient reloads while active, A and B; every output sample of the top-level short runs | `make dsp-test`, `make tb-top-short` |
 | Pin-to-pin latency under 1 µs, the same after every reset and relock | 51.25 cycles less the ASIC launch time (417 ns), unchanged through drops, resets and relocks | `doc/spec/latency.rst`, `tb-top-short` |
@@ -125,8 +125,7 @@ built complete. `make synth VARIANT=A` builds the complete A.
 | Complete image placed and routed, release seeds | the complete image of B (81 % of the LUTs) fails placement with the heap placer in the SDRAM core region, also with the region enlarged, and places with the static placer, whose estimate misses `dp_clk` (47.88 MHz), both receive link clocks and `sdram_clk`; no routed figure yet (`runs/pnr/10_complete_B_placement.md`). A does not fit. On the earlier netlists A seeds 2 and 4 were stopped while routing (6,173 arcs left after 6,600 s on a loaded machine) |
 | Digital stage share of 20 dB in every 0.25 ms interval | missed in four branches (power A branch 0 19.44 dB, power B 17.29 dB, long A 17.14 and 16.85 dB) while the total stays above 45 dB; the canceller's own floor in strong uplink and the drift outside a narrowed band limit it (`runs/model/power.md`) |
 | Slow divergence (second review, good pointer follows the walk) | not met in A after three attempts: restored residual 28.12 dB against 29.00 dB (best 28.42 dB against 28.46 dB on earlier sources), because the leakage drifts during the walk and the first walk step lies inside the good margin (`runs/model/fault-d.md`) |
-| Divergence threshold wraps | the model adds the scaled baseline and the noise allowance in 32-bit unsigned arithmetic, so a saturated threshold plus a non-zero allowance wraps to a small value and fires a divergence; the supervisor RTL reproduces it bit for bit. It should saturate in both |
-| Tap controller unit testbench | actions are matched in order within 48 slots of their call (the RTL issues updates up to 27 slots after it), so a load that lands one multiframe late is found only at the top level; the model keeps the status counts through a datapath reset and the RTL follows it |
+| Tap controller unit testbench | actions are matched in order within 48 slots of their call (the RTL issues updates up to 37 slots after it), so a load that lands one multiframe late is found only at the top level; the cases with a lost reference run 128-slot windows, because at 64-slot windows a snapshot restarted during the re-measure begins one window later than the model's |
 | CI time | 2,042 s for the CI run of `8e1644d`, against an aim of about 20 minutes; the top-level testbench alone took 1,313 s, most of it the Verilator builds of the top level with the estimators and tap controllers |
 | Fixed shell regions and boundary registers | only the SDRAM core region exists; the link shells and the boundary registers are not placed in fixed regions yet |
 | Release checks | line coverage and the smoke test on the synthesized netlist are not done. `make test-clocking` runs the whole top level in Icarus and checks for no unknown control output after reset, only on the pins it lists. `make tap-controller-lint` fails on Icarus "sorry: constant selects" notes in the solve engine, which `make lint` filters |

@@ -6,9 +6,14 @@ minutes with `-j12`), prints the model source hash and the summary below. A run
 with its fix, or with no fix to test, must pass every check. A run without its fix must
 miss at least one check, which shows the fault.
 
-Model sources of every record: sha256 prefix `ce238636c26e7bed` over `model/analog`,
-`model/adapt`, `model/bitexact` and `mk/model_adapt.mk` (files in name order, concatenated),
-on a working tree without a commit. Each record ends with a table of the change to the
+Model sources: sha256 prefix `a5c9abf901e8be96` over `model/analog`, `model/adapt`,
+`model/bitexact` and `mk/model_adapt.mk` (files in name order, concatenated), on a working
+tree without a commit. On these sources every run gives the same log as on sources
+`14149a5d5d19886d` except compare-power-total_A (restores during the cold start, below), and
+`14149a5d5d19886d` differ from `ce238636c26e7bed`, which the records name, only in the
+bit-exact model's vector test and vector writer. The records therefore keep their figures of
+sources `ce238636c26e7bed`, and the gradient comparison record gives that run's new ones.
+Each record ends with a table of the change to the
 estimator's snapshots and the engine's kernel bounds (below), against sources
 `57161804bbec7c3f`. Those are the checkout before the change, and their logs give every
 figure that the records quoted for sources `5708deed3515b213`. Each record also keeps its
@@ -115,3 +120,35 @@ with the analog stage at 33.93 dB (35.75 ms). Neither is a change of the design'
 `make model-adapt-test` (under a second) runs the unit tests and the planted wrong
 expectation. `make model-adapt-trace` (about a minute) records the controller's calls in
 four runs and fails unless their logs equal the untraced runs'. Neither is listed here.
+
+## Restores during the cold start
+
+A re-measure after a restore could keep the baseline and load the canceller with convergence
+reported, even when the restore had cut the response measurement or the ramp short. Now a
+restore before the ramp has reached its target is followed by a new cold start, and one in
+tracking before convergence resumes tracking in bypass until the convergence rule is met
+(Supervisor and restore section). The controller's status now resets with it, and the
+divergence threshold saturates at 32 bits instead of wrapping. `make model-adapt-test` checks
+each of these.
+
+Only compare-power-total_A changed, whose gradient is not chosen. Its restore at 12.46 ms cut
+the second cold start's measurement short, and on the sources before the re-measure loaded
+the canceller at 12.55 ms with no response measured. Now a third cold start follows:
+
+```
+    12.464 ms  branch 0  trigger: divergence
+    12.468 ms  branch 0  restore done: 1 updates, largest step 256, 4.0 us after request
+    12.625 ms  branch 0  canceller pre-cancels the baseline for the response measurement
+    21.622 ms  branch 0  trigger: divergence
+    24.904 ms  branch 0  analog stage reports convergence
+    35.855 ms  branch 0  trigger: divergence
+```
+
+| Run | Analog from 25 dB | Analog min | Analog mean | Total min | Restores | Checks missed |
+| --- | --- | --- | --- | --- | --- | --- |
+| compare-power-total_A | 40.25 → 36.00 ms | 18.97 → 22.81 dB | 21.25 → 29.04 dB | 32.39 → 27.00 dB | 2 → 4 | 4 → 4 |
+
+Every other log is unchanged byte for byte, so no verdict changed. Only the interval tables of
+fault-c_B and fault-c_B_nofix differ, in one interval in the load phase after the loss of lock,
+where the residual and baseline columns now read the reset value. The saturated divergence
+threshold changed no decision in any run.

@@ -1,6 +1,7 @@
 # Gradient choice under uplink and load changes (A)
 
-Model sources: sha256 prefix `ce238636c26e7bed` (see the README). The last table compares
+Model sources: sha256 prefix `ce238636c26e7bed` (see the README), and `a5c9abf901e8be96`
+for the total-power run in the first table and the restore section. The last table compares
 them with sources `57161804bbec7c3f`, whose logs give the figures of the earlier sources
 `5708deed3515b213`. The schedule table compares those with sources `d284f6037ae7608e`. The
 earlier "before" figures in the text come from sources `0839d468e8d71e21`. This run's
@@ -24,7 +25,7 @@ the divergence rule use.
 | --- | --- | --- | --- | --- | --- | --- |
 | correlation through the responses | correlated | 4.00 ms | 31.73 dB | 32.95 dB | 53.51 dB | 0 |
 | normalized power difference | correlated | 35.25 ms | 22.36 dB | 28.34 dB | 34.68 dB | 0 |
-| normalized power difference | total power | 40.25 ms | 18.97 dB | 21.25 dB | 32.39 dB | 2 |
+| normalized power difference | total power | 36.00 ms | 22.81 dB | 29.04 dB | 27.00 dB | 4 |
 
 The correlation gradient is chosen, and its run meets every check. On sources
 `0839d468e8d71e21` its total had missed 45 dB (30.37 dB) at the return to full load for the
@@ -37,8 +38,25 @@ neither the anchor nor the change limit. On sources `5708deed3515b213` its resid
 the correlated measure rose 10 dB above the baseline in a -38 dBFS burst at 32.5 ms, which
 raised a divergence, and with the total-power measure four restores came from uplink
 bursts and the load step (12.13, 21.56, 24.01 and 36.47 ms). Now the correlated measure
-raises no restore, and the total-power measure two restores, at 12.13 and 12.46 ms. These
-two runs stay as missed comparisons.
+raises no restore, and the total-power measure four, at 12.13, 12.46, 21.62 and 35.86 ms.
+These two runs stay as missed comparisons.
+
+## Restores during the cold start
+
+The total-power run's restore at 12.46 ms came during the response measurement of the cold
+start that followed the first. The re-measure used to keep the baseline and start the
+canceller at 12.55 ms with no response measured, and the analog stage then drifted from 27.2
+to 19.0 dB by the end. Now a new cold start follows, which reaches tracking at 19 ms and
+reports convergence at 24.90 ms by the rule. The restore at 21.62 ms in tracking before
+convergence resumes tracking in bypass, and the one at 35.86 ms restarts the canceller from
+the re-measure (README).
+
+| Gradient, measure | Analog from 25 dB | Analog min | Analog mean | Total min | Restores |
+| --- | --- | --- | --- | --- | --- |
+| power difference, total power | 40.25 → 36.00 ms | 18.97 → 22.81 dB | 21.25 → 29.04 dB | 32.39 → 27.00 dB | 2 → 4 |
+
+Each cell gives sources `ce238636c26e7bed` and `a5c9abf901e8be96`. The run still misses four
+of its five checks. The correlation gradient's runs are unchanged.
 
 ## Tap controller schedule change
 

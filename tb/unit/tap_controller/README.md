@@ -61,6 +61,16 @@ window's sums at its step are those of its detect, that every detect comes
 | `dither0` | `DITHER` 0, so that in B every pair close acts late | 8 / 5 | 12 | none |
 | `window64` | `DET_WINDOW` 6 from the cold start | 2.5 | 8 | none |
 | `window1024` | `DET_WINDOW` 10 from the cold start | 4 | 20 | DR-10 (largest window) |
+| `lostref-measure` | `DET_WINDOW` 7, a lost reference of 30 µs once the DAC holds the first measurement step, restore, and a new cold start from the restored codes | 1.5 | 16 / 12 | none |
+| `lostref-ramp` | `DET_WINDOW` 7, the same loss after two ramp updates, and a new cold start | 3.5 / 2 | 16 / 12 | none |
+| `lostref-track` | `DET_WINDOW` 7, the same loss after four tracking updates before convergence, tracking on in bypass, then convergence by the rule and the canceller's start | 5.5 / 3.6 | 12 | none |
+| `hold` | `DET_WINDOW` 6, the controller held in reset for 30 µs once the DAC holds the first measurement step, then a cold start from the load phase | 1.5 | 12 / 8 | none |
+
+The cases with a lost reference run 128-slot windows. At 64-slot windows the
+detect slot is the last slot of a window, so a snapshot that the supervisor's
+`restart_snapshot` restarts during the re-measure begins one window later than
+the model's (tap controller section, Sequencer), and the replay would part from
+the model there.
 
 The `det_valid` in the first cycle after the reset belongs to a window that
 ended before the reset. The generator makes that call and its window step
@@ -108,6 +118,8 @@ request later than the model's answer fails.
 | returned codes | `return_request` for each readback request and after each `restore_done`, `loaded_valid` within 64 cycles of each `return_valid` |
 | snapshots | `snap_start` at each snapshot start of the model |
 | status | `phase`, `converged`, `residual`, `baseline`, `restore_count` and `update_count` after each call, as above |
+| status in reset | every status output, `schedule_miss` included, reads 0 from the first clock edge of `dp_rst` on |
+| convergence | `converged` is 1 only once the phase has passed from the ramp to the canceller snapshot since the controller last left the load or measure phase, which only the convergence rule does |
 | window | `est_window_log2` in the first cycle after every release and at every `det_valid` of a window that started after it equals the estimator's window |
 | schedule | `schedule_miss` never rises |
 | order | no transfer without an expected action, none early, none missing after the tolerance, no update transfer during `dp_rst` |
@@ -159,7 +171,5 @@ and it passes every short and full case.
   which is never driven high.
 - Faults inside the RTL. The planted faults act on the output ports only, so
   they show the checks work but say nothing of the RTL's internal coverage.
-- The model's `TapController::reset` keeps its status counters, residual and
-  baseline, and the status check follows the model there.
 - With windows of 64 slots a call comes every 32 slots or so, so few status
   checks fall outside the 48-slot tolerance in those cases.
