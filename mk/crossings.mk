@@ -4,7 +4,7 @@ CROSSINGS_FLOW     ?= $(BUILD)/flow
 CROSSINGS_BUILD    ?= $(BUILD)/crossings
 CROSSINGS_SEED     ?= 1
 CROSSINGS_VARIANTS ?= A B
-CROSSINGS_FAULTS   := plain bypass clock noclock
+CROSSINGS_FAULTS   := plain bypass clock noclock cphase sampler
 
 .PHONY: crossing-check crossing-check-faults
 

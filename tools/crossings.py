@@ -3,6 +3,7 @@
 
 import argparse
 import json
+import math
 import os
 import re
 import subprocess
@@ -17,6 +18,9 @@ CLOCK_TO_OUTPUT = {"TRELLIS_FF": 0.40, "IOLOGIC": 0.40, "SIOLOGIC": 0.40}
 RAM_TO_OUTPUT = 2.50
 COMB_DELAY = 0.40
 SETUP = 0.30
+
+# Hold of a slice's direct data input is at most 0.23 ns in nextpnr's grade 8 data
+HOLD = 0.30
 
 # Synchronizer stages, from sync_2ff, clk_bit_sync, reset_sync and clk_reset_sync
 FIRST_STAGE = re.compile(r"\.meta(\[\d+\])?$", re.M)
@@ -38,7 +42,7 @@ CROSSINGS = [
     ("restore running", "sync", "osc_clk", "dp_clk", r"\.running_sync\.meta$"),
     ("tap busy", "sync", "osc_clk", "dp_clk", r"\.tap_busy_sync\.meta$"),
     ("pending event", "sync", "ctrl_clk", "osc_clk", r"\.irq_pending_sync_bit\.meta$"),
-    ("edge sequencer", "sync", "dp_clk", "osc_clk", r"^clocks\.[\w.]*(done_sync|sampler)\.meta$"),
+    ("edge sequencer", "sync", "dp_clk", "osc_clk", r"^clocks\.[\w.]*done_sync\.meta$"),
     # Gray-coded FIFO pointers
     ("capture FIFO pointers", "gray", ("dp_clk", SDRAM), ("dp_clk", SDRAM), r"^capture\.capture_buffer\."),
     ("readback FIFO pointers", "gray", (SDRAM, "ctrl_clk"), (SDRAM, "ctrl_clk"), r"^capture\.readback_buffer\."),
@@ -64,6 +68,20 @@ CROSSINGS = [
 # Clocks of one PLL, with the lag of the second in periods of the first
 RELATED = {("sdram_clock", "sdram_clock_shift"): 0.75}
 
+# PLL outputs sampled as data: title, PLL output, capture clock and the sampling register
+SAMPLES = [
+    ("divider phase sample", "CLKOS2", "dp_clk", r"^clocks\.phase_check\.sampler\.meta$"),
+]
+
+# Clock cells that a clock passes on its way from a PLL to a register, with their clock input
+CLOCK_PATH = {"DCCA": "CLKI", "CLKDIVF": "CLKI", "ECLKSYNCB": "ECLKI", "TRELLIS_ECLKBUF": "ECLKI"}
+
+# nextpnr has no delay for these cells or for the fixed connections of the global network, so their sum on a
+# sampler's clock route is assumed to lie in this range (ns)
+CELL_INSERTION = (0.0, 2.00)
+CLOCK_PIN = re.compile(r"^(CLK[A-D0-3]?|WCK|ECLK|ECLKI|CLKI|CLKFB|SCLK)$")
+PLL_OUTPUTS = ("CLKOP", "CLKOS", "CLKOS2", "CLKOS3")
+
 # Bounds in destination and source periods
 BOUND_RULE = {
     "sync": "1 Tdst - setup",
@@ -72,6 +90,7 @@ BOUND_RULE = {
     "gray": "min(Tsrc, Tdst) - setup",
     "data": "2 Tdst - setup",
     "phase": "lag - setup",
+    "sample": "clock - data within edge distance",
 }
 
 CONTROL_BIT = re.compile(r"(\.(a_request|b_acknowledge)|_toggle)(\[\d+\])?$", re.M)
@@ -94,12 +113,77 @@ def matches(rule, clock):
     return "*" in rule or clock in rule
 
 
+# Stages of the global clock network that nextpnr binds without a pip, with the stage that drives each
+GLOBAL_FEEDS = [
+    (re.compile(r"^G_HPBX(\d\d)00$"), r"^[LR]_HPBX%s00$", "row"),
+    (re.compile(r"^G_VPTX(\d{4})$"), r"^G_VPTX%s$", "near"),
+    (re.compile(r"^G_HPRX(\d\d)00$"), r"^G_[UL][LR]PCLK%d$", "near"),
+]
+
+
+def split_wire(name):
+    match = re.match(r"^X(\d+)/Y(\d+)/(.+)$", name)
+    return (int(match.group(1)), int(match.group(2)), match.group(3)) if match else (0, 0, name)
+
+
+# Find the bound wire that drives a fixed connection of the global network
+def global_feed(ctx, name, pips):
+    x, y, base = split_wire(name)
+    for stage, feed, choice in GLOBAL_FEEDS:
+        match = stage.match(base)
+        if not match:
+            continue
+        index = match.group(1) if "%s" in feed else int(match.group(1))
+        pattern = re.compile(feed % index)
+        candidates = []
+        for other, pip in pips.items():
+            other_x, other_y, other_base = split_wire(other)
+            if pip is None or not pattern.match(other_base):
+                continue
+            if choice == "row" and other_y != y:
+                continue
+            location = ctx.getPipLocation(pip)
+            candidates.append((abs(location.x - x) + abs(location.y - y), other))
+        return min(candidates)[1] if candidates else None
+    return None
+
+
+# Sum the pips from a sink back to the driver, across the fixed connections of a global net
+def walked_delay(ctx, net, user):
+    pips = {}
+    for item in net.wires:
+        pip = item.second.pip
+        pips[str(item.first)] = pip if pip is not None and str(pip) not in ("", "None") else None
+    source = str(ctx.getBelPinWire(net.driver.cell.bel, net.driver.port))
+    name = str(ctx.getBelPinWire(user.cell.bel, user.port))
+    delay = 0.0
+    count = 0
+    fixed = 0
+    for _ in range(4 * len(pips) + 4):
+        if name == source:
+            return delay, count, fixed, True
+        pip = pips.get(name)
+        if pip is None:
+            name = global_feed(ctx, name, pips)
+            fixed += 1
+            if name is None:
+                break
+            continue
+        delay += ctx.getDelayNS(ctx.getPipDelay(pip).maxDelay())
+        count += 1
+        name = str(ctx.getPipSrcWire(pip))
+    return delay, count, fixed, False
+
+
 # Arc delays from nextpnr, run inside nextpnr-ecp5 --run
 def nextpnr_arc_delays(ctx):
     request = json.load(open(os.environ["CROSSINGS_ARCS"]))
     wanted = defaultdict(set)
-    for driver_cell, driver_port, sink_cell, sink_port in request:
+    walked = set()
+    for driver_cell, driver_port, sink_cell, sink_port, walk in request:
         wanted[(driver_cell, driver_port)].add((sink_cell, sink_port))
+        if walk:
+            walked.add((driver_cell, driver_port, sink_cell, sink_port))
     answer = []
     unrouted = 0
     for name, net in ctx.nets:
@@ -110,13 +194,18 @@ def nextpnr_arc_delays(ctx):
             continue
         for user in net.users:
             sink = (user.cell.name, str(user.port))
-            if sink in wanted[key]:
+            if sink not in wanted[key]:
+                continue
+            if key + sink in walked:
+                delay, count, fixed, routed = walked_delay(ctx, net, user)
+                answer.append([key[0], key[1], sink[0], sink[1], delay, routed, count, fixed])
+            else:
                 # Count an arc as routed only if its sink wire is bound to the net
                 bound = ctx.getBoundWireNet(ctx.getBelPinWire(user.cell.bel, user.port))
                 routed = bound is not None and bound.name == net.name
                 delay = ctx.getDelayNS(ctx.getNetinfoRouteDelay(net, user))
-                answer.append([key[0], key[1], sink[0], sink[1], delay, routed])
-                unrouted += not routed
+                answer.append([key[0], key[1], sink[0], sink[1], delay, routed, 0, 0])
+            unrouted += not routed
     json.dump(answer, open(os.environ["CROSSINGS_DELAYS"], "w"))
     print("crossings: %d arc delays written, %d on unrouted nets" % (len(answer), unrouted))
 
@@ -398,27 +487,33 @@ def arrivals(design, launch, comb_inputs, clocks, delays, capture_pin, capture_c
     return {start: arrival + wire for start, arrival in memo[(bit, capture_clock)].items()}
 
 
-def arc_delays(routed, arcs, nextpnr, work):
+def arc_delays(routed, arcs, nextpnr, work, walked=()):
     request = os.path.join(work, "arcs.json")
     answer = os.path.join(work, "delays.json")
-    json.dump(sorted([list(source) + list(sink) for source, sink in arcs]), open(request, "w"))
+    wanted = {(source, sink): False for source, sink in arcs}
+    wanted.update({(source, sink): True for source, sink in walked})
+    json.dump(sorted([list(source) + list(sink) + [walk] for (source, sink), walk in wanted.items()]),
+              open(request, "w"))
     environment = dict(os.environ, CROSSINGS_ARCS=request, CROSSINGS_DELAYS=answer)
     command = [nextpnr, "--85k", "--package", "CABGA381", "--speed", "8", "--json", routed,
                "--no-pack", "--no-place", "--no-route", "--run", os.path.abspath(__file__)]
-    print("crossings: asking nextpnr for %d routed arc delays" % len(arcs), flush=True)
+    print("crossings: asking nextpnr for %d routed arc delays" % len(wanted), flush=True)
     result = subprocess.run(command, env=environment, capture_output=True, text=True)
     if result.returncode != 0 or not os.path.exists(answer):
         raise CheckError("nextpnr arc delay run failed: " + (result.stderr or result.stdout)[-400:])
     delays = {}
+    pips = {}
     unrouted = []
-    for driver_cell, driver_port, sink_cell, sink_port, delay, routed_net in json.load(open(answer)):
-        delays[((driver_cell, driver_port), (sink_cell, sink_port))] = delay
+    for driver_cell, driver_port, sink_cell, sink_port, delay, routed_net, count, fixed in json.load(open(answer)):
+        arc = ((driver_cell, driver_port), (sink_cell, sink_port))
+        delays[arc] = delay
+        pips[arc] = (count, fixed)
         if not routed_net:
-            unrouted.append(((driver_cell, driver_port), (sink_cell, sink_port)))
-    missing = arcs - set(delays)
+            unrouted.append(arc)
+    missing = set(wanted) - set(delays)
     if missing:
         raise CheckError("nextpnr gave no delay for %d arcs, for example %s" % (len(missing), sorted(missing)[0]))
-    return delays, unrouted
+    return delays, unrouted, pips
 
 
 def clock_periods(log_path):
@@ -504,6 +599,137 @@ def landing(design, crossing):
     return None, "%s is not in the crossing list" % kind
 
 
+def pll_number(cell_name, cell, name):
+    value = cell["parameters"].get(name)
+    if value is None:
+        raise CheckError("PLL %s has no %s" % (cell_name, name))
+    return parameter_value(value)
+
+
+def vco_period(cell_name, cell):
+    reference = cell.get("attributes", {}).get("FREQUENCY_PIN_CLKI")
+    if reference is None:
+        raise CheckError("PLL %s has no FREQUENCY_PIN_CLKI" % cell_name)
+    feedback = str(cell["parameters"].get("FEEDBK_PATH", "CLKOP")).strip()
+    output = re.sub(r"^INT_O", "CLKO", feedback)
+    if output not in PLL_OUTPUTS:
+        raise CheckError("PLL %s feeds back from %s, which the check does not know" % (cell_name, feedback))
+    vco = float(reference) / pll_number(cell_name, cell, "CLKI_DIV") * pll_number(cell_name, cell, "CLKFB_DIV") \
+        * pll_number(cell_name, cell, output + "_DIV")
+    return 1000.0 / vco
+
+
+# Smallest distance in VCO periods from a rising edge of one PLL output to any edge of another
+def edge_distance(cell_name, cell, clock_output, data_output):
+    clock_divider = pll_number(cell_name, cell, clock_output + "_DIV")
+    data_divider = pll_number(cell_name, cell, data_output + "_DIV")
+    if data_divider % 2:
+        raise CheckError("%s of PLL %s divides by %d, so its edges are not half a period apart" % (
+            data_output, cell_name, data_divider))
+    lattice = math.gcd(clock_divider, data_divider // 2)
+    distance = None
+
+    # Read CPHASE both ways, counted from zero and with zero phase at DIV - 1
+    for zero_at_divider in (False, True):
+        phases = []
+        for output, divider in ((clock_output, clock_divider), (data_output, data_divider)):
+            phase = pll_number(cell_name, cell, output + "_CPHASE") + pll_number(cell_name, cell, output + "_FPHASE") / 8.0
+            phases.append(phase - (divider - 1 if zero_at_divider else 0))
+        offset = (phases[0] - phases[1]) % lattice
+        distance = min(offset, lattice - offset) if distance is None else min(distance, offset, lattice - offset)
+    return distance
+
+
+# Follow a register's clock back through the clock cells to its PLL
+def clock_route(design, cell_name):
+    arcs = []
+    cells = []
+    sink = (cell_name, "CLK")
+    for _ in range(len(CLOCK_PATH) + 4):
+        bit = design.bit(*sink)
+        source = design.driver.get(bit) if bit is not None else None
+        if source is None:
+            raise CheckError("the clock of %s has no driver" % design.label(cell_name))
+        arcs.append((source, sink))
+        kind = design.cells[source[0]]["type"]
+        if kind == "EHXPLLL":
+            return source, arcs, cells
+        if kind not in CLOCK_PATH:
+            raise CheckError("the clock of %s comes from %s %s, which the check cannot follow" % (
+                design.label(cell_name), kind, source[0]))
+        cells.append(kind)
+        sink = (source[0], CLOCK_PATH[kind])
+    raise CheckError("the clock of %s passes more clock cells than the check follows" % design.label(cell_name))
+
+
+# Find every PLL output that reaches a pin other than a clock pin, and match it to a sample row
+def pll_samples(design):
+    samples = []
+    problems = []
+    for cell_name, cell in design.cells.items():
+        if cell["type"] != "EHXPLLL":
+            continue
+        for port in PLL_OUTPUTS:
+            bit = design.bit(cell_name, port)
+            if bit is None:
+                continue
+            for sink_cell, sink_port in design.sinks.get(bit, []):
+                sink = design.cells[sink_cell]
+                if sink["type"] in CLOCK_CELLS or CLOCK_PIN.match(sink_port):
+                    continue
+                use = {"launch": (cell_name, port), "capture": (sink_cell, sink_port),
+                       "from": design.clock_of(cell_name, port) or port, "to": design.clock_of(sink_cell, "CLK")}
+                identity = design.identity(sink_cell)
+                rows = [row for row in SAMPLES if row[1] == port and row[2] == use["to"]
+                        and re.search(row[3], identity, re.M)]
+                second = []
+                if sink["type"] == "TRELLIS_FF" and sink_port == ff_data_port(sink):
+                    second = [s for s in design.sinks.get(design.bit(sink_cell, "Q"), [])
+                              if design.cells[s[0]]["type"] == "TRELLIS_FF"
+                              and s[1] == ff_data_port(design.cells[s[0]])
+                              and design.clock_of(s[0], "CLK") == use["to"]]
+                if not rows:
+                    problems.append(("PLL output %s lands on %s pin %s, which no sample row covers" % (
+                        port, sink["type"], sink_port), use))
+                elif not (SYNC_SOURCES.search(identity) and FIRST_STAGE.search(identity)) or len(second) != 1 \
+                        or len(design.sinks.get(design.bit(sink_cell, "Q"), [])) != 1:
+                    problems.append(("PLL output %s lands on a register that is no synchronizer first stage" % port,
+                                     use))
+                else:
+                    use["row"] = rows[0]
+                    samples.append(use)
+    return samples, problems
+
+
+# Bound each sample by the skew between the sampled output's route and the clock's insertion
+def check_sample(design, sample, delays, pips):
+    pll_name, output = sample["launch"]
+    pll = design.cells[pll_name]
+    source, arcs, cells = sample["clock_route"]
+    data = delays[(sample["launch"], sample["capture"])]
+    clock = sum(delays[arc] for arc in arcs)
+    count = sum(pips[arc][0] for arc in arcs)
+    fixed = sum(pips[arc][1] for arc in arcs)
+    period = vco_period(pll_name, pll)
+    distance = edge_distance(pll_name, pll, source[1], output)
+    margin = distance * period
+    early = clock + CELL_INSERTION[0] - data
+    late = clock + CELL_INSERTION[1] - data
+    lower = SETUP - margin
+    upper = margin - HOLD
+    print("crossings: %s, %s route %.2f ns to %s, %s route %.2f ns from %s over %d pips and %d fixed "
+          "connections" % (sample["row"][0], output, data, design.label(sample["capture"][0]), sample["to"], clock,
+                           source[1], count, fixed))
+    for arc in arcs:
+        print("crossings:     %s.%s -> %s.%s %.3f ns over %d pips and %d fixed connections" % (
+            arc[0][0], arc[0][1], arc[1][0], arc[1][1], delays[arc], pips[arc][0], pips[arc][1]))
+    print("crossings: %s, %s and the fixed connections assumed %.2f to %.2f ns, skew %+.2f to %+.2f ns, "
+          "margin %.2f ns (%.2f VCO periods of %.3f ns), bound %+.2f to %+.2f ns, %.2f ns left for the cells" % (
+              sample["row"][0], ", ".join(cells), CELL_INSERTION[0], CELL_INSERTION[1], early, late, margin, distance,
+              period, lower, upper, upper - (clock - data)))
+    return early, late, lower, upper
+
+
 # Fold indices and generated suffixes so that one fault gives one line
 def family(name):
     name = re.sub(r"_(LUT4|CCU2C|TRELLIS|PFUMX|L6MUX21)_.*$|\$\w+$", "", name)
@@ -542,6 +768,23 @@ def plant(routed, log, fault, out):
         log_text = re.sub(r"(clock +'\$glbnet\$dp_clk': [\d.]+ MHz \((?:PASS|FAIL) at )[\d.]+", r"\g<1>1000.00", log_text)
     elif fault == "noclock":
         log_text = re.sub(r"Max frequency for clock|constraining clock net", "clock", log_text)
+    elif fault in ("cphase", "sampler"):
+        plls = [n for n, cell in cells.items() if cell["type"] == "EHXPLLL" and cell["connections"].get("CLKOS2")]
+        if len(plls) != 1:
+            raise CheckError("no single PLL with CLKOS2 to plant a fault on")
+        pll = cells[plls[0]]
+        if fault == "cphase":
+            # Put the CLKOS2 edges on the CLKOP edges
+            pll["parameters"]["CLKOS2_CPHASE"] = pll["parameters"]["CLKOP_CPHASE"]
+            meta = plls[0]
+        else:
+            # Detach the sampler's data input from CLKOS2
+            samplers = [(n, p) for n, cell in cells.items() if cell["type"] == "TRELLIS_FF"
+                        for p in ("M", "DI") if cell["connections"].get(p) == pll["connections"]["CLKOS2"]]
+            if len(samplers) != 1:
+                raise CheckError("no single register samples CLKOS2")
+            meta, port = samplers[0]
+            cells[meta]["connections"][port] = []
     else:
         raise CheckError("unknown fault %s" % fault)
 
@@ -558,7 +801,7 @@ def main():
     parser.add_argument("--nextpnr", default="nextpnr-ecp5")
     parser.add_argument("--work", help="folder for the arc lists")
     parser.add_argument("--detail", action="store_true", help="print every crossing")
-    parser.add_argument("--plant", choices=("plain", "bypass", "clock", "noclock"),
+    parser.add_argument("--plant", choices=("plain", "bypass", "clock", "noclock", "cphase", "sampler"),
                         help="write a faulty copy of the design into --work instead of checking it")
     options = parser.parse_args()
     log = options.log or os.path.join(os.path.dirname(options.routed), "pnr.log")
@@ -587,9 +830,22 @@ def main():
         if not captures:
             raise CheckError("no crossing found, the clock information is missing")
 
+        # Add the PLL outputs sampled as data, with the clock route of each sampler
+        samples, sample_problems = pll_samples(design)
+        walked = set()
+        for sample in samples:
+            sample["clock_route"] = clock_route(design, sample["capture"][0])
+            if sample["clock_route"][0][0] != sample["launch"][0]:
+                raise CheckError("%s samples %s of one PLL on a clock of another" % (
+                    design.label(sample["capture"][0]), sample["launch"][1]))
+            walked |= set(sample["clock_route"][1])
+            arcs.add((sample["launch"], sample["capture"]))
+        print("crossings: %d PLL outputs sampled as data, %d clock arcs to follow" % (len(samples), len(walked)),
+              flush=True)
+
         work = options.work or tempfile.mkdtemp(prefix="crossings")
         os.makedirs(work, exist_ok=True)
-        delays, unrouted = arc_delays(options.routed, arcs, options.nextpnr, work)
+        delays, unrouted, pips = arc_delays(options.routed, arcs, options.nextpnr, work, walked)
     except CheckError as error:
         print("crossings: FAIL, %s" % error)
         return 1
@@ -610,6 +866,21 @@ def main():
         failures.append(("arc to pin %s is not routed" % sink[1],
                          {"from": "?", "to": "?", "launch": source, "capture": sink}))
     groups = defaultdict(lambda: {"count": 0, "worst": None, "bound": None, "slack": None})
+    failures += sample_problems
+    for sample in samples:
+        try:
+            early, late, lower, upper = check_sample(design, sample, delays, pips)
+        except CheckError as error:
+            failures.append((str(error), sample))
+            continue
+        row = sample["row"]
+        worst, bound = (late, upper) if upper - late < early - lower else (early, lower)
+        groups[(row[0], "sample", sample["from"], sample["to"])].update(
+            count=1, worst=worst, bound=bound, slack=min(upper - late, early - lower),
+            path="%s -> %s" % (sample["launch"][1], design.label(sample["capture"][0])))
+        if late > upper or early < lower:
+            failures.append(("skew %+.2f to %+.2f ns is outside %+.2f to %+.2f ns" % (early, late, lower, upper),
+                             sample))
     for crossing in crossings:
         worst = crossing["delay"]
         row, problem = landing(design, crossing)
@@ -660,6 +931,11 @@ def main():
         if row[0] not in used:
             print("%-32s %-8s no path in this design" % (row[0], row[1]))
             used.add(row[0])
+    for row in SAMPLES:
+        if row[0] not in used:
+            print("%-32s %-8s no path in this design" % (row[0], "sample"))
+            failures.append(("no PLL %s output reaches the sampler of this row" % row[1],
+                             {"from": row[1], "to": row[2], "launch": (row[0], "?"), "capture": ("?", "?")}))
 
     folded = defaultdict(list)
     for problem, crossing in failures:

@@ -227,10 +227,15 @@ check.
      - ``ctrl_clk``
      - host SPI
      - oversampled by ``ctrl_clk`` after a two-stage synchronizer
+   * - PLL URC CLKOS2
+     - ``dp_clk``
+     - divider phase sample
+     - two-stage synchronizer, CLKOS2 edges one VCO period from the
+       ``dp_clk`` edges, skew bounded by the crossing check
    * - ``sysref`` pin
      - ``dp_clk``
      - SYSREF pulse
-     - sampled directly, with its own setup and hold budget
+     - sampled directly, its pin budget is open (SYSREF budget)
    * - ``rst_n`` pin, PLL lock
      - every domain
      - resets
@@ -261,6 +266,11 @@ second stage of a synchronizer whose output is unused and keeps the first.
 Any other landing, and any crossing that no crossing table of the
 specification covers, fails the check.
 
+A PLL output that reaches any pin other than a clock pin must land on the
+first stage of a listed sampler. The only one is the divider phase check,
+which samples CLKOS2 of PLL URC on ``dp_clk`` (Clocking and top-level RTL,
+Divider phase check). Its row fails if no CLKOS2 path reaches the sampler.
+
 The delay of a path is the sum of its routed wire delays, as nextpnr computes
 them from the wires and pips bound in the routed netlist, and fixed cell
 figures. Each register adds 0.40 ns clock to output, each slice on the path
@@ -270,6 +280,21 @@ that nextpnr reports for grade 8 in the routed logs of this design. The RAM
 figure is assumed. Clock skew is not added, because the phase between
 unrelated clocks is arbitrary anyway. A path whose sink is not reached by its
 routing fails.
+
+The phase sample compares two routes that leave PLL URC together. The data
+route is the routed delay of CLKOS2 to the sampler's data pin. The clock
+route is the sum of the pips bound from CLKOP through ECLKSYNCB, the edge
+clock buffer, CLKDIVF and DCCA to the sampler's clock pin. nextpnr binds the
+fixed connections of the global network (quadrant to spine, spine to row
+branch, branch to tile) without a pip, so the check follows them by wire
+name. Note that nextpnr 0.11.1 rates every global pip at 0.05 ns and reports
+no delay at all for a global net. It has no delay for ECLKSYNCB, CLKDIVF,
+DCCA or the fixed connections either, and their sum is assumed to lie between
+0 and 2.00 ns. That figure comes from no datasheet and must be confirmed
+against the vendor's timing model of the same placement. The outputs of the
+PLL are assumed to leave it without skew between them. The check prints both
+routes arc by arc, the assumed range and how much delay the absent part could
+take before the bound fails.
 
 Bounds
 ~~~~~~
@@ -296,6 +321,19 @@ synchronizer and the decode register, so the same bound is safe for it.
 
 ``sdram_clk_shift`` comes from the same PLL as ``sdram_clk`` and lags it by
 270°, so a path from ``sdram_clk`` to it has that lag (4.88 ns) minus setup.
+
+The phase sample is right as long as the ``dp_clk`` edge at the sampler stays
+clear of the CLKOS2 edges there. The skew (clock route minus data route)
+must therefore lie between the setup time minus the margin and the margin
+minus the hold time. The margin is the distance from a CLKOP rising edge to
+the nearest CLKOS2 edge. The check takes it from the dividers and phases of
+the PLL in the routed design and reads CPHASE both ways (counted from zero,
+and with zero phase at DIV − 1), keeping the smaller distance. For PLL URC
+both readings give one VCO period (2.03 ns), so the skew must lie between
+−1.73 and +1.73 ns. The lower end of the assumed cell delay is applied to
+the setup side and the upper end to the hold side. The hold time is taken as
+0.30 ns, above the 0.23 ns that nextpnr's grade 8 timing data give for the
+slice's direct data input.
 
 .. list-table::
    :header-rows: 1
@@ -329,7 +367,7 @@ synchronizer and the decode register, so the same bound is safe for it.
 ``osc_clk`` is taken at 32.5 MHz, its fastest. The periods come from the clock
 frequencies in the nextpnr log, so a run at raised frequencies gets tighter
 bounds. Input pins are outside this check. The ``sysref`` pin and the host
-SPI have their own budgets, and ``rst_n`` only asserts resets. The elastic
+SPI are budgeted apart, and ``rst_n`` only asserts resets. The elastic
 buffers join the receive clocks to ``dp_clk`` inside their block RAM, so they
 have no register path between the clocks, and their margin is the
 ``group_margin`` of the link shell.
@@ -338,8 +376,9 @@ You can plant faults in a copy of a routed design with
 ``make crossing-check-faults``. It turns the first stage of the
 configuration request synchronizer into a plain register, feeds its second
 stage from the request directly, raises ``dp_clk`` to 1 GHz, strips the clock
-frequencies and deletes the design. It passes only if the check fails on
-each.
+frequencies, gives CLKOS2 of PLL URC the phase of CLKOP, detaches the phase
+sampler's data input and deletes the design. It passes only if the check
+fails on each.
 
 The check also compares the worst path that it finds for each pair of clocks
 with the cross-domain path that nextpnr prints for that pair. nextpnr's figure
@@ -381,5 +420,77 @@ confirmed against the board's parts.
      - 512 Mb x32 SDR at 153.6 MHz, CL3, timing in the capture section
      - SDRAM controller and its models
 
-The budgets of the SYSREF pin and of the SDRAM interface are computed from the
-routed timing report of the whole design, which does not exist yet.
+The SYSREF pin budget below is open. The budget of the SDRAM interface is
+computed from the routed timing report of the whole design, which does not
+exist yet.
+
+SYSREF budget
+-------------
+
+The ``sysref`` pin is taken by the input register of its I/O cell on every
+``dp_clk`` edge (Deterministic latency, Local counter). The budget places the
+assumed window of the pin at that register and asks whether a ``dp_clk`` edge
+falls inside it. Times are counted from the ``ref_clk`` rising edge at its
+pin. The routed figures are those of the routed design of B, seed 1, with
+``ref_clk`` at C18, ``sysref`` at E16 and PLL URC in the upper right corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Term
+     - ns
+     - Source
+   * - SYSREF stable at the pin
+     - −3.00 to +1.00
+     - assumed
+   * - pin to PADDI, LVCMOS25
+     - 0.826 to 0.876
+     - Project Trellis timing, grade 8
+   * - PADDI to the register
+     - 0.050
+     - routed
+   * - register setup, hold
+     - 0.317, 0.258
+     - Project Trellis timing, grade 8
+   * - window for the clock edge at the register
+     - −1.76 to +1.62
+     - sum
+   * - ``ref_clk`` pin to PADDI
+     - 0.826 to 0.876
+     - Project Trellis timing, grade 8
+   * - PADDI to CLKI of PLL URC
+     - 0.250
+     - routed
+   * - CLKOP to CLKFB, which the PLL takes off
+     - −0.696
+     - routed
+   * - CLKOP to the register's clock pin, pips only
+     - 0.800
+     - routed
+   * - ECLKSYNCB, CLKDIVF, DCCA, fixed connections of the global network,
+       static phase offset of the PLL
+     - not known
+     - none
+   * - clock edge at the register without the unknown terms
+     - +1.18 to +1.23
+     - sum
+
+The ``dp_clk`` edge at the ``ref_clk`` edge meets the window only if the
+unknown terms add at most 0.39 ns. The edge before it, 8.14 ns earlier,
+meets it only if they add between 5.20 and 8.53 ns. Between 0.39 and 5.20 ns
+no ``dp_clk`` edge lies in the window. nextpnr reports no delay for these
+terms and the Project Trellis timing data have none, so the budget cannot be
+closed from the routed design, and it is open.
+
+Because every ``dp_clk`` edge samples the pin, the edge that first sees the
+pulse is set by where the board places the SYSREF edge in the 28.55 ns of
+the ``ref_clk`` period outside its window. If that edge falls within the
+register's setup and hold aperture at one of the ``dp_clk`` edges, the
+counter, and with it the pin-to-pin latency, can move by one cycle between
+resets without an alarm.
+
+To close the budget you need the unknown terms from the vendor's timing
+model of the same placement. With them, the sample can be qualified to the
+``dp_clk`` edge at the ``ref_clk`` edge by a reference-rate marker from a
+free output of PLL URC, and the window can be moved onto that edge with the
+input delay of the pin.

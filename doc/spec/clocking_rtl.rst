@@ -72,11 +72,17 @@ miss. After 8 corrections or 8 misses the check ends with ``divider_fault``,
 and the domain is released anyway so that the fault can be read in
 ``CLOCK_STATUS``. The check runs after every lock of PLL URC.
 
-Note that the margin of 2.03 ns holds only if the insertion delays of
-``dp_clk`` and of the CLKOS2 route to the sampling flip-flop differ by less
-than that. nextpnr does not time this path, and the crossing check of the
-project must bound it from the routed delays. The phase of CLKOS2 against the
-radio reference after a relock is taken from the PLL and is an assumption.
+Note that the margin of 2.03 ns holds only if the insertion delay of
+``dp_clk`` and the CLKOS2 route to the sampling flip-flop differ by less than
+that, less the flip-flop's setup or hold time. nextpnr does not time this
+path. The crossing check bounds it in a row of its own, the divider phase
+sample (Clock and reset plan, Crossing check). nextpnr gives no delay for
+ECLKSYNCB, CLKDIVF, DCCA and the fixed connections of the global network on
+the ``dp_clk`` side, so their sum is an assumed figure there. The CLKOS2
+edges lie an odd number of VCO periods from the CLKOP edges whether CPHASE
+counts from zero or has its zero at DIV − 1, so the margin is the same under
+both readings. The phase of CLKOS2 against the radio reference after a
+relock is taken from the PLL and is an assumption.
 
 Resets
 ------
