@@ -40,7 +40,8 @@ Bus models
    * - Host SPI master
      - ``host_sclk``, ``host_cs_n``, ``host_mosi``, ``host_miso``
      - mode 0 at 7.68 MHz (the maximum), write, read, burst read and raw
-       frames for illegal commands and cut-short writes
+       frames for illegal commands and cut-short writes, and reads and burst
+       reads cut short after any data bit
    * - Pin watch
      - DAC and SDRAM pins, ``host_irq_n``
      - DAC ``SYNC_N`` and ``LDAC_N`` high and ``SCLK`` low, ``sdram_cke`` low
@@ -382,6 +383,48 @@ runner prints one line per run and a final ``N passed, M failed``.
        the clock rule, the pin high again after the clear, exact samples
        afterwards.
      - R3-1
+     - A, B
+   * - ``host_read_cut``
+     - One page captured, then a readback of 3 bursts with reads of
+       ``CAP_DATA`` cut after 1 to 15 data bits and a burst read cut inside
+       its fourth half word: each cut frame takes nothing, so the next read
+       returns the half word that the cut frame was shifting out, and every
+       half word equals a whole readback of the same bursts, whose samples
+       are found in the stream the links sent. The readback ends with its
+       last half word, without ``UNDERRUN``.
+     - cut-short read of the port register
+     - A, B
+   * - ``capture_trigger_refused``
+     - A trigger during a readback, during a capture of 32768 pages and while
+       an earlier trigger waits for the sdram domain (``ref_clk_sdram``
+       stopped) is rejected with ``BUSY`` at 0x0400, sets
+       ``TRIGGER_REFUSED`` and leaves ``CAP_STATUS`` as it was. The flag
+       survives an accepted trigger and a finished capture, and only a 1
+       written to bit 0 clears it.
+     - ``TRIGGER_REFUSED``
+     - A, B
+   * - ``capture_status_bits``
+     - ``STATUS`` bits 12 to 14 against ``STATE``: none, one page done, a
+       capture of 32768 pages running, aborted by the host, running again
+       and aborted by an sdram reset (``ref_clk_sdram`` stopped for 3 µs).
+       Bit 13 is set only while ``STATE`` is done, bit 14 only while it is
+       3, 4 or 5.
+     - capture state in ``STATUS``
+     - A, B
+   * - ``sysref_move_count``
+     - After ``LINK_CLEAR``, a pulse 4 cycles off the grid while not armed
+       gives ``SYSREF_STATUS`` 0x0006, with ``MF_COUNT`` and every sample
+       unchanged. With the grid moved 4 cycles later and a host arm, the
+       load gives 0x0102, ``MF_COUNT`` moves, and once the groups have
+       refilled every sample is exact again at a latency 2 words longer.
+       ``LINK_CLEAR`` returns it to 0x0002.
+     - SYSREF move count
+     - A, B
+   * - ``sysref_arm_clears_loaded``
+     - With SYSREF stopped, a host arm gives ``SYSREF_STATUS`` 0x0001 3 µs
+       later. The next pulse on the running grid gives 0x0002 and moves
+       neither ``MF_COUNT`` nor any sample, and the links do not retrain.
+     - SYSREF loaded after an arm
      - A, B
    * - ``sysref_period_3``
      - ``sysref_glitch`` with SYSREF every 3 multiframes.

@@ -99,6 +99,25 @@ module tb_host_spi (
     release_bus();
   endtask
 
+  // Read or burst read cut short after some data bits, with a partial word returned left-aligned
+  task automatic cut_read(input logic [7:0] command, input logic [15:0] address, input int data_bits,
+                          output logic [15:0] data [$]);
+    logic [31:0] unused, value;
+    data.delete();
+    claim();
+    frame_start();
+    shift_bits({24'h0, command}, 8, unused);
+    shift_bits({16'h0, address}, 16, unused);
+    shift_bits(32'h0, 8, unused);
+    for (int remaining = data_bits; remaining > 0; remaining -= 16) begin
+      int count = remaining < 16 ? remaining : 16;
+      shift_bits(32'h0, count, value);
+      data.push_back(value[15:0] << (16 - count));
+    end
+    frame_end();
+    release_bus();
+  endtask
+
   // Send any command byte and payload, for illegal and cut-short frames
   task automatic raw_frame(input logic [7:0] command, input logic [31:0] payload, input int payload_bits);
     logic [31:0] unused;

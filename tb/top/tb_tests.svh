@@ -344,8 +344,8 @@
     note($sformatf("SYSREF_STATUS %04h after the glitch", data));
     count_glitch = data[15:8];
     if (!data[2]) fail($sformatf("no SYSREF alarm after the glitch (SYSREF_STATUS %04h)", data));
-    if (count_glitch != count_before + 8'd1)
-      fail($sformatf("alarm count went from %0d to %0d on one glitch", count_before, count_glitch));
+    if (count_glitch != count_before)
+      fail($sformatf("move count went from %0d to %0d on a glitch that must not move the counter", count_before, count_glitch));
     reg_read(REG_STATUS, data);
     if (!data[7]) fail($sformatf("STATUS %04h without SYSREF_ALARM", data));
     reg_read(REG_IRQ_STATUS, data);
@@ -357,7 +357,7 @@
     wait_mf(sysref_mf + 1);
     reg_read(REG_SYSREF_STATUS, data);
     if (data[15:8] != count_glitch)
-      fail($sformatf("alarm count %0d after later regular pulses, %0d after the glitch", data[15:8], count_glitch));
+      fail($sformatf("move count %0d after later regular pulses, %0d after the glitch", data[15:8], count_glitch));
 
     // A host arm with a steady SYSREF must reload the counter onto the same grid
     note("host arm in traffic");
@@ -366,9 +366,110 @@
     wait_mf(sysref_mf + 1);
     reg_read(REG_SYSREF_STATUS, data);
     if (data[0] || !data[1]) fail($sformatf("arm in traffic not followed by a load (SYSREF_STATUS %04h)", data));
+    if (data[15:8] != count_glitch) fail($sformatf("a load on the running grid counted as a move (SYSREF_STATUS %04h)", data));
     commit(sets);
     require_recovery((sysref_mf + 2) * MF_WORDS, "after glitch");
     no_retrain("glitch");
+  endtask
+
+  // MF_COUNT less the multiframe of the read, which stays put while the local counter does
+  task automatic mf_count_offset(output int offset);
+    logic [15:0] data;
+    reg_read(REG_MF_COUNT, data);
+    offset = int'($signed(16'(int'(data) - int'(mod_floor(mf_now(), 65536)))));
+  endtask
+
+  task automatic expect_counter_moved(int earlier, bit moved, string what);
+    int now;
+    mf_count_offset(now);
+    note($sformatf("%s: MF_COUNT less the multiframe %0d, %0d before", what, now, earlier));
+    if (moved && now >= earlier - 1 && now <= earlier + 1)
+      fail($sformatf("%s: the local counter did not move", what));
+    if (!moved && (now < earlier - 1 || now > earlier + 1))
+      fail($sformatf("%s: the local counter moved", what));
+  endtask
+
+  // Only a load that moves the local counter adds to the count in SYSREF_STATUS
+  task automatic test_sysref_move_count();
+    int     offset;
+    int     late_cycles = 4;
+    longint m;
+    logic [15:0] data;
+    bring_up();
+    if (errors != 0) return;
+    reg_write(REG_LINK_CLEAR, 16'h0001);
+    reg_expect(REG_SYSREF_STATUS, 16'h0002, 16'hFFFF, "after LINK_CLEAR");
+    mf_count_offset(offset);
+    mark_checks();
+
+    // Send one pulse off the grid while not armed, in a multiframe without a regular pulse
+    m = mf_now() + 1;
+    while (mod_floor(m, sysref_mf) == 0) m++;
+    note($sformatf("pulse %0d cycles after the start of multiframe %0d", late_cycles, m));
+    sysref_glitch(m * MF_WORDS + late_cycles / 2);
+    wait_word((m + 1) * MF_WORDS);
+    reg_expect(REG_SYSREF_STATUS, 16'h0006, 16'hFFFF, "pulse off the grid while not armed");
+    expect_counter_moved(offset, 1'b0, "pulse off the grid");
+    wait_mf(1);
+    require_recovery(MF_WORDS, "pulse off the grid");
+    reg_write(REG_LINK_CLEAR, 16'h0001);
+    reg_expect(REG_SYSREF_STATUS, 16'h0002, 16'hFFFF, "LINK_CLEAR after the alarm");
+
+    // Move the grid later and arm between the last pulse on the old grid and the first on the new one
+    note($sformatf("SYSREF grid moved %0d cycles later, then a host arm", late_cycles));
+    outage_begin("SYSREF grid moved");
+    sysref_launch += late_cycles * T_DP;
+    @(negedge sysref);
+    reg_write(REG_SYSREF_CTRL, 16'h0001);
+    reg_expect(REG_ERROR, 16'h0000, 16'hFFFF, "SYSREF_CTRL arm accepted");
+    wait_mf(sysref_mf + 1);
+    reg_expect(REG_SYSREF_STATUS, 16'h0102, 16'hFFFF, "load that moved the counter");
+    expect_counter_moved(offset, 1'b1, "load after the arm");
+
+    // Check every sample again once the groups have refilled, later by the move
+    for (int g = 0; g < 4; g++)
+      do begin
+        wait_mf(1);
+        reg_read(REG_GROUP_STATE_G0 + (REG_GROUP_STATE_G1 - REG_GROUP_STATE_G0) * g, data);
+      end while (!data[0] && mf_now() < m + 60);
+    wait_links_up(40, "moved grid");
+    wait_mf(1);
+    latency_ref += late_cycles * T_DP;
+    outage_end();
+    mark_checks();
+    wait_mf(2);
+    require_recovery(MF_WORDS, "after the move");
+
+    reg_write(REG_LINK_CLEAR, 16'h0001);
+    reg_expect(REG_SYSREF_STATUS, 16'h0002, 16'hFFFF, "LINK_CLEAR after the move");
+  endtask
+
+  // A host arm clears loaded until the next pulse
+  task automatic test_sysref_arm_clears_loaded();
+    int offset;
+    bring_up();
+    if (errors != 0) return;
+    reg_write(REG_LINK_CLEAR, 16'h0001);
+    reg_expect(REG_SYSREF_STATUS, 16'h0002, 16'hFFFF, "loaded before the arm");
+    mf_count_offset(offset);
+    mark_checks();
+
+    note("SYSREF stopped, then a host arm");
+    sysref_enable = 1'b0;
+    wait_us(1.0);
+    reg_write(REG_SYSREF_CTRL, 16'h0001);
+    wait_us(3.0);
+    reg_expect(REG_SYSREF_STATUS, 16'h0001, 16'hFFFF, "armed with no pulse since the arm");
+    reg_expect(REG_ERROR, 16'h0000, 16'hFFFF, "SYSREF_CTRL arm accepted");
+
+    // Let the next pulse land on the running grid, where it moves nothing
+    note("SYSREF back");
+    sysref_enable = 1'b1;
+    wait_mf(sysref_mf + 1);
+    reg_expect(REG_SYSREF_STATUS, 16'h0002, 16'hFFFF, "after the next pulse");
+    expect_counter_moved(offset, 1'b0, "load on the running grid");
+    require_recovery(sysref_mf * MF_WORDS, "across the arm");
+    no_retrain("arm");
   endtask
 
   // ------------------------------------------------------------------
@@ -607,16 +708,21 @@
     return {capture_reduce(i), capture_reduce(q)};
   endfunction
 
-  // Read words of the capture from a word address, in bursts of eight
-  task automatic capture_read(int address, int bursts, ref logic [31:0] words [$]);
-    logic [15:0] halves [$];
-    logic [15:0] flags;
+  // Start a readback from a word address and give the FIFO time to fill
+  task automatic readback_start(int address, int bursts);
     reg_write(REG_CAP_ADDR_LO, 16'(address));
     reg_write(REG_CAP_ADDR_HI, 16'(address >> 16));
     reg_write(REG_CAP_BURSTS, 16'(bursts));
     reg_write(REG_CAP_CTRL, 16'h0004);
     check_no_error("readback start");
     wait_us(2.0);
+  endtask
+
+  // Read words of the capture from a word address, in bursts of eight
+  task automatic capture_read(int address, int bursts, ref logic [31:0] words [$]);
+    logic [15:0] halves [$];
+    logic [15:0] flags;
+    readback_start(address, bursts);
     host.burst_read(REG_CAP_DATA, 16 * bursts, halves);
     for (int k = 0; k + 1 < halves.size(); k += 2) words.push_back({halves[k], halves[k + 1]});
     reg_read(REG_CAP_FLAGS, flags);
@@ -700,6 +806,215 @@
     check_no_error("capture");
   endtask
 
+  // Poll CAP_STATUS until STATE reads the value with no command waiting
+  task automatic wait_capture_state(logic [2:0] state, real limit_us, string what, output logic [15:0] status);
+    realtime t_start = $realtime;
+    forever begin
+      reg_read(REG_CAP_STATUS, status);
+      if (status[2:0] == state && !status[6]) return;
+      if ($realtime - t_start > limit_us * 1.0e6) begin
+        fail($sformatf("%s: CAP_STATUS %04h after %0.0f us, STATE %0d expected", what, status, limit_us, state));
+        return;
+      end
+      wait_us(2.0);
+    end
+  endtask
+
+  // Trigger a capture of some pages and wait until it runs or, for one page, until it is done
+  task automatic capture_start(int pages, string what);
+    logic [15:0] status;
+    reg_write(REG_CAP_LENGTH, 16'(pages));
+    reg_write(REG_CAP_CTRL, 16'h0001);
+    check_no_error({what, ": trigger"});
+    wait_capture_state(pages == 1 ? 3'd2 : 3'd1, 400.0, what, status);
+  endtask
+
+  // Find the first of a run of captured samples in the sent stream, or -1
+  function automatic longint capture_find(logic [23:0] samples [$], int stream, int branch, longint search_end);
+    for (longint n = search_end; n > search_end - 16384; n--)
+      if (capture_expected(stream, branch, n) == samples[0] && capture_expected(stream, branch, n + 1) == samples[1]
+          && capture_expected(stream, branch, n + 2) == samples[2])
+        return n;
+    return -1;
+  endfunction
+
+  // A read of CAP_DATA cut short takes no half word, so the next read returns the one it was shifting out
+  task automatic test_host_read_cut();
+    logic [31:0] words [$];
+    logic [23:0] samples [$];
+    logic [15:0] expected [$];
+    logic [15:0] halves [$];
+    logic [15:0] part [$];
+    logic [15:0] rest [$];
+    logic [15:0] data;
+    int stream = VARIANT == 0 ? 1 : 0;
+    int branch = VARIANT == 0 ? 1 : 0;
+    int burst_cut = 9;
+    longint search_end, start;
+
+    bring_up();
+    if (errors != 0) return;
+    wait_mf(1);
+    reg_write(REG_CAP_SELECT, 16'(branch << 4 | stream));
+    capture_start(1, "one-page capture");
+    search_end = (VARIANT == 0 ? 1 : 2) * (link0.slot_now + 64);
+
+    // Read the first three bursts whole and find them in the sent stream
+    capture_read(0, 3, words);
+    foreach (words[k]) begin
+      expected.push_back(words[k][31:16]);
+      expected.push_back(words[k][15:0]);
+    end
+    for (int k = 0; k + 2 < words.size(); k += 3) begin
+      logic [95:0] group = {words[k], words[k + 1], words[k + 2]};
+      for (int j = 0; j < 4; j++) samples.push_back(group[95 - 24 * j -: 24]);
+    end
+    start = capture_find(samples, stream, branch, search_end);
+    if (start < 0) begin
+      fail($sformatf("first captured samples %06h %06h not found in the sent stream", samples[0], samples[1]));
+      return;
+    end
+    foreach (samples[k])
+      if (samples[k] !== capture_expected(stream, branch, start + k))
+        fail($sformatf("captured sample %0d: %06h, sent %06h", k, samples[k], capture_expected(stream, branch, start + k)));
+    note($sformatf("%0d samples of the first readback found from sample %0d of the sent stream", samples.size(), start));
+
+    // Cut a single read after 1 to 15 data bits, then read the same half word whole
+    readback_start(0, 3);
+    for (int bits = 1; bits <= 15; bits++) begin
+      logic [15:0] mask;
+      int k;
+      mask = 16'hFFFF << (16 - bits);
+      k = halves.size();
+      host.cut_read(8'h03, REG_CAP_DATA, bits, part);
+      reg_read(REG_CAP_DATA, data);
+      if (data !== expected[k])
+        fail($sformatf("read cut after %0d bits: the next read returned %04h, half word %0d is %04h", bits, data, k, expected[k]));
+      if ((part[0] & mask) !== (expected[k] & mask))
+        fail($sformatf("read cut after %0d bits shifted out %04h, half word %0d is %04h", bits, part[0] & mask, k, expected[k]));
+      halves.push_back(data);
+    end
+    note($sformatf("reads cut after 1 to 15 bits, %0d half words read whole after them", halves.size()));
+
+    // Cut a burst inside its fourth half word, then read the rest in one burst
+    host.cut_read(8'h0B, REG_CAP_DATA, 48 + burst_cut, part);
+    for (int j = 0; j < 3; j++) halves.push_back(part[j]);
+    host.burst_read(REG_CAP_DATA, expected.size() - halves.size(), rest);
+    if ((part[3] ^ rest[0]) >> (16 - burst_cut) != 0)
+      fail($sformatf("burst cut after %0d bits of its fourth half word shifted out %04h, the next burst began with %04h",
+                     burst_cut, part[3], rest[0]));
+    foreach (rest[j]) halves.push_back(rest[j]);
+    note($sformatf("burst cut inside its fourth half word, %0d half words read in all", halves.size()));
+
+    // Compare every half word, and end the readback with the last one
+    foreach (expected[k])
+      if (halves[k] !== expected[k]) fail($sformatf("half word %0d of the cut readback: %04h, %04h read whole", k, halves[k], expected[k]));
+    reg_expect(REG_CAP_STATUS, 16'h0002, 16'h0057, "readback ended with its last half word");
+    reg_expect(REG_CAP_FLAGS, 16'h0000, 16'hFFFF, "no UNDERRUN after the cut reads");
+    check_no_error("cut reads");
+  endtask
+
+  // A trigger refused with BUSY sets TRIGGER_REFUSED and leaves the capture as it was
+  task automatic expect_trigger_refused(string what);
+    logic [15:0] status, refused;
+    reg_read(REG_CAP_STATUS, status);
+    reg_write(REG_CAP_CTRL, 16'h0001);
+    reg_expect(REG_ERROR, 16'h0004, 16'hFFFF, {what, ": ERROR"});
+    reg_expect(REG_ERROR_ADDR, REG_CAP_CTRL, 16'hFFFF, {what, ": ERROR_ADDR"});
+    reg_expect(REG_CAP_FLAGS, 16'h0001, 16'hFFFF, {what, ": CAP_FLAGS"});
+    reg_read(REG_CAP_STATUS, refused);
+    if ((refused & 16'h0057) != (status & 16'h0057))
+      fail($sformatf("%s: CAP_STATUS went from %04h to %04h", what, status, refused));
+    reg_write(REG_ERROR, 16'h000F);
+  endtask
+
+  task automatic test_capture_trigger_refused();
+    logic [15:0] status;
+    logic [15:0] halves [$];
+    bring_up();
+    if (errors != 0) return;
+    reg_write(REG_CAP_FLAGS, 16'h0007);
+    reg_expect(REG_CAP_FLAGS, 16'h0000, 16'hFFFF, "CAP_FLAGS at the start");
+
+    // Trigger during a readback
+    capture_start(1, "one-page capture");
+    readback_start(0, 1);
+    reg_expect(REG_CAP_STATUS, 16'h0012, 16'h0057, "readback running");
+    note("trigger during a readback");
+    expect_trigger_refused("trigger during a readback");
+    host.burst_read(REG_CAP_DATA, 16, halves);
+    reg_expect(REG_CAP_STATUS, 16'h0002, 16'h0057, "readback read out");
+
+    // Trigger during a capture, after an accepted trigger that leaves the flag set
+    capture_start(32768, "long capture");
+    reg_expect(REG_CAP_FLAGS, 16'h0001, 16'hFFFF, "TRIGGER_REFUSED after an accepted trigger");
+    note("trigger during a capture");
+    expect_trigger_refused("trigger during a capture");
+
+    // Clear the flag with a 1, never with a 0 or another bit
+    reg_write(REG_CAP_FLAGS, 16'hFFFE);
+    reg_expect(REG_CAP_FLAGS, 16'h0001, 16'hFFFF, "CAP_FLAGS after writing 0 to bit 0");
+    reg_write(REG_CAP_FLAGS, 16'h0001);
+    reg_expect(REG_CAP_FLAGS, 16'h0000, 16'hFFFF, "CAP_FLAGS after writing 1 to bit 0");
+    reg_write(REG_CAP_CTRL, 16'h0002);
+    check_no_error("abort");
+    wait_capture_state(3'd3, 400.0, "aborted capture", status);
+
+    // Trigger while the one before waits for the sdram domain
+    note("trigger while an earlier one waits for the sdram domain");
+    reg_write(REG_CAP_LENGTH, 16'd1);
+    ref_sdram_enable = 1'b0;
+    wait_us(3.0);
+    reg_write(REG_CAP_CTRL, 16'h0001);
+    check_no_error("trigger during the sdram reset");
+    reg_expect(REG_CAP_STATUS, 16'h0040, 16'h0040, "trigger waits for the sdram domain");
+    expect_trigger_refused("trigger while one waits");
+    ref_sdram_enable = 1'b1;
+    wait_capture_state(3'd2, 600.0, "capture after the sdram reset", status);
+    reg_expect(REG_CAP_FLAGS, 16'h0001, 16'hFFFF, "TRIGGER_REFUSED kept through the capture");
+    check_no_error("trigger refusals");
+  endtask
+
+  // Check STATUS bits 12 to 14 against STATE
+  task automatic expect_capture_bits(logic [2:0] state, string what);
+    logic [15:0] status, cap_status;
+    logic [2:0]  expected;
+    reg_read(REG_CAP_STATUS, cap_status);
+    reg_read(REG_STATUS, status);
+    expected = {state == 3'd3 || state == 3'd4 || state == 3'd5, state == 3'd2, state == 3'd1};
+    note($sformatf("%s: CAP_STATUS %04h, STATUS %04h", what, cap_status, status));
+    if (cap_status[2:0] != state) fail($sformatf("%s: STATE %0d, %0d expected", what, cap_status[2:0], state));
+    if (status[14:12] != expected)
+      fail($sformatf("%s: STATUS %04h, bits 14:12 should read %03b with STATE %0d", what, status, expected, state));
+  endtask
+
+  task automatic test_capture_status_bits();
+    logic [15:0] status;
+    bring_up();
+    if (errors != 0) return;
+    expect_capture_bits(3'd0, "before any capture");
+
+    capture_start(1, "one-page capture");
+    expect_capture_bits(3'd2, "one page done");
+
+    capture_start(32768, "long capture");
+    expect_capture_bits(3'd1, "long capture running");
+    reg_write(REG_CAP_CTRL, 16'h0002);
+    check_no_error("abort");
+    wait_capture_state(3'd3, 400.0, "aborted capture", status);
+    expect_capture_bits(3'd3, "aborted by the host");
+
+    // Abort with an sdram reset
+    capture_start(32768, "second long capture");
+    expect_capture_bits(3'd1, "second long capture running");
+    note("SDRAM reference stopped for 3 us");
+    ref_sdram_enable = 1'b0;
+    wait_us(3.0);
+    ref_sdram_enable = 1'b1;
+    wait_capture_state(3'd5, 400.0, "capture aborted by the sdram reset", status);
+    expect_capture_bits(3'd5, "aborted by a reset");
+  endtask
+
   // The lost reference interrupt holds host_irq_n low through a loss of the radio reference
   task automatic test_irq_reference_lost();
     logic [15:0] data, count;
@@ -765,6 +1080,11 @@
       "reference_crc":   test_reference_crc();
       "capture":         test_capture();
       "irq_reference_lost": test_irq_reference_lost();
+      "host_read_cut":   test_host_read_cut();
+      "capture_trigger_refused": test_capture_trigger_refused();
+      "capture_status_bits": test_capture_status_bits();
+      "sysref_move_count": test_sysref_move_count();
+      "sysref_arm_clears_loaded": test_sysref_arm_clears_loaded();
       "restore_lost_reference": test_closed_restore_lost_reference();
       "step_limit_lowered":     test_closed_step_limit_lowered();
       "closed_loop_harness":    test_closed_loop_harness();
