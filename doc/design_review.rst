@@ -135,11 +135,13 @@ met.
        SYSREF pin has its own timing budget.
      - ``make link-test`` (tb_link step stray SYSREF pulse, and the
        pin-to-pin latency after every drop and reset), top-level tests
-       pll_relock and sysref_glitch. The pin budget needs the routed timing
-       report.
+       pll_relock, sysref_glitch, sysref_move_count and
+       sysref_arm_clears_loaded. The pin budget is placed against the routed
+       clock route (Clock and reset plan, SYSREF budget).
      - exists (link-test, pll_relock, which fails only its latency check,
-       see R3-11, and sysref_glitch, which also fails its alarm count
-       check), not built yet (pin budget)
+       see R3-11, sysref_glitch, sysref_move_count and
+       sysref_arm_clears_loaded). The pin budget is open, because the
+       insertion delay of ``dp_clk`` has no figure in the tools
    * - DR-7
      - serious
      - From cold, one snapshot gave both the analog start codes and the

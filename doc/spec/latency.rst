@@ -187,5 +187,5 @@ Assumptions
   models. The silicon figures are assumed to be equal until measured. A
   difference shifts the pin-to-pin figure by a constant and the arrival by
   less than the margin.
-* SYSREF comes at a whole number of multiframes (8.33 µs each) and meets its
-  pin budget, both assumed.
+* SYSREF comes at a whole number of multiframes (8.33 µs each), assumed. Its
+  pin budget is open (Clock and reset plan, SYSREF budget).

@@ -1513,9 +1513,9 @@ Build status
        Icarus and Yosys in A and B, and the smoke test passes with a stand-in
        engine (``make tap-sequencer-smoke``). With the engine, the unit
        testbench passes all 28 short and 29 full-length cases and catches its
-       12 planted faults. Out of context the sequencer alone takes 13,636 LUT
-       sites and reaches 78.1 MHz, and the wrapper takes 21,831 LUT sites and
-       reaches 75.3 MHz, against 6,000 LUT sites for the sequencer and
+       12 planted faults. Out of context the sequencer alone takes 13,843 LUT
+       sites and reaches 77.6 MHz, and the wrapper took 21,831 LUT sites and
+       reached 75.3 MHz with the previous sequencer, against 6,000 LUT sites for the sequencer and
        163.84 MHz. Both are over the unit's share, so two controllers do not
        fit A (run record)
    * - solve engine (``tap_engine``) with the response memory in its data

@@ -10,9 +10,11 @@ were Yosys 0.69+post and nextpnr-0.11.1.
 
 ## Result
 
-Neither unit meets its target. The sequencer alone takes 13,636 LUT sites (21,701 before) and
-reaches 78.1 MHz (53.9 before), against its share of 6,000 LUT sites and 163.84 MHz. The wrapper
-takes 21,831 LUT sites (28,781 before) and reaches 75.3 MHz (59.0 before). Two controllers still do
+Neither unit meets its target. The sequencer alone takes 13,843 LUT sites (21,701 before the
+area work) and reaches 77.6 MHz (53.9 before), against its share of 6,000 LUT sites and
+163.84 MHz. Its run 11 is the only one on the sources with the restore and status fixes; the
+table's rows are run 10's. The wrapper took 21,831 LUT sites (28,781 before) and reached 75.3 MHz
+(59.0 before) with the sequencer of run 10, and was not run again. Two controllers still do
 not fit A. The sum banks are unchanged and meet the target with margin.
 
 | Run | dp_clk Fmax (MHz) | TRELLIS_COMB | TRELLIS_FF | TRELLIS_RAMW | DP16KD | MULT18X18D |
@@ -69,6 +71,7 @@ ERROR: Max frequency for clock 'dp_clk': 75.27 MHz (FAIL at 163.85 MHz)
 | 8 | clamp in three stages | `tap_sequencer` | 78.54, seed 2 not run | 13638 | 5237 | 0 |
 | 9 | reach of a requested limit, lowered baseline and engine-free base registered | `tap_sequencer` | 77.71, seed 2 not run | 13675 | 5347 | 0 |
 | 10 | comparisons with the margin products registered | `tap_sequencer` | 78.11 and 78.29 | 13636 | 5384 | 0 |
+| 11 | restore before tracking leads to a new cold start, status reset with the controller, schedule miss against the pair's ready slot | `tap_sequencer` | 77.59 and 77.75 | 13843 | 5418 | not noted |
 | 1 | first build with the engine, sequencer of run 2 | wrapper | 53.78 and 54.19 | 26339 | not kept | 4 |
 | 2 | sequencer of run 3 | wrapper | 57.35, seed 2 stopped | 26495 | not kept | 4 |
 | 3 | sequencer of run 4 | wrapper | 59.01 and 57.02 | 28781 | 12179 | 4 |
