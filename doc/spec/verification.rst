@@ -473,6 +473,28 @@ runner prints one line per run and a final ``N passed, M failed``.
        expects.
      - closed-loop harness
      - full only
+   * - ``auto_cold_cut_lost_reference``
+     - ``DET_WINDOW`` 6 and ``AUTO`` 1 on branch 0. Once LDAC has loaded the
+       first measurement step (code 0 at 0x8100), the clock of link 0 stops
+       for 30 µs. Every code must be back at 0x8000 at the DAC 0 pins within
+       100 µs of the stop, and ``BR_STATUS`` and ``IRQ_STATUS`` must show the
+       lost reference. The controller must then show the measure phase, a
+       measurement step at the pins and a ramp update. ``TAP_STATE`` must
+       never report convergence before the ramp and eight more updates, nor
+       a schedule miss. The full run goes on to convergence, which must come
+       within 20 ms of ``AUTO``. The analog path follows the DAC pins, and
+       the lockstep model is neither run nor compared.
+     - cold start cut by a lost reference
+     - A, B
+   * - ``auto_off_clears_status``
+     - Registers +0x09 to +0x0F of every branch read 0 after the power-on
+       reset, before any ``AUTO``. Branch 0 then runs with ``DET_WINDOW`` 6
+       and ``AUTO`` 1 up to the first measurement step, where
+       ``TAP_BASELINE`` must not be 0. Then, 30 µs after a set with ``AUTO``
+       0, every one of these registers must read 0 again. Judged at the pins,
+       as above.
+     - status of a controller in reset
+     - A, B
    * - ``closed_loop_full``
      - ``closed_loop_cold`` for 26 ms with a load change to half the band at
        12 ms, one run per variant (``make closed-loop-full``): the
@@ -604,6 +626,42 @@ each set reaches the issue port 1,067 cycles after the model's slot, where the
 offset of a controller that keeps the model's schedule would be a few cycles.
 Both the canceller load and the first issue thus trail the model by about one
 multiframe. The cause was not looked for here.
+
+The two tests judged at the pins were run with seed 1, up to three runs at a
+time beside other work on the machine. Times are counted from the commit of
+``AUTO``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Variant
+     - Wall time
+     - Result
+   * - ``auto_off_clears_status``
+     - A, B
+     - 62 s, 41 s
+     - pass, every register +0x09 to +0x0F reads 0 before ``AUTO`` and
+       30 µs after ``AUTO`` 0
+   * - ``auto_cold_cut_lost_reference`` (short run)
+     - A
+     - 228 s
+     - pass, codes back at 0x8000 3.4 µs after the stop, a new measurement
+       of 16 steps and the first ramp update at 3.27 ms
+   * - ``auto_cold_cut_lost_reference`` (short run)
+     - B
+     - 132 s
+     - pass, as in A with the first ramp update at 1.45 ms
+   * - ``auto_cold_cut_lost_reference`` (full run)
+     - A
+     - 715 s
+     - pass, convergence at 10.43 ms with ``TAP_UPDATES`` at 86, against 29
+       at the last poll in the ramp
+   * - ``auto_cold_cut_lost_reference`` (full run)
+     - B
+     - 413 s
+     - pass, convergence at 6.46 ms with ``TAP_UPDATES`` at 87, against 39
+       at the last poll in the ramp
 
 Limits of the testbench
 -----------------------

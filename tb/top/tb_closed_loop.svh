@@ -5,6 +5,12 @@
   localparam string CLOSED_NAMES [CLOSED_TESTS] = '{"closed_loop_harness", "closed_loop_standin", "closed_loop_cold",
                                                     "closed_loop_full", "restore_lost_reference", "step_limit_lowered"};
 
+  // Tests that judge the pins only: the analog path follows the DAC pins, and the lockstep model
+  // neither runs the controllers nor is compared
+  localparam int PINS_TESTS = 2;
+  localparam string PINS_NAMES [PINS_TESTS] = '{"auto_cold_cut_lost_reference", "auto_off_clears_status"};
+
+  bit     closed_pins_only;
   int     closed_reported;
   int     closed_copy_errors;
   int     closed_run_us;
@@ -20,6 +26,7 @@
 
   function automatic logic [31:0] stream_model(int link, int group, longint c);
     if (!closed_source) return group_word(seed, VARIANT, link, group, c);
+    if (closed_pins_only) return stream_sent(link, group, c);
     return 32'(txlc_cl_model_word(link, group, c));
   endfunction
 
@@ -43,7 +50,7 @@
   function automatic int model_configure(cfg_t c);
     if (closed_source)
       return txlc_cl_dp_configure(c.branch, c.dint, c.frac, c.gain_ii, c.gain_qq, c.gain_qi, c.mu_shift,
-                                  c.active, c.adapt, c.auto_mode);
+                                  c.active, c.adapt, closed_pins_only ? 0 : c.auto_mode);
     if (c.auto_mode != 0) return -1;
     return txlc_dp_configure_branch(model, c.branch, c.dint, c.frac, c.gain_ii, c.gain_qq, c.gain_qi,
                                     c.mu_shift, c.active, c.adapt);
@@ -77,6 +84,7 @@
     logic [31:0] sent, made;
     if (!closed_source) return;
     void'(txlc_cl_output(link, c, int'(word)));
+    if (closed_pins_only) return;
     sent = stream_sent(link, 1, c);
     made = stream_model(link, 1, c);
     if (sent != made) begin
@@ -93,6 +101,7 @@
     string name = "bringup_traffic";
     int    closed_seed = 1;
     int    load_step_us = 0;
+    closed_pins_only = 1'b0;
     closed_reported = 0;
     closed_copy_errors = 0;
     closed_cold_ms = 0.0;
@@ -107,16 +116,31 @@
     void'($value$plusargs("closed_fault_us=%d", closed_fault_us));
     foreach (CLOSED_NAMES[i])
       if (name == CLOSED_NAMES[i]) closed_source = 1'b1;
+    foreach (PINS_NAMES[i])
+      if (name == PINS_NAMES[i]) begin
+        closed_source = 1'b1;
+        closed_pins_only = 1'b1;
+      end
     if (closed_source) begin
       if (txlc_cl_open(VARIANT, closed_seed, closed_run_us + 1000, load_step_us) != 0)
         fail("closed loop: the analog model refused its configuration");
-      $display("[%0t] closed loop: links carry the analog path model, %0d branch%s%s", $time, txlc_cl_branches(),
+      $display("[%0t] closed loop: links carry the analog path model, %0d branch%s%s%s", $time, txlc_cl_branches(),
                txlc_cl_branches() == 1 ? "" : "es",
-               load_step_us > 0 ? $sformatf(", load change at %0d us", load_step_us) : "");
+               load_step_us > 0 ? $sformatf(", load change at %0d us", load_step_us) : "",
+               closed_pins_only ? ", judged at the pins only" : "");
     end
   end
 
+  // Every LDAC at the DAC pins, with its time and codes
+  typedef struct {
+    realtime               t;
+    logic [7:0][15:0]      codes;
+  } ldac_record_t;
+
+  ldac_record_t dac_log [2][$];
+
   // Apply every LDAC at the DAC pins to the analog path
+  // Tests judged at the pins apply it to the pin copy alone, because no model expects it.
   for (genvar d = 0; d < 2; d++) begin : closed_dac
     initial begin
       int seen = 0;
@@ -125,8 +149,10 @@
         wait (dac_ldacs[d] != seen);
         seen = dac_ldacs[d];
         if (!closed_source) continue;
+        dac_log[d].push_back('{t: $realtime, codes: dac_outputs[d]});
         for (int j = 0; j < 8; j++) codes[j] = int'(dac_outputs[d][j]);
-        void'(txlc_cl_ldac(d, $realtime, codes));
+        if (closed_pins_only) void'(txlc_cl_plant_ldac(d, $realtime, codes));
+        else void'(txlc_cl_ldac(d, $realtime, codes));
         closed_poll();
       end
     end
@@ -144,7 +170,7 @@
     int settings [7];
     longint k;
     #1;
-    if (closed_source) forever begin
+    if (closed_source && !closed_pins_only) forever begin
       @(posedge dut.dp_clk);
       if (dut.dp_rst) continue;
       k = dp_cycle_now();
@@ -254,6 +280,11 @@
     int rtl_left, model_left;
     int running, issues, loads, triggers, phase;
     if (!closed_source) return;
+    if (closed_pins_only) begin
+      closed_poll();
+      note($sformatf("closed loop: judged at the pins, %0d errors of the C++ side in all", closed_reported));
+      return;
+    end
     for (int b = 0; b < txlc_cl_branches(); b++) begin
       void'(txlc_cl_controller(b, running, issues, loads, triggers, phase));
       note($sformatf("branch %0d: model controller running %0d, %0d code sets issued, %0d canceller loads, %0d restores, phase %0d",
@@ -542,4 +573,250 @@
     closed_auto(ok);
     if (!ok) return;
     fail("step_limit_lowered: not written yet, because the lockstep model does not yet take host setting writes under AUTO");
+  endtask
+
+  // ------------------------------------------------------------------
+  // Tap controller status at the pins
+
+  // Measurement step min(N * STEP_LIMIT, 256) at the reset step limit
+  localparam int MEASURE_DELTA = 256;
+  localparam logic [15:0] IDLE_CODE = 16'h8000;
+
+  // 30 us of link words
+  localparam int STALL_30US_WORDS = 1843;
+
+  localparam string TAP_STATUS_NAMES [7] = '{"TAP_STATE", "TAP_RESIDUAL_LO", "TAP_RESIDUAL_HI", "TAP_BASELINE_LO",
+                                             "TAP_BASELINE_HI", "TAP_UPDATES", "TAP_RESTORES"};
+
+  // Hand branch 0 to its tap controller, or take it back, with one commit
+  task automatic pins_auto(bit on);
+    cfg_t sets [$];
+    cfg_t c = closed_cfg(0, 1'b0);
+    c.auto_mode = on;
+    write_branch(c, 1'b0);
+    check_no_error(on ? "AUTO 1 writes" : "AUTO 0 writes");
+    sets.push_back(c);
+    commit(sets);
+    note($sformatf("branch 0 committed with AUTO %0d", on));
+  endtask
+
+  // Request the smallest detection window for branch 0 and see it read back
+  task automatic pins_window();
+    reg_write(REG_B0_DET_WINDOW, 16'd6);
+    wait_us(10.0);
+    reg_expect(REG_B0_DET_WINDOW, 16'd6, 16'hFFFF, "DET_WINDOW 6 before AUTO");
+    check_no_error("DET_WINDOW 6");
+  endtask
+
+  // Tell whether one channel alone moved from the base, by the measurement step
+  function automatic bit measure_step(logic [7:0][15:0] codes, logic [15:0] base);
+    int moved = 0;
+    int off = 0;
+    for (int j = 0; j < 8; j++)
+      if (codes[j] != base) begin
+        moved++;
+        off = int'(codes[j]) - int'(base);
+      end
+    return moved == 1 && (off == MEASURE_DELTA || off == -MEASURE_DELTA);
+  endfunction
+
+  // Find the first LDAC of DAC 0 from a log index on that leaves every channel at the base but
+  // channel 0, which is moved by the step, and give -1 if none comes before the deadline
+  task automatic wait_ldac(int from, logic [15:0] base, int step, realtime deadline, output int index);
+    logic [7:0][15:0] want = {8{base}};
+    want[0] = 16'(int'(base) + step);
+    index = -1;
+    forever begin
+      for (int k = from; k < dac_log[0].size(); k++)
+        if (dac_log[0][k].codes == want) begin
+          index = k;
+          return;
+        end
+      from = dac_log[0].size();
+      if ($realtime >= deadline) return;
+      wait_us(1.0);
+    end
+  endtask
+
+  // Read the tap controller registers +0x09 to +0x0F of a branch, low halves first
+  task automatic read_tap_status(int branch, output logic [15:0] values [7]);
+    logic [15:0] shift = branch == 0 ? 16'h0000 : REG_B1_BR_MODE - REG_B0_BR_MODE;
+    for (int k = 0; k < 7; k++) reg_read(REG_B0_TAP_STATE + shift + 16'(k), values[k]);
+  endtask
+
+  // Every register +0x09 to +0x0F of a branch must read 0
+  task automatic expect_tap_status_zero(int branch, string when);
+    logic [15:0] values [7];
+    read_tap_status(branch, values);
+    note($sformatf("%s: branch %0d TAP_STATE %04h RESIDUAL %04h%04h BASELINE %04h%04h UPDATES %0d RESTORES %0d",
+                   when, branch, values[0], values[2], values[1], values[4], values[3], values[5], values[6]));
+    for (int k = 0; k < 7; k++)
+      if (values[k] != 16'h0000)
+        fail($sformatf("%s: branch %0d %s reads %04h, 0 while the controller is held in reset", when, branch,
+                       TAP_STATUS_NAMES[k], values[k]));
+  endtask
+
+  // Status of a controller in reset: at power-on, and after AUTO 0 cut its cold start short
+  task automatic test_auto_off_clears_status();
+    logic [15:0] values [7];
+    realtime deadline;
+    int step_index;
+    bring_up();
+    if (errors != 0) return;
+    compare_outputs = 1'b0;
+    for (int b = 0; b < txlc_cl_branches(); b++) expect_tap_status_zero(b, "after power-on reset, before AUTO");
+
+    pins_window();
+    pins_auto(1'b1);
+    deadline = $realtime + real'(closed_run_us) * 1.0e6;
+    wait_ldac(0, IDLE_CODE, MEASURE_DELTA, deadline, step_index);
+    if (step_index < 0) begin
+      fail($sformatf("no first measurement step (channel 0 at %04h) at the DAC 0 pins within %0d us of AUTO",
+                     int'(IDLE_CODE) + MEASURE_DELTA, closed_run_us));
+      return;
+    end
+    note("first measurement step loaded at the DAC 0 pins");
+
+    // The status must be live before the cut, or the test shows nothing
+    read_tap_status(0, values);
+    note($sformatf("under AUTO: TAP_STATE %04h RESIDUAL %04h%04h BASELINE %04h%04h UPDATES %0d RESTORES %0d",
+                   values[0], values[2], values[1], values[4], values[3], values[5], values[6]));
+    if ({values[4], values[3]} == 0) fail("TAP_BASELINE reads 0 during the measurement, so the status is not live");
+
+    pins_auto(1'b0);
+    wait_us(30.0);
+    for (int b = 0; b < txlc_cl_branches(); b++) expect_tap_status_zero(b, "30 us after AUTO 0");
+    check_no_error("AUTO cut");
+  endtask
+
+  // A lost reference during the cold-start measurement: restore, then a new cold start
+  // The status reads are ordered TAP_UPDATES, TAP_STATE, TAP_UPDATES, so the count at the moment
+  // of the state lies between the two.
+  task automatic test_auto_cold_cut_lost_reference();
+    string       goal = "ramp";
+    realtime     deadline, t_stall;
+    int          step_index, restore_index, scanned, measure_steps;
+    logic [15:0] data, state, count_before, count_after;
+    logic [15:0] measure_updates, ramp_updates;
+    logic [7:0]  last_state = 8'hFF;
+    bit          lost_seen, measure_phase, ramp_phase, ramp_update, converged_seen, bad_converged, missed, done;
+
+    void'($value$plusargs("pins_goal=%s", goal));
+    if (goal != "ramp" && goal != "converged") begin
+      fail($sformatf("no goal named %s, ramp or converged", goal));
+      return;
+    end
+    bring_up();
+    if (errors != 0) return;
+    compare_outputs = 1'b0;
+    pins_window();
+    pins_auto(1'b1);
+    deadline = $realtime + real'(closed_run_us) * 1.0e6;
+    reg_write(REG_IRQ_STATUS, 16'hFFFF);
+
+    // Wait for the first measurement step of the cold start
+    wait_ldac(0, IDLE_CODE, MEASURE_DELTA, deadline, step_index);
+    if (step_index < 0) begin
+      fail($sformatf("no first measurement step (channel 0 at %04h) at the DAC 0 pins within %0d us of AUTO",
+                     int'(IDLE_CODE) + MEASURE_DELTA, closed_run_us));
+      return;
+    end
+
+    // Stop the link that carries the branch's reference
+    t_stall = $realtime;
+    link0.add_fault(FAULT_STALL, link0.slot_now + 1, STALL_30US_WORDS, 0);
+    note($sformatf("first measurement step loaded, link 0 clock stopped for 30 us from slot %0d", link0.slot_now + 1));
+
+    restore_index = -1;
+    scanned = step_index + 1;
+    measure_steps = 0;
+    measure_updates = '0;
+    ramp_updates = '0;
+    {lost_seen, measure_phase, ramp_phase, ramp_update, converged_seen, bad_converged, missed, done} = '0;
+    while (!done && $realtime < deadline) begin
+
+      // Scan the new LDACs: the restore to idle codes, then the steps of a new measurement
+      for (; scanned < dac_log[0].size(); scanned++) begin
+        logic [7:0][15:0] codes = dac_log[0][scanned].codes;
+        if (restore_index < 0 && codes == {8{IDLE_CODE}}) begin
+          restore_index = scanned;
+          note($sformatf("restore to idle codes at the DAC 0 pins %0.1f us after the stop",
+                         (dac_log[0][scanned].t - t_stall) / 1.0e6));
+          if (dac_log[0][scanned].t - t_stall > 100.0e6) fail("restore ended more than 100 us after the stop");
+        end else if (restore_index >= 0 && measure_step(codes, IDLE_CODE)) begin
+          measure_steps++;
+          if (measure_steps == 1)
+            note($sformatf("measurement step at the DAC 0 pins after the restore (%04h %04h %04h %04h %04h %04h %04h %04h)",
+                           codes[0], codes[1], codes[2], codes[3], codes[4], codes[5], codes[6], codes[7]));
+        end
+      end
+      if (restore_index < 0 && $realtime - t_stall > 100.0e6 && !missed) begin
+        fail("no LDAC with every code at 0x8000 on DAC 0 within 100 us of the stop");
+        missed = 1'b1;
+      end
+
+      // Read the status
+      reg_read(REG_B0_BR_STATUS, data);
+      if (data[2] && !lost_seen) begin
+        lost_seen = 1'b1;
+        note($sformatf("BR_STATUS %04h shows the lost reference", data));
+      end
+      reg_read(REG_B0_TAP_UPDATES, count_before);
+      reg_read(REG_B0_TAP_STATE, state);
+      reg_read(REG_B0_TAP_UPDATES, count_after);
+      if (state[7:0] != last_state) begin
+        note($sformatf("TAP_STATE %04h, TAP_UPDATES %0d to %0d", state, count_before, count_after));
+        last_state = state[7:0];
+      end
+
+      // Phases after the restore: measure, then ramp, then track
+      if (restore_index >= 0 && !ramp_phase && state[2:0] == 3'd1) begin
+        measure_phase = 1'b1;
+        measure_updates = count_after;
+      end
+      if (measure_phase && state[2:0] == 3'd2) begin
+        ramp_phase = 1'b1;
+        ramp_updates = count_before;
+      end
+      if (ramp_phase && count_after > measure_updates) ramp_update = 1'b1;
+
+      // Convergence only after the ramp and eight tracking updates
+      if (state[3] && !bad_converged) begin
+        if (count_after < 8 || !ramp_phase || count_after < ramp_updates + 8) begin
+          fail($sformatf("TAP_STATE %04h reports convergence with TAP_UPDATES %0d, %s", state, count_after,
+                         !ramp_phase ? "and no ramp since the restore" :
+                         $sformatf("and the last poll in the ramp read %0d", ramp_updates)));
+          bad_converged = 1'b1;
+        end else if (!converged_seen) begin
+          note($sformatf("convergence reported with TAP_UPDATES %0d, the last poll in the ramp read %0d",
+                         count_after, ramp_updates));
+        end
+        converged_seen = 1'b1;
+      end
+      if (state[4]) begin
+        fail($sformatf("TAP_STATE %04h shows a schedule miss", state));
+        break;
+      end
+
+      if (goal == "ramp") done = measure_steps > 0 && measure_phase && ramp_phase && ramp_update;
+      else done = converged_seen;
+      if (!done) wait_us(10.0);
+    end
+
+    // Report what never came
+    reg_read(REG_IRQ_STATUS, data);
+    if (!data[8]) fail($sformatf("IRQ_STATUS %04h without the branch 0 lost reference event", data));
+    if (!lost_seen) fail("BR_STATUS never showed the lost reference");
+    if (restore_index < 0 && !missed) fail("no restore to idle codes at the DAC 0 pins");
+    if (restore_index >= 0 && measure_steps == 0)
+      fail($sformatf("no measurement step at the DAC 0 pins in %0.0f us after the restore",
+                     ($realtime - dac_log[0][restore_index].t) / 1.0e6));
+    if (restore_index >= 0 && !measure_phase) fail("TAP_STATE never showed the measure phase after the restore");
+    if (goal == "ramp" && !(ramp_phase && ramp_update)) fail("no ramp update after the new measurement");
+    if (goal == "converged" && !converged_seen) fail($sformatf("no convergence within %0d us of AUTO", closed_run_us));
+    reg_read(REG_B0_TAP_RESTORES, data);
+    note($sformatf("TAP_RESTORES %0d, %0d measurement steps after the restore, %0d LDACs on DAC 0",
+                   data, measure_steps, dac_log[0].size()));
+    if (data == 0) fail("TAP_RESTORES reads 0 after the lost reference");
+    check_no_error("cold start cut by a lost reference");
   endtask

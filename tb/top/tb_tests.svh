@@ -1091,6 +1091,8 @@
       "closed_loop_standin":    test_closed_loop_standin();
       "closed_loop_cold":       test_closed_loop_cold(1'b0);
       "closed_loop_full":       test_closed_loop_cold(1'b1);
+      "auto_cold_cut_lost_reference": test_auto_cold_cut_lost_reference();
+      "auto_off_clears_status": test_auto_off_clears_status();
       default: fail($sformatf("no test named %s", name));
     endcase
   endtask
