@@ -14,3 +14,21 @@ for name, cell in ctx.cells:
         ctx.constrainCellToRegion(name, "sdram_core")
         placed += 1
 print("floorplan.py: %d cells in region sdram_core" % placed)
+
+# Place the first stage of the divider phase sampler where the CLKOS2 route from PLL URC takes
+# about 1.8 ns. With the clock cells' insertion assumed at 0 to 2.00 ns, that centres the dp_clk
+# edge between two CLKOS2 edges, while a free placement beside the PLL leaves the route at about
+# 1.0 ns and the skew outside its bound (Crossing check).
+ctx.createRectangularRegion("phase_sampler", 120, 26, 122, 28)
+samplers = 0
+for name, cell in ctx.cells:
+    if cell.type != "TRELLIS_FF":
+        continue
+    # find the flip-flop that takes CLKOS2 on its direct or its LUT input
+    inputs = [cell.ports[port].net for port in ("M", "DI") if port in cell.ports]
+    if any(net is not None and net.name == "clocks.phase_ref" for net in inputs):
+        ctx.constrainCellToRegion(name, "phase_sampler")
+        samplers += 1
+print("floorplan.py: %d cells in region phase_sampler" % samplers)
+if samplers != 1:
+    raise RuntimeError("floorplan.py: expected one divider phase sampler, found %d" % samplers)
