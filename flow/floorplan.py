@@ -15,11 +15,12 @@ for name, cell in ctx.cells:
         placed += 1
 print("floorplan.py: %d cells in region sdram_core" % placed)
 
-# Place the first stage of the divider phase sampler where the CLKOS2 route from PLL URC takes
-# about 1.8 ns. With the clock cells' insertion assumed at 0 to 2.00 ns, that centres the dp_clk
-# edge between two CLKOS2 edges, while a free placement beside the PLL leaves the route at about
-# 1.0 ns and the skew outside its bound (Crossing check).
-ctx.createRectangularRegion("phase_sampler", 120, 26, 122, 28)
+# Place the first stage of the divider phase sampler 16 to 30 rows below PLL URC, where the
+# CLKOS2 route takes about 1.8 ns. With the clock cells' insertion assumed at 0 to 2.00 ns, that
+# centres the dp_clk edge between two CLKOS2 edges, while a free placement beside the PLL leaves
+# the route at about 1.0 ns and the skew outside its bound (Crossing check). A 3 by 3 tile region
+# left the heap placer without a legal site on most seeds.
+ctx.createRectangularRegion("phase_sampler", 114, 20, 124, 34)
 samplers = 0
 for name, cell in ctx.cells:
     if cell.type != "TRELLIS_FF":

@@ -543,12 +543,8 @@ Results
 -------
 
 ``make tb-top-short`` (seed 1) on the RTL of this revision passes every run,
-25 of 25 with the self-test and the checker canary, in A and B. In every run
-the latency stayed within 1.3 ps of its first value across drops, stalls,
-resets and relocks, the SDRAM part model and the two DAC bus models reported
-no error, and the DAC pins stayed idle because no tap controller issues codes.
-That run predates the closed-loop tests, and ``tb-top-short`` has not been
-run in full with them.
+44 of 44 with the self-test, the checker canary and the three closed-loop
+canaries, in A and B, in the CI run that the README names.
 
 The full run (``make tb-top-full``) was last run before the capture path and
 the restore domain were in the top level, and ``sysref_period_4`` and

@@ -63,7 +63,7 @@ out-of-context figures from the trees each `runs/ooc` record names, the
 place-and-route figures from the netlists of commit `2ff27d4` (RTL unchanged
 through `ebd4e59`; seeds 1 and 3 with the region of `7c8e00a`, B seeds 2 and
 4 with the region of `39a7702`), and the closed-loop model figures from model
-sources `ce238636c26e7bed` (the hash that `make model-runs` prints).
+sources `a5c9abf901e8be96` (the hash that `make model-runs` prints).
 
 The RTL now holds every unit of the image: the link shell, both aligners and
 cancellers, the leakage estimators, the analog tap controllers (sequencer, sum
@@ -97,6 +97,10 @@ built complete. `make synth VARIANT=A` builds the complete A.
 | A stopped link never replays old samples | invalid latch through a 16-multiframe epoch wrap | `make link-test`, `tag_wrap` |
 | SYSREF at any whole number of multiframes | periods 1, 3, 4 and 5 and host arms in traffic | `make link-test`, `sysref_period_3`, `sysref_period_4` |
 | Capture and readback at the top level, A and B | one page captured and read back over the host SPI, every sample read compared with what the links sent | `tb-top-short` (capture) |
+| Host SPI and capture status at the pins, A and B | a `CAP_DATA` read cut by `CS_N` after 1 to 15 data bits takes nothing, in single and burst frames; a trigger refused with `BUSY` during a capture, a readback or a wait for the sdram domain sets `TRIGGER_REFUSED`; `STATUS` bits 13 and 14 follow the capture state; each test failed on the RTL before the fix | `tb-top-short` (host_read_cut, capture_trigger_refused, capture_status_bits), `make test-regbus` (124 checks, cuts at every bit) |
+| SYSREF status at the pins, A and B | `SYSREF_STATUS` bits 15:8 count only the loads that move a running counter, and an arm clears bit 1; each test failed on the RTL before the fix | `tb-top-short` (sysref_move_count, sysref_arm_clears_loaded, sysref_glitch), `make link-test` |
+| Cold start cut by a lost reference, and the tap status through a reset, at the pins, A and B | after a restore during the cold-start measurement a new measurement and ramp follow, and `TAP_STATE` never reports convergence before eight tracking updates; +0x09 to +0x0F read 0 after a set with `AUTO` 0; each test failed on the RTL before the fix | `tb-top-short` (auto_cold_cut_lost_reference, auto_off_clears_status) |
+| Divergence threshold | saturates in the model and the supervisor, which compares `rho` with the 33-bit sum; checked against the rule in 64-bit arithmetic on about 9,000 windows per variant with a threshold beyond 32 bits | `make tap-supervisor-test`, `make model-adapt-test` |
 | Full-depth capture at the B rate without overrun | 32768 pages (182.1 ms), all 16,777,216 words checked, no SDRAM model error, worst refresh gap 854 cycles; after the page-row fix 3 of the 12 slices were run again and passed | `make capture-full`, `runs/capture/full_depth.md` |
 | SDRAM commands checked against the part | every command at the pins checked against the bank state and the assumed timing in 63 unit runs and in every top-level run | `make capture-test` |
 | Every counterexample trace of the capture models is a test of the RTL | 17 traces replayed, including the six of the pipeline model as built; one of them found a stale page-row compare in the RTL, now fixed; 12 RTL faults caught, each against a passing baseline | `make capture-test-break`, `tb/unit/capture/README.rst` |
@@ -127,7 +131,9 @@ built complete. `make synth VARIANT=A` builds the complete A.
 | Slow divergence (second review, good pointer follows the walk) | not met in A after three attempts: restored residual 28.12 dB against 29.00 dB (best 28.42 dB against 28.46 dB on earlier sources), because the leakage drifts during the walk and the first walk step lies inside the good margin (`runs/model/fault-d.md`) |
 | Tap controller unit testbench | actions are matched in order within 48 slots of their call (the RTL issues updates up to 37 slots after it), so a load that lands one multiframe late is found only at the top level; the cases with a lost reference run 128-slot windows, because at 64-slot windows a snapshot restarted during the re-measure begins one window later than the model's |
 | CI time | 2,042 s for the CI run of `8e1644d`, against an aim of about 20 minutes; the top-level testbench alone took 1,313 s, most of it the Verilator builds of the top level with the estimators and tap controllers |
-| Fixed shell regions and boundary registers | only the SDRAM core region exists; the link shells and the boundary registers are not placed in fixed regions yet |
+| Fixed shell regions and boundary registers | only the SDRAM core region and the phase sampler's region exist; the link shells and the boundary registers are not placed in fixed regions yet |
+| SYSREF pin budget | open: the assumed window (setup 3 ns, hold 1 ns against `ref_clk`) leaves the `dp_clk` edge −1.76 to +1.62 ns at the I/O register, and the routed parts already place it at +1.18 to +1.23 ns before ECLKSYNCB, CLKDIVF, DCCA, the global spine and the PLL's phase offset, for which nextpnr and the Trellis timing data have no figure (at most 0.39 ns would fit). `link_sysref` samples every `dp_clk` edge, so the board's SYSREF timing decides the load edge (Clock and reset plan, SYSREF budget; `runs/pnr/11_phase_sample_sysref.md`) |
+| Divider phase sample bound | the crossing check bounds the CLKOS2 route against the `dp_clk` clock route, but nextpnr has no delay for ECLKSYNCB, CLKDIVF, DCCA and the fixed connections of the global network, and the check assumes their sum at 0 to 2.00 ns, a figure that no datasheet gives and that must be confirmed against the vendor's timing model |
 | Release checks | line coverage and the smoke test on the synthesized netlist are not done. `make test-clocking` runs the whole top level in Icarus and checks for no unknown control output after reset, only on the pins it lists. `make tap-controller-lint` fails on Icarus "sorry: constant selects" notes in the solve engine, which `make lint` filters |
 
 Every assumed external figure (radio reference 30.72 MHz, SYSREF period,
