@@ -64,7 +64,11 @@ FIFO, the writer's synchronizers and the sequencer's view of the writer are
 reset by ``dp_rst`` or ``sdram_rst``. The readback FIFO and both handshakes
 between ``sdram_clk`` and ``ctrl_clk`` are reset by ``sdram_rst`` or
 ``ctrl_rst``. Each union is asserted at once in both domains and released by
-three flip-flops in each domain's own clock.
+three flip-flops in each domain's own clock. The two ``sdram_clk``
+synchronizers take ``dp_rst`` and ``ctrl_rst`` from a local copy, a flip-flop
+in the source domain that is set at once by its reset and cleared on the next
+edge. The placer puts each copy next to its synchronizer, so the release that
+the crossing check bounds to one ``sdram_clk`` period runs over a short route.
 
 The sequencer sends the writer its enable, its generation bit and the stream
 selection. The generation bit changes one ``sdram_clk`` cycle before the enable

@@ -58,9 +58,27 @@ module capture_path #(
     logic xfer_sdram_rst;
     logic xfer_ctrl_rst;
 
+    // Local copies of dp_rst and ctrl_rst for the SDRAM side. The placer puts each copy next to
+    // its synchronizer, so the release crosses a short route. Taken straight from the shared
+    // reset registers, the release took up to 6.84 ns of the 6.21 ns that the crossing check
+    // allows. keep stops synthesis from merging a copy with another register of the same form.
+    (* keep *) logic dp_rst_copy;
+    (* keep *) logic ctrl_rst_copy;
+
+    // Assert at once, release on the next edge
+    always_ff @(posedge dp_clk or posedge dp_rst) begin
+        if (dp_rst) dp_rst_copy <= 1'b1;
+        else        dp_rst_copy <= 1'b0;
+    end
+
+    always_ff @(posedge ctrl_clk or posedge ctrl_rst) begin
+        if (ctrl_rst) ctrl_rst_copy <= 1'b1;
+        else          ctrl_rst_copy <= 1'b0;
+    end
+
     reset_sync capture_wr_reset (.clk(dp_clk), .rst_in(dp_rst || sdram_rst), .rst_out(capture_wr_rst));
-    reset_sync capture_rd_reset (.clk(sdram_clk), .rst_in(dp_rst || sdram_rst), .rst_out(capture_rd_rst));
-    reset_sync xfer_sdram_reset (.clk(sdram_clk), .rst_in(ctrl_rst || sdram_rst), .rst_out(xfer_sdram_rst));
+    reset_sync capture_rd_reset (.clk(sdram_clk), .rst_in(dp_rst_copy || sdram_rst), .rst_out(capture_rd_rst));
+    reset_sync xfer_sdram_reset (.clk(sdram_clk), .rst_in(ctrl_rst_copy || sdram_rst), .rst_out(xfer_sdram_rst));
     reset_sync xfer_ctrl_reset (.clk(ctrl_clk), .rst_in(ctrl_rst || sdram_rst), .rst_out(xfer_ctrl_rst));
 
     // Capture writer and capture FIFO
