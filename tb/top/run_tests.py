@@ -66,6 +66,9 @@ CANARIES = [
 
 FULL_SEEDS = [1, 2, 3]
 
+# Runs of the short mode that take about twice as long as any other
+LONG = {"auto_cold_cut_lost_reference", "register_bus"}
+
 
 
 def run_one(job):
@@ -143,6 +146,9 @@ def main():
     for name, variant, extra, expect in [] if args.closed_full else CANARIES:
         if (not wanted or name in wanted) and variant in args.variants:
             jobs.append((name, variant, extra + [f"+seed={args.seed}"] + common, args.build, 900, expect))
+
+    # Start the longest runs first
+    jobs.sort(key=lambda job: job[0] not in LONG)
 
     print(f"run_tests: {len(jobs)} runs, {args.jobs} at a time")
     passed = failed = 0

@@ -1065,34 +1065,3 @@
     wait_mf(2);
     require_recovery(MF_WORDS, "after the reference came back");
   endtask
-
-  task automatic run_test(string name);
-    case (name)
-      "bringup_traffic": test_bringup_traffic();
-      "short_frames":    test_short_frames();
-      "link_drop":       test_link_drop();
-      "tag_wrap":        test_tag_wrap();
-      "domain_resets":   test_domain_resets();
-      "pll_relock":      test_pll_relock();
-      "sysref_glitch":   test_sysref_glitch();
-      "register_bus":    test_register_bus();
-      "arrival_margin":  test_arrival_margin();
-      "reference_crc":   test_reference_crc();
-      "capture":         test_capture();
-      "irq_reference_lost": test_irq_reference_lost();
-      "host_read_cut":   test_host_read_cut();
-      "capture_trigger_refused": test_capture_trigger_refused();
-      "capture_status_bits": test_capture_status_bits();
-      "sysref_move_count": test_sysref_move_count();
-      "sysref_arm_clears_loaded": test_sysref_arm_clears_loaded();
-      "restore_lost_reference": test_closed_restore_lost_reference();
-      "step_limit_lowered":     test_closed_step_limit_lowered();
-      "closed_loop_harness":    test_closed_loop_harness();
-      "closed_loop_standin":    test_closed_loop_standin();
-      "closed_loop_cold":       test_closed_loop_cold(1'b0);
-      "closed_loop_full":       test_closed_loop_cold(1'b1);
-      "auto_cold_cut_lost_reference": test_auto_cold_cut_lost_reference();
-      "auto_off_clears_status": test_auto_off_clears_status();
-      default: fail($sformatf("no test named %s", name));
-    endcase
-  endtask

@@ -714,6 +714,11 @@ module tb_top #(
   // ------------------------------------------------------------------
   // Test selection
 
+  // Run each test in a process of its own. Verilator inlines every task, and a single process
+  // that called them all became one C++ function that took about 16 minutes to compile.
+  bit test_go = 1'b0;
+  bit test_claimed = 1'b0;
+
   initial begin
     int timeout_us = 4000;
     rst_n = 1'b0;
@@ -733,9 +738,53 @@ module tb_top #(
     $display("[%0t] %s: variant %s, seed %0d, %0d multiframes of traffic", $time, test_name,
              VARIANT == 0 ? "A" : "B", seed, run_mf);
     timeout = real'(timeout_us) * 1.0e6;
-    run_test(test_name);
-    finish_test();
+    test_go = 1'b1;
+
+    // Fail a name that no test claims
+    #1;
+    if (!test_claimed) begin
+      fail($sformatf("no test named %s", test_name));
+      finish_test();
+    end
   end
+
+`define TB_TEST(NAME, CALL) \
+  initial begin \
+    wait (test_go); \
+    if (test_name == NAME) begin \
+      test_claimed = 1'b1; \
+      CALL; \
+      finish_test(); \
+    end \
+  end
+
+  `TB_TEST("bringup_traffic", test_bringup_traffic())
+  `TB_TEST("short_frames", test_short_frames())
+  `TB_TEST("link_drop", test_link_drop())
+  `TB_TEST("tag_wrap", test_tag_wrap())
+  `TB_TEST("domain_resets", test_domain_resets())
+  `TB_TEST("pll_relock", test_pll_relock())
+  `TB_TEST("sysref_glitch", test_sysref_glitch())
+  `TB_TEST("register_bus", test_register_bus())
+  `TB_TEST("arrival_margin", test_arrival_margin())
+  `TB_TEST("reference_crc", test_reference_crc())
+  `TB_TEST("capture", test_capture())
+  `TB_TEST("irq_reference_lost", test_irq_reference_lost())
+  `TB_TEST("host_read_cut", test_host_read_cut())
+  `TB_TEST("capture_trigger_refused", test_capture_trigger_refused())
+  `TB_TEST("capture_status_bits", test_capture_status_bits())
+  `TB_TEST("sysref_move_count", test_sysref_move_count())
+  `TB_TEST("sysref_arm_clears_loaded", test_sysref_arm_clears_loaded())
+  `TB_TEST("restore_lost_reference", test_closed_restore_lost_reference())
+  `TB_TEST("step_limit_lowered", test_closed_step_limit_lowered())
+  `TB_TEST("closed_loop_harness", test_closed_loop_harness())
+  `TB_TEST("closed_loop_standin", test_closed_loop_standin())
+  `TB_TEST("closed_loop_cold", test_closed_loop_cold(1'b0))
+  `TB_TEST("closed_loop_full", test_closed_loop_cold(1'b1))
+  `TB_TEST("auto_cold_cut_lost_reference", test_auto_cold_cut_lost_reference())
+  `TB_TEST("auto_off_clears_status", test_auto_off_clears_status())
+
+`undef TB_TEST
 
   // Watchdog
   real timeout;
