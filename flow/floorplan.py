@@ -33,3 +33,17 @@ for name, cell in ctx.cells:
 print("floorplan.py: %d cells in region phase_sampler" % samplers)
 if samplers != 1:
     raise RuntimeError("floorplan.py: expected one divider phase sampler, found %d" % samplers)
+
+# Keep each receive link's fabric logic in the lower corner of its side, where its lanes enter.
+# Left free, the heap placer pulled it up into the middle of the die, which it then filled to
+# about 85 % of the LUT sites in places, and A did not finish routing on three of five seeds.
+receive = 0
+for link, (left, right) in enumerate(((2, 22), (104, 124))):
+    ctx.createRectangularRegion("receive%d" % link, left, 52, right, 94)
+    for name, cell in ctx.cells:
+        if name.startswith("shell.g_link[%d].u_rx." % link) and cell.type in logic:
+            ctx.constrainCellToRegion(name, "receive%d" % link)
+            receive += 1
+print("floorplan.py: %d cells in the receive regions" % receive)
+if receive == 0:
+    raise RuntimeError("floorplan.py: no receive link logic found")
