@@ -58,11 +58,11 @@ Build outputs go to `build/`, which you can make a link to a cache folder.
 
 Figures below come from the runs recorded in `runs/`, each of which names its
 command and the sources it ran on. The test figures come from the CI run of
-commit `5f0d789` and the unit testbench runs that the records name, the
+commit `5a5d42c` and the unit testbench runs that the records name, the
 out-of-context figures from the trees each `runs/ooc` record names, the
-place-and-route figures from the `ADAPT=0` netlists of commit `6adb1bf` (A
-`997ad4966ca2`, B `545c3d164888`, RTL unchanged through `5f0d789`) with the
-floorplan of `5f0d789`, and the closed-loop model figures from model
+place-and-route figures from the `ADAPT=0` netlists of commit `e66961a` (A
+`330a06d46905`, B `fd454971a4c3`, RTL unchanged through `5a5d42c`) with the
+floorplan of `5a5d42c`, and the closed-loop model figures from model
 sources `a5c9abf901e8be96` (the hash that `make model-runs` prints).
 
 The RTL now holds every unit of the image: the link shell, both aligners and
@@ -111,8 +111,9 @@ built complete. `make synth VARIANT=A` builds the complete A.
 | Packing fails on a design that does not fit | the packing step names every resource above the device's count and fails | `flow/pack.sh` |
 | Hold reported on every place-and-route run | one hold line per clock from nextpnr's routed analysis, no violation on any run | `flow/report.py`, `runs/pnr/` |
 | Planted bugs caught | 6 live rows (one in the constraints) all caught, one row shown equivalent | `tests/mutants/table.tsv` |
-| Both variants placed and routed on the full device, built with `ADAPT=0` | all four seeds of A and of B meet every clock with no hold violation: A `dp_clk` 134.12, 131.87, 132.64 and 132.77 MHz, B `dp_clk` 142.37, 140.19, 140.37 and 137.97 MHz, `sdram_clk` 163.83 MHz or more | `runs/pnr/12_fixes_four_seeds.md` |
-| Clock crossings bounded in the routed delays | every register-to-register crossing listed and within its bound in A seeds 2 and 4 and all four B seeds (4543 and 2857 register pairs), and the divider phase sample of CLKOS2 within its bound on all eight runs with the clock cells' delay assumed (Open); seven planted faults fail the check | `make crossing-check`, `runs/pnr/11_phase_sample_sysref.md`, `runs/pnr/12_fixes_four_seeds.md` |
+| Both variants placed and routed on the full device, built with `ADAPT=0` | the committed seed 1 and seeds 3 and 4 of A and all four seeds of B meet every clock with no hold violation: A `dp_clk` 140.73, 139.16 and 143.14 MHz, B `dp_clk` 142.11, 147.08, 147.56 and 134.93 MHz, `sdram_clk` 170.85 MHz or more, the receive link clocks 127.91 MHz or more; A seed 2 did not finish routing | `runs/pnr/13_reset_copies_receive_regions.md` |
+| Clock crossings bounded in the routed delays | every register-to-register crossing listed and within its bound on every routed seed of A and B (4,301 and 2,660 register pairs); the SDRAM side's reset releases take 1.41 to 1.87 ns against 6.21 ns, from local copies of `dp_rst` and `ctrl_rst`; the divider phase sample of CLKOS2 within its bound on every run with the clock cells' delay assumed (Open); seven planted faults fail the check on A seed 1 of these runs and on B seed 1 of the previous record | `make crossing-check`, `make crossing-check-faults`, `runs/pnr/12_fixes_four_seeds.md`, `runs/pnr/13_reset_copies_receive_regions.md` |
+| CI within about 20 minutes | 790 s for the CI run of `5a5d42c` on a clean clone, with the top-level testbench built in 81 s per variant and its 44 short runs in 261 s | `make ci` |
 | Earlier full-die misses fixed at their cause | the canceller's load strobe registered a cycle ahead (B seed 2 from 108.52 to 139.94 MHz), the SDRAM controller core and the pin module's logic kept in one region (B seed 2 from 153.02 to 163.00 MHz) | `runs/pnr/06_load_strobe_hold.md`, `runs/pnr/09_pin_logic_region.md` |
 
 ### Open
@@ -127,12 +128,10 @@ built complete. `make synth VARIANT=A` builds the complete A.
 | Full-length closed-loop run (25 ms, A and B) | not run yet (about 70 minutes per variant); `restore_lost_reference` and `step_limit_lowered` still fail because the lockstep model does not yet follow a datapath reset or a host write under `AUTO` |
 | Capture path `sdram_clk` out of context | misses 204.8 MHz on every seed after three attempts; after the page-row fix seeds 1 to 6 give 167.56 to 182.58 MHz (`runs/ooc/capture/README.md`) |
 | Complete image placed and routed, release seeds | the complete image of B (81 % of the LUTs) fails placement with the heap placer in the SDRAM core region, also with the region enlarged, and places with the static placer, whose estimate misses `dp_clk` (47.88 MHz), both receive link clocks and `sdram_clk`; no routed figure yet (`runs/pnr/10_complete_B_placement.md`). A does not fit. The signed-off runs are of A and B built with `ADAPT=0` |
-| Crossing check on A seeds 1 and 3 | both meet every clock, but the release of the SDRAM side's reset synchronizers of the capture path takes 6.43 ns (A seed 1, from `dp_rst`) and 6.84 ns (A seed 3, from `ctrl_rst`) against the bound of 6.21 ns, because the placer puts those synchronizers at the far end of the SDRAM core region. So the committed seed of A is not signed off. With those synchronizers in a region at the core region's near end, A seeds 2 and 3 and all four B seeds pass (3.37 to 4.63 ns), and A seeds 1 and 4 were stopped while routing (`runs/pnr/12_fixes_four_seeds.md`); that floorplan is not in the tree |
 | Digital stage share of 20 dB in every 0.25 ms interval | missed in four branches (power A branch 0 19.44 dB, power B 17.29 dB, long A 17.14 and 16.85 dB) while the total stays above 45 dB; the canceller's own floor in strong uplink and the drift outside a narrowed band limit it (`runs/model/power.md`) |
 | Slow divergence (second review, good pointer follows the walk) | not met in A after three attempts: restored residual 28.12 dB against 29.00 dB (best 28.42 dB against 28.46 dB on earlier sources), because the leakage drifts during the walk and the first walk step lies inside the good margin (`runs/model/fault-d.md`) |
 | Tap controller unit testbench | actions are matched in order within 48 slots of their call (the RTL issues updates up to 37 slots after it), so a load that lands one multiframe late is found only at the top level; the cases with a lost reference run 128-slot windows, because at 64-slot windows a snapshot restarted during the re-measure begins one window later than the model's |
-| CI time | 1,951 s for the CI run of `5f0d789`, with eight place-and-route jobs on the machine, against an aim of about 20 minutes; the top-level testbench alone took 1,571 s, most of it the Verilator builds of the top level with the estimators and tap controllers |
-| Fixed shell regions and boundary registers | only the SDRAM core region and the phase sampler's region exist; the link shells and the boundary registers are not placed in fixed regions yet |
+| Fixed shell regions and boundary registers | the SDRAM core, the phase sampler and the two receive links have regions; the transmit link, the elastic buffers, the register bus and the DAC masters do not, and no boundary register has a fixed placement |
 | SYSREF pin budget | open: the assumed window (setup 3 ns, hold 1 ns against `ref_clk`) leaves the `dp_clk` edge −1.76 to +1.62 ns at the I/O register, and the routed parts already place it at +1.18 to +1.23 ns before ECLKSYNCB, CLKDIVF, DCCA, the global spine and the PLL's phase offset, for which nextpnr and the Trellis timing data have no figure (at most 0.39 ns would fit). `link_sysref` samples every `dp_clk` edge, so the board's SYSREF timing decides the load edge (Clock and reset plan, SYSREF budget; `runs/pnr/11_phase_sample_sysref.md`) |
 | Divider phase sample bound | the crossing check bounds the CLKOS2 route against the `dp_clk` clock route, but nextpnr has no delay for ECLKSYNCB, CLKDIVF, DCCA and the fixed connections of the global network, and the check assumes their sum at 0 to 2.00 ns, a figure that no datasheet gives and that must be confirmed against the vendor's timing model |
 | Release checks | line coverage and the smoke test on the synthesized netlist are not done. `make test-clocking` runs the whole top level in Icarus and checks for no unknown control output after reset, only on the pins it lists. `make tap-controller-lint` fails on Icarus "sorry: constant selects" notes in the solve engine, which `make lint` filters |
