@@ -19,5 +19,6 @@ Sunfish-txlc specification
 .. include:: spec/clocking_rtl.rst
 .. include:: spec/resets.rst
 .. include:: spec/pins.rst
+.. include:: spec/floorplan.rst
 .. include:: spec/analog_model.rst
 .. include:: spec/verification.rst

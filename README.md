@@ -131,7 +131,8 @@ built complete. `make synth VARIANT=A` builds the complete A.
 | Digital stage share of 20 dB in every 0.25 ms interval | missed in four branches (power A branch 0 19.44 dB, power B 17.29 dB, long A 17.14 and 16.85 dB) while the total stays above 45 dB; the canceller's own floor in strong uplink and the drift outside a narrowed band limit it (`runs/model/power.md`) |
 | Slow divergence (second review, good pointer follows the walk) | not met in A after three attempts: restored residual 28.12 dB against 29.00 dB (best 28.42 dB against 28.46 dB on earlier sources), because the leakage drifts during the walk and the first walk step lies inside the good margin (`runs/model/fault-d.md`) |
 | Tap controller unit testbench | actions are matched in order within 48 slots of their call (the RTL issues updates up to 37 slots after it), so a load that lands one multiframe late is found only at the top level; the cases with a lost reference run 128-slot windows, because at 64-slot windows a snapshot restarted during the re-measure begins one window later than the model's |
-| Fixed shell regions and boundary registers | the SDRAM core, the phase sampler and the two receive links have regions; the transmit link, the elastic buffers, the register bus and the DAC masters do not, and no boundary register has a fixed placement |
+| Fixed shell regions and boundary registers | the SDRAM core, the phase sampler and the two receive links have regions (specification, Floorplan); the transmit link, the elastic buffers, the register bus and the DAC masters do not, the branches are not held to their halves of the die, and no boundary register has a fixed placement |
+| Routability of A | A seed 2 did not finish routing with the receive regions (25,967 arcs left after 4,325 s) nor without them; the heap placer still leaves rows 60 to 94 empty outside the receive regions (`runs/pnr/13_reset_copies_receive_regions.md`) |
 | SYSREF pin budget | open: the assumed window (setup 3 ns, hold 1 ns against `ref_clk`) leaves the `dp_clk` edge −1.76 to +1.62 ns at the I/O register, and the routed parts already place it at +1.18 to +1.23 ns before ECLKSYNCB, CLKDIVF, DCCA, the global spine and the PLL's phase offset, for which nextpnr and the Trellis timing data have no figure (at most 0.39 ns would fit). `link_sysref` samples every `dp_clk` edge, so the board's SYSREF timing decides the load edge (Clock and reset plan, SYSREF budget; `runs/pnr/11_phase_sample_sysref.md`) |
 | Divider phase sample bound | the crossing check bounds the CLKOS2 route against the `dp_clk` clock route, but nextpnr has no delay for ECLKSYNCB, CLKDIVF, DCCA and the fixed connections of the global network, and the check assumes their sum at 0 to 2.00 ns, a figure that no datasheet gives and that must be confirmed against the vendor's timing model |
 | Release checks | line coverage and the smoke test on the synthesized netlist are not done. `make test-clocking` runs the whole top level in Icarus and checks for no unknown control output after reset, only on the pins it lists. `make tap-controller-lint` fails on Icarus "sorry: constant selects" notes in the solve engine, which `make lint` filters |
