@@ -585,11 +585,15 @@ cancelled by the next ``snap_start``. A restart asked by the supervisor's
 made, starts when the sequencer gets to it, so that snapshot can begin one
 window later than the model's.
 
-A load of the canceller applies at the next multiframe boundary, which can be
-the slot after the step's, so the sequencer decides the loads in the same way
-at the start of the step's slot (the baseline and the refinements of the
-measurement, and the close of a canceller snapshot or of a re-measure that
-keeps the baseline after convergence) and sends ``cfg_valid`` there.
+The canceller takes a command of a step at slot ``s`` two slots later, after
+the top level's command register and the canceller's apply one sample ahead.
+A bypass applies from slot ``s + 2``, and a load from slot ``512j + 1``, where
+``512j`` is the first multiple of 512 after ``s``. In B both halves of a slot
+change together. A load can thus apply two slots after the step, so the
+sequencer decides the loads in the same way at the start of the step's slot
+(the baseline and the refinements of the measurement, and the close of a
+canceller snapshot or of a re-measure that keeps the baseline after
+convergence) and sends ``cfg_valid`` there.
 
 The actions of a step go out in the model's order, and its state is the
 model's once the last of them is out. In the unit testbench they came at most
@@ -606,14 +610,17 @@ the model charges that step ``kRampDivideCycles``. The sequencer uses no
 
 The issued codes go to the restore domain as one update with the limit in
 force, once the step is complete, and newer codes replace an update that
-waits. The first update after a new limit carries it, and the limit counts as
-acknowledged at its ``update_done`` without ``update_dropped``. A dropped one
-is sent again with the next update. After a reset the first step asks for the
-returned codes, and after ``restore_done`` the sequencer asks again. It
-acknowledges both with ``loaded_valid`` in the cycle after ``return_valid``.
-The status outputs reset with the controller and read 0 while it is held in
-reset. The residual register takes the reset ahead of ``residual_valid``,
-which is unknown at power-on until the supervisor's own reset has acted.
+waits. The step's own path sets how many cycles after the start of its act
+slot the update reaches the port, so that delay differs from step to step. It
+must not exceed 48 slots. The first update after a new limit carries it, and
+the limit counts as acknowledged at its ``update_done`` without
+``update_dropped``. A dropped one is sent again with the next update. After a
+reset the first step asks for the returned codes, and after ``restore_done``
+the sequencer asks again. It acknowledges both with ``loaded_valid`` in the
+cycle after ``return_valid``. The status outputs reset with the controller and
+read 0 while it is held in reset. The residual register takes the reset ahead
+of ``residual_valid``, which is unknown at power-on until the supervisor's own
+reset has acted.
 
 The rule that starts a new cold start after 64 tracking updates held at the
 reach is not built, because with the fixed baseline the held divergence after

@@ -218,15 +218,26 @@ estimator windows and multiframe boundaries fall on the slots of the RTL's.
    * - restore-domain handshake in cycle ``k``
      - reaches the model's controller at the first sample of the first slot
        ``s`` with ``2s + 35 ≥ k + 1``
+   * - canceller command of a step at slot ``s``
+     - a bypass from slot ``s + 2``, a load from slot ``512j + 1``, with
+       ``512j`` the first multiple of 512 after ``s``, both samples of a slot
+       alike in B
    * - code set issued at slot ``s``
-     - at the ``dp_update`` port in cycle ``2s + 35 + d``, with ``d`` taken
-       from the first issue and held for the run
+     - from a sequencer step whose ``act_slot`` equals ``s`` in its low 25
+       bits, at the ``dp_update`` port 0 to 96 cycles after cycle
+       ``2s + 35``. With the stand-in it comes in cycle ``2s + 35 + d``, with
+       ``d`` taken from the first issue and held for the run.
 
 The link models plan a word 4 words ahead of the pins, so the ADC instant lies
 far enough back that every LDAC that can reach a sample has happened when the
 sample is made. The C++ side fails the run if an LDAC ever reaches a sample
 that was already made. Cycles are counted as ``round((t − epoch) / T_dp)`` at
 the rising edge of ``dp_clk``.
+
+The path of a step through the sequencer takes a different number of cycles
+for each kind of step, so the port alone cannot tell a step that acts a slot
+late from a step with a longer path. The testbench therefore also reads the
+sequencer's ``act_slot`` at each ``update_issue``.
 
 Checks
 ~~~~~~
@@ -241,9 +252,10 @@ Checks
        checker above
    * - issue port (``dp_update_valid`` and ``dp_update_ready`` of the
        restore domain)
-     - a code set or limit that differs from the model's, in order, or a
-       cycle off the held offset ``d``; a set that only one side issued by
-       the end of the run, with 256 slots of grace for the model's last sets
+     - a code set or limit that differs from the model's, in order, a set
+       from a step at another slot than the model's, or a set outside the
+       cycles of the table above; a set that only one side issued by the end
+       of the run, with 256 slots of grace for the model's last sets
    * - returned codes (``dp_return_valid``)
      - codes other than those the model holds for the DAC
    * - DAC frames and LDAC
@@ -251,7 +263,10 @@ Checks
        channel, step limit), and codes after LDAC other than the model's next
        expected update: the issued set clamped by its step limit against the
        codes last written, or one ramp step of a restore towards the last good
-       codes. An expected update that never reaches the pins fails at the end.
+       codes. An expected update that has not reached the pins at the end
+       fails, unless it was issued in the last 1,280 slots, which cover the
+       guard of an eight-code update (1,208 slots, Analog tap controller
+       section, Clean windows).
    * - suppression (``closed_loop_full`` only)
      - analog stage under 25 dB in any interval later than 20 ms after the
        cold start, digital stage under 20 dB in any interval from 20 ms on, or
@@ -463,7 +478,9 @@ runner prints one line per run and a final ``N passed, M failed``.
      - From ``AUTO`` = 1 for 0.45 ms of analog time (3 ms in the full run),
        every sample, issued code set, returned code set and DAC update
        compared with the lockstep model. Fails while ``BR_MODE`` rejects
-       ``AUTO``.
+       ``AUTO``. With ``+closed_fault=act`` the first issue's act slot is
+       read one slot late, and with ``+closed_fault=late`` its port cycle
+       97 cycles late, and the run must fail on the issue check.
      - requirement (closed loop matches the model)
      - A, B
    * - ``closed_loop_standin``
@@ -531,7 +548,7 @@ runner prints one line per run and a final ``N passed, M failed``.
 ``make closed-loop-short`` runs only the closed-loop CI tests and
 ``make closed-loop-check`` the lockstep model against ``Loop``.
 ``tb-top-short`` runs every CI test above once (seed 1, 2 to 3 multiframes of
-traffic after bring-up), two runs at a time. ``tb-top-full`` runs every test
+traffic after bring-up), eight runs at a time. ``tb-top-full`` runs every test
 in both variants with seeds 1, 2 and 3 and 6 to 40 multiframes of traffic,
 three runs at a time.
 
@@ -543,8 +560,10 @@ Results
 -------
 
 ``make tb-top-short`` (seed 1) on the RTL of this revision passes every run,
-44 of 44 with the self-test, the checker canary and the three closed-loop
-canaries, in A and B, in the CI run that the README names.
+46 of 46 with the self-test, the checker canary and the three closed-loop
+canaries, in A and B. The figures below come from the same runs made three at
+a time with ``python3 tb/top/run_tests.py --mode short --jobs 3``, which took
+612 s.
 
 The full run (``make tb-top-full``) was last run before the capture path and
 the restore domain were in the top level, and ``sysref_period_4`` and
@@ -552,10 +571,13 @@ the restore domain were in the top level, and ``sysref_period_4`` and
 ``restore_lost_reference`` and ``step_limit_lowered`` fail on purpose, as
 the test plan says.
 
-The closed-loop runs below were made with seed 1 on the RTL of the tap
-controller's integration into the top level, with ``AUTO`` in ``BR_MODE``,
-one run at a time beside other work on the machine. ``closed-loop-check``
-passes on the model of the same tree and on the model of the last commit.
+The closed-loop runs below were made with seed 1 on the RTL and models of this
+revision. The short runs are those of ``make tb-top-short``. You make the
+longer ones and the planted issue faults with
+``build/tb_top/<variant>/Vtb +test=<test> +seed=1 +closed_run_us=<length>
++skew_max_centi_ui=250 +drift_ppm=40`` and the fault's plusarg, up to three
+runs at a time beside other work on the machine. ``closed-loop-check``
+passes on the models of the same tree.
 
 .. list-table::
    :header-rows: 1
@@ -566,45 +588,67 @@ passes on the model of the same tree and on the model of the last commit.
      - Result
    * - ``closed_loop_harness``
      - A, B
-     - 55 s, 43 s
+     - 18 s, 15 s
      - pass, every sample exact, the analog copies equal, DAC pins idle
    * - ``closed_canary_code``
      - A
-     - 40 s
-     - planted code caught, first wrong sample 1 µs after the LDAC
+     - 17 s
+     - planted code caught
    * - ``closed_canary_sample``
      - B
-     - 41 s
-     - planted sample caught, one wrong output word
+     - 13 s
+     - planted sample caught
    * - ``closed_canary_issue``
      - A
-     - 64 s
-     - planted code caught by the issue port check and the DAC update check.
-       A code raised by one was caught at the issue port only, because the
-       DAC master clamped it back to the model's at the step limit.
+     - 41 s
+     - planted code caught by the issue port check and the DAC update check
+   * - ``closed_loop_cold`` (0.45 ms)
+     - A
+     - 55 s
+     - pass, 38,106 exact samples per stream, 4 code sets and 3 canceller
+       loads per branch, issues 25 to 43 cycles after the start of their
+       act slots
+   * - ``closed_loop_cold`` (0.45 ms)
+     - B
+     - 53 s
+     - pass, 36,058 exact samples per stream, 10 code sets and 3 canceller
+       loads, issues 25 to 43 cycles after the start of their act slots
+   * - ``closed_loop_cold`` (0.45 ms), ``+closed_fault=act``
+     - A
+     - 49 s
+     - fail as it must, on the act slot of the first issue only
+   * - ``closed_loop_cold`` (0.45 ms), ``+closed_fault=late``
+     - A
+     - 53 s
+     - fail as it must, on the issue 124 cycles after the start of its act
+       slot only
+   * - ``closed_loop_cold`` (3 ms)
+     - A
+     - 219 s
+     - pass, 191,706 exact samples per stream, 32 and 59 code sets, branch 0
+       in the ramp and branch 1 tracking at the end, issues 17 to 60 cycles
+       after the start of their act slots, one update of DAC 1 still on its
+       bus at the end
+   * - ``closed_loop_cold`` (3 ms)
+     - B
+     - 209 s
+     - pass, 189,658 exact samples per stream, 77 code sets, tracking at the
+       end, issues 17 to 60 cycles after the start of their act slots
    * - ``closed_loop_standin`` (1.5 ms)
      - A
-     - 284 s
+     - 122 s
      - pass, 19 and 21 LDAC pulses, every update as the model expects,
        issue offset 401 cycles throughout
    * - ``closed_loop_standin`` (1.5 ms)
      - B
-     - 254 s
+     - 115 s
      - fail on the stand-in's own lateness check: in the ramp the good
        entry and the code update of one slot start 2 cycles apart, 9 times.
        Otherwise 34 LDAC pulses, every update as the model expects, the
        analog copies equal.
-   * - ``closed_loop_cold`` (0.45 ms)
-     - A
-     - 137 s
-     - fail, first difference at word 19457
-   * - ``closed_loop_cold`` (0.45 ms)
-     - B
-     - 118 s
-     - fail, first difference at word 15360 (second sample)
-   * - ``closed-loop-check`` (4 ms and 2 ms)
+   * - ``closed-loop-check`` (4 ms)
      - A, B
-     - 26 s
+     - 14 s
      - pass, every DAC write and interval equal to ``Loop``, dropped
        message caught
    * - ``closed_loop_full``
@@ -613,15 +657,16 @@ passes on the model of the same tree and on the model of the last commit.
      - about 70 min per variant expected at 6 µs of simulated time per
        second
 
-In ``closed_loop_cold`` the RTL and the model agree through the returned codes
-(RTL return in cycle 29235 in A, taken at slot 14601). The model then loads the
-pre-canceller at the multiframe boundary of slot 19456 (A) and 15360 (B), and
-the RTL one multiframe later. Every code set that the RTL issues equals the
-model's, and every DAC update at the pins equals the model's expectation, but
-each set reaches the issue port 1,067 cycles after the model's slot, where the
-offset of a controller that keeps the model's schedule would be a few cycles.
-Both the canceller load and the first issue thus trail the model by about one
-multiframe. The cause was not looked for here.
+In ``closed_loop_cold`` the RTL and the lockstep model agree on every output
+sample, code set, returned code set and DAC update, through the response
+measurement in the short run and into the ramp and tracking in the 3 ms run.
+Every issued set comes from a sequencer step at the model's act slot. Its
+delay to the port depends on the step's path, for example 17 cycles for the
+step that ends the measurement with the first ramp move, 25 for a move alone,
+27 for a move after a pre-canceller load and 43 for a move after a measurement
+step's residual sum. The canceller's loads apply from slot
+``512j + 1`` and the bypass at the end of the measurement from the second slot
+after its step, in A and in B.
 
 The two tests judged at the pins were run with seed 1, up to three runs at a
 time beside other work on the machine. Times are counted from the commit of
@@ -702,11 +747,10 @@ Limits of the testbench
   joining code in the model must be made in ``tb/top/tb_closed_loop.cpp`` as
   well, and ``make closed-loop-check`` fails until it is.
 * The slot at which a restore-domain handshake reaches the model's
-  controller and the offset ``d`` of the issue port are the testbench's
-  choice, not yet fixed by the Analog tap controller section. The first issue
-  sets ``d`` for the run. The step limit is taken as acknowledged at the
-  ``dp_update_done`` of the update that carried it, where the model's restore
-  domain acknowledges at once.
+  controller is the testbench's choice, not fixed by the Analog tap controller
+  section, which bounds only the issue port. The step limit is taken as
+  acknowledged at the ``dp_update_done`` of the update that carried it, where
+  the model's restore domain acknowledges at once.
 * In B a handshake reaches the model only at an even sample, where ``Loop``
   may deliver it at an odd one.
 * The DAC update check pairs each LDAC with the model's next update. A DAC
@@ -715,6 +759,10 @@ Limits of the testbench
 * Under ``AUTO`` the lockstep model does not yet follow a reset of the dp
   domain or a host setting write, so ``restore_lost_reference`` and
   ``step_limit_lowered`` have no closed-loop form yet.
+* At a supervisor trigger the lockstep model bypasses the canceller from the
+  sample after the detect decision, as ``Loop`` does. The RTL's bypass goes
+  through the decision's own cycles and the sequencer and lands some slots
+  later, and no closed-loop test compares a trigger yet.
 * The stand-in makes its transfers 400 cycles after their slots, so its loop
   is the model's loop with a slower restore domain, not the loop of
   ``Loop``.

@@ -39,8 +39,7 @@ TESTS = [
     ("restore_lost_reference", "", [], []),
     ("step_limit_lowered", "", [], []),
     ("closed_loop_harness", "AB", ["+run_mf=6"], ["+run_mf=40"]),
-    # Listed miss: issue timing in A and the canceller load point in B differ from the model
-    ("closed_loop_cold", "", ["+closed_run_us=450"], ["+closed_run_us=3000"]),
+    ("closed_loop_cold", "AB", ["+closed_run_us=450"], ["+closed_run_us=3000"]),
     ("closed_loop_standin", "", [], ["+closed_run_us=1500"]),
     ("auto_cold_cut_lost_reference", "AB", ["+closed_run_us=4500", "+timeout_us=5500"],
      ["+pins_goal=converged", "+closed_run_us=20000", "+timeout_us=22000"]),

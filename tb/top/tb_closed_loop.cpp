@@ -77,6 +77,7 @@ struct Expectation {
     Codes target{};
     int limit = 256;
     bool restore = false;
+    int64_t slot = 0;     // model slot of the issue or the trigger
 };
 
 struct Branch {
@@ -126,7 +127,15 @@ struct Issue {
     int64_t at = 0;       // model slot, or RTL cycle
     Codes codes{};
     int limit = 0;
+    int64_t act = -1;     // act slot of the RTL step that issued the codes, -1 for the stand-in
 };
+
+// An RTL step's actions leave the sequencer after its own path, which differs from step to step,
+// so an issue may reach the port up to 48 slots after the start of its act slot.
+constexpr int64_t kIssueLagCycles = 96;
+
+// The sequencer's slot count equals the model's modulo the multiframe count's range
+constexpr int64_t kSlotRange = int64_t(1) << 25;
 
 // One branch of the bit-exact controller model, run in lockstep with the RTL's slots
 struct Controller {
@@ -158,6 +167,7 @@ struct Controller {
     bool estimator_armed = true;
     std::array<int, 2> stale_run{};
     bool load_pending = false;
+    bool bypass_pending = false;
     bool load_adapt = true;
     bool estimator_on_output = false;
     txlc::CoefficientSet load{};
@@ -195,6 +205,8 @@ struct Bench {
     txlc::Settings host;
     bool issue_offset_known = false;
     int64_t issue_offset = 0;
+    int64_t issue_lag_min = -1;
+    int64_t issue_lag_max = -1;
     int64_t event_latency = 1;
 
     // With the stand-in, the model's requests drive the restore domain's ports in place of a
@@ -344,7 +356,25 @@ void match_issues(int b)
             error(branch_text(b) + "issued codes " + codes_text(rtl.codes) + " limit " + std::to_string(rtl.limit) +
                   ", the model issued " + codes_text(model.codes) + " limit " + std::to_string(model.limit));
         const int64_t offset = rtl.at - slot_cycle(model.at);
-        if (!bench.issue_offset_known) {
+        if (rtl.act >= 0) {
+            if ((rtl.act - model.at) % kSlotRange != 0)
+                error(branch_text(b) + "codes issued at dp_clk cycle " + std::to_string(rtl.at) + " by a step at slot " +
+                      std::to_string(rtl.act % kSlotRange) + ", the model acted at slot " + std::to_string(model.at));
+            if (offset < 0 || offset > kIssueLagCycles)
+                error(branch_text(b) + "issue at dp_clk cycle " + std::to_string(rtl.at) + " is " +
+                      std::to_string(offset) + " cycles after the start of act slot " + std::to_string(model.at) +
+                      ", 0 to " + std::to_string(kIssueLagCycles) + " allowed");
+            if (bench.issue_lag_max < 0 || offset > bench.issue_lag_max || offset < bench.issue_lag_min) {
+                note(branch_text(b) + "issue at dp_clk cycle " + std::to_string(rtl.at) + " for act slot " +
+                     std::to_string(model.at) + ", " + std::to_string(offset) + " cycles after its start, " +
+                     (bench.issue_lag_max < 0 ? "the first" : offset < bench.issue_lag_min ? "the earliest so far"
+                                                                                           : "the latest so far"));
+                if (bench.issue_lag_max < 0)
+                    bench.issue_lag_min = offset;
+                bench.issue_lag_max = std::max(bench.issue_lag_max, offset);
+                bench.issue_lag_min = std::min(bench.issue_lag_min, offset);
+            }
+        } else if (!bench.issue_offset_known) {
             bench.issue_offset_known = true;
             bench.issue_offset = offset;
             note(branch_text(b) + "first issue at dp_clk cycle " + std::to_string(rtl.at) + ", model slot " +
@@ -395,7 +425,7 @@ void apply_actions(int b, Controller& unit, const Actions& actions, uint64_t n)
             {RequestKind::Restore, int64_t(slot), Codes{}, actions.trigger == txlc::Trigger::LostReference ? 0 : 1});
     if (actions.issue) {
         unit.model_issues.push_back({int64_t(slot), actions.codes, unit.limit_carried});
-        branch.expected.push_back({actions.codes, unit.limit_carried, false});
+        branch.expected.push_back({actions.codes, unit.limit_carried, false, int64_t(slot)});
         unit.issues++;
         match_issues(b);
     }
@@ -409,15 +439,15 @@ void apply_actions(int b, Controller& unit, const Actions& actions, uint64_t n)
         unit.load = actions.coefficients;
     }
     if (actions.bypass) {
-        canceller.set_active(false);
+        unit.bypass_pending = true;
         unit.load_pending = false;
-        unit.estimator_on_output = false;
     }
     if (actions.trigger != txlc::Trigger::None) {
         canceller.set_active(false);
         unit.load_pending = false;
+        unit.bypass_pending = false;
         unit.estimator_on_output = false;
-        branch.expected.push_back({unit.good, unit.limit_carried, true});
+        branch.expected.push_back({unit.good, unit.limit_carried, true, int64_t(slot)});
         unit.triggers++;
         note(branch_text(b) + trigger_text(actions.trigger) + " at slot " + std::to_string(slot) +
              ", restore requested");
@@ -472,6 +502,27 @@ void deliver_events(int b, Controller& unit, uint64_t slot)
     }
 }
 
+// Bypass or load the canceller after the last sample of a slot
+void apply_commands(Controller& unit, txlc::Canceller& canceller, uint64_t slot)
+{
+    if (unit.bypass_pending) {
+        canceller.set_active(false);
+        unit.estimator_on_output = false;
+        unit.bypass_pending = false;
+    }
+    if (!unit.load_pending || slot % txlc::kMultiframeWords != 0)
+        return;
+    CSample load[txlc::kTaps];
+    for (int k = 0; k < txlc::kTaps; ++k)
+        load[k] = unit.load[k];
+    canceller.load_coefficients(load);
+    canceller.set_active(true);
+    canceller.set_adapt(unit.load_adapt);
+    unit.load_pending = false;
+    unit.estimator_on_output = !unit.load_adapt;
+    unit.loads++;
+}
+
 // One sample of a branch's estimator and controller, in the order of the closed-loop model
 void controller_sample(int b, uint64_t n, CSample x, bool x_stale, CSample d, bool d_stale, bool reference_stale,
                        CSample o)
@@ -509,6 +560,11 @@ void controller_sample(int b, uint64_t n, CSample x, bool x_stale, CSample d, bo
         take_snapshot_sums(unit, pending);
         unit.pending.push_back(pending);
     }
+
+    // Apply the canceller commands of earlier slots after the last sample of a slot, as Loop does
+    if (n % per_slot == uint64_t(per_slot - 1))
+        apply_commands(unit, canceller, slot);
+
     for (Controller::Pending& pending : unit.pending) {
         if (pending.detected || pending.detect > n)
             continue;
@@ -531,18 +587,6 @@ void controller_sample(int b, uint64_t n, CSample x, bool x_stale, CSample d, bo
                       unit.controller.on_window(pending.sums, pending.solution, pending.window_start_slot, slot), n);
     }
 
-    // Canceller leaves bypass at a multiframe boundary
-    if (unit.load_pending && n % (uint64_t(txlc::kMultiframeWords) * per_slot) == 0) {
-        CSample load[txlc::kTaps];
-        for (int k = 0; k < txlc::kTaps; ++k)
-            load[k] = unit.load[k];
-        canceller.load_coefficients(load);
-        canceller.set_active(true);
-        canceller.set_adapt(unit.load_adapt);
-        unit.load_pending = false;
-        unit.estimator_on_output = !unit.load_adapt;
-        unit.loads++;
-    }
     start_snapshot(unit, slot);
 }
 
@@ -555,6 +599,7 @@ void start_controller(int b)
     unit.estimator.reset();
     unit.estimator_armed = false;
     unit.load_pending = false;
+    unit.bypass_pending = false;
     unit.estimator_on_output = false;
     unit.stale_run = {};
     unit.good.fill(analog::kIdleCode);
@@ -714,8 +759,8 @@ int txlc_cl_plant_ldac(int dac, double t_ps, const int* codes)
     return 0;
 }
 
-// Expected updates that never reached the pins
-int txlc_cl_outstanding(int dac)
+// Expected updates from before a slot that never reached the pins
+int txlc_cl_outstanding(int dac, long long before_slot)
 {
     if (dac < 0 || dac >= int(bench.branches.size()))
         return 0;
@@ -724,7 +769,7 @@ int txlc_cl_outstanding(int dac)
     Codes written = branch.written;
     for (const Expectation& next : branch.expected) {
         const Codes step = clamp_codes(next.target, written, next.limit);
-        if (step != written)
+        if (step != written && next.slot < before_slot)
             ++count;
         written = step;
     }
@@ -893,12 +938,12 @@ int txlc_cl_host_settings(int step_limit, int window_log2, int good_margin, int 
 }
 
 // Handshakes probed at the restore domain's dp_clk ports, with their cycle from the SYSREF epoch
-int txlc_cl_rtl_issue(int branch, long long cycle, const int* codes, int limit)
+int txlc_cl_rtl_issue(int branch, long long cycle, long long act_slot, const int* codes, int limit)
 {
     if (branch < 0 || branch >= int(bench.controllers.size()))
         return -1;
     Controller& unit = *bench.controllers[branch];
-    unit.rtl_issues.push_back({cycle, codes_of(codes), limit});
+    unit.rtl_issues.push_back({cycle, codes_of(codes), limit, bench.standin ? -1 : act_slot});
     unit.rtl_limits.push_back(limit);
     match_issues(branch);
     return 0;

@@ -165,19 +165,48 @@
     return longint'($floor(($realtime - epoch0) / T_DP + 0.5));
   endfunction
 
+  // Act slot of the step that issued each branch's newest codes, from the sequencer, -1 before any
+  // The port alone cannot tell a step that acts a slot off from a step with a longer path.
+  longint issue_act [2] = '{-1, -1};
+
+  for (genvar b = 0; b < 2; b++) begin : closed_act
+    if (VARIANT == 0 || b == 0) begin : probe
+      always @(posedge dut.dp_clk)
+        if (!dut.dp_rst && dut.branch[b].controlled.controller.sequencer.update_issue)
+          issue_act[b] = longint'(dut.branch[b].controlled.controller.sequencer.act_slot);
+    end
+  end
+
   initial begin
     int codes [8];
     int settings [7];
-    longint k;
+    longint k, act, at;
+    bit issue_planted;
     #1;
+    issue_planted = 1'b0;
     if (closed_source && !closed_pins_only) forever begin
       @(posedge dut.dp_clk);
       if (dut.dp_rst) continue;
       k = dp_cycle_now();
       for (int b = 0; b < 2; b++) begin
         if (dut.restore.dp_update_valid[b] && dut.restore.dp_update_ready[b]) begin
+          act = issue_act[b];
+          at = k;
           for (int j = 0; j < 8; j++) codes[j] = int'(dut.restore.dp_update_codes[b][j]);
-          if (b < txlc_cl_branches()) void'(txlc_cl_rtl_issue(b, k, codes, int'(dut.restore.dp_update_limit[b])));
+
+          // Plant a step one slot late, or an issue 97 cycles late, on the first issue of branch 0
+          if (b == 0 && !issue_planted && (closed_fault == "act" || closed_fault == "late")) begin
+            issue_planted = 1'b1;
+            if (closed_fault == "act") begin
+              act++;
+              note("first issue of branch 0 moved one act slot later on purpose");
+            end else begin
+              at += 97;
+              note("first issue of branch 0 moved 97 cycles later on purpose");
+            end
+          end
+          if (b < txlc_cl_branches())
+            void'(txlc_cl_rtl_issue(b, at, act, codes, int'(dut.restore.dp_update_limit[b])));
           else fail($sformatf("closed loop: DAC %0d takes an issued update, but has no tap controller in B", b));
         end
         if (b >= txlc_cl_branches()) continue;
@@ -222,7 +251,7 @@
           void'(txlc_cl_plant_ldac(0, $realtime, codes));
           note("code 0x8400 on DAC 0 channel 0 applied to the analog path on purpose, not at the pins");
         end
-        "issue": ;
+        "issue", "act", "late": ;
         "sample": begin
           link0.corrupt_slot = link0.slot_now + 16;
           note($sformatf("received sample of link 0 slot %0d to be corrupted on purpose", link0.slot_now + 16));
@@ -295,10 +324,14 @@
       if (rtl_left != 0) fail($sformatf("closed loop: branch %0d issued %0d code sets that the model did not", b, rtl_left));
       if (model_left != 0) fail($sformatf("closed loop: the model issued %0d code sets on branch %0d that the RTL did not", model_left, b));
     end
-    for (int d = 0; d < 2; d++)
-      if (txlc_cl_outstanding(d) != 0)
-        fail($sformatf("closed loop: %0d updates of DAC %0d expected by the model never reached the pins",
-                       txlc_cl_outstanding(d), d));
+    // Allow an update issued in the last 1,280 slots its frames, up to 1,208 slots for eight
+    for (int d = 0; d < 2; d++) begin
+      int left = txlc_cl_outstanding(d, last_w - 1280);
+      int in_flight = txlc_cl_outstanding(d, last_w) - left;
+      if (in_flight != 0) note($sformatf("closed loop: %0d updates of DAC %0d still on its bus at the end", in_flight, d));
+      if (left != 0)
+        fail($sformatf("closed loop: %0d updates of DAC %0d expected by the model never reached the pins", left, d));
+    end
     note($sformatf("closed loop: %0d received samples differ between the pin copy and the model's copy", closed_copy_errors));
     closed_poll();
     note($sformatf("closed loop: %0d errors of the C++ side in all", closed_reported));

@@ -110,8 +110,9 @@ int run(Variant variant, double duration_s)
             int values[8];
             for (int j = 0; j < 8; ++j)
                 values[j] = actions.codes[j];
-            bench.controllers[b]->rtl_issues.push_back({slot_cycle(int64_t(n / bench.per_slot)) + 7,
-                                                        codes_of(values), bench.controllers[b]->limit_carried});
+            const int64_t slot = int64_t(n / bench.per_slot);
+            bench.controllers[b]->rtl_issues.push_back(
+                {slot_cycle(slot) + 7, codes_of(values), bench.controllers[b]->limit_carried, slot});
         }
         if (actions.request_readback)
             domain.request_readback(arrive);

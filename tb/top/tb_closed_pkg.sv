@@ -14,7 +14,7 @@ package tb_closed_pkg;
   import "DPI-C" function int txlc_cl_model_word(input int link, input int group, input longint c);
   import "DPI-C" function int txlc_cl_ldac(input int dac, input real t_ps, input int codes [8]);
   import "DPI-C" function int txlc_cl_plant_ldac(input int dac, input real t_ps, input int codes [8]);
-  import "DPI-C" function int txlc_cl_outstanding(input int dac);
+  import "DPI-C" function int txlc_cl_outstanding(input int dac, input longint before_slot);
   import "DPI-C" function int txlc_cl_output(input int link, input longint c, input int word);
   import "DPI-C" function int txlc_cl_interval(input int branch, input int index, output real end_ms,
                                                output real analog_db, output real total_db, output int samples);
@@ -31,8 +31,8 @@ package tb_closed_pkg;
   import "DPI-C" function int txlc_cl_host_settings(input int step_limit, input int window_log2,
       input int good_margin, input int divergence_margin, input int digital_margin, input int reference_floor,
       input int dither);
-  import "DPI-C" function int txlc_cl_rtl_issue(input int branch, input longint cycle, input int codes [8],
-                                                input int limit);
+  import "DPI-C" function int txlc_cl_rtl_issue(input int branch, input longint cycle, input longint act_slot,
+                                                input int codes [8], input int limit);
   import "DPI-C" function int txlc_cl_rtl_return(input int branch, input longint cycle, input int codes [8],
                                                  input int settings [7]);
   import "DPI-C" function int txlc_cl_rtl_event(input int branch, input int kind, input longint cycle,

@@ -101,6 +101,7 @@ void Loop::fresh_datapath(Branch& branch, uint64_t n)
     branch.canceller->set_mu_shift(options_.mu_shift);
     branch.canceller->set_sample_index(n);
     branch.load_pending = false;
+    branch.bypass_pending = false;
 }
 
 void Loop::observe(Call call, const Branch& branch, uint64_t n) const
@@ -233,18 +234,45 @@ void Loop::apply(Branch& branch, const Actions& actions, double time_s)
         branch.load = actions.coefficients;
     }
     if (actions.bypass) {
-        branch.canceller->set_active(false);
+        branch.bypass_pending = true;
         branch.load_pending = false;
-        branch.estimator_on_output = false;
     }
     if (actions.trigger != Trigger::None) {
         branch.canceller->set_active(false);
         branch.load_pending = false;
+        branch.bypass_pending = false;
         branch.estimator_on_output = false;
         branch.domain.request_restore(arrive);
         branch.triggers[int(actions.trigger)]++;
         branch.trigger_times.push_back(time_s);
         note(branch.index, time_s, std::string("trigger: ") + trigger_name(actions.trigger));
+    }
+}
+
+void Loop::apply_commands(Branch& branch, uint64_t slot, double time_s)
+{
+    if (branch.bypass_pending) {
+        branch.canceller->set_active(false);
+        branch.estimator_on_output = false;
+        branch.bypass_pending = false;
+    }
+    if (!branch.load_pending || slot % kMultiframeWords != 0)
+        return;
+    CSample load[kTaps];
+    for (int k = 0; k < kTaps; ++k)
+        load[k] = branch.load[k];
+    branch.canceller->load_coefficients(load);
+    branch.canceller->set_active(true);
+    branch.canceller->set_adapt(branch.load_adapt);
+    branch.load_pending = false;
+    if (!branch.load_adapt) {
+        branch.estimator_on_output = true;
+        note(branch.index, time_s, "canceller pre-cancels the baseline for the response measurement");
+    } else {
+        branch.estimator_on_output = false;
+        if (branch.active_s < 0)
+            branch.active_s = time_s;
+        note(branch.index, time_s, "canceller active from a fresh snapshot");
     }
 }
 
@@ -391,6 +419,13 @@ void Loop::step_branch(Branch& branch, uint64_t n, double time_s)
         }
         branch.pending.push_back(pending);
     }
+
+    // Apply the canceller commands of earlier slots after the last sample of a slot
+    // A step's command reaches the canceller two slots after the step, as the RTL's command
+    // register and the canceller's early apply place it, and a load waits for slot 512j + 1.
+    if (n % per_slot == uint64_t(per_slot - 1))
+        apply_commands(branch, slot, time_s);
+
     for (Branch::Pending& pending : branch.pending) {
         if (pending.detected || pending.detect > n)
             continue;
@@ -419,26 +454,6 @@ void Loop::step_branch(Branch& branch, uint64_t n, double time_s)
         const Branch::Pending pending = front;
         branch.pending.erase(branch.pending.begin());
         apply(branch, window(branch, n, pending.sums, pending.solution, pending.window_start_slot, slot), time_s);
-    }
-
-    // Canceller leaves bypass at a multiframe boundary
-    if (branch.load_pending && (n % (uint64_t(kMultiframeWords) * per_slot)) == 0) {
-        CSample load[kTaps];
-        for (int k = 0; k < kTaps; ++k)
-            load[k] = branch.load[k];
-        branch.canceller->load_coefficients(load);
-        branch.canceller->set_active(true);
-        branch.canceller->set_adapt(branch.load_adapt);
-        branch.load_pending = false;
-        if (!branch.load_adapt) {
-            branch.estimator_on_output = true;
-            note(branch.index, time_s, "canceller pre-cancels the baseline for the response measurement");
-        } else {
-            branch.estimator_on_output = false;
-            if (branch.active_s < 0)
-                branch.active_s = time_s;
-            note(branch.index, time_s, "canceller active from a fresh snapshot");
-        }
     }
 
     // Start a snapshot that the controller asked for once its codes have settled

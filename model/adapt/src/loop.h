@@ -124,6 +124,7 @@ struct Branch {
     std::array<int, 2> stale_run{};
     uint64_t sample_count = 0;
     bool load_pending = false;
+    bool bypass_pending = false;
     bool load_adapt = true;
     bool estimator_on_output = false;
     CoefficientSet load{};
@@ -167,6 +168,7 @@ public:
 private:
     void step_branch(Branch& branch, uint64_t n, double time_s);
     void apply(Branch& branch, const Actions& actions, double time_s);
+    void apply_commands(Branch& branch, uint64_t slot, double time_s);
     void close_interval(Branch& branch, double time_s);
     void fresh_datapath(Branch& branch, uint64_t n);
     void observe(Call call, const Branch& branch, uint64_t n) const;

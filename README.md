@@ -63,7 +63,9 @@ out-of-context figures from the trees each `runs/ooc` record names, the
 place-and-route figures from the `ADAPT=0` netlists of commit `e66961a` (A
 `330a06d46905`, B `fd454971a4c3`, RTL unchanged through `5a5d42c`) with the
 floorplan of `5a5d42c`, and the closed-loop model figures from model
-sources `a5c9abf901e8be96` (the hash that `make model-runs` prints).
+sources `a5c9abf901e8be96`; the model sources in the tree (`7d8c60af07ada881`, the hash
+that `make model-runs` prints) give the same summary and check lines
+(`runs/model/README.md`).
 
 The RTL now holds every unit of the image: the link shell, both aligners and
 cancellers, the leakage estimators, the analog tap controllers (sequencer, sum
@@ -101,6 +103,7 @@ built complete. `make synth VARIANT=A` builds the complete A.
 | SYSREF status at the pins, A and B | `SYSREF_STATUS` bits 15:8 count only the loads that move a running counter, and an arm clears bit 1; each test failed on the RTL before the fix | `tb-top-short` (sysref_move_count, sysref_arm_clears_loaded, sysref_glitch), `make link-test` |
 | Cold start cut by a lost reference, and the tap status through a reset, at the pins, A and B | after a restore during the cold-start measurement a new measurement and ramp follow, and `TAP_STATE` never reports convergence before eight tracking updates; +0x09 to +0x0F read 0 after a set with `AUTO` 0; each test failed on the RTL before the fix | `tb-top-short` (auto_cold_cut_lost_reference, auto_off_clears_status) |
 | Divergence threshold | saturates in the model and the supervisor, which compares `rho` with the 33-bit sum; checked against the rule in 64-bit arithmetic on about 9,000 windows per variant with a threshold beyond 32 bits | `make tap-supervisor-test`, `make model-adapt-test` |
+| Closed loop at the top level from cold, A and B | under `AUTO` every output sample, issued code set (made at the model's act slot), returned code set and DAC update equals the lockstep model: 38,106 (A) and 36,058 (B) exact samples per stream in the 0.45 ms CI run, 191,706 and 189,658 over 3 ms into the ramp and tracking; issues reach the port 17 to 60 cycles after the start of their act slot, within the 48-slot bound; the planted act-slot and late-issue faults are caught; the lockstep model agrees with `Loop` on every DAC write and interval | `tb-top-short` (closed_loop_cold), `make closed-loop-check`, `doc/spec/verification.rst` |
 | Full-depth capture at the B rate without overrun | 32768 pages (182.1 ms), all 16,777,216 words checked, no SDRAM model error, worst refresh gap 854 cycles; after the page-row fix 3 of the 12 slices were run again and passed | `make capture-full`, `runs/capture/full_depth.md` |
 | SDRAM commands checked against the part | every command at the pins checked against the bank state and the assumed timing in 63 unit runs and in every top-level run | `make capture-test` |
 | Every counterexample trace of the capture models is a test of the RTL | 17 traces replayed, including the six of the pipeline model as built; one of them found a stale page-row compare in the RTL, now fixed; 12 RTL faults caught, each against a passing baseline | `make capture-test-break`, `tb/unit/capture/README.rst` |
@@ -124,8 +127,8 @@ built complete. `make synth VARIANT=A` builds the complete A.
 | Tap controller out of context | the wrapper reaches 75.27 / 79.80 MHz at 21,831 LUT sites against 163.84 MHz after two attempts (the first at 54 to 59 MHz and 28,781 LUT sites); the sequencer's step decisions limit it. The solve engine alone reaches 150.15 to 153.26 MHz after 29 recorded runs (fetch decode, normalize-shift choice, the divider's 78-bit step) |
 | Leakage estimator out of context | A 139.68 / 140.59 / 145.50 MHz and B half 0 140.90 to 153.37 MHz against 163.84 MHz in the final runs, best 154.56 and 156.05 MHz in earlier rounds, after seven rounds; single long routes in a large spread unit limit it (`runs/ooc/estimator/README.md`). A fix of the solve-slot queue head came after the last timing run |
 | Canceller A out of context | 143.70 / 160.90 / 149.19 MHz with the current tools (the unchanged RTL also misses), from the registered load strobe through the load select; the specification's table quotes an older run |
-| Closed loop at the top level | the analog loop runs at the pins under `AUTO`, and in A the RTL matches the lockstep model on every output sample of the short run (38,106 words per stream), but `closed_loop_cold` fails and runs outside CI as a listed miss. In A two code sets reach the issue port 2 and 16 cycles off the first set's timing, which the test holds fixed. In B the model's loop loads the canceller from the odd sample of word 512j while the RTL loads both halves from word 512j+1, so one sample differs at each load. The harness, its three canaries and the check of the lockstep model against the loop run in CI |
-| Full-length closed-loop run (25 ms, A and B) | not run yet (about 70 minutes per variant); `restore_lost_reference` and `step_limit_lowered` still fail because the lockstep model does not yet follow a datapath reset or a host write under `AUTO` |
+| Restore-domain stand-in in B | `closed_loop_standin` (outside CI) fails in B on the stand-in's own lateness check: in the ramp the good entry and the code update of one slot start 2 cycles apart, 9 times in 1.5 ms; every update is as the model expects (`doc/spec/verification.rst`) |
+| Full-length closed-loop run (25 ms, A and B) | not run yet (about 70 minutes per variant); `restore_lost_reference` and `step_limit_lowered` still fail because the lockstep model does not yet follow a datapath reset or a host write under `AUTO`. At a supervisor trigger the lockstep model bypasses the canceller at once while the RTL's bypass lands some slots later, and no closed-loop test compares a trigger yet |
 | Capture path `sdram_clk` out of context | misses 204.8 MHz on every seed after three attempts; after the page-row fix seeds 1 to 6 give 167.56 to 182.58 MHz (`runs/ooc/capture/README.md`) |
 | Complete image placed and routed, release seeds | the complete image of B (81 % of the LUTs) fails placement with the heap placer in the SDRAM core region, also with the region enlarged, and places with the static placer, whose estimate misses `dp_clk` (47.88 MHz), both receive link clocks and `sdram_clk`; no routed figure yet (`runs/pnr/10_complete_B_placement.md`). A does not fit. The signed-off runs are of A and B built with `ADAPT=0` |
 | Digital stage share of 20 dB in every 0.25 ms interval | missed in four branches (power A branch 0 19.44 dB, power B 17.29 dB, long A 17.14 and 16.85 dB) while the total stays above 45 dB; the canceller's own floor in strong uplink and the drift outside a narrowed band limit it (`runs/model/power.md`) |
