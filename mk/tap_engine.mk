@@ -37,7 +37,7 @@ tap-engine-lint:
 	@echo "tap-engine-lint: iverilog -g2012"
 	@iverilog -g2012 -s tap_engine -o $(TAP_ENGINE_OUT)/lint/tap_engine.vvp $(TAP_ENGINE_RTL) \
 	    > $(TAP_ENGINE_OUT)/lint/iverilog.log 2>&1 || { cat $(TAP_ENGINE_OUT)/lint/iverilog.log; exit 1; }
-	@if grep -v 'sorry: constant selects' $(TAP_ENGINE_OUT)/lint/iverilog.log | grep -qiE 'warning|sorry|error'; then \
+	@if grep -qiE 'warning|sorry|error' $(TAP_ENGINE_OUT)/lint/iverilog.log; then \
 	    cat $(TAP_ENGINE_OUT)/lint/iverilog.log; echo "tap-engine-lint: iverilog FAILED"; exit 1; fi
 	@echo "tap-engine-lint: read_slang"
 	@yosys -q -p "read_slang $(TAP_ENGINE_CELLS) $(TAP_ENGINE_RTL) --top tap_engine; hierarchy -check -top tap_engine"

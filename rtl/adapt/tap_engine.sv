@@ -292,17 +292,21 @@ module tap_engine (
 
   // Stage 2: pick the limbs
   op_t                op2;
-  logic [63:0]        word_b;
+  logic [1:0]         b_source;
+  logic [63:0]        word_b, b_immediate;
   logic signed [35:0] operand_a, operand_b;
 
-  assign op2 = stage_op[1];
+  // Take the fields out of the struct here, because Icarus cannot follow a field select in an always_comb
+  assign op2         = stage_op[1];
+  assign b_source    = op2.b_src;
+  assign b_immediate = 64'(signed'(op2.b_addr));
 
   always_comb begin
-    case (op2.b_src)
+    case (b_source)
       SRC_DM:       word_b = word_b_dm;
       SRC_SUMS:     word_b = sums_rd_data;
       SRC_QUOTIENT: word_b = quotient_word;
-      default:      word_b = 64'(signed'(op2.b_addr));
+      default:      word_b = b_immediate;
     endcase
   end
 
@@ -360,15 +364,17 @@ module tap_engine (
 
   // Stage 7: place the product or the whole word, and form its complement for a subtraction
   op_t                 op6;
+  logic [1:0]          placement;
   logic signed [127:0] source, placed;
   logic [127:0]        addend;
   logic                addend_carry;
 
-  assign op6    = stage_op[5];
-  assign source = op6.b_limb == LIMB_WORD && op6.b_src != SRC_IMM ? 128'(signed'(word_delay[3])) : 128'(product);
+  assign op6       = stage_op[5];
+  assign placement = op6.pshift;
+  assign source    = op6.b_limb == LIMB_WORD && op6.b_src != SRC_IMM ? 128'(signed'(word_delay[3])) : 128'(product);
 
   always_comb begin
-    case (op6.pshift)
+    case (placement)
       2'd0:    placed = source;
       2'd1:    placed = source <<< 1;
       2'd2:    placed = source <<< 35;
@@ -597,12 +603,16 @@ module tap_engine (
 
   // Stage 17: every post-op but the normalize shift, and the first half of its priority encoder
   logic [63:0] simple, length_source;
+  logic [3:0]  post16;
+  logic        value_bit0;
   logic        finalize16;
 
   assign finalize16  = stage_valid[15] && op16.fin;
+  assign post16      = fin16.post;
+  assign value_bit0  = value[0];
 
   always_comb begin
-    case (fin16.post)
+    case (post16)
       POST_MAX1:     simple = above_one ? value : 64'sd1;
       POST_MXOUT:    simple = max_register;
       POST_NEGCLAMP: simple = above_clamp ? -64'sd65535 : (below_clamp ? 64'sd65535 : 64'(signed'(negated)));
@@ -610,7 +620,7 @@ module tap_engine (
       POST_LT0:      simple = 64'(negative);
       POST_GE0:      simple = 64'(!negative);
       POST_SIGN:     simple = negative ? -64'sd1 : 64'sd1;
-      POST_BIT0:     simple = 64'(value[0]);
+      POST_BIT0:     simple = 64'(value_bit0);
       default:       simple = value;
     endcase
   end
@@ -733,14 +743,16 @@ module tap_engine (
   assign engine_wdata = result_wide[63:0];
 
   // Stage 19: pick the normalize shift into the shift registers
-  shift_t normalized;
+  shift_t normalized, nonpositive_shift;
+
+  assign nonpositive_shift = shift_of(7'sd1 - 7'sd30);
 
   always_comb begin
     shift_t picked;
     picked = '0;
     for (int g = 0; g < 16; g++)
       picked = picked | (top_onehot[g] ? group_shift[g] : '0);
-    normalized = nonpositive17 ? shift_of(7'sd1 - 7'sd30) : picked;
+    normalized = nonpositive17 ? nonpositive_shift : picked;
   end
 
   always_ff @(posedge dp_clk) begin
@@ -776,13 +788,11 @@ module tap_engine (
   // Copies of the remainder's sign, each for a quarter of the adder's inputs
   (* keep *) logic [3:0] remainder_negative;
 
-  always_comb begin
-    next_remainder = {remainder, low_bits[63]} + 78'(!remainder_negative[0]) +
-                     {remainder_negative[3] ? divisor_add[77:60] : divisor_subtract[77:60],
-                      remainder_negative[2] ? divisor_add[59:40] : divisor_subtract[59:40],
-                      remainder_negative[1] ? divisor_add[39:20] : divisor_subtract[39:20],
-                      remainder_negative[0] ? divisor_add[19:0] : divisor_subtract[19:0]};
-  end
+  assign next_remainder = {remainder, low_bits[63]} + 78'(!remainder_negative[0]) +
+                          {remainder_negative[3] ? divisor_add[77:60] : divisor_subtract[77:60],
+                           remainder_negative[2] ? divisor_add[59:40] : divisor_subtract[59:40],
+                           remainder_negative[1] ? divisor_add[39:20] : divisor_subtract[39:20],
+                           remainder_negative[0] ? divisor_add[19:0] : divisor_subtract[19:0]};
 
   always_ff @(posedge dp_clk) begin
     if (result_divide == DIVIDE_LATCH_D) latch_d <= result_wide[75:0];

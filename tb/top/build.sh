@@ -26,6 +26,11 @@ flags=(--binary --timing --timescale 1ps/1ps -Wno-fatal -Wno-lint -Wno-style -Wn
        -Itb/top -Irtl/dsp -CFLAGS -O1 -CFLAGS -std=c++17
        -CFLAGS "-I$(realpath model/analog/include) -I$(realpath model/bitexact/include) -I$(realpath model/adapt/include)"
        --x-assign fast --x-initial fast)
+
+# Add line coverage when asked
+if [ "${TB_TOP_COVERAGE:-0}" = 1 ]; then
+    flags+=(--coverage-line)
+fi
 case "$variant" in
     A|B)
         value=0; [ "$variant" = B ] && value=1

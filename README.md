@@ -50,6 +50,8 @@ independent, and ends with a line `N passed, M failed`.
 | `make tb-top-full` | the top-level testbench, three seeds and longer traffic (outside CI) |
 | `make closed-loop-full` | the closed loop at the pins from cold for 26 ms, A and B (outside CI) |
 | `make pnr-both`, `flow/pnr.sh V SEED heap` | full-device place and route (outside CI) |
+| `make coverage` | line coverage of the RTL by the short top-level list, A and B, against 90 % (outside CI, about 8 minutes on eight cores) |
+| `make netlist-smoke`, `make netlist-smoke-break` | the synthesized `ADAPT=0` netlist beside the RTL, compared at the pins (`NETLIST_VARIANT=A` or `B`), and the same with one LUT inverted (outside CI, about 5 minutes) |
 | `make ooc UNIT=...`, `make dsp-ooc`, `make capture-ooc`, `make estimator-ooc`, `make restore-ooc` | out-of-context timing of one unit |
 
 Build outputs go to `build/`, which you can make a link to a cache folder.
@@ -116,6 +118,8 @@ built complete. `make synth VARIANT=A` builds the complete A.
 | Planted bugs caught | 6 live rows (one in the constraints) all caught, one row shown equivalent | `tests/mutants/table.tsv` |
 | Both variants placed and routed on the full device, built with `ADAPT=0` | the committed seed 1 and seeds 3 and 4 of A and all four seeds of B meet every clock with no hold violation: A `dp_clk` 140.73, 139.16 and 143.14 MHz, B `dp_clk` 142.11, 147.08, 147.56 and 134.93 MHz, `sdram_clk` 170.85 MHz or more, the receive link clocks 127.91 MHz or more; A seed 2 did not finish routing | `runs/pnr/13_reset_copies_receive_regions.md` |
 | Clock crossings bounded in the routed delays | every register-to-register crossing listed and within its bound on every routed seed of A and B (4,301 and 2,660 register pairs); the SDRAM side's reset releases take 1.41 to 1.87 ns against 6.21 ns, from local copies of `dp_rst` and `ctrl_rst`; the divider phase sample of CLKOS2 within its bound on every run with the clock cells' delay assumed (Open); seven planted faults fail the check on A seed 1 of these runs and on B seed 1 of the previous record | `make crossing-check`, `make crossing-check-faults`, `runs/pnr/12_fixes_four_seeds.md`, `runs/pnr/13_reset_copies_receive_regions.md` |
+| Testbench covers 90 % of the RTL's lines | 94.3 % of 12,271 lines in the 41 short runs of A and B; 89.0 % without the two generated program ROMs, which count one line per word (Open) | `make coverage`, `runs/coverage/short_list.md` |
+| Smoke test passes on the synthesized netlist | A and B built with `ADAPT=0` (the netlists of the place-and-route runs) beside the RTL for 220 µs through training, a register read, a commit and four multiframes: no pin difference, 2,048 words at the front end; one inverted LUT is caught | `make netlist-smoke`, `make netlist-smoke-break`, `runs/netlist/smoke.md` |
 | CI within about 20 minutes | 790 s for the CI run of `5a5d42c` on a clean clone, with the top-level testbench built in 81 s per variant and its 44 short runs in 261 s | `make ci` |
 | Earlier full-die misses fixed at their cause | the canceller's load strobe registered a cycle ahead (B seed 2 from 108.52 to 139.94 MHz), the SDRAM controller core and the pin module's logic kept in one region (B seed 2 from 153.02 to 163.00 MHz) | `runs/pnr/06_load_strobe_hold.md`, `runs/pnr/09_pin_logic_region.md` |
 
@@ -124,7 +128,7 @@ built complete. `make synth VARIANT=A` builds the complete A.
 | Item | State |
 | --- | --- |
 | A with every unit does not fit the device | A with every unit packs to 109,257 of the device's 83,640 LUTs (131 %) and 83,797 of 83,640 flip-flops, while B packs to 68,426 LUTs (81 %) (`runs/units.md`). Two tap controllers take about 21,800 LUT sites each and two estimators about 18,000 each, against estimates of 4,200 and 6,500. CI therefore packs A with `ADAPT=0`. The next step is a sequencer built as one register file behind one arithmetic unit, run as a microprogram (`runs/ooc/tap_controller/README.md`) |
-| Tap controller out of context | the wrapper reaches 75.27 / 79.80 MHz at 21,831 LUT sites against 163.84 MHz after two attempts (the first at 54 to 59 MHz and 28,781 LUT sites); the sequencer's step decisions limit it. The solve engine alone reaches 150.15 to 153.26 MHz after 29 recorded runs (fetch decode, normalize-shift choice, the divider's 78-bit step) |
+| Tap controller out of context | the wrapper reaches 75.27 / 79.80 MHz at 21,831 LUT sites against 163.84 MHz after two attempts (the first at 54 to 59 MHz and 28,781 LUT sites); the sequencer's step decisions limit it. The solve engine alone reached 150.15 to 153.26 MHz after 29 recorded runs (fetch decode, normalize-shift choice, the divider's 78-bit step), and 141.28, 158.53 and 149.16 MHz after its rewrite for Icarus, which keeps the logic (`runs/ooc/tap_engine/README.md`) |
 | Leakage estimator out of context | A 139.68 / 140.59 / 145.50 MHz and B half 0 140.90 to 153.37 MHz against 163.84 MHz in the final runs, best 154.56 and 156.05 MHz in earlier rounds, after seven rounds; single long routes in a large spread unit limit it (`runs/ooc/estimator/README.md`). A fix of the solve-slot queue head came after the last timing run |
 | Canceller A out of context | 143.70 / 160.90 / 149.19 MHz with the current tools (the unchanged RTL also misses), from the registered load strobe through the load select; the specification's table quotes an older run |
 | Restore-domain stand-in in B | `closed_loop_standin` (outside CI) fails in B on the stand-in's own lateness check: in the ramp the good entry and the code update of one slot start 2 cycles apart, 9 times in 1.5 ms; every update is as the model expects (`doc/spec/verification.rst`) |
@@ -138,7 +142,7 @@ built complete. `make synth VARIANT=A` builds the complete A.
 | Routability of A | A seed 2 did not finish routing with the receive regions (25,967 arcs left after 4,325 s) nor without them; the heap placer still leaves rows 60 to 94 empty outside the receive regions (`runs/pnr/13_reset_copies_receive_regions.md`) |
 | SYSREF pin budget | open: the assumed window (setup 3 ns, hold 1 ns against `ref_clk`) leaves the `dp_clk` edge −1.76 to +1.62 ns at the I/O register, and the routed parts already place it at +1.18 to +1.23 ns before ECLKSYNCB, CLKDIVF, DCCA, the global spine and the PLL's phase offset, for which nextpnr and the Trellis timing data have no figure (at most 0.39 ns would fit). `link_sysref` samples every `dp_clk` edge, so the board's SYSREF timing decides the load edge (Clock and reset plan, SYSREF budget; `runs/pnr/11_phase_sample_sysref.md`) |
 | Divider phase sample bound | the crossing check bounds the CLKOS2 route against the `dp_clk` clock route, but nextpnr has no delay for ECLKSYNCB, CLKDIVF, DCCA and the fixed connections of the global network, and the check assumes their sum at 0 to 2.00 ns, a figure that no datasheet gives and that must be confirmed against the vendor's timing model |
-| Release checks | line coverage and the smoke test on the synthesized netlist are not done. `make test-clocking` runs the whole top level in Icarus and checks for no unknown control output after reset, only on the pins it lists. `make tap-controller-lint` fails on Icarus "sorry: constant selects" notes in the solve engine, which `make lint` filters |
+| Release checks | line coverage is 89.0 % without the generated program ROMs, and the tap sequencer, sums, supervisor and history are reached only up to the cold-start ramp (`runs/coverage/short_list.md`); the netlist smoke test has not run on the complete B, and it compares neither `sdram_dq` nor a capture; `make test-clocking` checks for no unknown control output after reset only on the pins it lists; Icarus still gives "sorry: constant selects" notes in `ctrl_regs.sv`, which `make lint` filters |
 
 Every assumed external figure (radio reference 30.72 MHz, SYSREF period,
 oscillator tolerance, DAC SPI timing and settling, SDRAM part timing) is

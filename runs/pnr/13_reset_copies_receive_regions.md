@@ -97,6 +97,24 @@ in the capture commands (606 to 456 pairs) and the register bus status (1,443
 to 1,351). Synthesis of the changed source grouped those cones differently.
 Every row stays within its bound.
 
+## Host side region (not adopted)
+
+router2's congestion map of A seed 2 with the receive regions (`--router2-heatmap`,
+iteration 17, 386 wires overused) put the overuse at X72 to X76, Y17 to Y21, on
+nets of the register bus, the safety settings and the capture registers. A
+region for the host side of the register bus and the capture registers
+(`register_bus.host_spi`, `register_bus.regs`, `register_bus.safety`,
+`capture.registers`, 6,270 cells) at X2 to X38, Y12 to Y50, beside the host
+SPI pins, left the heap placer without a legal site on A seeds 1 and 2 and B
+seed 1:
+
+```
+ERROR: Unable to find legal placement for cell 'capture.registers.ack_bit.stable_LUT4_C_Z_TRELLIS_FF_Q_DI_LUT4_C_Z_LUT4_Z' of type 'TRELLIS_COMB' after 226983472 attempts
+```
+
+The cause of the failed legalization was not looked for, and the region is
+not in the tree.
+
 ## Outcome
 
 The floorplan with the receive regions is in the tree. A seeds 1, 3 and 4 and

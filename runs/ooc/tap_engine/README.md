@@ -74,6 +74,17 @@ Info:      setup  0.17  6.53 Source program_rom.rom5.0.1.ADB6
 ERROR: Max frequency for clock 'dp_clk': 153.26 MHz (FAIL at 163.85 MHz)
 ```
 
+## Rewrite for Icarus
+
+The struct-field and bit selects of four `always_comb` blocks moved into
+continuous assignments, and the divider's step became one, because Icarus
+gives "sorry: constant selects" for them. Yosys `equiv_make` and
+`equiv_simple` of the old engine against the new, each read with
+`read_slang`, `proc`, `flatten` and `memory_map`, proved all 43,869 `$equiv`
+cells. Synthesis maps 5,132 LUT4 instead of 5,158, with the same flip-flops,
+and `make tap-engine-ooc` gives 141.28, 158.53 and 149.16 MHz on the default
+seed and seeds 2 and 3 against 163.84 MHz.
+
 ## Not done
 
 The engine misses 163.84 MHz by 0.4 to 0.6 ns. The remaining paths are six or seven LUT levels in
