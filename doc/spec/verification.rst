@@ -565,11 +565,13 @@ canaries, in A and B. The figures below come from the same runs made three at
 a time with ``python3 tb/top/run_tests.py --mode short --jobs 3``, which took
 612 s.
 
-The full run (``make tb-top-full``) was last run before the capture path and
-the restore domain were in the top level, and ``sysref_period_4`` and
-``sysref_period_3`` pass in it since the SYSREF change (Link shell section).
-``restore_lost_reference`` and ``step_limit_lowered`` fail on purpose, as
-the test plan says.
+The full run on commit ``1193f53`` (``make tb-top-both``, then
+``python3 tb/top/run_tests.py --mode full --jobs 8``, 1,678 s) passes 146 of
+161 runs. Every test passes with
+seeds 1, 2 and 3 in A and B, except three of them. ``restore_lost_reference``
+and ``step_limit_lowered`` fail on purpose in all six runs, as the test plan
+says, and ``closed_loop_standin`` fails in B with every seed on the
+stand-in's own lateness check described below.
 
 The closed-loop runs below were made with seed 1 on the RTL and models of this
 revision. The short runs are those of ``make tb-top-short``. You make the

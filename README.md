@@ -118,6 +118,7 @@ built complete. `make synth VARIANT=A` builds the complete A.
 | Planted bugs caught | 6 live rows (one in the constraints) all caught, one row shown equivalent | `tests/mutants/table.tsv` |
 | Both variants placed and routed on the full device, built with `ADAPT=0` | the committed seed 1 and seeds 3 and 4 of A and all four seeds of B meet every clock with no hold violation: A `dp_clk` 140.73, 139.16 and 143.14 MHz, B `dp_clk` 142.11, 147.08, 147.56 and 134.93 MHz, `sdram_clk` 170.85 MHz or more, the receive link clocks 127.91 MHz or more; A seed 2 did not finish routing | `runs/pnr/13_reset_copies_receive_regions.md` |
 | Clock crossings bounded in the routed delays | every register-to-register crossing listed and within its bound on every routed seed of A and B (4,301 and 2,660 register pairs); the SDRAM side's reset releases take 1.41 to 1.87 ns against 6.21 ns, from local copies of `dp_rst` and `ctrl_rst`; the divider phase sample of CLKOS2 within its bound on every run with the clock cells' delay assumed (Open); seven planted faults fail the check on A seed 1 of these runs and on B seed 1 of the previous record | `make crossing-check`, `make crossing-check-faults`, `runs/pnr/12_fixes_four_seeds.md`, `runs/pnr/13_reset_copies_receive_regions.md` |
+| Top-level testbench, full run (seeds 1 to 3, 6 to 40 multiframes, A and B) | 146 of 161 runs pass on `1193f53`, among them `closed_loop_cold` for 3 ms and `auto_cold_cut_lost_reference` up to convergence reported at the pins (by 10.71 ms of simulated time in A and 6.69 ms in B, with a lost reference in the measurement) on every seed; `restore_lost_reference` and `step_limit_lowered` fail on purpose and `closed_loop_standin` fails in B (Open) | `make tb-top-full`, `doc/spec/verification.rst` |
 | Testbench covers 90 % of the RTL's lines | 94.3 % of 12,271 lines in the 41 short runs of A and B; 89.0 % without the two generated program ROMs, which count one line per word (Open) | `make coverage`, `runs/coverage/short_list.md` |
 | Smoke test passes on the synthesized netlist | A and B built with `ADAPT=0` (the netlists of the place-and-route runs) beside the RTL for 220 µs through training, a register read, a commit and four multiframes: no pin difference, 2,048 words at the front end; one inverted LUT is caught | `make netlist-smoke`, `make netlist-smoke-break`, `runs/netlist/smoke.md` |
 | CI within about 20 minutes | 736 s for the CI run of `0dac537` on a clean clone, with the top-level testbench built in 83 and 88 s and its 46 short runs in 249 s | `make ci` |
@@ -156,7 +157,7 @@ top edge, because CABGA381 bonds only configuration bank 8 on the bottom edge
 | --- | --- |
 | `rtl/` | SystemVerilog: `link/`, `dsp/`, `ctrl/`, `capture/`, `restore/`, `adapt/` (leakage estimator and tap controller), `top/`, `common/`, and `sim/ecp5/` behavioural models of the ECP5 primitives for simulation only |
 | `model/` | C++ models: `bitexact/` datapath, `analog/` analog path, `adapt/` estimator, tap controller and restore domain |
-| `tb/` | top-level testbench (`top/`) and unit testbenches (`unit/`) |
+| `tb/` | top-level testbench (`top/`), unit testbenches (`unit/`) and the netlist smoke test (`netlist/`) |
 | `formal/murphi/` | Murphi models of the capture protocol |
 | `constraints/` | the LPF shared by A and B |
 | `flow/` | synthesis, packing and place-and-route scripts |
