@@ -3,11 +3,12 @@
 VARIANT ?= A
 SEED    ?= 1
 PLACER  ?= heap
+RUN_DIR  = $(if $(filter heap,$(PLACER)),pnr_seed$(SEED),pnr_$(PLACER)_seed$(SEED))
 UNIT    ?= txlc_register_bus
 ADAPT   ?= 1
 FLOW_ENV := BUILD=$(BUILD) ADAPT=$(ADAPT)
 
-.PHONY: lint-top synth pack ooc pnr pnr-both pnr-seeds
+.PHONY: lint-top synth pack ooc pnr pnr-both pnr-seeds bitstream
 
 lint: lint-top
 
@@ -35,6 +36,12 @@ pnr-both:
 	wait %1; a=$$?; wait %2; b=$$?; \
 	cat $(BUILD)/flow/pnr_A.out $(BUILD)/flow/pnr_B.out; \
 	test $$a -eq 0 && test $$b -eq 0
+	flow/bitstream.sh $(BUILD)/flow/A/$(RUN_DIR)
+	flow/bitstream.sh $(BUILD)/flow/B/$(RUN_DIR)
+
+# Bitstream of one routed run
+bitstream:
+	flow/bitstream.sh $(BUILD)/flow/$(VARIANT)/$(RUN_DIR)
 
 # Four seeds of one variant on its current netlist
 pnr-seeds:

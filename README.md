@@ -50,6 +50,7 @@ independent, and ends with a line `N passed, M failed`.
 | `make tb-top-full` | the top-level testbench, three seeds and longer traffic (outside CI) |
 | `make closed-loop-full` | the closed loop at the pins from cold for 26 ms, A and B (outside CI) |
 | `make pnr-both`, `flow/pnr.sh V SEED heap` | full-device place and route (outside CI) |
+| `make bitstream VARIANT=V SEED=N` | the bitstream of a routed run, packed with `ecppack` (`make pnr-both` packs both) |
 | `make coverage` | line coverage of the RTL by the short top-level list, A and B, against 90 % (outside CI, about 8 minutes on eight cores) |
 | `make netlist-smoke`, `make netlist-smoke-break` | the synthesized `ADAPT=0` netlist beside the RTL, compared at the pins (`NETLIST_VARIANT=A` or `B`), and the same with one LUT inverted (outside CI, about 5 minutes) |
 | `make ooc UNIT=...`, `make dsp-ooc`, `make capture-ooc`, `make estimator-ooc`, `make restore-ooc` | out-of-context timing of one unit |
@@ -118,6 +119,7 @@ built complete. `make synth VARIANT=A` builds the complete A.
 | Hold reported on every place-and-route run | one hold line per clock from nextpnr's routed analysis, no violation on any run | `flow/report.py`, `runs/pnr/` |
 | Planted bugs caught | 6 live rows (one in the constraints) all caught, one row shown equivalent | `tests/mutants/table.tsv` |
 | Both variants placed and routed on the full device, built with `ADAPT=0` | the committed seed 1 and seeds 3 and 4 of A and all four seeds of B meet every clock with no hold violation: A `dp_clk` 140.73, 139.16 and 143.14 MHz, B `dp_clk` 142.11, 147.08, 147.56 and 134.93 MHz, `sdram_clk` 170.85 MHz or more, the receive link clocks 127.91 MHz or more; A seed 2 did not finish routing | `runs/pnr/13_reset_copies_receive_regions.md` |
+| The bitstream packs | A and B, seed 1 of the signed-off runs: 739,272 and 707,745 bytes from `ecppack --compress`; a damaged configuration fails | `make bitstream`, `runs/pnr/13_reset_copies_receive_regions.md` |
 | Clock crossings bounded in the routed delays | every register-to-register crossing listed and within its bound on every routed seed of A and B (4,301 and 2,660 register pairs); the SDRAM side's reset releases take 1.41 to 1.87 ns against 6.21 ns, from local copies of `dp_rst` and `ctrl_rst`; the divider phase sample of CLKOS2 within its bound on every run with the clock cells' delay assumed (Open); seven planted faults fail the check on A seed 1 of these runs and on B seed 1 of the previous record | `make crossing-check`, `make crossing-check-faults`, `runs/pnr/12_fixes_four_seeds.md`, `runs/pnr/13_reset_copies_receive_regions.md` |
 | Top-level testbench, full run (seeds 1 to 3, 6 to 40 multiframes, A and B) | 146 of 161 runs pass on `1193f53`, among them `closed_loop_cold` for 3 ms and `auto_cold_cut_lost_reference` up to convergence reported at the pins (by 10.71 ms of simulated time in A and 6.69 ms in B, with a lost reference in the measurement) on every seed; `restore_lost_reference` and `step_limit_lowered` fail on purpose and `closed_loop_standin` fails in B (Open) | `make tb-top-full`, `doc/spec/verification.rst` |
 | Testbench covers 90 % of the RTL's lines | 94.3 % of 12,271 lines in the 41 short runs of A and B; 89.0 % without the two generated program ROMs, which count one line per word (Open) | `make coverage`, `runs/coverage/short_list.md` |

@@ -115,6 +115,15 @@ ERROR: Unable to find legal placement for cell 'capture.registers.ack_bit.stable
 The cause of the failed legalization was not looked for, and the region is
 not in the tree.
 
+## Bitstream
+
+`flow/bitstream.sh` (`make bitstream VARIANT=<V> SEED=1`) packs the routed
+configuration of a run with `ecppack --compress`. On seed 1 of the runs with
+the receive regions it wrote 739,272 bytes for A and 707,745 bytes for B in
+about 2 s each. It failed, as it must, on a configuration cut short and given
+a tile that does not exist (ecppack aborted with `map::at`) and on a run
+folder without a configuration.
+
 ## Outcome
 
 The floorplan with the receive regions is in the tree. A seeds 1, 3 and 4 and
