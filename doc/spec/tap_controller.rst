@@ -514,7 +514,9 @@ engine's steps, the raw steps of the pair closes, the follow offsets and the
 anchor codes. The raw steps have two banks, so that a step can clamp one pair
 while the engine fills the other with the next. The anchor is set from the
 codes one code a cycle, and the follow passes write it only when no step has
-set it since. The codes, the issued, last good, base and target codes and the
+set it since. The pair job of a capture runs ``STEP`` before its step copies
+the codes into the anchor, so it writes a zero offset for every code, which
+is the offset that the copy gives. The codes, the issued, last good, base and target codes and the
 canceller loads stay in flip-flops, because the steps copy, compare or send
 them whole. The eight codes of a move or a clamp go through one write port.
 
@@ -1519,7 +1521,7 @@ Build status
      - built. The sequencer and the sum banks are lint clean in Verilator,
        Icarus and Yosys in A and B, and the smoke test passes with a stand-in
        engine (``make tap-sequencer-smoke``). With the engine, the unit
-       testbench passes all 28 short and 29 full-length cases and catches its
+       testbench passes all 30 short and 31 full-length cases and catches its
        12 planted faults. Out of context the sequencer alone takes 13,843 LUT
        sites and reaches 77.6 MHz, and the wrapper took 21,831 LUT sites and
        reached 75.3 MHz with the previous sequencer, against 6,000 LUT sites for the sequencer and

@@ -580,8 +580,8 @@ longer ones and the planted issue faults with
 +skew_max_centi_ui=250 +drift_ppm=40`` and the fault's plusarg, up to three
 runs at a time beside other work on the machine. ``closed-loop-check``
 passes on the models of the same tree. The two ``closed_loop_full`` runs were
-made on commit ``1193f53`` with ``python3 tb/top/run_tests.py --closed-full
---jobs 2``, and their times are counted from the cold start.
+made by hand with ``+closed_run_us=26000 +load_step_us=12000
++timeout_us=40000``, and their times are counted from the cold start.
 
 .. list-table::
    :header-rows: 1
@@ -657,19 +657,16 @@ made on commit ``1193f53`` with ``python3 tb/top/run_tests.py --closed-full
        message caught
    * - ``closed_loop_full``
      - A
-     - 1,931 s
-     - fail on the comparison, pass on the suppression. Exact to the load
-       change, then the first code set that differs at 12.30 ms, from a
-       step at slot 754333 where the model acted at slot 753886. Analog at
-       25 dB or more from 3.74 and 2.74 ms, from 20 ms analog at least
-       32.4 and 31.8 dB and digital at least 25.1 and 24.6 dB.
+     - 1,659 s
+     - pass, 1,604,826 exact samples per stream, analog at 25 dB or more
+       from 3.74 and 2.74 ms, from 20 ms analog at least 32.2 and 32.1 dB
+       and digital at least 25.3 and 23.9 dB
    * - ``closed_loop_full``
      - B
-     - 1,868 s
-     - fail on the comparison, pass on the suppression. Exact to the load
-       change, then the first code set that differs at 12.20 ms. Analog at
-       25 dB or more from 2.52 ms, from 20 ms analog at least 29.8 dB and
-       digital at least 26.2 dB.
+     - 1,571 s
+     - pass, 1,602,778 exact samples per stream, analog at 25 dB or more
+       from 2.52 ms, from 20 ms analog at least 29.8 dB and digital at least
+       26.2 dB
 
 In ``closed_loop_cold`` the RTL and the lockstep model agree on every output
 sample, code set, returned code set and DAC update, through the response

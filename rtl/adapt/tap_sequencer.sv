@@ -786,7 +786,9 @@ module tap_sequencer #(
   wire [2:0]  write_code   = write_index[2:0];
   wire [23:0] column_value = write_index < 6'd18 ? plus_ram[{write_imag, write_lag}]
                                                  : snap_ram[{write_imag, write_lag}];
-  wire [16:0] step_offset  = 17'({1'b0, codes[write_code]}) - 17'({1'b0, anchor[write_code]});
+  // Solve the step of a capturing pair from a zero offset, because its anchor copy comes only when the
+  // pair acts, after the step kernel has run.
+  wire [16:0] step_offset  = pair_captured ? '0 : 17'({1'b0, codes[write_code]}) - 17'({1'b0, anchor[write_code]});
 
   logic [5:0]  write_addr;
   // Every argument fits a signed 33-bit word, widened on the way out

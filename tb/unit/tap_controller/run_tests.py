@@ -25,6 +25,7 @@ CASES = [
     ("lostref-ramp", "AB", {"A": 3.5, "B": 2.0}, {"A": 16.0, "B": 12.0}),
     ("lostref-track", "AB", {"A": 5.5, "B": 3.6}, 12.0),
     ("hold", "AB", 1.5, {"A": 12.0, "B": 8.0}),
+    ("load", "AB", {"A": 13.0, "B": 9.0}, {"A": 20.0, "B": 16.0}),
 ]
 
 # planted port fault, case, variant, error that must appear

@@ -289,6 +289,7 @@ const Case kCases[] = {
     {"lostref-ramp", "a lost reference of 30 us after two ramp updates, and a new cold start"},
     {"lostref-track", "a lost reference of 30 us in tracking before convergence, and tracking on in bypass"},
     {"hold", "the controller held in reset for 30 us once the first measurement step is in the DAC"},
+    {"load", "a load change to half the band in tracking after convergence"},
 };
 
 // Event times that depend on the variant: after convergence in tracking
@@ -328,6 +329,13 @@ int main(int argc, char** argv)
             traffic_config(config, branch);
             config.leakage_steps = {{event + (with_loss ? 0.1e-3 : 0.0), 0, 0.0, 40.0},
                                     {event + (with_loss ? 0.1e-3 : 0.0), 1, 3.0, 0.0}};
+        };
+    }
+    if (name == "load") {
+        const auto traffic_config = options.configure;
+        options.configure = [traffic_config, event](analog::Config& config, int branch) {
+            traffic_config(config, branch);
+            config.load_steps = {{event, 0.5}};
         };
     }
     if (name == "digital")

@@ -86,7 +86,7 @@ built complete. `make synth VARIANT=A` builds the complete A.
 | --- | --- | --- |
 | Analog stage 25 dB within 20 ms from cold, A and B | 25 dB held from 2.75 to 4.00 ms, convergence reported at 6.43 to 10.34 ms | `runs/model/cold.md` |
 | Digital stage 20 dB more, 45 dB in total, drifting leakage | total minimum 53.15 to 55.11 dB from cold | `runs/model/cold.md` |
-| Analog and digital suppression at the pins, RTL, A and B | over 26 ms from cold with a load change to half the band at 12 ms: analog at 25 dB or more from 2.52 to 3.74 ms after the cold start, and from 20 ms on analog at least 29.8 dB and digital at least 24.6 dB in every interval (the comparison with the lockstep model in the same runs fails after the load change, Open) | `closed_loop_full`, `doc/spec/verification.rst` |
+| Closed loop at the pins for 26 ms, RTL, A and B | from cold with a load change to half the band at 12 ms, every output sample, code set, returned code set and DAC update equals the lockstep model (1,604,826 and 1,602,778 exact samples per stream), and the suppression targets are met: analog at 25 dB or more from 2.52 to 3.74 ms after the cold start, and from 20 ms on analog at least 29.8 dB and digital at least 23.9 dB in every interval | `closed_loop_full`, `doc/spec/verification.rst` |
 | Restore within 100 µs, no step above the limit (model) | worst 72.24 µs (A), 72.25 µs (B) from 384 codes with a frame in flight at the slowest oscillator | `runs/model/restore.md` |
 | Restore within 100 µs, no step above the limit (restore domain RTL alone) | 72.93 µs from the request at the port to the DAC settled, against the unit's share of 90.625 µs, at the slowest oscillator; every LDAC checked against the limit | `make restore-test`, `tb/unit/restore/README.md` |
 | Tap phase errors up to 180° and gain errors | met | `runs/model/taperr.md` |
@@ -94,7 +94,7 @@ built complete. `make synth VARIANT=A` builds the complete A.
 | Cold start with no false divergence, under uplink bursts | no rule fired, 53.56 dB or more in total | `runs/model/coldseq.md` |
 | Each finding of the second review on the algorithm | fault shown without its fix and met with it in A and B, except the slow-divergence run in A (Open) | `runs/model/fault-*.md` |
 | Model follows the RTL's architecture and schedule | snapshots from the estimator's own snapshot unit, the engine's kernel cycles as bounds of every step's work, late action of steps whose work does not fit; every run rerun | `runs/model/README.md` |
-| Analog tap controller RTL matches the model | every action (codes, limit, good codes, restores, canceller loads, readback, snapshot starts) and the status in 28 short and 29 full unit cases in A and B (cold start, lost reference both ways, divergence, digital divergence, limit lowered and raised, datapath reset with an access in the first cycle after it, dither 0, 64 and 1024-slot windows, a lost reference in the measurement, the ramp and tracking before convergence, the controller held in reset during the measurement); the status reads 0 in reset; convergence only after the convergence rule; `schedule_miss` never rises; 12 planted faults caught | `make tap-controller-test`, `tb/unit/tap_controller/README.md` |
+| Analog tap controller RTL matches the model | every action (codes, limit, good codes, restores, canceller loads, readback, snapshot starts) and the status in 30 short and 31 full unit cases in A and B (cold start, a load change in tracking, lost reference both ways, divergence, digital divergence, limit lowered and raised, datapath reset with an access in the first cycle after it, dither 0, 64 and 1024-slot windows, a lost reference in the measurement, the ramp and tracking before convergence, the controller held in reset during the measurement); the status reads 0 in reset; convergence only after the convergence rule; `schedule_miss` never rises; 12 planted faults caught | `make tap-controller-test`, `tb/unit/tap_controller/README.md` |
 | Solve engine kernels match the model | 2,000 random kernel sequences, 95,994 results, with every kernel's cycle count checked | `make tap-engine-test-full`, `runs/ooc/tap_engine/README.md` |
 | Supervisor rules match the model | 30,200 windows per variant at and around every threshold, the divergence decision also against the rule in 64-bit arithmetic, decision 8 cycles after `det_valid`, 7 planted faults caught and one listed as equivalent | `make tap-supervisor-test` |
 | Leakage estimator matches the model | every solved window and every snapshot bit for bit in 25 of 25 cases; which windows are solved follows the specification's queue rule; every snapshot solved in time at every window size; 9 planted faults caught | `make estimator-test` |
@@ -136,7 +136,7 @@ built complete. `make synth VARIANT=A` builds the complete A.
 | Leakage estimator out of context | A 139.68 / 140.59 / 145.50 MHz and B half 0 140.90 to 153.37 MHz against 163.84 MHz in the final runs, best 154.56 and 156.05 MHz in earlier rounds, after seven rounds; single long routes in a large spread unit limit it (`runs/ooc/estimator/README.md`). A fix of the solve-slot queue head came after the last timing run |
 | Canceller A out of context | 143.70 / 160.90 / 149.19 MHz with the current tools (the unchanged RTL also misses), from the registered load strobe through the load select; the specification's table quotes an older run |
 | Restore-domain stand-in in B | `closed_loop_standin` (outside CI) fails in B on the stand-in's own lateness check: in the ramp the good entry and the code update of one slot start 2 cycles apart, 9 times in 1.5 ms; every update is as the model expects (`doc/spec/verification.rst`) |
-| Full-length closed-loop run (26 ms, A and B) | run on `1193f53`: at the pins both variants meet the suppression targets with the load change at 12 ms (analog at 25 dB or more from 2.52 to 3.74 ms, from 20 ms analog at least 29.8 dB and digital at least 24.6 dB), but the RTL departs from the lockstep model 0.2 to 0.3 ms after the load change (first differing code set at 12.20 ms in B and 12.30 ms in A, where the RTL's step came at slot 754333 and the model's at 753886), so `closed_loop_full` fails; the cause is not found (`doc/spec/verification.rst`). `restore_lost_reference` and `step_limit_lowered` still fail because the lockstep model does not yet follow a datapath reset or a host write under `AUTO`. At a supervisor trigger the lockstep model bypasses the canceller at once while the RTL's bypass lands some slots later, and no closed-loop test compares a trigger yet |
+| Closed-loop tests with a reset, a host write or a trigger | `restore_lost_reference` and `step_limit_lowered` fail because the lockstep model does not yet follow a datapath reset or a host write under `AUTO`. At a supervisor trigger the lockstep model bypasses the canceller at once while the RTL's bypass lands some slots later, and no closed-loop test compares a trigger yet. `closed_loop_full` (26 ms, about 28 minutes per variant) runs outside CI |
 | Capture path `sdram_clk` out of context | misses 204.8 MHz on every seed after three attempts; after the page-row fix seeds 1 to 6 give 167.56 to 182.58 MHz (`runs/ooc/capture/README.md`) |
 | Complete image placed and routed, release seeds | the complete image of B (81 % of the LUTs) fails placement with the heap placer in the SDRAM core region, also with the region enlarged, and places with the static placer, whose estimate misses `dp_clk` (47.88 MHz), both receive link clocks and `sdram_clk`; no routed figure yet (`runs/pnr/10_complete_B_placement.md`). A does not fit. The signed-off runs are of A and B built with `ADAPT=0` |
 | Digital stage share of 20 dB in every 0.25 ms interval | missed in four branches (power A branch 0 19.44 dB, power B 17.29 dB, long A 17.14 and 16.85 dB) while the total stays above 45 dB; the canceller's own floor in strong uplink and the drift outside a narrowed band limit it (`runs/model/power.md`) |

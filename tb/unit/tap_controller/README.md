@@ -65,6 +65,7 @@ window's sums at its step are those of its detect, that every detect comes
 | `lostref-ramp` | `DET_WINDOW` 7, the same loss after two ramp updates, and a new cold start | 3.5 / 2 | 16 / 12 | none |
 | `lostref-track` | `DET_WINDOW` 7, the same loss after four tracking updates before convergence, tracking on in bypass, then convergence by the rule and the canceller's start | 5.5 / 3.6 | 12 | none |
 | `hold` | `DET_WINDOW` 6, the controller held in reset for 30 µs once the DAC holds the first measurement step, then a cold start from the load phase | 1.5 | 12 / 8 | none |
+| `load` | a load change to half the band in tracking after convergence; the next pair rebases the baseline and narrows the spectrum, and the pair after it captures `h` and steps from the new anchor | 13 / 9 | 20 / 16 | none |
 
 The cases with a lost reference run 128-slot windows. At 64-slot windows the
 detect slot is the last slot of a window, so a snapshot that the supervisor's
