@@ -190,4 +190,4 @@ the capture's ``STATE``. The testbench samples ``host_miso`` 32 ns before each
 rising ``host_sclk``, the output and board delay that the timing table leaves.
 The run of this revision gave 124 passed and 0 failed in each of the four
 builds. The testbench does not drive the bus through the top level, so
-the apply cycles 21 and 33 are checked only by the top-level testbench.
+the apply cycles 23 and 35 are checked only by the top-level testbench.
