@@ -312,17 +312,25 @@ Above that the model's own 128-bit arithmetic overflows.
 Snapshots
 ~~~~~~~~~
 
-A snapshot holds the ``max(1, 4096 / samples per window)`` windows that start
-after ``snap_start``. Each member window's words are added into the snapshot
-sums as they stream out. The last member also writes the totals into the
-snapshot bank of the read port and replays them through the energy unit, and
-its results come with ``snap_done`` at that window's solve slot.
+A snapshot holds the ``max(1, 4096 / samples per window)`` windows from the
+window that starts at slot ``snap_first``, which comes with ``snap_start``.
+That window may already be in progress when ``snap_start`` arrives, as long as
+its last sample has not been taken, because each member window's words are
+added into the snapshot sums as they stream out after its end. The estimator
+keeps the first slot of every window from ``in_slot`` (16 bits) for the
+comparison. A ``snap_start`` that comes after the last sample of that window is
+a schedule miss, which the simulation reports, and the snapshot then starts
+with the next window. A new ``snap_start`` ends the open snapshot at once. The
+last member also writes the totals into the snapshot bank of the read port and
+replays them through the energy unit, and its results come with ``snap_done``
+at that window's solve slot.
 
 The model takes snapshots the same way (``Estimator::start_snapshot``). A
-window whose first slot is after the slot of ``snap_start`` is a member, and a
-second ``snap_start`` cancels a snapshot whose result has not been given. The
-snapshot is solved by ``solve_window`` over its 4096 samples with 64-bit
-operands, as a window is. The tap controller issues ``snap_start`` once the
+window whose first slot is after the slot of the start is a member, and a
+second start cancels a snapshot whose result has not been given. The tap
+controller names the model's first window in ``snap_first`` even when it sends
+``snap_start`` later than the model's start. The snapshot is solved by
+``solve_window`` over its 4096 samples with 64-bit operands, as a window is. The tap controller issues ``snap_start`` once the
 codes of its last issue are clean, and it restarts a snapshot that holds a
 window it skips (tap controller section, Schedule).
 
@@ -544,8 +552,8 @@ Ports
      - sample present, in the cycle of the canceller's ``in_valid``
    * - ``in_slot``
      - in
-     - 10
-     - low ten bits of the local slot count (multiframe count times 512 plus
+     - 16
+     - low 16 bits of the local slot count (multiframe count times 512 plus
        the word) of the sample
    * - ``x_i``, ``x_q``, ``x_stale``
      - in
@@ -625,9 +633,14 @@ Ports
    * - ``snap_start``
      - in
      - 1
-     - one cycle, start a snapshot with the first window whose first
-       ``in_valid`` comes at least one cycle later, and cancel any snapshot
-       whose ``snap_done`` has not come
+     - one cycle, start a snapshot with the window that starts at slot
+       ``snap_first``, and cancel any snapshot whose ``snap_done`` has not
+       come
+   * - ``snap_first``
+     - in
+     - 16
+     - with ``snap_start``, the low 16 bits of the first slot of the
+       snapshot's first window, which may be in progress
    * - ``snap_busy``
      - out
      - 1

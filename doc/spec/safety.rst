@@ -12,8 +12,37 @@ Supervisor rules
 ----------------
 
 Each rule is evaluated ``kDetectSlots`` = 64 slots after a window's last slot,
-on that window alone. The first rule that fires bypasses the digital canceller
-at once, requests a restore, sets a status bit and asserts ``host_irq_n``.
+on that window alone. The first rule that fires requests a restore, sets a
+status bit, asserts ``host_irq_n`` and bypasses the digital canceller. The
+controller's state changes in the detect slot ``d``, and the tap sequencer
+sends the bypass command in slot ``d + kTriggerCommandSlots`` (6). The canceller
+takes it as a step's bypass, so the cleaned output equals the received sample
+from the first sample of slot ``d + 8`` on, in A and in B. The rule for a
+branch held at the reach is judged in the pair close that acts at slot ``a``,
+and its command goes out in slot ``a + kHeldCommandSlots`` (48), so that
+bypass applies from slot ``a + 50``.
+
+.. list-table:: Bypass at a trigger
+   :header-rows: 1
+
+   * - Rule judged in
+     - Command slot
+     - First bypassed sample
+   * - detect slot ``d``
+     - ``d + 6``
+     - first sample of slot ``d + 8``
+   * - pair close acting at ``a`` (held rule)
+     - ``a + 48``
+     - first sample of slot ``a + 50``
+
+The two offsets cover the decision's own cycles. The supervisor decides 8
+cycles after ``det_valid``, and a held pair is judged after its record and
+clamps, whose actions came at most 37 slots after the act slot in the tap
+controller's unit testbench. A fixed slot keeps the bypass independent of
+the step that the sequencer is making when the rule fires. The command, not
+the rule, drops a canceller load that still waits for its multiframe boundary,
+so a load whose boundary comes first applies and is then bypassed. The model
+(``Loop``) and the top-level lockstep model bypass at the same slots.
 
 .. list-table::
    :header-rows: 1

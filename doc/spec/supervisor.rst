@@ -98,9 +98,10 @@ Restore
 
 On a request for a branch, the following happens without the host:
 
-1. The branch bypasses digital cancellation at once, through the rule that
-   fired in ``dp_clk``. A stopped ``dp_clk`` stops the output as well, so
-   the clock rule needs no bypass of its own.
+1. The branch bypasses digital cancellation through the rule that fired in
+   ``dp_clk``, from the slot that the Supervisor rules section gives. A
+   stopped ``dp_clk`` stops the output as well, so the clock rule needs no
+   bypass of its own.
 2. The last good codes of the DAC are frozen. A good entry that arrives
    during the restore is dropped.
 3. The DAC master stops taking tap codes from the controller and finishes the

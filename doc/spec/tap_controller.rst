@@ -582,15 +582,30 @@ test ``rho > B * DIV_MARGIN + floor((total - rho) / 16)`` is evaluated in its
 integer equivalent ``17 rho > total + 16 B * DIV_MARGIN`` (for ``total`` above
 ``rho``), which keeps the subtraction off the path from the estimator's ports. A detect decision
 of the same slot can still stop the step, and the snapshot it leaves unused is
-cancelled by the next ``snap_start``. A restart asked by the supervisor's
-``restart_snapshot``, or a request made while an earlier step is still being
-made, starts when the sequencer gets to it, so that snapshot can begin one
-window later than the model's.
+cancelled by the next ``snap_start``.
+
+A restart asked by the supervisor's ``restart_snapshot`` comes at least four
+slots after its detect slot, and a request made while an earlier step is still
+being made comes when the sequencer gets to it. At 64-slot windows the detect
+slot is the last slot before a window starts, so such a ``snap_start`` can come
+after the model's first window has begun. Every ``snap_start`` therefore
+carries ``snap_first``, the low 16 bits of the first slot of the snapshot's
+first window. The sequencer keeps the slot of each request: the detect slot for
+a restart, the act slot for a step, and the slot after the one in which
+``return_valid`` came for the re-measure after a restore. The model starts the
+snapshot at the later of that slot and the clean-window bound, and
+``snap_first`` is the first window start after it. The estimator takes that
+window as the first member also when it is in progress (estimator section,
+Snapshots). ``schedule_miss`` is set if the window has ended before
+``snap_start``.
 
 The canceller takes a command of a step at slot ``s`` two slots later, after
 the top level's command register and the canceller's apply one sample ahead.
 A bypass applies from slot ``s + 2``, and a load from slot ``512j + 1``, where
-``512j`` is the first multiple of 512 after ``s``. In B both halves of a slot
+``512j`` is the first multiple of 512 after ``s``. The bypass of a trigger is
+sent in its own command slot, ``d + 6`` for a detect decision and ``a + 48``
+for a held pair (Supervisor rules), after every other command of that cycle,
+and ``schedule_miss`` is set if it leaves later. In B both halves of a slot
 change together. A load can thus apply two slots after the step, so the
 sequencer decides the loads in the same way at the start of the step's slot
 (the baseline and the refinements of the measurement, and the close of a
@@ -712,7 +727,12 @@ Controller ports
    * - ``snap_start``
      - out
      - 1
-     - start an estimator snapshot with the next window
+     - start an estimator snapshot
+   * - ``snap_first``
+     - out
+     - 16
+     - with ``snap_start``, the low 16 bits of the first slot of the
+       snapshot's first window (Sequencer)
    * - ``snap_done`` and ``snap_*``
      - in
      - as the estimator's
@@ -1320,8 +1340,10 @@ controller acts on it in the step on that window.
 A window of the snapshot that the controller skips (stale reference, not
 clean, or not pre-cancelled during the response measurement) restarts it with
 a new ``snap_start`` at that step's slot. A lost reference during the
-re-measure restarts it at the detect slot. A trigger drops the snapshot, and
-the windows that started before ``snap_start`` are ignored.
+re-measure restarts it at the detect slot, and the estimator takes the window
+that starts after that slot although ``snap_start`` comes later. A trigger
+drops the snapshot, and the windows that started before ``snap_start`` are
+ignored.
 
 Effect on the closed-loop figures
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

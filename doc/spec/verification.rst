@@ -770,10 +770,6 @@ Limits of the testbench
 * Under ``AUTO`` the lockstep model does not yet follow a reset of the dp
   domain or a host setting write, so ``restore_lost_reference`` and
   ``step_limit_lowered`` have no closed-loop form yet.
-* At a supervisor trigger the lockstep model bypasses the canceller from the
-  sample after the detect decision, as ``Loop`` does. The RTL's bypass goes
-  through the decision's own cycles and the sequencer and lands some slots
-  later, and no closed-loop test compares a trigger yet.
 * The stand-in makes its transfers 400 cycles after their slots, so its loop
   is the model's loop with a slower restore domain, not the loop of
   ``Loop``.

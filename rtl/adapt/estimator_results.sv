@@ -9,6 +9,7 @@ module estimator_results #(
   input  logic [3:0]          window_log2,
 
   input  logic                window_start,
+  input  logic [15:0]         window_slot,
   input  logic                window_end,
   input  logic                flag_ref_stale,
   input  logic                flag_ref_lost,
@@ -36,6 +37,7 @@ module estimator_results #(
   output logic                sol_valid,
 
   input  logic                snap_start,
+  input  logic [15:0]         snap_first,
   output logic                snap_busy,
   output logic                snap_done,
   output logic                snap_solvable,
@@ -89,6 +91,20 @@ module estimator_results #(
     snap_needed <= SPLIT ? 7'(7'd1 << (4'd11 - window_log2)) : 7'(7'd1 << (4'd12 - window_log2));
   end
 
+  // First window of the newest snapshot, which may already be in progress when snap_start arrives
+  logic [15:0] first_slot;
+  logic        window_open;
+  logic [15:0] open_slot;
+
+  always_ff @(posedge dp_clk) begin
+    if (snap_start) first_slot <= snap_first;
+  end
+
+  wire [15:0] start_past  = window_slot - first_slot;
+  wire        start_first = window_start && (snap_pending || snap_start_late) && !start_past[15];
+  wire        late_first  = snap_start_late && window_open && !window_start && !window_end &&
+                            open_slot == first_slot;
+
   always_ff @(posedge dp_clk or posedge dp_rst) begin
     if (dp_rst) begin
       snap_pending    <= 1'b0;
@@ -99,23 +115,37 @@ module estimator_results #(
       open_first      <= 1'b0;
       open_last       <= 1'b0;
       open_generation <= '0;
+      window_open     <= 1'b0;
+      open_slot       <= '0;
     end else begin
+      if (window_start) begin
+        window_open <= 1'b1;
+        open_slot   <= window_slot;
+      end else if (window_end) begin
+        window_open <= 1'b0;
+      end
+
+      // Drop the open snapshot at a new snap_start, whose first window may come later
       if (snap_start_late) begin
         snap_pending <= 1'b1;
+        snap_open    <= 1'b0;
         generation   <= generation + 4'd1;
       end
-      if (window_start) begin
+
+      // Take the first window, also one in progress, or continue the open snapshot
+      if (start_first || late_first) begin
+        snap_pending    <= 1'b0;
+        open_member     <= 1'b1;
+        open_first      <= 1'b1;
+        open_last       <= snap_needed == 7'd1;
+        snap_open       <= snap_needed != 7'd1;
+        snap_remaining  <= snap_needed - 7'd1;
+        open_generation <= snap_start_late ? generation + 4'd1 : generation;
+      end else if (window_start) begin
         open_generation <= generation;
-        if (snap_pending && !snap_start_late) begin
-          snap_pending <= 1'b0;
-          open_member  <= 1'b1;
-          open_first   <= 1'b1;
-          open_last      <= snap_needed == 7'd1;
-          snap_open      <= snap_needed != 7'd1;
-          snap_remaining <= snap_needed - 7'd1;
-        end else if (snap_open && !snap_start_late) begin
-          open_member <= 1'b1;
-          open_first  <= 1'b0;
+        if (snap_open && !snap_start_late) begin
+          open_member    <= 1'b1;
+          open_first     <= 1'b0;
           open_last      <= snap_remaining == 7'd1;
           snap_open      <= snap_remaining != 7'd1;
           snap_remaining <= snap_remaining - 7'd1;
@@ -576,6 +606,10 @@ module estimator_results #(
       $error("leakage_estimator: window measures not ready at the detect slot");
     if (due_snapshot && !snap_ready)
       $error("leakage_estimator: snapshot measures not ready at the solve slot");
+    if (start_first && start_past != '0)
+      $error("leakage_estimator: snap_start after the last sample of its first window %0d", first_slot);
+    if (snap_start_late && window_open && window_end && open_slot == first_slot)
+      $error("leakage_estimator: snap_start in the last sample of its first window %0d", first_slot);
   end
 `endif
 

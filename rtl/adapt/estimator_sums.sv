@@ -10,7 +10,7 @@ module estimator_sums #(
   input  logic [3:0]          window_log2,
 
   input  logic                in_valid,
-  input  logic [9:0]          in_slot,
+  input  logic [15:0]         in_slot,
   input  logic signed [15:0]  x_i,
   input  logic signed [15:0]  x_q,
   input  logic                x_stale,
@@ -33,6 +33,7 @@ module estimator_sums #(
   input  logic [47:0]         peer_word,
 
   output logic                window_start,
+  output logic [15:0]         window_slot,
   output logic                window_end,
   output logic                flag_ref_stale,
   output logic                flag_ref_lost,
@@ -161,7 +162,7 @@ module estimator_sums #(
   endfunction
 
   // Delay the reference and received samples to meet the canceller output
-  localparam int BUNDLE = 1 + 10 + 32 + 1 + 1 + 28 + 1 + 1 + 32 + 1 + 28 + 1;
+  localparam int BUNDLE = 1 + 16 + 32 + 1 + 1 + 28 + 1 + 1 + 32 + 1 + 28 + 1;
 
   logic [OUTPUT_LATENCY-1:0][BUNDLE-1:0] delay_line;
   logic [BUNDLE-1:0] bundle_in;
@@ -177,7 +178,7 @@ module estimator_sums #(
   end
 
   logic               late_valid;
-  logic [9:0]         late_slot;
+  logic [15:0]        late_slot;
   logic signed [15:0] late_x_i, late_x_q, late_px_i, late_px_q;
   logic signed [13:0] late_d_i, late_d_q, late_pd_i, late_pd_q;
   logic               late_x_stale, late_x_lost, late_d_stale, late_precancel;
@@ -243,11 +244,12 @@ module estimator_sums #(
   logic        early_take;
   logic [9:0]  early_position;
   logic        take;
+  logic [15:0] take_slot;
   logic [9:0]  position;
   logic        slot_first;
   logic        slot_last;
 
-  assign early_take     = late_valid && (armed || (late_slot & window_mask) == '0);
+  assign early_take     = late_valid && (armed || (late_slot[9:0] & window_mask) == '0);
   assign early_position = armed ? next_position : 10'd0;
 
   always_ff @(posedge dp_clk or posedge dp_rst) begin
@@ -256,12 +258,14 @@ module estimator_sums #(
       armed         <= 1'b0;
       next_position <= '0;
       take          <= 1'b0;
+      take_slot     <= '0;
       position      <= '0;
       slot_first    <= 1'b0;
       slot_last     <= 1'b0;
     end else begin
       window_mask <= 10'((11'd1 << window_log2) - 11'd1);
       take        <= early_take;
+      take_slot   <= late_slot;
       position    <= early_position;
       slot_first  <= early_position == '0;
       slot_last   <= early_position == window_mask;
@@ -314,6 +318,7 @@ module estimator_sums #(
       rx_stale          <= 1'b0;
       precancelled      <= 1'b1;
       window_start      <= 1'b0;
+      window_slot       <= '0;
       window_end        <= 1'b0;
       flag_ref_stale    <= 1'b0;
       flag_ref_lost     <= 1'b0;
@@ -322,6 +327,8 @@ module estimator_sums #(
     end else begin
       window_start <= take && slot_first;
       window_end   <= take && slot_last;
+      if (take && slot_first)
+        window_slot <= take_slot;
       if (take) begin
         history_i    <= next_history_i[9:0];
         history_q    <= next_history_q[9:0];

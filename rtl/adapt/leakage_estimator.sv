@@ -13,7 +13,7 @@ module leakage_estimator #(
 
   // Sample of this unit
   input  logic                in_valid,
-  input  logic [9:0]          in_slot,
+  input  logic [15:0]         in_slot,
   input  logic signed [15:0]  x_i,
   input  logic signed [15:0]  x_q,
   input  logic                x_stale,
@@ -61,6 +61,7 @@ module leakage_estimator #(
 
   // Snapshot
   input  logic                snap_start,
+  input  logic [15:0]         snap_first,
   output logic                snap_busy,
   output logic                snap_done,
   output logic                snap_solvable,
@@ -95,6 +96,7 @@ module leakage_estimator #(
   logic        peer_valid;
   logic [47:0] peer_word;
   logic        window_start, window_end;
+  logic [15:0] window_slot;
   logic        flag_ref_stale, flag_ref_lost, flag_rx_stale, flag_precancelled;
   logic        r0_valid;
   logic [47:0] r0;
@@ -117,8 +119,8 @@ module leakage_estimator #(
     .in_valid, .in_slot, .x_i, .x_q, .x_stale, .x_lost, .d_i, .d_q, .d_stale, .precancel, .o_i, .o_q,
     .peer_x_i, .peer_x_q, .peer_x_stale, .peer_d_i, .peer_d_q, .peer_d_stale, .peer_o_i, .peer_o_q,
     .peer_word_valid(peer_valid), .peer_word,
-    .window_start, .window_end, .flag_ref_stale, .flag_ref_lost, .flag_rx_stale, .flag_precancelled,
-    .r0_valid, .r0, .word_valid, .word_id, .word
+    .window_start, .window_slot, .window_end, .flag_ref_stale, .flag_ref_lost, .flag_rx_stale,
+    .flag_precancelled, .r0_valid, .r0, .word_valid, .word_id, .word
   );
 
   if (!LEAD) begin : share
@@ -135,8 +137,8 @@ module leakage_estimator #(
 
     logic unused_share;
 
-    assign unused_share = ^{window_start, window_end, flag_ref_stale, flag_ref_lost, flag_rx_stale,
-                            flag_precancelled, r0_valid, r0, word_id, snap_start, rd_addr};
+    assign unused_share = ^{window_start, window_slot, window_end, flag_ref_stale, flag_ref_lost, flag_rx_stale,
+                            flag_precancelled, r0_valid, r0, word_id, snap_start, snap_first, rd_addr};
 
     assign det_valid        = 1'b0;
     assign det_solvable     = 1'b0;
@@ -176,12 +178,12 @@ module leakage_estimator #(
 
     estimator_results #(.VARIANT(VARIANT), .OUTPUT_LATENCY(OUTPUT_LATENCY)) results (
       .dp_clk, .dp_rst, .window_log2,
-      .window_start, .window_end, .flag_ref_stale, .flag_ref_lost, .flag_rx_stale, .flag_precancelled,
-      .r0_valid, .r0, .word_valid, .word_id, .word,
+      .window_start, .window_slot, .window_end, .flag_ref_stale, .flag_ref_lost, .flag_rx_stale,
+      .flag_precancelled, .r0_valid, .r0, .word_valid, .word_id, .word,
       .det_valid, .det_solvable, .det_rho, .det_total, .det_spectrum, .det_rx_power, .det_ref_power,
       .det_out_power, .det_ref_stale, .det_ref_lost, .det_rx_stale, .det_precancelled,
       .sol_valid,
-      .snap_start, .snap_busy, .snap_done, .snap_solvable, .snap_rho, .snap_total, .snap_spectrum,
+      .snap_start, .snap_first, .snap_busy, .snap_done, .snap_solvable, .snap_rho, .snap_total, .snap_spectrum,
       .total_valid, .total_id, .total_word, .solve_due, .snapshot_due, .window_member, .window_remaining,
       .rd_addr, .rd_data
     );

@@ -34,6 +34,7 @@ module tap_controller #(
 
   // Estimator: snapshots
   output logic               snap_start,
+  output logic [15:0]        snap_first,
   input  logic               snap_done,
   input  logic               snap_solvable,
   input  logic [31:0]        snap_rho,
@@ -135,7 +136,7 @@ module tap_controller #(
   tap_sequencer #(.VARIANT(VARIANT)) sequencer (
     .dp_clk, .dp_rst, .slot,
     .det_valid, .det_rho, .det_ref_stale, .det_precancelled, .det_window_start,
-    .snap_start, .snap_done, .snap_rho, .snap_total, .snap_spectrum, .snap_w_i, .snap_w_q,
+    .snap_start, .snap_first, .snap_done, .snap_rho, .snap_total, .snap_spectrum, .snap_w_i, .snap_w_q,
     .est_window_log2,
     .cfg_valid, .cfg_active, .cfg_adapt, .cfg_load_i, .cfg_load_q,
     .update_valid, .update_ready, .update_codes, .update_limit, .update_done, .update_dropped,

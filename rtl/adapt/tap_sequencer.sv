@@ -16,6 +16,7 @@ module tap_sequencer #(
 
   // Estimator snapshots
   output logic               snap_start,
+  output logic [15:0]        snap_first,
   input  logic               snap_done,
   input  logic [31:0]        snap_rho,
   input  logic [31:0]        snap_total,
@@ -175,6 +176,10 @@ module tap_sequencer #(
 
   localparam logic [31:0] DETECT_SLOTS      = 32'd64;
 
+  // Slots from a trigger's detect slot, or from the act slot of a held pair, to its bypass command
+  localparam logic [31:0] TRIGGER_COMMAND_SLOTS = 32'd6;
+  localparam logic [31:0] HELD_COMMAND_SLOTS    = 32'd48;
+
   // Intake classes of a window
   localparam logic [1:0] CLASS_NONE  = 2'd0;
   localparam logic [1:0] CLASS_ADD   = 2'd1;
@@ -306,6 +311,9 @@ module tap_sequencer #(
   logic [6:0]        retakes;
   logic              snap_wanted, snap_open;
   logic [31:0]       snap_slot, snap_last_start;
+  logic [31:0]       snap_from, return_slot;
+  logic              trigger_command;
+  logic [31:0]       trigger_slot;
   logic [2:0]        dither_code;
   logic              dither_half;
   logic [5:0]        half_count;
@@ -1511,6 +1519,12 @@ module tap_sequencer #(
     snap_offset <= window_span + (32'(snap_last) << window_log2);
   end
   wire [31:0] snap_last_at = (slot & snap_mask) + snap_offset;
+  wire [15:0] snap_next_first = 16'((slot & snap_mask) + window_span);
+
+  // First and last windows of a snapshot that the model starts at the request's slot or later
+  wire [31:0] snap_begin       = later(snap_from, clean_after);
+  wire [31:0] snap_begin_first = (snap_begin & snap_mask) + window_span;
+  wire [31:0] snap_begin_last  = (snap_begin & snap_mask) + snap_offset;
   // Engine schedule, registered. The steps read these at least two cycles after engine_free, sums_in
   // or pair_cycles last changed.
   logic [32:0] work_start, snapshot_start;
@@ -1618,6 +1632,10 @@ module tap_sequencer #(
       snap_wanted        <= 1'b0;
       snap_open          <= 1'b0;
       snap_held          <= 1'b0;
+      snap_from          <= '0;
+      return_slot        <= '0;
+      trigger_command    <= 1'b0;
+      trigger_slot       <= '0;
       early_sent         <= 1'b0;
       early_cfg_sent     <= 1'b0;
       follow_index       <= '0;
@@ -1677,6 +1695,7 @@ module tap_sequencer #(
       cfg_active         <= 1'b0;
       cfg_adapt          <= 1'b0;
       snap_start         <= 1'b0;
+      snap_first         <= '0;
       ref_from_snap      <= 1'b0;
       front_pop          <= 1'b0;
       job_commit_push    <= 1'b0;
@@ -1716,6 +1735,7 @@ module tap_sequencer #(
       // Latch the async events
       if (return_valid && (return_wait_load || return_wait_restore)) begin
         return_pending <= 1'b1;
+        return_slot    <= slot + 32'd1;
         loaded_valid   <= 1'b1;
       end
       if (host_valid)
@@ -1799,8 +1819,6 @@ module tap_sequencer #(
           restore_count   <= restore_count + 16'd1;
           restore_pending <= 1'b1;
           restore_cause   <= decide_trigger != TRIGGER_LOST_REF;
-          cfg_valid       <= 1'b1;
-          cfg_active      <= 1'b0;
           la_leave_track  <= 1'b1;
           snap_wanted     <= 1'b0;
           snap_open       <= 1'b0;
@@ -1808,6 +1826,7 @@ module tap_sequencer #(
         end
         if (decide_restart) begin
           snap_wanted <= 1'b1;
+          snap_from   <= decide_slot;
           snap_open   <= 1'b0;
           snap_held   <= 1'b0;
         end
@@ -1831,6 +1850,7 @@ module tap_sequencer #(
           issued      <= return_codes;
           phase_q     <= PHASE_REMEASURE;
           snap_wanted <= 1'b1;
+          snap_from   <= return_slot;
           snap_open   <= 1'b0;
           snap_held   <= 1'b0;
           ramp_dirty  <= 1'b1;
@@ -1858,7 +1878,9 @@ module tap_sequencer #(
         snap_held <= 1'b1;
 
       // Start a wanted snapshot once the codes are clean, between steps. A step that asks for it on
-      // clean codes takes the snap_start sent early in its slot, so the next window is a member.
+      // clean codes takes the snap_start sent early in its slot. Any other start names the slot at
+      // which the model starts it, the later of the request's slot and the clean-window bound, so
+      // the estimator can take a first window that is already in progress.
       if (snap_wanted && !precedes(slot, clean_after) && !update_issue && !decide_pending) begin
         snap_wanted <= 1'b0;
         snap_open   <= 1'b1;
@@ -1869,8 +1891,11 @@ module tap_sequencer #(
           snap_last_start <= early_last;
         end else begin
           snap_start      <= 1'b1;
-          snap_slot       <= slot;
-          snap_last_start <= snap_last_at;
+          snap_first      <= snap_begin_first[15:0];
+          snap_slot       <= snap_begin;
+          snap_last_start <= snap_begin_last;
+          if (!precedes(slot, snap_begin_first + window_span))
+            schedule_miss <= 1'b1;
         end
       end
 
@@ -1878,6 +1903,7 @@ module tap_sequencer #(
       // because the next window starts in the slot after
       if (commit == C_IDLE && front_valid && !front_pop && slot == front_due && !early_sent && early_request) begin
         snap_start <= 1'b1;
+        snap_first <= snap_next_first;
         early_sent <= 1'b1;
         early_slot <= slot;
         early_last <= snap_last_at;
@@ -1935,6 +1961,7 @@ module tap_sequencer #(
             // A skipped window inside a snapshot restarts it
             if (front_member) begin
               snap_wanted <= 1'b1;
+              snap_from   <= result_slot;
               snap_open   <= 1'b0;
               snap_held   <= 1'b0;
             end
@@ -1996,8 +2023,10 @@ module tap_sequencer #(
                 close_checked <= 1'b0;
                 commit        <= C_SNAP_CLOSE;
               end else begin
-                if (!snap_wanted && !snap_open)
+                if (!snap_wanted && !snap_open) begin
                   snap_wanted <= 1'b1;
+                  snap_from   <= result_slot;
+                end
                 if (snap_open && !snap_held && front_start == snap_last_start)
                   schedule_miss <= 1'b1;
                 commit <= C_DONE;
@@ -2017,6 +2046,7 @@ module tap_sequencer #(
           ramp_dirty   <= 1'b1;
           if (codes == target) begin
             snap_wanted <= 1'b1;
+            snap_from   <= result_slot;
             snap_open   <= 1'b0;
             snap_held   <= 1'b0;
           end
@@ -2030,13 +2060,16 @@ module tap_sequencer #(
             // Steps are measured only through the pre-canceller
             if (front_member) begin
               snap_wanted <= 1'b1;
+              snap_from   <= result_slot;
               snap_open   <= 1'b0;
               snap_held   <= 1'b0;
             end
             commit <= C_DONE;
           end else if (!front_closes) begin
-            if (!snap_wanted && !snap_open)
+            if (!snap_wanted && !snap_open) begin
               snap_wanted <= 1'b1;
+              snap_from   <= result_slot;
+            end
             if (snap_open && !snap_held && front_start == snap_last_start)
               schedule_miss <= 1'b1;
             commit <= C_DONE;
@@ -2081,6 +2114,7 @@ module tap_sequencer #(
             commit        <= C_MOVE;
           end else begin
             snap_wanted <= 1'b1;
+            snap_from   <= result_slot;
             commit      <= C_DONE;
           end
         end
@@ -2091,6 +2125,7 @@ module tap_sequencer #(
             // Take the step snapshot again while uncorrelated power buries the step
             retakes     <= retakes + 7'd1;
             snap_wanted <= 1'b1;
+            snap_from   <= result_slot;
             commit      <= C_DONE;
           end else begin
             noise_sum <= noise_total;
@@ -2350,8 +2385,8 @@ module tap_sequencer #(
             restore_count   <= restore_count + 16'd1;
             restore_pending <= 1'b1;
             restore_cause   <= 1'b1;
-            cfg_valid       <= 1'b1;
-            cfg_active      <= 1'b0;
+            trigger_command <= 1'b1;
+            trigger_slot    <= result_slot + HELD_COMMAND_SLOTS;
             la_leave_track  <= 1'b1;
             commit          <= C_DONE;
           end else begin
@@ -2373,6 +2408,7 @@ module tap_sequencer #(
               convergence_met <= 1'b1;
               phase_q        <= PHASE_SNAPSHOT;
               snap_wanted    <= 1'b1;
+              snap_from      <= result_slot;
               snap_open      <= 1'b0;
               snap_held      <= 1'b0;
               la_leave_track <= 1'b1;
@@ -2510,6 +2546,7 @@ module tap_sequencer #(
             held_updates     <= '0;
             dither_half      <= 1'b0;
             snap_wanted      <= 1'b1;
+            snap_from        <= result_slot;
             snap_open        <= 1'b0;
             snap_held        <= 1'b0;
             la_leave_track   <= 1'b1;
@@ -2555,7 +2592,31 @@ module tap_sequencer #(
         default:
           commit <= C_IDLE;
       endcase
+
+      // Bypass the canceller in the trigger's command slot, which the detect decision and a held pair
+      // reach in time. The command goes last, so no other command of that cycle replaces it.
+      if (decide_valid && trigger != '0) begin
+        trigger_command <= 1'b1;
+        trigger_slot    <= detect_slot + TRIGGER_COMMAND_SLOTS;
+      end
+      if (trigger_command && !precedes(slot, trigger_slot)) begin
+        trigger_command <= 1'b0;
+        cfg_valid       <= 1'b1;
+        cfg_active      <= 1'b0;
+        if (slot != trigger_slot)
+          schedule_miss <= 1'b1;
+      end
     end
   end
+
+`ifndef SYNTHESIS
+  // Flag a trigger command that comes after its slot
+  always @(posedge dp_clk) begin
+    if (!dp_rst && trigger_command && !precedes(slot, trigger_slot) && slot != trigger_slot)
+      $error("tap_sequencer: trigger bypass command for slot %0d sent in slot %0d", trigger_slot, slot);
+    if (!dp_rst && decide_valid && trigger != '0 && !precedes(slot, detect_slot + TRIGGER_COMMAND_SLOTS))
+      $error("tap_sequencer: detect decision of slot %0d too late for its command slot", detect_slot);
+  end
+`endif
 
 endmodule

@@ -507,6 +507,7 @@ module txlc_top #(
     logic [1:0][6:0]       est_rd_addr;
     logic [1:0][47:0]      est_rd_data;
     logic [1:0]            snap_start;
+    logic [1:0][15:0]      snap_first;
     logic [1:0]            snap_done;
     logic [1:0]            snap_solvable;
     logic [1:0][31:0]      snap_rho;
@@ -695,7 +696,7 @@ module txlc_top #(
             .dp_rst(tap_hold[SET]),
             .cfg_det_window(branch_window[SET]),
             .in_valid(rx_valid[2 * lane + 1]),
-            .in_slot(sample_slot[9:0]),
+            .in_slot(sample_slot[15:0]),
             .x_i(x_i[lane]),
             .x_q(x_q[lane]),
             .x_stale(x_stale[lane] || !x_valid[lane]),
@@ -735,6 +736,7 @@ module txlc_top #(
             .sol_w_i(),
             .sol_w_q(),
             .snap_start(snap_start[SET]),
+            .snap_first(snap_first[SET]),
             .snap_busy(),
             .snap_done(result_snap_done),
             .snap_solvable(result_snap_solvable),
@@ -915,6 +917,7 @@ module txlc_top #(
                 .est_rd_addr(est_rd_addr[b]),
                 .est_rd_data(est_rd_data[UNIT]),
                 .snap_start(snap_start[b]),
+                .snap_first(snap_first[b]),
                 .snap_done(snap_done[UNIT]),
                 .snap_solvable(snap_solvable[UNIT]),
                 .snap_rho(snap_rho[UNIT]),
@@ -1040,6 +1043,7 @@ module txlc_top #(
             assign branch_window[b] = 4'd8;
             assign est_rd_addr[b] = '0;
             assign snap_start[b] = 1'b0;
+            assign snap_first[b] = '0;
             assign control_active[b] = 1'b0;
             assign control_adapt[b] = 1'b0;
             assign control_load_i[b] = '0;
@@ -1084,7 +1088,7 @@ module txlc_top #(
         logic unused_settings;
         assign unused_settings = ^{host_step_limit, host_det_window, host_good_margin, host_div_margin,
                                    host_dig_margin, host_ref_floor, host_dither, tap_hold, branch_window,
-                                   est_rd_addr, snap_start, sample_slot, boundary_next};
+                                   est_rd_addr, snap_start, snap_first, sample_slot, boundary_next};
     end
 
     // Half 0 of B sends no partial sums, and A has no peer

@@ -168,6 +168,8 @@ struct Controller {
     std::array<int, 2> stale_run{};
     bool load_pending = false;
     bool bypass_pending = false;
+    bool trigger_command = false;
+    uint64_t trigger_slot = 0;
     bool load_adapt = true;
     bool estimator_on_output = false;
     txlc::CoefficientSet load{};
@@ -404,11 +406,10 @@ txlc::Canceller& canceller_of(int b)
     return bench.datapath->canceller(bench.variant == Variant::A ? b : 0);
 }
 
-void apply_actions(int b, Controller& unit, const Actions& actions, uint64_t n)
+void apply_actions(int b, Controller& unit, const Actions& actions, uint64_t n, uint64_t command_slot)
 {
     const uint64_t slot = n / bench.per_slot;
     Branch& branch = bench.branches[b];
-    txlc::Canceller& canceller = canceller_of(b);
     if (actions.last_good) {
         unit.good = actions.good_codes;
         if (bench.standin)
@@ -443,14 +444,12 @@ void apply_actions(int b, Controller& unit, const Actions& actions, uint64_t n)
         unit.load_pending = false;
     }
     if (actions.trigger != txlc::Trigger::None) {
-        canceller.set_active(false);
-        unit.load_pending = false;
-        unit.bypass_pending = false;
-        unit.estimator_on_output = false;
+        unit.trigger_command = true;
+        unit.trigger_slot = command_slot;
         branch.expected.push_back({unit.good, unit.limit_carried, true, int64_t(slot)});
         unit.triggers++;
         note(branch_text(b) + trigger_text(actions.trigger) + " at slot " + std::to_string(slot) +
-             ", restore requested");
+             ", restore requested, bypass command at slot " + std::to_string(command_slot));
     }
     if (bench.action_hook)
         bench.action_hook(b, actions, n);
@@ -562,14 +561,21 @@ void controller_sample(int b, uint64_t n, CSample x, bool x_stale, CSample d, bo
     }
 
     // Apply the canceller commands of earlier slots after the last sample of a slot, as Loop does
-    if (n % per_slot == uint64_t(per_slot - 1))
+    if (n % per_slot == uint64_t(per_slot - 1)) {
         apply_commands(unit, canceller, slot);
+        if (unit.trigger_command && slot >= unit.trigger_slot) {
+            unit.trigger_command = false;
+            unit.bypass_pending = true;
+            unit.load_pending = false;
+        }
+    }
 
     for (Controller::Pending& pending : unit.pending) {
         if (pending.detected || pending.detect > n)
             continue;
         pending.detected = true;
-        apply_actions(b, unit, unit.controller.on_detect(pending.sums, pending.solution, active), n);
+        apply_actions(b, unit, unit.controller.on_detect(pending.sums, pending.solution, active), n,
+                      slot + uint64_t(txlc::kTriggerCommandSlots));
     }
     deliver_snapshots(unit, n);
     while (!unit.pending.empty() && unit.pending.front().ready <= n) {
@@ -584,7 +590,8 @@ void controller_sample(int b, uint64_t n, CSample x, bool x_stale, CSample d, bo
         const Controller::Pending pending = front;
         unit.pending.erase(unit.pending.begin());
         apply_actions(b, unit,
-                      unit.controller.on_window(pending.sums, pending.solution, pending.window_start_slot, slot), n);
+                      unit.controller.on_window(pending.sums, pending.solution, pending.window_start_slot, slot), n,
+                      slot + uint64_t(txlc::kHeldCommandSlots));
     }
 
     start_snapshot(unit, slot);
@@ -600,6 +607,7 @@ void start_controller(int b)
     unit.estimator_armed = false;
     unit.load_pending = false;
     unit.bypass_pending = false;
+    unit.trigger_command = false;
     unit.estimator_on_output = false;
     unit.stale_run = {};
     unit.good.fill(analog::kIdleCode);

@@ -102,6 +102,7 @@ void Loop::fresh_datapath(Branch& branch, uint64_t n)
     branch.canceller->set_sample_index(n);
     branch.load_pending = false;
     branch.bypass_pending = false;
+    branch.trigger_command = false;
 }
 
 void Loop::observe(Call call, const Branch& branch, uint64_t n) const
@@ -212,7 +213,7 @@ void Loop::urc_loss(double time_s, double duration_s)
     }
 }
 
-void Loop::apply(Branch& branch, const Actions& actions, double time_s)
+void Loop::apply(Branch& branch, const Actions& actions, double time_s, uint64_t command_slot)
 {
     const double arrive = time_s + kSyncOsc / branch.domain.osc_hz();
     if (actions.last_good)
@@ -238,10 +239,8 @@ void Loop::apply(Branch& branch, const Actions& actions, double time_s)
         branch.load_pending = false;
     }
     if (actions.trigger != Trigger::None) {
-        branch.canceller->set_active(false);
-        branch.load_pending = false;
-        branch.bypass_pending = false;
-        branch.estimator_on_output = false;
+        branch.trigger_command = true;
+        branch.trigger_slot = command_slot;
         branch.domain.request_restore(arrive);
         branch.triggers[int(actions.trigger)]++;
         branch.trigger_times.push_back(time_s);
@@ -423,14 +422,22 @@ void Loop::step_branch(Branch& branch, uint64_t n, double time_s)
     // Apply the canceller commands of earlier slots after the last sample of a slot
     // A step's command reaches the canceller two slots after the step, as the RTL's command
     // register and the canceller's early apply place it, and a load waits for slot 512j + 1.
-    if (n % per_slot == uint64_t(per_slot - 1))
+    // A trigger's bypass command comes in its command slot and acts as a step's bypass there.
+    if (n % per_slot == uint64_t(per_slot - 1)) {
         apply_commands(branch, slot, time_s);
+        if (branch.trigger_command && slot >= branch.trigger_slot) {
+            branch.trigger_command = false;
+            branch.bypass_pending = true;
+            branch.load_pending = false;
+        }
+    }
 
     for (Branch::Pending& pending : branch.pending) {
         if (pending.detected || pending.detect > n)
             continue;
         pending.detected = true;
-        apply(branch, detect(branch, n, pending.sums, pending.solution, active), time_s);
+        apply(branch, detect(branch, n, pending.sums, pending.solution, active), time_s,
+              slot + uint64_t(kTriggerCommandSlots));
     }
     snapshot_calls(branch, n);
     while (!branch.pending.empty() && branch.pending.front().ready <= n) {
@@ -453,7 +460,8 @@ void Loop::step_branch(Branch& branch, uint64_t n, double time_s)
             break;
         const Branch::Pending pending = front;
         branch.pending.erase(branch.pending.begin());
-        apply(branch, window(branch, n, pending.sums, pending.solution, pending.window_start_slot, slot), time_s);
+        apply(branch, window(branch, n, pending.sums, pending.solution, pending.window_start_slot, slot), time_s,
+              slot + uint64_t(kHeldCommandSlots));
     }
 
     // Start a snapshot that the controller asked for once its codes have settled

@@ -125,6 +125,8 @@ struct Branch {
     uint64_t sample_count = 0;
     bool load_pending = false;
     bool bypass_pending = false;
+    bool trigger_command = false;
+    uint64_t trigger_slot = 0;
     bool load_adapt = true;
     bool estimator_on_output = false;
     CoefficientSet load{};
@@ -167,7 +169,7 @@ public:
 
 private:
     void step_branch(Branch& branch, uint64_t n, double time_s);
-    void apply(Branch& branch, const Actions& actions, double time_s);
+    void apply(Branch& branch, const Actions& actions, double time_s, uint64_t command_slot);
     void apply_commands(Branch& branch, uint64_t slot, double time_s);
     void close_interval(Branch& branch, double time_s);
     void fresh_datapath(Branch& branch, uint64_t n);

@@ -23,6 +23,8 @@ PAIRS = {
     "SNAPSHOT_READY": "kSnapshotReadyCycles",
     "SOLVE_SLOTS": "kSolveSlots",
     "DETECT_SLOTS": "kDetectSlots",
+    "TRIGGER_COMMAND_SLOTS": "kTriggerCommandSlots",
+    "HELD_COMMAND_SLOTS": "kHeldCommandSlots",
 }
 
 

@@ -20,6 +20,11 @@ constexpr int kSolveSlots = 512;
 constexpr int kSnapshotSamples = 4096;
 constexpr int kHoldLimit = 64;
 
+// Slots from a trigger to the sequencer's bypass command, which the canceller applies two slots
+// later: from the detect slot for the supervisor rules, from the act slot for a held pair
+constexpr int kTriggerCommandSlots = 6;
+constexpr int kHeldCommandSlots = 48;
+
 // Tap controller solve engine, in dp_clk cycles (two a slot)
 // Each kernel's constant bounds the RTL engine's kernel, start to done, with 64 cycles for the
 // sequencer's mailbox writes, start, done and result reads and about 3 % to spare. The RTL acts
