@@ -30,20 +30,22 @@ ESTIMATOR_TB_CPP := $(ESTIMATOR_TB_DIR)/estimator_tb.cpp $(ESTIMATOR_TB_DIR)/est
                     $(ESTIMATOR_TB_DIR)/estimator_expect.cpp
 ESTIMATOR_TB_HDR := $(wildcard $(ESTIMATOR_TB_DIR)/*.h)
 
+# Verilate the testbench into $(1) for VARIANT $(2) with the RTL files $(3)
+estimator_tb_verilate = verilator --cc --exe --build -j 2 -O2 -Wno-fatal -Wno-lint -Wno-style -GVARIANT=$(2) \
+    -Irtl/adapt -Irtl/dsp --top-module tb_leakage_estimator -Mdir $(1) \
+    -CFLAGS "-std=c++17 -O2 -DESTIMATOR_TB_VARIANT=$(2) -I$(CURDIR)/$(ESTIMATOR_TB_DIR) \
+        -I$(CURDIR)/model/adapt/include -I$(CURDIR)/model/bitexact/include" \
+    $(ESTIMATOR_TB_DIR)/tb_leakage_estimator.sv $(3) \
+    $(addprefix $(CURDIR)/,$(ESTIMATOR_TB_CPP)) $(CURDIR)/$(ESTIMATOR_TB_MODEL_LIB) > $(1)/build.log 2>&1
+
 define estimator_tb_build
 $(ESTIMATOR_TB_OUT)/$(1)/Vtb_leakage_estimator: $(ESTIMATOR_TB_DIR)/tb_leakage_estimator.sv $(wildcard $(ESTIMATOR_TB_RTL)) \
         $(ESTIMATOR_TB_CPP) $(ESTIMATOR_TB_HDR) $(ESTIMATOR_TB_MODEL_LIB)
 	@test -f $(ESTIMATOR_TB_TOP) || { echo "estimator-test: $(ESTIMATOR_TB_TOP) is missing"; exit 1; }
 	@echo "estimator-test: building the testbench for variant $(1)"
 	@mkdir -p $(ESTIMATOR_TB_OUT)/$(1)
-	@verilator --cc --exe --build -j 2 -O2 -Wno-fatal -Wno-lint -Wno-style -GVARIANT=$(2) -Irtl/adapt -Irtl/dsp \
-	    --top-module tb_leakage_estimator -Mdir $(ESTIMATOR_TB_OUT)/$(1) \
-	    -CFLAGS "-std=c++17 -O2 -DESTIMATOR_TB_VARIANT=$(2) -I$(CURDIR)/$(ESTIMATOR_TB_DIR) \
-	        -I$(CURDIR)/model/adapt/include -I$(CURDIR)/model/bitexact/include" \
-	    $(ESTIMATOR_TB_DIR)/tb_leakage_estimator.sv $(ESTIMATOR_TB_RTL) \
-	    $(addprefix $(CURDIR)/,$(ESTIMATOR_TB_CPP)) $(CURDIR)/$(ESTIMATOR_TB_MODEL_LIB) \
-	    > $(ESTIMATOR_TB_OUT)/$(1)/build.log 2>&1 || { tail -n 30 $(ESTIMATOR_TB_OUT)/$(1)/build.log; \
-	    echo "estimator-test: build for variant $(1) FAILED"; exit 1; }
+	@$(call estimator_tb_verilate,$(ESTIMATOR_TB_OUT)/$(1),$(2),$(ESTIMATOR_TB_RTL)) || \
+	    { tail -n 30 $(ESTIMATOR_TB_OUT)/$(1)/build.log; echo "estimator-test: build for variant $(1) FAILED"; exit 1; }
 endef
 $(eval $(call estimator_tb_build,A,0))
 $(eval $(call estimator_tb_build,B,1))
@@ -89,7 +91,7 @@ define estimator_tb_cases
 	    if [ "$$(tail -n 1 $$log)" != "PASS $$name" ]; then \
 	        fail=$$((fail + 1)); \
 	        echo "$(2): $$name failed, first mismatch:"; \
-	        { grep -E '^(FIRST|ERROR)|%Error' $$log || tail -n 1 $$log; } | head -n 1 | sed 's/^/    /'; \
+	        { grep -E '^(FIRST|ERROR)' $$log || grep '%Error' $$log || tail -n 1 $$log; } | head -n 1 | sed 's/^/    /'; \
 	    fi; \
 	done < $(ESTIMATOR_TB_OUT)/logs$(1)/cases.txt; \
 	echo "$(2): $$((total - fail)) of $$total cases passed"; \
@@ -140,6 +142,46 @@ define estimator_tb_plants
 	else echo "$(2): FAIL, $$missed planted faults not caught or not shown"; exit 1; fi
 endef
 
+# Plant each fault of the list in a copy of its RTL file and run its case, which must pass on the RTL as it
+# is and show the listed mismatch with the fault
+ESTIMATOR_TB_FAULTS := $(ESTIMATOR_TB_DIR)/faults.txt
+
+define estimator_tb_rtl_faults
+	@test -s $(ESTIMATOR_TB_FAULTS) || { echo "$(1): no faults in $(ESTIMATOR_TB_FAULTS)"; exit 1; }
+	@missed=0; total=0; \
+	while IFS='|' read -r fault file old new name result field; do \
+	    case "$$fault" in ''|'#'*) continue;; esac; \
+	    total=$$((total + 1)); variant=$$(echo $$name | cut -c1 | tr ab AB); \
+	    number=$$(test $$variant = A && echo 0 || echo 1); dir=$(ESTIMATOR_TB_OUT)/fault-$$fault; mkdir -p $$dir/obj; \
+	    if ! python3 -c 'import sys; text = open(sys.argv[1]).read(); \
+	            sys.exit(1) if text.count(sys.argv[3]) != 1 else open(sys.argv[2], "w").write(text.replace(sys.argv[3], sys.argv[4]))' \
+	            $$file $$dir/$$(basename $$file) "$$old" "$$new"; then \
+	        echo "$(1): $$fault does not match $$file exactly once"; missed=$$((missed + 1)); continue; fi; \
+	    $(ESTIMATOR_TB_OUT)/$$variant/Vtb_leakage_estimator --cases $(ESTIMATOR_TB_CASES) --case $$name \
+	        $(ESTIMATOR_TB_RULE) > $$dir/baseline.log 2>&1; \
+	    if [ "$$(tail -n 1 $$dir/baseline.log)" != "PASS $$name" ]; then \
+	        echo "$(1): $$name fails without $$fault, so the fault cannot be shown"; missed=$$((missed + 1)); continue; fi; \
+	    echo "$(1): building $$fault into a copy of $$file for variant $$variant"; \
+	    rtl=$$(echo $(ESTIMATOR_TB_RTL) | tr ' ' '\n' | grep -vx $$file | tr '\n' ' ')$$dir/$$(basename $$file); \
+	    if ! $(call estimator_tb_verilate,$$dir/obj,$$number,$$rtl); then \
+	        tail -n 20 $$dir/obj/build.log; echo "$(1): $$fault does not build"; missed=$$((missed + 1)); continue; fi; \
+	    echo "$(1): $$fault in case $$name, which passes without it, a failure is expected"; \
+	    if $$dir/obj/Vtb_leakage_estimator --cases $(ESTIMATOR_TB_CASES) --case $$name $(ESTIMATOR_TB_RULE) \
+	            > $$dir/run.log 2>&1; then \
+	        echo "$(1): $$fault was not caught, the run passed"; missed=$$((missed + 1)); \
+	    elif grep -q "^MISMATCH $$result field $$field " $$dir/run.log; then \
+	        grep -m 1 "^MISMATCH $$result field $$field " $$dir/run.log | sed 's/^/    /'; \
+	        grep "mismatches by field" $$dir/run.log | sed 's/^/    /'; \
+	    else \
+	        echo "$(1): $$fault failed the run but not as its listed mismatch"; \
+	        { grep -E '^(FIRST|ERROR)' $$dir/run.log || tail -n 1 $$dir/run.log; } | head -n 1 | sed 's/^/    /'; \
+	        missed=$$((missed + 1)); \
+	    fi; \
+	done < $(ESTIMATOR_TB_FAULTS); \
+	if [ $$total -gt 0 ] && [ $$missed -eq 0 ]; then echo "$(1): PASS, all $$total RTL faults caught"; \
+	else echo "$(1): FAIL, $$missed of $$total RTL faults not caught or not shown"; exit 1; fi
+endef
+
 ESTIMATOR_TB_MOCKS := $(ESTIMATOR_TB_OUT)/mockA/Vtb_leakage_estimator $(ESTIMATOR_TB_OUT)/mockB/Vtb_leakage_estimator
 
 # Build both variants side by side, whatever -j the caller gave
@@ -150,6 +192,7 @@ estimator-test:
 estimator-test-break:
 	@$(MAKE) --no-print-directory -j2 estimator-tb-build
 	$(call estimator_tb_plants,,estimator-test-break)
+	$(call estimator_tb_rtl_faults,estimator-test-break)
 
 # Run the cases and the planted faults against the stand-in instead of the RTL
 estimator-tb-selftest: $(ESTIMATOR_TB_MOCKS)

@@ -4,7 +4,8 @@ TAP_TB_OUT    := $(BUILD)/tap_tb
 TAP_TB_DIR    := tb/unit/tap_controller
 TAP_TB_MODEL  ?= model
 TAP_TB_JOBS   ?= 3
-TAP_TB_RTL     = rtl/adapt/tap_pkg.sv $(filter-out rtl/adapt/tap_pkg.sv,$(wildcard rtl/adapt/tap_*.sv))
+TAP_TB_RTL_DIR ?= rtl/adapt
+TAP_TB_RTL     = $(TAP_TB_RTL_DIR)/tap_pkg.sv $(filter-out $(TAP_TB_RTL_DIR)/tap_pkg.sv,$(wildcard $(TAP_TB_RTL_DIR)/tap_*.sv))
 
 # Model objects for the trace generator, the replay and the stand-in
 TAP_TB_MODEL_FLAGS := -O2 -std=c++17 -Wall -Wextra -MMD -MP -I$(TAP_TB_MODEL)/adapt/include \
@@ -56,9 +57,9 @@ TAP_TB_HARNESS := $(TAP_TB_DIR)/tb_tap_controller.cpp $(TAP_TB_DIR)/trace.cpp $(
 TAP_TB_STANDIN_CPP = $(CURDIR)/$(TAP_TB_DIR)/standin/standin.cpp $(CURDIR)/$(TAP_TB_MODEL_LIB)
 
 # Copies of the design with the top renamed, for the fault wrapper
-$(TAP_TB_OUT)/fault-rtl/src/stamp: $(wildcard rtl/adapt/tap_*.sv)
-	@test -f rtl/adapt/tap_controller.sv || { echo "tap-controller-test-break: rtl/adapt/tap_controller.sv is missing, FAIL"; exit 1; }
-	@rm -rf $(@D) && mkdir -p $(@D) && cp rtl/adapt/tap_*.sv $(@D)/
+$(TAP_TB_OUT)/fault-rtl/src/stamp: $(wildcard $(TAP_TB_RTL_DIR)/tap_*.sv)
+	@test -f $(TAP_TB_RTL_DIR)/tap_controller.sv || { echo "tap-controller-test-break: $(TAP_TB_RTL_DIR)/tap_controller.sv is missing, FAIL"; exit 1; }
+	@rm -rf $(@D) && mkdir -p $(@D) && cp $(TAP_TB_RTL_DIR)/tap_*.sv $(@D)/
 	@sed -i 's/^module tap_controller\b/module tap_controller_core/' $(@D)/tap_controller.sv
 	@grep -q '^module tap_controller_core' $(@D)/tap_controller.sv || \
 	    { echo "tap-controller-test-break: no module line to rename in the copy, FAIL"; exit 1; }
@@ -70,11 +71,11 @@ $(TAP_TB_OUT)/fault-standin/src/stamp: $(TAP_TB_DIR)/standin/tap_controller.sv
 	@touch $@
 
 define tap_tb_targets
-$(TAP_TB_OUT)/rtl/$(1)/Vtap_controller: $(wildcard rtl/adapt/tap_*.sv) $(TAP_TB_HARNESS)
-	@test -f rtl/adapt/tap_controller.sv || { echo "tap-controller-test: rtl/adapt/tap_controller.sv is missing, FAIL"; exit 1; }
+$(TAP_TB_OUT)/rtl/$(1)/Vtap_controller: $(wildcard $(TAP_TB_RTL_DIR)/tap_*.sv) $(TAP_TB_HARNESS)
+	@test -f $(TAP_TB_RTL_DIR)/tap_controller.sv || { echo "tap-controller-test: $(TAP_TB_RTL_DIR)/tap_controller.sv is missing, FAIL"; exit 1; }
 	@echo "tap-controller-test: building the RTL testbench for $(1)"
 	@rm -rf $$(@D)
-	@$$(call tap_tb_verilate,$$(@D),$(2),$(3),-y rtl/adapt $$(TAP_TB_RTL),)
+	@$$(call tap_tb_verilate,$$(@D),$(2),$(3),-y $(TAP_TB_RTL_DIR) $$(TAP_TB_RTL),)
 
 $(TAP_TB_OUT)/standin/$(1)/Vtap_controller: $(TAP_TB_DIR)/standin/tap_controller.sv $(TAP_TB_DIR)/standin/standin.cpp \
         $(TAP_TB_HARNESS) $(TAP_TB_MODEL_LIB)

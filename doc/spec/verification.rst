@@ -217,7 +217,8 @@ estimator windows and multiframe boundaries fall on the slots of the RTL's.
      - word ``u`` carries slot ``u − 25`` (51.25 cycles pin to pin)
    * - restore-domain handshake in cycle ``k``
      - reaches the model's controller at the first sample of the first slot
-       ``s`` with ``2s + 35 ≥ k + 1``
+       ``s`` with ``2s + 35 ≥ k``, the slot after the one in which the sequencer
+       takes it
    * - canceller command of a step at slot ``s``
      - a bypass from slot ``s + 2``, a load from slot ``512j + 1``, with
        ``512j`` the first multiple of 512 after ``s``, both samples of a slot
@@ -482,6 +483,26 @@ runner prints one line per run and a final ``N passed, M failed``.
        read one slot late, and with ``+closed_fault=late`` its port cycle
        97 cycles late, and the run must fail on the issue check.
      - requirement (closed loop matches the model)
+     - A, B
+   * - ``closed_loop_trigger``
+     - ``DET_WINDOW`` 6 and ``AUTO`` 1 on every branch, and every leakage
+       path raised by 15 dB at 580 µs of analog time (``+leakage_step_us``),
+       during the pre-cancelled response measurement of A and B. The first
+       trigger of each branch must be a divergence, taken in the measure
+       phase with a canceller load in force and the output changed at its
+       detect slot, and the RTL's output and the model's must both turn to
+       the received sample after it. Every sample is compared through the
+       bypass, the restore and the re-measure and for one multiframe more.
+       The log gives each detect slot and the first slot of each output's
+       bypass.
+     - supervisor trigger (bypass and restore match the model)
+     - A, B
+   * - ``closed_loop_trigger_lost``
+     - ``closed_loop_trigger`` with the transmit power, and so the
+       reference, 30 dB down for 40 µs from 580 µs (``+power_drop_us``)
+       in place of the leakage step. The first trigger must be a lost
+       reference.
+     - lost reference without a host write
      - A, B
    * - ``closed_loop_standin``
      - The model's controllers through the stand-in for 1.5 ms, canceller

@@ -507,7 +507,6 @@ module txlc_top #(
     logic [1:0][6:0]       est_rd_addr;
     logic [1:0][47:0]      est_rd_data;
     logic [1:0]            snap_start;
-    logic [1:0][15:0]      snap_first;
     logic [1:0]            snap_done;
     logic [1:0]            snap_solvable;
     logic [1:0][31:0]      snap_rho;
@@ -735,8 +734,7 @@ module txlc_top #(
             .sol_solved(),
             .sol_w_i(),
             .sol_w_q(),
-            .snap_start(snap_start[SET]),
-            .snap_first(snap_first[SET]),
+            .snap_start(snap_start[SET]), .snap_first(snapshot_tags.snap_first[SET]),
             .snap_busy(),
             .snap_done(result_snap_done),
             .snap_solvable(result_snap_solvable),
@@ -916,8 +914,7 @@ module txlc_top #(
                 .sol_valid(sol_valid[UNIT]),
                 .est_rd_addr(est_rd_addr[b]),
                 .est_rd_data(est_rd_data[UNIT]),
-                .snap_start(snap_start[b]),
-                .snap_first(snap_first[b]),
+                .snap_start(snap_start[b]), .snap_first(snapshot_tags.snap_first[b]),
                 .snap_done(snap_done[UNIT]),
                 .snap_solvable(snap_solvable[UNIT]),
                 .snap_rho(snap_rho[UNIT]),
@@ -1043,7 +1040,6 @@ module txlc_top #(
             assign branch_window[b] = 4'd8;
             assign est_rd_addr[b] = '0;
             assign snap_start[b] = 1'b0;
-            assign snap_first[b] = '0;
             assign control_active[b] = 1'b0;
             assign control_adapt[b] = 1'b0;
             assign control_load_i[b] = '0;
@@ -1088,7 +1084,7 @@ module txlc_top #(
         logic unused_settings;
         assign unused_settings = ^{host_step_limit, host_det_window, host_good_margin, host_div_margin,
                                    host_dig_margin, host_ref_floor, host_dither, tap_hold, branch_window,
-                                   est_rd_addr, snap_start, snap_first, sample_slot, boundary_next};
+                                   est_rd_addr, snap_start, sample_slot, boundary_next};
     end
 
     // Half 0 of B sends no partial sums, and A has no peer
@@ -1222,5 +1218,19 @@ module txlc_top #(
         .cap_done_event,
         .cap_abort_event
     );
+
+    // First windows of the tap controllers' snapshots, in a block of their own at the end and referred to
+    // by name. A declaration among the signals above, even unused with ADAPT=0, changes how ABC maps the
+    // ADAPT=0 build, and lines added above it change the source attributes of its netlist.
+    if (ADAPT != 0) begin : snapshot_tags
+        logic [1:0][15:0] snap_first;
+
+        if (VARIANT != 0) begin : one_controller
+            logic unused_first;
+
+            assign snap_first[1] = '0;
+            assign unused_first = ^snap_first[1];
+        end
+    end
 
 endmodule

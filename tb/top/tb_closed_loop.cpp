@@ -209,7 +209,7 @@ struct Bench {
     int64_t issue_offset = 0;
     int64_t issue_lag_min = -1;
     int64_t issue_lag_max = -1;
-    int64_t event_latency = 1;
+    int64_t event_latency = 0;
 
     // With the stand-in, the model's requests drive the restore domain's ports in place of a
     // tap controller
@@ -449,7 +449,7 @@ void apply_actions(int b, Controller& unit, const Actions& actions, uint64_t n, 
         branch.expected.push_back({unit.good, unit.limit_carried, true, int64_t(slot)});
         unit.triggers++;
         note(branch_text(b) + trigger_text(actions.trigger) + " at slot " + std::to_string(slot) +
-             ", restore requested, bypass command at slot " + std::to_string(command_slot));
+             ", bypass command at slot " + std::to_string(command_slot) + ", restore requested");
     }
     if (bench.action_hook)
         bench.action_hook(b, actions, n);
@@ -643,6 +643,34 @@ int txlc_cl_open(int variant, int seed, int duration_us, int load_step_us)
         branch.pins = std::make_unique<Side>(branch.config);
         branch.model = std::make_unique<Side>(branch.config);
         branch.written.fill(analog::kIdleCode);
+    }
+    return 0;
+}
+
+// Raise every leakage path of every branch by gain_db at an analog time, before the first sample
+// Both copies are built again from the changed configuration, so the step reaches them alike.
+int txlc_cl_leakage_step(int at_us, double gain_db)
+{
+    if (bench.branches.empty() || bench.started || at_us <= 0)
+        return -1;
+    for (Branch& branch : bench.branches) {
+        for (size_t p = 0; p < branch.config.paths.size(); ++p)
+            branch.config.leakage_steps.push_back({at_us * 1e-6, int(p), gain_db, 0.0});
+        branch.pins = std::make_unique<Side>(branch.config);
+        branch.model = std::make_unique<Side>(branch.config);
+    }
+    return 0;
+}
+
+// Set the transmit power of every branch to power_db from an analog time on, before the first sample
+int txlc_cl_power_step(int at_us, double power_db)
+{
+    if (bench.branches.empty() || bench.started || at_us <= 0)
+        return -1;
+    for (Branch& branch : bench.branches) {
+        branch.config.power_steps.push_back({at_us * 1e-6, power_db});
+        branch.pins = std::make_unique<Side>(branch.config);
+        branch.model = std::make_unique<Side>(branch.config);
     }
     return 0;
 }

@@ -1,9 +1,10 @@
 // Closed loop at the pins
 
   // Tests whose links carry the analog model's samples
-  localparam int CLOSED_TESTS = 6;
+  localparam int CLOSED_TESTS = 7;
   localparam string CLOSED_NAMES [CLOSED_TESTS] = '{"closed_loop_harness", "closed_loop_standin", "closed_loop_cold",
-                                                    "closed_loop_full", "restore_lost_reference", "step_limit_lowered"};
+                                                    "closed_loop_full", "restore_lost_reference", "step_limit_lowered",
+                                                    "closed_loop_trigger"};
 
   // Tests that judge the pins only: the analog path follows the DAC pins, and the lockstep model
   // neither runs the controllers nor is compared
@@ -17,6 +18,11 @@
   real    closed_cold_ms;
   string  closed_fault;
   int     closed_fault_us;
+  int     leakage_step_us;
+  real    leakage_step_db;
+  int     power_drop_us;
+  int     power_drop_len_us;
+  real    power_drop_db;
 
   // Words as the links sent them, and as the model's own analog path makes them
   function automatic logic [31:0] stream_sent(int link, int group, longint c);
@@ -108,12 +114,22 @@
     closed_run_us = 2000;
     closed_fault = "";
     closed_fault_us = 400;
+    leakage_step_us = 0;
+    leakage_step_db = 15.0;
+    power_drop_us = 0;
+    power_drop_len_us = 40;
+    power_drop_db = 30.0;
     void'($value$plusargs("test=%s", name));
     void'($value$plusargs("seed=%d", closed_seed));
     void'($value$plusargs("closed_run_us=%d", closed_run_us));
     void'($value$plusargs("load_step_us=%d", load_step_us));
     void'($value$plusargs("closed_fault=%s", closed_fault));
     void'($value$plusargs("closed_fault_us=%d", closed_fault_us));
+    void'($value$plusargs("leakage_step_us=%d", leakage_step_us));
+    void'($value$plusargs("leakage_step_db=%f", leakage_step_db));
+    void'($value$plusargs("power_drop_us=%d", power_drop_us));
+    void'($value$plusargs("power_drop_len_us=%d", power_drop_len_us));
+    void'($value$plusargs("power_drop_db=%f", power_drop_db));
     foreach (CLOSED_NAMES[i])
       if (name == CLOSED_NAMES[i]) closed_source = 1'b1;
     foreach (PINS_NAMES[i])
@@ -124,9 +140,20 @@
     if (closed_source) begin
       if (txlc_cl_open(VARIANT, closed_seed, closed_run_us + 1000, load_step_us) != 0)
         fail("closed loop: the analog model refused its configuration");
-      $display("[%0t] closed loop: links carry the analog path model, %0d branch%s%s%s", $time, txlc_cl_branches(),
+      if (leakage_step_us > 0 && txlc_cl_leakage_step(leakage_step_us, leakage_step_db) != 0)
+        fail("closed loop: the analog model refused the leakage step");
+
+      // Drop the transmit power, and with it the reference, for a while
+      if (power_drop_us > 0 && (txlc_cl_power_step(power_drop_us, -power_drop_db) != 0 ||
+                                txlc_cl_power_step(power_drop_us + power_drop_len_us, 0.0) != 0))
+        fail("closed loop: the analog model refused the power drop");
+      if (power_drop_us > 0)
+        $display("[%0t] closed loop: transmit power %0.1f dB down from %0d us for %0d us", $time, power_drop_db,
+                 power_drop_us, power_drop_len_us);
+      $display("[%0t] closed loop: links carry the analog path model, %0d branch%s%s%s%s", $time, txlc_cl_branches(),
                txlc_cl_branches() == 1 ? "" : "es",
                load_step_us > 0 ? $sformatf(", load change at %0d us", load_step_us) : "",
+               leakage_step_us > 0 ? $sformatf(", leakage raised by %0.1f dB at %0d us", leakage_step_db, leakage_step_us) : "",
                closed_pins_only ? ", judged at the pins only" : "");
     end
   end
@@ -234,9 +261,113 @@
     #1;
     if (closed_source) forever begin
       wait_us(5.0);
-      for (text = txlc_cl_note(); text != ""; text = txlc_cl_note()) note($sformatf("model: %s", text));
+      for (text = txlc_cl_note(); text != ""; text = txlc_cl_note()) begin
+        note($sformatf("model: %s", text));
+        trigger_note(text);
+      end
     end
   end
+
+  // ------------------------------------------------------------------
+  // Supervisor trigger watch
+
+  // Per branch: the model's detect slot of its first trigger, the state before it, and the restore
+  bit     trigger_watch = 1'b0;
+  int     trigger_count [2];
+  int     trigger_phase [2];
+  int     trigger_loads [2];
+  longint trigger_slot [2] = '{-1, -1};
+  bit     trigger_active [2];
+  string  trigger_kind [2] = '{"", ""};
+  longint restore_slot [2] = '{-1, -1};
+  longint remeasure_slot [2] = '{-1, -1};
+
+  // Per output stream, RTL and model: the start of the current run of samples equal to the
+  // received sample, and the run reported as the bypass
+  longint bypass_run [2][2] = '{'{-1, -1}, '{-1, -1}};
+  longint bypass_from [2][2] = '{'{-1, -1}, '{-1, -1}};
+
+  localparam string PHASE_NAMES [7] = '{"load", "measure", "ramp", "track", "canceller snapshot", "restore wait",
+                                        "re-measure"};
+
+  function automatic string phase_name(int phase);
+    return (phase >= 0 && phase < 7) ? PHASE_NAMES[phase] : $sformatf("phase %0d", phase);
+  endfunction
+
+  function automatic int stream_branch(int stream);
+    return VARIANT == 0 ? stream : 0;
+  endfunction
+
+  // Keep the kind of each branch's first trigger from the model's note
+  function automatic void trigger_note(string text);
+    int b;
+    longint slot;
+    if (!trigger_watch || text.len() < 18 || text.substr(text.len() - 17, text.len() - 1) != "restore requested") return;
+    if ($sscanf(text, "branch %d:", b) != 1 || b < 0 || b > 1 || trigger_kind[b] != "") return;
+    trigger_kind[b] = text;
+    if ($sscanf(text, "branch %d: divergence at slot %d", b, slot) == 2) trigger_kind[b] = "divergence";
+    if ($sscanf(text, "branch %d: lost reference at slot %d", b, slot) == 2) trigger_kind[b] = "lost reference";
+  endfunction
+
+  // Follow one run of outputs equal to the received sample, and report it once it has held 64 slots
+  function automatic void follow_bypass(int stream, int side, longint c, bit equal);
+    longint d = trigger_slot[stream_branch(stream)];
+    string  who = "the RTL's";
+    if (side != 0) who = "the lockstep model's";
+    if (bypass_from[side][stream] >= 0) return;
+    if (!equal) bypass_run[side][stream] = -1;
+    else if (bypass_run[side][stream] < 0) bypass_run[side][stream] = c;
+    if (bypass_run[side][stream] >= 0 && c - bypass_run[side][stream] >= 63) begin
+      bypass_from[side][stream] = bypass_run[side][stream];
+      note($sformatf("T%0d: %s output equals the received sample from slot %0d, detect slot %0d + %0d",
+                     stream, who, bypass_from[side][stream], d,
+                     bypass_from[side][stream] - d));
+    end
+  endfunction
+
+  // Watch each checked slot for the model's trigger, then for the bypass of the RTL and the model
+  function automatic void closed_trigger_watch(longint c, logic [31:0] got [2], int expected [2]);
+    int running, issues, loads, triggers, phase;
+    string state;
+    if (!trigger_watch) return;
+    for (int b = 0; b < txlc_cl_branches(); b++) begin
+      void'(txlc_cl_controller(b, running, issues, loads, triggers, phase));
+      if (triggers > trigger_count[b] && trigger_slot[b] < 0) begin
+        trigger_slot[b] = c;
+        trigger_active[b] = 1'b1;
+        state = "pre-cancelling";
+        for (int j = 0; j < 2; j++)
+          if (stream_branch(j) == b && sample_of(expected[j]) == sample_of(stream_sent(j, 1, c))) begin
+            trigger_active[b] = 1'b0;
+            state = "not changing the output";
+          end
+        note($sformatf("branch %0d: model trigger at detect slot %0d in the %s phase after %0d canceller loads, canceller %s",
+                       b, c, phase_name(trigger_phase[b]), trigger_loads[b], state));
+      end else if (triggers > trigger_count[b]) begin
+        note($sformatf("branch %0d: another model trigger at slot %0d", b, c));
+      end
+      trigger_count[b] = triggers;
+      if (trigger_slot[b] < 0) begin
+        if (loads > trigger_loads[b])
+          note($sformatf("branch %0d: model canceller load %0d in force from slot %0d, %s phase", b, loads, c + 1,
+                         phase_name(phase)));
+        trigger_phase[b] = phase;
+        trigger_loads[b] = loads;
+      end else if (restore_slot[b] < 0 && phase == 6) begin
+        restore_slot[b] = c;
+        note($sformatf("branch %0d: restore done, the model re-measures from slot %0d", b, c));
+      end else if (restore_slot[b] >= 0 && remeasure_slot[b] < 0 && phase != 6) begin
+        remeasure_slot[b] = c;
+        note($sformatf("branch %0d: re-measure over at slot %0d, %s phase", b, c, phase_name(phase)));
+      end
+    end
+    for (int j = 0; j < 2; j++) begin
+      logic [27:0] received = sample_of(stream_sent(j, 1, c));
+      if (trigger_slot[stream_branch(j)] < 0) continue;
+      follow_bypass(j, 0, c, sample_of(got[j]) == received);
+      follow_bypass(j, 1, c, sample_of(expected[j]) == received);
+    end
+  endfunction
 
   // Plant one fault when asked to: a wrong code in the analog path, or a wrong sample on link 0
   initial begin
@@ -544,10 +675,20 @@
   endtask
 
   // Hand the branches to their tap controllers with one commit
-  task automatic closed_auto(output bit ok);
+  task automatic closed_auto(int window_log2, output bit ok);
     logic [15:0] data;
     cfg_t sets [$];
     ok = 1'b0;
+
+    // Set the detection window before AUTO, because the lockstep model takes no later setting write
+    if (window_log2 != 8) begin
+      for (int b = 0; b < (VARIANT == 0 ? 2 : 1); b++)
+        reg_write(b == 0 ? REG_B0_DET_WINDOW : REG_B1_DET_WINDOW, 16'(window_log2));
+      wait_us(10.0);
+      for (int b = 0; b < (VARIANT == 0 ? 2 : 1); b++)
+        reg_expect(b == 0 ? REG_B0_DET_WINDOW : REG_B1_DET_WINDOW, 16'(window_log2), 16'hFFFF,
+                   $sformatf("DET_WINDOW %0d of branch %0d", window_log2, b));
+    end
     reg_write(REG_ERROR, 16'h000F);
     reg_write(REG_B0_BR_MODE, 16'h0004);
     reg_read(REG_ERROR, data);
@@ -555,7 +696,8 @@
       fail($sformatf("closed loop cannot run: BR_MODE rejects AUTO (ERROR %04h), so the tap controller is not in the top level", data));
       return;
     end
-    if (txlc_cl_host_settings(256, 8, 6492, 32535, 8173, 64, 16) != 0) fail("closed loop: host settings out of range");
+    if (txlc_cl_host_settings(256, window_log2, 6492, 32535, 8173, 64, 16) != 0)
+      fail("closed loop: host settings out of range");
     for (int b = 0; b < (VARIANT == 0 ? 2 : 1); b++) begin
       cfg_t c = closed_cfg(b, 1'b0);
       c.auto_mode = 1;
@@ -573,7 +715,7 @@
     real  end_ns;
     bring_up();
     if (errors != 0) return;
-    closed_auto(ok);
+    closed_auto(8, ok);
     if (!ok) return;
     closed_cold_ms = txlc_cl_now_ns(0) / 1.0e6;
     end_ns = txlc_cl_now_ns(0) + real'(closed_run_us) * 1.0e3;
@@ -588,12 +730,80 @@
     check_no_error("closed loop");
   endtask
 
+  // A divergence (leakage step) or a lost reference (power drop) during the pre-cancelled response
+  // measurement: the bypass, the restore and the re-measure compared with the model, and the slots
+  // from which each output is bypassed
+  task automatic test_closed_loop_trigger();
+    bit    ok, done;
+    real   end_ns, report_ns;
+    string cause = "divergence";
+    string change = "leakage step";
+    if ((leakage_step_us > 0) == (power_drop_us > 0)) begin
+      fail("closed_loop_trigger needs either a leakage step (+leakage_step_us) or a power drop (+power_drop_us)");
+      return;
+    end
+    if (power_drop_us > 0) begin
+      cause = "lost reference";
+      change = "power drop";
+    end
+    bring_up();
+    if (errors != 0) return;
+    trigger_watch = 1'b1;
+    closed_auto(6, ok);
+    if (!ok) return;
+    closed_cold_ms = txlc_cl_now_ns(0) / 1.0e6;
+    note($sformatf("cold start at %0.1f us of analog time, %s %0.1f us after it", closed_cold_ms * 1.0e3, change,
+                   real'(leakage_step_us + power_drop_us) - closed_cold_ms * 1.0e3));
+    end_ns = txlc_cl_now_ns(0) + real'(closed_run_us) * 1.0e3;
+    report_ns = txlc_cl_now_ns(0);
+    mark_checks();
+
+    // Run until every branch has re-measured and one more multiframe is checked
+    done = 1'b0;
+    while (!done && txlc_cl_now_ns(0) < end_ns) begin
+      wait_us(5.0);
+      done = 1'b1;
+      for (int b = 0; b < txlc_cl_branches(); b++)
+        if (remeasure_slot[b] < 0 || last_w < remeasure_slot[b] + MF_WORDS) done = 1'b0;
+      if (txlc_cl_now_ns(0) >= report_ns + 50.0e3) begin
+        report_ns = txlc_cl_now_ns(0);
+        note($sformatf("%0.3f ms after cold, exact checks T0 %0d T1 %0d, mismatches %0d",
+                       report_ns / 1.0e6 - closed_cold_ms, exact_checks[0], exact_checks[1], mismatches));
+      end
+    end
+
+    // Report what never came
+    for (int b = 0; b < txlc_cl_branches(); b++) begin
+      if (trigger_slot[b] < 0) begin
+        fail($sformatf("branch %0d: no trigger within %0d us of the cold start", b, closed_run_us));
+        continue;
+      end
+      if (trigger_kind[b] != cause)
+        fail($sformatf("branch %0d: the first trigger was not a %s (model note: %s)", b, cause, trigger_kind[b]));
+      if (trigger_phase[b] != 1 || trigger_loads[b] == 0)
+        fail($sformatf("branch %0d: trigger in the %s phase after %0d canceller loads, not in the pre-cancelled measurement",
+                       b, phase_name(trigger_phase[b]), trigger_loads[b]));
+      if (!trigger_active[b])
+        fail($sformatf("branch %0d: the model's canceller left the output unchanged at the detect slot", b));
+      if (restore_slot[b] < 0) fail($sformatf("branch %0d: no restore done after the trigger", b));
+      else if (remeasure_slot[b] < 0) fail($sformatf("branch %0d: re-measure not over by the end", b));
+    end
+    for (int j = 0; j < 2; j++) begin
+      if (trigger_slot[stream_branch(j)] < 0) continue;
+      if (bypass_from[0][j] < 0) fail($sformatf("T%0d: no bypass of the RTL's output after the trigger", j));
+      if (bypass_from[1][j] < 0) fail($sformatf("T%0d: no bypass of the lockstep model's output after the trigger", j));
+    end
+    require_recovery(MF_WORDS, "closed loop trigger");
+    no_retrain("closed loop trigger");
+    check_no_error("closed loop trigger");
+  endtask
+
   // Radio reference stopped in traffic under AUTO: restore of the last good codes within 100 us
   task automatic test_closed_restore_lost_reference();
     bit ok;
     bring_up();
     if (errors != 0) return;
-    closed_auto(ok);
+    closed_auto(8, ok);
     if (!ok) return;
     fail("restore_lost_reference: not written yet, because the lockstep model does not follow a dp reset under AUTO");
   endtask
@@ -603,7 +813,7 @@
     bit ok;
     bring_up();
     if (errors != 0) return;
-    closed_auto(ok);
+    closed_auto(8, ok);
     if (!ok) return;
     fail("step_limit_lowered: not written yet, because the lockstep model does not yet take host setting writes under AUTO");
   endtask

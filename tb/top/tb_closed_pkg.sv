@@ -8,6 +8,8 @@ package tb_closed_pkg;
 
   import "DPI-C" function int txlc_cl_open(input int variant, input int seed, input int duration_us,
                                            input int load_step_us);
+  import "DPI-C" function int txlc_cl_leakage_step(input int at_us, input real gain_db);
+  import "DPI-C" function int txlc_cl_power_step(input int at_us, input real power_db);
   import "DPI-C" function int txlc_cl_send(input int link, input longint c, input real launch_ps,
                                            output int reference_word, output int received_word);
   import "DPI-C" function int txlc_cl_sent(input int link, input int group, input longint c);

@@ -421,6 +421,7 @@ module tb_top #(
         end
       endcase
     end
+    closed_trigger_watch(c, got, expected);
   endtask
 
   // Keep the model in step over words that never arrived
@@ -781,6 +782,7 @@ module tb_top #(
   `TB_TEST("closed_loop_standin", test_closed_loop_standin())
   `TB_TEST("closed_loop_cold", test_closed_loop_cold(1'b0))
   `TB_TEST("closed_loop_full", test_closed_loop_cold(1'b1))
+  `TB_TEST("closed_loop_trigger", test_closed_loop_trigger())
   `TB_TEST("auto_cold_cut_lost_reference", test_auto_cold_cut_lost_reference())
   `TB_TEST("auto_off_clears_status", test_auto_off_clears_status())
 

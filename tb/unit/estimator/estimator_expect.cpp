@@ -181,22 +181,68 @@ Expected run_model(const Case& test_case, const std::vector<Sample>& samples)
         window.sol_due = window.sol_cycle < cut;
     }
 
-    // Snapshots add the windows that start after their request
+    // Requests reach the RTL late by the case's cycles, snap_first naming the model's first window
+    std::vector<Request>& requests = expected.requests;
     for (size_t r = 0; r < test_case.snapshot_at.size(); ++r) {
-        const int request = test_case.snapshot_at[r];
-        if (in_reset(test_case, request))
+        Request request;
+        request.model_slot = test_case.snapshot_at[r];
+        request.model_cycle = valid_cycle(request.model_slot) + 1;
+        request.cycle = request.model_cycle + (test_case.snapshot_late.empty() ? 0 : test_case.snapshot_late[r]);
+        const int rtl_slot = int((request.cycle - kLeadCycles) / 2);
+        if (in_reset(test_case, request.model_slot) || in_reset(test_case, rtl_slot))
             throw std::runtime_error("snapshot request in a reset");
+        if (reset_after(test_case, request.model_slot) <= request.cycle)
+            throw std::runtime_error("a reset falls between the model's and the RTL's snapshot request " +
+                                     std::to_string(r));
+        if (!requests.empty() && request.cycle <= requests.back().cycle + 2)
+            throw std::runtime_error("snapshot request " + std::to_string(r) + " reaches the RTL before the last one");
+
         size_t first = 0;
-        while (first < expected.windows.size() && expected.windows[first].first_slot <= request)
+        while (first < expected.windows.size() && expected.windows[first].first_slot <= request.model_slot)
             ++first;
+        const int window_slots = 1 << window_at(test_case, request.model_slot);
+        const int first_slot = first < expected.windows.size()
+                                   ? test_case.slot_base + expected.windows[first].first_slot
+                                   : ((test_case.slot_base + request.model_slot) & ~(window_slots - 1)) + window_slots;
+        request.first = uint16_t(first_slot & 0xFFFF);
+        request.model_window = first;
+        request.first_window = first;
+        request.position = "before its first window";
+
+        // After the first window's last sample the RTL misses it and starts with the next window
+        if (first < expected.windows.size()) {
+            const int64_t start = valid_cycle(expected.windows[first].first_slot);
+            const int64_t last = valid_cycle(expected.windows[first].last_slot);
+            if (request.cycle >= last) {
+                request.miss = true;
+                request.position = "after the last sample of its first window, a schedule miss";
+                size_t next = first;
+                while (next < expected.windows.size() && valid_cycle(expected.windows[next].first_slot) < request.cycle)
+                    ++next;
+                request.first_window = next;
+                request.error_from = request.cycle;
+                request.error_to = (next < expected.windows.size() ? valid_cycle(expected.windows[next].first_slot)
+                                                                    : std::numeric_limits<int64_t>::max() / 2) + 16;
+            } else if (request.cycle >= start) {
+                request.position = "in slot " + std::to_string((request.cycle - start) / 2) + ", cycle " +
+                                   std::to_string((request.cycle - start) % 2 + 1) + " of its first window";
+            }
+        }
+        requests.push_back(request);
+    }
+
+    // Snapshots add the windows from the first that the RTL takes
+    for (size_t r = 0; r < requests.size(); ++r) {
+        const Request& request = requests[r];
+        const size_t first = request.first_window;
         if (first == expected.windows.size())
             continue;
         const int count = std::max(1, txlc::kSnapshotSamples / expected.windows[first].samples);
         if (first + count > expected.windows.size())
             continue;
         SnapshotResult snapshot;
-        snapshot.request_slot = request;
-        snapshot.request_cycle = valid_cycle(request) + 1;
+        snapshot.request_slot = request.model_slot;
+        snapshot.request_cycle = request.cycle;
         snapshot.first_window = first;
         snapshot.windows = count;
         for (int w = 0; w < count; ++w)
@@ -206,13 +252,17 @@ Expected run_model(const Case& test_case, const std::vector<Sample>& samples)
         snapshot.solution = txlc::solve_window(snapshot.sums, expected.windows[first].samples * count);
 
         // A later request restarts it, a reset drops it
-        const int64_t cut = reset_after(test_case, request);
+        const int64_t cut = reset_after(test_case, request.model_slot);
         check_edge(snapshot.done_cycle, cut, "snapshot result");
         bool due = snapshot.done_cycle < cut;
-        if (r + 1 < test_case.snapshot_at.size()) {
-            const int64_t next = valid_cycle(test_case.snapshot_at[r + 1]) + 1;
-            check_edge(snapshot.done_cycle, next, "snapshot restart");
-            due = due && snapshot.done_cycle < next;
+        if (r + 1 < requests.size()) {
+            const Request& next = requests[r + 1];
+            check_edge(snapshot.done_cycle, next.cycle, "snapshot restart");
+            if (snapshot.done_cycle >= next.model_cycle - 2 && snapshot.done_cycle <= next.cycle + 2)
+                throw std::runtime_error("snapshot result at cycle " + std::to_string(snapshot.done_cycle) +
+                                         " falls between the model's and the RTL's next request, move it in the "
+                                         "case list");
+            due = due && snapshot.done_cycle < next.cycle;
         }
         for (int w = 1; w < count; ++w)
             due = due && expected.windows[first + w].first_slot == expected.windows[first + w - 1].last_slot + 1;
@@ -252,22 +302,27 @@ void predict_solves(const Case& test_case, Expected& expected)
     // Mark the tail of the snapshot that the latest request before a window's end planned. A window
     // keeps its mark when a later request cancels the snapshot, and the new plan counts from its own
     // first window.
-    for (size_t r = 0; r < test_case.snapshot_at.size(); ++r) {
-        const int request = test_case.snapshot_at[r];
-        const int64_t cut = std::min(reset_after(test_case, request),
-                                     r + 1 < test_case.snapshot_at.size()
-                                         ? valid_cycle(test_case.snapshot_at[r + 1]) + 1
-                                         : std::numeric_limits<int64_t>::max());
-        size_t first = 0;
-        while (first < windows.size() && windows[first].first_slot <= request)
-            ++first;
+    const std::vector<Request>& requests = expected.requests;
+    for (size_t r = 0; r < requests.size(); ++r) {
+        const int64_t restart = r + 1 < requests.size() ? requests[r + 1].cycle : std::numeric_limits<int64_t>::max();
+        const int64_t cut = std::min(reset_after(test_case, requests[r].model_slot), restart);
+        const size_t first = requests[r].first_window;
         if (first == windows.size())
             continue;
         const int count = std::max(1, txlc::kSnapshotSamples / windows[first].samples);
         const int tail = tail_windows(window_at(test_case, windows[first].first_slot));
-        for (int w = std::max(0, count - tail); w < count && first + w < windows.size(); ++w)
-            if (valid_cycle(windows[first + w].last_slot) < cut)
+        for (int w = std::max(0, count - tail); w < count && first + w < windows.size(); ++w) {
+            const int64_t start = valid_cycle(windows[first + w].first_slot);
+            const int64_t end = valid_cycle(windows[first + w].last_slot);
+            if (end < cut)
                 windows[first + w].tail = true;
+
+            // Keep requests out of tail windows, since the RTL keeps the mark that a window got at its start
+            if (restart <= cut && start - 2 <= restart && restart <= end + 2)
+                throw std::runtime_error("testbench: a request at cycle " + std::to_string(restart) +
+                                         " falls within tail window " + std::to_string(first + w) +
+                                         ", move it in the case list");
+        }
     }
 
     // Walk the solve starts in time order, a reset ending any solve
@@ -318,13 +373,27 @@ void predict_solves(const Case& test_case, Expected& expected)
     }
 
     // Keep every later request clear of a snapshot solve start, whose fate it would decide
-    for (size_t r = 0; r + 1 < test_case.snapshot_at.size(); ++r) {
-        const int64_t next = valid_cycle(test_case.snapshot_at[r + 1]) + 1;
+    for (size_t r = 0; r + 1 < requests.size(); ++r) {
+        const int64_t next = requests[r + 1].cycle;
         for (const WindowResult& window : windows)
-            if (window.first_slot > test_case.snapshot_at[r] && window.last_slot < test_case.snapshot_at[r + 1]) {
+            if (window.first_slot > requests[r].model_slot && valid_cycle(window.last_slot) < next) {
                 const int64_t end = valid_cycle(window.last_slot);
                 check_edge(end + kSnapshotSolveStart, next, "snapshot solve start");
             }
+
+        // Keep it also out of the span from the snapshot's last window to its solve start, for which the
+        // rule does not say whether the cancelled snapshot is solved
+        const size_t first = requests[r].first_window;
+        if (first == windows.size())
+            continue;
+        const size_t last = first + std::max(1, txlc::kSnapshotSamples / windows[first].samples) - 1;
+        if (last >= windows.size())
+            continue;
+        const int64_t end = valid_cycle(windows[last].last_slot);
+        if (next >= end - 2 && next <= end + kSnapshotSolveStart + 2)
+            throw std::runtime_error("testbench: request " + std::to_string(r + 1) + " at cycle " +
+                                     std::to_string(next) + " falls between the end of snapshot window " +
+                                     std::to_string(last) + " and its solve start, move it in the case list");
     }
 }
 

@@ -58,7 +58,22 @@ struct SnapshotResult {
     int64_t solve_start = -1;
 };
 
+// A snapshot request at the model's slot, and its snap_start at the RTL, which may come later
+struct Request {
+    int model_slot = 0;
+    int64_t model_cycle = 0;
+    int64_t cycle = 0;
+    uint16_t first = 0;
+    size_t model_window = 0;
+    size_t first_window = 0;
+    bool miss = false;
+    int64_t error_from = 0;
+    int64_t error_to = 0;
+    std::string position;
+};
+
 struct Expected {
+    std::vector<Request> requests;
     std::vector<WindowResult> windows;
     std::vector<SnapshotResult> snapshots;
 };

@@ -38,6 +38,22 @@ void store(std::array<uint64_t, 128>& words, int base, const txlc::WindowSums& s
     words[base + 50] = uint64_t(sums.output_power) & 0xFFFFFFFFFFFFull;
 }
 
+// Whether a window is the first of a request's snapshot: the window that starts at the request's first
+// slot while its last sample is still to come, or else the first window that starts at or after the request
+bool first_member(int64_t request, uint16_t first, int64_t window_start, int64_t window_end, uint16_t window_slot,
+                  bool& miss)
+{
+    const int16_t past = int16_t(uint16_t(window_slot - first));
+    miss = false;
+    if (past < 0)
+        return false;
+    if (window_start >= request) {
+        miss = past != 0;
+        return true;
+    }
+    return past == 0 && window_end > request;
+}
+
 }  // namespace
 
 void EstimatorMock::eval()
@@ -56,12 +72,28 @@ void EstimatorMock::clear()
     solves_.clear();
     snapshots_.clear();
     snap_pending_ = false;
+    snap_started_ = false;
     snap_busy = 0;
+    requests_.clear();
     plans_.clear();
     engine_start_ = -1000000;
 }
 
-void EstimatorMock::finish_window(int64_t valid_cycle, int64_t window_start)
+void EstimatorMock::take_request(const Request& request)
+{
+    // Restart the snapshot and drop a result that is not out yet
+    snap_pending_ = true;
+    snap_started_ = false;
+    snap_request_ = request.cycle;
+    snap_first_ = request.first;
+    snap_count_ = 0;
+    plans_.assign(1, {request.cycle, request.first, false, 0, 0});
+    snap_samples_ = 0;
+    snap_sums_ = txlc::WindowSums();
+    snapshots_.clear();
+}
+
+void EstimatorMock::finish_window(int64_t valid_cycle, int64_t window_start, uint16_t window_slot)
 {
     Result result;
     result.sums = estimator_.sums();
@@ -69,8 +101,11 @@ void EstimatorMock::finish_window(int64_t valid_cycle, int64_t window_start)
 
     // Leave the tail of every planned snapshot to the snapshot, and solve a window only on a free engine
     bool tail = false;
+    bool miss = false;
     for (Plan& plan : plans_) {
-        if (window_start <= plan.request)
+        if (!plan.started)
+            plan.started = first_member(plan.request, plan.first, window_start, valid_cycle, window_slot, miss);
+        if (!plan.started)
             continue;
         if (plan.windows == 0)
             plan.windows = std::max(1, txlc::kSnapshotSamples / estimator_.window_samples());
@@ -87,9 +122,14 @@ void EstimatorMock::finish_window(int64_t valid_cycle, int64_t window_start)
     detects_[valid_cycle + 2 * txlc::kDetectSlots] = result;
     solves_[valid_cycle + 2 * txlc::kSolveSlots] = result;
 
-    // Snapshots take whole windows that start after the request
-    if (!snap_pending_ || window_start <= snap_request_)
+    // Snapshots take whole windows from their first, and a miss of that window is reported
+    if (!snap_pending_)
         return;
+    if (!snap_started_) {
+        snap_started_ = first_member(snap_request_, snap_first_, window_start, valid_cycle, window_slot, miss);
+        if (!snap_started_)
+            return;
+    }
     snap_sums_.add(result.sums);
     snap_samples_ += estimator_.window_samples();
     if (++snap_count_ < std::max(1, txlc::kSnapshotSamples / estimator_.window_samples()))
@@ -126,10 +166,12 @@ void EstimatorMock::edge()
         if (in_slot % window_slots == 0) {
             armed_ = true;
             window_start_ = cycle;
+            window_slot_ = in_slot;
         }
         Held held;
         held.feed = armed_;
         held.window_start = window_start_;
+        held.window_slot = window_slot_;
         for (int h = 0; h < halves; ++h) {
             held.x[h] = {field(x_i, h, 16), field(x_q, h, 16)};
             held.x_stale[h] = (x_stale >> h) & 1;
@@ -140,26 +182,36 @@ void EstimatorMock::edge()
         }
         held_[cycle + 10] = held;
     }
+
+    // Take a request once every sample before it has been added
+    while (!requests_.empty() && requests_.front().apply <= cycle) {
+        take_request(requests_.front());
+        requests_.pop_front();
+    }
     const auto arrived = held_.find(cycle);
     if (arrived != held_.end()) {
         const Held& held = arrived->second;
+
+        // Report a miss as the window after the missed one starts
+        const int16_t past = int16_t(uint16_t(held.window_slot - snap_first_));
+        if (held.feed && held.window_start == cycle - 10 && snap_pending_ && !snap_started_ &&
+            held.window_start >= snap_request_ && past > 0) {
+            ++errors;
+            std::printf("%%Error: estimator mock: snap_start after the last sample of its first window %u\n",
+                        unsigned(snap_first_));
+        }
         for (int h = 0; h < halves && held.feed; ++h) {
             const txlc::CSample o{field(o_i, h, 14), field(o_q, h, 14)};
             if (estimator_.step(held.x[h], held.x_stale[h], held.d[h], held.d_stale[h], o, held.precancel[h],
                                 held.x_lost[h]))
-                finish_window(cycle - 10, held.window_start);
+                finish_window(cycle - 10, held.window_start, held.window_slot);
         }
         held_.erase(arrived);
     }
 
     // Snapshot request, which also restarts one in progress
     if (snap_start) {
-        snap_pending_ = true;
-        snap_request_ = cycle;
-        snap_count_ = 0;
-        plans_.assign(1, {cycle, 0, 0});
-        snap_samples_ = 0;
-        snap_sums_ = txlc::WindowSums();
+        requests_.push_back({cycle + 10, cycle, snap_first});
         snap_busy = 1;
     }
 
@@ -194,7 +246,7 @@ void EstimatorMock::edge()
     if (snapshot != snapshots_.end()) {
         const Result& result = snapshot->second;
         snap_done = 1;
-        snap_busy = snap_pending_;
+        snap_busy = snap_pending_ || !requests_.empty();
         snap_solvable = result.solution.valid;
         snap_rho = result.solution.residual;
         snap_total = result.solution.total;

@@ -35,6 +35,7 @@ public:
     uint32_t o_i = 0;
     uint32_t o_q = 0;
     uint8_t snap_start = 0;
+    uint16_t snap_first = 0;
     uint8_t rd_addr = 0;
 
     // Outputs
@@ -65,6 +66,9 @@ public:
     uint64_t rd_data = 0;
     uint8_t odd_results_active = 0;
 
+    // Schedule misses, counted as the RTL counts its $error reports
+    int errors = 0;
+
     void eval();
     void final() {}
 
@@ -72,6 +76,7 @@ private:
     struct Held {
         bool feed = false;
         int64_t window_start = 0;
+        uint16_t window_slot = 0;
         txlc::CSample x[2];
         bool x_stale[2];
         bool x_lost[2];
@@ -86,16 +91,26 @@ private:
         bool solved = false;
     };
 
+    // A request, taken once the samples before it have left the delay
+    struct Request {
+        int64_t apply = 0;
+        int64_t cycle = 0;
+        uint16_t first = 0;
+    };
+
     // Windows of a snapshot as its request planned them
     struct Plan {
         int64_t request = 0;
+        uint16_t first = 0;
+        bool started = false;
         int windows = 0;
         int seen = 0;
     };
 
     void edge();
     void clear();
-    void finish_window(int64_t valid_cycle, int64_t window_start);
+    void finish_window(int64_t valid_cycle, int64_t window_start, uint16_t window_slot);
+    void take_request(const Request& request);
 
     txlc::Variant variant_;
     txlc::Estimator estimator_;
@@ -104,13 +119,17 @@ private:
     int window_log2_ = 8;
     bool armed_ = false;
     int64_t window_start_ = 0;
+    uint16_t window_slot_ = 0;
+    std::deque<Request> requests_;
     std::map<int64_t, Held> held_;
     std::map<int64_t, Result> detects_;
     std::map<int64_t, Result> solves_;
     std::map<int64_t, Result> snapshots_;
 
     bool snap_pending_ = false;
+    bool snap_started_ = false;
     int64_t snap_request_ = 0;
+    uint16_t snap_first_ = 0;
     int snap_count_ = 0;
     txlc::WindowSums snap_sums_;
     int snap_samples_ = 0;

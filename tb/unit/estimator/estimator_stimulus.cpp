@@ -75,6 +75,8 @@ void set_field(Case& test_case, const std::string& key, const std::string& value
         test_case.reset_slots = std::stoi(value);
     else if (key == "snapshot")
         test_case.snapshot_at = parse_list(value);
+    else if (key == "late")
+        test_case.snapshot_late = parse_list(value);
     else
         throw std::runtime_error("unknown case field " + key);
 }
@@ -179,6 +181,11 @@ std::vector<Case> read_cases(const std::string& path)
                 throw std::runtime_error(path + ":" + std::to_string(number) + ": field without '=': " + field);
             set_field(test_case, field.substr(0, equals), field.substr(equals + 1));
         }
+        if (!test_case.snapshot_late.empty() && test_case.snapshot_late.size() != test_case.snapshot_at.size())
+            throw std::runtime_error(path + ":" + std::to_string(number) + ": late needs one value per snapshot");
+        for (int late : test_case.snapshot_late)
+            if (late < 0)
+                throw std::runtime_error(path + ":" + std::to_string(number) + ": late must not be negative");
         cases.push_back(test_case);
     }
     return cases;

@@ -45,8 +45,9 @@ struct Case {
     std::vector<int> reset_at;
     int reset_slots = 37;
 
-    // Snapshot requests at these slots
+    // Snapshot requests at these slots, and the cycles by which each reaches the RTL after the model
     std::vector<int> snapshot_at;
+    std::vector<int> snapshot_late;
 };
 
 // One full-rate sample as the estimator sees it

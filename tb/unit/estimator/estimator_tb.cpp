@@ -37,10 +37,22 @@ std::unique_ptr<VerilatedContext> context;
 
 std::unique_ptr<Dut> make_dut(txlc::Variant)
 {
+    // Count the RTL's $error reports instead of stopping at the first, so that an expected one can be checked
     context = std::make_unique<VerilatedContext>();
+    context->errorLimit(std::numeric_limits<int>::max());
     return std::make_unique<Dut>(context.get());
 }
 #endif
+
+int error_count(const Dut& dut)
+{
+#ifdef ESTIMATOR_TB_MOCK
+    return dut.errors;
+#else
+    (void)dut;
+    return context->errorCount();
+#endif
+}
 
 constexpr int kOutputLatency = 10;
 constexpr int kReadLatency = 2;
@@ -160,12 +172,14 @@ private:
     void check_detect(const WindowResult& window, int64_t cycle);
     void check_solve(const WindowResult& window, int64_t cycle);
     void check_snapshot(size_t index, int64_t cycle);
+    void check_errors(int64_t cycle);
     int busy_expected(int64_t cycle) const;
     void schedule_reads(int64_t cycle);
     void compare(const std::string& result, const std::string& field, uint64_t expected, uint64_t got,
                  int64_t cycle);
     void fail(const std::string& text, const std::string& field = "testbench");
     bool reset_in(int64_t cycle) const;
+    int late_requests() const;
     int window_code(int64_t cycle) const;
 
     const Case& case_;
@@ -197,6 +211,9 @@ private:
     int solves_ = 0;
     int solved_ = 0;
     int snapshots_ = 0;
+    int errors_seen_ = 0;
+    int errors_expected_ = 0;
+    std::map<size_t, int> miss_errors_;
     std::string first_mismatch_;
     std::map<std::string, int> field_mismatches_;
 
@@ -219,8 +236,8 @@ void Bench::index_events()
     for (size_t s = 0; s < expected_.snapshots.size(); ++s)
         if (expected_.snapshots[s].done_cycle < end_cycle_)
             snap_at_[expected_.snapshots[s].done_cycle] = s;
-    for (size_t r = 0; r < case_.snapshot_at.size(); ++r)
-        snap_request_at_[valid_cycle(case_.snapshot_at[r]) + 1] = r;
+    for (size_t r = 0; r < expected_.requests.size(); ++r)
+        snap_request_at_[expected_.requests[r].cycle] = r;
 }
 
 void Bench::plant_fault()
@@ -272,6 +289,14 @@ void Bench::plant_fault()
     std::printf("planted fault %s: %s of result %d\n", plant_->name, plant_->field, plant_->result);
 }
 
+int Bench::late_requests() const
+{
+    int count = 0;
+    for (const Request& request : expected_.requests)
+        count += request.cycle > request.model_cycle;
+    return count;
+}
+
 bool Bench::reset_in(int64_t cycle) const
 {
     if (cycle < kLeadCycles)
@@ -304,7 +329,7 @@ void Bench::drive(int64_t cycle)
     const bool valid = offset >= 0 && offset % 2 == 0 && offset / 2 < total_slots_;
     const int slot = int(offset / 2);
     dut.in_valid = valid;
-    dut.in_slot = valid ? uint32_t(case_.slot_base + slot) & 0x3FF : uint32_t(cycle * 37) & 0x3FF;
+    dut.in_slot = valid ? uint32_t(case_.slot_base + slot) & 0xFFFF : uint32_t(cycle * 37) & 0xFFFF;
     uint32_t x_i = 0, x_q = 0, d_i = 0, d_q = 0;
     uint32_t x_stale = 0, x_lost = 0, d_stale = 0, precancel = 0;
     bool slot_lost = false;
@@ -361,11 +386,18 @@ void Bench::drive(int64_t cycle)
     dut.o_i = o_i;
     dut.o_q = o_q;
 
-    // Snapshot requests in the cycle between two valid cycles, and two in every reset that must be ignored
+    // Snapshot requests with the model's first window, and two in every reset that must be ignored
     const auto request = snap_request_at_.find(cycle);
     dut.snap_start = request != snap_request_at_.end();
-    if (dut.snap_start)
-        std::printf("cycle %" PRId64 ": snapshot request %zu\n", cycle, request->second);
+    dut.snap_first = uint32_t(cycle * 40503u >> 5) & 0xFFFF;
+    if (dut.snap_start) {
+        const Request& planned = expected_.requests[request->second];
+        dut.snap_first = planned.first;
+        std::printf("cycle %" PRId64 ": snapshot request %zu from slot %d, %" PRId64 " cycles late, snap_first %u, "
+                    "%s\n",
+                    cycle, request->second, planned.model_slot, cycle - planned.model_cycle, unsigned(planned.first),
+                    planned.position.c_str());
+    }
     for (int start : case_.reset_at)
         if (cycle == valid_cycle(start) + 3 || cycle == valid_cycle(start + case_.reset_slots) - 1) {
             dut.snap_start = 1;
@@ -542,6 +574,25 @@ void Bench::check_snapshot(size_t index, int64_t cycle)
     snapshot_reads_.push_back(job);
 }
 
+void Bench::check_errors(int64_t cycle)
+{
+    // Every $error of the RTL must come from a request that misses its first window
+    for (const int count = error_count(*dut_); errors_seen_ < count; ++errors_seen_) {
+        bool expected = false;
+        for (size_t r = 0; r < expected_.requests.size(); ++r) {
+            const Request& request = expected_.requests[r];
+            if (request.miss && cycle >= request.error_from && cycle <= request.error_to) {
+                expected = true;
+                ++miss_errors_[r];
+            }
+        }
+        if (expected)
+            ++errors_expected_;
+        else
+            compare("cycle " + std::to_string(cycle), "rtl_error", 0, 1, cycle);
+    }
+}
+
 void Bench::monitor(int64_t cycle)
 {
     const Dut& dut = *dut_;
@@ -617,6 +668,7 @@ int Bench::run()
         dut.dp_clk = 1;
         dut.eval();
         monitor(cycle + 1);
+        check_errors(cycle + 1);
         if (detects_ >= reported + 16) {
             reported = detects_;
             std::printf("cycle %" PRId64 ": %d detect, %d solve results checked, %d mismatches\n", cycle + 1,
@@ -628,6 +680,14 @@ int Bench::run()
     // A case without results tests nothing
     if (det_at_.empty() || sol_at_.empty() || (!case_.snapshot_at.empty() && snap_at_.empty()))
         fail("testbench: the case yields too few results to compare");
+
+    // Every schedule miss must have been reported
+    int misses = 0;
+    for (size_t r = 0; r < expected_.requests.size(); ++r)
+        if (expected_.requests[r].miss) {
+            ++misses;
+            compare("request " + std::to_string(r), "rtl_error", 1, miss_errors_[r] > 0, cycles);
+        }
     int unread = int(pending_reads_.size());
     for (const auto* queue : {&window_reads_, &snapshot_reads_})
         for (const ReadJob& job : *queue)
@@ -638,6 +698,8 @@ int Bench::run()
                 mismatches_);
     std::printf("case %s: %d sum words of the last results fall after the end and are not read\n",
                 case_.name.c_str(), unread);
+    std::printf("case %s: %d late snapshot requests, %d schedule misses, %d $error reports (%d of them expected)\n",
+                case_.name.c_str(), late_requests(), misses, errors_seen_, errors_expected_);
     if (mismatches_ > 0) {
         std::printf("case %s: mismatches by field:", case_.name.c_str());
         for (const auto& [field, count] : field_mismatches_)

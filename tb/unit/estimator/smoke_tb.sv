@@ -20,7 +20,7 @@ module smoke_tb;
   always #4 dp_clk = !dp_clk;
 
   // Stimulus per slot: sample 0 is the even one, sample 1 the odd one in B
-  logic [9:0]  slot_number [MAX_SLOTS];
+  logic [15:0] slot_number [MAX_SLOTS];
   logic        slot_lost [MAX_SLOTS];
   logic        slot_precancel [MAX_SLOTS];
   logic        slot_snapshot [MAX_SLOTS];
@@ -53,7 +53,8 @@ module smoke_tb;
 
   // Inputs of the one unit in A, or of the two halves in B
   logic              in_valid;
-  logic [9:0]        in_slot;
+  logic [15:0]       in_slot;
+  logic [15:0]       snap_first;
   logic [1:0][15:0]  x_i, x_q;
   logic [1:0]        x_stale, d_stale;
   logic [1:0][13:0]  d_i, d_q, o_i, o_q;
@@ -89,7 +90,7 @@ module smoke_tb;
       .det_ref_stale(det_ref_stale[half]), .det_ref_lost(det_ref_lost[half]),
       .det_rx_stale(det_rx_stale[half]), .det_precancelled(det_precancelled[half]),
       .sol_valid(sol_valid[half]), .sol_solved(sol_solved[half]), .sol_w_i(), .sol_w_q(),
-      .snap_start, .snap_busy(snap_busy[half]), .snap_done(snap_done[half]),
+      .snap_start, .snap_first, .snap_busy(snap_busy[half]), .snap_done(snap_done[half]),
       .snap_solvable(snap_solvable[half]), .snap_rho(snap_rho[half]), .snap_total(snap_total[half]),
       .snap_spectrum(snap_spectrum[half]), .snap_w_i(), .snap_w_q(),
       .rd_addr, .rd_data(rd_data[half])
@@ -131,7 +132,7 @@ module smoke_tb;
     while (!$feof(file) && slots < MAX_SLOTS) begin
       count = $fscanf(file, "%h %d %d %d", field[0], field[1], field[2], field[3]);
       if (count != 4) break;
-      slot_number[slots] = field[0][9:0];
+      slot_number[slots] = field[0][15:0];
       slot_lost[slots] = field[1][0];
       slot_precancel[slots] = field[2][0];
       slot_snapshot[slots] = field[3][0];
@@ -314,6 +315,7 @@ module smoke_tb;
     x_lost = 1'b0;
     precancel = 1'b0;
     snap_start = 1'b0;
+    snap_first = '0;
     repeat (8) @(negedge dp_clk);
     dp_rst = 1'b0;
     repeat (3) @(negedge dp_clk);
@@ -328,6 +330,7 @@ module smoke_tb;
       x_lost = slot_lost[s];
       precancel = slot_precancel[s];
       snap_start = slot_snapshot[s];
+      snap_first = 16'(((slot_number[s] >> window_log2) + 16'd1) << window_log2);
       for (int half = 0; half < 2; half++) begin
         x_i[half] = slot_x_i[half][s];
         x_q[half] = slot_x_q[half][s];

@@ -111,7 +111,7 @@ int main(int argc, char** argv)
         bool request = false;
         for (int r : requests)
             request = request || r == s;
-        std::fprintf(stimulus, "%x %d %d %d", (first_slot + s) & 0x3FF, int(slot.lost), int(slot.precancel),
+        std::fprintf(stimulus, "%x %d %d %d", (first_slot + s) & 0xFFFF, int(slot.lost), int(slot.precancel),
                      int(request));
         for (int h = 0; h < 2; ++h) {
             const int k = h < per_slot ? h : 0;

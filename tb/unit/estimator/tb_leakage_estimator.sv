@@ -7,7 +7,7 @@ module tb_leakage_estimator #(
   input  logic               dp_rst,
   input  logic [3:0]         cfg_det_window,
   input  logic               in_valid,
-  input  logic [9:0]         in_slot,
+  input  logic [15:0]        in_slot,
 
   input  logic [1:0][15:0]   x_i,
   input  logic [1:0][15:0]   x_q,
@@ -39,6 +39,7 @@ module tb_leakage_estimator #(
   output logic [7:0][23:0]   sol_w_q,
 
   input  logic               snap_start,
+  input  logic [15:0]        snap_first,
   output logic               snap_busy,
   output logic               snap_done,
   output logic               snap_solvable,
@@ -172,6 +173,7 @@ module tb_leakage_estimator #(
       .sol_w_i            (sol_w_i_h[h]),
       .sol_w_q            (sol_w_q_h[h]),
       .snap_start         (snap_start),
+      .snap_first         (snap_first),
       .snap_busy          (snap_busy_h[h]),
       .snap_done          (snap_done_h[h]),
       .snap_solvable      (snap_solvable_h[h]),

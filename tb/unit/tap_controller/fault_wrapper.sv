@@ -26,6 +26,7 @@ module tap_controller #(
     output logic [6:0]         est_rd_addr,
     input  logic [47:0]        est_rd_data,
     output logic               snap_start,
+    output logic [15:0]        snap_first,
     input  logic               snap_done,
     input  logic               snap_solvable,
     input  logic [31:0]        snap_rho,
@@ -91,7 +92,8 @@ module tap_controller #(
 
     // Fault selected at run time with +fault=NAME
     typedef enum int {
-        NONE, READBACK_DROPPED, MEASURE_CODE, PRECANCEL_ADAPT, RAMP_LIMIT, TRACK_GOOD, CAUSE_SWAPPED, LOAD_COEFFICIENT, REMEASURE_PHASE, SNAP_START_DROPPED, SCHEDULE_MISS, UPDATE_COUNT, WINDOW_AFTER_RESET
+        NONE, READBACK_DROPPED, MEASURE_CODE, PRECANCEL_ADAPT, RAMP_LIMIT, TRACK_GOOD, CAUSE_SWAPPED, LOAD_COEFFICIENT, REMEASURE_PHASE, SNAP_START_DROPPED, SCHEDULE_MISS, UPDATE_COUNT, WINDOW_AFTER_RESET,
+        TRIGGER_BYPASS_LATE, SNAP_FIRST_LATE
     } fault_t;
 
     fault_t fault = NONE;
@@ -112,6 +114,8 @@ module tap_controller #(
                 "schedule_miss":      fault = SCHEDULE_MISS;
                 "update_count":       fault = UPDATE_COUNT;
                 "window_after_reset": fault = WINDOW_AFTER_RESET;
+                "trigger_bypass_late": fault = TRIGGER_BYPASS_LATE;
+                "snap_first_late":    fault = SNAP_FIRST_LATE;
                 default: $fatal(1, "fault_wrapper: unknown fault %s", name);
             endcase
             $display("fault_wrapper: fault %s planted", name);
@@ -120,6 +124,7 @@ module tap_controller #(
 
     logic [6:0] core_est_rd_addr;
     logic core_snap_start;
+    logic [15:0] core_snap_first;
     logic [3:0] core_est_window_log2;
     logic core_cfg_valid;
     logic core_cfg_active;
@@ -150,6 +155,7 @@ module tap_controller #(
         .*,
         .est_rd_addr(core_est_rd_addr),
         .snap_start(core_snap_start),
+        .snap_first(core_snap_first),
         .est_window_log2(core_est_window_log2),
         .cfg_valid(core_cfg_valid),
         .cfg_active(core_cfg_active),
@@ -199,10 +205,29 @@ module tap_controller #(
     localparam logic [2:0] RESTORE_WAIT = 3'd5;
     localparam logic [2:0] REMEASURE    = 3'd6;
 
+    // Hold a trigger's bypass for one slot, to the same cycle of the next slot
+    logic        trigger_bypass, late_pending, late_fire, late_strobe;
+    logic [31:0] late_slot;
+
+    assign trigger_bypass = core_cfg_valid && !core_cfg_active && core_phase == RESTORE_WAIT;
+    assign late_fire = late_pending && slot == late_slot + 32'd1 && slot_strobe == late_strobe;
+
+    always_ff @(posedge dp_clk) begin
+        if (dp_rst)
+            late_pending <= 1'b0;
+        else if (trigger_bypass) begin
+            late_pending <= 1'b1;
+            late_slot    <= slot;
+            late_strobe  <= slot_strobe;
+        end else if (late_fire)
+            late_pending <= 1'b0;
+    end
+
     // Pass every output, with the planted change
     always_comb begin
         est_rd_addr     = core_est_rd_addr;
         snap_start      = core_snap_start;
+        snap_first      = core_snap_first;
         est_window_log2 = core_est_window_log2;
         cfg_valid       = core_cfg_valid;
         cfg_active      = core_cfg_active;
@@ -238,6 +263,16 @@ module tap_controller #(
             SCHEDULE_MISS:      if (converged_seen) schedule_miss = 1'b1;
             UPDATE_COUNT:       if (core_update_count >= 16'd20) update_count = core_update_count + 16'd1;
             WINDOW_AFTER_RESET: if (releases >= 2) est_window_log2 = core_est_window_log2 + 4'd1;
+            TRIGGER_BYPASS_LATE: begin
+                if (trigger_bypass)
+                    cfg_valid = 1'b0;
+                if (late_fire) begin
+                    cfg_valid  = 1'b1;
+                    cfg_active = 1'b0;
+                    cfg_adapt  = 1'b0;
+                end
+            end
+            SNAP_FIRST_LATE:    if (core_snap_start) snap_first = core_snap_first + (16'd1 << core_est_window_log2);
             default: ;
         endcase
     end

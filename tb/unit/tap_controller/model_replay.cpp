@@ -1,4 +1,5 @@
 // Trace replay into the model's own controller
+#include <algorithm>
 #include <cstdio>
 #include <cstdlib>
 #include <cstring>
@@ -35,6 +36,10 @@ bool plant(taptrace::Trace* trace, const std::string& fault)
             e.result_slot += 1;
             return true;
         }
+        if (fault == "snapshot-window" && e.kind == Kind::SnapDone) {
+            e.window_start += uint64_t(1) << trace->window_log2;
+            return true;
+        }
     }
     return false;
 }
@@ -46,7 +51,7 @@ int window_slots(const TapController& controller) { return 1 << controller.setti
 int main(int argc, char** argv)
 {
     if (argc < 2) {
-        std::fprintf(stderr, "usage: model_replay TRACE [--plant code|status|drop-readback|act-slot]\n");
+        std::fprintf(stderr, "usage: model_replay TRACE [--plant code|status|drop-readback|act-slot|snapshot-window]\n");
         return 2;
     }
     const std::string path = argv[1];
@@ -106,6 +111,8 @@ int main(int argc, char** argv)
 
     uint64_t last_slot = 0;
     bool in_reset = false;
+    bool snapshot_started = false;
+    uint64_t snapshot_first = 0;
     for (const Event& e : trace.events) {
         // The loop starts a wanted snapshot at the end of the first slot in which it is due, unless it is in reset
         if (e.slot > last_slot && !in_reset && e.kind != Kind::SnapStart && e.kind != Kind::DpReset &&
@@ -119,6 +126,7 @@ int main(int argc, char** argv)
         case Kind::DpReset:
             detected.clear();
             in_reset = true;
+            snapshot_started = false;
             break;
         case Kind::Reset:
             in_reset = false;
@@ -180,15 +188,31 @@ int main(int argc, char** argv)
         case Kind::SnapStart:
             if (!controller.snapshot_due(e.slot))
                 fail(e, "snapshot started while the controller does not want one");
+            ++checks;
+            if (e.value != controller.settings().window_log2)
+                fail(e, "recorded window_log2 " + std::to_string(e.value) + ", the controller has " +
+                            std::to_string(controller.settings().window_log2));
+            snapshot_started = true;
+            snapshot_first = taptrace::snapshot_first_slot(e.slot, e.value);
             controller.on_snapshot_start(e.slot);
             ++calls;
             check(e, nullptr);
             break;
-        case Kind::SnapDone:
+        case Kind::SnapDone: {
+            // The result belongs to the last snapshot start, and its windows begin at that start's first window
+            const int log2 = controller.settings().window_log2;
+            const int samples = (trace.variant ? 2 : 1) << log2;
+            const uint64_t members = uint64_t(std::max(1, kSnapshotSamples / samples));
+            const uint64_t first = e.window_start - (members - 1) * (uint64_t(1) << log2);
+            ++checks;
+            if (!snapshot_started || first != snapshot_first)
+                fail(e, "snapshot of windows from slot " + std::to_string(first) + ", its start gives " +
+                            (snapshot_started ? std::to_string(snapshot_first) : std::string("none")));
             controller.on_snapshot(e.sums, e.solution, e.window_start);
             ++calls;
             check(e, nullptr);
             break;
+        }
         }
         last_slot = e.slot;
     }

@@ -24,6 +24,9 @@ CASES = [
     ("lostref-measure", "AB", 1.5, {"A": 16.0, "B": 12.0}),
     ("lostref-ramp", "AB", {"A": 3.5, "B": 2.0}, {"A": 16.0, "B": 12.0}),
     ("lostref-track", "AB", {"A": 5.5, "B": 3.6}, 12.0),
+    ("lostref-measure-64", "AB", 1.0, {"A": 16.0, "B": 12.0}),
+    ("lostref-ramp-64", "AB", {"A": 2.5, "B": 1.6}, {"A": 16.0, "B": 12.0}),
+    ("lostref-track-64", "AB", {"A": 4.3, "B": 3.5}, 12.0),
     ("hold", "AB", 1.5, {"A": 12.0, "B": 8.0}),
     ("load", "AB", {"A": 13.0, "B": 9.0}, {"A": 20.0, "B": 16.0}),
 ]
@@ -42,6 +45,8 @@ FAULTS = [
     ("schedule_miss", "lostref", "B", r"schedule_miss is set"),
     ("update_count", "cold", "B", r"update_count is"),
     ("window_after_reset", "dpreset", "A", r"est_window_log2 is \d+ at det_valid"),
+    ("trigger_bypass_late", "lostref", "B", r"cfg transfer (at slot \d+, expected exactly at|in) slot \d+ \(detect slot \+ 6\)"),
+    ("snap_first_late", "cold", "A", r"snap_start snap_first is \d+, expected \d+"),
 ]
 
 # planted differences in a recorded trace, which the replay into the model must report
@@ -50,6 +55,7 @@ PLANTS = [
     ("status", r"status differs: residual"),
     ("drop-readback", r"actions differ"),
     ("act-slot", r"act slot is"),
+    ("snapshot-window", r"snapshot of windows from slot"),
 ]
 
 
@@ -128,7 +134,7 @@ def generate(build, set_name, jobs, timeout):
             notes = [line.split("trace_gen: ", 1)[1] for line in output.splitlines()
                      if re.search(r"trigger|convergence|restore done|reset", line)]
             status = "ok" if code == 0 else f"FAIL {first_error(output)}"
-            print(f"run_tests: trace {case:15s} {variant} {ms:5.1f} ms {seconds:6.1f} s  {status}", flush=True)
+            print(f"run_tests: trace {case:18s} {variant} {ms:5.1f} ms {seconds:6.1f} s  {status}", flush=True)
             for note in notes:
                 print(f"run_tests:     {note.strip()}")
             if code != 0:
@@ -156,7 +162,7 @@ def replay(build, traces, jobs, timeout):
     with concurrent.futures.ThreadPoolExecutor(max_workers=jobs) as pool:
         for (case, variant, branch), passed, output, seconds in pool.map(one, jobs_list):
             detail = output.strip().splitlines()[-1] if output.strip() else "no output"
-            print(f"run_tests: model replay {case:15s} {variant}{branch} {seconds:5.1f} s  "
+            print(f"run_tests: model replay {case:18s} {variant}{branch} {seconds:5.1f} s  "
                   f"{'PASS' if passed else 'FAIL'} {'' if passed else detail}", flush=True)
             failures += not passed
     return failures
@@ -207,7 +213,7 @@ def simulate(build, dut, traces, jobs, timeout, fault=None, keys=None):
             results[key] = (passed, detail, output)
             if not fault:
                 case, variant, branch = key
-                print(f"run_tests: {dut} {case:15s} {variant}{branch} {seconds:6.1f} s  {detail}", flush=True)
+                print(f"run_tests: {dut} {case:18s} {variant}{branch} {seconds:6.1f} s  {detail}", flush=True)
     return results
 
 

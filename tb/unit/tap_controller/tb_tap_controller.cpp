@@ -51,6 +51,19 @@ uint64_t get_field(const Wide& wide, int index, int width)
     return value;
 }
 
+// Read snap_first where the design has the port, and -1 where it has none
+template <typename Top>
+auto snap_first_of(const Top& top, int) -> decltype(int(top.snap_first))
+{
+    return int(top.snap_first);
+}
+
+template <typename Top>
+int snap_first_of(const Top&, long)
+{
+    return -1;
+}
+
 int64_t sign_extend(uint64_t value, int width)
 {
     const uint64_t sign = uint64_t(1) << (width - 1);
@@ -88,6 +101,9 @@ struct Expect {
     int active = 0;
     int adapt = 0;
     CoefficientSet load{};
+    int first = 0;          // snap_first
+    bool exact = false;     // must come in its slot, not within the tolerance
+    std::string rule;       // how the slot follows from the call
 };
 
 enum Port { Update, Good, Restore, Config, ReturnRequest, SnapStart, kPorts };
@@ -217,15 +233,17 @@ struct Bench {
             case Kind::Canceller:
                 stimuli.insert({e.slot, {Stimulus::Canceller, i}});
                 break;
+            // Return the codes in the slot before the call, as the controller counts a return_valid
+            // taken in slot t as the model's call in slot t + 1
             case Kind::Readback:
-                stimuli.insert({e.slot, {Stimulus::Readback, i}});
+                stimuli.insert({e.slot - 1, {Stimulus::Readback, i}});
                 if (e.status.phase == int(Phase::Load) || e.status.phase == int(Phase::Measure)) {
                     limit = e.settings.step_limit;
                     issued = e.codes;
                 }
                 break;
             case Kind::RestoreDone:
-                stimuli.insert({e.slot, {Stimulus::RestoreDone, i}});
+                stimuli.insert({e.slot - 1, {Stimulus::RestoreDone, i}});
                 issued = e.codes;
                 {
                     Expect request;
@@ -237,6 +255,7 @@ struct Bench {
                 break;
             case Kind::SnapStart: {
                 Expect pulse;
+                pulse.first = int(taptrace::snapshot_first_slot(e.slot, e.value) & 0xFFFF);
                 expect(SnapStart, e.slot, i, pulse);
                 break;
             }
@@ -281,7 +300,15 @@ struct Bench {
                 restore.cause = a.trigger == Trigger::LostReference ? 0 : 1;
                 expect(Restore, e.slot, i, restore);
             }
-            if (a.trigger != Trigger::None || a.bypass) {
+            // Bypass a trigger exactly in its command slot, at d + 6 after a detect or a + 48 after a held step
+            if (a.trigger != Trigger::None) {
+                Expect bypass;
+                bypass.exact = true;
+                const bool held = e.kind == Kind::Window;
+                const int delay = held ? txlc::kHeldCommandSlots : txlc::kTriggerCommandSlots;
+                bypass.rule = std::string(held ? "act slot" : "detect slot") + " + " + std::to_string(delay);
+                expect(Config, e.slot + uint64_t(delay), i, bypass);
+            } else if (a.bypass) {
                 Expect bypass;
                 expect(Config, e.slot, i, bypass);
             } else if (a.load_canceller || a.precancel) {
@@ -524,10 +551,13 @@ struct Bench {
             fail("%s transfer with no expected action", kPortNames[port]);
         const Expect& want = queue.front();
         const uint64_t slot = slot_now();
+        if (want.exact && slot != want.slot)
+            fail("%s transfer at slot %" PRIu64 ", expected exactly at slot %" PRIu64 " (%s) for the trigger of the %s",
+                 kPortNames[port], slot, want.slot, want.rule.c_str(), want.source.c_str());
         if (slot < want.slot)
             fail("%s transfer at slot %" PRIu64 ", expected at slot %" PRIu64 " from the %s", kPortNames[port], slot,
                  want.slot, want.source.c_str());
-        if (slot - want.slot > latest[port]) {
+        if (!want.exact && slot - want.slot > latest[port]) {
             latest[port] = slot - want.slot;
             latest_source[port] = want.source;
         }
@@ -559,6 +589,11 @@ struct Bench {
                     field(("load " + std::to_string(k) + " Q").c_str(), want.load[k].q, seen.load[k].q);
                 }
             }
+            break;
+        case SnapStart:
+            if (seen.first < 0)
+                fail("snap_start with no snap_first output on tap_controller, for the %s", want.source.c_str());
+            field("snap_first", want.first, seen.first);
             break;
         default:
             break;
@@ -685,15 +720,23 @@ struct Bench {
         }
         if (top.snap_start) {
             Expect seen;
+            seen.first = snap_first_of(top, 0);
             match(SnapStart, seen);
         }
 
-        // Actions that did not come within the tolerance
+        // Actions that did not come in their slot or within the tolerance
         const uint64_t slot = slot_now();
-        for (int port = 0; port < kPorts; ++port)
-            if (!expected[port].empty() && slot > expected[port].front().slot + uint64_t(tolerance))
-                fail("no %s transfer by slot %" PRIu64 " for the %s", kPortNames[port],
-                     expected[port].front().slot + uint64_t(tolerance), expected[port].front().source.c_str());
+        for (int port = 0; port < kPorts; ++port) {
+            if (expected[port].empty())
+                continue;
+            const Expect& want = expected[port].front();
+            if (want.exact && slot > want.slot)
+                fail("no %s transfer in slot %" PRIu64 " (%s) for the trigger of the %s", kPortNames[port], want.slot,
+                     want.rule.c_str(), want.source.c_str());
+            if (slot > want.slot + uint64_t(tolerance))
+                fail("no %s transfer by slot %" PRIu64 " for the %s", kPortNames[port], want.slot + uint64_t(tolerance),
+                     want.source.c_str());
+        }
     }
 
     // The model's acknowledges of new limits, taken in order by the updates that carry them
@@ -792,7 +835,7 @@ struct Bench {
         // Actions left over at the end only pass when the trace ends before their tolerance
         for (int port = 0; port < kPorts; ++port)
             for (const Expect& want : expected[port])
-                if (want.slot + uint64_t(tolerance) < end_slot)
+                if (want.slot + uint64_t(want.exact ? 0 : tolerance) < end_slot)
                     fail("no %s transfer for the %s", kPortNames[port], want.source.c_str());
         for (int port = 0; port < kPorts; ++port)
             if (!latest_source[port].empty())

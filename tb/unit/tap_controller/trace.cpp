@@ -210,6 +210,7 @@ void write_event(FILE* file, const Event& e)
         put_codes(file, e.codes);
         break;
     case Kind::LimitAck:
+    case Kind::SnapStart:
         std::fprintf(file, " %d", e.value);
         break;
     case Kind::SnapDone:
@@ -285,6 +286,7 @@ bool read_trace(const std::string& path, Trace* trace, std::string* error)
             ok = get_codes(in, &e.codes);
             break;
         case Kind::LimitAck:
+        case Kind::SnapStart:
             ok = take(in, &e.value);
             break;
         case Kind::SnapDone:

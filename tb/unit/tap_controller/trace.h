@@ -8,6 +8,17 @@
 
 #include "txlc/adapt.h"
 
+// Bypass delays at a supervisor trigger
+// Use them qualified (txlc::kTriggerCommandSlots). Qualified lookup then takes the model header's own
+// constants once it declares them, and these values until then.
+namespace txlc {
+namespace trigger_defaults {
+constexpr int kTriggerCommandSlots = 6;
+constexpr int kHeldCommandSlots = 48;
+}  // namespace trigger_defaults
+using namespace trigger_defaults;
+}  // namespace txlc
+
 namespace taptrace {
 
 using txlc::Actions;
@@ -28,7 +39,7 @@ enum class Kind {
     Readback,     // on_readback
     RestoreDone,  // on_restore_done
     LimitAck,     // on_step_limit_ack
-    SnapStart,    // controller starts an estimator snapshot
+    SnapStart,    // controller starts an estimator snapshot, with the window in force
     SnapDone,     // estimator snapshot results
     End,
 };
@@ -63,7 +74,7 @@ struct Event {
     // Handshakes and settings
     Codes codes{};
     Settings settings;
-    int value = 0;
+    int value = 0;  // limit acknowledged, or window_log2 at a snapshot start
 
     // What the call returned, and the status after it
     bool has_actions = false;
@@ -81,6 +92,13 @@ struct Trace {
 
 const char* kind_name(Kind kind);
 Status status_of(const txlc::ControllerStatus& status);
+
+// First slot of the first window that starts after a snapshot's start slot
+inline uint64_t snapshot_first_slot(uint64_t start_slot, int window_log2)
+{
+    const uint64_t window = uint64_t(1) << window_log2;
+    return (start_slot & ~(window - 1)) + window;
+}
 
 // Text form, one event a line, with its actions and status on the same line
 void write_event(FILE* file, const Event& event);

@@ -6,6 +6,7 @@
 #include <memory>
 
 #include "svdpi.h"
+#include "trace.h"
 #include "txlc/adapt.h"
 
 using namespace txlc;
@@ -30,6 +31,7 @@ struct StandIn {
     // Outputs
     int rd_addr = 0;
     bool snap_start = false;
+    int snap_first = 0;
     bool cfg_valid = false;
     bool cfg_active = false;
     bool cfg_adapt = false;
@@ -43,6 +45,8 @@ struct StandIn {
     bool loaded_valid = false;
     bool restore_valid = false;
     bool restore_cause = false;
+    bool trigger_bypass = false;
+    uint64_t trigger_bypass_slot = 0;
 
     // Sequencing
     bool was_reset = true;
@@ -66,6 +70,7 @@ struct StandIn {
         return_request = false;
         loaded_valid = false;
         restore_valid = false;
+        trigger_bypass = false;
         windows.clear();
         reading = -1;
         after_restore = false;
@@ -84,7 +89,8 @@ struct StandIn {
         return s;
     }
 
-    void apply(const Actions& a)
+    // Apply a call's actions, the trigger's bypass at its command slot after the call's slot
+    void apply(const Actions& a, uint64_t slot, int bypass_delay)
     {
         if (a.issue || a.step_limit) {
             update_valid = true;
@@ -100,8 +106,9 @@ struct StandIn {
         if (a.trigger != Trigger::None) {
             restore_valid = true;
             restore_cause = a.trigger != Trigger::LostReference;
-        }
-        if (a.trigger != Trigger::None || a.bypass) {
+            trigger_bypass = true;
+            trigger_bypass_slot = slot + uint64_t(bypass_delay);
+        } else if (a.bypass) {
             cfg_valid = true;
             cfg_active = false;
             cfg_adapt = false;
@@ -185,7 +192,7 @@ struct StandIn {
             solution.residual = uint32_t(in[5]);
             solution.total = uint32_t(in[6]);
             solution.spectrum = uint32_t(in[7]);
-            apply(controller->on_detect(sums, solution, in[20]));
+            apply(controller->on_detect(sums, solution, in[20]), in[1], txlc::kTriggerCommandSlots);
             incoming = Window();
             incoming.sums = sums;
             incoming.solution = solution;
@@ -249,11 +256,18 @@ struct StandIn {
                     break;
                 const Window w = front;
                 windows.pop_front();
-                apply(controller->on_window(w.sums, w.solution, w.start, slot));
+                apply(controller->on_window(w.sums, w.solution, w.start, slot), slot, txlc::kHeldCommandSlots);
+            }
+            if (trigger_bypass && slot == trigger_bypass_slot) {
+                trigger_bypass = false;
+                cfg_valid = true;
+                cfg_active = false;
+                cfg_adapt = false;
             }
             if (controller->snapshot_due(slot)) {
                 controller->on_snapshot_start(slot);
                 snap_start = true;
+                snap_first = int(taptrace::snapshot_first_slot(slot, controller->settings().window_log2) & 0xFFFF);
             }
         }
     }
@@ -354,6 +368,7 @@ long long standin_out(int which)
     case 16: return status.baseline;
     case 17: return status.restores & 0xFFFF;
     case 18: return status.updates & 0xFFFF;
+    case 20: return s.snap_first;
     default: return 0;
     }
 }

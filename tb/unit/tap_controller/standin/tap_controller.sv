@@ -26,6 +26,7 @@ module tap_controller #(
     output logic [6:0]         est_rd_addr,
     input  logic [47:0]        est_rd_data,
     output logic               snap_start,
+    output logic [15:0]        snap_first,
     input  logic               snap_done,
     input  logic               snap_solvable,
     input  logic [31:0]        snap_rho,
@@ -145,6 +146,7 @@ module tap_controller #(
 
         est_rd_addr     <= 7'(standin_out(0));
         snap_start      <= standin_out(1) != 0;
+        snap_first      <= 16'(standin_out(20));
         est_window_log2 <= 4'(standin_out(2));
         cfg_valid       <= standin_out(3) != 0;
         cfg_active      <= standin_out(4) != 0;

@@ -26,7 +26,9 @@ step. The builds are kept between runs.
 
 Builds, traces and logs are placed in `build/tap_tb`. A trace is kept and
 reused while the generator binary is unchanged. `TAP_TB_JOBS` (3) sets the
-parallel jobs and `TAP_TB_MODEL` the model sources (`model`).
+parallel jobs, `TAP_TB_MODEL` the model sources (`model`) and `TAP_TB_RTL_DIR`
+the RTL sources (`rtl/adapt`). To try a changed copy of the RTL, point
+`TAP_TB_RTL_DIR` at it and give `BUILD` a folder of its own.
 
 Each target ends with a `PASS` or `FAIL` line and exits non-zero on a failure.
 You run one trace by hand with
@@ -35,19 +37,24 @@ which prints every transfer with its slot. A failure prints the next expected
 action of every port and the status outputs, and a pass prints the largest
 delay of each port behind its call.
 A missing RTL file, a build error, a trace that cannot be written or parsed,
-and a run that times out all fail.
+and a run that times out all fail. A `tap_controller` without the `snap_first`
+output still builds, and every case then fails at its first `snap_start`. The
+fault wrapper needs the port and does not build without it.
 
 ## Traces
 
 `trace_gen` runs the closed loop (`model/adapt/src/loop.cpp`) with its
 observer hook and writes one line per call: reset, settings, detect, act slot,
-window step, readback, restore done, step-limit acknowledge, snapshot start and
-snapshot result, plus the canceller's active level and the assertion of
-`dp_rst`. `model_replay` feeds the calls of a trace into a fresh
-`TapController` in the same order and fails unless every returned action,
-every act slot and every status equals the recorded one. It also checks that a
+window step, readback, restore done, step-limit acknowledge, snapshot start
+(with the controller's `DET_WINDOW` in force) and snapshot result, plus the
+canceller's active level and the assertion of `dp_rst`. `model_replay` feeds
+the calls of a trace into a fresh `TapController` in the same order and fails
+unless every returned action, every act slot and every status equals the
+recorded one. It also checks that a
 window's sums at its step are those of its detect, that every detect comes
-64 slots after its window, and that no wanted snapshot was left unstarted.
+64 slots after its window, that no wanted snapshot was left unstarted, and that
+every snapshot result holds the windows from the first window after its start
+slot on.
 
 | Case | What happens | Short (ms, A / B) | Full (ms, A / B) | Design review rows |
 |------|--------------|-------------------|------------------|--------------------|
@@ -64,14 +71,17 @@ window's sums at its step are those of its detect, that every detect comes
 | `lostref-measure` | `DET_WINDOW` 7, a lost reference of 30 µs once the DAC holds the first measurement step, restore, and a new cold start from the restored codes | 1.5 | 16 / 12 | none |
 | `lostref-ramp` | `DET_WINDOW` 7, the same loss after two ramp updates, and a new cold start | 3.5 / 2 | 16 / 12 | none |
 | `lostref-track` | `DET_WINDOW` 7, the same loss after four tracking updates before convergence, tracking on in bypass, then convergence by the rule and the canceller's start | 5.5 / 3.6 | 12 | none |
+| `lostref-measure-64` | `lostref-measure` at `DET_WINDOW` 6, where the restore ends within the loss and the re-measure's snapshot is restarted at every detect until the reference returns | 1 | 16 / 12 | none |
+| `lostref-ramp-64` | `lostref-ramp` at `DET_WINDOW` 6, where the restore ends with the loss and no restart comes | 2.5 / 1.6 | 16 / 12 | none |
+| `lostref-track-64` | `lostref-track` at `DET_WINDOW` 6, with one restart of the re-measure's snapshot in B and none in A | 4.3 / 3.5 | 12 | none |
 | `hold` | `DET_WINDOW` 6, the controller held in reset for 30 µs once the DAC holds the first measurement step, then a cold start from the load phase | 1.5 | 12 / 8 | none |
 | `load` | a load change to half the band in tracking after convergence; the next pair rebases the baseline and narrows the spectrum, and the pair after it captures `h` and steps from the new anchor | 13 / 9 | 20 / 16 | none |
 
-The cases with a lost reference run 128-slot windows. At 64-slot windows the
-detect slot is the last slot of a window, so a snapshot that the supervisor's
-`restart_snapshot` restarts during the re-measure begins one window later than
-the model's (tap controller section, Sequencer), and the replay would part from
-the model there.
+At 64-slot windows the detect slot is the last slot of a window. A snapshot
+that the supervisor's `restart_snapshot` restarts during the re-measure at
+detect slot `d` therefore starts with the window at `d + 1`, which has already
+begun when `snap_start` goes out, and the `-64` cases check that `snap_first`
+names it.
 
 The `det_valid` in the first cycle after the reset belongs to a window that
 ended before the reset. The generator makes that call and its window step
@@ -93,7 +103,7 @@ upset would. No case uses the model's update hook, which the RTL does not have.
 | `host_*`, `host_valid` | the last host values as levels, and a pulse at every recorded settings call |
 | `update_ready`, `update_done` | ready unless an update is in flight or a load acknowledge is due; done after the update's frames at the slowest oscillator, or one cycle before the model's acknowledge slot for an update that changes the limit |
 | `good_ready`, `return_ready`, `loaded_ready`, `restore_ready` | high outside `dp_rst`, `return_ready` low while a return is pending, `restore_ready` low while a restore runs |
-| `return_valid`, `return_*` | at the model's readback slot, or with the restored codes and the settings copy (the host's values with the limit last acknowledged) at the model's restore-done slot |
+| `return_valid`, `return_*` | in the slot before the model's readback slot, or with the restored codes and the settings copy (the host's values with the limit last acknowledged) in the slot before the model's restore-done slot, because the controller counts a `return_valid` taken in slot `t` as a call in slot `t + 1` |
 | `restore_running`, `restore_done` | high from the restore transfer to `restore_done`, which comes 16 slots before the model's restore-done slot |
 
 ## Timing of the actions
@@ -101,8 +111,11 @@ upset would. No case uses the model's update hook, which the RTL does not have.
 The controller acts on a call some cycles after the slot of the call, and
 the steps of one slot come out in the model's order. Every expected transfer
 must therefore come in order, not before the slot of its call and at most
-48 slots (96 cycles) after it (`+tolerance=`, `TAP_TB_TOLERANCE`). The status
-outputs are compared after the same delay (`+status_tolerance=`,
+48 slots (96 cycles) after it (`+tolerance=`, `TAP_TB_TOLERANCE`). The
+exception is the bypass of a supervisor trigger, which must come exactly in its
+command slot (see the checks below). The slot of a transfer is the value on
+`slot` in the cycle in which the output is high. The status outputs are
+compared after the same delay (`+status_tolerance=`,
 `TAP_TB_STATUS_TOLERANCE`), and only where no later call falls inside it. The
 handshakes that the testbench answers (returned codes, restore done, limit
 acknowledge) come at the model's slots whatever the delay of the request, so a
@@ -115,9 +128,10 @@ request later than the model's answer fails.
 | update | `update_codes` and `update_limit` of each transfer equal the model's issued codes and the limit last sent; a step-limit action without new codes is one transfer with unchanged codes |
 | good | `good_codes` of each transfer |
 | restore | one transfer per trigger, `restore_cause` 0 for a lost reference and 1 otherwise |
-| canceller | `cfg_valid` with `cfg_active` 0 for each bypass and trigger, and with `cfg_active` 1, `cfg_adapt` and `cfg_load_*` for each pre-cancel and canceller load |
+| canceller | `cfg_valid` with `cfg_active` 0 for each bypass, and with `cfg_active` 1, `cfg_adapt` and `cfg_load_*` for each pre-cancel and canceller load |
+| trigger bypass | `cfg_valid` with `cfg_active` 0 for each trigger exactly in slot `d + 6` for a rule judged at detect slot `d`, and exactly in slot `a + 48` for the held-at-the-reach divergence of a step that acts at slot `a` (`kTriggerCommandSlots`, `kHeldCommandSlots`) |
 | returned codes | `return_request` for each readback request and after each `restore_done`, `loaded_valid` within 64 cycles of each `return_valid` |
-| snapshots | `snap_start` at each snapshot start of the model |
+| snapshots | `snap_start` for each snapshot start of the model, with `snap_first` equal to the low 16 bits of `F = (s & ~(W - 1)) + W`, where `s` is the model's start slot and `W` the window length in force. `snap_start` itself may come later than `s`, within the tolerance |
 | status | `phase`, `converged`, `residual`, `baseline`, `restore_count` and `update_count` after each call, as above |
 | status in reset | every status output, `schedule_miss` included, reads 0 from the first clock edge of `dp_rst` on |
 | convergence | `converged` is 1 only once the phase has passed from the ramp to the canceller snapshot since the controller last left the load or measure phase, which only the convergence rule does |
@@ -146,18 +160,27 @@ case passes without it and fails with the expected error.
 | `schedule_miss` | track | `lostref` B | `schedule_miss` set |
 | `update_count` | ramp | `cold` B | `update_count` differs |
 | `window_after_reset` | load after a reset | `dpreset` A | `est_window_log2` differs |
+| `trigger_bypass_late` | restore | `lostref` B | the trigger's bypass one slot after `d + 6` |
+| `snap_first_late` | measure | `cold` A | `snap_first` differs |
+
+`trigger_bypass_late` holds every `cfg_valid` with `cfg_active` 0 that comes
+in phase 5 (restore wait) until the same cycle of the next slot, and
+`snap_first_late` adds one window to `snap_first` at every `snap_start`. Both
+act on the ports of the core, as the others do.
 
 The same wrapper runs around the stand-in in `tap-controller-selfcheck`, where
-all twelve are caught. `model_replay --plant` changes a recorded code, a
-status, an act slot or drops a readback, and each of the four is caught in A
-and B.
+all fourteen are caught. `model_replay --plant` changes a recorded code, a
+status, an act slot or a snapshot result's last window, or drops a readback,
+and each of the five is caught in A and B.
 
 ## Stand-in
 
 `standin/tap_controller.sv` has the ports of `tap_controller` and runs the
 model's `TapController` through DPI, with the loop's schedule of the window
-steps. It reads the raw words through `est_rd_addr` as the RTL would, takes
-the snapshot sums from its member windows, and answers every handshake. It
+steps. It sends a trigger's bypass in its command slot and gives `snap_first`
+from its own start slot. It reads the raw words through `est_rd_addr` as the
+RTL would, takes the snapshot sums from its member windows, and answers every
+handshake. It
 exists to run the testbench and show its checks failing before the RTL passes,
 and it passes every short and full case.
 
@@ -170,6 +193,8 @@ and it passes every short and full case.
   latency of the restore domain fails here.
 - Windows that the estimator leaves unsolved (`sol_solved`), and `update_dropped`,
   which is never driven high.
+- The bypass of a held-at-the-reach divergence at `a + 48`, because no case
+  raises that rule. Every trigger in the cases comes from a detect.
 - Faults inside the RTL. The planted faults act on the output ports only, so
   they show the checks work but say nothing of the RTL's internal coverage.
 - With windows of 64 slots a call comes every 32 slots or so, so few status
