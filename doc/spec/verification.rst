@@ -583,8 +583,7 @@ Results
 ``make tb-top-short`` (seed 1) on the RTL of this revision passes every run,
 50 of 50 with the self-test, the checker canary and the three closed-loop
 canaries, in A and B. The figures below come from the same runs made three at
-a time with ``python3 tb/top/run_tests.py --mode short --jobs 3``, which took
-612 s before the two trigger tests were added.
+a time with ``python3 tb/top/run_tests.py --mode short --jobs 3``.
 
 The full run on commit ``1193f53`` (``make tb-top-both``, then
 ``python3 tb/top/run_tests.py --mode full --jobs 8``, 1,678 s) passes 146 of
