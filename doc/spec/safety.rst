@@ -39,10 +39,14 @@ The two offsets cover the decision's own cycles. The supervisor decides 8
 cycles after ``det_valid``, and a held pair is judged after its record and
 clamps, whose actions came at most 37 slots after the act slot in the tap
 controller's unit testbench. A fixed slot keeps the bypass independent of
-the step that the sequencer is making when the rule fires. The command, not
-the rule, drops a canceller load that still waits for its multiframe boundary,
-so a load whose boundary comes first applies and is then bypassed. The model
-(``Loop``) and the top-level lockstep model bypass at the same slots.
+the step that the sequencer is making when the rule fires. A step that acts in
+the detect slot and loads the canceller has sent its load at the start of
+that slot, before the decision. The trigger stops the step but not the load.
+The bypass command drops the load if its multiframe boundary has not yet come,
+and otherwise the load applies and the output is bypassed from slot ``d + 8``.
+For a detect slot ``d = 512j - 1`` the cleaned output therefore carries the
+loaded canceller in slots ``d + 2`` to ``d + 7``. The model (``Loop``) and the
+top-level lockstep model send the same load and bypass at the same slots.
 
 .. list-table::
    :header-rows: 1

@@ -582,7 +582,9 @@ test ``rho > B * DIV_MARGIN + floor((total - rho) / 16)`` is evaluated in its
 integer equivalent ``17 rho > total + 16 B * DIV_MARGIN`` (for ``total`` above
 ``rho``), which keeps the subtraction off the path from the estimator's ports. A detect decision
 of the same slot can still stop the step, and the snapshot it leaves unused is
-cancelled by the next ``snap_start``.
+cancelled by the next ``snap_start``. A canceller load decided at the start of
+the slot has already been sent, and the trigger's bypass command settles it
+(Supervisor rules).
 
 A restart asked by the supervisor's ``restart_snapshot`` comes at least four
 slots after its detect slot, and a request made while an earlier step is still

@@ -574,8 +574,17 @@ void controller_sample(int b, uint64_t n, CSample x, bool x_stale, CSample d, bo
         if (pending.detected || pending.detect > n)
             continue;
         pending.detected = true;
-        apply_actions(b, unit, unit.controller.on_detect(pending.sums, pending.solution, active), n,
-                      slot + uint64_t(txlc::kTriggerCommandSlots));
+        const txlc::TapController before = unit.controller;
+        const Actions actions = unit.controller.on_detect(pending.sums, pending.solution, active);
+
+        // Keep the load that a step of this slot sent before the trigger was decided, as Loop does
+        Actions load;
+        if (actions.trigger != txlc::Trigger::None &&
+            txlc::load_before_detect(before, unit.pending, unit.estimator.snapshot_serial(), n, slot, &load)) {
+            apply_actions(b, unit, load, n, slot);
+            note(branch_text(b) + "step load at slot " + std::to_string(slot) + " sent before the trigger");
+        }
+        apply_actions(b, unit, actions, n, slot + uint64_t(txlc::kTriggerCommandSlots));
     }
     deliver_snapshots(unit, n);
     while (!unit.pending.empty() && unit.pending.front().ready <= n) {

@@ -397,6 +397,21 @@ uint64_t TapController::act_slot(const WindowSums& sums, const Solution& solutio
     return trial.act_slot_;
 }
 
+bool TapController::early_load(const WindowSums& sums, const Solution& solution, uint64_t window_start_slot,
+                               uint64_t slot, Actions* load) const
+{
+    TapController trial(*this);
+    trial.update_hook_ = nullptr;
+    const Actions actions = trial.on_window(sums, solution, window_start_slot, slot);
+    if (!actions.load_canceller && !actions.precancel)
+        return false;
+    *load = Actions();
+    load->load_canceller = actions.load_canceller;
+    load->precancel = actions.precancel;
+    load->coefficients = actions.coefficients;
+    return true;
+}
+
 Actions TapController::on_window(const WindowSums& sums, const Solution& solution,
                                  uint64_t window_start_slot, uint64_t result_slot)
 {

@@ -436,8 +436,17 @@ void Loop::step_branch(Branch& branch, uint64_t n, double time_s)
         if (pending.detected || pending.detect > n)
             continue;
         pending.detected = true;
-        apply(branch, detect(branch, n, pending.sums, pending.solution, active), time_s,
-              slot + uint64_t(kTriggerCommandSlots));
+        const TapController before = branch.controller;
+        const Actions actions = detect(branch, n, pending.sums, pending.solution, active);
+
+        // Keep the load that a step of this slot sent before the trigger was decided
+        Actions load;
+        if (actions.trigger != Trigger::None &&
+            load_before_detect(before, branch.pending, branch.estimator.snapshot_serial(), n, slot, &load)) {
+            apply(branch, load, time_s, slot);
+            note(branch.index, time_s, "step load of the trigger's slot sent before the trigger");
+        }
+        apply(branch, actions, time_s, slot + uint64_t(kTriggerCommandSlots));
     }
     snapshot_calls(branch, n);
     while (!branch.pending.empty() && branch.pending.front().ready <= n) {

@@ -344,6 +344,12 @@ public:
     uint64_t act_slot(const WindowSums& sums, const Solution& solution, uint64_t window_start_slot,
                       uint64_t slot) const;
 
+    // Canceller load that a step acting in slot sends at the start of the slot, before the supervisor's
+    // decision on a detect of the same slot is known. Called on the state before that detect: a trigger
+    // there stops the step, but the load has gone to the canceller.
+    bool early_load(const WindowSums& sums, const Solution& solution, uint64_t window_start_slot, uint64_t slot,
+                    Actions* load) const;
+
     // Snapshots of the estimator: the controller asks for one, the loop issues snap_start at the first
     // slot at which snapshot_due holds, and hands over the result at its last window's solve slot
     bool snapshot_due(uint64_t slot) const;
@@ -467,5 +473,28 @@ private:
 
     History history_;
 };
+
+// Load that the step acting in slot sends before a detect of the same slot is decided, from the
+// controller's state before that detect and the snapshots handed over in the slot. The closed-loop
+// harnesses keep one pending entry a window, oldest first, and call this at the detect of sample n.
+template <typename PendingList>
+bool load_before_detect(const TapController& before, const PendingList& pending, uint64_t snapshot_serial,
+                        uint64_t n, uint64_t slot, Actions* load)
+{
+    if (pending.empty() || pending.front().ready > n)
+        return false;
+    const auto& front = pending.front();
+    if (front.scheduled && front.due != n)
+        return false;
+
+    // Hand the slot's snapshot results to a copy, as the harness does after the detect
+    TapController trial(before);
+    for (const auto& entry : pending)
+        if (entry.snapshot && !entry.snapshot_delivered && entry.ready <= n && entry.snapshot_serial == snapshot_serial)
+            trial.on_snapshot(entry.snapshot_sums, entry.snapshot_solution, entry.window_start_slot);
+    if (!front.scheduled && trial.act_slot(front.sums, front.solution, front.window_start_slot, slot) != slot)
+        return false;
+    return trial.early_load(front.sums, front.solution, front.window_start_slot, slot, load);
+}
 
 }  // namespace txlc
