@@ -1,7 +1,7 @@
 # Closed loop of the top-level testbench
 
 CLOSED_LOOP_BUILD := $(BUILD)/tb_top
-CLOSED_LOOP_SHORT := closed_loop_harness,closed_loop_cold,closed_loop_trigger,closed_loop_trigger_lost,closed_canary_code,closed_canary_sample,closed_canary_issue
+CLOSED_LOOP_SHORT := closed_loop_harness,closed_loop_cold,closed_loop_trigger,closed_loop_trigger_lost,closed_loop_trigger_load,closed_canary_code,closed_canary_sample,closed_canary_issue
 CLOSED_LOOP_CHECK := $(BUILD)/closed_loop_tb/closed_loop_check
 CLOSED_LOOP_LIBS  := $(BUILD)/model/adapt/libtxlc_adapt.a $(BUILD)/model/libtxlc_bitexact.a
 

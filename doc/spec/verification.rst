@@ -504,6 +504,24 @@ runner prints one line per run and a final ``N passed, M failed``.
        reference.
      - lost reference without a host write
      - A, B
+   * - ``closed_loop_trigger_load``
+     - ``DET_WINDOW`` 6 and ``AUTO`` 1 on branch 0 alone, taken at slot
+       ``512j``. One reference word with a bad CRC at slot
+       ``512(j + 3) + 470`` makes the last window of that multiframe a
+       skipped member, so the baseline snapshot starts again with the window
+       of slot ``F = 512(j + 5)``. Its close acts in slot ``d = F + 4607`` in
+       A (``F + 2559`` in B), the last slot before a multiframe boundary. The
+       reference that the aligner delivers to the window of slots ``d - 127``
+       to ``d - 64`` is sent 30 dB down, so a lost reference is detected in
+       the same slot. The RTL must send the close's load (``cfg_valid`` with
+       ``cfg_active`` 1) in slot ``d``, its boundary ``d + 1`` must come
+       before the bypass command at ``d + 6``, both outputs must equal the
+       received sample from slot ``d + 8`` on, and the restore and the
+       re-measure must follow. Every sample is compared throughout. The log
+       gives the snapshot starts, the canceller commands and the samples of
+       slots ``d + 1`` to ``d + 7`` that differ from the received sample.
+     - trigger in the slot of a canceller load
+     - A, B
    * - ``closed_loop_standin``
      - The model's controllers through the stand-in for 1.5 ms, canceller
        output not compared: at least two code sets and two LDAC pulses per

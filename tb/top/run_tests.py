@@ -45,6 +45,7 @@ TESTS = [
      ["+closed_run_us=600", "+leakage_step_us=580"]),
     ("closed_loop_trigger_lost", "AB", ["+test=closed_loop_trigger", "+closed_run_us=600", "+power_drop_us=580"],
      ["+test=closed_loop_trigger", "+closed_run_us=600", "+power_drop_us=580"]),
+    ("closed_loop_trigger_load", "AB", ["+closed_run_us=600"], ["+closed_run_us=600"]),
     ("auto_cold_cut_lost_reference", "AB", ["+closed_run_us=4500", "+timeout_us=5500"],
      ["+pins_goal=converged", "+closed_run_us=20000", "+timeout_us=22000"]),
     ("auto_off_clears_status", "AB", ["+closed_run_us=1000"], ["+closed_run_us=1000"]),

@@ -47,6 +47,14 @@ struct Side {
     // LDAC events not yet applied, as analog time and codes
     std::deque<std::pair<double, std::array<uint16_t, analog::kDacChannels>>> pending;
 
+    // Sample ranges whose reference goes out scaled, as first and last index and amplitude gain
+    struct ReferenceDrop {
+        uint64_t first;
+        uint64_t last;
+        double gain;
+    };
+    std::vector<ReferenceDrop> drops;
+
     void step()
     {
         const uint64_t n = path.index();
@@ -56,7 +64,11 @@ struct Side {
             pending.pop_front();
         }
         const analog::Sample sample = path.step(dac);
-        reference[n % kRing] = sample.reference;
+        CSample sent = sample.reference;
+        for (const ReferenceDrop& drop : drops)
+            if (n >= drop.first && n <= drop.last)
+                sent = CSample{int32_t(std::lround(sent.i * drop.gain)), int32_t(std::lround(sent.q * drop.gain))};
+        reference[n % kRing] = sent;
         received[n % kRing] = sample.received;
         leakage[n % kRing] = sample.leakage;
         residual[n % kRing] = sample.residual;
@@ -684,6 +696,24 @@ int txlc_cl_power_step(int at_us, double power_db)
     return 0;
 }
 
+// Scale the reference of a branch's slots first to last by gain_db, the received stream unchanged
+// Refused once the first of those samples has been made.
+int txlc_cl_reference_drop(int branch, long long first, long long last, double gain_db)
+{
+    if (!bench.started || branch < 0 || branch >= int(bench.branches.size()) || last < first ||
+        first < bench.first_slot)
+        return -1;
+    const uint64_t from = uint64_t(first - bench.first_slot) * bench.per_slot;
+    const uint64_t to = uint64_t(last - bench.first_slot) * bench.per_slot + bench.per_slot - 1;
+    Branch& branch_paths = bench.branches[branch];
+    if (branch_paths.pins->path.index() > from || branch_paths.model->path.index() > from)
+        return -1;
+    const double gain = std::pow(10.0, gain_db / 20.0);
+    branch_paths.pins->drops.push_back({from, to, gain});
+    branch_paths.model->drops.push_back({from, to, gain});
+    return 0;
+}
+
 // Words of slot c on one link as the pins carry them, made on the first call for each slot
 int txlc_cl_send(int link, long long c, double launch_ps, int* reference_word, int* received_word)
 {
@@ -1084,6 +1114,16 @@ int txlc_cl_request(int branch, long long* slot, int* codes, int* value)
         codes[j] = request.codes[j];
     *value = request.limit;
     return int(request.kind);
+}
+
+// Schedule constants of the model's controller
+int txlc_cl_schedule(int* detect_slots, int* solve_slots, int* snapshot_samples, int* trigger_command_slots)
+{
+    *detect_slots = txlc::kDetectSlots;
+    *solve_slots = txlc::kSolveSlots;
+    *snapshot_samples = txlc::kSnapshotSamples;
+    *trigger_command_slots = txlc::kTriggerCommandSlots;
+    return 0;
 }
 
 int txlc_cl_branches()

@@ -1,10 +1,10 @@
 // Closed loop at the pins
 
   // Tests whose links carry the analog model's samples
-  localparam int CLOSED_TESTS = 7;
+  localparam int CLOSED_TESTS = 8;
   localparam string CLOSED_NAMES [CLOSED_TESTS] = '{"closed_loop_harness", "closed_loop_standin", "closed_loop_cold",
                                                     "closed_loop_full", "restore_lost_reference", "step_limit_lowered",
-                                                    "closed_loop_trigger"};
+                                                    "closed_loop_trigger", "closed_loop_trigger_load"};
 
   // Tests that judge the pins only: the analog path follows the DAC pins, and the lockstep model
   // neither runs the controllers nor is compared
@@ -287,6 +287,12 @@
   longint bypass_run [2][2] = '{'{-1, -1}, '{-1, -1}};
   longint bypass_from [2][2] = '{'{-1, -1}, '{-1, -1}};
 
+  // Per output stream, RTL and model: samples of slots d + 1 to d + 7 that differ from the received sample
+  int     changed_before_bypass [2][2] = '{'{0, 0}, '{0, 0}};
+
+  // Slots from a detect decision to the first bypassed sample of its trigger (Supervisor rules)
+  localparam int TRIGGER_BYPASS_SLOTS = 8;
+
   localparam string PHASE_NAMES [7] = '{"load", "measure", "ramp", "track", "canceller snapshot", "restore wait",
                                         "re-measure"};
 
@@ -363,9 +369,14 @@
     end
     for (int j = 0; j < 2; j++) begin
       logic [27:0] received = sample_of(stream_sent(j, 1, c));
-      if (trigger_slot[stream_branch(j)] < 0) continue;
+      longint      d = trigger_slot[stream_branch(j)];
+      if (d < 0) continue;
       follow_bypass(j, 0, c, sample_of(got[j]) == received);
       follow_bypass(j, 1, c, sample_of(expected[j]) == received);
+      if (c > d && c < d + TRIGGER_BYPASS_SLOTS) begin
+        if (sample_of(got[j]) != received) changed_before_bypass[0][j]++;
+        if (sample_of(expected[j]) != received) changed_before_bypass[1][j]++;
+      end
     end
   endfunction
 
@@ -796,6 +807,195 @@
     require_recovery(MF_WORDS, "closed loop trigger");
     no_retrain("closed loop trigger");
     check_no_error("closed loop trigger");
+  endtask
+
+  // ------------------------------------------------------------------
+  // Trigger judged in the slot of a canceller load
+
+  // Canceller commands and snapshot starts of branch 0's tap controller, with the slot of each
+  // Keep the low 25 bits of the datapath's slot count, which equal the model's slot as the act
+  // slots of the issue port do.
+  bit     load_watch = 1'b0;
+  longint command_slots [$];
+  bit     command_loads [$];
+  longint snapshot_slots [$];
+  int     snapshot_firsts [$];
+
+  always @(posedge dut.dp_clk)
+    if (load_watch && !dut.dp_rst) begin
+      if (dut.branch[0].controlled.command_valid) begin
+        command_slots.push_back(longint'(dut.sample_slot[24:0]));
+        command_loads.push_back(dut.branch[0].controlled.command_active);
+      end
+      if (dut.snap_start[0]) begin
+        snapshot_slots.push_back(longint'(dut.sample_slot[24:0]));
+        snapshot_firsts.push_back(int'(dut.snapshot_tags.snap_first[0]));
+      end
+    end
+
+  // Slot of the first command of a kind at or after a slot, -1 if none
+  function automatic longint command_at(longint from, bit load);
+    foreach (command_slots[k])
+      if (command_slots[k] >= from && command_loads[k] == load) return command_slots[k];
+    return -1;
+  endfunction
+
+  // A lost reference detected in the act slot of the baseline snapshot's close, which loads the
+  // pre-canceller at the multiframe boundary right after it, before the trigger's bypass command
+  // The set is taken at slot 512j. A bad reference CRC late in multiframe j + 3 makes its last
+  // window a skipped member, so the baseline snapshot starts again with the window of F = 512(j + 5)
+  // and its close acts in the last slot before a boundary. The reach of the aligner (DINT and
+  // three interpolation taps) sets which reference words reach a window.
+  task automatic test_closed_loop_trigger_load();
+    cfg_t        sets [$];
+    cfg_t        c;
+    logic [15:0] data;
+    bit          done;
+    real         end_ns, report_ns;
+    int          detect_slots, solve_slots, snapshot_samples, command_delay, per_slot, reach;
+    int          window_log2 = 6;
+    longint      j, crc_slot, snapshot_first, close_slot, window_first, window_last, drop_first;
+    longint      load_slot, boundary, bypass_slot, restart_slot;
+    int          restart_first, snapshots_seen, commands_seen;
+    bit          restart_found;
+
+    bring_up();
+    if (errors != 0) return;
+    trigger_watch = 1'b1;
+    void'(txlc_cl_schedule(detect_slots, solve_slots, snapshot_samples, command_delay));
+    per_slot = VARIANT == 0 ? 1 : 2;
+
+    // Hand branch 0 alone to its controller at DET_WINDOW 6
+    reg_write(REG_B0_DET_WINDOW, 16'(window_log2));
+    wait_us(10.0);
+    reg_expect(REG_B0_DET_WINDOW, 16'(window_log2), 16'hFFFF, "DET_WINDOW of branch 0");
+    reg_write(REG_ERROR, 16'h000F);
+    reg_write(REG_B0_BR_MODE, 16'h0004);
+    reg_read(REG_ERROR, data);
+    if (data[0] || data[1]) begin
+      fail($sformatf("BR_MODE rejects AUTO (ERROR %04h), so the tap controller is not in the top level", data));
+      return;
+    end
+    if (txlc_cl_host_settings(256, window_log2, 6492, 32535, 8173, 64, 16) != 0)
+      fail("closed loop: host settings out of range");
+    c = closed_cfg(0, 1'b0);
+    c.auto_mode = 1;
+    write_branch(c, 1'b0);
+    sets.push_back(c);
+    check_no_error("AUTO write");
+    load_watch = 1'b1;
+    commit(sets);
+    if (errors != 0) return;
+    closed_cold_ms = txlc_cl_now_ns(0) / 1.0e6;
+
+    // Plan every slot from the set's first slot
+    // The step on the skipped window restarts the snapshot in its act slot, with the next window.
+    j = cfg_first_slot / MF_WORDS;
+    crc_slot = (j + 3) * MF_WORDS + 470;
+    reach = (c.dint + 3 + per_slot - 1) / per_slot;
+    snapshot_first = ((crc_slot + reach) / (1 << window_log2) + 1) * (1 << window_log2) + solve_slots;
+    close_slot = snapshot_first + snapshot_samples / per_slot + solve_slots - 1;
+    window_last = close_slot - detect_slots;
+    window_first = window_last - (1 << window_log2) + 1;
+    note($sformatf("set taken at slot %0d (j = %0d): reference CRC error at slot %0d, baseline snapshot from slot %0d, its close and detect slot d = %0d",
+                   cfg_first_slot, j, crc_slot, snapshot_first, close_slot));
+
+    // Spoil one reference word of the branch
+    link0.add_fault(FAULT_CRC, crc_slot, 1, 1);
+
+    // Drop the reference that reaches the window of d through the aligner's delay and taps
+    drop_first = window_first - reach;
+    if (txlc_cl_reference_drop(0, drop_first, window_last, -30.0) != 0) begin
+      fail($sformatf("closed loop: the analog model refused the reference drop for slots %0d to %0d", drop_first, window_last));
+      return;
+    end
+    note($sformatf("reference 30 dB down in slots %0d to %0d, which the aligner (DINT %0d) delivers to the window of slots %0d to %0d",
+                   drop_first, window_last, c.dint, window_first, window_last));
+
+    end_ns = txlc_cl_now_ns(0) + real'(closed_run_us) * 1.0e3;
+    report_ns = txlc_cl_now_ns(0);
+    mark_checks();
+    snapshots_seen = 0;
+    commands_seen = 0;
+
+    // Run until the re-measure is over and one more multiframe is checked
+    done = 1'b0;
+    while (!done && txlc_cl_now_ns(0) < end_ns) begin
+      wait_us(5.0);
+      for (; snapshots_seen < snapshot_slots.size(); snapshots_seen++)
+        note($sformatf("RTL snap_start in slot %0d, first window %0d (low 16 bits)", snapshot_slots[snapshots_seen],
+                       snapshot_firsts[snapshots_seen]));
+      for (; commands_seen < command_slots.size(); commands_seen++)
+        note($sformatf("RTL canceller command in slot %0d: %s", command_slots[commands_seen],
+                       command_loads[commands_seen] ? "load" : "bypass"));
+      done = remeasure_slot[0] >= 0 && last_w >= remeasure_slot[0] + MF_WORDS;
+      if (txlc_cl_now_ns(0) >= report_ns + 50.0e3) begin
+        report_ns = txlc_cl_now_ns(0);
+        note($sformatf("%0.3f ms after cold, exact checks T0 %0d T1 %0d, mismatches %0d",
+                       report_ns / 1.0e6 - closed_cold_ms, exact_checks[0], exact_checks[1], mismatches));
+      end
+    end
+    load_watch = 1'b0;
+
+    // Require the snapshot's restart with the window of F
+    restart_found = 1'b0;
+    foreach (snapshot_slots[k])
+      if (snapshot_slots[k] < close_slot) begin
+        restart_found = 1'b1;
+        restart_slot = snapshot_slots[k];
+        restart_first = snapshot_firsts[k];
+      end
+    if (!restart_found) fail($sformatf("no snap_start of branch 0 before slot %0d", close_slot));
+    else if (restart_first != int'(snapshot_first % 65536))
+      fail($sformatf("the last snapshot before slot %0d started in slot %0d with the window of slot %0d (low 16 bits), %0d planned",
+                     close_slot, restart_slot, restart_first, snapshot_first % 65536));
+
+    // Require a lost reference detected at d
+    if (trigger_slot[0] < 0) begin
+      fail($sformatf("branch 0: no trigger within %0d us of the cold start", closed_run_us));
+    end else begin
+      if (trigger_kind[0] != "lost reference")
+        fail($sformatf("branch 0: the first trigger was not a lost reference (model note: %s)", trigger_kind[0]));
+      if (trigger_slot[0] != close_slot)
+        fail($sformatf("branch 0: trigger at detect slot %0d, %0d planned", trigger_slot[0], close_slot));
+    end
+
+    // Require the load in slot d, its boundary before the bypass command
+    load_slot = command_at(close_slot, 1'b1);
+    bypass_slot = command_at(close_slot, 1'b0);
+    if (load_slot != close_slot) begin
+      fail($sformatf("no RTL cfg_valid with cfg_active 1 in slot %0d (first load at or after it: %0d)", close_slot, load_slot));
+    end else begin
+      boundary = (load_slot / MF_WORDS + 1) * MF_WORDS;
+      note($sformatf("RTL load sent in slot d = %0d, its boundary at d + %0d", close_slot, boundary - close_slot));
+      if (boundary >= close_slot + command_delay)
+        fail($sformatf("the load's boundary, slot %0d, is not before the bypass command slot %0d", boundary,
+                       close_slot + command_delay));
+    end
+    if (bypass_slot != close_slot + command_delay)
+      fail($sformatf("the RTL's bypass command after the trigger left in slot %0d, %0d expected", bypass_slot,
+                     close_slot + command_delay));
+    else note($sformatf("RTL bypass command in slot d + %0d", bypass_slot - close_slot));
+
+    // Require both outputs bypassed from d + 8
+    for (int s = 0; s < 2; s++) begin
+      if (stream_branch(s) != 0) continue;
+      note($sformatf("T%0d: %0d samples of the RTL and %0d of the model differ from the received sample in slots d + 1 to d + %0d",
+                     s, changed_before_bypass[0][s], changed_before_bypass[1][s], TRIGGER_BYPASS_SLOTS - 1));
+      for (int side = 0; side < 2; side++) begin
+        string who = side == 0 ? "the RTL's" : "the lockstep model's";
+        if (bypass_from[side][s] < 0) fail($sformatf("T%0d: no bypass of %s output after the trigger", s, who));
+        else if (bypass_from[side][s] > close_slot + TRIGGER_BYPASS_SLOTS)
+          fail($sformatf("T%0d: %s output is bypassed only from slot d + %0d", s, who, bypass_from[side][s] - close_slot));
+      end
+    end
+
+    // Require the restore and the re-measure
+    if (restore_slot[0] < 0) fail("branch 0: no restore done after the trigger");
+    else if (remeasure_slot[0] < 0) fail("branch 0: re-measure not over by the end");
+    require_recovery(MF_WORDS, "closed loop trigger load");
+    no_retrain("closed loop trigger load");
+    check_no_error("closed loop trigger load");
   endtask
 
   // Radio reference stopped in traffic under AUTO: restore of the last good codes within 100 us

@@ -10,6 +10,8 @@ package tb_closed_pkg;
                                            input int load_step_us);
   import "DPI-C" function int txlc_cl_leakage_step(input int at_us, input real gain_db);
   import "DPI-C" function int txlc_cl_power_step(input int at_us, input real power_db);
+  import "DPI-C" function int txlc_cl_reference_drop(input int branch, input longint first, input longint last,
+                                                    input real gain_db);
   import "DPI-C" function int txlc_cl_send(input int link, input longint c, input real launch_ps,
                                            output int reference_word, output int received_word);
   import "DPI-C" function int txlc_cl_sent(input int link, input int group, input longint c);
@@ -47,6 +49,8 @@ package tb_closed_pkg;
   import "DPI-C" function int txlc_cl_standin(input int branch, input longint start_slot);
   import "DPI-C" function int txlc_cl_request(input int branch, output longint slot, output int codes [8],
                                               output int value);
+  import "DPI-C" function int txlc_cl_schedule(output int detect_slots, output int solve_slots,
+                                               output int snapshot_samples, output int trigger_command_slots);
   import "DPI-C" function int txlc_cl_branches();
   import "DPI-C" function real txlc_cl_now_ns(input int branch);
   import "DPI-C" function int txlc_cl_errors();

@@ -509,6 +509,7 @@ module tb_top #(
 
   int     mf_offset;
   bit     mf_offset_known;
+  longint cfg_first_slot = -1;
 
   function automatic cfg_t default_cfg(int branch);
     cfg_t c;
@@ -603,6 +604,7 @@ module tb_top #(
       cfg_queue.push_back(c);
     end
     cfg_pending = 1'b0;
+    cfg_first_slot = m_apply * MF_WORDS;
     note($sformatf("configuration applied from multiframe %0d", m_apply));
   endtask
 
@@ -783,6 +785,7 @@ module tb_top #(
   `TB_TEST("closed_loop_cold", test_closed_loop_cold(1'b0))
   `TB_TEST("closed_loop_full", test_closed_loop_cold(1'b1))
   `TB_TEST("closed_loop_trigger", test_closed_loop_trigger())
+  `TB_TEST("closed_loop_trigger_load", test_closed_loop_trigger_load())
   `TB_TEST("auto_cold_cut_lost_reference", test_auto_cold_cut_lost_reference())
   `TB_TEST("auto_off_clears_status", test_auto_off_clears_status())
 
