@@ -681,9 +681,11 @@ module tap_sequencer #(
     end
   end
 
-  // A step at slot t waits for every decision of a detect at slot t or before
+  // A step at slot t waits for every decision of a detect at slot t or before. A det_valid of this
+  // cycle holds it as well, because detect_open is set only at the next edge.
   function automatic logic detects_before(input logic [31:0] step_slot);
-    return (detect_open && !precedes(step_slot, detect_slot)) ||
+    return (det_valid && judging) ||
+           (detect_open && !precedes(step_slot, detect_slot)) ||
            (decide_pending && !precedes(step_slot, decide_slot));
   endfunction
 

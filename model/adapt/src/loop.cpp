@@ -52,6 +52,7 @@ const char* call_name(CallKind kind)
     case CallKind::StepLimitAck: return "on_step_limit_ack";
     case CallKind::SnapshotStart: return "snapshot_start";
     case CallKind::SnapshotResult: return "snapshot_result";
+    case CallKind::EarlyLoad: return "early_load";
     }
     return "?";
 }
@@ -445,6 +446,11 @@ void Loop::step_branch(Branch& branch, uint64_t n, double time_s)
             load_before_detect(before, branch.pending, branch.estimator.snapshot_serial(), n, slot, &load)) {
             apply(branch, load, time_s, slot);
             note(branch.index, time_s, "step load of the trigger's slot sent before the trigger");
+            Call call;
+            call.kind = CallKind::EarlyLoad;
+            call.window_start_slot = branch.pending.front().window_start_slot;
+            call.actions = &load;
+            observe(call, branch, n);
         }
         apply(branch, actions, time_s, slot + uint64_t(kTriggerCommandSlots));
     }

@@ -41,7 +41,8 @@ enum class CallKind {
     RestoreDone,
     StepLimitAck,
     SnapshotStart,
-    SnapshotResult
+    SnapshotResult,
+    EarlyLoad
 };
 
 struct Call {

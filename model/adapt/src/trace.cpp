@@ -119,6 +119,10 @@ void TraceWriter::call(const Call& call)
         put_sums(file_, *call.sums);
         put_solution(file_, *call.solution);
         break;
+    case CallKind::EarlyLoad:
+        std::fprintf(file_, " start %" PRIu64, call.window_start_slot);
+        put_actions(file_, *call.actions);
+        break;
     }
     std::fputc('\n', file_);
 }

@@ -93,7 +93,7 @@ module tap_controller #(
     // Fault selected at run time with +fault=NAME
     typedef enum int {
         NONE, READBACK_DROPPED, MEASURE_CODE, PRECANCEL_ADAPT, RAMP_LIMIT, TRACK_GOOD, CAUSE_SWAPPED, LOAD_COEFFICIENT, REMEASURE_PHASE, SNAP_START_DROPPED, SCHEDULE_MISS, UPDATE_COUNT, WINDOW_AFTER_RESET,
-        TRIGGER_BYPASS_LATE, SNAP_FIRST_LATE
+        TRIGGER_BYPASS_LATE, SNAP_FIRST_LATE, EARLY_LOAD_DROPPED
     } fault_t;
 
     fault_t fault = NONE;
@@ -116,6 +116,7 @@ module tap_controller #(
                 "window_after_reset": fault = WINDOW_AFTER_RESET;
                 "trigger_bypass_late": fault = TRIGGER_BYPASS_LATE;
                 "snap_first_late":    fault = SNAP_FIRST_LATE;
+                "early_load_dropped": fault = EARLY_LOAD_DROPPED;
                 default: $fatal(1, "fault_wrapper: unknown fault %s", name);
             endcase
             $display("fault_wrapper: fault %s planted", name);
@@ -223,6 +224,21 @@ module tap_controller #(
             late_pending <= 1'b0;
     end
 
+    // Mark the slot of a detect that reports a lost reference
+    logic        lost_detect, lost_pending;
+    logic [31:0] lost_slot;
+
+    assign lost_detect = det_valid && det_ref_lost;
+
+    always_ff @(posedge dp_clk) begin
+        if (dp_rst)
+            lost_pending <= 1'b0;
+        else if (lost_detect) begin
+            lost_pending <= 1'b1;
+            lost_slot    <= slot;
+        end
+    end
+
     // Pass every output, with the planted change
     always_comb begin
         est_rd_addr     = core_est_rd_addr;
@@ -273,6 +289,8 @@ module tap_controller #(
                 end
             end
             SNAP_FIRST_LATE:    if (core_snap_start) snap_first = core_snap_first + (16'd1 << core_est_window_log2);
+            EARLY_LOAD_DROPPED: if (core_cfg_active && (lost_detect || (lost_pending && slot == lost_slot)))
+                                    cfg_valid = 1'b0;
             default: ;
         endcase
     end

@@ -5,6 +5,7 @@
 #include <cstring>
 #include <deque>
 #include <string>
+#include <vector>
 
 #include "trace.h"
 
@@ -40,18 +41,41 @@ bool plant(taptrace::Trace* trace, const std::string& fault)
             e.window_start += uint64_t(1) << trace->window_log2;
             return true;
         }
+        if (fault == "early-load" && e.kind == Kind::EarlyLoad) {
+            e.actions.coefficients[0].i += 1;
+            return true;
+        }
+        if (fault == "drop-early-load" && e.kind == Kind::EarlyLoad) {
+            trace->events.erase(trace->events.begin() + long(i));
+            return true;
+        }
     }
     return false;
 }
 
 int window_slots(const TapController& controller) { return 1 << controller.settings().window_log2; }
 
+// A window from its detect to its step, with the fields that load_before_detect reads
+struct Pending {
+    uint64_t ready = 0;
+    bool scheduled = false;
+    uint64_t due = 0;
+    WindowSums sums;
+    Solution solution;
+    uint64_t window_start_slot = 0;
+    bool snapshot = false;
+    bool snapshot_delivered = false;
+    uint64_t snapshot_serial = 0;
+    WindowSums snapshot_sums;
+    Solution snapshot_solution;
+};
+
 }  // namespace
 
 int main(int argc, char** argv)
 {
     if (argc < 2) {
-        std::fprintf(stderr, "usage: model_replay TRACE [--plant code|status|drop-readback|act-slot|snapshot-window]\n");
+        std::fprintf(stderr, "usage: model_replay TRACE [--plant code|status|drop-readback|act-slot|snapshot-window|early-load|drop-early-load]\n");
         return 2;
     }
     const std::string path = argv[1];
@@ -76,7 +100,12 @@ int main(int argc, char** argv)
 
     const Variant variant = trace.variant ? Variant::B : Variant::A;
     TapController controller(variant, Timeline(), Fixes(), Gradient::Correlation);
+    const uint64_t per_slot = trace.variant ? 2 : 1;
     std::deque<Event> detected;
+    std::deque<Pending> waiting;
+    bool early_due = false;
+    Actions early_load;
+    uint64_t early_window = 0;
     long calls = 0;
     long checks = 0;
     auto fail = [&](const Event& e, const std::string& what) {
@@ -113,7 +142,11 @@ int main(int argc, char** argv)
     bool in_reset = false;
     bool snapshot_started = false;
     uint64_t snapshot_first = 0;
-    for (const Event& e : trace.events) {
+    for (size_t index = 0; index < trace.events.size(); ++index) {
+        const Event& e = trace.events[index];
+        if (early_due && e.kind != Kind::EarlyLoad)
+            fail(e, "the step acting in this slot sent a canceller load before the trigger, and no early load is "
+                    "recorded");
         // The loop starts a wanted snapshot at the end of the first slot in which it is due, unless it is in reset
         if (e.slot > last_slot && !in_reset && e.kind != Kind::SnapStart && e.kind != Kind::DpReset &&
             e.kind != Kind::End && controller.snapshot_due(e.slot - 1))
@@ -125,6 +158,7 @@ int main(int argc, char** argv)
             break;
         case Kind::DpReset:
             detected.clear();
+            waiting.clear();
             in_reset = true;
             snapshot_started = false;
             break;
@@ -144,18 +178,68 @@ int main(int argc, char** argv)
             const uint64_t end = e.window_start + uint64_t(window_slots(controller)) - 1;
             if (e.slot != end + kDetectSlots && controller.status().phase != Phase::Load)
                 fail(e, "detect slot is not 64 slots after the window's last slot " + std::to_string(end));
+            const TapController before = controller;
             const Actions actions = controller.on_detect(e.sums, e.solution, e.active);
             ++calls;
             check(e, &actions);
+
+            // Form the load of a step acting in this slot from the state before a trigger, with the snapshots
+            // that the loop hands over after the detect
+            if (actions.trigger != Trigger::None && !waiting.empty()) {
+                std::vector<Pending> slot_pending{waiting.front()};
+                for (size_t next = index + 1; next < trace.events.size() && trace.events[next].sample == e.sample;
+                     ++next) {
+                    const Event& result = trace.events[next];
+                    if (result.kind != Kind::SnapDone)
+                        continue;
+                    Pending snapshot;
+                    snapshot.ready = e.sample;
+                    snapshot.window_start_slot = result.window_start;
+                    snapshot.snapshot = true;
+                    snapshot.snapshot_sums = result.sums;
+                    snapshot.snapshot_solution = result.solution;
+                    slot_pending.push_back(snapshot);
+                }
+                early_due = load_before_detect(before, slot_pending, 0, e.sample, e.slot, &early_load);
+                early_window = waiting.front().window_start_slot;
+                ++checks;
+            }
+
+            Pending window;
+            window.ready = e.sample - uint64_t(kDetectSlots) * per_slot + uint64_t(kSolveSlots) * per_slot;
+            window.sums = e.sums;
+            window.solution = e.solution;
+            window.window_start_slot = e.window_start;
             detected.push_back(e);
+            waiting.push_back(window);
             break;
         }
+        case Kind::EarlyLoad:
+            if (!early_due)
+                fail(e, "early load recorded, but the state before the detect gives none");
+            early_due = false;
+            ++checks;
+            if (!e.has_actions)
+                fail(e, "early load without its actions");
+            if (e.window_start != early_window)
+                fail(e, "early load of the window at slot " + std::to_string(e.window_start) +
+                            ", the oldest waiting window starts at slot " + std::to_string(early_window));
+            {
+                const std::string difference = taptrace::compare_actions(e.actions, early_load);
+                if (!difference.empty())
+                    fail(e, "early load differs: " + difference);
+            }
+            break;
         case Kind::ActSlot: {
             const uint64_t act = controller.act_slot(e.sums, e.solution, e.window_start, e.slot);
             ++calls;
             ++checks;
             if (act != e.result_slot)
                 fail(e, "act slot is " + std::to_string(act) + ", recorded " + std::to_string(e.result_slot));
+            if (waiting.empty() || waiting.front().window_start_slot != e.window_start)
+                fail(e, "act slot of a window that is not the oldest waiting one");
+            waiting.front().scheduled = true;
+            waiting.front().due = e.sample + (act - e.slot) * per_slot;
             break;
         }
         case Kind::Window: {
@@ -165,6 +249,7 @@ int main(int argc, char** argv)
             if (!same_sums(detect.sums, e.sums))
                 fail(e, "window sums differ from those of its detect at slot " + std::to_string(detect.slot));
             detected.pop_front();
+            waiting.pop_front();
             const Actions actions = controller.on_window(e.sums, e.solution, e.window_start, e.result_slot);
             ++calls;
             check(e, &actions);

@@ -27,6 +27,7 @@ CASES = [
     ("lostref-measure-64", "AB", 1.0, {"A": 16.0, "B": 12.0}),
     ("lostref-ramp-64", "AB", {"A": 2.5, "B": 1.6}, {"A": 16.0, "B": 12.0}),
     ("lostref-track-64", "AB", {"A": 4.3, "B": 3.5}, 12.0),
+    ("lostref-close-64", "AB", 1.0, {"A": 16.0, "B": 12.0}),
     ("hold", "AB", 1.5, {"A": 12.0, "B": 8.0}),
     ("load", "AB", {"A": 13.0, "B": 9.0}, {"A": 20.0, "B": 16.0}),
 ]
@@ -47,15 +48,18 @@ FAULTS = [
     ("window_after_reset", "dpreset", "A", r"est_window_log2 is \d+ at det_valid"),
     ("trigger_bypass_late", "lostref", "B", r"cfg transfer (at slot \d+, expected exactly at|in) slot \d+ \(detect slot \+ 6\)"),
     ("snap_first_late", "cold", "A", r"snap_start snap_first is \d+, expected \d+"),
+    ("early_load_dropped", "lostref-close-64", "B", r"no cfg transfer in slot \d+ \(act slot\)"),
 ]
 
-# planted differences in a recorded trace, which the replay into the model must report
+# planted differences in a recorded trace, case, and the report that the replay into the model must give
 PLANTS = [
-    ("code", r"actions differ: code 3"),
-    ("status", r"status differs: residual"),
-    ("drop-readback", r"actions differ"),
-    ("act-slot", r"act slot is"),
-    ("snapshot-window", r"snapshot of windows from slot"),
+    ("code", "cold", r"actions differ: code 3"),
+    ("status", "cold", r"status differs: residual"),
+    ("drop-readback", "cold", r"actions differ"),
+    ("act-slot", "cold", r"act slot is"),
+    ("snapshot-window", "cold", r"snapshot of windows from slot"),
+    ("early-load", "lostref-close-64", r"early load differs: coefficient 0 I"),
+    ("drop-early-load", "lostref-close-64", r"no early load is recorded"),
 ]
 
 
@@ -172,13 +176,13 @@ def replay_plants(build, traces, timeout):
     tool = build / "tools" / "model_replay"
     missed = 0
     for variant in "AB":
-        path = traces[("cold", variant, 0)]
-        for plant, pattern in PLANTS:
+        for plant, case, pattern in PLANTS:
+            path = traces[(case, variant, 0)]
             code, output, _ = run([str(tool), str(path), "--plant", plant],
                                   path.with_suffix(f".plant-{plant}.log"), timeout)
             caught = code != 0 and re.search(pattern, output) is not None
             verdict = "caught" if caught else f"MISSED ({first_error(output)})"
-            print(f"run_tests: planted difference {plant:14s} in cold {variant}: {verdict}", flush=True)
+            print(f"run_tests: planted difference {plant:15s} in {case} {variant}: {verdict}", flush=True)
             missed += not caught
     return missed
 

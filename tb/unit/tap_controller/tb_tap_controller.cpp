@@ -275,7 +275,8 @@ struct Bench {
                 break;
             }
             if (e.kind != Kind::Header && e.kind != Kind::Canceller && e.kind != Kind::ActSlot &&
-                e.kind != Kind::DpReset && e.kind != Kind::End && e.kind != Kind::SnapDone && e.slot > 0)
+                e.kind != Kind::DpReset && e.kind != Kind::End && e.kind != Kind::SnapDone &&
+                e.kind != Kind::EarlyLoad && e.slot > 0)
                 status_checks.push_back({e.slot, i});
             if (!e.has_actions)
                 continue;
@@ -316,6 +317,12 @@ struct Bench {
                 load.active = 1;
                 load.adapt = !a.precancel;
                 load.load = a.coefficients;
+
+                // A load sent before a trigger of its slot goes out at the start of the act slot
+                if (e.kind == Kind::EarlyLoad) {
+                    load.exact = true;
+                    load.rule = "act slot";
+                }
                 expect(Config, e.slot, i, load);
             }
             if (a.request_readback) {
@@ -541,6 +548,11 @@ struct Bench {
         }
     }
 
+    std::string purpose(const Expect& want) const
+    {
+        return (want.active ? "load of the " : "trigger of the ") + want.source;
+    }
+
     void match(Port port, const Expect& seen)
     {
         if (verbose)
@@ -552,8 +564,8 @@ struct Bench {
         const Expect& want = queue.front();
         const uint64_t slot = slot_now();
         if (want.exact && slot != want.slot)
-            fail("%s transfer at slot %" PRIu64 ", expected exactly at slot %" PRIu64 " (%s) for the trigger of the %s",
-                 kPortNames[port], slot, want.slot, want.rule.c_str(), want.source.c_str());
+            fail("%s transfer at slot %" PRIu64 ", expected exactly at slot %" PRIu64 " (%s) for the %s",
+                 kPortNames[port], slot, want.slot, want.rule.c_str(), purpose(want).c_str());
         if (slot < want.slot)
             fail("%s transfer at slot %" PRIu64 ", expected at slot %" PRIu64 " from the %s", kPortNames[port], slot,
                  want.slot, want.source.c_str());
@@ -731,8 +743,8 @@ struct Bench {
                 continue;
             const Expect& want = expected[port].front();
             if (want.exact && slot > want.slot)
-                fail("no %s transfer in slot %" PRIu64 " (%s) for the trigger of the %s", kPortNames[port], want.slot,
-                     want.rule.c_str(), want.source.c_str());
+                fail("no %s transfer in slot %" PRIu64 " (%s) for the %s", kPortNames[port], want.slot,
+                     want.rule.c_str(), purpose(want).c_str());
             if (slot > want.slot + uint64_t(tolerance))
                 fail("no %s transfer by slot %" PRIu64 " for the %s", kPortNames[port], want.slot + uint64_t(tolerance),
                      want.source.c_str());

@@ -20,7 +20,7 @@ const Name kNames[] = {
     {Kind::Settings, "SET"},    {Kind::Canceller, "CANC"},  {Kind::Detect, "DET"},
     {Kind::ActSlot, "ACTSLOT"}, {Kind::Window, "WIN"},      {Kind::Readback, "RDBK"},
     {Kind::RestoreDone, "RDONE"}, {Kind::LimitAck, "LACK"}, {Kind::SnapStart, "SNAPST"},
-    {Kind::SnapDone, "SNAPDN"}, {Kind::End, "END"},
+    {Kind::SnapDone, "SNAPDN"}, {Kind::EarlyLoad, "EARLY"}, {Kind::End, "END"},
 };
 
 void put_sums(FILE* file, const WindowSums& sums)
@@ -196,6 +196,9 @@ void write_event(FILE* file, const Event& e)
         put_sums(file, e.sums);
         put_solution(file, e.solution);
         break;
+    case Kind::EarlyLoad:
+        std::fprintf(file, " %" PRIu64, e.window_start);
+        break;
     case Kind::ActSlot:
     case Kind::Window:
         std::fprintf(file, " %" PRIu64 " %" PRIu64, e.window_start, e.result_slot);
@@ -224,7 +227,7 @@ void write_event(FILE* file, const Event& e)
     if (e.has_actions)
         put_actions(file, e.actions);
     if (e.kind != Kind::Header && e.kind != Kind::DpReset && e.kind != Kind::Canceller && e.kind != Kind::End &&
-        e.kind != Kind::ActSlot)
+        e.kind != Kind::ActSlot && e.kind != Kind::EarlyLoad)
         std::fprintf(file, " S %d %d %u %u %d %d", e.status.phase, e.status.converged, e.status.residual,
                      e.status.baseline, e.status.restores, e.status.updates);
     std::fprintf(file, "\n");
@@ -273,6 +276,9 @@ bool read_trace(const std::string& path, Trace* trace, std::string* error)
         case Kind::Detect:
             ok = take_u64(in, &e.window_start) && take(in, &e.active) && get_sums(in, &e.sums) &&
                  get_solution(in, &e.solution);
+            break;
+        case Kind::EarlyLoad:
+            ok = take_u64(in, &e.window_start);
             break;
         case Kind::ActSlot:
         case Kind::Window:

@@ -41,6 +41,7 @@ enum class Kind {
     LimitAck,     // on_step_limit_ack
     SnapStart,    // controller starts an estimator snapshot, with the window in force
     SnapDone,     // estimator snapshot results
+    EarlyLoad,    // canceller load of the slot's step, sent before a trigger of the same slot
     End,
 };
 

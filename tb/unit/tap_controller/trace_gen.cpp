@@ -30,6 +30,8 @@ public:
     std::vector<int> canceller;
     std::vector<bool> after_reset;
     std::vector<int> inject;
+    std::vector<Trigger> last_trigger;
+    std::vector<int> close_loads;
     int per_slot = 1;
 
     TraceEvent event(Kind kind, uint64_t sample) const
@@ -93,6 +95,7 @@ public:
             e.actions = *call.actions;
             last_sums[b] = *call.sums;
             last_solution[b] = *call.solution;
+            last_trigger[b] = call.actions->trigger;
             break;
         }
         case CallKind::ActSlot:
@@ -134,6 +137,15 @@ public:
             e.window_start = call.window_start_slot;
             e.sums = *call.sums;
             e.solution = *call.solution;
+            break;
+        case CallKind::EarlyLoad:
+            e.kind = Kind::EarlyLoad;
+            e.window_start = call.window_start_slot;
+            e.has_actions = true;
+            e.actions = *call.actions;
+            status = false;
+            if (last_trigger[b] == Trigger::LostReference && call.actions->precancel)
+                ++close_loads[b];
             break;
         }
         write(b, e, status);
@@ -292,6 +304,7 @@ const Case kCases[] = {
     {"lostref-measure-64", "lostref-measure with windows of 64 slots"},
     {"lostref-ramp-64", "lostref-ramp with windows of 64 slots"},
     {"lostref-track-64", "lostref-track with windows of 64 slots"},
+    {"lostref-close-64", "a lost reference judged at the act slot of the baseline snapshot's close, windows of 64 slots"},
     {"hold", "the controller held in reset for 30 us once the first measurement step is in the DAC"},
     {"load", "a load change to half the band in tracking after convergence"},
 };
@@ -359,6 +372,8 @@ int main(int argc, char** argv)
 
     if (name == "lostref-measure" || name == "lostref-ramp" || name == "lostref-track")
         options.settings.window_log2 = window64 ? 6 : 7;
+    if (name == "lostref-close")
+        options.settings.window_log2 = 6;
 
     recorder.per_slot = variant == Variant::A ? 1 : 2;
     options.observer = &recorder;
@@ -369,6 +384,8 @@ int main(int argc, char** argv)
     recorder.canceller.assign(size_t(branches), 0);
     recorder.after_reset.assign(size_t(branches), false);
     recorder.inject.assign(size_t(branches), name == "dpreset" ? 1 : 0);
+    recorder.last_trigger.assign(size_t(branches), Trigger::None);
+    recorder.close_loads.assign(size_t(branches), 0);
     recorder.files.assign(size_t(branches), nullptr);
     recorder.injected.assign(size_t(branches), Recorder::Injected());
     recorder.loop = &loop;
@@ -405,6 +422,7 @@ int main(int argc, char** argv)
     bool cut = false;
     int track_updates = -1;
     double lost_at = 0;
+    uint64_t close_loss_slot = 0;
     const double loss_s = name == "lostref" || name == "lostref-change" ? 0.3e-3 : 30e-6;
     const uint64_t report = uint64_t(loop.sample_rate() * 1e-3);
     loop.run([&](Loop& l, uint64_t n, double time_s) {
@@ -435,6 +453,25 @@ int main(int argc, char** argv)
         const bool tracking = track_updates >= 0 && !status.converged && status.updates >= track_updates + 4;
         if (!cut && ((name == "lostref-measure" && first_step) || (name == "lostref-ramp" && ramping) ||
                      (name == "lostref-track" && tracking))) {
+            cut = true;
+            lost = true;
+            lost_at = time_s;
+            branch.reference_stale = true;
+        }
+
+        // Lose the reference in the window that the detect at the baseline close's act slot judges. The close
+        // acts at its last window's solve slot, which at 64-slot windows is also a detect slot.
+        if (name == "lostref-close" && close_loss_slot == 0 && status.phase == Phase::Measure)
+            for (const Branch::Pending& pending : branch.pending)
+                if (pending.snapshot && close_loss_slot == 0) {
+                    const uint64_t window = uint64_t(1) << branch.controller.settings().window_log2;
+                    const uint64_t act = pending.window_start_slot + window - 1 + kSolveSlots;
+                    close_loss_slot = act - kDetectSlots - window + 1 + 8;
+                    std::printf("trace_gen: baseline snapshot ends at slot %llu, its close acts at slot %llu, "
+                                "reference lost from slot %llu\n", (unsigned long long)(act - kSolveSlots),
+                                (unsigned long long)act, (unsigned long long)close_loss_slot);
+                }
+        if (!cut && close_loss_slot > 0 && n / uint64_t(recorder.per_slot) >= close_loss_slot) {
             cut = true;
             lost = true;
             lost_at = time_s;
@@ -497,6 +534,11 @@ int main(int argc, char** argv)
     if (recorder.clash) {
         std::fprintf(stderr, "trace_gen: the injected window step shares slot %llu with a call of the loop, "
                      "move the reset\n", (unsigned long long)recorder.injected_slot);
+        return 1;
+    }
+    if (name == "lostref-close" && recorder.close_loads[0] == 0) {
+        std::fprintf(stderr, "trace_gen: no pre-canceller load was sent before a lost reference of its own slot, "
+                     "the loss missed the baseline close\n");
         return 1;
     }
     for (const Recorder::Injected& step : recorder.injected)

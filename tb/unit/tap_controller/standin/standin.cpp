@@ -58,7 +58,13 @@ struct StandIn {
     WindowSums words;
     Window incoming;
     bool after_restore = false;
+    bool return_waiting = false;
+    bool return_restore = false;
+    uint64_t return_slot = 0;
+    Codes return_codes{};
+    Settings return_settings;
     uint64_t edge = 0;
+    std::unique_ptr<TapController> before_trigger;
 
     void clear_outputs()
     {
@@ -74,6 +80,8 @@ struct StandIn {
         windows.clear();
         reading = -1;
         after_restore = false;
+        return_waiting = false;
+        before_trigger.reset();
     }
 
     Settings unpack_settings(uint64_t packed_limit, uint64_t packed_margins) const
@@ -163,18 +171,26 @@ struct StandIn {
             return_request = true;
         }
         if (in[25]) {
-            Codes codes;
             for (int j = 0; j < kCodes; ++j)
-                codes[j] = uint16_t(vector_in[2][j / 2] >> (16 * (j % 2)));
-            if (after_restore) {
-                after_restore = false;
-                controller->on_restore_done(codes);
+                return_codes[j] = uint16_t(vector_in[2][j / 2] >> (16 * (j % 2)));
+            return_settings = unpack_settings(in[26], in[27]);
+            return_restore = after_restore;
+            after_restore = false;
+            return_waiting = true;
+            return_slot = in[1];
+            update_codes = return_codes;
+            loaded_valid = true;
+        }
+
+        // Count a return_valid taken in slot t as the call of slot t + 1, as the RTL does
+        if (return_waiting && in[2] && in[1] > return_slot) {
+            return_waiting = false;
+            if (return_restore) {
+                controller->on_restore_done(return_codes);
             } else {
-                controller->on_readback(codes, unpack_settings(in[26], in[27]));
+                controller->on_readback(return_codes, return_settings);
                 update_limit = controller->step_limit_in_force();
             }
-            update_codes = codes;
-            loaded_valid = true;
         }
 
         // Detect: the rules need only the detect values, the window step the raw words read after them
@@ -192,7 +208,11 @@ struct StandIn {
             solution.residual = uint32_t(in[5]);
             solution.total = uint32_t(in[6]);
             solution.spectrum = uint32_t(in[7]);
-            apply(controller->on_detect(sums, solution, in[20]), in[1], txlc::kTriggerCommandSlots);
+            const TapController before = *controller;
+            const Actions actions = controller->on_detect(sums, solution, in[20]);
+            if (actions.trigger != Trigger::None)
+                before_trigger = std::make_unique<TapController>(before);
+            apply(actions, in[1], txlc::kTriggerCommandSlots);
             incoming = Window();
             incoming.sums = sums;
             incoming.solution = solution;
@@ -232,8 +252,13 @@ struct StandIn {
                     last = &w;
                     break;
                 }
-            if (last)
-                take_snapshot(*last);
+            WindowSums sums;
+            Solution solution;
+            if (last && snapshot_of(*last, &sums, &solution)) {
+                controller->on_snapshot(sums, solution, last->start);
+                if (before_trigger)
+                    before_trigger->on_snapshot(sums, solution, last->start);
+            }
         }
 
         // Solve slots in order, each window's step at the slot that the model's schedule gives
@@ -246,6 +271,10 @@ struct StandIn {
         }
         if (in[2]) {
             const uint64_t slot = in[1];
+            if (before_trigger) {
+                send_early_load(*before_trigger, slot);
+                before_trigger.reset();
+            }
             while (!windows.empty() && windows.front().ready) {
                 Window& front = windows.front();
                 if (!front.scheduled) {
@@ -272,7 +301,20 @@ struct StandIn {
         }
     }
 
-    void take_snapshot(const Window& last)
+    // Send the canceller load that the step on the oldest window makes in this slot, from the state before
+    // the trigger of this slot's detect, because the RTL sends it before the trigger is decided
+    void send_early_load(const TapController& before, uint64_t slot)
+    {
+        if (windows.empty() || !windows.front().ready)
+            return;
+        const Window& front = windows.front();
+        const uint64_t act = front.scheduled ? front.due : before.act_slot(front.sums, front.solution, front.start, slot);
+        Actions load;
+        if (act == slot && before.early_load(front.sums, front.solution, front.start, slot, &load))
+            apply(load, slot, 0);
+    }
+
+    bool snapshot_of(const Window& last, WindowSums* sums, Solution* solution) const
     {
         const int samples = (variant == Variant::A ? 1 : 2) << controller->settings().window_log2;
         const int members = std::max(1, kSnapshotSamples / samples);
@@ -280,20 +322,19 @@ struct StandIn {
         while (end > 0 && history[end - 1].start != last.start)
             --end;
         if (end < size_t(members))
-            return;
-        WindowSums sums = history[end - size_t(members)].sums;
+            return false;
+        *sums = history[end - size_t(members)].sums;
         for (size_t k = end - size_t(members) + 1; k < end; ++k)
-            sums.add(history[k].sums);
-        Solution solution;
-        solution.valid = in[16] & 1;
-        solution.residual = uint32_t(in[17]);
-        solution.total = uint32_t(in[18]);
-        solution.spectrum = uint32_t(in[19]);
+            sums->add(history[k].sums);
+        solution->valid = in[16] & 1;
+        solution->residual = uint32_t(in[17]);
+        solution->total = uint32_t(in[18]);
+        solution->spectrum = uint32_t(in[19]);
         for (int k = 0; k < kLags; ++k) {
-            solution.weights[k].i = field24(vector_in[0], k);
-            solution.weights[k].q = field24(vector_in[1], k);
+            solution->weights[k].i = field24(vector_in[0], k);
+            solution->weights[k].q = field24(vector_in[1], k);
         }
-        controller->on_snapshot(sums, solution, last.start);
+        return true;
     }
 
     static int32_t field24(const uint32_t* words, int index)

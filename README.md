@@ -95,7 +95,7 @@ built complete. `make synth VARIANT=A` builds the complete A.
 | Cold start with no false divergence, under uplink bursts | no rule fired, 53.56 dB or more in total | `runs/model/coldseq.md` |
 | Each finding of the second review on the algorithm | fault shown without its fix and met with it in A and B, except the slow-divergence run in A (Open) | `runs/model/fault-*.md` |
 | Model follows the RTL's architecture and schedule | snapshots from the estimator's own snapshot unit, the engine's kernel cycles as bounds of every step's work, late action of steps whose work does not fit; every run rerun | `runs/model/README.md` |
-| Analog tap controller RTL matches the model | every action (codes, limit, good codes, restores, canceller loads, readback, snapshot starts with the first window that `snap_first` names) and the status in 36 short and 37 full unit cases in A and B (cold start, a load change in tracking, lost reference both ways, divergence, digital divergence, limit lowered and raised, datapath reset with an access in the first cycle after it, dither 0, 64 and 1024-slot windows, a lost reference in the measurement, the ramp and tracking before convergence at 128 and at 64-slot windows, with the re-measure's snapshot restarted after its first window began, the controller held in reset during the measurement); every trigger's bypass command exactly in slot d + 6 of its detect; the status reads 0 in reset; convergence only after the convergence rule; `schedule_miss` never rises; 14 planted faults caught | `make tap-controller-test`, `tb/unit/tap_controller/README.md` |
+| Analog tap controller RTL matches the model | every action (codes, limit, good codes, restores, canceller loads, readback, snapshot starts with the first window that `snap_first` names) and the status in 38 short and 39 full unit cases in A and B (cold start, a load change in tracking, lost reference both ways, divergence, digital divergence, limit lowered and raised, datapath reset with an access in the first cycle after it, dither 0, 64 and 1024-slot windows, a lost reference in the measurement, the ramp and tracking before convergence at 128 and at 64-slot windows, with the re-measure's snapshot restarted after its first window began, a lost reference judged at the act slot of the baseline snapshot's close, the controller held in reset during the measurement); every trigger's bypass command exactly in slot d + 6 of its detect, and the load of a step acting in that slot exactly in its act slot; the status reads 0 in reset; convergence only after the convergence rule; `schedule_miss` never rises; 15 planted faults caught | `make tap-controller-test`, `tb/unit/tap_controller/README.md` |
 | Solve engine kernels match the model | 2,000 random kernel sequences, 95,994 results, with every kernel's cycle count checked | `make tap-engine-test-full`, `runs/ooc/tap_engine/README.md` |
 | Supervisor rules match the model | 30,200 windows per variant at and around every threshold, the divergence decision also against the rule in 64-bit arithmetic, decision 8 cycles after `det_valid`, 7 planted faults caught and one listed as equivalent | `make tap-supervisor-test` |
 | Leakage estimator matches the model | every solved window and every snapshot bit for bit in 31 of 31 cases, among them snapshot starts that reach the RTL 1 slot to a window late with `snap_first` naming the model's first window, at 64, 256 and 1024-slot windows, and starts after that window's last sample, each reported as a schedule miss; which windows are solved follows the specification's queue rule; every snapshot solved in time at every window size; 9 planted faults and 2 RTL faults caught | `make estimator-test` |
@@ -109,7 +109,7 @@ built complete. `make synth VARIANT=A` builds the complete A.
 | Cold start cut by a lost reference, and the tap status through a reset, at the pins, A and B | after a restore during the cold-start measurement a new measurement and ramp follow, and `TAP_STATE` never reports convergence before eight tracking updates; +0x09 to +0x0F read 0 after a set with `AUTO` 0; each test failed on the RTL before the fix | `tb-top-short` (auto_cold_cut_lost_reference, auto_off_clears_status) |
 | Divergence threshold | saturates in the model and the supervisor, which compares `rho` with the 33-bit sum; checked against the rule in 64-bit arithmetic on about 9,000 windows per variant with a threshold beyond 32 bits | `make tap-supervisor-test`, `make model-adapt-test` |
 | Closed loop at the top level from cold, A and B | under `AUTO` every output sample, issued code set (made at the model's act slot), returned code set and DAC update equals the lockstep model: 38,106 (A) and 36,058 (B) exact samples per stream in the 0.45 ms CI run, 191,706 and 189,658 over 3 ms into the ramp and tracking; issues reach the port 17 to 60 cycles after the start of their act slot, within the 48-slot bound; the planted act-slot and late-issue faults are caught; the lockstep model agrees with `Loop` on every DAC write and interval | `tb-top-short` (closed_loop_cold), `make closed-loop-check`, `doc/spec/verification.rst` |
-| Bypass at a supervisor trigger at the pins, A and B | with `DET_WINDOW` 6 under `AUTO`, a divergence (leakage raised 15 dB) and a lost reference (transmit power 30 dB down for 40 µs) during the pre-cancelled measurement: the RTL's and the lockstep model's outputs both equal the received sample from slot d + 8 of the detect slot d, and every sample, code set, returned code set and DAC update equals the model through the restore and the re-measure; both tests failed on the RTL and the model before the fix (RTL from d + 9, model from d + 1) | `tb-top-short` (closed_loop_trigger, closed_loop_trigger_lost), Supervisor rules |
+| Bypass at a supervisor trigger at the pins, A and B | with `DET_WINDOW` 6 under `AUTO`, a divergence (leakage raised 15 dB) and a lost reference (transmit power 30 dB down for 40 µs) during the pre-cancelled measurement: the RTL's and the lockstep model's outputs both equal the received sample from slot d + 8 of the detect slot d, and every sample, code set, returned code set and DAC update equals the model through the restore and the re-measure; both tests failed on the RTL and the model before the fix (RTL from d + 9, model from d + 1). A lost reference judged in the act slot d = 512j - 1 of the baseline snapshot's close: the close's load goes out in slot d and applies at the boundary, the RTL and the model both carry it in slots d + 2 to d + 7 (6 samples in A, 12 in B) and bypass from d + 8; the test failed on the model before it kept the load (it never loaded) | `tb-top-short` (closed_loop_trigger, closed_loop_trigger_lost, closed_loop_trigger_load), Supervisor rules |
 | Full-depth capture at the B rate without overrun | 32768 pages (182.1 ms), all 16,777,216 words checked, no SDRAM model error, worst refresh gap 854 cycles; after the page-row fix 3 of the 12 slices were run again and passed | `make capture-full`, `runs/capture/full_depth.md` |
 | SDRAM commands checked against the part | every command at the pins checked against the bank state and the assumed timing in 63 unit runs and in every top-level run | `make capture-test` |
 | Every counterexample trace of the capture models is a test of the RTL | 17 traces replayed, including the six of the pipeline model as built; one of them found a stale page-row compare in the RTL, now fixed; 12 RTL faults caught, each against a passing baseline | `make capture-test-break`, `tb/unit/capture/README.rst` |
@@ -143,9 +143,8 @@ built complete. `make synth VARIANT=A` builds the complete A.
 | Complete image placed and routed, release seeds | the complete image of B (81 % of the LUTs) fails placement with the heap placer in the SDRAM core region, also with the region enlarged, and places with the static placer, whose estimate misses `dp_clk` (47.88 MHz), both receive link clocks and `sdram_clk`; no routed figure yet (`runs/pnr/10_complete_B_placement.md`). A does not fit. The signed-off runs are of A and B built with `ADAPT=0` |
 | Digital stage share of 20 dB in every 0.25 ms interval | missed in four branches (power A branch 0 19.44 dB, power B 17.29 dB, long A 17.14 and 16.85 dB) while the total stays above 45 dB; the canceller's own floor in strong uplink and the drift outside a narrowed band limit it (`runs/model/power.md`) |
 | Slow divergence (second review, good pointer follows the walk) | not met in A after three attempts: restored residual 28.12 dB against 29.00 dB (best 28.42 dB against 28.46 dB on earlier sources), because the leakage drifts during the walk and the first walk step lies inside the good margin (`runs/model/fault-d.md`) |
-| Tap controller unit testbench | actions are matched in order within 48 slots of their call (the RTL issues updates up to 37 slots after it), so a load that lands one multiframe late is found only at the top level; no case fires the rule for a branch held at the reach, so its bypass command in slot a + 48 is not exercised by any test |
+| Tap controller unit testbench | actions are matched in order within 48 slots of their call (the RTL issues updates up to 37 slots after it), so a load that lands one multiframe late is found only at the top level; no case fires the rule for a branch held at the reach, so its bypass command in slot a + 48 is not exercised by any test; the load that a step sends before a trigger of its own slot is exercised for the baseline close of the measurement only (`lostref-close-64` and, at the pins, `closed_loop_trigger_load`), not for a refinement, the close of a canceller snapshot or a re-measure that keeps the baseline |
 | Estimator snapshot restarts | two faults found by the estimator's unit testbench, present before `snap_first`, are not fixed: a `snap_start` about 35 to 59 cycles after the last sample of a running snapshot's last window cuts that window's totals stream, so the next snapshot's weights are wrong (its `rho`, total and spectrum are right); and a `snap_start` up to about 13 cycles before an earlier snapshot's `snap_done` lets the cancelled result out. The testbench stops on such requests instead of predicting them (`tb/unit/estimator/README.rst`) |
-| Trigger at the slot of a loading step | a step that loads the canceller sends its command at the start of its slot, before a detect decision of the same slot is known. If that decision is a trigger and the load's multiframe boundary comes before the trigger's command (slot d + 6), the RTL applies the load and bypasses it two slots later, while the model never loads. No test reaches this case |
 | Fixed shell regions and boundary registers | the SDRAM core, the phase sampler and the two receive links have regions (specification, Floorplan); the transmit link, the elastic buffers, the register bus and the DAC masters do not, the branches are not held to their halves of the die, and no boundary register has a fixed placement |
 | Routability of A | A seed 2 did not finish routing with the receive regions (25,967 arcs left after 4,325 s) nor without them; the heap placer still leaves rows 60 to 94 empty outside the receive regions (`runs/pnr/13_reset_copies_receive_regions.md`) |
 | SYSREF pin budget | open: the assumed window (setup 3 ns, hold 1 ns against `ref_clk`) leaves the `dp_clk` edge −1.76 to +1.62 ns at the I/O register, and the routed parts already place it at +1.18 to +1.23 ns before ECLKSYNCB, CLKDIVF, DCCA, the global spine and the PLL's phase offset, for which nextpnr and the Trellis timing data have no figure (at most 0.39 ns would fit). `link_sysref` samples every `dp_clk` edge, so the board's SYSREF timing decides the load edge (Clock and reset plan, SYSREF budget; `runs/pnr/11_phase_sample_sysref.md`) |

@@ -46,15 +46,21 @@ fault wrapper needs the port and does not build without it.
 `trace_gen` runs the closed loop (`model/adapt/src/loop.cpp`) with its
 observer hook and writes one line per call: reset, settings, detect, act slot,
 window step, readback, restore done, step-limit acknowledge, snapshot start
-(with the controller's `DET_WINDOW` in force) and snapshot result, plus the
-canceller's active level and the assertion of `dp_rst`. `model_replay` feeds
+(with the controller's `DET_WINDOW` in force), snapshot result and early load,
+plus the canceller's active level and the assertion of `dp_rst`. An early load
+is the canceller load that the step acting in a detect slot sent before that
+detect raised a trigger (Supervisor rules). `model_replay` feeds
 the calls of a trace into a fresh `TapController` in the same order and fails
 unless every returned action, every act slot and every status equals the
 recorded one. It also checks that a
 window's sums at its step are those of its detect, that every detect comes
 64 slots after its window, that no wanted snapshot was left unstarted, and that
 every snapshot result holds the windows from the first window after its start
-slot on.
+slot on. At every detect that raises a trigger, the replay forms the early load
+from its controller's state before the detect, the oldest waiting window and the
+snapshot results of the same sample, as the loop does (`load_before_detect`).
+The trace must then hold exactly that load right after the detect, or no early
+load where there is none.
 
 | Case | What happens | Short (ms, A / B) | Full (ms, A / B) | Design review rows |
 |------|--------------|-------------------|------------------|--------------------|
@@ -74,6 +80,7 @@ slot on.
 | `lostref-measure-64` | `lostref-measure` at `DET_WINDOW` 6, where the restore ends within the loss and the re-measure's snapshot is restarted at every detect until the reference returns | 1 | 16 / 12 | none |
 | `lostref-ramp-64` | `lostref-ramp` at `DET_WINDOW` 6, where the restore ends with the loss and no restart comes | 2.5 / 1.6 | 16 / 12 | none |
 | `lostref-track-64` | `lostref-track` at `DET_WINDOW` 6, with one restart of the re-measure's snapshot in B and none in A | 4.3 / 3.5 | 12 | none |
+| `lostref-close-64` | `DET_WINDOW` 6, a lost reference of 30 µs judged at the act slot of the baseline snapshot's close, whose pre-canceller load goes out before the trigger, then restore and a new cold start | 1 | 16 / 12 | none |
 | `hold` | `DET_WINDOW` 6, the controller held in reset for 30 µs once the DAC holds the first measurement step, then a cold start from the load phase | 1.5 | 12 / 8 | none |
 | `load` | a load change to half the band in tracking after convergence; the next pair rebases the baseline and narrows the spectrum, and the pair after it captures `h` and steps from the new anchor | 13 / 9 | 20 / 16 | none |
 
@@ -82,6 +89,21 @@ that the supervisor's `restart_snapshot` restarts during the re-measure at
 detect slot `d` therefore starts with the window at `d + 1`, which has already
 begun when `snap_start` goes out, and the `-64` cases check that `snap_first`
 names it.
+
+The baseline snapshot's close acts at its last window's solve slot, `e + 512`
+for a last window that ends at slot `e`. At 64-slot windows that slot is also
+the detect slot of the window that ends at `e + 448`. In `lostref-close-64` the
+generator reads `e` from the loop's pending windows as soon as the baseline
+snapshot is complete, and makes the reference stale from 8 slots into that
+later window on. The generator fails unless the loop then records an early
+pre-canceller load at a lost reference.
+
+The case first failed in A and B after the early load. The sequencer started a
+step due in its detect's own slot in the cycle of `det_valid`, one edge before
+`detect_open` was set, so the trigger did not stop the baseline close. The close
+sent its good codes 18 slots after the detect and held the restore request back
+(`good transfer at slot 5265, expected at slot 11647` in A). The sequencer now
+also holds a step in every cycle in which `det_valid` comes while it judges.
 
 The `det_valid` in the first cycle after the reset belongs to a window that
 ended before the reset. The generator makes that call and its window step
@@ -112,8 +134,9 @@ The controller acts on a call some cycles after the slot of the call, and
 the steps of one slot come out in the model's order. Every expected transfer
 must therefore come in order, not before the slot of its call and at most
 48 slots (96 cycles) after it (`+tolerance=`, `TAP_TB_TOLERANCE`). The
-exception is the bypass of a supervisor trigger, which must come exactly in its
-command slot (see the checks below). The slot of a transfer is the value on
+exceptions are the bypass of a supervisor trigger, which must come exactly in
+its command slot, and an early load, which must come exactly in its act slot
+(see the checks below). The slot of a transfer is the value on
 `slot` in the cycle in which the output is high. The status outputs are
 compared after the same delay (`+status_tolerance=`,
 `TAP_TB_STATUS_TOLERANCE`), and only where no later call falls inside it. The
@@ -130,6 +153,7 @@ request later than the model's answer fails.
 | restore | one transfer per trigger, `restore_cause` 0 for a lost reference and 1 otherwise |
 | canceller | `cfg_valid` with `cfg_active` 0 for each bypass, and with `cfg_active` 1, `cfg_adapt` and `cfg_load_*` for each pre-cancel and canceller load |
 | trigger bypass | `cfg_valid` with `cfg_active` 0 for each trigger exactly in slot `d + 6` for a rule judged at detect slot `d`, and exactly in slot `a + 48` for the held-at-the-reach divergence of a step that acts at slot `a` (`kTriggerCommandSlots`, `kHeldCommandSlots`) |
+| early load | `cfg_valid` with `cfg_active` 1, `cfg_adapt` and `cfg_load_*` of the early load exactly in slot `d`, for a step that acts in detect slot `d` when that detect raises a trigger, and so ahead of the trigger's bypass at `d + 6` |
 | returned codes | `return_request` for each readback request and after each `restore_done`, `loaded_valid` within 64 cycles of each `return_valid` |
 | snapshots | `snap_start` for each snapshot start of the model, with `snap_first` equal to the low 16 bits of `F = (s & ~(W - 1)) + W`, where `s` is the model's start slot and `W` the window length in force. `snap_start` itself may come later than `s`, within the tolerance |
 | status | `phase`, `converged`, `residual`, `baseline`, `restore_count` and `update_count` after each call, as above |
@@ -162,27 +186,34 @@ case passes without it and fails with the expected error.
 | `window_after_reset` | load after a reset | `dpreset` A | `est_window_log2` differs |
 | `trigger_bypass_late` | restore | `lostref` B | the trigger's bypass one slot after `d + 6` |
 | `snap_first_late` | measure | `cold` A | `snap_first` differs |
+| `early_load_dropped` | measure | `lostref-close-64` B | no `cfg` transfer in the act slot |
 
 `trigger_bypass_late` holds every `cfg_valid` with `cfg_active` 0 that comes
 in phase 5 (restore wait) until the same cycle of the next slot, and
-`snap_first_late` adds one window to `snap_first` at every `snap_start`. Both
-act on the ports of the core, as the others do.
+`snap_first_late` adds one window to `snap_first` at every `snap_start`.
+`early_load_dropped` drops a `cfg_valid` with `cfg_active` 1 in the slot of a
+`det_valid` with `det_ref_lost`, as a controller would that held its load back
+for a lost reference of the same slot. All three act on the ports of the core,
+as the others do.
 
 The same wrapper runs around the stand-in in `tap-controller-selfcheck`, where
-all fourteen are caught. `model_replay --plant` changes a recorded code, a
-status, an act slot or a snapshot result's last window, or drops a readback,
-and each of the five is caught in A and B.
+all fifteen are caught. `model_replay --plant` changes a recorded code, a
+status, an act slot or a snapshot result's last window, or drops a readback, in
+the `cold` traces. In the `lostref-close-64` traces it adds 1 to the early
+load's first coefficient or drops the early load. Each of the seven is caught in
+A and B.
 
 ## Stand-in
 
 `standin/tap_controller.sv` has the ports of `tap_controller` and runs the
 model's `TapController` through DPI, with the loop's schedule of the window
-steps. It sends a trigger's bypass in its command slot and gives `snap_first`
-from its own start slot. It reads the raw words through `est_rd_addr` as the
-RTL would, takes the snapshot sums from its member windows, and answers every
-handshake. It
-exists to run the testbench and show its checks failing before the RTL passes,
-and it passes every short and full case.
+steps. It sends a trigger's bypass in its command slot, sends the early load of
+a trigger from a copy of its controller taken before the detect, and gives
+`snap_first` from its own start slot. It reads the raw words through
+`est_rd_addr` as the RTL would, takes the snapshot sums from its member windows,
+and answers every handshake. It counts a `return_valid` taken in slot `t` as the
+model's call in slot `t + 1`, as the RTL does. It exists to run the testbench
+and show its checks failing before the RTL passes.
 
 ## What it does not check
 
@@ -195,6 +226,12 @@ and it passes every short and full case.
   which is never driven high.
 - The bypass of a held-at-the-reach divergence at `a + 48`, because no case
   raises that rule. Every trigger in the cases comes from a detect.
+- Early loads other than the baseline close's pre-canceller. No case stops a
+  refinement of the measurement, the close of a canceller snapshot or a
+  re-measure that keeps the baseline with a trigger in its act slot.
+- What the canceller does with an early load. The testbench checks the
+  command only, not the load's multiframe boundary or the bypassed output
+  from slot `d + 8`.
 - Faults inside the RTL. The planted faults act on the output ports only, so
   they show the checks work but say nothing of the RTL's internal coverage.
 - With windows of 64 slots a call comes every 32 slots or so, so few status
