@@ -107,7 +107,11 @@ ESTIMATOR_TB_PLANTS := sum-off-by-one:a_shaped_w8:window:2:p0_i \
                        weight-bit:b_shaped_w8:window:2:sol_w_q5 \
                        window-skipped:a_narrow_w6:window:0:sol_solved \
                        snapshot-sum:a_snapshot_w6:snapshot:0:r_odd3_q \
-                       snapshot-weight:b_snapshot_w8:snapshot:0:snap_w_i0
+                       snapshot-weight:b_snapshot_w8:snapshot:0:snap_w_i0 \
+                       snapshot-let-out:a_done_w6:cancelled:0:snap_done \
+                       snapshot-dropped:a_done_w6:snapshot:0:snap_done \
+                       cancel-engine-free:a_solve_w6:window:65:sol_solved \
+                       cancel-engine-held:a_end_w6:window:256:sol_solved
 
 define estimator_tb_plants
 	@test -n "$(ESTIMATOR_TB_SOLVE_STEPS)" || { echo "$(2): no step count in the solve program ROM"; exit 1; }

@@ -325,6 +325,42 @@ last member also writes the totals into the snapshot bank of the read port and
 replays them through the energy unit, and its results come with ``snap_done``
 at that window's solve slot.
 
+A ``snap_start`` also cancels the snapshot before it, in whatever cycle it
+comes. Let ``E`` be the ``in_valid`` cycle of the last slot of that snapshot's
+last window and ``c`` the cycle of the request.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Request
+     - Earlier snapshot
+   * - ``c <= E + 105``
+     - cancelled, and its solve never starts, so the engine stays free for
+       windows
+   * - ``E + 106 <= c <= E + 1023``
+     - cancelled, its solve has started in cycle ``E + 106`` and holds the
+       engine as usual, and its weights are discarded
+   * - ``c >= E + 1024``
+     - delivered with ``snap_done`` in cycle ``E + 1024``, also when the
+       request comes in that cycle
+
+A cancelled snapshot gives no ``snap_done``, and neither the ``snap_*`` outputs
+nor the snapshot words of the read port change because of it. The new
+snapshot gets its own sums, measures and weights for every ``c``. The totals
+of a last window always stream whole, because their role is fixed when the
+window ends, and the cancel acts only at the solve start and at the result.
+Both use a flag that is set when a last window ends, unless a request is
+still in the 12-cycle delay of ``snap_start``, and that every ``snap_start``
+clears in the next cycle. The result registers also take ``snap_start`` of
+their own cycle, so that a request in cycle ``E + 1023`` still cancels.
+
+A window keeps the tail mark (see Solve) that it got at its start. A window of
+the cancelled snapshot whose first ``in_valid`` comes before the request keeps
+its mark, also when the request names it as the first window of the new
+snapshot, and it is then added into the new snapshot but not solved. A window
+whose first ``in_valid`` comes in the cycle of the request or later is not a
+member of the cancelled snapshot.
+
 The model takes snapshots the same way (``Estimator::start_snapshot``). A
 window whose first slot is after the slot of the start is a member, and a
 second start cancels a snapshot whose result has not been given. The tap
@@ -367,10 +403,10 @@ program ROM.
    * - Cycle
      - Step
    * - 0
-     - register file and reciprocal read
+     - register file read, reciprocal index into a register
    * - 1 to 2
-     - memory outputs into registers, operand selection with the three
-       newest writes forwarded
+     - memory outputs and the picked reciprocal into registers, operand
+       selection with the three newest writes forwarded
    * - 3
      - twelve 18x18 products in the ``MULT18X18D`` output registers
    * - 4 to 6
@@ -425,7 +461,8 @@ the window's last slot.
   window's solve starts in cycle 103. Otherwise the window is not solved. A
   window never waits for the engine.
 - A snapshot whose ``r_even[0]`` is positive is normalized in cycles 78 to
-  105 after its last window and starts in cycle 106.
+  105 after its last window and starts in cycle 106, unless a ``snap_start``
+  before that cycle has cancelled it (Snapshots).
 - A tail window is a member of a snapshot that fewer than ``K`` windows of the
   same snapshot follow. ``K`` is the smallest count of windows that lasts at
   least 792 cycles, so a window solve that starts in cycle 103 of a window
@@ -490,8 +527,8 @@ first window, at least one snapshot length (4096 cycles in B, 8192 in A)
 before its last. A former snapshot's solve has also ended by then, because a
 new snapshot starts only after ``snap_start``. The engine is therefore free
 in cycle 106, and the snapshot's solve ends in cycle ``106 + 794 = 900``. Its
-weights are copied into the result slot in cycle 901 and shown at
-``snap_done`` in cycle 1024, 122 cycles later. A window solve ends in cycle
+weights are copied into the result slot in cycle 902 and shown at
+``snap_done`` in cycle 1024, 121 cycles later. A window solve ends in cycle
 897 and is shown at ``sol_valid`` in cycle 1024. The controller takes its
 weights from snapshots only, so this is enough for it. A solve of every
 window at 64 slots would need eight such engines (seven for the windows in
@@ -635,7 +672,7 @@ Ports
      - 1
      - one cycle, start a snapshot with the window that starts at slot
        ``snap_first``, and cancel any snapshot whose ``snap_done`` has not
-       come
+       come (RTL structure, Snapshots)
    * - ``snap_first``
      - in
      - 16
@@ -700,7 +737,10 @@ snapshot matches the model bit for bit and the others show ``sol_solved``
 low. Six of them send ``snap_start`` late, into the first window up to the
 cycle before its last sample and, in two of them, after it, where the schedule
 miss must be reported. All nine planted faults of ``make estimator-test-break``
-and its two faults in RTL copies are caught.
+and its two faults in RTL copies are caught. The restart rule of Snapshots is
+not covered by these cases, because the testbench stops on a request between
+a snapshot's last window and its solve start, near a snapshot result or inside
+a tail window.
 
 Out of context (``make estimator-ooc``) the unit does not meet its timing
 target. A reaches 139.68 to 145.50 MHz and half 0 of B 140.90 to 153.37 MHz

@@ -34,6 +34,10 @@ module estimator_divider #(
   logic [29:0]     digits;
   logic            saturate;
   logic [3:0]      choice0, choice1, choice2;
+  logic [3:0]      choice0_n;
+  logic            check0, check1, check2;
+  logic            run0, run1, run2;
+  logic            shift0;
   logic            finishing;
   logic [FULL-1:0] single, double, triple;
   logic            triple_carry;
@@ -94,7 +98,7 @@ module estimator_divider #(
     assign difference[2] = {1'b0, trial} - {1'b0, triple[SA-1:0]};
 
     always_ff @(posedge clk) begin
-      if (busy && phase == 2'd1) begin
+      if (check1 || run1) begin
         trial_held      <= trial;
         top_held        <= candidate[c][W0-1:W0-2];
         difference_held <= difference;
@@ -145,16 +149,42 @@ module estimator_divider #(
   logic [W0:0] triple_low;
   logic [W1:0] triple_mid;
 
-  // Keep the choice out of the reset and mux logic, so only the sign decode sits behind the carry chain
+  // Keep the choice out of the reset and mux logic, so only the sign decode sits behind the carry chain.
+  // The low segment's picks take half of their choice from a complemented copy, which synthesis cannot
+  // merge with the first, so that each copy drives half of the loads.
   always_ff @(posedge clk) begin
-    if (!busy && start) begin
-      choice0 <= 4'b0001;
-      choice1 <= 4'b0001;
-      choice2 <= 4'b0001;
-    end else if (busy && phase == 2'd2 && !check) begin
-      choice0 <= next_choice;
-      choice1 <= next_choice;
-      choice2 <= next_choice;
+    if (!busy) begin
+      choice0   <= 4'b0001;
+      choice0_n <= 4'b1110;
+      choice1   <= 4'b0001;
+      choice2   <= 4'b0001;
+    end else if (run2) begin
+      choice0   <= next_choice;
+      choice0_n <= ~next_choice;
+      choice1   <= next_choice;
+      choice2   <= next_choice;
+    end
+  end
+
+  // Decode the phases a cycle ahead, because each one enables a hundred or more registers. The check
+  // pass comes first, then sixteen passes, each of phases 0, 1 and 2.
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      check0 <= 1'b0;
+      check1 <= 1'b0;
+      check2 <= 1'b0;
+      run0   <= 1'b0;
+      run1   <= 1'b0;
+      run2   <= 1'b0;
+      shift0 <= 1'b0;
+    end else begin
+      check0 <= !busy && start;
+      check1 <= check0;
+      check2 <= check1;
+      run0   <= check2 || (run2 && pass != 5'd15);
+      run1   <= run0;
+      run2   <= run1;
+      shift0 <= run2 && pass != 5'd15;
     end
   end
 
@@ -197,75 +227,71 @@ module estimator_divider #(
         done      <= 1'b1;
         quotient  <= saturate ? 32'hFFFF_FFFF : {digits, digit};
       end
+
+      // Follow the operands while idle, so that start enables none of the wide registers
       if (!busy) begin
-        if (start) begin
-          busy     <= 1'b1;
-          phase    <= '0;
-          pass     <= '0;
-          check    <= 1'b1;
-          bits     <= low;
-          trial0   <= W0'({2'b00, high});
-          trial1   <= W1'({2'b00, high} >> SA);
-          trial2   <= W2'({2'b00, high} >> SB);
-          single   <= {2'b00, divisor};
-          double   <= {1'b0, divisor, 1'b0};
-          saturate <= 1'b0;
+        if (start) busy <= 1'b1;
+        phase    <= '0;
+        pass     <= '0;
+        check    <= 1'b1;
+        bits     <= low;
+        trial0   <= W0'({2'b00, high});
+        trial1   <= W1'({2'b00, high} >> SA);
+        trial2   <= W2'({2'b00, high} >> SB);
+        single   <= {2'b00, divisor};
+        double   <= {1'b0, divisor, 1'b0};
+        saturate <= 1'b0;
+      end
+      if (check0) begin
+        triple[SA-1:0] <= triple_low[W0-1:0];
+        triple_carry   <= triple_low[W0];
+        check_borrow   <= check_low[W0];
+      end
+      if (shift0) digits <= {digits[27:0], digit};
+
+      // Pick the upper segments now, a phase before they are needed
+      if (run0) begin
+        kept1       <= chosen1;
+        kept2       <= chosen2;
+        trial0      <= pick_low(choice0, ahead_next);
+        carry_bits0 <= pick_top(choice0, ahead_top);
+        diff0       <= {pick_low(~choice0_n, {ahead_diff[3][2], ahead_diff[2][2], ahead_diff[1][2], ahead_diff[0][2]}),
+                        pick_low(~choice0_n, {ahead_diff[3][1], ahead_diff[2][1], ahead_diff[1][1], ahead_diff[0][1]}),
+                        pick_low(choice0, {ahead_diff[3][0], ahead_diff[2][0], ahead_diff[1][0], ahead_diff[0][0]})};
+        borrow0     <= pick_borrow(choice0, ahead_borrow);
+        bits        <= {bits[29:0], 2'b00};
+      end
+      if (check1) begin
+        triple[SB-1:SA] <= triple_mid[W1-1:0];
+        triple_carry    <= triple_mid[W1];
+        check_borrow    <= check_mid[W1];
+      end
+      if (run1) begin
+        trial1      <= next1;
+        carry_bits1 <= kept1[W1-1:W1-2];
+        diff1       <= {mid_diff[2][W1-1:0], mid_diff[1][W1-1:0], mid_diff[0][W1-1:0]};
+        borrow1     <= {mid_diff[2][W1], mid_diff[1][W1], mid_diff[0][W1]};
+      end
+      if (check2) begin
+        triple[FULL-1:SB] <= single[FULL-1:SB] + double[FULL-1:SB] + W2'(triple_carry);
+        if (!check_top[W2]) saturate <= 1'b1;
+      end
+      if (run2) begin
+        trial2 <= next2;
+        diff2  <= {top_diff[2][W2-1:0], top_diff[1][W2-1:0], top_diff[0][W2-1:0]};
+      end
+
+      // Step the phase and the pass
+      if (busy) begin
+        phase <= phase == 2'd2 ? 2'd0 : phase + 2'd1;
+        if (phase == 2'd2) begin
+          if (check) check <= 1'b0;
+          else       pass  <= pass + 5'd1;
+          if (!check && pass == 5'd15) begin
+            busy      <= 1'b0;
+            finishing <= 1'b1;
+          end
         end
-      end else begin
-        case (phase)
-          2'd0: begin
-            if (check) begin
-              triple[SA-1:0] <= triple_low[W0-1:0];
-              triple_carry   <= triple_low[W0];
-              check_borrow   <= check_low[W0];
-            end else begin
-              if (pass != '0) digits <= {digits[27:0], digit};
-
-              // Pick the upper segments now, a phase before they are needed
-              kept1       <= chosen1;
-              kept2       <= chosen2;
-              trial0      <= pick_low(choice0, ahead_next);
-              carry_bits0 <= pick_top(choice0, ahead_top);
-              diff0       <= {pick_low(choice0, {ahead_diff[3][2], ahead_diff[2][2], ahead_diff[1][2], ahead_diff[0][2]}),
-                              pick_low(choice0, {ahead_diff[3][1], ahead_diff[2][1], ahead_diff[1][1], ahead_diff[0][1]}),
-                              pick_low(choice0, {ahead_diff[3][0], ahead_diff[2][0], ahead_diff[1][0], ahead_diff[0][0]})};
-              borrow0     <= pick_borrow(choice0, ahead_borrow);
-              bits        <= {bits[29:0], 2'b00};
-            end
-            phase <= 2'd1;
-          end
-
-          2'd1: begin
-            if (check) begin
-              triple[SB-1:SA] <= triple_mid[W1-1:0];
-              triple_carry    <= triple_mid[W1];
-              check_borrow    <= check_mid[W1];
-            end else begin
-              trial1      <= next1;
-              carry_bits1 <= kept1[W1-1:W1-2];
-              diff1       <= {mid_diff[2][W1-1:0], mid_diff[1][W1-1:0], mid_diff[0][W1-1:0]};
-              borrow1     <= {mid_diff[2][W1], mid_diff[1][W1], mid_diff[0][W1]};
-            end
-            phase <= 2'd2;
-          end
-
-          default: begin
-            if (check) begin
-              triple[FULL-1:SB] <= single[FULL-1:SB] + double[FULL-1:SB] + W2'(triple_carry);
-              if (!check_top[W2]) saturate <= 1'b1;
-              check <= 1'b0;
-            end else begin
-              trial2  <= next2;
-              diff2   <= {top_diff[2][W2-1:0], top_diff[1][W2-1:0], top_diff[0][W2-1:0]};
-              pass    <= pass + 5'd1;
-            end
-            phase <= 2'd0;
-            if (!check && pass == 5'd15) begin
-              busy      <= 1'b0;
-              finishing <= 1'b1;
-            end
-          end
-        endcase
       end
     end
   end

@@ -10,6 +10,7 @@ module estimator_results #(
 
   input  logic                window_start,
   input  logic [15:0]         window_slot,
+  input  logic [15:0]         next_slot,
   input  logic                window_end,
   input  logic                flag_ref_stale,
   input  logic                flag_ref_lost,
@@ -49,8 +50,10 @@ module estimator_results #(
   output logic                total_valid,
   output logic [5:0]          total_id,
   output logic [47:0]         total_word,
+  output logic                total_end,
   output logic                solve_due,
   output logic                snapshot_due,
+  output logic                snapshot_live,
   output logic                window_member,
   output logic [6:0]          window_remaining,
 
@@ -70,10 +73,16 @@ module estimator_results #(
   // Bring snap_start into the time frame of the window starts
   logic [START_DELAY-1:0] start_delay;
   logic                   snap_start_late;
+  logic                   recent;
 
   always_ff @(posedge dp_clk or posedge dp_rst) begin
-    if (dp_rst) start_delay <= '0;
-    else        start_delay <= {start_delay[START_DELAY-2:0], snap_start};
+    if (dp_rst) begin
+      start_delay <= '0;
+      recent      <= 1'b0;
+    end else begin
+      start_delay <= {start_delay[START_DELAY-2:0], snap_start};
+      recent      <= snap_start || start_delay[START_DELAY-2:0] != '0;
+    end
   end
 
   assign snap_start_late = start_delay[START_DELAY-1];
@@ -83,9 +92,9 @@ module estimator_results #(
   logic       snap_pending;
   logic       snap_open;
   logic [6:0] snap_remaining;
-  logic [3:0] generation;
   logic       open_member, open_first, open_last;
-  logic [3:0] open_generation;
+  logic       open_planned;
+  logic [6:0] open_position;
 
   always_ff @(posedge dp_clk) begin
     snap_needed <= SPLIT ? 7'(7'd1 << (4'd11 - window_log2)) : 7'(7'd1 << (4'd12 - window_log2));
@@ -100,23 +109,35 @@ module estimator_results #(
     if (snap_start) first_slot <= snap_first;
   end
 
+  // Compare the slots a cycle ahead, with the values that they take in the next cycle, so that only
+  // registered flags reach the enables of the snapshot state
+  logic [15:0] first_next, open_next;
+  logic        slot_match, slot_reached;
+
+  assign first_next = snap_start ? snap_first : first_slot;
+  assign open_next  = window_start ? window_slot : open_slot;
+
+  always_ff @(posedge dp_clk) begin
+    slot_match   <= open_next == first_next;
+    slot_reached <= 16'(next_slot - first_next) < 16'h8000;
+  end
+
   wire [15:0] start_past  = window_slot - first_slot;
-  wire        start_first = window_start && (snap_pending || snap_start_late) && !start_past[15];
-  wire        late_first  = snap_start_late && window_open && !window_start && !window_end &&
-                            open_slot == first_slot;
+  wire        start_first = window_start && (snap_pending || snap_start_late) && slot_reached;
+  wire        late_first  = snap_start_late && window_open && !window_start && !window_end && slot_match;
 
   always_ff @(posedge dp_clk or posedge dp_rst) begin
     if (dp_rst) begin
-      snap_pending    <= 1'b0;
-      snap_open       <= 1'b0;
-      snap_remaining  <= '0;
-      generation      <= '0;
-      open_member     <= 1'b0;
-      open_first      <= 1'b0;
-      open_last       <= 1'b0;
-      open_generation <= '0;
-      window_open     <= 1'b0;
-      open_slot       <= '0;
+      snap_pending   <= 1'b0;
+      snap_open      <= 1'b0;
+      snap_remaining <= '0;
+      open_member    <= 1'b0;
+      open_first     <= 1'b0;
+      open_last      <= 1'b0;
+      open_planned   <= 1'b0;
+      open_position  <= '0;
+      window_open    <= 1'b0;
+      open_slot      <= '0;
     end else begin
       if (window_start) begin
         window_open <= 1'b1;
@@ -129,20 +150,18 @@ module estimator_results #(
       if (snap_start_late) begin
         snap_pending <= 1'b1;
         snap_open    <= 1'b0;
-        generation   <= generation + 4'd1;
+        open_last    <= 1'b0;
       end
 
       // Take the first window, also one in progress, or continue the open snapshot
       if (start_first || late_first) begin
-        snap_pending    <= 1'b0;
-        open_member     <= 1'b1;
-        open_first      <= 1'b1;
-        open_last       <= snap_needed == 7'd1;
-        snap_open       <= snap_needed != 7'd1;
-        snap_remaining  <= snap_needed - 7'd1;
-        open_generation <= snap_start_late ? generation + 4'd1 : generation;
+        snap_pending   <= 1'b0;
+        open_member    <= 1'b1;
+        open_first     <= 1'b1;
+        open_last      <= snap_needed == 7'd1;
+        snap_open      <= snap_needed != 7'd1;
+        snap_remaining <= snap_needed - 7'd1;
       end else if (window_start) begin
-        open_generation <= generation;
         if (snap_open && !snap_start_late) begin
           open_member    <= 1'b1;
           open_first     <= 1'b0;
@@ -156,36 +175,52 @@ module estimator_results #(
           snap_open   <= 1'b0;
         end
       end
+
+      // Keep the position that the window gets at its start, which a later snap_start leaves alone
+      if (window_start) begin
+        open_planned  <= start_first || (snap_open && !snap_start_late);
+        open_position <= start_first ? snap_needed - 7'd1 : snap_remaining - 7'd1;
+      end
     end
+  end
+
+  // Follow the snapshot whose last window has ended until its result is shown. Any snap_start cancels
+  // it at once, so the requests still in the delay line count as well.
+  logic flight;
+
+  always_ff @(posedge dp_clk or posedge dp_rst) begin
+    if (dp_rst)                       flight <= 1'b0;
+    else if (snap_start)              flight <= 1'b0;
+    else if (window_end && open_last) flight <= !recent;
   end
 
   // Keep the ended window's role while its words stream out
   logic       member, member_first, member_last;
-  logic [6:0] member_remaining;
-  logic [3:0] member_generation;
+  logic       member_planned;
+  logic [6:0] member_position;
   logic       ref_stale, ref_lost, rx_stale, precancelled;
 
   always_ff @(posedge dp_clk or posedge dp_rst) begin
     if (dp_rst) begin
-      member            <= 1'b0;
-      member_first      <= 1'b0;
-      member_last       <= 1'b0;
-      member_remaining  <= '0;
-      member_generation <= '0;
-      ref_stale         <= 1'b0;
-      ref_lost          <= 1'b0;
-      rx_stale          <= 1'b0;
-      precancelled      <= 1'b0;
+      member          <= 1'b0;
+      member_first    <= 1'b0;
+      member_last     <= 1'b0;
+      member_planned  <= 1'b0;
+      member_position <= '0;
+      ref_stale       <= 1'b0;
+      ref_lost        <= 1'b0;
+      rx_stale        <= 1'b0;
+      precancelled    <= 1'b0;
     end else if (window_end) begin
-      member            <= open_member;
-      member_first      <= open_first;
-      member_last       <= open_last;
-      member_remaining  <= snap_remaining;
-      member_generation <= open_generation;
-      ref_stale         <= flag_ref_stale;
-      ref_lost          <= flag_ref_lost;
-      rx_stale          <= flag_rx_stale;
-      precancelled      <= flag_precancelled;
+      member          <= open_member;
+      member_first    <= open_first;
+      member_last     <= open_last && !snap_start_late;
+      member_planned  <= open_planned;
+      member_position <= open_position;
+      ref_stale       <= flag_ref_stale;
+      ref_lost        <= flag_ref_lost;
+      rx_stale        <= flag_rx_stale;
+      precancelled    <= flag_precancelled;
     end
   end
 
@@ -203,14 +238,15 @@ module estimator_results #(
   logic        view_bank;
   logic [47:0] snap_read;
   logic [5:0]  snap_read_addr;
-  logic        take_valid, take_first, take_last;
+  logic [5:0]  stream_count;
+  logic        take_valid, take_first, take_last, take_end;
   logic [5:0]  take_id;
   logic [47:0] take_word;
-  logic        add_valid, add_first, add_last;
+  logic        add_valid, add_first, add_last, add_end;
   logic [5:0]  add_id;
   logic [47:0] add_word;
   logic [24:0] low_add;
-  logic        low_valid, low_last;
+  logic        low_valid, low_last, low_end;
   logic [5:0]  low_id;
   logic [23:0] low_sum;
   logic        low_carry;
@@ -231,15 +267,18 @@ module estimator_results #(
       take_valid <= 1'b0;
       take_first <= 1'b0;
       take_last  <= 1'b0;
+      take_end   <= 1'b0;
       take_id    <= '0;
       take_word  <= '0;
       add_valid <= 1'b0;
       add_first <= 1'b0;
       add_last  <= 1'b0;
+      add_end   <= 1'b0;
       add_id    <= '0;
       add_word  <= '0;
       low_valid <= 1'b0;
       low_last  <= 1'b0;
+      low_end   <= 1'b0;
       low_id    <= '0;
       low_sum   <= '0;
       low_carry <= 1'b0;
@@ -248,16 +287,19 @@ module estimator_results #(
     end else begin
       take_valid <= word_valid && member;
       take_first <= member_first;
-      take_last  <= member_last && member_generation == generation;
+      take_last  <= member_last;
+      take_end   <= stream_count == 6'(WORDS - 1);
       take_id    <= word_id;
       take_word  <= word;
       add_valid  <= take_valid;
       add_first  <= take_first;
       add_last   <= take_last;
+      add_end    <= take_end;
       add_id     <= take_id;
       add_word   <= take_word;
       low_valid <= add_valid;
       low_last  <= add_last;
+      low_end   <= add_end;
       low_id    <= add_id;
       low_sum   <= low_add[23:0];
       low_carry <= low_add[24];
@@ -277,7 +319,6 @@ module estimator_results #(
     return 6'(RX_WORD);
   endfunction
 
-  logic [5:0] stream_count;
   logic [2:0] replay_wait;
   logic       replay_on;
   logic [5:0] replay_step;
@@ -306,7 +347,7 @@ module estimator_results #(
       replay_wait <= {replay_wait[1:0], 1'b0};
       if (word_valid) begin
         stream_count <= stream_count == 6'(WORDS - 1) ? 6'd0 : stream_count + 6'd1;
-        if (stream_count == 6'(WORDS - 1) && member && member_last && member_generation == generation)
+        if (stream_count == 6'(WORDS - 1) && member && member_last)
           replay_wait[0] <= 1'b1;
       end
       replay_valid_early <= replay_on && replay_step > 6'd2;
@@ -480,30 +521,36 @@ module estimator_results #(
   logic [10:0] cycle_count;
   logic [10:0] due_time [8];
   logic [7:0]  due_last;
-  logic [3:0]  due_generation [8];
   logic [2:0]  due_write, due_read;
   logic [3:0]  due_count;
   logic        due_now;
   logic        due_snapshot;
+  logic        snapshot_show;
 
-  // Compare one cycle ahead and register the hit, since it enables the wide snapshot outputs. The head
-  // of the queue is read into registers first. It lags a change of due_read by a cycle, which does not
-  // matter because solve slots are at least 128 cycles apart, and it counts only once the queue held
-  // an entry in the cycle before, because an entry written into an empty queue reaches it a cycle late.
+  // Compare two cycles ahead and register the hit, since it enables the wide snapshot outputs. The head
+  // of the queue is read into registers first and compared with the next cycle's count. It lags a
+  // change of due_read by a cycle and the compare lags it by one more, which does not matter because
+  // solve slots are at least 128 cycles apart. The hit counts only once the queue has held an entry
+  // for two cycles, because an entry written into an empty queue reaches the compare two cycles late.
   logic [10:0] head_time;
   logic        head_last;
-  logic [3:0]  head_generation;
-  logic        head_valid;
+  logic        head_valid, head_ready;
+  logic        head_match;
 
   always_ff @(posedge dp_clk) begin
     head_time       <= due_time[due_read];
     head_last       <= due_last[due_read];
-    head_generation <= due_generation[due_read];
+    head_match      <= head_time == cycle_count + 11'd1;
   end
 
   always_ff @(posedge dp_clk or posedge dp_rst) begin
-    if (dp_rst) head_valid <= 1'b0;
-    else        head_valid <= due_count != '0;
+    if (dp_rst) begin
+      head_valid <= 1'b0;
+      head_ready <= 1'b0;
+    end else begin
+      head_valid <= due_count != '0;
+      head_ready <= head_valid && due_count != '0;
+    end
   end
 
   always_ff @(posedge dp_clk or posedge dp_rst) begin
@@ -511,17 +558,16 @@ module estimator_results #(
       due_now      <= 1'b0;
       due_snapshot <= 1'b0;
     end else begin
-      due_now      <= head_valid && due_count != '0 && head_time == cycle_count && !due_now;
-      due_snapshot <= head_valid && due_count != '0 && head_time == cycle_count && !due_now && head_last &&
-                      head_generation == generation;
+      due_now      <= head_ready && due_count != '0 && head_match && !due_now;
+      due_snapshot <= head_ready && due_count != '0 && head_match && !due_now && head_last && flight && !snap_start;
     end
   end
 
+  // Show the snapshot unless a snap_start comes in the cycle before snap_done, which cancels it
+  assign snapshot_show = due_snapshot && !snap_start;
+
   always_ff @(posedge dp_clk) begin
-    if (window_end) begin
-      due_time[due_write]       <= cycle_count + 11'(SOL_DELAY - 2);
-      due_generation[due_write] <= open_generation;
-    end
+    if (window_end) due_time[due_write] <= cycle_count + 11'(SOL_DELAY - 2);
   end
 
   always_ff @(posedge dp_clk or posedge dp_rst) begin
@@ -550,7 +596,7 @@ module estimator_results #(
 
       sol_valid <= due_now;
       snap_done <= 1'b0;
-      if (due_snapshot) begin
+      if (snapshot_show) begin
         snap_done     <= 1'b1;
         snap_busy     <= 1'b0;
         snap_solvable <= snap_result_solvable;
@@ -564,14 +610,16 @@ module estimator_results #(
   end
 
   assign total_valid  = low_valid && low_last;
+  assign total_end    = low_end;
   assign total_id     = low_id;
   assign total_word   = snap_sum;
   assign solve_due    = due_now;
-  assign snapshot_due = due_snapshot;
+  assign snapshot_due = snapshot_show;
+  assign snapshot_live = flight;
 
-  // Position of the ended window in its snapshot, for the solve queue
-  assign window_member    = member;
-  assign window_remaining = member_remaining;
+  // Position that the ended window got at its start, for the solve queue
+  assign window_member    = member_planned;
+  assign window_remaining = member_position;
 
   // Raw words, 49 reads r_even[0] and the words that are always zero read as zero
   logic [5:0]  read_word;

@@ -15,10 +15,15 @@ module estimator_solve (
   input  logic             total_valid,
   input  logic [5:0]       total_id,
   input  logic [47:0]      total_word,
+  input  logic             total_end,
 
   // One cycle ahead of sol_valid and of snap_done
   input  logic             solve_due,
   input  logic             snapshot_due,
+
+  // The last snapshot is still wanted, and a snap_start in this cycle
+  input  logic             snapshot_live,
+  input  logic             snap_start,
 
   output logic             sol_solved,
   output logic [7:0][23:0] sol_w_i,
@@ -112,7 +117,7 @@ module estimator_solve (
   logic [47:0] window_raw_q [64];
   logic [47:0] snapshot_raw_i [32];
   logic [47:0] snapshot_raw_q [32];
-  logic [5:0]  window_words, snapshot_words;
+  logic [5:0]  window_words;
   logic        window_ready, snapshot_ready;
   logic        window_positive, snapshot_positive;
 
@@ -126,16 +131,14 @@ module estimator_solve (
   always_ff @(posedge dp_clk or posedge dp_rst) begin
     if (dp_rst) begin
       window_words      <= '0;
-      snapshot_words    <= '0;
       window_ready      <= 1'b0;
       snapshot_ready    <= 1'b0;
       window_positive   <= 1'b0;
       snapshot_positive <= 1'b0;
     end else begin
       window_ready   <= word_valid && window_words == 6'(WORDS - 1);
-      snapshot_ready <= total_valid && snapshot_words == 6'(WORDS - 1);
+      snapshot_ready <= total_valid && total_end;
       if (word_valid) window_words <= window_words == 6'(WORDS - 1) ? 6'd0 : window_words + 6'd1;
-      if (total_valid) snapshot_words <= snapshot_words == 6'(WORDS - 1) ? 6'd0 : snapshot_words + 6'd1;
       if (window_r0_take) window_positive <= !window_r0[47] && window_r0 != '0;
       if (snapshot_r0_take) snapshot_positive <= !snapshot_r0[47] && snapshot_r0 != '0;
     end
@@ -166,16 +169,22 @@ module estimator_solve (
   logic             engine_done;
   logic [9:0]       program_steps;
   logic [17:0]      tail_cycles, follow_cycles;
+  logic [3:0]       tail_log2;
+  logic             tail_member;
+  logic [6:0]       tail_remaining;
   logic             window_tail;
 
   // Leave out a snapshot member when the windows that follow it in its snapshot end too soon for a
-  // window solve started now to make way for the snapshot
+  // window solve started now to make way for the snapshot. The test has registers of its own and is
+  // ready long before the window's words are in.
   always_ff @(posedge dp_clk) begin
-    tail_cycles   <= 18'(int'(program_steps) + TAIL_MARGIN);
-    follow_cycles <= 18'(window_remaining) << (window_log2 + 4'd1);
+    tail_cycles    <= 18'(int'(program_steps) + TAIL_MARGIN);
+    tail_log2      <= window_log2;
+    tail_member    <= window_member;
+    tail_remaining <= window_remaining;
+    follow_cycles  <= 18'(tail_remaining) << (tail_log2 + 4'd1);
+    window_tail    <= tail_member && follow_cycles < tail_cycles;
   end
-
-  assign window_tail = window_member && follow_cycles < tail_cycles;
 
   // Load into the bank that the engine does not use, and start a snapshot first
   assign load_bank_pick  = running ? !running_bank : 1'b0;
@@ -257,6 +266,10 @@ module estimator_solve (
       if (window_ready) pending_tag <= stream_tag;
       if (snapshot_ready) snapshot_pending <= snapshot_positive;
 
+      // Drop a snapshot that a snap_start has cancelled before its solve could start
+      for (int bank = 0; bank < 2; bank++)
+        if (bank_full[bank] && bank_snapshot[bank] && (!snapshot_live || snap_start)) bank_full[bank] <= 1'b0;
+
       // Normalize the words into a bank, a complex word a cycle, with the shift found as r0 went past
       load_valid <= norm_valid[2];
       load_index <= norm_index[2];
@@ -285,7 +298,7 @@ module estimator_solve (
         // reaches the bank in this cycle, before the engine can read it.
         if (load_step == 6'(WORDS / 2 + 3)) begin
           loading                      <= 1'b0;
-          bank_full[loading_bank]      <= loading_snapshot || !running;
+          bank_full[loading_bank]      <= loading_snapshot ? snapshot_live && !snap_start : !running;
           bank_snapshot[loading_bank]  <= loading_snapshot;
           bank_tag[loading_bank]       <= loading_tag;
           bank_load[loading_bank]      <= diagonal_load(trace);
@@ -327,7 +340,8 @@ module estimator_solve (
   logic [15:0][23:0]      snapshot_weights;
   logic [1:0]             window_result;
   logic [1:0][7:0]        window_result_tag;
-  logic                   finished, finished_snapshot;
+  logic                   snapshot_take;
+  logic [1:0]             window_take;
   logic [7:0]             finished_tag;
   logic                   due_hit;
 
@@ -339,8 +353,25 @@ module estimator_solve (
     shown_weights <= window_weights[due_tag[0]];
   end
 
+  // Decode each weight's write a cycle ahead of its 24 registers
+  logic [15:0] weight_write;
+  logic [23:0] weight_data;
+  logic        engine_over;
+
+  always_ff @(posedge dp_clk or posedge dp_rst) begin
+    if (dp_rst) begin
+      weight_write <= '0;
+      engine_over  <= 1'b0;
+    end else begin
+      weight_write <= out_valid ? 16'(16'd1 << out_index) : '0;
+      engine_over  <= engine_done;
+    end
+  end
+
   always_ff @(posedge dp_clk) begin
-    if (out_valid) weights[out_index] <= out_data;
+    weight_data <= out_data;
+    for (int index = 0; index < 16; index++)
+      if (weight_write[index]) weights[index] <= weight_data;
   end
 
   always_ff @(posedge dp_clk or posedge dp_rst) begin
@@ -349,27 +380,30 @@ module estimator_solve (
       snapshot_weights  <= '0;
       window_result     <= '0;
       window_result_tag <= '0;
-      finished          <= 1'b0;
-      finished_snapshot <= 1'b0;
+      snapshot_take     <= 1'b0;
+      window_take       <= '0;
       finished_tag      <= '0;
     end else begin
-      // Take the weights a cycle after the engine is done, once the last one is in
-      finished          <= engine_done;
-      finished_snapshot <= running_snapshot;
-      finished_tag      <= running_tag;
+      // Take the weights two cycles after the engine is done, once the last one is in, with each
+      // destination's enable decoded a cycle ahead
+      snapshot_take  <= engine_over && running_snapshot;
+      window_take[0] <= engine_over && !running_snapshot && !running_tag[0];
+      window_take[1] <= engine_over && !running_snapshot && running_tag[0];
+      finished_tag   <= running_tag;
       if (snapshot_ready) snapshot_weights <= '0;
-      if (finished && finished_snapshot) snapshot_weights <= weights;
+      if (snapshot_take) snapshot_weights <= weights;
 
       // Free a slot at its window's solve slot, or when its window has passed
       for (int slot = 0; slot < 2; slot++)
         if (solve_due && window_result[slot] && (window_result_tag[slot] == due_tag ||
                                                  8'(window_result_tag[slot] - due_tag) >= 8'd128))
           window_result[slot] <= 1'b0;
-      if (finished && !finished_snapshot) begin
-        window_weights[finished_tag[0]]    <= weights;
-        window_result[finished_tag[0]]     <= 1'b1;
-        window_result_tag[finished_tag[0]] <= finished_tag;
-      end
+      for (int slot = 0; slot < 2; slot++)
+        if (window_take[slot]) begin
+          window_weights[slot]    <= weights;
+          window_result[slot]     <= 1'b1;
+          window_result_tag[slot] <= finished_tag;
+        end
     end
   end
 

@@ -120,7 +120,8 @@ module estimator_solve_engine #(
   logic [63:0] file_b_read, read_b;
   logic [63:0] input_i_read, input_q_read, read_input_i, read_input_q;
   logic [47:0] read_y;
-  logic [60:0] inverse_read, read_inverse;
+  logic [2:0]  inverse_index;
+  logic [60:0] read_inverse;
   logic        divide_done;
   logic [2:0]  divide_index;
   logic [60:0] divide_quotient;
@@ -137,15 +138,16 @@ module estimator_solve_engine #(
     end
   end
 
-  // Read the operands in stage 0 and move every memory output straight into a fabric register
+  // Read the operands in stage 0 and move every memory output straight into a fabric register. The
+  // reciprocal is picked a stage later from its index, which then also sees a quotient written in
+  // stage 0, so it needs no bypass.
   always_ff @(posedge clk) begin
-    file_a_read  <= file_a[{fetched.a_addr, fetched.a_part}];
-    file_b_read  <= file_b[{fetched.b_addr, fetched.b_part}];
-    inverse_read <= divide_done && divide_index == fetched.b_addr[2:0] ? divide_quotient
-                                                                        : inverse[fetched.b_addr[2:0]];
-    read_a       <= file_a_read;
-    read_b       <= file_b_read;
-    read_inverse <= inverse_read;
+    file_a_read   <= file_a[{fetched.a_addr, fetched.a_part}];
+    file_b_read   <= file_b[{fetched.b_addr, fetched.b_part}];
+    inverse_index <= fetched.b_addr[2:0];
+    read_a        <= file_a_read;
+    read_b        <= file_b_read;
+    read_inverse  <= inverse[inverse_index];
   end
 
   // Forward the three newest writes, which the file does not yet return, chosen a stage ahead

@@ -34,6 +34,7 @@ module estimator_sums #(
 
   output logic                window_start,
   output logic [15:0]         window_slot,
+  output logic [15:0]         next_slot,
   output logic                window_end,
   output logic                flag_ref_stale,
   output logic                flag_ref_lost,
@@ -251,6 +252,9 @@ module estimator_sums #(
 
   assign early_take     = late_valid && (armed || (late_slot[9:0] & window_mask) == '0);
   assign early_position = armed ? next_position : 10'd0;
+
+  // Show the slot of a window a cycle before its window_start
+  assign next_slot = take_slot;
 
   always_ff @(posedge dp_clk or posedge dp_rst) begin
     if (dp_rst) begin

@@ -96,7 +96,7 @@ module leakage_estimator #(
   logic        peer_valid;
   logic [47:0] peer_word;
   logic        window_start, window_end;
-  logic [15:0] window_slot;
+  logic [15:0] window_slot, next_slot;
   logic        flag_ref_stale, flag_ref_lost, flag_rx_stale, flag_precancelled;
   logic        r0_valid;
   logic [47:0] r0;
@@ -119,7 +119,7 @@ module leakage_estimator #(
     .in_valid, .in_slot, .x_i, .x_q, .x_stale, .x_lost, .d_i, .d_q, .d_stale, .precancel, .o_i, .o_q,
     .peer_x_i, .peer_x_q, .peer_x_stale, .peer_d_i, .peer_d_q, .peer_d_stale, .peer_o_i, .peer_o_q,
     .peer_word_valid(peer_valid), .peer_word,
-    .window_start, .window_slot, .window_end, .flag_ref_stale, .flag_ref_lost, .flag_rx_stale,
+    .window_start, .window_slot, .next_slot, .window_end, .flag_ref_stale, .flag_ref_lost, .flag_rx_stale,
     .flag_precancelled, .r0_valid, .r0, .word_valid, .word_id, .word
   );
 
@@ -137,7 +137,7 @@ module leakage_estimator #(
 
     logic unused_share;
 
-    assign unused_share = ^{window_start, window_slot, window_end, flag_ref_stale, flag_ref_lost, flag_rx_stale,
+    assign unused_share = ^{window_start, window_slot, next_slot, window_end, flag_ref_stale, flag_ref_lost, flag_rx_stale,
                             flag_precancelled, r0_valid, r0, word_id, snap_start, snap_first, rd_addr};
 
     assign det_valid        = 1'b0;
@@ -169,7 +169,8 @@ module leakage_estimator #(
     logic        total_valid;
     logic [5:0]  total_id;
     logic [47:0] total_word;
-    logic        solve_due, snapshot_due;
+    logic        total_end;
+    logic        solve_due, snapshot_due, snapshot_live;
     logic        window_member;
     logic [6:0]  window_remaining;
 
@@ -178,21 +179,21 @@ module leakage_estimator #(
 
     estimator_results #(.VARIANT(VARIANT), .OUTPUT_LATENCY(OUTPUT_LATENCY)) results (
       .dp_clk, .dp_rst, .window_log2,
-      .window_start, .window_slot, .window_end, .flag_ref_stale, .flag_ref_lost, .flag_rx_stale,
+      .window_start, .window_slot, .next_slot, .window_end, .flag_ref_stale, .flag_ref_lost, .flag_rx_stale,
       .flag_precancelled, .r0_valid, .r0, .word_valid, .word_id, .word,
       .det_valid, .det_solvable, .det_rho, .det_total, .det_spectrum, .det_rx_power, .det_ref_power,
       .det_out_power, .det_ref_stale, .det_ref_lost, .det_rx_stale, .det_precancelled,
       .sol_valid,
       .snap_start, .snap_first, .snap_busy, .snap_done, .snap_solvable, .snap_rho, .snap_total, .snap_spectrum,
-      .total_valid, .total_id, .total_word, .solve_due, .snapshot_due, .window_member, .window_remaining,
-      .rd_addr, .rd_data
+      .total_valid, .total_id, .total_word, .total_end, .solve_due, .snapshot_due, .snapshot_live,
+      .window_member, .window_remaining, .rd_addr, .rd_data
     );
 
     // Channel solve of the windows and snapshots
     estimator_solve channel (
       .dp_clk, .dp_rst, .window_end, .window_log2, .window_member, .window_remaining,
-      .word_valid, .word_id, .word, .total_valid, .total_id, .total_word, .solve_due, .snapshot_due,
-      .sol_solved, .sol_w_i, .sol_w_q, .snap_w_i, .snap_w_q
+      .word_valid, .word_id, .word, .total_valid, .total_id, .total_word, .total_end, .solve_due, .snapshot_due,
+      .snapshot_live, .snap_start, .sol_solved, .sol_w_i, .sol_w_q, .snap_w_i, .snap_w_q
     );
   end
 

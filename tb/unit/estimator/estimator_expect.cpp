@@ -45,6 +45,16 @@ bool clamps(const txlc::WindowSums& sums)
     return !solver.factor(lower, 12);
 }
 
+// In_valid cycle of the last slot of the snapshot that a request plans, or -1 past the case
+int64_t planned_end(const std::vector<WindowResult>& windows, const Request& request)
+{
+    const size_t first = request.first_window;
+    if (first >= windows.size())
+        return -1;
+    const size_t last = first + snapshot_windows(windows[first].samples) - 1;
+    return last < windows.size() ? valid_cycle(windows[last].last_slot) : -1;
+}
+
 int bit_length(int64_t value)
 {
     uint64_t magnitude = uint64_t(value < 0 ? -value : value);
@@ -181,14 +191,29 @@ Expected run_model(const Case& test_case, const std::vector<Sample>& samples)
         window.sol_due = window.sol_cycle < cut;
     }
 
-    // Requests reach the RTL late by the case's cycles, snap_first naming the model's first window
+    // Requests reach the RTL late by the case's cycles, snap_first naming the model's first window. A request
+    // of the follow list comes at a cycle relative to the end of the snapshot that the request before it
+    // planned, and the model takes it in the slot of that cycle.
     std::vector<Request>& requests = expected.requests;
-    for (size_t r = 0; r < test_case.snapshot_at.size(); ++r) {
+    const size_t placed = test_case.snapshot_at.size();
+    for (size_t r = 0; r < placed + test_case.snapshot_follow.size(); ++r) {
         Request request;
-        request.model_slot = test_case.snapshot_at[r];
-        request.model_cycle = valid_cycle(request.model_slot) + 1;
-        request.cycle = request.model_cycle + (test_case.snapshot_late.empty() ? 0 : test_case.snapshot_late[r]);
+        if (r < placed) {
+            request.model_slot = test_case.snapshot_at[r];
+            request.model_cycle = valid_cycle(request.model_slot) + 1;
+            request.cycle = request.model_cycle + (test_case.snapshot_late.empty() ? 0 : test_case.snapshot_late[r]);
+        } else {
+            const int64_t end = planned_end(expected.windows, requests.back());
+            if (end < 0)
+                throw std::runtime_error("snapshot request " + std::to_string(r) +
+                                         " follows a snapshot that does not end within the case");
+            request.cycle = end + test_case.snapshot_follow[r - placed];
+            request.model_slot = int((request.cycle - kLeadCycles - 1) / 2);
+            request.model_cycle = valid_cycle(request.model_slot) + 1;
+        }
         const int rtl_slot = int((request.cycle - kLeadCycles) / 2);
+        if (request.model_slot < 0)
+            throw std::runtime_error("snapshot request " + std::to_string(r) + " before the first slot");
         if (in_reset(test_case, request.model_slot) || in_reset(test_case, rtl_slot))
             throw std::runtime_error("snapshot request in a reset");
         if (reset_after(test_case, request.model_slot) <= request.cycle)
@@ -228,6 +253,16 @@ Expected run_model(const Case& test_case, const std::vector<Sample>& samples)
                                    std::to_string((request.cycle - start) % 2 + 1) + " of its first window";
             }
         }
+
+        // Name the request's place in the snapshot that it may cancel, once that snapshot's first window has begun
+        if (!requests.empty() && requests.back().first_window < expected.windows.size()) {
+            const int64_t end = planned_end(expected.windows, requests.back());
+            const int64_t begin = valid_cycle(expected.windows[requests.back().first_window].first_slot);
+            if (end >= 0 && request.cycle > begin)
+                request.position += std::string(", E ") + (request.cycle < end ? "- " : "+ ") +
+                                    std::to_string(std::abs(request.cycle - end)) + " of the snapshot of request " +
+                                    std::to_string(requests.size() - 1);
+        }
         requests.push_back(request);
     }
 
@@ -237,10 +272,17 @@ Expected run_model(const Case& test_case, const std::vector<Sample>& samples)
         const size_t first = request.first_window;
         if (first == expected.windows.size())
             continue;
-        const int count = std::max(1, txlc::kSnapshotSamples / expected.windows[first].samples);
+        const int count = snapshot_windows(expected.windows[first].samples);
         if (first + count > expected.windows.size())
             continue;
+        bool contiguous = true;
+        for (int w = 1; w < count; ++w)
+            contiguous = contiguous &&
+                         expected.windows[first + w].first_slot == expected.windows[first + w - 1].last_slot + 1;
+        if (!contiguous)
+            continue;
         SnapshotResult snapshot;
+        snapshot.request = r;
         snapshot.request_slot = request.model_slot;
         snapshot.request_cycle = request.cycle;
         snapshot.first_window = first;
@@ -248,26 +290,23 @@ Expected run_model(const Case& test_case, const std::vector<Sample>& samples)
         for (int w = 0; w < count; ++w)
             snapshot.sums.add(expected.windows[first + w].sums);
         snapshot.last_slot = expected.windows[first + count - 1].last_slot;
-        snapshot.done_cycle = expected.windows[first + count - 1].sol_cycle;
+        snapshot.end_cycle = valid_cycle(snapshot.last_slot);
+        snapshot.done_cycle = snapshot.end_cycle + kSolveCycles;
         snapshot.solution = txlc::solve_window(snapshot.sums, expected.windows[first].samples * count);
 
-        // A later request restarts it, a reset drops it
+        // A reset drops it. A later request stops its solve before the solve commit and cancels its result
+        // before the snap_done cycle.
         const int64_t cut = reset_after(test_case, request.model_slot);
+        const int64_t next = r + 1 < requests.size() ? requests[r + 1].cycle : std::numeric_limits<int64_t>::max();
         check_edge(snapshot.done_cycle, cut, "snapshot result");
-        bool due = snapshot.done_cycle < cut;
-        if (r + 1 < requests.size()) {
-            const Request& next = requests[r + 1];
-            check_edge(snapshot.done_cycle, next.cycle, "snapshot restart");
-            if (snapshot.done_cycle >= next.model_cycle - 2 && snapshot.done_cycle <= next.cycle + 2)
-                throw std::runtime_error("snapshot result at cycle " + std::to_string(snapshot.done_cycle) +
-                                         " falls between the model's and the RTL's next request, move it in the "
-                                         "case list");
-            due = due && snapshot.done_cycle < next.cycle;
-        }
-        for (int w = 1; w < count; ++w)
-            due = due && expected.windows[first + w].first_slot == expected.windows[first + w - 1].last_slot + 1;
-        if (due)
+        check_edge(snapshot.end_cycle + kSnapshotSolveStart, cut, "snapshot solve start");
+        snapshot.cancel_cycle = std::min(cut, next);
+        snapshot.solves = snapshot.solution.valid && snapshot.end_cycle + kSnapshotSolveStart < cut &&
+                          next >= snapshot.end_cycle + kSnapshotSolveCommit;
+        if (snapshot.done_cycle < cut && next >= snapshot.end_cycle + kSnapshotDoneCommit)
             expected.snapshots.push_back(snapshot);
+        else if (next < cut || snapshot.solves)
+            expected.cancelled.push_back(snapshot);
     }
     predict_solves(test_case, expected);
     return expected;
@@ -295,13 +334,18 @@ int tail_windows(int window_log2)
     return int((span + cycles - 1) / cycles);
 }
 
+int snapshot_windows(int window_samples)
+{
+    return std::max(1, txlc::kSnapshotSamples / window_samples);
+}
+
 void predict_solves(const Case& test_case, Expected& expected)
 {
     std::vector<WindowResult>& windows = expected.windows;
 
-    // Mark the tail of the snapshot that the latest request before a window's end planned. A window
-    // keeps its mark when a later request cancels the snapshot, and the new plan counts from its own
-    // first window.
+    // Mark the tail of the snapshot that each request planned, counted from its own first window, in the
+    // windows that start before a later request or a reset cancels it. A window keeps its mark after that,
+    // also as the first member of the next snapshot.
     const std::vector<Request>& requests = expected.requests;
     for (size_t r = 0; r < requests.size(); ++r) {
         const int64_t restart = r + 1 < requests.size() ? requests[r + 1].cycle : std::numeric_limits<int64_t>::max();
@@ -309,39 +353,32 @@ void predict_solves(const Case& test_case, Expected& expected)
         const size_t first = requests[r].first_window;
         if (first == windows.size())
             continue;
-        const int count = std::max(1, txlc::kSnapshotSamples / windows[first].samples);
+        const int count = snapshot_windows(windows[first].samples);
         const int tail = tail_windows(window_at(test_case, windows[first].first_slot));
         for (int w = std::max(0, count - tail); w < count && first + w < windows.size(); ++w) {
-            const int64_t start = valid_cycle(windows[first + w].first_slot);
-            const int64_t end = valid_cycle(windows[first + w].last_slot);
-            if (end < cut)
+            if (cut >= valid_cycle(windows[first + w].first_slot) + kTailMarkCommit)
                 windows[first + w].tail = true;
-
-            // Keep requests out of tail windows, since the RTL keeps the mark that a window got at its start
-            if (restart <= cut && start - 2 <= restart && restart <= end + 2)
-                throw std::runtime_error("testbench: a request at cycle " + std::to_string(restart) +
-                                         " falls within tail window " + std::to_string(first + w) +
-                                         ", move it in the case list");
         }
     }
 
-    // Walk the solve starts in time order, a reset ending any solve
+    // Walk the solve starts in time order, a reset ending any solve. A snapshot that a request cancels
+    // after its solve commit holds the engine as one that comes out.
     struct Start {
         int64_t cycle;
         int64_t epoch_end;
-        bool snapshot;
+        SnapshotResult* snapshot;
         size_t index;
     };
     std::vector<Start> starts;
     for (size_t w = 0; w < windows.size(); ++w) {
         const int64_t end = valid_cycle(windows[w].last_slot);
-        starts.push_back({end + kWindowSolveStart, reset_after(test_case, windows[w].last_slot), false, w});
+        starts.push_back({end + kWindowSolveStart, reset_after(test_case, windows[w].last_slot), nullptr, w});
     }
-    for (size_t s = 0; s < expected.snapshots.size(); ++s) {
-        const SnapshotResult& snapshot = expected.snapshots[s];
-        starts.push_back({valid_cycle(snapshot.last_slot) + kSnapshotSolveStart,
-                          reset_after(test_case, snapshot.last_slot), true, s});
-    }
+    for (std::vector<SnapshotResult>* group : {&expected.snapshots, &expected.cancelled})
+        for (SnapshotResult& snapshot : *group)
+            if (snapshot.solves)
+                starts.push_back({snapshot.end_cycle + kSnapshotSolveStart, reset_after(test_case, snapshot.last_slot),
+                                  &snapshot, 0});
     std::stable_sort(starts.begin(), starts.end(),
                      [](const Start& a, const Start& b) { return a.cycle < b.cycle; });
 
@@ -354,14 +391,12 @@ void predict_solves(const Case& test_case, Expected& expected)
         }
         const bool held = start.cycle - 1 >= last_start + 1 && start.cycle - 1 <= last_start + solve_hold();
         if (start.snapshot) {
-            SnapshotResult& snapshot = expected.snapshots[start.index];
             if (start.cycle <= last_start + solve_hold())
-                throw std::runtime_error("testbench: the solve rule gives snapshot " + std::to_string(start.index) +
-                                         " a busy engine at cycle " + std::to_string(start.cycle));
-            if (snapshot.solution.valid) {
-                snapshot.solve_start = start.cycle;
-                last_start = start.cycle;
-            }
+                throw std::runtime_error("testbench: the solve rule gives the snapshot of request " +
+                                         std::to_string(start.snapshot->request) + " a busy engine at cycle " +
+                                         std::to_string(start.cycle));
+            start.snapshot->solve_start = start.cycle;
+            last_start = start.cycle;
             continue;
         }
         WindowResult& window = windows[start.index];
@@ -370,30 +405,6 @@ void predict_solves(const Case& test_case, Expected& expected)
         window.solved = true;
         window.solve_start = start.cycle;
         last_start = start.cycle;
-    }
-
-    // Keep every later request clear of a snapshot solve start, whose fate it would decide
-    for (size_t r = 0; r + 1 < requests.size(); ++r) {
-        const int64_t next = requests[r + 1].cycle;
-        for (const WindowResult& window : windows)
-            if (window.first_slot > requests[r].model_slot && valid_cycle(window.last_slot) < next) {
-                const int64_t end = valid_cycle(window.last_slot);
-                check_edge(end + kSnapshotSolveStart, next, "snapshot solve start");
-            }
-
-        // Keep it also out of the span from the snapshot's last window to its solve start, for which the
-        // rule does not say whether the cancelled snapshot is solved
-        const size_t first = requests[r].first_window;
-        if (first == windows.size())
-            continue;
-        const size_t last = first + std::max(1, txlc::kSnapshotSamples / windows[first].samples) - 1;
-        if (last >= windows.size())
-            continue;
-        const int64_t end = valid_cycle(windows[last].last_slot);
-        if (next >= end - 2 && next <= end + kSnapshotSolveStart + 2)
-            throw std::runtime_error("testbench: request " + std::to_string(r + 1) + " at cycle " +
-                                     std::to_string(next) + " falls between the end of snapshot window " +
-                                     std::to_string(last) + " and its solve start, move it in the case list");
     }
 }
 

@@ -23,6 +23,15 @@ constexpr int64_t kSnapshotSolveStart = 106;
 constexpr int64_t kSolveOverhead = 19;
 constexpr int kSolveStepsText = 748;
 
+// Snapshot request rule, in cycles after in_valid of the last slot of a running snapshot's last window. A
+// request before the first keeps the snapshot's solve from starting, and one before the second cancels its
+// result (a request in the snap_done cycle comes after it).
+constexpr int64_t kSnapshotSolveCommit = kSnapshotSolveStart;
+constexpr int64_t kSnapshotDoneCommit = kSolveCycles;
+
+// A request this many cycles or more after the first in_valid of a tail window leaves the window its mark
+constexpr int64_t kTailMarkCommit = 1;
+
 // Program steps of the solve engine, the specification's count unless the run names the ROM's
 void set_solve_steps(int steps);
 int64_t solve_hold();
@@ -47,15 +56,19 @@ struct WindowResult {
 };
 
 struct SnapshotResult {
+    size_t request = 0;
     int request_slot = 0;
     int64_t request_cycle = 0;
     uint64_t first_window = 0;
     int windows = 0;
     int last_slot = 0;
+    int64_t end_cycle = 0;
     int64_t done_cycle = 0;
     txlc::WindowSums sums;
     txlc::Solution solution;
+    bool solves = false;
     int64_t solve_start = -1;
+    int64_t cancel_cycle = 0;
 };
 
 // A snapshot request at the model's slot, and its snap_start at the RTL, which may come later
@@ -72,10 +85,12 @@ struct Request {
     std::string position;
 };
 
+// Snapshots that come out, and those that a later request cancels before their snap_done
 struct Expected {
     std::vector<Request> requests;
     std::vector<WindowResult> windows;
     std::vector<SnapshotResult> snapshots;
+    std::vector<SnapshotResult> cancelled;
 };
 
 // Reference stale runs that make a lost reference, per sample
@@ -89,6 +104,9 @@ Expected run_model(const Case& test_case, const std::vector<Sample>& samples);
 
 // Windows of a snapshot's tail, whose solve the engine leaves to the snapshot
 int tail_windows(int window_log2);
+
+// Windows of a snapshot whose first window has this many samples
+int snapshot_windows(int window_samples);
 
 // Mark the windows that the solve rule solves, and check that it leaves every snapshot its start
 void predict_solves(const Case& test_case, Expected& expected);

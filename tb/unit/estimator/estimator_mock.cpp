@@ -3,6 +3,7 @@
 #include "estimator_expect.h"
 
 #include <algorithm>
+#include <limits>
 
 namespace estimator_tb {
 
@@ -75,22 +76,55 @@ void EstimatorMock::clear()
     snap_started_ = false;
     snap_busy = 0;
     requests_.clear();
-    plans_.clear();
+    plan_ = Plan();
+    tails_.clear();
     engine_start_ = -1000000;
+    snap_solve_ = -1;
 }
 
 void EstimatorMock::take_request(const Request& request)
 {
-    // Restart the snapshot and drop a result that is not out yet
+    // Restart the snapshot sums
     snap_pending_ = true;
     snap_started_ = false;
     snap_request_ = request.cycle;
     snap_first_ = request.first;
     snap_count_ = 0;
-    plans_.assign(1, {request.cycle, request.first, false, 0, 0});
     snap_samples_ = 0;
     snap_sums_ = txlc::WindowSums();
-    snapshots_.clear();
+}
+
+void EstimatorMock::plan_request(int64_t cycle)
+{
+    // Count a window in progress that the request names, as long as its last sample is still to come
+    const int window_slots = 1 << window_log2_;
+    const int window_samples = window_slots * (variant_ == txlc::Variant::A ? 1 : 2);
+    plan_ = {true, cycle, snap_first, false, 0, 0};
+    if (armed_ && window_slot_ == snap_first && cycle < window_start_ + 2 * (window_slots - 1)) {
+        plan_.started = true;
+        plan_.windows = std::max(1, txlc::kSnapshotSamples / window_samples);
+        plan_.seen = 1;
+    }
+}
+
+bool EstimatorMock::plan_window(int64_t cycle)
+{
+    // Mark a window of the planned snapshot's tail as it starts
+    if (!plan_.valid)
+        return false;
+    const int64_t open_end = std::numeric_limits<int64_t>::max();
+    bool miss = false;
+    if (!plan_.started)
+        plan_.started = first_member(plan_.request, plan_.first, cycle, open_end, in_slot, miss);
+    if (!plan_.started)
+        return false;
+    const int window_samples = (1 << window_log2_) * (variant_ == txlc::Variant::A ? 1 : 2);
+    if (plan_.windows == 0)
+        plan_.windows = std::max(1, txlc::kSnapshotSamples / window_samples);
+    if (plan_.seen >= plan_.windows)
+        return false;
+    ++plan_.seen;
+    return plan_.windows - plan_.seen < tail_windows(window_log2_);
 }
 
 void EstimatorMock::finish_window(int64_t valid_cycle, int64_t window_start, uint16_t window_slot)
@@ -99,21 +133,10 @@ void EstimatorMock::finish_window(int64_t valid_cycle, int64_t window_start, uin
     result.sums = estimator_.sums();
     result.solution = txlc::solve_window(result.sums, estimator_.window_samples());
 
-    // Leave the tail of every planned snapshot to the snapshot, and solve a window only on a free engine
-    bool tail = false;
+    // Leave the tail of the planned snapshot to the snapshot, and solve a window only on a free engine
     bool miss = false;
-    for (Plan& plan : plans_) {
-        if (!plan.started)
-            plan.started = first_member(plan.request, plan.first, window_start, valid_cycle, window_slot, miss);
-        if (!plan.started)
-            continue;
-        if (plan.windows == 0)
-            plan.windows = std::max(1, txlc::kSnapshotSamples / estimator_.window_samples());
-        if (plan.seen >= plan.windows)
-            continue;
-        ++plan.seen;
-        tail = tail || plan.windows - plan.seen < tail_windows(window_log2_);
-    }
+    const bool tail = tails_[window_start];
+    tails_.erase(window_start);
     const int64_t check = valid_cycle + kWindowSolveStart - 1;
     const bool held = check >= engine_start_ + 1 && check <= engine_start_ + solve_hold();
     result.solved = result.solution.valid && !tail && !held;
@@ -122,8 +145,9 @@ void EstimatorMock::finish_window(int64_t valid_cycle, int64_t window_start, uin
     detects_[valid_cycle + 2 * txlc::kDetectSlots] = result;
     solves_[valid_cycle + 2 * txlc::kSolveSlots] = result;
 
-    // Snapshots take whole windows from their first, and a miss of that window is reported
-    if (!snap_pending_)
+    // Snapshots take whole windows from their first, and a miss of that window is reported. A request that
+    // has come but is not taken yet cancels the snapshot.
+    if (!snap_pending_ || !requests_.empty())
         return;
     if (!snap_started_) {
         snap_started_ = first_member(snap_request_, snap_first_, window_start, valid_cycle, window_slot, miss);
@@ -137,8 +161,10 @@ void EstimatorMock::finish_window(int64_t valid_cycle, int64_t window_start, uin
     Result snapshot;
     snapshot.sums = snap_sums_;
     snapshot.solution = txlc::solve_window(snap_sums_, snap_samples_);
-    if (snapshot.solution.valid)
-        engine_start_ = valid_cycle + kSnapshotSolveStart;
+    if (snapshot.solution.valid) {
+        snap_solve_ = valid_cycle + kSnapshotSolveStart;
+        snap_commit_ = valid_cycle + kSnapshotSolveCommit;
+    }
     snapshots_[valid_cycle + 2 * txlc::kSolveSlots] = snapshot;
     snap_pending_ = false;
 }
@@ -160,6 +186,20 @@ void EstimatorMock::edge()
         return;
     }
 
+    // Start the snapshot solve once no request can stop it, and let a request stop it before that and cancel
+    // every result not out yet
+    if (snap_solve_ >= 0 && cycle >= snap_commit_) {
+        engine_start_ = snap_solve_;
+        snap_solve_ = -1;
+    }
+    if (snap_start) {
+        snap_solve_ = -1;
+        snapshots_.clear();
+        plan_request(cycle);
+        requests_.push_back({cycle + 10, cycle, snap_first});
+        snap_busy = 1;
+    }
+
     // Hold each sample until its canceller output arrives
     if (in_valid) {
         const int window_slots = 1 << window_log2_;
@@ -167,6 +207,7 @@ void EstimatorMock::edge()
             armed_ = true;
             window_start_ = cycle;
             window_slot_ = in_slot;
+            tails_[cycle] = plan_window(cycle);
         }
         Held held;
         held.feed = armed_;
@@ -207,12 +248,6 @@ void EstimatorMock::edge()
                 finish_window(cycle - 10, held.window_start, held.window_slot);
         }
         held_.erase(arrived);
-    }
-
-    // Snapshot request, which also restarts one in progress
-    if (snap_start) {
-        requests_.push_back({cycle + 10, cycle, snap_first});
-        snap_busy = 1;
     }
 
     // Results of the next cycle

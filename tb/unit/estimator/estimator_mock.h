@@ -100,6 +100,7 @@ private:
 
     // Windows of a snapshot as its request planned them
     struct Plan {
+        bool valid = false;
         int64_t request = 0;
         uint16_t first = 0;
         bool started = false;
@@ -111,6 +112,8 @@ private:
     void clear();
     void finish_window(int64_t valid_cycle, int64_t window_start, uint16_t window_slot);
     void take_request(const Request& request);
+    void plan_request(int64_t cycle);
+    bool plan_window(int64_t cycle);
 
     txlc::Variant variant_;
     txlc::Estimator estimator_;
@@ -133,8 +136,11 @@ private:
     int snap_count_ = 0;
     txlc::WindowSums snap_sums_;
     int snap_samples_ = 0;
-    std::vector<Plan> plans_;
+    Plan plan_;
+    std::map<int64_t, bool> tails_;
     int64_t engine_start_ = -1000000;
+    int64_t snap_solve_ = -1;
+    int64_t snap_commit_ = -1;
 
     std::array<uint64_t, 128> words_{};
     uint64_t read_stage_ = 0;

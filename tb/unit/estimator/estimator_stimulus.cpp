@@ -77,6 +77,8 @@ void set_field(Case& test_case, const std::string& key, const std::string& value
         test_case.snapshot_at = parse_list(value);
     else if (key == "late")
         test_case.snapshot_late = parse_list(value);
+    else if (key == "follow")
+        test_case.snapshot_follow = parse_list(value);
     else
         throw std::runtime_error("unknown case field " + key);
 }
@@ -186,6 +188,8 @@ std::vector<Case> read_cases(const std::string& path)
         for (int late : test_case.snapshot_late)
             if (late < 0)
                 throw std::runtime_error(path + ":" + std::to_string(number) + ": late must not be negative");
+        if (!test_case.snapshot_follow.empty() && test_case.snapshot_at.empty())
+            throw std::runtime_error(path + ":" + std::to_string(number) + ": follow needs a snapshot before it");
         cases.push_back(test_case);
     }
     return cases;

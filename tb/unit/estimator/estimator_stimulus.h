@@ -48,6 +48,9 @@ struct Case {
     // Snapshot requests at these slots, and the cycles by which each reaches the RTL after the model
     std::vector<int> snapshot_at;
     std::vector<int> snapshot_late;
+
+    // Requests after those, each at a cycle relative to the last in_valid of the snapshot before it
+    std::vector<int> snapshot_follow;
 };
 
 // One full-rate sample as the estimator sees it

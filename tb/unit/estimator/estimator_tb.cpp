@@ -77,6 +77,10 @@ const Plant kPlants[] = {
     {"window-skipped", "sol_solved", 0},
     {"snapshot-sum", "r_odd3_q", 0},
     {"snapshot-weight", "snap_w_i0", 0},
+    {"snapshot-let-out", "snap_done", 0},
+    {"snapshot-dropped", "snap_done", 0},
+    {"cancel-engine-free", "sol_solved", 65},
+    {"cancel-engine-held", "sol_solved", 256},
 };
 
 const Plant* find_plant(const std::string& name)
@@ -179,6 +183,8 @@ private:
                  int64_t cycle);
     void fail(const std::string& text, const std::string& field = "testbench");
     bool reset_in(int64_t cycle) const;
+    int shown_snapshot(int64_t cycle) const;
+    bool planted(const char* name) const;
     int late_requests() const;
     int window_code(int64_t cycle) const;
 
@@ -195,6 +201,7 @@ private:
     std::map<int64_t, size_t> det_at_;
     std::map<int64_t, size_t> sol_at_;
     std::map<int64_t, size_t> snap_at_;
+    std::map<int64_t, size_t> cancelled_at_;
     std::map<int64_t, size_t> snap_request_at_;
     std::map<size_t, int64_t> det_expected_cycle_;
     std::map<size_t, int64_t> sol_expected_cycle_;
@@ -204,6 +211,7 @@ private:
     std::deque<Read> pending_reads_;
     int reads_checked_ = 0;
     int reads_dropped_ = 0;
+    int rereads_ = 0;
 
     int checks_ = 0;
     int mismatches_ = 0;
@@ -236,6 +244,9 @@ void Bench::index_events()
     for (size_t s = 0; s < expected_.snapshots.size(); ++s)
         if (expected_.snapshots[s].done_cycle < end_cycle_)
             snap_at_[expected_.snapshots[s].done_cycle] = s;
+    for (size_t s = 0; s < expected_.cancelled.size(); ++s)
+        if (expected_.cancelled[s].done_cycle < end_cycle_)
+            cancelled_at_[expected_.cancelled[s].done_cycle] = s;
     for (size_t r = 0; r < expected_.requests.size(); ++r)
         snap_request_at_[expected_.requests[r].cycle] = r;
 }
@@ -269,6 +280,32 @@ void Bench::plant_fault()
         if (index >= expected_.windows.size() || !expected_.windows[index].sol_due ||
             !expected_.windows[index].solved)
             throw std::runtime_error("planted fault needs solved window " + std::to_string(index));
+    } else if (name == "cancel-engine-free" || name == "cancel-engine-held") {
+        // A window next to the solve slot of a cancelled snapshot, shown by the DUT with the other outcome
+        if (index >= expected_.windows.size() || !expected_.windows[index].sol_due)
+            throw std::runtime_error("planted fault needs window " + std::to_string(index));
+        const WindowResult& window = expected_.windows[index];
+        const int64_t check = valid_cycle(window.last_slot) + kWindowSolveStart - 1;
+        bool next_to = false;
+        for (const SnapshotResult& snapshot : expected_.cancelled) {
+            const int64_t start = snapshot.end_cycle + kSnapshotSolveStart;
+            const bool ran = name == "cancel-engine-free" ? snapshot.solve_start >= 0
+                                                          : snapshot.solution.valid && snapshot.solve_start < 0;
+            next_to = next_to || (ran && check >= start + 1 && check <= start + solve_hold());
+        }
+        const bool solved = name == "cancel-engine-held";
+        if (!next_to || window.solved != solved || !window.solution.valid || window.tail)
+            throw std::runtime_error("planted fault needs a window that a cancelled snapshot's solve decides, not " +
+                                     std::to_string(index));
+    } else if (name == "snapshot-let-out") {
+        // A cancelled result that the DUT lets out
+        if (index >= expected_.cancelled.size() || !cancelled_at_.count(expected_.cancelled[index].done_cycle) ||
+            expected_.cancelled[index].cancel_cycle >= expected_.cancelled[index].done_cycle)
+            throw std::runtime_error("planted fault needs cancelled snapshot " + std::to_string(index));
+    } else if (name == "snapshot-dropped") {
+        // A result that the DUT drops
+        if (index >= expected_.snapshots.size() || !snap_at_.count(expected_.snapshots[index].done_cycle))
+            throw std::runtime_error("planted fault needs snapshot " + std::to_string(index));
     } else if (name == "detect-early" || name == "solve-early") {
         std::map<int64_t, size_t>& events = name == "detect-early" ? det_at_ : sol_at_;
         std::map<size_t, int64_t>& cycles = name == "detect-early" ? det_expected_cycle_ : sol_expected_cycle_;
@@ -289,6 +326,11 @@ void Bench::plant_fault()
     std::printf("planted fault %s: %s of result %d\n", plant_->name, plant_->field, plant_->result);
 }
 
+bool Bench::planted(const char* name) const
+{
+    return plant_ && !baseline_ && std::string(plant_->name) == name;
+}
+
 int Bench::late_requests() const
 {
     int count = 0;
@@ -305,6 +347,25 @@ bool Bench::reset_in(int64_t cycle) const
         if (cycle >= valid_cycle(start) && cycle < valid_cycle(start + case_.reset_slots))
             return true;
     return false;
+}
+
+int Bench::shown_snapshot(int64_t cycle) const
+{
+    // The snapshot whose words the port shows from its snap_done until the next, or -1 near a change or a reset
+    int shown = -1;
+    int64_t done = 0;
+    for (const auto& [at, index] : snap_at_) {
+        if (at > cycle && at <= cycle + kReadLatency + 1)
+            return -1;
+        if (at <= cycle) {
+            shown = int(index);
+            done = at;
+        }
+    }
+    for (int start : case_.reset_at)
+        if (valid_cycle(start) >= done && valid_cycle(start) <= cycle + kReadLatency)
+            return -1;
+    return shown;
 }
 
 int Bench::window_code(int64_t cycle) const
@@ -425,7 +486,16 @@ void Bench::schedule_reads(int64_t cycle)
     // Window words first, because they change sooner
     std::deque<ReadJob>& queue = !window_reads_.empty() ? window_reads_ : snapshot_reads_;
     if (queue.empty()) {
-        dut_->rd_addr = uint32_t(cycle) & 0x7F;
+        // Read the shown snapshot again while the port is free, so that a cancelled one that changes it is seen
+        const int shown = shown_snapshot(cycle);
+        if (shown < 0) {
+            dut_->rd_addr = uint32_t(cycle) & 0x7F;
+            return;
+        }
+        const int word = rereads_++ % kSumWords;
+        dut_->rd_addr = uint32_t(64 + word);
+        pending_reads_.push_back({cycle + kReadLatency, "snapshot " + std::to_string(shown), word_name(word),
+                                  sum_word(expected_.snapshots[size_t(shown)].sums, word)});
         return;
     }
     ReadJob& job = queue.front();
@@ -500,9 +570,10 @@ void Bench::check_solve(const WindowResult& window, int64_t cycle)
     const std::string result = "window " + std::to_string(window.index);
 
     // A skipped window shows no solve, and the weights of an unsolved window are not defined
-    const bool skip = plant_ && !baseline_ && std::string(plant_->name) == "window-skipped" &&
-                      window.index == uint64_t(plant_->result);
-    compare(result, "sol_solved", window.solved, skip ? 0 : dut.sol_solved, cycle);
+    const bool planted_here = window.index == uint64_t(plant_ ? plant_->result : -1);
+    const bool skip = planted_here && (planted("window-skipped") || planted("cancel-engine-held"));
+    const bool extra = planted_here && planted("cancel-engine-free");
+    compare(result, "sol_solved", window.solved, skip ? 0 : extra ? 1 : dut.sol_solved, cycle);
     ++solves_;
     if (!window.solved)
         return;
@@ -619,14 +690,23 @@ void Bench::monitor(int64_t cycle)
         compare("cycle " + std::to_string(cycle), "sol_valid", 0, 1, cycle);
     }
 
-    // Snapshot results and the busy flag
+    // Snapshot results and the busy flag, a cancelled one named by its place in the cancelled list
     const auto snap = snap_at_.find(cycle);
+    const auto cancelled = cancelled_at_.find(cycle);
+    uint8_t done = dut.snap_done;
+    if (snap != snap_at_.end() && planted("snapshot-dropped") && snap->second == size_t(plant_->result))
+        done = 0;
+    if (cancelled != cancelled_at_.end() && planted("snapshot-let-out") &&
+        cancelled->second == size_t(plant_->result))
+        done = 1;
     if (snap != snap_at_.end()) {
-        compare("snapshot " + std::to_string(snap->second), "snap_done", 1, dut.snap_done, cycle);
-        if (dut.snap_done)
+        compare("snapshot " + std::to_string(snap->second), "snap_done", 1, done, cycle);
+        if (done)
             check_snapshot(snap->second, cycle);
-    } else if (dut.snap_done) {
-        compare("cycle " + std::to_string(cycle), "snap_done", 0, 1, cycle);
+    } else if (done) {
+        const std::string result = cancelled != cancelled_at_.end() ? "cancelled " + std::to_string(cancelled->second)
+                                                                    : "cycle " + std::to_string(cycle);
+        compare(result, "snap_done", 0, 1, cycle);
     }
     const int busy = busy_expected(cycle);
     if (busy >= 0)
@@ -696,8 +776,9 @@ int Bench::run()
                 "(%d dropped by resets), %d comparisons, %d mismatches\n",
                 case_.name.c_str(), detects_, solves_, solved_, snapshots_, reads_checked_, reads_dropped_, checks_,
                 mismatches_);
-    std::printf("case %s: %d sum words of the last results fall after the end and are not read\n",
-                case_.name.c_str(), unread);
+    std::printf("case %s: %d sum words of the last results fall after the end and are not read, %d words of "
+                "the shown snapshot read again\n",
+                case_.name.c_str(), unread, rereads_);
     std::printf("case %s: %d late snapshot requests, %d schedule misses, %d $error reports (%d of them expected)\n",
                 case_.name.c_str(), late_requests(), misses, errors_seen_, errors_expected_);
     if (mismatches_ > 0) {

@@ -144,7 +144,6 @@ built complete. `make synth VARIANT=A` builds the complete A.
 | Digital stage share of 20 dB in every 0.25 ms interval | missed in four branches (power A branch 0 19.44 dB, power B 17.29 dB, long A 17.14 and 16.85 dB) while the total stays above 45 dB; the canceller's own floor in strong uplink and the drift outside a narrowed band limit it (`runs/model/power.md`) |
 | Slow divergence (second review, good pointer follows the walk) | not met in A after three attempts: restored residual 28.12 dB against 29.00 dB (best 28.42 dB against 28.46 dB on earlier sources), because the leakage drifts during the walk and the first walk step lies inside the good margin (`runs/model/fault-d.md`) |
 | Tap controller unit testbench | actions are matched in order within 48 slots of their call (the RTL issues updates up to 37 slots after it), so a load that lands one multiframe late is found only at the top level; no case fires the rule for a branch held at the reach, so its bypass command in slot a + 48 is not exercised by any test; the load that a step sends before a trigger of its own slot is exercised for the baseline close of the measurement only (`lostref-close-64` and, at the pins, `closed_loop_trigger_load`), not for a refinement, the close of a canceller snapshot or a re-measure that keeps the baseline |
-| Estimator snapshot restarts | two faults found by the estimator's unit testbench, present before `snap_first`, are not fixed: a `snap_start` about 35 to 59 cycles after the last sample of a running snapshot's last window cuts that window's totals stream, so the next snapshot's weights are wrong (its `rho`, total and spectrum are right); and a `snap_start` up to about 13 cycles before an earlier snapshot's `snap_done` lets the cancelled result out. The testbench stops on such requests instead of predicting them (`tb/unit/estimator/README.rst`) |
 | Fixed shell regions and boundary registers | the SDRAM core, the phase sampler and the two receive links have regions (specification, Floorplan); the transmit link, the elastic buffers, the register bus and the DAC masters do not, the branches are not held to their halves of the die, and no boundary register has a fixed placement |
 | Routability of A | A seed 2 did not finish routing with the receive regions (25,967 arcs left after 4,325 s) nor without them; the heap placer still leaves rows 60 to 94 empty outside the receive regions (`runs/pnr/13_reset_copies_receive_regions.md`) |
 | SYSREF pin budget | open: the assumed window (setup 3 ns, hold 1 ns against `ref_clk`) leaves the `dp_clk` edge −1.76 to +1.62 ns at the I/O register, and the routed parts already place it at +1.18 to +1.23 ns before ECLKSYNCB, CLKDIVF, DCCA, the global spine and the PLL's phase offset, for which nextpnr and the Trellis timing data have no figure (at most 0.39 ns would fit). `link_sysref` samples every `dp_clk` edge, so the board's SYSREF timing decides the load edge (Clock and reset plan, SYSREF budget; `runs/pnr/11_phase_sample_sysref.md`) |

@@ -10,10 +10,99 @@ only. Tools were Yosys 0.69+post and nextpnr-0.11.1. Runs 1 to 9 were made on an
 based on 1582d74, runs 10 to 16 on uncommitted trees based on ebd4e59 to 2b200bc. Logs stay in
 `estimator/ooc/` of the build directory that ran them.
 
+## Runs 17 to 24
+
+Runs 17 to 24 were made with `make estimator-ooc ESTIMATOR_OOC_JOBS=9`, all nine runs side by side,
+with Yosys 0.69+post and nextpnr-0.11.1, on an uncommitted tree based on 696fa6e. That tree also
+changes how a `snap_start` cancels an earlier snapshot (estimator section of the specification, RTL
+structure, Snapshots). The "before" figures are those of 696fa6e, which come back unchanged on a rerun.
+Run 24 is on the final tree.
+
+| Build | Seed | 696fa6e | Run 17 | Run 18 | Run 19 | Run 20 | Run 21 | Run 22 | Run 23 | Run 24 | Figure to reach |
+| --- | --- | --- | --- | --- | --- | --- | --- | --- | --- | --- | --- |
+| A | 1 | 130.86 | 134.39 | 153.92 | 140.53 | 151.52 | 160.95 | 155.09 | 148.68 | 155.09 | 139.68 |
+| A | 2 | 133.87 | 132.94 | 135.98 | 144.84 | 155.57 | 155.50 | 163.29 | 151.40 | 163.29 | 140.59 |
+| A | 3 | 144.97 | 138.54 | 150.35 | 144.86 | 153.89 | 159.08 | 148.54 | 141.22 | 148.54 | 145.50 |
+| B, half 0 | 1 | 142.33 | 158.76 | 157.13 | 158.81 | 132.93 | 160.93 | 146.35 | 139.74 | 146.35 | 153.37 |
+| B, half 0 | 2 | 155.16 | 155.21 | 153.82 | 148.77 | 144.11 | 159.69 | 140.63 | 139.55 | 140.63 | 144.78 |
+| B, half 0 | 3 | 136.39 | 136.20 | 155.74 | 137.27 | 143.84 | 161.92 | 139.88 | 148.46 | 139.88 | 140.90 |
+| B, half 1 | 1 | 185.36 | 171.82 | 171.82 | 171.82 | 171.82 | 171.82 | 171.82 | 171.82 | 171.82 | above 164 |
+| B, half 1 | 2 | 191.39 | 188.04 | 188.04 | 188.04 | 188.04 | 188.04 | 188.04 | 188.04 | 188.04 | above 164 |
+| B, half 1 | 3 | 190.37 | 191.35 | 191.35 | 191.35 | 191.35 | 191.35 | 191.35 | 191.35 | 191.35 | above 164 |
+
+All figures are in MHz. Run 24 meets the figure of every seed of A, but not of half 0 of B, whose
+three seeds miss by 1.0 to 7.0 MHz; half 1 stays above 164 MHz. No run of A or half 0 meets the target
+of 163.84 MHz. Run 21 met every figure, but its tree had the queue-head fault described below, so it
+does not count. Run 24 packs A into 20,479 LUT sites and 22,298 flip-flops, half 0 of B into 20,866
+and 22,767, and half 1 into 3,655 and 7,921, with 42, 42 and 24 `MULT18X18D` and 15, 15 and 0 EBRs.
+Hold shows no violation in any run. Half 1 holds none of the changed logic apart from an unused slot
+output of the window count, yet it packs into 3,655 LUT sites against 3,658 on 696fa6e and gives other
+figures. Its netlist is the same in runs 17 to 24.
+
+On 696fa6e five of the six runs of A and half 0 ended on the snapshot start. The subtraction
+`window_slot - first_slot` and the compare `open_slot == first_slot` fed the enables of the whole
+open-snapshot state in the cycle in which they were formed. Both are now registered a cycle ahead
+from the values that the slots take in the next cycle (the window's first slot comes from the window
+count a cycle before `window_start`), and the tail test takes the window position and `DET_WINDOW`
+from registers of its own (run 17). Run 17 then ended in the `rho` divider in A and in the solve's
+weight write in B, for example:
+
+```
+a_s2  132.94 MHz  rho_divider.busy -> phase decode (routing 3.34 ns) -> finishing -> digits….CE
+a_s1  134.39 MHz  rho_divider.choice0 (routing 3.35 ns) -> digit -> (2.13 ns) -> diff0…
+b0_s3 136.20 MHz  engine.weight_valid -> weight_index decode (2.38 ns) -> weights….CE (3.54 ns)
+```
+
+The fixes followed the paths one by one, and the estimator unit testbench passed after each change.
+Run 18 decodes the divider's phases a cycle ahead into one flag per phase, gives the low segment's pick
+a complemented copy of the choice so that each copy drives half of the loads, and decodes each weight's
+write into the solve a cycle ahead. Run 19 picks the reciprocal a stage later from a registered index,
+which also sees a quotient written in stage 0, so the bypass from the reciprocal divider is gone, and
+decodes the enables of the window and snapshot weight copies a cycle ahead. Run 20 compares the head
+of the solve-slot queue with the next cycle's count, a cycle earlier (run 19, a_s1 at 140.53 MHz:
+`cycle_count` through the compare into `head_last`), and shifted the reciprocal divider's digits in
+from a register of their own (run 19, b0_s3 at 137.27 MHz, the signs through the digit decode into
+`bits` 2.95 ns away). The digit register was then placed as far away as the shift register had been
+(b0_s1 at 132.93 MHz), so it was taken out again in run 21. Run 21 lets the `rho`, `total` and
+`spectrum` dividers follow their operands while idle, so that `start` enables none of their wide
+registers (run 20, b0_s3 at 143.84 MHz: `energy.done` with 3.41 ns of routing into the enables).
+
+After run 21 the four-state smoke test (`make estimator-smoke`) failed in all four cases with no
+`sol_valid` at all. The early compare of run 20 runs one cycle behind the head register, so when an
+entry reaches an empty queue it first compares the power-up value of the head, which is unknown in
+Icarus and could give a solve slot in a wrong cycle on the device. The hit now counts only once the
+queue has held an entry for two cycles (run 22). Run 23 gave the digit of the `rho`, `total` and
+`spectrum` dividers a register of its own (run 22, b0_s2 at 140.63 MHz: the `total` divider's phase-0
+pick built from the digit decode). It moved the worst paths elsewhere and left three misses as well,
+so it was taken out again, and run 24 is on the tree of run 22.
+
+The worst paths of run 24:
+
+```
+a_s1  155.09 MHz  correlator[4].acc_q carry (routing 4.61 ns) -> high half carry chain -> high_ring
+a_s2  163.29 MHz  rho_divider top segment -> sign -> next_choice -> choice0_n
+a_s3  148.54 MHz  rho_divider top segment (routing 1.28 and 1.13 ns) -> sign -> next_choice -> choice0_n
+b0_s1 146.35 MHz  engine.divider.remainder -> 50-bit subtraction -> sign (routing 2.81 ns) -> digit -> bits
+b0_s2 140.63 MHz  total_divider.choice (routing 2.72 ns) -> digit decode (3.00 ns) -> phase-0 pick -> trial0
+b0_s3 139.88 MHz  engine.divider.remainder -> 50-bit subtraction -> sign (routing 2.90 ns) -> digit -> bits
+b1_s1 171.82 MHz  correlator[4].m2_b (routing 2.79 ns) -> MULT18X18D B input
+```
+
+Not fixed: the carry register between the two halves of a correlator accumulator is placed next to
+the low half while the high half lands 50 to 70 columns away. Another carry register would add a cycle
+to the window schedule, which every later step of the unit and the testbench count on. The reciprocal
+divider's remainder loop is a 50-bit subtraction and a pick in one cycle by design, and its digit
+decode into `bits`, which the placer keeps beside the quotient and the engine's reciprocal registers,
+stays a long route on some seeds. A later reciprocal would need another gap in the program generator.
+The `rho` and `spectrum` dividers' top segment, sign decode and choice, the B peer buffer read in
+front of the drain pick and the solve's result lookup (`due_hit`) also reach 139 to 149 MHz on some
+seeds. Each run ends on a different one of these paths, and a change to one moves the others by up to
+20 MHz, so half 0 of B misses its figures on the final tree. The target of 163.84 MHz is not met.
+
 ## Result
 
 The unit does not meet 164 MHz in A or in half 0 of B. Half 1 of B meets it on every seed. The
-table below is run 16, the last one, with the one-product solve engine. COMB counts the LUT sites
+table below is run 16, the last run before runs 17 to 24, with the one-product solve engine. COMB counts the LUT sites
 after packing, carry cells included.
 
 | Build | Seed 1 (MHz) | Seed 2 (MHz) | Seed 3 (MHz) | COMB | FF | MULT18X18D | EBR | Hold |
