@@ -732,15 +732,14 @@ the solve engine with its queue, the read port and both variants are built.
 They match the model in the smoke test (``make estimator-smoke``, four cases
 in A and B at ``DET_WINDOW`` 6, 8 and 9), which does not check the weights.
 The unit testbench (``make estimator-test``) predicts the solved windows by
-the rules of Solve and passes all 31 cases, so every solved window and every
+the rules of Solve and passes all 41 cases, so every solved window and every
 snapshot matches the model bit for bit and the others show ``sol_solved``
-low. Six of them send ``snap_start`` late, into the first window up to the
-cycle before its last sample and, in two of them, after it, where the schedule
-miss must be reported. All nine planted faults of ``make estimator-test-break``
-and its two faults in RTL copies are caught. The restart rule of Snapshots is
-not covered by these cases, because the testbench stops on a request between
-a snapshot's last window and its solve start, near a snapshot result or inside
-a tail window.
+low. Sixteen of them place ``snap_start`` late or in chosen cycles: into the
+first window up to the cycle before its last sample, after it, where the
+schedule miss must be reported, and around an earlier snapshot's last window,
+tail windows, solve start and ``snap_done``, where the restart rule of
+Snapshots gives the outcome. All 13 planted faults of ``make
+estimator-test-break`` and its four faults in RTL copies are caught.
 
 Out of context (``make estimator-ooc``) the unit does not meet its timing
 target. A reaches 139.68 to 145.50 MHz and half 0 of B 140.90 to 153.37 MHz

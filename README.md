@@ -67,7 +67,7 @@ place-and-route figures from the `ADAPT=0` netlists of commit `e66961a` (A
 `330a06d46905`, B `fd454971a4c3`, the same netlists at `8f9b28c` and at
 `8da6d00`, `runs/pnr/14_snapshot_tags_same_netlists.md`) with the floorplan of
 `5a5d42c`, and the closed-loop model figures from model sources
-`a5c9abf901e8be96`; the model sources in the tree (`a353adff833241b3`, the hash
+`a5c9abf901e8be96`; the model sources in the tree (`8d3303bf2b336099`, the hash
 that `make model-runs` prints) give the same summary and check lines
 (`runs/model/README.md`).
 
@@ -98,7 +98,7 @@ built complete. `make synth VARIANT=A` builds the complete A.
 | Analog tap controller RTL matches the model | every action (codes, limit, good codes, restores, canceller loads, readback, snapshot starts with the first window that `snap_first` names) and the status in 38 short and 39 full unit cases in A and B (cold start, a load change in tracking, lost reference both ways, divergence, digital divergence, limit lowered and raised, datapath reset with an access in the first cycle after it, dither 0, 64 and 1024-slot windows, a lost reference in the measurement, the ramp and tracking before convergence at 128 and at 64-slot windows, with the re-measure's snapshot restarted after its first window began, a lost reference judged at the act slot of the baseline snapshot's close, the controller held in reset during the measurement); every trigger's bypass command exactly in slot d + 6 of its detect, and the load of a step acting in that slot exactly in its act slot; the status reads 0 in reset; convergence only after the convergence rule; `schedule_miss` never rises; 15 planted faults caught | `make tap-controller-test`, `tb/unit/tap_controller/README.md` |
 | Solve engine kernels match the model | 2,000 random kernel sequences, 95,994 results, with every kernel's cycle count checked | `make tap-engine-test-full`, `runs/ooc/tap_engine/README.md` |
 | Supervisor rules match the model | 30,200 windows per variant at and around every threshold, the divergence decision also against the rule in 64-bit arithmetic, decision 8 cycles after `det_valid`, 7 planted faults caught and one listed as equivalent | `make tap-supervisor-test` |
-| Leakage estimator matches the model | every solved window and every snapshot bit for bit in 31 of 31 cases, among them snapshot starts that reach the RTL 1 slot to a window late with `snap_first` naming the model's first window, at 64, 256 and 1024-slot windows, and starts after that window's last sample, each reported as a schedule miss; which windows are solved follows the specification's queue rule; every snapshot solved in time at every window size; 9 planted faults and 2 RTL faults caught | `make estimator-test` |
+| Leakage estimator matches the model | every solved window and every snapshot bit for bit in 41 of 41 cases, among them snapshot starts that reach the RTL 1 slot to a window late with `snap_first` naming the model's first window, at 64, 256 and 1024-slot windows, starts after that window's last sample, each reported as a schedule miss, and starts in chosen cycles around an earlier snapshot's last window, tail windows, solve start and `snap_done`, whose outcome the restart rule gives (cancelled before `snap_done`, solve left out before its start); 10 of these cases failed on the RTL before the fix (next weights wrong after a start 35 to 59 cycles after the last window, cancelled result let out by a start up to 13 cycles before `snap_done`, engine held, tail mark lost); which windows are solved follows the specification's queue rule; every snapshot solved in time at every window size; 13 planted faults and 4 RTL faults caught | `make estimator-test`, `tb/unit/estimator/README.rst` |
 | RTL matches the bit-exact model sample for sample | aligner and canceller vectors, including coefficient reloads while active, A and B; every output sample of the top-level short runs | `make dsp-test`, `make tb-top-short` |
 | Pin-to-pin latency under 1 µs, the same after every reset and relock | 51.25 cycles less the ASIC launch time (417 ns), unchanged through drops, resets and relocks | `doc/spec/latency.rst`, `tb-top-short` |
 | A stopped link never replays old samples | invalid latch through a 16-multiframe epoch wrap | `make link-test`, `tag_wrap` |

@@ -12,11 +12,14 @@ tree without a commit. The sources `7d8c60af07ada881` apply a canceller command 
 after its step (a bypass from slot s + 2, a load from slot 512j + 1) and give every run the
 same summary and check lines. Only the progress lines of coldseq_B, fault-a_B_nofix,
 limits_B, power_B and taperr_B move, by 0.1 dB of total, and no record quotes them. The
-sources in the tree, `a353adff833241b3`, bypass the canceller at a trigger from slot d + 8 of
+sources `a353adff833241b3` bypass the canceller at a trigger from slot d + 8 of
 a detect decision (a + 50 of a held pair) instead of at once. Every log of `make model-runs`
 equals that of `7d8c60af07ada881`, and only the `total_db` column of the CSV moves, in the
 intervals with a trigger of six runs (compare-power-total_A, fault-a_A_nofix, fault-a_B_nofix,
-fault-d_A, fault-d_A_nofix, fault-d_B), by at most 0.17 dB. On these sources every run gives the same log as on sources
+fault-d_A, fault-d_A_nofix, fault-d_B), by at most 0.17 dB. The sources in the tree,
+`8d3303bf2b336099`, keep the canceller load that a step sends at the start of a detect slot when
+that detect raises a trigger (Supervisor rules). Every log and CSV of `make model-runs` equals that
+of `a353adff833241b3`, and no log has the note of such a load. On these sources every run gives the same log as on sources
 `14149a5d5d19886d` except compare-power-total_A (restores during the cold start, below), and
 `14149a5d5d19886d` differ from `ce238636c26e7bed`, which the records name, only in the
 bit-exact model's vector test and vector writer. The records therefore keep their figures of

@@ -98,13 +98,6 @@ snapshot is complete, and makes the reference stale from 8 slots into that
 later window on. The generator fails unless the loop then records an early
 pre-canceller load at a lost reference.
 
-The case first failed in A and B after the early load. The sequencer started a
-step due in its detect's own slot in the cycle of `det_valid`, one edge before
-`detect_open` was set, so the trigger did not stop the baseline close. The close
-sent its good codes 18 slots after the detect and held the restore request back
-(`good transfer at slot 5265, expected at slot 11647` in A). The sequencer now
-also holds a step in every cycle in which `det_valid` comes while it judges.
-
 The `det_valid` in the first cycle after the reset belongs to a window that
 ended before the reset. The generator makes that call and its window step
 itself, right after the loop's own reset and settings calls, so the model
