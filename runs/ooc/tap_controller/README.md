@@ -72,6 +72,7 @@ ERROR: Max frequency for clock 'dp_clk': 75.27 MHz (FAIL at 163.85 MHz)
 | 9 | reach of a requested limit, lowered baseline and engine-free base registered | `tap_sequencer` | 77.71, seed 2 not run | 13675 | 5347 | 0 |
 | 10 | comparisons with the margin products registered | `tap_sequencer` | 78.11 and 78.29 | 13636 | 5384 | 0 |
 | 11 | restore before tracking leads to a new cold start, status reset with the controller, schedule miss against the pair's ready slot | `tap_sequencer` | 77.59 and 77.75 | 13843 | 5418 | not noted |
+| 12 | `snap_first`, the trigger's own command slot, a step held for a `det_valid` of its own cycle (sources of `3658b7b`) | `tap_sequencer` | 77.60 and 79.05 | 14637 | 5531 | 0 |
 | 1 | first build with the engine, sequencer of run 2 | wrapper | 53.78 and 54.19 | 26339 | not kept | 4 |
 | 2 | sequencer of run 3 | wrapper | 57.35, seed 2 stopped | 26495 | not kept | 4 |
 | 3 | sequencer of run 4 | wrapper | 59.01 and 57.02 | 28781 | 12179 | 4 |
