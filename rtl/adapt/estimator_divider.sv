@@ -33,8 +33,7 @@ module estimator_divider #(
   logic [31:0]     bits;
   logic [29:0]     digits;
   logic            saturate;
-  logic [3:0]      choice0, choice1, choice2;
-  logic [3:0]      choice0_n;
+  logic [2:0]      low_fits, low_signs, mid_signs, top_signs;
   logic            check0, check1, check2;
   logic            run0, run1, run2;
   logic            shift0;
@@ -50,18 +49,18 @@ module estimator_divider #(
   logic [2:0][W1-1:0] diff1;
   logic [2:0][W2-1:0] diff2;
 
-  // Pick a segment of the chosen candidate: the trial kept, or D, 2D or 3D subtracted
-  function automatic logic [WM-1:0] pick(logic [3:0] one_hot, logic [WM-1:0] keep, logic [WM-1:0] one,
+  // Pick a segment of the chosen candidate: the trial kept, or D, 2D or 3D subtracted. The three signs
+  // are ordered, so two levels of two-way selects do.
+  function automatic logic [WM-1:0] pick(logic [2:0] fits, logic [WM-1:0] keep, logic [WM-1:0] one,
                                          logic [WM-1:0] two, logic [WM-1:0] three);
-    return ({WM{one_hot[0]}} & keep) | ({WM{one_hot[1]}} & one) | ({WM{one_hot[2]}} & two) |
-           ({WM{one_hot[3]}} & three);
+    return fits[1] ? (fits[2] ? three : two) : (fits[0] ? one : keep);
   endfunction
 
   logic [W1-1:0] chosen1, next1, kept1;
   logic [W2-1:0] chosen2, next2, kept2;
 
-  assign chosen1 = pick(choice1, trial1, diff1[0], diff1[1], diff1[2]);
-  assign chosen2 = W2'(pick(choice2, WM'(trial2), WM'(diff2[0]), WM'(diff2[1]), WM'(diff2[2])));
+  assign chosen1 = pick(~mid_signs, trial1, diff1[0], diff1[1], diff1[2]);
+  assign chosen2 = W2'(pick(~top_signs, WM'(trial2), WM'(diff2[0]), WM'(diff2[1]), WM'(diff2[2])));
 
   // Form the low segment's next trial and its three differences for all four candidates in phase 1,
   // while the candidates and the dividend bits stand still, so that phase 0 only picks one of them
@@ -72,19 +71,16 @@ module estimator_divider #(
 
   assign candidate = {diff0[2], diff0[1], diff0[0], trial0};
 
-  function automatic logic [W0-1:0] pick_low(logic [3:0] one_hot, logic [3:0][W0-1:0] value);
-    return ({W0{one_hot[0]}} & value[0]) | ({W0{one_hot[1]}} & value[1]) | ({W0{one_hot[2]}} & value[2]) |
-           ({W0{one_hot[3]}} & value[3]);
+  function automatic logic [W0-1:0] pick_low(logic [2:0] fits, logic [3:0][W0-1:0] value);
+    return fits[1] ? (fits[2] ? value[3] : value[2]) : (fits[0] ? value[1] : value[0]);
   endfunction
 
-  function automatic logic [2:0] pick_borrow(logic [3:0] one_hot, logic [3:0][2:0] value);
-    return ({3{one_hot[0]}} & value[0]) | ({3{one_hot[1]}} & value[1]) | ({3{one_hot[2]}} & value[2]) |
-           ({3{one_hot[3]}} & value[3]);
+  function automatic logic [2:0] pick_borrow(logic [2:0] fits, logic [3:0][2:0] value);
+    return fits[1] ? (fits[2] ? value[3] : value[2]) : (fits[0] ? value[1] : value[0]);
   endfunction
 
-  function automatic logic [1:0] pick_top(logic [3:0] one_hot, logic [3:0][1:0] value);
-    return ({2{one_hot[0]}} & value[0]) | ({2{one_hot[1]}} & value[1]) | ({2{one_hot[2]}} & value[2]) |
-           ({2{one_hot[3]}} & value[3]);
+  function automatic logic [1:0] pick_top(logic [2:0] fits, logic [3:0][1:0] value);
+    return fits[1] ? (fits[2] ? value[3] : value[2]) : (fits[0] ? value[1] : value[0]);
   endfunction
 
   for (genvar c = 0; c < 4; c++) begin : ahead
@@ -131,7 +127,6 @@ module estimator_divider #(
   logic [2:0][W1:0] mid_diff;
   logic [2:0][W2:0] top_diff;
   logic [2:0]       negative;
-  logic [3:0]       next_choice;
   logic [1:0]       digit;
 
   for (genvar k = 0; k < 3; k++) begin : subtract
@@ -143,26 +138,31 @@ module estimator_divider #(
     assign negative[k] = top_diff[k][W2];
   end
 
-  assign next_choice = {!negative[2], negative[2] && !negative[1], negative[1] && !negative[0], negative[0]};
-  assign digit       = {choice0[3] | choice0[2], choice0[3] | choice0[1]};
 
   logic [W0:0] triple_low;
   logic [W1:0] triple_mid;
 
-  // Keep the choice out of the reset and mux logic, so only the sign decode sits behind the carry chain.
-  // The low segment's picks take half of their choice from a complemented copy, which synthesis cannot
-  // merge with the first, so that each copy drives half of the loads.
+  // Keep the digit and the signs out of the reset and mux logic, so only the sign decode sits behind the
+  // carry chain
   always_ff @(posedge clk) begin
-    if (!busy) begin
-      choice0   <= 4'b0001;
-      choice0_n <= 4'b1110;
-      choice1   <= 4'b0001;
-      choice2   <= 4'b0001;
+    if (!busy) digit <= 2'b00;
+    else if (run2) digit <= {!negative[1], !negative[2] || (negative[1] && !negative[0])};
+  end
+
+  // Give each segment's picks the signs in a copy of their own, and the low segment two, one of them
+  // complemented. Each copy is cleared in a different phase of the check pass, so synthesis merges none
+  // of them, and the digit register, which feeds the digits alone, shares no logic with a pick.
+  always_ff @(posedge clk) begin
+    if (check0) top_signs <= 3'b111;
+    else if (run2) top_signs <= negative;
+    if (check1) mid_signs <= 3'b111;
+    else if (run2) mid_signs <= negative;
+    if (check2) begin
+      low_fits <= 3'b000;
+      low_signs <= 3'b111;
     end else if (run2) begin
-      choice0   <= next_choice;
-      choice0_n <= ~next_choice;
-      choice1   <= next_choice;
-      choice2   <= next_choice;
+      low_fits <= ~negative;
+      low_signs <= negative;
     end
   end
 
@@ -253,12 +253,12 @@ module estimator_divider #(
       if (run0) begin
         kept1       <= chosen1;
         kept2       <= chosen2;
-        trial0      <= pick_low(choice0, ahead_next);
-        carry_bits0 <= pick_top(choice0, ahead_top);
-        diff0       <= {pick_low(~choice0_n, {ahead_diff[3][2], ahead_diff[2][2], ahead_diff[1][2], ahead_diff[0][2]}),
-                        pick_low(~choice0_n, {ahead_diff[3][1], ahead_diff[2][1], ahead_diff[1][1], ahead_diff[0][1]}),
-                        pick_low(choice0, {ahead_diff[3][0], ahead_diff[2][0], ahead_diff[1][0], ahead_diff[0][0]})};
-        borrow0     <= pick_borrow(choice0, ahead_borrow);
+        trial0      <= pick_low(low_fits, ahead_next);
+        carry_bits0 <= pick_top(low_fits, ahead_top);
+        diff0       <= {pick_low(~low_signs, {ahead_diff[3][2], ahead_diff[2][2], ahead_diff[1][2], ahead_diff[0][2]}),
+                        pick_low(~low_signs, {ahead_diff[3][1], ahead_diff[2][1], ahead_diff[1][1], ahead_diff[0][1]}),
+                        pick_low(low_fits, {ahead_diff[3][0], ahead_diff[2][0], ahead_diff[1][0], ahead_diff[0][0]})};
+        borrow0     <= pick_borrow(low_fits, ahead_borrow);
         bits        <= {bits[29:0], 2'b00};
       end
       if (check1) begin

@@ -11,6 +11,8 @@ module estimator_solve_divider (
   output logic [60:0] quotient
 );
 
+  logic [58:0] quotient_high;
+
   // The dividend 2^60 is a single 1 in the top base-4 digit, so the first digit is D == 1 and every later
   // trial is 4R with R < D < 2^47. The three trial subtractions then start straight from registers.
   logic        busy, prepare;
@@ -18,7 +20,7 @@ module estimator_solve_divider (
   logic [46:0] single;
   logic [48:0] triple;
   logic [46:0] remainder;
-  logic [57:0] bits;
+  logic [55:0] bits;
   logic [48:0] trial;
   logic [49:0] less_one, less_two, less_three;
   logic [1:0]  digit;
@@ -53,7 +55,16 @@ module estimator_solve_divider (
   assign upper_low_pick  = !upper_one[49] ? upper_one[46:24] : trial[46:24];
   assign upper_high_pick = !upper_three[49] ? upper_three[46:24] : upper_two[46:24];
   assign next            = {!upper_two[49] ? upper_high_pick : upper_low_pick, !less_two[49] ? high_pick : low_pick};
-  assign digit           = {!less_two[49], !less_three[49] || (less_two[49] && !less_one[49])};
+
+  // Register the three signs beside the remainder and decode each digit a cycle later. The digit shift
+  // register sits near the reciprocal registers, and a decode of the live signs drew them across the die.
+  logic [2:0] signs;
+
+  always_ff @(posedge clk) begin
+    if (busy) signs <= {less_three[49], less_two[49], less_one[49]};
+  end
+
+  assign digit = {!signs[1], !signs[2] || (signs[1] && !signs[0])};
 
   // Keep the prepare step out of the loop's multiplexers: it clears the upper remainder bits through the
   // register reset and puts the first digit in a register of its own
@@ -69,7 +80,7 @@ module estimator_solve_divider (
     else if (busy) remainder[46:1] <= next[46:1];
     if (prepare) remainder[0] <= single != 47'd1;
     else if (busy) remainder[0] <= next[0];
-    if (busy) bits <= {bits[55:0], digit};
+    if (busy) bits <= {bits[53:0], digit};
   end
 
   always_ff @(posedge clk or posedge rst) begin
@@ -79,7 +90,7 @@ module estimator_solve_divider (
       step       <= '0;
       done       <= 1'b0;
       done_index <= '0;
-      quotient   <= '0;
+      quotient_high <= '0;
     end else begin
       done    <= 1'b0;
       prepare <= start;
@@ -92,11 +103,14 @@ module estimator_solve_divider (
         if (step == 5'd29) begin
           busy     <= 1'b0;
           done     <= 1'b1;
-          quotient <= {first_digit, bits[57:0], digit};
+          quotient_high <= {first_digit, bits[55:0], digit};
         end
       end
     end
   end
+
+  // Take the last digit from the signs, which hold until the next division starts
+  assign quotient = {quotient_high, digit};
 
   logic unused_divider;
 

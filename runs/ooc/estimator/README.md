@@ -99,6 +99,75 @@ front of the drain pick and the solve's result lookup (`due_hit`) also reach 139
 seeds. Each run ends on a different one of these paths, and a change to one moves the others by up to
 20 MHz, so half 0 of B misses its figures on the final tree. The target of 163.84 MHz is not met.
 
+## Runs 25 to 27
+
+Runs 25 to 27 were made with `make estimator-ooc ESTIMATOR_OOC_JOBS=9`, with Yosys 0.69+post and
+nextpnr-0.11.1, on an uncommitted tree based on 3658b7b. The "before" column is run 24, and half 0 of
+run 24 came back unchanged when it was placed and routed again on 3658b7b. Run 27 repeats run 25 on the
+final tree and gives the same figures.
+
+| Build | Seed | Run 24 | Run 25 | Run 26 | Run 27 | Figure to reach |
+| --- | --- | --- | --- | --- | --- | --- |
+| A | 1 | 155.09 | 151.70 | 142.76 | 151.70 | 139.68 |
+| A | 2 | 163.29 | 152.95 | 147.78 | 152.95 | 140.59 |
+| A | 3 | 148.54 | 144.36 | 153.35 | 144.36 | 145.50 |
+| B, half 0 | 1 | 146.35 | 152.16 | 131.46 | 152.16 | 153.37 |
+| B, half 0 | 2 | 140.63 | 149.57 | 144.38 | 149.57 | 144.78 |
+| B, half 0 | 3 | 139.88 | 154.61 | 145.16 | 154.61 | 140.90 |
+| B, half 1 | 1 | 171.82 | 171.82 | 171.82 | 171.82 | above 164 |
+| B, half 1 | 2 | 188.04 | 188.04 | 188.04 | 188.04 | above 164 |
+| B, half 1 | 3 | 191.35 | 191.35 | 191.35 | 191.35 | above 164 |
+
+All figures are in MHz. Run 25 packs A into 20,450 LUT sites and 22,315 flip-flops, half 0 of B into
+20,790 and 22,784, and half 1 into 3,655 and 7,921, with 42, 42 and 24 `MULT18X18D` and 15, 15 and 0
+EBRs. Hold shows no violation in any run. Half 0 of B now meets its figure on seeds 2 and 3 and misses
+seed 1 by 1.21 MHz, and seed 3 of A drops below its figure by 1.14 MHz. No run meets the target of
+163.84 MHz in A or in half 0 of B.
+
+In two of the three half-0 runs of run 24 the reciprocal divider's signs left the end of the 50-bit
+carry chain for the digit decode in front of `bits`, which the placer keeps beside the quotient and the
+engine's reciprocal registers:
+
+```
+b0_s1  remainder -> carry chain (1.6 ns) -> less_*[49] (routing 2.81 ns, (58,41) -> (35,5)) -> digit -> bits.M
+b0_s2  total_divider.choice0 (routing 2.72 ns) -> digit (routing 3.00 ns, (57,40) -> (24,8)) -> 2 LUTs -> trial0
+```
+
+The reciprocal divider now registers its three signs in `signs` and decodes each digit from them a
+cycle later, so `bits` holds 28 digits and the last digit of the quotient is decoded from `signs` in
+the cycle of `done`, when the engine takes it. No combinational path leaves the signs except into the
+remainder selects and `signs`. In the `rho`, `total` and `spectrum` dividers Yosys had merged the three
+choice registers into one, and ABC had built the low segment's pick through the digit decode, which is
+pulled toward `digits`. Each segment's pick now takes the three signs from a copy of its own, and the
+low segment from two, and a pick is two levels of two-way selects, which is exact because the signs of
+`4R + b - kD` are ordered in `k`. The copies are cleared in different cycles of the check pass, so
+synthesis cannot merge them, and the digit has a register of its own, written from the signs. Run 25
+ends in the top segment of the `rho` and `spectrum` dividers, where the end of the carry chain now
+reaches the digit register, a sign copy or another register 1.3 to 2.3 ns away, and once in A at the peer drain decode:
+
+```
+a_s1   151.70  rho_divider top segment -> negative (routing 1.44 ns) -> digit.DI
+a_s3   144.36  sums.held_ready (routing 2.23 ns) -> pick_id -> next_step (routing 1.73 ns)
+b0_s1  152.16  spectrum_divider top segment -> negative (routing 1.90 ns) -> low_fits.DI
+b0_s2  149.57  spectrum_divider top segment -> carry chain output (routing 2.25 ns) -> flip-flop.DI
+```
+
+Run 26 took the decode out from in front of the digit register and the inverter out from in front of
+`low_fits`, so that every sign copy was a flip-flop fed straight from the carry chain, with the digit
+decoded as it shifts in. The placer then put the copies beside their loads, up to 2.55 ns from the
+chain (b0_s1 at 131.46 MHz: `rho_divider` top segment, `negative` with 2.19 ns of routing into
+`mid_signs`), so run 26 was taken out again and the final tree is that of run 25.
+
+Every change was checked with `make estimator-lint`, `make estimator-test` (41 cases),
+`make estimator-test-break` and `make estimator-smoke`, which all passed on the final tree. The three
+dividers and the reciprocal divider were also compared with those of 3658b7b on 4,000 random
+divisions at each width and 4,000 random reciprocals, divisors of 0 to 3 included, with no difference.
+That comparison found 3,185 and 3,535 differences when a select of the new pick and a term of the
+new digit decode were changed. It is not part of the repository. Not fixed: half 0 of B seed 1 and A
+seed 3 miss their figures. The remaining paths are sign nets of the `rho` and `spectrum` dividers that
+reach registers placed beside their loads, and the peer drain decode of A, and a change to one still
+moves the others by up to 20 MHz.
+
 ## Result
 
 The unit does not meet 164 MHz in A or in half 0 of B. Half 1 of B meets it on every seed. The
