@@ -742,8 +742,12 @@ Snapshots gives the outcome. All 13 planted faults of ``make
 estimator-test-break`` and its four faults in RTL copies are caught.
 
 Out of context (``make estimator-ooc``) the unit does not meet its timing
-target. A reaches 139.68 to 145.50 MHz and half 0 of B 140.90 to 153.37 MHz
-on three seeds, against 163.84 MHz. Each worst path is a single net with 2 to
-4.6 ns of routing in front of a few levels of logic, and each seed ends on a
-different one (see the estimator's out-of-context run record). Half 1 of B,
-which has no solve logic, meets the target on three seeds.
+target. A reaches 144.36 to 152.95 MHz and half 0 of B 149.57 to 154.61 MHz
+on three seeds, against 163.84 MHz. The worst paths run from the top segment
+of a divider through its sign into a register placed beside its loads, or
+through a single long route in front of a few levels of logic, and each seed
+ends on a different one (see the estimator's out-of-context run record). Half
+1 of B, which has no solve logic, meets the target on three seeds. Note that
+``snap_start`` reaches the enables of the snapshot outputs through one LUT, so
+that a request in the cycle before ``snap_done`` still cancels the result,
+and out-of-context runs do not time that path from the port.

@@ -64,8 +64,9 @@ command and the sources it ran on. The test figures come from the CI run of
 commit `8da6d00` and the unit testbench runs that the records name, the
 out-of-context figures from the trees each `runs/ooc` record names, the
 place-and-route figures from the `ADAPT=0` netlists of commit `e66961a` (A
-`330a06d46905`, B `fd454971a4c3`, the same netlists at `8f9b28c` and at
-`8da6d00`, `runs/pnr/14_snapshot_tags_same_netlists.md`) with the floorplan of
+`330a06d46905`, B `fd454971a4c3`, the same netlists at `8f9b28c`, `8da6d00`
+and `7aea146`, `runs/pnr/14_snapshot_tags_same_netlists.md` and
+`runs/pnr/15_snapshot_restart_same_netlists.md`) with the floorplan of
 `5a5d42c`, and the closed-loop model figures from model sources
 `a5c9abf901e8be96`; the model sources in the tree (`8d3303bf2b336099`, the hash
 that `make model-runs` prints) give the same summary and check lines
@@ -134,8 +135,8 @@ built complete. `make synth VARIANT=A` builds the complete A.
 | Item | State |
 | --- | --- |
 | A with every unit does not fit the device | A with every unit packs to 109,257 of the device's 83,640 LUTs (131 %) and 83,797 of 83,640 flip-flops, while B packs to 68,426 LUTs (81 %) (`runs/units.md`). Two tap controllers take about 21,800 LUT sites each and two estimators about 18,000 each, against estimates of 4,200 and 6,500. CI therefore packs A with `ADAPT=0`. The next step is a sequencer built as one register file behind one arithmetic unit, run as a microprogram (`runs/ooc/tap_controller/README.md`) |
-| Tap controller out of context | the wrapper reaches 75.27 / 79.80 MHz at 21,831 LUT sites against 163.84 MHz after two attempts (the first at 54 to 59 MHz and 28,781 LUT sites); the sequencer's step decisions limit it. The solve engine alone reached 150.15 to 153.26 MHz after 29 recorded runs (fetch decode, normalize-shift choice, the divider's 78-bit step), and 141.28, 158.53 and 149.16 MHz after its rewrite for Icarus, which keeps the logic (`runs/ooc/tap_engine/README.md`) |
-| Leakage estimator out of context | A 139.68 / 140.59 / 145.50 MHz and B half 0 140.90 to 153.37 MHz against 163.84 MHz in the final runs, best 154.56 and 156.05 MHz in earlier rounds, after seven rounds; single long routes in a large spread unit limit it (`runs/ooc/estimator/README.md`). A fix of the solve-slot queue head came after the last timing run |
+| Tap controller out of context | the wrapper reaches 75.27 / 79.80 MHz at 21,831 LUT sites against 163.84 MHz after two attempts (the first at 54 to 59 MHz and 28,781 LUT sites); the sequencer's step decisions limit it, and the sequencer alone reaches 77.60 / 79.05 MHz on the sources of `3658b7b` (run 12). The solve engine alone reached 150.15 to 153.26 MHz after 29 recorded runs (fetch decode, normalize-shift choice, the divider's 78-bit step), and 141.28, 158.53 and 149.16 MHz after its rewrite for Icarus, which keeps the logic (`runs/ooc/tap_engine/README.md`) |
+| Leakage estimator out of context | A 151.70 / 152.95 / 144.36 MHz and B half 0 152.16 / 149.57 / 154.61 MHz (seeds 1, 2, 3) against 163.84 MHz, half 1 171.82 / 188.04 / 191.35 MHz, on the sources of `7aea146` (run 25, repeated as run 27). Against the figures of the earlier final run (A 139.68 / 140.59 / 145.50, half 0 153.37 / 144.78 / 140.90 MHz), A seed 3 is 1.14 MHz and half 0 seed 1 1.21 MHz below; the other seeds are above. Best figures 163.29 MHz (A, run 24) and 158.81 MHz (half 0, run 19) of 27 recorded runs. The sign nets of the `rho` and `spectrum` dividers, the peer drain decode and single long routes in a large spread unit limit it, and a change to one path moves the others by up to 20 MHz per seed. The `snap_start` port reaches the enables of about 480 snapshot output registers through one LUT, a path that out-of-context runs do not time (`runs/ooc/estimator/README.md`) |
 | Canceller A out of context | 143.70 / 160.90 / 149.19 MHz with the current tools (the unchanged RTL also misses), from the registered load strobe through the load select; the specification's table quotes an older run |
 | Restore-domain stand-in in B | `closed_loop_standin` (outside CI) fails in B on the stand-in's own lateness check: in the ramp the good entry and the code update of one slot start 2 cycles apart, 9 times in 1.5 ms; every update is as the model expects (`doc/spec/verification.rst`) |
 | Closed-loop tests with a reset or a host write | `restore_lost_reference` and `step_limit_lowered` fail because the lockstep model does not yet follow a datapath reset or a host write under `AUTO`. `closed_loop_full` (26 ms, about 28 minutes per variant) runs outside CI |

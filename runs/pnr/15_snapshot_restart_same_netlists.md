@@ -11,6 +11,7 @@ and B were synthesized again with `BUILD=... ADAPT=0 flow/synth.sh A|B` and the 
 | --- | --- | --- | --- |
 | `8da6d00`, record 14 | `330a06d46905` | `fd454971a4c3` | the netlists of record 13 |
 | `3658b7b` | `330a06d46905` | `fd454971a4c3` | unchanged |
+| `7aea146`, the dividers' sign registers added | `330a06d46905` | `fd454971a4c3` | unchanged |
 
 With the netlists byte for byte those of record 13, its place-and-route, crossing-check and
 bitstream figures hold for these sources without a new run. The complete B, which no signed-off
