@@ -599,7 +599,7 @@ Results
 -------
 
 ``make tb-top-short`` (seed 1) on the RTL of this revision passes every run,
-50 of 50 with the self-test, the checker canary and the three closed-loop
+52 of 52 with the self-test, the checker canary and the three closed-loop
 canaries, in A and B. The figures below come from the same runs made three at
 a time with ``python3 tb/top/run_tests.py --mode short --jobs 3``.
 
