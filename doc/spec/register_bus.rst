@@ -186,8 +186,9 @@ the frame and of four half words, with the host clock moved against
 ``CAP_DATA`` from 0x0407 and reads of an empty readback FIFO, also with words
 that arrive during the frame. It also checks that a trigger rejected with
 ``BUSY`` reaches the capture block and that ``STATUS`` bits 13 and 14 follow
-the capture's ``STATE``. The testbench samples ``host_miso`` 32 ns before each
+the capture's ``STATE``, and that ``LINK_STATUS`` carries link 0 in its low
+byte and link 1 in its high byte. The testbench samples ``host_miso`` 32 ns before each
 rising ``host_sclk``, the output and board delay that the timing table leaves.
-The run of this revision gave 124 passed and 0 failed in each of the four
+The run of this revision gave 125 passed and 0 failed in each of the four
 builds. The testbench does not drive the bus through the top level, so
 the apply cycles 23 and 35 are checked only by the top-level testbench.

@@ -332,7 +332,10 @@ runner prints one line per run and a final ``N passed, M failed``.
    * - ``link_drop``
      - Each link's lanes dropped for 3 multiframes: zero samples for every
        word not sent, no old sample, ``IRQ_STATUS`` records the link down
-       event, exact again afterwards at the same latency.
+       event, exact again afterwards at the same latency. ``LINK_STATUS`` is
+       compared whole, link by link: both links 0x0F before, the dropped
+       link 0x1C and the other 0x0D (in ``READY``) during the drop, 0x1F and
+       0x0F when both are back, 0x0F and 0x0F after ``LINK_CLEAR``.
      - DR-5
      - A, B
    * - ``tag_wrap``

@@ -138,25 +138,58 @@
     note($sformatf("GROUP_CRC R1b %0d", data));
   endtask
 
+  // Compare LINK_STATUS link by link
+  task automatic expect_link_status(logic [7:0] link0_flags, logic [7:0] link1_flags, logic [7:0] mask, string what);
+    logic [15:0] data;
+    logic [7:0]  expected [2];
+    expected[0] = link0_flags;
+    expected[1] = link1_flags;
+    reg_read(REG_LINK_STATUS, data);
+    note($sformatf("%s: LINK_STATUS %04h", what, data));
+    for (int l = 0; l < 2; l++)
+      if ((data[8 * l +: 8] & mask) != (expected[l] & mask))
+        fail($sformatf("%s: LINK_STATUS %04h, link %0d flags %02h, expected %02h under mask %02h", what, data, l,
+                       data[8 * l +: 8], expected[l], mask));
+  endtask
+
   task automatic test_link_drop();
-    longint w;
+    longint w, m;
     logic [15:0] data;
     bring_up();
     if (errors != 0) return;
     reg_write(REG_IRQ_STATUS, 16'hFFFF);
 
+    // Clear the drop causes of the bring-up
+    reg_write(REG_LINK_CLEAR, 16'h0001);
+    check_no_error("LINK_CLEAR");
+    wait_mf(1);
+    expect_link_status(8'h0F, 8'h0F, 8'hFF, "both links up");
+
     for (int link = 0; link < 2; link++) begin
       mark_checks();
-      w = (mf_now() + 1) * MF_WORDS + 137;
+      m = mf_now();
+      w = (m + 1) * MF_WORDS + 137;
       note($sformatf("link %0d lanes dropped for 3 multiframes", link));
       if (link == 0) link0.add_fault(FAULT_DROP, w, 3 * MF_WORDS, 0);
       else link1.add_fault(FAULT_DROP, w, 3 * MF_WORDS, 0);
-      wait_mf(4);
+
+      // Read both links mid-drop, the other link waits in READY
+      wait_word((m + 2) * MF_WORDS + 256);
+      expect_link_status(link == 0 ? 8'h1C : 8'h0D, link == 0 ? 8'h0D : 8'h1C, 8'hFF, "during the drop");
+      wait_word((m + 4) * MF_WORDS);
       require_zeros(link, 2 * MF_WORDS, "drop");
       reg_read(REG_IRQ_STATUS, data);
       if (!data[link]) fail($sformatf("IRQ_STATUS %04h has no link %0d down event", data, link));
       reg_write(REG_IRQ_STATUS, 16'hFFFF);
       wait_links_up(40, "drop");
+
+      // Expect the CRC-run cause on the dropped link alone, then clear it
+      // Zero lanes fail the CRC, so the CRC run drops the link before its word 0
+      expect_link_status(link == 0 ? 8'h1F : 8'h0F, link == 0 ? 8'h0F : 8'h1F, 8'hFF, "after the drop");
+      reg_write(REG_LINK_CLEAR, 16'h0001);
+      check_no_error("LINK_CLEAR");
+      wait_mf(1);
+      expect_link_status(8'h0F, 8'h0F, 8'hFF, "after LINK_CLEAR");
       mark_checks();
       wait_mf(run_mf);
       require_recovery((run_mf - 1) * MF_WORDS, "after drop");

@@ -629,6 +629,7 @@ module tb_register_bus;
         expect_register("STATUS", 16'h0008, 16'h106D);
         expect_register("GROUP_MARGIN R0b", 16'h0025, 16'hFFFE);
         expect_register("GROUP_CRC R0a", 16'h0022, 16'h0007);
+        expect_register("LINK_STATUS link 1 high, link 0 low", 16'h0030, 16'h0003);
         expect_register("CLOCK_STATUS", 16'h0018, 16'h0117);
 
         $display("-- branch 1");

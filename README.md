@@ -102,10 +102,11 @@ built complete. `make synth VARIANT=A` builds the complete A.
 | Leakage estimator matches the model | every solved window and every snapshot bit for bit in 41 of 41 cases, among them snapshot starts that reach the RTL 1 slot to a window late with `snap_first` naming the model's first window, at 64, 256 and 1024-slot windows, starts after that window's last sample, each reported as a schedule miss, and starts in chosen cycles around an earlier snapshot's last window, tail windows, solve start and `snap_done`, whose outcome the restart rule gives (cancelled before `snap_done`, solve left out before its start); 10 of these cases failed on the RTL before the fix (next weights wrong after a start 35 to 59 cycles after the last window, cancelled result let out by a start up to 13 cycles before `snap_done`, engine held, tail mark lost); which windows are solved follows the specification's queue rule; every snapshot solved in time at every window size; 13 planted faults and 4 RTL faults caught | `make estimator-test`, `tb/unit/estimator/README.rst` |
 | RTL matches the bit-exact model sample for sample | aligner and canceller vectors, including coefficient reloads while active, A and B; every output sample of the top-level short runs | `make dsp-test`, `make tb-top-short` |
 | Pin-to-pin latency under 1 µs, the same after every reset and relock | 51.25 cycles less the ASIC launch time (417 ns), unchanged through drops, resets and relocks | `doc/spec/latency.rst`, `tb-top-short` |
+| Link status at the pins, A and B | `LINK_STATUS` compared whole, link by link, before, during and after a drop of each link and after `LINK_CLEAR`; both tests fail when link 1's byte carries link 0's flags | `tb-top-short` (link_drop), `make test-regbus` |
 | A stopped link never replays old samples | invalid latch through a 16-multiframe epoch wrap | `make link-test`, `tag_wrap` |
 | SYSREF at any whole number of multiframes | periods 1, 3, 4 and 5 and host arms in traffic | `make link-test`, `sysref_period_3`, `sysref_period_4` |
 | Capture and readback at the top level, A and B | one page captured and read back over the host SPI, every sample read compared with what the links sent | `tb-top-short` (capture) |
-| Host SPI and capture status at the pins, A and B | a `CAP_DATA` read cut by `CS_N` after 1 to 15 data bits takes nothing, in single and burst frames; a trigger refused with `BUSY` during a capture, a readback or a wait for the sdram domain sets `TRIGGER_REFUSED`; `STATUS` bits 13 and 14 follow the capture state; each test failed on the RTL before the fix | `tb-top-short` (host_read_cut, capture_trigger_refused, capture_status_bits), `make test-regbus` (124 checks, cuts at every bit) |
+| Host SPI and capture status at the pins, A and B | a `CAP_DATA` read cut by `CS_N` after 1 to 15 data bits takes nothing, in single and burst frames; a trigger refused with `BUSY` during a capture, a readback or a wait for the sdram domain sets `TRIGGER_REFUSED`; `STATUS` bits 13 and 14 follow the capture state; each test failed on the RTL before the fix | `tb-top-short` (host_read_cut, capture_trigger_refused, capture_status_bits), `make test-regbus` (125 checks, cuts at every bit) |
 | SYSREF status at the pins, A and B | `SYSREF_STATUS` bits 15:8 count only the loads that move a running counter, and an arm clears bit 1; each test failed on the RTL before the fix | `tb-top-short` (sysref_move_count, sysref_arm_clears_loaded, sysref_glitch), `make link-test` |
 | Cold start cut by a lost reference, and the tap status through a reset, at the pins, A and B | after a restore during the cold-start measurement a new measurement and ramp follow, and `TAP_STATE` never reports convergence before eight tracking updates; +0x09 to +0x0F read 0 after a set with `AUTO` 0; each test failed on the RTL before the fix | `tb-top-short` (auto_cold_cut_lost_reference, auto_off_clears_status) |
 | Divergence threshold | saturates in the model and the supervisor, which compares `rho` with the 33-bit sum; checked against the rule in 64-bit arithmetic on about 9,000 windows per variant with a threshold beyond 32 bits | `make tap-supervisor-test`, `make model-adapt-test` |
