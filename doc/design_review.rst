@@ -121,8 +121,7 @@ met.
        as a lost reference.
      - ``make link-test`` (tb_link step link 1 stopped for 17 multiframes,
        PLL unlocked), top-level tests link_drop and short_frames in A and B
-     - exists (link-test, short_frames, and link_drop, which fails only its
-       latency check, see R3-11)
+     - exists (link-test, short_frames and link_drop met in A and B)
    * - DR-6
      - moderate
      - After a relock of PLL URC a one-shot SYSREF never reloads the

@@ -61,7 +61,7 @@ Build outputs go to `build/`, which you can make a link to a cache folder.
 
 Figures below come from the runs recorded in `runs/`, each of which names its
 command and the sources it ran on. The test figures come from the CI run of
-commit `e30b848` and the unit testbench runs that the records name, the
+commit `d426097` and the unit testbench runs that the records name, the
 out-of-context figures from the trees each `runs/ooc` record names, the
 place-and-route figures from the `ADAPT=0` netlists of commit `e66961a` (A
 `330a06d46905`, B `fd454971a4c3`, the same netlists at `8f9b28c`, `8da6d00`
@@ -128,7 +128,7 @@ built complete. `make synth VARIANT=A` builds the complete A.
 | Top-level testbench, full run (seeds 1 to 3, 6 to 40 multiframes, A and B) | 146 of 161 runs pass on `1193f53`, among them `closed_loop_cold` for 3 ms and `auto_cold_cut_lost_reference` up to convergence reported at the pins (by 10.71 ms of simulated time in A and 6.69 ms in B, with a lost reference in the measurement) on every seed; `restore_lost_reference` and `step_limit_lowered` fail on purpose and `closed_loop_standin` fails in B (Open) | `make tb-top-full`, `doc/spec/verification.rst` |
 | Testbench covers 90 % of the RTL's lines | 94.3 % of 12,271 lines in the 41 short runs of A and B; 89.0 % without the two generated program ROMs, which count one line per word (Open) | `make coverage`, `runs/coverage/short_list.md` |
 | Smoke test passes on the synthesized netlist | A and B built with `ADAPT=0` (the netlists of the place-and-route runs) beside the RTL for 220 µs through training, a register read, a commit and four multiframes: no pin difference, 2,048 words at the front end; one inverted LUT is caught | `make netlist-smoke`, `make netlist-smoke-break`, `runs/netlist/smoke.md` |
-| CI within about 20 minutes | 997 s for the CI run of `e30b848` on a clean clone, with the top-level testbench built in 128 and 106 s per variant and its 52 short runs in 352 s | `make ci` |
+| CI within about 20 minutes | 900 s for the CI run of `d426097` on a clean clone, with the top-level testbench built in 97 and 83 s per variant and its 52 short runs in 318 s | `make ci` |
 | Earlier full-die misses fixed at their cause | the canceller's load strobe registered a cycle ahead (B seed 2 from 108.52 to 139.94 MHz), the SDRAM controller core and the pin module's logic kept in one region (B seed 2 from 153.02 to 163.00 MHz) | `runs/pnr/06_load_strobe_hold.md`, `runs/pnr/09_pin_logic_region.md` |
 
 ### Open
